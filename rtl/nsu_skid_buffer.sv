@@ -18,8 +18,14 @@ module nsu_skid_buffer #(
   logic [WIDTH-1:0] main_data;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
+  logic             ready_q;
+  logic             accept;
+  logic             drain;
+  logic             skid_valid_next;
 
-  assign in_ready  = ~skid_valid;
+  assign accept    = in_valid & ready_q;
+  assign drain     = ~main_valid | out_ready;
+  assign in_ready  = ready_q;
   assign out_valid = main_valid;
   assign out_data  = main_data;
 
@@ -28,29 +34,39 @@ module nsu_skid_buffer #(
     if (rst) begin
       main_valid <= 1'b0;
       main_data  <= '0;
-    end else if (~main_valid | out_ready) begin
+    end else if (drain) begin
       if (skid_valid) begin
         main_valid <= 1'b1;
         main_data  <= skid_data;
       end else begin
-        main_valid <= in_valid;
+        main_valid <= accept;
         main_data  <= in_data;
       end
     end
   end
 
   // ---- Skid entry ------------------------------------------------------------
-  // The skid entry fills only while the output entry is held, and it is
-  // emptied into the output entry before a new input is taken.
+  assign skid_valid_next = ~drain & (skid_valid | accept);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
       skid_data  <= '0;
-    end else if (~main_valid | out_ready) begin
-      skid_valid <= 1'b0;
-    end else if (in_valid & ~skid_valid) begin
-      skid_valid <= 1'b1;
-      skid_data  <= in_data;
+    end else begin
+      skid_valid <= skid_valid_next;
+      if (~drain & ~skid_valid & accept) begin
+        skid_data <= in_data;
+      end
+    end
+  end
+
+  // ---- Ready -----------------------------------------------------------------
+  // Held low through reset, so the port takes nothing until the cycle after.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~skid_valid_next;
     end
   end
 
