@@ -1,0 +1,999 @@
+..
+   =============================================================================
+   spec.rst : specification of the neighbor-search unit
+   =============================================================================
+
+##########################################
+Oarfish-NSU Neighbor-Search Unit
+##########################################
+
+=========
+1. Design
+=========
+
+The neighbor-search unit (``nsu``) keeps the Verlet neighbor lists of the
+particles that one spatial subdomain of the particle-simulation accelerator
+owns. The chip holds 32 units. Each unit owns up to 512 SPH or DEM particles
+on a grid of 256 cells and keeps a list of up to 27 neighbors for every
+particle. The unit is built flat in the ASAP7 PDK as one level, ``nsu``, with
+11 SRAM macros and about 50,000 standard cells (estimate, see section 16).
+
+Integrator updates enter on the west edge. The update front end hashes each
+new position to its grid cell, looks up the particle's link entry and sorts
+the update into one of the classes of section 2.1. The cell-list manager keeps
+one doubly linked list of particles per cell in the link banks. A particle
+whose drift from its reference position exceeds the drift limit is marked
+dirty. The rebuild engine takes dirty particles in batches that share a home
+cell, walks the 27 cells around the home cell once per batch, and tests every
+candidate pair in the distance lanes. The patcher writes each center's new
+list and adds or removes the center in its neighbors' lists in place. Force
+pipelines read the lists on the south edge. Particles that leave the
+subdomain depart over a credit link to the halo-exchange router in the notch
+of the outline, and particles that enter arrive over a second link.
+Configuration and status are on a 32-bit AHB-Lite slave in the fabric clock
+domain.
+
+The port-level behaviour that verification needs is given in *Oarfish-NSU
+Interface*. Chip-level rules are in *Oarfish-NSU Integration Notes*.
+
+===========
+2. Function
+===========
+
+2.1 Update classes
+------------------
+
+An update and an arrival carry a particle ID, three 20-bit unsigned
+fixed-point coordinates and a 3-bit type. The front end classifies each one as
+shown below. Coordinates are in LSBs throughout this document.
+
+================  ===========================  ===================================================
+Class             Condition                    Action
+================  ===========================  ===================================================
+In-cell update    present, inside, same cell   position written, drift test
+Cell move         present, inside, new cell    deleted from the old list, inserted at the head of
+                                               the new list, position written, drift test
+Insertion         absent, inside               inserted at the head of its cell's list, reference
+                                               taken from the position, marked dirty
+Departure         present, outside             deleted, marked not present, departure flit sent,
+                                               departure batch removes it from every list
+Dropped           absent, outside              no effect
+================  ===========================  ===================================================
+
+An arrival is handled exactly like an update. An arrival to a present ID is
+handled as an update of that particle and also counts one collision
+(``COLLISIONS``). A position is inside the domain when ``LO_a <= c_a < HI_a``
+holds on all three axes. The type field is stored with the position and is
+sent with a departure.
+
+2.2 Lists
+---------
+
+The list of particle *i* holds the IDs of the particles that passed the pair
+test of section 10 against *i* at the later of the two particles' most recent
+rebuilds. A list never holds a duplicate or the particle itself, and the order
+of IDs within a list is free. A pair that would give either list a 28th entry
+is left out of both lists, and both lists set their ``overflow`` bit (section
+8.5).
+
+``lst_stable`` is high when no update, move, insertion, departure, rehash,
+batch or patch is pending and the dirty set is empty. While it is high, every
+list obeys the rule above for the positions that the unit holds.
+
+2.3 Configuration
+-----------------
+
+The cell size (``CELL_SHIFT``), the domain bounds (``LO_*``, ``HI_*``), the
+drift limit and the list radius are held in the fabric domain and copied into
+core shadow registers by a handshake. A change of any of them marks every
+present particle dirty. A change of the cell size or bounds first hashes every
+present particle again (section 8.6). The values that software must program
+are derived in section 10.
+
+=========
+3. Clocks
+=========
+
+The clocks are listed below. SDC clock names equal the names in the first
+column.
+
+================  ===============================  ===========  ==========================================
+Clock             Source                           Period       Use
+================  ===============================  ===========  ==========================================
+``clk``           port                             1.25 ns      core domain in every mode
+``fab_clk``       port, asynchronous to ``clk``    2.0 ns       AHB-Lite slave and configuration registers
+                                                                in ``func``
+``shift_clk0-3``  generated on group clock gate G  5.0 ns       scan shift of group G, rising on core edge
+                                                                G of each four-cycle frame
+``fab_test_clk``  generated on the fabric clock    as source    fabric registers in every test mode, where
+                  mux                                           an SDC needs it
+================  ===============================  ===========  ==========================================
+
+The core domain is split into four group clocks (``gclk[3:0]``), one per
+regional scan group, each behind its own clock gate in ``nsu_test_clocks``.
+Outside ``shift`` every gate is enabled on every edge, so the four group
+clocks are one domain. The macros are clocked from the group clock of the unit
+that owns them (position banks group 1, link and head banks group 2, list banks
+group 3). The fabric registers are clocked by ``fab_clk`` in ``func`` and by
+``gclk[0]`` in every test mode, through a static mux selected by
+``test_mode``.
+
+The core and fabric domains exchange data only through the crossings of
+``nsu_cdc_handshake`` and ``nsu_sync``. Every crossing is bounded to one core
+period (1.25 ns) by the specification.
+
+=========
+4. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released
+synchronously through a two-stage synchronizer in their own domain
+(``u_rst_sync_core``, ``u_rst_sync_fab``). Every other register has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+resets may be asserted in any order and may overlap. While a domain is in
+reset, no port behind it accepts a transfer, as given per port in
+*Oarfish-NSU Interface*, section 6.
+
+4.1 Minimum lengths
+-------------------
+
+The minimum reset lengths are given below.
+
+=============  ======================  ==============================================
+Reset          Minimum low time        Release of the internal reset
+=============  ======================  ==============================================
+``rst_n``      4 ``clk`` cycles        2nd or 3rd ``clk`` edge after the rise
+``fab_rst_n``  4 ``fab_clk`` cycles    2nd or 3rd ``fab_clk`` edge after the rise
+=============  ======================  ==============================================
+
+The length follows from what each reset must clear. The synchronizer's output
+rises as soon as the pin falls, but the synchronous resets act only on a clock
+edge. The first edge after the fall can meet the reset tree while it is still
+switching, because the asynchronous assertion is bounded only to one period,
+so that edge is not counted. The second edge clears every register of the
+domain at once, the skid buffers, pipelines, credit counters and the domain's
+own side of each crossing included.
+
+The crossings set the longer term. The other domain must see the cleared
+handshake signals (request, acknowledge and ``cfg_loaded``) low through its
+own two-stage synchronizer before the reset domain can raise them again, or a
+handshake could complete without a transfer. That takes up to three edges of
+the other clock. For a core reset this is three ``fab_clk`` periods, 6.0 ns or
+4.8 core cycles. With ``rst_n`` low for four cycles, the core's handshake
+signals are low from the second edge after the fall until at least one edge
+after the internal release, which is 6.25 ns in the worst phase of the fall to
+the clock. Three cycles would give only 5.0 ns.
+
+For a fabric reset, the core's synchronizer needs three core edges (3.75 ns),
+which two ``fab_clk`` cycles already cover. The specification gives
+``fab_rst_n`` the same four cycles as ``rst_n``, so that one rule serves both
+pins, and the extra cycles are margin.
+
+In ``shift`` and ``capture`` the synchronizers are bypassed and the pins drive
+the synchronous resets directly. The test controller must then hold a reset
+low for at least four ``clk`` cycles, of which the second and later edges
+clear. In ``mbist`` the synchronizers stay in the path (section 9, rule H11).
+
+4.2 Core reset alone
+--------------------
+
+A core reset clears every core register. This covers the skid buffers, the
+hazard table, the dirty set, the candidate buffers, the lanes and patcher, the
+list port queue, the router link credit counters and arrival buffer, the
+performance counters, the configuration shadows and ``cfg_loaded``, and the
+core side of both crossings. The macros keep their contents, and the
+initialization sweep of section 6.2 then clears them.
+
+The fabric keeps running. It sees ``STATUS.core_ready`` and ``STATUS`` bit 0
+(``lst_stable``) fall within one snapshot, and it sees the synchronized
+``cfg_loaded`` fall. It then sends the whole configuration bundle again,
+without a write from software, so the core resumes with the values that AHB
+reads back (rule H10). A configuration handshake that the reset cuts off is
+restarted in full. The counter snapshots restart from zero once the core is
+out of reset.
+
+After the core reset is released, the unit accepts no update, arrival (no
+``arr_credit``) or list request and holds ``lst_stable`` low until the
+initialization sweep has ended and the configuration has been loaded. The
+first arrival credit pulses follow 8 cycles after the release (*Oarfish-NSU
+Interface*, section 3.3). The sweep takes 256 cycles and the reload, which runs beside it,
+about 16 core cycles once the fabric is out of reset, so ``upd_ready`` rises
+at least 256 cycles after the release.
+
+4.3 Fabric reset alone
+----------------------
+
+A fabric reset clears every fabric register. The configuration registers,
+``IRQ_STATUS``, ``IRQ_ENABLE``, the snapshot copies and the fabric side of
+both crossings return to their reset values, and ``irq`` falls.
+
+The core keeps running on its shadow copies, which are loaded only by a
+completed write handshake. A fabric reset alone therefore does not change the
+configuration that the core uses, and no particle is marked dirty. AHB then
+reads the reset values of the configuration registers, not the values in use.
+Software must write every configuration register again after a fabric reset
+alone, because the next write sends the whole bundle, reset values included.
+The core's snapshot sender sees its acknowledge fall and starts a new snapshot
+after the release.
+
+4.4 Both resets
+---------------
+
+When both resets are asserted, in any order, the unit returns to its power-up
+state. The configuration registers hold their reset values, and the fabric
+sends them to the core once both domains are out of reset, because
+``cfg_loaded`` is low.
+
+========
+5. Modes
+========
+
+The four sign-off modes and the values of the test inputs in each are listed
+below. ``test_mode`` changes only while both resets are held, so the fabric
+clock mux needs no glitch protection, and every mode's SDC sets the inputs by
+case analysis.
+
+===========  =============  ===========  =============  ================  ==============  ======================
+Mode         ``test_mode``  ``scan_en``  ``mbist_run``  Synchronizers     Fabric clock    Group clock gates
+===========  =============  ===========  =============  ================  ==============  ======================
+``func``     0              0            0              in path           ``fab_clk``     every edge
+``mbist``    1              0            1              in path           ``gclk[0]``     every edge
+``shift``    1              1            0              bypassed          ``gclk[0]``     gate G on edge G of 4
+``capture``  1              0            0              bypassed          ``gclk[0]``     every edge
+===========  =============  ===========  =============  ================  ==============  ======================
+
+The sequence in which the test controller moves between modes is given in
+*Oarfish-NSU Integration Notes*, section 4.
+
+===========
+6. Memories
+===========
+
+6.1 Banks
+---------
+
+The eleven macros are listed below with their kit sizes. Each stands behind a
+wrapper (``nsu_sram_128x64``, ``nsu_sram_256x64``, ``nsu_sram_256x32``,
+``nsu_sram_256x128``) that holds the MBIST input mux and the macro and nothing
+else.
+
+==================  ===================  =====  ==============  ===============================  ============================
+Bank                Macro                Count  Size (um)       Word                             Mapping
+==================  ===================  =====  ==============  ===============================  ============================
+Position P0 to P3   ``fakeram7_128x64``  4      16.72 x 21.60   type, x, y, z                    bank id[1:0], addr id[8:2]
+Link L0, L1         ``fakeram_256x64``   2      16.72 x 42.00   present, cell, next, prev,       bank id[0], addr id[8:1]
+                                                                coarse reference
+Cell head H         ``fakeram7_256x32``  1      8.36 x 42.00    head pointer                     address = cell
+List Q0 to Q3       ``fakeram_256x128``  4      16.72 x 84.00   half of a list word              pair id[8], addr id[7:0]
+==================  ===================  =====  ==============  ===============================  ============================
+
+The link bank's address mux for MBIST is one more leg of the link arbiter's
+AND-OR mux, selected by a static mode register, so the link wrapper is built
+without its own BIST address mux and the pointer loop keeps its gate count.
+The kit ships no behavioral model for ``fakeram7_128x64``, so the project
+provides its own models for all four macro types.
+
+The internal word layouts are listed below. Unused bits are written as zero.
+
+=============  ==========================================================================
+Word           Fields (bit ranges)
+=============  ==========================================================================
+Position       x [19:0], y [39:20], z [59:40], type [62:60]
+Link           present [0], cell [8:1], next [18:9], prev [28:19], rx [39:29], ry [50:40],
+               rz [61:51]
+Head           head pointer [9:0]
+List           256 bits as seen on ``lst_rsp_data``, Q0 or Q2 holding [127:0] and Q1 or Q3
+               holding [255:128] (*Oarfish-NSU Interface*, section 4)
+=============  ==========================================================================
+
+A pointer is 10 bits wide. Bit 9 is the null flag and bits 8 to 0 are a
+particle ID, so the null pointer is ``10'h200``. A list word is always read
+and written on both macros of its pair in the same cycle, so no reader sees
+half of an update.
+
+6.2 Initialization sweep
+------------------------
+
+After every core reset the unit writes every head entry to null, every link
+entry to not present and every list word to an empty list with ``overflow``
+clear. The three sweeps run in parallel on their own counters and take 256
+cycles. ``upd_ready``, ``lst_req_ready``, the arrival credits and
+``lst_stable`` stay low until all three have ended. A list request in the
+first cycle after the sweep returns an empty list.
+
+========
+7. Units
+========
+
+The units and their modules are listed below. The cell counts are the first
+estimates at four lanes, used only to size the floorplan, and the first
+synthesis replaces them (section 16).
+
+=======================  ======================================  ====================================================  ============
+Unit                     Module                                  Function                                              Cells (est.)
+=======================  ======================================  ====================================================  ============
+Update front end         ``nsu_update_frontend``                 skid buffer, cell hash, link lookup, drift and        4,500
+                                                                 domain check, position write, dispatch
+Cell-list manager        ``nsu_list_manager``                    delete and insert, read-modify-write of link and      4,000
+                                                                 head entries
+Hazard table             ``nsu_hazard_table``                    eight operations in flight, held neighborhood         1,800
+Link arbiter             ``nsu_link_arbiter``                    grants L0, L1 and H among walkers, manager, MBIST     800
+Dirty set                ``nsu_dirty_set``                       512-bit dirty vector, batch choice by home cell       3,500
+Walkers                  ``nsu_walker`` (4)                      chase one cell list each                              4 x 900
+Candidate buffer         ``nsu_candidate_buffer``                two 32-entry buffers, ``LANES`` read ports            6,000
+Distance lanes           ``nsu_distance_lane`` (``LANES``)       saturating difference, squares, sum, compare          4 x 2,000
+Patcher                  ``nsu_patcher``                         center list, list difference, neighbor edits          6,000
+List port                ``nsu_list_port``                       request queue, arbitration with the patcher,          2,500
+                                                                 response skid buffer
+Router links             ``nsu_router_tx``, ``nsu_router_rx``    credit counters, four-flit arrival buffer             1,500
+AHB slave, registers     ``nsu_ahb_regs``                        fabric registers, snapshot copies, interrupt          3,000
+Crossings                ``nsu_cdc_handshake``, ``nsu_sync``     request and acknowledge handshakes, synchronizers     600
+MBIST                    ``nsu_mbist``                           one March C- sequencer for all eleven macros          3,500
+Test clocking            ``nsu_test_clocks``                     phase counter, group clock gates, fabric clock mux    150
+Wrappers                 ``nsu_clock_gate``, ``nsu_sram_*``      clock gate and macro wrappers
+=======================  ======================================  ====================================================  ============
+
+The link side of the core (front end, manager, hazard table, arbiter, walkers,
+dirty set, router links) is collected in ``nsu_core_link`` and the list side
+(candidate buffer, lanes, patcher, list port) in ``nsu_core_list``. ``LANES``
+is the sizing parameter, from 2 to 4. After the first synthesis it is set to
+the value whose cell count comes nearest 50,000, and ``CAPS`` reports it.
+
+=============================
+8. Operation and throughput
+=============================
+
+8.1 In-cell update
+------------------
+
+An in-cell update costs one link-bank read (the lookup) and one position-bank
+write, both pipelined, so one is accepted every cycle. The front end tests the
+drift against the stored reference (section 10) and marks the particle dirty
+when the test fails. Front-end lookups have priority over the walkers at the
+link arbiter, and the walkers take the other link bank in that cycle.
+
+8.2 Cell move
+-------------
+
+A move deletes the particle from its old cell's list and inserts it at the
+head of the new cell's list. The link-bank accesses are listed below.
+
+======================================  ==============  ================================
+Access                                  Link accesses   Skipped when
+======================================  ==============  ================================
+Front-end lookup of the particle        1               never
+Old previous entry, next rewritten      2               the particle was the old head
+Old next entry, prev rewritten          2               the particle was the old tail
+New cell's head entry, prev rewritten   2               the new cell was empty
+Particle's own entry written            1               never
+======================================  ==============  ================================
+
+A move takes at most eight link accesses and about six at two particles per
+cell. It also reads and writes the new cell's head entry, and writes the old
+cell's head without a read only when the particle was that head, which is about
+2.4 head accesses per move. The manager overlaps the accesses of the up to
+eight moves in the hazard table. At one move every four cycles the two link
+banks are then about 75% busy (six of eight slots) and the head bank about 60%
+(2.4 of four slots), which leaves slots for the walkers.
+
+8.3 Insertion, departure and arrival
+------------------------------------
+
+An insertion writes the particle's link entry as present, with its cell and
+a coarse reference taken from its position, and inserts it at the head of its
+cell's list. The particle is marked dirty. A departure deletes the particle
+from its cell's list, marks its entry not present, sends a departure flit with
+its ID, position and type once a departure credit is held, and hands a
+departure batch to the patcher, which removes the particle from every list
+named in its old list and empties its own list. An arrival from the router
+enters the four-flit arrival buffer and is then handled as an update.
+
+8.4 Rebuild
+-----------
+
+A particle is dirty when its drift test fails, after an insertion or an
+arrival, after a configuration change, and when its list has ``overflow`` set
+and loses a neighbor. The dirty set chooses up to four dirty particles with the
+same home cell as one batch. Once the batch's neighborhood is held and its
+earlier operations have drained (section 9), each center's link entry is read
+again and the centers' current positions are read from the position banks.
+
+Four walkers read the 27 head entries around the home cell from the head bank
+and chase the cell lists through the link banks, at most two link reads per
+cycle. Cells outside the grid are skipped. Each candidate's ID and coarse
+reference go into one of two 32-entry candidate buffers. The walker of the
+home cell writes each center's new coarse reference as it passes the center,
+reusing the link word that it has just read. The lanes test every center
+against every buffered candidate while the walkers fill the other buffer. A
+neighborhood of more than 32 candidates is walked in several chunks, and the
+walk pauses while both buffers are full.
+
+The buffer has ``LANES`` read ports, so every lane tests one pair per cycle
+while a batch is under test, whatever the number of centers. The walk
+delivers at most two candidates per cycle, because of the two link banks and
+the 27 head reads, so the rate over a whole rebuild is lower. A candidate is
+tested against its coarse reference, not its current position. Two centers of
+one batch are tested once, and the result applies to both. A candidate equal
+to the center itself is skipped. An update that reaches a center while its
+batch is held marks the center dirty again.
+
+8.5 Patch
+---------
+
+For each center, the patcher compares the new list with the old one. It
+writes the center's new list and, for every neighbor gained or lost, reads
+that neighbor's list, adds or removes the center and writes it back. The
+patch of one batch completes before the next batch's list reads, so a patch is
+atomic per batch. A departure is a batch with one center and an empty new
+list.
+
+A pair that would give the center's list or the neighbor's list a 28th entry
+is left out of both lists, and both lists set their ``overflow`` bit. Each
+such event adds one to ``OVERFLOWS``. When a list with ``overflow`` set loses
+a neighbor, its particle is marked dirty so that the pairs left out are tested
+again. Because no list holds a pair that the other list lacks, a departure
+removes the particle from every list that holds it (rule H12).
+
+8.6 Configuration change
+------------------------
+
+When the core loads a new configuration (``cfg_changed``), it stops accepting
+updates and arrivals, drains its operations, and hashes every present
+particle again from its stored position. The moves and departures that follow
+complete before any batch starts. Every present particle is then marked dirty,
+so ``lst_stable`` stays low until every list has been rebuilt under the new
+values.
+
+8.7 List port
+-------------
+
+A list request is served in five register stages, shown below, and the
+response leaves four cycles after the request is taken.
+
+=======  =========================================================
+Cycle    Stage
+=======  =========================================================
+0        request registered at the south edge
+1        request registered beside its list pair, pair addressed
+2        both macros of the pair read
+3        256-bit word registered beside the macros
+4        word and ID in the south-edge output registers
+=======  =========================================================
+
+The patcher and the list port share the list banks, and a patch edit of a
+list completes before or after a request's read of it, never between (rule
+H9). Responses leave in request order. The handshake and ordering rules are in
+*Oarfish-NSU Interface*, section 3.4.
+
+8.8 Throughput
+--------------
+
+The throughput figures are listed below. The testbench reports them as
+``FIGURE`` lines. The estimates in the last column come from the access counts
+above and are replaced by the testbench's measured figures.
+
+================================  ===============  ===========================================  ==========
+Figure                            Target           Measured as                                  Estimate
+================================  ===============  ===========================================  ==========
+``incell_update_interval``        at most 1.0      cycles per accepted update, sustained        1.0
+                                                   in-cell stream, random IDs
+``move_update_interval``          at most 4.0      cycles per accepted update, sustained        4.0
+                                                   cell-move stream, random IDs, walks running
+``rebuild_pairs_per_lane_cycle``  1.0              pair tests per lane per cycle while a batch  1.0
+                                                   is under test
+``rebuild_cycles_per_center``     reported         cycles per center over the sustained         14 to 30
+                                                   rebuild run
+================================  ===============  ===========================================  ==========
+
+The first two are goals in the specification's limits.
+
+In ``rebuild_pairs_per_lane_cycle`` only the last cycle of each batch may hold
+fewer than ``LANES`` pairs. The estimate for ``rebuild_cycles_per_center``
+assumes 54 candidates per neighborhood (two particles per cell) and four lanes.
+A batch of four centers is then test-limited at 54 cycles, or about 14 per
+center, and a batch of one center is walk-limited at the 27 head reads and
+about 27 candidate cycles, or about 30 per center.
+
+================
+9. Hazard rules
+================
+
+The rules below order concurrent operations. The hazard table holds eight
+entries. Each entry is an operation in flight with its particle, its old and
+new cell, or the 27-cell neighborhood of a batch under walk. The front end
+stalls when the table is full.
+
+H1
+   Operations that touch one cell complete in arrival order.
+H2
+   An update to a particle with an operation in flight waits until that
+   operation has completed.
+H3
+   A front-end lookup is stale when an operation on the same particle or on
+   its old cell was pending in the table at the time of the lookup, or has
+   written a link or head entry since. The manager uses the prev and next
+   pointers of a lookup only when the lookup is not stale. Otherwise it reads
+   the particle's link entry again, after those operations have written back,
+   and classifies the update again before it uses the result.
+H4
+   When a batch is chosen, its 27-cell neighborhood enters the hazard table.
+   Its walk starts once every earlier operation whose old or new cell lies in
+   the neighborhood has drained.
+H5
+   After the drain of H4, each center's link entry is read again. A center
+   that has changed cell is returned to the dirty set and left out of the
+   batch, and the walk runs for the centers that remain. A batch with no
+   center left ends without a walk.
+H6
+   While a neighborhood is held, a new operation whose old or new cell lies in
+   it waits until the walk has ended, so the walk sees one consistent state of
+   every list in it.
+H7
+   The home-cell walker writes each center's new reference with the link word
+   that it has just read. Rule H6 guarantees that no pointer of that word has
+   changed in between, because the macros have no write mask.
+H8
+   An update that reaches a center while its batch is held is applied after
+   the walk and marks the center dirty again.
+H9
+   The patch of batch n completes before the list reads of batch n+1. A list
+   request and a patch edit of the same list are ordered by the list bank
+   arbiter, and each request returns the list either before or after the
+   edit, never a mix.
+H10
+   After every core reset the configuration is sent to the core again, and
+   no update, arrival or list request is accepted until the core has loaded
+   it and the initialization sweep has ended.
+H11
+   The reset synchronizers are bypassed only in ``shift`` and ``capture``.
+   In ``mbist`` the sequencer leaves reset through the synchronizer on the
+   running core clock, so every sequencer flop leaves reset on one edge.
+H12
+   A pair that would overflow either list is left out of both lists, and
+   both set ``overflow``. A list with ``overflow`` set that loses a neighbor
+   marks its particle dirty.
+H13
+   A configuration load that changes the cell size or the bounds drains the
+   table, hashes every present particle again and completes the resulting
+   moves and departures before any batch starts (section 8.6).
+
+Rules H3, H5, H10, H11, H12 and H13 close cases found in a second review of
+the plan, and *Oarfish-NSU Design Review* lists each case with the test that
+covers it.
+
+=========================
+10. Distance arithmetic
+=========================
+
+10.1 Arithmetic
+---------------
+
+The drift test and the pair test use the same arithmetic. For each axis *a*
+the unit forms the absolute difference of two 20-bit operands, saturates it to
+16 bits and squares it, and sums the three squares into a 34-bit unsigned
+value *D*.
+
+.. math::
+
+   s_a = \min(|p_a - q_a|,\ 65535), \qquad D = s_x^2 + s_y^2 + s_z^2
+
+The coarse reference of a particle is ``r_a = c_a[19:9]`` (11 bits per axis),
+taken at insertion, at arrival and when the particle is a center of a batch.
+Its point is the bin center ``R_a = r_a * 512 + 256``, so the truncation
+error is at most 256 per axis and at most 256 * sqrt(3) = 443.4 as a vector.
+The operands of each test are listed below. The registers are 32 bits wide
+and zero-extended for the compare.
+
+=================================  =======================================  ====================================  ======================
+Test                               *p*                                      *q*                                   Result
+=================================  =======================================  ====================================  ======================
+Drift (front end, every update     new position                             bin center of the stored reference    dirty if
+of a present particle)                                                                                            D > ``DRIFT_LIMIT``
+Pair (lanes)                       center's current position                candidate's bin center                listed if
+                                                                                                                  D <= ``LIST_RADIUS``
+Two centers of one batch           lower ID's current position              higher ID's new bin center            applies to both
+=================================  =======================================  ====================================  ======================
+
+Saturation only makes *D* smaller. It never hides a drift or a pair as long
+as both registers stay below 65535^2 = 4,294,836,225, and software must keep
+them there.
+
+10.2 Register values
+--------------------
+
+The simulation gives a cutoff *c* and a skin *s* in LSBs. Software programs
+the values below, with *t* = 256 * sqrt(3) for the truncation.
+
+.. math::
+
+   \mathtt{DRIFT\_LIMIT} = \lfloor (s/2 - t)^2 \rfloor, \qquad
+   \mathtt{LIST\_RADIUS} = \lceil (c + s + t)^2 \rceil, \qquad
+   2^{\mathtt{CELL\_SHIFT}} \ge \sqrt{\mathtt{LIST\_RADIUS}} + \sqrt{\mathtt{DRIFT\_LIMIT}}
+
+With these values the last condition is ``2^CELL_SHIFT >= c + 1.5 s``. The
+three derivations follow. Let *d* = sqrt(``DRIFT_LIMIT``) and *rho* =
+sqrt(``LIST_RADIUS``).
+
+*Drift limit.* A particle stays clean while ``|p(t) - R| <= d``, where *R* is
+its bin center. *R* lies within *t* of the position *p(b)* at which the
+reference was taken, so a clean particle has moved at most *d + t = s/2* from
+where its list was built. The truncation is therefore taken off the half skin.
+
+*List radius.* Take a pair *i*, *j* that is within the cutoff at time *T*
+while both are clean, and let the last rebuild of *i* at time *b* be the later
+of the two particles' rebuilds, so that *j*'s reference has not changed since.
+Then
+
+.. math::
+
+   |p_i(b) - R_j| \le |p_i(b) - R_i| + |R_i - p_i(T)| + |p_i(T) - p_j(T)| + |p_j(T) - R_j|
+   \le t + d + c + d
+
+so the pair test finds the pair when *rho* >= *c + 2d + t* = *c + s - t*. The
+programmed radius *c + s + t* meets this with a margin of 2 *t* (887 LSB). The
+margin only adds pairs that lie beyond the cutoff, and the force pipelines
+discard those.
+
+*Cell size.* The walk finds *j* only when *j*'s cell is within one cell of
+*i*'s home cell on every axis. Two positions whose cells differ by two along an
+axis are at least one cell edge plus one LSB apart. At the deciding rebuild
+*j* is clean, so ``|p_j(b) - R_j| <= d``, and any pair that passes the test
+has ``|p_i(b) - p_j(b)| <= rho + d`` on every axis. A cell edge of at least
+*rho + d* therefore puts every pair that passes the test inside the walked
+neighborhood, and the list of section 2.2 does not depend on where the cell
+boundaries fall. Clamping the last cell of an axis to ``dim - 1`` only merges
+cells and keeps the rule.
+
+10.3 Example
+------------
+
+A cutoff of 8192 and a skin of 4096 give the values below.
+
+=================  ==============  =====================================
+Value              Result          Note
+=================  ==============  =====================================
+``DRIFT_LIMIT``    2,574,725       d = 1604.6, half skin less 443.4
+``LIST_RADIUS``    162,088,674     rho = 12,731.4
+Cell edge bound    14,336          rho + d = c + 1.5 s
+``CELL_SHIFT``     14              cell edge 16,384
+=================  ==============  =====================================
+
+The testbench keeps every pair at least 1000 LSB away from both thresholds,
+so its expected lists do not depend on the order of rebuilds.
+
+===================
+11. Timing budget
+===================
+
+11.1 Corner and derates
+-----------------------
+
+Setup is timed at SS, 0.63 V, 100 C, in every mode, and hold at SS and FF in
+``func``, ``capture`` and ``shift``. The figures below apply to every path.
+
+=============================  ===========================================
+Item                           Value
+=============================  ===========================================
+Core period                    1,250 ps
+Setup uncertainty              35 ps
+Hold uncertainty               8 ps
+OCV on cells and nets          5%, early and late
+Derate on macros               10% (their Liberty is typical only)
+Macro clock to ``rd_out``      218 ps typical, 240 ps derated
+Macro setup at ``addr_in``     50 ps typical, 55 ps derated
+=============================  ===========================================
+
+11.2 Pointer loop
+-----------------
+
+A next pointer read from a link bank must reach a link bank's ``addr_in`` in
+the same cycle. The budget for the loop is derived below.
+
+==============================================  ==========
+Item                                            ps
+==============================================  ==========
+Period                                          1,250
+Setup uncertainty                               -35
+Macro clock to output, derated                  -240
+Macro address setup, derated                    -55
+OCV on the uncommon launch and capture clocks   about -30
+Left for logic and wire (derated)               about 890
+Left at nominal delay (890 / 1.05)              about 848
+==============================================  ==========
+
+The clock term assumes about 300 ps of insertion delay with 5% early and late
+derates on the branches below the common point. The 848 ps hold at most six
+gate levels of bank select and arbitration among the four walkers and the list
+manager, and the wire between L0 and L1. The select of the arbitration mux may
+depend on the fetched pointer's bank bit and on registered state only, so that
+no decision is computed from the pointer's other bits in the loop. The BIST
+leg is one more input of the same AND-OR mux and adds no level. L0, L1 and H
+face one shared channel, which holds the walkers and the arbiter, to keep the
+wire short.
+
+11.3 List port latency
+----------------------
+
+The four-cycle latency of section 8.7 follows from the distances of the
+floorplan. The list banks stand under the west arm, while the 279 list port
+pins spread along the whole 240 um south edge. After the macro's 240 ps, the
+rest of the cycle cannot carry a 256-bit word to the far pins and also meet
+the 625 ps output delay. The word is therefore registered beside the macros
+(cycle 3), and the south-edge output registers (cycle 4) leave the whole of
+the next cycle for the 256-bit route.
+The request side gets the same treatment (cycles 0 and 1), so that the
+arbitration with the patcher (cycle 1 to 2) is local to the banks.
+
+11.4 Port budgets
+-----------------
+
+The port budgets are the specification's input and output delays, counted from
+the mean clock arrival at the port registers. The share left inside the block
+is the period less the outside delay and the setup uncertainty, as listed
+below.
+
+======================  =============  ==========  =============  ==========
+Ports                   Clock          Period ps   Outside ps     Inside ps
+======================  =============  ==========  =============  ==========
+``upd_*``               ``clk``        1,250       500            715
+``dep_*``, ``arr_*``    ``clk``        1,250       560            655
+``lst_*``               ``clk``        1,250       625            590
+``ahb_*``               ``fab_clk``    2,000       1,000          965
+``scan_in*``            shift clock    5,000       2,000          2,965
+``scan_out*``           shift clock    5,000       2,000          2,965
+======================  =============  ==========  =============  ==========
+
+Every output comes straight from a register and every valid/ready input goes
+into a two-entry skid buffer, so the inside share holds only a register, the
+port buffer and the wire to the pin. The registers on each port group are held
+within 5% of the period or 30 ps of the mean clock arrival, so they are placed
+near their edge and clocked from one branch of the tree. ``scan_in`` and
+``scan_out`` are timed against the shift clock of their chain's group.
+
+=============
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is an L, with the northeast quarter cut out for the
+halo-exchange router. Its size is set by the cell and macro area at a starting
+utilization of 54%, counted as cells and macros over the core area, as shown
+below.
+
+=====================================  ==============
+Item                                   Area um2
+=====================================  ==============
+Standard cells (estimate, 50,000)      6,800
+Four ``fakeram7_128x64``               1,445
+Two ``fakeram_256x64``                 1,404
+One ``fakeram7_256x32``                351
+Four ``fakeram_256x128``               5,618
+Total                                  15,618
+Core at 54%                            28,922
+=====================================  ==============
+
+An L of width W and height H with a quarter notch has an area of 0.75 W H. At
+the required aspect of about 1.5:1, 1.125 H^2 = 28,922 gives H = 160 um and
+W = 240 um. The notch is then 120 um by 80 um, and the core area of
+the L is 28,800 um2, which is 54.2% utilization. These figures rest on the
+cell estimate of section 7. At RTL freeze the outline is recomputed from the
+frozen netlist's cell and macro area (section 16). The die is drawn as a
+rectilinear polygon. Where a tool cannot handle one, a rectangular die with
+placement and routing blockages over the notch stands in, and the run record
+says so.
+
+12.2 Pins
+---------
+
+The pins are placed by edge, as listed below. The edge lengths are those of the
+240 um by 160 um outline.
+
+===========================  =====================================  =====  ==========
+Group                        Edge                                   Pins   Edge um
+===========================  =====================================  =====  ==========
+Integrator ``upd_*``         west                                   74     160
+Departures ``dep_*``         notch, west-facing side (x = 120 um)   74     80
+Arrivals ``arr_*``           notch, south-facing side (y = 80 um)   74     120
+List port ``lst_*``          south                                  279    240
+AHB-Lite ``ahb_*``, ``irq``  north of the west arm                  87     120
+Scan, test, ``scan_phase``   north of the west arm                  39
+Clocks and resets            north, near the inner corner           4
+===========================  =====================================  =====  ==========
+
+The north edge of the west arm carries 130 pins in 120 um, and the south edge
+279 pins in 240 um, both well within the pin pitch of M4 to M7.
+
+12.3 Macro placement
+--------------------
+
+The macros are placed from the data flow, which runs from the west edge to the
+south edge. A 256x128 list bank is 84 um tall, which is more than the 80 um
+strip under the notch, so all four list banks stand along the south edge under
+the west arm, in mirrored pairs. The list port logic sits between them and the
+south pins. The front end and the four position banks, in two columns of two,
+sit along the west edge above the list banks. The link and head banks sit near
+the inner corner of the L, between the front end and the list banks, and face
+one channel that holds the walkers, the arbiter, the candidate buffer and the
+lanes. The router links sit at the notch edges. The AHB registers, crossings,
+MBIST and test clocking sit at the north edge.
+
+Every ``fakeram`` macro has its signal pins on its left edge on M4, and each
+is oriented so that those pins face the logic that uses them. A macro is
+either flush with the core edge or at least 10 um from it, so that no row too
+short for a tap cell is left beside it.
+
+12.4 Routing layers
+-------------------
+
+Signals and clocks are routed on M1 to M7. M8 and M9 carry only the power
+mesh.
+
+===========================
+13. Power grid and IR drop
+===========================
+
+13.1 Grid
+---------
+
+The power grid is built from the layers listed below.
+
+=========  ==========================================================
+Layer      Use
+=========  ==========================================================
+M1, M2     standard-cell rails
+M5, M6     straps, M5 also over each macro's M4 supply pins
+M7         straps
+M8, M9     mesh fed from the bumps
+=========  ==========================================================
+
+VDD and VSS bumps stand on a 50 um grid, alternating, so each rail's bumps are
+about 71 um apart on the diagonal. This is the more severe of the two readings
+of a 50 um pitch. The power sources for sign-off are the M9 strap points under
+each bump's pad, not the whole top straps. The bump assumption is stated for
+the chip in *Oarfish-NSU Integration Notes*, section 2.
+
+13.2 Limit
+----------
+
+The specification limits the static drop to 3% per rail at 1.25 times each
+workload's power. Static drop scales with current, and so with power at a
+fixed supply, so the limit at the power that sign-off computes is 3% / 1.25 =
+2.4%. The limit applies to the two workloads below.
+
+=========================  ==========================================  ============================
+Workload                   Activity                                    Macro power
+=========================  ==========================================  ============================
+Sustained rebuild          testbench's sustained rebuild run           full
+Shift                      50% flop toggle                             one tenth
+=========================  ==========================================  ============================
+
+The 3% is the drop of this level alone, from the bump pads down. The chip's
+package and bump drop come on top of it.
+
+13.3 Macro power
+----------------
+
+The macro powers taken for IR are listed below. They are the figures for an
+access in every cycle, and a tenth of them is taken in shift.
+
+====================  =====  ============  ===========  ==========
+Macro                 Count  mW each       Total mW     Shift mW
+====================  =====  ============  ===========  ==========
+``fakeram_256x128``   4      2.0           8.0          0.8
+``fakeram_256x64``    2      2.0           4.0          0.4
+``fakeram7_128x64``   4      1.2           4.8          0.48
+``fakeram7_256x32``   1      1.2           1.2          0.12
+Total                 11                   18.0         1.8
+====================  =====  ============  ===========  ==========
+
+L0 and L1 run in every cycle of a walk and face one channel, which puts 4 mW
+in about 48 um by 42 um. With the head bank beside them, this is the first
+place to check in the IR map.
+
+========
+14. Test
+========
+
+14.1 Scan chains
+----------------
+
+Every flop is a scan flop except the ones listed below.
+
+======================================  =====  ===================================================
+Flop                                    Count  Reason
+======================================  =====  ===================================================
+Phase counter in ``nsu_test_clocks``    2      must keep counting while the chains shift
+Reset synchronizer stages               4      need an asynchronous reset, which no ASAP7 scan
+                                               flop has
+======================================  =====  ===================================================
+
+There are 16 chains in four regional groups of four chains, with
+``scan_in[4G+3:4G]`` and ``scan_out[4G+3:4G]`` belonging to group G. The first
+cut of the groups follows the RTL: group 0 north (AHB, fabric registers, the
+core side of the crossings, MBIST and test), group 1 west (front end, dirty
+set, router links), group 2 center (list manager, hazard table, arbiter,
+walkers, candidate buffer, lanes) and group 3 south (patcher, list port). A
+chain stays inside its group and is ordered by placement. The group
+boundaries are moved after placement so that no group holds more than 27% of
+the scan flops. No chain ends on a synchronizer's first stage.
+
+14.2 Staggered shift
+--------------------
+
+The chip's test controller supplies only ``clk``, so the block makes its own
+shift clocks. While ``scan_en`` is low the 2-bit phase counter is held at 0.
+While it is high the counter advances on every core edge, and the clock gate of
+group G is enabled only on the edge where the counter equals G. Each group
+therefore shifts at 200 MHz, and the groups are staggered by 1.25 ns, so that
+no core edge clocks more than 27% of the scan flops. The counter is driven out
+on ``scan_phase[1:0]`` so that the test controller can align each group's data
+to its edge. In ``capture`` every gate is enabled on every core edge.
+
+14.3 Lockup latches
+-------------------
+
+The fabric registers belong to group 0. In test mode they are clocked from
+``gclk[0]`` through the fabric clock mux, which gives them a different
+insertion delay from the rest of the group. A lockup latch is placed wherever a
+chain passes between a core-clocked and a fabric-clocked register. Short hops
+between neighboring flops and hops near the group clock boundaries are the
+hold-critical paths in shift at FF.
+
+14.4 MBIST
+----------
+
+``nsu_mbist`` runs March C- on all eleven macros in parallel at 800 MHz, as
+listed below. The 128-word position banks skip the upper half of the 256-word
+sweep.
+
+=========  ============  ==============
+Element    Direction     Operations
+=========  ============  ==============
+M0         either        w0
+M1         up            r0, w1
+M2         up            r1, w0
+M3         down          r0, w1
+M4         down          r1, w0
+M5         either        r0
+=========  ============  ==============
+
+March C- takes 10 operations per word, or 2,560 for a 256-word macro and about
+3.2 us at 800 MHz. Each macro has its own fail bit in ``MBIST_FAIL``. The
+sequence that starts and reads MBIST is in *Oarfish-NSU Integration Notes*,
+section 4.
+
+==================
+15. Verification
+==================
+
+The self-checking testbench is written from this specification and from
+*Oarfish-NSU Interface* by an engineer other than the RTL's author, and its
+scoreboard uses a reference model of the lists, cell lists, dirty set,
+overflow, departures and arrivals. Its sustained rebuild run gives the
+activity for power. The cases that cover the design review are listed in
+*Oarfish-NSU Design Review*.
+
+The project's own scripts cover the scan shift, stagger and MBIST simulations
+on the final netlist, the four-state reset simulation, the SLVT share (at most
+32% of cells), the largest group share (at most 27% of scan flops),
+utilization, and the floorplan and scan targets.
+
+==========================
+16. Figures to be replaced
+==========================
+
+The figures below are estimates that later runs replace.
+
+=================================  ================  ===================================================
+Figure                             Estimate          Replaced by
+=================================  ================  ===================================================
+Cell count per unit (section 7)    50,000 in total   first synthesis
+``LANES``                          4                 the value nearest 50,000 cells after first synthesis
+Cell area                          6,800 um2         first synthesis, then the frozen netlist
+Outline (section 12.1)             240 um x 160 um   the frozen netlist's area at 54%, at RTL freeze
+Clock insertion delay (11.2)       about 300 ps      the first clock tree
+``rebuild_cycles_per_center``      14 to 30          sustained rebuild run
+Static drop                        none yet          sign-off IR on both workloads
+=================================  ================  ===================================================
