@@ -1,0 +1,368 @@
+..
+   =============================================================================
+   interface.rst : ports, registers and ordering of the neighbor-search unit
+   =============================================================================
+
+##########################################
+Oarfish-NSU Interface
+##########################################
+
+==========
+1. Ports
+==========
+
+Every port of ``nsu`` is listed below. The budget is the specification's input
+or output delay outside the block, counted from the mean clock arrival at the
+port registers. Every output is driven from a register, and every valid/ready
+input goes into a two-entry skid buffer, so no port has a combinational path
+to another.
+
+=====================  =====  =====  =================  ========  =====================================================
+Port                   Width  Dir.   Clock              Budget    Meaning
+=====================  =====  =====  =================  ========  =====================================================
+``clk``                1      in                                  core clock, 800 MHz
+``rst_n``              1      in     async                        core reset, active low
+``fab_clk``            1      in                                  fabric clock, 500 MHz, asynchronous to ``clk``
+``fab_rst_n``          1      in     async                        fabric reset, active low
+``upd_valid``          1      in     ``clk``            500 ps    integrator update valid
+``upd_ready``          1      out    ``clk``            500 ps    update taken on this edge if valid
+``upd_data``           72     in     ``clk``            500 ps    update flit (section 2.1)
+``dep_valid``          1      out    ``clk``            560 ps    one departure flit in this cycle
+``dep_data``           72     out    ``clk``            560 ps    departure flit
+``dep_credit``         1      in     ``clk``            560 ps    one credit returned by the router
+``arr_valid``          1      in     ``clk``            560 ps    one arrival flit in this cycle
+``arr_data``           72     in     ``clk``            560 ps    arrival flit
+``arr_credit``         1      out    ``clk``            560 ps    one credit granted to the router
+``lst_req_valid``      1      in     ``clk``            625 ps    list request valid
+``lst_req_ready``      1      out    ``clk``            625 ps    request taken on this edge if valid
+``lst_req_id``         9      in     ``clk``            625 ps    particle whose list is requested
+``lst_rsp_valid``      1      out    ``clk``            625 ps    list response valid
+``lst_rsp_ready``      1      in     ``clk``            625 ps    response taken on this edge if valid
+``lst_rsp_id``         9      out    ``clk``            625 ps    particle of the response
+``lst_rsp_data``       256    out    ``clk``            625 ps    list word (section 2.4)
+``lst_stable``         1      out    ``clk``            625 ps    every list is up to date
+``ahb_hsel``           1      in     ``fab_clk``        1.0 ns    AHB-Lite slave select
+``ahb_haddr``          12     in     ``fab_clk``        1.0 ns    byte address
+``ahb_htrans``         2      in     ``fab_clk``        1.0 ns    transfer type
+``ahb_hwrite``         1      in     ``fab_clk``        1.0 ns    write when high
+``ahb_hsize``          3      in     ``fab_clk``        1.0 ns    transfer size, word only
+``ahb_hwdata``         32     in     ``fab_clk``        1.0 ns    write data
+``ahb_hready``         1      in     ``fab_clk``        1.0 ns    previous transfer complete on the bus
+``ahb_hreadyout``      1      out    ``fab_clk``        1.0 ns    this slave's transfer complete
+``ahb_hrdata``         32     out    ``fab_clk``        1.0 ns    read data
+``ahb_hresp``          1      out    ``fab_clk``        1.0 ns    ERROR when high
+``irq``                1      out    ``fab_clk``        1.0 ns    interrupt, active high level
+``scan_in``            16     in     ``shift_clkG``     2.0 ns    scan data in, bits 4G+3 to 4G for group G
+``scan_out``           16     out    ``shift_clkG``     2.0 ns    scan data out, bits 4G+3 to 4G for group G
+``scan_phase``         2      out    ``clk``                      shift phase, group G shifts on the edge after
+                                                                  ``scan_phase`` = G
+``test_mode``          1      in     static                       1 in every test mode
+``scan_en``            1      in     static                       1 in ``shift`` only
+``mbist_run``          1      in     static                       1 in ``mbist`` only
+``mbist_done``         1      out    ``clk``                      MBIST has finished
+``mbist_fail``         1      out    ``clk``                      MBIST found a fault in some macro
+=====================  =====  =====  =================  ========  =====================================================
+
+``scan_out`` is tied low in the RTL and joined to the chains at scan
+insertion. The test inputs are static within a mode and change only as
+*Oarfish-NSU Integration Notes*, section 4, describes.
+
+====================
+2. Transfers
+====================
+
+2.1 Flit format
+---------------
+
+An update, a departure and an arrival share the 72-bit format below. The
+coordinates are unsigned 20-bit fixed point, in LSBs.
+
+=========  =======  ==================================
+Field      Bits     Meaning
+=========  =======  ==================================
+``id``     8:0      particle ID, 0 to 511
+``x``      28:9     x coordinate
+``y``      48:29    y coordinate
+``z``      68:49    z coordinate
+``type``   71:69    particle type, stored and returned
+=========  =======  ==================================
+
+2.2 Integrator port
+-------------------
+
+An update is taken on a rising ``clk`` edge at which ``upd_valid`` and
+``upd_ready`` are both high. Once ``upd_valid`` is high, it must stay high with
+``upd_data`` unchanged until the update is taken. ``upd_ready`` comes from a
+register and does not depend on ``upd_valid`` in the same cycle. When
+``upd_ready`` is high, one update per cycle is taken. Updates are applied in
+the order in which they are taken. Their classes and effects are given in
+*Oarfish-NSU Specification*, section 2.1.
+
+2.3 Router links
+----------------
+
+Departures and arrivals use the same credit protocol with the flit format
+above. A credit pulse is ``dep_credit`` or ``arr_credit`` high for one cycle and
+stands for one flit of buffer space at the receiver. A flit is
+``dep_valid`` or ``arr_valid`` high for one cycle, so flits may follow each
+other in consecutive cycles. There is no ready signal.
+
+====================  ==================================  ======================================
+Rule                  Departures (unit sends)             Arrivals (router sends)
+====================  ==================================  ======================================
+Credits after reset   zero at the unit                    zero at the router
+Grant                 router pulses ``dep_credit``,       unit pulses ``arr_credit``
+                      at most 4 outstanding
+First grants          by the router's own rule            4 pulses, one per cycle, once 8 cycles
+                                                          have passed since the core release and
+                                                          the sweep and configuration load have
+                                                          ended
+Later grants          one per flit that the router frees  one per flit taken from the four-flit
+                                                          arrival buffer
+Send                  only with a credit held             only with a credit held
+Input timing          a ``dep_credit`` pulse can be used  ``arr_valid`` and ``arr_data`` are
+                      one cycle after it is sampled       registered before the buffer
+====================  ==================================  ======================================
+
+The unit sends departures in the order in which the particles departed. The
+router must never send an arrival without a credit. The unit does not check
+this, and an arrival that finds the buffer full is lost. Arrivals are handled
+in the order received, each as an update (section 5).
+
+2.4 List port
+-------------
+
+A request is taken on a rising edge at which ``lst_req_valid`` and
+``lst_req_ready`` are both high, and a response is taken on a rising edge at
+which ``lst_rsp_valid`` and ``lst_rsp_ready`` are both high. Valid must stay
+high with its data unchanged until taken, on both channels, and neither ready
+depends on the valid of the same cycle.
+
+The response to a request taken on edge *n* is presented (``lst_rsp_valid``
+high) after edge *n* + 4 when the response channel is not stalled and the
+patcher does not hold the list bank pair. Responses are returned in request
+order, each with ``lst_rsp_id`` equal to the request's ``lst_req_id``. While
+``lst_rsp_ready`` is low the queue fills, and ``lst_req_ready`` falls before
+any request could be lost. A request for an absent particle returns an empty
+list.
+
+The list word has the layout below. Bits at or above 6 + 9 * ``count`` are
+zero. The order of neighbors within a list is free, and a list never holds a
+duplicate or the particle itself.
+
+================  ==================  ============================================
+Field             Bits                Meaning
+================  ==================  ============================================
+``count``         4:0                 number of neighbors, 0 to 27
+``overflow``      5                   a pair was left out of this list
+neighbor *k*      6 + 9k +: 9         ID of neighbor *k*, *k* = 0 to ``count`` - 1
+unused            255:249             zero
+================  ==================  ============================================
+
+``lst_stable`` is high when no update, move, insertion, departure, rehash,
+batch or patch is pending and no particle is dirty. A list read while
+``lst_stable`` is high is the list that the specification's rule gives for the
+positions held (*Oarfish-NSU Specification*, section 2.2). Lists read while it
+is low are each whole and consistent but may be out of date.
+
+2.5 AHB-Lite slave
+------------------
+
+The slave decodes ``ahb_haddr[11:0]`` as word registers and answers as listed
+below. A transfer is sampled in its address phase when ``ahb_hsel`` and
+``ahb_hready`` are high. Every response except ERROR is zero-wait.
+
+=====================================================  =========================================================
+Transfer                                               Response
+=====================================================  =========================================================
+IDLE or BUSY                                           OKAY, no effect
+NONSEQ or SEQ, word size, aligned, mapped              OKAY, zero wait. A read returns the register. A write
+                                                       takes effect at the end of its data phase
+Word read of an unmapped address                       OKAY, reads zero
+Word write to an unmapped or read-only address         OKAY, ignored (``IRQ_STATUS`` is write-one-to-clear)
+``ahb_hsize`` other than word, or address not aligned  two-cycle ERROR, no effect
+=====================================================  =========================================================
+
+A read that follows a write to the same register on the next transfer returns
+the written value. ``irq`` is high while any bit of ``IRQ_STATUS`` with its
+``IRQ_ENABLE`` bit set is high, and it comes from a register.
+
+2.6 Test ports
+--------------
+
+``scan_phase`` is 0 while ``scan_en`` is low and counts 0, 1, 2, 3 on
+successive ``clk`` edges while it is high. Group G shifts on the edge at which
+the counter leaves G. ``mbist_done`` rises when the March C- sequence has
+ended on all eleven macros and stays high until reset, and ``mbist_fail`` is
+then the OR of the per-macro fail bits in ``MBIST_FAIL``.
+
+=============
+3. Registers
+=============
+
+The registers are 32-bit words in the fabric domain, listed below. Bits not
+named read zero, and writes to them are ignored.
+
+=========  ================  ======  ============  ===========================================================
+Address    Name              Access  Reset         Fields
+=========  ================  ======  ============  ===========================================================
+0x000      ``ID``            RO      0x4E535501    unit identifier
+0x004      ``STATUS``        RO                    [0] ``lst_stable``, [1] ``core_ready``, [2] ``cfg_pending``,
+                                                   [3] ``mbist_done``, [4] ``mbist_fail``
+0x008      ``IRQ_STATUS``    RW1C    0             [0] overflow, [1] collision
+0x00C      ``IRQ_ENABLE``    RW      0             [1:0] enables of the bits of ``IRQ_STATUS``
+0x010      ``CELL_SHIFT``    RW      14            [4:0] cell edge is 2^``CELL_SHIFT`` LSBs
+0x014      ``LO_X``          RW      0             [19:0] lower bound, inclusive
+0x018      ``LO_Y``          RW      0             [19:0] lower bound, inclusive
+0x01C      ``LO_Z``          RW      0             [19:0] lower bound, inclusive
+0x020      ``HI_X``          RW      0xFFFFF       [19:0] upper bound, exclusive
+0x024      ``HI_Y``          RW      0xFFFFF       [19:0] upper bound, exclusive
+0x028      ``HI_Z``          RW      0xFFFFF       [19:0] upper bound, exclusive
+0x02C      ``DRIFT_LIMIT``   RW      0             [31:0] squared drift limit
+0x030      ``LIST_RADIUS``   RW      0             [31:0] squared list radius
+0x034      ``CAPS``          RO      LANES         [2:0] number of distance lanes
+0x040      ``PARTICLES``     RO      0             [9:0] present particles
+0x044      ``OVERFLOWS``     RO      0             [15:0] list overflow events, saturating
+0x048      ``COLLISIONS``    RO      0             [15:0] arrivals to a present ID, saturating
+0x04C      ``BATCHES``       RO      0             [31:0] batches completed, departures included
+0x050      ``CENTERS``       RO      0             [31:0] centers rebuilt
+0x054      ``PAIR_TESTS``    RO      0             [31:0] pair tests by all lanes
+0x058      ``TEST_CYCLES``   RO      0             [31:0] cycles in which a batch was under test
+0x05C      ``MBIST_FAIL``    RO      0             [10:0] fail bit per macro
+=========  ================  ======  ============  ===========================================================
+
+3.1 Status
+----------
+
+The bits of ``STATUS`` are listed below. Bits 0, 1, 3 and 4 are synchronized
+from the core and lag it by up to three ``fab_clk`` cycles.
+
+=====  ================  ==============================================================
+Bit    Name              Meaning
+=====  ================  ==============================================================
+0      ``lst_stable``    the port signal of the same name
+1      ``core_ready``    the initialization sweep has ended and the configuration is
+                         loaded
+2      ``cfg_pending``   a configuration write has not yet been loaded by the core
+3      ``mbist_done``    the pin of the same name
+4      ``mbist_fail``    the pin of the same name
+=====  ================  ==============================================================
+
+The bits of ``MBIST_FAIL`` name the macros as listed below.
+
+========  ============================
+Bits      Macros
+========  ============================
+3:0       P0 to P3
+5:4       L0, L1
+6         H
+10:7      Q0 to Q3
+========  ============================
+
+3.2 Configuration transfer
+--------------------------
+
+A write to any register from ``CELL_SHIFT`` to ``LIST_RADIUS`` sets
+``cfg_pending``. The fabric then sends the whole configuration, all nine
+registers, to the core in one handshake, with the data held stable while the
+request is high. The core loads its shadow copies only when the handshake
+completes, and ``cfg_pending`` clears once the bundle that holds the last write
+has been loaded. Writes that arrive while a bundle is in flight are sent in the
+next bundle. The fabric also sends the bundle, without a write, whenever the
+core reports that it holds no configuration, which is the case after power-up
+and after every core reset.
+
+Every load starts the sequence of *Oarfish-NSU Specification*, section 8.6, so
+``lst_stable`` falls within a few cycles of the load and stays low until every
+list has been rebuilt under the new values.
+
+3.3 Counters and snapshots
+--------------------------
+
+The counters live in the core and are cleared by the core reset only. The core
+copies them to the fabric through a continuous snapshot handshake, and every
+counter read returns the last snapshot. A snapshot is at most about 16 core
+cycles plus one handshake old, so a read 64 ``fab_clk`` cycles after
+``lst_stable`` has risen returns the final counts. ``OVERFLOWS`` and
+``COLLISIONS`` stop at 0xFFFF. ``PAIR_TESTS`` and ``TEST_CYCLES`` give
+``rebuild_pairs_per_lane_cycle`` as ``PAIR_TESTS / (TEST_CYCLES * CAPS)``.
+
+3.4 Interrupt
+-------------
+
+``IRQ_STATUS`` bit 0 is set when a snapshot shows a new ``OVERFLOWS`` value
+and bit 1 when it shows a new ``COLLISIONS`` value. Writing one to a bit clears
+it, and a set in the same cycle wins over the clear.
+
+==================
+4. Reset at ports
+==================
+
+The state of each port during and after each reset is listed below. A transfer
+whose handshake edge falls while the logic behind the port is in reset is not
+taken. A sender must treat every transfer that it had not seen taken before a
+reset as lost.
+
+========================  ====================================  =====================================  ==========================
+Port                      During core reset                     After core release                     During fabric reset
+========================  ====================================  =====================================  ==========================
+``upd_ready``             low                                   low until sweep and load end           unchanged
+``dep_valid``             low, queued departures dropped        credits zero until the router grants   unchanged
+``arr_credit``            low, buffered arrivals dropped        first pulses as in section 2.3         unchanged
+``lst_req_ready``         low                                   low until sweep and load end           unchanged
+``lst_rsp_valid``         low, queued responses dropped         low until a request is served          unchanged
+``lst_stable``            low                                   low until sweep, load and rebuild      unchanged
+``ahb_hreadyout``         high, slave unchanged                 unchanged                              high
+``ahb_hresp``             OKAY                                  unchanged                              OKAY
+AHB writes                completed in the fabric, loaded       loaded by the resend                   not completed
+                          after the release
+``irq``                   unchanged                             unchanged                              low
+``mbist_done``            low                                   low until MBIST runs                   unchanged
+``scan_phase``            unchanged (driven by ``scan_en``)     unchanged                              unchanged
+========================  ====================================  =====================================  ==========================
+
+The minimum reset lengths and what each reset clears are given in
+*Oarfish-NSU Specification*, section 4. Both ends of a router link are reset
+with ``rst_n`` (*Oarfish-NSU Integration Notes*, section 1).
+
+=====================
+5. Order and outcome
+=====================
+
+Wherever two requests can meet on one particle, cell, list, bank or register,
+the outcome is listed below. Where the table says that the order is free, the
+testbench must accept either order.
+
+================================================  ==============================================================================
+Requests that meet                                Outcome
+================================================  ==============================================================================
+Two updates of one particle                       applied in the order taken. The second waits until the first has completed
+                                                  (rule H2), so the last position taken is the one held.
+An update and an arrival of one ID in one cycle   order free. Each is applied whole, and the collision count follows the order
+                                                  chosen (an arrival counts one if the ID is present when it is applied).
+Arrival to a present ID                           handled as an update of that particle, and ``COLLISIONS`` counts one.
+Operations on one cell                            complete in the order taken (rule H1).
+Update of a center while its batch is held        applied after the walk, and the center is dirty again (rule H8).
+Departure of a particle that is a listed          the departure batch removes it from every list that holds it. The neighbor's
+neighbor                                          list loses it and, if its ``overflow`` is set, the neighbor is dirty.
+Move into or out of a held neighborhood           waits until the walk ends (rule H6).
+Two list requests for one particle                answered in order. Both return the same word unless a patch of that list
+                                                  falls between them.
+List request and a patch of that list             order free. The response is the whole list before or after the edit,
+                                                  never a mix (rule H9).
+List port and patcher on one list bank pair       bank conflicts change only the latency, never the data.
+Front-end lookup and walker on one link bank      the lookup wins, and the walker takes the other bank (no effect on data).
+Pair that would overflow either list              left out of both lists, both ``overflow`` bits set, ``OVERFLOWS`` counts one.
+AHB write of a configuration register during a    the batch in progress finishes under the old values. The new values are then
+rebuild                                           loaded, every particle is hashed again if the cell size or a bound changed,
+                                                  and every particle is rebuilt under the new values.
+AHB write of configuration during a rehash        the rehash in progress completes. The later bundle is then loaded and starts
+                                                  its own sequence, so the lists end under the last values written.
+Two AHB writes of one register                    the later value wins. A bundle already in flight carries the earlier value,
+                                                  and the next bundle carries the later one.
+AHB read of a counter during a rebuild            returns the last snapshot (section 3.3).
+Core reset during any core transfer               the transfer is lost (section 4), and nothing of it reaches the lists.
+Fabric reset during a configuration transfer      the core keeps the shadows that it held before the transfer.
+Core reset during a configuration transfer        the transfer is restarted after the release with the fabric's values.
+Reset against a router flit                       both ends reset together, and flits and credits in flight are dropped.
+================================================  ==============================================================================
