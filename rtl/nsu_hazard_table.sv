@@ -1,0 +1,198 @@
+// =============================================================================
+// nsu_hazard_table.sv : in-flight list operations and the held neighbourhood
+// =============================================================================
+module nsu_hazard_table
+  import nsu_pkg::*;
+#(
+  parameter int Entries = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  // allocation and retirement
+  input  logic                       alloc_valid,
+  input  logic [IdBits-1:0]          alloc_id,
+  input  logic                       alloc_has_old,
+  input  logic                       alloc_has_new,
+  input  logic [CellBits-1:0]        alloc_old,
+  input  logic [CellBits-1:0]        alloc_new,
+  output logic                       alloc_ready,
+  output logic [$clog2(Entries)-1:0] alloc_index,
+  input  logic [Entries-1:0]         retire,
+  output logic [Entries-1:0]         entry_valid,
+  output logic [Entries-1:0]         entry_ready,
+  output logic                       empty,
+  // probes
+  input  logic [IdBits-1:0]          probe_id,
+  output logic                       probe_id_hit,
+  input  logic [IdBits-1:0]          centre_id,
+  output logic                       centre_id_hit,
+  input  logic [CellBits-1:0]        probe_cell_a,
+  output logic                       probe_cell_a_hit,
+  input  logic [CellBits-1:0]        probe_cell_b,
+  output logic                       probe_cell_b_hit,
+  // neighbourhood of the batch under walk
+  input  logic                       hold_start,
+  input  logic [CellBits-1:0]        hold_home,
+  input  logic                       hold_release,
+  output logic                       hold_drained
+);
+
+  localparam int IndexBits = $clog2(Entries);
+
+  // ---- Cell helpers ----------------------------------------------------------
+  function automatic logic axis_near(input logic [2:0] a, input logic [2:0] b);
+    return (a == b) | ({1'b0, a} == {1'b0, b} + 4'd1) | ({1'b0, b} == {1'b0, a} + 4'd1);
+  endfunction
+
+  // Cell c lies in the 27-cell neighbourhood of home h (no wrap at the grid edge)
+  function automatic logic cell_near(input logic [CellBits-1:0] c, input logic [CellBits-1:0] h);
+    return axis_near(c[2:0], h[2:0]) & axis_near(c[5:3], h[5:3]) & axis_near({1'b0, c[7:6]}, {1'b0, h[7:6]});
+  endfunction
+
+  // ---- Entry state -----------------------------------------------------------
+  logic [Entries-1:0]                     valid;
+  logic [Entries-1:0][IdBits-1:0]         id;
+  logic [Entries-1:0]                     has_old;
+  logic [Entries-1:0]                     has_new;
+  logic [Entries-1:0][CellBits-1:0]       old_cell;
+  logic [Entries-1:0][CellBits-1:0]       new_cell;
+  logic [Entries-1:0][Entries-1:0]        wait_on;
+  logic [Entries-1:0]                     wait_batch;
+
+  logic                                   held;
+  logic [CellBits-1:0]                    home;
+  logic [Entries-1:0]                     drain;
+
+  logic [Entries-1:0]                     live;
+  logic [Entries-1:0]                     alloc_conflict;
+  logic [Entries-1:0]                     alloc_onehot;
+  logic                                   alloc_take;
+  logic                                   alloc_near_home;
+  logic                                   alloc_near_start;
+  logic [Entries-1:0]                     near_start;
+
+  assign live        = valid & ~retire;
+  assign entry_valid = valid;
+  assign empty       = ~|valid;
+
+  // ---- Free entry ------------------------------------------------------------
+  always_comb begin
+    alloc_ready = 1'b0;
+    alloc_index = '0;
+    for (int i = Entries - 1; i >= 0; i--) begin
+      if (~valid[i]) begin
+        alloc_ready = 1'b1;
+        alloc_index = IndexBits'(i);
+      end
+    end
+  end
+
+  assign alloc_take   = alloc_valid & alloc_ready;
+  assign alloc_onehot = alloc_take ? (Entries'(1) << alloc_index) : '0;
+
+  // ---- Ordering against older entries ----------------------------------------
+  // An entry waits for every older live entry that shares its old or new cell,
+  // so that operations on one cell complete in arrival order.
+  always_comb begin
+    for (int j = 0; j < Entries; j++) begin
+      alloc_conflict[j] = live[j]
+                        & ((alloc_has_old & has_old[j] & (old_cell[j] == alloc_old))
+                         | (alloc_has_old & has_new[j] & (new_cell[j] == alloc_old))
+                         | (alloc_has_new & has_old[j] & (old_cell[j] == alloc_new))
+                         | (alloc_has_new & has_new[j] & (new_cell[j] == alloc_new)));
+    end
+  end
+
+  assign alloc_near_home  = (alloc_has_old & cell_near(alloc_old, home))
+                          | (alloc_has_new & cell_near(alloc_new, home));
+  assign alloc_near_start = (alloc_has_old & cell_near(alloc_old, hold_home))
+                          | (alloc_has_new & cell_near(alloc_new, hold_home));
+
+  always_comb begin
+    for (int j = 0; j < Entries; j++) begin
+      near_start[j] = (has_old[j] & cell_near(old_cell[j], hold_home))
+                    | (has_new[j] & cell_near(new_cell[j], hold_home));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid      <= '0;
+      id         <= '0;
+      has_old    <= '0;
+      has_new    <= '0;
+      old_cell   <= '0;
+      new_cell   <= '0;
+      wait_on    <= '0;
+      wait_batch <= '0;
+    end else begin
+      for (int i = 0; i < Entries; i++) begin
+        wait_on[i] <= wait_on[i] & ~retire;
+        if (retire[i]) begin
+          valid[i] <= 1'b0;
+        end
+        if (hold_release) begin
+          wait_batch[i] <= 1'b0;
+        end
+        if (alloc_onehot[i]) begin
+          valid[i]      <= 1'b1;
+          id[i]         <= alloc_id;
+          has_old[i]    <= alloc_has_old;
+          has_new[i]    <= alloc_has_new;
+          old_cell[i]   <= alloc_old;
+          new_cell[i]   <= alloc_new;
+          wait_on[i]    <= alloc_conflict;
+          wait_batch[i] <= held & ~hold_release & alloc_near_home;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < Entries; i++) begin
+      entry_ready[i] = valid[i] & ~wait_batch[i] & ~|wait_on[i];
+    end
+  end
+
+  // ---- Held neighbourhood ----------------------------------------------------
+  // The batch drains only the entries that are older than it. An entry placed
+  // in the same cycle as the hold starts counts as older.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held  <= 1'b0;
+      home  <= '0;
+      drain <= '0;
+    end else begin
+      drain <= drain & ~retire;
+      if (hold_start) begin
+        held  <= 1'b1;
+        home  <= hold_home;
+        drain <= (live & near_start) | (alloc_near_start ? alloc_onehot : '0);
+      end else if (hold_release) begin
+        held  <= 1'b0;
+        drain <= '0;
+      end
+    end
+  end
+
+  assign hold_drained = held & ~|drain;
+
+  // ---- Probes ----------------------------------------------------------------
+  always_comb begin
+    probe_id_hit     = 1'b0;
+    centre_id_hit    = 1'b0;
+    probe_cell_a_hit = held & cell_near(probe_cell_a, home);
+    probe_cell_b_hit = held & cell_near(probe_cell_b, home);
+    for (int i = 0; i < Entries; i++) begin
+      probe_id_hit     = probe_id_hit     | (valid[i] & (id[i] == probe_id));
+      centre_id_hit    = centre_id_hit    | (valid[i] & (id[i] == centre_id));
+      probe_cell_a_hit = probe_cell_a_hit
+                       | (valid[i] & has_old[i] & (old_cell[i] == probe_cell_a))
+                       | (valid[i] & has_new[i] & (new_cell[i] == probe_cell_a));
+      probe_cell_b_hit = probe_cell_b_hit
+                       | (valid[i] & has_old[i] & (old_cell[i] == probe_cell_b))
+                       | (valid[i] & has_new[i] & (new_cell[i] == probe_cell_b));
+    end
+  end
+
+endmodule

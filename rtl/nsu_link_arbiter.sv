@@ -1,0 +1,337 @@
+// =============================================================================
+// nsu_link_arbiter.sv : grants the link and head banks
+// =============================================================================
+module nsu_link_arbiter
+  import nsu_pkg::*;
+#(
+  parameter int Walkers = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  output logic                                init_done,
+  // MBIST leg of the link address mux
+  input  logic                                bist_sel,
+  input  logic [7:0]                          bist_link_addr,
+  // front-end lookup
+  input  logic                                fe_req,
+  input  logic [IdBits-1:0]                   fe_id,
+  output logic                                fe_gnt,
+  // list manager
+  input  logic [1:0]                          mreq_valid,
+  input  logic [1:0]                          mreq_we,
+  input  logic [1:0][7:0]                     mreq_addr,
+  input  logic [1:0][63:0]                    mreq_wdata,
+  output logic [1:0]                          mreq_gnt,
+  input  logic [1:0]                          mresv_valid,
+  input  logic [1:0]                          mresv_prev,
+  input  logic [1:0][PtrBits-1:0]             mresv_value,
+  input  logic [1:0][7:0]                     mresv_addr,
+  input  logic                                mhead_valid,
+  input  logic                                mhead_we,
+  input  logic [CellBits-1:0]                 mhead_addr,
+  input  logic [PtrBits-1:0]                  mhead_wdata,
+  output logic                                mhead_gnt,
+  input  logic                                mhead_resv_valid,
+  input  logic [CellBits-1:0]                 mhead_resv_addr,
+  input  logic [PtrBits-1:0]                  mhead_resv_wdata,
+  // walkers
+  input  logic [Walkers-1:0]                  wk_head_req,
+  input  logic [Walkers-1:0][CellBits-1:0]    wk_head_cell,
+  output logic [Walkers-1:0]                  wk_head_gnt,
+  input  logic [Walkers-1:0]                  wk_link_req,
+  input  logic [Walkers-1:0][PtrBits-1:0]     wk_link_ptr,
+  output logic [Walkers-1:0]                  wk_link_gnt,
+  input  logic [Walkers-1:0]                  wk_in_flight,
+  output logic [Walkers-1:0]                  wk_chase_gnt,
+  input  logic                                walk_room,
+  // centre reference writes
+  input  logic                                ref_enable,
+  input  logic [3:0]                          centre_valid,
+  input  logic [3:0][IdBits-1:0]              centre_id,
+  input  logic [3:0][3*RefBits-1:0]           centre_ref,
+  // walker reads returning this cycle
+  output logic [1:0]                          wk_read_valid,
+  output logic [1:0][IdBits-1:0]              wk_read_id,
+  output logic [1:0][3*RefBits-1:0]           wk_read_ref,
+  // batch control
+  input  logic                                bc_link_req,
+  input  logic [IdBits-1:0]                   bc_link_id,
+  output logic                                bc_link_gnt,
+  input  logic                                bc_head_req,
+  input  logic [CellBits-1:0]                 bc_head_cell,
+  output logic                                bc_head_gnt,
+  // memories
+  output logic [1:0]                          link_ce,
+  output logic [1:0]                          link_we,
+  output logic [1:0][7:0]                     link_addr,
+  output logic [1:0][63:0]                    link_wdata,
+  input  logic [1:0][63:0]                    link_rdata,
+  output logic                                head_ce,
+  output logic                                head_we,
+  output logic [CellBits-1:0]                 head_addr,
+  output logic [31:0]                         head_wdata
+);
+
+  localparam int WalkerBits = $clog2(Walkers);
+
+  // ---- Initialization sweep --------------------------------------------------
+  logic       init_active;
+  logic [7:0] init_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_active <= 1'b1;
+      init_addr   <= '0;
+    end else if (init_active) begin
+      init_addr <= init_addr + 8'd1;
+      if (init_addr == 8'hFF) begin
+        init_active <= 1'b0;
+      end
+    end
+  end
+
+  assign init_done = ~init_active;
+
+  // ---- Reads in flight -------------------------------------------------------
+  // Each bank's read data belongs to at most one walker, found from the
+  // walkers' own registered state.
+  logic [1:0]                     owner_valid;
+  logic [1:0][WalkerBits-1:0]     owner;
+  logic [1:0][IdBits-1:0]         read_id;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      owner_valid[k] = 1'b0;
+      owner[k]       = '0;
+      for (int w = 0; w < Walkers; w++) begin
+        if (wk_in_flight[w] & (wk_link_ptr[w][0] == k[0])) begin
+          owner_valid[k] = 1'b1;
+          owner[k]       = WalkerBits'(w);
+        end
+      end
+      read_id[k] = wk_link_ptr[owner[k]][IdBits-1:0];
+    end
+  end
+
+  // ---- Centre reference writes -----------------------------------------------
+  // A centre read by a walker is written back in the next cycle with its new
+  // coarse reference, reusing the word on the bank's read data.
+  logic [1:0]                     ref_write;
+  logic [1:0][3*RefBits-1:0]      ref_value;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      ref_write[k] = 1'b0;
+      ref_value[k] = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (centre_valid[c] & (centre_id[c] == read_id[k])) begin
+          ref_write[k] = ref_enable & owner_valid[k];
+          ref_value[k] = centre_ref[c];
+        end
+      end
+      wk_read_valid[k] = owner_valid[k];
+      wk_read_id[k]    = read_id[k];
+      wk_read_ref[k]   = ref_write[k] ? ref_value[k] : link_rdata[k][61:29];
+    end
+  end
+
+  // ---- Registered-side selection per bank ------------------------------------
+  // Everything in this section comes from flip-flops or static inputs, so it
+  // settles early and stays off the pointer loop.
+  logic [1:0]       fe_wants;
+  logic [1:0]       reserved;
+  logic [1:0]       high_use;
+  logic [1:0]       high_sel;
+  logic [1:0][7:0]  high_addr;
+  logic [1:0]       high_we;
+  logic [1:0][63:0] high_wdata;
+  logic [1:0]       chase_allowed;
+  logic [1:0]       low_walker_valid;
+  logic [1:0][WalkerBits-1:0] low_walker;
+  logic [1:0]       low_bc;
+  logic [1:0]       low_use;
+  logic [1:0][7:0]  low_addr;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fe_wants[b] = fe_req & (fe_id[0] == b[0]);
+      reserved[b] = mresv_valid[b] | ref_write[b];
+      high_use[b] = init_active | reserved[b] | fe_wants[b] | mreq_valid[b];
+      high_sel[b] = ~bist_sel & high_use[b];
+
+      if (init_active) begin
+        high_addr[b]  = init_addr;
+        high_we[b]    = 1'b1;
+        high_wdata[b] = '0;
+      end else if (ref_write[b]) begin
+        high_addr[b]  = read_id[b][8:1];
+        high_we[b]    = 1'b1;
+        high_wdata[b] = {link_rdata[b][63:62], ref_value[b], link_rdata[b][28:0]};
+      end else if (mresv_valid[b]) begin
+        high_addr[b]  = mresv_addr[b];
+        high_we[b]    = 1'b1;
+        high_wdata[b] = mresv_prev[b]
+                      ? {link_rdata[b][63:29], mresv_value[b], link_rdata[b][18:0]}
+                      : {link_rdata[b][63:19], mresv_value[b], link_rdata[b][8:0]};
+      end else if (fe_wants[b]) begin
+        high_addr[b]  = fe_id[8:1];
+        high_we[b]    = 1'b0;
+        high_wdata[b] = mreq_wdata[b];
+      end else begin
+        high_addr[b]  = mreq_addr[b];
+        high_we[b]    = mreq_we[b];
+        high_wdata[b] = mreq_wdata[b];
+      end
+
+      chase_allowed[b] = owner_valid[b] & walk_room & ~bist_sel & ~init_active;
+
+      low_walker_valid[b] = 1'b0;
+      low_walker[b]       = '0;
+      for (int w = Walkers - 1; w >= 0; w--) begin
+        if (wk_link_req[w] & (wk_link_ptr[w][0] == b[0]) & walk_room) begin
+          low_walker_valid[b] = 1'b1;
+          low_walker[b]       = WalkerBits'(w);
+        end
+      end
+      low_bc[b]   = bc_link_req & (bc_link_id[0] == b[0]);
+      low_use[b]  = ~bist_sel & ~init_active & (low_walker_valid[b] | low_bc[b]);
+      low_addr[b] = low_walker_valid[b] ? wk_link_ptr[low_walker[b]][8:1] : bc_link_id[8:1];
+    end
+  end
+
+  assign fe_gnt = fe_req & ~bist_sel & ~init_active & ~reserved[fe_id[0]];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      mreq_gnt[b] = mreq_valid[b] & ~bist_sel & ~init_active & ~reserved[b] & ~fe_wants[b];
+    end
+  end
+
+  // ---- Pointer loop ----------------------------------------------------------
+  // A walker's next pointer goes from a bank's read data to a bank's address in
+  // the same cycle. Only the fetched bank bit and null flag enter the select,
+  // the rest is registered, and the MBIST address is one more AND-OR leg.
+  logic       chase_first;
+  logic [1:0] fetched_bank;
+  logic [1:0] fetched_null;
+  logic [1:0][7:0] fetched_addr;
+  logic [1:0][1:0] chase_req;
+  logic [1:0][1:0] chase_sel;
+  logic [1:0]      low_sel;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      fetched_bank[k] = link_rdata[k][9];
+      fetched_null[k] = link_rdata[k][18];
+      fetched_addr[k] = link_rdata[k][17:10];
+      for (int b = 0; b < 2; b++) begin
+        chase_req[k][b] = chase_allowed[k] & ~fetched_null[k] & (fetched_bank[k] == b[0]);
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      chase_sel[0][b] = chase_req[0][b] & ~high_use[b] & ~(chase_req[1][b] & ~chase_first);
+      chase_sel[1][b] = chase_req[1][b] & ~high_use[b] & ~(chase_req[0][b] & chase_first);
+      low_sel[b]      = low_use[b] & ~high_use[b] & ~chase_req[0][b] & ~chase_req[1][b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      link_addr[b]  = ({8{bist_sel}}        & bist_link_addr)
+                    | ({8{high_sel[b]}}     & high_addr[b])
+                    | ({8{chase_sel[0][b]}} & fetched_addr[0])
+                    | ({8{chase_sel[1][b]}} & fetched_addr[1])
+                    | ({8{low_sel[b]}}      & low_addr[b]);
+      link_ce[b]    = high_sel[b] | chase_sel[0][b] | chase_sel[1][b] | low_sel[b];
+      link_we[b]    = high_sel[b] & high_we[b];
+      link_wdata[b] = high_wdata[b];
+    end
+  end
+
+  // Source 0 wins a tie on even cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_first <= 1'b1;
+    end else begin
+      chase_first <= ~chase_first;
+    end
+  end
+
+  // ---- Walker grants ---------------------------------------------------------
+  always_comb begin
+    for (int w = 0; w < Walkers; w++) begin
+      wk_link_gnt[w]  = 1'b0;
+      wk_chase_gnt[w] = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (low_sel[b] & low_walker_valid[b] & (low_walker[b] == WalkerBits'(w))) begin
+          wk_link_gnt[w] = 1'b1;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (owner_valid[k] & (owner[k] == WalkerBits'(w)) & (chase_sel[k][0] | chase_sel[k][1])) begin
+          wk_chase_gnt[w] = 1'b1;
+        end
+      end
+    end
+    bc_link_gnt = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if (low_sel[b] & ~low_walker_valid[b] & low_bc[b]) begin
+        bc_link_gnt = 1'b1;
+      end
+    end
+  end
+
+  // ---- Head bank -------------------------------------------------------------
+  // Order: sweep, the manager's reserved write, manager, walkers, batch control
+  logic                  head_free;
+  logic                  head_walker_valid;
+  logic [WalkerBits-1:0] head_walker;
+
+  always_comb begin
+    head_walker_valid = 1'b0;
+    head_walker       = '0;
+    for (int w = Walkers - 1; w >= 0; w--) begin
+      if (wk_head_req[w]) begin
+        head_walker_valid = 1'b1;
+        head_walker       = WalkerBits'(w);
+      end
+    end
+    head_free   = ~bist_sel & ~init_active & ~mhead_resv_valid;
+    mhead_gnt   = head_free & mhead_valid;
+    for (int w = 0; w < Walkers; w++) begin
+      wk_head_gnt[w] = head_free & ~mhead_valid & head_walker_valid & (head_walker == WalkerBits'(w));
+    end
+    bc_head_gnt = head_free & ~mhead_valid & ~head_walker_valid & bc_head_req;
+
+    head_wdata = '0;
+    if (init_active) begin
+      head_ce               = 1'b1;
+      head_we               = 1'b1;
+      head_addr             = init_addr;
+      head_wdata[PtrBits-1:0] = NullPtr;
+    end else if (mhead_resv_valid) begin
+      head_ce               = 1'b1;
+      head_we               = 1'b1;
+      head_addr             = mhead_resv_addr;
+      head_wdata[PtrBits-1:0] = mhead_resv_wdata;
+    end else if (mhead_valid) begin
+      head_ce               = 1'b1;
+      head_we               = mhead_we;
+      head_addr             = mhead_addr;
+      head_wdata[PtrBits-1:0] = mhead_wdata;
+    end else if (head_walker_valid) begin
+      head_ce               = 1'b1;
+      head_we               = 1'b0;
+      head_addr             = wk_head_cell[head_walker];
+    end else begin
+      head_ce               = bc_head_req;
+      head_we               = 1'b0;
+      head_addr             = bc_head_cell;
+    end
+    if (bist_sel) begin
+      head_ce = 1'b0;
+      head_we = 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,548 @@
+// =============================================================================
+// nsu_update_frontend.sv : hash, lookup, drift test and dispatch of updates
+// =============================================================================
+module nsu_update_frontend
+  import nsu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  // configuration
+  input  logic [4:0]                   cfg_cell_shift,
+  input  logic [CoordBits-1:0]         cfg_lo_x,
+  input  logic [CoordBits-1:0]         cfg_lo_y,
+  input  logic [CoordBits-1:0]         cfg_lo_z,
+  input  logic [CoordBits-1:0]         cfg_hi_x,
+  input  logic [CoordBits-1:0]         cfg_hi_y,
+  input  logic [CoordBits-1:0]         cfg_hi_z,
+  input  logic [31:0]                  cfg_drift_limit,
+  input  logic                         cfg_changed,
+  // updates and arrivals
+  input  logic                         upd_valid,
+  output logic                         upd_ready,
+  input  logic [FlitBits-1:0]          upd_data,
+  input  logic                         arr_valid,
+  output logic                         arr_ready,
+  input  logic [FlitBits-1:0]          arr_data,
+  // link lookup
+  output logic                         lookup_req,
+  output logic [IdBits-1:0]            lookup_id,
+  input  logic                         lookup_gnt,
+  input  logic [1:0][63:0]             link_rdata,
+  // hazard table
+  output logic [IdBits-1:0]            probe_id,
+  input  logic                         probe_id_hit,
+  output logic [CellBits-1:0]          probe_cell_a,
+  input  logic                         probe_cell_a_hit,
+  output logic [CellBits-1:0]          probe_cell_b,
+  input  logic                         probe_cell_b_hit,
+  input  logic                         table_empty,
+  output logic                         op_valid,
+  input  logic                         op_ready,
+  output logic [IdBits-1:0]            op_id,
+  output logic                         op_has_old,
+  output logic                         op_has_new,
+  output logic [CellBits-1:0]          op_old,
+  output logic [CellBits-1:0]          op_new,
+  output logic [PtrBits-1:0]           op_prev,
+  output logic [PtrBits-1:0]           op_next,
+  output logic [3*RefBits-1:0]         op_ref,
+  output logic                         op_stale,
+  input  logic                         dep_space,
+  // centres of the batch under way
+  input  logic [3:0]                   centre_valid,
+  input  logic [3:0][IdBits-1:0]       centre_id,
+  // departure flits
+  output logic                         dep_valid,
+  input  logic                         dep_ready,
+  output logic [FlitBits-1:0]          dep_flit,
+  // dirty set
+  output logic                         mark_valid,
+  output logic [IdBits-1:0]            mark_id,
+  output logic                         clear_valid,
+  output logic [IdBits-1:0]            clear_id,
+  // position banks
+  output logic [3:0]                   pos_ce,
+  output logic [3:0]                   pos_we,
+  output logic [3:0][6:0]              pos_addr,
+  output logic [3:0][63:0]             pos_wdata,
+  input  logic [3:0][63:0]             pos_rdata,
+  input  logic                         bc_pos_req,
+  input  logic [IdBits-1:0]            bc_pos_id,
+  output logic                         bc_pos_gnt,
+  // rehash after a configuration change
+  input  logic                         batch_idle,
+  output logic                         rehash_busy,
+  output logic                         idle,
+  // status
+  output logic [9:0]                   sts_particles,
+  output logic [15:0]                  sts_collisions
+);
+
+  typedef enum logic [1:0] {
+    SourceUpdate,
+    SourceArrival,
+    SourceRehash
+  } source_t;
+
+  typedef enum logic [1:0] {
+    RehashIdle,
+    RehashDrain,
+    RehashSweep,
+    RehashFinish
+  } rehash_t;
+
+  // ---- Stage registers -------------------------------------------------------
+  logic                      f1_valid;
+  source_t                   f1_source;
+  flit_t                     f1_flit;
+
+  logic                      f2_valid;
+  source_t                   f2_source;
+  flit_t                     f2_flit;
+  logic                      f2_inside;
+  logic [CoordBits-1:0]      f2_dx;
+  logic [CoordBits-1:0]      f2_dy;
+  logic [CoordBits-1:0]      f2_dz;
+
+  logic                      f3_valid;
+  source_t                   f3_source;
+  flit_t                     f3_flit;
+  logic                      f3_inside;
+  logic [CellBits-1:0]       f3_cell;
+  logic                      f3_captured;
+  logic [61:0]               f3_word;
+  logic                      f3_stale;
+
+  logic                      f4_valid;
+  source_t                   f4_source;
+  flit_t                     f4_flit;
+  logic                      f4_inside;
+  logic [CellBits-1:0]       f4_cell;
+  logic                      f4_present;
+  logic [CellBits-1:0]       f4_old;
+  logic [PtrBits-1:0]        f4_prev;
+  logic [PtrBits-1:0]        f4_next;
+  logic [3*RefBits-1:0]      f4_ref;
+  logic                      f4_stale;
+
+  // ---- Stage handshakes ------------------------------------------------------
+  logic f1_free;
+  logic f1_fire;
+  logic f2_free;
+  logic f2_fire;
+  logic f3_free;
+  logic f3_fire;
+  logic f4_free;
+  logic f4_fire;
+  logic f4_ok;
+
+  assign f4_free = ~f4_valid | f4_fire;
+  assign f3_fire = f3_valid & f4_free;
+  assign f3_free = ~f3_valid | f3_fire;
+  assign f2_fire = f2_valid & lookup_req & lookup_gnt;
+  assign f2_free = ~f2_valid | f2_fire;
+  assign f1_fire = f1_valid & f2_free;
+  assign f1_free = ~f1_valid | f1_fire;
+  assign f4_fire = f4_valid & f4_ok;
+
+  // ---- Rehash sweep ----------------------------------------------------------
+  // After a configuration change, new inputs stop, the pipeline and the table
+  // drain, and every particle's stored position is passed through the
+  // pipeline again as a rehash update.
+  rehash_t                   rehash_state;
+  logic [IdBits-1:0]         rehash_count;
+  logic                      rehash_last;
+  logic                      rehash_read;
+  logic                      rehash_inflight;
+  logic [IdBits-1:0]         rehash_inflight_id;
+  logic                      rehash_valid;
+  flit_t                     rehash_flit;
+  logic                      pipe_empty;
+  logic                      drift_empty;
+
+  assign rehash_busy = (rehash_state != RehashIdle);
+  assign pipe_empty  = ~f1_valid & ~f2_valid & ~f3_valid & ~f4_valid & ~rehash_valid & ~rehash_inflight;
+  assign rehash_read = (rehash_state == RehashSweep) & ~rehash_last & ~rehash_inflight & ~rehash_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rehash_state       <= RehashIdle;
+      rehash_count       <= '0;
+      rehash_last        <= 1'b0;
+      rehash_inflight    <= 1'b0;
+      rehash_inflight_id <= '0;
+      rehash_valid       <= 1'b0;
+      rehash_flit        <= '0;
+    end else begin
+      rehash_inflight    <= rehash_read;
+      rehash_inflight_id <= rehash_count;
+      if (rehash_read) begin
+        rehash_count <= rehash_count + IdBits'(1);
+        rehash_last  <= (rehash_count == IdBits'(Particles - 1));
+      end
+      if (rehash_inflight) begin
+        rehash_valid <= 1'b1;
+        rehash_flit  <= {pos_rdata[rehash_inflight_id[1:0]][62:0], rehash_inflight_id};
+      end else if (rehash_valid & f1_free) begin
+        rehash_valid <= 1'b0;
+      end
+
+      if (cfg_changed) begin
+        rehash_state <= RehashDrain;
+        rehash_count <= '0;
+        rehash_last  <= 1'b0;
+      end else begin
+        case (rehash_state)
+          RehashDrain: begin
+            if (pipe_empty & table_empty & batch_idle) begin
+              rehash_state <= RehashSweep;
+            end
+          end
+          RehashSweep: begin
+            if (rehash_last & ~rehash_inflight & ~rehash_valid) begin
+              rehash_state <= RehashFinish;
+            end
+          end
+          RehashFinish: begin
+            if (pipe_empty & drift_empty & table_empty) begin
+              rehash_state <= RehashIdle;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // ---- Input selection -------------------------------------------------------
+  logic prefer_arrival;
+  logic take_update;
+  logic take_arrival;
+
+  always_comb begin
+    take_update  = 1'b0;
+    take_arrival = 1'b0;
+    if (f1_free & ~rehash_valid & ~rehash_busy) begin
+      if (arr_valid & (prefer_arrival | ~upd_valid)) begin
+        take_arrival = 1'b1;
+      end else begin
+        take_update = 1'b1;
+      end
+    end
+  end
+
+  assign upd_ready = take_update;
+  assign arr_ready = take_arrival;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_arrival <= 1'b0;
+      f1_valid       <= 1'b0;
+      f1_source      <= SourceUpdate;
+      f1_flit        <= '0;
+    end else begin
+      if (upd_valid & arr_valid & (take_update | take_arrival)) begin
+        prefer_arrival <= take_update;
+      end
+      if (f1_free) begin
+        f1_valid <= rehash_valid | (take_update & upd_valid) | take_arrival;
+        if (rehash_valid) begin
+          f1_source <= SourceRehash;
+          f1_flit   <= rehash_flit;
+        end else if (take_arrival) begin
+          f1_source <= SourceArrival;
+          f1_flit   <= arr_data;
+        end else begin
+          f1_source <= SourceUpdate;
+          f1_flit   <= upd_data;
+        end
+      end
+    end
+  end
+
+  // ---- F1: domain test and offset --------------------------------------------
+  logic f1_inside;
+
+  assign f1_inside = (f1_flit.x >= cfg_lo_x) & (f1_flit.x < cfg_hi_x)
+                   & (f1_flit.y >= cfg_lo_y) & (f1_flit.y < cfg_hi_y)
+                   & (f1_flit.z >= cfg_lo_z) & (f1_flit.z < cfg_hi_z);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f2_valid  <= 1'b0;
+      f2_source <= SourceUpdate;
+      f2_flit   <= '0;
+      f2_inside <= 1'b0;
+      f2_dx     <= '0;
+      f2_dy     <= '0;
+      f2_dz     <= '0;
+    end else if (f2_free) begin
+      f2_valid  <= f1_valid;
+      f2_source <= f1_source;
+      f2_flit   <= f1_flit;
+      f2_inside <= f1_inside;
+      f2_dx     <= f1_flit.x - cfg_lo_x;
+      f2_dy     <= f1_flit.y - cfg_lo_y;
+      f2_dz     <= f1_flit.z - cfg_lo_z;
+    end
+  end
+
+  // ---- F2: cell index and lookup ---------------------------------------------
+  // A particle that is still ahead in the pipeline or has an operation in the
+  // table waits here, because its link entry is about to change.
+  logic [CoordBits-1:0] shifted_x;
+  logic [CoordBits-1:0] shifted_y;
+  logic [CoordBits-1:0] shifted_z;
+  logic [2:0]           cell_x;
+  logic [2:0]           cell_y;
+  logic [1:0]           cell_z;
+  logic                 same_particle;
+
+  assign shifted_x = f2_dx >> cfg_cell_shift;
+  assign shifted_y = f2_dy >> cfg_cell_shift;
+  assign shifted_z = f2_dz >> cfg_cell_shift;
+  assign cell_x    = (|shifted_x[CoordBits-1:3]) ? 3'd7 : shifted_x[2:0];
+  assign cell_y    = (|shifted_y[CoordBits-1:3]) ? 3'd7 : shifted_y[2:0];
+  assign cell_z    = (|shifted_z[CoordBits-1:2]) ? 2'd3 : shifted_z[1:0];
+
+  assign probe_id      = f2_flit.id;
+  assign same_particle = probe_id_hit
+                       | (f3_valid & (f3_flit.id == f2_flit.id))
+                       | (f4_valid & (f4_flit.id == f2_flit.id));
+  assign lookup_req    = f2_valid & ~same_particle & f3_free;
+  assign lookup_id     = f2_flit.id;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f3_valid    <= 1'b0;
+      f3_source   <= SourceUpdate;
+      f3_flit     <= '0;
+      f3_inside   <= 1'b0;
+      f3_cell     <= '0;
+      f3_captured <= 1'b0;
+      f3_word     <= '0;
+      f3_stale    <= 1'b0;
+    end else if (f3_free) begin
+      f3_valid    <= f2_fire;
+      f3_source   <= f2_source;
+      f3_flit     <= f2_flit;
+      f3_inside   <= f2_inside;
+      f3_cell     <= {cell_z, cell_y, cell_x};
+      f3_captured <= 1'b0;
+      f3_stale    <= 1'b0;
+    end else begin
+      f3_captured <= 1'b1;
+      f3_stale    <= f3_stale | probe_cell_a_hit;
+      if (~f3_captured) begin
+        f3_word <= link_rdata[f3_flit.id[0]][61:0];
+      end
+    end
+  end
+
+  // ---- F3: link entry --------------------------------------------------------
+  // The lookup's pointers are stale if any operation touching the particle's
+  // cell, or the held neighbourhood, was live at any cycle after the read.
+  logic [61:0] f3_entry;
+
+  assign f3_entry     = f3_captured ? f3_word : link_rdata[f3_flit.id[0]][61:0];
+  assign probe_cell_a = f3_entry[8:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f4_valid  <= 1'b0;
+      f4_source <= SourceUpdate;
+      f4_flit   <= '0;
+      f4_inside <= 1'b0;
+      f4_cell    <= '0;
+      f4_present <= 1'b0;
+      f4_old     <= '0;
+      f4_prev    <= '0;
+      f4_next    <= '0;
+      f4_ref     <= '0;
+      f4_stale   <= 1'b0;
+    end else if (f4_free) begin
+      f4_valid  <= f3_fire;
+      f4_source <= f3_source;
+      f4_flit   <= f3_flit;
+      f4_inside <= f3_inside;
+      f4_cell    <= f3_cell;
+      f4_present <= f3_entry[0];
+      f4_old     <= f3_entry[8:1];
+      f4_next    <= f3_entry[18:9];
+      f4_prev    <= f3_entry[28:19];
+      f4_ref     <= f3_entry[61:29];
+      f4_stale   <= f3_stale | probe_cell_a_hit;
+    end else begin
+      f4_stale  <= f4_stale | probe_cell_b_hit;
+    end
+  end
+
+  // ---- F4: classification and dispatch ---------------------------------------
+  logic is_rehash;
+  logic is_arrival;
+  logic present;
+  logic departs;
+  logic inserts;
+  logic moves;
+  logic stays;
+  logic needs_op;
+  logic writes_pos;
+  logic centre_hit;
+
+  assign probe_cell_b = f4_old;
+  assign is_rehash    = (f4_source == SourceRehash);
+  assign is_arrival   = (f4_source == SourceArrival);
+  assign present      = f4_present;
+  assign departs      = present & ~f4_inside;
+  assign inserts      = ~present & f4_inside & ~is_rehash;
+  assign moves        = present & f4_inside & (f4_cell != f4_old);
+  assign stays        = present & f4_inside & (f4_cell == f4_old);
+  assign needs_op     = departs | inserts | moves;
+  assign writes_pos   = (inserts | moves | stays) & ~is_rehash;
+  assign f4_ok        = ~needs_op | (op_ready & (~departs | (dep_ready & dep_space)));
+
+  always_comb begin
+    centre_hit = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      centre_hit = centre_hit | (centre_valid[c] & (centre_id[c] == f4_flit.id));
+    end
+  end
+
+  assign op_valid    = f4_fire & needs_op;
+  assign op_id       = f4_flit.id;
+  assign op_has_old  = present;
+  assign op_has_new  = f4_inside;
+  assign op_old      = f4_old;
+  assign op_new      = f4_cell;
+  assign op_prev     = f4_prev;
+  assign op_next     = f4_next;
+  assign op_ref      = inserts ? {f4_flit.z[19:9], f4_flit.y[19:9], f4_flit.x[19:9]}
+                               : f4_ref;
+  assign op_stale    = f4_stale | probe_cell_b_hit;
+
+  assign dep_valid   = f4_fire & departs;
+  assign dep_flit    = f4_flit;
+  assign clear_valid = f4_fire & departs;
+  assign clear_id    = f4_flit.id;
+
+  // ---- Position banks --------------------------------------------------------
+  // Position writes come first, the rehash sweep next, batch reads last.
+  logic [3:0] pos_write;
+  logic [3:0] pos_rehash;
+  logic [3:0] pos_batch;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pos_write[b]  = f4_fire & writes_pos & (f4_flit.id[1:0] == 2'(b));
+      pos_rehash[b] = rehash_read & (rehash_count[1:0] == 2'(b));
+      pos_batch[b]  = bc_pos_req & (bc_pos_id[1:0] == 2'(b)) & ~pos_write[b] & ~pos_rehash[b];
+      pos_ce[b]     = pos_write[b] | pos_rehash[b] | pos_batch[b];
+      pos_we[b]     = pos_write[b];
+      pos_wdata[b]  = {1'b0, f4_flit[FlitBits-1:IdBits]};
+      if (pos_write[b]) begin
+        pos_addr[b] = f4_flit.id[8:2];
+      end else if (pos_rehash[b]) begin
+        pos_addr[b] = rehash_count[8:2];
+      end else begin
+        pos_addr[b] = bc_pos_id[8:2];
+      end
+    end
+  end
+
+  assign bc_pos_gnt = |pos_batch;
+
+  // ---- Drift test ------------------------------------------------------------
+  // |p - R| per axis, saturated to 16 bits, then three squares, their sum and
+  // the compare, one stage each so that every stage fits the cycle.
+  function automatic logic [15:0] saturated_distance(input logic [CoordBits-1:0] position,
+                                                     input logic [RefBits-1:0]   coarse);
+    logic [CoordBits-1:0] centre;
+    logic [CoordBits-1:0] distance;
+    centre   = ref_centre(coarse);
+    distance = (position >= centre) ? position - centre : centre - position;
+    return (|distance[CoordBits-1:16]) ? 16'hFFFF : distance[15:0];
+  endfunction
+
+  logic                  d5_valid;
+  logic                  d5_force;
+  logic [IdBits-1:0]     d5_id;
+  logic [2:0][15:0]      d5_distance;
+  logic                  d6_valid;
+  logic                  d6_force;
+  logic [IdBits-1:0]     d6_id;
+  logic [2:0][15:0]      d6_high;
+  logic [2:0][15:0]      d6_cross;
+  logic [2:0][15:0]      d6_low;
+  logic                  d7_valid;
+  logic                  d7_force;
+  logic [IdBits-1:0]     d7_id;
+  logic [2:0][31:0]      d7_square;
+  logic [33:0]           d7_sum;
+
+  assign d7_sum      = {2'b0, d7_square[0]} + {2'b0, d7_square[1]} + {2'b0, d7_square[2]};
+  assign drift_empty = ~d5_valid & ~d6_valid & ~d7_valid & ~mark_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d5_valid    <= 1'b0;
+      d5_force    <= 1'b0;
+      d5_id       <= '0;
+      d5_distance <= '0;
+      d6_valid    <= 1'b0;
+      d6_force    <= 1'b0;
+      d6_id       <= '0;
+      d6_high     <= '0;
+      d6_cross    <= '0;
+      d6_low      <= '0;
+      d7_valid    <= 1'b0;
+      d7_force    <= 1'b0;
+      d7_id       <= '0;
+      d7_square   <= '0;
+      mark_valid  <= 1'b0;
+      mark_id     <= '0;
+    end else begin
+      d5_valid       <= f4_fire & (inserts | moves | stays);
+      d5_force       <= inserts | is_arrival | is_rehash | centre_hit;
+      d5_id          <= f4_flit.id;
+      d5_distance[0] <= saturated_distance(f4_flit.x, f4_ref[10:0]);
+      d5_distance[1] <= saturated_distance(f4_flit.y, f4_ref[21:11]);
+      d5_distance[2] <= saturated_distance(f4_flit.z, f4_ref[32:22]);
+
+      d6_valid <= d5_valid;
+      d6_force <= d5_force;
+      d6_id    <= d5_id;
+      for (int a = 0; a < 3; a++) begin
+        d6_high[a]  <= d5_distance[a][15:8] * d5_distance[a][15:8];
+        d6_cross[a] <= d5_distance[a][15:8] * d5_distance[a][7:0];
+        d6_low[a]   <= d5_distance[a][7:0]  * d5_distance[a][7:0];
+      end
+
+      d7_valid <= d6_valid;
+      d7_force <= d6_force;
+      d7_id    <= d6_id;
+      for (int a = 0; a < 3; a++) begin
+        d7_square[a] <= {d6_high[a], 16'b0} + {7'b0, d6_cross[a], 9'b0} + {16'b0, d6_low[a]};
+      end
+
+      mark_valid <= d7_valid & (d7_force | (d7_sum > {2'b0, cfg_drift_limit}));
+      mark_id    <= d7_id;
+    end
+  end
+
+  // ---- Counters --------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sts_particles  <= '0;
+      sts_collisions <= '0;
+    end else if (f4_fire) begin
+      sts_particles <= sts_particles + 10'(inserts) - 10'(departs);
+      if (is_arrival & present & (sts_collisions != 16'hFFFF)) begin
+        sts_collisions <= sts_collisions + 16'd1;
+      end
+    end
+  end
+
+  assign idle = pipe_empty & drift_empty & ~rehash_busy;
+
+endmodule
