@@ -122,9 +122,13 @@ The sequence below runs MBIST.
 3. After at least four ``clk`` cycles, release both resets. The reset
    synchronizers stay in the path in this mode, so the sequencer leaves reset
    on one core edge.
-4. Wait for ``mbist_done``, about 2,600 ``clk`` cycles, then read
-   ``mbist_fail``. The per-macro result is in ``MBIST_FAIL``.
-5. Hold both resets low again before changing ``test_mode`` or
+4. Wait for ``mbist_done``, about 2,570 ``clk`` cycles after the core
+   release, then read ``mbist_fail``.
+5. To find the failing macro, read ``MBIST_FAIL`` over AHB while still in
+   ``mbist``. The fabric registers then run on ``clk``, so the AHB transfers
+   must be driven from ``clk``. The result is lost at the next core reset,
+   which the change of mode requires.
+6. Hold both resets low again before changing ``test_mode`` or
    ``mbist_run``.
 
 4.4 Scan shift and capture

@@ -178,7 +178,8 @@ Transfer                                               Response
 IDLE or BUSY                                           OKAY, no effect
 NONSEQ or SEQ, word size, aligned, mapped              OKAY, zero wait. A read returns the register. A write
                                                        takes effect at the end of its data phase
-Word read of an unmapped address                       OKAY, reads zero
+Word read of an unmapped address (0x038, 0x03C,         OKAY, reads zero
+0x060 and above)
 Word write to an unmapped or read-only address         OKAY, ignored (``IRQ_STATUS`` is write-one-to-clear)
 ``ahb_hsize`` other than word, or address not aligned  two-cycle ERROR, no effect
 =====================================================  =========================================================
@@ -264,13 +265,19 @@ Bits      Macros
 
 A write to any register from ``CELL_SHIFT`` to ``LIST_RADIUS`` sets
 ``cfg_pending``. The fabric then sends the whole configuration, all nine
-registers, to the core in one handshake, with the data held stable while the
-request is high. The core loads its shadow copies only when the handshake
-completes, and ``cfg_pending`` clears once the bundle that holds the last write
-has been loaded. Writes that arrive while a bundle is in flight are sent in the
-next bundle. The fabric also sends the bundle, without a write, whenever the
-core reports that it holds no configuration, which is the case after power-up
-and after every core reset.
+registers, to the core in one four-phase handshake (request, commit, release,
+idle), each phase Gray-coded so that one wire changes at a time. The core
+captures the bundle when it sees the request and loads its shadow copies only
+when it sees the commit, which the fabric sends after the core has
+acknowledged the capture. A write that lands while a request is outstanding
+aborts that transfer, and the bundle is sent again with the new value. A
+fabric reset before the commit leaves the captured data unused, so the core
+loads a whole bundle or nothing. ``cfg_pending`` reads one from the write until
+the bundle that holds it has been loaded.
+
+The fabric also sends the bundle, without a write, whenever the core reports
+that it holds no configuration, which is the case after power-up and after
+every core reset.
 
 Every load starts the sequence of *Oarfish-NSU Specification*, section 8.6, so
 ``lst_stable`` falls within a few cycles of the load and stays low until every
@@ -290,9 +297,12 @@ cycles plus one handshake old, so a read 64 ``fab_clk`` cycles after
 3.4 Interrupt
 -------------
 
-``IRQ_STATUS`` bit 0 is set when a snapshot shows a new ``OVERFLOWS`` value
-and bit 1 when it shows a new ``COLLISIONS`` value. Writing one to a bit clears
-it, and a set in the same cycle wins over the clear.
+``IRQ_STATUS`` bit 0 is set when a snapshot shows an ``OVERFLOWS`` value
+different from the previous snapshot's, and bit 1 likewise for
+``COLLISIONS``. The first snapshot after a fabric reset only sets the values
+compared against. A core reset that clears a non-zero counter therefore also
+sets its bit. Writing one to a bit clears it, and a set in the same cycle wins
+over the clear.
 
 ==================
 4. Reset at ports
@@ -338,11 +348,13 @@ Requests that meet                                Outcome
 ================================================  ==============================================================================
 Two updates of one particle                       applied in the order taken. The second waits until the first has completed
                                                   (rule H2), so the last position taken is the one held.
-An update and an arrival of one ID in one cycle   order free. Each is applied whole, and the collision count follows the order
-                                                  chosen (an arrival counts one if the ID is present when it is applied).
+An update and an arrival of one ID in one cycle   order free. The front end takes them in turn when both wait. Each is applied
+                                                  whole, and an arrival counts a collision if the ID is present when it is
+                                                  applied.
 Arrival to a present ID                           handled as an update of that particle, and ``COLLISIONS`` counts one.
 Operations on one cell                            complete in the order taken (rule H1).
-Update of a center while its batch is held        applied after the walk, and the center is dirty again (rule H8).
+Update of a center while its batch is under way   the center is dirty again (rule H8). An in-cell update is applied at once,
+                                                  a move or departure after the walk.
 Departure of a particle that is a listed          the departure batch removes it from every list that holds it. The neighbor's
 neighbor                                          list loses it and, if its ``overflow`` is set, the neighbor is dirty.
 Move into or out of a held neighborhood           waits until the walk ends (rule H6).
@@ -356,13 +368,14 @@ Pair that would overflow either list              left out of both lists, both `
 AHB write of a configuration register during a    the batch in progress finishes under the old values. The new values are then
 rebuild                                           loaded, every particle is hashed again if the cell size or a bound changed,
                                                   and every particle is rebuilt under the new values.
-AHB write of configuration during a rehash        the rehash in progress completes. The later bundle is then loaded and starts
-                                                  its own sequence, so the lists end under the last values written.
+AHB write of configuration during a rehash        the later bundle is loaded when it arrives, and the rehash starts again from
+                                                  its drain step, so the lists end under the last values written.
 Two AHB writes of one register                    the later value wins. A bundle already in flight carries the earlier value,
                                                   and the next bundle carries the later one.
 AHB read of a counter during a rebuild            returns the last snapshot (section 3.3).
 Core reset during any core transfer               the transfer is lost (section 4), and nothing of it reaches the lists.
-Fabric reset during a configuration transfer      the core keeps the shadows that it held before the transfer.
-Core reset during a configuration transfer        the transfer is restarted after the release with the fabric's values.
+Fabric reset during a configuration transfer      the core loads either the whole bundle in flight, if its commit had been sent,
+                                                  or nothing, and never a mix (section 3.2).
+Core reset during a configuration transfer        the transfer is sent again after the release with the fabric's values.
 Reset against a router flit                       both ends reset together, and flits and credits in flight are dropped.
 ================================================  ==============================================================================

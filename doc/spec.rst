@@ -394,16 +394,18 @@ enters the four-flit arrival buffer and is then handled as an update.
 A particle is dirty when its drift test fails, after an insertion or an
 arrival, after a configuration change, and when its list has ``overflow`` set
 and loses a neighbor. The dirty set chooses up to four dirty particles with the
-same home cell as one batch. Once the batch's neighborhood is held and its
-earlier operations have drained (section 9), each center's link entry is read
-again and the centers' current positions are read from the position banks.
+same home cell as one batch. The centers are collected from the home cell's
+list once the batch's neighborhood is held and its earlier operations have
+drained (section 9), and their current positions are then read from the
+position banks. A center's dirty bit is cleared when its position is read.
 
 Four walkers read the 27 head entries around the home cell from the head bank
 and chase the cell lists through the link banks, at most two link reads per
 cycle. Cells outside the grid are skipped. Each candidate's ID and coarse
 reference go into one of two 32-entry candidate buffers. The walker of the
 home cell writes each center's new coarse reference as it passes the center,
-reusing the link word that it has just read. The lanes test every center
+reusing the link word that it has just read, in the next cycle on the same
+bank. The lanes test every center
 against every buffered candidate while the walkers fill the other buffer. A
 neighborhood of more than 32 candidates is walked in several chunks, and the
 walk pauses while both buffers are full.
@@ -438,9 +440,13 @@ removes the particle from every list that holds it (rule H12).
 ------------------------
 
 When the core loads a new configuration (``cfg_changed``), it stops accepting
-updates and arrivals, drains its operations, and hashes every present
-particle again from its stored position. The moves and departures that follow
-complete before any batch starts. Every present particle is then marked dirty,
+updates and arrivals, waits until the front end, the hazard table and the
+batch in progress are empty, and then passes the stored position of every ID
+through the front end again as a rehash update. A rehash update of a present
+particle moves it or makes it depart as its new cell requires and writes no
+position, and one of an absent ID has no effect. The moves and departures
+complete before any batch starts. A load during a rehash starts the rehash
+again from its drain step. Every present particle is then marked dirty,
 so ``lst_stable`` stays low until every list has been rebuilt under the new
 values.
 
@@ -460,9 +466,12 @@ Cycle    Stage
 4        word and ID in the south-edge output registers
 =======  =========================================================
 
-The patcher and the list port share the list banks, and a patch edit of a
-list completes before or after a request's read of it, never between (rule
-H9). Responses leave in request order. The handshake and ordering rules are in
+The patcher and the list port share the list banks. A patcher write-back
+always takes the pair. Otherwise the patcher and the port take turns on a pair
+that both want in the same cycle. At most four responses are in flight, the
+places of the two response skid buffers, because a word read from the banks
+cannot wait. A patch edit of a list completes before or after a request's read
+of it, never between (rule H9). Responses leave in request order. The handshake and ordering rules are in
 *Oarfish-NSU Interface*, section 3.4.
 
 8.8 Throughput
@@ -499,31 +508,37 @@ about 27 candidate cycles, or about 30 per center.
 ================
 
 The rules below order concurrent operations. The hazard table holds eight
-entries. Each entry is an operation in flight with its particle, its old and
-new cell, or the 27-cell neighborhood of a batch under walk. The front end
-stalls when the table is full.
+operations in flight, each with its particle and its old and new cell, and
+beside them the home cell of the batch whose 27-cell neighborhood is held. The
+front end stalls when the table is full.
 
 H1
    Operations that touch one cell complete in arrival order.
 H2
-   An update to a particle with an operation in flight waits until that
-   operation has completed.
+   An update waits before its lookup while an earlier update of the same
+   particle is still in the front-end pipeline or has an operation in the
+   table.
 H3
-   A front-end lookup is stale when an operation on the same particle or on
-   its old cell was pending in the table at the time of the lookup, or has
-   written a link or head entry since. The manager uses the prev and next
-   pointers of a lookup only when the lookup is not stale. Otherwise it reads
-   the particle's link entry again, after those operations have written back,
-   and classifies the update again before it uses the result.
+   A front-end lookup is stale when, in any cycle from its link read to its
+   dispatch, an operation whose old or new cell is the particle's old cell is
+   in the table, or a held neighborhood contains that cell. The manager uses
+   the prev, next and reference fields of a lookup only when it is not stale.
+   Otherwise it reads the particle's link entry again once the earlier
+   operations on that cell have written back. The class of the update cannot
+   change in between, because rule H2 keeps the particle's own present and
+   cell fields fixed, so only those three fields are taken from the new read.
 H4
-   When a batch is chosen, its 27-cell neighborhood enters the hazard table.
-   Its walk starts once every earlier operation whose old or new cell lies in
-   the neighborhood has drained.
+   A batch starts from a dirty seed particle, whose link entry gives the home
+   cell. The home cell's 27-cell neighborhood is then held in the hazard
+   table, and nothing more happens until every earlier operation whose old or
+   new cell lies in the neighborhood has drained.
 H5
-   After the drain of H4, each center's link entry is read again. A center
-   that has changed cell is returned to the dirty set and left out of the
-   batch, and the walk runs for the centers that remain. A batch with no
-   center left ends without a walk.
+   Only after that drain are the centers collected, by walking the home
+   cell's own list and taking up to four particles that are dirty and have no
+   operation in the table. Every center is therefore in the home cell when its
+   walk starts. A seed that left the home cell before the drain is not found
+   and stays dirty for a later batch, and a batch that finds no center is
+   released without a walk.
 H6
    While a neighborhood is held, a new operation whose old or new cell lies in
    it waits until the walk has ended, so the walk sees one consistent state of
@@ -533,8 +548,10 @@ H7
    that it has just read. Rule H6 guarantees that no pointer of that word has
    changed in between, because the macros have no write mask.
 H8
-   An update that reaches a center while its batch is held is applied after
-   the walk and marks the center dirty again.
+   An update that reaches a center while its batch is under way marks the
+   center dirty again. An in-cell update writes its position at once, because
+   the batch has already read the center's position, and a move or departure
+   waits under rule H6.
 H9
    The patch of batch n completes before the list reads of batch n+1. A list
    request and a patch edit of the same list are ordered by the list bank
@@ -945,8 +962,11 @@ hold-critical paths in shift at FF.
 ----------
 
 ``nsu_mbist`` runs March C- on all eleven macros in parallel at 800 MHz, as
-listed below. The 128-word position banks skip the upper half of the 256-word
-sweep.
+listed below, once per core reset, starting in the first cycle with
+``mbist_run`` high. The 128-word position banks skip the upper half of the
+256-word sweep. Every word is written with all zeros or all ones, and the read
+data is compared in 16-bit slices beside each macro, so that one mismatch bit
+per slice travels to the fail registers.
 
 =========  ============  ==============
 Element    Direction     Operations
@@ -959,8 +979,9 @@ M4         down          r1, w0
 M5         either        r0
 =========  ============  ==============
 
-March C- takes 10 operations per word, or 2,560 for a 256-word macro and about
-3.2 us at 800 MHz. Each macro has its own fail bit in ``MBIST_FAIL``. The
+March C- takes 10 operations per word, one per cycle, or 2,560 cycles for a
+256-word sweep and about 3.2 us at 800 MHz. ``mbist_done`` follows the last
+read by three cycles and stays high until the next core reset. Each macro has its own fail bit in ``MBIST_FAIL``. The
 sequence that starts and reads MBIST is in *Oarfish-NSU Integration Notes*,
 section 4.
 
