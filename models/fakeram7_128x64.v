@@ -1,0 +1,32 @@
+// =============================================================================
+// fakeram7_128x64.v : behavioural model of the 128x64 macro
+// =============================================================================
+module fakeram7_128x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [6:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0] mem [0:127];
+
+  // A write also returns the old word, as the macro does
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
