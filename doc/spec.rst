@@ -429,12 +429,20 @@ patch of one batch completes before the next batch's list reads, so a patch is
 atomic per batch. A departure is a batch with one center and an empty new
 list.
 
-A pair that would give the center's list or the neighbor's list a 28th entry
-is left out of both lists, and both lists set their ``overflow`` bit. Each
-such event adds one to ``OVERFLOWS``. When a list with ``overflow`` set loses
-a neighbor, its particle is marked dirty so that the pairs left out are tested
-again. Because no list holds a pair that the other list lacks, a departure
-removes the particle from every list that holds it (rule H12).
+A hit that is already in the center's old list keeps its place. A new hit
+takes a place only while the center's list, counting every old entry that may
+still be lost in this batch, holds fewer than 27. The neighbor's list then
+takes the center if it has room. A pair that finds either list full is left
+out of both lists, both set their ``overflow`` bit, and ``OVERFLOWS`` counts
+one. The count is per pair left out in each batch, so a pair left out again in
+a later batch counts again. A center's own ``overflow`` bit is worked out
+afresh in each of its batches.
+
+A neighbor whose list has ``overflow`` set and loses the center is marked
+dirty, and so is a center whose list overflowed in this batch and lost a
+neighbor, so that the pairs left out are tested again with the room that the
+loss freed. Because no list holds a pair that the other list lacks, a
+departure removes the particle from every list that holds it (rule H12).
 
 8.6 Configuration change
 ------------------------
