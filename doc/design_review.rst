@@ -15,11 +15,13 @@ case. A second review of the corrected plan found six more cases. Every fault
 below was fixed in the plan before the RTL was written, and
 *Oarfish-NSU Specification* states each fix as a rule.
 
-Each row names the test or run that fails if the fault comes back. The
-testbench runs are named as the testbench selects them (``+test=NAME``), and
-the cases within a run are described until the testbench names them. No run
-has been made yet, so every row is still uncovered in fact, and section 3
-lists the rows whose test is not yet built.
+Each row names the test or run that fails if the fault comes back. A testbench
+run is named as the testbench selects it (``+test=NAME``), followed by the
+case within it. The message model is the protocol model of the cell lists
+(``make model``), whose variants with a fix turned off must find a
+counterexample. No testbench run or model check has been recorded yet, so
+every row is uncovered in fact until the run table shows it, and section 3
+lists the cover that is not built.
 
 ===================
 1. First review
@@ -30,24 +32,24 @@ The faults of the first review are listed below.
 ====  ==============================================  ========  ============================================  ============================================
 No.   Failing case                                    Severity  Fix                                           Test or run
 ====  ==============================================  ========  ============================================  ============================================
-R1    A neighbor of a center moves from a cell that   serious   The batch's 27-cell neighborhood is held in   ``hazards``: moves into and out of a held
-      is not yet walked into the home cell, which is            the hazard table. The walk starts after       neighborhood in every cycle of a walk, lists
-      already walked. The walk never sees it, the               earlier operations on those cells drain, and  checked against the model. Protocol model.
+R1    A neighbor of a center moves from a cell that   serious   The batch's 27-cell neighborhood is held in   ``hazards``, ``case_walk_moves``: moves into
+      is not yet walked into the home cell, which is            the hazard table. The walk starts after       and out of a held neighborhood in every
+      already walked. The walk never sees it, the               earlier operations on those cells drain, and  cycle of a walk. Message model.
       patcher drops the pair, and neither particle              new ones that touch it wait until the walk
       is dirty. The reverse order lists it twice.               ends (H4, H6).
-R2    Cell c2 holds only q. A move of p into c2 is    serious   The manager uses a lookup's pointers only     ``hazards``: back-to-back moves within one
-      taken, then a move of q out. q's lookup                   when no earlier operation in the table        cell in both orders, and chains of eight
-      returns prev null before p's insert rewrites              touched the old cell, and reads the entry     moves through three cells. Protocol model.
+R2    Cell c2 holds only q. A move of p into c2 is    serious   The manager uses a lookup's pointers only     ``hazards``, ``case_cell_order`` and
+      taken, then a move of q out. q's lookup                   when no earlier operation in the table        ``case_move_chains``. Message model.
+      returns prev null before p's insert rewrites              touched the old cell, and reads the entry
       it, so q's delete nulls the head of c2 and p              again otherwise (H3).
       is lost.
-R3    A center's reference is written by a read and   serious   The home-cell walker writes the reference     ``hazards``: a neighbor of a center leaves
-      a whole-word write, since the macros have no              with the word that it has just read, while    the home cell in each cycle around the batch
-      write mask. A move out of the home cell                   the neighborhood is held (H7).                start.
+R3    A center's reference is written by a read and   serious   The home-cell walker writes the reference     ``hazards``, ``case_neighbour_leaves``: the
+      a whole-word write, since the macros have no              with the word that it has just read, while    center's previous or next entry leaves the
+      write mask. A move out of the home cell                   the neighborhood is held (H7).                home cell around the batch start.
       rewrites the center's next between them and is
       undone, which joins two cell lists.
 R4    The head word held a count, so a move took      serious   The head word holds only the head pointer. A  ``moves``: ``move_update_interval`` at most
-      four head-bank accesses. One move every four              move reads and writes the new head, and       4.0 with walks running.
-      cycles filled the single head bank and starved            writes the old head without a read only when
+      four head-bank accesses. One move every four              move reads and writes the new head, and       4.0. The run has no walks yet, so the head
+      cycles filled the single head bank and starved            writes the old head without a read only when  bank is not loaded by walkers.
       the walkers' 27 head reads.                               the particle was that head (about 2.4
                                                                 accesses).
 R5    With two buffer read ports, four lanes tested   serious   The candidate buffer has ``LANES`` read       ``workload``:
@@ -55,36 +57,36 @@ R5    With two buffer read ports, four lanes tested   serious   The candidate bu
       lane), and a rebuild reached about 0.88.                  cycle under test. The walk-limited rate is    ``rebuild_cycles_per_center``.
                                                                 reported beside it, and lookups and walkers
                                                                 take different link banks.
-R6    A 256x128 bank is 84 um tall and the strip      moderate  All four list banks stand under the west      Floorplan target check in CI: every macro
-      under the notch is 80 um, so the list row                 arm, and the position banks sit in two        inside the outline and none in the notch.
-      could not extend east of the inner corner, and            columns of two.
+R6    A 256x128 bank is 84 um tall and the strip      moderate  All four list banks stand under the west      Floorplan target check in CI (every macro
+      under the notch is 80 um, so the list row                 arm, and the position banks sit in two        inside the outline, none in the notch). Not
+      could not extend east of the inner corner, and            columns of two.                               built yet.
       four position banks in one column no longer
       fit the west edge.
 R7    With each rail's bumps 50 um apart and one      moderate  The sources are the strap points under each   Sign-off ``ir`` on the sustained rebuild and
-      source point per bump, 2.7% drop was seen at              bump's pad, with VDD and VSS alternating on   shift workloads, IR maps kept.
+      source point per bump, 2.7% drop was seen at              bump's pad, with VDD and VSS alternating on   shift workloads. Needs a routed database.
       1.6 W/mm2, above the 2.4% limit. L0 and L1 put            the 50 um grid. The link and head banks are
       4 mW in about 48 um by 42 um.                             checked first.
 R8    The shift clocks exist only inside the block,   moderate  The phase counter is driven out on            Shift and stagger simulations on the final
-      and the phase counter's start depends on when             ``scan_phase``, so that the test controller   netlist, data aligned to ``scan_phase``.
-      ``scan_en`` rises, so each group's sample                 aligns each group's data to its edge.
+      and the phase counter's start depends on when             ``scan_phase``, so that the test controller   netlist, data aligned to ``scan_phase``. Not
+      ``scan_en`` rises, so each group's sample                 aligns each group's data to its edge.         built yet.
       could move by 1.25 ns.
-R9    The sweep did not clear the list banks. A       serious   The sweep also writes every list word empty   ``resets``: a list request in the first
-      request in the first cycle after reset                    with ``overflow`` clear, and                  cycle after reset and after the sweep, from
-      returned a random list with ``lst_stable``                ``lst_req_ready`` and ``lst_stable`` stay     a random start. Four-state reset simulation.
-      high, and a reset of the core alone left stale            low until it ends.
-      lists.
-R10   The router released two cycles before the unit  serious   Each receiver starts its credits 8 cycles     ``router``: releases skewed from -3 to +3
-      and pulsed its credits into a counter still in            after its own release, and both ends of a     cycles, then full-rate departures and
-      reset. The unit kept three or fewer credits               link must release within 3 cycles of each     arrivals.
+R9    The sweep did not clear the list banks. A       serious   The sweep also writes every list word empty   ``resets``, ``case_core_reset_traffic``: a
+      request in the first cycle after reset                    with ``overflow`` clear, and                  list request waits from the first cycle
+      returned a random list with ``lst_stable``                ``lst_req_ready`` and ``lst_stable`` stay     after the reset. ``mbist``: functional start
+      high, and a reset of the core alone left stale            low until it ends.                            from the patterns left in the macros. Four-
+      lists.                                                                                                  state reset simulation.
+R10   The router released two cycles before the unit  serious   Each receiver starts its credits 8 cycles     ``router``, ``router_round``: releases
+      and pulsed its credits into a counter still in            after its own release, and both ends of a     skewed from -3 to +3 cycles, then full-rate
+      reset. The unit kept three or fewer credits               link must release within 3 cycles of each     departures and arrivals.
       for good.                                                 other.
 R11   As a scan flop, the phase counter loads scan    serious   The phase counter and the reset synchronizer  Shift and stagger simulations on the final
       data from the first shift edge, so some groups            stages are non-scan. The fabric clock mux is  netlist from an unknown start, every chain
-      never shift. A glitch-free mux's select flop              a static mux selected by ``test_mode``,       flushed.
-      never sees a clock in test mode.                          which changes only while both resets are
+      never shift. A glitch-free mux's select flop              a static mux selected by ``test_mode``,       flushed. Not built yet. ``mbist`` checks
+      never sees a clock in test mode.                          which changes only while both resets are      ``scan_phase`` in RTL.
                                                                 held.
-R12   The host raises the list radius while every     moderate  A write to the cell size, bounds, drift       ``lists``: radius raised with clean lists,
-      list is clean. No batch runs, and                         limit or list radius marks every particle     then lists checked. ``crossing``: fabric
-      ``lst_stable`` stays high over lists that miss            dirty. The core uses shadow copies loaded     reset alone during a batch.
+R12   The host raises the list radius while every     moderate  A write to the cell size, bounds, drift       ``lists``, ``case_radius_change``.
+      list is clean. No batch runs, and                         limit or list radius marks every particle     ``resets``, ``case_fabric_reset_batch``.
+      ``lst_stable`` stays high over lists that miss            dirty. The core uses shadow copies loaded
       pairs. A fabric reset alone also changed the              only by a completed handshake.
       limits under a batch.
 ====  ==============================================  ========  ============================================  ============================================
@@ -99,33 +101,33 @@ corrected plan.
 ====  ==============================================  ========  ============================================  ============================================
 No.   Failing case                                    Severity  Fix                                           Test or run
 ====  ==============================================  ========  ============================================  ============================================
-S1    Cell C holds P then X, and P's move from C to   serious   A lookup is stale when an operation on the    ``hazards``: X's lookup taken while P's move
-      D is in a full table. X's lookup for a move to            same particle or the old cell was pending at  out of the shared cell is in flight, with
-      E reads prev P and stalls. P's move completes             the lookup or has written since, and a stale  the table full. Protocol model with the
-      and leaves the table, so the old rule lets X              lookup is repeated before use (H3).           stale rule off must fail.
+S1    Cell C holds P then X, and P's move from C to   serious   A lookup is stale when an operation on the    ``hazards``, ``case_stale_lookup``. Message
+      D is in a full table. X's lookup for a move to            same particle or the old cell was pending at  model with the stale rule off
+      E reads prev P and stalls. P's move completes             the lookup or has written since, and a stale  (``FIXED_LOOKUP``) must fail.
+      and leaves the table, so the old rule lets X              lookup is repeated before use (H3).
       use its stale prev. Q and all behind it vanish
       from the list of D.
-S2    Center X's move from cell 5 to 6 is in the      serious   After the drain each center's link entry is   ``hazards``: a center's move into the next
-      table when its batch for home cell 5 is                   read again. A center that changed cell        cell is in flight when its batch is chosen,
-      chosen. The walk waits, then covers cells 4 to            returns to the dirty set, and the walk        with a partner two cells away. Protocol
-      6 and misses Y in cell 7, and X's reference is            serves the rest (H5).                         model with the re-read off must fail.
+S2    Center X's move from cell 5 to 6 is in the      serious   After the drain each center's link entry is   ``hazards``, ``case_centre_moves``. Message
+      table when its batch for home cell 5 is                   read again. A center that changed cell        model with ``CENTRE_REREAD`` off must fail.
+      chosen. The walk waits, then covers cells 4 to            returns to the dirty set, and the walk
+      6 and misses Y in cell 7, and X's reference is            serves the rest (H5).
       never rewritten.
-S3    The cell size is doubled with the list radius   serious   A new cell size or bound drains the table,    ``lists``: cell size and bounds changed
-      raised. Every particle is dirty but stays in              hashes every present particle again and       under a settled workload, lists checked, and
-      its old cell, so a pair two old cells apart is            completes the moves and departures before     particles left outside the new bounds
-      never walked. Particles outside new bounds                any batch (H13).                              depart.
+S3    The cell size is doubled with the list radius   serious   A new cell size or bound drains the table,    ``lists``, ``case_cell_size``. ``crossing``,
+      raised. Every particle is dirty but stays in              hashes every present particle again and       ``crossing_round``: a bound change moves a
+      its old cell, so a pair two old cells apart is            completes the moves and departures before     particle outside, which must depart.
+      never walked. Particles outside new bounds                any batch (H13).
       never depart.
-S4    ``rst_n`` alone clears the core's shadows and   serious   The fabric sends the configuration again      ``resets``: core reset alone after a
-      nothing reloads them. The core runs on reset              whenever the core holds none, and no port     programmed configuration, lists checked
-      values while AHB reads back the programmed                accepts until it is loaded (H10).             against the programmed values.
-      ones.
-S5    In ``mbist`` the bypassed synchronizers let     serious   The synchronizers are bypassed only in        ``mbist`` run, and sign-off timing of the
-      the ``rst_n`` pin release the sequencer's                 ``shift`` and ``capture``. In ``mbist`` the   synchronizer outputs in ``mbist``.
-      flops on different edges at 800 MHz, so MBIST             release is synchronized on the running core
-      can skip operations or fail falsely.                      clock (H11).
-S6    I has 27 neighbors and J gains I, so only J     moderate  An overflowing pair is left out of both       ``lists``: a particle with 28 candidates
-      lists I. I departs and the patcher cleans only            lists and both set ``overflow``. A list with  departs, then every list is checked.
-      the lists that I names, so J keeps a departed             ``overflow`` set that loses a neighbor marks  Overflow counted once per event.
+S4    ``rst_n`` alone clears the core's shadows and   serious   The fabric sends the configuration again      ``crossing``, ``crossing_round``: resets cut
+      nothing reloads them. The core runs on reset              whenever the core holds none, and no port     a configuration write at each offset, and
+      values while AHB reads back the programmed                accepts until it is loaded (H10).             lists are checked against the programmed
+      ones.                                                                                                   radius.
+S5    In ``mbist`` the bypassed synchronizers let     serious   The synchronizers are bypassed only in        ``mbist`` run. Sign-off timing of the
+      the ``rst_n`` pin release the sequencer's                 ``shift`` and ``capture``. In ``mbist`` the   synchronizer outputs in ``mbist``, since a
+      flops on different edges at 800 MHz, so MBIST             release is synchronized on the running core   zero-delay simulation cannot show the
+      can skip operations or fail falsely.                      clock (H11).                                  spread.
+S6    I has 27 neighbors and J gains I, so only J     moderate  An overflowing pair is left out of both       ``lists``, ``case_overflow``: a 29th
+      lists I. I departs and the patcher cleans only            lists and both set ``overflow``. A list with  particle overflows 28 full lists and
+      the lists that I names, so J keeps a departed             ``overflow`` set that loses a neighbor marks  departs, then every list is checked.
       ID, which a reused ID turns into a false                  its particle dirty (H12).
       neighbor.
 ====  ==============================================  ========  ============================================  ============================================
@@ -136,11 +138,15 @@ S6    I has 27 neighbors and J gains I, so only J     moderate  An overflowing p
 
 The cover that is not yet in place is listed below.
 
-======================================  ======================================================================
-Row                                     State
-======================================  ======================================================================
-Every row                               no testbench run has been made on the RTL yet
-R6, R7                                  need a placed and a routed database
-R8, R11                                 need the scan netlist and the project's shift and stagger scripts
-S5                                      needs the ``mbist`` SDC and a sign-off timing run
-======================================  ======================================================================
+============  ================================================================
+Rows          State
+============  ================================================================
+Every row     no testbench run or model check recorded yet
+R4            the ``moves`` run has no walks, so walker head reads are not
+              loaded against moves
+R6            the floorplan target check is not built
+R7            needs a routed database and the IR run
+R8, R11       need the scan netlist and the project's shift and stagger
+              scripts
+S5            needs the ``mbist`` SDC and a sign-off timing run
+============  ================================================================
