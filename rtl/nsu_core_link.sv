@@ -255,6 +255,8 @@ module nsu_core_link
   logic [CellBits-1:0]        hold_home;
   logic                       hold_release;
   logic                       hold_drained;
+  logic                       cell_walked_valid;
+  logic [4:0]                 cell_walked_offset;
   logic                       depq_valid;
   logic                       depq_ready;
   logic [IdBits-1:0]          depq_id;
@@ -303,8 +305,10 @@ module nsu_core_link
     .probe_cell_b_hit (probe_cell_b_hit),
     .hold_start       (hold_start),
     .hold_home        (hold_home),
-    .hold_release     (hold_release),
-    .hold_drained     (hold_drained)
+    .hold_release       (hold_release),
+    .hold_drained       (hold_drained),
+    .cell_walked_valid  (cell_walked_valid),
+    .cell_walked_offset (cell_walked_offset)
   );
 
   nsu_list_manager #(
@@ -484,6 +488,8 @@ module nsu_core_link
     .read_id    (wk_read_id),
     .read_ref   (wk_read_ref),
     .walk_room  (walk_room),
+    .cell_walked_valid  (cell_walked_valid),
+    .cell_walked_offset (cell_walked_offset),
     .cand_valid (cand_valid),
     .cand_ready (cand_ready),
     .cand_id    (cand_id),

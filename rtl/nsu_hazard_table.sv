@@ -34,7 +34,9 @@ module nsu_hazard_table
   input  logic                       hold_start,
   input  logic [CellBits-1:0]        hold_home,
   input  logic                       hold_release,
-  output logic                       hold_drained
+  output logic                       hold_drained,
+  input  logic                       cell_walked_valid,
+  input  logic [4:0]                 cell_walked_offset
 );
 
   localparam int IndexBits = $clog2(Entries);
@@ -47,6 +49,19 @@ module nsu_hazard_table
   // Cell c lies in the 27-cell neighbourhood of home h (no wrap at the grid edge)
   function automatic logic cell_near(input logic [CellBits-1:0] c, input logic [CellBits-1:0] h);
     return axis_near(c[2:0], h[2:0]) & axis_near(c[5:3], h[5:3]) & axis_near({1'b0, c[7:6]}, {1'b0, h[7:6]});
+  endfunction
+
+  // Position of a neighbourhood cell in walk order, 9 dz + 3 dy + dx with
+  // offsets from 0 to 2. Only the low two bits of each axis are needed once
+  // the cell is known to lie in the neighbourhood.
+  function automatic logic [4:0] cell_offset(input logic [5:0] c_low, input logic [5:0] h_low);
+    logic [1:0] dx;
+    logic [1:0] dy;
+    logic [1:0] dz;
+    dx = c_low[1:0] - h_low[1:0] + 2'd1;
+    dy = c_low[3:2] - h_low[3:2] + 2'd1;
+    dz = c_low[5:4] - h_low[5:4] + 2'd1;
+    return 5'(dz) * 5'd9 + 5'(dy) * 5'd3 + 5'(dx);
   endfunction
 
   // ---- Entry state -----------------------------------------------------------
@@ -62,6 +77,9 @@ module nsu_hazard_table
   logic                                   held;
   logic [CellBits-1:0]                    home;
   logic [Entries-1:0]                     drain;
+  logic [26:0]                            walked;
+  logic [Entries-1:0]                     walk_passed;
+  logic [5:0]                             home_low;
 
   logic [Entries-1:0]                     live;
   logic [Entries-1:0]                     alloc_conflict;
@@ -131,7 +149,7 @@ module nsu_hazard_table
         if (retire[i]) begin
           valid[i] <= 1'b0;
         end
-        if (hold_release) begin
+        if (hold_release | walk_passed[i]) begin
           wait_batch[i] <= 1'b0;
         end
         if (alloc_onehot[i]) begin
@@ -154,23 +172,41 @@ module nsu_hazard_table
     end
   end
 
+  // ---- Walked cells ----------------------------------------------------------
+  // A waiting entry may go once every one of its cells inside the
+  // neighbourhood has been walked. A particle that then moves between walked
+  // cells, or out of the neighbourhood, has been seen exactly once.
+  assign home_low = {home[7:6], home[4:3], home[1:0]};
+
+  always_comb begin
+    for (int i = 0; i < Entries; i++) begin
+      walk_passed[i] = (~has_old[i] | ~cell_near(old_cell[i], home) | walked[cell_offset({old_cell[i][7:6], old_cell[i][4:3], old_cell[i][1:0]}, home_low)])
+                     & (~has_new[i] | ~cell_near(new_cell[i], home) | walked[cell_offset({new_cell[i][7:6], new_cell[i][4:3], new_cell[i][1:0]}, home_low)]);
+    end
+  end
+
   // ---- Held neighbourhood ----------------------------------------------------
   // The batch drains only the entries that are older than it. An entry placed
   // in the same cycle as the hold starts counts as older.
   always_ff @(posedge clk) begin
     if (rst) begin
-      held  <= 1'b0;
-      home  <= '0;
-      drain <= '0;
+      held   <= 1'b0;
+      home   <= '0;
+      drain  <= '0;
+      walked <= '0;
     end else begin
       drain <= drain & ~retire;
+      if (cell_walked_valid) begin
+        walked[cell_walked_offset] <= 1'b1;
+      end
       if (hold_start) begin
-        held  <= 1'b1;
-        home  <= hold_home;
-        drain <= (live & near_start) | (alloc_near_start ? alloc_onehot : '0);
+        held   <= 1'b1;
+        home   <= hold_home;
+        drain  <= (live & near_start) | (alloc_near_start ? alloc_onehot : '0);
+        walked <= '0;
       end else if (hold_release) begin
-        held  <= 1'b0;
-        drain <= '0;
+        held   <= 1'b0;
+        drain  <= '0;
       end
     end
   end

@@ -139,6 +139,7 @@ module nsu_link_arbiter
   // Everything in this section comes from flip-flops or static inputs, so it
   // settles early and stays off the pointer loop.
   logic [1:0]       fe_wants;
+  logic [1:0]       bc_wants;
   logic [1:0]       reserved;
   logic [1:0]       high_use;
   logic [1:0]       high_sel;
@@ -148,15 +149,15 @@ module nsu_link_arbiter
   logic [1:0]       chase_allowed;
   logic [1:0]       low_walker_valid;
   logic [1:0][WalkerBits-1:0] low_walker;
-  logic [1:0]       low_bc;
   logic [1:0]       low_use;
   logic [1:0][7:0]  low_addr;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       fe_wants[b] = fe_req & (fe_id[0] == b[0]);
+      bc_wants[b] = bc_link_req & (bc_link_id[0] == b[0]);
       reserved[b] = mresv_valid[b] | ref_write[b];
-      high_use[b] = init_active | reserved[b] | fe_wants[b] | mreq_valid[b];
+      high_use[b] = init_active | reserved[b] | fe_wants[b] | bc_wants[b] | mreq_valid[b];
       high_sel[b] = ~bist_sel & high_use[b];
 
       if (init_active) begin
@@ -177,6 +178,10 @@ module nsu_link_arbiter
         high_addr[b]  = fe_id[8:1];
         high_we[b]    = 1'b0;
         high_wdata[b] = mreq_wdata[b];
+      end else if (bc_wants[b]) begin
+        high_addr[b]  = bc_link_id[8:1];
+        high_we[b]    = 1'b0;
+        high_wdata[b] = mreq_wdata[b];
       end else begin
         high_addr[b]  = mreq_addr[b];
         high_we[b]    = mreq_we[b];
@@ -193,9 +198,8 @@ module nsu_link_arbiter
           low_walker[b]       = WalkerBits'(w);
         end
       end
-      low_bc[b]   = bc_link_req & (bc_link_id[0] == b[0]);
-      low_use[b]  = ~bist_sel & ~init_active & (low_walker_valid[b] | low_bc[b]);
-      low_addr[b] = low_walker_valid[b] ? wk_link_ptr[low_walker[b]][8:1] : bc_link_id[8:1];
+      low_use[b]  = ~bist_sel & ~init_active & low_walker_valid[b];
+      low_addr[b] = wk_link_ptr[low_walker[b]][8:1];
     end
   end
 
@@ -203,9 +207,11 @@ module nsu_link_arbiter
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      mreq_gnt[b] = mreq_valid[b] & ~bist_sel & ~init_active & ~reserved[b] & ~fe_wants[b];
+      mreq_gnt[b] = mreq_valid[b] & ~bist_sel & ~init_active & ~reserved[b] & ~fe_wants[b] & ~bc_wants[b];
     end
   end
+
+  assign bc_link_gnt = bc_link_req & ~bist_sel & ~init_active & ~reserved[bc_link_id[0]] & ~fe_wants[bc_link_id[0]];
 
   // ---- Pointer loop ----------------------------------------------------------
   // A walker's next pointer goes from a bank's read data to a bank's address in
@@ -273,16 +279,10 @@ module nsu_link_arbiter
         end
       end
     end
-    bc_link_gnt = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      if (low_sel[b] & ~low_walker_valid[b] & low_bc[b]) begin
-        bc_link_gnt = 1'b1;
-      end
-    end
   end
 
   // ---- Head bank -------------------------------------------------------------
-  // Order: sweep, the manager's reserved write, manager, walkers, batch control
+  // Order: sweep, the manager's reserved write, batch control, manager, walkers
   logic                  head_free;
   logic                  head_walker_valid;
   logic [WalkerBits-1:0] head_walker;
@@ -297,11 +297,11 @@ module nsu_link_arbiter
       end
     end
     head_free   = ~bist_sel & ~init_active & ~mhead_resv_valid;
-    mhead_gnt   = head_free & mhead_valid;
+    bc_head_gnt = head_free & bc_head_req;
+    mhead_gnt   = head_free & ~bc_head_req & mhead_valid;
     for (int w = 0; w < Walkers; w++) begin
-      wk_head_gnt[w] = head_free & ~mhead_valid & head_walker_valid & (head_walker == WalkerBits'(w));
+      wk_head_gnt[w] = head_free & ~bc_head_req & ~mhead_valid & head_walker_valid & (head_walker == WalkerBits'(w));
     end
-    bc_head_gnt = head_free & ~mhead_valid & ~head_walker_valid & bc_head_req;
 
     head_wdata = '0;
     if (init_active) begin
@@ -314,19 +314,19 @@ module nsu_link_arbiter
       head_we               = 1'b1;
       head_addr             = mhead_resv_addr;
       head_wdata[PtrBits-1:0] = mhead_resv_wdata;
+    end else if (bc_head_req) begin
+      head_ce               = 1'b1;
+      head_we               = 1'b0;
+      head_addr             = bc_head_cell;
     end else if (mhead_valid) begin
       head_ce               = 1'b1;
       head_we               = mhead_we;
       head_addr             = mhead_addr;
       head_wdata[PtrBits-1:0] = mhead_wdata;
-    end else if (head_walker_valid) begin
-      head_ce               = 1'b1;
+    end else begin
+      head_ce               = head_walker_valid;
       head_we               = 1'b0;
       head_addr             = wk_head_cell[head_walker];
-    end else begin
-      head_ce               = bc_head_req;
-      head_we               = 1'b0;
-      head_addr             = bc_head_cell;
     end
     if (bist_sel) begin
       head_ce = 1'b0;

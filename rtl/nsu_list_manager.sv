@@ -271,9 +271,38 @@ module nsu_list_manager
 
   assign alloc_onehot = alloc_valid ? (Entries'(1) << alloc_index) : '0;
 
+  // An entry retires in the cycle of its last write, so a younger entry on
+  // the same cells can be chosen in the next cycle.
+  link_steps_t [Entries-1:0] link_clearing;
+  logic [Entries-1:0][1:0]   head_clearing;
+  logic [Entries-1:0]        step_added;
+
   always_comb begin
+    link_clearing = '0;
+    head_clearing = '0;
+    step_added    = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (lresv_valid[b]) begin
+        link_clearing[lresv_entry[b]][lresv_step[b]] = 1'b1;
+      end
+      if (lreq_valid[b] & lreq_gnt[b] & lreq_we[b]) begin
+        link_clearing[lreq_entry[b]][StepOwn] = 1'b1;
+      end
+      if (capture_valid[b]) begin
+        step_added[capture_entry[b]] = 1'b1;
+      end
+    end
+    if (hreq_valid & hreq_gnt & ~hreq_step) begin
+      head_clearing[hreq_entry][StepOldHead] = 1'b1;
+    end
+    if (hresv_valid) begin
+      head_clearing[hresv_entry][StepNewHead] = 1'b1;
+      step_added[hresv_entry] = ~ptr_is_null(head_rdata);
+    end
     for (int i = 0; i < Entries; i++) begin
-      done[i]      = entry_valid[i] & ~|link_pending[i] & ~|head_pending[i];
+      done[i]      = entry_valid[i] & ~step_added[i]
+                   & ~|(link_pending[i] & ~link_clearing[i])
+                   & ~|(head_pending[i] & ~head_clearing[i]);
       departing[i] = has_old[i] & ~has_new[i];
     end
   end

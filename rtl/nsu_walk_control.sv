@@ -20,6 +20,8 @@ module nsu_walk_control
   input  logic [1:0][IdBits-1:0]             read_id,
   input  logic [1:0][3*RefBits-1:0]          read_ref,
   output logic                               walk_room,
+  output logic                               cell_walked_valid,
+  output logic [4:0]                         cell_walked_offset,
   // candidates to the list side
   output logic [1:0]                         cand_valid,
   input  logic                               cand_ready,
@@ -100,6 +102,44 @@ module nsu_walk_control
     end
   end
 
+  // ---- Finished cells --------------------------------------------------------
+  // A walker that returns to idle has read its whole list, including the
+  // reference write of a centre in the cycle before.
+  logic [Walkers-1:0]         walker_owns;
+  logic [Walkers-1:0][4:0]    walker_offset;
+  logic                       finish_found;
+  logic [$clog2(Walkers)-1:0] finish_walker;
+
+  always_comb begin
+    finish_found  = 1'b0;
+    finish_walker = '0;
+    for (int w = Walkers - 1; w >= 0; w--) begin
+      if (walker_owns[w] & wk_idle[w]) begin
+        finish_found  = 1'b1;
+        finish_walker = ($clog2(Walkers))'(w);
+      end
+    end
+    cell_walked_valid  = finish_found;
+    cell_walked_offset = walker_offset[finish_walker];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walker_owns   <= '0;
+      walker_offset <= '0;
+    end else begin
+      if (finish_found) begin
+        walker_owns[finish_walker] <= 1'b0;
+      end
+      for (int w = 0; w < Walkers; w++) begin
+        if (wk_assign[w]) begin
+          walker_owns[w]   <= 1'b1;
+          walker_offset[w] <= 5'(offset_z) * 5'd9 + 5'(offset_y) * 5'd3 + 5'(offset_x);
+        end
+      end
+    end
+  end
+
   // ---- Candidate queue -------------------------------------------------------
   logic [Depth-1:0][EntryBits-1:0] store;
   logic [PtrWidth-1:0]             write_ptr;
@@ -155,7 +195,7 @@ module nsu_walk_control
     end else begin
       if (start) begin
         running <= 1'b1;
-      end else if (running & ~enumerating & (&wk_idle) & (read_valid == 2'b00) & (fill == '0)) begin
+      end else if (running & ~enumerating & (&wk_idle) & ~|walker_owns & (read_valid == 2'b00) & (fill == '0)) begin
         running  <= 1'b0;
         cand_end <= 1'b1;
       end
