@@ -94,7 +94,10 @@ An update is taken on a rising ``clk`` edge at which ``upd_valid`` and
 ``upd_ready`` are both high. Once ``upd_valid`` is high, it must stay high with
 ``upd_data`` unchanged until the update is taken. ``upd_ready`` comes from a
 register and does not depend on ``upd_valid`` in the same cycle. When
-``upd_ready`` is high, one update per cycle is taken. Updates are applied in
+``upd_ready`` is high, one update per cycle is taken. The port's skid buffer
+holds two updates, so ``upd_ready`` falls two updates after the front end
+stalls (a full hazard table, a wait under rule H2, a full departure queue or a
+rehash). Updates are applied in
 the order in which they are taken. Their classes and effects are given in
 *Oarfish-NSU Specification*, section 2.1.
 
@@ -273,7 +276,8 @@ acknowledged the capture. A write that lands while a request is outstanding
 aborts that transfer, and the bundle is sent again with the new value. A
 fabric reset before the commit leaves the captured data unused, so the core
 loads a whole bundle or nothing. ``cfg_pending`` reads one from the write until
-the bundle that holds it has been loaded.
+the bundle that holds it has been loaded, and also while the core holds no
+configuration.
 
 The fabric also sends the bundle, without a write, whenever the core reports
 that it holds no configuration, which is the case after power-up and after
