@@ -1,0 +1,42 @@
+# =============================================================================
+# Makefile : builds, checks and signs off the neighbor-search unit
+# =============================================================================
+SHELL      := /bin/bash
+ROOT       := $(abspath .)
+BUILD      := build
+CONFIG     := signoff/nsu.toml
+
+.PHONY: all lint bench model ci signoff clean
+
+all: place
+
+# -----------------------------------------------------------------------------
+# RTL checks
+# -----------------------------------------------------------------------------
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module nsu $(RTL_FILES) models/*.sv
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# -----------------------------------------------------------------------------
+# Protocol models, outside CI
+# -----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model model
+
+# -----------------------------------------------------------------------------
+# Implementation flow
+# -----------------------------------------------------------------------------
+-include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# -----------------------------------------------------------------------------
+ci:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/nsu $(BUILD)/signoff
