@@ -132,7 +132,7 @@ synchronously through a two-stage synchronizer in their own domain
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
 resets may be asserted in any order and may overlap. While a domain is in
 reset, no port behind it accepts a transfer, as given per port in
-*Oarfish-NSU Interface*, section 6.
+*Oarfish-NSU Interface*, section 4.
 
 4.1 Minimum lengths
 -------------------
@@ -184,21 +184,24 @@ performance counters, the configuration shadows and ``cfg_loaded``, and the
 core side of both crossings. The macros keep their contents, and the
 initialization sweep of section 6.2 then clears them.
 
-The fabric keeps running. It sees ``STATUS.core_ready`` and ``STATUS`` bit 0
-(``lst_stable``) fall within one snapshot, and it sees the synchronized
-``cfg_loaded`` fall. It then sends the whole configuration bundle again,
-without a write from software, so the core resumes with the values that AHB
-reads back (rule H10). A configuration handshake that the reset cuts off is
-restarted in full. The counter snapshots restart from zero once the core is
-out of reset.
+The fabric keeps running. Within three ``fab_clk`` cycles it sees that the
+core holds no configuration, ``STATUS.cfg_pending`` rises, and the fabric
+sends the whole configuration bundle again as soon as the core is out of reset,
+without a write from software. The core therefore resumes with the values that
+AHB reads back (rule H10). A configuration transfer that the reset cuts off is
+never loaded in part. The snapshot copies of ``STATUS`` bits 0, 1, 3 and 4
+and of the counters keep their values from before the reset until the first
+snapshot after the release, which shows ``core_ready`` low and the counters
+at zero.
 
-After the core reset is released, the unit accepts no update, arrival (no
-``arr_credit``) or list request and holds ``lst_stable`` low until the
+After the core reset is released, the unit accepts no update, arrival or list
+request, grants no arrival credit and holds ``lst_stable`` low until the
 initialization sweep has ended and the configuration has been loaded. The
-first arrival credit pulses follow 8 cycles after the release (*Oarfish-NSU
-Interface*, section 3.3). The sweep takes 256 cycles and the reload, which runs beside it,
-about 16 core cycles once the fabric is out of reset, so ``upd_ready`` rises
-at least 256 cycles after the release.
+sweep takes 256 cycles. The reload runs beside it and takes about 16 core
+cycles once the fabric is out of reset. ``upd_ready`` and ``lst_req_ready``
+therefore rise about 256 cycles after the release, and the first arrival
+credit follows at the same time, since its own 8-cycle delay has long passed
+(*Oarfish-NSU Interface*, section 2.3).
 
 4.3 Fabric reset alone
 ----------------------
@@ -283,7 +286,7 @@ Link           present [0], cell [8:1], next [18:9], prev [28:19], rx [39:29], r
                rz [61:51]
 Head           head pointer [9:0]
 List           256 bits as seen on ``lst_rsp_data``, Q0 or Q2 holding [127:0] and Q1 or Q3
-               holding [255:128] (*Oarfish-NSU Interface*, section 4)
+               holding [255:128] (*Oarfish-NSU Interface*, section 2.4)
 =============  ==========================================================================
 
 A pointer is 10 bits wide. Bit 9 is the null flag and bits 8 to 0 are a
@@ -480,7 +483,7 @@ that both want in the same cycle. At most four responses are in flight, the
 places of the two response skid buffers, because a word read from the banks
 cannot wait. A patch edit of a list completes before or after a request's read
 of it, never between (rule H9). Responses leave in request order. The handshake and ordering rules are in
-*Oarfish-NSU Interface*, section 3.4.
+*Oarfish-NSU Interface*, section 2.4.
 
 8.8 Throughput
 --------------
