@@ -181,14 +181,14 @@ Transfer                                               Response
 IDLE or BUSY                                           OKAY, no effect
 NONSEQ or SEQ, word size, aligned, mapped              OKAY, zero wait. A read returns the register. A write
                                                        takes effect at the end of its data phase
-Word read of an unmapped address (0x038, 0x03C,         OKAY, reads zero
-0x060 and above)
+Word read of an unmapped address                       OKAY, reads zero
 Word write to an unmapped or read-only address         OKAY, ignored (``IRQ_STATUS`` is write-one-to-clear)
 ``ahb_hsize`` other than word, or address not aligned  two-cycle ERROR, no effect
 =====================================================  =========================================================
 
-A read that follows a write to the same register on the next transfer returns
-the written value. ``irq`` is high while any bit of ``IRQ_STATUS`` with its
+The unmapped word addresses are 0x038, 0x03C and 0x060 and above. A read
+that follows a write to the same register on the next transfer returns the
+written value. ``irq`` is high while any bit of ``IRQ_STATUS`` with its
 ``IRQ_ENABLE`` bit set is high, and it comes from a register.
 
 2.6 Test ports
@@ -238,8 +238,8 @@ Address    Name              Access  Reset         Fields
 3.1 Status
 ----------
 
-The bits of ``STATUS`` are listed below. Bits 0, 1, 3 and 4 are synchronized
-from the core and lag it by up to three ``fab_clk`` cycles.
+The bits of ``STATUS`` are listed below. Bits 0, 1, 3 and 4 come from the
+last snapshot of the core (section 3.3), and bit 2 is the fabric's own.
 
 =====  ================  ==============================================================
 Bit    Name              Meaning

@@ -612,15 +612,19 @@ error is at most 256 per axis and at most 256 * sqrt(3) = 443.4 as a vector.
 The operands of each test are listed below. The registers are 32 bits wide
 and zero-extended for the compare.
 
-=================================  =======================================  ====================================  ======================
-Test                               *p*                                      *q*                                   Result
-=================================  =======================================  ====================================  ======================
-Drift (front end, every update     new position                             bin center of the stored reference    dirty if
-of a present particle)                                                                                            D > ``DRIFT_LIMIT``
-Pair (lanes)                       center's current position                candidate's bin center                listed if
-                                                                                                                  D <= ``LIST_RADIUS``
-Two centers of one batch           lower ID's current position              higher ID's new bin center            applies to both
-=================================  =======================================  ====================================  ======================
+==================  ==============================  ==============================  =========================
+Test                *p*                             *q*                             Result
+==================  ==============================  ==============================  =========================
+Drift               new position                    bin center of the stored        dirty if
+                                                    reference                       D > ``DRIFT_LIMIT``
+Pair                center's current position       candidate's bin center          listed if
+                                                                                    D <= ``LIST_RADIUS``
+Two centers         lower ID's current position     higher ID's new bin center      listed in both if
+                                                                                    D <= ``LIST_RADIUS``
+==================  ==============================  ==============================  =========================
+
+The drift test runs in the front end on every update of a present particle,
+and the pair test runs in the lanes.
 
 Saturation only makes *D* smaller. It never hides a drift or a pair as long
 as both registers stay below 65535^2 = 4,294,836,225, and software must keep
