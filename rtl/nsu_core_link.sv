@@ -255,8 +255,7 @@ module nsu_core_link
   logic [CellBits-1:0]        hold_home;
   logic                       hold_release;
   logic                       hold_drained;
-  logic                       cell_walked_valid;
-  logic [4:0]                 cell_walked_offset;
+  logic [26:0]                walked;
   logic                       depq_valid;
   logic                       depq_ready;
   logic [IdBits-1:0]          depq_id;
@@ -306,9 +305,8 @@ module nsu_core_link
     .hold_start       (hold_start),
     .hold_home        (hold_home),
     .hold_release       (hold_release),
-    .hold_drained       (hold_drained),
-    .cell_walked_valid  (cell_walked_valid),
-    .cell_walked_offset (cell_walked_offset)
+    .hold_drained     (hold_drained),
+    .walked           (walked)
   );
 
   nsu_list_manager #(
@@ -357,11 +355,9 @@ module nsu_core_link
 
   // ---- Walkers ---------------------------------------------------------------
   logic [Walkers-1:0]                wk_assign;
-  logic [CellBits-1:0]               wk_cell;
+  logic [1:0][PtrBits-1:0]           start_ptr;
+  logic [Walkers-1:0]                wk_assign_bank;
   logic [Walkers-1:0]                wk_idle;
-  logic [Walkers-1:0]                wk_head_req;
-  logic [Walkers-1:0][CellBits-1:0]  wk_head_cell;
-  logic [Walkers-1:0]                wk_head_gnt;
   logic [Walkers-1:0]                wk_link_req;
   logic [Walkers-1:0][PtrBits-1:0]   wk_link_ptr;
   logic [Walkers-1:0]                wk_link_gnt;
@@ -377,12 +373,9 @@ module nsu_core_link
       .clk          (clk_centre),
       .rst          (rst),
       .assign_valid (wk_assign[w]),
-      .assign_cell  (wk_cell),
+      .assign_head  (start_ptr),
+      .assign_bank  (wk_assign_bank[w]),
       .idle         (wk_idle[w]),
-      .head_req     (wk_head_req[w]),
-      .head_cell    (wk_head_cell[w]),
-      .head_gnt     (wk_head_gnt[w]),
-      .head_rdata   (head_rdata[PtrBits-1:0]),
       .link_req     (wk_link_req[w]),
       .link_ptr     (wk_link_ptr[w]),
       .link_gnt     (wk_link_gnt[w]),
@@ -433,15 +426,18 @@ module nsu_core_link
     .mhead_resv_valid (mhead_resv_valid),
     .mhead_resv_addr  (mhead_resv_addr),
     .mhead_resv_wdata (mhead_resv_wdata),
-    .wk_head_req      (wk_head_req),
-    .wk_head_cell     (wk_head_cell),
-    .wk_head_gnt      (wk_head_gnt),
+    .walk_head_req    (walk_head_req),
+    .walk_head_cell   (walk_head_cell),
+    .walk_head_gnt    (walk_head_gnt),
     .wk_link_req      (wk_link_req),
     .wk_link_ptr      (wk_link_ptr),
     .wk_link_gnt      (wk_link_gnt),
     .wk_in_flight     (wk_in_flight),
     .wk_chase_gnt     (wk_chase_gnt),
     .walk_room        (walk_room),
+    .start_req        (walk_start_req),
+    .start_ptr        (start_ptr),
+    .start_gnt        (walk_start_gnt),
     .ref_enable       (ref_enable),
     .centre_valid     (centre_valid),
     .centre_id        (centre_id),
@@ -469,6 +465,11 @@ module nsu_core_link
   // ---- Walk control ----------------------------------------------------------
   logic                walk_start;
   logic [CellBits-1:0] walk_home;
+  logic                walk_head_req;
+  logic [CellBits-1:0] walk_head_cell;
+  logic                walk_head_gnt;
+  logic [1:0]          walk_start_req;
+  logic [1:0]          walk_start_gnt;
   logic                walk_busy;
   logic                walk_done;
 
@@ -481,15 +482,22 @@ module nsu_core_link
     .home       (walk_home),
     .busy       (walk_busy),
     .done       (walk_done),
+    .head_req   (walk_head_req),
+    .head_cell  (walk_head_cell),
+    .head_gnt   (walk_head_gnt),
+    .head_rdata (head_rdata[PtrBits-1:0]),
     .wk_assign  (wk_assign),
-    .wk_cell    (wk_cell),
+    .wk_assign_bank (wk_assign_bank),
+    .start_ptr  (start_ptr),
+    .start_req  (walk_start_req),
+    .start_gnt  (walk_start_gnt),
     .wk_idle    (wk_idle),
     .read_valid (wk_read_valid),
     .read_id    (wk_read_id),
     .read_ref   (wk_read_ref),
     .walk_room  (walk_room),
-    .cell_walked_valid  (cell_walked_valid),
-    .cell_walked_offset (cell_walked_offset),
+    .walked     (walked),
+    .cand_enable (~bat_valid),
     .cand_valid (cand_valid),
     .cand_ready (cand_ready),
     .cand_id    (cand_id),

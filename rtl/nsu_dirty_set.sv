@@ -62,21 +62,24 @@ module nsu_dirty_set
 
   typedef enum logic [3:0] {
     Idle,
-    PickGroup,
-    PickBit,
-    SeedRead,
-    SeedData,
     Hold,
     HeadRead,
     HeadData,
     LinkRead,
     LinkData,
-    PosRead,
+    PosWait,
     Describe,
-    Launch,
     Walk,
     Release
   } state_t;
+
+  typedef enum logic [2:0] {
+    SeedPick,
+    SeedBit,
+    SeedRead,
+    SeedData,
+    SeedReady
+  } seed_state_t;
 
   // ---- Find first set at or after a start index ------------------------------
   function automatic logic [5:0] first_from32(input logic [31:0] bits, input logic [4:0] from);
@@ -117,11 +120,13 @@ module nsu_dirty_set
 
   // ---- State -----------------------------------------------------------------
   state_t                 state;
+  seed_state_t            seed_state;
   logic [Particles-1:0]   dirty;
   logic [Groups-1:0]      group_any;
   logic [IdBits-1:0]      rotate;
   logic [GroupBits-1:0]   group;
   logic [IdBits-1:0]      seed;
+  logic [CellBits-1:0]    seed_home;
   logic [CellBits-1:0]    home;
   logic [IdBits-1:0]      walk_id;
   logic [2:0]             found;
@@ -130,6 +135,7 @@ module nsu_dirty_set
   logic [1:0]             pos_slot;
   logic [1:0]             pos_bank;
 
+  logic                   seed_run;
   logic                   seed_present;
   logic [CellBits-1:0]    seed_cell;
   logic [PtrBits-1:0]     walk_next;
@@ -137,6 +143,7 @@ module nsu_dirty_set
   logic [5:0]             bit_pick;
   logic [31:0]            group_bits;
   logic                   take;
+  logic                   collecting;
   logic                   bc_clear_valid;
   logic [IdBits-1:0]      bc_clear_id;
   logic                   load_departure;
@@ -145,44 +152,86 @@ module nsu_dirty_set
   assign seed_present = link_rdata[seed[0]][0];
   assign seed_cell    = link_rdata[seed[0]][8:1];
   assign walk_next    = link_rdata[walk_id[0]][18:9];
-  assign group_bits = dirty[group * 32 +: 32];
-  assign group_pick = first_from16(group_any, rotate[8:5]);
-  assign bit_pick   = first_from32(group_bits, (group == rotate[8:5]) ? rotate[4:0] : 5'd0);
-  assign take       = dirty[walk_id] & ~probe_hit & (found != 3'd4);
-  assign dirty_any  = |dirty;
-  assign hold_home  = seed_cell;
-  assign walk_home  = home;
-  assign ref_enable = (state == Walk);
-  assign idle       = (state == Idle) & ~bat_valid;
+  assign group_bits   = dirty[group * 32 +: 32];
+  assign group_pick   = first_from16(group_any, rotate[8:5]);
+  assign bit_pick     = first_from32(group_bits, (group == rotate[8:5]) ? rotate[4:0] : 5'd0);
+  assign take         = dirty[walk_id] & ~probe_hit & (found != 3'd4);
+  assign collecting   = (state == LinkRead) | (state == LinkData) | (state == PosWait);
+  assign dirty_any    = |dirty;
+  assign hold_home    = seed_home;
+  assign walk_home    = home;
+  assign ref_enable   = (state == Walk);
+  assign idle         = (state == Idle) & ~bat_valid;
+
+  // The next seed is found while the current batch walks, because its pick
+  // and read need no hold. Its cell is only a hint: the centres are taken from
+  // the home cell after the hold.
+  assign seed_run = (state == Idle) | (state == Walk);
 
   // ---- Memory and table requests ---------------------------------------------
   always_comb begin
-    link_req       = (state == SeedRead) | (state == LinkRead);
-    link_id        = (state == SeedRead) ? seed : walk_id;
+    link_req       = (state == LinkRead) | (seed_run & (seed_state == SeedRead));
+    link_id        = (state == LinkRead) ? walk_id : seed;
     head_req       = (state == HeadRead);
     head_cell      = home;
-    pos_req        = (state == PosRead) & (pos_next != found);
+    pos_req        = collecting & (pos_next != found);
     pos_id         = centre_id[pos_next[1:0]];
-    probe_id       = (state == SeedData) ? seed : walk_id;
-    hold_start     = (state == SeedData) & seed_present;
+    probe_id       = (state == LinkData) ? walk_id : seed;
+    hold_start     = (state == Idle) & ~pause & (seed_state == SeedReady);
     hold_release   = (state == Release);
-    walk_start     = (state == Launch) & bat_ready;
-    bc_clear_valid = ((state == SeedData) & ~seed_present & ~probe_hit)
-                   | ((state == PosRead) & pos_req & pos_gnt);
-    bc_clear_id    = (state == SeedData) ? seed : pos_id;
+    walk_start     = load_batch;
+    bc_clear_valid = (seed_run & (seed_state == SeedData) & ~seed_present & ~probe_hit)
+                   | (pos_req & pos_gnt);
+    bc_clear_id    = collecting ? pos_id : seed;
+  end
+
+  // ---- Seed -------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seed_state <= SeedPick;
+      rotate     <= '0;
+      group      <= '0;
+      seed       <= '0;
+      seed_home  <= '0;
+    end else if (hold_start) begin
+      seed_state <= SeedPick;
+    end else if (seed_run) begin
+      case (seed_state)
+        SeedPick: begin
+          group <= group_pick[GroupBits-1:0];
+          if (~group_pick[4]) begin
+            seed_state <= SeedBit;
+          end
+        end
+        SeedBit: begin
+          seed       <= {group, bit_pick[4:0]};
+          rotate     <= {group, bit_pick[4:0]} + IdBits'(1);
+          seed_state <= bit_pick[5] ? SeedPick : SeedRead;
+        end
+        SeedRead: begin
+          if (link_gnt) begin
+            seed_state <= SeedData;
+          end
+        end
+        SeedData: begin
+          seed_home  <= seed_cell;
+          seed_state <= seed_present ? SeedReady : SeedPick;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   // ---- Batch formation -------------------------------------------------------
   // Centres are collected by walking the home cell after the neighbourhood is
   // held and older operations have drained, so every centre is known to be in
   // the home cell. A particle with an operation still in the table is left
-  // dirty for a later batch.
+  // dirty for a later batch. Each centre's position is read as soon as it is
+  // found.
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= Idle;
-      rotate       <= '0;
-      group        <= '0;
-      seed         <= '0;
       home         <= '0;
       walk_id      <= '0;
       found        <= '0;
@@ -190,29 +239,15 @@ module nsu_dirty_set
       centre_valid <= '0;
       centre_id    <= '0;
     end else begin
+      if (pos_req & pos_gnt) begin
+        pos_next <= pos_next + 3'd1;
+      end
       case (state)
         Idle: begin
-          if (~pause & (|group_any)) begin
-            state <= PickGroup;
+          if (hold_start) begin
+            home  <= seed_home;
+            state <= Hold;
           end
-        end
-        PickGroup: begin
-          group <= group_pick[GroupBits-1:0];
-          state <= group_pick[4] ? Idle : PickBit;
-        end
-        PickBit: begin
-          seed   <= {group, bit_pick[4:0]};
-          rotate <= {group, bit_pick[4:0]} + IdBits'(1);
-          state  <= bit_pick[5] ? Idle : SeedRead;
-        end
-        SeedRead: begin
-          if (link_gnt) begin
-            state <= SeedData;
-          end
-        end
-        SeedData: begin
-          home  <= seed_cell;
-          state <= seed_present ? Hold : Idle;
         end
         Hold: begin
           if (hold_drained) begin
@@ -225,8 +260,8 @@ module nsu_dirty_set
           end
         end
         HeadData: begin
-          walk_id  <= head_rdata[IdBits-1:0];
-          state    <= ptr_is_null(head_rdata) ? Release : LinkRead;
+          walk_id <= head_rdata[IdBits-1:0];
+          state   <= ptr_is_null(head_rdata) ? Release : LinkRead;
         end
         LinkRead: begin
           if (link_gnt) begin
@@ -241,26 +276,18 @@ module nsu_dirty_set
           end
           walk_id <= walk_next[IdBits-1:0];
           if (ptr_is_null(walk_next) | (take & (found == 3'd3))) begin
-            state <= ((found == 3'd0) & ~take) ? Release : PosRead;
+            state <= ((found == 3'd0) & ~take) ? Release : PosWait;
           end else begin
             state <= LinkRead;
           end
         end
-        PosRead: begin
-          if (pos_req & pos_gnt) begin
-            pos_next <= pos_next + 3'd1;
-          end
+        PosWait: begin
           if ((pos_next == found) & ~pos_capture) begin
             state <= Describe;
           end
         end
         Describe: begin
           if (load_batch) begin
-            state <= Launch;
-          end
-        end
-        Launch: begin
-          if (bat_ready) begin
             state <= Walk;
           end
         end
@@ -304,7 +331,7 @@ module nsu_dirty_set
   // ---- Descriptor register ---------------------------------------------------
   // A departure finished before the batch is described goes out first, and
   // none goes out between a batch descriptor and the end of its walk.
-  assign load_departure = depq_valid & ~bat_valid & (state != Launch) & (state != Walk);
+  assign load_departure = depq_valid & ~bat_valid & (state != Walk);
   assign load_batch     = (state == Describe) & ~bat_valid & ~depq_valid;
   assign depq_ready     = load_departure;
 

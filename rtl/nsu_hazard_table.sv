@@ -35,8 +35,7 @@ module nsu_hazard_table
   input  logic [CellBits-1:0]        hold_home,
   input  logic                       hold_release,
   output logic                       hold_drained,
-  input  logic                       cell_walked_valid,
-  input  logic [4:0]                 cell_walked_offset
+  input  logic [26:0]                walked
 );
 
   localparam int IndexBits = $clog2(Entries);
@@ -77,7 +76,6 @@ module nsu_hazard_table
   logic                                   held;
   logic [CellBits-1:0]                    home;
   logic [Entries-1:0]                     drain;
-  logic [26:0]                            walked;
   logic [Entries-1:0]                     walk_passed;
   logic [5:0]                             home_low;
 
@@ -193,17 +191,12 @@ module nsu_hazard_table
       held   <= 1'b0;
       home   <= '0;
       drain  <= '0;
-      walked <= '0;
     end else begin
       drain <= drain & ~retire;
-      if (cell_walked_valid) begin
-        walked[cell_walked_offset] <= 1'b1;
-      end
       if (hold_start) begin
         held   <= 1'b1;
         home   <= hold_home;
         drain  <= (live & near_start) | (alloc_near_start ? alloc_onehot : '0);
-        walked <= '0;
       end else if (hold_release) begin
         held   <= 1'b0;
         drain  <= '0;

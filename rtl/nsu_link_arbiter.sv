@@ -34,16 +34,20 @@ module nsu_link_arbiter
   input  logic                                mhead_resv_valid,
   input  logic [CellBits-1:0]                 mhead_resv_addr,
   input  logic [PtrBits-1:0]                  mhead_resv_wdata,
+  // walk head reads
+  input  logic                                walk_head_req,
+  input  logic [CellBits-1:0]                 walk_head_cell,
+  output logic                                walk_head_gnt,
   // walkers
-  input  logic [Walkers-1:0]                  wk_head_req,
-  input  logic [Walkers-1:0][CellBits-1:0]    wk_head_cell,
-  output logic [Walkers-1:0]                  wk_head_gnt,
   input  logic [Walkers-1:0]                  wk_link_req,
   input  logic [Walkers-1:0][PtrBits-1:0]     wk_link_ptr,
   output logic [Walkers-1:0]                  wk_link_gnt,
   input  logic [Walkers-1:0]                  wk_in_flight,
   output logic [Walkers-1:0]                  wk_chase_gnt,
   input  logic                                walk_room,
+  input  logic [1:0]                          start_req,
+  input  logic [1:0][PtrBits-1:0]             start_ptr,
+  output logic [1:0]                          start_gnt,
   // centre reference writes
   input  logic                                ref_enable,
   input  logic [3:0]                          centre_valid,
@@ -151,6 +155,7 @@ module nsu_link_arbiter
   logic [1:0][WalkerBits-1:0] low_walker;
   logic [1:0]       low_use;
   logic [1:0][7:0]  low_addr;
+  logic [1:0]       low_start;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -198,8 +203,9 @@ module nsu_link_arbiter
           low_walker[b]       = WalkerBits'(w);
         end
       end
-      low_use[b]  = ~bist_sel & ~init_active & low_walker_valid[b];
-      low_addr[b] = wk_link_ptr[low_walker[b]][8:1];
+      low_start[b] = start_req[b] & walk_room;
+      low_use[b]   = ~bist_sel & ~init_active & (low_walker_valid[b] | low_start[b]);
+      low_addr[b]  = low_walker_valid[b] ? wk_link_ptr[low_walker[b]][8:1] : start_ptr[b][8:1];
     end
   end
 
@@ -264,6 +270,9 @@ module nsu_link_arbiter
   end
 
   // ---- Walker grants ---------------------------------------------------------
+  // A walker already on a list goes before the start of a new list.
+  assign start_gnt = low_sel & ~low_walker_valid & low_start;
+
   always_comb begin
     for (int w = 0; w < Walkers; w++) begin
       wk_link_gnt[w]  = 1'b0;
@@ -282,26 +291,14 @@ module nsu_link_arbiter
   end
 
   // ---- Head bank -------------------------------------------------------------
-  // Order: sweep, the manager's reserved write, batch control, manager, walkers
-  logic                  head_free;
-  logic                  head_walker_valid;
-  logic [WalkerBits-1:0] head_walker;
+  // Order: sweep, the manager's reserved write, batch control, walk, manager
+  logic head_free;
 
   always_comb begin
-    head_walker_valid = 1'b0;
-    head_walker       = '0;
-    for (int w = Walkers - 1; w >= 0; w--) begin
-      if (wk_head_req[w]) begin
-        head_walker_valid = 1'b1;
-        head_walker       = WalkerBits'(w);
-      end
-    end
-    head_free   = ~bist_sel & ~init_active & ~mhead_resv_valid;
-    bc_head_gnt = head_free & bc_head_req;
-    mhead_gnt   = head_free & ~bc_head_req & mhead_valid;
-    for (int w = 0; w < Walkers; w++) begin
-      wk_head_gnt[w] = head_free & ~bc_head_req & ~mhead_valid & head_walker_valid & (head_walker == WalkerBits'(w));
-    end
+    head_free     = ~bist_sel & ~init_active & ~mhead_resv_valid;
+    bc_head_gnt   = head_free & bc_head_req;
+    walk_head_gnt = head_free & ~bc_head_req & walk_head_req;
+    mhead_gnt     = head_free & ~bc_head_req & ~walk_head_req & mhead_valid;
 
     head_wdata = '0;
     if (init_active) begin
@@ -318,15 +315,15 @@ module nsu_link_arbiter
       head_ce               = 1'b1;
       head_we               = 1'b0;
       head_addr             = bc_head_cell;
-    end else if (mhead_valid) begin
+    end else if (walk_head_req) begin
       head_ce               = 1'b1;
+      head_we               = 1'b0;
+      head_addr             = walk_head_cell;
+    end else begin
+      head_ce               = mhead_valid;
       head_we               = mhead_we;
       head_addr             = mhead_addr;
       head_wdata[PtrBits-1:0] = mhead_wdata;
-    end else begin
-      head_ce               = head_walker_valid;
-      head_we               = 1'b0;
-      head_addr             = wk_head_cell[head_walker];
     end
     if (bist_sel) begin
       head_ce = 1'b0;

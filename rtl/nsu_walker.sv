@@ -7,14 +7,9 @@ module nsu_walker
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     assign_valid,
-  input  logic [CellBits-1:0]      assign_cell,
+  input  logic [1:0][PtrBits-1:0]  assign_head,
+  input  logic                     assign_bank,
   output logic                     idle,
-  // head bank
-  output logic                     head_req,
-  output logic [CellBits-1:0]      head_cell,
-  input  logic                     head_gnt,
-  input  logic [PtrBits-1:0]       head_rdata,
-  // link banks
   output logic                     link_req,
   output logic [PtrBits-1:0]       link_ptr,
   input  logic                     link_gnt,
@@ -23,10 +18,8 @@ module nsu_walker
   output logic                     in_flight
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     Idle,
-    HeadRequest,
-    HeadData,
     LinkRequest,
     LinkData
   } state_t;
@@ -35,35 +28,25 @@ module nsu_walker
   logic [PtrBits-1:0]  fetched;
 
   assign idle      = (state == Idle);
-  assign head_req  = (state == HeadRequest);
   assign link_req  = (state == LinkRequest);
   assign in_flight = (state == LinkData);
   assign fetched   = next_ptr[link_ptr[0]];
 
   // ---- List chase ------------------------------------------------------------
+  // A walker is assigned a list together with the grant of its first read.
   // link_ptr holds the entry being read while in flight, and the entry waiting
   // for a bank otherwise.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state     <= Idle;
-      head_cell <= '0;
-      link_ptr  <= NullPtr;
+      state    <= Idle;
+      link_ptr <= NullPtr;
     end else begin
       case (state)
         Idle: begin
           if (assign_valid) begin
-            state     <= HeadRequest;
-            head_cell <= assign_cell;
+            state    <= LinkData;
+            link_ptr <= assign_bank ? assign_head[1] : assign_head[0];
           end
-        end
-        HeadRequest: begin
-          if (head_gnt) begin
-            state <= HeadData;
-          end
-        end
-        HeadData: begin
-          link_ptr <= head_rdata;
-          state    <= ptr_is_null(head_rdata) ? Idle : LinkRequest;
         end
         LinkRequest: begin
           if (link_gnt) begin
