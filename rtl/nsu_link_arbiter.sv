@@ -221,40 +221,59 @@ module nsu_link_arbiter
 
   // ---- Pointer loop ----------------------------------------------------------
   // A walker's next pointer goes from a bank's read data to a bank's address in
-  // the same cycle. Only the fetched bank bit and null flag enter the select,
-  // the rest is registered, and the MBIST address is one more AND-OR leg.
-  logic       chase_first;
-  logic [1:0] fetched_bank;
-  logic [1:0] fetched_null;
+  // the same cycle. The registered requesters and the MBIST address meet in
+  // one AND-OR mux off the loop, and nsu_link_select adds the two fetched
+  // pointers as two more legs, selected by their bank bits and null flags.
+  logic            chase_first;
+  logic [1:0]      fetched_bank;
+  logic [1:0]      fetched_null;
   logic [1:0][7:0] fetched_addr;
-  logic [1:0][1:0] chase_req;
+  logic [1:0][1:0] chase_open;
   logic [1:0][1:0] chase_sel;
+  logic [1:0]      chase_take;
+  logic [1:0]      low_open;
   logic [1:0]      low_sel;
+  logic [1:0]      settled_use;
+  logic [1:0][7:0] settled_addr;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       fetched_bank[k] = link_rdata[k][9];
       fetched_null[k] = link_rdata[k][18];
       fetched_addr[k] = link_rdata[k][17:10];
-      for (int b = 0; b < 2; b++) begin
-        chase_req[k][b] = chase_allowed[k] & ~fetched_null[k] & (fetched_bank[k] == b[0]);
-      end
     end
     for (int b = 0; b < 2; b++) begin
-      chase_sel[0][b] = chase_req[0][b] & ~high_use[b] & ~(chase_req[1][b] & ~chase_first);
-      chase_sel[1][b] = chase_req[1][b] & ~high_use[b] & ~(chase_req[0][b] & chase_first);
-      low_sel[b]      = low_use[b] & ~high_use[b] & ~chase_req[0][b] & ~chase_req[1][b];
+      chase_open[b][0] = chase_allowed[0] & ~high_use[b];
+      chase_open[b][1] = chase_allowed[1] & ~high_use[b];
+      low_open[b]      = low_use[b] & ~high_use[b];
+      settled_use[b]   = high_sel[b] | low_open[b];
+      settled_addr[b]  = ({8{bist_sel}}    & bist_link_addr)
+                       | ({8{high_sel[b]}} & high_addr[b])
+                       | ({8{low_open[b]}} & low_addr[b]);
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_select
+    nsu_link_select #(
+      .Bank         (b[0])
+    ) u_select (
+      .fetched_bank (fetched_bank),
+      .fetched_null (fetched_null),
+      .fetched_addr (fetched_addr),
+      .chase_open   (chase_open[b]),
+      .chase_first  (chase_first),
+      .settled_use  (settled_use[b]),
+      .settled_addr (settled_addr[b]),
+      .link_addr    (link_addr[b]),
+      .link_ce      (link_ce[b]),
+      .chase_sel    (chase_sel[b])
+    );
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      link_addr[b]  = ({8{bist_sel}}        & bist_link_addr)
-                    | ({8{high_sel[b]}}     & high_addr[b])
-                    | ({8{chase_sel[0][b]}} & fetched_addr[0])
-                    | ({8{chase_sel[1][b]}} & fetched_addr[1])
-                    | ({8{low_sel[b]}}      & low_addr[b]);
-      link_ce[b]    = high_sel[b] | chase_sel[0][b] | chase_sel[1][b] | low_sel[b];
+      chase_take[b] = chase_sel[b][0] | chase_sel[b][1];
+      low_sel[b]    = low_open[b] & ~chase_take[b];
       link_we[b]    = high_sel[b] & high_we[b];
       link_wdata[b] = high_wdata[b];
     end
@@ -283,7 +302,7 @@ module nsu_link_arbiter
         end
       end
       for (int k = 0; k < 2; k++) begin
-        if (owner_valid[k] & (owner[k] == WalkerBits'(w)) & (chase_sel[k][0] | chase_sel[k][1])) begin
+        if (owner_valid[k] & (owner[k] == WalkerBits'(w)) & (chase_sel[0][k] | chase_sel[1][k])) begin
           wk_chase_gnt[w] = 1'b1;
         end
       end
