@@ -397,6 +397,11 @@ module nsu_core_link
   logic                       bc_head_req;
   logic [CellBits-1:0]        bc_head_cell;
   logic                       bc_head_gnt;
+  logic                       walk_head_req;
+  logic [CellBits-1:0]        walk_head_cell;
+  logic                       walk_head_gnt;
+  logic [1:0]                 walk_start_req;
+  logic [1:0]                 walk_start_gnt;
 
   nsu_link_arbiter #(
     .Walkers          (Walkers)
@@ -465,11 +470,6 @@ module nsu_core_link
   // ---- Walk control ----------------------------------------------------------
   logic                walk_start;
   logic [CellBits-1:0] walk_home;
-  logic                walk_head_req;
-  logic [CellBits-1:0] walk_head_cell;
-  logic                walk_head_gnt;
-  logic [1:0]          walk_start_req;
-  logic [1:0]          walk_start_gnt;
   logic                walk_busy;
   logic                walk_done;
 
