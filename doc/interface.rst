@@ -347,39 +347,50 @@ Wherever two requests can meet on one particle, cell, list, bank or register,
 the outcome is listed below. Where the table says that the order is free, the
 testbench must accept either order.
 
-================================================  ==============================================================================
-Requests that meet                                Outcome
-================================================  ==============================================================================
-Two updates of one particle                       applied in the order taken. The second waits until the first has completed
-                                                  (rule H2), so the last position taken is the one held.
-An update and an arrival of one ID in one cycle   order free. The front end takes them in turn when both wait. Each is applied
-                                                  whole, and an arrival counts a collision if the ID is present when it is
-                                                  applied.
-Arrival to a present ID                           handled as an update of that particle, and ``COLLISIONS`` counts one.
-Operations on one cell                            complete in the order taken (rule H1).
-Update of a center while its batch is under way   the center is dirty again (rule H8). An in-cell update is applied at once,
-                                                  a move or departure after the walk.
-Departure of a particle that is a listed          the departure batch removes it from every list that holds it. The neighbor's
-neighbor                                          list loses it and, if its ``overflow`` is set, the neighbor is dirty.
-Move into or out of a held neighborhood           waits until the walk ends (rule H6).
-Two list requests for one particle                answered in order. Both return the same word unless a patch of that list
-                                                  falls between them.
-List request and a patch of that list             order free. The response is the whole list before or after the edit,
-                                                  never a mix (rule H9).
-List port and patcher on one list bank pair       bank conflicts change only the latency, never the data.
-Front-end lookup and walker on one link bank      the lookup wins, and the walker takes the other bank (no effect on data).
-Pair that would overflow either list              left out of both lists, both ``overflow`` bits set, ``OVERFLOWS`` counts one.
-AHB write of a configuration register during a    the batch in progress finishes under the old values. The new values are then
-rebuild                                           loaded, every particle is hashed again if the cell size or a bound changed,
-                                                  and every particle is rebuilt under the new values.
-AHB write of configuration during a rehash        the later bundle is loaded when it arrives, and the rehash starts again from
-                                                  its drain step, so the lists end under the last values written.
-Two AHB writes of one register                    the later value wins. A bundle already in flight carries the earlier value,
-                                                  and the next bundle carries the later one.
-AHB read of a counter during a rebuild            returns the last snapshot (section 3.3).
-Core reset during any core transfer               the transfer is lost (section 4), and nothing of it reaches the lists.
-Fabric reset during a configuration transfer      the core loads either the whole bundle in flight, if its commit had been sent,
-                                                  or nothing, and never a mix (section 3.2).
-Core reset during a configuration transfer        the transfer is sent again after the release with the fabric's values.
-Reset against a router flit                       both ends reset together, and flits and credits in flight are dropped.
-================================================  ==============================================================================
+=================================  ================================================================================
+Requests that meet                 Outcome
+=================================  ================================================================================
+Two updates of one particle        Applied in the order taken. The second waits before its lookup until the first
+                                   has left the front end and the hazard table (rule H2), so the last position
+                                   taken is the one held.
+Update and arrival of one ID       Order free. When both wait, the front end takes the two ports in turn. Each is
+                                   applied whole, and the arrival counts a collision if the ID is present when it
+                                   is applied.
+Arrival to a present ID            Handled as an update of that particle and marks it dirty. ``COLLISIONS`` counts
+                                   one.
+Departure, then a new ID           A later update or arrival with the departed ID inserts a new particle. Its batch
+                                   follows the departure batch, so the old lists are cleaned before the new list is
+                                   built.
+Operations on one cell             Complete in the order taken (rule H1).
+Update of a batch center           The center is dirty again (rule H8). An in-cell update is applied at once, and a
+                                   move or departure after the walk.
+Move into a held neighborhood      Waits until the walk ends (rule H6). A move out of it waits likewise.
+Departure of a neighbor            The departure batch removes the particle from every list that holds it. A
+                                   neighbor whose list has ``overflow`` set is then dirty.
+Pair that overflows a list         Left out of both lists. Both ``overflow`` bits are set and ``OVERFLOWS`` counts
+                                   one (*Oarfish-NSU Specification*, section 8.5).
+Two list requests, one list        Answered in request order. Both return the same word unless a patch of that list
+                                   falls between them.
+List request and patch             Order free. The response is the whole list before or after the edit of that
+                                   list, never a mix (rule H9).
+List port and patcher, one pair    A patcher write-back wins, otherwise the two take turns. Only the latency
+                                   changes.
+Lookup and walker, one link bank   The lookup wins and the walker takes the other bank. Only the timing changes.
+Position write and batch read      The write wins. A batch that read the older position leaves the center dirty
+                                   (rule H8).
+Configuration write, rebuild       The new bundle is loaded when it arrives. Pairs tested around the load may use
+                                   either value, but every present particle is hashed again if the cell size or a
+                                   bound changed and is then rebuilt under the new values.
+Configuration write, rehash        The later bundle is loaded when it arrives and the rehash starts again from its
+                                   drain step, so the lists end under the last values written.
+Two writes of one register         The later value wins. A bundle in flight when the second write lands is aborted
+                                   and sent again with the later value.
+Counter read during a rebuild      Returns the last snapshot (section 3.3).
+Core reset, core transfer          A transfer not taken before the reset is lost (section 4), and nothing of an
+                                   update that had not reached the hazard table reaches the lists.
+Core reset, configuration          The bundle is sent again after the release with the fabric's current values.
+Fabric reset, configuration        The core loads the whole bundle in flight, if the commit had been sent, or
+                                   nothing, and never a mix (section 3.2).
+Reset, router flit                 Both ends are reset together. Flits and credits in flight are dropped.
+=================================  ================================================================================
+
