@@ -35,8 +35,8 @@ No.   Failing case                                    Severity  Fix             
 R1    A neighbor of a center moves from a cell that   serious   The batch's 27-cell neighborhood is held in   ``hazards``, ``case_walk_moves``: moves into
       is not yet walked into the home cell, which is            the hazard table. The walk starts after       and out of a held neighborhood in every
       already walked. The walk never sees it, the               earlier operations on those cells drain, and  cycle of a walk. Message model.
-      patcher drops the pair, and neither particle              new ones that touch it wait until the walk
-      is dirty. The reverse order lists it twice.               ends (H4, H6).
+      patcher drops the pair, and neither particle              new ones that touch it wait until their
+      is dirty. The reverse order lists it twice.               cells have been walked (H4, H6).
 R2    Cell c2 holds only q. A move of p into c2 is    serious   The manager uses a lookup's pointers only     ``hazards``, ``case_cell_order`` and
       taken, then a move of q out. q's lookup                   when no earlier operation in the table        ``case_move_chains``. Message model.
       returns prev null before p's insert rewrites              touched the old cell, and reads the entry
@@ -150,3 +150,19 @@ R8, R11       need the scan netlist and the project's shift and stagger
               scripts
 S5            needs the ``mbist`` SDC and a sign-off timing run
 ============  ================================================================
+
+=============================
+4. Changes after the review
+=============================
+
+The rules below were changed after both reviews, for throughput, and have not
+been through a review of their own.
+
+=====  ==========================================================================
+Rule   Change
+=====  ==========================================================================
+H6     An operation that waits on a held neighborhood is released once each of
+       its cells inside the neighborhood has been walked, not at the end of the
+       walk. The argument that every particle is still seen once or not at all
+       is given with the rule. ``hazards``, ``case_walk_moves`` covers it.
+=====  ==========================================================================

@@ -363,12 +363,13 @@ Departure, then a new ID           A later update or arrival with the departed I
                                    built.
 Operations on one cell             Complete in the order taken (rule H1).
 Update of a batch center           The center is dirty again (rule H8). An in-cell update is applied at once, and a
-                                   move or departure after the walk.
-Move into a held neighborhood      Waits until the walk ends (rule H6). A move out of it waits likewise.
+                                   move or departure once the home cell has been walked.
+Move into a held neighborhood      Waits until each of its cells inside the neighborhood has been walked (rule H6).
+                                   A move out of it waits likewise.
 Departure of a neighbor            The departure batch removes the particle from every list that holds it. A
                                    neighbor whose list has ``overflow`` set is then dirty.
 Pair that overflows a list         Left out of both lists. Both ``overflow`` bits are set and ``OVERFLOWS`` counts
-                                   one (*Oarfish-NSU Specification*, section 8.5).
+                                   one (Oarfish-NSU Specification, section 8.5).
 Two list requests, one list        Answered in request order. Both return the same word unless a patch of that list
                                    falls between them.
 List request and patch             Order free. The response is the whole list before or after the edit of that

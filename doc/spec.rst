@@ -552,12 +552,17 @@ H5
    released without a walk.
 H6
    While a neighborhood is held, a new operation whose old or new cell lies in
-   it waits until the walk has ended, so the walk sees one consistent state of
-   every list in it.
+   it waits until every one of its cells inside the neighborhood has been
+   walked. A cell counts as walked when its head read finds it empty, or when
+   its walker has finished it, which is after any center reference write in
+   it. A particle that moves after that has been seen once in a walked cell or
+   not at all, so the walk still sees every list as it stood before all the
+   operations that waited.
 H7
    The home-cell walker writes each center's new reference with the link word
-   that it has just read. Rule H6 guarantees that no pointer of that word has
-   changed in between, because the macros have no write mask.
+   that it has just read, in the next cycle. Rule H6 keeps every operation on
+   the home cell waiting until then, so no pointer of that word can change in
+   between, which matters because the macros have no write mask.
 H8
    An update that reaches a center while its batch is under way marks the
    center dirty again. An in-cell update writes its position at once, because
