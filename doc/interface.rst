@@ -369,7 +369,7 @@ Move into a held neighborhood      Waits until each of its cells inside the neig
 Departure of a neighbor            The departure batch removes the particle from every list that holds it. A
                                    neighbor whose list has ``overflow`` set is then dirty.
 Pair that overflows a list         Left out of both lists. Both ``overflow`` bits are set and ``OVERFLOWS`` counts
-                                   one (Oarfish-NSU Specification, section 8.5).
+                                   one (*Oarfish-NSU Specification*, section 8.5).
 Two list requests, one list        Answered in request order. Both return the same word unless a patch of that list
                                    falls between them.
 List request and patch             Order free. The response is the whole list before or after the edit of that
