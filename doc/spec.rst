@@ -350,10 +350,25 @@ the value whose cell count comes nearest 50,000, and ``CAPS`` reports it.
 ------------------
 
 An in-cell update costs one link-bank read (the lookup) and one position-bank
-write, both pipelined, so one is accepted every cycle. The front end tests the
-drift against the stored reference (section 10) and marks the particle dirty
-when the test fails. Front-end lookups have priority over the walkers at the
-link arbiter, and the walkers take the other link bank in that cycle.
+write, both pipelined, so one is accepted every cycle. Each link bank is
+granted in the order below.
+
+=====  ===============================================================
+Order  Requester
+=====  ===============================================================
+1      initialization sweep
+2      center reference write of the home-cell walker
+3      second half of a manager read-modify-write
+4      front-end lookup
+5      batch formation read
+6      other manager accesses
+7      walker chasing a fetched next pointer (two walkers take turns)
+8      walker reading the first entry of a cell
+=====  ===============================================================
+
+The front end tests the drift against the stored reference (section 10) and
+marks the particle dirty when the test fails. A lookup takes only the bank of
+its own particle, so the walkers keep the other link bank in that cycle.
 
 8.2 Cell move
 -------------
@@ -742,9 +757,11 @@ The clock term assumes about 300 ps of insertion delay with 5% early and late
 derates on the branches below the common point. The 848 ps hold at most six
 gate levels of bank select and arbitration among the four walkers and the list
 manager, and the wire between L0 and L1. The select of the arbitration mux may
-depend on the fetched pointer's bank bit and on registered state only, so that
-no decision is computed from the pointer's other bits in the loop. The BIST
-leg is one more input of the same AND-OR mux and adds no level. L0, L1 and H
+depend on the fetched pointer's bank bit and null flag and on registered state
+only, so that no decision is computed from the pointer's address bits in the
+loop. Every registered requester and the BIST address meet in one AND-OR mux
+off the loop (``nsu_link_arbiter``), and the last stage (``nsu_link_select``)
+adds the two fetched pointers as two more legs. L0, L1 and H
 face one shared channel, which holds the walkers and the arbiter, to keep the
 wire short.
 
