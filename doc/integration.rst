@@ -57,13 +57,17 @@ reset one end of a link without the other.
 The block's grid runs from M1 up to an M8 and M9 mesh, which the chip feeds
 from VDD and VSS bumps. The block's IR sign-off assumes the bump plan below.
 
-* The bumps stand on a 50 um grid over the block, VDD and VSS alternating in
-  both directions, so each rail's nearest bumps are about 71 um apart on the
+* The bumps stand on a 50 um grid whose first point is 25 um from the die's
+  lower-left corner in both directions. VDD and VSS alternate in both
+  directions, so each rail's nearest bumps are about 71 um apart on the
   diagonal.
-* Each bump's pad joins the M9 mesh at every strap point under the pad, and
-  those points are the only sources of the block's IR analysis.
-* The bumps over the notch belong to the router and feed none of the block's
-  grid.
+* The M8 and M9 mesh has a VDD and a VSS strap 4 um either side of every bump
+  line, so that each pad covers straps of its own net. Each bump's pad joins
+  the mesh at every strap point under the pad, and those points are the only
+  sources of the block's IR analysis.
+* On the 240 um by 160 um outline this gives 12 bumps over the block, six per
+  rail. The three grid points over the notch belong to the router and feed
+  none of the block's grid.
 
 The block's static drop is held to 3% per rail at 1.25 times each workload's
 power, or 2.4% at the power that sign-off computes. That is the drop from the

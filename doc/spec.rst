@@ -768,15 +768,16 @@ wire short.
 11.3 List port latency
 ----------------------
 
-The four-cycle latency of section 8.7 follows from the distances of the
-floorplan. The list banks stand under the west arm, while the 279 list port
-pins spread along the whole 240 um south edge. After the macro's 240 ps, the
-rest of the cycle cannot carry a 256-bit word to the far pins and also meet
-the 625 ps output delay. The word is therefore registered beside the macros
-(cycle 3), and the south-edge output registers (cycle 4) leave the whole of
-the next cycle for the 256-bit route.
-The request side gets the same treatment (cycles 0 and 1), so that the
-arbitration with the patcher (cycle 1 to 2) is local to the banks.
+The four-cycle latency of section 8.7 comes from two skid buffers on each
+side of the banks. On the request side, the south-edge skid buffer (cycle 0)
+keeps ``lst_req_ready`` a register output, and the pair registers beside the
+banks (cycle 1) keep the arbitration with the patcher local to the banks. On
+the response side, the word must be taken in the cycle after the read, because
+a word read from the banks cannot wait, so a skid buffer stands beside the
+banks (cycle 3). A second one at the south edge (cycle 4) drives every output
+from a register and takes ``lst_rsp_ready`` into a register, which leaves the
+whole 590 ps inside share of the port budget (section 11.4) to the output
+buffers and the short route below the banks.
 
 11.4 Port budgets
 -----------------
@@ -833,7 +834,8 @@ the required aspect of about 1.5:1, 1.125 H^2 = 28,922 gives H = 160 um and
 W = 240 um. The notch is then 120 um by 80 um, and the core area of
 the L is 28,800 um2, which is 54.2% utilization. These figures rest on the
 cell estimate of section 7. At RTL freeze the outline is recomputed from the
-frozen netlist's cell and macro area (section 16). The die is drawn as a
+frozen netlist's cell and macro area (section 16). The die adds a margin of
+1.08 um to the core on every side, the notch included. The die is drawn as a
 rectilinear polygon. Where a tool cannot handle one, a rectangular die with
 placement and routing blockages over the notch stands in, and the run record
 says so.
@@ -842,7 +844,8 @@ says so.
 ---------
 
 The pins are placed by edge, as listed below. The edge lengths are those of the
-240 um by 160 um outline.
+240 um by 160 um outline, and each group is spread over the part of its edge
+that faces the logic it serves.
 
 ===========================  =====================================  =====  ==========
 Group                        Edge                                   Pins   Edge um
@@ -856,27 +859,44 @@ Scan, test, ``scan_phase``   north of the west arm                  39
 Clocks and resets            north, near the inner corner           4
 ===========================  =====================================  =====  ==========
 
-The north edge of the west arm carries 130 pins in 120 um, and the south edge
-279 pins in 240 um, both well within the pin pitch of M4 to M7.
+The integrator pins lie on the west edge between the list banks and the
+position banks. The list port pins lie under the list banks, bits 127:0 under
+the first channel and bits 255:128 under the second, with the request and
+control pins between them. The departure pins lie on the notch's west-facing
+side near the inner corner and the arrival pins on its south-facing side east
+of L1. The north pins lie east of the position banks, with the clocks and
+resets nearest the inner corner. Pins alternate between two layers on each
+edge (M4 and M6 on vertical edges, M5 and M7 on horizontal ones), so the
+densest group, 279 list port pins in about 90 um, still has a track to spare.
 
 12.3 Macro placement
 --------------------
 
 The macros are placed from the data flow, which runs from the west edge to the
-south edge. A 256x128 list bank is 84 um tall, which is more than the 80 um
-strip under the notch, so all four list banks stand along the south edge under
-the west arm, in mirrored pairs. The list port logic sits between them and the
-south pins. The front end and the four position banks, in two columns of two,
-sit along the west edge above the list banks. The link and head banks sit near
-the inner corner of the L, between the front end and the list banks, and face
-one channel that holds the walkers, the arbiter, the candidate buffer and the
-lanes. The router links sit at the notch edges. The AHB registers, crossings,
-MBIST and test clocking sit at the north edge.
+south edge, as listed below. Every ``fakeram`` macro has its signal pins on its
+west side in R0, so a macro placed MY faces east. Each macro is either flush
+with the core edge or at least 10 um from it, so that no row too short for a
+tap cell is left beside it.
 
-Every ``fakeram`` macro has its signal pins on its left edge on M4, and each
-is oriented so that those pins face the logic that uses them. A macro is
-either flush with the core edge or at least 10 um from it, so that no row too
-short for a tap cell is left beside it.
+==========  ===========  ==================================================================
+Macros      Orientation  Place
+==========  ===========  ==================================================================
+Q0, Q2      MY, R0       under the west arm, 10.26 um above the south edge, facing one
+                         11 um channel that carries bits 127:0 of both pairs
+Q1, Q3      MY, R0       east of Q2, facing a second 11 um channel for bits 255:128
+P0 to P3    MY, R0       northwest corner, flush with the west and north edges, two
+                         columns of two facing a 14 um channel that holds the front end
+L0, L1      MY, R0       facing a 20 um channel centred on the inner corner's x, tops
+                         flush with the notch edge, L1 under the notch
+H           MY           on top of L0 in the west arm, facing the same channel
+==========  ===========  ==================================================================
+
+A 256x128 list bank is 84 um tall, more than the 80 um strip under the notch,
+so all four list banks stand under the west arm. The list port logic sits in
+the 10 um strip between them and the south pins. The walkers, the arbiter, the
+candidate buffer and the lanes sit in the channel between L0 and L1 and around
+it. The router links sit at the notch edges, and the AHB registers, crossings,
+MBIST and test clocking at the north edge.
 
 12.4 Routing layers
 -------------------
@@ -942,8 +962,8 @@ Macro                 Count  mW each       Total mW     Shift mW
 Total                 11                   18.0         1.8
 ====================  =====  ============  ===========  ==========
 
-L0 and L1 run in every cycle of a walk and face one channel, which puts 4 mW
-in about 48 um by 42 um. With the head bank beside them, this is the first
+L0 and L1 run in every cycle of a walk and face one 20 um channel, which puts
+4 mW in about 53 um by 42 um. With the head bank beside them, this is the first
 place to check in the IR map.
 
 ========
