@@ -196,9 +196,10 @@ written value. ``irq`` is high while any bit of ``IRQ_STATUS`` with its
 
 ``scan_phase`` is 0 while ``scan_en`` is low and counts 0, 1, 2, 3 on
 successive ``clk`` edges while it is high. Group G shifts on the edge at which
-the counter leaves G. ``mbist_done`` rises when the March C- sequence has
-ended on all eleven macros and stays high until reset, and ``mbist_fail`` is
-then the OR of the per-macro fail bits in ``MBIST_FAIL``.
+the counter leaves G. ``mbist_done`` rises three cycles after the last read of the March C-
+sequence and stays high until the next core reset. ``mbist_fail`` is the OR of
+the per-macro fail bits in ``MBIST_FAIL``. It may rise during the run, and it
+is final once ``mbist_done`` is high.
 
 =============
 3. Registers
