@@ -270,7 +270,9 @@ Bits      Macros
 A write to any register from ``CELL_SHIFT`` to ``LIST_RADIUS`` sets
 ``cfg_pending``. The fabric then sends the whole configuration, all nine
 registers, to the core in one four-phase handshake (request, commit, release,
-idle), each phase Gray-coded so that one wire changes at a time. The core
+idle), each phase Gray-coded so that one wire changes at a time. Release is the
+all-zero code, so a synchronizer just out of reset reads release, and each
+side starts a transfer only after it has seen the other side idle. The core
 captures the bundle when it sees the request and loads its shadow copies only
 when it sees the commit, which the fabric sends after the core has
 acknowledged the capture. A write that lands while a request is outstanding

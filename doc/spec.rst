@@ -152,22 +152,17 @@ edge. The first edge after the fall can meet the reset tree while it is still
 switching, because the asynchronous assertion is bounded only to one period,
 so that edge is not counted. The second edge clears every register of the
 domain at once, the skid buffers, pipelines, credit counters and the domain's
-own side of each crossing included.
+own side of each crossing included. After the rise, the synchronizer holds the
+internal reset for two or three more edges, which clear again.
 
-The crossings set the longer term. The other domain must see the cleared
-handshake signals (request, acknowledge and ``cfg_loaded``) low through its
-own two-stage synchronizer before the reset domain can raise them again, or a
-handshake could complete without a transfer. That takes up to three edges of
-the other clock. For a core reset this is three ``fab_clk`` periods, 6.0 ns or
-4.8 core cycles. With ``rst_n`` low for four cycles, the core's handshake
-signals are low from the second edge after the fall until at least one edge
-after the internal release, which is 6.25 ns in the worst phase of the fall to
-the clock. Three cycles would give only 5.0 ns.
-
-For a fabric reset, the core's synchronizer needs three core edges (3.75 ns),
-which two ``fab_clk`` cycles already cover. The specification gives
-``fab_rst_n`` the same four cycles as ``rst_n``, so that one rule serves both
-pins, and the extra cycles are margin.
+The crossings add nothing to this. Each side of a handshake starts a transfer
+only after its own synchronizer shows the other side idle, and a synchronizer
+just out of reset reads the release code, never idle (*Oarfish-NSU Interface*,
+section 3.2). A reset of either side therefore ends any transfer in flight
+with the whole bundle loaded or none of it, whatever its length, and the next
+transfer waits for both sides. Two cycles of low time are thus enough for
+either reset. The specification sets four, which leaves two cycles of margin
+for a pulse that the chip's reset distribution shortens.
 
 In ``shift`` and ``capture`` the synchronizers are bypassed and the pins drive
 the synchronous resets directly. The test controller must then hold a reset
