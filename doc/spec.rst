@@ -266,7 +266,7 @@ List Q0 to Q3       ``fakeram_256x128``  4      16.72 x 84.00   half of a list w
 ==================  ===================  =====  ==============  ===============================  ============================
 
 The link bank's address mux for MBIST is one more leg of the link arbiter's
-AND-OR mux, selected by a static mode register, so the link wrapper is built
+AND-OR mux, selected by the static ``mbist_run`` input, so the link wrapper is built
 without its own BIST address mux and the pointer loop keeps its gate count.
 The kit ships no behavioral model for ``fakeram7_128x64``, so the project
 provides its own models for all four macro types.
