@@ -143,22 +143,22 @@ The sequence below loads, captures and unloads the chains.
 1. Hold both resets low with ``clk`` running, and set ``test_mode`` high with
    ``scan_en`` and ``mbist_run`` low.
 2. The synchronizers are now bypassed, and the reset pins drive the
-   synchronous resets directly. Release both resets (or keep them as the
-   pattern requires) for at least four ``clk`` cycles before shifting.
+   synchronous resets directly, as any other input of a pattern. Shifting is
+   not affected by them, because the scan path bypasses the reset logic.
 3. Raise ``scan_en``. ``scan_phase`` starts at 0 and advances on every core
    edge, and group G shifts only on the edge at which ``scan_phase`` leaves G.
    Drive each group's ``scan_in`` bits and sample its ``scan_out`` bits around
    that group's own edge, 5 ns apart for one group, within the 2.0 ns input
-   and output budgets.
-4. Lower ``scan_en`` for capture. Every group then clocks on every core edge,
+   and output budgets. The fabric registers shift with group 0.
+4. Keep ``scan_en`` high for a whole number of four-cycle frames, so that
+   every group shifts the same number of bits.
+5. Lower ``scan_en`` for capture. Every group then clocks on every core edge,
    and the capture clocks may run at 800 MHz.
-5. Raise ``scan_en`` again to unload. The phase counter restarts at 0, so the
+6. Raise ``scan_en`` again to unload. The phase counter restarts at 0, so the
    groups' order is the same in every shift window.
 
 The groups shift on four different core edges so that no edge clocks more than
-27% of the scan flops. The test controller must not stop ``clk`` in the middle
-of a four-cycle frame, because that shifts some groups one bit further than
-others.
+27% of the scan flops.
 
 =================
 5. Hand-off views

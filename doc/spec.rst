@@ -429,8 +429,8 @@ delivers at most two candidates per cycle, because of the two link banks and
 the 27 head reads, so the rate over a whole rebuild is lower. A candidate is
 tested against its coarse reference, not its current position. Two centers of
 one batch are tested once, and the result applies to both. A candidate equal
-to the center itself is skipped. An update that reaches a center while its
-batch is held marks the center dirty again.
+to the center itself is skipped. An update that reaches a center during its
+batch marks it dirty again (rule H8).
 
 8.5 Patch
 ---------
