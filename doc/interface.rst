@@ -95,9 +95,9 @@ An update is taken on a rising ``clk`` edge at which ``upd_valid`` and
 ``upd_data`` unchanged until the update is taken. ``upd_ready`` comes from a
 register and does not depend on ``upd_valid`` in the same cycle. When
 ``upd_ready`` is high, one update per cycle is taken. The port's skid buffer
-holds two updates, so ``upd_ready`` falls two updates after the front end
-stalls (a full hazard table, a wait under rule H2, a full departure queue or a
-rehash). Updates are applied in
+holds two updates, and ``upd_ready`` falls once both places are taken while
+the front end stalls. The front end stalls on a full hazard table, a wait
+under rule H2, a full departure queue or a rehash. Updates are applied in
 the order in which they are taken. Their classes and effects are given in
 *Oarfish-NSU Specification*, section 2.1.
 
