@@ -208,10 +208,11 @@ module nsu_ahb_regs #(
     end
   end
 
-  // ---- Counter change events ---------------------------------------------------
-  // The first snapshot after a fabric reset only sets the reference values.
-  assign irq_event[0] = snap_changed & snap_valid & (snap_overflows != overflows_seen);
-  assign irq_event[1] = snap_changed & snap_valid & (snap_collisions != collisions_seen);
+  // ---- Counter events ----------------------------------------------------------
+  // Only a rise counts, because a core reset returns the counters to zero. The
+  // first snapshot after a fabric reset only sets the reference values.
+  assign irq_event[0] = snap_changed & snap_valid & (snap_overflows > overflows_seen);
+  assign irq_event[1] = snap_changed & snap_valid & (snap_collisions > collisions_seen);
 
   always_ff @(posedge clk) begin
     if (rst) begin

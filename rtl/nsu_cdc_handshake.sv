@@ -19,11 +19,13 @@ module nsu_cdc_handshake #(
 );
 
   // Both sides step through the same Gray sequence, so every handshake wire
-  // changes alone and each bit can be synchronized on its own.
-  localparam logic [1:0] Idle    = 2'b00;
-  localparam logic [1:0] Request = 2'b01;
-  localparam logic [1:0] Commit  = 2'b11;
-  localparam logic [1:0] Release = 2'b10;
+  // changes alone and each bit can be synchronized on its own. Release is the
+  // all-zero code, so that a synchronizer just out of reset reads Release and
+  // never a false Idle.
+  localparam logic [1:0] Idle    = 2'b01;
+  localparam logic [1:0] Request = 2'b11;
+  localparam logic [1:0] Commit  = 2'b10;
+  localparam logic [1:0] Release = 2'b00;
 
   logic [1:0]       src_phase;
   logic [1:0]       src_reply;
@@ -95,8 +97,10 @@ module nsu_cdc_handshake #(
   end
 
   // ---- Source sequence ---------------------------------------------------------
-  // A reply that returns to Idle in Commit or Release means that the
-  // destination was reset, and the sequence closes without waiting for it.
+  // The destination leaves its reset in Release. A reply of Release in
+  // Request or Commit, or of Idle in Commit, therefore means a destination
+  // reset, and the sequence closes without a load. The empty flag then starts
+  // it again.
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
       src_phase <= Idle;
@@ -110,10 +114,12 @@ module nsu_cdc_handshake #(
         Request: begin
           if (src_reply == Request) begin
             src_phase <= abort ? Idle : Commit;
+          end else if (src_reply == Release) begin
+            src_phase <= Idle;
           end
         end
         Commit: begin
-          if ((src_reply == Commit) || (src_reply == Idle)) begin
+          if (src_reply != Request) begin
             src_phase <= Release;
           end
         end
@@ -152,22 +158,25 @@ module nsu_cdc_handshake #(
   );
 
   // ---- Destination sequence ----------------------------------------------------
-  // The data is captured once on entering Request and loaded only on Commit.
-  // A source reset drops the request without a commit, so a capture that the
-  // reset may have spoiled is never loaded.
-  assign capture = (dst_request == Request) & (dst_phase != Request);
+  // The data is captured once, from Idle, and loaded only on Commit. A source
+  // reset drops the request without a commit, so a capture that the reset may
+  // have spoiled is never loaded. The reset state is Release, so that after its
+  // own reset the destination captures only a request that starts afresh.
+  assign capture = (dst_request == Request) & (dst_phase == Idle);
   assign commit  = (dst_request == Commit) & (dst_phase == Request);
 
   always_ff @(posedge dst_clk) begin
     if (dst_rst) begin
-      dst_phase <= Idle;
+      dst_phase <= Release;
     end else begin
       case (dst_request)
         Idle: begin
           dst_phase <= Idle;
         end
         Request: begin
-          dst_phase <= Request;
+          if (dst_phase == Idle) begin
+            dst_phase <= Request;
+          end
         end
         Commit: begin
           if (dst_phase == Request) begin
