@@ -50,6 +50,10 @@ module nsu_mbist (
   logic       last_1;
   logic       last_2;
 
+  logic [3:0][PosSlices-1:0]  pos_mismatch_next;
+  logic [1:0][LinkSlices-1:0] link_mismatch_next;
+  logic [HeadSlices-1:0]      head_mismatch_next;
+  logic [3:0][ListSlices-1:0] list_mismatch_next;
   logic [3:0][PosSlices-1:0]  pos_mismatch;
   logic [1:0][LinkSlices-1:0] link_mismatch;
   logic [HeadSlices-1:0]      head_mismatch;
@@ -121,6 +125,32 @@ module nsu_mbist (
 
   // ---- Slice compare -----------------------------------------------------------
   // Every data bit of a read is expected to equal expect_1.
+  for (genvar m = 0; m < 4; m++) begin : g_pos_slice
+    for (genvar k = 0; k < PosSlices; k++) begin : g_slice
+      assign pos_mismatch_next[m][k] = pos_check_1 & (expect_1 ? ~&pos_rdata[m][k*Slice +: Slice]
+                                                                :  |pos_rdata[m][k*Slice +: Slice]);
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_link_slice
+    for (genvar k = 0; k < LinkSlices; k++) begin : g_slice
+      assign link_mismatch_next[m][k] = check_1 & (expect_1 ? ~&link_rdata[m][k*Slice +: Slice]
+                                                             :  |link_rdata[m][k*Slice +: Slice]);
+    end
+  end
+
+  for (genvar k = 0; k < HeadSlices; k++) begin : g_head_slice
+    assign head_mismatch_next[k] = check_1 & (expect_1 ? ~&head_rdata[k*Slice +: Slice]
+                                                        :  |head_rdata[k*Slice +: Slice]);
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_list_slice
+    for (genvar k = 0; k < ListSlices; k++) begin : g_slice
+      assign list_mismatch_next[m][k] = check_1 & (expect_1 ? ~&list_rdata[m][k*Slice +: Slice]
+                                                             :  |list_rdata[m][k*Slice +: Slice]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pos_mismatch  <= '0;
@@ -128,28 +158,10 @@ module nsu_mbist (
       head_mismatch <= '0;
       list_mismatch <= '0;
     end else begin
-      for (int m = 0; m < 4; m++) begin
-        for (int s = 0; s < PosSlices; s++) begin
-          pos_mismatch[m][s] <= pos_check_1 & (expect_1 ? ~&pos_rdata[m][s*Slice +: Slice]
-                                                        :  |pos_rdata[m][s*Slice +: Slice]);
-        end
-      end
-      for (int m = 0; m < 2; m++) begin
-        for (int s = 0; s < LinkSlices; s++) begin
-          link_mismatch[m][s] <= check_1 & (expect_1 ? ~&link_rdata[m][s*Slice +: Slice]
-                                                     :  |link_rdata[m][s*Slice +: Slice]);
-        end
-      end
-      for (int s = 0; s < HeadSlices; s++) begin
-        head_mismatch[s] <= check_1 & (expect_1 ? ~&head_rdata[s*Slice +: Slice]
-                                                :  |head_rdata[s*Slice +: Slice]);
-      end
-      for (int m = 0; m < 4; m++) begin
-        for (int s = 0; s < ListSlices; s++) begin
-          list_mismatch[m][s] <= check_1 & (expect_1 ? ~&list_rdata[m][s*Slice +: Slice]
-                                                     :  |list_rdata[m][s*Slice +: Slice]);
-        end
-      end
+      pos_mismatch  <= pos_mismatch_next;
+      link_mismatch <= link_mismatch_next;
+      head_mismatch <= head_mismatch_next;
+      list_mismatch <= list_mismatch_next;
     end
   end
 
