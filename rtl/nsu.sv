@@ -245,6 +245,7 @@ module nsu #(
   nsu_cdc_handshake #(
     .WIDTH       (CfgBits),
     .HOLD        (1'b0),
+    .RESEND      (1'b1),
     .RESET_VALUE (CfgReset)
   ) u_cdc_cfg (
     .src_clk     (fab_clk_int),
@@ -275,6 +276,7 @@ module nsu #(
   nsu_cdc_handshake #(
     .WIDTH       (StsBits),
     .HOLD        (1'b1),
+    .RESEND      (1'b0),
     .RESET_VALUE ('0)
   ) u_cdc_status (
     .src_clk     (gclk[0]),

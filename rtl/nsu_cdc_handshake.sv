@@ -4,6 +4,7 @@
 module nsu_cdc_handshake #(
   parameter int               WIDTH       = 8,
   parameter bit               HOLD        = 1'b0,
+  parameter bit               RESEND      = 1'b0,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             src_clk,
@@ -139,12 +140,16 @@ module nsu_cdc_handshake #(
     .q   (src_reply)
   );
 
-  nsu_sync #(.WIDTH(1)) u_empty_sync (
-    .clk (src_clk),
-    .rst (src_rst),
-    .d   (dst_empty),
-    .q   (src_empty)
-  );
+  if (RESEND) begin : g_resend
+    nsu_sync #(.WIDTH(1)) u_empty_sync (
+      .clk (src_clk),
+      .rst (src_rst),
+      .d   (dst_empty),
+      .q   (src_empty)
+    );
+  end else begin : g_no_resend
+    assign src_empty = 1'b0;
+  end
 
   // ===========================================================================
   // Destination side
