@@ -305,11 +305,11 @@ cycles plus one handshake old, so a read 64 ``fab_clk`` cycles after
 -------------
 
 ``IRQ_STATUS`` bit 0 is set when a snapshot shows an ``OVERFLOWS`` value
-different from the previous snapshot's, and bit 1 likewise for
-``COLLISIONS``. The first snapshot after a fabric reset only sets the values
-compared against. A core reset that clears a non-zero counter therefore also
-sets its bit. Writing one to a bit clears it, and a set in the same cycle wins
-over the clear.
+above the previous snapshot's, and bit 1 likewise for ``COLLISIONS``. Only a
+rise counts, so a core reset that returns the counters to zero sets no bit.
+The first snapshot after a fabric reset only sets the values compared
+against. Writing one to a bit clears it, and a set in the same cycle wins over
+the clear.
 
 ==================
 4. Reset at ports
