@@ -49,8 +49,8 @@ module nsu_cdc_handshake #(
 
   // ---- Start and pending -------------------------------------------------------
   // An update in the start cycle lands before the destination captures, so it
-  // counts as sent. The destination's empty flag restarts the transfer after
-  // a destination reset without a new update.
+  // counts as sent. With RESEND, the destination's empty flag starts a
+  // transfer after a destination reset without a new update.
   assign start = (src_phase == Idle) & (src_reply == Idle) & (pending | src_empty);
 
   always_ff @(posedge src_clk) begin
