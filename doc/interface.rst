@@ -246,8 +246,8 @@ last snapshot of the core (section 3.3), and bit 2 is the fabric's own.
 Bit    Name              Meaning
 =====  ================  ==============================================================
 0      ``lst_stable``    the port signal of the same name
-1      ``core_ready``    the initialization sweep has ended and the configuration is
-                         loaded
+1      ``core_ready``    the core has been idle once since its reset, after the
+                         initialization sweep, the configuration load and its rehash
 2      ``cfg_pending``   a configuration write has not yet been loaded by the core
 3      ``mbist_done``    the pin of the same name
 4      ``mbist_fail``    the pin of the same name
@@ -276,7 +276,9 @@ side starts a transfer only after it has seen the other side idle. The core
 captures the bundle when it sees the request and loads its shadow copies only
 when it sees the commit, which the fabric sends after the core has
 acknowledged the capture. A write that lands while a request is outstanding
-aborts that transfer, and the bundle is sent again with the new value. A
+aborts that transfer, and the bundle is sent again with the new value. Writes
+in quick succession share one transfer. A load follows the write's data phase
+by at most about 17 core cycles. A
 fabric reset before the commit leaves the captured data unused, so the core
 loads a whole bundle or nothing. ``cfg_pending`` reads one from the write until
 the bundle that holds it has been loaded, and also while the core holds no
@@ -295,11 +297,14 @@ list has been rebuilt under the new values.
 
 The counters live in the core and are cleared by the core reset only. The core
 copies them to the fabric through a continuous snapshot handshake, and every
-counter read returns the last snapshot. A snapshot is at most about 16 core
-cycles plus one handshake old, so a read 64 ``fab_clk`` cycles after
-``lst_stable`` has risen returns the final counts. ``OVERFLOWS`` and
-``COLLISIONS`` stop at 0xFFFF. ``PAIR_TESTS`` and ``TEST_CYCLES`` give
-``rebuild_pairs_per_lane_cycle`` as ``PAIR_TESTS / (TEST_CYCLES * CAPS)``.
+counter read returns the last snapshot. A new snapshot starts as soon as the
+previous one has ended, about every 16 ``fab_clk`` cycles, so a value read is
+at most about 20 ``fab_clk`` cycles old. A read 64 ``fab_clk`` cycles after
+``lst_stable`` has risen therefore returns the final counts. After a fabric
+reset the copies read zero until the first snapshot after the release.
+``OVERFLOWS`` and ``COLLISIONS`` stop at 0xFFFF. ``PAIR_TESTS`` and
+``TEST_CYCLES`` give ``rebuild_pairs_per_lane_cycle`` as
+``PAIR_TESTS / (TEST_CYCLES * CAPS)``.
 
 3.4 Interrupt
 -------------

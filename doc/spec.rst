@@ -155,14 +155,30 @@ domain at once, the skid buffers, pipelines, credit counters and the domain's
 own side of each crossing included. After the rise, the synchronizer holds the
 internal reset for two or three more edges, which clear again.
 
-The crossings add nothing to this. Each side of a handshake starts a transfer
-only after its own synchronizer shows the other side idle, and a synchronizer
-just out of reset reads the release code, never idle (*Oarfish-NSU Interface*,
-section 3.2). A reset of either side therefore ends any transfer in flight
-with the whole bundle loaded or none of it, whatever its length, and the next
-transfer waits for both sides. Two cycles of low time are thus enough for
-either reset. The specification sets four, which leaves two cycles of margin
-for a pulse that the chip's reset distribution shortens.
+The crossings set the length. After a reset of its source side, a handshake's
+destination must see the source idle for at least three of its own clock edges
+before the source starts again. Otherwise a capture taken from a request still
+held in the destination's synchronizer could be loaded by the next transfer.
+The source is idle from its first clearing edge until its release, two or
+three edges after the rise, and then for the two edges that its own reply
+synchronizer needs before it reads a real reply. A low time of *L* cycles of
+period *T* therefore keeps the source idle for at least (*L* + 3) *T*. The
+cases are listed below.
+
+====================  ===========  =====================  ==================  =============
+Reset (source side)   Period *T*   Destination needs      Idle at *L* = 4     Least *L*
+====================  ===========  =====================  ==================  =============
+``rst_n``             1.25 ns      3 x 2.0 ns = 6.0 ns    8.75 ns             2
+``fab_rst_n``         2.0 ns       3 x 1.25 ns = 3.75 ns  14.0 ns             1
+====================  ===========  =====================  ==================  =============
+
+A destination reset needs no extra length, because the destination leaves
+reset in the release state and captures only a request that starts from idle
+again. The specification sets four cycles for both pins, which leaves at least
+2.75 ns of margin. In every test mode both sides run on ``clk``, and the need
+falls to 3.75 ns. The figures hold for the specified clocks. A slower
+``fab_clk`` (period *F*) needs ``rst_n`` low for at least 3 *F* / 1.25 ns - 3
+core cycles.
 
 In ``shift`` and ``capture`` the synchronizers are bypassed and the pins drive
 the synchronous resets directly. The test controller must then hold a reset
@@ -192,11 +208,15 @@ at zero.
 After the core reset is released, the unit accepts no update, arrival or list
 request, grants no arrival credit and holds ``lst_stable`` low until the
 initialization sweep has ended and the configuration has been loaded. The
-sweep takes 256 cycles. The reload runs beside it and takes about 16 core
-cycles once the fabric is out of reset. ``upd_ready`` and ``lst_req_ready``
-therefore rise about 256 cycles after the release, and the first arrival
-credit follows at the same time, since its own 8-cycle delay has long passed
-(*Oarfish-NSU Interface*, section 2.3).
+sweep takes 256 cycles. The reload runs beside it and takes at most about 17
+core cycles once the fabric is out of reset. ``upd_ready`` and
+``lst_req_ready`` therefore rise about 256 cycles after the release, and the
+first arrival credit follows at the same time, since its own 8-cycle delay has
+long passed (*Oarfish-NSU Interface*, section 2.3). Like every load, the
+reload starts a rehash (section 8.6), which passes all 512 IDs through the
+front end before the first update is applied. ``STATUS.core_ready`` rises when
+the core is first idle after the reset, that is after sweep, reload and
+rehash.
 
 4.3 Fabric reset alone
 ----------------------
