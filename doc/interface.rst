@@ -388,8 +388,8 @@ Lookup and walker, one link bank   The lookup wins and the walker takes the othe
 Position write and batch read      The write wins. A batch that read the older position leaves the center dirty
                                    (rule H8).
 Configuration write, rebuild       The new bundle is loaded when it arrives. Pairs tested around the load may use
-                                   either value, but every present particle is hashed again if the cell size or a
-                                   bound changed and is then rebuilt under the new values.
+                                   either value, but every present particle is then hashed again and rebuilt under
+                                   the new values.
 Configuration write, rehash        The later bundle is loaded when it arrives and the rehash starts again from its
                                    drain step, so the lists end under the last values written.
 Two writes of one register         The later value wins. A bundle in flight when the second write lands is aborted

@@ -85,9 +85,8 @@ list obeys the rule above for the positions that the unit holds.
 
 The cell size (``CELL_SHIFT``), the domain bounds (``LO_*``, ``HI_*``), the
 drift limit and the list radius are held in the fabric domain and copied into
-core shadow registers by a handshake. A change of any of them marks every
-present particle dirty. A change of the cell size or bounds first hashes every
-present particle again (section 8.6). The values that software must program
+core shadow registers by a handshake. Every load of them hashes every present
+particle again and then marks it dirty (section 8.6). The values that software must program
 are derived in section 10.
 
 =========
@@ -567,12 +566,13 @@ H3
    Otherwise it reads the particle's link entry again once the earlier
    operations on that cell have written back. The class of the update cannot
    change in between, because rule H2 keeps the particle's own present and
-   cell fields fixed, so only those three fields are taken from the new read.
+   cell fields fixed, so only the prev, next and reference fields are taken
+   from the new read.
 H4
    A batch starts from a dirty seed particle, whose link entry gives the home
    cell. The home cell's 27-cell neighborhood is then held in the hazard
-   table, and nothing more happens until every earlier operation whose old or
-   new cell lies in the neighborhood has drained.
+   table, and the batch waits until every earlier operation whose old or new
+   cell lies in the neighborhood has drained.
 H5
    Only after that drain are the centers collected, by walking the home
    cell's own list and taking up to four particles that are dirty and have no
@@ -614,11 +614,12 @@ H11
 H12
    A pair that would overflow either list is left out of both lists, and
    both set ``overflow``. A list with ``overflow`` set that loses a neighbor
-   marks its particle dirty.
+   marks its particle dirty, and so does a center whose list overflowed in its
+   batch and lost a neighbor.
 H13
-   A configuration load that changes the cell size or the bounds drains the
-   table, hashes every present particle again and completes the resulting
-   moves and departures before any batch starts (section 8.6).
+   Every configuration load drains the table, hashes every present particle
+   again and completes the resulting moves and departures before any batch
+   starts (section 8.6).
 
 Rules H3, H5, H10, H11, H12 and H13 close cases found in a second review of
 the plan, and *Oarfish-NSU Design Review* lists each case with the test that
