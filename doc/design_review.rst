@@ -112,7 +112,7 @@ S2    Center X's move from cell 5 to 6 is in the      serious   After the drain 
       chosen. The walk waits, then covers cells 4 to            returns to the dirty set, and the walk
       6 and misses Y in cell 7, and X's reference is            serves the rest (H5).
       never rewritten.
-S3    The cell size is doubled with the list radius   serious   A new cell size or bound drains the table,    ``lists``, ``case_cell_size``. ``crossing``,
+S3    The cell size is doubled with the list radius   serious   Every configuration load drains the table,    ``lists``, ``case_cell_size``. ``crossing``,
       raised. Every particle is dirty but stays in              hashes every present particle again and       ``crossing_round``: a bound change moves a
       its old cell, so a pair two old cells apart is            completes the moves and departures before     particle outside, which must depart.
       never walked. Particles outside new bounds                any batch (H13).
