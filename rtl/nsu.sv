@@ -2,7 +2,7 @@
 // nsu.sv : neighbour-search unit top level
 // =============================================================================
 module nsu #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
