@@ -152,6 +152,8 @@ module nsu_core_link
   logic                       probe_cell_a_hit;
   logic [CellBits-1:0]        probe_cell_b;
   logic                       probe_cell_b_hit;
+  logic [CellBits-1:0]        probe_cell_c;
+  logic                       probe_cell_c_hit;
   logic                       table_empty;
   logic                       op_valid;
   logic                       op_ready;
@@ -207,6 +209,8 @@ module nsu_core_link
     .probe_cell_a_hit (probe_cell_a_hit),
     .probe_cell_b     (probe_cell_b),
     .probe_cell_b_hit (probe_cell_b_hit),
+    .probe_cell_c     (probe_cell_c),
+    .probe_cell_c_hit (probe_cell_c_hit),
     .table_empty      (table_empty),
     .op_valid         (op_valid),
     .op_ready         (op_ready),
@@ -245,7 +249,8 @@ module nsu_core_link
   );
 
   // ---- Hazard table and list manager -----------------------------------------
-  logic [$clog2(Entries)-1:0] alloc_index;
+  logic                       place_valid;
+  logic [$clog2(Entries)-1:0] place_index;
   logic [Entries-1:0]         retire;
   logic [Entries-1:0]         entry_valid;
   logic [Entries-1:0]         entry_ready;
@@ -289,7 +294,8 @@ module nsu_core_link
     .alloc_old        (op_old),
     .alloc_new        (op_new),
     .alloc_ready      (op_ready),
-    .alloc_index      (alloc_index),
+    .place_valid      (place_valid),
+    .place_index      (place_index),
     .retire           (retire),
     .entry_valid      (entry_valid),
     .entry_ready      (entry_ready),
@@ -302,6 +308,8 @@ module nsu_core_link
     .probe_cell_a_hit (probe_cell_a_hit),
     .probe_cell_b     (probe_cell_b),
     .probe_cell_b_hit (probe_cell_b_hit),
+    .probe_cell_c     (probe_cell_c),
+    .probe_cell_c_hit (probe_cell_c_hit),
     .hold_start       (hold_start),
     .hold_home        (hold_home),
     .hold_release       (hold_release),
@@ -315,7 +323,8 @@ module nsu_core_link
     .clk              (clk_centre),
     .rst              (rst),
     .alloc_valid      (op_valid),
-    .alloc_index      (alloc_index),
+    .place_valid      (place_valid),
+    .place_index      (place_index),
     .alloc_id         (op_id),
     .alloc_has_old    (op_has_old),
     .alloc_has_new    (op_has_new),
@@ -362,7 +371,7 @@ module nsu_core_link
   logic [Walkers-1:0][PtrBits-1:0]   wk_link_ptr;
   logic [Walkers-1:0]                wk_link_gnt;
   logic [Walkers-1:0]                wk_chase_gnt;
-  logic [Walkers-1:0]                wk_in_flight;
+  logic [1:0][$clog2(Walkers)-1:0]   start_walker;
   logic [1:0][PtrBits-1:0]           fetched_next;
 
   assign fetched_next[0] = link_rdata[0][18:9];
@@ -380,8 +389,7 @@ module nsu_core_link
       .link_ptr     (wk_link_ptr[w]),
       .link_gnt     (wk_link_gnt[w]),
       .chase_gnt    (wk_chase_gnt[w]),
-      .next_ptr     (fetched_next),
-      .in_flight    (wk_in_flight[w])
+      .next_ptr     (fetched_next)
     );
   end
 
@@ -437,11 +445,11 @@ module nsu_core_link
     .wk_link_req      (wk_link_req),
     .wk_link_ptr      (wk_link_ptr),
     .wk_link_gnt      (wk_link_gnt),
-    .wk_in_flight     (wk_in_flight),
     .wk_chase_gnt     (wk_chase_gnt),
     .walk_room        (walk_room),
     .start_req        (walk_start_req),
     .start_ptr        (start_ptr),
+    .start_walker     (start_walker),
     .start_gnt        (walk_start_gnt),
     .ref_enable       (ref_enable),
     .centre_valid     (centre_valid),
@@ -489,6 +497,7 @@ module nsu_core_link
     .wk_assign  (wk_assign),
     .wk_assign_bank (wk_assign_bank),
     .start_ptr  (start_ptr),
+    .start_walker (start_walker),
     .start_req  (walk_start_req),
     .start_gnt  (walk_start_gnt),
     .wk_idle    (wk_idle),

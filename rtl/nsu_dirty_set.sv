@@ -75,6 +75,7 @@ module nsu_dirty_set
 
   typedef enum logic [2:0] {
     SeedPick,
+    SeedWord,
     SeedBit,
     SeedRead,
     SeedData,
@@ -125,6 +126,8 @@ module nsu_dirty_set
   logic [Groups-1:0]      group_any;
   logic [IdBits-1:0]      rotate;
   logic [GroupBits-1:0]   group;
+  logic [31:0]            group_word;
+  logic [4:0]             group_from;
   logic [IdBits-1:0]      seed;
   logic [CellBits-1:0]    seed_home;
   logic [CellBits-1:0]    home;
@@ -146,6 +149,9 @@ module nsu_dirty_set
   logic                   collecting;
   logic                   bc_clear_valid;
   logic [IdBits-1:0]      bc_clear_id;
+  logic                   clear_valid_q;
+  logic [IdBits-1:0]      clear_id_q;
+  logic                   walk_dirty;
   logic                   load_departure;
   logic                   load_batch;
 
@@ -154,8 +160,8 @@ module nsu_dirty_set
   assign walk_next    = link_rdata[walk_id[0]][18:9];
   assign group_bits   = dirty[group * 32 +: 32];
   assign group_pick   = first_from16(group_any, rotate[8:5]);
-  assign bit_pick     = first_from32(group_bits, (group == rotate[8:5]) ? rotate[4:0] : 5'd0);
-  assign take         = dirty[walk_id] & ~probe_hit & (found != 3'd4);
+  assign bit_pick     = first_from32(group_word, group_from);
+  assign take         = walk_dirty & ~probe_hit & (found != 3'd4);
   assign collecting   = (state == LinkRead) | (state == LinkData) | (state == PosWait);
   assign dirty_any    = |dirty;
   assign hold_home    = seed_home;
@@ -191,6 +197,8 @@ module nsu_dirty_set
       seed_state <= SeedPick;
       rotate     <= '0;
       group      <= '0;
+      group_word <= '0;
+      group_from <= '0;
       seed       <= '0;
       seed_home  <= '0;
     end else if (hold_start) begin
@@ -200,15 +208,20 @@ module nsu_dirty_set
         SeedPick: begin
           group <= group_pick[GroupBits-1:0];
           if (~group_pick[4]) begin
-            seed_state <= SeedBit;
+            seed_state <= SeedWord;
           end
+        end
+        SeedWord: begin
+          group_word <= group_bits;
+          group_from <= (group == rotate[8:5]) ? rotate[4:0] : 5'd0;
+          seed_state <= SeedBit;
         end
         SeedBit: begin
           seed       <= {group, bit_pick[4:0]};
-          rotate     <= {group, bit_pick[4:0]} + IdBits'(1);
           seed_state <= bit_pick[5] ? SeedPick : SeedRead;
         end
         SeedRead: begin
+          rotate <= seed + IdBits'(1);
           if (link_gnt) begin
             seed_state <= SeedData;
           end
@@ -238,6 +251,7 @@ module nsu_dirty_set
       pos_next     <= '0;
       centre_valid <= '0;
       centre_id    <= '0;
+      walk_dirty   <= 1'b0;
     end else begin
       if (pos_req & pos_gnt) begin
         pos_next <= pos_next + 3'd1;
@@ -264,6 +278,7 @@ module nsu_dirty_set
           state   <= ptr_is_null(head_rdata) ? Release : LinkRead;
         end
         LinkRead: begin
+          walk_dirty <= dirty[walk_id];
           if (link_gnt) begin
             state <= LinkData;
           end
@@ -364,7 +379,9 @@ module nsu_dirty_set
   end
 
   // ---- Dirty vector ----------------------------------------------------------
-  // A mark wins over a clear of the same particle in the same cycle.
+  // A mark wins over a clear of the same particle in the same cycle. The batch
+  // clears take effect one cycle after they are decided. A mark that they
+  // overwrite is for a position written before the centre's position was read.
   logic [Particles-1:0] set_mask;
   logic [Particles-1:0] clear_mask;
   logic [Particles-1:0] dirty_next;
@@ -381,17 +398,21 @@ module nsu_dirty_set
     if (fe_clear_valid) begin
       clear_mask[fe_clear_id] = 1'b1;
     end
-    if (bc_clear_valid) begin
-      clear_mask[bc_clear_id] = 1'b1;
+    if (clear_valid_q) begin
+      clear_mask[clear_id_q] = 1'b1;
     end
     dirty_next = (dirty & ~clear_mask) | set_mask;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dirty     <= '0;
-      group_any <= '0;
+      dirty         <= '0;
+      group_any     <= '0;
+      clear_valid_q <= 1'b0;
+      clear_id_q    <= '0;
     end else begin
+      clear_valid_q <= bc_clear_valid;
+      clear_id_q    <= bc_clear_id;
       dirty <= dirty_next;
       for (int g = 0; g < Groups; g++) begin
         group_any[g] <= |dirty_next[g * 32 +: 32];

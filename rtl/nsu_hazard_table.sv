@@ -16,7 +16,8 @@ module nsu_hazard_table
   input  logic [CellBits-1:0]        alloc_old,
   input  logic [CellBits-1:0]        alloc_new,
   output logic                       alloc_ready,
-  output logic [$clog2(Entries)-1:0] alloc_index,
+  output logic                       place_valid,
+  output logic [$clog2(Entries)-1:0] place_index,
   input  logic [Entries-1:0]         retire,
   output logic [Entries-1:0]         entry_valid,
   output logic [Entries-1:0]         entry_ready,
@@ -30,6 +31,8 @@ module nsu_hazard_table
   output logic                       probe_cell_a_hit,
   input  logic [CellBits-1:0]        probe_cell_b,
   output logic                       probe_cell_b_hit,
+  input  logic [CellBits-1:0]        probe_cell_c,
+  output logic                       probe_cell_c_hit,
   // neighbourhood of the batch under walk
   input  logic                       hold_start,
   input  logic [CellBits-1:0]        hold_home,
@@ -82,29 +85,62 @@ module nsu_hazard_table
   logic [Entries-1:0]                     live;
   logic [Entries-1:0]                     alloc_conflict;
   logic [Entries-1:0]                     alloc_onehot;
-  logic                                   alloc_take;
+  logic                                   free_one;
+  logic                                   free_two;
+
+  logic                                   stage_valid;
+  logic [IdBits-1:0]                      stage_id;
+  logic                                   stage_has_old;
+  logic                                   stage_has_new;
+  logic [CellBits-1:0]                    stage_old;
+  logic [CellBits-1:0]                    stage_new;
   logic                                   alloc_near_home;
   logic                                   alloc_near_start;
   logic [Entries-1:0]                     near_start;
 
   assign live        = valid & ~retire;
   assign entry_valid = valid;
-  assign empty       = ~|valid;
+  assign empty       = ~|valid & ~stage_valid;
 
-  // ---- Free entry ------------------------------------------------------------
+  // ---- Staging ---------------------------------------------------------------
+  // A new operation waits one cycle in the staging register and is placed in
+  // a free entry in the next cycle, so that the dispatch decision and the
+  // placement both start from flip-flops. The staged operation takes part in
+  // every probe. alloc_ready promises an entry for the operation being staged.
   always_comb begin
-    alloc_ready = 1'b0;
-    alloc_index = '0;
+    free_one    = 1'b0;
+    free_two    = 1'b0;
+    place_index = '0;
     for (int i = Entries - 1; i >= 0; i--) begin
       if (~valid[i]) begin
-        alloc_ready = 1'b1;
-        alloc_index = IndexBits'(i);
+        free_two    = free_one;
+        free_one    = 1'b1;
+        place_index = IndexBits'(i);
       end
     end
   end
 
-  assign alloc_take   = alloc_valid & alloc_ready;
-  assign alloc_onehot = alloc_take ? (Entries'(1) << alloc_index) : '0;
+  assign alloc_ready  = stage_valid ? free_two : free_one;
+  assign place_valid  = stage_valid;
+  assign alloc_onehot = stage_valid ? (Entries'(1) << place_index) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid   <= 1'b0;
+      stage_id      <= '0;
+      stage_has_old <= 1'b0;
+      stage_has_new <= 1'b0;
+      stage_old     <= '0;
+      stage_new     <= '0;
+    end else begin
+      stage_valid   <= alloc_valid;
+      stage_id      <= alloc_id;
+      stage_has_old <= alloc_has_old;
+      stage_has_new <= alloc_has_new;
+      stage_old     <= alloc_old;
+      stage_new     <= alloc_new;
+    end
+  end
 
   // ---- Ordering against older entries ----------------------------------------
   // An entry waits for every older live entry that shares its old or new cell,
@@ -112,17 +148,17 @@ module nsu_hazard_table
   always_comb begin
     for (int j = 0; j < Entries; j++) begin
       alloc_conflict[j] = live[j]
-                        & ((alloc_has_old & has_old[j] & (old_cell[j] == alloc_old))
-                         | (alloc_has_old & has_new[j] & (new_cell[j] == alloc_old))
-                         | (alloc_has_new & has_old[j] & (old_cell[j] == alloc_new))
-                         | (alloc_has_new & has_new[j] & (new_cell[j] == alloc_new)));
+                        & ((stage_has_old & has_old[j] & (old_cell[j] == stage_old))
+                         | (stage_has_old & has_new[j] & (new_cell[j] == stage_old))
+                         | (stage_has_new & has_old[j] & (old_cell[j] == stage_new))
+                         | (stage_has_new & has_new[j] & (new_cell[j] == stage_new)));
     end
   end
 
-  assign alloc_near_home  = (alloc_has_old & cell_near(alloc_old, home))
-                          | (alloc_has_new & cell_near(alloc_new, home));
-  assign alloc_near_start = (alloc_has_old & cell_near(alloc_old, hold_home))
-                          | (alloc_has_new & cell_near(alloc_new, hold_home));
+  assign alloc_near_home  = (stage_has_old & cell_near(stage_old, home))
+                          | (stage_has_new & cell_near(stage_new, home));
+  assign alloc_near_start = (stage_has_old & cell_near(stage_old, hold_home))
+                          | (stage_has_new & cell_near(stage_new, hold_home));
 
   always_comb begin
     for (int j = 0; j < Entries; j++) begin
@@ -152,11 +188,11 @@ module nsu_hazard_table
         end
         if (alloc_onehot[i]) begin
           valid[i]      <= 1'b1;
-          id[i]         <= alloc_id;
-          has_old[i]    <= alloc_has_old;
-          has_new[i]    <= alloc_has_new;
-          old_cell[i]   <= alloc_old;
-          new_cell[i]   <= alloc_new;
+          id[i]         <= stage_id;
+          has_old[i]    <= stage_has_old;
+          has_new[i]    <= stage_has_new;
+          old_cell[i]   <= stage_old;
+          new_cell[i]   <= stage_new;
           wait_on[i]    <= alloc_conflict;
           wait_batch[i] <= held & ~hold_release & alloc_near_home;
         end
@@ -164,9 +200,28 @@ module nsu_hazard_table
     end
   end
 
+  // Ready is registered from the next state of the entry, so it has the same
+  // timing as a combinational ready but starts the manager's choice from a
+  // flip-flop.
+  logic [Entries-1:0] ready_next;
+
   always_comb begin
     for (int i = 0; i < Entries; i++) begin
-      entry_ready[i] = valid[i] & ~wait_batch[i] & ~|wait_on[i];
+      if (alloc_onehot[i]) begin
+        ready_next[i] = ~(held & ~hold_release & alloc_near_home) & ~|alloc_conflict;
+      end else begin
+        ready_next[i] = valid[i] & ~retire[i]
+                      & (~wait_batch[i] | hold_release | walk_passed[i])
+                      & ~|(wait_on[i] & ~retire);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_ready <= '0;
+    end else begin
+      entry_ready <= ready_next;
     end
   end
 
@@ -208,10 +263,17 @@ module nsu_hazard_table
 
   // ---- Probes ----------------------------------------------------------------
   always_comb begin
-    probe_id_hit     = 1'b0;
-    centre_id_hit    = 1'b0;
-    probe_cell_a_hit = held & cell_near(probe_cell_a, home);
-    probe_cell_b_hit = held & cell_near(probe_cell_b, home);
+    probe_id_hit     = stage_valid & (stage_id == probe_id);
+    centre_id_hit    = stage_valid & (stage_id == centre_id);
+    probe_cell_a_hit = (held & cell_near(probe_cell_a, home))
+                     | (stage_valid & stage_has_old & (stage_old == probe_cell_a))
+                     | (stage_valid & stage_has_new & (stage_new == probe_cell_a));
+    probe_cell_b_hit = (held & cell_near(probe_cell_b, home))
+                     | (stage_valid & stage_has_old & (stage_old == probe_cell_b))
+                     | (stage_valid & stage_has_new & (stage_new == probe_cell_b));
+    probe_cell_c_hit = (held & cell_near(probe_cell_c, home))
+                     | (stage_valid & stage_has_old & (stage_old == probe_cell_c))
+                     | (stage_valid & stage_has_new & (stage_new == probe_cell_c));
     for (int i = 0; i < Entries; i++) begin
       probe_id_hit     = probe_id_hit     | (valid[i] & (id[i] == probe_id));
       centre_id_hit    = centre_id_hit    | (valid[i] & (id[i] == centre_id));
@@ -221,6 +283,9 @@ module nsu_hazard_table
       probe_cell_b_hit = probe_cell_b_hit
                        | (valid[i] & has_old[i] & (old_cell[i] == probe_cell_b))
                        | (valid[i] & has_new[i] & (new_cell[i] == probe_cell_b));
+      probe_cell_c_hit = probe_cell_c_hit
+                       | (valid[i] & has_old[i] & (old_cell[i] == probe_cell_c))
+                       | (valid[i] & has_new[i] & (new_cell[i] == probe_cell_c));
     end
   end
 

@@ -4,7 +4,8 @@
 module nsu_link_arbiter
   import nsu_pkg::*;
 #(
-  parameter int Walkers = 4
+  parameter int Walkers    = 4,
+  parameter int WalkerBits = $clog2(Walkers)
 ) (
   input  logic                                clk,
   input  logic                                rst,
@@ -42,11 +43,11 @@ module nsu_link_arbiter
   input  logic [Walkers-1:0]                  wk_link_req,
   input  logic [Walkers-1:0][PtrBits-1:0]     wk_link_ptr,
   output logic [Walkers-1:0]                  wk_link_gnt,
-  input  logic [Walkers-1:0]                  wk_in_flight,
   output logic [Walkers-1:0]                  wk_chase_gnt,
   input  logic                                walk_room,
   input  logic [1:0]                          start_req,
   input  logic [1:0][PtrBits-1:0]             start_ptr,
+  input  logic [1:0][WalkerBits-1:0]          start_walker,
   output logic [1:0]                          start_gnt,
   // centre reference writes
   input  logic                                ref_enable,
@@ -76,8 +77,6 @@ module nsu_link_arbiter
   output logic [31:0]                         head_wdata
 );
 
-  localparam int WalkerBits = $clog2(Walkers);
-
   // ---- Initialization sweep --------------------------------------------------
   logic       init_active;
   logic [7:0] init_addr;
@@ -97,25 +96,13 @@ module nsu_link_arbiter
   assign init_done = ~init_active;
 
   // ---- Reads in flight -------------------------------------------------------
-  // Each bank's read data belongs to at most one walker, found from the
-  // walkers' own registered state.
+  // Each bank's read data belongs to at most one walker. The owner, the entry
+  // read and whether it is a centre are registered with the grant.
   logic [1:0]                     owner_valid;
   logic [1:0][WalkerBits-1:0]     owner;
   logic [1:0][IdBits-1:0]         read_id;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      owner_valid[k] = 1'b0;
-      owner[k]       = '0;
-      for (int w = 0; w < Walkers; w++) begin
-        if (wk_in_flight[w] & (wk_link_ptr[w][0] == k[0])) begin
-          owner_valid[k] = 1'b1;
-          owner[k]       = WalkerBits'(w);
-        end
-      end
-      read_id[k] = wk_link_ptr[owner[k]][IdBits-1:0];
-    end
-  end
+  logic [1:0]                     read_centre;
+  logic [1:0][1:0]                read_slot;
 
   // ---- Centre reference writes -----------------------------------------------
   // A centre read by a walker is written back in the next cycle with its new
@@ -125,14 +112,8 @@ module nsu_link_arbiter
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      ref_write[k] = 1'b0;
-      ref_value[k] = '0;
-      for (int c = 0; c < 4; c++) begin
-        if (centre_valid[c] & (centre_id[c] == read_id[k])) begin
-          ref_write[k] = ref_enable & owner_valid[k];
-          ref_value[k] = centre_ref[c];
-        end
-      end
+      ref_write[k]     = owner_valid[k] & read_centre[k] & ref_enable;
+      ref_value[k]     = centre_ref[read_slot[k]];
       wk_read_valid[k] = owner_valid[k];
       wk_read_id[k]    = read_id[k];
       wk_read_ref[k]   = ref_write[k] ? ref_value[k] : link_rdata[k][61:29];
@@ -276,6 +257,85 @@ module nsu_link_arbiter
       low_sel[b]    = low_open[b] & ~chase_take[b];
       link_we[b]    = high_sel[b] & high_we[b];
       link_wdata[b] = high_wdata[b];
+    end
+  end
+
+  // ---- Owner registers -------------------------------------------------------
+  logic [1:0]                 next_owner_valid;
+  logic [1:0][WalkerBits-1:0] next_owner;
+  logic [1:0][IdBits-1:0]     next_read_id;
+  logic [1:0]                 next_centre;
+  logic [1:0][1:0]            next_slot;
+
+  // Each entry that can be read next is compared with the centres in
+  // parallel with the grant, which then selects one of the results.
+  function automatic logic [2:0] centre_match(input logic [IdBits-1:0] entry,
+                                              input logic [3:0] valid,
+                                              input logic [3:0][IdBits-1:0] ids);
+    logic [2:0] result;
+    result = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (valid[c] & (ids[c] == entry)) begin
+        result = {1'b1, 2'(c)};
+      end
+    end
+    return result;
+  endfunction
+
+  logic [1:0][2:0] fetched_match;
+  logic [1:0][2:0] low_match;
+  logic [1:0][2:0] start_match;
+  logic [1:0][2:0] next_match;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      fetched_match[k] = centre_match(link_rdata[k][17:9], centre_valid, centre_id);
+    end
+    for (int b = 0; b < 2; b++) begin
+      low_match[b]   = centre_match(wk_link_ptr[low_walker[b]][IdBits-1:0], centre_valid, centre_id);
+      start_match[b] = centre_match(start_ptr[b][IdBits-1:0], centre_valid, centre_id);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      next_owner_valid[b] = 1'b1;
+      if (chase_sel[b][0]) begin
+        next_owner[b]   = owner[0];
+        next_read_id[b] = link_rdata[0][17:9];
+        next_match[b]   = fetched_match[0];
+      end else if (chase_sel[b][1]) begin
+        next_owner[b]   = owner[1];
+        next_read_id[b] = link_rdata[1][17:9];
+        next_match[b]   = fetched_match[1];
+      end else if (low_sel[b] & low_walker_valid[b]) begin
+        next_owner[b]   = low_walker[b];
+        next_read_id[b] = wk_link_ptr[low_walker[b]][IdBits-1:0];
+        next_match[b]   = low_match[b];
+      end else begin
+        next_owner_valid[b] = start_gnt[b];
+        next_owner[b]       = start_walker[b];
+        next_read_id[b]     = start_ptr[b][IdBits-1:0];
+        next_match[b]       = start_match[b];
+      end
+      next_centre[b] = next_match[b][2];
+      next_slot[b]   = next_match[b][1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner_valid <= '0;
+      owner       <= '0;
+      read_id     <= '0;
+      read_centre <= '0;
+      read_slot   <= '0;
+    end else begin
+      owner_valid <= next_owner_valid;
+      owner       <= next_owner;
+      read_id     <= next_read_id;
+      read_centre <= next_centre;
+      read_slot   <= next_slot;
     end
   end
 

@@ -8,9 +8,10 @@ module nsu_list_manager
 ) (
   input  logic                         clk,
   input  logic                         rst,
-  // new operation, placed at the table's free entry
+  // new operation, staged here and placed with the table's entry one cycle later
   input  logic                         alloc_valid,
-  input  logic [$clog2(Entries)-1:0]   alloc_index,
+  input  logic                         place_valid,
+  input  logic [$clog2(Entries)-1:0]   place_index,
   input  logic [IdBits-1:0]            alloc_id,
   input  logic                         alloc_has_old,
   input  logic                         alloc_has_new,
@@ -180,12 +181,22 @@ module nsu_list_manager
   end
 
   // ---- Request registers -----------------------------------------------------
+  // The own word is built from the entry while the request is presented, so
+  // it needs no register of its own.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lreq_wdata[b] = own_word(has_new[lreq_entry[b]],
+                               new_cell[lreq_entry[b]],
+                               head_ptr[lreq_entry[b]],
+                               ref_pos[lreq_entry[b]]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lreq_valid  <= '0;
       lreq_we     <= '0;
       lreq_addr   <= '0;
-      lreq_wdata  <= '0;
       lreq_entry  <= '0;
       lreq_step   <= '0;
       hreq_valid  <= 1'b0;
@@ -201,10 +212,6 @@ module nsu_list_manager
           lreq_entry[b] <= link_pick_entry[b];
           lreq_step[b]  <= link_pick_step[b];
           lreq_we[b]    <= (link_pick_step[b] == 3'(StepOwn));
-          lreq_wdata[b] <= own_word(has_new[link_pick_entry[b]],
-                                    new_cell[link_pick_entry[b]],
-                                    head_ptr[link_pick_entry[b]],
-                                    ref_pos[link_pick_entry[b]]);
           case (link_pick_step[b])
             3'(StepPrev): lreq_addr[b] <= prev_ptr[link_pick_entry[b]][8:1];
             3'(StepNext): lreq_addr[b] <= next_ptr[link_pick_entry[b]][8:1];
@@ -269,40 +276,45 @@ module nsu_list_manager
   logic [Entries-1:0] departing;
   logic [Entries-1:0] dep_retire;
 
-  assign alloc_onehot = alloc_valid ? (Entries'(1) << alloc_index) : '0;
+  assign alloc_onehot = place_valid ? (Entries'(1) << place_index) : '0;
 
-  // An entry retires in the cycle of its last write, so a younger entry on
-  // the same cells can be chosen in the next cycle.
-  link_steps_t [Entries-1:0] link_clearing;
-  logic [Entries-1:0][1:0]   head_clearing;
-  logic [Entries-1:0]        step_added;
+  logic [IdBits-1:0]          stage_id;
+  logic                       stage_has_old;
+  logic                       stage_has_new;
+  logic [CellBits-1:0]        stage_old;
+  logic [CellBits-1:0]        stage_new;
+  logic [PtrBits-1:0]         stage_prev;
+  logic [PtrBits-1:0]         stage_next;
+  logic [3*RefBits-1:0]       stage_ref;
+  logic                       stage_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_id      <= '0;
+      stage_has_old <= 1'b0;
+      stage_has_new <= 1'b0;
+      stage_old     <= '0;
+      stage_new     <= '0;
+      stage_prev    <= '0;
+      stage_next    <= '0;
+      stage_ref     <= '0;
+      stage_stale   <= 1'b0;
+    end else if (alloc_valid) begin
+      stage_id      <= alloc_id;
+      stage_has_old <= alloc_has_old;
+      stage_has_new <= alloc_has_new;
+      stage_old     <= alloc_old;
+      stage_new     <= alloc_new;
+      stage_prev    <= alloc_prev;
+      stage_next    <= alloc_next;
+      stage_ref     <= alloc_ref;
+      stage_stale   <= alloc_stale;
+    end
+  end
 
   always_comb begin
-    link_clearing = '0;
-    head_clearing = '0;
-    step_added    = '0;
-    for (int b = 0; b < 2; b++) begin
-      if (lresv_valid[b]) begin
-        link_clearing[lresv_entry[b]][lresv_step[b]] = 1'b1;
-      end
-      if (lreq_valid[b] & lreq_gnt[b] & lreq_we[b]) begin
-        link_clearing[lreq_entry[b]][StepOwn] = 1'b1;
-      end
-      if (capture_valid[b]) begin
-        step_added[capture_entry[b]] = 1'b1;
-      end
-    end
-    if (hreq_valid & hreq_gnt & ~hreq_step) begin
-      head_clearing[hreq_entry][StepOldHead] = 1'b1;
-    end
-    if (hresv_valid) begin
-      head_clearing[hresv_entry][StepNewHead] = 1'b1;
-      step_added[hresv_entry] = ~ptr_is_null(head_rdata);
-    end
     for (int i = 0; i < Entries; i++) begin
-      done[i]      = entry_valid[i] & ~step_added[i]
-                   & ~|(link_pending[i] & ~link_clearing[i])
-                   & ~|(head_pending[i] & ~head_clearing[i]);
+      done[i]      = entry_valid[i] & ~|link_pending[i] & ~|head_pending[i];
       departing[i] = has_old[i] & ~has_new[i];
     end
   end
@@ -392,24 +404,24 @@ module nsu_list_manager
       // allocation
       for (int i = 0; i < Entries; i++) begin
         if (alloc_onehot[i]) begin
-          id[i]       <= alloc_id;
-          has_old[i]  <= alloc_has_old;
-          has_new[i]  <= alloc_has_new;
-          old_cell[i] <= alloc_old;
-          new_cell[i] <= alloc_new;
-          prev_ptr[i] <= alloc_prev;
-          next_ptr[i] <= alloc_next;
+          id[i]       <= stage_id;
+          has_old[i]  <= stage_has_old;
+          has_new[i]  <= stage_has_new;
+          old_cell[i] <= stage_old;
+          new_cell[i] <= stage_new;
+          prev_ptr[i] <= stage_prev;
+          next_ptr[i] <= stage_next;
           head_ptr[i] <= NullPtr;
-          ref_pos[i]  <= alloc_ref;
+          ref_pos[i]  <= stage_ref;
           link_issued[i]  <= '0;
           head_issued[i]  <= '0;
-          link_pending[i][StepReread] <= alloc_has_old & alloc_stale;
-          link_pending[i][StepPrev]   <= alloc_has_old & ~alloc_stale & ~ptr_is_null(alloc_prev);
-          link_pending[i][StepNext]   <= alloc_has_old & ~alloc_stale & ~ptr_is_null(alloc_next);
+          link_pending[i][StepReread] <= stage_has_old & stage_stale;
+          link_pending[i][StepPrev]   <= stage_has_old & ~stage_stale & ~ptr_is_null(stage_prev);
+          link_pending[i][StepNext]   <= stage_has_old & ~stage_stale & ~ptr_is_null(stage_next);
           link_pending[i][StepHead]   <= 1'b0;
           link_pending[i][StepOwn]    <= 1'b1;
-          head_pending[i][StepOldHead] <= alloc_has_old & ~alloc_stale & ptr_is_null(alloc_prev);
-          head_pending[i][StepNewHead] <= alloc_has_new;
+          head_pending[i][StepOldHead] <= stage_has_old & ~stage_stale & ptr_is_null(stage_prev);
+          head_pending[i][StepNewHead] <= stage_has_new;
         end
       end
     end

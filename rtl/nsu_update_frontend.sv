@@ -35,6 +35,8 @@ module nsu_update_frontend
   input  logic                         probe_cell_a_hit,
   output logic [CellBits-1:0]          probe_cell_b,
   input  logic                         probe_cell_b_hit,
+  output logic [CellBits-1:0]          probe_cell_c,
+  input  logic                         probe_cell_c_hit,
   input  logic                         table_empty,
   output logic                         op_valid,
   input  logic                         op_ready,
@@ -104,6 +106,8 @@ module nsu_update_frontend
   logic [CoordBits-1:0]      f2_dy;
   logic [CoordBits-1:0]      f2_dz;
 
+  // F3 holds two entries, the head (f3) and a spare (f3s), so that a lookup
+  // may be issued whenever the spare is empty.
   logic                      f3_valid;
   source_t                   f3_source;
   flit_t                     f3_flit;
@@ -112,6 +116,15 @@ module nsu_update_frontend
   logic                      f3_captured;
   logic [61:0]               f3_word;
   logic                      f3_stale;
+
+  logic                      f3s_valid;
+  source_t                   f3s_source;
+  flit_t                     f3s_flit;
+  logic                      f3s_inside;
+  logic [CellBits-1:0]       f3s_cell;
+  logic                      f3s_captured;
+  logic [61:0]               f3s_word;
+  logic                      f3s_stale;
 
   logic                      f4_valid;
   source_t                   f4_source;
@@ -124,6 +137,10 @@ module nsu_update_frontend
   logic [PtrBits-1:0]        f4_next;
   logic [3*RefBits-1:0]      f4_ref;
   logic                      f4_stale;
+  logic                      f4_departs;
+  logic                      f4_inserts;
+  logic                      f4_moves;
+  logic                      f4_stays;
 
   // ---- Stage handshakes ------------------------------------------------------
   logic f1_free;
@@ -138,7 +155,7 @@ module nsu_update_frontend
 
   assign f4_free = ~f4_valid | f4_fire;
   assign f3_fire = f3_valid & f4_free;
-  assign f3_free = ~f3_valid | f3_fire;
+  assign f3_free = ~f3s_valid;
   assign f2_fire = f2_valid & lookup_req & lookup_gnt;
   assign f2_free = ~f2_valid | f2_fire;
   assign f1_fire = f1_valid & f2_free;
@@ -161,7 +178,7 @@ module nsu_update_frontend
   logic                      drift_empty;
 
   assign rehash_busy = (rehash_state != RehashIdle);
-  assign pipe_empty  = ~f1_valid & ~f2_valid & ~f3_valid & ~f4_valid & ~rehash_valid & ~rehash_inflight;
+  assign pipe_empty  = ~f1_valid & ~f2_valid & ~f3_valid & ~f3s_valid & ~f4_valid & ~rehash_valid & ~rehash_inflight;
   assign rehash_read = (rehash_state == RehashSweep) & ~rehash_last & ~rehash_inflight & ~rehash_valid;
 
   always_ff @(posedge clk) begin
@@ -290,14 +307,19 @@ module nsu_update_frontend
 
   // ---- F2: cell index and lookup ---------------------------------------------
   // A particle that is still ahead in the pipeline or has an operation in the
-  // table waits here, because its link entry is about to change.
+  // table waits here, because its link entry is about to change. The check is
+  // made as the update enters F2 and repeated each cycle while it waits, so
+  // that the lookup request starts from a flip-flop. Once clear it stays clear,
+  // because new operations come only from the stages ahead.
   logic [CoordBits-1:0] shifted_x;
   logic [CoordBits-1:0] shifted_y;
   logic [CoordBits-1:0] shifted_z;
   logic [2:0]           cell_x;
   logic [2:0]           cell_y;
   logic [1:0]           cell_z;
-  logic                 same_particle;
+  logic                 f2_blocked;
+  logic [IdBits-1:0]    check_id;
+  logic                 check_hit;
 
   assign shifted_x = f2_dx >> cfg_cell_shift;
   assign shifted_y = f2_dy >> cfg_cell_shift;
@@ -306,47 +328,108 @@ module nsu_update_frontend
   assign cell_y    = (|shifted_y[CoordBits-1:3]) ? 3'd7 : shifted_y[2:0];
   assign cell_z    = (|shifted_z[CoordBits-1:2]) ? 2'd3 : shifted_z[1:0];
 
-  assign probe_id      = f2_flit.id;
-  assign same_particle = probe_id_hit
-                       | (f3_valid & (f3_flit.id == f2_flit.id))
-                       | (f4_valid & (f4_flit.id == f2_flit.id));
-  assign lookup_req    = f2_valid & ~same_particle & f3_free;
-  assign lookup_id     = f2_flit.id;
+  assign check_id   = (f2_valid & f2_blocked) ? f2_flit.id : f1_flit.id;
+  assign probe_id   = check_id;
+  assign check_hit  = probe_id_hit
+                    | (f2_valid & ~f2_blocked & (f2_flit.id == check_id))
+                    | (f3_valid & (f3_flit.id == check_id))
+                    | (f3s_valid & (f3s_flit.id == check_id))
+                    | (f4_valid & (f4_flit.id == check_id));
+  assign lookup_req = f2_valid & ~f2_blocked & f3_free;
+  assign lookup_id  = f2_flit.id;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      f3_valid    <= 1'b0;
-      f3_source   <= SourceUpdate;
-      f3_flit     <= '0;
-      f3_inside   <= 1'b0;
-      f3_cell     <= '0;
-      f3_captured <= 1'b0;
-      f3_word     <= '0;
-      f3_stale    <= 1'b0;
-    end else if (f3_free) begin
-      f3_valid    <= f2_fire;
-      f3_source   <= f2_source;
-      f3_flit     <= f2_flit;
-      f3_inside   <= f2_inside;
-      f3_cell     <= {cell_z, cell_y, cell_x};
-      f3_captured <= 1'b0;
-      f3_stale    <= 1'b0;
+      f2_blocked <= 1'b0;
+    end else if (f2_free | f2_blocked) begin
+      f2_blocked <= check_hit;
+    end
+  end
+
+  // ---- F3: entries waiting for F4 --------------------------------------------
+  // Each entry reads its link word from the bank in the cycle after its lookup
+  // and keeps it from then on. Only the newest entry can still be waiting.
+  logic [61:0] f3_entry;
+  logic [61:0] f3s_entry;
+  logic [CellBits-1:0] new_cell;
+  logic        into_spare;
+
+  assign new_cell     = {cell_z, cell_y, cell_x};
+  assign f3_entry     = f3_captured  ? f3_word  : link_rdata[f3_flit.id[0]][61:0];
+  assign f3s_entry    = f3s_captured ? f3s_word : link_rdata[f3s_flit.id[0]][61:0];
+  assign probe_cell_a = f3_entry[8:1];
+  assign probe_cell_c = f3s_entry[8:1];
+  assign into_spare   = f3_valid & ~f3_fire | f3s_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f3_valid     <= 1'b0;
+      f3_source    <= SourceUpdate;
+      f3_flit      <= '0;
+      f3_inside    <= 1'b0;
+      f3_cell      <= '0;
+      f3_captured  <= 1'b0;
+      f3_word      <= '0;
+      f3_stale     <= 1'b0;
+      f3s_valid    <= 1'b0;
+      f3s_source   <= SourceUpdate;
+      f3s_flit     <= '0;
+      f3s_inside   <= 1'b0;
+      f3s_cell     <= '0;
+      f3s_captured <= 1'b0;
+      f3s_word     <= '0;
+      f3s_stale    <= 1'b0;
     end else begin
-      f3_captured <= 1'b1;
-      f3_stale    <= f3_stale | probe_cell_a_hit;
-      if (~f3_captured) begin
-        f3_word <= link_rdata[f3_flit.id[0]][61:0];
+      // head entry
+      if (~f3_valid | f3_fire) begin
+        if (f3s_valid) begin
+          f3_valid    <= 1'b1;
+          f3_source   <= f3s_source;
+          f3_flit     <= f3s_flit;
+          f3_inside   <= f3s_inside;
+          f3_cell     <= f3s_cell;
+          f3_captured <= 1'b1;
+          f3_word     <= f3s_entry;
+          f3_stale    <= f3s_stale | probe_cell_c_hit;
+        end else begin
+          f3_valid    <= f2_fire;
+          f3_source   <= f2_source;
+          f3_flit     <= f2_flit;
+          f3_inside   <= f2_inside;
+          f3_cell     <= new_cell;
+          f3_captured <= 1'b0;
+          f3_stale    <= 1'b0;
+        end
+      end else begin
+        f3_captured <= 1'b1;
+        f3_word     <= f3_entry;
+        f3_stale    <= f3_stale | probe_cell_a_hit;
+      end
+
+      // spare entry
+      if (f2_fire & into_spare) begin
+        f3s_valid    <= 1'b1;
+        f3s_source   <= f2_source;
+        f3s_flit     <= f2_flit;
+        f3s_inside   <= f2_inside;
+        f3s_cell     <= new_cell;
+        f3s_captured <= 1'b0;
+        f3s_stale    <= 1'b0;
+      end else if (f3s_valid & (~f3_valid | f3_fire)) begin
+        f3s_valid    <= 1'b0;
+      end else begin
+        f3s_captured <= 1'b1;
+        f3s_word     <= f3s_entry;
+        f3s_stale    <= f3s_stale | probe_cell_c_hit;
       end
     end
   end
 
-  // ---- F3: link entry --------------------------------------------------------
+  // ---- F3: link entry and classification -------------------------------------
   // The lookup's pointers are stale if any operation touching the particle's
   // cell, or the held neighbourhood, was live at any cycle after the read.
-  logic [61:0] f3_entry;
-
-  assign f3_entry     = f3_captured ? f3_word : link_rdata[f3_flit.id[0]][61:0];
-  assign probe_cell_a = f3_entry[8:1];
+  // The update is classified on its way into F4, so that the dispatch
+  // decision starts from flip-flops.
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -361,6 +444,10 @@ module nsu_update_frontend
       f4_next    <= '0;
       f4_ref     <= '0;
       f4_stale   <= 1'b0;
+      f4_departs <= 1'b0;
+      f4_inserts <= 1'b0;
+      f4_moves   <= 1'b0;
+      f4_stays   <= 1'b0;
     end else if (f4_free) begin
       f4_valid  <= f3_fire;
       f4_source <= f3_source;
@@ -373,6 +460,10 @@ module nsu_update_frontend
       f4_prev    <= f3_entry[28:19];
       f4_ref     <= f3_entry[61:29];
       f4_stale   <= f3_stale | probe_cell_a_hit;
+      f4_departs <= f3_entry[0] & ~f3_inside;
+      f4_inserts <= ~f3_entry[0] & f3_inside & (f3_source != SourceRehash);
+      f4_moves   <= f3_entry[0] & f3_inside & (f3_cell != f3_entry[8:1]);
+      f4_stays   <= f3_entry[0] & f3_inside & (f3_cell == f3_entry[8:1]);
     end else begin
       f4_stale  <= f4_stale | probe_cell_b_hit;
     end
@@ -394,10 +485,10 @@ module nsu_update_frontend
   assign is_rehash    = (f4_source == SourceRehash);
   assign is_arrival   = (f4_source == SourceArrival);
   assign present      = f4_present;
-  assign departs      = present & ~f4_inside;
-  assign inserts      = ~present & f4_inside & ~is_rehash;
-  assign moves        = present & f4_inside & (f4_cell != f4_old);
-  assign stays        = present & f4_inside & (f4_cell == f4_old);
+  assign departs      = f4_departs;
+  assign inserts      = f4_inserts;
+  assign moves        = f4_moves;
+  assign stays        = f4_stays;
   assign needs_op     = departs | inserts | moves;
   assign writes_pos   = (inserts | moves | stays) & ~is_rehash;
   assign f4_ok        = ~needs_op | (op_ready & (~departs | (dep_ready & dep_space)));

@@ -22,6 +22,7 @@ module nsu_walk_control
   output logic [Walkers-1:0]                 wk_assign_bank,
   output logic [1:0]                         start_req,
   output logic [1:0][PtrBits-1:0]            start_ptr,
+  output logic [1:0][$clog2(Walkers)-1:0]    start_walker,
   input  logic [1:0]                         start_gnt,
   input  logic [Walkers-1:0]                 wk_idle,
   input  logic [1:0]                         read_valid,
@@ -150,7 +151,6 @@ module nsu_walk_control
   logic [WalkerBits-1:0] first_free;
   logic                  second_free_valid;
   logic [WalkerBits-1:0] second_free;
-  logic [1:0][WalkerBits-1:0] start_walker;
 
   always_comb begin
     first_free_valid  = 1'b0;

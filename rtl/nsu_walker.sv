@@ -14,8 +14,7 @@ module nsu_walker
   output logic [PtrBits-1:0]       link_ptr,
   input  logic                     link_gnt,
   input  logic                     chase_gnt,
-  input  logic [1:0][PtrBits-1:0]  next_ptr,
-  output logic                     in_flight
+  input  logic [1:0][PtrBits-1:0]  next_ptr
 );
 
   typedef enum logic [1:0] {
@@ -29,7 +28,6 @@ module nsu_walker
 
   assign idle      = (state == Idle);
   assign link_req  = (state == LinkRequest);
-  assign in_flight = (state == LinkData);
   assign fetched   = next_ptr[link_ptr[0]];
 
   // ---- List chase ------------------------------------------------------------
