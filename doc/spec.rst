@@ -353,8 +353,20 @@ Wrappers                 ``nsu_clock_gate``, ``nsu_sram_*``      clock gate and 
 The link side of the core (front end, manager, hazard table, arbiter, walkers,
 dirty set, router links) is collected in ``nsu_core_link`` and the list side
 (candidate buffer, lanes, patcher, list port) in ``nsu_core_list``. ``LANES``
-is the sizing parameter, from 2 to 4. After the first synthesis it is set to
-the value whose cell count comes nearest 50,000, and ``CAPS`` reports it.
+is the sizing parameter, from 2 to 4, set to the value whose cell count comes
+nearest 50,000, and ``CAPS`` reports it.
+
+The first synthesis (flat, ASAP7) gave the counts below, well above the
+estimate. Two lanes come nearest 50,000, so ``LANES`` is 2. Both counts stay
+under the specification's ceiling of 100,000 cells.
+
+========  ==========  ===============  ==========  ================
+LANES     Cells       Cell area um2    Flops       BUFx2 buffers
+========  ==========  ===============  ==========  ================
+4         93,425      20,755           14,976      9,292
+2         84,333      19,602                       8,960
+========  ==========  ===============  ==========  ================
+
 
 =============================
 8. Operation and throughput
@@ -530,7 +542,7 @@ Figure                            Target           Measured as                  
                                                    cell-move stream, random IDs, walks running
 ``rebuild_pairs_per_lane_cycle``  1.0              pair tests per lane per cycle while a batch  1.0
                                                    is under test
-``rebuild_cycles_per_center``     reported         cycles per center over the sustained         14 to 30
+``rebuild_cycles_per_center``     reported         cycles per center over the sustained         27 to 30
                                                    rebuild run
 ================================  ===============  ===========================================  ==========
 
@@ -538,10 +550,11 @@ The first two are goals in the specification's limits.
 
 In ``rebuild_pairs_per_lane_cycle`` only the last cycle of each batch may hold
 fewer than ``LANES`` pairs. The estimate for ``rebuild_cycles_per_center``
-assumes 54 candidates per neighborhood (two particles per cell) and four lanes.
-A batch of four centers is then test-limited at 54 cycles, or about 14 per
-center, and a batch of one center is walk-limited at the 27 head reads and
-about 27 candidate cycles, or about 30 per center.
+assumes 54 candidates per neighborhood (two particles per cell) and the two
+lanes of section 7. A batch of four centers is then test-limited at 216 pairs
+over two lanes, 108 cycles or 27 per center, and a batch of one center tests
+54 pairs in 27 cycles beside a walk of the 27 head reads and about 27
+candidate cycles, or about 30 per center.
 
 ================
 9. Hazard rules
@@ -833,28 +846,31 @@ halo-exchange router. Its size is set by the cell and macro area at a starting
 utilization of 54%, counted as cells and macros over the core area, as shown
 below.
 
-=====================================  ==============
-Item                                   Area um2
-=====================================  ==============
-Standard cells (estimate, 50,000)      6,800
-Four ``fakeram7_128x64``               1,445
-Two ``fakeram_256x64``                 1,404
-One ``fakeram7_256x32``                351
-Four ``fakeram_256x128``               5,618
-Total                                  15,618
-Core at 54%                            28,922
-=====================================  ==============
+=============================  ==================  ==================
+Item                           Estimate um2        First synthesis um2
+=============================  ==================  ==================
+Standard cells                 6,800               19,602
+Four ``fakeram7_128x64``       1,445               1,445
+Two ``fakeram_256x64``         1,404               1,404
+One ``fakeram7_256x32``        351                 351
+Four ``fakeram_256x128``       5,618               5,618
+Total                          15,618              28,420
+Core at 54%                    28,922              52,630
+=============================  ==================  ==================
 
 An L of width W and height H with a quarter notch has an area of 0.75 W H. At
 the required aspect of about 1.5:1, 1.125 H^2 = 28,922 gives H = 160 um and
-W = 240 um. The notch is then 120 um by 80 um, and the core area of
-the L is 28,800 um2, which is 54.2% utilization. These figures rest on the
-cell estimate of section 7. At RTL freeze the outline is recomputed from the
-frozen netlist's cell and macro area (section 16). The die adds a margin of
-1.08 um to the core on every side, the notch included. The die is drawn as a
-rectilinear polygon. Where a tool cannot handle one, a rectangular die with
-placement and routing blockages over the notch stands in, and the run record
-says so.
+W = 240 um for the estimate. The notch is then 120 um by 80 um, and the core
+area of the L is 28,800 um2, which is 54.2% utilization. The area of the first
+synthesis at ``LANES`` = 2 gives H = 216 um and W = 324 um, with a notch of
+162 um by 108 um. The floorplan scripts compute the outline from the
+synthesized area in the same way, snapped to the row and site grid, and at RTL
+freeze the outline is fixed from the frozen netlist's area (section 16). The
+sizes elsewhere in this section are those of the 240 um by 160 um estimate.
+The die adds a margin of 1.08 um to the core on every side, the notch
+included. The die is drawn as a rectilinear polygon. Where a tool cannot handle
+one, a rectangular die with placement and routing blockages over the notch
+stands in, and the run record says so.
 
 12.2 Pins
 ---------
@@ -1078,16 +1094,17 @@ utilization, and the floorplan and scan targets.
 16. Figures to be replaced
 ==========================
 
-The figures below are estimates that later runs replace.
+The figures below are estimates that later runs replace, with the state of
+each.
 
-=================================  ================  ===================================================
-Figure                             Estimate          Replaced by
-=================================  ================  ===================================================
-Cell count per unit (section 7)    50,000 in total   first synthesis
-``LANES``                          4                 the value nearest 50,000 cells after first synthesis
-Cell area                          6,800 um2         first synthesis, then the frozen netlist
-Outline (section 12.1)             240 um x 160 um   the frozen netlist's area at 54%, at RTL freeze
-Clock insertion delay (11.2)       about 300 ps      the first clock tree
-``rebuild_cycles_per_center``      14 to 30          sustained rebuild run
-Static drop                        none yet          sign-off IR on both workloads
-=================================  ================  ===================================================
+==============================  ================  ===========================================================
+Figure                          Estimate          State
+==============================  ================  ===========================================================
+Cell count (section 7)          50,000            first synthesis, 84,333 at ``LANES`` = 2
+``LANES``                       4                 first synthesis, set to 2
+Cell area                       6,800 um2         first synthesis, 19,602 um2, frozen netlist to follow
+Outline (section 12.1)          240 um x 160 um   frozen netlist's area at 54%, at RTL freeze
+Clock insertion delay (11.2)    about 300 ps      first clock tree
+``rebuild_cycles_per_center``   27 to 30          sustained rebuild run
+Static drop                     none yet          sign-off IR on both workloads
+==============================  ================  ===========================================================
