@@ -16,7 +16,8 @@ particles that one spatial subdomain of the particle-simulation accelerator
 owns. The chip holds 32 units. Each unit owns up to 512 SPH or DEM particles
 on a grid of 256 cells and keeps a list of up to 27 neighbors for every
 particle. The unit is built flat in the ASAP7 PDK as one level, ``nsu``, with
-11 SRAM macros and about 50,000 standard cells (estimate, see section 16).
+11 SRAM macros. It was planned at about 50,000 standard cells, and the first
+synthesis gave 84,333 at two distance lanes (section 7).
 
 Integrator updates enter on the west edge. The update front end hashes each
 new position to its grid cell, looks up the particle's link entry and sorts
