@@ -1,0 +1,83 @@
+# ==============================================================================
+# config.mk : implementation settings of nsu, by stage
+# ==============================================================================
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export NSU_FLOW_DIR = $(FLOW_DIR)
+
+export PLATFORM    = asap7
+export DESIGN_NAME = nsu
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+NSU_RTL ?= $(ROOT_DIR)/rtl/nsu_pkg.sv $(filter-out %/nsu_pkg.sv,$(sort $(wildcard $(ROOT_DIR)/rtl/*.sv)))
+NSU_SDC ?= $(ROOT_DIR)/constraints/nsu_flow.sdc
+
+export VERILOG_FILES = $(NSU_RTL)
+
+# Trial syntheses may set the lane count, which the RTL otherwise fixes
+ifneq ($(NSU_LANES),)
+export VERILOG_TOP_PARAMS = LANES $(NSU_LANES)
+endif
+export SDC_FILE      = $(NSU_SDC)
+export NSU_MODE_SDC_DIR = $(ROOT_DIR)/constraints
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT = LVT RVT SLVT
+
+NSU_MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_256x32 fakeram_256x128
+
+export ADDITIONAL_LEFS = $(foreach m,$(NSU_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(NSU_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The macros ship one typical view, so it serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export CORNER             = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+export NSU_CLOCK_GATE     = ICGx1_ASAP7_75t_R
+export NSU_CLOCK_GATE_MIN_FLOPS = 4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export NSU_UTILIZATION = 0.54
+export NSU_ASPECT      = 1.5
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.65
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place.tcl
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1
