@@ -151,7 +151,11 @@ module nsu_dirty_set
   logic [IdBits-1:0]      bc_clear_id;
   logic                   clear_valid_q;
   logic [IdBits-1:0]      clear_id_q;
-  logic                   walk_dirty;
+  logic [31:0]            walk_group;
+  logic                   take_q;
+  logic [IdBits-1:0]      take_id;
+  logic [1:0]             take_slot;
+  logic [2:0]             written;
   logic                   load_departure;
   logic                   load_batch;
 
@@ -161,7 +165,7 @@ module nsu_dirty_set
   assign group_bits   = dirty[group * 32 +: 32];
   assign group_pick   = first_from16(group_any, rotate[8:5]);
   assign bit_pick     = first_from32(group_word, group_from);
-  assign take         = walk_dirty & ~probe_hit & (found != 3'd4);
+  assign take         = walk_group[walk_id[4:0]] & ~probe_hit & (found != 3'd4);
   assign collecting   = (state == LinkRead) | (state == LinkData) | (state == PosWait);
   assign dirty_any    = |dirty;
   assign hold_home    = seed_home;
@@ -180,7 +184,7 @@ module nsu_dirty_set
     link_id        = (state == LinkRead) ? walk_id : seed;
     head_req       = (state == HeadRead);
     head_cell      = home;
-    pos_req        = collecting & (pos_next != found);
+    pos_req        = collecting & (pos_next != written);
     pos_id         = centre_id[pos_next[1:0]];
     probe_id       = (state == LinkData) ? walk_id : seed;
     hold_start     = (state == Idle) & ~pause & (seed_state == SeedReady);
@@ -251,10 +255,24 @@ module nsu_dirty_set
       pos_next     <= '0;
       centre_valid <= '0;
       centre_id    <= '0;
-      walk_dirty   <= 1'b0;
+      walk_group   <= '0;
+      take_q       <= 1'b0;
+      take_id      <= '0;
+      take_slot    <= '0;
+      written      <= '0;
     end else begin
       if (pos_req & pos_gnt) begin
         pos_next <= pos_next + 3'd1;
+      end
+
+      // a centre is written one cycle after it is found
+      take_q    <= (state == LinkData) & take;
+      take_id   <= walk_id;
+      take_slot <= found[1:0];
+      if (take_q) begin
+        centre_valid[take_slot] <= 1'b1;
+        centre_id[take_slot]    <= take_id;
+        written                 <= written + 3'd1;
       end
       case (state)
         Idle: begin
@@ -278,16 +296,14 @@ module nsu_dirty_set
           state   <= ptr_is_null(head_rdata) ? Release : LinkRead;
         end
         LinkRead: begin
-          walk_dirty <= dirty[walk_id];
+          walk_group <= dirty[walk_id[8:5] * 32 +: 32];
           if (link_gnt) begin
             state <= LinkData;
           end
         end
         LinkData: begin
           if (take) begin
-            centre_valid[found[1:0]] <= 1'b1;
-            centre_id[found[1:0]]    <= walk_id;
-            found                    <= found + 3'd1;
+            found <= found + 3'd1;
           end
           walk_id <= walk_next[IdBits-1:0];
           if (ptr_is_null(walk_next) | (take & (found == 3'd3))) begin
@@ -297,7 +313,7 @@ module nsu_dirty_set
           end
         end
         PosWait: begin
-          if ((pos_next == found) & ~pos_capture) begin
+          if ((written == found) & (pos_next == found) & ~pos_capture) begin
             state <= Describe;
           end
         end
@@ -314,6 +330,7 @@ module nsu_dirty_set
         Release: begin
           centre_valid <= '0;
           found        <= '0;
+          written      <= '0;
           pos_next     <= '0;
           state        <= Idle;
         end
@@ -415,7 +432,7 @@ module nsu_dirty_set
       clear_id_q    <= bc_clear_id;
       dirty <= dirty_next;
       for (int g = 0; g < Groups; g++) begin
-        group_any[g] <= |dirty_next[g * 32 +: 32];
+        group_any[g] <= |dirty[g * 32 +: 32];
       end
     end
   end

@@ -80,7 +80,6 @@ module nsu_hazard_table
   logic [CellBits-1:0]                    home;
   logic [Entries-1:0]                     drain;
   logic [Entries-1:0]                     walk_passed;
-  logic [5:0]                             home_low;
 
   logic [Entries-1:0]                     live;
   logic [Entries-1:0]                     alloc_conflict;
@@ -108,19 +107,37 @@ module nsu_hazard_table
   // placement both start from flip-flops. The staged operation takes part in
   // every probe. alloc_ready promises an entry for the operation being staged.
   always_comb begin
-    free_one    = 1'b0;
-    free_two    = 1'b0;
     place_index = '0;
     for (int i = Entries - 1; i >= 0; i--) begin
       if (~valid[i]) begin
-        free_two    = free_one;
-        free_one    = 1'b1;
         place_index = IndexBits'(i);
       end
     end
   end
 
-  assign alloc_ready  = stage_valid ? free_two : free_one;
+  // alloc_ready is registered from the next state: free entries after this
+  // cycle's retirements and placement, less one for the next staged operation.
+  logic [Entries-1:0] valid_next;
+
+  always_comb begin
+    valid_next = (valid & ~retire) | alloc_onehot;
+    free_one   = 1'b0;
+    free_two   = 1'b0;
+    for (int i = 0; i < Entries; i++) begin
+      if (~valid_next[i]) begin
+        free_two = free_one;
+        free_one = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_ready <= 1'b0;
+    end else begin
+      alloc_ready <= alloc_valid ? free_two : free_one;
+    end
+  end
   assign place_valid  = stage_valid;
   assign alloc_onehot = stage_valid ? (Entries'(1) << place_index) : '0;
 
@@ -227,14 +244,41 @@ module nsu_hazard_table
 
   // ---- Walked cells ----------------------------------------------------------
   // A waiting entry may go once every one of its cells inside the
-  // neighbourhood has been walked. A particle that then moves between walked
+  // neighbourhood has been walked, one cycle after the walk passed them. A particle that then moves between walked
   // cells, or out of the neighbourhood, has been seen exactly once.
-  assign home_low = {home[7:6], home[4:3], home[1:0]};
+  logic [Entries-1:0]      walk_passed_now;
+  logic [Entries-1:0][4:0] old_offset;
+  logic [Entries-1:0][4:0] new_offset;
+  logic [5:0]              home_next_low;
+
+  // The offsets are registered from the next home and the next cells. Right
+  // after a hold starts nothing is walked yet, so the near test alone decides.
+  assign home_next_low = hold_start ? {hold_home[7:6], hold_home[4:3], hold_home[1:0]}
+                                    : {home[7:6], home[4:3], home[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_passed <= '0;
+      old_offset  <= '0;
+      new_offset  <= '0;
+    end else begin
+      walk_passed <= walk_passed_now & ~alloc_onehot;
+      for (int i = 0; i < Entries; i++) begin
+        if (alloc_onehot[i]) begin
+          old_offset[i] <= cell_offset({stage_old[7:6], stage_old[4:3], stage_old[1:0]}, home_next_low);
+          new_offset[i] <= cell_offset({stage_new[7:6], stage_new[4:3], stage_new[1:0]}, home_next_low);
+        end else begin
+          old_offset[i] <= cell_offset({old_cell[i][7:6], old_cell[i][4:3], old_cell[i][1:0]}, home_next_low);
+          new_offset[i] <= cell_offset({new_cell[i][7:6], new_cell[i][4:3], new_cell[i][1:0]}, home_next_low);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < Entries; i++) begin
-      walk_passed[i] = (~has_old[i] | ~cell_near(old_cell[i], home) | walked[cell_offset({old_cell[i][7:6], old_cell[i][4:3], old_cell[i][1:0]}, home_low)])
-                     & (~has_new[i] | ~cell_near(new_cell[i], home) | walked[cell_offset({new_cell[i][7:6], new_cell[i][4:3], new_cell[i][1:0]}, home_low)]);
+      walk_passed_now[i] = (~has_old[i] | ~cell_near(old_cell[i], home) | walked[old_offset[i]])
+                         & (~has_new[i] | ~cell_near(new_cell[i], home) | walked[new_offset[i]]);
     end
   end
 

@@ -119,6 +119,9 @@ module nsu_list_manager
   logic [1:0]                     link_pick_valid;
   logic [1:0][IndexBits-1:0]      link_pick_entry;
   logic [1:0][2:0]                link_pick_step;
+  logic [1:0][7:0]                link_pick_addr;
+  logic [1:0][Entries-1:0][2:0]   entry_step;
+  logic [1:0][Entries-1:0][7:0]   entry_addr;
   logic [1:0]                     link_load;
   logic [1:0][Entries-1:0]        head_candidate;
   logic                           head_pick_valid;
@@ -137,7 +140,28 @@ module nsu_list_manager
         link_candidate[b][i][StepOwn]    = link_pending[i][StepOwn]    & (id[i][0] == b[0])
                                          & ~link_pending[i][StepReread]
                                          & ~head_pending[i][StepNewHead];
-        link_candidate[b][i] = link_candidate[b][i] & ~link_issued[i] & {LinkSteps{entry_ready[i]}};
+        link_candidate[b][i] = link_candidate[b][i] & ~link_issued[i];
+      end
+    end
+  end
+
+  // Each entry's step and address are chosen in parallel with the choice of
+  // the entry, which alone looks at whether the entry is ready.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < Entries; i++) begin
+        entry_step[b][i] = '0;
+        for (int k = LinkSteps - 1; k >= 0; k--) begin
+          if (link_candidate[b][i][k]) begin
+            entry_step[b][i] = 3'(k);
+          end
+        end
+        case (entry_step[b][i])
+          3'(StepPrev): entry_addr[b][i] = prev_ptr[i][8:1];
+          3'(StepNext): entry_addr[b][i] = next_ptr[i][8:1];
+          3'(StepHead): entry_addr[b][i] = head_ptr[i][8:1];
+          default:      entry_addr[b][i] = id[i][8:1];
+        endcase
       end
     end
   end
@@ -146,19 +170,15 @@ module nsu_list_manager
     for (int b = 0; b < 2; b++) begin
       link_pick_valid[b] = 1'b0;
       link_pick_entry[b] = '0;
-      link_pick_step[b]  = '0;
       for (int i = Entries - 1; i >= 0; i--) begin
-        if (|link_candidate[b][i]) begin
+        if (entry_ready[i] & (|link_candidate[b][i])) begin
           link_pick_valid[b] = 1'b1;
           link_pick_entry[b] = IndexBits'(i);
         end
       end
-      for (int s = LinkSteps - 1; s >= 0; s--) begin
-        if (link_candidate[b][link_pick_entry[b]][s]) begin
-          link_pick_step[b] = 3'(s);
-        end
-      end
-      link_load[b] = ~lreq_valid[b] | lreq_gnt[b];
+      link_pick_step[b] = entry_step[b][link_pick_entry[b]];
+      link_pick_addr[b] = entry_addr[b][link_pick_entry[b]];
+      link_load[b]      = ~lreq_valid[b] | lreq_gnt[b];
     end
   end
 
@@ -212,12 +232,7 @@ module nsu_list_manager
           lreq_entry[b] <= link_pick_entry[b];
           lreq_step[b]  <= link_pick_step[b];
           lreq_we[b]    <= (link_pick_step[b] == 3'(StepOwn));
-          case (link_pick_step[b])
-            3'(StepPrev): lreq_addr[b] <= prev_ptr[link_pick_entry[b]][8:1];
-            3'(StepNext): lreq_addr[b] <= next_ptr[link_pick_entry[b]][8:1];
-            3'(StepHead): lreq_addr[b] <= head_ptr[link_pick_entry[b]][8:1];
-            default:      lreq_addr[b] <= id[link_pick_entry[b]][8:1];
-          endcase
+          lreq_addr[b]  <= link_pick_addr[b];
         end
       end
       if (head_load) begin

@@ -544,80 +544,72 @@ module nsu_update_frontend
   assign bc_pos_gnt = |pos_batch;
 
   // ---- Drift test ------------------------------------------------------------
-  // |p - R| per axis, saturated to 16 bits, then three squares, their sum and
-  // the compare, one stage each so that every stage fits the cycle.
-  function automatic logic [15:0] saturated_distance(input logic [CoordBits-1:0] position,
-                                                     input logic [RefBits-1:0]   coarse);
-    logic [CoordBits-1:0] centre;
-    logic [CoordBits-1:0] distance;
-    centre   = ref_centre(coarse);
-    distance = (position >= centre) ? position - centre : centre - position;
-    return (|distance[CoordBits-1:16]) ? 16'hFFFF : distance[15:0];
+  // One step per stage so that every stage fits the cycle: p - R, |p - R|
+  // saturated to 16 bits, byte products, squares, two partial sums and the
+  // compare. Valid, force and ID travel alongside in shift registers.
+  localparam int DriftStages = 6;
+
+  logic [DriftStages-1:0]              drift_valid;
+  logic [DriftStages-1:0]              drift_force;
+  logic [DriftStages-1:0][IdBits-1:0]  drift_id;
+  logic [2:0][CoordBits:0]             delta;
+  logic [2:0][15:0]                    distance;
+  logic [2:0][15:0]                    product_high;
+  logic [2:0][15:0]                    product_cross;
+  logic [2:0][15:0]                    product_low;
+  logic [2:0][31:0]                    square;
+  logic [32:0]                         sum_xy;
+  logic [31:0]                         square_z;
+  logic [33:0]                         sum;
+
+  function automatic logic [15:0] saturated_magnitude(input logic [CoordBits:0] difference);
+    logic [CoordBits-1:0] magnitude;
+    magnitude = difference[CoordBits] ? CoordBits'(-difference) : difference[CoordBits-1:0];
+    return (|magnitude[CoordBits-1:16]) ? 16'hFFFF : magnitude[15:0];
   endfunction
 
-  logic                  d5_valid;
-  logic                  d5_force;
-  logic [IdBits-1:0]     d5_id;
-  logic [2:0][15:0]      d5_distance;
-  logic                  d6_valid;
-  logic                  d6_force;
-  logic [IdBits-1:0]     d6_id;
-  logic [2:0][15:0]      d6_high;
-  logic [2:0][15:0]      d6_cross;
-  logic [2:0][15:0]      d6_low;
-  logic                  d7_valid;
-  logic                  d7_force;
-  logic [IdBits-1:0]     d7_id;
-  logic [2:0][31:0]      d7_square;
-  logic [33:0]           d7_sum;
-
-  assign d7_sum      = {2'b0, d7_square[0]} + {2'b0, d7_square[1]} + {2'b0, d7_square[2]};
-  assign drift_empty = ~d5_valid & ~d6_valid & ~d7_valid & ~mark_valid;
+  assign drift_empty = ~|drift_valid & ~mark_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      d5_valid    <= 1'b0;
-      d5_force    <= 1'b0;
-      d5_id       <= '0;
-      d5_distance <= '0;
-      d6_valid    <= 1'b0;
-      d6_force    <= 1'b0;
-      d6_id       <= '0;
-      d6_high     <= '0;
-      d6_cross    <= '0;
-      d6_low      <= '0;
-      d7_valid    <= 1'b0;
-      d7_force    <= 1'b0;
-      d7_id       <= '0;
-      d7_square   <= '0;
-      mark_valid  <= 1'b0;
-      mark_id     <= '0;
+      drift_valid   <= '0;
+      drift_force   <= '0;
+      drift_id      <= '0;
+      delta         <= '0;
+      distance      <= '0;
+      product_high  <= '0;
+      product_cross <= '0;
+      product_low   <= '0;
+      square        <= '0;
+      sum_xy        <= '0;
+      square_z      <= '0;
+      sum           <= '0;
+      mark_valid    <= 1'b0;
+      mark_id       <= '0;
     end else begin
-      d5_valid       <= f4_fire & (inserts | moves | stays);
-      d5_force       <= inserts | is_arrival | is_rehash | centre_hit;
-      d5_id          <= f4_flit.id;
-      d5_distance[0] <= saturated_distance(f4_flit.x, f4_ref[10:0]);
-      d5_distance[1] <= saturated_distance(f4_flit.y, f4_ref[21:11]);
-      d5_distance[2] <= saturated_distance(f4_flit.z, f4_ref[32:22]);
+      drift_valid <= {drift_valid[DriftStages-2:0], f4_fire & (inserts | moves | stays)};
+      drift_force <= {drift_force[DriftStages-2:0], inserts | is_arrival | is_rehash | centre_hit};
+      drift_id    <= {drift_id[DriftStages-2:0], f4_flit.id};
 
-      d6_valid <= d5_valid;
-      d6_force <= d5_force;
-      d6_id    <= d5_id;
+      delta[0] <= {1'b0, f4_flit.x} - {1'b0, ref_centre(f4_ref[10:0])};
+      delta[1] <= {1'b0, f4_flit.y} - {1'b0, ref_centre(f4_ref[21:11])};
+      delta[2] <= {1'b0, f4_flit.z} - {1'b0, ref_centre(f4_ref[32:22])};
+
       for (int a = 0; a < 3; a++) begin
-        d6_high[a]  <= d5_distance[a][15:8] * d5_distance[a][15:8];
-        d6_cross[a] <= d5_distance[a][15:8] * d5_distance[a][7:0];
-        d6_low[a]   <= d5_distance[a][7:0]  * d5_distance[a][7:0];
+        distance[a]      <= saturated_magnitude(delta[a]);
+        product_high[a]  <= distance[a][15:8] * distance[a][15:8];
+        product_cross[a] <= distance[a][15:8] * distance[a][7:0];
+        product_low[a]   <= distance[a][7:0]  * distance[a][7:0];
+        square[a]        <= {product_high[a], 16'b0} + {7'b0, product_cross[a], 9'b0} + {16'b0, product_low[a]};
       end
 
-      d7_valid <= d6_valid;
-      d7_force <= d6_force;
-      d7_id    <= d6_id;
-      for (int a = 0; a < 3; a++) begin
-        d7_square[a] <= {d6_high[a], 16'b0} + {7'b0, d6_cross[a], 9'b0} + {16'b0, d6_low[a]};
-      end
+      sum_xy   <= {1'b0, square[0]} + {1'b0, square[1]};
+      square_z <= square[2];
+      sum      <= {1'b0, sum_xy} + {2'b0, square_z};
 
-      mark_valid <= d7_valid & (d7_force | (d7_sum > {2'b0, cfg_drift_limit}));
-      mark_id    <= d7_id;
+      mark_valid <= drift_valid[DriftStages-1]
+                  & (drift_force[DriftStages-1] | (sum > {2'b0, cfg_drift_limit}));
+      mark_id    <= drift_id[DriftStages-1];
     end
   end
 

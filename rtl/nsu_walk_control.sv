@@ -258,7 +258,17 @@ module nsu_walk_control
 
   // Reads granted now push two cycles from now at most, so four free entries
   // cover every read in flight.
-  assign walk_room    = (fill <= (PtrWidth + 1)'(Depth - 4));
+  logic [PtrWidth:0]               fill_next;
+
+  assign fill_next = fill + (PtrWidth + 1)'(push_count) - (PtrWidth + 1)'(pop_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_room <= 1'b0;
+    end else begin
+      walk_room <= (fill_next <= (PtrWidth + 1)'(Depth - 4));
+    end
+  end
   assign push_count   = 2'(read_valid[0]) + 2'(read_valid[1]);
   assign second_write = read_valid[0] ? write_ptr + PtrWidth'(1) : write_ptr;
 
@@ -285,7 +295,7 @@ module nsu_walk_control
       end
       write_ptr <= write_ptr + PtrWidth'(push_count);
       read_ptr  <= read_ptr + PtrWidth'(pop_count);
-      fill      <= fill + (PtrWidth + 1)'(push_count) - (PtrWidth + 1)'(pop_count);
+      fill      <= fill_next;
     end
   end
 
