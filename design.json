@@ -14,6 +14,7 @@
     "rtl/nsu_distance_lane.sv",
     "rtl/nsu_hazard_table.sv",
     "rtl/nsu_link_arbiter.sv",
+    "rtl/nsu_link_select.sv",
     "rtl/nsu_list_manager.sv",
     "rtl/nsu_list_port.sv",
     "rtl/nsu_mbist.sv",
@@ -71,7 +72,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=incell",
+      "+test=moves",
+      "+test=hazards",
+      "+test=lists",
+      "+test=router",
+      "+test=resets",
+      "+test=crossing",
+      "+test=ahb",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",
