@@ -1,6 +1,9 @@
 // =============================================================================
 // nsu_link_select.sv : last stage of the link address select
 // =============================================================================
+// Kept as its own level in synthesis, so that the select stays a few gates
+// deep after the read data instead of being merged into the arbiter.
+(* keep_hierarchy *)
 module nsu_link_select #(
   parameter bit Bank = 1'b0
 ) (

@@ -184,7 +184,9 @@ module nsu_walk_control
     for (int b = 0; b < 2; b++) begin
       head_pop[b] = start_req[b] & start_gnt[b];
       if (head_pop[b]) begin
-        wk_assign[start_walker[b]]      = 1'b1;
+        wk_assign[start_walker[b]] = 1'b1;
+      end
+      if (start_req[b]) begin
         wk_assign_bank[start_walker[b]] = b[0];
       end
     end

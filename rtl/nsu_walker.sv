@@ -32,6 +32,8 @@ module nsu_walker
 
   // ---- List chase ------------------------------------------------------------
   // A walker is assigned a list together with the grant of its first read.
+  // An idle walker loads the head offered to it in every cycle, so that only
+  // its state waits for the grant.
   // link_ptr holds the entry being read while in flight, and the entry waiting
   // for a bank otherwise.
   always_ff @(posedge clk) begin
@@ -41,9 +43,9 @@ module nsu_walker
     end else begin
       case (state)
         Idle: begin
+          link_ptr <= assign_bank ? assign_head[1] : assign_head[0];
           if (assign_valid) begin
-            state    <= LinkData;
-            link_ptr <= assign_bank ? assign_head[1] : assign_head[0];
+            state <= LinkData;
           end
         end
         LinkRequest: begin
