@@ -146,8 +146,12 @@ module nsu_core_link
   logic                       lookup_req;
   logic [IdBits-1:0]          lookup_id;
   logic                       lookup_gnt;
-  logic [IdBits-1:0]          probe_id;
-  logic                       probe_id_hit;
+  logic [IdBits-1:0]          probe_id_a;
+  logic                       probe_id_a_hit;
+  logic [IdBits-1:0]          probe_id_b;
+  logic                       probe_id_b_hit;
+  logic [IdBits-1:0]          probe_id_c;
+  logic                       probe_id_c_hit;
   logic [CellBits-1:0]        probe_cell_a;
   logic                       probe_cell_a_hit;
   logic [CellBits-1:0]        probe_cell_b;
@@ -203,8 +207,12 @@ module nsu_core_link
     .lookup_id        (lookup_id),
     .lookup_gnt       (lookup_gnt),
     .link_rdata       (link_rdata),
-    .probe_id         (probe_id),
-    .probe_id_hit     (probe_id_hit),
+    .probe_id_a       (probe_id_a),
+    .probe_id_a_hit   (probe_id_a_hit),
+    .probe_id_b       (probe_id_b),
+    .probe_id_b_hit   (probe_id_b_hit),
+    .probe_id_c       (probe_id_c),
+    .probe_id_c_hit   (probe_id_c_hit),
     .probe_cell_a     (probe_cell_a),
     .probe_cell_a_hit (probe_cell_a_hit),
     .probe_cell_b     (probe_cell_b),
@@ -300,8 +308,12 @@ module nsu_core_link
     .entry_valid      (entry_valid),
     .entry_ready      (entry_ready),
     .empty            (table_empty),
-    .probe_id         (probe_id),
-    .probe_id_hit     (probe_id_hit),
+    .probe_id_a       (probe_id_a),
+    .probe_id_a_hit   (probe_id_a_hit),
+    .probe_id_b       (probe_id_b),
+    .probe_id_b_hit   (probe_id_b_hit),
+    .probe_id_c       (probe_id_c),
+    .probe_id_c_hit   (probe_id_c_hit),
     .centre_id        (bc_probe_id),
     .centre_id_hit    (bc_probe_hit),
     .probe_cell_a     (probe_cell_a),

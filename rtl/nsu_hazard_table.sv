@@ -23,8 +23,12 @@ module nsu_hazard_table
   output logic [Entries-1:0]         entry_ready,
   output logic                       empty,
   // probes
-  input  logic [IdBits-1:0]          probe_id,
-  output logic                       probe_id_hit,
+  input  logic [IdBits-1:0]          probe_id_a,
+  output logic                       probe_id_a_hit,
+  input  logic [IdBits-1:0]          probe_id_b,
+  output logic                       probe_id_b_hit,
+  input  logic [IdBits-1:0]          probe_id_c,
+  output logic                       probe_id_c_hit,
   input  logic [IdBits-1:0]          centre_id,
   output logic                       centre_id_hit,
   input  logic [CellBits-1:0]        probe_cell_a,
@@ -307,7 +311,9 @@ module nsu_hazard_table
 
   // ---- Probes ----------------------------------------------------------------
   always_comb begin
-    probe_id_hit     = stage_valid & (stage_id == probe_id);
+    probe_id_a_hit   = stage_valid & (stage_id == probe_id_a);
+    probe_id_b_hit   = stage_valid & (stage_id == probe_id_b);
+    probe_id_c_hit   = stage_valid & (stage_id == probe_id_c);
     centre_id_hit    = stage_valid & (stage_id == centre_id);
     probe_cell_a_hit = (held & cell_near(probe_cell_a, home))
                      | (stage_valid & stage_has_old & (stage_old == probe_cell_a))
@@ -319,7 +325,9 @@ module nsu_hazard_table
                      | (stage_valid & stage_has_old & (stage_old == probe_cell_c))
                      | (stage_valid & stage_has_new & (stage_new == probe_cell_c));
     for (int i = 0; i < Entries; i++) begin
-      probe_id_hit     = probe_id_hit     | (valid[i] & (id[i] == probe_id));
+      probe_id_a_hit   = probe_id_a_hit   | (valid[i] & (id[i] == probe_id_a));
+      probe_id_b_hit   = probe_id_b_hit   | (valid[i] & (id[i] == probe_id_b));
+      probe_id_c_hit   = probe_id_c_hit   | (valid[i] & (id[i] == probe_id_c));
       centre_id_hit    = centre_id_hit    | (valid[i] & (id[i] == centre_id));
       probe_cell_a_hit = probe_cell_a_hit
                        | (valid[i] & has_old[i] & (old_cell[i] == probe_cell_a))

@@ -29,8 +29,12 @@ module nsu_update_frontend
   input  logic                         lookup_gnt,
   input  logic [1:0][63:0]             link_rdata,
   // hazard table
-  output logic [IdBits-1:0]            probe_id,
-  input  logic                         probe_id_hit,
+  output logic [IdBits-1:0]            probe_id_a,
+  input  logic                         probe_id_a_hit,
+  output logic [IdBits-1:0]            probe_id_b,
+  input  logic                         probe_id_b_hit,
+  output logic [IdBits-1:0]            probe_id_c,
+  input  logic                         probe_id_c_hit,
   output logic [CellBits-1:0]          probe_cell_a,
   input  logic                         probe_cell_a_hit,
   output logic [CellBits-1:0]          probe_cell_b,
@@ -116,6 +120,7 @@ module nsu_update_frontend
   logic                      f3_captured;
   logic [61:0]               f3_word;
   logic                      f3_stale;
+  logic                      f3_same;
 
   logic                      f3s_valid;
   source_t                   f3s_source;
@@ -125,6 +130,7 @@ module nsu_update_frontend
   logic                      f3s_captured;
   logic [61:0]               f3s_word;
   logic                      f3s_stale;
+  logic                      f3s_same;
 
   logic                      f4_valid;
   source_t                   f4_source;
@@ -137,6 +143,9 @@ module nsu_update_frontend
   logic [PtrBits-1:0]        f4_next;
   logic [3*RefBits-1:0]      f4_ref;
   logic                      f4_stale;
+  logic                      f4_same;
+  logic                      f4_busy;
+  logic                      relook_data;
   logic                      f4_departs;
   logic                      f4_inserts;
   logic                      f4_moves;
@@ -152,11 +161,13 @@ module nsu_update_frontend
   logic f4_free;
   logic f4_fire;
   logic f4_ok;
+  logic needs_op;
+  logic relook_req;
 
   assign f4_free = ~f4_valid | f4_fire;
   assign f3_fire = f3_valid & f4_free;
   assign f3_free = ~f3s_valid;
-  assign f2_fire = f2_valid & lookup_req & lookup_gnt;
+  assign f2_fire = f2_valid & f3_free & ~relook_req & lookup_gnt;
   assign f2_free = ~f2_valid | f2_fire;
   assign f1_fire = f1_valid & f2_free;
   assign f1_free = ~f1_valid | f1_fire;
@@ -306,20 +317,15 @@ module nsu_update_frontend
   end
 
   // ---- F2: cell index and lookup ---------------------------------------------
-  // A particle that is still ahead in the pipeline or has an operation in the
-  // table waits here, because its link entry is about to change. The check is
-  // made as the update enters F2 and repeated each cycle while it waits, so
-  // that the lookup request starts from a flip-flop. Once clear it stays clear,
-  // because new operations come only from the stages ahead.
+  // The lookup goes ahead even when the same particle is further on in the
+  // pipeline. F3 and F4 note any operation on the particle after the read, and
+  // F4 then reads the entry again (see the same-particle rule at F4).
   logic [CoordBits-1:0] shifted_x;
   logic [CoordBits-1:0] shifted_y;
   logic [CoordBits-1:0] shifted_z;
   logic [2:0]           cell_x;
   logic [2:0]           cell_y;
   logic [1:0]           cell_z;
-  logic                 f2_blocked;
-  logic [IdBits-1:0]    check_id;
-  logic                 check_hit;
 
   assign shifted_x = f2_dx >> cfg_cell_shift;
   assign shifted_y = f2_dy >> cfg_cell_shift;
@@ -328,23 +334,8 @@ module nsu_update_frontend
   assign cell_y    = (|shifted_y[CoordBits-1:3]) ? 3'd7 : shifted_y[2:0];
   assign cell_z    = (|shifted_z[CoordBits-1:2]) ? 2'd3 : shifted_z[1:0];
 
-  assign check_id   = (f2_valid & f2_blocked) ? f2_flit.id : f1_flit.id;
-  assign probe_id   = check_id;
-  assign check_hit  = probe_id_hit
-                    | (f2_valid & ~f2_blocked & (f2_flit.id == check_id))
-                    | (f3_valid & (f3_flit.id == check_id))
-                    | (f3s_valid & (f3s_flit.id == check_id))
-                    | (f4_valid & (f4_flit.id == check_id));
-  assign lookup_req = f2_valid & ~f2_blocked & f3_free;
-  assign lookup_id  = f2_flit.id;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      f2_blocked <= 1'b0;
-    end else if (f2_free | f2_blocked) begin
-      f2_blocked <= check_hit;
-    end
-  end
+  assign lookup_req = relook_req | (f2_valid & f3_free);
+  assign lookup_id  = relook_req ? f4_flit.id : f2_flit.id;
 
   // ---- F3: entries waiting for F4 --------------------------------------------
   // Each entry reads its link word from the bank in the cycle after its lookup
@@ -360,6 +351,15 @@ module nsu_update_frontend
   assign probe_cell_a = f3_entry[8:1];
   assign probe_cell_c = f3s_entry[8:1];
   assign into_spare   = f3_valid & ~f3_fire | f3s_valid;
+  assign probe_id_a   = f3_flit.id;
+  assign probe_id_c   = f3s_flit.id;
+
+  // An operation on the same particle dispatched just ahead counts as live
+  logic same_ahead_a;
+  logic same_ahead_c;
+
+  assign same_ahead_a = f4_fire & needs_op & (f4_flit.id == f3_flit.id);
+  assign same_ahead_c = f4_fire & needs_op & (f4_flit.id == f3s_flit.id);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -371,6 +371,7 @@ module nsu_update_frontend
       f3_captured  <= 1'b0;
       f3_word      <= '0;
       f3_stale     <= 1'b0;
+      f3_same      <= 1'b0;
       f3s_valid    <= 1'b0;
       f3s_source   <= SourceUpdate;
       f3s_flit     <= '0;
@@ -379,6 +380,7 @@ module nsu_update_frontend
       f3s_captured <= 1'b0;
       f3s_word     <= '0;
       f3s_stale    <= 1'b0;
+      f3s_same     <= 1'b0;
     end else begin
       // head entry
       if (~f3_valid | f3_fire) begin
@@ -391,6 +393,7 @@ module nsu_update_frontend
           f3_captured <= 1'b1;
           f3_word     <= f3s_entry;
           f3_stale    <= f3s_stale | probe_cell_c_hit;
+          f3_same     <= f3s_same | probe_id_c_hit | same_ahead_c;
         end else begin
           f3_valid    <= f2_fire;
           f3_source   <= f2_source;
@@ -399,11 +402,13 @@ module nsu_update_frontend
           f3_cell     <= new_cell;
           f3_captured <= 1'b0;
           f3_stale    <= 1'b0;
+          f3_same     <= 1'b0;
         end
       end else begin
         f3_captured <= 1'b1;
         f3_word     <= f3_entry;
         f3_stale    <= f3_stale | probe_cell_a_hit;
+        f3_same     <= f3_same | probe_id_a_hit | same_ahead_a;
       end
 
       // spare entry
@@ -415,12 +420,14 @@ module nsu_update_frontend
         f3s_cell     <= new_cell;
         f3s_captured <= 1'b0;
         f3s_stale    <= 1'b0;
+        f3s_same     <= 1'b0;
       end else if (f3s_valid & (~f3_valid | f3_fire)) begin
         f3s_valid    <= 1'b0;
       end else begin
         f3s_captured <= 1'b1;
         f3s_word     <= f3s_entry;
         f3s_stale    <= f3s_stale | probe_cell_c_hit;
+        f3s_same     <= f3s_same | probe_id_c_hit | same_ahead_c;
       end
     end
   end
@@ -430,6 +437,16 @@ module nsu_update_frontend
   // cell, or the held neighbourhood, was live at any cycle after the read.
   // The update is classified on its way into F4, so that the dispatch
   // decision starts from flip-flops.
+  //
+  // Same-particle rule: an entry whose particle had an operation live in any
+  // cycle after its lookup waits in F4 until the table holds none, then reads
+  // its link entry again and is classified again. An in-cell update ahead
+  // leaves the entry alone, so streams of in-cell updates never wait.
+  logic [61:0] relook_word;
+
+  assign relook_word  = link_rdata[f4_flit.id[0]][61:0];
+  assign probe_id_b   = f4_flit.id;
+  assign relook_req   = f4_valid & f4_same & ~f4_busy & ~relook_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -448,6 +465,7 @@ module nsu_update_frontend
       f4_inserts <= 1'b0;
       f4_moves   <= 1'b0;
       f4_stays   <= 1'b0;
+      f4_same    <= 1'b0;
     end else if (f4_free) begin
       f4_valid  <= f3_fire;
       f4_source <= f3_source;
@@ -464,8 +482,32 @@ module nsu_update_frontend
       f4_inserts <= ~f3_entry[0] & f3_inside & (f3_source != SourceRehash);
       f4_moves   <= f3_entry[0] & f3_inside & (f3_cell != f3_entry[8:1]);
       f4_stays   <= f3_entry[0] & f3_inside & (f3_cell == f3_entry[8:1]);
+      f4_same    <= f3_same | probe_id_a_hit | same_ahead_a;
+    end else if (relook_data) begin
+      f4_present <= relook_word[0];
+      f4_old     <= relook_word[8:1];
+      f4_next    <= relook_word[18:9];
+      f4_prev    <= relook_word[28:19];
+      f4_ref     <= relook_word[61:29];
+      f4_stale   <= probe_cell_b_hit;
+      f4_departs <= relook_word[0] & ~f4_inside;
+      f4_inserts <= ~relook_word[0] & f4_inside & (f4_source != SourceRehash);
+      f4_moves   <= relook_word[0] & f4_inside & (f4_cell != relook_word[8:1]);
+      f4_stays   <= relook_word[0] & f4_inside & (f4_cell == relook_word[8:1]);
+      f4_same    <= 1'b0;
     end else begin
-      f4_stale  <= f4_stale | probe_cell_b_hit;
+      f4_stale   <= f4_stale | probe_cell_b_hit;
+      f4_same    <= f4_same | probe_id_b_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f4_busy     <= 1'b0;
+      relook_data <= 1'b0;
+    end else begin
+      f4_busy     <= f4_free ? (probe_id_a_hit | same_ahead_a) : probe_id_b_hit;
+      relook_data <= relook_req & lookup_gnt;
     end
   end
 
@@ -477,11 +519,10 @@ module nsu_update_frontend
   logic inserts;
   logic moves;
   logic stays;
-  logic needs_op;
   logic writes_pos;
   logic centre_hit;
 
-  assign probe_cell_b = f4_old;
+  assign probe_cell_b = relook_data ? relook_word[8:1] : f4_old;
   assign is_rehash    = (f4_source == SourceRehash);
   assign is_arrival   = (f4_source == SourceArrival);
   assign present      = f4_present;
@@ -491,7 +532,8 @@ module nsu_update_frontend
   assign stays        = f4_stays;
   assign needs_op     = departs | inserts | moves;
   assign writes_pos   = (inserts | moves | stays) & ~is_rehash;
-  assign f4_ok        = ~needs_op | (op_ready & (~departs | (dep_ready & dep_space)));
+  assign f4_ok        = ~f4_same & ~relook_data
+                      & (~needs_op | (op_ready & (~departs | (dep_ready & dep_space))));
 
   always_comb begin
     centre_hit = 1'b0;
