@@ -29,6 +29,9 @@ module nsu_candidate_buffer
   logic [Banks-1:0]                          bank_write;
   logic [Banks-1:0][3:0]                     bank_row;
   logic [Banks-1:0][EntryBits-1:0]           bank_entry;
+  logic [Banks-1:0][EntryBits-1:0]           bank_data;
+  logic [Banks-1:0][Rows-1:0]                row_load;
+  logic [Banks-1:0][3:0]                     read_row;
   logic [Banks-1:0][EntryBits-1:0]           window;
 
   // ---------------------------------------------------------------------------
@@ -51,13 +54,22 @@ module nsu_candidate_buffer
     end
   end
 
+  // Reset clears the entries through the shared bank bus, so no entry needs
+  // a reset gate of its own.
+  always_comb begin
+    for (int b = 0; b < Banks; b++) begin
+      bank_data[b] = bank_entry[b] & {EntryBits{~rst}};
+      for (int r = 0; r < Rows; r++) begin
+        row_load[b][r] = rst | (bank_write[b] & (bank_row[b] == 4'(r)));
+      end
+    end
+  end
+
   for (genvar b = 0; b < Banks; b++) begin : g_bank
     for (genvar r = 0; r < Rows; r++) begin : g_row
       always_ff @(posedge clk) begin
-        if (rst) begin
-          store[b][r] <= '0;
-        end else if (bank_write[b] && bank_row[b] == 4'(r)) begin
-          store[b][r] <= bank_entry[b];
+        if (row_load[b][r]) begin
+          store[b][r] <= bank_data[b];
         end
       end
     end
@@ -76,10 +88,10 @@ module nsu_candidate_buffer
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int b = 0; b < Banks; b++) begin
-      if (2'(b) < read_base[1:0]) begin
-        window[b] = store[b][read_base[5:2] + 4'd1];
-      end else begin
-        window[b] = store[b][read_base[5:2]];
+      read_row[b] = read_base[5:2] + {3'd0, 2'(b) < read_base[1:0]};
+      window[b]   = '0;
+      for (int r = 0; r < Rows; r++) begin
+        window[b] = window[b] | (store[b][r] & {EntryBits{read_row[b] == 4'(r)}});
       end
     end
   end

@@ -61,7 +61,7 @@ module nsu_list_port
   logic [1:0]                     pair_ce;
   logic [1:0]                     pair_we;
   logic [1:0][7:0]                pair_addr;
-  logic [1:0][ListBits-1:0]       pair_wdata;
+  logic [ListBits-1:0]            write_data;
   logic [1:0][ListBits-1:0]       pair_rdata;
 
   logic                           port_a_valid;
@@ -125,12 +125,14 @@ module nsu_list_port
   // ---------------------------------------------------------------------------
   // Write-backs of the patcher's edits always win. Otherwise the patcher and
   // the port alternate on a pair whenever both want it in the same cycle.
+  // Both pairs share one write-data register, so a write of the patcher waits
+  // while a write-back holds it.
   assign credit_ok = outstanding < 3'(ResponseSlots);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       writeback_here[p] = writeback_valid & (writeback_id[IdBits-1] == 1'(p));
-      patch_here[p]     = patch_valid & (patch_id[IdBits-1] == 1'(p));
+      patch_here[p]     = patch_valid & (patch_id[IdBits-1] == 1'(p)) & ~(patch_write & writeback_valid);
       port_here[p]      = request_valid & (request_id[IdBits-1] == 1'(p)) & credit_ok;
       grant_patch[p]    = 1'b0;
       grant_port[p]     = 1'b0;
@@ -168,29 +170,33 @@ module nsu_list_port
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_ce    <= '0;
-      pair_we    <= '0;
-      pair_addr  <= '0;
-      pair_wdata <= '0;
+      pair_ce   <= '0;
+      pair_we   <= '0;
+      pair_addr <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         pair_ce[p] <= init_active | writeback_here[p] | grant_patch[p] | grant_port[p];
         pair_we[p] <= init_active | writeback_here[p] | (grant_patch[p] & patch_write);
         if (init_active) begin
-          pair_addr[p]  <= init_address;
-          pair_wdata[p] <= '0;
+          pair_addr[p] <= init_address;
         end else if (writeback_here[p]) begin
-          pair_addr[p]  <= writeback_id[7:0];
-          pair_wdata[p] <= writeback_data;
+          pair_addr[p] <= writeback_id[7:0];
         end else if (grant_patch[p]) begin
           pair_addr[p] <= patch_id[7:0];
-          if (patch_write) begin
-            pair_wdata[p] <= patch_data;
-          end
         end else if (grant_port[p]) begin
           pair_addr[p] <= request_id[7:0];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_active) begin
+      write_data <= '0;
+    end else if (writeback_valid) begin
+      write_data <= writeback_data;
+    end else if (patch_grant && patch_write) begin
+      write_data <= patch_data;
     end
   end
 
@@ -202,8 +208,8 @@ module nsu_list_port
       list_we[2*p+1]    = pair_we[p];
       list_addr[2*p]    = pair_addr[p];
       list_addr[2*p+1]  = pair_addr[p];
-      list_wdata[2*p]   = pair_wdata[p][127:0];
-      list_wdata[2*p+1] = pair_wdata[p][255:128];
+      list_wdata[2*p]   = write_data[127:0];
+      list_wdata[2*p+1] = write_data[255:128];
       pair_rdata[p]     = {list_rdata[2*p+1], list_rdata[2*p]};
     end
   end

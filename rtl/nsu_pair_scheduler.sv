@@ -260,13 +260,14 @@ module nsu_pair_scheduler
   // ---------------------------------------------------------------------------
   // Statistics
   // ---------------------------------------------------------------------------
+  // Counted from the issue register, one cycle after the issue
   always_comb begin
     pairs_issued = '0;
     for (int l = 0; l < LANES; l++) begin
-      pairs_issued = pairs_issued + {2'd0, issue & lane_ready[l]};
+      pairs_issued = pairs_issued + {2'd0, issued_valid[l]};
     end
   end
 
-  assign test_cycle = issue;
+  assign test_cycle = |issued_valid;
 
 endmodule

@@ -22,11 +22,23 @@ module nsu_patch_fifo #(
   logic [PointerBits-1:0]      write_pointer;
   logic [PointerBits-1:0]      read_pointer;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store <= '0;
-    end else if (push) begin
-      store[write_pointer] <= push_data;
+  logic [WIDTH-1:0]            entry_data;
+  logic [DEPTH-1:0]            entry_load;
+
+  // Reset clears the entries through the shared write bus, so no entry needs
+  // a reset gate of its own.
+  always_comb begin
+    entry_data = push_data & {WIDTH{~rst}};
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_load[e] = rst | (push & (write_pointer == PointerBits'(e)));
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (entry_load[e]) begin
+        store[e] <= entry_data;
+      end
     end
   end
 

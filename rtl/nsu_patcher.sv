@@ -92,7 +92,9 @@ module nsu_patcher
   logic [3:0][CountBits-1:0]       reserve;
   logic [3:0]                      removed;
 
-  slots_t [3:0]                    list_id_next;
+  logic [3:0][ListSlots-1:0]       slot_load;
+  logic [3:0][ListSlots-1:0][IdBits-1:0] slot_data;
+  logic [3:0]                      load_now;
   logic [3:0][CountBits-1:0]       list_count_next;
   logic [3:0]                      list_overflow_next;
   logic [3:0][ListSlots-1:0]       keep_next;
@@ -106,6 +108,16 @@ module nsu_patcher
   logic [3:0]                      reserve_increment;
   logic [3:0]                      reserve_decrement;
   logic                            swap_now;
+
+  // One view of a centre list serves the hit compare, the close and the
+  // centre's write, which never need it in the same cycle
+  logic [1:0]                      view_centre;
+  slots_t                          view_slots;
+  logic [CountBits-1:0]            view_count;
+  logic [ListSlots-1:0]            view_keep;
+  logic                            head_is_write;
+  logic                            write_pending;
+  logic [1:0]                      write_centre;
 
   // ---------------------------------------------------------------------------
   // Hit queue and current hit
@@ -135,9 +147,17 @@ module nsu_patcher
   logic [1:0]                      hit_partner;
   logic [IdBits-1:0]               hit_target;
   logic [ListSlots-1:0]            hit_match;
-  logic                            hit_known;
-  logic                            hit_stall;
-  logic                            hit_fire;
+  logic                            hit_advance;
+
+  logic                            class_valid;
+  logic                            class_pair;
+  logic                            class_second;
+  logic [1:0]                      class_centre;
+  logic [1:0]                      class_partner;
+  logic [IdBits-1:0]               class_target;
+  logic [ListSlots-1:0]            class_match;
+  logic                            class_stall;
+  logic                            class_fire;
   logic                            classify_event;
 
   // ---------------------------------------------------------------------------
@@ -157,6 +177,16 @@ module nsu_patcher
   logic                            c_valid;
   op_t                             c_op;
   logic [WordBits-1:0]             c_word;
+  logic [ListSlots-1:0]            c_found;
+  logic [ListSlots-1:0]            c_last;
+  logic [ListSlots-1:0]            c_tail;
+  logic [WordBits-1:0]             read_word;
+  logic [CountBits-1:0]            read_count;
+  slots_t                          read_slots;
+  logic [IdBits-1:0]               read_self;
+  logic [ListSlots-1:0]            read_found;
+  logic [ListSlots-1:0]            read_last;
+  logic [ListSlots-1:0]            read_tail;
   logic                            d_valid;
   op_t                             d_op;
   logic                            d_accepted;
@@ -170,7 +200,6 @@ module nsu_patcher
   logic                            edit_overflow;
   slots_t                          edit_slots;
   logic [IdBits-1:0]               edit_self;
-  logic [ListSlots-1:0]            edit_found;
   logic                            edit_present;
   logic [CountBits-1:0]            edit_last;
   logic [IdBits-1:0]               edit_last_id;
@@ -184,10 +213,16 @@ module nsu_patcher
   // ---------------------------------------------------------------------------
   // Close and marks
   // ---------------------------------------------------------------------------
-  logic [CountBits-1:0]            close_count;
-  slots_t                          close_slots;
-  logic [ListSlots-1:0]            close_keep;
-  logic [ListSlots-1:0]            close_lost;
+  logic [ListSlots-1:0]            find_lost;
+  logic [ListSlots-1:0]            find_first;
+  logic [IdBits-1:0]               find_lost_id;
+  logic                            find_lost_centre;
+  logic [CountBits-1:0]            find_last;
+  logic [IdBits-1:0]               find_last_id;
+  logic                            find_last_keep;
+  logic                            find_now;
+  logic                            close_ready;
+  logic                            close_found;
   logic [ListSlots-1:0]            close_first;
   logic [IdBits-1:0]               close_lost_id;
   logic                            close_lost_centre;
@@ -245,7 +280,7 @@ module nsu_patcher
           if (issue_done) begin
             issue_seen <= 1'b1;
           end
-          if ((issue_seen | issue_done) && hits_drained && ~hit_valid && pipe_empty) begin
+          if ((issue_seen | issue_done) && hits_drained && ~hit_valid && ~class_valid && pipe_empty) begin
             state <= Close;
           end
         end
@@ -310,7 +345,7 @@ module nsu_patcher
   assign pick_id         = pick_tag[8:0];
   assign pick_first_pass = pick_pair & ~head_second;
   assign pick_last       = ((pending & ~pick) == '0) & ~pick_first_pass;
-  assign take            = (state == Test) & (|pending) & (~hit_valid | hit_fire);
+  assign take            = (state == Test) & (|pending) & (~hit_valid | hit_advance);
   assign group_pop       = take & pick_last;
 
   // A hit between two centres is classified twice, once against each list.
@@ -349,7 +384,7 @@ module nsu_patcher
         hit_partner <= pick_partner;
         hit_target  <= pick_id;
       end
-    end else if (hit_fire) begin
+    end else if (hit_advance) begin
       hit_valid <= 1'b0;
     end
   end
@@ -360,15 +395,69 @@ module nsu_patcher
   // A hit already in the centre's old list is kept where it is. A new one
   // takes a place only while the list, counting every old entry that may
   // still be lost, holds fewer than 27.
-  always_comb begin
-    for (int s = 0; s < ListSlots; s++) begin
-      hit_match[s] = (CountBits'(s) < list_count[hit_centre]) & (list_id[hit_centre][s] == hit_target);
+  assign head_is_write = (op_count != 2'd0) & (op_head.kind == OpWrite);
+
+  // A centre's write stays in the view from its push until its grant, and the
+  // close waits for it, so the view select comes from registers only.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+      write_centre  <= '0;
+    end else if (op_push && op_in.kind == OpWrite) begin
+      write_pending <= 1'b1;
+      write_centre  <= op_in.centre;
+    end else if (request_grant && head_is_write) begin
+      write_pending <= 1'b0;
     end
   end
 
-  assign hit_known = |hit_match;
-  assign hit_stall = (op_count == 2'd2) | (d_valid & (d_op.kind == OpAdd));
-  assign hit_fire  = hit_valid & ~hit_stall & (state == Test);
+  always_comb begin
+    if (state == Test) begin
+      view_centre = hit_centre;
+    end else if (write_pending) begin
+      view_centre = write_centre;
+    end else begin
+      view_centre = close_index;
+    end
+  end
+
+  assign view_slots = list_id[view_centre];
+  assign view_count = list_count[view_centre];
+  assign view_keep  = keep[view_centre];
+
+  always_comb begin
+    for (int s = 0; s < ListSlots; s++) begin
+      hit_match[s] = (CountBits'(s) < view_count) & (view_slots[s] == hit_target);
+    end
+  end
+
+  // The compare is registered, and the hit acts on the lists one cycle later.
+  // Old entries do not move during the test, so a held match stays valid.
+  assign class_stall = (op_count == 2'd2) | (d_valid & (d_op.kind == OpAdd));
+  assign class_fire  = class_valid & ~class_stall & (state == Test);
+  assign hit_advance = hit_valid & (~class_valid | class_fire);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      class_valid   <= 1'b0;
+      class_pair    <= 1'b0;
+      class_second  <= 1'b0;
+      class_centre  <= '0;
+      class_partner <= '0;
+      class_target  <= '0;
+      class_match   <= '0;
+    end else if (hit_advance) begin
+      class_valid   <= 1'b1;
+      class_pair    <= hit_pair;
+      class_second  <= hit_second;
+      class_centre  <= hit_centre;
+      class_partner <= hit_partner;
+      class_target  <= hit_target;
+      class_match   <= hit_match;
+    end else if (class_fire) begin
+      class_valid <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // List register updates
@@ -396,30 +485,30 @@ module nsu_patcher
     end
 
     // hits
-    if (hit_fire) begin
-      if (hit_known) begin
-        keep_set[hit_centre] = hit_match;
-      end else if (~hit_pair) begin
+    if (class_fire) begin
+      if (|class_match) begin
+        keep_set[class_centre] = class_match;
+      end else if (~class_pair) begin
         op_push = 1'b1;
-        if (reserve[hit_centre] < CountBits'(Full)) begin
-          op_in                         = '{kind: OpAdd, target: hit_target, centre: hit_centre};
-          reserve_increment[hit_centre] = 1'b1;
+        if (reserve[class_centre] < CountBits'(Full)) begin
+          op_in                         = '{kind: OpAdd, target: class_target, centre: class_centre};
+          reserve_increment[class_centre] = 1'b1;
         end else begin
-          op_in                    = '{kind: OpFlag, target: hit_target, centre: hit_centre};
-          overflow_set[hit_centre] = 1'b1;
+          op_in                    = '{kind: OpFlag, target: class_target, centre: class_centre};
+          overflow_set[class_centre] = 1'b1;
           classify_event           = 1'b1;
         end
-      end else if (~hit_second) begin
-        if (reserve[hit_centre] < CountBits'(Full) && reserve[hit_partner] < CountBits'(Full)) begin
-          append_now[hit_centre]         = 1'b1;
-          append_value[hit_centre]       = hit_target;
-          append_now[hit_partner]        = 1'b1;
-          append_value[hit_partner]      = centre_id[hit_centre];
-          reserve_increment[hit_centre]  = 1'b1;
-          reserve_increment[hit_partner] = 1'b1;
+      end else if (~class_second) begin
+        if (reserve[class_centre] < CountBits'(Full) && reserve[class_partner] < CountBits'(Full)) begin
+          append_now[class_centre]         = 1'b1;
+          append_value[class_centre]       = class_target;
+          append_now[class_partner]        = 1'b1;
+          append_value[class_partner]      = centre_id[class_centre];
+          reserve_increment[class_centre]  = 1'b1;
+          reserve_increment[class_partner] = 1'b1;
         end else begin
-          overflow_set[hit_centre]  = 1'b1;
-          overflow_set[hit_partner] = 1'b1;
+          overflow_set[class_centre]  = 1'b1;
+          overflow_set[class_partner] = 1'b1;
           classify_event            = 1'b1;
         end
       end
@@ -440,8 +529,8 @@ module nsu_patcher
     end
 
     // lost neighbours, then the centre's own write
-    if (state == Close) begin
-      if (|close_lost) begin
+    if (state == Close && close_ready) begin
+      if (close_found) begin
         if (close_lost_centre) begin
           swap_now = 1'b1;
         end else if (op_space && mark_credit) begin
@@ -463,8 +552,37 @@ module nsu_patcher
     end
   end
 
+  // Each slot loads from one of three sources, and reset loads it with zero
+  // through the same path.
   always_comb begin
-    list_id_next       = list_id;
+    for (int k = 0; k < 4; k++) begin
+      load_now[k] = ~rst & c_valid & (c_op.kind == OpLoad) & (c_op.centre == 2'(k));
+      for (int s = 0; s < ListSlots; s++) begin
+        logic appending;
+        logic moving;
+        logic clearing;
+        appending       = ~rst & append_now[k] & (CountBits'(s) == list_count[k]);
+        moving          = ~rst & swap_now & (close_index == 2'(k)) & close_first[s] & (CountBits'(s) != close_last);
+        clearing        = swap_now & (close_index == 2'(k)) & (CountBits'(s) == close_last);
+        slot_load[k][s] = rst | load_now[k] | appending | moving | clearing;
+        slot_data[k][s] = (edit_slots[s] & {IdBits{load_now[k]}}) |
+                          (append_value[k] & {IdBits{appending}}) |
+                          (close_last_id & {IdBits{moving}});
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_centre
+    for (genvar s = 0; s < ListSlots; s++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (slot_load[k][s]) begin
+          list_id[k][s] <= slot_data[k][s];
+        end
+      end
+    end
+  end
+
+  always_comb begin
     list_count_next    = list_count;
     list_overflow_next = list_overflow;
     keep_next          = keep;
@@ -481,8 +599,7 @@ module nsu_patcher
       if (append_now[k]) begin
         for (int s = 0; s < ListSlots; s++) begin
           if (CountBits'(s) == list_count[k]) begin
-            list_id_next[k][s] = append_value[k];
-            keep_next[k][s]    = 1'b1;
+            keep_next[k][s] = 1'b1;
           end
         end
         list_count_next[k] = list_count[k] + CountBits'(1);
@@ -491,19 +608,16 @@ module nsu_patcher
       if (swap_now && close_index == 2'(k)) begin
         for (int s = 0; s < ListSlots; s++) begin
           if (CountBits'(s) == close_last) begin
-            list_id_next[k][s] = '0;
-            keep_next[k][s]    = 1'b0;
+            keep_next[k][s] = 1'b0;
           end else if (close_first[s]) begin
-            list_id_next[k][s] = close_last_id;
-            keep_next[k][s]    = close_last_keep;
+            keep_next[k][s] = close_last_keep;
           end
         end
         list_count_next[k] = close_last;
         removed_next[k]    = 1'b1;
       end
 
-      if (c_valid && c_op.kind == OpLoad && c_op.centre == 2'(k)) begin
-        list_id_next[k]       = edit_slots;
+      if (load_now[k]) begin
         list_count_next[k]    = edit_count;
         list_overflow_next[k] = 1'b0;
         keep_next[k]          = '0;
@@ -515,14 +629,12 @@ module nsu_patcher
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_id       <= '0;
       list_count    <= '0;
       list_overflow <= '0;
       keep          <= '0;
       reserve       <= '0;
       removed       <= '0;
     end else begin
-      list_id       <= list_id_next;
       list_count    <= list_count_next;
       list_overflow <= list_overflow_next;
       keep          <= keep_next;
@@ -558,10 +670,7 @@ module nsu_patcher
   assign request_valid = (op_count != 2'd0) & ~op_hazard;
   assign request_write = (op_head.kind == OpWrite);
   assign request_id    = op_head.target;
-  assign request_data  = {{(ListBits - WordBits){1'b0}},
-                          list_id[op_head.centre],
-                          list_overflow[op_head.centre],
-                          list_count[op_head.centre]};
+  assign request_data  = {{(ListBits - WordBits){1'b0}}, view_slots, list_overflow[view_centre], view_count};
 
   // ---------------------------------------------------------------------------
   // Bank pipeline
@@ -587,6 +696,9 @@ module nsu_patcher
       c_op       <= '{kind: OpLoad, target: '0, centre: '0};
       d_op       <= '{kind: OpLoad, target: '0, centre: '0};
       c_word     <= '0;
+      c_found    <= '0;
+      c_last     <= '0;
+      c_tail     <= '0;
       d_accepted <= 1'b0;
       d_mark     <= 1'b0;
     end else begin
@@ -600,7 +712,10 @@ module nsu_patcher
         c_op <= b_op;
       end
       if (b_valid && b_op.kind != OpWrite) begin
-        c_word <= pair_data[b_op.target[IdBits-1]];
+        c_word  <= read_word;
+        c_found <= read_found;
+        c_last  <= read_last;
+        c_tail  <= read_tail;
       end
       if (c_valid) begin
         d_op       <= c_op;
@@ -613,24 +728,35 @@ module nsu_patcher
   // ---------------------------------------------------------------------------
   // Neighbour list edit
   // ---------------------------------------------------------------------------
+  // The search for the centre and the slot decodes are done on the word as it
+  // leaves the banks, so that the write-back cycle holds only the slot muxes.
+  assign read_word  = pair_data[b_op.target[IdBits-1]];
+  assign read_count = read_word[CountBits-1:0];
+  assign read_slots = read_word[WordBits-1:CountBits+1];
+  assign read_self  = centre_id[b_op.centre];
+
+  always_comb begin
+    for (int s = 0; s < ListSlots; s++) begin
+      read_found[s] = (CountBits'(s) < read_count) & (read_slots[s] == read_self);
+      read_last[s]  = (CountBits'(s) + CountBits'(1) == read_count);
+      read_tail[s]  = (CountBits'(s) == read_count);
+    end
+  end
+
   assign edit_count    = c_word[CountBits-1:0];
   assign edit_overflow = c_word[CountBits];
   assign edit_slots    = c_word[WordBits-1:CountBits+1];
   assign edit_self     = centre_id[c_op.centre];
   assign edit_last     = edit_count - CountBits'(1);
   assign edit_room     = edit_count < CountBits'(Full);
+  assign edit_present  = |c_found;
 
   always_comb begin
     edit_last_id = '0;
     for (int s = 0; s < ListSlots; s++) begin
-      edit_found[s] = (CountBits'(s) < edit_count) & (edit_slots[s] == edit_self);
-      if (CountBits'(s) == edit_last) begin
-        edit_last_id = edit_slots[s];
-      end
+      edit_last_id = edit_last_id | (edit_slots[s] & {IdBits{c_last[s]}});
     end
   end
-
-  assign edit_present = |edit_found;
 
   always_comb begin
     edit_new_slots    = edit_slots;
@@ -640,7 +766,7 @@ module nsu_patcher
       OpAdd: begin
         if (~edit_present && edit_room) begin
           for (int s = 0; s < ListSlots; s++) begin
-            if (CountBits'(s) == edit_count) begin
+            if (c_tail[s]) begin
               edit_new_slots[s] = edit_self;
             end
           end
@@ -655,9 +781,9 @@ module nsu_patcher
       OpRemove: begin
         if (edit_present) begin
           for (int s = 0; s < ListSlots; s++) begin
-            if (CountBits'(s) == edit_last) begin
+            if (c_last[s]) begin
               edit_new_slots[s] = '0;
-            end else if (edit_found[s]) begin
+            end else if (c_found[s]) begin
               edit_new_slots[s] = edit_last_id;
             end
           end
@@ -679,30 +805,30 @@ module nsu_patcher
   // ---------------------------------------------------------------------------
   // Lost neighbours
   // ---------------------------------------------------------------------------
-  assign close_count = list_count[close_index];
-  assign close_slots = list_id[close_index];
-  assign close_keep  = keep[close_index];
-  assign close_last  = close_count - CountBits'(1);
+  // The search for the next lost slot is registered, and the swap and the
+  // removal follow in the next cycle, because the search alone is most of a
+  // cycle and the swap fans out to every slot of the list.
+  assign find_last = view_count - CountBits'(1);
 
   always_comb begin
     for (int s = 0; s < ListSlots; s++) begin
-      close_lost[s] = (CountBits'(s) < close_count) & ~close_keep[s];
+      find_lost[s] = (CountBits'(s) < view_count) & ~view_keep[s];
     end
   end
 
-  assign close_first = close_lost & (~close_lost + ListSlots'(1));
+  assign find_first = find_lost & (~find_lost + ListSlots'(1));
 
   always_comb begin
-    close_lost_id   = '0;
-    close_last_id   = '0;
-    close_last_keep = 1'b0;
+    find_lost_id   = '0;
+    find_last_id   = '0;
+    find_last_keep = 1'b0;
     for (int s = 0; s < ListSlots; s++) begin
-      if (close_first[s]) begin
-        close_lost_id = close_slots[s];
+      if (find_first[s]) begin
+        find_lost_id = view_slots[s];
       end
-      if (CountBits'(s) == close_last) begin
-        close_last_id   = close_slots[s];
-        close_last_keep = close_keep[s];
+      if (CountBits'(s) == find_last) begin
+        find_last_id   = view_slots[s];
+        find_last_keep = view_keep[s];
       end
     end
   end
@@ -710,11 +836,37 @@ module nsu_patcher
   // A lost neighbour that is itself a centre of the batch drops the pair
   // from its own list, so it needs no edit and no mark.
   always_comb begin
-    close_lost_centre = 1'b0;
+    find_lost_centre = 1'b0;
     for (int m = 0; m < 4; m++) begin
-      if (3'(m) < centre_count && centre_id[m] == close_lost_id) begin
-        close_lost_centre = 1'b1;
+      if (3'(m) < centre_count && centre_id[m] == find_lost_id) begin
+        find_lost_centre = 1'b1;
       end
+    end
+  end
+
+  assign find_now = (state == Close) & ~close_ready & ~write_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_ready       <= 1'b0;
+      close_found       <= 1'b0;
+      close_first       <= '0;
+      close_lost_id     <= '0;
+      close_lost_centre <= 1'b0;
+      close_last        <= '0;
+      close_last_id     <= '0;
+      close_last_keep   <= 1'b0;
+    end else if (find_now) begin
+      close_ready       <= 1'b1;
+      close_found       <= |find_lost;
+      close_first       <= find_first;
+      close_lost_id     <= find_lost_id;
+      close_lost_centre <= find_lost_centre;
+      close_last        <= find_last;
+      close_last_id     <= find_last_id;
+      close_last_keep   <= find_last_keep;
+    end else if (swap_now || close_finish) begin
+      close_ready <= 1'b0;
     end
   end
 
