@@ -407,6 +407,7 @@ module nsu_core_link
 
   // ---- Link arbiter ----------------------------------------------------------
   logic                       walk_room;
+  logic                       ref_busy;
   logic                       ref_enable;
   logic [1:0]                 wk_read_valid;
   logic [1:0][IdBits-1:0]     wk_read_id;
@@ -470,6 +471,7 @@ module nsu_core_link
     .wk_read_valid    (wk_read_valid),
     .wk_read_id       (wk_read_id),
     .wk_read_ref      (wk_read_ref),
+    .ref_busy         (ref_busy),
     .bc_link_req      (bc_link_req),
     .bc_link_id       (bc_link_id),
     .bc_link_gnt      (bc_link_gnt),
@@ -517,6 +519,7 @@ module nsu_core_link
     .read_id    (wk_read_id),
     .read_ref   (wk_read_ref),
     .walk_room  (walk_room),
+    .ref_busy   (ref_busy),
     .walked     (walked),
     .cand_enable (~bat_valid),
     .cand_valid (cand_valid),

@@ -58,6 +58,7 @@ module nsu_link_arbiter
   output logic [1:0]                          wk_read_valid,
   output logic [1:0][IdBits-1:0]              wk_read_id,
   output logic [1:0][3*RefBits-1:0]           wk_read_ref,
+  output logic                                ref_busy,
   // batch control
   input  logic                                bc_link_req,
   input  logic [IdBits-1:0]                   bc_link_id,
@@ -126,6 +127,12 @@ module nsu_link_arbiter
   logic [1:0]       fe_wants;
   logic [1:0]       bc_wants;
   logic [1:0]       reserved;
+  logic [1:0]       ref_now;
+  logic [1:0]       ref_defer;
+  logic [1:0]       hold_write;
+  logic [1:0]       hold_valid;
+  logic [1:0][7:0]  hold_addr;
+  logic [1:0][63:0] hold_word;
   logic [1:0]       high_use;
   logic [1:0]       high_sel;
   logic [1:0][7:0]  high_addr;
@@ -142,15 +149,19 @@ module nsu_link_arbiter
     for (int b = 0; b < 2; b++) begin
       fe_wants[b] = fe_req & (fe_id[0] == b[0]);
       bc_wants[b] = bc_link_req & (bc_link_id[0] == b[0]);
-      reserved[b] = mresv_valid[b] | ref_write[b];
-      high_use[b] = init_active | reserved[b] | fe_wants[b] | bc_wants[b] | mreq_valid[b];
+      ref_defer[b]  = ref_write[b] & fe_wants[b] & ~hold_valid[b];
+      ref_now[b]    = ref_write[b] & ~ref_defer[b];
+      hold_write[b] = hold_valid[b] & ~ref_write[b] & ~mresv_valid[b] & ~fe_wants[b]
+                    & ~bist_sel & ~init_active;
+      reserved[b]   = mresv_valid[b] | ref_now[b];
+      high_use[b]   = init_active | reserved[b] | fe_wants[b] | hold_write[b] | bc_wants[b] | mreq_valid[b];
       high_sel[b] = ~bist_sel & high_use[b];
 
       if (init_active) begin
         high_addr[b]  = init_addr;
         high_we[b]    = 1'b1;
         high_wdata[b] = '0;
-      end else if (ref_write[b]) begin
+      end else if (ref_now[b]) begin
         high_addr[b]  = read_id[b][8:1];
         high_we[b]    = 1'b1;
         high_wdata[b] = {link_rdata[b][63:62], ref_value[b], link_rdata[b][28:0]};
@@ -164,6 +175,10 @@ module nsu_link_arbiter
         high_addr[b]  = fe_id[8:1];
         high_we[b]    = 1'b0;
         high_wdata[b] = mreq_wdata[b];
+      end else if (hold_write[b]) begin
+        high_addr[b]  = hold_addr[b];
+        high_we[b]    = 1'b1;
+        high_wdata[b] = hold_word[b];
       end else if (bc_wants[b]) begin
         high_addr[b]  = bc_link_id[8:1];
         high_we[b]    = 1'b0;
@@ -194,11 +209,38 @@ module nsu_link_arbiter
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      mreq_gnt[b] = mreq_valid[b] & ~bist_sel & ~init_active & ~reserved[b] & ~fe_wants[b] & ~bc_wants[b];
+      mreq_gnt[b] = mreq_valid[b] & ~bist_sel & ~init_active & ~reserved[b] & ~fe_wants[b]
+                  & ~hold_write[b] & ~bc_wants[b];
     end
   end
 
-  assign bc_link_gnt = bc_link_req & ~bist_sel & ~init_active & ~reserved[bc_link_id[0]] & ~fe_wants[bc_link_id[0]];
+  assign bc_link_gnt = bc_link_req & ~bist_sel & ~init_active & ~reserved[bc_link_id[0]]
+                     & ~fe_wants[bc_link_id[0]] & ~hold_write[bc_link_id[0]];
+
+  // ---- Deferred reference writes ---------------------------------------------
+  // A reference write that meets a front-end lookup on its bank waits in a
+  // one-word hold, so that in-cell updates keep their bank every cycle. No
+  // cell counts as walked while a hold is full, so no operation can reach the
+  // centre's word before the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= '0;
+      hold_addr  <= '0;
+      hold_word  <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (ref_defer[b]) begin
+          hold_valid[b] <= 1'b1;
+          hold_addr[b]  <= read_id[b][8:1];
+          hold_word[b]  <= {link_rdata[b][63:62], ref_value[b], link_rdata[b][28:0]};
+        end else if (hold_write[b]) begin
+          hold_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign ref_busy = |hold_valid;
 
   // ---- Pointer loop ----------------------------------------------------------
   // A walker's next pointer goes from a bank's read data to a bank's address in

@@ -29,6 +29,7 @@ module nsu_walk_control
   input  logic [1:0][IdBits-1:0]             read_id,
   input  logic [1:0][3*RefBits-1:0]          read_ref,
   output logic                               walk_room,
+  input  logic                               ref_busy,
   output logic [26:0]                        walked,
   // candidates to the list side, held back until the descriptor is taken
   input  logic                               cand_enable,
@@ -216,12 +217,12 @@ module nsu_walk_control
 
   // ---- Walked cells ----------------------------------------------------------
   // A cell counts as walked when its head read finds it empty, or when its
-  // walker returns to idle, which is after the reference write of a centre.
+  // walker has returned to idle and no reference write is still held.
   logic [Walkers-1:0]           walker_owns;
   logic [Walkers-1:0][4:0]      walker_offset;
   logic [Walkers-1:0]           walker_finish;
 
-  assign walker_finish = walker_owns & wk_idle;
+  assign walker_finish = walker_owns & wk_idle & {Walkers{~ref_busy}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
