@@ -18,7 +18,7 @@ module nsu_distance_lane
   output logic                            out_hit
 );
 
-  localparam int Stages = 6;
+  localparam int Stages = 5;
 
   logic [Stages-1:0]              stage_valid;
   logic [Stages-1:0][TagBits-1:0] stage_tag;
@@ -31,17 +31,56 @@ module nsu_distance_lane
   logic [2:0][CoordBits-1:0]      magnitude;
   logic [2:0][15:0]               clipped;
   logic [2:0][15:0]               distance;
-  logic [2:0][15:0]               high_square;
-  logic [2:0][15:0]               low_square;
-  logic [2:0][15:0]               cross_product;
-  logic [2:0][15:0]               high_square_q;
-  logic [2:0][15:0]               low_square_q;
-  logic [2:0][15:0]               cross_product_q;
-  logic [2:0][31:0]               square;
-  logic [2:0][31:0]               square_q;
+  logic [5:0][33:0]               square_rows;
+  logic [5:0][33:0]               square_rows_q;
+  logic [1:0][33:0]               total_rows;
   logic [33:0]                    total;
   logic [33:0]                    total_q;
   logic                           hit_q;
+
+  // Carry-save reduction of partial-product rows to two rows. Every row is
+  // kept at 34 bits and carries out of the top are dropped, which is exact
+  // because the sum of three squares stays below 2^34.
+  function automatic logic [1:0][33:0] reduce_rows(input logic [15:0][33:0] rows, input int count);
+    logic [15:0][33:0] level;
+    logic [33:0]       sum;
+    logic [33:0]       carry;
+    int                next;
+    level = rows;
+    for (int step = 0; step < 6; step++) begin
+      next = 0;
+      for (int g = 0; g < 5; g++) begin
+        if (3 * g + 2 < count) begin
+          sum             = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+          carry           = (level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2]);
+          level[next]     = sum;
+          level[next + 1] = carry << 1;
+          next            = next + 2;
+        end
+      end
+      for (int r = 0; r < 16; r++) begin
+        if (r >= 3 * (count / 3) && r < count) begin
+          level[next] = level[r];
+          next        = next + 1;
+        end
+      end
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // Partial products of a 16-bit square: bit i times the bits above it,
+  // counted twice, plus bit i on the diagonal
+  function automatic logic [15:0][33:0] square_terms(input logic [15:0] value);
+    logic [15:0][33:0] rows;
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = '0;
+      if (value[i]) begin
+        rows[i] = ((34'(value) >> (i + 1)) << (2 * i + 2)) | (34'(1) << (2 * i));
+      end
+    end
+    return rows;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Valid and tag pipeline
@@ -107,67 +146,56 @@ module nsu_distance_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: byte products
+  // Stage 3: squares in carry-save form
   // ---------------------------------------------------------------------------
-  // The 16-bit square is split into byte products here and summed in stage 4,
-  // because a full 16 x 16 square does not fit one cycle at the slow corner.
+  // Each square is left as two rows here and the rows are added in stage 4,
+  // because a complete 16-bit square and the sum do not fit one cycle.
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      high_square[a]   = {8'd0, distance[a][15:8]} * {8'd0, distance[a][15:8]};
-      low_square[a]    = {8'd0, distance[a][7:0]} * {8'd0, distance[a][7:0]};
-      cross_product[a] = {8'd0, distance[a][15:8]} * {8'd0, distance[a][7:0]};
+      logic [1:0][33:0] pair;
+      pair                 = reduce_rows(square_terms(distance[a]), 16);
+      square_rows[2*a]     = pair[0];
+      square_rows[2*a + 1] = pair[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      high_square_q   <= '0;
-      low_square_q    <= '0;
-      cross_product_q <= '0;
+      square_rows_q <= '0;
     end else if (stage_valid[1]) begin
-      high_square_q   <= high_square;
-      low_square_q    <= low_square;
-      cross_product_q <= cross_product;
+      square_rows_q <= square_rows;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: squares
+  // Stage 4: sum of squares
   // ---------------------------------------------------------------------------
   always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      square[a] = {high_square_q[a], low_square_q[a]} + {7'd0, cross_product_q[a], 9'd0};
+    logic [15:0][33:0] rows;
+    rows = '0;
+    for (int r = 0; r < 6; r++) begin
+      rows[r] = square_rows_q[r];
     end
+    total_rows = reduce_rows(rows, 6);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      square_q <= '0;
-    end else if (stage_valid[2]) begin
-      square_q <= square;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 5: sum
-  // ---------------------------------------------------------------------------
-  assign total = {2'd0, square_q[0]} + {2'd0, square_q[1]} + {2'd0, square_q[2]};
+  assign total = total_rows[0] + total_rows[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       total_q <= '0;
-    end else if (stage_valid[3]) begin
+    end else if (stage_valid[2]) begin
       total_q <= total;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 6: compare
+  // Stage 5: compare
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_q <= 1'b0;
-    end else if (stage_valid[4]) begin
+    end else if (stage_valid[3]) begin
       hit_q <= (total_q <= {2'd0, radius});
     end
   end

@@ -216,7 +216,6 @@ module nsu_patcher
   logic [ListSlots-1:0]            find_lost;
   logic [ListSlots-1:0]            find_first;
   logic [IdBits-1:0]               find_lost_id;
-  logic                            find_lost_centre;
   logic [CountBits-1:0]            find_last;
   logic [IdBits-1:0]               find_last_id;
   logic                            find_last_keep;
@@ -836,10 +835,10 @@ module nsu_patcher
   // A lost neighbour that is itself a centre of the batch drops the pair
   // from its own list, so it needs no edit and no mark.
   always_comb begin
-    find_lost_centre = 1'b0;
+    close_lost_centre = 1'b0;
     for (int m = 0; m < 4; m++) begin
-      if (3'(m) < centre_count && centre_id[m] == find_lost_id) begin
-        find_lost_centre = 1'b1;
+      if (3'(m) < centre_count && centre_id[m] == close_lost_id) begin
+        close_lost_centre = 1'b1;
       end
     end
   end
@@ -852,7 +851,6 @@ module nsu_patcher
       close_found       <= 1'b0;
       close_first       <= '0;
       close_lost_id     <= '0;
-      close_lost_centre <= 1'b0;
       close_last        <= '0;
       close_last_id     <= '0;
       close_last_keep   <= 1'b0;
@@ -861,7 +859,6 @@ module nsu_patcher
       close_found       <= |find_lost;
       close_first       <= find_first;
       close_lost_id     <= find_lost_id;
-      close_lost_centre <= find_lost_centre;
       close_last        <= find_last;
       close_last_id     <= find_last_id;
       close_last_keep   <= find_last_keep;
