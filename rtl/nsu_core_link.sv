@@ -145,6 +145,7 @@ module nsu_core_link
   // ---- Front end -------------------------------------------------------------
   logic                       lookup_req;
   logic [IdBits-1:0]          lookup_id;
+  logic [1:0]                 lookup_banks;
   logic                       lookup_gnt;
   logic [IdBits-1:0]          probe_id_a;
   logic                       probe_id_a_hit;
@@ -205,6 +206,7 @@ module nsu_core_link
     .arr_data         (arr_buf_data),
     .lookup_req       (lookup_req),
     .lookup_id        (lookup_id),
+    .lookup_banks     (lookup_banks),
     .lookup_gnt       (lookup_gnt),
     .link_rdata       (link_rdata),
     .probe_id_a       (probe_id_a),
@@ -384,6 +386,7 @@ module nsu_core_link
   logic [Walkers-1:0]                wk_link_gnt;
   logic [Walkers-1:0]                wk_chase_gnt;
   logic [1:0][$clog2(Walkers)-1:0]   start_walker;
+  logic [1:0][2:0]                   start_match;
   logic [1:0][PtrBits-1:0]           fetched_next;
 
   assign fetched_next[0] = link_rdata[0][18:9];
@@ -414,6 +417,7 @@ module nsu_core_link
   logic [1:0][3*RefBits-1:0]  wk_read_ref;
   logic                       bc_link_req;
   logic [IdBits-1:0]          bc_link_id;
+  logic [1:0]                 bc_link_banks;
   logic                       bc_link_gnt;
   logic                       bc_head_req;
   logic [CellBits-1:0]        bc_head_cell;
@@ -434,6 +438,7 @@ module nsu_core_link
     .bist_link_addr   (bist_link_addr),
     .fe_req           (lookup_req),
     .fe_id            (lookup_id),
+    .fe_banks         (lookup_banks),
     .fe_gnt           (lookup_gnt),
     .mreq_valid       (mreq_valid),
     .mreq_we          (mreq_we),
@@ -463,6 +468,7 @@ module nsu_core_link
     .start_req        (walk_start_req),
     .start_ptr        (start_ptr),
     .start_walker     (start_walker),
+    .start_match      (start_match),
     .start_gnt        (walk_start_gnt),
     .ref_enable       (ref_enable),
     .centre_valid     (centre_valid),
@@ -474,6 +480,7 @@ module nsu_core_link
     .ref_busy         (ref_busy),
     .bc_link_req      (bc_link_req),
     .bc_link_id       (bc_link_id),
+    .bc_link_banks    (bc_link_banks),
     .bc_link_gnt      (bc_link_gnt),
     .bc_head_req      (bc_head_req),
     .bc_head_cell     (bc_head_cell),
@@ -512,6 +519,9 @@ module nsu_core_link
     .wk_assign_bank (wk_assign_bank),
     .start_ptr  (start_ptr),
     .start_walker (start_walker),
+    .start_match  (start_match),
+    .centre_valid (centre_valid),
+    .centre_id    (centre_id),
     .start_req  (walk_start_req),
     .start_gnt  (walk_start_gnt),
     .wk_idle    (wk_idle),
@@ -545,6 +555,7 @@ module nsu_core_link
     .fe_clear_id     (fe_clear_id),
     .link_req        (bc_link_req),
     .link_id         (bc_link_id),
+    .link_banks      (bc_link_banks),
     .link_gnt        (bc_link_gnt),
     .link_rdata      (link_rdata),
     .head_req        (bc_head_req),

@@ -17,6 +17,7 @@ module nsu_dirty_set
   // link, head and position reads
   output logic                          link_req,
   output logic [IdBits-1:0]             link_id,
+  output logic [1:0]                    link_banks,
   input  logic                          link_gnt,
   input  logic [1:0][63:0]              link_rdata,
   output logic                          head_req,
@@ -182,6 +183,8 @@ module nsu_dirty_set
   always_comb begin
     link_req       = (state == LinkRead) | (seed_run & (seed_state == SeedRead));
     link_id        = (state == LinkRead) ? walk_id : seed;
+    link_banks[0]  = ((state == LinkRead) & ~walk_id[0]) | ((seed_state == SeedRead) & ~seed[0]);
+    link_banks[1]  = ((state == LinkRead) &  walk_id[0]) | ((seed_state == SeedRead) &  seed[0]);
     head_req       = (state == HeadRead);
     head_cell      = home;
     pos_req        = collecting & (pos_next != written);

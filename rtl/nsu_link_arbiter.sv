@@ -16,6 +16,7 @@ module nsu_link_arbiter
   // front-end lookup
   input  logic                                fe_req,
   input  logic [IdBits-1:0]                   fe_id,
+  input  logic [1:0]                          fe_banks,
   output logic                                fe_gnt,
   // list manager
   input  logic [1:0]                          mreq_valid,
@@ -48,6 +49,7 @@ module nsu_link_arbiter
   input  logic [1:0]                          start_req,
   input  logic [1:0][PtrBits-1:0]             start_ptr,
   input  logic [1:0][WalkerBits-1:0]          start_walker,
+  input  logic [1:0][2:0]                     start_match,
   output logic [1:0]                          start_gnt,
   // centre reference writes
   input  logic                                ref_enable,
@@ -62,6 +64,7 @@ module nsu_link_arbiter
   // batch control
   input  logic                                bc_link_req,
   input  logic [IdBits-1:0]                   bc_link_id,
+  input  logic [1:0]                          bc_link_banks,
   output logic                                bc_link_gnt,
   input  logic                                bc_head_req,
   input  logic [CellBits-1:0]                 bc_head_cell,
@@ -134,6 +137,7 @@ module nsu_link_arbiter
   logic [1:0][7:0]  hold_addr;
   logic [1:0][63:0] hold_word;
   logic [1:0]       high_use;
+  logic [1:0]       high_early;
   logic [1:0]       high_sel;
   logic [1:0][7:0]  high_addr;
   logic [1:0]       high_we;
@@ -154,8 +158,16 @@ module nsu_link_arbiter
       hold_write[b] = hold_valid[b] & ~ref_write[b] & ~mresv_valid[b] & ~fe_wants[b]
                     & ~bist_sel & ~init_active;
       reserved[b]   = mresv_valid[b] | ref_now[b];
-      high_use[b]   = init_active | reserved[b] | fe_wants[b] | hold_write[b] | bc_wants[b] | mreq_valid[b];
+      // A reference write, a full hold or the lookup each take the bank in this
+      // cycle, so their flags stand in for the finer decisions above.
+      high_use[b]   = init_active | mresv_valid[b] | ref_write[b] | fe_wants[b] | hold_valid[b]
+                    | bc_wants[b] | mreq_valid[b];
       high_sel[b] = ~bist_sel & high_use[b];
+
+      // The same users with the lookup taken from its possible banks, which
+      // come from flip-flops, so that walkers learn early whether they may go
+      high_early[b] = init_active | mresv_valid[b] | ref_write[b] | fe_banks[b] | hold_valid[b]
+                    | bc_link_banks[b] | mreq_valid[b];
 
       if (init_active) begin
         high_addr[b]  = init_addr;
@@ -266,8 +278,8 @@ module nsu_link_arbiter
       fetched_addr[k] = link_rdata[k][17:10];
     end
     for (int b = 0; b < 2; b++) begin
-      chase_open[b][0] = chase_allowed[0] & ~high_use[b];
-      chase_open[b][1] = chase_allowed[1] & ~high_use[b];
+      chase_open[b][0] = chase_allowed[0] & ~high_early[b];
+      chase_open[b][1] = chase_allowed[1] & ~high_early[b];
       low_open[b]      = low_use[b] & ~high_use[b];
       settled_use[b]   = high_sel[b] | low_open[b];
       settled_addr[b]  = ({8{bist_sel}}    & bist_link_addr)
@@ -326,7 +338,6 @@ module nsu_link_arbiter
 
   logic [1:0][2:0] fetched_match;
   logic [1:0][2:0] low_match;
-  logic [1:0][2:0] start_match;
   logic [1:0][2:0] next_match;
 
   always_comb begin
@@ -335,33 +346,33 @@ module nsu_link_arbiter
     end
     for (int b = 0; b < 2; b++) begin
       low_match[b]   = centre_match(wk_link_ptr[low_walker[b]][IdBits-1:0], centre_valid, centre_id);
-      start_match[b] = centre_match(start_ptr[b][IdBits-1:0], centre_valid, centre_id);
     end
   end
 
+  // The four ways a bank can be read by a walker exclude each other, so the
+  // registers take an AND-OR of them rather than a priority chain.
+  logic [1:0] take_low;
+  logic [1:0] take_start;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      next_owner_valid[b] = 1'b1;
-      if (chase_sel[b][0]) begin
-        next_owner[b]   = owner[0];
-        next_read_id[b] = link_rdata[0][17:9];
-        next_match[b]   = fetched_match[0];
-      end else if (chase_sel[b][1]) begin
-        next_owner[b]   = owner[1];
-        next_read_id[b] = link_rdata[1][17:9];
-        next_match[b]   = fetched_match[1];
-      end else if (low_sel[b] & low_walker_valid[b]) begin
-        next_owner[b]   = low_walker[b];
-        next_read_id[b] = wk_link_ptr[low_walker[b]][IdBits-1:0];
-        next_match[b]   = low_match[b];
-      end else begin
-        next_owner_valid[b] = start_gnt[b];
-        next_owner[b]       = start_walker[b];
-        next_read_id[b]     = start_ptr[b][IdBits-1:0];
-        next_match[b]       = start_match[b];
-      end
-      next_centre[b] = next_match[b][2];
-      next_slot[b]   = next_match[b][1:0];
+      take_low[b]         = low_sel[b] & low_walker_valid[b];
+      take_start[b]       = start_gnt[b];
+      next_owner_valid[b] = chase_take[b] | take_low[b] | take_start[b];
+      next_owner[b]       = ({WalkerBits{chase_sel[b][0]}} & owner[0])
+                          | ({WalkerBits{chase_sel[b][1]}} & owner[1])
+                          | ({WalkerBits{take_low[b]}}     & low_walker[b])
+                          | ({WalkerBits{take_start[b]}}   & start_walker[b]);
+      next_read_id[b]     = ({IdBits{chase_sel[b][0]}} & link_rdata[0][17:9])
+                          | ({IdBits{chase_sel[b][1]}} & link_rdata[1][17:9])
+                          | ({IdBits{take_low[b]}}     & wk_link_ptr[low_walker[b]][IdBits-1:0])
+                          | ({IdBits{take_start[b]}}   & start_ptr[b][IdBits-1:0]);
+      next_match[b]       = ({3{chase_sel[b][0]}} & fetched_match[0])
+                          | ({3{chase_sel[b][1]}} & fetched_match[1])
+                          | ({3{take_low[b]}}     & low_match[b])
+                          | ({3{take_start[b]}}   & start_match[b]);
+      next_centre[b]      = next_match[b][2];
+      next_slot[b]        = next_match[b][1:0];
     end
   end
 

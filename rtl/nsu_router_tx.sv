@@ -26,8 +26,10 @@ module nsu_router_tx
   logic                           push;
   logic                           send;
 
-  assign in_ready = (fill != 3'(Depth));
-  assign push     = in_valid & in_ready;
+  logic [2:0]                     fill_next;
+
+  assign push      = in_valid & in_ready;
+  assign fill_next = fill + 3'(push) - 3'(send);
   assign send     = (fill != 3'd0) & (credits != 3'd0);
   assign empty    = (fill == 3'd0) & ~dep_valid;
 
@@ -46,7 +48,17 @@ module nsu_router_tx
       if (send) begin
         read_ptr <= read_ptr + 2'd1;
       end
-      fill <= fill + 3'(push) - 3'(send);
+      fill <= fill_next;
+    end
+  end
+
+  // Ready is registered from the next fill, so the front end's dispatch
+  // decision starts from a flip-flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= (fill_next != 3'(Depth));
     end
   end
 

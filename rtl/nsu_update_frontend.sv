@@ -26,6 +26,7 @@ module nsu_update_frontend
   // link lookup
   output logic                         lookup_req,
   output logic [IdBits-1:0]            lookup_id,
+  output logic [1:0]                   lookup_banks,
   input  logic                         lookup_gnt,
   input  logic [1:0][63:0]             link_rdata,
   // hazard table
@@ -336,6 +337,11 @@ module nsu_update_frontend
 
   assign lookup_req = relook_req | (f2_valid & f3_free);
   assign lookup_id  = relook_req ? f4_flit.id : f2_flit.id;
+
+  // Banks that a lookup may want in this cycle, straight from flip-flops. It
+  // covers every real request, so walkers kept off these banks never delay one.
+  assign lookup_banks[0] = (f2_valid & ~f2_flit.id[0]) | (f4_valid & f4_same & ~f4_flit.id[0]);
+  assign lookup_banks[1] = (f2_valid &  f2_flit.id[0]) | (f4_valid & f4_same &  f4_flit.id[0]);
 
   // ---- F3: entries waiting for F4 --------------------------------------------
   // Each entry reads its link word from the bank in the cycle after its lookup

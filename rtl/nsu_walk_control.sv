@@ -23,6 +23,9 @@ module nsu_walk_control
   output logic [1:0]                         start_req,
   output logic [1:0][PtrBits-1:0]            start_ptr,
   output logic [1:0][$clog2(Walkers)-1:0]    start_walker,
+  output logic [1:0][2:0]                    start_match,
+  input  logic [3:0]                         centre_valid,
+  input  logic [3:0][IdBits-1:0]             centre_id,
   input  logic [1:0]                         start_gnt,
   input  logic [Walkers-1:0]                 wk_idle,
   input  logic [1:0]                         read_valid,
@@ -84,6 +87,8 @@ module nsu_walk_control
   logic [4:0]                                head_offset;
   logic [1:0][HeadDepth-1:0][PtrBits-1:0]    head_queue;
   logic [1:0][HeadDepth-1:0][4:0]            offset_queue;
+  logic [1:0][HeadDepth-1:0][2:0]            match_queue;
+  logic [2:0]                                head_match;
   logic [1:0][1:0]                           head_write;
   logic [1:0][1:0]                           head_read;
   logic [1:0][2:0]                           head_fill;
@@ -96,6 +101,17 @@ module nsu_walk_control
                     & (head_fill[0] + 3'(head_inflight) < 3'(HeadDepth))
                     & (head_fill[1] + 3'(head_inflight) < 3'(HeadDepth));
   assign empty_cell = head_inflight & ptr_is_null(head_rdata);
+
+  // The centres stay fixed through a walk, so each head is compared with them
+  // once, as it enters its queue.
+  always_comb begin
+    head_match = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (centre_valid[c] & (centre_id[c] == head_rdata[IdBits-1:0])) begin
+        head_match = {1'b1, 2'(c)};
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -145,6 +161,10 @@ module nsu_walk_control
     end
   end
 
+  logic [Walkers-1:0]           walker_owns;
+  logic [Walkers-1:0][4:0]      walker_offset;
+  logic [Walkers-1:0]           walker_finish;
+
   // ---- Head queues to walkers ------------------------------------------------
   // The front head of each queue asks for its first link read while a walker
   // is free for it, and the walker takes the list when the read is granted.
@@ -158,12 +178,13 @@ module nsu_walk_control
     first_free        = '0;
     second_free_valid = 1'b0;
     second_free       = '0;
+    // A walker still holding a finished cell waits until the cell is marked
     for (int w = 0; w < Walkers; w++) begin
-      if (wk_idle[w] & first_free_valid & ~second_free_valid) begin
+      if (wk_idle[w] & ~walker_owns[w] & first_free_valid & ~second_free_valid) begin
         second_free_valid = 1'b1;
         second_free       = WalkerBits'(w);
       end
-      if (wk_idle[w] & ~first_free_valid) begin
+      if (wk_idle[w] & ~walker_owns[w] & ~first_free_valid) begin
         first_free_valid = 1'b1;
         first_free       = WalkerBits'(w);
       end
@@ -175,7 +196,8 @@ module nsu_walk_control
     start_walker[1] = start_req[0] ? second_free : first_free;
 
     for (int b = 0; b < 2; b++) begin
-      start_ptr[b] = head_queue[b][head_read[b]];
+      start_ptr[b]   = head_queue[b][head_read[b]];
+      start_match[b] = match_queue[b][head_read[b]];
     end
   end
 
@@ -197,6 +219,7 @@ module nsu_walk_control
     if (rst) begin
       head_queue   <= '0;
       offset_queue <= '0;
+      match_queue  <= '0;
       head_write   <= '0;
       head_read    <= '0;
       head_fill    <= '0;
@@ -205,6 +228,7 @@ module nsu_walk_control
         if (head_push[b]) begin
           head_queue[b][head_write[b]]   <= head_rdata;
           offset_queue[b][head_write[b]] <= head_offset;
+          match_queue[b][head_write[b]]  <= head_match;
           head_write[b]                  <= head_write[b] + 2'd1;
         end
         if (head_pop[b]) begin
@@ -218,9 +242,6 @@ module nsu_walk_control
   // ---- Walked cells ----------------------------------------------------------
   // A cell counts as walked when its head read finds it empty, or when its
   // walker has returned to idle and no reference write is still held.
-  logic [Walkers-1:0]           walker_owns;
-  logic [Walkers-1:0][4:0]      walker_offset;
-  logic [Walkers-1:0]           walker_finish;
 
   assign walker_finish = walker_owns & wk_idle & {Walkers{~ref_busy}};
 
@@ -236,8 +257,9 @@ module nsu_walk_control
           walked[walker_offset[w]] <= 1'b1;
         end
       end
+      // loaded on the request, so that the offset waits for no grant
       for (int b = 0; b < 2; b++) begin
-        if (head_pop[b]) begin
+        if (start_req[b]) begin
           walker_offset[start_walker[b]] <= offset_queue[b][head_read[b]];
         end
       end
