@@ -44,6 +44,7 @@ module nsu_list_port
   logic [7:0]                     init_address;
   logic                           port_open;
   logic                           request_reset;
+  logic                           request_taken;
 
   logic                           request_valid;
   logic                           request_ready;
@@ -96,7 +97,9 @@ module nsu_list_port
   // Request skid buffer
   // ---------------------------------------------------------------------------
   // The buffer is held in reset until the sweep is done and the configuration
-  // is loaded, which keeps lst_req_ready low from its own register.
+  // is loaded, which keeps lst_req_ready low from its own register. The core
+  // reset asserts without waiting for a clock edge, so it also masks the ready
+  // register directly to avoid accepting a request that the reset then drops.
   always_ff @(posedge clk) begin
     if (rst) begin
       port_open <= 1'b0;
@@ -106,6 +109,7 @@ module nsu_list_port
   end
 
   assign request_reset = rst | ~port_open;
+  assign lst_req_ready = request_taken & ~rst;
 
   nsu_skid_buffer #(
     .WIDTH (IdBits)
@@ -113,7 +117,7 @@ module nsu_list_port
     .clk       (clk),
     .rst       (request_reset),
     .in_valid  (lst_req_valid),
-    .in_ready  (lst_req_ready),
+    .in_ready  (request_taken),
     .in_data   (lst_req_id),
     .out_valid (request_valid),
     .out_ready (request_ready),
