@@ -1,0 +1,51 @@
+# =============================================================================
+# Makefile : protocol model checks of the list manager
+# =============================================================================
+
+BUILD   ?= ../build/model
+THREADS ?= 2
+LIMIT   ?= 300
+CHECK   := BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check.sh
+
+LISTS   := cell lists chain correctly and hold every present particle once
+OWNED   := every present particle is in exactly its own cell list
+REVIEW  := LOOKUP_RULE=2 CENTRE_RULE=1
+
+.PHONY: model model-counterexamples clean
+
+# ---- Specified rules and the review's fixes ---------------------------------
+
+model:
+	@$(CHECK) protocol               nsu_protocol.m pass
+	@$(CHECK) protocol-review        nsu_protocol.m pass $(REVIEW)
+	@$(CHECK) manager                nsu_manager.m  pass
+	@$(CHECK) manager-review         nsu_manager.m  pass $(REVIEW)
+	@$(CHECK) manager-walked         nsu_manager.m  pass SLOTS=2 SCRIPT=1
+	@$(CHECK) manager-through        nsu_manager.m  pass SLOTS=2 SCRIPT=2
+	@$(CHECK) manager-stalled        nsu_manager.m  pass SLOTS=2 SCRIPT=3
+	@$(CHECK) manager-stalled-review nsu_manager.m  pass SLOTS=2 SCRIPT=3 LOOKUP_RULE=2
+	@$(CHECK) manager-centre         nsu_manager.m  pass SLOTS=2 SCRIPT=4
+	@$(CHECK) manager-centre-review  nsu_manager.m  pass SLOTS=2 SCRIPT=4 CENTRE_RULE=1
+	@$(CHECK) manager-own            nsu_manager.m  pass SLOTS=2 SCRIPT=5
+	@$(CHECK) manager-own-review     nsu_manager.m  pass SLOTS=2 SCRIPT=5 LOOKUP_RULE=2
+	@$(CHECK) manager-leaving        nsu_manager.m  pass SLOTS=2 SCRIPT=6
+
+# ---- Faults that must be found ----------------------------------------------
+
+model-counterexamples:
+	@$(CHECK) fault-walk-hold        nsu_manager.m  "walk saw a different neighbourhood" SLOTS=2 SCRIPT=1 WALK_HOLD=false
+	@$(CHECK) fault-lookup-always    nsu_manager.m  "$(LISTS)" SLOTS=2 SCRIPT=2 LOOKUP_RULE=0
+	@$(CHECK) fault-lookup-plan      nsu_manager.m  "$(LISTS)" SLOTS=2 SCRIPT=3 LOOKUP_RULE=1
+	@$(CHECK) fault-centre-plan      nsu_manager.m  "centre not passed by the home-cell walker" SLOTS=2 SCRIPT=4 CENTRE_RULE=0
+	@$(CHECK) fault-walker-stales    nsu_manager.m  "own-word write drops a new reference" SLOTS=2 SCRIPT=5 LOOKUP_RULE=2 WALKER_STALES=false
+	@$(CHECK) fault-reference-race   nsu_manager.m  "write inside the walker's reference update" SLOTS=2 SCRIPT=6 WALK_HOLD=false
+	@$(CHECK) fault-message-lookup   nsu_protocol.m "$(OWNED)" LOOKUP_RULE=1
+	@$(CHECK) fault-message-centre   nsu_protocol.m "centre outside its home cell at walk start" CENTRE_RULE=0
+	@$(CHECK) fault-message-return   nsu_protocol.m "settled state matches the updates" CENTRE_RULE=1 CENTRE_RETURN=false
+	@$(CHECK) fault-message-order    nsu_protocol.m "operations on one cell performed out of arrival order" CELL_ORDER=false
+	@$(CHECK) fault-message-wait     nsu_protocol.m "update classified as" PARTICLE_WAIT=false
+	@$(CHECK) fault-message-depart   nsu_protocol.m "unexpected departure inside a batch" DEPART_WAIT=false
+	@$(CHECK) fault-message-drain    nsu_protocol.m "deadlock" DRAIN_EARLY=false
+
+clean:
+	rm -rf $(BUILD)

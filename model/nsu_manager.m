@@ -1,0 +1,791 @@
+-- =============================================================================
+-- nsu_manager.m : cycle model of the list manager pipeline
+-- =============================================================================
+
+-- ---- Sizes and variants ----------------------------------------------------
+
+const
+  PARTICLES     : 3;
+  CELLS         : 3;
+  SLOTS         : 1;
+  NULL          : PARTICLES;
+
+  -- Lookup pointers are used 0: always, 1: unless an earlier entry touches
+  -- the old cell, 2: unless an operation on the old cell was pending at the
+  -- lookup or has written since, 3: unless the old cell was in use by an
+  -- entry or a held neighbourhood between lookup and dispatch
+  LOOKUP_RULE   : 3;
+  WALKER_STALES : true;
+
+  -- Centres are 0: fixed when the batch is chosen, 1: fixed then and read
+  -- again after the drain, 2: collected from the home cell after the drain
+  CENTRE_RULE   : 2;
+  WALK_HOLD     : true;
+
+  -- 0: any updates, otherwise the update order of one directed case
+  SCRIPT        : 0;
+
+-- ---- Types -----------------------------------------------------------------
+
+type
+  particle  : 0 .. PARTICLES - 1;
+  pointer   : 0 .. PARTICLES;
+  cell      : 0 .. CELLS - 1;
+  place     : 0 .. CELLS;
+  slot      : 0 .. SLOTS - 1;
+  fill      : 0 .. SLOTS;
+  hops      : 0 .. PARTICLES;
+  scene     : 0 .. 5;
+  group     : 0 .. 7;
+  entry     : 0 .. 99;
+  bank      : enum { BANK_L0, BANK_L1, BANK_H, BANK_NONE };
+
+  link_word : record
+                present : boolean;
+                cell    : cell;
+                prev    : pointer;
+                next    : pointer;
+              end;
+
+  op_kind   : enum { MOVE, INSERT, DEPART };
+
+  op_step   : enum { ST_WAIT, ST_REREAD, ST_PREV, ST_OLD_HEAD, ST_NEXT,
+                     ST_HEAD_RD, ST_TOP, ST_HEAD_WR, ST_OWN };
+
+  operation : record
+                kind   : op_kind;
+                id     : particle;
+                old    : cell;
+                new    : cell;
+                prev   : pointer;
+                next   : pointer;
+                stale  : boolean;
+                lost   : boolean;
+                reread : boolean;
+                early  : boolean;
+                step   : op_step;
+                top    : pointer;
+              end;
+
+  flags     : array [particle] of boolean;
+
+  bt_state  : enum { BT_IDLE, BT_DRAIN, BT_REREAD, BT_WALK };
+  wk_step   : enum { WK_HEAD, WK_LINK, WK_REF };
+
+-- ---- State -----------------------------------------------------------------
+
+var
+  link     : array [particle] of link_word;
+  head     : array [cell] of pointer;
+  wanted   : array [particle] of place;
+  played   : scene;
+
+  lookup   : record
+               valid : boolean;
+               op    : operation;
+             end;
+
+  table    : array [slot] of operation;
+  used     : fill;
+
+  batch    : record
+               state  : bt_state;
+               home   : cell;
+               centre : flags;
+               todo   : flags;
+               cell   : cell;
+               step   : wk_step;
+               at     : pointer;
+               seen   : flags;
+               passed : flags;
+               expect : flags;
+             end;
+
+-- ---- Helpers ---------------------------------------------------------------
+
+function near(a : cell; b : cell) : boolean;
+begin
+  return a <= b + 1 & b <= a + 1;
+end;
+
+function low(c : cell) : cell;
+begin
+  if c = 0 then return 0; else return c - 1; end;
+end;
+
+function high(c : cell) : cell;
+begin
+  if c = CELLS - 1 then return c; else return c + 1; end;
+end;
+
+function bank_of(p : particle) : bank;
+begin
+  if p % 2 = 0 then return BANK_L0; else return BANK_L1; end;
+end;
+
+function touches(op : operation; c : cell) : boolean;
+begin
+  return (op.kind != INSERT & op.old = c) | (op.kind != DEPART & op.new = c);
+end;
+
+function shares(a : operation; b : operation) : boolean;
+begin
+  for c : cell do
+    if touches(a, c) & touches(b, c) then return true; end;
+  end;
+  return false;
+end;
+
+function in_hold(op : operation) : boolean;
+begin
+  for c : cell do
+    if batch.state != BT_IDLE & near(c, batch.home) & touches(op, c) then return true; end;
+  end;
+  return false;
+end;
+
+-- A held cell stays held until the walker has finished it.
+function blocked(op : operation) : boolean;
+begin
+  for c : cell do
+    if batch.state != BT_IDLE & near(c, batch.home) & touches(op, c) &
+       !(batch.state = BT_WALK & c < batch.cell) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function in_use(c : cell) : boolean;
+begin
+  return (batch.state != BT_IDLE & near(c, batch.home)) |
+         exists j : slot do j < used & touches(table[j], c) endexists;
+end;
+
+function pending(p : particle) : boolean;
+begin
+  return (lookup.valid & lookup.op.id = p) |
+         exists j : slot do j < used & table[j].id = p endexists;
+end;
+
+-- ---- Update scripts --------------------------------------------------------
+
+-- Update order of each directed case, one entry per update, written as ten
+-- times the particle plus the target cell (3 is outside the domain). The
+-- cycle of every update and every batch stays free.
+function script_entry(k : scene) : entry;
+begin
+  switch SCRIPT
+  case 1:  -- move into an already walked home cell
+    switch k case 0: return 1; case 1: return 12; case 2: return 11; else return 99; end;
+  case 2:  -- back-to-back moves through one cell
+    switch k case 0: return 11; case 1: return 0; case 2: return 1; case 3: return 12; else return 99; end;
+  case 3:  -- stalled move deletes with a stale lookup
+    switch k case 0: return 10; case 1: return 0; case 2: return 1; case 3: return 21; case 4: return 12; else return 99; end;
+  case 4:  -- centre changes cell before its walk
+    switch k case 0: return 0; case 1: return 12; case 2: return 1; else return 99; end;
+  case 5:  -- centre moves during its own walk
+    switch k case 0: return 0; case 1: return 1; else return 99; end;
+  case 6:  -- neighbour of a centre leaves the home cell during the walk
+    switch k case 0: return 10; case 1: return 0; case 2: return 12; else return 99; end;
+  else
+    return 99;
+  end;
+end;
+
+-- Centres of the batches of each directed case, one bit per particle
+function script_group() : group;
+begin
+  switch SCRIPT
+  case 2, 3: return 0;
+  else       return 1;
+  end;
+end;
+
+function allowed(u : particle; t : place) : boolean;
+var
+  next : entry;
+begin
+  if SCRIPT = 0 then return true; end;
+  next := script_entry(played);
+  return next != 99 & u = next / 10 & t = next % 10;
+end;
+
+-- ---- Batch choice ----------------------------------------------------------
+
+function member(m : group; p : particle) : boolean;
+begin
+  return (m >> p) % 2 = 1;
+end;
+
+-- Centres of a batch are present particles whose link words name one
+-- cell. The open run takes every particle of that cell, which keeps it
+-- within five minutes, and a directed case takes its own centres.
+function batch_ok(m : group) : boolean;
+var
+  home : place;
+begin
+  if SCRIPT != 0 then
+    if m != script_group() then return false; end;
+  end;
+  home := CELLS;
+  for p : particle do
+    if member(m, p) then
+      if !link[p].present then return false; end;
+      if home != CELLS & link[p].cell != home then return false; end;
+      home := link[p].cell;
+    end;
+  end;
+  if SCRIPT = 0 then
+    for p : particle do
+      if !member(m, p) & link[p].present & link[p].cell = home then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function needs_reread(op : operation) : boolean;
+begin
+  return op.stale | op.reread | (LOOKUP_RULE = 2 & WALKER_STALES & op.lost);
+end;
+
+function can_start(i : slot) : boolean;
+begin
+  return i < used & table[i].step = ST_WAIT &
+         !(exists j : slot do j < i & shares(table[j], table[i]) endexists) &
+         !(WALK_HOLD & !table[i].early & blocked(table[i]));
+end;
+
+-- ---- Operation steps -------------------------------------------------------
+
+function after_delete(op : operation) : op_step;
+begin
+  if op.kind = DEPART then return ST_OWN; end;
+  return ST_HEAD_RD;
+end;
+
+function first_step(op : operation) : op_step;
+begin
+  if op.kind = INSERT then return ST_HEAD_RD; end;
+  if op.prev != NULL then return ST_PREV; end;
+  return ST_OLD_HEAD;
+end;
+
+function after_prev(op : operation) : op_step;
+begin
+  if op.next != NULL then return ST_NEXT; end;
+  return after_delete(op);
+end;
+
+function access(op : operation; s : op_step) : bank;
+begin
+  switch s
+  case ST_REREAD, ST_OWN:                   return bank_of(op.id);
+  case ST_PREV:                             return bank_of(op.prev);
+  case ST_NEXT:                             return bank_of(op.next);
+  case ST_TOP:                              return bank_of(op.top);
+  case ST_OLD_HEAD, ST_HEAD_RD, ST_HEAD_WR: return BANK_H;
+  else return BANK_NONE;
+  end;
+end;
+
+function is_write(s : op_step) : boolean;
+begin
+  return s != ST_WAIT & s != ST_REREAD & s != ST_HEAD_RD;
+end;
+
+-- ---- Staleness of lookups --------------------------------------------------
+
+procedure stale_by_cells(a : cell; b : cell);
+begin
+  if LOOKUP_RULE != 2 then return; end;
+  if lookup.valid & lookup.op.kind != INSERT & (lookup.op.old = a | lookup.op.old = b) then
+    lookup.op.stale := true;
+  end;
+  for j : slot do
+    if j < used & table[j].step = ST_WAIT & table[j].kind != INSERT &
+       (table[j].old = a | table[j].old = b) then
+      table[j].stale := true;
+    end;
+  end;
+end;
+
+-- The reference itself is not kept. A held lookup or a waiting operation
+-- whose particle gets a new reference is marked, and its own-word write
+-- must not use the old word.
+procedure stale_by_word(p : particle);
+begin
+  if lookup.valid & lookup.op.id = p then lookup.op.lost := true; end;
+  for j : slot do
+    if j < used & table[j].id = p then table[j].lost := true; end;
+  end;
+end;
+
+-- ---- Manager: one granted step ---------------------------------------------
+
+-- The macros have no write mask, so the walker's reference update is a
+-- read and a whole-word write. Any other write to that word between the
+-- two would be lost.
+procedure link_write(p : particle);
+begin
+  if batch.state = BT_WALK & batch.step = WK_REF then
+    assert batch.at != p "write inside the walker's reference update";
+  end;
+end;
+
+-- Reads take the words as they stood at the start of the cycle and the
+-- data is used from the next cycle on, as with the synchronous macros.
+procedure run_step(i : slot; var op : operation; var done : boolean;
+                   old_link : array [particle] of link_word; old_head : array [cell] of pointer);
+var
+  s    : op_step;
+  word : link_word;
+begin
+  done := false;
+  s := op.step;
+  if s = ST_WAIT then
+    if needs_reread(op) then s := ST_REREAD; else s := first_step(op); end;
+  end;
+
+  switch s
+  case ST_REREAD:
+    word := old_link[op.id];
+    op.prev := word.prev;
+    op.next := word.next;
+    op.lost := false;
+    op.step := first_step(op);
+
+  case ST_PREV:
+    link_write(op.prev);
+    link[op.prev].next := op.next;
+    op.step := after_prev(op);
+
+  case ST_OLD_HEAD:
+    head[op.old] := op.next;
+    op.step := after_prev(op);
+
+  case ST_NEXT:
+    link_write(op.next);
+    link[op.next].prev := op.prev;
+    op.step := after_delete(op);
+
+  case ST_HEAD_RD:
+    op.top := old_head[op.new];
+    if op.top != NULL then op.step := ST_TOP; else op.step := ST_HEAD_WR; end;
+
+  case ST_TOP:
+    link_write(op.top);
+    link[op.top].prev := op.id;
+    op.step := ST_HEAD_WR;
+
+  case ST_HEAD_WR:
+    head[op.new] := op.id;
+    op.step := ST_OWN;
+
+  case ST_OWN:
+    link_write(op.id);
+    undefine word;
+    if op.kind = DEPART then
+      word.present := false;
+    else
+      word.present := true;
+      word.cell := op.new;
+      word.prev := NULL;
+      word.next := op.top;
+      assert !op.lost "own-word write drops a new reference";
+    end;
+    link[op.id] := word;
+    done := true;
+  end;
+
+  if is_write(s) then
+    if op.kind = INSERT then
+      stale_by_cells(op.new, op.new);
+    elsif op.kind = DEPART then
+      stale_by_cells(op.old, op.old);
+    else
+      stale_by_cells(op.old, op.new);
+    end;
+  end;
+end;
+
+procedure retire(i : slot);
+begin
+  for j : slot do
+    if j >= i & j + 1 < used then table[j] := table[j + 1]; end;
+  end;
+  used := used - 1;
+  undefine table[used];
+end;
+
+-- ---- Walk: one granted step ------------------------------------------------
+
+procedure release_hold();
+begin
+  undefine batch;
+  batch.state := BT_IDLE;
+  for j : slot do
+    if j < used then table[j].early := false; end;
+  end;
+end;
+
+procedure walk_finish();
+begin
+  for p : particle do
+    if batch.centre[p] then
+      assert batch.passed[p] "centre not passed by the home-cell walker";
+    end;
+    assert batch.seen[p] = batch.expect[p] "walk saw a different neighbourhood";
+  end;
+  release_hold();
+end;
+
+procedure walk_follow(next : pointer);
+begin
+  batch.at := next;
+  if next != NULL then
+    batch.step := WK_LINK;
+  elsif batch.cell < high(batch.home) then
+    batch.cell := batch.cell + 1;
+    batch.step := WK_HEAD;
+    undefine batch.at;
+  else
+    walk_finish();
+  end;
+end;
+
+function walk_access() : bank;
+begin
+  switch batch.state
+  case BT_REREAD:
+    for p : particle do
+      if batch.todo[p] then return bank_of(p); end;
+    end;
+    return BANK_NONE;
+  case BT_WALK:
+    switch batch.step
+    case WK_HEAD: return BANK_H;
+    case WK_LINK: return bank_of(batch.at);
+    case WK_REF:  return bank_of(batch.at);
+    end;
+  end;
+  return BANK_NONE;
+end;
+
+procedure walk_step(old_link : array [particle] of link_word; old_head : array [cell] of pointer);
+var
+  p    : particle;
+  word : link_word;
+  done : boolean;
+begin
+  switch batch.state
+  case BT_REREAD:
+    done := false;
+    for q : particle do
+      if !done & batch.todo[q] then
+        p := q;
+        done := true;
+      end;
+    end;
+    batch.todo[p] := false;
+    word := old_link[p];
+
+    -- centre left its home cell
+    if !(word.present & word.cell = batch.home) then
+      batch.centre[p] := false;
+    end;
+
+  case BT_WALK:
+    switch batch.step
+    case WK_HEAD:
+      walk_follow(old_head[batch.cell]);
+
+    case WK_LINK:
+      p := batch.at;
+      word := old_link[p];
+      assert word.present & word.cell = batch.cell "walk left its cell";
+      assert !batch.seen[p] "walk met a particle twice";
+      batch.seen[p] := true;
+      if batch.cell = batch.home & batch.centre[p] then
+        batch.step := WK_REF;
+      else
+        walk_follow(word.next);
+      end;
+
+    -- new reference of a centre, written back from the word just read
+    case WK_REF:
+      p := batch.at;
+      batch.passed[p] := true;
+      stale_by_word(p);
+      walk_follow(link[p].next);
+    end;
+  end;
+end;
+
+procedure walk_begin();
+begin
+  if !(exists p : particle do batch.centre[p] endexists) then
+    release_hold();
+    return;
+  end;
+  for p : particle do
+    batch.seen[p] := false;
+    batch.passed[p] := false;
+    batch.expect[p] := link[p].present & near(link[p].cell, batch.home);
+  end;
+  undefine batch.todo;
+  batch.cell := low(batch.home);
+  batch.step := WK_HEAD;
+  batch.state := BT_WALK;
+end;
+
+-- ---- Clock -----------------------------------------------------------------
+
+procedure clock(u : pointer; t : place);
+var
+  old_link : array [particle] of link_word;
+  old_head : array [cell] of pointer;
+  old_used : fill;
+  old_table : array [slot] of operation;
+  busy     : array [bank] of boolean;
+  go       : array [slot] of boolean;
+  done     : array [slot] of boolean;
+  b        : bank;
+  op       : operation;
+  word     : link_word;
+  dispatch : boolean;
+  late     : boolean;
+  drained  : boolean;
+begin
+  old_link := link;
+  old_head := head;
+  old_used := used;
+  old_table := table;
+  for k : bank do busy[k] := false; end;
+
+  -- decisions on the state at the start of the cycle
+  dispatch := lookup.valid & used < SLOTS;
+  late := dispatch & LOOKUP_RULE = 3 & lookup.op.kind != INSERT & in_use(lookup.op.old);
+  drained := batch.state = BT_DRAIN &
+    !(exists j : slot do j < used & table[j].early & in_hold(table[j]) endexists);
+  for i : slot do
+    go[i] := i < used & (table[i].step != ST_WAIT | can_start(i));
+    done[i] := false;
+  end;
+
+  -- link arbiter: lookup first, then older operation, then walker
+  if u != NULL then busy[bank_of(u)] := true; end;
+
+  for i : slot do
+    if go[i] then
+      op := table[i];
+      if op.step = ST_WAIT then
+        if needs_reread(op) then b := access(op, ST_REREAD);
+        else b := access(op, first_step(op)); end;
+      else
+        b := access(op, op.step);
+      end;
+      if busy[b] then
+        go[i] := false;
+      else
+        busy[b] := true;
+      end;
+    end;
+  end;
+
+  for i : slot do
+    if go[i] then
+      op := table[i];
+      run_step(i, op, done[i], old_link, old_head);
+      table[i] := op;
+    end;
+  end;
+
+  b := walk_access();
+  if b != BANK_NONE & !busy[b] then
+    busy[b] := true;
+    walk_step(old_link, old_head);
+  elsif batch.state = BT_REREAD & b = BANK_NONE then
+    walk_begin();
+  end;
+
+  if drained then
+    switch CENTRE_RULE
+    case 1:
+      batch.todo := batch.centre;
+      batch.state := BT_REREAD;
+    case 2:
+      for p : particle do
+        batch.centre[p] := batch.centre[p] & link[p].present & link[p].cell = batch.home &
+          !(exists j : slot do j < used & table[j].id = p endexists);
+      end;
+      walk_begin();
+    else
+      walk_begin();
+    end;
+  end;
+
+  -- dispatch the held lookup
+  if dispatch then
+    op := lookup.op;
+    if late then op.stale := true; end;
+    op.reread := LOOKUP_RULE = 1 & op.kind != INSERT &
+      exists j : slot do j < old_used & touches(old_table[j], op.old) endexists;
+    op.early := false;
+    op.step := ST_WAIT;
+    table[used] := op;
+    used := used + 1;
+
+    if op.kind = DEPART then
+      wanted[op.id] := CELLS;
+    else
+      wanted[op.id] := op.new;
+    end;
+    undefine lookup;
+    lookup.valid := false;
+  end;
+
+  -- retire finished operations, younger first so that slots stay in order
+  for k : slot do
+    if done[SLOTS - 1 - k] then retire(SLOTS - 1 - k); end;
+  end;
+
+  -- new lookup
+  if u != NULL then
+    if SCRIPT != 0 then played := played + 1; end;
+    word := old_link[u];
+    undefine lookup;
+    lookup.valid := true;
+    lookup.op.id := u;
+    lookup.op.stale := false;
+    lookup.op.lost := false;
+    if !word.present then
+      lookup.op.kind := INSERT;
+      lookup.op.new := t;
+    else
+      if t = CELLS then
+        lookup.op.kind := DEPART;
+      else
+        lookup.op.kind := MOVE;
+        lookup.op.new := t;
+      end;
+      lookup.op.old := word.cell;
+      lookup.op.prev := word.prev;
+      lookup.op.next := word.next;
+      if LOOKUP_RULE >= 2 then
+        lookup.op.stale := (dispatch & touches(op, word.cell)) |
+          exists j : slot do
+            j < old_used & (old_table[j].id = u | touches(old_table[j], word.cell)) endexists;
+      end;
+    end;
+  end;
+
+  if LOOKUP_RULE = 3 & lookup.valid & lookup.op.kind != INSERT then
+    if in_use(lookup.op.old) then lookup.op.stale := true; end;
+  end;
+end;
+
+ruleset u : pointer; t : place do
+  rule "clock"
+    (u = NULL ->
+       t = 0) &
+    (u != NULL ->
+       t != wanted[u] & !pending(u) & (!lookup.valid | used < SLOTS) & allowed(u, t))
+  ==>
+  begin
+    clock(u, t);
+  end;
+end;
+
+-- The choice takes effect from the next cycle on, as if the dirty set had
+-- read the link words in the cycle before.
+ruleset choice : group do
+  rule "dirty set chooses batch"
+    choice != 0 & batch.state = BT_IDLE & batch_ok(choice)
+  ==>
+  begin
+    for p : particle do
+      batch.centre[p] := member(choice, p);
+      if batch.centre[p] then batch.home := link[p].cell; end;
+    end;
+    for j : slot do
+      if j < used then table[j].early := true; end;
+    end;
+    batch.state := BT_DRAIN;
+  end;
+end;
+
+-- ---- Start state -----------------------------------------------------------
+
+startstate "all particles absent"
+begin
+  for p : particle do
+    undefine link[p];
+    link[p].present := false;
+    wanted[p] := CELLS;
+  end;
+  for c : cell do head[c] := NULL; end;
+  played := 0;
+  undefine lookup;
+  lookup.valid := false;
+  for j : slot do undefine table[j]; end;
+  used := 0;
+  undefine batch;
+  batch.state := BT_IDLE;
+end;
+
+-- ---- Properties ------------------------------------------------------------
+
+function lists_ok() : boolean;
+var
+  at    : pointer;
+  back  : pointer;
+  count : hops;
+  found : flags;
+begin
+  for p : particle do found[p] := false; end;
+  for c : cell do
+    at := head[c];
+    back := NULL;
+    count := 0;
+    while at != NULL do
+      if count = PARTICLES | found[at] then return false; end;
+      if !link[at].present then return false; end;
+      if link[at].cell != c | link[at].prev != back then return false; end;
+      found[at] := true;
+      back := at;
+      at := link[at].next;
+      count := count + 1;
+    end;
+  end;
+  for p : particle do
+    if found[p] != link[p].present then return false; end;
+  end;
+  return true;
+end;
+
+function between_writes() : boolean;
+begin
+  return exists j : slot do j < used & table[j].step != ST_WAIT endexists;
+end;
+
+function quiet() : boolean;
+begin
+  return !lookup.valid & used = 0 & batch.state = BT_IDLE;
+end;
+
+function settled_ok() : boolean;
+begin
+  for p : particle do
+    if link[p].present != (wanted[p] != CELLS) then return false; end;
+    if link[p].present then
+      if link[p].cell != wanted[p] then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "cell lists chain correctly and hold every present particle once"
+  between_writes() | lists_ok();
+invariant "settled state matches the updates" quiet() -> settled_ok();
+liveness "every state drains to a settled state" quiet();
