@@ -38,6 +38,7 @@ model-counterexamples:
 	@$(CHECK) fault-lookup-plan      nsu_manager.m  "$(LISTS)" SLOTS=2 SCRIPT=3 LOOKUP_RULE=1
 	@$(CHECK) fault-centre-plan      nsu_manager.m  "centre not passed by the home-cell walker" SLOTS=2 SCRIPT=4 CENTRE_RULE=0
 	@$(CHECK) fault-walker-stales    nsu_manager.m  "own-word write drops a new reference" SLOTS=2 SCRIPT=5 LOOKUP_RULE=2 WALKER_STALES=false
+	@$(CHECK) fault-dispatch-cycle   nsu_manager.m  "own-word write drops a new reference" SLOTS=2 SCRIPT=5 DISPATCH_TEST=false
 	@$(CHECK) fault-reference-race   nsu_manager.m  "write inside the walker's reference update" SLOTS=2 SCRIPT=6 WALK_HOLD=false
 	@$(CHECK) fault-message-lookup   nsu_protocol.m "$(OWNED)" LOOKUP_RULE=1
 	@$(CHECK) fault-message-centre   nsu_protocol.m "centre outside its home cell at walk start" CENTRE_RULE=0

@@ -16,6 +16,7 @@ const
   -- entry or a held neighbourhood between lookup and dispatch
   LOOKUP_RULE   : 3;
   WALKER_STALES : true;
+  DISPATCH_TEST : true;
 
   -- Centres are 0: fixed when the batch is chosen, 1: fixed then and read
   -- again after the drain, 2: collected from the home cell after the drain
@@ -565,7 +566,8 @@ begin
 
   -- decisions on the state at the start of the cycle
   dispatch := lookup.valid & used < SLOTS;
-  late := dispatch & LOOKUP_RULE = 3 & lookup.op.kind != INSERT & in_use(lookup.op.old);
+  late := dispatch & DISPATCH_TEST & LOOKUP_RULE = 3 & lookup.op.kind != INSERT &
+          in_use(lookup.op.old);
   drained := batch.state = BT_DRAIN &
     !(exists j : slot do j < used & table[j].early & in_hold(table[j]) endexists);
   for i : slot do
