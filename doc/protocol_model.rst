@@ -1,0 +1,431 @@
+..
+   =============================================================================
+   protocol_model.rst : model checks of the cell-list protocol
+   =============================================================================
+
+##########################################
+Oarfish-NSU Protocol Models
+##########################################
+
+=========
+1. Design
+=========
+
+The ordering rules of the cell-list protocol (*Oarfish-NSU Specification*,
+section 9) are checked with two Murphi models in ``model/``, run by Rumur.
+Both models are built at the smallest size at which requests collide: three
+particles, three cells on one axis and one batch walk at a time. A particle's
+neighbourhood is its own cell and the cells on either side, so a walk around
+an end cell leaves the third cell out, and a walk around the middle cell
+covers all three.
+
+The message model (``nsu_protocol.m``) holds the front end, the list manager
+with its hazard table, the batch control with the dirty set, the walker and
+the patcher. Each unit acts in steps of its own, in any interleaving, and
+passes messages to the next. A lookup of a particle's link word is one step,
+its dispatch into the table is another, and the manager performs a whole
+operation in one step with the pointers that its rule allows. The patcher
+keeps a neighbour list for every particle. A message that reaches a unit in
+a state that does not expect it stops the check with an error.
+
+The cycle model (``nsu_manager.m``) holds the manager pipeline as a
+synchronous machine that advances one clock per step. It contains the front
+end's lookup register, the hazard table, the link banks L0 and L1 with the
+particle-to-bank mapping of the unit (bank = ID bit 0), the head bank, the
+link arbiter and one walker with its drain, centre collection, cell-by-cell
+hold and reference write. A read returns the word as it stood at the start
+of the cycle, and its data is used from the next cycle on. Each bank takes one
+access per cycle. The model contains no bypass, and it stalls only where the
+specification stalls: on a full table, on an earlier operation of the same
+cell, on a held cell, on the drain of a new batch and on a lost arbitration.
+
+The sizes of the two models are listed below.
+
+=========================  ================  =======================================
+Item                       Message model     Cycle model
+=========================  ================  =======================================
+Particles                  3                 3 (IDs 0 and 2 in L0, ID 1 in L1)
+Cells                      3                 3
+Hazard table entries       2                 1 in the open run, 2 in the scripts
+Lookups held               1                 1
+Batch walks at a time      1                 1
+Centres per batch          up to 3           up to 3
+Neighbour lists            yes               no
+Link bank timing           no                yes
+=========================  ================  =======================================
+
+The front end and the table together hold two operations in flight in both
+models. The cycle model's open run lets the integrator send any update in any
+cycle. Its scripts fix the order of the updates of one directed case with two
+table entries and leave the cycle of every update and of every batch free.
+
+===============
+2. Properties
+===============
+
+The properties below are checked in every reachable state or at the event
+named. A settled state is one with no update held, an empty table, no batch
+and, in the message model, no dirty particle.
+
+=============================================  =======  =====  ==============================================
+Property                                       Message  Cycle  Form
+=============================================  =======  =====  ==============================================
+Every present particle is in the list of its   yes      yes    invariant, in the cycle model whenever no
+own cell once, and in no other list                            operation has started its writes
+Prev, next and head agree, no list has a       yes      yes    invariant, as above
+cycle, every member's cell field names its
+list
+Operations on one cell are performed in        yes      no     assertion when an operation is performed
+arrival order
+No second operation of one particle enters     yes      no     error at dispatch
+the table
+Every centre is in its home cell when its      yes      no     assertion at the walk start
+walk starts
+The home-cell walker passes every centre       yes      yes    assertion at the walk end
+The walk sees its neighbourhood as it stood    yes      yes    assertion at the walk end
+when the walk started, each particle once
+No write reaches a link word between the       no       yes    assertion at every link write
+walker's read and its reference write
+No own-word write of a move puts back a        no       yes    assertion at the own-word write
+reference that the walker has replaced
+Neighbour lists are symmetric and never hold   yes      no     invariant, and assertions at each list edit
+the particle itself
+A settled state matches the updates: cells,    yes      yes    invariant in settled states
+and in the message model every neighbour list
+Every state can reach a settled state          yes      yes    liveness, and no state without a successor
+No unexpected message                          yes      no     error in the receiving unit
+=============================================  =======  =====  ==============================================
+
+In the message model two particles are neighbours when their cells are at
+most one apart, and every move and insertion marks the particle dirty. A
+settled state therefore requires every list to name exactly the particles in
+adjacent cells.
+
+=======================================
+3. Protocol rules settled by the models
+=======================================
+
+The rules below were needed for the checks to pass, or were found to be
+needed by a model variant that breaks them. They refine rules H1 to H7 of
+*Oarfish-NSU Specification*, section 9, and can be cited as M1 to M10.
+
+M1
+   A lookup is stale when, in any cycle from its link read to its dispatch,
+   the table holds an operation whose old or new cell is the particle's old
+   cell, or a held neighbourhood contains that cell (rule H3). The test must
+   include the dispatch cycle itself. A batch chosen in the cycle before the
+   dispatch otherwise escapes it, and the move's own-word write then puts back
+   the reference that the walker has just written (run
+   ``fault-dispatch-cycle``).
+M2
+   A stale lookup is repeated when its operation starts. The operation starts
+   only after every earlier entry that shares its old or new cell has retired,
+   which is in the cycle of that entry's last write. Only prev, next and the
+   reference are taken from the repeated read.
+M3
+   The plan's rule, which kept the lookup's pointers when no earlier entry in
+   the table touched the old cell, fails at the cycle level on the stalled
+   move of section 7.1. The repeated lookup is required whenever an operation
+   on the old cell was in the table at any time since the lookup, not only
+   when one is there at dispatch.
+M4
+   Where the stale test is written as "an operation on the same particle or
+   the old cell was pending at the lookup or has written since", the
+   home-cell walker's reference write must count as a write to the particle's
+   word. Without it a centre's own move, looked up before the walker passed
+   the centre and performed after the walk, puts back the old reference. The
+   held-neighbourhood term of M1 covers this case.
+M5
+   A later operation on a cell starts only after every earlier operation that
+   shares one of its cells has retired, so operations on one cell are
+   performed in arrival order (rule H1). Without this wait the message model
+   performs a later operation on a cell before an earlier one.
+M6
+   The drain of a new batch waits only for the entries that were in the table
+   when the batch was chosen. An entry that arrived later and touches the
+   neighbourhood waits for the walk, so a drain that also waits for it never
+   ends.
+M7
+   Every centre must be in the home cell when its walk starts. Either form
+   below passes both models. In the form of rule H5 the centres are collected
+   from the home cell after the drain, and a seed that left the cell stays
+   dirty. In the form of the second review the chosen centres are read again
+   after the drain, and a centre found in another cell must be returned to the
+   dirty set. A centre that is dropped without being made dirty again leaves
+   its new neighbours out of both lists.
+M8
+   A departure batch is not sent between a walk batch's descriptor and its
+   ``cand_end``. The departure keeps its table entry until the list side has
+   taken its batch, so that a new insertion of the same ID cannot overtake it.
+   The second part is a choice of the model that no variant tests.
+M9
+   An update waits before its lookup while an operation of its particle is
+   held in the front end or the table (rule H2). Without the wait, a
+   departure that follows an insertion at once finds the particle absent and
+   is dropped.
+M10
+   The home-cell walker writes a centre's reference as one whole-word write of
+   the word that it read in the previous cycle. The home cell stays held until
+   the walker has finished it (rules H6 and H7), so no pointer write can fall
+   between the read and the write. A move out of the home cell in that cycle
+   otherwise writes the centre's next and has it undone.
+
+=====================
+4. Modelling choices
+=====================
+
+The choices below were made in writing the models. They are part of what the
+results mean.
+
+* A cell's particles are interchangeable in the message model, which uses a
+  symmetry reduction over the particles. The cycle model keeps the IDs apart,
+  because the bank of a word depends on the ID.
+* The cycle model performs each read-modify-write of a neighbour's word as
+  one access. Only the particle's own operation can write that word while the
+  operation runs (rule M5), and a lookup that reads it in between is stale by
+  M1, so the split into a read and a write changes only bank timing. The
+  walker's reference update keeps its read and its write in separate cycles.
+* The link arbiter grants the lookup first, then the older entry, then the
+  younger entry, then the walker. No other priority was checked.
+* The dirty set reads the seed's link word without a bank access, in the
+  cycle before the batch is chosen. The word may belong to an operation still
+  in the table, which is what the centre rule M7 must handle.
+* The cycle model has no dirty set. Any present particle can seed a batch in
+  any cycle, so it covers more batch timings than the unit produces. In the
+  open run a batch takes every particle of its home cell as a candidate
+  centre, which keeps the run within five minutes, and a script names its own
+  centres.
+* In the message model the list side takes each message in the step that
+  sends it, because the link side never reads list-side state. The walk is
+  one step, and the neighbourhood stays held until the walker sends the
+  batch's end. This is stricter than rule H6, whose release of each walked
+  cell is checked only in the cycle model.
+* An update to a particle with an operation in flight is held back by the
+  integrator rather than by a waiting front end. Both give the same orders of
+  lookups.
+
+==============================
+5. What the models leave out
+==============================
+
+The models do not cover the items below. The testbench and the reference
+model of the unit carry them.
+
+* Positions within a cell, the drift test, the list radius and the coarse
+  reference as a value. Rule H8, which marks a centre dirty again when an
+  update reaches it during its batch, is therefore not checked, and neither
+  are in-cell updates and updates that are dropped.
+* The cycle model's open run has one table entry. Two entries are checked at
+  the cycle level only along the six scripts, and in general only by the
+  message model.
+* More than three particles or cells, the eight-entry table and batches of
+  four centres. The full form of the stalled move of section 7.1, with a
+  particle lost behind P, needs a fourth particle.
+* Four walkers in parallel, the candidate buffers and their chunks, the lanes
+  and the list-port arbitration with the patcher (rule H9).
+* List overflow and the dirty marks that it causes (rule H12), arrivals and
+  credits, configuration changes and the rehash (rule H13), resets and
+  MBIST.
+
+===========
+6. Results
+===========
+
+The figures below come from ``make model`` and from
+``make -C model model-counterexamples`` on the model files of commit 580dfe0,
+with Rumur v2025.02.02 at two verifier threads and ``cc -O2 -mcx16`` (GCC
+12.4). Each checker has a limit of 300 s. A run of the fixed design passes only
+when the checker reports no error, and a fault run passes only when the
+checker stops on the error named.
+
+The runs of the specified rules and of the review's fixes are listed below.
+In the settings column ``review`` stands for ``LOOKUP_RULE=2 CENTRE_RULE=1``.
+
+========================  ========  ===========================  ===========  ======  ======
+Run                       Model     Settings                     States       Time    Result
+========================  ========  ===========================  ===========  ======  ======
+protocol                  message   rules M1 and H5              4,278,233    120 s   pass
+protocol-review           message   review                       6,019,779    172 s   pass
+manager                   cycle     rules M1 and H5, open run    902,061      32 s    pass
+manager-review            cycle     review, open run             1,390,442    42 s    pass
+manager-walked            cycle     script 1                     87           0 s     pass
+manager-through           cycle     script 2                     44           0 s     pass
+manager-stalled           cycle     script 3                     69           0 s     pass
+manager-stalled-review    cycle     script 3, LOOKUP_RULE=2      69           0 s     pass
+manager-centre            cycle     script 4                     114          0 s     pass
+manager-centre-review     cycle     script 4, CENTRE_RULE=1      136          0 s     pass
+manager-own               cycle     script 5                     46           0 s     pass
+manager-own-review        cycle     script 5, LOOKUP_RULE=2      40           0 s     pass
+manager-leaving           cycle     script 6                     68           0 s     pass
+========================  ========  ===========================  ===========  ======  ======
+
+The runs with one rule broken are listed below. Each must stop on the error
+that ``model/Makefile`` names for it, shown here in short form. The state
+count of a failing run varies from run to run with the thread timing.
+
+======================  ========  ============================================  ==========================  =======
+Run                     Model     Settings                                      Error                       States
+======================  ========  ============================================  ==========================  =======
+fault-walk-hold         cycle     script 1, WALK_HOLD=false                     different neighbourhood     91
+fault-lookup-always     cycle     script 2, LOOKUP_RULE=0                       cell lists broken           40
+fault-lookup-plan       cycle     script 3, LOOKUP_RULE=1                       cell lists broken           65
+fault-centre-plan       cycle     script 4, CENTRE_RULE=0                       centre not passed           75
+fault-walker-stales     cycle     script 5, LOOKUP_RULE=2 WALKER_STALES=false   reference put back          41
+fault-dispatch-cycle    cycle     script 5, DISPATCH_TEST=false                 reference put back          54
+fault-reference-race    cycle     script 6, WALK_HOLD=false                     write inside update         61
+fault-message-lookup    message   LOOKUP_RULE=1                                 particle outside its list   2,140
+fault-message-centre    message   CENTRE_RULE=0                                 centre outside home cell    477
+fault-message-return    message   CENTRE_RULE=1 CENTRE_RETURN=false             settled state wrong         2,513
+fault-message-order     message   CELL_ORDER=false                              out of arrival order        151
+fault-message-wait      message   PARTICLE_WAIT=false                           update dropped              9
+fault-message-depart    message   DEPART_WAIT=false                             departure inside a batch    11,016
+fault-message-drain     message   DRAIN_EARLY=false                             deadlock                    1,559
+======================  ========  ============================================  ==========================  =======
+
+The checks that were seen to fail are those named in the table above. The
+other checks were not seen to fail on a bad input: the symmetry and edit
+checks of the neighbour lists, the unexpected messages other than a departure
+inside a batch, a walk that meets a particle twice or leaves its cell, a
+second operation of one particle in the table, and the liveness property in
+its own form (the broken drain stops the checker as a deadlock first).
+
+================================
+7. Counterexamples as test cases
+================================
+
+Each fault run gives a trace, written below as a testbench case. Model
+particles 0, 1 and 2 are IDs 4, 5 and 6, which keeps their link banks, and
+model cells 0, 1 and 2 are grid cells 5, 6 and 7 (``cx`` = 5, 6, 7 with
+``cy`` = ``cz`` = 0). Pairs are placed at least 1000 LSB inside or outside
+the list radius. After ``lst_stable`` every list read on the list port must
+match the reference model, and the cell lists must hold the particles
+named.
+
+7.1 Stalled move with a stale lookup
+------------------------------------
+
+This is the second review's case 1 (run ``fault-lookup-plan``). ID 5 (X) and
+then ID 4 (P) are inserted into cell 5, so P is the head and X follows it.
+P's move to cell 6 is sent, then the insertion of ID 6 (Q) into cell 6, which
+fills the table, then X's move to cell 7. X's lookup is taken in the cycle
+in which P's move writes head(5) = X, before it writes X's prev, so it reads
+prev = P. X's move enters the table when P's move retires. Under the
+plan's rule it sees only Q's insertion, which touches cell 6, and deletes with
+prev = P. It writes P's next and leaves head(5) = X, so the list of cell 5
+runs into cell 7. Afterwards cell 5 must be empty, cell 6 must hold Q and P,
+and cell 7 must hold X. In the unit the table holds eight entries, so six more
+operations must be kept waiting on another cell, and X's update is sent in
+every cycle from 0 to 12 after P's. The review's full case, with Q inserted
+into cell 6 before P's move and another particle filling the table, must
+leave cell 6 holding P and Q.
+
+7.2 Back-to-back moves through one cell
+---------------------------------------
+
+This is the first review's finding 2 (run ``fault-lookup-always``). ID 5 (q)
+is inserted into cell 6 and ID 4 (p) into cell 5. p moves to cell 6 and q
+moves to cell 7 on consecutive updates. If q's delete uses its lookup, taken
+before p's insertion wrote q's prev, it writes head(6) = null and p is lost.
+Afterwards cell 6 must hold p, cell 7 must hold q, and cell 5 must be empty.
+
+7.3 Centre that changes cell before its walk
+--------------------------------------------
+
+This is the second review's case 2 (runs ``fault-centre-plan``,
+``fault-message-centre`` and ``fault-message-return``). ID 4 (X) is inserted
+into cell 5 and ID 5 (Y) into cell 7, and Y's batch completes. X moves to
+cell 6 within the list radius of Y. The batch that takes X as its seed is
+chosen from X's link word while the move is in the table, after its head
+writes and before its own-word write. The walk of cells 4 to 6 finds X in
+cell 6, so the walker never passes X, and Y in cell 7 is never walked.
+Afterwards X must list Y, Y must list X, and X's reference must be the
+position at which it was rebuilt in cell 6. The test cannot set the cycle of
+the batch choice, so it repeats the case with X's move sent at each cycle
+offset from 0 to 16 after X becomes dirty.
+
+7.4 Move into the walked part of a neighbourhood
+------------------------------------------------
+
+This is the first review's finding 1 (run ``fault-walk-hold``). ID 4 (A) is
+inserted into cell 6 and its batch is chosen. After the walk has started, ID
+5 (J) is inserted into cell 7 before the walker reads that cell, and the walk
+sees J, which was not present when the walk started. In the reverse order, J is present in cell 7 before the
+walk and moves into cell 6 after the walker has finished cell 6 and before it
+reads cell 7, and the walk misses J. Afterwards J must list A and A must list
+J when they are within the radius, with J in cell 6. Both orders are sent in
+every cycle of the walk.
+
+7.5 Centre that moves during its own walk
+-----------------------------------------
+
+This case gives rule M4 (run ``fault-walker-stales``). ID 4 (X) is inserted
+into cell 5 and its batch is chosen. X's move to cell 6 is looked up in the
+cycle in which the walk starts and waits for the hold. The walker passes X and
+writes its reference, and after the walk the move writes X's own word. If the
+lookup is not repeated, the word carries the reference from before the walk.
+Afterwards X must be in cell 6 and dirty again, its batch must run again, and
+its reference must be the position of that later batch.
+
+7.6 Neighbour of a centre that leaves the home cell
+---------------------------------------------------
+
+This is the first review's finding 3 (run ``fault-reference-race``). ID 5 (J)
+and then ID 4 (A) are inserted into cell 5, so A is the head and J follows it.
+A batch with A as its only centre is chosen, and J's move to cell 7 is sent in
+the cycle in which the walk starts. The walker reads A's word, and J's delete
+writes A's next before the walker writes A's reference with the word it read.
+Afterwards cell 5 must hold A alone with next = null, and cell 7 must hold J.
+The case is repeated with J's move sent at each cycle offset from 0 to 16
+after A becomes dirty.
+
+7.7 Two operations on one cell out of order
+-------------------------------------------
+
+Run ``fault-message-order`` performs a later insertion into cell 5 before an
+earlier insertion into the same cell. The test sends insertions,
+moves and departures on one cell in consecutive cycles in both orders, and
+chains of moves through cells 5, 6 and 7. Afterwards every cell list must
+match the reference model.
+
+7.8 Update that follows an insertion at once
+--------------------------------------------
+
+Run ``fault-message-wait`` looks up a particle for a departure while its
+insertion into cell 5 is still in the table, finds it absent and drops the
+update. The
+test inserts ID 5 into cell 5 and sends a position outside the domain for ID
+5 in the next cycle. Afterwards one departure flit for ID 5 must have been
+sent, ID 5 must be absent, and no list may hold 5.
+
+7.9 Departure during an open walk batch
+---------------------------------------
+
+Run ``fault-message-depart`` walks the batch of a particle in cell 7 while
+another particle is inserted into cell 5, outside that neighbourhood, and
+departs. Its departure
+batch must wait for the walk's ``cand_end``. The test departs a particle of a
+cell far from the walked neighbourhood in every cycle of a walk. Afterwards no
+list may hold the departed ID, and the batch of the walk must be complete.
+
+7.10 Operation that arrives while a batch drains
+------------------------------------------------
+
+Run ``fault-message-drain`` shows that a drain must not wait for an operation
+that arrived after the batch was chosen (rule M6). The test chooses a batch
+while a move out of the home cell is in the table, and sends a move into the
+neighbourhood in the next cycle. The watchdog must not fire, and afterwards
+both moves and the batch must be complete.
+
+=====================
+8. Running the models
+=====================
+
+``make model`` in the repository, or ``make -C model model``, builds and runs
+every pass run of section 6. ``make -C model model-counterexamples`` builds
+and runs every fault run and fails if a fault is not found or is found with a
+different error. Neither target is part of CI. Each run generates its
+verifier with Rumur, compiles it with ``-O2 -mcx16`` and runs it under the
+time limit. A variant is made from the model file by setting its constants,
+and a constant that does not occur exactly once stops the run. The build
+folder is ``build/model``, and ``BUILD``, ``THREADS`` and ``LIMIT`` may be set
+on the command line.
