@@ -86,10 +86,13 @@ set test_out [get_ports {mbist_done mbist_fail scan_phase[*]}]
 set_output_delay {*}$core -max 625 $test_out
 set_output_delay {*}$core -min   0 $test_out
 
-# Scan data moves only in shift mode. Here scan_en holds every scan mux on its
-# functional input, and the test controller neither drives nor reads the pins.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data moves only in shift mode. Here the scan pins are held to half the
+# core period, like the test status.
+set scan_in [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max 625 $scan_in
+set_input_delay  {*}$core -min   0 $scan_in
+set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite, north edge (fab_test_clk)
@@ -106,9 +109,11 @@ set_output_delay {*}$fabric -min    0 $ahb_out
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# rst_n and fab_rst_n are asynchronous, and with the synchronizers bypassed
-# they drive the synchronous resets directly. The test controller changes them
-# only with the clocks stopped, so the pins are bounded to one core period and
-# have no hold check.
+# With the synchronizers bypassed, rst_n and fab_rst_n drive the synchronous
+# resets directly, as pattern inputs of the test controller on clk. A pattern
+# input does not launch at speed, so the pins keep the one-period bound of
+# functional mode and have no hold check. The input delay names their clock,
+# so that registers fed only by a reset are still timed.
+set_input_delay {*}$core 0 [get_ports {rst_n fab_rst_n}]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

@@ -84,9 +84,9 @@ set_output_delay {*}$core -min   0 $test_out
 
 # Scan data is held to the core period here, which is tighter than any shift
 # clock.
-set scan_pins [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -max 625 $scan_pins
-set_input_delay  {*}$core -min   0 $scan_pins
+set scan_in [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max 625 $scan_in
+set_input_delay  {*}$core -min   0 $scan_in
 set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
 

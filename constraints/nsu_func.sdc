@@ -25,6 +25,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_run]
 
+# The select already holds the test leg of the fabric clock mux off, but
+# check_setup still counts the core clock on the fabric registers through it,
+# so the arc is cut as well.
+set_disable_timing -from A1 -to Y [get_cells u_test_clocks.u_fab_mux.u_mux]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
@@ -84,10 +89,13 @@ set test_out [get_ports {mbist_done mbist_fail scan_phase[*]}]
 set_output_delay {*}$core -max 625 $test_out
 set_output_delay {*}$core -min   0 $test_out
 
-# Scan data moves only in shift mode. Here scan_en holds every scan mux on its
-# functional input, and the test controller neither drives nor reads the pins.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data moves only in shift mode. Here the scan pins are held to half the
+# core period, like the test status.
+set scan_in [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max 625 $scan_in
+set_input_delay  {*}$core -min   0 $scan_in
+set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite, north edge (fab_clk)

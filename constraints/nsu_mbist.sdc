@@ -86,10 +86,13 @@ set test_out [get_ports {mbist_done mbist_fail scan_phase[*]}]
 set_output_delay {*}$core -max 625 $test_out
 set_output_delay {*}$core -min   0 $test_out
 
-# Scan data moves only in shift mode. Here scan_en holds every scan mux on its
-# functional input, and the test controller neither drives nor reads the pins.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data moves only in shift mode. Here the scan pins are held to half the
+# core period, like the test status.
+set scan_in [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max 625 $scan_in
+set_input_delay  {*}$core -min   0 $scan_in
+set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite, north edge (fab_test_clk)

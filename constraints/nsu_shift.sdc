@@ -8,15 +8,15 @@
 create_clock -name clk -period 1250 [get_ports clk]
 
 # Group gate G passes core edge G of every four, so each group shifts at
-# 200 MHz on its own edge. The source is the gate's own clock pin, so that the
-# latency is not traced through the phase counter that drives the enable.
-create_generated_clock -name shift_clk0 -source [get_pins u_test_clocks.u_gate0.u_icg/CLK] \
+# 200 MHz on its own edge. The source is the clk port, because OpenSTA's
+# endpoint search did not finish with the gate's own clock pin as source.
+create_generated_clock -name shift_clk0 -source [get_ports clk] \
   -edges {1 2 9} [get_pins u_test_clocks.u_gate0.u_icg/GCLK]
-create_generated_clock -name shift_clk1 -source [get_pins u_test_clocks.u_gate1.u_icg/CLK] \
+create_generated_clock -name shift_clk1 -source [get_ports clk] \
   -edges {3 4 11} [get_pins u_test_clocks.u_gate1.u_icg/GCLK]
-create_generated_clock -name shift_clk2 -source [get_pins u_test_clocks.u_gate2.u_icg/CLK] \
+create_generated_clock -name shift_clk2 -source [get_ports clk] \
   -edges {5 6 13} [get_pins u_test_clocks.u_gate2.u_icg/GCLK]
-create_generated_clock -name shift_clk3 -source [get_pins u_test_clocks.u_gate3.u_icg/CLK] \
+create_generated_clock -name shift_clk3 -source [get_ports clk] \
   -edges {7 8 15} [get_pins u_test_clocks.u_gate3.u_icg/GCLK]
 
 # The fabric registers take group 0's clock through the static test mux.
@@ -141,9 +141,11 @@ set_output_delay {*}$fabric -min    0 $ahb_out
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# rst_n and fab_rst_n are asynchronous, and with the synchronizers bypassed
-# they drive the synchronous resets directly. The test controller changes them
-# only with the clocks stopped, so the pins are bounded to one core period and
-# have no hold check.
+# With the synchronizers bypassed, rst_n and fab_rst_n drive the synchronous
+# resets directly, as pattern inputs of the test controller on clk. A pattern
+# input does not launch at speed, so the pins keep the one-period bound of
+# functional mode and have no hold check. The input delay names their clock,
+# so that registers fed only by a reset are still timed.
+set_input_delay {*}$core 0 [get_ports {rst_n fab_rst_n}]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

@@ -43,8 +43,40 @@ foreach query $nsu::unmatched {
   nsu::problem "[file tail $sdc] matches nothing: $query"
 }
 
+# ------------------------------------------------------------------------------
+# Clocks, loops, unconstrained endpoints and unclocked registers
+# ------------------------------------------------------------------------------
+# Read each report, leaving out the released gate enables of below, which have
+# no arrival of their own.
+proc nsu::setup_warnings {sdc report released} {
+  upvar 1 problems problems
+  set warning ""
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> warning]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$warning eq "" || $item eq "" || $item in $released} {
+      continue
+    }
+    nsu::problem "[file tail $sdc]: $item ($warning)"
+  }
+}
+
+# With the test pins free, the fabric registers see both clocks on purpose, so
+# the flow's own constraints skip that check.
+set name [file rootname [file tail $sdc]]
+set checks {-generated_clocks -loops}
+if {!$::env(NSU_CHECK_LAYOUT)} {
+  lappend checks -multiple_clock
+}
+set report $::env(NSU_CHECK_DIR)/$name.clocks.rpt
+tee -quiet -file $report [list check_setup -verbose {*}$checks]
+nsu::setup_warnings $sdc $report {}
+
 # A mode that holds the group gate enables at 1 would leave their registers
-# without a clock in OpenSTA, so those enables are released to X here.
+# without a clock in OpenSTA, so those enables are released to X for the
+# endpoint check.
 set released {}
 foreach pin [get_pins -quiet -hierarchical */ENA] {
   if {[sta::pin_sim_logic_value $pin] eq "1"} {
@@ -52,33 +84,9 @@ foreach pin [get_pins -quiet -hierarchical */ENA] {
     lappend released [get_full_name $pin]
   }
 }
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Unconstrained endpoints and unclocked registers
-# ------------------------------------------------------------------------------
-set report $::env(NSU_CHECK_DIR)/[file rootname [file tail $sdc]].setup.rpt
-# With the test pins free, the fabric registers see both clocks on purpose, so
-# the flow's own constraints skip that check.
-set checks {-unconstrained_endpoints -no_clock -generated_clocks -loops}
-if {!$::env(NSU_CHECK_LAYOUT)} {
-  lappend checks -multiple_clock
-}
-tee -quiet -file $report { check_setup -verbose {*}$checks }
-# The released gate enables have no arrival of their own and are left out.
-set warning ""
-foreach line [split [exec cat $report] "\n"] {
-  if {[regexp {^Warning: (.*)$} $line -> warning]} {
-    continue
-  }
-  set item [string trim $line]
-  if {$warning eq "" || $item eq "" || $item in $released} {
-    continue
-  }
-  nsu::problem "[file tail $sdc]: $item ($warning)"
-}
+set report $::env(NSU_CHECK_DIR)/$name.endpoints.rpt
+tee -quiet -file $report { check_setup -verbose -unconstrained_endpoints -no_clock }
+nsu::setup_warnings $sdc $report $released
 
 # ------------------------------------------------------------------------------
 # Macros and supplies

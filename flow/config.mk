@@ -76,6 +76,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -6,7 +6,7 @@ NSU_WORK    ?= $(FLOW_ROOT)/build/nsu
 NSU_CORES   ?= 8
 NSU_RESULTS  = $(NSU_WORK)/results/asap7/nsu/base
 NSU_REPORTS  = $(NSU_WORK)/reports/asap7/nsu/base
-NSU_PLACED   = $(NSU_RESULTS)/3_4_place_resized.odb
+NSU_PLACED   = $(NSU_RESULTS)/3_place.odb
 NSU_MODES    = func mbist shift capture
 
 NSU_RTL_FILES  = $(or $(NSU_RTL),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -45,9 +45,11 @@ $(NSU_RESULTS)/2_floorplan.odb: $(NSU_RESULTS)/1_synth.odb $(NSU_FLOOR_TCL)
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
+# Placement ends with legalization, because the global placer does not keep
+# cells out of the notch.
 $(NSU_PLACED): $(NSU_RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/place.tcl
 	$(ORFS) clean_place
-	$(ORFS) $(NSU_PLACED)
+	$(ORFS) place
 
 placed-odb:
 	@echo $(NSU_PLACED)
@@ -89,4 +91,6 @@ timing: $(NSU_PLACED)
 	cat $(NSU_REPORTS)/timing/*.summary
 
 image: $(NSU_PLACED)
-	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(NSU_PLACED:.odb=.def) $(NSU_REPORTS)/nsu_placed.png
+	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
+	  NSU_ODB=$(NSU_PLACED) NSU_DEF=$(NSU_REPORTS)/nsu_placed.def
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(NSU_REPORTS)/nsu_placed.def $(NSU_REPORTS)/nsu_placed.png

@@ -15,6 +15,14 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(NSU_ODB)
 read_sdc $::env(NSU_MODE_SDC_DIR)/nsu_$mode.sdc
+
+# A mode that holds the group gate enables at 1 would leave their registers
+# without a clock in OpenSTA, so those enables are released to X.
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    set_logic_dc $pin
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -30,8 +38,12 @@ puts $summary [format "mode %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %
 close $summary
 
 tee -file $report_dir/$mode.checks.rpt { check_setup -verbose }
+tee -file $report_dir/$mode.endpoints.rpt {
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1
+}
 tee -file $report_dir/$mode.setup.rpt {
-  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {fanout cap slew} -digits 1
 }
 tee -file $report_dir/$mode.hold.rpt {
