@@ -38,7 +38,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
 read_db $::env(NSU_ODB)
-read_sdc $sdc
+if {[catch {read_sdc $sdc} message]} {
+  nsu::problem "[file tail $sdc] stops: $message"
+}
 foreach query $nsu::unmatched {
   nsu::problem "[file tail $sdc] matches nothing: $query"
 }
