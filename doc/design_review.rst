@@ -102,13 +102,13 @@ corrected plan.
 No.   Failing case                                    Severity  Fix                                           Test or run
 ====  ==============================================  ========  ============================================  ============================================
 S1    Cell C holds P then X, and P's move from C to   serious   A lookup is stale when an operation on the    ``hazards``, ``case_stale_lookup``. Message
-      D is in a full table. X's lookup for a move to            same particle or the old cell was pending at  model with the stale rule off
-      E reads prev P and stalls. P's move completes             the lookup or has written since, and a stale  (``FIXED_LOOKUP``) must fail.
+      D is in a full table. X's lookup for a move to            same particle or the old cell was pending at  model run
+      E reads prev P and stalls. P's move completes             the lookup or has written since, and a stale  ``fault-message-lookup`` must fail.
       and leaves the table, so the old rule lets X              lookup is repeated before use (H3).
       use its stale prev. Q and all behind it vanish
       from the list of D.
 S2    Center X's move from cell 5 to 6 is in the      serious   After the drain each center's link entry is   ``hazards``, ``case_centre_moves``. Message
-      table when its batch for home cell 5 is                   read again. A center that changed cell        model with ``CENTRE_REREAD`` off must fail.
+      table when its batch for home cell 5 is                   read again. A center that changed cell        run ``fault-message-centre`` must fail.  
       chosen. The walk waits, then covers cells 4 to            returns to the dirty set, and the walk
       6 and misses Y in cell 7, and X's reference is            serves the rest (H5).
       never rewritten.
