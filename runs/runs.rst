@@ -1,0 +1,45 @@
+..
+   =============================================================================
+   runs.rst : table of implementation runs of nsu
+   =============================================================================
+
+########
+Run log
+########
+
+1. Runs
+=======
+
+Each run below started from a clean checkout at the commit named. Global
+placement is the last stage reached so far, so routing overflow and DRC counts
+are not yet measured. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+ideal clocks and placement parasitics, read by ``make timing``. Hold is not
+repaired at this stage, and the figure is the unrepaired worst hold slack.
+
+=====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
+Run    Commit    Stage              WNS (ps)  TNS      Hold     Overflow  DRC    Cells        Cell area
+=====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
+S1     3ece00f   synthesis          n/a       n/a      n/a      n/a       n/a    93,425 (4)   20,755 um2
+S2     3ece00f   synthesis          n/a       n/a      n/a      n/a       n/a    84,333 (2)   19,602 um2
+P1     4e2d802   global placement   +110.0    0        +33.6    not run   not run  83,944 (2)  10,820 um2
+=====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
+
+The cell counts are the synthesized netlist's, buffers included, with the value
+of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
+area after the floorplan stage removed the synthesis buffers (13,000 cells).
+
+2. P1 per mode
+==============
+
+The worst slack of each mode at global placement of run P1 is given below.
+
+=========  ================  ================  ===============
+Mode       Setup WNS (ps)    Setup TNS (ps)    Hold WNS (ps)
+=========  ================  ================  ===============
+func       +110.0            0                 +33.6
+mbist      +113.8            0                 +33.6
+shift      +188.3            0                 +33.6
+capture    +110.0            0                 +33.6
+=========  ================  ================  ===============
+
+Records of the runs that decided something are in ``runs/``, one file each.
