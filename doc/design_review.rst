@@ -141,10 +141,11 @@ The cover that is not yet in place is listed below.
 ============  ================================================================
 Rows          State
 ============  ================================================================
-Every row     no testbench run or model check recorded yet
+Every row     the testbench runs named above pass at commit 4e2d802 except
+              ``incell``, and the model runs pass at commit 580dfe0 (see
+              *Oarfish-NSU Protocol Models*, section 6)
 R4            the ``moves`` run has no walks, so walker head reads are not
               loaded against moves
-R6            the floorplan target check is not built
 R7            needs a routed database and the IR run
 R8, R11       need the scan netlist and the project's shift and stagger
               scripts
