@@ -93,6 +93,17 @@ module nsu_core_link
   assign skid_rst   = rst | ~port_open;
   assign mark_ready = 1'b1;
 
+  // ---- Port masks during reset -----------------------------------------------
+  // The core reset asserts asynchronously, before the next edge clears these
+  // registers, so they are masked with it to keep every port quiet at once.
+  logic upd_skid_ready;
+  logic arr_credit_q;
+  logic dep_valid_q;
+
+  assign upd_ready  = upd_skid_ready & ~rst;
+  assign arr_credit = arr_credit_q & ~rst;
+  assign dep_valid  = dep_valid_q & ~rst;
+
   // ---- Integrator and router links -------------------------------------------
   logic                upd_buf_valid;
   logic                upd_buf_ready;
@@ -111,7 +122,7 @@ module nsu_core_link
     .clk       (clk_west),
     .rst       (skid_rst),
     .in_valid  (upd_valid),
-    .in_ready  (upd_ready),
+    .in_ready  (upd_skid_ready),
     .in_data   (upd_data),
     .out_valid (upd_buf_valid),
     .out_ready (upd_buf_ready),
@@ -124,7 +135,7 @@ module nsu_core_link
     .port_open  (port_open),
     .arr_valid  (arr_valid),
     .arr_data   (arr_data),
-    .arr_credit (arr_credit),
+    .arr_credit (arr_credit_q),
     .out_valid  (arr_buf_valid),
     .out_ready  (arr_buf_ready),
     .out_data   (arr_buf_data)
@@ -136,7 +147,7 @@ module nsu_core_link
     .in_valid   (dep_push_valid),
     .in_ready   (dep_push_ready),
     .in_data    (dep_push_flit),
-    .dep_valid  (dep_valid),
+    .dep_valid  (dep_valid_q),
     .dep_data   (dep_data),
     .dep_credit (dep_credit),
     .empty      (tx_empty)
