@@ -12,7 +12,7 @@ kept.
 2. Floorplan target check
 =========================
 
-The placed database of place-2 was copied with three faults: L1 moved 20 um
+The placed database of place-1's fix was copied with three faults: L1 moved 20 um
 up into the notch, Q0 turned from MY to R0, and ``upd_valid`` moved to the
 south edge. ``scripts/check_floorplan.tcl`` failed on each.
 
@@ -50,9 +50,12 @@ cell that does not exist, and with the spoiled database of section 2.
    nsu check: u_list0.u_macro is PLACED, not fixed
    nsu check: u_list0.u_macro overlaps u_list2.u_macro
 
-Unconnected supplies were found on real input: the port and repair buffers
-of placement had no supply net until ``flow/place.tcl`` joined them
-(``3248 supply pins are not on a supply net in all``).
+A third copy, with the VDD pin of one cell taken off its net, failed too.
+
+.. code-block:: text
+
+   nsu check: _092286_/VDD is not on a POWER net
+   nsu check nsu_flow.sdc: 1 problems
 
 4. Not checked
 ==============

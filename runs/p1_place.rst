@@ -50,3 +50,25 @@ The slack is read with ideal clocks and estimated parasitics. No clock tree,
 routing, scan insertion or hold repair has been run, so the figures do not
 predict sign-off. The outline is 271.5 um by 180.9 um, against the plan's
 240 um by 160 um, because the cell area is 11,109 um2 after buffer removal.
+
+4. Further figures
+==================
+
+The figures below come from the same placed database (``make timing``, a
+query of the link banks, and the placement logs).
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+Pointer loop, ``rd_out`` to           +628 ps setup slack in func
+``addr_in`` of L0 and L1
+Placed standard cells                 79,707, of them 4.9% SLVT
+Legalization                          largest move 15.8 um, wire length +5%
+Global placement routing estimate     22.69% of tiles overflowed, congestion 1.139
+``make check``                        0 problems in the flow SDC and four modes
+Run time of ``make place``            14 min 31 s, global placement 5 min 20 s
+====================================  ==========================================
+
+ORFS's own report gives 41% utilization, because it counts the whole bounding
+box of the L as core. The routing estimate is high, so global routing may need
+channel blockages or layer adjustments.

@@ -43,3 +43,16 @@ capture    +110.0            0                 +33.6
 =========  ================  ================  ===============
 
 Records of the runs that decided something are in ``runs/``, one file each.
+The flow's own development runs are listed below. They used the working tree
+after commit fc79330 with ``LANES`` = 4, and fixed the flow before run P1.
+
+===============  ======================  ========  =======  =======  ========  =====  ===========
+Record           Stage                   WNS (ps)  TNS      Hold     Overflow  DRC    Cell area
+===============  ======================  ========  =======  =======  ========  =====  ===========
+synth-1          synthesis (S1)          n/a       n/a      n/a      n/a       n/a    12,135 um2
+floorplan-1      floorplan               n/a       n/a      n/a      n/a       n/a    12,266 um2
+place-1          global placement        -36.3     -151.2   +32.6    22.80%    n/a    12,031 um2
+constraints-1    checks on place-1       n/a       n/a      n/a      n/a       n/a    n/a
+checks-1         checks on bad input     n/a       n/a      n/a      n/a       n/a    n/a
+===============  ======================  ========  =======  =======  ========  =====  ===========
+
