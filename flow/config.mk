@@ -12,7 +12,9 @@ export DESIGN_NAME = nsu
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
-NSU_RTL ?= $(ROOT_DIR)/rtl/nsu_pkg.sv $(filter-out %/nsu_pkg.sv,$(sort $(wildcard $(ROOT_DIR)/rtl/*.sv)))
+# The sources are those of design.json, in its order
+NSU_RTL ?= $(addprefix $(ROOT_DIR)/,$(shell $(or $(PYTHON_EXE),python3) -c \
+  "import json; print(' '.join(json.load(open('$(ROOT_DIR)/design.json'))['files']))"))
 NSU_SDC ?= $(ROOT_DIR)/constraints/nsu_flow.sdc
 
 export VERILOG_FILES = $(NSU_RTL)

@@ -9,7 +9,7 @@ NSU_REPORTS  = $(NSU_WORK)/reports/asap7/nsu/base
 NSU_PLACED   = $(NSU_RESULTS)/3_place.odb
 NSU_MODES    = func mbist shift capture
 
-NSU_RTL_FILES  = $(or $(NSU_RTL),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+NSU_RTL_FILES  = $(or $(NSU_RTL),$(FLOW_ROOT)/design.json $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 NSU_SDC_FILES  = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 NSU_FLOOR_TCL  = $(addprefix $(FLOW_ROOT)/flow/,setup.tcl outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl)
 
