@@ -28,7 +28,7 @@ that gave each figure.
 | Setup slack after placement, SS | within about 62 ps of zero | func +110.0, mbist +113.8, shift +188.3, capture +110.0 ps | run P1 (ideal clocks) |
 | Early constraint checks, four modes | pass | pass (sdc 43 of 43, constrained, exceptions, taps) | run P1 |
 | Setup and hold at SS and FF, every mode | no negative slack | not run (no clock tree or routing yet) | |
-| SLVT share | at most 32% of cells | about 9% of synthesized cells (synthesis report only; no project script yet) | run P1 |
+| SLVT share | at most 32% of cells | 4.9% of the 79,707 placed cells (read in the flow; no project script yet) | run P1 |
 | Largest scan group | at most 27% of scan flops | not built (no scan insertion yet) | |
 | Static IR drop | at most 2.4% at workload power | not run | |
 
