@@ -75,6 +75,8 @@ module nsu_list_port
   logic                           edge_ready;
   logic [ResponseBits-1:0]        near_data;
   logic [ResponseBits-1:0]        response_data;
+  logic                           response_valid;
+  logic                           stable_q;
 
   // ---------------------------------------------------------------------------
   // Initialization sweep
@@ -243,7 +245,7 @@ module nsu_list_port
     if (rst) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 3'(request_ready) - 3'(lst_rsp_valid & lst_rsp_ready);
+      outstanding <= outstanding + 3'(request_ready) - 3'(response_valid & lst_rsp_ready);
     end
   end
 
@@ -268,7 +270,7 @@ module nsu_list_port
     .in_valid  (near_valid),
     .in_ready  (edge_ready),
     .in_data   (near_data),
-    .out_valid (lst_rsp_valid),
+    .out_valid (response_valid),
     .out_ready (lst_rsp_ready),
     .out_data  (response_data)
   );
@@ -287,10 +289,15 @@ module nsu_list_port
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      lst_stable <= 1'b0;
+      stable_q <= 1'b0;
     end else begin
-      lst_stable <= init_done & cfg_loaded & core_idle;
+      stable_q <= init_done & cfg_loaded & core_idle;
     end
   end
+
+  // The core reset asserts before the next edge clears these registers, so
+  // they are masked with it, as the link side's ports are.
+  assign lst_rsp_valid = response_valid & ~rst;
+  assign lst_stable    = stable_q & ~rst;
 
 endmodule
