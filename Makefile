@@ -8,7 +8,7 @@ CONFIG     := signoff/nsu.toml
 
 .PHONY: all lint bench model ci signoff clean
 
-all: place
+all: finish
 
 # -----------------------------------------------------------------------------
 # RTL checks
@@ -31,12 +31,18 @@ model:
 # Implementation flow
 # -----------------------------------------------------------------------------
 -include flow/flow.mk
+-include scripts/project.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 ci:
 	bash scripts/ci_checks.sh
+
+# Every stage to GDS, the hand-off views, the whole sign-off in both workloads
+# and the project's own scripts on the final netlist. It takes hours.
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/nsu $(BUILD)/signoff

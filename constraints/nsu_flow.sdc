@@ -18,10 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# test_mode, scan_en and mbist_run are left free and untimed, so that the
-# flow sees every path of every mode at once. Held by case analysis, they
-# would stop the group clock gates, whose enables then sit at 1, and OpenSTA
-# passes no rising edge through such a gate.
+# test_mode, scan_en and mbist_run are left free, so that the flow sees every
+# path of every mode at once. Held by case analysis, they would stop the group
+# clock gates, whose enables then sit at 1, and OpenSTA passes no rising edge
+# through such a gate. Their input delays come below.
 
 # ------------------------------------------------------------------------------
 # Derates
@@ -82,6 +82,17 @@ set test_out [get_ports {mbist_done mbist_fail scan_phase[*]}]
 set_output_delay {*}$core -max 625 $test_out
 set_output_delay {*}$core -min   0 $test_out
 
+# The test pins are static within a mode, so they change at the clock
+# source with no budget of their own. One core period then bounds the scan
+# enable tree to every scan flop and clock gate, so that those pins are
+# constrained endpoints in the flow. Being static, they have no hold check,
+# and no mode runs fab_clk with them switching, so they are not timed to it.
+set test_in [get_ports {test_mode scan_en mbist_run}]
+set_input_delay -clock clk -max 0 $test_in
+set_input_delay -clock clk -min 0 $test_in
+set_false_path -hold -from $test_in
+set_false_path -from $test_in -to [get_clocks fab_clk]
+
 # Scan data is held to the core period here, which is tighter than any shift
 # clock.
 set scan_in [get_ports {scan_in[*]}]
@@ -99,6 +110,19 @@ set_input_delay  {*}$fabric -max 1000 $ahb_in
 set_input_delay  {*}$fabric -min    0 $ahb_in
 set_output_delay {*}$fabric -max 1000 $ahb_out
 set_output_delay {*}$fabric -min    0 $ahb_out
+
+# With test_mode free the fabric registers also take clk, as in the test
+# modes, where the AHB port has half the core period. Those budgets are added
+# against clk. Each budget holds only against its own clock, because the
+# crossing bound would otherwise leave the port paths 250 ps.
+set_input_delay  {*}$core -max 625 -add_delay $ahb_in
+set_input_delay  {*}$core -min   0 -add_delay $ahb_in
+set_output_delay {*}$core -max 625 -add_delay $ahb_out
+set_output_delay {*}$core -min   0 -add_delay $ahb_out
+set_false_path -from [get_clocks fab_clk] -through $ahb_in -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $ahb_in -to [get_clocks fab_clk]
+set_false_path -from [get_clocks clk] -through $ahb_out -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through $ahb_out -to [get_clocks clk]
 
 # ------------------------------------------------------------------------------
 # Crossings

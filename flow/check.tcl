@@ -76,16 +76,7 @@ set report $::env(NSU_CHECK_DIR)/$name.clocks.rpt
 tee -quiet -file $report [list check_setup -verbose {*}$checks]
 nsu::setup_warnings $sdc $report {}
 
-# A mode that holds the group gate enables at 1 would leave their registers
-# without a clock in OpenSTA, so those enables are released to X for the
-# endpoint check.
-set released {}
-foreach pin [get_pins -quiet -hierarchical */ENA] {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    set_logic_dc $pin
-    lappend released [get_full_name $pin]
-  }
-}
+set released [nsu::release_gate_enables]
 set report $::env(NSU_CHECK_DIR)/$name.endpoints.rpt
 tee -quiet -file $report { check_setup -verbose -unconstrained_endpoints -no_clock }
 nsu::setup_warnings $sdc $report $released

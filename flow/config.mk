@@ -24,6 +24,7 @@ ifneq ($(NSU_LANES),)
 export VERILOG_TOP_PARAMS = LANES $(NSU_LANES)
 endif
 export SDC_FILE      = $(NSU_SDC)
+export NSU_FLOW_SDC  = $(NSU_SDC)
 export NSU_MODE_SDC_DIR = $(ROOT_DIR)/constraints
 
 # ------------------------------------------------------------------------------
@@ -55,30 +56,15 @@ export NSU_CLOCK_GATE     = ICGx1_ASAP7_75t_R
 export NSU_CLOCK_GATE_MIN_FLOPS = 4
 
 # ------------------------------------------------------------------------------
-# Floorplan
+# Stages
 # ------------------------------------------------------------------------------
-export NSU_UTILIZATION = 0.54
-export NSU_ASPECT      = 1.5
-export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO   = 2 2
-export MACRO_ROWS_HALO_X  = 2
-export MACRO_ROWS_HALO_Y  = 2
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
-
-# ------------------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.65
-export GPL_TIMING_DRIVEN     = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
-export POST_RESIZE_TCL       = $(FLOW_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+# Each stage's settings stand in a file of their own, so that a change reruns
+# that stage and the ones after it only.
+include $(FLOW_DIR)/config_floorplan.mk
+include $(FLOW_DIR)/config_place.mk
+include $(FLOW_DIR)/config_cts.mk
+include $(FLOW_DIR)/config_route.mk
+include $(FLOW_DIR)/config_finish.mk
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -21,3 +21,9 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     odb::dbObstruction_create $block $layer {*}$notch
   }
 }
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+source $::env(NSU_FLOW_DIR)/scan.tcl
+nsu::scan_swap

@@ -9,9 +9,8 @@ NSU_REPORTS  = $(NSU_WORK)/reports/asap7/nsu/base
 NSU_PLACED   = $(NSU_RESULTS)/3_place.odb
 NSU_MODES    = func mbist shift capture
 
-NSU_RTL_FILES  = $(or $(NSU_RTL),$(FLOW_ROOT)/design.json $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 NSU_SDC_FILES  = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-NSU_FLOOR_TCL  = $(addprefix $(FLOW_ROOT)/flow/,setup.tcl outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl)
+NSU_STAMPS     = $(NSU_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS with a plain assignment, so the list goes on
 # the command line. DFFHQx4 has no scan twin.
@@ -25,31 +24,72 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 NSU_RUN = $(ORFS) run
 
-.PHONY: synth floorplan place check check-floorplan timing image placed-odb
+.PHONY: synth floorplan place cts route finish check check-floorplan check-final timing image placed-odb \
+  sources views FORCE
+
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+# A stage starts again when the content of its own inputs changes, not their
+# dates, because a fresh checkout gives every file a new date while build/
+# keeps its results. Each stamp holds the digest of a stage's inputs and is
+# rewritten only when the digest changes. The stages call ORFS's do- targets,
+# which check no dates of their own.
+NSU_SYNTH_INPUTS = $(FLOW_ROOT)/design.json \
+  $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json;print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))")) \
+  $(FLOW_ROOT)/flow/synth.tcl $(FLOW_ROOT)/flow/config.mk
+NSU_FLOOR_INPUTS = $(FLOW_ROOT)/constraints/nsu_flow.sdc \
+  $(addprefix $(FLOW_ROOT)/flow/,config_floorplan.mk setup.tcl outline.tcl floorplan.tcl pins.tcl \
+  macros.tcl pdn.tcl scan.tcl)
+NSU_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_place.mk place.tcl scan.tcl scan_stitch.tcl)
+NSU_CTS_INPUTS   = $(addprefix $(FLOW_ROOT)/flow/,config_cts.mk setup.tcl cts_pre.tcl cts_post.tcl)
+NSU_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_route.mk)
+NSU_FINISH_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_finish.mk setup.tcl final_pre.tcl)
+
+$(NSU_STAMPS)/%.digest: FORCE
+	@mkdir -p $(NSU_STAMPS)
+	@cat $(NSU_$(shell echo $* | tr a-z A-Z)_INPUTS) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# Each stage starts again when its own scripts change, and ORFS carries the
-# change into the stages after it.
 synth: $(NSU_RESULTS)/1_synth.odb
 floorplan: $(NSU_RESULTS)/2_floorplan.odb
 place: $(NSU_PLACED) $(NSU_REPORTS)/nsu_check.ok
+cts: $(NSU_RESULTS)/4_cts.odb
+route: $(NSU_RESULTS)/5_route.odb
+finish: $(NSU_RESULTS)/6_final.gds
 
-$(NSU_RESULTS)/1_synth.odb: $(NSU_RTL_FILES) $(FLOW_ROOT)/flow/synth.tcl \
-    $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/nsu_flow.sdc
+$(NSU_RESULTS)/1_synth.odb: $(NSU_STAMPS)/synth.digest
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(NSU_RESULTS)/2_floorplan.odb: $(NSU_RESULTS)/1_synth.odb $(NSU_FLOOR_TCL)
+# Synthesis only takes the period from the constraints, so the floorplan
+# takes the current file, and a change of constraints starts there.
+$(NSU_RESULTS)/2_floorplan.odb: $(NSU_RESULTS)/1_synth.odb $(NSU_STAMPS)/floor.digest
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	cp $(FLOW_ROOT)/constraints/nsu_flow.sdc $(NSU_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
 
 # Placement ends with legalization, because the global placer does not keep
-# cells out of the notch.
-$(NSU_PLACED): $(NSU_RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/place.tcl
+# cells out of the notch. Scan chains are stitched after global placement.
+$(NSU_PLACED): $(NSU_RESULTS)/2_floorplan.odb $(NSU_STAMPS)/place.digest
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
+
+$(NSU_RESULTS)/4_cts.odb: $(NSU_PLACED) $(NSU_STAMPS)/cts.digest
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+$(NSU_RESULTS)/5_route.odb: $(NSU_RESULTS)/4_cts.odb $(NSU_STAMPS)/route.digest
+	$(ORFS) clean_route
+	$(ORFS) do-route
+
+$(NSU_RESULTS)/6_final.gds: $(NSU_RESULTS)/5_route.odb $(NSU_STAMPS)/finish.digest
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 placed-odb:
 	@echo $(NSU_PLACED)
@@ -80,6 +120,10 @@ check-floorplan: $(NSU_PLACED)
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
 	  NSU_STAGE=placed NSU_ODB=$(NSU_PLACED) NSU_CONFIG=$(FLOW_ROOT)/flow/config.mk
 
+check-final: $(NSU_RESULTS)/6_final.gds
+	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	  NSU_STAGE=placed NSU_ODB=$(NSU_RESULTS)/6_final.odb NSU_CONFIG=$(FLOW_ROOT)/flow/config.mk
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -94,3 +138,29 @@ image: $(NSU_PLACED)
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
 	  NSU_ODB=$(NSU_PLACED) NSU_DEF=$(NSU_REPORTS)/nsu_placed.def
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(NSU_REPORTS)/nsu_placed.def $(NSU_REPORTS)/nsu_placed.png
+
+# ------------------------------------------------------------------------------
+# Sign-off inputs and hand-off views
+# ------------------------------------------------------------------------------
+# The supply sources under the bump pads follow the routed grid, and the
+# result is committed as signoff/bumps.toml.
+NSU_FINAL = $(NSU_RESULTS)/6_final.odb
+NSU_VIEWS = $(FLOW_ROOT)/build/views
+
+sources: $(NSU_RESULTS)/6_final.gds
+	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps NSU_ODB=$(NSU_FINAL) \
+	  NSU_SOURCES=$(FLOW_ROOT)/signoff/bumps.toml
+	git -C $(FLOW_ROOT) diff --exit-code -- signoff/bumps.toml
+
+views: $(NSU_RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	  $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner NSU_CORNER=$$corner \
+	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
+	done
+	cp $(NSU_RESULTS)/6_final.gds $(NSU_VIEWS)/nsu.gds
+	cp $(NSU_RESULTS)/6_final.v $(NSU_VIEWS)/nsu.v
+	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu.spef
+	cp $(NSU_RESULTS)/nsu_scan.json $(NSU_VIEWS)/nsu_scan.json
+	cp $(FLOW_ROOT)/constraints/nsu_func.sdc $(FLOW_ROOT)/constraints/nsu_mbist.sdc \
+	  $(FLOW_ROOT)/constraints/nsu_shift.sdc $(FLOW_ROOT)/constraints/nsu_capture.sdc $(NSU_VIEWS)/
+	ls -l $(NSU_VIEWS)

@@ -2,14 +2,23 @@
 # outline.tcl : L-shaped outline of nsu from the synthesized area
 # ==============================================================================
 source $::env(NSU_FLOW_DIR)/setup.tcl
+source $::env(NSU_FLOW_DIR)/scan.tcl
 
 # ------------------------------------------------------------------------------
 # Measured area
 # ------------------------------------------------------------------------------
+# Each register counts at the area of the scan flop that replaces it in the
+# floorplan stage, so that the starting utilization is that of the scan
+# netlist.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor] &&
+      [nsu::nonscan_reason [$inst getName]] eq ""} {
+    set master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavor"]
+  }
   set area [expr {[nsu::um [$master getWidth]] * [nsu::um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -89,6 +89,13 @@ proc nsu::master_size {name} {
   return [list [nsu::um [$master getWidth]] [nsu::um [$master getHeight]]]
 }
 
+# Centre of an instance, in um
+proc nsu::inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [nsu::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [nsu::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 proc nsu::macros {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -126,4 +133,24 @@ proc nsu::by_bit {a b} {
     return $order
   }
   return [expr {$bit_a - $bit_b}]
+}
+
+# ------------------------------------------------------------------------------
+# Gate enables held at 1
+# ------------------------------------------------------------------------------
+# OpenSTA passes no rising edge through an ICG whose ENA or SE a mode holds at
+# 1, which would leave its registers without a clock, so such pins are
+# released to X for the flow's own reports. Returns the released pins.
+proc nsu::release_gate_enables {} {
+  set released {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    foreach pin_name {ENA SE} {
+      set pin [get_pins -quiet "[get_full_name $cell]/$pin_name"]
+      if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
+        set_logic_dc $pin
+        lappend released [get_full_name $pin]
+      }
+    }
+  }
+  return $released
 }

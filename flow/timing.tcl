@@ -1,6 +1,8 @@
 # ==============================================================================
 # timing.tcl : one mode's timing of a placed nsu at the slow corner
 # ==============================================================================
+source $::env(NSU_FLOW_DIR)/setup.tcl
+
 set mode $::env(NSU_MODE)
 set report_dir $::env(NSU_TIMING_DIR)
 file mkdir $report_dir
@@ -16,13 +18,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(NSU_ODB)
 read_sdc $::env(NSU_MODE_SDC_DIR)/nsu_$mode.sdc
 
-# A mode that holds the group gate enables at 1 would leave their registers
-# without a clock in OpenSTA, so those enables are released to X.
-foreach pin [get_pins -quiet -hierarchical */ENA] {
-  if {[sta::pin_sim_logic_value $pin] eq "1"} {
-    set_logic_dc $pin
-  }
-}
+nsu::release_gate_enables
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -41,14 +41,22 @@ array set orientation {
 # ------------------------------------------------------------------------------
 # Flow settings
 # ------------------------------------------------------------------------------
+# The configuration includes one file of settings for each stage.
 set settings [dict create]
-set config [open $::env(NSU_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+set config_files [list $::env(NSU_CONFIG)]
+while {[llength $config_files] > 0} {
+  set config_files [lassign $config_files config_file]
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+    if {[regexp {^\s*include\s+\$\(FLOW_DIR\)/(\S+)\s*$} $line -> included]} {
+      lappend config_files [file join [file dirname $config_file] $included]
+    }
   }
+  close $config
 }
-close $config
 
 foreach {name target} [list MAX_ROUTING_LAYER $signal_top NSU_UTILIZATION $start_utilization \
     NSU_ASPECT $aspect] {
@@ -334,14 +342,150 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------------------
 # Scan groups
 # ------------------------------------------------------------------------------
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
+# Each chain is traced from its scan_in port through buffers, scan inputs and
+# lockup latches to its scan_out port. A flop's group is found by tracing its
+# clock pin up through buffers and clock gates to a group gate, or to the
+# fabric test clock mux, which hangs on group 0.
+proc buffer_like {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
-if {$scan_flops == 0} {
-  puts "note  no scan flops yet, so the chains and the group share ($group_share_max) are not checked"
+
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {"" ""}
+    }
+    set name [$driver getName]
+    if {[regexp {^u_test_clocks\.u_gate(\d)\.u_icg$} $name -> group]} {
+      return [list $group core]
+    }
+    if {$name eq "u_test_clocks.u_fab_mux.u_mux"} {
+      return [list 0 fabric]
+    }
+    if {[buffer_like $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return {"" ""}
+    }
+  }
+  return {"" ""}
+}
+
+# The chain loads reached from a net through buffers: scan inputs, lockup
+# data inputs and scan_out ports.
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[buffer_like $inst]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend loads {*}[chain_loads $out]
+      }
+    } elseif {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+      lappend loads $inst
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      lappend loads [$bterm getName]
+    }
+  }
+  return $loads
+}
+
+# Chains are stitched after global placement, so the floorplan has none.
+if {$::env(NSU_STAGE) ne "floorplan"} {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+      lassign [clock_group $inst] group_of([$inst getName]) domain_of([$inst getName])
+    }
+  }
+  if {$scan_flops == 0} {
+    fail "no scan flops"
+  }
+
+  set chains 0
+  set chained 0
+  set lockups 0
+  for {set group 0} {$group < 4} {incr group} {
+    set in_group($group) 0
+  }
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set loads [chain_loads [$bterm getNet]]
+    set length 0
+    set groups {}
+    set previous_domain ""
+    set ending ""
+    while {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      if {[string match "scan_out*" $load]} {
+        set ending $load
+        break
+      }
+      set master [[$load getMaster] getName]
+      if {[string match DLL* $master]} {
+        incr lockups
+        set loads [chain_loads [[$load findITerm Q] getNet]]
+        set previous_domain ""
+        continue
+      }
+      set name [$load getName]
+      lappend groups $group_of($name)
+      if {$previous_domain ne "" && $domain_of($name) ne $previous_domain} {
+        fail "chain $chain passes from $previous_domain to $domain_of($name) at $name without a lockup latch"
+      }
+      set previous_domain $domain_of($name)
+      if {[info exists seen([$load getName])]} {
+        fail "chain $chain passes [$load getName] twice"
+        break
+      }
+      set seen([$load getName]) $chain
+      incr length
+      set loads [chain_loads [[$load findITerm QN] getNet]]
+    }
+    set groups [lsort -unique $groups]
+    if {$ending ne "scan_out\[$chain\]"} {
+      fail "chain $chain from scan_in\[$chain\] ends after $length flops at '$ending' with [llength $loads] next loads"
+      continue
+    }
+    if {[llength $groups] != 1 || [lindex $groups 0] != $chain / 4} {
+      fail "chain $chain has flops of groups {$groups}, not only of group [expr {$chain / 4}]"
+    }
+    incr chains
+    incr chained $length
+    incr in_group([expr {$chain / 4}]) $length
+  }
+  if {$chains == 16 && $chained == $scan_flops} {
+    pass "16 chains hold all $scan_flops scan flops, each within its group, with $lockups lockup latches"
+  } else {
+    fail "$chains of 16 chains traced, holding $chained of $scan_flops scan flops"
+  }
+  for {set group 0} {$group < 4} {incr group} {
+    set share [expr {double($in_group($group)) / max(1, $scan_flops)}]
+    if {$share > $group_share_max} {
+      fail [format "group %d holds %.1f%% of the scan flops, above %.0f%%" $group [expr {100 * $share}] [expr {100 * $group_share_max}]]
+    } else {
+      pass [format "group %d holds %.1f%% of the scan flops" $group [expr {100 * $share}]]
+    }
+  }
 }
 
 puts "check_floorplan: $failures failed"

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff.sh : whole flow, sign-off and the project's own scripts
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/nsu.toml
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "==== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAILED"
+  fi
+}
+
+# ---- layout and views
+step "flow to GDS" make finish
+step "supply sources" make sources
+step "hand-off views" make views
+
+# ---- sign-off, rebuild workload, then shift workload for power and IR
+step "signoff" signoff run "$CONFIG" --out build/signoff/nsu
+step "signoff shift IR" signoff run "$CONFIG" -D workload=shift --only power,ir --out build/signoff/nsu-shift
+
+# ---- the project's own scripts on the final database and netlist
+step "floorplan and scan targets" make check-final
+step "scan shift simulation" make scan-sim
+step "stagger simulation" make stagger-sim
+step "MBIST simulation" make mbist-sim
+step "four-state reset simulation" make reset-sim
+step "SLVT share" make slvt-share
+
+if [ "$failed" -ne 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
