@@ -112,11 +112,38 @@ Clock             Source                           Period       Use
 The core domain is split into four group clocks (``gclk[3:0]``), one per
 regional scan group, each behind its own clock gate in ``nsu_test_clocks``.
 Outside ``shift`` every gate is enabled on every edge, so the four group
-clocks are one domain. The macros are clocked from the group clock of the unit
-that owns them (position banks group 1, link and head banks group 2, list banks
-group 3). The fabric registers are clocked by ``fab_clk`` in ``func`` and by
-``gclk[0]`` in every test mode, through a static mux selected by
+clocks are one domain. The RTL connects each macro to the group clock of the
+unit that owns it. The clock tree stage moves each macro's clock pin to its
+own buffer on the nearest leaf of the four group trees that drives registers
+directly, so that the macro is clocked with the registers around it. The
+group a macro hangs on matters only in ``shift``, where the macros hold no
+scan state. The fabric registers are clocked by ``fab_clk`` in ``func`` and
+by ``gclk[0]`` in every test mode, through a static mux selected by
 ``test_mode``.
+
+3.1 Clock tree
+--------------
+
+The tree is built from LVT ``BUFx12`` buffers, in clusters of at most 20 sinks
+within 40 um, with clock wires estimated on M5. The settings and the reasons
+for them are listed below.
+
+===================================  ==================================================================
+Setting                              Reason
+===================================  ==================================================================
+One buffer type, ``BUFx12``          strong enough for the 60 ps clock slew of sign-off on every leaf
+Clusters of 20 sinks within 40 um    keeps leaf wires short at the slew limit
+Clock wires estimated on M5          the platform's estimate (51 ohm/um) is nearly three times M5's
+Macro clock pins off the tree        the tree builder would put the macros on a tree of their own,
+                                     clocked well before the registers
+Fabric mux arc cut while building    otherwise every core register is balanced against the test-mode
+                                     path through two trees in a row
+Repair after the tree                port budgets count from the mean arrival at the port registers,
+                                     which only the built tree gives
+===================================  ==================================================================
+
+In test mode the fabric tree hangs on the net of group gate 0 itself, so that
+it starts where group 0's own tree starts.
 
 The core and fabric domains exchange data only through the crossings of
 ``nsu_cdc_handshake`` and ``nsu_sync``. Every crossing is bounded to one core
@@ -844,53 +871,51 @@ near their edge and clocked from one branch of the tree. ``scan_in`` and
 
 The outline is an L, with the northeast quarter cut out for the
 halo-exchange router. Its size is set by the cell and macro area at a starting
-utilization of 54%, counted as cells and macros over the core area, as shown
-below.
+utilization of 54%, counted as cells and macros over the core area. Each
+register counts at the area of the scan flop that replaces it, so the
+utilization is that of the scan netlist. The areas of the frozen netlist
+(section 16) and the outline they give are listed below.
 
-=============================  ==================  ==================
-Item                           Estimate um2        First synthesis um2
-=============================  ==================  ==================
-Standard cells                 6,800               19,602
-Four ``fakeram7_128x64``       1,445               1,445
-Two ``fakeram_256x64``         1,404               1,404
-One ``fakeram7_256x32``        351                 351
-Four ``fakeram_256x128``       5,618               5,618
-Total                          15,618              28,420
-Core at 54%                    28,922              52,630
-=============================  ==================  ==================
+=================================  ==================  ==================
+Item                               Plan estimate um2   Frozen netlist um2
+=================================  ==================  ==================
+Standard cells, scan flops         6,800               12,132
+Four ``fakeram7_128x64``           1,445               1,445
+Two ``fakeram_256x64``             1,404               1,404
+One ``fakeram7_256x32``            351                 351
+Four ``fakeram_256x128``           5,618               5,618
+Total                              15,618              20,950
+Core at 54%                        28,922              38,796
+=================================  ==================  ==================
 
 An L of width W and height H with a quarter notch has an area of 0.75 W H. At
-the required aspect of about 1.5:1, 1.125 H^2 = 28,922 gives H = 160 um and
-W = 240 um for the estimate. The notch is then 120 um by 80 um, and the core
-area of the L is 28,800 um2, which is 54.2% utilization. The area of the first
-synthesis at ``LANES`` = 2 gives H = 216 um and W = 324 um, with a notch of
-162 um by 108 um. The floorplan scripts compute the outline from the
-synthesized area in the same way, snapped to the row and site grid, and at RTL
-freeze the outline is fixed from the frozen netlist's area (section 16). The
-sizes elsewhere in this section are those of the 240 um by 160 um estimate.
-The die adds a margin of 1.08 um to the core on every side, the notch
-included. The die is drawn as a rectilinear polygon. Where a tool cannot handle
-one, a rectangular die with placement and routing blockages over the notch
-stands in, and the run record says so.
+the aspect of 1.5:1, 1.125 H^2 = 38,796 gives H = 185.7 um and W = 278.5 um.
+Snapped to the row and site grid, the core is 278.532 um by 185.220 um with a
+notch of 139.266 um by 92.610 um, and its L area is 38,692 um2 (54.1%). The die
+adds a margin of 1.08 um on every side, the notch included, so it is
+280.692 um by 187.380 um, with its notch corner at (141.426, 94.770) um and a
+bounding-box area of 52,596 um2. The die is drawn as a rectilinear polygon.
+Where a tool cannot handle one, a rectangular die with placement and routing
+blockages over the notch stands in, and the run record says so.
 
 12.2 Pins
 ---------
 
 The pins are placed by edge, as listed below. The edge lengths are those of the
-240 um by 160 um outline, and each group is spread over the part of its edge
-that faces the logic it serves.
+core of section 12.1, and each group is spread over the part of its edge that
+faces the logic it serves.
 
-===========================  =====================================  =====  ==========
-Group                        Edge                                   Pins   Edge um
-===========================  =====================================  =====  ==========
-Integrator ``upd_*``         west                                   74     160
-Departures ``dep_*``         notch, west-facing side (x = 120 um)   74     80
-Arrivals ``arr_*``           notch, south-facing side (y = 80 um)   74     120
-List port ``lst_*``          south                                  279    240
-AHB-Lite ``ahb_*``, ``irq``  north of the west arm                  87     120
-Scan, test, ``scan_phase``   north of the west arm                  39
-Clocks and resets            north, near the inner corner           4
-===========================  =====================================  =====  ==========
+===========================  =========================================  =====  ==========
+Group                        Edge                                       Pins   Edge um
+===========================  =========================================  =====  ==========
+Integrator ``upd_*``         west                                       74     185
+Departures ``dep_*``         notch, west-facing side (x = 141.4 um)     74     93
+Arrivals ``arr_*``           notch, south-facing side (y = 94.8 um)     74     139
+List port ``lst_*``          south                                      279    279
+AHB-Lite ``ahb_*``, ``irq``  north of the west arm                      87     139
+Scan, test, ``scan_phase``   north of the west arm                      39
+Clocks and resets            north, near the inner corner               4
+===========================  =========================================  =====  ==========
 
 The integrator pins lie on the west edge between the list banks and the
 position banks. The list port pins lie under the list banks, bits 127:0 under
@@ -1104,7 +1129,7 @@ Figure                          Estimate          State
 Cell count (section 7)          50,000            first synthesis, 84,333 at ``LANES`` = 2
 ``LANES``                       4                 first synthesis, set to 2
 Cell area                       6,800 um2         first synthesis, 19,602 um2, frozen netlist to follow
-Outline (section 12.1)          240 um x 160 um   frozen netlist's area at 54%, at RTL freeze
+Outline (section 12.1)          240 um x 160 um   278.5 um x 185.2 um core from the frozen netlist at 54%
 Clock insertion delay (11.2)    about 300 ps      first clock tree
 ``rebuild_cycles_per_center``   27 to 30          sustained rebuild run
 Static drop                     none yet          sign-off IR on both workloads

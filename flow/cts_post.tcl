@@ -45,6 +45,7 @@ proc nsu::net_driver_xy {net} {
   utl::error FLW 921 "clock net [$net getName] has no driver"
 }
 
+set nsu::sram_clock_buffer BUFx12_ASAP7_75t_L
 set block [ord::get_db_block]
 set leaves {}
 for {set group 0} {$group < 4} {incr group} {
@@ -69,22 +70,28 @@ foreach macro [nsu::macros *] {
   if {$best eq ""} {
     utl::error FLW 922 "no register leaf of the group trees for [$macro getName]"
   }
-  $clock connect $best
-  utl::info FLW 923 [format "%s/clk on %s, %.1f um from its buffer" [$macro getName] [$best getName] $best_distance]
+  # A buffer of its own beside the clock pin keeps the long wire from the
+  # leaf off the SRAM's clock edge.
+  set name "clkbuf_sram_[lindex [split [$macro getName] .] 0]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $nsu::sram_clock_buffer] $name]
+  set macro_box [$macro getBBox]
+  set buffer_width [[$buffer getMaster] getWidth]
+  if {abs([nsu::dbu $pin_x] - [$macro_box xMax]) < abs([nsu::dbu $pin_x] - [$macro_box xMin])} {
+    set buffer_x [expr {[$macro_box xMax] + [nsu::dbu 1.0]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - [nsu::dbu 1.0] - $buffer_width}]
+  }
+  $buffer setLocation $buffer_x [nsu::dbu $pin_y]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $clock connect $net
+  utl::info FLW 923 [format "%s/clk behind %s on %s, %.1f um from its buffer" \
+    [$macro getName] $name [$best getName] $best_distance]
 }
-
-# ------------------------------------------------------------------------------
-# Fabric test clock
-# ------------------------------------------------------------------------------
-# The mux input leaves the leaf of gclk[0] that the tree builder gave it for
-# the net of the group gate itself, so that in test mode the fabric tree
-# starts where the group's own tree does.
-set mux_input [[$block findInst u_test_clocks.u_fab_mux.u_mux] findITerm A1]
-set gate_net [[[$block findInst u_test_clocks.u_gate0.u_icg] findITerm GCLK] getNet]
-utl::info FLW 924 "fabric test mux input from [[$mux_input getNet] getName] to [$gate_net getName]"
-$mux_input disconnect
-$mux_input connect $gate_net
-unset_disable_timing -from A1 -to Y [get_cells u_test_clocks.u_fab_mux.u_mux]
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
@@ -93,6 +100,80 @@ unset_disable_timing -from A1 -to Y [get_cells u_test_clocks.u_fab_mux.u_mux]
 # only the built tree gives, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(NSU_FLOW_SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Fabric test clock
+# ------------------------------------------------------------------------------
+# In test mode the fabric registers take gclk[0] through the static mux, so
+# their latency is that of the mux input, the mux and the fabric tree. The mux
+# input moves to the net of group 0's tree whose arrival makes that sum the
+# median latency of the core registers, so that the core and fabric
+# registers of the test modes see each other at about zero skew.
+proc nsu::median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc nsu::arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc nsu::pin_of {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  utl::error FLW 925 "[get_full_name $cell] has no pin $name"
+}
+
+set mux [$block findInst u_test_clocks.u_fab_mux.u_mux]
+set mux_input [$mux findITerm A1]
+set fabric_net [[$mux findITerm Y] getNet]
+set core_arrivals {}
+set fabric_arrivals {}
+foreach {clock name} {clk core_arrivals fab_clk fabric_arrivals} {
+  foreach flop [all_registers -clock $clock -cells] {
+    if {[string match "SDFH*" [get_property $flop ref_name]]} {
+      lappend $name [nsu::arrival [nsu::pin_of $flop CLK]]
+    }
+  }
+}
+set mux_cell [get_cells u_test_clocks.u_fab_mux.u_mux]
+set mux_out [nsu::arrival [nsu::pin_of $mux_cell Y]]
+set mux_delay [expr {$mux_out - [nsu::arrival [nsu::pin_of $mux_cell B1]]}]
+set fabric_tree [expr {[nsu::median $fabric_arrivals] - $mux_out}]
+set target [expr {[nsu::median $core_arrivals] - $fabric_tree - $mux_delay}]
+
+set gate_net [[[$block findInst u_test_clocks.u_gate0.u_icg] findITerm GCLK] getNet]
+set best $gate_net
+set best_error [expr {abs([nsu::arrival [nsu::pin_of [get_cells u_test_clocks.u_gate0.u_icg] GCLK]] - $target)}]
+set pending [list $gate_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set error [expr {abs([nsu::arrival [nsu::pin_of [sta::find_instance [$inst getName]] Y]] - $target)}]
+    if {$error < $best_error} {
+      set best $out
+      set best_error $error
+    }
+    lappend pending $out
+  }
+}
+utl::info FLW 924 [format "fabric test mux input on %s: core median %.1f ps, fabric tree %.1f ps, mux %.1f ps, target %.1f ps, off by %.1f ps" \
+  [$best getName] [nsu::median $core_arrivals] $fabric_tree $mux_delay $target $best_error]
+$mux_input disconnect
+$mux_input connect $best
+unset_disable_timing -from A1 -to Y [get_cells u_test_clocks.u_fab_mux.u_mux]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -444,7 +444,9 @@ proc nsu::json_string {text} {
 }
 
 # Chains of one group hold equal shares of its flops. The fabric registers
-# stay together at the end of group 0, so that group 0 changes clock once.
+# stay together at the start of group 0, so that group 0 changes clock once
+# and no chain ends on a fabric register, whose scan_out would then show a
+# fabric-clocked value against the core clock.
 proc nsu::stitch_chains {shares} {
   variable lockups {}
   set gate_nets [nsu::group_gate_nets]
@@ -458,13 +460,13 @@ proc nsu::stitch_chains {shares} {
 
   for {set group 0} {$group < $nsu::scan_groups} {incr group} {
     set cells {}
-    foreach flop [nsu::serpentine [nsu::group_flops $group [lindex $gate_nets $group]]] {
-      lappend cells [list $flop core]
-    }
     if {$group == 0} {
       foreach flop [nsu::serpentine $fabric] {
         lappend cells [list $flop fabric]
       }
+    }
+    foreach flop [nsu::serpentine [nsu::group_flops $group [lindex $gate_nets $group]]] {
+      lappend cells [list $flop core]
     }
     set count [llength $cells]
     incr total $count

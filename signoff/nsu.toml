@@ -1,8 +1,13 @@
 # ==============================================================================
 # nsu.toml : sign-off configuration of the neighbor-search unit
 # ==============================================================================
-include = "signoff/nsu.limits.toml"
+include = ["signoff/nsu.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml"]
 design  = "design.json"
+
+# The sustained rebuild run gives the power for IR, and -D workload=shift
+# gives the shift workload to the same limit.
+[vars]
+workload = "rebuild"
 
 [files]
 synth = "build/nsu/results/asap7/nsu/base/1_2_yosys.v"
@@ -50,18 +55,100 @@ name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
 # ------------------------------------------------------------------------------
-# Power
+# Crossings
 # ------------------------------------------------------------------------------
-# Macro power when accessed every cycle, as the specification gives it.
-[power]
-mode     = "func"
-workload = "test=workload"
+# Configuration bundle, fabric to core: four-phase handshake with a commit
+# phase. The phase codes cross through two-stage synchronizers, and the
+# staging register loads the fabric registers only on the synchronized
+# request, while the fabric holds them or aborts the transfer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_cfg.src_phase"]
+to     = ["u_cdc_cfg.u_request_sync.stage1"]
+reason = "request phase of the configuration handshake, Gray coded"
 
-[power.macro_mw]
-fakeram_256x128 = 2.0
-fakeram_256x64  = 2.0
-fakeram7_128x64 = 1.2
-fakeram7_256x32 = 1.2
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_cfg.dst_phase"]
+to     = ["u_cdc_cfg.u_reply_sync.stage1"]
+reason = "reply phase of the configuration handshake, Gray coded"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_cfg.dst_empty"]
+to     = ["u_cdc_cfg.g_resend.u_empty_sync.stage1"]
+reason = "the core holds no configuration, so the fabric sends it again"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_cell_shift", "reg_lo_x", "reg_lo_y", "reg_lo_z", "reg_hi_x", "reg_hi_y", "reg_hi_z",
+          "reg_drift_limit", "reg_list_radius"]
+to     = ["u_cdc_cfg.staging"]
+reason = "loaded on the synchronized request only, and the commit phase drops a bundle that a write disturbed"
+
+# Status snapshot, core to fabric: the same handshake, with the data held in
+# a core register for the whole transfer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_status.src_phase"]
+to     = ["u_cdc_status.u_request_sync.stage1"]
+reason = "request phase of the status handshake, Gray coded"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_status.dst_phase"]
+to     = ["u_cdc_status.u_reply_sync.stage1"]
+reason = "reply phase of the status handshake, Gray coded"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_status.g_hold.hold"]
+to     = ["u_cdc_status.staging"]
+reason = "held from the request to the release, and loaded on the synchronized request only"
+
+# Resets: asynchronous assertion, release through two stages in func and
+# mbist. Capture bypasses the synchronizers, so that the tester drives reset
+# directly, and holds both pins steady around every capture edge.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync_core.stage1", "u_rst_sync_core.stage2"]
+modes  = ["func", "mbist"]
+reason = "core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_rst_sync_fab.stage1", "u_rst_sync_fab.stage2"]
+modes  = ["func", "mbist"]
+reason = "fabric reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "fab_rst_n"]
+modes  = ["capture"]
+reason = "capture bypasses the reset synchronizers, and the tester holds both reset pins steady around capture edges"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Scan flops, chains, lockup latches and scan port buffers are added by the
+# flow after synthesis, so equivalence compares functional mode only.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan is inserted after synthesis; functional mode holds scan_en low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave takes alike"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a chain of group 0 passes from fabric to core registers, open while the fabric clock is low"
 
 # ------------------------------------------------------------------------------
 # Ports outside the specification's budgets
