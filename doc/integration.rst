@@ -160,6 +160,28 @@ The sequence below loads, captures and unloads the chains.
 The groups shift on four different core edges so that no edge clocks more than
 27% of the scan flops.
 
+4.5 Chain definitions
+---------------------
+
+The chains are written by the scan stage of the flow to ``nsu_scan.json``,
+which is delivered with the netlist. Its fields are listed below.
+
+===========  ===================================================================
+Field        Contents
+===========  ===================================================================
+``groups``   each group's clock gate instance, its scan flop count and share
+``chains``   for each of the 16 chains its group, ``scan_in`` and ``scan_out``
+             bit, and its cells in shift order, the first taking ``scan_in``
+``nonscan``  the flops left out of the chains, each with its reason
+===========  ===================================================================
+
+Every scan flop is an ``SDFHx`` cell with an inverting output, so a bit is
+inverted at every flop it passes. A lockup latch (``DLLx1``, open while its
+clock is low) does not invert. Each chain of group 0 starts with a quarter of
+the fabric registers, followed by one lockup latch clocked by the fabric test
+clock and then by core registers, so that no chain ends on a fabric register.
+Instance names are those of the netlist.
+
 =================
 5. Hand-off views
 =================

@@ -443,10 +443,10 @@ proc nsu::json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
-# Chains of one group hold equal shares of its flops. The fabric registers
-# stay together at the start of group 0, so that group 0 changes clock once
-# and no chain ends on a fabric register, whose scan_out would then show a
-# fabric-clocked value against the core clock.
+# Chains of one group hold equal shares of its flops. In group 0 each chain
+# starts with a quarter of the fabric registers, then one lockup latch and a
+# quarter of the core registers, so that no chain ends on a fabric register,
+# whose scan_out would show a fabric-clocked value against the core clock.
 proc nsu::stitch_chains {shares} {
   variable lockups {}
   set gate_nets [nsu::group_gate_nets]
@@ -459,16 +459,17 @@ proc nsu::stitch_chains {shares} {
   }
 
   for {set group 0} {$group < $nsu::scan_groups} {incr group} {
-    set cells {}
+    set core {}
+    foreach flop [nsu::serpentine [nsu::group_flops $group [lindex $gate_nets $group]]] {
+      lappend core [list $flop core]
+    }
+    set fabric_cells {}
     if {$group == 0} {
       foreach flop [nsu::serpentine $fabric] {
-        lappend cells [list $flop fabric]
+        lappend fabric_cells [list $flop fabric]
       }
     }
-    foreach flop [nsu::serpentine [nsu::group_flops $group [lindex $gate_nets $group]]] {
-      lappend cells [list $flop core]
-    }
-    set count [llength $cells]
+    set count [expr {[llength $core] + [llength $fabric_cells]}]
     incr total $count
     set gate "u_test_clocks.u_gate$group.u_icg"
     lappend groups_json [format {{"group": %d, "gate": %s, "flops": %d, "share": %.4f}} \
@@ -476,9 +477,13 @@ proc nsu::stitch_chains {shares} {
 
     for {set part 0} {$part < $nsu::chains_per_group} {incr part} {
       set chain [expr {$group * $nsu::chains_per_group + $part}]
-      set first [expr {($count * $part) / $nsu::chains_per_group}]
-      set last [expr {($count * ($part + 1)) / $nsu::chains_per_group - 1}]
-      set piece [lrange $cells $first $last]
+      set piece {}
+      foreach cells [list $fabric_cells $core] {
+        set size [llength $cells]
+        set first [expr {($size * $part) / $nsu::chains_per_group}]
+        set last [expr {($size * ($part + 1)) / $nsu::chains_per_group - 1}]
+        lappend piece {*}[lrange $cells $first $last]
+      }
       if {[nsu::is_first_stage [lindex $piece end 0]]} {
         set piece [lreplace $piece end-1 end [lindex $piece end] [lindex $piece end-1]]
       }
