@@ -101,6 +101,11 @@ set_input_delay  {*}$core -min   0 $scan_in
 set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
 
+# Scan data only moves in shift, where the fabric registers run on clk, so
+# the scan ports are not timed to fab_clk.
+set_false_path -from $scan_in -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -to [get_ports {scan_out[*]}]
+
 # ------------------------------------------------------------------------------
 # AHB-Lite, north edge (fab_clk)
 # ------------------------------------------------------------------------------

@@ -146,34 +146,69 @@ set mux_delay [expr {$mux_out - [nsu::arrival [nsu::pin_of $mux_cell B1]]}]
 set fabric_tree [expr {[nsu::median $fabric_arrivals] - $mux_out}]
 set target [expr {[nsu::median $core_arrivals] - $fabric_tree - $mux_delay}]
 
-set gate_net [[[$block findInst u_test_clocks.u_gate0.u_icg] findITerm GCLK] getNet]
-set best $gate_net
-set best_error [expr {abs([nsu::arrival [nsu::pin_of [get_cells u_test_clocks.u_gate0.u_icg] GCLK]] - $target)}]
-set pending [list $gate_net]
-while {[llength $pending] > 0} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![string match "BUF*" [[$inst getMaster] getName]]} {
-      continue
+# The mux input takes a buffer of its own beside the mux, so that no net of
+# the tree carries the wire to the mux on its last stage, and the search
+# allows for that buffer's delay.
+set buffer_master [[ord::get_db] findMaster $nsu::sram_clock_buffer]
+set buffer_delay 25.0
+proc nsu::tree_net_at {gate_net target buffer_delay} {
+  set best ""
+  set best_error 1e9
+  set pending [list $gate_net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match "BUF*" [[$inst getMaster] getName]] ||
+          [$inst getName] eq "clkbuf_fabric_test"} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set arrival [nsu::arrival [nsu::pin_of [sta::find_instance [$inst getName]] Y]]
+      set error [expr {abs($arrival + $buffer_delay - $target)}]
+      if {$error < $best_error} {
+        set best $out
+        set best_error $error
+      }
+      lappend pending $out
     }
-    set out [[$inst findITerm Y] getNet]
-    if {$out eq "NULL"} {
-      continue
-    }
-    set error [expr {abs([nsu::arrival [nsu::pin_of [sta::find_instance [$inst getName]] Y]] - $target)}]
-    if {$error < $best_error} {
-      set best $out
-      set best_error $error
-    }
-    lappend pending $out
   }
+  if {$best eq ""} {
+    utl::error FLW 926 "no buffered net in the tree of group gate 0"
+  }
+  return [list $best $best_error]
 }
-utl::info FLW 924 [format "fabric test mux input on %s: core median %.1f ps, fabric tree %.1f ps, mux %.1f ps, target %.1f ps, off by %.1f ps" \
-  [$best getName] [nsu::median $core_arrivals] $fabric_tree $mux_delay $target $best_error]
+
+set gate_net [[[$block findInst u_test_clocks.u_gate0.u_icg] findITerm GCLK] getNet]
+lassign [nsu::tree_net_at $gate_net $target $buffer_delay] best best_error
+set buffer [odb::dbInst_create $block $buffer_master clkbuf_fabric_test]
+set mux_box [$mux getBBox]
+$buffer setLocation [expr {[$mux_box xMin] - [$buffer_master getWidth]}] [$mux_box yMin]
+$buffer setPlacementStatus PLACED
+set net [odb::dbNet_create $block clkbuf_fabric_test_net]
+$net setSigType CLOCK
 $mux_input disconnect
-$mux_input connect $best
+[$buffer findITerm A] connect $best
+[$buffer findITerm Y] connect $net
+$mux_input connect $net
+global_connect
 unset_disable_timing -from A1 -to Y [get_cells u_test_clocks.u_fab_mux.u_mux]
+estimate_parasitics -placement
+
+# The mux delay was read on its fabric input, so the choice is made once
+# more with the delay from the buffer's input to the mux output as measured.
+set buffer_cell [sta::find_instance clkbuf_fabric_test]
+set through [expr {[nsu::arrival [nsu::pin_of $mux_cell Y]] - [nsu::arrival [nsu::pin_of $buffer_cell A]]}]
+set target [expr {[nsu::median $core_arrivals] - $fabric_tree}]
+lassign [nsu::tree_net_at $gate_net $target $through] best best_error
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect $best
+estimate_parasitics -placement
+utl::info FLW 924 [format "fabric test mux input behind clkbuf_fabric_test on %s: core median %.1f ps, fabric tree %.1f ps, buffer and mux %.1f ps, off by %.1f ps" \
+  [$best getName] [nsu::median $core_arrivals] $fabric_tree $through $best_error]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
