@@ -409,10 +409,24 @@ package nsu_model_pkg;
       return 1;
     endfunction
 
+    // The walk reaches only neighbouring cells, so a pair that was two cells
+    // apart at every position it held is never tested.
+    function bit never_walked(int first, int second);
+      for (int axis = 0; axis < Axes; axis++) begin
+        int first_low   = axis_cell(span_lo[first][axis], axis);
+        int first_high  = axis_cell(span_hi[first][axis], axis);
+        int second_low  = axis_cell(span_lo[second][axis], axis);
+        int second_high = axis_cell(span_hi[second][axis], axis);
+        if (second_low - first_high >= 2 || first_low - second_high >= 2) return 1;
+      end
+      return 0;
+    endfunction
+
     function pair_class_e pair_class(int first, int second);
       real radius = $sqrt(real'(cfg.list_radius));
       real margin = larger(pos_error[first] + ref_error[second], pos_error[second] + ref_error[first]) + 2.0;
       real apart;
+      if (never_walked(first, second)) return MustNot;
       for (int axis = 0; axis < Axes; axis++) begin
         int unsigned gap = (position[first][axis] > position[second][axis]) ?
                            position[first][axis] - position[second][axis] :

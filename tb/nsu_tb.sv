@@ -186,7 +186,8 @@ module nsu_tb;
   logic [255:0] list_words[Particles];
   bit           list_seen[Particles];
   bit           lst_strict;
-  bit           lst_backpressure;
+  int           lst_stall_percent;
+  bit           lst_isolated[Particles];
   bit           rsp_held;
   logic [8:0]   rsp_held_id;
   logic [255:0] rsp_held_data;
@@ -250,7 +251,9 @@ module nsu_tb;
   // Core monitor
   // ---------------------------------------------------------------------------
   // An edge that coincides with the fall of a reset is not counted, since
-  // the design may have seen the pin either way.
+  // the design may have seen the pin either way. A pin that starts low gives
+  // no event at power-up, so the synchronizer asserts only on the first edge
+  // and one more edge is waited for.
   realtime core_fall_time;
   realtime fab_fall_time;
 
@@ -263,7 +266,7 @@ module nsu_tb;
     if (!rst_n) begin
       if (!core_in_reset) begin
         core_in_reset    = 1;
-        core_reset_edges = 0;
+        core_reset_edges = (cycle == 1) ? -1 : 0;
         on_core_reset();
       end
       if ($realtime != core_fall_time) core_reset_edges++;
@@ -368,7 +371,7 @@ module nsu_tb;
       request_t request;
       request.id     = int'(lst_req_id);
       request.issued = cycle;
-      request.strict = lst_strict && lst_outstanding.size() == 0 && lst_stable_run >= 8;
+      request.strict = lst_strict && lst_stall_percent == 0 && lst_outstanding.size() == 0 && lst_stable_run >= 8;
       lst_outstanding.push_back(request);
       void'(lst_queue.pop_front());
     end
@@ -389,6 +392,8 @@ module nsu_tb;
           fail($sformatf("list response for %0d, request was %0d", lst_rsp_id, request.id));
         message = model.format_error(request.id, lst_rsp_data);
         if (message != "") fail($sformatf("list %0d: %s", request.id, message));
+        if (lst_isolated[request.id] && lst_rsp_data != 0)
+          fail($sformatf("list %0d of a particle with no neighbour holds %0d entries", request.id, list_count(lst_rsp_data)));
         if (request.strict && lst_stable_run > latency + 8 && latency > 5)
           fail($sformatf("list read of %0d took %0d cycles with no contention", request.id, latency - 1));
         list_words[request.id] = lst_rsp_data;
@@ -443,7 +448,7 @@ module nsu_tb;
 
     lst_req_valid = lst_queue.size() > 0;
     lst_req_id    = (lst_queue.size() > 0) ? 9'(lst_queue[0]) : '0;
-    lst_rsp_ready = lst_backpressure ? ($urandom_range(3, 0) != 0) : 1'b1;
+    lst_rsp_ready = $urandom_range(99, 0) >= lst_stall_percent;
 
     dep_credit = 0;
     if (!router_in_reset && dep_credit_due.size() > 0 && dep_credit_due[0] <= cycle + 1) begin
@@ -468,6 +473,7 @@ module nsu_tb;
   bit          ahb_data_ours;
   bit          ahb_data_write;
   bit          ahb_data_error;
+  bit          ahb_data_early;
   logic [11:0] ahb_data_addr;
   bit          ahb_error_second;
   int          config_writes;
@@ -534,7 +540,7 @@ module nsu_tb;
     if (!fab_rst_n) begin
       if (!fab_in_reset) begin
         fab_in_reset    = 1;
-        fab_reset_edges = 0;
+        fab_reset_edges = (fab_cycle == 1) ? -1 : 0;
         reset_fab_regs();
       end
       if ($realtime != fab_fall_time) fab_reset_edges++;
@@ -557,6 +563,7 @@ module nsu_tb;
         ahb_data_write   <= ahb_hwrite;
         ahb_data_addr    <= ahb_haddr;
         ahb_data_error   <= ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0;
+        ahb_data_early   <= fab_cycle - fab_release <= 2;
         ahb_error_second <= 0;
       end else if (ahb_data_ours && ahb_data_error) begin
         ahb_error_second <= 1;
@@ -566,18 +573,21 @@ module nsu_tb;
     -> fab_tick;
   end
 
+  // An address phase on one of the first three edges after the release may
+  // meet the internal reset and is not taken, so its response is not judged.
   function automatic void check_ahb_cycle();
     bit          settled = (fab_cycle - fab_release) > 4;
     logic [31:0] expected;
     if (ahb_data_ours && ahb_data_error) begin
-      if (!ahb_error_second && (ahb_hreadyout || !ahb_hresp))
+      if (!ahb_data_early && !ahb_error_second && (ahb_hreadyout || !ahb_hresp))
         fail($sformatf("ERROR response to 0x%03h must open with HREADYOUT low and HRESP high", ahb_data_addr));
-      if (ahb_error_second && (!ahb_hreadyout || !ahb_hresp))
+      if (!ahb_data_early && ahb_error_second && (!ahb_hreadyout || !ahb_hresp))
         fail($sformatf("ERROR response to 0x%03h must close with HREADYOUT and HRESP high", ahb_data_addr));
     end else if (ahb_data_ours) begin
       if (settled && !ahb_hreadyout) fail($sformatf("wait state on a transfer to 0x%03h", ahb_data_addr));
       if (ahb_hreadyout && ahb_hresp) fail($sformatf("HRESP high on a legal transfer to 0x%03h", ahb_data_addr));
-      if (ahb_hreadyout && !ahb_data_write && known_read(ahb_data_addr, expected) && ahb_hrdata != expected)
+      if (ahb_hreadyout && !ahb_data_write && !ahb_data_early && known_read(ahb_data_addr, expected) &&
+          ahb_hrdata != expected)
         fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h", ahb_data_addr, ahb_hrdata, expected));
     end else if (settled) begin
       if (!ahb_hreadyout) fail("HREADYOUT low with no transfer");
@@ -1090,30 +1100,31 @@ module nsu_tb;
   real watchdog_ns = 500000.0;
 
   initial begin
-    model = new();
+    model             = new();
     reset_fab_regs();
-    rst_n            = 0;
-    fab_rst_n        = 0;
-    router_rst_n     = 0;
-    router_in_reset  = 1;
-    test_mode        = 0;
-    scan_en          = 0;
-    mbist_run        = 0;
-    scan_in          = '0;
-    upd_valid        = 0;
-    upd_data         = '0;
-    lst_req_valid    = 0;
-    lst_req_id       = '0;
-    lst_rsp_ready    = 1;
-    dep_credit       = 0;
-    arr_valid        = 0;
-    arr_data         = '0;
-    ahb_hwdata       = '0;
+    rst_n             = 0;
+    fab_rst_n         = 0;
+    router_rst_n      = 0;
+    router_in_reset   = 1;
+    test_mode         = 0;
+    scan_en           = 0;
+    mbist_run         = 0;
+    scan_in           = '0;
+    upd_valid         = 0;
+    upd_data          = '0;
+    lst_req_valid     = 0;
+    lst_req_id        = '0;
+    lst_rsp_ready     = 1;
+    dep_credit        = 0;
+    arr_valid         = 0;
+    arr_data          = '0;
+    ahb_hwdata        = '0;
     ahb_idle();
-    arr_enable       = 1;
-    dep_drain_min    = 0;
-    dep_drain_max    = 0;
-    lanes            = 4;
+    arr_enable        = 1;
+    dep_drain_min     = 0;
+    dep_drain_max     = 0;
+    lst_stall_percent = 0;
+    lanes             = 4;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -1131,6 +1142,7 @@ module nsu_tb;
       "crossing": run_crossing();
       "ahb":      run_ahb();
       "mbist":    run_mbist();
+      "shift_power": run_shift_power();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -95,7 +95,9 @@
   // Keeps the integrator port busy with count updates and returns the
   // cycles per accepted update.
   task automatic stream(int pool[$], bit moves, int count, output real interval);
-    longint opened = cycle;
+    longint opened;
+    @(core_tick);
+    opened = cycle;
     for (int index = 0; index < count; index++) begin
       flit_t        flit;
       update_kind_e expected = moves ? Moved : InCell;
@@ -110,6 +112,8 @@
     end
     wait_sent();
     interval = real'(upd_last_accept - opened) / real'(count);
+    note($sformatf("stream of %0d updates: taken from cycle %0d to %0d, %0d cycles without a take", count, opened + 1,
+                   upd_last_accept, upd_last_accept - opened - count));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -261,6 +265,33 @@
         send_at(12, (model.position[12] == k_near) ? k_far : k_near);
         settle($sformatf("walk moves %0d", offset));
         check_ids($sformatf("walk moves offset %0d direction %0d", offset, direction), ids);
+      end
+    end
+  endtask
+
+  // The same race below the centre. A sits at the low faces of its home cell
+  // (3,3,1), and J moves between cells (2,3,0) and (2,2,0), which lie one
+  // cell lower in x and z and come first in the walk order.
+  task automatic case_walk_moves_below();
+    int     ids[$] = '{15, 16};
+    coord_t j_high = at(48896, 49408, 16128);
+    coord_t j_low  = at(48896, 48896, 16128);
+    fresh_core("walk moves below");
+    place(15, at(49408, 49408, 16640));
+    place(16, j_high);
+    for (int index = 0; index < 40; index++) begin
+      set_home(100 + index, $urandom_range(15, 0), $urandom_range(15, 0), $urandom_range(7, 4));
+      send_at(100 + index, home[100 + index]);
+    end
+    settle("walk moves below setup");
+    for (int offset = 0; offset < 40; offset++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        toggle_dirty('{15});
+        wait_sent();
+        cycles(offset);
+        send_at(16, (model.position[16] == j_high) ? j_low : j_high);
+        settle($sformatf("walk moves below %0d", offset));
+        check_ids($sformatf("walk moves below offset %0d direction %0d", offset, direction), ids);
       end
     end
   endtask
@@ -475,6 +506,7 @@
     case_centre_moves();
     case_neighbour_leaves();
     case_walk_moves();
+    case_walk_moves_below();
     checkpoint("hazards end");
   endtask
 
@@ -523,6 +555,21 @@
     if (status[0]) fail("overflow 29: IRQ_STATUS bit 0 not cleared by a write of one");
     if (irq) fail("overflow 29: irq high after the clear");
     reg_write(RegIrqEnable, 0);
+
+    // Rebuilds among full lists. Particle 0 keeps 27 entries and meets 28,
+    // which is listed nowhere. Particles 1 and 28 then share one batch, and
+    // particle 2 steps 9000 LSB in x and loses some of its neighbours.
+    send_at(0, shifted(model.position[0], 0, 0, 1024));
+    settle("overflow full centre");
+    check_ids("overflow full centre", ids);
+    send_at(1, shifted(model.position[1], 0, 0, 1024));
+    send_at(28, shifted(model.position[28], 0, 0, 1024));
+    settle("overflow full pair");
+    check_ids("overflow full pair", ids);
+    send_at(2, shifted(model.position[2], 9000, 0, 0));
+    settle("overflow neighbours lost");
+    check_ids("overflow neighbours lost", ids);
+    check_counters("overflow neighbours lost", value);
 
     depart(28);
     settle("overflow departure");
@@ -588,17 +635,181 @@
     checkpoint("bounds emptied");
   endtask
 
+  // Domain bounds with mixed bit patterns, probed one LSB on each side of
+  // both bounds. A pattern and its complement together give every bit of
+  // LO and HI both values.
+  task automatic case_bounds_exact();
+    int unsigned lows[2]  = '{20'h0A5A5, 20'h05A5A};
+    int unsigned highs[2] = '{20'hF5A5A, 20'hFA5A5};
+    logic [11:0] lo_regs[3] = '{RegLoX, RegLoY, RegLoZ};
+    logic [11:0] hi_regs[3] = '{RegHiX, RegHiY, RegHiZ};
+    for (int axis = 0; axis < 3; axis++) begin
+      write_config(lo_regs[axis], 0);
+      write_config(hi_regs[axis], 20'hFFFFF);
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        int unsigned probes[4] = '{lows[pattern] - 1, lows[pattern], highs[pattern] - 1, highs[pattern]};
+        write_config(lo_regs[axis], lows[pattern]);
+        write_config(hi_regs[axis], highs[pattern]);
+        foreach (probes[index]) begin
+          coord_t position = at(57600, 57600, 41216);
+          position[axis] = probes[index];
+          send_at(230 + index, position);
+        end
+        checkpoint($sformatf("bounds axis %0d pattern %0d", axis, pattern));
+        for (int id = 230; id < 234; id++) if (model.present[id]) depart(id);
+        settle("bounds probes departed");
+        write_config(lo_regs[axis], 0);
+        write_config(hi_regs[axis], 20'hFFFFF);
+      end
+    end
+  endtask
+
+  // The pair test at its threshold. J is settled at a bin centre before I
+  // arrives off the bin grid, so I's rebuild decides the pair and its
+  // squared distance is exact. The radius is set to it and to one less.
+  task automatic case_radius_exact();
+    coord_t   centre = at(57600, 57600, 41216);
+    int       steps[2][3] = '{'{6001, 3003, 1234}, '{2345, 6790, 4321}};
+    for (int round = 0; round < 2; round++) begin
+      for (int below = 0; below < 2; below++) begin
+        coord_t          position = shifted(centre, steps[round][0], steps[round][1], steps[round][2]);
+        longint unsigned distance = squared_distance(position, centre);
+        bit              listed;
+        write_config(RegListRadius, 32'(distance - below));
+        place(220, centre);
+        settle("radius threshold");
+        place(221, position);
+        settle("radius threshold");
+        read_lists('{220, 221});
+        listed = list_count(list_words[221]) == 1 && list_entry(list_words[221], 0) == 220;
+        if (listed == below || list_count(list_words[220]) != (below ? 0 : 1))
+          fail($sformatf("pair at squared distance %0d with LIST_RADIUS %0d: lists hold %0d and %0d entries",
+                         distance, distance - below, list_count(list_words[220]), list_count(list_words[221])));
+        depart(220);
+        depart(221);
+        settle("radius threshold cleared");
+      end
+    end
+    write_config(RegListRadius, StdListRadius);
+  endtask
+
+  // The drift test at its threshold. A step whose squared drift equals the
+  // limit leaves the particle clean, and one LSB of limit less marks it dirty.
+  task automatic case_drift_exact();
+    coord_t    centre = at(57600, 57600, 41216);
+    int        steps[2][3] = '{'{713, 311, 129}, '{2047, 1025, 3}};
+    counters_t value;
+    counters_t moved;
+    place(222, centre);
+    for (int round = 0; round < 2; round++) begin
+      for (int below = 0; below < 2; below++) begin
+        coord_t          position = shifted(centre, steps[round][0], steps[round][1], steps[round][2]);
+        longint unsigned drift    = squared_distance(position, centre);
+        write_config(RegDriftLimit, 32'(drift - below));
+        checkpoint("drift threshold");
+        value = counters_last;
+        send_at(222, position);
+        checkpoint("drift threshold step");
+        moved = counters_last;
+        if (moved.centers - value.centers != below)
+          fail($sformatf("step of squared drift %0d with DRIFT_LIMIT %0d rebuilt %0d centres", drift, drift - below,
+                         moved.centers - value.centers));
+        send_at(222, centre);
+        settle("drift threshold back");
+      end
+    end
+    depart(222);
+    write_config(RegDriftLimit, CleanDrift);
+    settle("drift threshold cleared");
+  endtask
+
+  // A rebuilt centre loses one of its two neighbours. L is listed before R,
+  // so the step towards R removes an entry that is not the last one, and the
+  // step towards L removes the last.
+  task automatic case_lost_neighbour();
+    coord_t centre = at(57600, 57600, 41216);
+    int     ids[$] = '{240, 241, 242};
+    int     steps[2] = '{6000, -6000};
+    place(240, centre);
+    settle("lost neighbour setup");
+    place(241, shifted(centre, -7000, 0, 0));
+    settle("lost neighbour setup");
+    place(242, shifted(centre, 7000, 0, 0));
+    settle("lost neighbour setup");
+    check_ids("lost neighbour setup", ids);
+    foreach (steps[round]) begin
+      send_at(240, shifted(centre, steps[round], 0, 0));
+      settle("lost neighbour step");
+      check_ids($sformatf("lost neighbour step %0d", steps[round]), ids);
+      send_at(240, centre);
+      settle("lost neighbour back");
+      check_ids($sformatf("lost neighbour step %0d back", steps[round]), ids);
+    end
+    foreach (ids[index]) depart(ids[index]);
+    settle("lost neighbour cleared");
+  endtask
+
+  // Responses wait in the list port while the patcher rewrites lists of the
+  // same bank pair. Sixty particles fill a block of 4 x 4 x 4 lattice points,
+  // and the far particles have no neighbour at any time, so every response
+  // for them must be an empty list, current or not.
+  task automatic case_stalled_reads();
+    int     pool[$];
+    int     far_ids[$];
+    longint start;
+    longint responses;
+    standard_config(0);
+    for (int id = 0; id < 60; id++) begin
+      set_home(id, id % 4, (id / 4) % 4, id / 16);
+      send_at(id, home[id]);
+      pool.push_back(id);
+    end
+    for (int index = 0; index < 16; index++) begin
+      int id = 100 + index;
+      set_home(id, 12 + 2 * (index % 2), 4 * ((index / 2) % 4), 4 * (index / 8));
+      send_at(id, home[id]);
+      far_ids.push_back(id);
+      lst_isolated[id] = 1;
+    end
+    checkpoint("stalled reads start");
+
+    lst_stall_percent = 75;
+    start     = cycle;
+    responses = lst_responses;
+    while (cycle - start < 4000) begin
+      int id = draw_id(pool);
+      send_at(id, shifted(home[id], jitter(150) | 1, jitter(150), jitter(150)));
+      if (lst_queue.size() < 8) lst_queue.push_back(far_ids[$urandom_range(far_ids.size() - 1, 0)]);
+      cycles(2);
+    end
+    settle("stalled reads end");
+    lst_stall_percent = 0;
+    note($sformatf("stalled reads: %0d responses in %0d cycles", lst_responses - responses, cycle - start));
+    checkpoint("stalled reads end");
+
+    foreach (far_ids[index]) lst_isolated[far_ids[index]] = 0;
+    foreach (model.present[id]) if (model.present[id]) depart(id);
+    settle("stalled reads cleared");
+  endtask
+
   task automatic run_lists();
     power_up();
     case_overflow();
     case_saturation();
     case_cell_size();
     case_radius_change();
-    lst_backpressure = 1;
+    case_bounds_exact();
+    case_radius_exact();
+    case_drift_exact();
+    case_lost_neighbour();
+    case_stalled_reads();
     standard_config(CleanDrift);
-    populate(64);
-    checkpoint("lists with response stalls");
-    lst_backpressure = 0;
+    populate(200);
+    lst_stall_percent = 50;
+    checkpoint("lists with response stalls", 0);
+    lst_stall_percent = 0;
   endtask
 
   // ===========================================================================
@@ -825,7 +1036,8 @@
   // A write of HI_X from 131072 to 120000 is cut by a reset offset core
   // cycles after its data phase. Probe B at x = 125184 is inside only under
   // the old bound, and the pair A-C is listed only under the programmed
-  // radius.
+  // radius. After a fabric reset alone the core may hold either bound, so B
+  // is sent only after a core reset.
   task automatic crossing_round(int kind, int offset);
     string       names[3] = '{"core", "fabric", "both"};
     string       label = $sformatf("crossing %s offset %0d", names[kind], offset);
@@ -1031,10 +1243,23 @@
   // ===========================================================================
   // MBIST and test clocks
   // ===========================================================================
+  // Releases both resets a quarter cycle after a core edge and counts the
+  // edges until upd_ready rises.
+  task automatic release_timed(output int delay);
+    @(core_tick);
+    #(core_period / 4.0);
+    rst_n        = 1;
+    fab_rst_n    = 1;
+    router_rst_n = 1;
+    for (delay = 0; delay < 2000 && !upd_ready; delay++) @(core_tick);
+  endtask
+
   task automatic run_mbist();
     logic [31:0] status;
     logic [31:0] fails;
     int          waited;
+    int          capture_delay;
+    int          func_delay;
 
     rst_n        = 0;
     fab_rst_n    = 0;
@@ -1068,17 +1293,25 @@
     cycles(13);
     scan_en    = 0;
     cycles(3);
-    test_mode      = 0;
     mbist_expected = 0;
-    cycles(2);
+    cycles(4);
     checks_off = 0;
 
+    // Capture releases the core one or two edges sooner than func, because
+    // the synchronizers are bypassed there.
+    release_timed(capture_delay);
+    if (!upd_ready) fail("upd_ready did not rise after a release in capture");
+    rst_n        = 0;
+    fab_rst_n    = 0;
+    router_rst_n = 0;
+    cycles(4);
+    test_mode = 0;
+    cycles(4);
+
     // Functional start from the MBIST patterns left in the macros
-    fork
-      #(4.0 * core_period) rst_n = 1;
-      #(5.0 * core_period) router_rst_n = 1;
-      #(4.0 * fab_period) fab_rst_n = 1;
-    join
+    release_timed(func_delay);
+    note($sformatf("upd_ready rose %0d cycles after the release in capture and %0d in func", capture_delay, func_delay));
+    if (capture_delay >= func_delay) fail("the reset synchronizers are not bypassed in capture");
     wait_core_ready();
     settle("after MBIST");
     check_lists("after MBIST");
@@ -1086,4 +1319,37 @@
     config_burst();
     populate(40);
     checkpoint("after MBIST");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // shift_power: the shift workload of power and IR sign-off. Both resets are
+  // held for two cycles, test_mode rises, the resets are released, and scan
+  // enable stays high for 2,000 core cycles of random scan data, so that each
+  // group shifts on its own core edge and about half of the flops toggle on
+  // each of their shift edges. The functional checks are off: this run gives
+  // activity only, and the scan chains are judged by the netlist scan
+  // simulation of the project's scripts.
+  // ---------------------------------------------------------------------------
+  task automatic run_shift_power();
+    checks_off   = 1;
+    rst_n        = 0;
+    fab_rst_n    = 0;
+    router_rst_n = 0;
+    cycles(2);
+    test_mode = 1;
+    cycles(2);
+    fork
+      rst_n = 1;
+      fab_rst_n = 1;
+      router_rst_n = 1;
+    join
+    cycles(2);
+    scan_en = 1;
+    repeat (2000) begin
+      scan_in = 16'($urandom);
+      cycles(1);
+    end
+    scan_en = 0;
+    cycles(4);
+    note("shift_power: 2000 shift cycles of random scan data");
   endtask
