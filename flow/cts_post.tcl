@@ -218,7 +218,17 @@ report_worst_slack -min
 # Repair at both corners
 # ------------------------------------------------------------------------------
 repair_timing_helper
-detailed_placement
+write_db $::env(RESULTS_DIR)/4_1_repaired.odb
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+utl::info FLW 927 "hold violators after repair: [sta::endpoint_violation_count min]"
+
+# The hold buffers crowd the channels beside the macros, and in run F3 one
+# resized cell found no site within the stock displacement, so the placer
+# tries again with a wider one.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 926 "detailed placement failed ($message), trying a wider displacement"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
