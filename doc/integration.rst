@@ -163,8 +163,10 @@ The groups shift on four different core edges so that no edge clocks more than
 4.5 Chain definitions
 ---------------------
 
-The chains are written by the scan stage of the flow to ``nsu_scan.json``,
-which is delivered with the netlist. Its fields are listed below.
+The chains are stitched after placement and ordered again once the clock tree
+is built, so that consecutive flops of a chain share a clock leaf wherever
+they can. The final order is delivered with the netlist as ``nsu_scan.json``.
+Its fields are listed below.
 
 ===========  ===================================================================
 Field        Contents

@@ -17,4 +17,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # Hold margin covers the few ps between the flow's parasitics and sign-off's
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 10

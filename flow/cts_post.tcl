@@ -215,6 +215,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------------------
+# Chain order by clock leaf
+# ------------------------------------------------------------------------------
+# In run F3 nearly every shift hop joined flops behind different clock gates,
+# up to 200 ps apart, and took 13,606 hold buffers whose legalization moved
+# flops 51 um from their leaf buffers. Hops on one leaf need almost none.
+source $::env(NSU_FLOW_DIR)/scan.tcl
+source $::env(NSU_FLOW_DIR)/scan_order.tcl
+nsu::reorder_chains
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
 repair_timing_helper

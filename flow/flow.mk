@@ -42,7 +42,8 @@ NSU_FLOOR_INPUTS = $(FLOW_ROOT)/constraints/nsu_flow.sdc \
   $(addprefix $(FLOW_ROOT)/flow/,config_floorplan.mk setup.tcl outline.tcl floorplan.tcl pins.tcl \
   macros.tcl pdn.tcl scan.tcl)
 NSU_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_place.mk place.tcl scan.tcl scan_stitch.tcl)
-NSU_CTS_INPUTS   = $(addprefix $(FLOW_ROOT)/flow/,config_cts.mk setup.tcl cts_pre.tcl cts_post.tcl)
+NSU_CTS_INPUTS   = $(addprefix $(FLOW_ROOT)/flow/,config_cts.mk setup.tcl cts_pre.tcl cts_post.tcl scan.tcl \
+  scan_order.tcl)
 NSU_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_route.mk)
 NSU_FINISH_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_finish.mk setup.tcl final_pre.tcl)
 
@@ -160,7 +161,7 @@ views: $(NSU_RESULTS)/6_final.gds
 	cp $(NSU_RESULTS)/6_final.gds $(NSU_VIEWS)/nsu.gds
 	cp $(NSU_RESULTS)/6_final.v $(NSU_VIEWS)/nsu.v
 	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu.spef
-	cp $(NSU_RESULTS)/nsu_scan.json $(NSU_VIEWS)/nsu_scan.json
+	cp $(NSU_RESULTS)/nsu_scan_cts.json $(NSU_VIEWS)/nsu_scan.json
 	cp $(FLOW_ROOT)/constraints/nsu_func.sdc $(FLOW_ROOT)/constraints/nsu_mbist.sdc \
 	  $(FLOW_ROOT)/constraints/nsu_shift.sdc $(FLOW_ROOT)/constraints/nsu_capture.sdc $(NSU_VIEWS)/
 	ls -l $(NSU_VIEWS)

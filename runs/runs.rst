@@ -22,6 +22,9 @@ Run    Commit    Stage              WNS (ps)  TNS      Hold     Overflow  DRC   
 S1     3ece00f   synthesis          n/a       n/a      n/a      n/a       n/a    93,425 (4)   20,755 um2
 S2     3ece00f   synthesis          n/a       n/a      n/a      n/a       n/a    84,333 (2)   19,602 um2
 P1     4e2d802   global placement   +110.0    0        +33.6    not run   not run  83,944 (2)  10,820 um2
+C1     eea4213   clock tree         -945      n/a      n/a      not run   not run  n/a          n/a
+C3     eea4213   clock tree         +12.7     n/a      -103.3   not run   not run  n/a          +4.6%
+F1     46614b8   global route       -304      n/a      -113.8   0         not run  n/a          +4.7%
 =====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
 
 The cell counts are the synthesized netlist's, buffers included, with the value

@@ -37,6 +37,20 @@ def function_only(text):
     return "".join(result)
 
 
+# Clock buffers and gates add delta cycles, so with zero-delay registers a flop
+# deep in the clock tree would sample the new output of a flop nearer the root.
+# Register and latch outputs therefore change 10 ps after the clock, which is
+# after every clock edge of the tree has arrived. Clock gate outputs keep no
+# delay.
+def register_delays(text):
+    result = []
+    for module in re.split(r"(?=^module )", text, flags=re.M):
+        if re.search(r"\baltos_(dff|latch)\b", module) and "GCLK" not in module:
+            module = re.sub(r"^(\s*)buf \((Q|QN), ", r"\1buf #(0.01) (\2, ", module, flags=re.M)
+        result.append(module)
+    return "".join(result)
+
+
 def main():
     if len(sys.argv) != 2:
         print("usage: cell_models.py OUT_DIR")
@@ -54,7 +68,7 @@ def main():
     # The kit ships RVT models only. The LVT and SLVT cells have the same
     # function, so the RVT text is renamed. The UDP tables carry include
     # guards and are compiled once.
-    kit = function_only("".join(open(path).read() for path in sources))
+    kit = register_delays(function_only("".join(open(path).read() for path in sources)))
     text = "".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", kit) for flavor in ("R", "L", "SL"))
     defined = set(re.findall(r"^module (\w+)", text, flags=re.M))
 

@@ -25,7 +25,8 @@ step() {
 }
 
 # ---- function: lock, design, bench, mutants, coverage
-step "signoff function" signoff run "$CONFIG" --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci-function
+step "signoff function" signoff run "$CONFIG" -j 8 --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+  --out build/signoff/ci-function
 
 # ---- flow through global placement
 step "flow to global placement" make place

@@ -4,7 +4,7 @@
 SIM_DIR      ?= build/sims
 SIM_RESULTS  ?= build/nsu/results/asap7/nsu/base
 NETLIST      ?= $(SIM_RESULTS)/6_final.v
-CHAINS       ?= $(SIM_RESULTS)/nsu_scan.json
+CHAINS       ?= $(SIM_RESULTS)/nsu_scan_cts.json
 SIM_CELLS     = $(SIM_DIR)/cells/asap7_cells.v
 SIM_MODELS   ?= $(wildcard models/*.v)
 FAULT_MODELS  = $(wildcard tests/models/*.v)
