@@ -496,6 +496,80 @@
     note($sformatf("full table: the front end stalled in %0d cycles of four bursts", stalls));
   endtask
 
+  // A departure from the cell below the home cell, sent around batch start
+  // behind six independent moves in layer z = 3, outside the neighbourhood,
+  // which keep the list manager busy. A sits at the low y and z faces of home
+  // cell (3,3,1), and P leaves cell (3,2,0) from the head of its list, ahead
+  // of B, which A lists.
+  task automatic case_departure_below();
+    int     ids[$] = '{170, 171, 172, 173, 174, 175, 176, 177, 178};
+    coord_t p_home = at(57600, 37632, 16128);
+    bit     mover_out[6];
+    fresh_core("departure below");
+    place(170, at(57600, 49920, 16640));
+    place(171, at(57600, 45824, 16128));
+    for (int mover = 0; mover < 6; mover++) begin
+      place(173 + mover, at(16128, CellEdge * mover + 8448, 57600));
+      mover_out[mover] = 0;
+    end
+    settle("departure below setup");
+    for (int offset = 0; offset < 32; offset++) begin
+      place(172, p_home);
+      settle($sformatf("departure below %0d", offset));
+      toggle_dirty('{170});
+      wait_sent();
+      cycles(offset);
+      for (int mover = 0; mover < 6; mover++) begin
+        mover_out[mover] = !mover_out[mover];
+        send_at(173 + mover, shifted(home[173 + mover], mover_out[mover] ? 512 : 0, 0, 0));
+      end
+      depart(172);
+      settle($sformatf("departure below %0d", offset));
+      check_ids($sformatf("departure below offset %0d", offset), ids);
+    end
+  endtask
+
+  // A batch takes every dirty particle of its home cell that has no
+  // operation in the table, up to four. A configuration load marks the four
+  // particles of cell (3,3,1) dirty together, so they form one batch, and
+  // each insertion into four far cells forms one more. The insertions follow
+  // a growing number of dropped updates, so that they reach the table at a
+  // different point of the batch in each round.
+  task automatic case_batch_beside_inserts();
+    int        ids[$] = '{160, 161, 162, 163};
+    coord_t    corner = at(53504, 53504, 20736);
+    coord_t    far_cells[4];
+    counters_t value;
+    counters_t last;
+    fresh_core("batch beside inserts");
+    far_cells[0] = at(123136, 123136, 57600);
+    far_cells[1] = at(8448, 123136, 57600);
+    far_cells[2] = at(123136, 8448, 57600);
+    far_cells[3] = at(8448, 8448, 57600);
+    place(160, corner);
+    place(161, shifted(corner, 4096, 0, 0));
+    place(162, shifted(corner, 0, 4096, 0));
+    place(163, shifted(corner, 0, 0, 4096));
+    settle("batch beside inserts setup");
+    check_counters("batch beside inserts setup", value);
+    for (int delay = 0; delay < 12; delay++) begin
+      string label = $sformatf("batch beside inserts delay %0d", delay);
+      write_config(RegListRadius, StdListRadius);
+      for (int index = 0; index < delay; index++) depart(500 + index);
+      for (int index = 0; index < 4; index++) place(164 + index, far_cells[index]);
+      settle(label);
+      check_ids(label, '{160, 161, 162, 163, 164, 165, 166, 167});
+      last = counters_last;
+      check_counters(label, value);
+      if (value.batches - last.batches != 5 || value.centers - last.centers != 8)
+        fail($sformatf("%s: %0d batches rebuilt %0d centres, expected 5 batches of 8 centres", label,
+                       value.batches - last.batches, value.centers - last.centers));
+      for (int index = 0; index < 4; index++) depart(164 + index);
+      settle(label);
+      check_counters(label, value);
+    end
+  endtask
+
   task automatic run_hazards();
     power_up();
     standard_config(CleanDrift);
@@ -507,6 +581,8 @@
     case_neighbour_leaves();
     case_walk_moves();
     case_walk_moves_below();
+    case_departure_below();
+    case_batch_beside_inserts();
     checkpoint("hazards end");
   endtask
 
@@ -751,6 +827,35 @@
     settle("lost neighbour cleared");
   endtask
 
+  // The third centre of a batch loses an entry inside its list and keeps
+  // five. C in cell (3,3,2) gains N0 to N5 one batch at a time, then X1 and
+  // X0 enter the same cell out of everyone's radius. X0, X1 and C are
+  // dirtied back to back, and C's step of -5000 in x leaves only N4, its
+  // fifth entry, beyond the radius.
+  task automatic case_third_centre();
+    coord_t    centre = at(57600, 57600, 41216);
+    int        ids[$] = '{244, 245, 246, 247, 248, 249, 250, 251, 252};
+    int signed steps[6][3] = '{'{0, 6000, 0}, '{0, -6000, 0}, '{0, 0, 6000}, '{0, 0, -6000}, '{6000, 0, 0},
+                               '{-2000, 0, 0}};
+    place(244, centre);
+    settle("third centre setup");
+    foreach (steps[index]) begin
+      place(245 + index, shifted(centre, steps[index][0], steps[index][1], steps[index][2]));
+      settle("third centre setup");
+    end
+    place(252, at(49408, 65280, 33024));
+    place(251, at(49408, 49408, 33024));
+    settle("third centre setup");
+    check_ids("third centre setup", ids);
+    send_at(251, shifted(home[251], 0, 0, 1024));
+    send_at(252, shifted(home[252], 0, 0, 1024));
+    send_at(244, shifted(centre, -5000, 0, 0));
+    settle("third centre step");
+    check_ids("third centre step", ids);
+    foreach (ids[index]) depart(ids[index]);
+    settle("third centre cleared");
+  endtask
+
   // Responses wait in the list port while the patcher rewrites lists of the
   // same bank pair. Sixty particles fill a block of 4 x 4 x 4 lattice points,
   // and the far particles have no neighbour at any time, so every response
@@ -804,6 +909,7 @@
     case_radius_exact();
     case_drift_exact();
     case_lost_neighbour();
+    case_third_centre();
     case_stalled_reads();
     standard_config(CleanDrift);
     populate(200);
