@@ -1,0 +1,9 @@
+# ==============================================================================
+# grt_pre.tcl : global route stage settings
+# ==============================================================================
+# Hold is repaired at the tree stage. At global route every hold buffer sends
+# its nets through the router again, which took about 6 s an endpoint in run
+# F4 (1,565 endpoints, most behind detoured clock leaves), so this stage
+# repairs setup only and the hold misses of routing are left to an ECO on the
+# routed database.
+set ::env(HOLD_SLACK_MARGIN) -1000
