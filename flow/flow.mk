@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 NSU_RUN = $(ORFS) run
 
-.PHONY: synth floorplan place cts route finish check check-floorplan check-final timing image placed-odb \
+.PHONY: synth floorplan place cts route finish check check-floorplan check-final timing image picture placed-odb \
   sources views FORCE
 
 # ------------------------------------------------------------------------------
@@ -139,6 +139,10 @@ image: $(NSU_PLACED)
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
 	  NSU_ODB=$(NSU_PLACED) NSU_DEF=$(NSU_REPORTS)/nsu_placed.def
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(NSU_REPORTS)/nsu_placed.def $(NSU_REPORTS)/nsu_placed.png
+
+# The routed layout picture is committed under runs/.
+picture: $(NSU_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/picture.py $< $(FLOW_ROOT)/runs/routed.png
 
 # ------------------------------------------------------------------------------
 # Sign-off inputs and hand-off views

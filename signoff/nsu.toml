@@ -205,6 +205,21 @@ output_ns = [0.0, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# Outside shift the scan inputs are not shifted in, and each scan output shows
+# the last register of its chain. Both keep half the core period, as the
+# list port does, so that a tester can sample a capture result at speed.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "mbist", "capture"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "mbist", "capture"]
+output_ns = [0.0, 0.625]
+load_ff   = 10
+
 # The interrupt leaves with the AHB read data.
 [[timing.port]]
 name      = "irq"
