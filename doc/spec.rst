@@ -1126,11 +1126,11 @@ each.
 ==============================  ================  ===========================================================
 Figure                          Estimate          State
 ==============================  ================  ===========================================================
-Cell count (section 7)          50,000            first synthesis, 84,333 at ``LANES`` = 2
+Cell count (section 7)          50,000            84,333 synthesized at ``LANES`` = 2, 90,274 after global route (run F4)
 ``LANES``                       4                 first synthesis, set to 2
-Cell area                       6,800 um2         first synthesis, 19,602 um2, frozen netlist to follow
-Outline (section 12.1)          240 um x 160 um   278.5 um x 185.2 um core from the frozen netlist at 54%
-Clock insertion delay (11.2)    about 300 ps      first clock tree
-``rebuild_cycles_per_center``   27 to 30          sustained rebuild run
+Cell area                       6,800 um2         12,132 um2 for the frozen netlist with scan flops (section 12.1)
+Outline (section 12.1)          240 um x 160 um   278.532 um x 185.220 um core from the frozen netlist at 54%
+Clock insertion delay (11.2)    about 300 ps      median 644 ps at SS (run F4), 552 to 761 ps (run C3)
+``rebuild_cycles_per_center``   27 to 30          30.03 (bench run hm)
 Static drop                     none yet          sign-off IR on both workloads
 ==============================  ================  ===========================================================

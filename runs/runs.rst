@@ -10,11 +10,14 @@ Run log
 1. Runs
 =======
 
-Each run below started from a clean checkout at the commit named. Global
-placement is the last stage reached so far, so routing overflow and DRC counts
-are not yet measured. Slack is at the slow corner (SS, 0.63 V, 100 C) with
-ideal clocks and placement parasitics, read by ``make timing``. Hold is not
-repaired at this stage, and the figure is the unrepaired worst hold slack.
+Each run below started from a clean build folder at the commit named, except
+where its record says that it reused the placement of the run before. Up to
+global placement, slack is at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks and placement parasitics, read by ``make timing``, and hold is the
+unrepaired worst hold slack. From the clock tree on, the figures are the
+flow's own at the stage named, with both corners loaded, and the last row
+gives sign-off's. Area is the standard-cell area, or its growth over the
+placed netlist where a percentage is given.
 
 =====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
 Run    Commit    Stage              WNS (ps)  TNS      Hold     Overflow  DRC    Cells        Cell area
@@ -25,6 +28,10 @@ P1     4e2d802   global placement   +110.0    0        +33.6    not run   not ru
 C1     eea4213   clock tree         -945      n/a      n/a      not run   not run  n/a          n/a
 C3     eea4213   clock tree         +12.7     n/a      -103.3   not run   not run  n/a          +4.6%
 F1     46614b8   global route       -304      n/a      -113.8   0         not run  n/a          +4.7%
+F3     b3236fb   clock tree         +10.4     n/a      -63.6    not run   not run  96,792       +4.6%
+F3     b3236fb   global route       -96.5     -102     -477.8   0         not run  97,765       +5.6%
+F4     598e1d9   clock tree         +10.1     n/a      +8.0     not run   not run  89,497       +2.2%
+F4     598e1d9   global route       +10.2     0        -145.9   0         not run  90,274       n/a
 =====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
 
 The cell counts are the synthesized netlist's, buffers included, with the value
