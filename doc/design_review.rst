@@ -141,15 +141,17 @@ The cover that is not yet in place is listed below.
 ============  ================================================================
 Rows          State
 ============  ================================================================
-Every row     the testbench runs named above pass at commit 4e2d802 except
-              ``incell``, and the model runs pass at commit 580dfe0 (see
+Every row     the testbench runs named above pass at commit 2851cd2 (bench
+              run hm), and the model runs pass at commit 580dfe0 (see
               *Oarfish-NSU Protocol Models*, section 6)
 R4            the ``moves`` run has no walks, so walker head reads are not
               loaded against moves
-R7            needs a routed database and the IR run
-R8, R11       need the scan netlist and the project's shift and stagger
-              scripts
-S5            needs the ``mbist`` SDC and a sign-off timing run
+R7            needs a routed database and the IR run, which run F4 did not
+              reach
+R8, R11       the scan shift and stagger scripts pass on the global-route
+              netlist of run F4, not yet on the final netlist
+S5            needs a sign-off timing run of the ``mbist`` mode on a routed
+              database
 ============  ================================================================
 
 =============================

@@ -71,7 +71,8 @@ scratch session on the same tree, routed without congestion iterations,
 showed 36 hold violators and a leaf wire of 40 ps to that flop, so the misses
 come from routing, most likely from clock leaves that the congestion
 iterations detoured. That cause was not confirmed. The global route stage
-now repairs setup only, and the hold misses of routing stand in section 6.
+now repairs setup only, and the hold misses of routing are left to an ECO on
+the routed database.
 
 .. code-block:: text
 
@@ -80,7 +81,33 @@ now repairs setup only, and the hold misses of routing stand in section 6.
        final |      11 |     201 |       35 |      0 |     5 |    +0.0% |   10.205 |    -1303.9 |        0.0 |      0 | u_core_list.u_patcher.close_lost_id\[0\]$_SDFF_PP0_/D
    [INFO RSZ-0046] Found 1565 endpoints with hold violations.
 
-5. Before and after
+5. F4: detailed routing
+=======================
+
+Detailed routing started at 05:19 on eight threads and was still running
+when the session had to end. Its first pass left 46,749 markers, most of them
+end-of-line keep-outs, shorts and spacing on M2 and M3, and took 41 minutes
+and 30 GB. The second pass was at 17,912 markers after 40 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 46749.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0      1   4320    198   1432     36    835     45    179     15    178      1      8
+   eolKeepOut           0      0  13521      0   2205      0   1795      0    165      0     36      0      4
+   [INFO DRT-0267] cpu time = 05:15:13, elapsed time = 00:40:40, memory = 29793.33 (MB), peak = 31922.40 (MB)
+       Completing 80% with 17912 violations.
+
+The picture of the global-route database (``runs/f4_global_route.png``)
+shows why. The standard cells sit in one dense region around the centre of
+the L, at the placement density of 0.65, while about a third of the free
+area along the south, west and notch edges holds almost none. The markers
+come from pin access in that region. The placed utilization is 56.6%, and
+the cells alone take about 45% of the area left free by the macros and
+their channels, so a placement density near 0.52 spreads them over the
+whole core. @F5@
+
+6. Before and after
 ===================
 
 The table below compares the clock tree and global route stages of the

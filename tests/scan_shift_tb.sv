@@ -52,6 +52,7 @@ module scan_shift_tb;
 
   // Every chain is loaded once and unloaded once, one bit per frame.
   localparam int Shifts = 2 * MaxFlops + 4;
+  localparam int CheckedFrames = 8;
 
   nsu dut (.*);
 
@@ -106,7 +107,8 @@ module scan_shift_tb;
   // ---- Shift
   int   seed;
   int   phase_expected;
-  int   frame_checked;
+  int   frames_checked;
+  int   last_checked;
   int   length;
   logic expected;
 
@@ -125,7 +127,8 @@ module scan_shift_tb;
     end
     errors        = 0;
     cell_errors   = 0;
-    frame_checked = 0;
+    frames_checked = 0;
+    last_checked   = -1;
 
     // One edge with scan_en low clears the phase counter. The reset pins stay
     // high, so that this capture edge leaves the flops unknown.
@@ -147,10 +150,14 @@ module scan_shift_tb;
         break;
       end
 
-      if (scan_phase == 0 && shifts[0] == MaxFlops && !frame_checked) begin
-        check_cells(MaxFlops);
-        frame_checked = 1;
-        $display("SCAN cells checked after %0d shifts: %0d errors", MaxFlops, cell_errors);
+      // Eight frames are checked, because two flops swapped in the chain file
+      // hold equal bits in one frame half of the time.
+      if (scan_phase == 0 && shifts[0] >= MaxFlops && shifts[0] < MaxFlops + CheckedFrames &&
+          shifts[0] != last_checked) begin
+        check_cells(shifts[0]);
+        frames_checked++;
+        last_checked = shifts[0];
+        $display("SCAN cells checked after %0d shifts: %0d errors", shifts[0], cell_errors);
       end
 
       for (int port = 0; port < 16; port++) begin
@@ -189,8 +196,9 @@ module scan_shift_tb;
         errors++;
       end
     end
-    if (!frame_checked) begin
-      $display("SCAN ERROR the cells were never checked");
+    if (frames_checked != CheckedFrames) begin
+      $display("SCAN ERROR the cells were checked in %0d frames, expected %0d", frames_checked,
+               CheckedFrames);
       errors++;
     end
     errors += cell_errors;

@@ -6,11 +6,11 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Placed layout](runs/placed.png)
+![Run F4 after global routing](runs/f4_global_route.png)
 
-The design is **not signed off**. This tree holds the trial netlist: specification, review table,
-protocol models, full RTL and testbench, per-mode constraints and the flow through global placement.
-Scan insertion, clock tree, routing, GDS and the complete `signoff run` are the next work.
+The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
+constraints and the flow from RTL to GDS with full scan, clock tree, routing and fill. Run F4 reached
+detailed routing; the routed GDS and the complete `signoff run` are still to come (section 3).
 
 ## 1. Targets and results
 
@@ -19,55 +19,74 @@ that gave each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| In-cell updates | at most 1.0 cycle per update | 1.0003, **missed** (pending) | bench `test=incell`, commit 4e2d802 |
-| Cell moves | at most 4.0 cycles per update | 3.38 | bench `test=moves`, commit 4e2d802 |
-| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench `test=workload`, commit 4e2d802 |
-| Cycles per centre, whole rebuild run | reported only | 28.7 | bench `test=workload`, commit 4e2d802 |
-| Synthesized cells | at most 100,000 (about 50,000 planned) | 83,944 at `LANES` = 2 | run P1 |
-| Starting utilization | 54% | 54.1% (outline 271.5 by 180.9 um) | run P1 |
-| Setup slack after placement, SS | within about 62 ps of zero | func +110.0, mbist +113.8, shift +188.3, capture +110.0 ps | run P1 (ideal clocks) |
-| Early constraint checks, four modes | pass | pass (sdc 43 of 43, constrained, exceptions, taps) | run P1 |
-| Setup and hold at SS and FF, every mode | no negative slack | not run (no clock tree or routing yet) | |
-| SLVT share | at most 32% of cells | 4.9% of the 79,707 placed cells (read in the flow; no project script yet) | run P1 |
-| Largest scan group | at most 27% of scan flops | not built (no scan insertion yet) | |
-| Static IR drop | at most 2.4% at workload power | not run | |
-
-The bench figures come from `signoff run signoff/nsu.toml --only lock,design,bench`. Runs P1 and S1
-are recorded in `runs/`.
+| In-cell updates | at most 1.0 cycle per update | 1.0 | bench run hm, commit 2851cd2 |
+| Cell moves | at most 4.0 cycles per update | 3.452 | bench run hm |
+| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench run hm |
+| Cycles per centre, whole rebuild run | reported only | 30.03 | bench run hm |
+| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | bench run hm |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (the two left are equivalent) | bench run hm |
+| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2; 90,274 after global route | runs S2, F4 |
+| Starting utilization | 54% | 54.1% on the frozen outline; 56.6% placed after global route | run F4 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F4, `make check-final` and stagger simulation on the global-route netlist |
+| SLVT share | at most 32% of cells | 4.88% of 90,274 | run F4, global-route netlist |
+| Setup at SS, flow's own parasitics | no negative slack | +10.2 ps after repair at global route | run F4 |
+| Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; 1,565 after global route, worst -145.9 ps, **missed** | run F4 |
+| Global route overflow | none | 0 (29.3% of resources) | run F4 |
+| Detailed route, GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: detailed routing of F4 was at its second iteration (17,912 markers) when the session ended | run F4 |
+| Static IR drop | at most 2.4% at workload power, and in shift | **not run** (needs the routed GDS) | |
 
 ## 2. Use
 
 The project needs these tools on the path: `signoff` (the sign-off command, which is the project's
 only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`),
-Verilator 5, KLayout, and Debian's `rumur` for the protocol models.
+Verilator 5, Icarus Verilog, KLayout with `$PYTHON_EXE`, and Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan target check |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make` | every stage of the flow to GDS (`make synth floorplan place cts route finish` one at a time) |
+| `make signoff` | the flow to GDS, the supply sources and hand-off views, the complete `signoff run` on the rebuild workload, power and IR on the shift workload, and the project's own scripts |
+| `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST with an injected fault, four-state reset, SLVT share |
+| `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
-| `make place` | synthesis, floorplan, power grid and global placement (ORFS, results in `build/nsu`) |
-| `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make model` | the Murphi protocol models (outside CI) |
 
-`build/` is made afresh by every command. It may be a link to a cache folder.
+`build/` is made afresh by every command, and may be a link to a cache folder. A stage starts again
+when the content of its inputs changes, not their dates.
 
 ## 3. Status
 
-The figures above come from commit 4e2d802. `runs/runs.rst` holds the run table and `runs/` the
-records of the runs that decided something. `signoff/pending` lists every open item with its figure.
+RTL freeze is declared at commit e5326dd. After it, an RTL change needs a reason from a report, a review
+finding or a failing test. The outline follows from the frozen netlist's cell area (12,132 um2 with
+scan flops) and macro area (8,818 um2) at the specification's 54%: a core of 278.532 by 185.220 um with
+the northeast notch of 139.266 by 92.610 um cut out, a die of 280.692 by 187.380 um with its notch
+corner at (141.426, 94.770) um, and a bounding-box area of 52,596 um2.
 
-Closed in this tree: the specification and interface datasheet, the design review table with the
-plan's twelve findings and six second-review cases, two Murphi models of the cell-list protocol
-(`make model`), the full RTL at `LANES` = 2, a ten-run testbench with a reference model (nine runs
-pass), four mode constraints, and the flow through global placement on the L-shaped outline with the
-M1 to M9 grid.
+Closed in this tree: the specification and interface datasheet, the design review table, two Murphi
+models of the cell-list protocol, the frozen RTL at `LANES` = 2, the ten-run testbench, which passes in
+full with coverage and mutants in CI, four mode constraints and the flow constraints, and the flow from
+RTL through full scan (16 chains in four groups, 4 lockup latches, chains ordered by clock leaf after
+the tree), the clock tree with the SRAM clocks and the fabric test mux balanced, global routing, and the
+detailed routing, fill and GDS stages. The project's own scripts (scan shift through every chain,
+stagger, MBIST with an injected macro fault, four-state reset and SLVT share) pass on the global-route
+netlist of run F4, and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`).
 
-Open: the in-cell stream misses its goal by one stall in about 3,000 updates; mutants and coverage
-are not yet in CI; scan insertion, the clock tree, routing, GDS, the complete `signoff run`, the
-project's shift, stagger, MBIST and four-state simulation scripts and the SLVT script are not built.
-The RTL is not frozen.
+Open:
+
+- Detailed routing of F4 ran for three hours without finishing (46,749 markers after the first pass,
+  17,912 in the second), so there is no routed GDS, and the complete `signoff run`, the shift-workload
+  IR run, the hand-off views, the supply sources from the final grid and the project's scripts on the
+  final netlist have not run. `signoff/pending` is empty because no sign-off check that has run fails.
+- Hold after global routing: 1,565 endpoints below the 10 ps margin, worst -145.9 ps on
+  `pos_wdata[55]`, left to an ECO on the routed database. A scratch session routed without congestion
+  iterations showed 36, so detoured clock leaves are the likely cause. That was not confirmed.
+- Two mutants survive (the router's start delay and the initialization term of `chase_allowed`). Both
+  were argued equivalent from the RTL, not proved by a tool.
+- Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
+  against the plan's 19,700.
 
 ## 4. Documents
 
-The specification, interface, integration notes, design review table and protocol-model results are in
-`doc/` as reStructuredText.
+The specification, interface datasheet, integration notes, design review table and protocol-model
+results are in `doc/` as reStructuredText. `runs/runs.rst` holds the run table, and `runs/` the record
+of each run that decided something.
