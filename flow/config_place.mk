@@ -4,7 +4,11 @@
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.65
+# The cells take about 45% of the area that the macros and their channels
+# leave free. At 0.65 they gathered in one region around the centre of the L,
+# and detailed routing of run F4 met 46,749 markers there after its first pass.
+# At 0.52 they cover the whole core, for 24 ps of setup at placement.
+export PLACE_DENSITY         = 0.52
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER     = M2
