@@ -15,8 +15,8 @@ F3 ran commit b3236fb (after d3cdd89's constraint fixes) through synthesis,
 placement and the clock tree, and was stopped in the repair after global
 routing. F4 reused F3's placement (the placement inputs were unchanged) and
 ran the clock tree stage again with the chains ordered by clock leaf
-(commit ee7bf30), then global routing with setup repair only (598e1d9),
-detailed routing and finishing.
+(commit ee7bf30), then global routing with setup repair only (598e1d9) and
+detailed routing, which was stopped after its second pass.
 
 2. F3: hold repair across clock gate branches
 =============================================
@@ -87,7 +87,9 @@ the routed database.
 Detailed routing started at 05:19 on eight threads and was still running
 when the session had to end. Its first pass left 46,749 markers, most of them
 end-of-line keep-outs, shorts and spacing on M2 and M3, and took 41 minutes
-and 30 GB. The second pass was at 17,912 markers after 40 minutes.
+and 30 GB. The second pass ended at 10,218 markers after another 57 minutes.
+The run was then stopped, because the passes left would not end with time
+for finishing and sign-off in the session.
 
 .. code-block:: text
 
@@ -96,7 +98,8 @@ and 30 GB. The second pass was at 17,912 markers after 40 minutes.
    Short                0      1   4320    198   1432     36    835     45    179     15    178      1      8
    eolKeepOut           0      0  13521      0   2205      0   1795      0    165      0     36      0      4
    [INFO DRT-0267] cpu time = 05:15:13, elapsed time = 00:40:40, memory = 29793.33 (MB), peak = 31922.40 (MB)
-       Completing 80% with 17912 violations.
+   [INFO DRT-0199]   Number of violations = 10218.
+   [INFO DRT-0267] cpu time = 07:27:24, elapsed time = 00:57:14, memory = 31798.62 (MB), peak = 34921.26 (MB)
 
 The picture of the global-route database (``runs/f4_global_route.png``)
 shows why. The standard cells sit in one dense region around the centre of
@@ -105,7 +108,10 @@ area along the south, west and notch edges holds almost none. The markers
 come from pin access in that region. The placed utilization is 56.6%, and
 the cells alone take about 45% of the area left free by the macros and
 their channels, so a placement density near 0.52 spreads them over the
-whole core. @F5@
+whole core. A placement probe (F5) at 0.52 from F4's floorplan did so, as
+the picture of its placed database showed, and the func mode's setup slack at
+placement (ideal clocks, ``flow/timing.tcl``) went from +67.1 to +43.2 ps.
+Commit 3760a45 sets 0.52. F5 was not taken further.
 
 6. Before and after
 ===================

@@ -19,20 +19,29 @@ flow's own at the stage named, with both corners loaded, and the last row
 gives sign-off's. Area is the standard-cell area, or its growth over the
 placed netlist where a percentage is given.
 
-=====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
-Run    Commit    Stage              WNS (ps)  TNS      Hold     Overflow  DRC    Cells        Cell area
-=====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
-S1     3ece00f   synthesis          n/a       n/a      n/a      n/a       n/a    93,425 (4)   20,755 um2
-S2     3ece00f   synthesis          n/a       n/a      n/a      n/a       n/a    84,333 (2)   19,602 um2
-P1     4e2d802   global placement   +110.0    0        +33.6    not run   not run  83,944 (2)  10,820 um2
-C1     eea4213   clock tree         -945      n/a      n/a      not run   not run  n/a          n/a
-C3     eea4213   clock tree         +12.7     n/a      -103.3   not run   not run  n/a          +4.6%
-F1     46614b8   global route       -304      n/a      -113.8   0         not run  n/a          +4.7%
-F3     b3236fb   clock tree         +10.4     n/a      -63.6    not run   not run  96,792       +4.6%
-F3     b3236fb   global route       -96.5     -102     -477.8   0         not run  97,765       +5.6%
-F4     598e1d9   clock tree         +10.1     n/a      +8.0     not run   not run  89,497       +2.2%
-F4     598e1d9   global route       +10.2     0        -145.9   0         not run  90,274       n/a
-=====  ========  =================  ========  =======  =======  ========  =====  ===========  ===========
+===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
+Run  Commit   Stage             WNS (ps)  TNS   Hold      Overflow  DRC      Cells       Cell area
+===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
+S1   3ece00f  synthesis         n/a       n/a   n/a       n/a       n/a      93,425 (4)  20,755 um2
+S2   3ece00f  synthesis         n/a       n/a   n/a       n/a       n/a      84,333 (2)  19,602 um2
+P1   4e2d802  global placement  +110.0    0     +33.6     not run   not run  83,944 (2)  10,820 um2
+C1   eea4213  clock tree        -945      n/a   n/a       not run   not run  n/a         n/a
+C3   eea4213  clock tree        +12.7     n/a   -103.3    not run   not run  n/a         +4.6%
+F1   46614b8  global route      -304      n/a   -113.8    0         not run  n/a         +4.7%
+F3   b3236fb  clock tree        -66.2     n/a   -63.1     not run   not run  96,792      +4.6%
+F3   b3236fb  global route      -96.5     -102  -477.8    0         not run  97,765      n/a
+F4   598e1d9  clock tree        -133.8    n/a   +8.0      not run   not run  89,497      +2.2%
+F4   598e1d9  global route      +10.2     0     -145.9    0         not run  90,274      n/a
+F4   598e1d9  detailed route    not read  n/a   not read  n/a       10,218   n/a         n/a
+F5   3760a45  placement         +43.2     0     +8.9      not run   not run  n/a         n/a
+===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
+
+The clock tree rows give the worst slack at the end of the stage, after the
+last legalization; repair itself ended at +10.4 ps (F3) and +10.1 ps (F4) of
+setup, and the setup misses after legalization were repaired at global route.
+F4's detailed route row gives the router's markers after its second pass,
+when the run was stopped. F5 is a placement probe of F4's floorplan at a
+placement density of 0.52, and its row gives the func mode at placement.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -24,7 +24,7 @@ that gave each figure.
 | Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench run hm |
 | Cycles per centre, whole rebuild run | reported only | 30.03 | bench run hm |
 | Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | bench run hm |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (the two left are equivalent) | bench run hm |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (the two left argued equivalent from the RTL) | bench run hm |
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2; 90,274 after global route | runs S2, F4 |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.6% placed after global route | run F4 |
 | Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F4, `make check-final` and stagger simulation on the global-route netlist |
@@ -32,7 +32,7 @@ that gave each figure.
 | Setup at SS, flow's own parasitics | no negative slack | +10.2 ps after repair at global route | run F4 |
 | Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; 1,565 after global route, worst -145.9 ps, **missed** | run F4 |
 | Global route overflow | none | 0 (29.3% of resources) | run F4 |
-| Detailed route, GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: detailed routing of F4 was at its second iteration (17,912 markers) when the session ended | run F4 |
+| Detailed route, GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: detailed routing of F4 was stopped at 10,218 markers after its second pass | run F4 |
 | Static IR drop | at most 2.4% at workload power, and in shift | **not run** (needs the routed GDS) | |
 
 ## 2. Use
@@ -73,10 +73,13 @@ netlist of run F4, and each was seen to fail once on a bad input (`runs/f4_proje
 
 Open:
 
-- Detailed routing of F4 ran for three hours without finishing (46,749 markers after the first pass,
-  17,912 in the second), so there is no routed GDS, and the complete `signoff run`, the shift-workload
-  IR run, the hand-off views, the supply sources from the final grid and the project's scripts on the
-  final netlist have not run. `signoff/pending` is empty because no sign-off check that has run fails.
+- Detailed routing of F4 was stopped after two passes and 98 minutes (46,749 markers after the
+  first, 10,218 after the second), so there is no routed GDS yet, and the complete `signoff run`, the
+  shift-workload IR run, the hand-off views, the supply sources from the final grid and the project's
+  scripts on the final netlist have not run. The cells had gathered around the centre of the L at a
+  placement density of 0.65. The density is now 0.52, which spread a placement probe (F5) over the
+  whole core for 24 ps of setup at placement. The next run starts from placement.
+  `signoff/pending` is empty, because no sign-off check that has run fails.
 - Hold after global routing: 1,565 endpoints below the 10 ps margin, worst -145.9 ps on
   `pos_wdata[55]`, left to an ECO on the routed database. A scratch session routed without congestion
   iterations showed 36, so detoured clock leaves are the likely cause. That was not confirmed.
