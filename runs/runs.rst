@@ -34,6 +34,7 @@ F4   598e1d9  clock tree        -133.8    n/a   +8.0      not run   not run  89,
 F4   598e1d9  global route      +10.2     0     -145.9    0         not run  90,274      n/a
 F4   598e1d9  detailed route    not read  n/a   not read  n/a       10,218   n/a         n/a
 F5   3760a45  placement         +43.2     0     +8.9      not run   not run  n/a         n/a
+F6   3760a45  clock tree        +10.2     n/a   -44.0     not run   not run  90,531      +2.4%
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -41,7 +42,11 @@ last legalization; repair itself ended at +10.4 ps (F3) and +10.1 ps (F4) of
 setup, and the setup misses after legalization were repaired at global route.
 F4's detailed route row gives the router's markers after its second pass,
 when the run was stopped. F5 is a placement probe of F4's floorplan at a
-placement density of 0.52, and its row gives the func mode at placement.
+placement density of 0.52, and its row gives the func mode at placement. F6
+is the flow at that density through the clock tree stage, started at the end
+of the session: 12,582 of 14,400 shift hops on one leaf, 1,100 hold buffers,
+and 18 hold violators left below the 10 ps margin (worst -44.0 ps on the scan
+input of ``drift_force[2]``), with the largest legalization move 32.3 um.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
