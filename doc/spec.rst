@@ -944,7 +944,7 @@ Q0, Q2      MY, R0       under the west arm, 10.26 um above the south edge, faci
 Q1, Q3      MY, R0       east of Q2, facing a second 11 um channel for bits 255:128
 P0 to P3    MY, R0       northwest corner, flush with the west and north edges, two
                          columns of two facing a 14 um channel that holds the front end
-L0, L1      MY, R0       facing a 20 um channel centred on the inner corner's x, tops
+L0, L1      MY, R0       facing a 36 um channel centred on the inner corner's x, tops
                          flush with the notch edge, L1 under the notch
 H           MY           on top of L0 in the west arm, facing the same channel
 ==========  ===========  ==================================================================
@@ -1020,8 +1020,8 @@ Macro                 Count  mW each       Total mW     Shift mW
 Total                 11                   18.0         1.8
 ====================  =====  ============  ===========  ==========
 
-L0 and L1 run in every cycle of a walk and face one 20 um channel, which puts
-4 mW in about 53 um by 42 um. With the head bank beside them, this is the first
+L0 and L1 run in every cycle of a walk and face one 36 um channel, which puts
+4 mW in about 69 um by 42 um. With the head bank beside them, this is the first
 place to check in the IR map.
 
 ========

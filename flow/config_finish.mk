@@ -9,3 +9,14 @@
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export PWR_NETS_VOLTAGES    =
 export GND_NETS_VOLTAGES    =
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+# Hold misses that routing leaves are mended before the final report
+# (eco.tcl), with the tree stage's hold margin in ps. The finish stage erases
+# the variables of the other stages, so these have names of their own.
+export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
+export NSU_ECO_HOLD_MARGIN    = 10
+export NSU_ECO_ANTENNA_ROUNDS = 5
+export NSU_FILL_CELLS         = $(FILL_CELLS)

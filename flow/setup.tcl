@@ -11,7 +11,9 @@ namespace eval nsu {
   variable list_lift   10.260
   variable list_channel 11.000
   variable pos_channel  14.000
-  variable link_channel 20.000
+  # The link channel was 20 um until run F7, whose global route overflowed in
+  # it and detoured the clock nets around it (hold -484.7 ps, 1,868 endpoints).
+  variable link_channel 36.000
 }
 
 # ------------------------------------------------------------------------------
