@@ -35,6 +35,10 @@ F4   598e1d9  global route      +10.2     0     -145.9    0         not run  90,
 F4   598e1d9  detailed route    not read  n/a   not read  n/a       10,218   n/a         n/a
 F5   3760a45  placement         +43.2     0     +8.9      not run   not run  n/a         n/a
 F6   3760a45  clock tree        +10.2     n/a   -44.0     not run   not run  90,531      +2.4%
+F7   8436e5c  global route      -82.3     n/a   -484.7    0         not run  n/a         n/a
+F7   8436e5c  detailed route    not read  n/a   not read  n/a       7,717    n/a         n/a
+F8   92a2e85  clock tree        +12.0     n/a   +7.5      not run   not run  n/a         n/a
+F8   92a2e85  global route      +8.4      0     -144.3    0         not run  n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -47,6 +51,17 @@ is the flow at that density through the clock tree stage, started at the end
 of the session: 12,582 of 14,400 shift hops on one leaf, 1,100 hold buffers,
 and 18 hold violators left below the 10 ps margin (worst -44.0 ps on the scan
 input of ``drift_force[2]``), with the largest legalization move 32.3 um.
+
+F7 is F6 taken on through routing. Its global route detoured the clock nets
+through the 20 um channel between the link banks, and 1,868 endpoints missed
+hold, the worst by 484.7 ps (``f7_link_channel.rst``); its detailed route was
+stopped in the third pass, at 7,717 markers after the second. F8 starts from
+the floorplan with a 36 um link channel. Its tree stage inserted 5,900 hold
+buffers and left no violator below the 10 ps margin; its global route ended
+with 1,448 hold misses (worst -144.3 ps), left to the ECO stage on the routed
+database. The F7 and F8 global route rows are read in a scratch session with
+global-route parasitics and both corners loaded, after the stage's setup
+repair.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
