@@ -16,7 +16,10 @@ export GND_NETS_VOLTAGES    =
 # Hold misses that routing leaves are mended before the final report
 # (eco.tcl), with the tree stage's hold margin in ps. The finish stage erases
 # the variables of the other stages, so these have names of their own.
+# The repair is off: in run F8 it stopped with RSZ-0074 on the routed
+# database (eco.tcl), so the stage only extracts and reports.
 export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
+export NSU_ECO_REPAIR         = 0
 export NSU_ECO_HOLD_MARGIN    = 10
 export NSU_ECO_ANTENNA_ROUNDS = 5
 export NSU_FILL_CELLS         = $(FILL_CELLS)

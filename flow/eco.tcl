@@ -75,7 +75,12 @@ set hold_violators [nsu::eco_report routed]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
 
-if {$hold_violators == 0 && [sta::worst_slack -max] >= 0} {
+# In run F8 the repair stopped with RSZ-0074 (no tree from the global routes
+# of a net that the detailed router had routed), so the repair is switched off
+# (NSU_ECO_REPAIR = 0) until it is mended, and the stage only reports.
+if {!$::env(NSU_ECO_REPAIR)} {
+  utl::warn FLW 946 "ECO repair switched off: $hold_violators hold violators stand"
+} elseif {$hold_violators == 0 && [sta::worst_slack -max] >= 0} {
   utl::info FLW 942 "ECO: no violator after routing, the routed database stands"
 } else {
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {

@@ -39,6 +39,7 @@ F7   8436e5c  global route      -82.3     n/a   -484.7    0         not run  n/a
 F7   8436e5c  detailed route    not read  n/a   not read  n/a       7,717    n/a         n/a
 F8   92a2e85  clock tree        +12.0     n/a   +7.5      not run   not run  n/a         n/a
 F8   92a2e85  global route      +8.4      0     -144.3    0         not run  n/a         n/a
+F8   92a2e85  detailed route    -44.8     -1634 -136.8    n/a       0        n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -59,7 +60,12 @@ stopped in the third pass, at 7,717 markers after the second. F8 starts from
 the floorplan with a 36 um link channel. Its tree stage inserted 5,900 hold
 buffers and left no violator below the 10 ps margin; its global route ended
 with 1,448 hold misses (worst -144.3 ps), left to the ECO stage on the routed
-database. The F7 and F8 global route rows are read in a scratch session with
+database. F8's detailed route took 3 h 0 min at 8 threads (40,838 markers
+after the first pass, 7,399 after the second, 0 at the end, 0 antenna
+violations, 854,171 um of wire, 35.9 GB peak). Its row gives the ECO stage's
+figures from OpenRCX extraction with both corners loaded: 130 setup and 1,069
+hold misses. The ECO's repair stopped with RSZ-0074 and is switched off, so
+the routed database went to the final report unchanged. The F7 and F8 global route rows are read in a scratch session with
 global-route parasitics and both corners loaded, after the stage's setup
 repair.
 

@@ -6,11 +6,13 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F4 after global routing](runs/f4_global_route.png)
+![Run F8 after placement](runs/f8_placed.png)
 
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
-constraints and the flow from RTL to GDS with full scan, clock tree, routing and fill. Run F4 reached
-detailed routing; the routed GDS and the complete `signoff run` are still to come (section 3).
+constraints and the flow from RTL to GDS with full scan, clock tree, routing and fill. Run F8 routed
+the block with no detailed-route marker and no antenna violation, but with 1,069 hold misses (worst
+-136.8 ps) and 130 setup misses (worst -44.8 ps) by the flow's own extraction, and the complete
+`signoff run` has not run on it (section 3).
 
 ## 1. Targets and results
 
@@ -29,10 +31,11 @@ that gave each figure.
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.6% placed after global route | run F4 |
 | Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F4, `make check-final` and stagger simulation on the global-route netlist |
 | SLVT share | at most 32% of cells | 4.88% of 90,274 | run F4, global-route netlist |
-| Setup at SS, flow's own parasitics | no negative slack | +10.2 ps after repair at global route | run F4 |
-| Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; 1,565 after global route, worst -145.9 ps, **missed** | run F4 |
-| Global route overflow | none | 0 (29.3% of resources) | run F4 |
-| Detailed route, GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: detailed routing of F4 was stopped at 10,218 markers after its second pass | run F4 |
+| Setup at SS, flow's own parasitics | no negative slack | +8.4 ps after repair at global route; **-44.8 ps** on 130 endpoints after detailed routing (OpenRCX extraction) | run F8 |
+| Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; **-144.3 ps** on 1,448 endpoints after global route; **-136.8 ps** on 1,069 after detailed routing | run F8 |
+| Global route overflow | none | 0 (31.0% of resources) | run F8 |
+| Detailed route | no marker, no antenna violation | 0 markers after 3 h 0 min at 8 threads, 0 antenna violations | run F8 |
+| GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: the complete run has not run on F8's layout | run F8 |
 | Static IR drop | at most 2.4% at workload power, and in shift | **not run** (needs the routed GDS) | |
 
 ## 2. Use
@@ -73,16 +76,20 @@ netlist of run F4, and each was seen to fail once on a bad input (`runs/f4_proje
 
 Open:
 
-- Detailed routing of F4 was stopped after two passes and 98 minutes (46,749 markers after the
-  first, 10,218 after the second), so there is no routed GDS yet, and the complete `signoff run`, the
-  shift-workload IR run, the hand-off views, the supply sources from the final grid and the project's
-  scripts on the final netlist have not run. The cells had gathered around the centre of the L at a
-  placement density of 0.65. The density is now 0.52, which spread a placement probe (F5) over the
-  whole core for 24 ps of setup at placement. The next run starts from placement.
-  `signoff/pending` is empty, because no sign-off check that has run fails.
-- Hold after global routing: 1,565 endpoints below the 10 ps margin, worst -145.9 ps on
-  `pos_wdata[55]`, left to an ECO on the routed database. A scratch session routed without congestion
-  iterations showed 36, so detoured clock leaves are the likely cause. That was not confirmed.
+- Run F8 (36 um link channel, density 0.52) is routed: 0 detailed-route markers after 3 h 0 min at
+  8 threads, 0 antenna violations. The complete `signoff run`, the shift-workload IR run, the
+  hand-off views, the supply sources from the final grid and the project's scripts on the final
+  netlist have not run on it: the session ended first. `signoff/pending` is empty, because no
+  sign-off check that has run fails; the misses below are the flow's own figures.
+- Hold and setup after routing (OpenRCX extraction in the ECO stage of F8, both corners): 1,069 hold
+  misses, worst -136.8 ps (`u_core_link.u_walk_control.store[111]` scan input), and 130 setup
+  misses, worst -44.8 ps. The clock nets around the inner corner of the L are detoured by the global
+  router (`runs/f7_link_channel.rst`); a 36 um link channel cut the worst hold after global route
+  from -484.7 to -144.3 ps but did not remove it.
+- The ECO stage (`flow/eco.tcl`) mended every hold miss of F8's global-route database in 191 s in a
+  scratch test (HB delay cells freed, worst hold +9.2 ps, setup +6.9 ps), but on the routed database
+  its setup repair stopped with RSZ-0074 (no tree from the global routes of a routed net). Its repair
+  is switched off (`NSU_ECO_REPAIR = 0`) until that is mended, and the stage only reports.
 - Two mutants survive (the router's start delay and the initialization term of `chase_allowed`). Both
   were argued equivalent from the RTL, not proved by a tool.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
