@@ -8,6 +8,8 @@ asynchronous 500 MHz fabric clock and staggered-shift scan.
 
 ![Run F8 after placement](runs/f8_placed.png)
 
+The routed GDS of run F8 (`make picture`) is in `runs/routed.png`.
+
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing and fill. Run F8 routed
 the block with no detailed-route marker and no antenna violation, but with 1,069 hold misses (worst
