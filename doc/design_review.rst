@@ -146,12 +146,14 @@ Every row     the testbench runs named above pass at commit 2851cd2 (bench
               *Oarfish-NSU Protocol Models*, section 6)
 R4            the ``moves`` run has no walks, so walker head reads are not
               loaded against moves
-R7            needs a routed database and the IR run, which run F4 did not
-              reach
+R7            needs the IR run, which has not run on run F8's routed
+              database
 R8, R11       the scan shift and stagger scripts pass on the global-route
               netlist of run F4, not yet on the final netlist
-S5            needs a sign-off timing run of the ``mbist`` mode on a routed
-              database
+S5            the partial sign-off run f8-layout timed ``mbist`` on the routed
+              database of run F8: setup -44.8 ps and hold misses at every
+              corner, so the row is not closed; the synchronizer outputs'
+              paths were not examined apart
 ============  ================================================================
 
 =============================

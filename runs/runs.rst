@@ -65,7 +65,10 @@ after the first pass, 7,399 after the second, 0 at the end, 0 antenna
 violations, 854,171 um of wire, 35.9 GB peak). Its row gives the ECO stage's
 figures from OpenRCX extraction with both corners loaded: 130 setup and 1,069
 hold misses. The ECO's repair stopped with RSZ-0074 and is switched off, so
-the routed database went to the final report unchanged. The F7 and F8 global route rows are read in a scratch session with
+the routed database went to the final report unchanged. A partial sign-off
+run on F8's GDS (``f8_signoff_layout.rst``) failed slack (hold -136.8 ps at
+FF, setup -228 ps at SS) and electrical (clock-pin slew), and passed
+placement, grid, macros, parasitics and corners; the complete run has not run. The F7 and F8 global route rows are read in a scratch session with
 global-route parasitics and both corners loaded, after the stage's setup
 repair.
 
