@@ -60,3 +60,7 @@ records were written:
            note: the worst paths are in build/signoff/f8-layout/timing/MODE/CORNER/setup.rpt and hold.rpt
    PASS  corners      17 of 17 items passed, 502 s
            note: one set of RC rules serves the slow and the fast corner
+   PASS  routing      6 of 6 items passed, 953 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The clocks check was still running when this record was written, and its result is not known.

@@ -68,7 +68,7 @@ hold misses. The ECO's repair stopped with RSZ-0074 and is switched off, so
 the routed database went to the final report unchanged. A partial sign-off
 run on F8's GDS (``f8_signoff_layout.rst``) failed slack (hold -136.8 ps at
 FF, setup -228 ps at SS) and electrical (clock-pin slew), and passed
-placement, grid, macros, parasitics and corners; the complete run has not run. The F7 and F8 global route rows are read in a scratch session with
+placement, grid, macros, parasitics, corners and routing; the complete run has not run. The F7 and F8 global route rows are read in a scratch session with
 global-route parasitics and both corners loaded, after the stage's setup
 repair.
 

@@ -37,7 +37,7 @@ that gave each figure.
 | Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; **-144.3 ps** on 1,448 endpoints after global route; **-136.8 ps** on 1,069 after detailed routing | run F8 |
 | Global route overflow | none | 0 (31.0% of resources) | run F8 |
 | Detailed route | no marker, no antenna violation | 0 markers after 3 h 0 min at 8 threads, 0 antenna violations | run F8 |
-| GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: the complete run has not run on F8's GDS. A partial run on it (`--only` layout and timing checks, run f8-layout): placement, grid, macros, parasitics and corners pass; **slack fails** (hold -136.8 ps at FF on 1,027 func endpoints, setup -228 ps at SS in func, shift-mode reset paths -549 ps); **electrical fails** (clock-pin slew 0.482 ns against 0.32 on 349 pins); antenna N/A (the kit has no antenna rules). Both failures stand in `signoff/pending` | run F8, sign-off run f8-layout |
+| GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: the complete run has not run on F8's GDS. A partial run on it (`--only` layout and timing checks, run f8-layout): placement, grid, macros, parasitics, corners and routing pass; **slack fails** (hold -136.8 ps at FF on 1,027 func endpoints, setup -228 ps at SS in func, shift-mode reset paths -549 ps); **electrical fails** (clock-pin slew 0.482 ns against 0.32 on 349 pins); antenna N/A (the kit has no antenna rules). Both failures stand in `signoff/pending` | run F8, sign-off run f8-layout |
 | Static IR drop | at most 2.4% at workload power, and in shift | **not run** (needs the routed GDS) | |
 
 ## 2. Use
@@ -82,9 +82,9 @@ Open:
   8 threads, 0 antenna violations. The complete `signoff run`, the shift-workload IR run, the
   hand-off views, the supply sources from the final grid and the project's scripts on the final
   netlist have not run on it: the session ended first. A partial sign-off run on the routed GDS
-  (f8-layout) passed placement, grid, macros, parasitics and corners, and failed slack and
-  electrical, which stand in `signoff/pending` with their figures. Routing, clocks, drc, lvs, power,
-  IR, equivalence and the function checks on the final netlist have not run on it.
+  (f8-layout) passed placement, grid, macros, parasitics, corners and routing (6 of 6), and failed slack
+  and electrical, which stand in `signoff/pending` with their figures. Clocks had not finished when the
+  session's records were written; drc, lvs, power, IR, equivalence and the function checks on the final netlist have not run on it.
 - Hold and setup after routing (OpenRCX extraction in the ECO stage of F8, both corners): 1,069 hold
   misses, worst -136.8 ps (`u_core_link.u_walk_control.store[111]` scan input), and 130 setup
   misses, worst -44.8 ps. The clock nets around the inner corner of the L are detoured by the global
