@@ -97,6 +97,15 @@ set_input_delay  {*}$core -min   0 $scan_in
 set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
 
+# Scan data only moves in shift mode, where the fabric registers run on
+# fab_test_clk from clk. Here scan_en is held low by case analysis and no SI
+# input is selected, so the scan ports are not timed to fab_clk, as in the
+# flow's constraints. Timed as a crossing, scan_in[0] to the first fabric
+# register of chain 0 took the core clock's mean arrival into the bound and
+# missed by 0.23 ns at SS in run F8's partial sign-off run.
+set_false_path -from $scan_in -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -to [get_ports {scan_out[*]}]
+
 # ------------------------------------------------------------------------------
 # AHB-Lite, north edge (fab_clk)
 # ------------------------------------------------------------------------------
