@@ -110,12 +110,11 @@ set_output_delay {*}$fabric -min    0 $ahb_out
 # Resets
 # ------------------------------------------------------------------------------
 # With the synchronizers bypassed, rst_n and fab_rst_n drive the synchronous
-# resets directly, as pattern inputs of the test controller on clk. They are
-# timed as ordinary inputs on clk, one core period from the mean clock
-# arrival. They are not bounded by set_max_delay -ignore_clock_latency as in
-# functional mode: that bound drops the capturing clock's latency but keeps
-# the mean arrival in the input delay, which left 0.56 ns of the period for
-# the reset tree and missed by 0.55 ns at SS in run F8's partial sign-off run.
-# A pattern input does not launch at speed, so the pins have no hold check.
-set_input_delay {*}$core 0 [get_ports {rst_n fab_rst_n}]
+# resets directly, as pattern inputs of the test controller, which changes
+# them only between patterns. They are bounded as asynchronous inputs, as in
+# functional mode: one core period from the pin, with no hold check. Run F8's
+# partial sign-off run had them also carry an input delay at the core clock's
+# mean arrival, which the bound does not drop with the clock latency, so the
+# reset tree had 0.56 ns instead of 1.25 ns and missed by 0.55 ns at SS.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

@@ -89,22 +89,18 @@ set test_out [get_ports {mbist_done mbist_fail scan_phase[*]}]
 set_output_delay {*}$core -max 625 $test_out
 set_output_delay {*}$core -min   0 $test_out
 
-# Scan data moves only in shift mode. Here the scan pins are held to half the
-# core period, like the test status.
+# Scan data moves only in shift mode. Here the scan outputs are held to half
+# the core period, like the test status. The scan inputs are static, and the
+# first register of chains 0 to 3 is a fabric register, so scan_in crosses to
+# fab_clk under the one-period bound below, which keeps the core clock's mean
+# arrival in the input delay. Half the period left 0.6 ns for the input buffer
+# and the hold buffers behind it and missed by 0.23 ns at SS in run F8's
+# partial sign-off run; a fifth of the period leaves 1.0 ns.
 set scan_in [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -max 625 $scan_in
+set_input_delay  {*}$core -max 250 $scan_in
 set_input_delay  {*}$core -min   0 $scan_in
 set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]
-
-# Scan data only moves in shift mode, where the fabric registers run on
-# fab_test_clk from clk. Here scan_en is held low by case analysis and no SI
-# input is selected, so the scan ports are not timed to fab_clk, as in the
-# flow's constraints. Timed as a crossing, scan_in[0] to the first fabric
-# register of chain 0 took the core clock's mean arrival into the bound and
-# missed by 0.23 ns at SS in run F8's partial sign-off run.
-set_false_path -from $scan_in -to [get_clocks fab_clk]
-set_false_path -from [get_clocks fab_clk] -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite, north edge (fab_clk)

@@ -210,8 +210,19 @@ load_ff   = 10
 # list port does, so that a tester can sample a capture result at speed.
 [[timing.port]]
 name      = "scan_in*"
-modes     = ["func", "mbist", "capture"]
+modes     = ["mbist", "capture"]
 input_ns  = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# In func the scan inputs are static, and the first register of chains 0 to 3
+# is a fabric register, so scan_in crosses to fab_clk under the one-period
+# bound of every crossing, which keeps the core clock's mean arrival. Half the
+# core period then left 0.6 ns for the scan_in buffer and the hold buffers
+# behind it (run F8: -0.23 ns at SS). A fifth of the period leaves 1.0 ns.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
