@@ -80,7 +80,9 @@ proc areas {} {
     set area [expr {[nsu::um [$master getWidth]] * [nsu::um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} &&
+              ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]} {
+      # Taps, filler and decap cells of the final database are no logic.
       set cells [expr {$cells + $area}]
     }
   }
@@ -309,9 +311,17 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-        incr high
+    # dbWire has no shape list in Tcl, so the wire is decoded: each path,
+    # junction or short names the layer of the segments that follow.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_signal} {
+          incr high
+          break
+        }
       }
     }
   }
