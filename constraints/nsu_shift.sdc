@@ -148,5 +148,9 @@ set_output_delay {*}$fabric -min    0 $ahb_out
 # partial sign-off run had them also carry an input delay at the core clock's
 # mean arrival, which the bound does not drop with the clock latency, so the
 # reset tree had 0.56 ns instead of 1.25 ns and missed by 0.55 ns at SS.
+# The input delay names clk at its source, with no latency, so that the
+# registers that only a reset feeds in this mode (the CDC empty flags) have a
+# clocked startpoint, and the bound counts from the pin.
+set_input_delay -clock clk 0 [get_ports {rst_n fab_rst_n}]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

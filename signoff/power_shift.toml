@@ -5,7 +5,7 @@
 # the macros take a tenth of their access power, as the specification gives.
 [power]
 mode     = "shift"
-workload = "test=shift_power"
+workload = "+test=shift_power"
 
 [power.macro_mw]
 fakeram_256x128 = 0.2
