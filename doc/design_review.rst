@@ -146,14 +146,14 @@ Every row     the testbench runs named above pass at commit 2851cd2 (bench
               *Oarfish-NSU Protocol Models*, section 6)
 R4            the ``moves`` run has no walks, so walker head reads are not
               loaded against moves
-R7            needs the IR run, which has not run on run F8's routed
-              database
-R8, R11       the scan shift and stagger scripts pass on the global-route
-              netlist of run F4, not yet on the final netlist
-S5            the partial sign-off run f8-layout timed ``mbist`` on the routed
-              database of run F8: setup -44.8 ps and hold misses at every
-              corner, so the row is not closed; the synchronizer outputs'
-              paths were not examined apart
+R7            the IR run on run F8's routed database, from the bump points,
+              gives 5.91% on VDD and 2.93% on VSS on the rebuild run (limit
+              2.4%), the worst at the northwest position macros, and 1.89% on
+              the shift workload; the row stays open until the grid over that
+              corner is strengthened
+S5            the complete sign-off run on run F8's GDS timed ``mbist``: setup
+              -44.8 ps at SS and hold misses at every corner, so the row is not
+              closed; the synchronizer outputs' paths were not examined apart
 ============  ================================================================
 
 =============================

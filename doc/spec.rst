@@ -1132,5 +1132,5 @@ Cell area                       6,800 um2         12,132 um2 for the frozen netl
 Outline (section 12.1)          240 um x 160 um   278.532 um x 185.220 um core from the frozen netlist at 54%
 Clock insertion delay (11.2)    about 300 ps      median 644 ps at SS (run F4), 552 to 761 ps (run C3)
 ``rebuild_cycles_per_center``   27 to 30          30.03 (bench run hm)
-Static drop                     none yet          sign-off IR on both workloads
+Static drop                     none yet          5.91% VDD, 2.93% VSS on the rebuild run; 1.89% on shift (run F8's GDS)
 ==============================  ================  ===========================================================

@@ -40,6 +40,8 @@ F7   8436e5c  detailed route    not read  n/a   not read  n/a       7,717    n/a
 F8   92a2e85  clock tree        +12.0     n/a   +7.5      not run   not run  n/a         n/a
 F8   92a2e85  global route      +8.4      0     -144.3    0         not run  n/a         n/a
 F8   92a2e85  detailed route    -44.8     -1634 -136.8    n/a       0        n/a         n/a
+F8   2af39fc  sign-off (nsu)    -44.8     n/a   -136.8    n/a       0        90,034      13,053 um2
+F9   0104399  ECO, not routed   +0.2      0     +10.0     n/a       stopped  n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -68,7 +70,17 @@ hold misses. The ECO's repair stopped with RSZ-0074 and is switched off, so
 the routed database went to the final report unchanged. A partial sign-off
 run on F8's GDS (``f8_signoff_layout.rst``) failed slack (hold -136.8 ps at
 FF, setup -228 ps at SS) and electrical (clock-pin slew), and passed
-placement, grid, macros, parasitics, corners and routing; the complete run has not run. The F7 and F8 global route rows are read in a scratch session with
+placement, grid, macros, parasitics, corners and routing.
+
+The sign-off row is the complete ``signoff run`` on F8's GDS at commit
+2af39fc, with the mode constraints mended (``f9_eco.rst``, section 1): 24
+checks pass, and slack, electrical, clocks and ir stay open with their figures
+in ``signoff/pending`` (``f8_signoff_complete.rst``). Its slack is the worst
+at SS for setup and at FF for hold, over the four modes. F9 is the ECO stage's
+repair on F8's routed database (``f9_eco.rst``): its row gives the flow's
+reading after the repair, with the changed nets estimated; the detailed route
+after it was stopped at 1.6 million violations, 30% into its first pass, and
+the repair is switched off. The F7 and F8 global route rows are read in a scratch session with
 global-route parasitics and both corners loaded, after the stage's setup
 repair.
 

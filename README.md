@@ -8,13 +8,15 @@ asynchronous 500 MHz fabric clock and staggered-shift scan.
 
 ![Run F8 after placement](runs/f8_placed.png)
 
-The routed GDS of run F8 (`make picture`) is in `runs/routed.png`.
+![Run F8 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing and fill. Run F8 routed
-the block with no detailed-route marker and no antenna violation, but with 1,069 hold misses (worst
--136.8 ps) and 130 setup misses (worst -44.8 ps) by the flow's own extraction, and the complete
-`signoff run` has not run on it (section 3).
+the block with no detailed-route marker and no antenna violation. The complete `signoff run` on its
+GDS (run nsu, recorded in `runs/signoff.csv`) passes 24 checks, and four stay open with their figures
+in `signoff/pending`: slack (hold -136.8 ps at FF on 1,027 func endpoints, setup -44.8 ps at SS),
+electrical (slew on 349 pins), clocks (clock-pin slew at TT, port skew on one register) and IR
+(5.91% on VDD against 2.4%). Section 3 gives the state.
 
 ## 1. Targets and results
 
@@ -31,14 +33,20 @@ that gave each figure.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (the two left argued equivalent from the RTL) | bench run hm |
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2; 90,274 after global route | runs S2, F4 |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.6% placed after global route | run F4 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F4, `make check-final` and stagger simulation on the global-route netlist |
-| SLVT share | at most 32% of cells | 4.88% of 90,274 | run F4, global-route netlist |
-| Setup at SS, flow's own parasitics | no negative slack | +8.4 ps after repair at global route; **-44.8 ps** on 130 endpoints after detailed routing (OpenRCX extraction) | run F8 |
-| Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; **-144.3 ps** on 1,448 endpoints after global route; **-136.8 ps** on 1,069 after detailed routing | run F8 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F8, `make check-final` and stagger simulation on the final netlist |
+| SLVT share | at most 32% of cells | 4.82% of 90,034 | run F8, final netlist |
+| Setup at SS, flow's own parasitics | no negative slack | +8.4 ps after repair at global route; **-44.8 ps** on 130 endpoints after detailed routing (OpenRCX extraction); 0 violators after the ECO repair of run F9, which was not routed | runs F8, F9 |
+| Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; **-144.3 ps** on 1,448 endpoints after global route; **-136.8 ps** on 1,069 after detailed routing; 0 violators after the ECO repair of run F9, which was not routed | runs F8, F9 |
 | Global route overflow | none | 0 (31.0% of resources) | run F8 |
 | Detailed route | no marker, no antenna violation | 0 markers after 3 h 0 min at 8 threads, 0 antenna violations | run F8 |
-| GDS, complete `signoff run` in four modes | SIGNOFF PASS | **not reached**: the complete run has not run on F8's GDS. A partial run on it (`--only` layout and timing checks, run f8-layout): placement, grid, macros, parasitics, corners and routing pass; **slack fails** (hold -136.8 ps at FF on 1,027 func endpoints, setup -228 ps at SS in func, shift-mode reset paths -549 ps); **electrical fails** (clock-pin slew 0.482 ns against 0.32 on 349 pins); antenna N/A (the kit has no antenna rules). Both failures stand in `signoff/pending` | run F8, sign-off run f8-layout |
-| Static IR drop | at most 2.4% at workload power, and in shift | **not run** (needs the routed GDS) | |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: 24 checks pass (among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions, placement, grid, macros, routing, drc, lvs, power, corners, parasitics); **slack, electrical, clocks and ir are open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F8's GDS |
+| Setup at SS, sign-off | no negative slack | **-44.8 ps** in func, mbist and capture (113 func endpoints, `close_index[1]` to a clock-gate enable), **-29.8 ps** in shift (1 endpoint) | sign-off run nsu |
+| Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027 func endpoints); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu |
+| Slew and capacitance | Liberty's limits | **349 pins** over 0.32 ns at SS, worst 0.482 ns (68 clock pins) | sign-off run nsu |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **766 of 14,430 pins** over 60 ps, worst 473 ps; port skew **117 ps** on 1 of 618 port registers | sign-off run nsu |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild run: **5.91%** on VDD (41.4 mV at `u_pos1`), **2.93%** on VSS; shift: 1.89% | sign-off runs nsu and nsu-shift |
+| Power | reported only | 58.7 mW on the rebuild run (43.2 mW of it macros), 33.6 mW on shift | sign-off runs nsu and nsu-shift |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset: all pass; SLVT 4.82% of 90,034 cells; final database check passes (placed utilization 56.5%) | run F8, `make project-checks`, `make check-final` |
 
 ## 2. Use
 
@@ -72,28 +80,29 @@ models of the cell-list protocol, the frozen RTL at `LANES` = 2, the ten-run tes
 full with coverage and mutants in CI, four mode constraints and the flow constraints, and the flow from
 RTL through full scan (16 chains in four groups, 4 lockup latches, chains ordered by clock leaf after
 the tree), the clock tree with the SRAM clocks and the fabric test mux balanced, global routing, and the
-detailed routing, fill and GDS stages. The project's own scripts (scan shift through every chain,
-stagger, MBIST with an injected macro fault, four-state reset and SLVT share) pass on the global-route
-netlist of run F4, and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`).
+detailed routing, fill and GDS stages. Run F8's GDS went through the complete `signoff run` (run nsu,
+`runs/f8_signoff_complete.rst`) and the shift-workload power and IR run (nsu-shift). The project's own
+scripts (scan shift through every chain, stagger, MBIST with an injected macro fault, four-state
+reset, SLVT share, and the floorplan and scan target check) pass on F8's final netlist and database,
+and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; the final check's wire
+layers in `runs/f9_eco.rst`).
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- Run F8 (36 um link channel, density 0.52) is routed: 0 detailed-route markers after 3 h 0 min at
-  8 threads, 0 antenna violations. The complete `signoff run`, the shift-workload IR run, the
-  hand-off views, the supply sources from the final grid and the project's scripts on the final
-  netlist have not run on it: the session ended first. A partial sign-off run on the routed GDS
-  (f8-layout) passed placement, grid, macros, parasitics, corners and routing (6 of 6), and failed slack
-  and electrical, which stand in `signoff/pending` with their figures. Clocks had not finished when the
-  session's records were written; drc, lvs, power, IR, equivalence and the function checks on the final netlist have not run on it.
-- Hold and setup after routing (OpenRCX extraction in the ECO stage of F8, both corners): 1,069 hold
-  misses, worst -136.8 ps (`u_core_link.u_walk_control.store[111]` scan input), and 130 setup
-  misses, worst -44.8 ps. The clock nets around the inner corner of the L are detoured by the global
-  router (`runs/f7_link_channel.rst`); a 36 um link channel cut the worst hold after global route
-  from -484.7 to -144.3 ps but did not remove it.
-- The ECO stage (`flow/eco.tcl`) mended every hold miss of F8's global-route database in 191 s in a
-  scratch test (HB delay cells freed, worst hold +9.2 ps, setup +6.9 ps), but on the routed database
-  its setup repair stopped with RSZ-0074 (no tree from the global routes of a routed net). Its repair
-  is switched off (`NSU_ECO_REPAIR = 0`) until that is mended, and the stage only reports.
+- Hold: 1,027 func endpoints miss at FF (worst -136.8 ps) and 298 at SS, mostly scan and data inputs
+  behind the clock nets that the tree left across the notch: the tree builder set some buffers of the
+  gated branches at tap points in the notch, and the legalizer moved them up to 80 um from their
+  sinks. Setup misses by 44.8 ps at SS on 113 func endpoints.
+- The ECO stage (`flow/eco.tcl`) met every setup and hold endpoint at the flow's reading on F8's routed
+  database in 114 s (15 clock repeaters, `repair_design`, 257 cells made faster in place, 1,547 hold
+  buffers), but its detailed route counted 1.6 million violations at 30% of its first pass with 41 GB
+  in use, with or without the guides of the unchanged nets, and was stopped (`runs/f9_eco.rst`). Its
+  repair is switched off (`NSU_ECO_REPAIR = 0`).
+- Electrical: 349 pins over the 0.32 ns slew limit at SS (68 of them clock pins). Clocks: 766 clock
+  pins over 60 ps at TT, and port skew of 117 ps on `u_core_link.u_router_rx.store[166]`.
+- IR: 5.91% on VDD and 2.93% on VSS on the rebuild run, against 2.4%, at the northwest position
+  macros, 53 to 69 um from the nearest VDD bump; the grid over that corner needs strengthening, from
+  the floorplan stage. The shift workload passes at 1.89%.
 - Two mutants survive (the router's start delay and the initialization term of `chase_allowed`). Both
   were argued equivalent from the RTL, not proved by a tool.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
