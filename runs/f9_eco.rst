@@ -138,9 +138,15 @@ routed database, in one window of 20 x 20 um at (100..120, 20..40) um, found
 27 violations (17 end-of-line keep-out, 4 metal spacing, 3 end-of-line
 spacing, 2 corner spacing, 1 minimum width, on M2 and M3), although the route
 ended with 0 markers. The router's reading of the routed database thus
-differs from its state at the end of routing. Not yet tried: a pass limit of
-one with its report, the whole die under that check, and a route from the
-DEF.
+differs from its state at the end of routing, but only slightly: the router
+run on F8's unchanged routed database (fillers removed, one pass, 6 threads,
+scratch session) counted 825 violations at 30% of its first pass (13 min 47 s,
+31 GB), against 1.6 million after the ECO. The explosion therefore comes from
+the ECO's changes. The stage calls ``global_connect`` only after the detailed
+route and the fill, so the supply pins of the 1,702 new and moved cells were
+unconnected when the router ran; that is the first thing to change. Not yet
+tried: ``global_connect`` before the detailed route, and a pass limit of one
+with its report on the changed database.
 
 The repair is switched off again (``NSU_ECO_REPAIR = 0``), and the finish
 stage reruns F8's final report from the same routed database.
