@@ -96,8 +96,9 @@ Open, each with its figure in `signoff/pending`:
 - The ECO stage (`flow/eco.tcl`) met every setup and hold endpoint at the flow's reading on F8's routed
   database in 114 s (15 clock repeaters, `repair_design`, 257 cells made faster in place, 1,547 hold
   buffers), but its detailed route counted 1.6 million violations at 30% of its first pass with 41 GB
-  in use, with or without the guides of the unchanged nets, and was stopped (`runs/f9_eco.rst`). Its
-  repair is switched off (`NSU_ECO_REPAIR = 0`).
+  in use, with or without the guides of the unchanged nets, and was stopped (`runs/f9_eco.rst`). The router
+  on the unchanged database counted 825 at the same point, so the changes cause it; the stage connects
+  the new cells' supply pins only after the route. Its repair is switched off (`NSU_ECO_REPAIR = 0`).
 - Electrical: 349 pins over the 0.32 ns slew limit at SS (68 of them clock pins). Clocks: 766 clock
   pins over 60 ps at TT, and port skew of 117 ps on `u_core_link.u_router_rx.store[166]`.
 - IR: 5.91% on VDD and 2.93% on VSS on the rebuild run, against 2.4%, at the northwest position
