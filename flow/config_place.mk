@@ -16,3 +16,13 @@ export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+# Repair aims a fifth under the slew and capacitance limits. Run F8 met them
+# at global route, yet its routed database broke the 0.32 ns slew limit at SS
+# on 281 data pins of long nets around the inner corner, under sign-off's
+# parasitics and 5% OCV.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

@@ -324,6 +324,9 @@ if {!$::env(NSU_ECO_REPAIR)} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  # New cells come without supply connections, and the router reads their
+  # rails as unconnected shapes over the grid's M1 and M2 rails.
+  global_connect
   set changed [nsu::eco_changed_nets $before]
   foreach net $changed {
     set wire [$net getWire]

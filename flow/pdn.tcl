@@ -22,12 +22,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
 
-# The bumps lie on a 50 um grid from (25, 25) with VDD and VSS alternating.
-# Every 25 um a VDD and a VSS strap straddle the bump line 4 um either side,
-# so that every pad covers straps of its own net.
-set bump_offset [expr {25.0 - 4.0 - 0.8 - $nsu::core_margin}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 25.0 -offset $bump_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset $bump_offset
+# M8 and M9 carry only the grid. At 1.6 um straps on a 25 um pitch they held
+# 20 of the 28 mV that run F8's VDD dropped at the northwest macros. Each net
+# now gets a 1.9 um strap, under the layers' 2 um limit, every 6 um, so every
+# 16 um bump pad covers two or three straps of its own net.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 0.5
 
 # Cut pitches widen pdngen's default via arrays above M6 to the spacing that
 # the ASAP7 deck checks.

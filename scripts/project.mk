@@ -14,7 +14,7 @@ RESET_ARGS   ?=
 SCAN_SEED    ?= 1
 SLVT_LIMIT    = 32
 
-.PHONY: project-checks scan-sim stagger-sim mbist-sim reset-sim slvt-share
+.PHONY: project-checks scan-sim stagger-sim mbist-sim reset-sim slvt-share ir-maps
 
 project-checks: scan-sim stagger-sim mbist-sim reset-sim slvt-share
 
@@ -64,3 +64,52 @@ reset-sim: $(SIM_CELLS)
 # ------------------------------------------------------------------------------
 slvt-share:
 	python3 scripts/slvt_share.py $(NETLIST) --limit $(SLVT_LIMIT)
+
+# ------------------------------------------------------------------------------
+# IR maps
+# ------------------------------------------------------------------------------
+# The pictures are committed under runs/, and IR_LAYOUT names the run whose
+# GDS the sign-off runs took.
+IR_DIR     ?= build/signoff
+IR_DEF     ?= $(SIM_RESULTS)/6_final.def
+IR_MAPS    ?= runs
+IR_LAYOUT  ?= run F8's GDS
+
+ir_map = $(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/$(1)/ir/$(2).voltage.csv $(IR_MAPS)/ir_$(3).png \
+  --rail $(2) --workload "$(4)" --run "sign-off run $(1) on $(IR_LAYOUT)" --def $(IR_DEF) \
+  --sources signoff/bumps.toml
+
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	$(call ir_map,nsu,VDD,vdd_rebuild,sustained rebuild)
+	$(call ir_map,nsu,VSS,vss_rebuild,sustained rebuild)
+	$(call ir_map,nsu-shift,VDD,vdd_shift,shift)
+	$(call ir_map,nsu-shift,VSS,vss_shift,shift)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Takes the database after the tree or any later one. A routed database takes
+# its SPEF in CLOCK_SPEF, otherwise the parasitics are estimated from placement.
+CLOCK_ODB     ?= $(NSU_RESULTS)/4_cts.odb
+CLOCK_SPEF    ?=
+CLOCK_REACH   ?= 30
+CLOCK_REPORT  ?= $(NSU_REPORTS)/clock_tree.rpt
+CLOCK_DUMP    ?= $(NSU_REPORTS)/clock_tree.txt
+CLOCK_PICTURE ?= $(NSU_REPORTS)/clock_tree.png
+CLOCK_RUN     ?= $(notdir $(CLOCK_ODB))
+
+.PHONY: check-clock-tree clock-tree-picture
+
+CLOCK_CHECK = $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+  NSU_ODB=$(abspath $(CLOCK_ODB)) NSU_SPEF=$(CLOCK_SPEF) NSU_CLOCK_REACH=$(CLOCK_REACH) \
+  NSU_CLOCK_REPORT=$(abspath $(CLOCK_REPORT)) NSU_CLOCK_DUMP=$(abspath $(CLOCK_DUMP))
+
+check-clock-tree: $(CLOCK_ODB)
+	$(CLOCK_CHECK)
+
+# A failing tree is the one most worth drawing, so the check's status is
+# ignored here.
+clock-tree-picture: $(CLOCK_ODB)
+	-$(CLOCK_CHECK)
+	$(PYTHON_EXE) scripts/tree_picture.py $(CLOCK_DUMP) $(CLOCK_PICTURE) --run "$(CLOCK_RUN)"

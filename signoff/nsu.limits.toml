@@ -133,3 +133,13 @@ max    = 1.0
 [[goal]]
 figure = "bench_move_update_interval"
 max    = 4.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Frozen at RTL freeze from the scan netlist's cell and macro area at 54%
+# utilization: an L of 280.692 x 187.380 um with the northeast quarter cut
+# out, counted here as its bounding box (52,596.1 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 52600
