@@ -4,6 +4,130 @@
 source $::env(NSU_FLOW_DIR)/setup.tcl
 
 # ------------------------------------------------------------------------------
+# Tree cells into the L
+# ------------------------------------------------------------------------------
+# The tree builder sets each branch point, and each clock gate that it moves,
+# at the middle of its sinks' box, and legalizes it where that lies in the
+# notch. Run F8 had 65 buffers, 11 clock gates and 20 dummy loads there
+# straight after the builder, and 33 clock drivers over 30 um from their sinks
+# after legalization, up to 100 um. Gated trees are now built for one arm each
+# (cts_pre.tcl), and a cell that still stands farther than tree_reach from its
+# sinks' box moves to the middle of that box, or, where that lies in the
+# notch, to the point just outside it on the side that costs the least wire.
+# Lower levels move first, so that an upper cell sees its sinks where they end
+# up.
+set nsu::tree_reach 10.0
+
+proc nsu::tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc nsu::pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [nsu::inst_xy [$iterm getInst]]
+  }
+  return [list [nsu::um $x] [nsu::um $y]]
+}
+
+proc nsu::sink_box {net} {
+  set box {1e9 1e9 -1e9 -1e9}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [nsu::pin_xy $iterm] x y
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+
+proc nsu::box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+  set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+  return [expr {$dx + $dy}]
+}
+
+proc nsu::tree_height {inst} {
+  variable heights
+  set name [$inst getName]
+  if {[info exists heights($name)]} {
+    return $heights($name)
+  }
+  set height 0
+  foreach iterm [[nsu::tree_output $inst] getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [nsu::tree_output $sink] ne "NULL"} {
+      set height [expr {max($height, [nsu::tree_height $sink] + 1)}]
+    }
+  }
+  set heights($name) $height
+  return $height
+}
+
+proc nsu::move_cell {inst x y} {
+  lassign [nsu::core] core_x0 core_y0 core_x1 core_y1 notch_x notch_y
+  set x [expr {min(max($x, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max($y, $core_y0 + 0.5), $core_y1 - 0.5)}]
+  set width [nsu::um [[$inst getMaster] getWidth]]
+  $inst setLocation [nsu::dbu [nsu::snap [expr {$x - $width / 2.0}] $nsu::site_width]] \
+    [nsu::dbu [nsu::snap $y $nsu::row_height]]
+  $inst setPlacementStatus PLACED
+}
+
+proc nsu::place_tree_cells {} {
+  set block [ord::get_db_block]
+  lassign [nsu::core] core_x0 core_y0 core_x1 core_y1 notch_x notch_y
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[nsu::tree_output $inst] ne "NULL"} {
+      lappend cells [list [nsu::tree_height $inst] $inst]
+    }
+  }
+  set moved 0
+  set worst 0.0
+  foreach entry [lsort -integer -index 0 $cells] {
+    set inst [lindex $entry 1]
+    set box [nsu::sink_box [nsu::tree_output $inst]]
+    lassign [nsu::inst_xy $inst] x y
+    set distance [nsu::box_distance $x $y $box]
+    if {$distance <= $nsu::tree_reach} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set target_x [expr {($x0 + $x1) / 2.0}]
+    set target_y [expr {($y0 + $y1) / 2.0}]
+    if {$target_x > $notch_x && $target_y > $notch_y} {
+      set below [list $target_x [expr {$notch_y - 1.0}]]
+      set beside [list [expr {$notch_x - 1.0}] $target_y]
+      lassign $below target_x target_y
+      if {[nsu::box_distance {*}$beside $box] < [nsu::box_distance {*}$below $box]} {
+        lassign $beside target_x target_y
+      }
+    }
+    nsu::move_cell $inst $target_x $target_y
+    incr moved
+    set worst [expr {max($worst, $distance)}]
+  }
+  utl::info FLW 928 [format "%d tree cells moved to their sinks, the farthest was %.1f um away" $moved $worst]
+}
+
+nsu::place_tree_cells
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # Each SRAM joins the leaf net whose buffer lies nearest its clock pin among

@@ -28,6 +28,108 @@ foreach macro [nsu::macros *] {
 set_disable_timing -from A1 -to Y [get_cells u_test_clocks.u_fab_mux.u_mux]
 
 # ------------------------------------------------------------------------------
+# One tree for each arm of the L
+# ------------------------------------------------------------------------------
+# The tree builder draws a net's tree over the box of its sinks, and for a
+# gated net whose registers lie on both arms of the L that box covers the
+# notch, so its branch points and leaf clusters fall there and their wires
+# turn the inner corner (run F8: clock-pin slew up to 473 ps at TT, 766 pins
+# over 60 ps). A functional clock gate with sinks on both arms is copied, and
+# the copy takes the sinks east of the notch. Sinks in the corner square
+# south-west of the notch go with the nearer side. The group gates stay
+# single, because their clocks are generated clocks of the shift
+# constraints; buffers for each arm behind them left the builder unable to
+# balance the arms (run F10c: up to 223 ps of skew in a group, 10,516 hold
+# buffers against 5,339).
+proc nsu::arm_sides {net} {
+  lassign [nsu::core] core_x0 core_y0 core_x1 core_y1 notch_x notch_y
+  set north {}
+  set east {}
+  set corner {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [nsu::inst_xy [$iterm getInst]] x y
+    if {$x > $notch_x} {
+      lappend east [list $iterm $x $y]
+    } elseif {$y > $notch_y} {
+      lappend north [list $iterm $x $y]
+    } else {
+      lappend corner [list $iterm $x $y]
+    }
+  }
+  if {[llength $north] == 0 || [llength $east] == 0} {
+    return {}
+  }
+  set centre(north) [nsu::sinks_centre $north]
+  set centre(east) [nsu::sinks_centre $east]
+  foreach sink $corner {
+    lassign $sink iterm x y
+    lassign $centre(north) north_x north_y
+    lassign $centre(east) east_x east_y
+    if {abs($x - $north_x) + abs($y - $north_y) <= abs($x - $east_x) + abs($y - $east_y)} {
+      lappend north $sink
+    } else {
+      lappend east $sink
+    }
+  }
+  return [list $north $east]
+}
+
+proc nsu::sinks_centre {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc nsu::place_at {inst xy} {
+  lassign $xy x y
+  set width [nsu::um [[$inst getMaster] getWidth]]
+  $inst setLocation [nsu::dbu [nsu::snap [expr {$x - $width / 2.0}] $nsu::site_width]] \
+    [nsu::dbu [nsu::snap $y $nsu::row_height]]
+  $inst setPlacementStatus PLACED
+}
+
+set block [ord::get_db_block]
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_test_clocks.* [$gate getName]]} {
+    continue
+  }
+  set sides [nsu::arm_sides [[$gate findITerm GCLK] getNet]]
+  if {[llength $sides] == 0} {
+    continue
+  }
+  lassign $sides north east
+  set name "[$gate getName]_east"
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block "${name}_gclk"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach sink $east {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  nsu::place_at $copy [nsu::sinks_centre $east]
+  nsu::place_at $gate [nsu::sinks_centre $north]
+  incr copies
+}
+global_connect
+detailed_placement
+utl::info FLW 918 "$copies clock gates copied for sinks on both arms"
+
+# ------------------------------------------------------------------------------
 # Clock wires
 # ------------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um, where the tree is routed
