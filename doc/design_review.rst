@@ -169,5 +169,18 @@ Rule   Change
 H6     An operation that waits on a held neighborhood is released once each of
        its cells inside the neighborhood has been walked, not at the end of the
        walk. The argument that every particle is still seen once or not at all
-       is given with the rule. ``hazards``, ``case_walk_moves`` covers it.
+       is given with the rule. ``hazards``, ``case_walk_moves`` covers it. The
+       cycle model keeps a walked flag per cell as the RTL does. In one run of
+       ``make -C model model`` its runs ``manager-order`` (any walk order, open
+       run, 2,927,959 states in 171 s), ``manager-lagged`` (the RTL's release
+       lag of four cycles, open run, 1,412,756 states in 68 s),
+       ``manager-walked-order`` and ``manager-deferred`` pass. Its fault runs
+       stop on the model's own checks as they must: ``fault-release-some``
+       (walk misses a particle) and ``fault-release-twice`` (walk meets a
+       particle twice) release once any one cell is walked, and
+       ``fault-release-early`` (write inside the reference update) counts the
+       home cell as walked a cycle early, before a centre reference write that
+       waits for its bank. *Oarfish-NSU Protocol Models*, section 6, gives the
+       figures. The testbench cases of the three counterexamples (that
+       document, sections 7.11 to 7.13) are not written yet.
 =====  ==========================================================================

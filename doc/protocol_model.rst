@@ -39,6 +39,15 @@ access per cycle. The model contains no bypass, and it stalls only where the
 specification stalls: on a full table, on an earlier operation of the same
 cell, on a held cell, on the drain of a new batch and on a lost arbitration.
 
+The walker keeps a walked flag for each cell of the held neighbourhood, as
+the unit does. A cell is flagged when its head read finds it empty, or after
+its last link read and any centre reference write in it. An operation that
+waits on the hold starts once each of its old and new cells inside the
+neighbourhood is flagged (rule H6), in the cycle after the last of them. The
+walker takes one cell at a time. By default it follows the order of the
+unit's head reads, and with ``WALK_ORDER`` each batch may walk its cells in
+any order, because the unit's walkers finish their cells in any order.
+
 The sizes of the two models are listed below.
 
 =========================  ================  =======================================
@@ -52,6 +61,7 @@ Batch walks at a time      1                 1
 Centres per batch          up to 3           up to 3
 Neighbour lists            yes               no
 Link bank timing           no                yes
+Walk order of the cells    one step          head-read order, or any order
 =========================  ================  =======================================
 
 The front end and the table together hold two operations in flight in both
@@ -107,7 +117,7 @@ adjacent cells.
 
 The rules below were needed for the checks to pass, or were found to be
 needed by a model variant that breaks them. They refine rules H1 to H7 of
-*Oarfish-NSU Specification*, section 9, and can be cited as M1 to M10.
+*Oarfish-NSU Specification*, section 9, and can be cited as M1 to M12.
 
 M1
    A lookup is stale when, in any cycle from its link read to its dispatch,
@@ -169,6 +179,25 @@ M10
    the walker has finished it (rules H6 and H7), so no pointer write can fall
    between the read and the write. A move out of the home cell in that cycle
    otherwise writes the centre's next and has it undone.
+M11
+   An operation that waits on a held neighbourhood starts only when every
+   one of its cells inside the neighbourhood has been walked (rule H6). If
+   it starts once any one of them has been walked, a move from a cell that is
+   not yet walked into the walked home cell empties its old cell before the
+   walker reads that cell's head, and the walk misses the particle (run
+   ``fault-release-some``). The case needs the home cell walked before the
+   old cell. In the order of the head reads alone the move of that script
+   cannot overtake the walker, so the fault run uses ``WALK_ORDER``. The
+   same broken rule lets a centre that moves out of its walked home cell
+   into a cell not yet walked be met twice (run ``fault-release-twice``).
+M12
+   A cell whose last word is a centre counts as walked only after the
+   centre's reference write. The write can wait for its bank behind a lookup.
+   If the cell counts as walked from the read of the centre's word, an
+   insertion into the home cell starts while the write waits and writes the
+   centre's prev, which the whole-word reference write then puts back (run
+   ``fault-release-early``). The unit keeps such a write in a one-word hold
+   and counts no chased cell as walked while the hold is full.
 
 =====================
 4. Modelling choices
@@ -203,6 +232,17 @@ results mean.
 * An update to a particle with an operation in flight is held back by the
   integrator rather than by a waiting front end. Both give the same orders of
   lookups.
+* The cycle model releases a waiting operation in the cycle after its last
+  cell is walked, the earliest that rule H6 allows. The unit's release lags
+  that by at least four cycles, counted from the RTL: the walked flag, the
+  entry's walk-passed flag, its registered ready and the manager's request
+  register each add one. Run ``manager-lagged`` sets ``RELEASE_DELAY=4``,
+  which holds every walked cell four more cycles before it releases, and the
+  walk ends only when the last cell has released.
+* The unit's one-word hold for a centre reference write that meets a lookup
+  is modelled by the walker's reference step, which loses its bank to the
+  lookup and to every operation and which the walker leaves only after the
+  write. The model therefore delays the write in more cycles than the unit.
 
 ==============================
 5. What the models leave out
@@ -216,13 +256,20 @@ model of the unit carry them.
   update reaches it during its batch, is therefore not checked, and neither
   are in-cell updates and updates that are dropped.
 * The cycle model's open run has one table entry. Two entries are checked at
-  the cycle level only along the six scripts, and in general only by the
+  the cycle level only along the seven scripts, and in general only by the
   message model.
 * More than three particles or cells, the eight-entry table and batches of
   four centres. The full form of the stalled move of section 7.1, with a
   particle lost behind P, needs a fourth particle.
 * Four walkers in parallel, the candidate buffers and their chunks, the lanes
-  and the list-port arbitration with the patcher (rule H9).
+  and the list-port arbitration with the patcher (rule H9). The model never
+  walks two cells at once, and ``WALK_ORDER`` covers only the order in which
+  the cells finish.
+* The lagged release together with any walk order. An open run with both
+  settings reached 4,606,473 states in 257 s at two threads, beside another
+  checker. That is close to the time limit, so the run is not part of
+  ``make model``. The lagged release is
+  checked on the open run in the order of the head reads.
 * List overflow and the dirty marks that it causes (rule H12), arrivals and
   credits, configuration changes and the rehash (rule H13), resets and
   MBIST.
@@ -231,10 +278,11 @@ model of the unit carry them.
 6. Results
 ===========
 
-The figures below come from ``make model`` and from
-``make -C model model-counterexamples`` on the model files of commit 580dfe0,
-with Rumur v2025.02.02 at two verifier threads and ``cc -O2 -mcx16`` (GCC
-12.4). Each checker has a limit of 300 s. A run of the fixed design passes only
+The figures below come from one run of ``make -C model model`` on the model
+files that add the walked flags of rule H6 (working tree over commit
+2fdd2f0), with Rumur v2025.02.02 at two verifier threads and ``cc -O2
+-mcx16`` (GCC 12.4). The run took 13 min 26 s and ended with exit status 0.
+Each checker has a limit of 300 s. A run of the fixed design passes only
 when the checker reports no error, and a fault run passes only when the
 checker stops on the error named.
 
@@ -244,10 +292,10 @@ In the settings column ``review`` stands for ``LOOKUP_RULE=2 CENTRE_RULE=1``.
 ========================  ========  ===========================  ===========  ======  ======
 Run                       Model     Settings                     States       Time    Result
 ========================  ========  ===========================  ===========  ======  ======
-protocol                  message   rules M1 and H5              4,278,233    120 s   pass
-protocol-review           message   review                       6,019,779    172 s   pass
-manager                   cycle     rules M1 and H5, open run    902,061      32 s    pass
-manager-review            cycle     review, open run             1,390,442    42 s    pass
+protocol                  message   rules M1 and H5              4,278,233    117 s   pass
+protocol-review           message   review                       6,019,779    160 s   pass
+manager                   cycle     rules M1 and H5, open run    902,061      53 s    pass
+manager-review            cycle     review, open run             1,390,442    69 s    pass
 manager-walked            cycle     script 1                     87           0 s     pass
 manager-through           cycle     script 2                     44           0 s     pass
 manager-stalled           cycle     script 3                     69           0 s     pass
@@ -257,7 +305,24 @@ manager-centre-review     cycle     script 4, CENTRE_RULE=1      136          0 
 manager-own               cycle     script 5                     46           0 s     pass
 manager-own-review        cycle     script 5, LOOKUP_RULE=2      40           0 s     pass
 manager-leaving           cycle     script 6                     68           0 s     pass
+manager-order             cycle     WALK_ORDER=true, open run    2,927,959    171 s   pass
+manager-lagged            cycle     RELEASE_DELAY=4, open run    1,412,756    68 s    pass
+manager-walked-order      cycle     script 1, WALK_ORDER=true    403          0 s     pass
+manager-deferred          cycle     script 7                     117          0 s     pass
 ========================  ========  ===========================  ===========  ======  ======
+
+The walked flags left the state counts of the earlier runs unchanged. Their
+times rose, because every state now carries the walk order and the flags and
+the batch rule is tried for six orders. The runs of the model files of commit
+2fdd2f0 and of this change, both by ``make`` on the same machine, compare as
+follows.
+
+==============  ================  ================
+Run             Commit 2fdd2f0    Walked flags
+==============  ================  ================
+manager         34 s              53 s
+manager-review  46 s              69 s
+==============  ================  ================
 
 The runs with one rule broken are listed below. Each must stop on the error
 that ``model/Makefile`` names for it, shown here in short form. The state
@@ -273,21 +338,42 @@ fault-centre-plan       cycle     script 4, CENTRE_RULE=0                       
 fault-walker-stales     cycle     script 5, LOOKUP_RULE=2 WALKER_STALES=false   reference put back          41
 fault-dispatch-cycle    cycle     script 5, DISPATCH_TEST=false                 reference put back          54
 fault-reference-race    cycle     script 6, WALK_HOLD=false                     write inside update         61
-fault-message-lookup    message   LOOKUP_RULE=1                                 particle outside its list   2,140
-fault-message-centre    message   CENTRE_RULE=0                                 centre outside home cell    477
-fault-message-return    message   CENTRE_RULE=1 CENTRE_RETURN=false             settled state wrong         2,513
-fault-message-order     message   CELL_ORDER=false                              out of arrival order        151
+fault-release-some      cycle     script 1, WALK_ORDER=true RELEASE_RULE=0      different neighbourhood     371
+fault-release-twice     cycle     script 4, RELEASE_RULE=0                      particle met twice          105
+fault-release-early     cycle     script 7, RELEASE_RULE=1                      write inside update         77
+fault-message-lookup    message   LOOKUP_RULE=1                                 particle outside its list   2,233
+fault-message-centre    message   CENTRE_RULE=0                                 centre outside home cell    215
+fault-message-return    message   CENTRE_RULE=1 CENTRE_RETURN=false             settled state wrong         10,568
+fault-message-order     message   CELL_ORDER=false                              out of arrival order        228
 fault-message-wait      message   PARTICLE_WAIT=false                           update dropped              9
-fault-message-depart    message   DEPART_WAIT=false                             departure inside a batch    11,016
-fault-message-drain     message   DRAIN_EARLY=false                             deadlock                    1,559
+fault-message-depart    message   DEPART_WAIT=false                             departure inside a batch    14,355
+fault-message-drain     message   DRAIN_EARLY=false                             deadlock                    6,699
 ======================  ========  ============================================  ==========================  =======
+
+Each fault run of rule H6 has a pass run with the same settings apart from
+the broken rule: ``manager-walked-order``, ``manager-centre`` and
+``manager-deferred``. The first error found depends on the settings. With
+``WALK_ORDER=true`` script 7 under ``RELEASE_RULE=1`` stops either on the
+write inside the reference update or on an own-word write that drops the new
+reference, so ``fault-release-early`` keeps the order of the head reads, in
+which it stopped on the first of these in each of six repeated runs. Script 1
+under ``RELEASE_RULE=0`` finds no error in the order of the head reads (see
+rule M11).
 
 The checks that were seen to fail are those named in the table above. The
 other checks were not seen to fail on a bad input: the symmetry and edit
 checks of the neighbour lists, the unexpected messages other than a departure
-inside a batch, a walk that meets a particle twice or leaves its cell, a
-second operation of one particle in the table, and the liveness property in
-its own form (the broken drain stops the checker as a deadlock first).
+inside a batch, a walk that leaves its cell, a second operation of one
+particle in the table, and the liveness property in its own form (the broken
+drain stops the checker as a deadlock first).
+
+The targets themselves were seen to fail once. In a copy of the model from
+which the any-cell release of ``RELEASE_RULE=0`` had been removed, so that
+the fault no longer broke anything, ``make -C model model-counterexamples``
+stopped at ``fault-release-some`` with exit status 2 and the lines below::
+
+   fault-release-some: FAIL, expected "walk saw a different neighbourhood", exit status 0, see .../fault-release-some.log
+   make: *** [Makefile:49: model-counterexamples] Error 1
 
 ================================
 7. Counterexamples as test cases
@@ -416,14 +502,58 @@ while a move out of the home cell is in the table, and sends a move into the
 neighbourhood in the next cycle. The watchdog must not fire, and afterwards
 both moves and the batch must be complete.
 
+7.11 Move into a walked home cell from a cell still to be walked
+----------------------------------------------------------------
+
+Run ``fault-release-some`` gives rule M11. ID 4 (A) is inserted into cell 6
+and ID 5 (J) into cell 7, and a batch with A as its only centre is chosen.
+The home cell is walked first. J's move to cell 6 enters the table during
+the walk and, under the broken rule, starts once cell 6 is walked. It
+empties cell 7 before the walker reads that head, so the walk never sees J.
+In the unit the heads are read long before the cells are walked, so the
+case needs J behind other particles of cell 7, where its walker reaches J
+only after cell 6 is walked. The test puts J at the tail of eight particles in cell 7 and sends
+J's move in every cycle of the walk. Afterwards J must be in cell 6, and J
+and A must list each other when they are within the radius.
+
+7.12 Insertion behind a centre whose reference write waits
+----------------------------------------------------------
+
+Run ``fault-release-early`` gives rule M12. ID 5 (C) is inserted into cell
+5, the insertion of ID 4 (N) into cell 5 is looked up, and a batch with C as
+its only centre is chosen. N's insertion enters the table after the choice
+and waits on the hold. The walker reads C's word, the last of cell 5, and in
+the next cycle the lookup of C's move to cell 6 takes bank L1, so C's
+reference write waits. Under the broken rule N's insertion starts and writes
+C's prev before the reference write, which then puts the old prev back.
+The test keeps the lookup on bank L1 busy with in-cell updates of odd IDs in
+every cycle of the walk, and sends N's insertion at each cycle offset from 0
+to 16 after C becomes dirty. Afterwards cell 5 must hold N and C, and the
+cell lists must chain correctly.
+
+7.13 Centre that moves into a cell still to be walked
+-----------------------------------------------------
+
+Run ``fault-release-twice`` also gives rule M11. ID 4 (X) is inserted into
+cell 5 and its batch is chosen. X's move to cell 6 enters the table during
+the walk and, under the broken rule, starts once cell 5 is walked. X is
+inserted at the head of cell 6 before the walker reads that head, so the
+walk meets X in both cells. In the unit the heads are read long before the
+cells are walked, so the test moves X one cell up in z instead, a cell
+whose head is among the last nine read, and sends the move in every cycle
+of the walk. Afterwards X must be in its new cell and dirty again, and no
+list may hold X twice.
+
 =====================
 8. Running the models
 =====================
 
 ``make model`` in the repository, or ``make -C model model``, builds and runs
-every pass run of section 6. ``make -C model model-counterexamples`` builds
-and runs every fault run and fails if a fault is not found or is found with a
-different error. Neither target is part of CI. Each run generates its
+every pass run of section 6 and then every fault run, and fails if a check
+of the specified rules fails, or if a fault is not found or is found with a
+different error. ``make -C model model-checks`` and ``make -C model
+model-counterexamples`` run either part alone. None of these targets is part
+of CI. Each run generates its
 verifier with Rumur, compiles it with ``-O2 -mcx16`` and runs it under the
 time limit. A variant is made from the model file by setting its constants,
 and a constant that does not occur exactly once stops the run. The build

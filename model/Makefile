@@ -11,11 +11,13 @@ LISTS   := cell lists chain correctly and hold every present particle once
 OWNED   := every present particle is in exactly its own cell list
 REVIEW  := LOOKUP_RULE=2 CENTRE_RULE=1
 
-.PHONY: model model-counterexamples clean
+.PHONY: model model-checks model-counterexamples clean
+
+model: model-checks model-counterexamples
 
 # ---- Specified rules and the review's fixes ---------------------------------
 
-model:
+model-checks:
 	@$(CHECK) protocol               nsu_protocol.m pass
 	@$(CHECK) protocol-review        nsu_protocol.m pass $(REVIEW)
 	@$(CHECK) manager                nsu_manager.m  pass
@@ -29,6 +31,10 @@ model:
 	@$(CHECK) manager-own            nsu_manager.m  pass SLOTS=2 SCRIPT=5
 	@$(CHECK) manager-own-review     nsu_manager.m  pass SLOTS=2 SCRIPT=5 LOOKUP_RULE=2
 	@$(CHECK) manager-leaving        nsu_manager.m  pass SLOTS=2 SCRIPT=6
+	@$(CHECK) manager-order          nsu_manager.m  pass WALK_ORDER=true
+	@$(CHECK) manager-lagged         nsu_manager.m  pass RELEASE_DELAY=4
+	@$(CHECK) manager-walked-order   nsu_manager.m  pass SLOTS=2 SCRIPT=1 WALK_ORDER=true
+	@$(CHECK) manager-deferred       nsu_manager.m  pass SLOTS=2 SCRIPT=7
 
 # ---- Faults that must be found ----------------------------------------------
 
@@ -40,6 +46,9 @@ model-counterexamples:
 	@$(CHECK) fault-walker-stales    nsu_manager.m  "own-word write drops a new reference" SLOTS=2 SCRIPT=5 LOOKUP_RULE=2 WALKER_STALES=false
 	@$(CHECK) fault-dispatch-cycle   nsu_manager.m  "own-word write drops a new reference" SLOTS=2 SCRIPT=5 DISPATCH_TEST=false
 	@$(CHECK) fault-reference-race   nsu_manager.m  "write inside the walker's reference update" SLOTS=2 SCRIPT=6 WALK_HOLD=false
+	@$(CHECK) fault-release-some     nsu_manager.m  "walk saw a different neighbourhood" SLOTS=2 SCRIPT=1 WALK_ORDER=true RELEASE_RULE=0
+	@$(CHECK) fault-release-twice    nsu_manager.m  "walk met a particle twice" SLOTS=2 SCRIPT=4 RELEASE_RULE=0
+	@$(CHECK) fault-release-early    nsu_manager.m  "write inside the walker's reference update" SLOTS=2 SCRIPT=7 RELEASE_RULE=1
 	@$(CHECK) fault-message-lookup   nsu_protocol.m "$(OWNED)" LOOKUP_RULE=1
 	@$(CHECK) fault-message-centre   nsu_protocol.m "centre outside its home cell at walk start" CENTRE_RULE=0
 	@$(CHECK) fault-message-return   nsu_protocol.m "settled state matches the updates" CENTRE_RULE=1 CENTRE_RETURN=false

@@ -23,6 +23,17 @@ const
   CENTRE_RULE   : 2;
   WALK_HOLD     : true;
 
+  -- An operation that waits on a held neighbourhood goes 0: once any one
+  -- of its held cells is walked, 1: once all are, where a cell counts as
+  -- walked from its last link read, before a centre's reference write in
+  -- it, 2: once all are walked (rule H6)
+  RELEASE_RULE  : 2;
+
+  -- Cycles by which the release lags the walk, and any order of the walked
+  -- cells instead of the order of the head reads
+  RELEASE_DELAY : 0;
+  WALK_ORDER    : false;
+
   -- 0: any updates, otherwise the update order of one directed case
   SCRIPT        : 0;
 
@@ -38,6 +49,9 @@ type
   hops      : 0 .. PARTICLES;
   scene     : 0 .. 5;
   group     : 0 .. 7;
+  order     : 0 .. 5;
+  rank      : 0 .. 2;
+  age       : 0 .. RELEASE_DELAY + 1;
   entry     : 0 .. 99;
   bank      : enum { BANK_L0, BANK_L1, BANK_H, BANK_NONE };
 
@@ -71,7 +85,7 @@ type
   flags     : array [particle] of boolean;
 
   bt_state  : enum { BT_IDLE, BT_DRAIN, BT_REREAD, BT_WALK };
-  wk_step   : enum { WK_HEAD, WK_LINK, WK_REF };
+  wk_step   : enum { WK_HEAD, WK_LINK, WK_REF, WK_DONE };
 
 -- ---- State -----------------------------------------------------------------
 
@@ -94,9 +108,12 @@ var
                home   : cell;
                centre : flags;
                todo   : flags;
+               order  : order;
+               rank   : rank;
                cell   : cell;
                step   : wk_step;
                at     : pointer;
+               walked : array [cell] of age;
                seen   : flags;
                passed : flags;
                expect : flags;
@@ -107,16 +124,6 @@ var
 function near(a : cell; b : cell) : boolean;
 begin
   return a <= b + 1 & b <= a + 1;
-end;
-
-function low(c : cell) : cell;
-begin
-  if c = 0 then return 0; else return c - 1; end;
-end;
-
-function high(c : cell) : cell;
-begin
-  if c = CELLS - 1 then return c; else return c + 1; end;
 end;
 
 function bank_of(p : particle) : bank;
@@ -145,16 +152,29 @@ begin
   return false;
 end;
 
--- A held cell stays held until the walker has finished it.
-function blocked(op : operation) : boolean;
+-- A cell counts as walked from the cycle after its head read found it
+-- empty, or after its last link read and any centre reference write in it.
+-- RELEASE_DELAY adds the cycles by which the unit's release lags that.
+function walked(c : cell) : boolean;
 begin
+  return batch.state = BT_WALK & batch.walked[c] > RELEASE_DELAY;
+end;
+
+function blocked(op : operation) : boolean;
+var
+  waiting : boolean;
+  some    : boolean;
+begin
+  if batch.state = BT_IDLE then return false; end;
+  waiting := false;
+  some := false;
   for c : cell do
-    if batch.state != BT_IDLE & near(c, batch.home) & touches(op, c) &
-       !(batch.state = BT_WALK & c < batch.cell) then
-      return true;
+    if near(c, batch.home) & touches(op, c) then
+      if walked(c) then some := true; else waiting := true; end;
     end;
   end;
-  return false;
+  if RELEASE_RULE = 0 then return waiting & !some; end;
+  return waiting;
 end;
 
 function in_use(c : cell) : boolean;
@@ -189,6 +209,8 @@ begin
     switch k case 0: return 0; case 1: return 1; else return 99; end;
   case 6:  -- neighbour of a centre leaves the home cell during the walk
     switch k case 0: return 10; case 1: return 0; case 2: return 12; else return 99; end;
+  case 7:  -- insertion behind a centre whose reference write waits
+    switch k case 0: return 10; case 1: return 0; case 2: return 11; else return 99; end;
   else
     return 99;
   end;
@@ -199,6 +221,7 @@ function script_group() : group;
 begin
   switch SCRIPT
   case 2, 3: return 0;
+  case 7:    return 2;
   else       return 1;
   end;
 end;
@@ -243,6 +266,70 @@ begin
     end;
   end;
   return true;
+end;
+
+-- Walk orders of the three offsets from home - 1, one decimal digit each.
+-- The unit reads the heads in order, but its walkers finish their cells in
+-- any order, so WALK_ORDER lets a batch take any order.
+function walk_offset(o : order; k : rank) : rank;
+var
+  code : 0 .. 210;
+begin
+  switch o
+  case 0: code := 12;
+  case 1: code := 21;
+  case 2: code := 102;
+  case 3: code := 120;
+  case 4: code := 201;
+  else    code := 210;
+  end;
+  switch k
+  case 0: return code / 100;
+  case 1: return (code / 10) % 10;
+  else    return code % 10;
+  end;
+end;
+
+function on_grid(h : cell; o : order; k : rank) : boolean;
+begin
+  return h + walk_offset(o, k) >= 1 & h + walk_offset(o, k) <= CELLS;
+end;
+
+function walk_cell(h : cell; o : order; k : rank) : cell;
+begin
+  return h + walk_offset(o, k) - 1;
+end;
+
+-- Orders that differ only in a cell off the grid walk alike, so only the
+-- first of them is taken.
+function order_ok(h : cell; o : order) : boolean;
+var
+  mine  : 0 .. 63;
+  other : 0 .. 63;
+begin
+  if !WALK_ORDER then return o = 0; end;
+  mine := 0;
+  for k : rank do
+    if on_grid(h, o, k) then mine := mine * 4 + walk_offset(o, k) + 1; end;
+  end;
+  for e : order do
+    if e < o then
+      other := 0;
+      for k : rank do
+        if on_grid(h, e, k) then other := other * 4 + walk_offset(e, k) + 1; end;
+      end;
+      if other = mine then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function group_home(m : group) : cell;
+begin
+  for p : particle do
+    if member(m, p) then return link[p].cell; end;
+  end;
+  return 0;
 end;
 
 function needs_reread(op : operation) : boolean;
@@ -441,17 +528,36 @@ begin
   release_hold();
 end;
 
+function first_rank(from : 0 .. 3) : 0 .. 3;
+begin
+  for k : rank do
+    if k >= from & on_grid(batch.home, batch.order, k) then return k; end;
+  end;
+  return 3;
+end;
+
 procedure walk_follow(next : pointer);
+var
+  k : 0 .. 3;
 begin
   batch.at := next;
   if next != NULL then
     batch.step := WK_LINK;
-  elsif batch.cell < high(batch.home) then
-    batch.cell := batch.cell + 1;
+    return;
+  end;
+
+  -- cell walked
+  undefine batch.at;
+  if batch.walked[batch.cell] = 0 then batch.walked[batch.cell] := 1; end;
+  k := first_rank(batch.rank + 1);
+  if k < 3 then
+    batch.rank := k;
+    batch.cell := walk_cell(batch.home, batch.order, k);
     batch.step := WK_HEAD;
-    undefine batch.at;
   else
-    walk_finish();
+    undefine batch.rank;
+    undefine batch.cell;
+    batch.step := WK_DONE;
   end;
 end;
 
@@ -508,6 +614,7 @@ begin
       assert !batch.seen[p] "walk met a particle twice";
       batch.seen[p] := true;
       if batch.cell = batch.home & batch.centre[p] then
+        if RELEASE_RULE = 1 & word.next = NULL then batch.walked[batch.cell] := 1; end;
         batch.step := WK_REF;
       else
         walk_follow(word.next);
@@ -535,7 +642,9 @@ begin
     batch.expect[p] := link[p].present & near(link[p].cell, batch.home);
   end;
   undefine batch.todo;
-  batch.cell := low(batch.home);
+  for c : cell do batch.walked[c] := 0; end;
+  batch.rank := first_rank(0);
+  batch.cell := walk_cell(batch.home, batch.order, batch.rank);
   batch.step := WK_HEAD;
   batch.state := BT_WALK;
 end;
@@ -575,6 +684,15 @@ begin
     done[i] := false;
   end;
 
+  -- age of walked cells
+  if batch.state = BT_WALK then
+    for c : cell do
+      if batch.walked[c] != 0 & batch.walked[c] <= RELEASE_DELAY then
+        batch.walked[c] := batch.walked[c] + 1;
+      end;
+    end;
+  end;
+
   -- link arbiter: lookup first, then older operation, then walker
   if u != NULL then busy[bank_of(u)] := true; end;
 
@@ -609,6 +727,13 @@ begin
     walk_step(old_link, old_head);
   elsif batch.state = BT_REREAD & b = BANK_NONE then
     walk_begin();
+  end;
+
+  -- end of walk
+  if batch.state = BT_WALK & batch.step = WK_DONE then
+    if forall c : cell do !near(c, batch.home) | walked(c) endforall then
+      walk_finish();
+    end;
   end;
 
   if drained then
@@ -701,11 +826,13 @@ end;
 
 -- The choice takes effect from the next cycle on, as if the dirty set had
 -- read the link words in the cycle before.
-ruleset choice : group do
+ruleset choice : group; walk_order : order do
   rule "dirty set chooses batch"
-    choice != 0 & batch.state = BT_IDLE & batch_ok(choice)
+    choice != 0 & batch.state = BT_IDLE & batch_ok(choice) &
+    order_ok(group_home(choice), walk_order)
   ==>
   begin
+    batch.order := walk_order;
     for p : particle do
       batch.centre[p] := member(choice, p);
       if batch.centre[p] then batch.home := link[p].cell; end;
