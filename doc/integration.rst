@@ -7,15 +7,83 @@
 Oarfish-NSU Integration Notes
 ##########################################
 
-The unit is placed 32 times on the chip, each copy with a halo-exchange router
-in the notch of its L-shaped outline. The block is flat and is delivered as
-the views of section 5. Its ports, registers and transfer rules are in
-*Oarfish-NSU Interface*, and its floorplan, budgets and test structure in
-*Oarfish-NSU Specification*.
+The neighbor-search unit (``nsu``) is a flat ASAP7 block that the chip places
+32 times, each copy with a halo-exchange router in the notch of its L-shaped
+outline. It runs on an 800 MHz core clock and a 500 MHz fabric clock, holds 11
+SRAM macros and is fully scanned in four staggered shift groups. Its ports,
+registers and transfer rules are given in *Oarfish-NSU Interface*, and its
+floorplan, budgets and test structure in *Oarfish-NSU Specification*.
 
-=================
-1. Router links
-=================
+The block is not signed off. Layout figures below come from run F8's final
+database and from the complete sign-off run nsu on F8's GDS, and each names its
+run. A figure that must come from the signed-off run is marked "to be filled
+from the signed-off run".
+
+==================================
+1. Outline, ports and router links
+==================================
+
+1.1 Outline
+-----------
+
+The die is a rectilinear polygon of six vertices, listed below in um. The
+notch from (141.426, 94.770) to the northeast corner belongs to the router and
+is free on every layer of the block.
+
+======  ===========  ===========
+Vertex  x (um)       y (um)
+======  ===========  ===========
+1       0.000        0.000
+2       280.692      0.000
+3       280.692      94.770
+4       141.426      94.770
+5       141.426      187.380
+6       0.000        187.380
+======  ===========  ===========
+
+The core is inset by 1.08 um on every edge, the notch edges included. Signals
+and clocks use M1 to M7, and M8 and M9 carry only the power grid of section 2.
+The abstract obstructs M1 to M7 over the whole L, except a clearance of one
+track pitch around every signal pin, and leaves M8 and M9 to the supply pins.
+
+1.2 Ports
+---------
+
+The pins are placed by edge, as listed below with their positions in run F8's
+abstract and the budgets of the functional constraints. The outside budget is
+the specification's input or output delay, counted from the mean clock arrival
+at the block's port registers, and every minimum delay is 0. Pins alternate
+between the two layers named.
+
+===========================  =============================  ====  ======  ===================  ===========  ==========
+Group                        Edge                           Pins  Layers  Span (um)            Clock        Outside
+===========================  =============================  ====  ======  ===================  ===========  ==========
+Integrator ``upd_*``         west                           74    M4, M6  y 97.4 to 141.1      ``clk``      500 ps
+Departures ``dep_*``         notch, west-facing side        74    M4, M6  y 98.7 to 138.8      ``clk``      560 ps
+Arrivals ``arr_*``           notch, south-facing side       74    M5, M7  x 187.1 to 237.1     ``clk``      560 ps
+List port ``lst_*``          south                          279   M5, M7  x 3.1 to 90.0        ``clk``      625 ps
+AHB-Lite ``ahb_*``, ``irq``  north                          87    M5, M7  x 52.5 to 103.1      ``fab_clk``  1.0 ns
+``scan_in``, ``scan_out``    north                          32    M5, M7  x 103.6 to 121.9     shift clock  2.0 ns
+Test ports                   north                          7     M5, M7  x 122.4 to 126.0     see below
+Clocks and resets            north, near the inner corner   4     M5, M7  x 126.6 to 128.3     see 3.1
+===========================  =============================  ====  ======  ===================  ===========  ==========
+
+The test ports are ``test_mode``, ``scan_en``, ``mbist_run``,
+``mbist_done``, ``mbist_fail`` and ``scan_phase[1:0]``. The three test inputs
+are static in every mode. The specification gives the test outputs no budget,
+and the constraints allow them 625 ps outside, half the core period, against
+``clk``. ``scan_in`` and ``scan_out`` take 2.0 ns against the shift clock of
+their chain's group in ``shift``. In the other modes ``scan_out`` takes 625 ps
+against ``clk``, and ``scan_in`` takes 250 ps in ``func`` and 625 ps in
+``mbist`` and ``capture``.
+
+The constraints take a ``BUFx2_ASAP7_75t_R`` driver on every input and a
+10 fF load on every output. A chip net with a weaker driver or a larger load
+eats into the block's inside share of the period (*Oarfish-NSU
+Specification*, section 11.4).
+
+1.3 Router links
+----------------
 
 The departure and arrival links run on ``clk`` and connect to the router
 across the two notch edges, departures on the west-facing side and arrivals on
@@ -54,45 +122,106 @@ reset one end of a link without the other.
 2. Power and bumps
 =====================
 
-The block's grid runs from M1 up to an M8 and M9 mesh, which the chip feeds
-from VDD and VSS bumps. The block's IR sign-off assumes the bump plan below.
+The block's grid runs from the M1 and M2 rails up to an M8 and M9 mesh, which
+the chip feeds from VDD and VSS bumps. The block's IR sign-off assumes the
+bump plan and grid below.
 
 * The bumps stand on a 50 um grid whose first point is 25 um from the die's
-  lower-left corner in both directions. VDD and VSS alternate in both
-  directions, so each rail's nearest bumps are about 71 um apart on the
-  diagonal.
-* The M8 and M9 mesh has a VDD and a VSS strap 4 um either side of every bump
-  line, so that each pad covers straps of its own net. Each bump's pad joins
-  the mesh at every strap point under the pad, and those points are the only
-  sources of the block's IR analysis.
-* On the 240 um by 160 um outline this gives 12 bumps over the block, six per
-  rail. The three grid points over the notch belong to the router and feed
-  none of the block's grid.
+  lower-left corner in both directions, with VDD at that point. VDD and VSS
+  alternate in both directions, so each rail's nearest bumps are about 71 um
+  apart on the diagonal.
+* Each pad is 16 um square, and only pads that lie wholly over the L feed the
+  block. This gives 16 pads, 8 per rail. The four grid points over the notch
+  belong to the router, and the pads of the column at x = 275 um overhang the
+  east edge.
+* M8 and M9 carry a 1.9 um strap every 6 um for each net, so every pad covers
+  two or three straps of its own net. The sources of the block's IR analysis
+  are the M9 strap points under each pad, three per strap 6 um apart, and no
+  other point of the mesh.
+
+Run F8's database, and so its abstract and GDS, has the earlier mesh of
+1.6 um straps every 25 um for each net (7 on M8 and 11 on M9). The flow now
+builds the denser mesh, which run F8 predates.
 
 The block's static drop is held to 3% per rail at 1.25 times each workload's
-power, or 2.4% at the power that sign-off computes. That is the drop from the
-pads down. The package, the bumps and the chip's own grid take their drop
-above it, and the chip's budget must leave the block its 3%. A chip bump plan
-with the same rail sharing at a finer pitch is no worse for the block. A
-coarser one, or one with a whole row of one rail, needs the IR analysis
-repeated.
+power, or 2.4% at the power that sign-off computes. That is the drop of this
+level alone, from the pads down. The package, the bumps and the chip's own
+grid take their drop above it, so the chip's budget must leave the block its
+3%. A chip bump plan with the same rail sharing at a finer pitch is no worse
+for the block. A coarser one, or one with a whole row of one rail, needs the
+IR analysis repeated. The chip must place each copy so that its bump grid
+falls on these points.
 
-The two workloads and the macro powers taken for them are given in
-*Oarfish-NSU Specification*, section 13. The link and head banks, near the
-inner corner of the L, are the block's densest power.
+The drops measured so far are listed below. They rest on the macros' typical
+Liberty power, so they are estimates.
 
-===============
-3. Clocks
-===============
+=========================  =====  ===========  ================================
+Workload                   Rail   Drop         Run
+=========================  =====  ===========  ================================
+Sustained rebuild          VDD    5.91%        sign-off run nsu on F8's GDS
+Sustained rebuild          VSS    2.93%        sign-off run nsu on F8's GDS
+Shift, 50% flop toggle     VDD    1.89%        sign-off run nsu-shift
+Shift, 50% flop toggle     VSS    1.83%        sign-off run nsu-shift
+=========================  =====  ===========  ================================
 
-``clk`` and ``fab_clk`` enter on the north edge near the inner corner, beside
-``rst_n`` and ``fab_rst_n``. ``fab_clk`` is asynchronous to ``clk``, and no path
-between them needs the chip's timing. Every port budget is counted from the
-mean clock arrival at the block's own port registers, and the timing model
-carries the block's insertion delay, so the chip's tree balances against the
-model's clock pin and not against an internal leaf. The test controller
-supplies only ``clk``. The block makes its own shift clocks and clocks the
-fabric registers from ``clk`` in every test mode.
+The rebuild figures exceed the 2.4% limit, with the worst drop at the
+northwest position banks. They were measured on the earlier mesh, and the
+figures of the denser one are to be filled from the signed-off run. The two
+workloads and the macro powers are given in *Oarfish-NSU Specification*,
+section 13.
+
+====================
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+The block takes the two clocks below. Both pins are on the north edge near the
+inner corner.
+
+=============  ===========  ============================  ============================================
+Clock          Period       Source                        Use
+=============  ===========  ============================  ============================================
+``clk``        1.25 ns      chip core clock, and the      core domain in every mode, the fabric
+                            test controller in test       registers in every test mode, and the shift
+                            modes                         clocks
+``fab_clk``    2.0 ns       chip fabric clock,            AHB-Lite slave and configuration registers
+                            asynchronous to ``clk``       in ``func`` only
+=============  ===========  ============================  ============================================
+
+No path between ``clk`` and ``fab_clk`` needs the chip's timing, because every
+crossing is inside the block. The block makes its own shift clocks
+(``shift_clk0`` to ``shift_clk3``) and the fabric test clock (``fab_test_clk``)
+from ``clk``. These clocks appear in the test-mode constraints but have no
+pin. Every port budget is counted from the mean clock arrival at the block's
+own port registers, and the timing model carries the block's insertion delay,
+so the chip's tree balances against the model's clock pin and not against an
+internal leaf. The insertion delay of the signed-off database is to be
+filled from the signed-off run.
+
+3.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. The chip may drive them from any
+clock. Their minimum lengths are listed below.
+
+=============  ======================  ==============================================
+Reset          Minimum low time        Release of the internal reset
+=============  ======================  ==============================================
+``rst_n``      4 ``clk`` cycles        2nd or 3rd ``clk`` edge after the rise
+``fab_rst_n``  4 ``fab_clk`` cycles    2nd or 3rd ``fab_clk`` edge after the rise
+=============  ======================  ==============================================
+
+Both clocks must run while a reset is low, because every register other than
+the synchronizers has a synchronous reset. The lengths are derived in
+*Oarfish-NSU Specification*, section 4.1, for the specified clock periods. A
+slower ``fab_clk`` of period *F* needs ``rst_n`` low for at least
+3 *F* / 1.25 ns - 3 core cycles. The constraints bound each reset pin to one
+core period and give it no hold check. In ``shift`` and ``capture`` the
+synchronizers are bypassed and the pins drive the synchronous resets directly,
+and both resets are then timed as inputs on ``clk``.
 
 =================================
 4. Test modes and their sequence
@@ -102,11 +231,25 @@ fabric registers from ``clk`` in every test mode.
 ----------
 
 The test controller drives ``test_mode``, ``scan_en``, ``mbist_run``, both
-resets and ``clk``. The values of the test inputs in each mode are given in
-*Oarfish-NSU Specification*, section 5. ``test_mode`` selects the fabric clock
-mux, which has no glitch protection. It may therefore change only while both
-resets are held low, so that a glitch at the switch reaches only registers in
-reset.
+resets and ``clk``. The four modes and the values of the test inputs are
+listed below.
+
+===========  =============  ===========  =============  ================  ==============  ======================
+Mode         ``test_mode``  ``scan_en``  ``mbist_run``  Synchronizers     Fabric clock    Group clock gates
+===========  =============  ===========  =============  ================  ==============  ======================
+``func``     0              0            0              in path           ``fab_clk``     every edge
+``mbist``    1              0            1              in path           ``gclk[0]``     every edge
+``shift``    1              1            0              bypassed          ``gclk[0]``     gate G on edge G of 4
+``capture``  1              0            0              bypassed          ``gclk[0]``     every edge
+===========  =============  ===========  =============  ================  ==============  ======================
+
+``test_mode`` selects the fabric clock mux, which has no glitch protection. It
+may therefore change only while both resets are held low, so that a glitch at
+the switch reaches only registers in reset. ``mbist_run`` changes under the
+same rule. Every mode's constraints hold the three test inputs constant, so
+their transitions are not timed in the block. ``scan_en`` reaches every scan
+flop and the four group clock gates, so the chip must either time it from the
+test controller to within one core cycle or change it with ``clk`` stopped.
 
 4.2 Functional mode
 -------------------
@@ -138,72 +281,170 @@ The sequence below runs MBIST.
 4.4 Scan shift and capture
 --------------------------
 
-The sequence below loads, captures and unloads the chains.
+The four groups shift at 200 MHz on four different core edges, 1.25 ns apart,
+so that no edge clocks more than 27% of the scan flops. A 2-bit phase counter
+selects the group, and the block drives it out on ``scan_phase[1:0]``. Group G
+shifts on the rising edge of ``clk`` that ends the cycle in which
+``scan_phase`` equals G. The sequence below loads, captures and unloads the
+chains.
 
 1. Hold both resets low with ``clk`` running, and set ``test_mode`` high with
-   ``scan_en`` and ``mbist_run`` low.
-2. The synchronizers are now bypassed, and the reset pins drive the
-   synchronous resets directly, as any other input of a pattern. Shifting is
-   not affected by them, because the scan path bypasses the reset logic.
-3. Raise ``scan_en``. ``scan_phase`` starts at 0 and advances on every core
-   edge, and group G shifts only on the edge at which ``scan_phase`` leaves G.
-   Drive each group's ``scan_in`` bits and sample its ``scan_out`` bits around
-   that group's own edge, 5 ns apart for one group, within the 2.0 ns input
-   and output budgets. The fabric registers shift with group 0.
-4. Keep ``scan_en`` high for a whole number of four-cycle frames, so that
+   ``scan_en`` and ``mbist_run`` low. The synchronizers are now bypassed, and
+   the reset pins drive the synchronous resets directly, as any other input
+   of a pattern. Shifting is not affected by them, because the scan path
+   bypasses the reset logic.
+2. Raise ``scan_en``. The counter leaves 0 and advances on every core edge,
+   so group 0 shifts first. Drive each group's ``scan_in`` bits and sample its
+   ``scan_out`` bits around that group's own edge, 5 ns apart for one group,
+   within the 2.0 ns budgets of section 1.2. The fabric registers shift with
+   group 0.
+3. Keep ``scan_en`` high for a whole number of four-cycle frames, so that
    every group shifts the same number of bits.
-5. Lower ``scan_en`` for capture. Every group then clocks on every core edge,
-   and the capture clocks may run at 800 MHz.
-6. Raise ``scan_en`` again to unload. The phase counter restarts at 0, so the
+4. Lower ``scan_en`` for capture. The counter returns to 0, and every group
+   clocks on every core edge, at up to 800 MHz.
+5. Raise ``scan_en`` again to unload. The counter starts from 0 again, so the
    groups' order is the same in every shift window.
-
-The groups shift on four different core edges so that no edge clocks more than
-27% of the scan flops.
 
 4.5 Chain definitions
 ---------------------
 
-The chains are stitched after placement and ordered again once the clock tree
-is built, so that consecutive flops of a chain share a clock leaf wherever
-they can. The final order is delivered with the netlist as ``nsu_scan.json``.
-Its fields are listed below.
+The 16 chains are stitched after placement and ordered again once the clock
+tree is built, so that consecutive flops of a chain share a clock leaf
+wherever they can. Chains 4G to 4G + 3 belong to group G, and chain *c* runs
+from ``scan_in[c]`` to ``scan_out[c]``. The final order is delivered as
+``nsu_scan.txt``, a text file of one record a line, written from the final
+database by tracing every chain from its ``scan_in`` port. Its records are
+listed below.
 
-===========  ===================================================================
-Field        Contents
-===========  ===================================================================
-``groups``   each group's clock gate instance, its scan flop count and share
-``chains``   for each of the 16 chains its group, ``scan_in`` and ``scan_out``
-             bit, and its cells in shift order, the first taking ``scan_in``
-``nonscan``  the flops left out of the chains, each with its reason
-===========  ===================================================================
+=============  ===================================================================
+Record         Contents
+=============  ===================================================================
+``design``     the scan enable and test mode ports and the number of scan flops
+``group``      each group's clock gate instance, its scan flop count, share and
+               shift edge
+``chain``      each chain's group, ``scan_in`` and ``scan_out`` bit, length,
+               lockup latch count, shift edge, and whether ``scan_out`` gives the
+               complement of the bit shifted in
+``cell``       one line per cell in shift order, the first taking ``scan_in``,
+               with its kind (flop or lockup), instance and clock domain
+``nonscan``    each flop left out of the chains, with its cell
+=============  ===================================================================
 
 Every scan flop is an ``SDFHx`` cell with an inverting output, so a bit is
 inverted at every flop it passes. A lockup latch (``DLLx1``, open while its
 clock is low) does not invert. Each chain of group 0 starts with a quarter of
-the fabric registers, followed by one lockup latch clocked by the fabric test
-clock and then by core registers, so that no chain ends on a fabric register.
-Instance names are those of the netlist.
+the fabric registers, followed by one lockup latch on the fabric test clock and
+then by core registers, so that no chain ends on a fabric register. Instance
+names are those of the netlist, without the escape of Verilog. On run F8 the
+file holds 14,420 scan flops with chain lengths of 875 to 920, 4 lockup
+latches, and group shares of 25.44%, 25.50%, 24.28% and 24.78%. The six
+non-scan flops are the four reset synchronizer stages and the two phase
+counter bits.
 
 =================
 5. Hand-off views
 =================
 
-The views below are delivered for each release, each from the final routed
-database.
+The views are written by ``make views`` from the final routed database into
+``build/views``, and the IR maps by ``make ir-maps`` into ``runs/`` from the
+voltage files of the two sign-off IR runs. The files are listed below.
 
-===========================  ==========================================================
-View                         Contents
-===========================  ==========================================================
-GDS                          full layout with every cell layer
-Abstract LEF                 outline polygon, pins, obstructions, M8 and M9 grid
-Liberty timing model         one file per corner (SS and FF), each written alone
-Netlist                      scan netlist with chain and group definitions
-SPEF                         parasitics of the final database
-SDC                          one file per mode (``func``, ``mbist``, ``shift``,
-                             ``capture``)
-IR maps                      sustained rebuild and shift workloads
-===========================  ==========================================================
+==============================  ============================================================
+File                            Contents
+==============================  ============================================================
+``nsu.gds``                     full layout with fill, the file that sign-off reads
+``nsu.lef``                     abstract with the L outline, signal pins, VDD and VSS on
+                                M8 and M9, and obstructions on M1 to M7 over the L only
+``nsu_slow.lib``                timing model at SS, 0.63 V, 100 C (section 6)
+``nsu_fast.lib``                timing model at FF, 0.77 V, 0 C (section 6)
+``nsu.v``                       scan netlist with fillers and taps, without supply pins
+``nsu_lvs.v``                   the same netlist with supply pins
+``nsu_scan.txt``                chains and groups (section 4.5)
+``nsu_slow.spef``               parasitics of the final extraction
+``nsu_fast.spef``               the same extraction, because the kit holds one RC corner
+``nsu_func.sdc``                functional constraints
+``nsu_mbist.sdc``               MBIST constraints
+``nsu_shift.sdc``               scan shift constraints with the four shift clocks
+``nsu_capture.sdc``             at-speed capture constraints
+``ir_<rail>_<workload>.png``    IR map of VDD or VSS for the sustained rebuild or shift
+                                workload, with the supply sources marked (four files)
+==============================  ============================================================
 
-Each Liberty view is written with one corner loaded and from an SDC without a
-driving cell on the clock port, so that the chip reads the block's own
-clock-to-output and hold at every corner.
+Each mode's SDC is written by the timing tool from the block's own
+constraints. Every port budget in it is a plain number against ``clk``,
+``fab_clk``, ``fab_test_clk`` or a shift clock, with the register nearest the
+mean clock arrival as its reference pin, so the file needs no procedure beyond
+standard SDC. The reset pins in ``shift`` and ``capture`` take a delay of 0 at
+the ``clk`` port instead. The files are meant for timing the block flat in the
+chip with ``nsu.v`` and the SPEF, and the chip replaces the port delays with
+its own.
+
+=================
+6. Timing model
+=================
+
+``nsu_slow.lib`` and ``nsu_fast.lib`` are extracted timing models of the cell
+``nsu``, written from the final database and its SPEF with one corner loaded a
+session. ``nsu_slow.lib`` is for setup and ``nsu_fast.lib`` for hold at the
+chip's fast corner. Each model is written from the functional constraints
+without driving cells and port delays, so it times every port from the port
+itself, and the chip applies its own drivers, loads and port delays. The
+block's clock tree is propagated, so each arc holds the insertion delay.
+
+The model holds one clock-to-output arc per output, that of the longest path,
+and one setup and one hold constraint per input. It carries no OCV derate, so
+the chip must apply its own. It covers ``func`` only, and the test modes must
+be timed flat with ``nsu.v``, the SPEF and the mode's SDC.
+
+The slow model was compared with the database on one input and one output of
+each port group, each port alone against its clock with no budget, with ideal
+inputs, a 10 fF output load and no derate. The slacks below, in ps, come from
+``make views`` on run F8's final database.
+
+=================  ===========  ==========  ==========  ==========  ==========
+Port               Clock        Setup db    Setup lib   Hold db     Hold lib
+=================  ===========  ==========  ==========  ==========  ==========
+``upd_valid``      ``clk``      1,399.8     1,399.8     -368.3      -368.3
+``upd_ready``      ``clk``      136.3       136.8       733.1       1,049.9
+``arr_valid``      ``clk``      1,536.3     1,536.3     -381.2      -381.2
+``dep_valid``      ``clk``      208.2       208.9       905.9       992.5
+``lst_req_valid``  ``clk``      1,417.1     1,417.1     -407.7      -407.7
+``lst_rsp_valid``  ``clk``      232.5       233.0       711.7       952.5
+``ahb_hwrite``     ``fab_clk``  1,847.6     1,847.6     -78.4       -78.4
+``ahb_hreadyout``  ``fab_clk``  1,621.8     1,622.2     319.4       334.5
+=================  ===========  ==========  ==========  ==========  ==========
+
+Setup at every port and hold at the inputs agree within 0.7 ps, and ``make
+views`` fails when any of them differs by more than 5 ps. Hold at the outputs
+differs by up to 316.8 ps, because the model has only the longest
+clock-to-output path. With the 5% OCV of the functional constraints, the
+database showed 17.5 to 54.5 ps less setup slack and 13.8 to 37.2 ps less
+input hold slack than the model, which is the margin that the chip's derate
+must supply.
+
+=========================
+7. Known limitations
+=========================
+
+The limitations below hold for the current views.
+
+* The block is not signed off. Four checks of the complete sign-off run nsu
+  on F8's GDS stay open: slack (hold -136.8 ps at FF, setup -44.8 ps at SS),
+  electrical (slew on 349 pins), clocks (clock-pin slew and port skew) and
+  IR. The final figures are to be filled from the signed-off run.
+* Run F8's mesh on M8 and M9 is the earlier one of 1.6 um straps every
+  25 um, and its rebuild IR drop of 5.91% on VDD exceeds the 2.4% limit.
+* The timing models give the longest clock-to-output path for hold as well,
+  which is optimistic. On run F8 at SS the model overstated the output hold
+  slack by up to 316.8 ps (``upd_ready``). Hold at the block's outputs must be
+  timed flat with ``nsu.v`` and the SPEF.
+* The timing models carry no OCV and cover ``func`` only.
+* The SRAM macros have typical Liberty views only, derated by 10%, so every
+  path through a macro is an estimate, in the views and in sign-off alike.
+* The slow and fast SPEF files are one extraction, because the kit's rules
+  hold one RC corner.
+* Transitions of ``test_mode``, ``scan_en`` and ``mbist_run`` are not timed
+  (section 4.1).
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and the macros are taken as their LEF
+  pins.

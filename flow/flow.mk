@@ -157,15 +157,33 @@ sources: $(NSU_RESULTS)/6_final.gds
 	  NSU_SOURCES=$(FLOW_ROOT)/signoff/bumps.toml
 	git -C $(FLOW_ROOT) diff --exit-code -- signoff/bumps.toml
 
+# The mode constraints come first, because the timing models are written from
+# the functional one. The slow model is checked on a few port paths against
+# the database, each port alone against its clock: the integrator, router,
+# list and AHB-Lite ports in both directions. The kit's extraction rules hold
+# one corner, so the slow and fast parasitics are the same extraction.
+NSU_VIEW_PORTS = upd_valid clk upd_ready clk arr_valid clk dep_valid clk \
+  lst_req_valid clk lst_rsp_valid clk ahb_hwrite fab_clk ahb_hreadyout fab_clk
+NSU_VIEW_SLACKS = $(NSU_REPORTS)/views_ports_slow.txt
+
 views: $(NSU_RESULTS)/6_final.gds
+	rm -rf $(NSU_VIEWS)
+	mkdir -p $(NSU_VIEWS)
+	for mode in $(NSU_MODES); do \
+	  $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode NSU_MODE=$$mode \
+	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
+	done
 	for corner in slow fast; do \
 	  $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner NSU_CORNER=$$corner \
 	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
 	done
 	cp $(NSU_RESULTS)/6_final.gds $(NSU_VIEWS)/nsu.gds
-	cp $(NSU_RESULTS)/6_final.v $(NSU_VIEWS)/nsu.v
-	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu.spef
-	cp $(NSU_RESULTS)/nsu_scan_cts.json $(NSU_VIEWS)/nsu_scan.json
-	cp $(FLOW_ROOT)/constraints/nsu_func.sdc $(FLOW_ROOT)/constraints/nsu_mbist.sdc \
-	  $(FLOW_ROOT)/constraints/nsu_shift.sdc $(FLOW_ROOT)/constraints/nsu_capture.sdc $(NSU_VIEWS)/
+	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu_slow.spef
+	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu_fast.spef
 	ls -l $(NSU_VIEWS)
+	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_ports.tcl RUN_LOG_NAME_STEM=views_ports \
+	  NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef \
+	  NSU_CHECK_PORTS="$(NSU_VIEW_PORTS)" NSU_PORT_SLACKS=$(NSU_VIEW_SLACKS)
+	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check NSU_CORNER=slow \
+	  NSU_VIEWS=$(NSU_VIEWS) NSU_CHECK_PORTS="$(NSU_VIEW_PORTS)" NSU_PORT_SLACKS=$(NSU_VIEW_SLACKS) \
+	  NSU_CHECK_TOLERANCE=5 NSU_CHECK_REPORT=$(NSU_REPORTS)/views_check.txt
