@@ -145,6 +145,36 @@ Repair after the tree                port budgets count from the mean arrival at
 In test mode the fabric tree hangs on the net of group gate 0 itself, so that
 it starts where group 0's own tree starts.
 
+The clock enters on the north edge near the inner corner. Its trunk runs to
+the four group gates, and each group's tree below its gate is built over that
+group's registers and functional clock gates. The builder sets each branch
+point at the middle of its sinks' box, and for a gated net whose registers
+lie on both arms of the L that point falls in the notch, where the legalizer
+then moved buffers up to 100 um from their sinks (run F8). Three steps keep
+the tree in the L:
+
+=====================================  ==================================================
+Step                                   Reason
+=====================================  ==================================================
+Functional gates with sinks on both    each gated tree is built over one arm, so no leaf
+arms copied before the tree; the copy  wire turns the inner corner (12 gates in run F10)
+drives the sinks east of the notch
+Builder run with ``-obstruction_``     keeps most branch points off the notch's placement
+``aware``                              blockage (119 cells in the notch without, 2 with
+                                       both steps, on F10's placed database)
+Tree cells over 10 um from their       mends what the builder still leaves outside its
+sinks' box moved to the box's middle,  sinks, lowest level first, before hold repair
+kept out of the notch
+=====================================  ==================================================
+
+The group gates stay single, because the shift constraints define each
+group's clock on its gate, and buffers for each arm behind them left the
+builder unable to balance the arms (run F10c, up to 223 ps of skew in a
+group). A Manhattan route between the two arms passes the inner corner at no
+extra length, so no branch needs to cross the notch. The tree stage is judged
+by ``make check-clock-tree``, which fails when a clock cell stands outside the
+rows of the L or a clock net's driver stands over 30 um from its sinks' box.
+
 The core and fabric domains exchange data only through the crossings of
 ``nsu_cdc_handshake`` and ``nsu_sync``. Every crossing is bounded to one core
 period (1.25 ns) by the specification.
@@ -971,20 +1001,31 @@ mesh.
 
 The power grid is built from the layers listed below.
 
-=========  ==========================================================
+=========  ==============================================================
 Layer      Use
-=========  ==========================================================
+=========  ==============================================================
 M1, M2     standard-cell rails
-M5, M6     straps, M5 also over each macro's M4 supply pins
-M7         straps
-M8, M9     mesh fed from the bumps
-=========  ==========================================================
+M5         0.12 um straps every 5.4 um, also over each macro's M4 pins
+M6         0.288 um straps every 5.4 um
+M7         0.544 um straps every 10.8 um
+M8, M9     1.9 um straps every 6 um for each net, fed from the bumps
+=========  ==============================================================
 
 VDD and VSS bumps stand on a 50 um grid, alternating, so each rail's bumps are
 about 71 um apart on the diagonal. This is the more severe of the two readings
 of a 50 um pitch. The power sources for sign-off are the M9 strap points under
-each bump's pad, not the whole top straps. The bump assumption is stated for
-the chip in *Oarfish-NSU Integration Notes*, section 2.
+each bump's 16 um pad, not the whole top straps. The bump assumption is stated
+for the chip in *Oarfish-NSU Integration Notes*, section 2.
+
+M8 and M9 carry no signals, so they are as dense as their rules allow: straps
+of 1.9 um, under the 2 um width limit, 1.1 um from the other net's. Every pad
+then covers two or three straps of its own net. On run F8's routed database
+with 1.6 um straps every 25 um, the position banks in the northwest corner,
+53 to 69 um from the nearest VDD bumps, dropped 27.7 mV. With the resistance of
+M8, M9 and their vias set to nearly zero the same point dropped 8.0 mV, so the
+two top layers held 20 of the 28 mV. The same database with the grid above,
+rebuilt in place of the old one, dropped 11.5 mV on VDD (1.64%) and 8.7 mV on
+VSS (1.24%). These are probe runs with the macro power of section 13.3.
 
 13.2 Limit
 ----------
@@ -1007,8 +1048,8 @@ package and bump drop come on top of it.
 13.3 Macro power
 ----------------
 
-The macro powers taken for IR are listed below. They are the figures for an
-access in every cycle, and a tenth of them is taken in shift.
+The macro powers below are the figures for an access in every cycle, and a
+tenth of them is taken in shift. Each is the macro's whole power.
 
 ====================  =====  ============  ===========  ==========
 Macro                 Count  mW each       Total mW     Shift mW
@@ -1020,9 +1061,30 @@ Macro                 Count  mW each       Total mW     Shift mW
 Total                 11                   18.0         1.8
 ====================  =====  ============  ===========  ==========
 
+Sign-off computes each macro's power from its Liberty view and adds the
+figure that the configuration gives for it (``power.macro_mw``). That figure is
+therefore the stated power less the Liberty part, and never below zero. The
+Liberty part, as the power run of the complete sign-off run nsu reported it
+for each instance, is listed below. It is mostly the clock pin's internal
+energy on both edges, and it exceeds the stated power of every macro in both
+workloads, so ``power.macro_mw`` is zero throughout. Run nsu had added the
+whole stated power on top, which counted 18.0 mW twice and gave 43.2 mW for
+the macros.
+
+====================  =========================  =========================  =====================
+Macro                 Liberty part, rebuild mW   Liberty part, shift mW     ``power.macro_mw``
+====================  =========================  =========================  =====================
+``fakeram_256x128``   2.28                       0.68                       0
+``fakeram_256x64``    2.33                       0.68                       0
+``fakeram7_128x64``   2.28                       0.68                       0
+``fakeram7_256x32``   2.30                       0.68                       0
+====================  =========================  =========================  =====================
+
 L0 and L1 run in every cycle of a walk and face one 36 um channel, which puts
-4 mW in about 69 um by 42 um. With the head bank beside them, this is the first
-place to check in the IR map.
+4.7 mW in about 69 um by 42 um. With the head bank beside them, this is the
+first place to check in the IR map. The position banks in the northwest
+corner lie farthest from the bumps of VDD, and the drop is largest there
+(section 13.1).
 
 ========
 14. Test
