@@ -151,10 +151,33 @@ with its report on the changed database.
 The repair is switched off again (``NSU_ECO_REPAIR = 0``), and the finish
 stage reruns F8's final report from the same routed database.
 
-5. Open
+5. Supplies before the route (probe F11)
+========================================
+
+``eco.tcl`` now runs ``global_connect`` right after the legalization of the
+new and moved cells, before the guides are written and the router runs. The
+probe repeated the repair on F8's routed database in a scratch session, with
+extraction replaced by F8's ECO SPEF and the router limited to one pass at 6
+threads:
+
+.. code-block:: text
+
+   F9, first finish:    Completing 30% with 1622167 violations.   elapsed 00:11:05, 41,403 MB
+   F11, supplies first: Completing 10% with 0 violations.         elapsed 00:04:52, 17,620 MB
+                        Completing 20% with 0 violations.         elapsed 00:12:15, 28,761 MB
+                        Completing 30% with 3825 violations.      elapsed 00:15:04, 33,346 MB
+
+The count at 30% fell from 1.6 million to 3,825, against 825 for the
+unchanged database, so the unconnected supply pins were the cause. The probe
+was stopped 17 minutes after its 30% mark, still short of 40%, to free the
+memory for run F10's detailed route, so the count after the pass and the
+time to converge were not measured. The repair stays off until it is.
+
+6. Open
 =======
 
 - Hold after routing stays as in F8 (1,069 endpoints at the flow's reading).
-- The repair's detailed route: the cause of the 1.6 million violations.
-- The gated branch whose tree buffers sit at tap points in the notch: a tree
-  that keeps its taps out of the notch, in a new run from the clock tree stage.
+- The ECO's detailed route with the supplies connected: a full run to
+  convergence, with its markers and time, on run F10's routed database.
+- The tree buffers in the notch are mended at the tree stage in run F10
+  (``f10_tree.rst``).

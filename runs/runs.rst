@@ -42,6 +42,8 @@ F8   92a2e85  global route      +8.4      0     -144.3    0         not run  n/a
 F8   92a2e85  detailed route    -44.8     -1634 -136.8    n/a       0        n/a         n/a
 F8   2af39fc  sign-off (nsu)    -44.8     n/a   -136.8    n/a       0        90,034      13,053 um2
 F9   0104399  ECO, not routed   +0.2      0     +10.0     n/a       stopped  n/a         n/a
+F10  59ac1ab  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
+F10  59ac1ab  global route      +39.2     0     -111.8    0         not run  n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -83,6 +85,19 @@ after it was stopped at 1.6 million violations, 30% into its first pass, and
 the repair is switched off. The F7 and F8 global route rows are read in a scratch session with
 global-route parasitics and both corners loaded, after the stage's setup
 repair.
+
+F10 starts from F8's synthesis with the new grid (M8 and M9 straps of 1.9 um
+every 6 um for each net), the repair margins of 20% under the slew and
+capacitance limits, and the tree kept in the L (``f10_tree.rst``). Its tree
+stage was run four times on one placement (F10a to F10d in that record), and
+the row gives F10d, the committed flow: 5,339 hold buffers, 0 violators left.
+Its global route needed 9 extra congestion iterations and ended with no
+overflow (29.95% of resources). The global route row is read in a scratch
+session with global-route parasitics after the stage's setup repair to a
+40 ps margin: 927 hold misses, 635 of them on data inputs and 91 on scan
+inputs, led by the router's input FIFO (237), ``ref_pos`` of the list manager
+(188) and the position banks' write data (173). F8 had 1,448 at -144.3 ps at
+the same point. They are left to the ECO on the routed database.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
