@@ -32,9 +32,12 @@ step "hand-off views" make views
 # ---- sign-off, rebuild workload, then shift workload for power and IR
 step "signoff" signoff run "$CONFIG" --out build/signoff/nsu
 step "signoff shift IR" signoff run "$CONFIG" -D workload=shift --only power,ir --out build/signoff/nsu-shift
+step "IR maps" make ir-maps IR_MAPS=build/views IR_LAYOUT="the final GDS"
 
 # ---- the project's own scripts on the final database and netlist
 step "floorplan and scan targets" make check-final
+step "clock tree" make check-clock-tree CLOCK_ODB=build/nsu/results/asap7/nsu/base/6_final.odb \
+  CLOCK_SPEF=build/nsu/results/asap7/nsu/base/6_final.spef
 step "scan shift simulation" make scan-sim
 step "stagger simulation" make stagger-sim
 step "MBIST simulation" make mbist-sim

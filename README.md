@@ -87,25 +87,36 @@ reset, SLVT share, and the floorplan and scan target check) pass on F8's final n
 and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; the final check's wire
 layers in `runs/f9_eco.rst`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` from the complete sign-off run nsu on run F8's GDS.
+Run F10, started from F8's synthesis with the fixes below, is being routed; its figures will replace
+F8's once its sign-off run has been made.
 
-- Hold: 1,027 func endpoints miss at FF (worst -136.8 ps) and 298 at SS, mostly scan and data inputs
-  behind the clock nets that the tree left across the notch: the tree builder set some buffers of the
-  gated branches at tap points in the notch, and the legalizer moved them up to 80 um from their
-  sinks. Setup misses by 44.8 ps at SS on 113 func endpoints.
-- The ECO stage (`flow/eco.tcl`) met every setup and hold endpoint at the flow's reading on F8's routed
-  database in 114 s (15 clock repeaters, `repair_design`, 257 cells made faster in place, 1,547 hold
-  buffers), but its detailed route counted 1.6 million violations at 30% of its first pass with 41 GB
-  in use, with or without the guides of the unchanged nets, and was stopped (`runs/f9_eco.rst`). The router
-  on the unchanged database counted 825 at the same point, so the changes cause it; the stage connects
-  the new cells' supply pins only after the route. Its repair is switched off (`NSU_ECO_REPAIR = 0`).
-- Electrical: 349 pins over the 0.32 ns slew limit at SS (68 of them clock pins). Clocks: 766 clock
-  pins over 60 ps at TT, and port skew of 117 ps on `u_core_link.u_router_rx.store[166]`.
-- IR: 5.91% on VDD and 2.93% on VSS on the rebuild run, against 2.4%, at the northwest position
-  macros, 53 to 69 um from the nearest VDD bump; the grid over that corner needs strengthening, from
-  the floorplan stage. The shift workload passes at 1.89%.
-- Two mutants survive (the router's start delay and the initialization term of `chase_allowed`). Both
-  were argued equivalent from the RTL, not proved by a tool.
+- Hold: 1,027 func endpoints miss at FF (worst -136.8 ps) and 298 at SS in run nsu, mostly behind
+  clock nets that F8's tree left across the notch. Run F10 keeps the tree in the L: the 12 clock gates
+  with registers on both arms are copied per arm, the builder avoids the notch, and tree cells far
+  from their sinks are moved back (`runs/f10_tree.rst`, checked by `make check-clock-tree`). At F10's
+  global route 927 endpoints still miss hold (worst -111.8 ps, F8: 1,448 at -144.3 ps); they are left
+  to the ECO on the routed database. Setup missed by 44.8 ps at SS in run nsu; F10's global route
+  repairs setup to a 40 ps margin (+39.2 ps).
+- The ECO stage (`flow/eco.tcl`): its detailed route counted 1.6 million violations in run F9 because
+  the new cells' supply pins were connected only after the route. Connected before it, the same
+  repair counted 3,825 at 30% of the first pass (probe F11, `runs/f9_eco.rst`); a run to convergence
+  has not been made, and the repair stays off (`NSU_ECO_REPAIR = 0`).
+- Electrical: 349 pins over the 0.32 ns slew limit at SS in run nsu (68 clock pins). Repair now aims
+  20% under the slew and capacitance limits. Clocks: 766 clock pins over 60 ps at TT and port skew of
+  117 ps in run nsu; F10's tree stage reads 90 clock pins over 60 ps at SS with placement parasitics
+  and port registers within 33 ps of their mean.
+- IR: 5.91% on VDD and 2.93% on VSS in run nsu, against 2.4%. Two causes were found. Sign-off added the
+  specification's whole macro power to the Liberty part, which already exceeds it (`power.macro_mw` is
+  now zero, specification section 13.3), and M8/M9 straps of 1.6 um every 25 um held 20 of the 28 mV
+  at the northwest position macros. The grid now has 1.9 um straps every 6 um on both layers; the
+  same routed database with that grid reads 1.64% on VDD and 1.24% on VSS (probe runs, specification
+  section 13.1). The shift workload passed at 1.89%.
+- Two mutants survive (the router's start delay and the initialization term of `chase_allowed`),
+  argued equivalent from the RTL; a test or proof of each is in work.
+- Hazard rule H6 is in the cycle model with three fault runs (`doc/protocol_model.rst`); a second
+  review of H6 from the requirements and the specification alone found nine items, entered in the
+  design review table as they are worked.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
