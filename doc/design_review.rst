@@ -146,14 +146,20 @@ Every row     the testbench runs named above pass at commit 2851cd2 (bench
               *Oarfish-NSU Protocol Models*, section 6)
 R4            the ``moves`` run has no walks, so walker head reads are not
               loaded against moves
-R7            the IR run on run F8's routed database, from the bump points,
-              gives 5.91% on VDD and 2.93% on VSS on the rebuild run (limit
-              2.4%), the worst at the northwest position macros, and 1.89% on
-              the shift workload; the row stays open until the grid over that
-              corner is strengthened
-S5            the complete sign-off run on run F8's GDS timed ``mbist``: setup
-              -44.8 ps at SS and hold misses at every corner, so the row is not
-              closed; the synchronizer outputs' paths were not examined apart
+R7            the grid over M8 and M9 is strengthened and the macro power is
+              no longer counted twice (*Oarfish-NSU Specification*, sections
+              13.1 and 13.3); probe runs on F8's routed database with the new
+              grid give 1.64% on VDD and 1.24% on VSS; the row stays open
+              until sign-off's IR run passes on a database built with it
+S5            the complete sign-off run nsu on run F8's GDS timed ``mbist``,
+              and its path records were read for the synchronizer outputs.
+              The core synchronizer's output reaches 7,091 registers within
+              one core cycle, worst -9.0 ps at SS (``skid_data[32]`` of the
+              list port's response buffer) and +14.2 ps of hold at FF; the
+              fabric synchronizer's reaches 420 endpoints with +505.7 ps at
+              SS. The release is timed as a single-cycle path in ``mbist``,
+              and the row stays open until it meets at SS on the signed-off
+              database
 ============  ================================================================
 
 =============================
