@@ -48,9 +48,9 @@ R3    A center's reference is written by a read and   serious   The home-cell wa
       rewrites the center's next between them and is
       undone, which joins two cell lists.
 R4    The head word held a count, so a move took      serious   The head word holds only the head pointer. A  ``moves``: ``move_update_interval`` at most
-      four head-bank accesses. One move every four              move reads and writes the new head, and       4.0. The run has no walks yet, so the head
-      cycles filled the single head bank and starved            writes the old head without a read only when  bank is not loaded by walkers.
-      the walkers' 27 head reads.                               the particle was that head (about 2.4
+      four head-bank accesses. One move every four              move reads and writes the new head, and       4.0 beside a rebuild of every particle. The
+      cycles filled the single head bank and starved            writes the old head without a read only when  run fails when no batch runs beside the
+      the walkers' 27 head reads.                               the particle was that head (about 2.4         stream.
                                                                 accesses).
 R5    With two buffer read ports, four lanes tested   serious   The candidate buffer has ``LANES`` read       ``workload``:
       two pairs per cycle for one center (0.5 per               ports, so every lane tests one pair per       ``rebuild_pairs_per_lane_cycle`` and
@@ -144,8 +144,18 @@ Rows          State
 Every row     the testbench runs named above pass at commit 2851cd2 (bench
               run hm), and the model runs pass at commit 580dfe0 (see
               *Oarfish-NSU Protocol Models*, section 6)
-R4            the ``moves`` run has no walks, so walker head reads are not
-              loaded against moves
+R4            the ``moves`` run reloads the drift limit before its stream, so
+              that all 448 particles are rebuilt beside the moves. Bench run
+              mut1 gives ``move_update_interval`` 3.4607 with 16 batches (44
+              centres) beside the 5,191-cycle stream. A probe in a scratch
+              build of that run counted 1,499 moves and 313 cycles with a
+              walker head read granted in the stream, 51 cycles in which one
+              was refused and 78 in which one was granted as a move was taken.
+              Walkers are held back by the link banks, whose cycles go 86% to
+              the manager and front end, not by the head bank, and a centre
+              takes about 118 cycles beside the stream. The specification sets
+              no rebuild rate during moves, so the row's cover is in place
+              (record mutants-1, section 6)
 R7            the grid over M8 and M9 is strengthened and the macro power is
               no longer counted twice (*Oarfish-NSU Specification*, sections
               13.1 and 13.3); probe runs on F8's routed database with the new

@@ -113,3 +113,8 @@ check-clock-tree: $(CLOCK_ODB)
 clock-tree-picture: $(CLOCK_ODB)
 	-$(CLOCK_CHECK)
 	$(PYTHON_EXE) scripts/tree_picture.py $(CLOCK_DUMP) $(CLOCK_PICTURE) --run "$(CLOCK_RUN)"
+
+# ------------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ------------------------------------------------------------------------------
+-include formal/formal.mk

@@ -182,10 +182,16 @@
   // ---------------------------------------------------------------------------
   // Sustained cell-move stream
   // ---------------------------------------------------------------------------
+  // Loading the drift limit again marks every particle dirty, so the stream
+  // runs beside a rebuild of all of them and the walkers' head and link reads
+  // meet the moves' accesses. The stream starts once the first centres are
+  // counted, after the rehash of the load.
   task automatic run_moves();
-    int  pool[$];
-    int  movers[$];
-    real interval;
+    int        pool[$];
+    int        movers[$];
+    real       interval;
+    counters_t opening;
+    counters_t closing;
     power_up();
     standard_config(CleanDrift);
     populate(448);
@@ -196,7 +202,19 @@
       move_offset[id] = '{0, 0, 0};
       if (movable_axis(id, 0) || movable_axis(id, 1) || movable_axis(id, 2)) movers.push_back(id);
     end
+
+    write_config(RegDriftLimit, CleanDrift);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_counters(opening);
+      if (opening.centers > counters_last.centers) break;
+    end
+    if (opening.centers == counters_last.centers) fail("no centre counted after the drift limit was loaded again");
+
     stream(movers, 1, 1500, interval);
+    read_counters(closing);
+    note($sformatf("beside the stream: %0d batches, %0d centres", closing.batches - opening.batches,
+                   closing.centers - opening.centers));
+    if (closing.batches == opening.batches) fail("no batch ran beside the move stream");
     $display("FIGURE move_update_interval %0.4f", interval);
     if (interval > 4.0) fail($sformatf("cell moves taken every %0.3f cycles, goal 4.0", interval));
     return_home();

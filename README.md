@@ -26,11 +26,11 @@ that gave each figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | In-cell updates | at most 1.0 cycle per update | 1.0 | bench run hm, commit 2851cd2 |
-| Cell moves | at most 4.0 cycles per update | 3.452 | bench run hm |
+| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | bench run mut1 |
 | Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench run hm |
 | Cycles per centre, whole rebuild run | reported only | 30.03 | bench run hm |
 | Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | bench run hm |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (the two left argued equivalent from the RTL) | bench run hm |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` (`runs/mutants-1.rst`) | bench run mut1 |
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2; 90,274 after global route | runs S2, F4 |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.6% placed after global route | run F4 |
 | Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F8, `make check-final` and stagger simulation on the final netlist |
@@ -112,8 +112,11 @@ F8's once its sign-off run has been made.
   at the northwest position macros. The grid now has 1.9 um straps every 6 um on both layers; the
   same routed database with that grid reads 1.64% on VDD and 1.24% on VSS (probe runs, specification
   section 13.1). The shift workload passed at 1.89%.
-- Two mutants survive (the router's start delay and the initialization term of `chase_allowed`),
-  argued equivalent from the RTL; a test or proof of each is in work.
+- Two mutants survive sign-off's mutation run (the router's start delay and the initialization term
+  of `chase_allowed`). `make formal` proves both equivalent in the design (the first only inside
+  `nsu_core_link`, whose port stays closed for 257 cycles after reset; the second at the arbiter's
+  outputs), and fails on a non-equivalent control of each (`runs/mutants-1.rst`). Sign-off cannot
+  read these proofs, so its mutant figure stays at 18 of 20.
 - Hazard rule H6 is in the cycle model with three fault runs (`doc/protocol_model.rst`); a second
   review of H6 from the requirements and the specification alone found nine items, entered in the
   design review table as they are worked.
