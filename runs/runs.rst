@@ -98,6 +98,11 @@ session with global-route parasitics after the stage's setup repair to a
 inputs, led by the router's input FIFO (237), ``ref_pos`` of the list manager
 (188) and the position banks' write data (173). F8 had 1,448 at -144.3 ps at
 the same point. They are left to the ECO on the routed database.
+F10's first detailed route (10 threads) was killed by the kernel for want of
+memory at 60% of its second pass (1 h 16 min, 38.1 GB peak), while a
+clean-checkout CI run and a helper's testbench build ran beside it; its first
+pass had ended with 40,113 violations (F8: 40,838). It was started again at 13
+threads with nothing heavy beside it.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
