@@ -6,53 +6,54 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F8 after placement](runs/f8_placed.png)
-
 ![Run F8 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
-constraints and the flow from RTL to GDS with full scan, clock tree, routing and fill. Run F8 routed
-the block with no detailed-route marker and no antenna violation. The complete `signoff run` on its
-GDS (run nsu, recorded in `runs/signoff.csv`) passes 24 checks, and four stay open with their figures
-in `signoff/pending`: slack (hold -136.8 ps at FF on 1,027 func endpoints, setup -44.8 ps at SS),
-electrical (slew on 349 pins), clocks (clock-pin slew at TT, port skew on one register) and IR
-(5.91% on VDD against 2.4%). Section 3 gives the state.
+constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
+The last complete `signoff run` was made on run F8's GDS (run nsu, recorded in `runs/signoff.csv`): 24
+checks pass, and slack, electrical, clocks and IR stay open with their figures in `signoff/pending`.
+Run F10 carries the fixes of those four classes at their causes (clock tree kept in the L, grid,
+macro power, repair margins) and has reached global route with no overflow and setup met; its
+detailed route is running. Section 3 gives the state.
 
 ## 1. Targets and results
 
 The table below compares the specification's targets with what has been measured, and names the run
 that gave each figure.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| In-cell updates | at most 1.0 cycle per update | 1.0 | bench run hm, commit 2851cd2 |
-| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | bench run mut1 |
-| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench run hm |
-| Cycles per centre, whole rebuild run | reported only | 30.03 | bench run hm |
-| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | bench run hm |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` (`runs/mutants-1.rst`) | bench run mut1 |
-| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2; 90,274 after global route | runs S2, F4 |
-| Starting utilization | 54% | 54.1% on the frozen outline; 56.6% placed after global route | run F4 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F8, `make check-final` and stagger simulation on the final netlist |
+| In-cell updates | at most 1.0 cycle per update | 1.0 | bench run hm, 2851cd2 |
+| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | bench run mut1, d079e9f |
+| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench run hm, 2851cd2 |
+| Cycles per centre, whole rebuild run | reported only | 30.03 | bench run hm, 2851cd2 |
+| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | bench run mut1, d079e9f |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | bench run mut1, d079e9f |
+| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | run S2, 3ece00f |
+| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | sign-off run nsu, 2af39fc |
+| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | run F8, 92a2e85 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F8, `make check-final` and stagger simulation |
 | SLVT share | at most 32% of cells | 4.82% of 90,034 | run F8, final netlist |
-| Setup at SS, flow's own parasitics | no negative slack | +8.4 ps after repair at global route; **-44.8 ps** on 130 endpoints after detailed routing (OpenRCX extraction); 0 violators after the ECO repair of run F9, which was not routed | runs F8, F9 |
-| Hold at FF, flow's own parasitics | no negative slack | 0 violators after the tree; **-144.3 ps** on 1,448 endpoints after global route; **-136.8 ps** on 1,069 after detailed routing; 0 violators after the ECO repair of run F9, which was not routed | runs F8, F9 |
-| Global route overflow | none | 0 (31.0% of resources) | run F8 |
-| Detailed route | no marker, no antenna violation | 0 markers after 3 h 0 min at 8 threads, 0 antenna violations | run F8 |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: 24 checks pass (among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions, placement, grid, macros, routing, drc, lvs, power, corners, parasitics); **slack, electrical, clocks and ir are open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F8's GDS |
-| Setup at SS, sign-off | no negative slack | **-44.8 ps** in func, mbist and capture (113 func endpoints, `close_index[1]` to a clock-gate enable), **-29.8 ps** in shift (1 endpoint) | sign-off run nsu |
-| Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027 func endpoints); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu |
-| Slew and capacitance | Liberty's limits | **349 pins** over 0.32 ns at SS, worst 0.482 ns (68 clock pins) | sign-off run nsu |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **766 of 14,430 pins** over 60 ps, worst 473 ps; port skew **117 ps** on 1 of 618 port registers | sign-off run nsu |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild run: **5.91%** on VDD (41.4 mV at `u_pos1`), **2.93%** on VSS; shift: 1.89% | sign-off runs nsu and nsu-shift |
-| Power | reported only | 58.7 mW on the rebuild run (43.2 mW of it macros), 33.6 mW on shift | sign-off runs nsu and nsu-shift |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset: all pass; SLVT 4.82% of 90,034 cells; final database check passes (placed utilization 56.5%) | run F8, `make project-checks`, `make check-final` |
+| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0 | `make check-clock-tree` on runs F8 and F10, 59ac1ab |
+| Global route overflow | none | 0 | runs F8, F10 |
+| Setup at SS, flow's own parasitics | no negative slack | F10 global route: +39.2 ps; F8 routed: **-44.8 ps** | runs F8, F10 |
+| Hold at FF, flow's own parasitics | no negative slack | F10 global route: **-111.8 ps** on 927 endpoints (F8: -144.3 ps on 1,448); F8 routed: **-136.8 ps** on 1,069 | runs F8, F10 |
+| Detailed route | no marker, no antenna violation | F8: 0 markers after 3 h 0 min at 8 threads, 0 antenna violations; F10 running | run F8, 92a2e85 |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: 24 checks pass; **slack, electrical, clocks and ir open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F8's GDS, 2af39fc |
+| Setup at SS, sign-off | no negative slack | **-44.8 ps** in func, mbist and capture (113 func endpoints), **-29.8 ps** in shift | sign-off run nsu, 2af39fc |
+| Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu, 2af39fc |
+| Slew and capacitance | Liberty's limits | **349 pins** over 0.32 ns at SS, worst 0.482 ns (68 clock pins) | sign-off run nsu, 2af39fc |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **766 of 14,430 pins** over 60 ps; port skew **117 ps** on 1 of 618 port registers | sign-off run nsu, 2af39fc |
+| Static IR drop | at most 2.4% at workload power, and in shift | sign-off: **5.91%** VDD, **2.93%** VSS (macro power counted twice, old grid); probe with the fix on F8's database: 1.64% VDD, 1.24% VSS; shift 1.89% | sign-off runs nsu and nsu-shift, 2af39fc; IR probes, f9404ae |
+| Power | reported only | 58.7 mW on the rebuild run with 18.0 mW of macro power counted twice; 33.6 mW on shift | sign-off runs nsu and nsu-shift, 2af39fc |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset: all pass; final database check passes | run F8, `make project-checks`, `make check-final` |
 
 ## 2. Use
 
 The project needs these tools on the path: `signoff` (the sign-off command, which is the project's
 only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`),
-Verilator 5, Icarus Verilog, KLayout with `$PYTHON_EXE`, and Debian's `rumur` for the protocol models.
+Verilator 5, Icarus Verilog, KLayout with `$PYTHON_EXE`, SymbiYosys with ABC for `make formal`, and
+Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
@@ -62,7 +63,11 @@ Verilator 5, Icarus Verilog, KLayout with `$PYTHON_EXE`, and Debian's `rumur` fo
 | `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST with an injected fault, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
-| `make model` | the Murphi protocol models (outside CI) |
+| `make model` | the Murphi protocol models, with their fault runs (outside CI) |
+| `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
+| `make views` | the hand-off views of the final database into `build/views`: `nsu.gds`, `nsu.lef`, `nsu_slow.lib`, `nsu_fast.lib`, `nsu.v`, `nsu_lvs.v`, `nsu_scan.txt`, `nsu_slow.spef`, `nsu_fast.spef`, and one SDC per mode (`runs/views.rst`) |
+| `make check-clock-tree` | the clock tree check on a database after the tree (`CLOCK_ODB`): cells off the rows of the L, drivers far from their sinks, latency, skew, clock-pin slew and port-register spread per group |
+| `make ir-maps` | pictures of each rail's drop on both workloads from the sign-off run's voltage files |
 
 `build/` is made afresh by every command, and may be a link to a cache folder. A stage starts again
 when the content of its inputs changes, not their dates.
