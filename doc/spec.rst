@@ -623,8 +623,20 @@ operations in flight, each with its particle and its old and new cell, and
 beside them the home cell of the batch whose 27-cell neighborhood is held. The
 front end stalls when the table is full.
 
+The grid has 8 cells in x, 8 in y and 4 in z. A particle's cell on each axis
+is ``(c_a - LO_a) >> CELL_SHIFT``, limited to the last cell of the axis, and
+its cell index is ``z * 64 + y * 8 + x``. A neighborhood holds the cells of the
+grid within one cell of the home cell on every axis, compared axis by axis
+with no wrap, so a home cell on a face of the grid holds 18 cells and one at
+a corner 8. A cell off the grid is neither walked nor waited for. An
+insertion has no old cell and a departure no new cell in the table, and the
+rules below use only the cells that an operation has.
+
 H1
-   Operations that touch one cell complete in arrival order.
+   Operations that touch one cell complete in arrival order. An operation
+   starts only after every earlier operation in the table that shares its old
+   or new cell has made its last write, so two operations that rule H6
+   releases in the same cycle onto one cell still run one after the other.
 H2
    An update waits before its lookup while an earlier update of the same
    particle is still in the front-end pipeline or has an operation in the
@@ -635,7 +647,10 @@ H3
    in the table, or a held neighborhood contains that cell. The manager uses
    the prev, next and reference fields of a lookup only when it is not stale.
    Otherwise it reads the particle's link entry again once the earlier
-   operations on that cell have written back. The class of the update cannot
+   operations on that cell have written back. The repeated read is the
+   operation's first access, so it also waits for the operation's release
+   under rule H6 and comes after any center reference write in the old cell.
+   The class of the update cannot
    change in between, because rule H2 keeps the particle's own present and
    cell fields fixed, so only the prev, next and reference fields are taken
    from the new read.
@@ -643,14 +658,20 @@ H4
    A batch starts from a dirty seed particle, whose link entry gives the home
    cell. The home cell's 27-cell neighborhood is then held in the hazard
    table, and the batch waits until every earlier operation whose old or new
-   cell lies in the neighborhood has drained.
+   cell lies in the neighborhood has drained. An operation is earlier when it
+   is placed in the table in or before the cycle in which the neighborhood is
+   held, and new in the sense of rule H6 when it is placed later.
 H5
    Only after that drain are the centers collected, by walking the home
    cell's own list and taking up to four particles that are dirty and have no
    operation in the table. Every center is therefore in the home cell when its
    walk starts. A seed that left the home cell before the drain is not found
    and stays dirty for a later batch, and a batch that finds no center is
-   released without a walk.
+   released without a walk. A departure clears its particle's dirty bit when
+   the front end dispatches it. A mark that reaches the particle after that,
+   from a drift test already under way or from a patch under rule H12, is
+   cleared when the particle is next picked as a seed, because its link entry
+   is then not present and it has no operation in the table.
 H6
    While a neighborhood is held, a new operation whose old or new cell lies in
    it waits until every one of its cells inside the neighborhood has been
@@ -658,7 +679,12 @@ H6
    its walker has finished it, which is after any center reference write in
    it. A particle that moves after that has been seen once in a walked cell or
    not at all, so the walk still sees every list as it stood before all the
-   operations that waited.
+   operations that waited. The hold ends when the list side has taken the end
+   of the batch's walk, or at once when the batch finds no center. The patch
+   of the batch can still be running then, and the next batch can be held
+   and walked, because rule H9 keeps its list reads behind that patch. For
+   the drain of section 8.6 a batch is in progress from its hold until its
+   hold ends and the link side holds no batch descriptor.
 H7
    The home-cell walker writes each center's new reference with the link word
    that it has just read, in the next cycle. Rule H6 keeps every operation on
@@ -668,12 +694,23 @@ H8
    An update that reaches a center while its batch is under way marks the
    center dirty again. An in-cell update writes its position at once, because
    the batch has already read the center's position, and a move or departure
-   waits under rule H6.
+   waits under rule H6. An update reaches a center when the front end
+   dispatches it, which is also the cycle of its position write, from the
+   cycle after the center is collected until the hold ends. A position write
+   takes the bank before the batch's read of the same word. The center's
+   dirty bit is cleared in the cycle after its position is read, and a mark
+   in the same cycle as a clear of the same particle wins.
 H9
    The patch of batch n completes before the list reads of batch n+1. A list
    request and a patch edit of the same list are ordered by the list bank
    arbiter, and each request returns the list either before or after the
-   edit, never a mix.
+   edit, never a mix. A departure batch takes its place in this order when
+   the link side sends it. A departure whose manager operation ends while a
+   batch's walk is under way is sent after the end of that walk, and no
+   batch is described while a departure waits to be sent. The patcher starts
+   a batch only when the patch before it has completed, so a departure reads
+   its old list after every edit of the batches sent before it, including the
+   patch of a batch whose walk saw the particle before it departed.
 H10
    After every core reset the configuration is sent to the core again, and
    no update, arrival or list request is accepted until the core has loaded

@@ -10,6 +10,8 @@ CHECK   := BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check.sh
 LISTS   := cell lists chain correctly and hold every present particle once
 OWNED   := every present particle is in exactly its own cell list
 REVIEW  := LOOKUP_RULE=2 CENTRE_RULE=1
+SETTLED := settled state matches the updates
+QUEUE   := SLOTS=1 EARLY_RELEASE=1 DEPART_QUEUE=true
 
 .PHONY: model model-checks model-counterexamples clean
 
@@ -35,6 +37,9 @@ model-checks:
 	@$(CHECK) manager-lagged         nsu_manager.m  pass RELEASE_DELAY=4
 	@$(CHECK) manager-walked-order   nsu_manager.m  pass SLOTS=2 SCRIPT=1 WALK_ORDER=true
 	@$(CHECK) manager-deferred       nsu_manager.m  pass SLOTS=2 SCRIPT=7
+	@$(CHECK) manager-same-cell      nsu_manager.m  pass SLOTS=2 SCRIPT=8
+	@$(CHECK) protocol-released      nsu_protocol.m pass SLOTS=1 EARLY_RELEASE=2
+	@$(CHECK) protocol-depart-queue  nsu_protocol.m pass $(QUEUE)
 
 # ---- Faults that must be found ----------------------------------------------
 
@@ -49,6 +54,7 @@ model-counterexamples:
 	@$(CHECK) fault-release-some     nsu_manager.m  "walk saw a different neighbourhood" SLOTS=2 SCRIPT=1 WALK_ORDER=true RELEASE_RULE=0
 	@$(CHECK) fault-release-twice    nsu_manager.m  "walk met a particle twice" SLOTS=2 SCRIPT=4 RELEASE_RULE=0
 	@$(CHECK) fault-release-early    nsu_manager.m  "write inside the walker's reference update" SLOTS=2 SCRIPT=7 RELEASE_RULE=1
+	@$(CHECK) fault-same-cell        nsu_manager.m  "$(LISTS)" SLOTS=2 SCRIPT=8 CELL_ORDER=false
 	@$(CHECK) fault-message-lookup   nsu_protocol.m "$(OWNED)" LOOKUP_RULE=1
 	@$(CHECK) fault-message-centre   nsu_protocol.m "centre outside its home cell at walk start" CENTRE_RULE=0
 	@$(CHECK) fault-message-return   nsu_protocol.m "settled state matches the updates" CENTRE_RULE=1 CENTRE_RETURN=false
@@ -56,6 +62,9 @@ model-counterexamples:
 	@$(CHECK) fault-message-wait     nsu_protocol.m "update classified as" PARTICLE_WAIT=false
 	@$(CHECK) fault-message-depart   nsu_protocol.m "unexpected departure inside a batch" DEPART_WAIT=false
 	@$(CHECK) fault-message-drain    nsu_protocol.m "deadlock" DRAIN_EARLY=false
+	@$(CHECK) fault-message-ahead    nsu_protocol.m "$(SETTLED)" $(QUEUE) DEPART_WAIT=false DEPART_AHEAD=true
+	@$(CHECK) fault-message-queue    nsu_protocol.m "$(SETTLED)" $(QUEUE) DEPART_FIRST=false
+	@$(CHECK) fault-message-clean    nsu_protocol.m "no absent particle is left dirty" SLOTS=1 DEPART_CLEAR=false
 
 clean:
 	rm -rf $(BUILD)

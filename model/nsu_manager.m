@@ -23,6 +23,10 @@ const
   CENTRE_RULE   : 2;
   WALK_HOLD     : true;
 
+  -- An operation starts only after every earlier one that shares a cell
+  -- with it has retired (rule H1)
+  CELL_ORDER    : true;
+
   -- An operation that waits on a held neighbourhood goes 0: once any one
   -- of its held cells is walked, 1: once all are, where a cell counts as
   -- walked from its last link read, before a centre's reference write in
@@ -211,6 +215,8 @@ begin
     switch k case 0: return 10; case 1: return 0; case 2: return 12; else return 99; end;
   case 7:  -- insertion behind a centre whose reference write waits
     switch k case 0: return 10; case 1: return 0; case 2: return 11; else return 99; end;
+  case 8:  -- move and insertion into the walked home cell released together
+    switch k case 0: return 0; case 1: return 12; case 2: return 10; case 3: return 20; else return 99; end;
   else
     return 99;
   end;
@@ -232,7 +238,15 @@ var
 begin
   if SCRIPT = 0 then return true; end;
   next := script_entry(played);
-  return next != 99 & u = next / 10 & t = next % 10;
+  if next = 99 | u != next / 10 | t != next % 10 then return false; end;
+
+  -- case 8 sends its last two updates while the home cell is held and not
+  -- yet walked, so that the hold releases both in one cycle
+  if SCRIPT = 8 & played >= 2 then
+    return batch.state != BT_IDLE &
+           !(batch.state = BT_WALK & batch.walked[batch.home] != 0);
+  end;
+  return true;
 end;
 
 -- ---- Batch choice ----------------------------------------------------------
@@ -340,7 +354,7 @@ end;
 function can_start(i : slot) : boolean;
 begin
   return i < used & table[i].step = ST_WAIT &
-         !(exists j : slot do j < i & shares(table[j], table[i]) endexists) &
+         !(CELL_ORDER & exists j : slot do j < i & shares(table[j], table[i]) endexists) &
          !(WALK_HOLD & !table[i].early & blocked(table[i]));
 end;
 

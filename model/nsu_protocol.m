@@ -23,6 +23,21 @@ const
   DRAIN_EARLY   : true;
   CENTRE_RETURN : true;
 
+  -- Operations held by a batch go once its walk has run (rule H6), 0: none,
+  -- 1: departures, 2: all. The walk is one step, so every cell of the
+  -- neighbourhood is walked by then.
+  EARLY_RELEASE : 0;
+
+  -- A finished departure leaves the table at once and its batch waits in a
+  -- queue, as in the unit, and a walk starts only with that queue empty
+  DEPART_QUEUE  : false;
+  DEPART_FIRST  : true;
+
+  -- The list side applies a departure that meets an open batch at once,
+  -- and a departure clears the particle's dirty mark
+  DEPART_AHEAD  : false;
+  DEPART_CLEAR  : true;
+
 -- ---- Types -----------------------------------------------------------------
 
 type
@@ -89,6 +104,7 @@ var
 
   table     : array [slot] of entry;
   used      : fill;
+  queued    : flags;
 
   batch     : record
                 state  : bt_state;
@@ -267,7 +283,9 @@ begin
     undefine patcher;
     patcher.state := PT_IDLE;
   case MSG_DEPART:
-    if patcher.state != PT_IDLE then error "unexpected departure inside a batch"; end;
+    if patcher.state != PT_IDLE & !DEPART_AHEAD then
+      error "unexpected departure inside a batch";
+    end;
     apply_departure(id);
   end;
 end;
@@ -283,9 +301,9 @@ begin
   end;
 end;
 
--- The chase is one step. Every cell of the neighbourhood stays held until
--- the walker has sent the batch's end, and the walker writes nothing here,
--- so no other step can change what it reads.
+-- The chase is one step and the walker writes nothing here, so no other
+-- step can change what it reads. Without EARLY_RELEASE every cell of the
+-- neighbourhood stays held until the walker has sent the batch's end.
 procedure walk(home : cell; centre : flags);
 var
   any    : particle;
@@ -376,7 +394,8 @@ end;
 
 rule "batch starts after drain"
   batch.state = BT_DRAIN &
-  !(exists j : slot do j < used & (table[j].early | !DRAIN_EARLY) & in_hold(table[j].op) endexists)
+  !(exists j : slot do j < used & (table[j].early | !DRAIN_EARLY) & in_hold(table[j].op) endexists) &
+  !(DEPART_FIRST & exists q : particle do queued[q] endexists)
 ==>
 begin
   switch CENTRE_RULE
@@ -494,7 +513,9 @@ ruleset i : slot do
   rule "manager performs operation"
     i < used & !table[i].written &
     !(CELL_ORDER & exists j : slot do j < i & shares(table[j].op, table[i].op) endexists) &
-    !(batch.state != BT_IDLE & !table[i].early & in_hold(table[i].op))
+    !(batch.state != BT_IDLE & !table[i].early & in_hold(table[i].op) &
+      !(batch.state = BT_WALK &
+        (EARLY_RELEASE = 2 | (EARLY_RELEASE = 1 & table[i].op.kind = DEPART))))
   ==>
   var
     op   : operation;
@@ -540,12 +561,15 @@ ruleset i : slot do
     else
       undefine link[op.id];
       link[op.id].present := false;
-      dirty[op.id] := false;
+      if DEPART_CLEAR then dirty[op.id] := false; end;
     end;
 
     if op.kind = DEPART then
       stale_by_cells(op.old, op.old);
-      if walker.state = WK_IDLE | !DEPART_WAIT then
+      if DEPART_QUEUE then
+        queued[op.id] := true;
+        retire(i);
+      elsif walker.state = WK_IDLE | !DEPART_WAIT then
         to_patcher(MSG_DEPART, op.id, 0);
         retire(i);
       else
@@ -572,6 +596,18 @@ ruleset i : slot do
   end;
 end;
 
+-- The unit's departure queue: a departure batch is not sent between a walk
+-- batch's descriptor and its end.
+ruleset p : particle do
+  rule "departure queue sends batch"
+    queued[p] & (walker.state = WK_IDLE | !DEPART_WAIT)
+  ==>
+  begin
+    to_patcher(MSG_DEPART, p, 0);
+    queued[p] := false;
+  end;
+end;
+
 -- ---- Start state -----------------------------------------------------------
 
 startstate "all particles absent"
@@ -581,6 +617,7 @@ begin
     link[p].present := false;
     intent[p] := CELLS;
     dirty[p] := false;
+    queued[p] := false;
     for q : particle do list[p][q] := false; end;
   end;
   for c : cell do set_null(head[c]); end;
@@ -651,7 +688,7 @@ end;
 function quiet() : boolean;
 begin
   return frontend.state = FE_IDLE & used = 0 & batch.state = BT_IDLE &
-         !(exists p : particle do dirty[p] endexists);
+         !(exists p : particle do dirty[p] | queued[p] endexists);
 end;
 
 function settled_ok() : boolean;
@@ -678,4 +715,8 @@ invariant "neighbour lists are symmetric"
     list[p][q] = list[q][p] & !list[p][p]
   endforall endforall;
 invariant "settled state matches the updates" quiet() -> settled_ok();
+invariant "no absent particle is left dirty"
+  forall p : particle do
+    (!link[p].present & !pending(p)) -> !dirty[p]
+  endforall;
 liveness "every state drains to a settled state" quiet();
