@@ -122,9 +122,15 @@ F8's once its sign-off run has been made.
   `nsu_core_link`, whose port stays closed for 257 cycles after reset; the second at the arbiter's
   outputs), and fails on a non-equivalent control of each (`runs/mutants-1.rst`). Sign-off cannot
   read these proofs, so its mutant figure stays at 18 of 20.
-- Hazard rule H6 is in the cycle model with three fault runs (`doc/protocol_model.rst`); a second
-  review of H6 from the requirements and the specification alone found nine items, entered in the
-  design review table as they are worked.
+- Hazard rule H6 is in the cycle model with three fault runs (`doc/protocol_model.rst`). A second
+  review of H6 from the requirements and the specification alone found nine items (design review,
+  section 5). Seven are not faults of the RTL, and the specification's section 9 now states what the
+  RTL does. **Two are real faults, open because the RTL is frozen**: an update looked up before a
+  centre's reference write and dispatched after the hold is drift-tested against the old reference,
+  so a pair can be missing from the lists (V5, seen in a directed simulation), and in-cell updates
+  on one link bank in every cycle starve the walkers until the stream ends (V8). Each needs an RTL
+  change, then the bench, equivalence, mutants and the flow again. No testbench case of the nine is
+  written yet.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
