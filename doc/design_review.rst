@@ -19,9 +19,8 @@ Each row names the test or run that fails if the fault comes back. A testbench
 run is named as the testbench selects it (``+test=NAME``), followed by the
 case within it. The message model is the protocol model of the cell lists
 (``make model``), whose variants with a fix turned off must find a
-counterexample. No testbench run or model check has been recorded yet, so
-every row is uncovered in fact until the run table shows it, and section 3
-lists the cover that is not built.
+counterexample. Section 3 gives the runs that cover the rows and lists the
+cover that is not built.
 
 ===================
 1. First review
@@ -142,8 +141,9 @@ The cover that is not yet in place is listed below.
 Rows          State
 ============  ================================================================
 Every row     the testbench runs named above pass at commit 2851cd2 (bench
-              run hm), and the model runs pass at commit 580dfe0 (see
-              *Oarfish-NSU Protocol Models*, section 6)
+              run hm), and the model runs pass in one run of ``make -C model
+              model`` over commit 51bc98b with the additions for rule H6
+              (17 min 59 s, see *Oarfish-NSU Protocol Models*, section 6)
 R4            the ``moves`` run reloads the drift limit before its stream, so
               that all 448 particles are rebuilt beside the moves. Bench run
               mut1 gives ``move_update_interval`` 3.4607 with 16 batches (44
@@ -176,8 +176,8 @@ S5            the complete sign-off run nsu on run F8's GDS timed ``mbist``,
 4. Changes after the review
 =============================
 
-The rules below were changed after both reviews, for throughput, and have not
-been through a review of their own.
+The rule below was changed after both reviews, for throughput, and section 5
+gives its own review.
 
 =====  ==========================================================================
 Rule   Change

@@ -50,19 +50,20 @@ any order, because the unit's walkers finish their cells in any order.
 
 The sizes of the two models are listed below.
 
-=========================  ================  =======================================
-Item                       Message model     Cycle model
-=========================  ================  =======================================
-Particles                  3                 3 (IDs 0 and 2 in L0, ID 1 in L1)
-Cells                      3                 3
-Hazard table entries       2                 1 in the open run, 2 in the scripts
-Lookups held               1                 1
-Batch walks at a time      1                 1
-Centres per batch          up to 3           up to 3
-Neighbour lists            yes               no
-Link bank timing           no                yes
-Walk order of the cells    one step          head-read order, or any order
-=========================  ================  =======================================
+=========================  ====================  =======================================
+Item                       Message model         Cycle model
+=========================  ====================  =======================================
+Particles                  3                     3 (IDs 0 and 2 in L0, ID 1 in L1)
+Cells                      3                     3
+Hazard table entries       2, or 1 in five runs  1 in the open run, 2 in the scripts
+Lookups held               1                     1
+Batch walks at a time      1                     1
+Centres per batch          up to 3               up to 3
+Neighbour lists            yes                   no
+Departure queue            optional              no
+Link bank timing           no                    yes
+Walk order of the cells    one step              head-read order, or any order
+=========================  ====================  =======================================
 
 The front end and the table together hold two operations in flight in both
 models. The cycle model's open run lets the integrator send any update in any
@@ -75,7 +76,7 @@ table entries and leave the cycle of every update and of every batch free.
 
 The properties below are checked in every reachable state or at the event
 named. A settled state is one with no update held, an empty table, no batch
-and, in the message model, no dirty particle.
+and, in the message model, no dirty particle and no waiting departure.
 
 =============================================  =======  =====  ==============================================
 Property                                       Message  Cycle  Form
@@ -100,6 +101,8 @@ No own-word write of a move puts back a        no       yes    assertion at the 
 reference that the walker has replaced
 Neighbour lists are symmetric and never hold   yes      no     invariant, and assertions at each list edit
 the particle itself
+An absent particle with no operation in the    yes      no     invariant
+table is not dirty
 A settled state matches the updates: cells,    yes      yes    invariant in settled states
 and in the message model every neighbour list
 Every state can reach a settled state          yes      yes    liveness, and no state without a successor
@@ -149,7 +152,11 @@ M5
    A later operation on a cell starts only after every earlier operation that
    shares one of its cells has retired, so operations on one cell are
    performed in arrival order (rule H1). Without this wait the message model
-   performs a later operation on a cell before an earlier one.
+   performs a later operation on a cell before an earlier one. In the cycle
+   model a move and an insertion into one cell that rule H6 releases in the
+   same cycle then overlap. The insertion reads the old head while the move
+   writes the prev of that head's particle, and the moved particle is lost
+   (run ``fault-same-cell``).
 M6
    The drain of a new batch waits only for the entries that were in the table
    when the batch was chosen. An entry that arrived later and touches the
@@ -165,9 +172,19 @@ M7
    its new neighbours out of both lists.
 M8
    A departure batch is not sent between a walk batch's descriptor and its
-   ``cand_end``. The departure keeps its table entry until the list side has
-   taken its batch, so that a new insertion of the same ID cannot overtake it.
-   The second part is a choice of the model that no variant tests.
+   ``cand_end``. By default the departure keeps its table entry until the
+   list side has taken its batch, so that a new insertion of the same ID
+   cannot overtake it. With ``DEPART_QUEUE`` a finished departure leaves the
+   table at once and waits in a queue, as in the unit, and a walk starts only
+   while that queue is empty (``DEPART_FIRST``). Both forms pass. Without the
+   second condition a particle inserted again while its old departure waits
+   is rebuilt, and the late departure batch then removes it from the lists of
+   its new neighbours (run ``fault-message-queue``). A list side that applies
+   a departure inside an open batch at once (``DEPART_AHEAD``) gives correct
+   lists while the hold lasts to the walk's end (section 6), and wrong ones
+   once rule H6 releases departures after the walk (run
+   ``fault-message-ahead``), because the walk may already have sent the
+   departed particle as a candidate.
 M9
    An update waits before its lookup while an operation of its particle is
    held in the front end or the table (rule H2). Without the wait, a
@@ -227,8 +244,18 @@ results mean.
 * In the message model the list side takes each message in the step that
   sends it, because the link side never reads list-side state. The walk is
   one step, and the neighbourhood stays held until the walker sends the
-  batch's end. This is stricter than rule H6, whose release of each walked
-  cell is checked only in the cycle model.
+  batch's end. By default every held operation waits for that end, which is
+  stricter than rule H6. ``EARLY_RELEASE`` lets held operations go once the
+  walk step has run (1: departures, 2: all), which is when rule H6 releases
+  them, because every cell of the neighbourhood has been walked by then. The
+  release of each walked cell in turn is checked only in the cycle model.
+* The message runs with early release or the departure queue have one table
+  entry (``SLOTS=1``). Open runs with two entries and ``EARLY_RELEASE=2``, or
+  with the departure queue, reached 16 to 39 million states in 300 to 600 s
+  without ending, so they are not part of ``make model``.
+* The departure queue holds one flag per particle, so two departures of one
+  ID that wait together are sent as one. With ``DEPART_FIRST`` no batch can
+  fall between them, and the lists come out the same.
 * An update to a particle with an operation in flight is held back by the
   integrator rather than by a waiting front end. Both give the same orders of
   lookups.
@@ -256,8 +283,9 @@ model of the unit carry them.
   update reaches it during its batch, is therefore not checked, and neither
   are in-cell updates and updates that are dropped.
 * The cycle model's open run has one table entry. Two entries are checked at
-  the cycle level only along the seven scripts, and in general only by the
-  message model.
+  the cycle level only along the eight scripts, and in general only by the
+  message model. The message model checks early release and the departure
+  queue with one entry only.
 * More than three particles or cells, the eight-entry table and batches of
   four centres. The full form of the stalled move of section 7.1, with a
   particle lost behind P, needs a fourth particle.
@@ -360,12 +388,47 @@ which it stopped on the first of these in each of six repeated runs. Script 1
 under ``RELEASE_RULE=0`` finds no error in the order of the head reads (see
 rule M11).
 
-The checks that were seen to fail are those named in the table above. The
-other checks were not seen to fail on a bad input: the symmetry and edit
-checks of the neighbour lists, the unexpected messages other than a departure
-inside a batch, a walk that leaves its cell, a second operation of one
-particle in the table, and the liveness property in its own form (the broken
-drain stops the checker as a deadlock first).
+A later run of ``make -C model model`` added the runs below (working tree
+over commit 51bc98b, holding the model files of commit 321b8bb), with the
+same tools at two verifier threads. It took 17 min 59 s and ended with exit
+status 0. Every passing run listed above kept its state count, and its time
+changed by at most 17 s. The fault runs found their errors again. The
+passing runs that it added are listed below. In the settings column
+``queue`` stands for ``SLOTS=1 EARLY_RELEASE=1 DEPART_QUEUE=true``.
+
+========================  ========  ===========================  ===========  ======  ======
+Run                       Model     Settings                     States       Time    Result
+========================  ========  ===========================  ===========  ======  ======
+manager-same-cell         cycle     script 8                     115          0 s     pass
+protocol-released         message   SLOTS=1 EARLY_RELEASE=2      4,392,242    118 s   pass
+protocol-depart-queue     message   queue                        2,558,012    76 s    pass
+========================  ========  ===========================  ===========  ======  ======
+
+The fault runs that it added are listed below, in the form of the fault table
+above.
+
+======================  ========  ============================================  ==========================  =======
+Run                     Model     Settings                                      Error                       States
+======================  ========  ============================================  ==========================  =======
+fault-same-cell         cycle     script 8, CELL_ORDER=false                    cell lists broken           83
+fault-message-ahead     message   queue, DEPART_WAIT=false DEPART_AHEAD=true    settled state wrong         4,068
+fault-message-queue     message   queue, DEPART_FIRST=false                     settled state wrong         39,252
+fault-message-clean     message   SLOTS=1 DEPART_CLEAR=false                    absent particle dirty       190
+======================  ========  ============================================  ==========================  =======
+
+Run ``fault-same-cell`` has the pass run ``manager-same-cell``, and
+``fault-message-ahead`` and ``fault-message-queue`` have
+``protocol-depart-queue``. With ``EARLY_RELEASE=0`` the settings of
+``fault-message-ahead`` pass (1,863,580 states in 62 s at two threads) in a
+single run of ``check.sh`` outside ``make``. In these settings the order of
+rule M8 therefore matters only once rule H6 releases departures early.
+
+The checks that were seen to fail are those named in the two fault tables
+above. The other checks were not seen to fail on a bad input: the symmetry
+and edit checks of the neighbour lists, the unexpected messages other than a
+departure inside a batch, a walk that leaves its cell, a second operation of
+one particle in the table, and the liveness property in its own form (the
+broken drain stops the checker as a deadlock first).
 
 The targets themselves were seen to fail once. In a copy of the model from
 which the any-cell release of ``RELEASE_RULE=0`` had been removed, so that
@@ -543,6 +606,52 @@ cells are walked, so the test moves X one cell up in z instead, a cell
 whose head is among the last nine read, and sends the move in every cycle
 of the walk. Afterwards X must be in its new cell and dirty again, and no
 list may hold X twice.
+
+7.14 Move and insertion released together into one cell
+-------------------------------------------------------
+
+Run ``fault-same-cell`` gives the cycle-level form of rule M5 (script 8).
+ID 4 (r) is inserted into cell 5 and ID 5 (p) into cell 7, and a batch with
+r as its only centre is chosen and holds cell 5. The move of p to cell 5 and
+the insertion of ID 6 (q) into cell 5 are both dispatched before cell 5 is
+walked, so the hold releases them in one cycle. Without the same-cell wait
+q reads head(5) = r while p writes r's prev, and p is lost. The test sends
+both updates in every cycle from the batch choice until cell 5 is walked.
+Afterwards cell 5 must hold q, p and r in that order.
+
+7.15 Departure applied inside an open batch
+-------------------------------------------
+
+Run ``fault-message-ahead`` gives the first part of rule M8 under early
+release. ID 4 (A) and ID 5 (B) are inserted into cell 5, and a batch with
+both as centres is chosen. A's departure is dispatched after the choice,
+waits on the hold and is released once cell 5 is walked. If its departure
+batch is applied before the batch's patch, the patch puts A back into B's
+list. The test sends A's departure in every cycle from the batch choice to
+the end of the patch. Afterwards no list may hold 4, and B's list must match
+the reference model.
+
+7.16 Insertion again while the old departure waits
+--------------------------------------------------
+
+Run ``fault-message-queue`` gives the second part of rule M8. ID 4 (A) and
+ID 5 (B) are inserted into cell 5 and their batch completes. A departs, and
+its insertion into cell 5 is performed while the departure batch still
+waits. The batch that rebuilds A and B is then described before that
+departure batch, which removes A from B's list afterwards. In the unit a
+departure waits while a walk is under way, so the test runs a walk far from
+cell 5 and sends A's departure and its new insertion in every cycle of it.
+Afterwards A and B must list each other, and one departure flit for ID 4
+must have been sent.
+
+7.17 Departure before any batch
+-------------------------------
+
+Run ``fault-message-clean`` keeps the dirty mark of a departed particle. ID
+4 and ID 5 are inserted into cell 5, and ID 4 departs before any batch takes
+it, so it stays dirty while absent. The test sends the departure at each
+cycle offset from 0 to 16 after ID 4 becomes dirty. Afterwards
+``lst_stable`` must rise, and no list may hold 4.
 
 =====================
 8. Running the models
