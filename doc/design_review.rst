@@ -212,29 +212,30 @@ the RTL gives them.
 ====  ==============================================  ========  ============================================  ============================================
 No.   Failing case                                    Severity  Fix                                           Test or run
 ====  ==============================================  ========  ============================================  ============================================
-V1    Batch n walks candidate j in H+(1,0,0) for      serious   None needed. The manager's finished           Message model ``protocol-depart-queue``
-      center i, and then j, or i once H is walked,              departure waits in the departure queue,       (the unit's queue, departures released
-      departs before batch n's patch. If the                    which sends nothing while a walk runs (state  after the walk, 2,558,012 states, 76 s)
-      departure batch read its old list first, i                ``Walk`` of the dirty set), and no batch is   passes. ``fault-message-ahead`` (departure
-      would keep the departed j and j would list i.             described while the queue holds an entry.     applied inside the open batch) and
+V1    Batch n walks candidate j in H+(1,0,0) for      serious   None needed. The manager's finished           Message model ``protocol-depart-queue`` (the
+      center i, and then j, or i once H is walked,              departure waits in the departure queue,       unit's queue, departures released after the
+      departs before batch n's patch. If the                    which sends nothing while a walk runs (state  walk, 2,558,012 states, 76 s) passes.
+      departure batch read its old list first, i                ``Walk`` of the dirty set), and no batch is   ``fault-message-ahead`` (departure applied
+      would keep the departed j and j would list i.             described while the queue holds an entry.     inside the open batch) and
                                                                 The patcher starts a batch only when it is    ``fault-message-queue`` (walk does not wait
                                                                 idle, so the departure reads its old list     for the queue) stop on wrong settled lists.
                                                                 after batch n's patch. Rule H9 now states     The first passes with the hold kept to the
                                                                 this order, which follows the RTL.            walk's end (1,863,580 states), so the order
-                                                                                                              matters only since H6 releases early. A
-                                                                                                              directed simulation made for this review
-                                                                                                              departed j, then i, every third cycle from
-                                                                                                              0 to 147 after i was dirtied, with 40 more
-                                                                                                              particles around, and every list was right.
-                                                                                                              Testbench case not written.
+                                                                                                              matters only since H6 releases early. Cases
+                                                                                                              ``depart-candidate`` and ``depart-center``
+                                                                                                              of ``make h6-cases`` depart j, or i, every
+                                                                                                              third cycle from 0 to 147 after i is
+                                                                                                              dirtied, with 40 more particles around, and
+                                                                                                              both pass with every list right.
 V2    k fails its drift test and departs before any   serious   None needed. A departure clears the dirty     Every message model run checks that no
       batch takes it, or a center departs after its             bit when it is dispatched. A later mark       absent particle without an operation is
       home cell is walked. If nothing cleared its               (drift test in flight, rule H12) is cleared   dirty, and ``fault-message-clean``
       dirty bit, ``lst_stable`` would never rise.               when the seed pick finds the link entry not   (departure keeps its mark) stops on it. The
-                                                                present and no operation in the table. Rule   late mark is not in the model. The directed
-                                                                H5 now states both, following the RTL.        simulation departed k 0 to 11 cycles after
-                                                                                                              its drift failed, and ``lst_stable`` rose
-                                                                                                              each time. Testbench case not written.
+                                                                present and no operation in the table. Rule   late mark is not in the model. Case
+                                                                H5 now states both, following the RTL.        ``departed-dirty`` of ``make h6-cases``
+                                                                                                              departs k 0 to 11 cycles after its drift
+                                                                                                              fails and passes, with ``lst_stable`` rising
+                                                                                                              each time.
 V3    A held move of p into B = H+(0,1,0) and a held  moderate  None needed. Each table entry waits for       Cycle model ``manager-same-cell`` (script
       insertion of q into B are released in one                 every older live entry that shares a cell     8: both sent while the home cell is held
       cycle. If q read B's head before p's head                 with it (``wait_on``), so q starts after p    and not walked) passes. ``fault-same-cell``
@@ -246,18 +247,18 @@ V4    Center c's move H to A is looked up during its  minor     None needed. The
       write put the old reference back.                         release, which comes after the reference      own-word write that drops the new
                                                                 write, and it takes the reference field.      reference. Testbench sweep of the move's
                                                                 Rule H3 now says so, following the RTL.       arrival from 0 to 10 not written.
-V5    Center i, dirty only from a load or an          moderate  This case needs none. The center check, the   A directed simulation of the RTL made for
-      overflow, gets an in-cell update around the               drift test's entry and the position write     this review, not kept in the testbench,
-      batch's read of its position. If the center               fall in the cycle of dispatch, the write      shows both. Sent 0 to 47 cycles after i's
-      check came before the position write, i would             takes the bank before the batch's read, and   drift fails, the update leaves every list
-      stay clean at a position the batch never used.            a mark wins over a clear. Rule H8 now says    right. Held behind a departure that waits
-                                                                so, following the RTL. Open, found while      3,000 cycles for a credit, it is looked up
-                                                                working the case: an update looked up before  at cycle 7363, the hold ends at 7573, it is
-                                                                the walker writes i's reference and           dispatched at 10362 with the old reference,
-                                                                dispatched after the hold ends is tested      and pair i-k at 8,900 LSB is missing once
-                                                                against the old reference (``f4_ref``) and    ``lst_stable`` rises. Testbench case not
-                                                                leaves i clean. Fix: carry a flag from        written.
-                                                                lookup to dispatch that forces the mark when
+V5    Center i, dirty only from a load or an          moderate  This case needs none. The center check, the   Cases of ``make h6-cases``.
+      overflow, gets an in-cell update around the               drift test's entry and the position write     ``incell-offsets`` sends the update 0 to 47
+      batch's read of its position. If the center               fall in the cycle of dispatch, the write      cycles after i's drift fails and passes with
+      check came before the position write, i would             takes the bank before the batch's read, and   every list right. ``reference-held`` holds
+      stay clean at a position the batch never used.            a mark wins over a clear. Rule H8 now says    it behind a departure that waits 3,000
+                                                                so, following the RTL. Open, found while      cycles for a credit, so it is looked up at
+                                                                working the case: an update looked up before  cycle 4901, the hold ends at 5111 and it is
+                                                                the walker writes i's reference and           dispatched at 7900 with the old reference.
+                                                                dispatched after the hold ends is tested      It fails as a listed known miss, with pair
+                                                                against the old reference (``f4_ref``) and    i-k at 8,900 LSB missing once ``lst_stable``
+                                                                leaves i clean. Fix: carry a flag from        rises. ``reference-prompt``, without the
+                                                                lookup to dispatch that forces the mark when  wait, passes.
                                                                 the particle was a center in between.
 V6    A move from H+(-1,0,0) to H+(1,0,0) is looked   minor     None needed. An operation placed in the       Cycle model open runs ``manager`` and
       up before the hold and dispatched after it.               table in or before the hold cycle is          ``manager-order`` choose the batch in every
@@ -270,22 +271,24 @@ V7    At a grid edge a linear cell index could alias  minor     None needed. Cel
       a false wait.                                             departure no new cell in the table. Section   (0,0,0) and operations on the far x, y and
                                                                 9 now gives the grid (8 by 8 by 4), the       z edges must complete at their unloaded
                                                                 index and these rules, following the RTL.     latency during the walk.
-V8    A move into H+(0,0,1) waits on the hold while   moderate  Open. The walkers take a link bank only when  A directed simulation of the RTL made for
-      the integrator offers other updates in every              no lookup, manager or batch-control access    this review, not kept in the testbench.
-      cycle. Lookups and the manager outrank the                wants it, with no reserved slot. Moves are    4,000 moves outside the neighborhood were
-      walkers on the link banks, so the walk and                taken about one in 4 cycles, which leaves     taken at 3.97 cycles each with 1,400 walker
-      every operation that it holds might never                 slots, but in-cell updates whose IDs all lie  grants, and walks ended throughout. 10,000
-      finish.                                                   in one link bank take that bank in every      in-cell updates of even IDs were taken at
-                                                                cycle, and a walker read, a center            1.00 cycle each with no walker grant, no
-                                                                collection read or a held reference write     walk ended while they lasted, and the first
-                                                                on it waits as long as they last. Fix: let a  ended 40 cycles after them. Testbench case
-                                                                walker that has lost its bank for a set       not written.
+V8    A move into H+(0,0,1) waits on the hold while   moderate  Open. The walkers take a link bank only when  Cases of ``make h6-cases``. ``move-stream``
+      the integrator offers other updates in every              no lookup, manager or batch-control access    (4,000 moves outside the neighborhood at
+      cycle. Lookups and the manager outrank the                wants it, with no reserved slot. Moves are    3.97 cycles each, 1,400 walker grants)
+      walkers on the link banks, so the walk and                taken about one in 4 cycles, which leaves     passes, with 91 walks ended during the
+      every operation that it holds might never                 slots, but in-cell updates whose IDs all lie  stream. ``bank-stream`` (10,000 in-cell
+      finish.                                                   in one link bank take that bank in every      updates of even IDs at 1.00 cycle each, no
+                                                                cycle, and a walker read, a center            walker grant) fails as a listed known miss.
+                                                                collection read or a held reference write     No walk ended while the updates lasted, and
+                                                                on it waits as long as they last. Fix: let a  the first ended 10,040 cycles after the
+                                                                walker that has lost its bank for a set       stream opened.
                                                                 number of cycles take it once, stalling the
                                                                 lookup, and give that bound in section 9.
 V9    The end of the hold is not stated, and the      minor     None needed. The hold ends when the list      The message model releases the hold at the
-      drain of section 8.6 depends on it.                       side takes the end of the walk, or at once    walk's end message in every run. Testbench
-                                                                with no center, while the patch may still     case not written: batches on H and
-                                                                run. Rule H6 now says so, and rule H9 keeps   H+(2,0,0) with overlapping neighborhoods.
-                                                                the next batch's list reads behind the
-                                                                patch. This follows the RTL.
+      drain of section 8.6 depends on it.                       side takes the end of the walk, or at once    walk's end message in every run. Case
+                                                                with no center, while the patch may still     ``overlap`` of ``make h6-cases`` dirties
+                                                                run. Rule H6 now says so, and rule H9 keeps   centers on H and H+(2,0,0) with shared
+                                                                the next batch's list reads behind the        candidates, the second 0 to 47 cycles after
+                                                                patch. This follows the RTL.                  the first, and passes with every list right.
+                                                                                                              A hold started beside a running patch at all
+                                                                                                              48 offsets.
 ====  ==============================================  ========  ============================================  ============================================

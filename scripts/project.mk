@@ -118,3 +118,4 @@ clock-tree-picture: $(CLOCK_ODB)
 # Equivalence proofs of surviving mutants
 # ------------------------------------------------------------------------------
 -include formal/formal.mk
+-include tests/h6/h6.mk

@@ -65,6 +65,7 @@ Debian's `rumur` for the protocol models.
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
 | `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
+| `make h6-cases` | nine directed cases of the second review of rule H6 on the RTL, outside the sign-off bench; two (V5, V8) are listed misses of the frozen RTL (`runs/h6_cases.rst`) |
 | `make views` | the hand-off views of the final database into `build/views`: `nsu.gds`, `nsu.lef`, `nsu_slow.lib`, `nsu_fast.lib`, `nsu.v`, `nsu_lvs.v`, `nsu_scan.txt`, `nsu_slow.spef`, `nsu_fast.spef`, and one SDC per mode (`runs/views.rst`) |
 | `make check-clock-tree` | the clock tree check on a database after the tree (`CLOCK_ODB`): cells off the rows of the L, drivers far from their sinks, latency, skew, clock-pin slew and port-register spread per group |
 | `make ir-maps` | pictures of each rail's drop on both workloads from the sign-off run's voltage files |
@@ -129,8 +130,9 @@ F8's once its sign-off run has been made.
   centre's reference write and dispatched after the hold is drift-tested against the old reference,
   so a pair can be missing from the lists (V5, seen in a directed simulation), and in-cell updates
   on one link bank in every cycle starve the walkers until the stream ends (V8). Each needs an RTL
-  change, then the bench, equivalence, mutants and the flow again. No testbench case of the nine is
-  written yet.
+  change, then the bench, equivalence, mutants and the flow again. `make h6-cases` runs seven passing
+  cases and the two failing ones as listed misses (`runs/h6_cases.rst`); V3, V4, V6 and V7 have no
+  case yet.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
