@@ -44,6 +44,7 @@ F8   2af39fc  sign-off (nsu)    -44.8     n/a   -136.8    n/a       0        90,
 F9   0104399  ECO, not routed   +0.2      0     +10.0     n/a       stopped  n/a         n/a
 F10  59ac1ab  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
 F10  59ac1ab  global route      +39.2     0     -111.8    0         not run  n/a         n/a
+F10  59ac1ab  detailed route    not read  n/a   not read  n/a       2        n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -102,7 +103,15 @@ F10's first detailed route (10 threads) was killed by the kernel for want of
 memory at 60% of its second pass (1 h 16 min, 38.1 GB peak), while a
 clean-checkout CI run and a helper's testbench build ran beside it; its first
 pass had ended with 40,113 violations (F8: 40,838). It was started again at 13
-threads with nothing heavy beside it.
+threads with nothing heavy beside it, and ended after 2 h 9 min (39.7 GB
+peak) with 824,589 um of wire and 1,123,884 vias. Its passes left 40,113,
+7,200, 5,615, 184 and 14 violations, and 2 markers stayed to the end: one
+metal spacing spot on M5 at (193.49, 94.70) um, reported twice, where the wire
+of the arrival pin ``arr_data[14]`` on the notch's south-facing edge meets the
+routing obstruction that covers the notch. The obstruction is not drawn in
+the GDS, so the spot is a router marker rather than a layout shape; it was not
+read by sign-off, and the pin or the obstruction's edge must move by a track.
+The finish stage and sign-off on F10 had not run at the stop.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
