@@ -13,8 +13,9 @@ constraints and the flow from RTL to GDS with full scan, clock tree, routing, fi
 The last complete `signoff run` was made on run F8's GDS (run nsu, recorded in `runs/signoff.csv`): 24
 checks pass, and slack, electrical, clocks and IR stay open with their figures in `signoff/pending`.
 Run F10 carries the fixes of those four classes at their causes (clock tree kept in the L, grid,
-macro power, repair margins) and has reached global route with no overflow and setup met; its
-detailed route is running. Section 3 gives the state.
+macro power, repair margins): global route with no overflow and setup met, and a detailed route of
+2 h 9 min that left 2 router markers at one spot. Its finish stage and sign-off have not run yet.
+Section 3 gives the state.
 
 ## 1. Targets and results
 
@@ -38,7 +39,7 @@ that gave each figure.
 | Global route overflow | none | 0 | runs F8, F10 |
 | Setup at SS, flow's own parasitics | no negative slack | F10 global route: +39.2 ps; F8 routed: **-44.8 ps** | runs F8, F10 |
 | Hold at FF, flow's own parasitics | no negative slack | F10 global route: **-111.8 ps** on 927 endpoints (F8: -144.3 ps on 1,448); F8 routed: **-136.8 ps** on 1,069 | runs F8, F10 |
-| Detailed route | no marker, no antenna violation | F8: 0 markers after 3 h 0 min at 8 threads, 0 antenna violations; F10 running | run F8, 92a2e85 |
+| Detailed route | no marker, no antenna violation | F8: 0 markers after 3 h 0 min at 8 threads, 0 antenna violations; F10: **2 markers** (one M5 spacing spot between `arr_data[14]`'s pin wire and the notch's routing obstruction) after 2 h 9 min at 13 threads | runs F8, 92a2e85, and F10, 59ac1ab |
 | Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: 24 checks pass; **slack, electrical, clocks and ir open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F8's GDS, 2af39fc |
 | Setup at SS, sign-off | no negative slack | **-44.8 ps** in func, mbist and capture (113 func endpoints), **-29.8 ps** in shift | sign-off run nsu, 2af39fc |
 | Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu, 2af39fc |
@@ -94,8 +95,9 @@ and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; th
 layers in `runs/f9_eco.rst`).
 
 Open, each with its figure in `signoff/pending` from the complete sign-off run nsu on run F8's GDS.
-Run F10, started from F8's synthesis with the fixes below, is being routed; its figures will replace
-F8's once its sign-off run has been made.
+Run F10, started from F8's synthesis with the fixes below, is routed (`runs/runs.rst`); its finish
+stage, the ECO on its routed database and its sign-off run are the next steps, and its figures will
+replace F8's then.
 
 - Hold: 1,027 func endpoints miss at FF (worst -136.8 ps) and 298 at SS in run nsu, mostly behind
   clock nets that F8's tree left across the notch. Run F10 keeps the tree in the L: the 12 clock gates
