@@ -44,7 +44,7 @@ F8   2af39fc  sign-off (nsu)    -44.8     n/a   -136.8    n/a       0        90,
 F9   0104399  ECO, not routed   +0.2      0     +10.0     n/a       stopped  n/a         n/a
 F10  59ac1ab  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
 F10  59ac1ab  global route      +39.2     0     -111.8    0         not run  n/a         n/a
-F10  59ac1ab  detailed route    not read  n/a   not read  n/a       2        n/a         n/a
+F10  59ac1ab  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -111,7 +111,12 @@ of the arrival pin ``arr_data[14]`` on the notch's south-facing edge meets the
 routing obstruction that covers the notch. The obstruction is not drawn in
 the GDS, so the spot is a router marker rather than a layout shape; it was not
 read by sign-off, and the pin or the obstruction's edge must move by a track.
-The finish stage and sign-off on F10 had not run at the stop.
+The finish stage's ECO step read the routed database with OpenRCX
+extraction at both corners (repair off): setup -41.6 ps on 8 endpoints (F8:
+-44.8 ps on 130), hold -114.7 ps on 673 (F8: -136.8 ps on 1,069), the worst
+again the scan input of ``u_walk_control.store[111]``, then the router's input
+FIFO; 24 pins over the 0.32 ns slew limit (worst 348.2 ps) and no
+capacitance violation. Sign-off on F10 had not run at the stop.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

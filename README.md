@@ -37,8 +37,8 @@ that gave each figure.
 | SLVT share | at most 32% of cells | 4.82% of 90,034 | run F8, final netlist |
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0 | `make check-clock-tree` on runs F8 and F10, 59ac1ab |
 | Global route overflow | none | 0 | runs F8, F10 |
-| Setup at SS, flow's own parasitics | no negative slack | F10 global route: +39.2 ps; F8 routed: **-44.8 ps** | runs F8, F10 |
-| Hold at FF, flow's own parasitics | no negative slack | F10 global route: **-111.8 ps** on 927 endpoints (F8: -144.3 ps on 1,448); F8 routed: **-136.8 ps** on 1,069 | runs F8, F10 |
+| Setup at SS, flow's own parasitics | no negative slack | F10 global route: +39.2 ps; routed: **-41.6 ps** on 8 endpoints (F8: -44.8 ps on 130) | runs F8, F10 |
+| Hold at FF, flow's own parasitics | no negative slack | F10 global route: **-111.8 ps** on 927 endpoints (F8: -144.3 ps on 1,448); routed: **-114.7 ps** on 673 (F8: -136.8 ps on 1,069); slew over 0.32 ns on 24 pins | runs F8, F10 |
 | Detailed route | no marker, no antenna violation | F8: 0 markers after 3 h 0 min at 8 threads, 0 antenna violations; F10: **2 markers** (one M5 spacing spot between `arr_data[14]`'s pin wire and the notch's routing obstruction) after 2 h 9 min at 13 threads | runs F8, 92a2e85, and F10, 59ac1ab |
 | Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: 24 checks pass; **slack, electrical, clocks and ir open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F8's GDS, 2af39fc |
 | Setup at SS, sign-off | no negative slack | **-44.8 ps** in func, mbist and capture (113 func endpoints), **-29.8 ps** in shift | sign-off run nsu, 2af39fc |
