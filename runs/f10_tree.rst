@@ -89,7 +89,30 @@ The worst clock-pin slew left at the slow corner is 134.8 ps in group 0, on
 whose 14 sinks spread over 116 um. Its 88 pins over 60 ps are the largest
 group of the 90. The picture of the tree is ``f10_clock_tree.png``.
 
-4. Not checked here
+4. Routed
+=========
+
+The same check on F10's final database with its extraction (``make
+check-clock-tree`` with the final SPEF) passes: every clock cell stands in
+the rows of the L, and every driver within 30 um of its sinks. Against F8's
+final database read the same way:
+
+=============================================  ==============  ==============
+Figure, slow corner                            F8 final        F10 final
+=============================================  ==============  ==============
+Clock drivers over 30 um from their sinks      33              0
+Worst clock-pin slew                           482 ps          253 ps
+Clock pins over 60 ps                          881             340
+Group skew (0 / 1 / 2 / 3)                     150/198/209/125 126/159/180/130
+Router port registers over 62.5 ps off mean    5               46
+=============================================  ==============  ==============
+
+The worst slews are on leaves that still span wide boxes inside one arm
+(``hold_word[31]`` in group 2, ``mbist_fail_bits[7]`` in group 0), and the
+router's port registers sit up to 65 ps after the mean, so the clocks class is
+not closed by the tree alone.
+
+5. Not checked here
 ===================
 
 The tree was not read at TT, which the flow does not load. Skew at the tree

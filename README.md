@@ -6,7 +6,7 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F8 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F10 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
