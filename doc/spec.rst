@@ -1104,17 +1104,18 @@ therefore the stated power less the Liberty part, and never below zero. The
 Liberty part, as the power run of the complete sign-off run nsu reported it
 for each instance, is listed below. It is mostly the clock pin's internal
 energy on both edges, and it exceeds the stated power of every macro in both
-workloads, so ``power.macro_mw`` is zero throughout. Run nsu had added the
+workloads, so nothing is added. Sign-off takes only figures above zero in
+``power.macro_mw``, so the configuration gives none. Run nsu had added the
 whole stated power on top, which counted 18.0 mW twice and gave 43.2 mW for
 the macros.
 
 ====================  =========================  =========================  =====================
-Macro                 Liberty part, rebuild mW   Liberty part, shift mW     ``power.macro_mw``
+Macro                 Liberty part, rebuild mW   Liberty part, shift mW     Added mW
 ====================  =========================  =========================  =====================
-``fakeram_256x128``   2.28                       0.68                       0
-``fakeram_256x64``    2.33                       0.68                       0
-``fakeram7_128x64``   2.28                       0.68                       0
-``fakeram7_256x32``   2.30                       0.68                       0
+``fakeram_256x128``   2.28                       0.68                       none
+``fakeram_256x64``    2.33                       0.68                       none
+``fakeram7_128x64``   2.28                       0.68                       none
+``fakeram7_256x32``   2.30                       0.68                       none
 ====================  =========================  =========================  =====================
 
 L0 and L1 run in every cycle of a walk and face one 36 um channel, which puts

@@ -6,11 +6,7 @@
 mode     = "shift"
 workload = "+test=shift_power"
 
-# The Liberty part of each macro's power in shift already exceeds a tenth of
-# its access power, so nothing is added (Oarfish-NSU Specification, section
-# 13.3).
-[power.macro_mw]
-fakeram_256x128 = 0.0
-fakeram_256x64  = 0.0
-fakeram7_128x64 = 0.0
-fakeram7_256x32 = 0.0
+# No macro power is added to what each macro's Liberty gives, because that
+# part already exceeds a tenth of the access power for every macro
+# (Oarfish-NSU Specification, section 13.3). Sign-off takes only figures
+# above zero in power.macro_mw, so the table is left out.
