@@ -116,7 +116,10 @@ extraction at both corners (repair off): setup -41.6 ps on 8 endpoints (F8:
 -44.8 ps on 130), hold -114.7 ps on 673 (F8: -136.8 ps on 1,069), the worst
 again the scan input of ``u_walk_control.store[111]``, then the router's input
 FIFO; 24 pins over the 0.32 ns slew limit (worst 348.2 ps) and no
-capacitance violation. Sign-off on F10 had not run at the stop.
+capacitance violation. Sign-off's power and IR on F10's GDS (``--only
+power,ir``) pass on both workloads: 40.3 mW and 1.32% on VDD, 0.83% on VSS on
+the rebuild run; 31.5 mW, 0.48% and 0.58% on shift. The complete sign-off on
+F10 had not run at the stop.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

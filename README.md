@@ -45,8 +45,8 @@ that gave each figure.
 | Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu, 2af39fc |
 | Slew and capacitance | Liberty's limits | **349 pins** over 0.32 ns at SS, worst 0.482 ns (68 clock pins) | sign-off run nsu, 2af39fc |
 | Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **766 of 14,430 pins** over 60 ps; port skew **117 ps** on 1 of 618 port registers | sign-off run nsu, 2af39fc |
-| Static IR drop | at most 2.4% at workload power, and in shift | sign-off: **5.91%** VDD, **2.93%** VSS (macro power counted twice, old grid); probe with the fix on F8's database: 1.64% VDD, 1.24% VSS; shift 1.89% | sign-off runs nsu and nsu-shift, 2af39fc; IR probes, f9404ae |
-| Power | reported only | 58.7 mW on the rebuild run with 18.0 mW of macro power counted twice; 33.6 mW on shift | sign-off runs nsu and nsu-shift, 2af39fc |
+| Static IR drop | at most 2.4% at workload power, and in shift | **passes** on F10's GDS: rebuild 1.32% VDD (9.2 mV), 0.83% VSS; shift 0.48% VDD, 0.58% VSS (F8, run nsu: 5.91% VDD) | sign-off `--only power,ir` on F10's GDS, both workloads, 7ca1c1c and later |
+| Power | reported only | F10: 40.3 mW on the rebuild run, 31.5 mW on shift (F8's run nsu counted 18.0 mW of macro power twice) | sign-off `--only power,ir` on F10's GDS |
 | Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset: all pass; final database check passes | run F8, `make project-checks`, `make check-final` |
 
 ## 2. Use
@@ -114,7 +114,9 @@ replace F8's then.
   20% under the slew and capacitance limits. Clocks: 766 clock pins over 60 ps at TT and port skew of
   117 ps in run nsu; F10's tree stage reads 90 clock pins over 60 ps at SS with placement parasitics
   and port registers within 33 ps of their mean.
-- IR: 5.91% on VDD and 2.93% on VSS in run nsu, against 2.4%. Two causes were found. Sign-off added the
+- IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
+  1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed. Run nsu had read 5.91%
+  on VDD and 2.93% on VSS. Two causes were found. Sign-off added the
   specification's whole macro power to the Liberty part, which already exceeds it (`power.macro_mw` is
   now zero, specification section 13.3), and M8/M9 straps of 1.6 um every 25 um held 20 of the 28 mV
   at the northwest position macros. The grid now has 1.9 um straps every 6 um on both layers; the
