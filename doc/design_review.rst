@@ -159,8 +159,9 @@ R4            the ``moves`` run reloads the drift limit before its stream, so
 R7            the grid over M8 and M9 is strengthened and the macro power is
               no longer counted twice (*Oarfish-NSU Specification*, sections
               13.1 and 13.3); probe runs on F8's routed database with the new
-              grid give 1.64% on VDD and 1.24% on VSS; the row stays open
-              until sign-off's IR run passes on a database built with it
+              grid give 1.64% on VDD and 1.24% on VSS; sign-off's power and IR
+              on run F10's GDS, built with the new grid, pass: 1.32% on VDD
+              and 0.83% on VSS on the rebuild run, 0.48% and 0.58% on shift
 S5            the complete sign-off run nsu on run F8's GDS timed ``mbist``,
               and its path records were read for the synchronizer outputs.
               The core synchronizer's output reaches 7,091 registers within

@@ -45,7 +45,7 @@ that gave each figure.
 | Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu, 2af39fc |
 | Slew and capacitance | Liberty's limits | **349 pins** over 0.32 ns at SS, worst 0.482 ns (68 clock pins) | sign-off run nsu, 2af39fc |
 | Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **766 of 14,430 pins** over 60 ps; port skew **117 ps** on 1 of 618 port registers | sign-off run nsu, 2af39fc |
-| Static IR drop | at most 2.4% at workload power, and in shift | **passes** on F10's GDS: rebuild 1.32% VDD (9.2 mV), 0.83% VSS; shift 0.48% VDD, 0.58% VSS (F8, run nsu: 5.91% VDD) | sign-off `--only power,ir` on F10's GDS, both workloads, 7ca1c1c and later |
+| Static IR drop | at most 2.4% at workload power, and in shift | **passes** on F10's GDS: rebuild 1.32% VDD (9.2 mV), 0.83% VSS; shift 0.48% VDD, 0.58% VSS (F8, run nsu: 5.91% VDD) | sign-off `--only power,ir` on F10's GDS, both workloads, eb90a28 |
 | Power | reported only | F10: 40.3 mW on the rebuild run, 31.5 mW on shift (F8's run nsu counted 18.0 mW of macro power twice) | sign-off `--only power,ir` on F10's GDS |
 | Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset: all pass; final database check passes | run F8, `make project-checks`, `make check-final` |
 
