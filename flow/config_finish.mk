@@ -37,4 +37,5 @@ export NSU_ECO_VT_PATHS       = 2000
 export NSU_ECO_HOLD_MARGIN    = 10
 export NSU_ECO_RESET_BOUND    = 1050
 export NSU_ECO_ANTENNA_ROUNDS = 5
+export NSU_ECO_ROUTE_ATTEMPTS = 4
 export NSU_FILL_CELLS         = $(FILL_CELLS)

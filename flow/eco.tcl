@@ -11,10 +11,15 @@
 # of the project's own (config_finish.mk).
 source $::env(NSU_FLOW_DIR)/setup.tcl
 
-proc nsu::eco_extract {tag} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_$tag.spef
+# OpenRCX leaves its RC network in the database that it reads, and the
+# detailed router then counted 1.6 million violations at 30% of its first
+# pass on the repaired database (runs F9 and F12). The extraction therefore
+# runs in a separate session on a database written to disk.
+proc nsu::eco_extract {odb tag} {
+  set ::env(NSU_ECO_ODB) $odb
+  set ::env(NSU_ECO_SPEF) $::env(RESULTS_DIR)/eco_$tag.spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(NSU_FLOW_DIR)/eco_extract.tcl >& $::env(LOG_DIR)/6_1_extract_$tag.log
   nsu::eco_read_spef $tag
 }
 
@@ -255,8 +260,46 @@ proc nsu::eco_clock_repeaters {threshold buffer} {
   return $count
 }
 
+# ------------------------------------------------------------------------------
+# Detailed route with pin access retries
+# ------------------------------------------------------------------------------
+# On the repaired database the router stopped with DRT-1231 (a pin without an
+# access point) on scan enable pins of registers whose nets were not touched,
+# next to new hold buffers (run F12). Those nets lose their wires and get a
+# global route of their own, and the route starts again.
+proc nsu::eco_detailed_route {droute_args attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$droute_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+    if {$attempt >= $attempts || [dict size $nets] == 0} {
+      utl::error FLW 951 "ECO detailed route failed: $message"
+    }
+    utl::warn FLW 952 "ECO: pins without access point on [dict size $nets] nets, routing them again"
+    global_route -start_incremental
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      grt::add_net_to_route $net
+    }
+    global_route -end_incremental
+  }
+}
+
 set_propagated_clock [all_clocks]
-nsu::eco_extract routed
+nsu::eco_extract $::env(RESULTS_DIR)/5_route.odb routed
 set hold_violators [nsu::eco_report routed]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
@@ -353,11 +396,11 @@ if {!$::env(NSU_ECO_REPAIR)} {
   utl::info FLW 950 "ECO: guides cleared on $cleared routed nets, kept on [dict size $keep] changed nets"
 
   set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-  detailed_route {*}$droute_args
+  nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
   set rounds 1
   while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
     repair_antennas
-    detailed_route {*}$droute_args
+    nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
     incr rounds
   }
   if {![design_is_routed]} {
@@ -367,8 +410,8 @@ if {!$::env(NSU_ECO_REPAIR)} {
   check_placement
   global_connect
 
-  nsu::eco_extract eco
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  nsu::eco_extract $::env(RESULTS_DIR)/6_1_fill.odb eco
   nsu::eco_report eco
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
