@@ -15,21 +15,29 @@ export GND_NETS_VOLTAGES    =
 # ------------------------------------------------------------------------------
 # Clock slew, data slew, setup and hold misses that routing leaves are mended
 # before the final report (eco.tcl): clock repeaters where a clock pin's slew
-# is over NSU_ECO_CLOCK_SLEW ps, repair_design with a slew and capacitance
+# is over NSU_ECO_CLOCK_SLEW ps at the typical corner (10% under the
+# specification's 60 ps there, read in a session of its own with the typical
+# Liberty, eco_clock_slew.tcl; a leaf driver over NSU_ECO_CLOCK_REACH um from
+# the centre of its sinks moves there instead), repair_design with a slew and capacitance
 # margin in percent, setup by faster threshold voltages with the resets bounded to
 # NSU_ECO_RESET_BOUND ps (a margin under the constraints' 1.25 ns),
 # and hold with the tree stage's margin in ps. The finish stage erases the
 # variables of the other stages, so these have names of their own.
 export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
-# The repair is off. In run F9 (F8's routed database) it left no setup and no
-# hold violator at the flow's reading in 110 s, but the detailed router then
-# counted 1.6 million violations at 30% of its first pass with 41 GB in use,
-# with or without the guides of the unchanged nets, and was stopped; see
-# runs/f9_eco.rst. With the repair off, the stage extracts and reports.
-export NSU_ECO_REPAIR         = 0
-export NSU_ECO_CLOCK_SLEW     = 250
+# The repair is on. In run F9 (F8's routed database) it left no setup and no
+# hold violator at the flow's reading, but the detailed router then counted
+# 1.6 million violations: the new cells' supplies were connected after the
+# route, and the extraction ran in the same session (runs/f9_eco.rst). Both
+# are mended; run F12 routed the repair with 0 violations to 20% of the first
+# pass and stopped on DRT-1231, which nsu::eco_detailed_route now handles.
+export NSU_ECO_REPAIR         = 1
+export NSU_ECO_CLOCK_SLEW     = 54
 export NSU_ECO_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
+export NSU_ECO_CLOCK_REACH    = 15
 export NSU_ECO_SLEW_MARGIN    = 10
+# Port registers later than this at the slow corner take the clock one buffer
+# level higher (eco.tcl); the specification allows 62.5 ps.
+export NSU_ECO_PORT_SKEW      = 45
 export NSU_ECO_PLACEMENT_RC   = 0
 export NSU_ECO_SETUP          = 1
 export NSU_ECO_VT_ROUNDS      = 12

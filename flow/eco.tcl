@@ -1,14 +1,17 @@
 # ==============================================================================
-# eco.tcl : hold and setup ECO on the routed database, before finishing
+# eco.tcl : clock, slew, setup and hold ECO on the routed database
 # ==============================================================================
 # Sourced as POST_DENSITY_FILL_TCL, with 5_route.odb loaded and copied to
-# 6_1_fill.odb. The global route stage repairs setup only (grt_pre.tcl), so
-# the hold misses that routing leaves, with extracted parasitics, are mended
-# here: hold buffers at both corners, legalization of the new cells only, the
-# wires of every net whose pins changed or moved destroyed and routed again.
-# The result replaces 6_1_fill.odb, which the final report reads. The finish
-# stage erases the other stages' variables, so the settings come under names
-# of the project's own (config_finish.mk).
+# 6_1_fill.odb. The routed database is extracted, and the ECO runs in two
+# rounds, each routed and extracted: first the clock (repeaters or moved
+# drivers where a register's clock pin is over the slew bound at the typical
+# corner, and port registers brought nearer the mean clock arrival), then the
+# data (slew and capacitance, setup by threshold voltage, hold buffers at both
+# corners). Each round legalizes only its new, resized and moved cells, and
+# routes again only the nets whose pins changed or moved. The result replaces
+# 6_1_fill.odb, which the final report reads. The finish stage erases the other
+# stages' variables, so the settings come under names of the project's own
+# (config_finish.mk).
 source $::env(NSU_FLOW_DIR)/setup.tcl
 
 # OpenRCX leaves its RC network in the database that it reads, and the
@@ -159,13 +162,53 @@ proc nsu::eco_vt_setup {rounds paths} {
 # ------------------------------------------------------------------------------
 # Clock repeaters
 # ------------------------------------------------------------------------------
-# The tree builder sets some buffers of the gated branches at tap points that
-# fall in the notch, and the legalizer moves them out of it, up to 80 um from
-# their sinks (run F8: clkbuf_3_7__f__082342_ at (211, 91) um for registers at
-# (126..137, 114..130) um). The global router takes such nets on M2 and M3,
-# whose resistance made clock-pin slews of up to 0.48 ns at SS in F8's partial
-# sign-off run. Each clock net with a sink over the threshold gets a repeater
-# halfway along the path from its driver to those sinks, driving them.
+# The specification bounds the slew at every register clock pin at the
+# typical corner. At run F13's global route 485 clock pins were over 54 ps
+# there (worst 325 ps, hold_word[31] of the link arbiter). The slow leaf nets
+# are driven from buffers that the legalizer left at the edges of the link
+# banks, with their registers across the macro: clknet_3_3_0__082291_, driven
+# from (177.2, 79.7) um on the east edge of link bank 1, reaches registers
+# west of it with 110 M2 guide cells, since the router gives the clock's upper
+# layers only to the nets above the leaves. The sinks are those over
+# NSU_ECO_CLOCK_SLEW ps at the typical corner, read in a session of their own
+# (eco_clock_slew.tcl). A driver more than NSU_ECO_CLOCK_REACH um from the
+# centre of its sinks moves there; otherwise a repeater among the slow sinks
+# drives them.
+proc nsu::eco_typical_libs {} {
+  set libs {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    set typical [string map {_SS_ _TT_} $lib]
+    if {![file exists $typical]} {
+      utl::error FLW 955 "no typical Liberty for $lib"
+    }
+    lappend libs $typical
+  }
+  return $libs
+}
+
+proc nsu::eco_clock_pins_over {odb tag} {
+  set ::env(NSU_ECO_ODB) $odb
+  set ::env(NSU_ECO_SDC) $::env(RESULTS_DIR)/eco_$tag.sdc
+  set ::env(NSU_ECO_SPEF) $::env(RESULTS_DIR)/eco_$tag.spef
+  set ::env(NSU_ECO_CLOCK_PINS) $::env(RESULTS_DIR)/eco_${tag}_clock_pins.txt
+  set ::env(NSU_ECO_TT_LIBS) [nsu::eco_typical_libs]
+  write_sdc $::env(NSU_ECO_SDC)
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(NSU_FLOW_DIR)/eco_clock_slew.tcl >& $::env(LOG_DIR)/6_1_clock_slew_$tag.log
+  set pins [dict create]
+  set file [open $::env(NSU_ECO_CLOCK_PINS)]
+  # Names keep the backslashes of escaped brackets, so lines are split on
+  # spaces rather than read as Tcl lists.
+  foreach line [split [read $file] "\n"] {
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] == 2} {
+      dict set pins [lindex $fields 0] [lindex $fields 1]
+    }
+  }
+  close $file
+  utl::info FLW 956 "ECO $tag: [dict size $pins] clock pins over $::env(NSU_ECO_CLOCK_SLEW) ps at the typical corner"
+  return $pins
+}
 proc nsu::eco_point_in_core {x y} {
   lassign [nsu::core] x0 y0 x1 y1 xn yn
   set x [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}]
@@ -190,61 +233,66 @@ proc nsu::eco_pin_xy {iterm} {
   return [list [nsu::um $x] [nsu::um $y]]
 }
 
-proc nsu::eco_clock_repeaters {threshold buffer} {
+proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
   set block [ord::get_db_block]
   set count 0
+  set moved 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver ""
     set slow {}
+    set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
-        set pin [get_pins [$iterm getName]]
-        if {[get_property $pin slew_max] > $threshold} {
+        lappend sinks $iterm
+        if {[dict exists $slow_pins [$iterm getName]]} {
           lappend slow $iterm
         }
       }
     }
-    if {$driver eq "" || [llength $slow] == 0} {
+    if {$driver eq "" || [llength $slow] == 0 || [$driver getInst] eq "NULL"} {
       continue
     }
+    set driver_inst [$driver getInst]
     lassign [nsu::eco_pin_xy $driver] xd yd
-    set xc 0.0
-    set yc 0.0
+    lassign [nsu::eco_centre $sinks] xa ya
+    # A leaf driver that stands away from the centre of its sinks, as the
+    # legalizer left tree buffers at the edges of the link banks with their
+    # registers across the macro, moves to that centre. The net keeps its
+    # depth, so no register gets a later clock for it.
+    # Sinks spread wider than twice the reach keep their driver, which
+    # would otherwise leave the far ones slow (F13's global route:
+    # clknet_2_0_0__082325_ over 53 x 79 um, 92 ps at the typical corner
+    # after its driver moved).
+    set spread 0.0
+    foreach iterm $sinks {
+      lassign [nsu::eco_pin_xy $iterm] x y
+      set spread [expr {max($spread, abs($x - $xa) + abs($y - $ya))}]
+    }
+    if {[string match BUF* [[$driver_inst getMaster] getName]] &&
+        abs($xd - $xa) + abs($yd - $ya) > $reach && $spread <= 2 * $reach} {
+      lassign [nsu::eco_point_in_core $xa $ya] x y
+      lassign [nsu::inst_xy $driver_inst] xi yi
+      lassign [$driver_inst getLocation] lx ly
+      $driver_inst setLocation [expr {$lx + [nsu::dbu [expr {$x - $xi}]]}] [expr {$ly + [nsu::dbu [expr {$y - $yi}]]}]
+      $driver_inst setPlacementStatus PLACED
+      utl::info FLW 960 [format "ECO: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of its %d sinks (%d slow)" \
+        [$driver_inst getName] $xd $yd $x $y [llength $sinks] [llength $slow]]
+      incr moved
+      continue
+    }
+    # Otherwise a repeater at the centre of the slow sinks drives them, and
+    # the long wire keeps one load, the repeater's input.
+    lassign [nsu::eco_centre $slow] x y
+    lassign [nsu::eco_point_in_core $x $y] x y
     set pins {}
     foreach iterm $slow {
-      lassign [nsu::eco_pin_xy $iterm] x y
-      set xc [expr {$xc + $x / [llength $slow]}]
-      set yc [expr {$yc + $y / [llength $slow]}]
       lappend pins [get_pins [$iterm getName]]
     }
-    # Halfway along the path that leaves the notch's corner outside: first
-    # across and then up or down, or the other way round.
-    set half [expr {(abs($xc - $xd) + abs($yc - $yd)) / 2}]
-    lassign [nsu::core] x0 y0 x1 y1 xn yn
-    set across_first [expr {!($xc > $xn && $yd > $yn)}]
-    if {$across_first} {
-      if {abs($xc - $xd) >= $half} {
-        set x [expr {$xd + ($xc > $xd ? $half : -$half)}]
-        set y $yd
-      } else {
-        set x $xc
-        set y [expr {$yd + ($yc > $yd ? 1 : -1) * ($half - abs($xc - $xd))}]
-      }
-    } else {
-      if {abs($yc - $yd) >= $half} {
-        set x $xd
-        set y [expr {$yd + ($yc > $yd ? $half : -$half)}]
-      } else {
-        set x [expr {$xd + ($xc > $xd ? 1 : -1) * ($half - abs($yc - $yd))}]
-        set y $yc
-      }
-    }
-    lassign [nsu::eco_point_in_core $x $y] x y
     set name eco_clkbuf_$count
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name eco_clknet_$count
@@ -256,8 +304,166 @@ proc nsu::eco_clock_repeaters {threshold buffer} {
       $x $y [llength $pins] [$net getName] [$new_net getName]]
     incr count
   }
-  utl::info FLW 948 "ECO: $count clock repeaters"
-  return $count
+  utl::info FLW 948 "ECO: $moved clock drivers moved to their sinks, $count clock repeaters"
+  return [expr {$moved + $count}]
+}
+
+proc nsu::eco_centre {iterms} {
+  set xc 0.0
+  set yc 0.0
+  foreach iterm $iterms {
+    lassign [nsu::eco_pin_xy $iterm] x y
+    set xc [expr {$xc + $x / [llength $iterms]}]
+    set yc [expr {$yc + $y / [llength $iterms]}]
+  }
+  return [list $xc $yc]
+}
+
+# ------------------------------------------------------------------------------
+# Port registers against the mean clock arrival
+# ------------------------------------------------------------------------------
+# The specification holds the registers on port paths within 5% of the period
+# (62.5 ps) of the mean clock arrival at every corner, the mean of every
+# register of the clock, as the constraints' at_mean_arrival takes it. The
+# router's departure data registers sit behind a functional clock gate hung on
+# a leaf, two buffer levels below the other registers' leaves: +57 ps at the
+# slow corner at run F13's global route, +65 ps on F10's final database. A
+# port register later than NSU_ECO_PORT_SKEW ps at the slow corner has its
+# nearest clock gate, or itself where no gate stands on its clock path, take
+# the clock one buffer level higher, which gave -24 ps on the departure data
+# registers with placement parasitics (probe on F13's global route). The nets
+# that lose and gain the pin are routed again.
+proc nsu::eco_register_master {master} {
+  return [regexp {^(SDF|DFF|DLL|DHL|DLH)} [$master getName]]
+}
+
+proc nsu::eco_port_registers {patterns} {
+  set found [dict create]
+  set seen [dict create]
+  set pending {}
+  foreach pattern $patterns {
+    foreach bterm [nsu::ports $pattern] {
+      if {[$bterm getNet] ne "NULL"} {
+        lappend pending [list [$bterm getNet] [$bterm getIoType]]
+      }
+    }
+  }
+  # Through combinational cells only: forward from inputs to D and SI, back
+  # from outputs to the driving registers.
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net direction
+    if {[dict exists $seen [$net getName],$direction]} {
+      continue
+    }
+    dict set seen [$net getName],$direction 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set forward [expr {$direction eq "INPUT"}]
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[nsu::eco_register_master $master]} {
+        if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
+          dict set found [$inst getName] $inst
+        }
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend pending [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc nsu::eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc nsu::eco_port_skew {bound} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  # The slow corner is the one with the latest mean.
+  set corner ""
+  dict for {key value} $means {
+    if {$corner eq "" || $value > [dict get $means $corner]} {
+      set corner $key
+    }
+  }
+  set mean [dict get $means $corner]
+  set latency [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} {
+      dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] \
+        [expr {([dict get $corners $corner] - $mean) * 1e12}]
+    }
+  }
+  set registers [nsu::eco_port_registers {upd_* dep_* arr_* lst_*}]
+  set moved [dict create]
+  set late 0
+  set worst 0.0
+  foreach inst $registers {
+    if {![dict exists $latency [$inst getName]]} {
+      continue
+    }
+    set off [dict get $latency [$inst getName]]
+    set worst [expr {max($worst, abs($off))}]
+    if {$off <= $bound} {
+      continue
+    }
+    incr late
+    # The nearest clock gate up the clock path through buffers, or the
+    # register itself.
+    set mover [$inst findITerm CLK]
+    set iterm $mover
+    for {set level 0} {$level < 8} {incr level} {
+      set driver [nsu::eco_net_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [[$driver getInst] getMaster]
+      if {[string match ICG* [$cell getName]]} {
+        set mover [[$driver getInst] findITerm CLK]
+        break
+      }
+      if {![string match BUF* [$cell getName]]} {
+        break
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+    set key [[$mover getInst] getName]
+    if {[dict exists $moved $key]} {
+      continue
+    }
+    set net [$mover getNet]
+    set driver [nsu::eco_net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 957 [format "ECO: port register %s %+.1f ps late, no buffer above %s" \
+        [$inst getName] $off [$mover getName]]
+      dict set moved $key ""
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $mover disconnect
+    $mover connect $upper
+    lappend ::nsu::eco_extra_nets $net $upper
+    dict set moved $key [$upper getName]
+    utl::info FLW 958 [format "ECO: %s (port register %s %+.1f ps late at %s) moved from %s to %s" \
+      [$mover getName] [$inst getName] $off $corner [$net getName] [$upper getName]]
+  }
+  utl::info FLW 959 [format "ECO: %d port registers, worst %.1f ps off the mean at %s, %d over %.1f ps" \
+    [llength $registers] $worst $corner $late $bound]
 }
 
 # ------------------------------------------------------------------------------
@@ -278,7 +484,15 @@ proc nsu::eco_detailed_route {droute_args attempts} {
     }
     set nets [dict create]
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      set iterm [$block findITerm [string map {\\ ""} $pin]]
+      # The message may give the name with or without the backslashes of
+      # escaped brackets.
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} [string map {\\ ""} $pin]]]
+      }
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         dict set nets [[$iterm getNet] getName] [$iterm getNet]
       }
@@ -298,63 +512,31 @@ proc nsu::eco_detailed_route {droute_args attempts} {
   }
 }
 
-set_propagated_clock [all_clocks]
-nsu::eco_extract $::env(RESULTS_DIR)/5_route.odb routed
-set hold_violators [nsu::eco_report routed]
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
-report_check_types -max_slew -max_capacitance -violators -digits 1
-
-if {!$::env(NSU_ECO_REPAIR)} {
-  utl::warn FLW 946 "ECO repair switched off: $hold_violators hold violators stand"
-} else {
-  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-  }
+# ------------------------------------------------------------------------------
+# One round: edits, legalization of the changed cells, routing of the changed
+# nets, extraction
+# ------------------------------------------------------------------------------
+# The edits run as a script in the caller's scope, between the incremental
+# global route's start and end. Unchanged cells are locked so that the
+# legalizer moves new, resized and moved ones only. New cells come without
+# supply connections, and the router reads their rails as unconnected shapes
+# over the grid's M1 and M2 rails, so supplies are connected before the route.
+# Every net of the routed database keeps the guides of the global route stage;
+# with them the detailed router routed every net again over the wires that
+# stand (run F9: 1.6 million violations at 30% of the first pass), so only the
+# changed nets keep theirs. The round ends with the database written and
+# extracted in a session of its own, and the new parasitics read, unless the
+# caller extracts after fill.
+proc nsu::eco_round {tag edits {extract 1}} {
   set before [nsu::eco_snapshot]
-  remove_fillers
+  set ::nsu::eco_extra_nets {}
   global_route -start_incremental
-  if {$::env(NSU_ECO_PLACEMENT_RC)} {
-    # The resizer estimates every net that it changes from placement, and the
-    # extracted parasitics are read again for all the others.
-    estimate_parasitics -placement
-    nsu::eco_read_spef routed
-  }
-  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-  }
-  # In shift and capture the resets drive the synchronous resets of every
-  # register through the bypass, bounded to one core period from the pin. The
-  # reset tree took 1.079 ns of it at SS (run F8, sign-off run sdc9, in which
-  # the resets were timed as inputs on clk and missed by 49 ps on 57
-  # endpoints). For the repair only, the bound is tightened to
-  # NSU_ECO_RESET_BOUND ps, so that the tree keeps a margin under either
-  # reading; the final report and sign-off read their own constraints.
-  set_max_delay -ignore_clock_latency $::env(NSU_ECO_RESET_BOUND) -from [get_ports {rst_n fab_rst_n}]
-  set start [clock seconds]
-  nsu::eco_clock_repeaters $::env(NSU_ECO_CLOCK_SLEW) $::env(NSU_ECO_CLOCK_BUFFER)
-  # Data slew and capacitance after routing (F8: 281 data pins over the slew
-  # limit at SS, on nets with long wires around the inner corner).
-  repair_design -slew_margin $::env(NSU_ECO_SLEW_MARGIN) -cap_margin $::env(NSU_ECO_SLEW_MARGIN)
-  # Setup by sizing only: the buffering moves read the global routes of nets
-  # that the detailed router has wired, and in F8 they stopped with RSZ-0074
-  # (found route to 1 pins, expected 6).
-  if {$::env(NSU_ECO_SETUP)} {
-    nsu::eco_vt_setup $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
-  }
-  # The platform bars the HB delay cells with every *xp* cell. They give three
-  # to four times a BUFx2's delay in about its area, so each hold miss of up
-  # to 150 ps takes a few cells instead of ten.
-  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-  repair_timing -hold -hold_margin $::env(NSU_ECO_HOLD_MARGIN) -verbose
-  utl::info FLW 945 "ECO repair took [expr {[clock seconds] - $start}] s"
-  nsu::eco_report repaired
-  # Unchanged cells are locked so that the legalizer moves new and resized ones
-  # only.
+  uplevel 1 $edits
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-        [lindex [dict get $before [$inst getName]] 3] eq [nsu::eco_footprint $inst]} {
+        [lindex [dict get $before [$inst getName]] 3] eq [nsu::eco_footprint $inst] &&
+        [lrange [dict get $before [$inst getName]] 0 1] eq [$inst getLocation]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -367,21 +549,16 @@ if {!$::env(NSU_ECO_REPAIR)} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  # New cells come without supply connections, and the router reads their
-  # rails as unconnected shapes over the grid's M1 and M2 rails.
   global_connect
-  set changed [nsu::eco_changed_nets $before]
+  set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets]]
   foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    grt::add_net_to_route $net
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  # Every net of the routed database keeps the guides of the global route
-  # stage. With them, the detailed router routed every net again over the
-  # wires that stand (run F9's first finish: 1.6 million violations at 30% of
-  # the first pass, 35 GB). Only the changed nets keep their guides.
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt
   set keep [dict create]
   foreach net $changed {
     dict set keep [$net getName] 1
@@ -393,25 +570,115 @@ if {!$::env(NSU_ECO_REPAIR)} {
       incr cleared
     }
   }
-  utl::info FLW 950 "ECO: guides cleared on $cleared routed nets, kept on [dict size $keep] changed nets"
+  utl::info FLW 950 "ECO $tag: guides cleared on $cleared routed nets, kept on [dict size $keep] changed nets"
 
-  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-  nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
-  set rounds 1
-  while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
-    repair_antennas
+  if {[llength $changed] > 0} {
+    set start [clock seconds]
+    set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1]
     nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
-    incr rounds
+    set rounds 1
+    while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
+      repair_antennas
+      nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
+      incr rounds
+    }
+    utl::info FLW 961 "ECO $tag: detailed route and antenna rounds took [expr {[clock seconds] - $start}] s"
   }
   if {![design_is_routed]} {
-    utl::error FLW 944 "ECO left unrouted nets"
+    utl::error FLW 944 "ECO $tag left unrouted nets"
   }
+  if {$extract} {
+    orfs_write_db $::env(RESULTS_DIR)/6_1_$tag.odb
+    nsu::eco_extract $::env(RESULTS_DIR)/6_1_$tag.odb $tag
+  }
+}
+
+# ------------------------------------------------------------------------------
+# The ECO
+# ------------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+nsu::eco_extract $::env(RESULTS_DIR)/5_route.odb routed
+set typical_slow [nsu::eco_clock_pins_over $::env(RESULTS_DIR)/5_route.odb routed]
+set hold_violators [nsu::eco_report routed]
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+if {!$::env(NSU_ECO_REPAIR)} {
+  utl::warn FLW 946 "ECO repair switched off: $hold_violators hold violators stand"
+} else {
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  remove_fillers
+
+  # Round 1, the clock slew: the repeaters and moved drivers change the
+  # latency of the registers below them, so they are routed and extracted
+  # before any repair reads those latencies. Otherwise the moved nets would
+  # keep the extracted parasitics of their old wires.
+  set start [clock seconds]
+  nsu::eco_round clock {
+    nsu::eco_clock_repeaters $typical_slow $::env(NSU_ECO_CLOCK_BUFFER) $::env(NSU_ECO_CLOCK_REACH)
+  }
+  utl::info FLW 962 "ECO clock round took [expr {[clock seconds] - $start}] s"
+  nsu::eco_clock_pins_over $::env(RESULTS_DIR)/6_1_clock.odb clock
+  nsu::eco_report clock
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+
+  # Round 2, the port registers and the data. The port registers are read
+  # against the mean on the clock round's extraction, since its repeaters
+  # delay the registers behind them; a clock gate or register that moves up a
+  # level keeps the parasitics of its old net until the final extraction, a
+  # few picoseconds of wire.
+  set start [clock seconds]
+  nsu::eco_round data {
+    if {$::env(NSU_ECO_PLACEMENT_RC)} {
+      # The resizer estimates every net that it changes from placement, and
+      # the extracted parasitics are read again for all the others.
+      estimate_parasitics -placement
+      nsu::eco_read_spef clock
+    }
+    nsu::eco_port_skew $::env(NSU_ECO_PORT_SKEW)
+    # In shift and capture the resets drive the synchronous resets of every
+    # register through the bypass, bounded to one core period from the pin.
+    # The reset tree took 1.079 ns of it at SS (run F8, sign-off run sdc9, in
+    # which the resets were timed as inputs on clk and missed by 49 ps on 57
+    # endpoints). For the repair only, the bound is tightened to
+    # NSU_ECO_RESET_BOUND ps, so that the tree keeps a margin under either
+    # reading; the final report and sign-off read their own constraints.
+    set_max_delay -ignore_clock_latency $::env(NSU_ECO_RESET_BOUND) -from [get_ports {rst_n fab_rst_n}]
+    set repair_start [clock seconds]
+    # Data slew and capacitance after routing (F8: 281 data pins over the
+    # slew limit at SS, on nets with long wires around the inner corner).
+    repair_design -slew_margin $::env(NSU_ECO_SLEW_MARGIN) -cap_margin $::env(NSU_ECO_SLEW_MARGIN)
+    # Setup by sizing only: the buffering moves read the global routes of
+    # nets that the detailed router has wired, and in F8 they stopped with
+    # RSZ-0074 (found route to 1 pins, expected 6).
+    if {$::env(NSU_ECO_SETUP)} {
+      nsu::eco_vt_setup $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
+    }
+    # The platform bars the HB delay cells with every *xp* cell. They give
+    # three to four times a BUFx2's delay in about its area, so each hold miss
+    # of up to 150 ps takes a few cells instead of ten.
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $::env(NSU_ECO_HOLD_MARGIN) -verbose
+    utl::info FLW 945 "ECO repair took [expr {[clock seconds] - $repair_start}] s"
+    nsu::eco_report repaired
+  } 0
+  utl::info FLW 963 "ECO data round took [expr {[clock seconds] - $start}] s"
+
+  # Fill, and the database that the final report reads.
   filler_placement $::env(NSU_FILL_CELLS)
   check_placement
   global_connect
-
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   nsu::eco_extract $::env(RESULTS_DIR)/6_1_fill.odb eco
+  nsu::eco_clock_pins_over $::env(RESULTS_DIR)/6_1_fill.odb eco
   nsu::eco_report eco
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
 }

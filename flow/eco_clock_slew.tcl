@@ -1,0 +1,49 @@
+# ==============================================================================
+# eco_clock_slew.tcl : clock-pin slews at the typical corner, in a session of
+# their own
+# ==============================================================================
+# The specification bounds the slew at every clock pin at the typical corner,
+# which the flow does not load (it repairs at the slow and the fast corner).
+# This session reads the database, the typical Liberty, the constraints that
+# the ECO session wrote and the routed parasitics, and lists every clock pin of
+# a register or a macro whose slew is over NSU_ECO_CLOCK_SLEW ps, with its
+# slew. Clock gates and tree buffers are left out: they are no sinks of the
+# tree, and a repeater in front of one would delay every register below it.
+foreach lib $::env(NSU_ECO_TT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(NSU_ECO_ODB)
+read_sdc $::env(NSU_ECO_SDC)
+read_spef $::env(NSU_ECO_SPEF)
+set_propagated_clock [all_clocks]
+
+set threshold $::env(NSU_ECO_CLOCK_SLEW)
+set out [open $::env(NSU_ECO_CLOCK_PINS) w]
+set pins 0
+set over 0
+set worst 0.0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] ||
+        !([$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|DLH)} [$master getName]])} {
+      continue
+    }
+    incr pins
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $threshold} {
+      puts $out [format "%s %.1f" [$iterm getName] $slew]
+      incr over
+    }
+  }
+}
+close $out
+if {$pins == 0} {
+  utl::error FLW 953 "no clock pin found"
+}
+utl::info FLW 954 [format "typical corner: %d register and macro clock pins, %d over %.0f ps, worst %.1f ps" \
+  $pins $over $threshold $worst]
