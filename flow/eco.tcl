@@ -320,6 +320,48 @@ proc nsu::eco_centre {iterms} {
 }
 
 # ------------------------------------------------------------------------------
+# Pins on the notch's south-facing edge
+# ------------------------------------------------------------------------------
+# pins.tcl draws the arrival pins (arr_*) on the notch's south-facing edge
+# half a pin length above that edge, inside the notch and its routing
+# obstructions, where the L has no material: arr_data[14] spans y 94.770 to
+# 95.270 um against the edge at 94.770 (run F13), and run F10's router left
+# two M5 spacing markers between such a pin's wire and the obstruction. The
+# departure pins on the west-facing edge lie inside the L. Each pin that lies
+# inside the notch is placed again with the same size and layer, its top on
+# the edge, and its net is routed again. A new floorplan takes the fix into
+# pins.tcl instead.
+proc nsu::eco_pins_into_outline {} {
+  set block [ord::get_db_block]
+  lassign [nsu::die] die_x0 die_y0 die_x1 die_y1 die_xn die_yn
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x0 [nsu::um [$box xMin]]
+        set y0 [nsu::um [$box yMin]]
+        set x1 [nsu::um [$box xMax]]
+        set y1 [nsu::um [$box yMax]]
+        if {$x0 < $die_xn || $y0 < $die_yn - 1e-6} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set height [expr {$y1 - $y0}]
+        place_pin -pin_name [$bterm getName] -layer $layer \
+          -location [list [expr {($x0 + $x1) / 2}] [expr {$die_yn - $height / 2}]] \
+          -pin_size [list [expr {$x1 - $x0}] $height]
+        if {[$bterm getNet] ne "NULL"} {
+          lappend ::nsu::eco_extra_nets [$bterm getNet]
+        }
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 964 "ECO: $moved pins moved out of the notch onto its south-facing edge"
+  return $moved
+}
+
+# ------------------------------------------------------------------------------
 # Port registers against the mean clock arrival
 # ------------------------------------------------------------------------------
 # The specification holds the registers on port paths within 5% of the period
@@ -615,12 +657,13 @@ if {!$::env(NSU_ECO_REPAIR)} {
   }
   remove_fillers
 
-  # Round 1, the clock slew: the repeaters and moved drivers change the
+  # Round 1, the pins in the notch and the clock slew: the repeaters and moved drivers change the
   # latency of the registers below them, so they are routed and extracted
   # before any repair reads those latencies. Otherwise the moved nets would
   # keep the extracted parasitics of their old wires.
   set start [clock seconds]
   nsu::eco_round clock {
+    nsu::eco_pins_into_outline
     nsu::eco_clock_repeaters $typical_slow $::env(NSU_ECO_CLOCK_BUFFER) $::env(NSU_ECO_CLOCK_REACH)
   }
   utl::info FLW 962 "ECO clock round took [expr {[clock seconds] - $start}] s"
