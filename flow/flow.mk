@@ -3,7 +3,10 @@
 # ==============================================================================
 FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NSU_WORK    ?= $(FLOW_ROOT)/build/nsu
-NSU_CORES   ?= 8
+# Runs repeat exactly at a fixed thread count. Runs F10 and F13 were built at
+# 13 threads: the detailed route then took 2 h 9 min with 39.7 GB at its peak
+# (F10), which leaves no room for a second heavy job on this machine.
+NSU_CORES   ?= 13
 NSU_RESULTS  = $(NSU_WORK)/results/asap7/nsu/base
 NSU_REPORTS  = $(NSU_WORK)/reports/asap7/nsu/base
 NSU_PLACED   = $(NSU_RESULTS)/3_place.odb
