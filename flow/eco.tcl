@@ -554,6 +554,20 @@ proc nsu::eco_detailed_route {droute_args attempts} {
   }
 }
 
+# Signal nets with two or more pins and no wire.
+proc nsu::eco_unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # ------------------------------------------------------------------------------
 # One round: edits, legalization of the changed cells, routing of the changed
 # nets, extraction
@@ -626,8 +640,33 @@ proc nsu::eco_round {tag edits {extract 1}} {
     }
     utl::info FLW 961 "ECO $tag: detailed route and antenna rounds took [expr {[clock seconds] - $start}] s"
   }
-  if {![design_is_routed]} {
-    utl::error FLW 944 "ECO $tag left unrouted nets"
+  # Nets left without any wire are named and routed again, up to the same
+  # number of attempts (run F13's first finish: the clock round's route ended
+  # with 0 violations after a DRT-1231 retry, and design_is_routed still
+  # found unrouted nets).
+  for {set attempt 1} {1} {incr attempt} {
+    set unrouted [nsu::eco_unrouted_nets]
+    if {[llength $unrouted] == 0} {
+      break
+    }
+    set names {}
+    foreach net [lrange $unrouted 0 19] {
+      lappend names [$net getName]
+    }
+    if {$attempt > $::env(NSU_ECO_ROUTE_ATTEMPTS)} {
+      utl::error FLW 944 "ECO $tag left [llength $unrouted] unrouted nets: $names"
+    }
+    utl::warn FLW 965 "ECO $tag: [llength $unrouted] nets without wires, routing them again: $names"
+    global_route -start_incremental
+    foreach net $unrouted {
+      grt::add_net_to_route $net
+    }
+    global_route -end_incremental
+    nsu::eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1] \
+      $::env(NSU_ECO_ROUTE_ATTEMPTS)
+  }
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 966 "ECO $tag: design_is_routed finds unrouted nets"
   }
   if {$extract} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_$tag.odb

@@ -1,0 +1,127 @@
+..
+   =============================================================================
+   f13_eco.rst : run F13, the flow from a clean build with the two-round ECO
+   =============================================================================
+
+############################################################
+Run F13: the flow from a clean build, with the two-round ECO
+############################################################
+
+Run F13 is the whole flow from an empty build folder, at the commits named
+below, on a replaced machine: run F10's build was lost with the old machine.
+Up to the routed database it repeats F10 (same inputs, 13 threads): the tree
+stage ended with 5,339 hold buffers, setup +10.6 ps and hold +4.8 ps, as F10
+did. The finish stage then runs the ECO of ``flow/eco.tcl`` in two routed
+rounds. This record gives what was read before the ECO, on F13's global
+route, and the ECO's own figures.
+
+1. Clock-pin slew at the typical corner
+=======================================
+
+The specification bounds the slew at each register's clock pin at the typical
+corner to 60 ps. The flow loads the slow and the fast corner only, so the
+typical corner was read in scratch sessions on F13's global-route database
+(``5_1_grt.odb``), with the typical Liberty and parasitics from the global
+routes (``estimate_parasitics -global_routing``):
+
+.. code-block:: text
+
+   typ: 359 register/macro clock pins over 54 ps, worst 325.064
+   typ: 298 register/macro clock pins over 60 ps, worst 325.064
+
+The worst pins are the link arbiter's ``hold_word`` registers on
+``clknet_3_3_0__082291_``. Its driver, ``clkbuf_3_3_0__082291_``, stands at
+(177.2, 79.7) um on the east edge of link bank 1 (macro at x 158.3 to
+175.1 um), and 12 of its 14 registers lie west of the macro, in the link
+channel (sinks from x 134.9 um). The net's global route has 110 guide cells on
+M2 and 45 on M3: it goes round the macro on the lower layers. The platform
+gives the clock layers M4 to M7 (``set_routing_layers -clock``), but the
+global router applies that range to the nets above the leaves only; the leaf
+nets take the signal layers. Other leaf drivers of the same gated trees stand
+in columns at x 93.1, 111.0 and 177.2 um, the edges of the list and link
+banks, where the legalizer left the tree builder's buffers.
+
+Fix (``nsu::eco_clock_repeaters``, the ECO's clock round): for each clock net
+with a register pin over ``NSU_ECO_CLOCK_SLEW`` (54 ps, 10% under the limit)
+at the typical corner, read in a session of its own (``eco_clock_slew.tcl``):
+
+- a buffer driver more than ``NSU_ECO_CLOCK_REACH`` (15 um) from the centre of
+  its sinks, with no sink more than twice that from the centre, moves to the
+  centre (the net keeps its depth);
+- otherwise a BUFx12 repeater at the centre of the slow sinks drives them.
+
+Clock gates and tree buffers are not counted as clock pins: a repeater before
+one would delay every register below it (a first version that counted them
+put repeaters on trunk nets).
+
+The same probe with the fix applied, the changed cells legalized and the
+changed nets routed again by the incremental global router:
+
+.. code-block:: text
+
+   [INFO FLW-0948] ECO: 17 clock drivers moved to their sinks, 37 clock repeaters
+   typ: 0 register/macro clock pins over 54 ps, worst 53.912
+   typ: 0 register/macro clock pins over 60 ps, worst 53.912
+
+An earlier rule without the spread bound moved 42 drivers and left 3 pins over
+60 ps (worst 94.1 ps on ``clknet_2_0_0__082325_``, whose sinks cover 53 by
+79 um).
+
+2. Port registers against the mean clock arrival
+=================================================
+
+The constraints count port budgets from the mean clock arrival of all the
+registers of a clock (``at_mean_arrival``), and the specification holds the
+registers on port paths within 62.5 ps of that mean at every corner. On F13's
+global route, slow corner, the router's departure data registers were the
+latest, +55.4 to +57.1 ps (F10's final database read +65.0 ps against the
+mean of the port registers alone). They sit behind the functional clock gate
+``_152001_``, hung on the leaf net ``clknet_leaf_5_u_core_link.clk_west``, with
+two buffer levels below it, one level deeper than the other registers.
+
+Fix (``nsu::eco_port_skew``, at the start of the ECO's data round, on the
+clock round's extraction): a port register more than ``NSU_ECO_PORT_SKEW``
+(45 ps) after the mean has its nearest clock gate, or itself where no gate
+stands on its clock path, take the clock one buffer level higher. On F13's
+global route this moved the gate ``_152001_`` from the leaf net to
+``delaynet_16_clk`` and three single registers (``credit_pulse``,
+``dep_valid_q``, ``flit_valid``) to their leaves' parent net; the worst port
+register went from +57.1 to +43.8 ps.
+
+3. Arrival pins inside the notch
+================================
+
+``flow/pins.tcl`` places the pins of the notch's south-facing edge at
+``position + length / 2``, so the 74 arrival pins (``arr_*``) span y 94.770 to
+95.270 um, above the edge at 94.770 um: inside the notch, where the L has no
+material and the floorplan puts its routing obstructions. The departure pins
+on the west-facing edge lie inside the L (x 140.926 to 141.426 um). Run F10's
+two router markers were M5 spacing between such a pin's wire and the
+obstruction. The ECO's clock round places each of them again with its size
+and layer, its top on the edge, and routes its net again
+(``nsu::eco_pins_into_outline``). The next floorplan takes the sign into
+``pins.tcl``; it is left there unchanged so that ``make`` rebuilds this
+database.
+
+4. The ECO's rounds
+===================
+
+Extraction runs in a session of its own on a database written to disk, since
+OpenRCX in the router's session broke the detailed router (runs F9 and F12a,
+1.6 million violations). Each round legalizes only its new, resized and moved
+cells, destroys the wires of the nets whose pins changed or moved, routes them
+with the incremental global router, clears the guides of every other net and
+runs the detailed router, retrying where a pin has no access point (DRT-1231,
+which stopped run F12b). The clock round is routed and extracted before the
+data round reads any latency, since a moved driver or a repeater changes the
+arrival of every register below it.
+
+The whole ECO was first run as a dry run on F13's global-route database, with
+the extraction, the detailed router and the database writes replaced by stubs
+and the global-route parasitics read as SPEF; it ran through both rounds to the
+fill without a script error.
+
+5. Figures of the finish stage
+==============================
+
+To be filled in from the finish stage's log.
