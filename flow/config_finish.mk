@@ -29,7 +29,7 @@ export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
 # 1.6 million violations: the new cells' supplies were connected after the
 # route, and the extraction ran in the same session (runs/f9_eco.rst). Both
 # are mended; run F12 routed the repair with 0 violations to 20% of the first
-# pass and stopped on DRT-1231, which nsu::eco_detailed_route now handles.
+# pass and stopped on DRT-1231, whose pins NSU_ECO_REROUTE_PINS now lists.
 export NSU_ECO_REPAIR         = 1
 export NSU_ECO_CLOCK_SLEW     = 54
 export NSU_ECO_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
@@ -45,5 +45,9 @@ export NSU_ECO_VT_PATHS       = 2000
 export NSU_ECO_HOLD_MARGIN    = 10
 export NSU_ECO_RESET_BOUND    = 1050
 export NSU_ECO_ANTENNA_ROUNDS = 5
-export NSU_ECO_ROUTE_ATTEMPTS = 4
+# Pins that lost their access points in the ECO's detailed route (DRT-1231)
+# in runs F12 and F13, though their nets were not touched: their nets are
+# routed again with the changed nets of each round (eco.tcl).
+export NSU_ECO_REROUTE_PINS   = u_core_link.u_list_manager.id\[35\]$$_SDFF_PP0_/SE \
+  u_core_link.u_hazard_table.new_cell\[49\]$$_SDFF_PP0_/SE
 export NSU_FILL_CELLS         = $(FILL_CELLS)

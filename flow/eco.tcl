@@ -509,63 +509,51 @@ proc nsu::eco_port_skew {bound} {
 }
 
 # ------------------------------------------------------------------------------
-# Detailed route with pin access retries
+# Detailed route, and pins that lose their access
 # ------------------------------------------------------------------------------
 # On the repaired database the router stopped with DRT-1231 (a pin without an
-# access point) on scan enable pins of registers whose nets were not touched,
-# next to new hold buffers (run F12). Those nets lose their wires and get a
-# global route of their own, and the route starts again.
-proc nsu::eco_detailed_route {droute_args attempts} {
+# access point) on the scan enable pins of two registers whose nets were not
+# touched, in runs F12 and F13 alike. A retry in the same session is no cure:
+# the stopped router had taken the wires of every routed net out of the
+# database, and the second route left 89,793 nets without wires (F13's second
+# finish). Those pins are therefore listed in NSU_ECO_REROUTE_PINS, and their
+# nets lose their wires and are routed again with the changed nets of every
+# round; a new such pin stops the stage with its name, for the list.
+proc nsu::eco_find_iterm {name} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$droute_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set plain [string map {\\ ""} $name]
+  foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set iterm [$block findITerm $candidate]
+    if {$iterm ne "NULL"} {
+      return $iterm
     }
-    set nets [dict create]
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      # The message may give the name with or without the backslashes of
-      # escaped brackets.
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {[ \\[ ] \\]} [string map {\\ ""} $pin]]]
-      }
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
-    if {$attempt >= $attempts || [dict size $nets] == 0} {
-      utl::error FLW 951 "ECO detailed route failed: $message"
-    }
-    utl::warn FLW 952 "ECO: pins without access point on [dict size $nets] nets, routing them again"
-    global_route -start_incremental
-    foreach net [dict values $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      grt::add_net_to_route $net
-    }
-    global_route -end_incremental
   }
+  return "NULL"
 }
 
-# Signal nets with two or more pins and no wire.
-proc nsu::eco_unrouted_nets {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
+proc nsu::eco_reroute_nets {} {
+  set nets {}
+  foreach name $::env(NSU_ECO_REROUTE_PINS) {
+    set iterm [nsu::eco_find_iterm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 967 "ECO: pin $name of NSU_ECO_REROUTE_PINS not found"
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      lappend found $net
-    }
+    lappend nets [$iterm getNet]
   }
-  return $found
+  return $nets
+}
+
+proc nsu::eco_detailed_route {droute_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$droute_args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
+    utl::error FLW 951 "ECO detailed route failed ($message); pins without access point, for NSU_ECO_REROUTE_PINS: $pins"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -606,7 +594,8 @@ proc nsu::eco_round {tag edits {extract 1}} {
   }
   check_placement -verbose
   global_connect
-  set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets]]
+  set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets \
+    [nsu::eco_reroute_nets]]]
   foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -631,39 +620,14 @@ proc nsu::eco_round {tag edits {extract 1}} {
   if {[llength $changed] > 0} {
     set start [clock seconds]
     set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1]
-    nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
+    nsu::eco_detailed_route $droute_args
     set rounds 1
     while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
       repair_antennas
-      nsu::eco_detailed_route $droute_args $::env(NSU_ECO_ROUTE_ATTEMPTS)
+      nsu::eco_detailed_route $droute_args
       incr rounds
     }
     utl::info FLW 961 "ECO $tag: detailed route and antenna rounds took [expr {[clock seconds] - $start}] s"
-  }
-  # Nets left without any wire are named and routed again, up to the same
-  # number of attempts (run F13's first finish: the clock round's route ended
-  # with 0 violations after a DRT-1231 retry, and design_is_routed still
-  # found unrouted nets).
-  for {set attempt 1} {1} {incr attempt} {
-    set unrouted [nsu::eco_unrouted_nets]
-    if {[llength $unrouted] == 0} {
-      break
-    }
-    set names {}
-    foreach net [lrange $unrouted 0 19] {
-      lappend names [$net getName]
-    }
-    if {$attempt > $::env(NSU_ECO_ROUTE_ATTEMPTS)} {
-      utl::error FLW 944 "ECO $tag left [llength $unrouted] unrouted nets: $names"
-    }
-    utl::warn FLW 965 "ECO $tag: [llength $unrouted] nets without wires, routing them again: $names"
-    global_route -start_incremental
-    foreach net $unrouted {
-      grt::add_net_to_route $net
-    }
-    global_route -end_incremental
-    nsu::eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1] \
-      $::env(NSU_ECO_ROUTE_ATTEMPTS)
   }
   if {![design_is_routed -verbose]} {
     utl::error FLW 966 "ECO $tag: design_is_routed finds unrouted nets"
