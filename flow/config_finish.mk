@@ -24,13 +24,16 @@ export GND_NETS_VOLTAGES    =
 # and hold with the tree stage's margin in ps. The finish stage erases the
 # variables of the other stages, so these have names of their own.
 export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
-# The repair is on. In run F9 (F8's routed database) it left no setup and no
-# hold violator at the flow's reading, but the detailed router then counted
-# 1.6 million violations: the new cells' supplies were connected after the
-# route, and the extraction ran in the same session (runs/f9_eco.rst). Both
-# are mended; run F12 routed the repair with 0 violations to 20% of the first
-# pass and stopped on DRT-1231, whose pins NSU_ECO_REROUTE_PINS now lists.
-export NSU_ECO_REPAIR         = 1
+# The repair is off. In run F9 (F8's routed database) it met every endpoint at
+# the flow's reading, but the detailed router counted 1.6 million violations:
+# the new cells' supplies were connected after the route, and the extraction
+# ran in the same session (runs/f9_eco.rst). Both are mended. In run F13 the
+# router, given only the changed nets' guides, still worked the whole block:
+# 25 minutes an iteration at 13 threads (41 GB), 4,318 violations after the
+# first iteration of the clock round and 2,158 after the second, and in the
+# third it stopped on DRT-1231 at two pins not listed before
+# (runs/f13_eco.rst). With the repair off, the stage extracts and reports.
+export NSU_ECO_REPAIR         = 0
 export NSU_ECO_CLOCK_SLEW     = 54
 export NSU_ECO_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
 export NSU_ECO_CLOCK_REACH    = 15
