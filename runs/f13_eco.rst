@@ -121,7 +121,54 @@ the extraction, the detailed router and the database writes replaced by stubs
 and the global-route parasitics read as SPEF; it ran through both rounds to the
 fill without a script error.
 
-5. Figures of the finish stage
-==============================
+5. The finish stage
+===================
 
-To be filled in from the finish stage's log.
+F13's detailed route took 1 h 50 min at 13 threads (40.1 GB peak) and left
+the same 2 markers as F10's, with 1,123,884 vias. The ECO then read the routed
+database with OpenRCX extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0956] ECO routed: 321 clock pins over 54 ps at the typical corner
+   [INFO FLW-0940] ECO routed: worst setup -41.6 ps, worst hold -114.7 ps, 8 setup and 673 hold violators
+
+Of those clock pins 283 are over the 60 ps limit, the worst 249.8 ps at
+``u_core_link.u_link_arbiter.hold_word[31]``; 24 data pins are over the
+0.32 ns slew limit at SS (worst 348.2 ps at ``place11574/A``).
+
+Three finish runs with the repair on, each from the same routed database:
+
+========  =====================================================================
+Finish    Result
+========  =====================================================================
+a         Clock round: 74 pins moved, 17 drivers moved, 34 repeaters, 175
+          changed nets. The router stopped at once on DRT-1231 at the scan
+          enable pins of ``u_list_manager.id[35]`` and
+          ``u_hazard_table.new_cell[49]`` (the pins of run F12). The retry in
+          the same session routed to 0 violations in 3 min 47 s, and then
+          ``design_is_routed`` failed.
+b         The same, with the nets without wires named: 89,793 of them, every
+          net that the stopped router had read. The stopped router had taken
+          their wires out of the database. Stopped.
+c         The two scan enable nets listed (``NSU_ECO_REROUTE_PINS``) and
+          routed again with the 175 changed nets, no retry. The router worked
+          the whole block: 25 min 18 s and 25 min 9 s for its first two
+          iterations at 13 threads (42.0 GB peak), 4,318 and 2,158 violations
+          after them, and in the third it stopped on DRT-1231 at
+          ``u_router_rx.store[116]/D`` and ``u_walk_control.head_queue[12]/SI``.
+========  =====================================================================
+
+The router's time follows the block, not the change: with the guides of the
+89,791 unchanged nets cleared it still spent 5 h of CPU an iteration, about
+F13's first route's iteration. A clean ECO route would have taken about as
+long as the route stage, and each further DRT-1231 pin costs a new run. The
+repair is switched off again (``NSU_ECO_REPAIR = 0``); the finish stage
+extracts, reports and writes the GDS of the routed database unchanged, and
+the sign-off figures of that database stand in ``runs/runs.rst``.
+
+What is open: the tree edits (drivers moved to their sinks, repeaters, port
+registers moved a level up) and the pin fix need a route of their own. They
+belong in the tree stage and the floorplan (``cts_post.tcl`` and
+``pins.tcl``), where the router routes them once, rather than in an ECO on
+the routed block; that needs a new run from the floorplan.

@@ -45,6 +45,9 @@ F9   0104399  ECO, not routed   +0.2      0     +10.0     n/a       stopped  n/a
 F10  59ac1ab  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
 F10  59ac1ab  global route      +39.2     0     -111.8    0         not run  n/a         n/a
 F10  59ac1ab  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
+F13  78e2908  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
+F13  78e2908  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
+F13  75f4452  ECO, not routed   n/a       n/a   n/a       n/a       stopped  n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -120,6 +123,18 @@ capacitance violation. Sign-off's power and IR on F10's GDS (``--only
 power,ir``) pass on both workloads: 40.3 mW and 1.32% on VDD, 0.83% on VSS on
 the rebuild run; 31.5 mW, 0.48% and 0.58% on shift. The complete sign-off on
 F10 had not run at the stop.
+
+F13 is the whole flow from an empty build folder on a replaced machine (F10's
+build was lost with the old one), at 13 threads. Its tree stage and routed
+database repeat F10's figures: 5,339 hold buffers, +10.6 and +4.8 ps after the
+tree, and a detailed route of 1 h 50 min (40.1 GB peak) that left the same 2
+markers. At the typical corner, with OpenRCX extraction, 283 register clock
+pins are over 60 ps (worst 249.8 ps). The ECO's two rounds (``f13_eco.rst``)
+were run three times on the routed database and stopped each time in the
+detailed router, which worked the whole block at 25 minutes an iteration and
+stopped on DRT-1231; its row gives that. The repair is off again, and F13's
+routed database went through the final report unchanged to the complete
+sign-off run nsu (row below when it ends).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
