@@ -48,6 +48,7 @@ F10  59ac1ab  detailed route    -41.6     n/a   -114.7    n/a       2        n/a
 F13  78e2908  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
 F13  78e2908  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
 F13  75f4452  ECO, not routed   n/a       n/a   n/a       n/a       stopped  n/a         n/a
+F13  c941615  sign-off (nsu)    -41.6     n/a   -114.7    n/a       1        89,868      13,077 um2
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -134,7 +135,9 @@ were run three times on the routed database and stopped each time in the
 detailed router, which worked the whole block at 25 minutes an iteration and
 stopped on DRT-1231; its row gives that. The repair is off again, and F13's
 routed database went through the final report unchanged to the complete
-sign-off run nsu (row below when it ends).
+sign-off run nsu, whose row gives its figures: 24 checks pass, routing fails
+on one marker at ``arr_data[14]``, and slack, clocks and electrical stay open
+(``signoff/pending``).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -6,16 +6,17 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F10 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F10 routed (run F13 repeats it): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
-The last complete `signoff run` was made on run F8's GDS (run nsu, recorded in `runs/signoff.csv`): 24
-checks pass, and slack, electrical, clocks and IR stay open with their figures in `signoff/pending`.
-Run F10 carries the fixes of those four classes at their causes (clock tree kept in the L, grid,
-macro power, repair margins): global route with no overflow and setup met, and a detailed route of
-2 h 9 min that left 2 router markers at one spot. Its finish stage and sign-off have not run yet.
-Section 3 gives the state.
+The last complete `signoff run` was made on run F13's GDS (run nsu, commit c941615, figures in
+`runs/signoff.csv`): 24 checks pass, power and IR among them; **routing fails** on one router marker
+(the arrival pins are drawn inside the notch), and **slack, clocks and electrical** stay open with
+their figures in `signoff/pending`. F13 is the whole flow from an empty build folder, which repeats
+run F10 to the routed database. The routed ECO that mends slack, electrical, clocks and the pins at
+the flow's reading did not finish its detailed route in three tries and is switched off. Section 3
+gives the state.
 
 ## 1. Targets and results
 
@@ -33,21 +34,19 @@ that gave each figure.
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | run S2, 3ece00f |
 | Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | sign-off run nsu, 2af39fc |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F8, `make check-final` and stagger simulation |
-| SLVT share | at most 32% of cells | 4.82% of 90,034 | run F8, final netlist |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F13, `make check-final` and stagger simulation, c941615 |
+| SLVT share | at most 32% of cells | 4.98% of 89,868 | run F13, final netlist, c941615 |
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0 | `make check-clock-tree` on runs F8 and F10, 59ac1ab |
-| Global route overflow | none | 0 | runs F8, F10 |
-| Setup at SS, flow's own parasitics | no negative slack | F10 global route: +39.2 ps; routed: **-41.6 ps** on 8 endpoints (F8: -44.8 ps on 130) | runs F8, F10 |
-| Hold at FF, flow's own parasitics | no negative slack | F10 global route: **-111.8 ps** on 927 endpoints (F8: -144.3 ps on 1,448); routed: **-114.7 ps** on 673 (F8: -136.8 ps on 1,069); slew over 0.32 ns on 24 pins | runs F8, F10 |
-| Detailed route | no marker, no antenna violation | F8: 0 markers after 3 h 0 min at 8 threads, 0 antenna violations; F10: **2 markers** (one M5 spacing spot between `arr_data[14]`'s pin wire and the notch's routing obstruction) after 2 h 9 min at 13 threads | runs F8, 92a2e85, and F10, 59ac1ab |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: 24 checks pass; **slack, electrical, clocks and ir open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F8's GDS, 2af39fc |
-| Setup at SS, sign-off | no negative slack | **-44.8 ps** in func, mbist and capture (113 func endpoints), **-29.8 ps** in shift | sign-off run nsu, 2af39fc |
-| Hold at SS and FF, sign-off | no negative slack | **-100.7 ps** at SS (298 func endpoints), **-136.8 ps** at FF (1,027); output hold in shift **-10.0 ps** at FF on 125 outputs | sign-off run nsu, 2af39fc |
-| Slew and capacitance | Liberty's limits | **349 pins** over 0.32 ns at SS, worst 0.482 ns (68 clock pins) | sign-off run nsu, 2af39fc |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **766 of 14,430 pins** over 60 ps; port skew **117 ps** on 1 of 618 port registers | sign-off run nsu, 2af39fc |
-| Static IR drop | at most 2.4% at workload power, and in shift | **passes** on F10's GDS: rebuild 1.32% VDD (9.2 mV), 0.83% VSS; shift 0.48% VDD, 0.58% VSS (F8, run nsu: 5.91% VDD) | sign-off `--only power,ir` on F10's GDS, both workloads, eb90a28 |
-| Power | reported only | F10: 40.3 mW on the rebuild run, 31.5 mW on shift (F8's run nsu counted 18.0 mW of macro power twice) | sign-off `--only power,ir` on F10's GDS |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset: all pass; final database check passes | run F8, `make project-checks`, `make check-final` |
+| Global route overflow | none | 0 | runs F8, F10, F13 |
+| Detailed route | no marker, no antenna violation | F13: **2 markers** at one spot after 1 h 50 min at 13 threads (40.1 GB); sign-off's router check: **1 marker**, M5 spacing between `arr_data[14]`'s pin wire and the notch's routing obstruction | run F13, 78e2908; sign-off run nsu, c941615 |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF FAIL`, 24 checks pass; **routing fails**; **slack, clocks, electrical open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F13's GDS, c941615 |
+| Setup at SS, sign-off | no negative slack | **-41.6 ps** on 8 endpoints in func, mbist and capture (`patcher_testing` to `class_match[23]`) | sign-off run nsu, c941615 |
+| Hold, sign-off | no negative slack | **-114.7 ps** at FF (598 func endpoints), **-99.8 ps** at TT (201), **-72.8 ps** at SS (63) | sign-off run nsu, c941615 |
+| Slew and capacitance | Liberty's limits | **24 data pins** over 0.32 ns at SS, worst 0.348 ns; no clock pin | sign-off run nsu, c941615 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **283 of 14,430 pins** over 60 ps, worst 249.8 ps; port skew **73.6 ps** at SS on 1 of 618 port registers (`u_router_rx.store[166]`) | sign-off run nsu, c941615 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** (9.2 mV) | sign-off run nsu, c941615; shift: see section 3 |
+| Power | reported only | 40.3 mW on the rebuild run (6.9 mW clock, 25.2 mW macros) | sign-off run nsu, c941615 |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.98%: all pass; final database check passes | run F13, `make project-checks`, `make check-final`, c941615 |
 
 ## 2. Use
 
@@ -87,35 +86,39 @@ models of the cell-list protocol, the frozen RTL at `LANES` = 2, the ten-run tes
 full with coverage and mutants in CI, four mode constraints and the flow constraints, and the flow from
 RTL through full scan (16 chains in four groups, 4 lockup latches, chains ordered by clock leaf after
 the tree), the clock tree with the SRAM clocks and the fabric test mux balanced, global routing, and the
-detailed routing, fill and GDS stages. Run F8's GDS went through the complete `signoff run` (run nsu,
-`runs/f8_signoff_complete.rst`) and the shift-workload power and IR run (nsu-shift). The project's own
+detailed routing, fill and GDS stages. Run F13's GDS went through the complete `signoff run` (run
+nsu, commit c941615) and the shift-workload power and IR run (nsu-shift). The project's own
 scripts (scan shift through every chain, stagger, MBIST with an injected macro fault, four-state
-reset, SLVT share, and the floorplan and scan target check) pass on F8's final netlist and database,
+reset, SLVT share, and the floorplan and scan target check) pass on F13's final netlist and database,
 and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; the final check's wire
 layers in `runs/f9_eco.rst`).
 
-Open, each with its figure in `signoff/pending` from the complete sign-off run nsu on run F8's GDS.
-Run F10, started from F8's synthesis with the fixes below, is routed (`runs/runs.rst`); its finish
-stage, the ECO on its routed database and its sign-off run are the next steps, and its figures will
-replace F8's then.
+Open, each with its figure in `signoff/pending` from the complete sign-off run nsu on run F13's GDS.
+F13 (`runs/f13_eco.rst`) is the flow from an empty build folder; up to the routed database it repeats
+run F10, which keeps the clock tree in the L (`runs/f10_tree.rst`).
 
-- Hold: 1,027 func endpoints miss at FF (worst -136.8 ps) and 298 at SS in run nsu, mostly behind
-  clock nets that F8's tree left across the notch. Run F10 keeps the tree in the L: the 12 clock gates
-  with registers on both arms are copied per arm, the builder avoids the notch, and tree cells far
-  from their sinks are moved back (`runs/f10_tree.rst`, checked by `make check-clock-tree`). At F10's
-  global route 927 endpoints still miss hold (worst -111.8 ps, F8: 1,448 at -144.3 ps); they are left
-  to the ECO on the routed database. Setup missed by 44.8 ps at SS in run nsu; F10's global route
-  repairs setup to a 40 ps margin (+39.2 ps).
-- The ECO stage (`flow/eco.tcl`): its detailed route counted 1.6 million violations in run F9 because
-  the new cells' supply pins were connected only after the route. Connected before it, the same
-  repair counted 3,825 at 30% of the first pass (probe F11, `runs/f9_eco.rst`); a run to convergence
-  has not been made, and the repair stays off (`NSU_ECO_REPAIR = 0`).
-- Electrical: 349 pins over the 0.32 ns slew limit at SS in run nsu (68 clock pins). Repair now aims
-  20% under the slew and capacitance limits. Clocks: 766 clock pins over 60 ps at TT and port skew of
-  117 ps in run nsu; F10's tree stage reads 90 clock pins over 60 ps at SS with placement parasitics
-  and port registers within 33 ps of their mean.
+- Hold and setup: 598 func endpoints miss hold at FF (worst -114.7 ps, F8: -136.8 ps on 1,027), 201
+  at TT and 63 at SS; setup misses by 41.6 ps at SS on 8 endpoints (F8: -44.8 ps on 113). Setup is
+  met at global route (+39.2 ps), and hold repair at global route is left to the routed ECO.
+- Clocks: 283 of 14,430 register clock pins over 60 ps at TT (worst 249.8 ps, F8: 766 at 473 ps).
+  Cause, read on F13's global route: leaf drivers that the legalizer left at the edges of the link
+  and list banks drive registers across the macro, and the global router gives the clock's upper
+  layers only to nets above the leaves, so those leaves go round the macro on M2 and M3. Port skew
+  73.6 ps at SS on one register, `u_router_rx.store[166]`.
+- Electrical: 24 data pins over the 0.32 ns slew limit at SS (F8: 349, 68 of them clock pins).
+- Routing: one marker, the wire of `arr_data[14]` against the notch's routing obstruction.
+  `flow/pins.tcl` draws the 74 arrival pins half a pin length inside the notch, outside the L.
+- The ECO stage (`flow/eco.tcl`) mends all four at the flow's reading in two rounds: the clock
+  (arrival pins placed inside the L, 17 leaf drivers moved to their sinks and 34 repeaters, which
+  left 0 clock pins over 60 ps at TT on F13's global route) and then port registers, slew, setup by
+  threshold voltage and hold. Run on F13's routed database three times, its detailed route worked the
+  whole block at 25 minutes an iteration and stopped on DRT-1231 (a pin without access point) each
+  time, so the repair is off (`NSU_ECO_REPAIR = 0`) and the routed database went to the final report
+  unchanged. The tree and pin fixes belong in the tree stage and the floorplan, which needs a new
+  run from the floorplan (about 3 h to the routed database at 13 threads).
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
-  1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed. Run nsu had read 5.91%
+  1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F13's complete run reads
+  1.32% on the rebuild workload. Run nsu had read 5.91%
   on VDD and 2.93% on VSS. Two causes were found. Sign-off added the
   specification's whole macro power to the Liberty part, which already exceeds it (`power.macro_mw` is
   now zero, specification section 13.3), and M8/M9 straps of 1.6 um every 25 um held 20 of the 28 mV
