@@ -172,3 +172,35 @@ registers moved a level up) and the pin fix need a route of their own. They
 belong in the tree stage and the floorplan (``cts_post.tcl`` and
 ``pins.tcl``), where the router routes them once, rather than in an ECO on
 the routed block; that needs a new run from the floorplan.
+
+6. Sign-off on the unchanged routed database
+============================================
+
+The complete ``signoff run`` on F13's GDS (run nsu, commit c941615, figures in
+``runs/signoff.csv``) printed::
+
+   SIGNOFF FAIL nsu (not signed off): 24 passed; failed: routing; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===================  =========================================================
+Check                Figure
+===================  =========================================================
+routing              1 marker: M5 spacing, ``arr_data[14]`` and the notch's
+                     obstruction at (193.500, 94.734) um
+slack                setup -41.6 ps at SS (8 endpoints); hold -114.7 ps at
+                     FF (598), -99.8 ps at TT (201), -72.8 ps at SS (63)
+clocks               clock-pin slew at TT 249.8 ps, 283 of 14,430 pins over
+                     60 ps; port skew 73.6 ps at SS, 63.7 ps at TT on
+                     ``u_router_rx.store[166]`` (1 of 618)
+electrical           24 pins over 0.32 ns at SS, worst 0.348 ns
+power, ir            40.3 mW; 1.32% (9.2 mV)
+===================  =========================================================
+
+The typical-corner clock-pin reading of the ECO's own session
+(``eco_clock_slew.tcl``: 283 pins over 60 ps, worst 249.8 ps at
+``hold_word[31]``) equals sign-off's. Sign-off's port skew names a different
+register from the ECO's reading: ``u_router_rx.store[166]`` at +73.6 ps, where
+the departure data registers that the global-route probe found latest are not
+over. The ECO's port rule did not run on the routed database (it is in the
+data round, which was not reached), so whether it would have caught
+``store[166]`` was not seen. The routing row was added to ``signoff/pending``
+after this run, and the run was repeated for the record.
