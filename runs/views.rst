@@ -211,3 +211,13 @@ lies off the die. Each stopped `make ir-maps` with the file and line.
   of 1.6 um straps every 25 um on M8 and M9, not the current one.
 * The IR maps are not yet copied into the views folder, because the sign-off
   runs come after `make views` in `make signoff`.
+
+Run F13
+=======
+
+``make views`` was run again on run F13's final database (commit c941615),
+the database of sign-off run nsu, and wrote the same thirteen files into
+``build/views``. Its check of the slow Liberty model against the database's
+own timing on the 8 port paths read a largest difference of 0.8 ps
+(tolerance 5 ps), and the abstract was read back. The design is not signed
+off, so these views are not the release's.

@@ -44,8 +44,8 @@ that gave each figure.
 | Hold, sign-off | no negative slack | **-114.7 ps** at FF (598 func endpoints), **-99.8 ps** at TT (201), **-72.8 ps** at SS (63) | sign-off run nsu, c941615 |
 | Slew and capacitance | Liberty's limits | **24 data pins** over 0.32 ns at SS, worst 0.348 ns; no clock pin | sign-off run nsu, c941615 |
 | Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **283 of 14,430 pins** over 60 ps, worst 249.8 ps; port skew **73.6 ps** at SS on 1 of 618 port registers (`u_router_rx.store[166]`) | sign-off run nsu, c941615 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** (9.2 mV) | sign-off run nsu, c941615; shift: see section 3 |
-| Power | reported only | 40.3 mW on the rebuild run (6.9 mW clock, 25.2 mW macros) | sign-off run nsu, c941615 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** (9.2 mV); shift **0.58%** (4.0 mV) | sign-off run nsu and `--only power,ir -D workload=shift` (nsu-shift) on F13's GDS, c941615 |
+| Power | reported only | 40.3 mW on the rebuild run (6.9 mW clock, 25.2 mW macros), 31.5 mW on shift | sign-off runs nsu and nsu-shift, c941615 |
 | Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.98%: all pass; final database check passes | run F13, `make project-checks`, `make check-final`, c941615 |
 
 ## 2. Use
