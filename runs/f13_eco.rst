@@ -203,4 +203,8 @@ the departure data registers that the global-route probe found latest are not
 over. The ECO's port rule did not run on the routed database (it is in the
 data round, which was not reached), so whether it would have caught
 ``store[166]`` was not seen. The routing row was added to ``signoff/pending``
-after this run, and the run was repeated for the record.
+after this run, and the run was repeated with ``--record``; it printed::
+
+   SIGNOFF OPEN nsu (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures.

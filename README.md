@@ -11,9 +11,9 @@ asynchronous 500 MHz fabric clock and staggered-shift scan.
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
 The last complete `signoff run` was made on run F13's GDS (run nsu, commit c941615, figures in
-`runs/signoff.csv`): 24 checks pass, power and IR among them; **routing fails** on one router marker
-(the arrival pins are drawn inside the notch), and **slack, clocks and electrical** stay open with
-their figures in `signoff/pending`. F13 is the whole flow from an empty build folder, which repeats
+`runs/signoff.csv`): it prints `SIGNOFF OPEN`, 24 checks pass, power and IR among them, and
+**routing** (one router marker: the arrival pins are drawn inside the notch), **slack, clocks and
+electrical** stay open with their figures in `signoff/pending`. F13 is the whole flow from an empty build folder, which repeats
 run F10 to the routed database. The routed ECO that mends slack, electrical, clocks and the pins at
 the flow's reading did not finish its detailed route in three tries and is switched off. Section 3
 gives the state.
@@ -39,7 +39,7 @@ that gave each figure.
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0 | `make check-clock-tree` on runs F8 and F10, 59ac1ab |
 | Global route overflow | none | 0 | runs F8, F10, F13 |
 | Detailed route | no marker, no antenna violation | F13: **2 markers** at one spot after 1 h 50 min at 13 threads (40.1 GB); sign-off's router check: **1 marker**, M5 spacing between `arr_data[14]`'s pin wire and the notch's routing obstruction | run F13, 78e2908; sign-off run nsu, c941615 |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF FAIL`, 24 checks pass; **routing fails**; **slack, clocks, electrical open** in `signoff/pending`; antenna N/A (the kit has no antenna rules) | sign-off run nsu on F13's GDS, c941615 |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF OPEN`, 24 checks pass; **routing, slack, clocks, electrical open** in `signoff/pending` (the first run printed FAIL, before the routing row was listed); antenna N/A (the kit has no antenna rules) | sign-off run nsu on F13's GDS, c941615 |
 | Setup at SS, sign-off | no negative slack | **-41.6 ps** on 8 endpoints in func, mbist and capture (`patcher_testing` to `class_match[23]`) | sign-off run nsu, c941615 |
 | Hold, sign-off | no negative slack | **-114.7 ps** at FF (598 func endpoints), **-99.8 ps** at TT (201), **-72.8 ps** at SS (63) | sign-off run nsu, c941615 |
 | Slew and capacitance | Liberty's limits | **24 data pins** over 0.32 ns at SS, worst 0.348 ns; no clock pin | sign-off run nsu, c941615 |
