@@ -39,7 +39,7 @@ proc nsu::spread {ports edge position from to} {
       notch_west  { set location [list [expr {$position - $length / 2}] $along] }
       south       { set location [list $along [expr {$position + $length / 2}]] }
       north       { set location [list $along [expr {$position - $length / 2}]] }
-      notch_south { set location [list $along [expr {$position + $length / 2}]] }
+      notch_south { set location [list $along [expr {$position - $length / 2}]] }
     }
     if {$edge in {west notch_west}} {
       set size [list $length $width]
