@@ -5,16 +5,23 @@
 # The specification bounds the slew at every clock pin at the typical corner,
 # which the flow does not load (it repairs at the slow and the fast corner).
 # This session reads the database, the typical Liberty, the constraints that
-# the ECO session wrote and the routed parasitics, and lists every clock pin of
-# a register or a macro whose slew is over NSU_ECO_CLOCK_SLEW ps, with its
-# slew. Clock gates and tree buffers are left out: they are no sinks of the
+# the calling session wrote and the routed parasitics (or, at the global route
+# stage, the global routes), and lists every clock pin of a register or a
+# macro whose slew is over NSU_ECO_CLOCK_SLEW ps, with its slew. Clock gates and tree buffers are left out: they are no sinks of the
 # tree, and a repeater in front of one would delay every register below it.
 foreach lib $::env(NSU_ECO_TT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(NSU_ECO_ODB)
 read_sdc $::env(NSU_ECO_SDC)
-read_spef $::env(NSU_ECO_SPEF)
+if {$::env(NSU_ECO_SPEF) ne ""} {
+  read_spef $::env(NSU_ECO_SPEF)
+} else {
+  # The global route stage: the routes that the database holds, with the
+  # platform's layer resistance and capacitance.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 
 set threshold $::env(NSU_ECO_CLOCK_SLEW)

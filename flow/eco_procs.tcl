@@ -1,0 +1,405 @@
+# ==============================================================================
+# eco_procs.tcl : clock and port-register repairs shared by the global route
+# stage (grt_pre.tcl) and the routed ECO (eco.tcl)
+# ==============================================================================
+# The procedures keep the eco_ prefix of the routed ECO, where they were first
+# written (run F13); since run F14 the global route stage runs them before any
+# wire is drawn, so that the detailed router routes their result once.
+# Location, orientation and footprint of every instance, so that the nets of
+# new, moved and resized cells are found after legalization. The flavours of a
+# cell share its footprint, so a change of threshold voltage alone leaves the
+# cell locked and its wires standing.
+proc nsu::eco_footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "" footprint
+  return $footprint
+}
+
+proc nsu::eco_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] \
+      [list {*}[$inst getLocation] [$inst getOrient] [nsu::eco_footprint $inst]]
+  }
+  return $snapshot
+}
+
+proc nsu::eco_changed_nets {before} {
+  set nets [dict create]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [nsu::eco_footprint $inst]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 941 "ECO: $changed new, moved or resized cells on [dict size $nets] nets"
+  return [dict values $nets]
+}
+
+
+# ------------------------------------------------------------------------------
+# Clock repeaters
+# ------------------------------------------------------------------------------
+# The specification bounds the slew at every register clock pin at the
+# typical corner. At run F13's global route 485 clock pins were over 54 ps
+# there (worst 325 ps, hold_word[31] of the link arbiter). The slow leaf nets
+# are driven from buffers that the legalizer left at the edges of the link
+# banks, with their registers across the macro: clknet_3_3_0__082291_, driven
+# from (177.2, 79.7) um on the east edge of link bank 1, reaches registers
+# west of it with 110 M2 guide cells, since the router gives the clock's upper
+# layers only to the nets above the leaves. The sinks are those over
+# NSU_ECO_CLOCK_SLEW ps at the typical corner, read in a session of their own
+# (eco_clock_slew.tcl). A driver more than NSU_ECO_CLOCK_REACH um from the
+# centre of its sinks moves there; otherwise a repeater among the slow sinks
+# drives them.
+proc nsu::eco_typical_libs {} {
+  set libs {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    set typical [string map {_SS_ _TT_} $lib]
+    if {![file exists $typical]} {
+      utl::error FLW 955 "no typical Liberty for $lib"
+    }
+    lappend libs $typical
+  }
+  return $libs
+}
+
+# The typical corner is read in a session of its own, on the database written
+# to odb: with the routed parasitics of RESULTS_DIR/eco_<tag>.spef, or, where
+# spef is 0, with the global routes that the database holds.
+proc nsu::eco_clock_pins_over {odb tag {threshold ""} {spef 1}} {
+  if {$threshold eq ""} {
+    set threshold $::env(NSU_ECO_CLOCK_SLEW)
+  }
+  set ::env(NSU_ECO_CLOCK_SLEW) $threshold
+  set ::env(NSU_ECO_ODB) $odb
+  set ::env(NSU_ECO_SDC) $::env(RESULTS_DIR)/eco_$tag.sdc
+  set ::env(NSU_ECO_SPEF) [expr {$spef ? "$::env(RESULTS_DIR)/eco_$tag.spef" : ""}]
+  set ::env(NSU_ECO_CLOCK_PINS) $::env(RESULTS_DIR)/eco_${tag}_clock_pins.txt
+  set ::env(NSU_ECO_TT_LIBS) [nsu::eco_typical_libs]
+  write_sdc $::env(NSU_ECO_SDC)
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(NSU_FLOW_DIR)/eco_clock_slew.tcl >& $::env(LOG_DIR)/clock_slew_$tag.log
+  set pins [dict create]
+  set file [open $::env(NSU_ECO_CLOCK_PINS)]
+  # Names keep the backslashes of escaped brackets, so lines are split on
+  # spaces rather than read as Tcl lists.
+  foreach line [split [read $file] "\n"] {
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] == 2} {
+      dict set pins [lindex $fields 0] [lindex $fields 1]
+    }
+  }
+  close $file
+  utl::info FLW 956 "$tag: [dict size $pins] clock pins over $threshold ps at the typical corner"
+  return $pins
+}
+proc nsu::eco_point_in_core {x y} {
+  lassign [nsu::core] x0 y0 x1 y1 xn yn
+  set x [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}]
+  set y [expr {min(max($y, $y0 + 2.0), $y1 - 2.0)}]
+  if {$x > $xn && $y > $yn} {
+    # Out of the notch, across its nearer edge.
+    if {$x - $xn < $y - $yn} {
+      set x [expr {$xn - 2.0}]
+    } else {
+      set y [expr {$yn - 2.0}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc nsu::eco_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [nsu::inst_xy [$iterm getInst]] x y
+    return [list $x $y]
+  }
+  return [list [nsu::um $x] [nsu::um $y]]
+}
+
+proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
+  set block [ord::get_db_block]
+  set count 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set slow {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        if {[dict exists $slow_pins [$iterm getName]]} {
+          lappend slow $iterm
+        }
+      }
+    }
+    if {$driver eq "" || [llength $slow] == 0 || [$driver getInst] eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [nsu::eco_pin_xy $driver] xd yd
+    lassign [nsu::eco_centre $sinks] xa ya
+    # A leaf driver that stands away from the centre of its sinks, as the
+    # legalizer left tree buffers at the edges of the link banks with their
+    # registers across the macro, moves to that centre. The net keeps its
+    # depth, so no register gets a later clock for it.
+    # Sinks spread wider than twice the reach keep their driver, which
+    # would otherwise leave the far ones slow (F13's global route:
+    # clknet_2_0_0__082325_ over 53 x 79 um, 92 ps at the typical corner
+    # after its driver moved).
+    set spread 0.0
+    foreach iterm $sinks {
+      lassign [nsu::eco_pin_xy $iterm] x y
+      set spread [expr {max($spread, abs($x - $xa) + abs($y - $ya))}]
+    }
+    if {[string match BUF* [[$driver_inst getMaster] getName]] &&
+        abs($xd - $xa) + abs($yd - $ya) > $reach && $spread <= 2 * $reach} {
+      lassign [nsu::eco_point_in_core $xa $ya] x y
+      lassign [nsu::inst_xy $driver_inst] xi yi
+      lassign [$driver_inst getLocation] lx ly
+      $driver_inst setLocation [expr {$lx + [nsu::dbu [expr {$x - $xi}]]}] [expr {$ly + [nsu::dbu [expr {$y - $yi}]]}]
+      $driver_inst setPlacementStatus PLACED
+      utl::info FLW 960 [format "ECO: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of its %d sinks (%d slow)" \
+        [$driver_inst getName] $xd $yd $x $y [llength $sinks] [llength $slow]]
+      incr moved
+      continue
+    }
+    # Otherwise a repeater at the centre of the slow sinks drives them, and
+    # the long wire keeps one load, the repeater's input.
+    lassign [nsu::eco_centre $slow] x y
+    lassign [nsu::eco_point_in_core $x $y] x y
+    set pins {}
+    foreach iterm $slow {
+      lappend pins [get_pins [$iterm getName]]
+    }
+    set name eco_clkbuf_$count
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name eco_clknet_$count
+    # insert_buffer may number the names that it is given, so the new net is
+    # found from a sink.
+    set new_net [[lindex $slow 0] getNet]
+    $new_net setSigType CLOCK
+    utl::info FLW 947 [format "ECO: repeater at (%.1f, %.1f) um drives %d sinks of %s on %s" \
+      $x $y [llength $pins] [$net getName] [$new_net getName]]
+    incr count
+  }
+  utl::info FLW 948 "ECO: $moved clock drivers moved to their sinks, $count clock repeaters"
+  return [expr {$moved + $count}]
+}
+
+proc nsu::eco_centre {iterms} {
+  set xc 0.0
+  set yc 0.0
+  foreach iterm $iterms {
+    lassign [nsu::eco_pin_xy $iterm] x y
+    set xc [expr {$xc + $x / [llength $iterms]}]
+    set yc [expr {$yc + $y / [llength $iterms]}]
+  }
+  return [list $xc $yc]
+}
+
+# ------------------------------------------------------------------------------
+# Pins on the notch's south-facing edge
+# ------------------------------------------------------------------------------
+# pins.tcl draws the arrival pins (arr_*) on the notch's south-facing edge
+# half a pin length above that edge, inside the notch and its routing
+# obstructions, where the L has no material: arr_data[14] spans y 94.770 to
+# 95.270 um against the edge at 94.770 (run F13), and run F10's router left
+# two M5 spacing markers between such a pin's wire and the obstruction. The
+# departure pins on the west-facing edge lie inside the L. Each pin that lies
+# inside the notch is placed again with the same size and layer, its top on
+# the edge, and its net is routed again. A new floorplan takes the fix into
+# pins.tcl instead.
+proc nsu::eco_pins_into_outline {} {
+  set block [ord::get_db_block]
+  lassign [nsu::die] die_x0 die_y0 die_x1 die_y1 die_xn die_yn
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x0 [nsu::um [$box xMin]]
+        set y0 [nsu::um [$box yMin]]
+        set x1 [nsu::um [$box xMax]]
+        set y1 [nsu::um [$box yMax]]
+        if {$x0 < $die_xn || $y0 < $die_yn - 1e-6} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set height [expr {$y1 - $y0}]
+        place_pin -pin_name [$bterm getName] -layer $layer \
+          -location [list [expr {($x0 + $x1) / 2}] [expr {$die_yn - $height / 2}]] \
+          -pin_size [list [expr {$x1 - $x0}] $height]
+        if {[$bterm getNet] ne "NULL"} {
+          lappend ::nsu::eco_extra_nets [$bterm getNet]
+        }
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 964 "ECO: $moved pins moved out of the notch onto its south-facing edge"
+  return $moved
+}
+
+# ------------------------------------------------------------------------------
+# Port registers against the mean clock arrival
+# ------------------------------------------------------------------------------
+# The specification holds the registers on port paths within 5% of the period
+# (62.5 ps) of the mean clock arrival at every corner, the mean of every
+# register of the clock, as the constraints' at_mean_arrival takes it. The
+# router's departure data registers sit behind a functional clock gate hung on
+# a leaf, two buffer levels below the other registers' leaves: +57 ps at the
+# slow corner at run F13's global route, +65 ps on F10's final database. A
+# port register later than NSU_ECO_PORT_SKEW ps at the slow corner has its
+# nearest clock gate, or itself where no gate stands on its clock path, take
+# the clock one buffer level higher, which gave -24 ps on the departure data
+# registers with placement parasitics (probe on F13's global route). The nets
+# that lose and gain the pin are routed again.
+proc nsu::eco_register_master {master} {
+  return [regexp {^(SDF|DFF|DLL|DHL|DLH)} [$master getName]]
+}
+
+proc nsu::eco_port_registers {patterns} {
+  set found [dict create]
+  set seen [dict create]
+  set pending {}
+  foreach pattern $patterns {
+    foreach bterm [nsu::ports $pattern] {
+      if {[$bterm getNet] ne "NULL"} {
+        lappend pending [list [$bterm getNet] [$bterm getIoType]]
+      }
+    }
+  }
+  # Through combinational cells only: forward from inputs to D and SI, back
+  # from outputs to the driving registers.
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net direction
+    if {[dict exists $seen [$net getName],$direction]} {
+      continue
+    }
+    dict set seen [$net getName],$direction 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set forward [expr {$direction eq "INPUT"}]
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[nsu::eco_register_master $master]} {
+        if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
+          dict set found [$inst getName] $inst
+        }
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend pending [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc nsu::eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc nsu::eco_port_skew {bound} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  # The slow corner is the one with the latest mean.
+  set corner ""
+  dict for {key value} $means {
+    if {$corner eq "" || $value > [dict get $means $corner]} {
+      set corner $key
+    }
+  }
+  set mean [dict get $means $corner]
+  set latency [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} {
+      dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] \
+        [expr {([dict get $corners $corner] - $mean) * 1e12}]
+    }
+  }
+  set registers [nsu::eco_port_registers {upd_* dep_* arr_* lst_*}]
+  set moved [dict create]
+  set late 0
+  set worst 0.0
+  foreach inst $registers {
+    if {![dict exists $latency [$inst getName]]} {
+      continue
+    }
+    set off [dict get $latency [$inst getName]]
+    set worst [expr {max($worst, abs($off))}]
+    if {$off <= $bound} {
+      continue
+    }
+    incr late
+    # The nearest clock gate up the clock path through buffers, or the
+    # register itself.
+    set mover [$inst findITerm CLK]
+    set iterm $mover
+    for {set level 0} {$level < 8} {incr level} {
+      set driver [nsu::eco_net_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [[$driver getInst] getMaster]
+      if {[string match ICG* [$cell getName]]} {
+        set mover [[$driver getInst] findITerm CLK]
+        break
+      }
+      if {![string match BUF* [$cell getName]]} {
+        break
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+    set key [[$mover getInst] getName]
+    if {[dict exists $moved $key]} {
+      continue
+    }
+    set net [$mover getNet]
+    set driver [nsu::eco_net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 957 [format "ECO: port register %s %+.1f ps late, no buffer above %s" \
+        [$inst getName] $off [$mover getName]]
+      dict set moved $key ""
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $mover disconnect
+    $mover connect $upper
+    lappend ::nsu::eco_extra_nets $net $upper
+    dict set moved $key [$upper getName]
+    utl::info FLW 958 [format "ECO: %s (port register %s %+.1f ps late at %s) moved from %s to %s" \
+      [$mover getName] [$inst getName] $off $corner [$net getName] [$upper getName]]
+  }
+  utl::info FLW 959 [format "ECO: %d port registers, worst %.1f ps off the mean at %s, %d over %.1f ps" \
+    [llength $registers] $worst $corner $late $bound]
+}
