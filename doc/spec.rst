@@ -175,6 +175,21 @@ extra length, so no branch needs to cross the notch. The tree stage is judged
 by ``make check-clock-tree``, which fails when a clock cell stands outside the
 rows of the L or a clock net's driver stands over 30 um from its sinks' box.
 
+The tree's leaf nets are routed only at the global route stage, and there
+some went round a macro on M2 and M3: the legalizer had left their drivers at
+a link or list bank's edge with the registers across the macro, and the
+global router gives the clock layers (M4 to M7) only to the nets above the
+leaves. The global route stage therefore reads every register and macro
+clock pin at the typical corner on the first global routes, in a session of
+its own with the typical Liberty, and mends each pin over 54 ps (10% under
+the 60 ps limit) before any repair: a leaf driver over 15 um from the centre
+of its sinks moves there, or else a ``BUFx12`` repeater at the centre of the
+slow sinks drives them. Only the new and moved cells are legalized, and only
+their nets are routed again. On run F14's first global routes 136 pins were
+over 54 ps (worst 219.4 ps); 2 drivers moved and 21 repeaters were added, and
+the same reading then gave 2 pins over 54 ps and none over 60 ps (worst
+55.2 ps).
+
 The core and fabric domains exchange data only through the crossings of
 ``nsu_cdc_handshake`` and ``nsu_sync``. Every crossing is bounded to one core
 period (1.25 ns) by the specification.

@@ -24,16 +24,21 @@ export GND_NETS_VOLTAGES    =
 # and hold with the tree stage's margin in ps. The finish stage erases the
 # variables of the other stages, so these have names of their own.
 export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
-# The repair is off. In run F9 (F8's routed database) it met every endpoint at
-# the flow's reading, but the detailed router counted 1.6 million violations:
-# the new cells' supplies were connected after the route, and the extraction
-# ran in the same session (runs/f9_eco.rst). Both are mended. In run F13 the
-# router, given only the changed nets' guides, still worked the whole block:
-# 25 minutes an iteration at 13 threads (41 GB), 4,318 violations after the
-# first iteration of the clock round and 2,158 after the second, and in the
-# third it stopped on DRT-1231 at two pins not listed before
-# (runs/f13_eco.rst). With the repair off, the stage extracts and reports.
-export NSU_ECO_REPAIR         = 0
+# In run F9 (F8's routed database) the repair met every endpoint at the flow's
+# reading, but the detailed router counted 1.6 million violations: the new
+# cells' supplies were connected after the route, and the extraction ran in
+# the same session (runs/f9_eco.rst). Both are mended. In run F13 the router,
+# given only the changed nets' guides, still worked the whole block: 25
+# minutes an iteration at 13 threads (41 GB), 4,318 violations after the first
+# iteration of the clock round and 2,158 after the second, and in the third it
+# stopped on DRT-1231 at two pins not listed before (runs/f13_eco.rst). Since
+# run F14 the clock round and most hold repair run at the global route stage,
+# and this stage's data round is left with the residue: hold misses (10
+# endpoints, worst -30.4 ps at FF on F14's global routes), data slew and setup.
+export NSU_ECO_REPAIR         = 1
+# The clock round runs at the global route stage since run F14 (grt_pre.tcl),
+# so the routed ECO leaves it out.
+export NSU_ECO_CLOCK_ROUND    = 0
 export NSU_ECO_CLOCK_SLEW     = 54
 export NSU_ECO_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
 export NSU_ECO_CLOCK_REACH    = 15

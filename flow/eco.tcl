@@ -273,16 +273,22 @@ if {!$::env(NSU_ECO_REPAIR)} {
   # Round 1, the pins in the notch and the clock slew: the repeaters and moved drivers change the
   # latency of the registers below them, so they are routed and extracted
   # before any repair reads those latencies. Otherwise the moved nets would
-  # keep the extracted parasitics of their old wires.
-  set start [clock seconds]
-  nsu::eco_round clock {
-    nsu::eco_pins_into_outline
-    nsu::eco_clock_repeaters $typical_slow $::env(NSU_ECO_CLOCK_BUFFER) $::env(NSU_ECO_CLOCK_REACH)
+  # keep the extracted parasitics of their old wires. Since run F14 the
+  # global route stage runs the same clock round before any wire is drawn,
+  # and NSU_ECO_CLOCK_ROUND = 0 leaves this round out.
+  set spef_tag routed
+  if {$::env(NSU_ECO_CLOCK_ROUND)} {
+    set start [clock seconds]
+    nsu::eco_round clock {
+      nsu::eco_pins_into_outline
+      nsu::eco_clock_repeaters $typical_slow $::env(NSU_ECO_CLOCK_BUFFER) $::env(NSU_ECO_CLOCK_REACH)
+    }
+    utl::info FLW 962 "ECO clock round took [expr {[clock seconds] - $start}] s"
+    nsu::eco_clock_pins_over $::env(RESULTS_DIR)/6_1_clock.odb clock
+    nsu::eco_report clock
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    set spef_tag clock
   }
-  utl::info FLW 962 "ECO clock round took [expr {[clock seconds] - $start}] s"
-  nsu::eco_clock_pins_over $::env(RESULTS_DIR)/6_1_clock.odb clock
-  nsu::eco_report clock
-  report_check_types -max_slew -max_capacitance -violators -digits 1
 
   # Round 2, the port registers and the data. The port registers are read
   # against the mean on the clock round's extraction, since its repeaters
@@ -295,7 +301,7 @@ if {!$::env(NSU_ECO_REPAIR)} {
       # The resizer estimates every net that it changes from placement, and
       # the extracted parasitics are read again for all the others.
       estimate_parasitics -placement
-      nsu::eco_read_spef clock
+      nsu::eco_read_spef $spef_tag
     }
     nsu::eco_port_skew $::env(NSU_ECO_PORT_SKEW)
     # In shift and capture the resets drive the synchronous resets of every
