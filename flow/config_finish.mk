@@ -54,8 +54,10 @@ export NSU_ECO_HOLD_MARGIN    = 10
 export NSU_ECO_RESET_BOUND    = 1050
 export NSU_ECO_ANTENNA_ROUNDS = 5
 # Pins that lost their access points in the ECO's detailed route (DRT-1231)
-# in runs F12 and F13, though their nets were not touched: their nets are
+# in runs F12, F13 and F14, though their nets were not touched: their nets are
 # routed again with the changed nets of each round (eco.tcl).
 export NSU_ECO_REROUTE_PINS   = u_core_link.u_list_manager.id\[35\]$$_SDFF_PP0_/SE \
-  u_core_link.u_hazard_table.new_cell\[49\]$$_SDFF_PP0_/SE
+  u_core_link.u_hazard_table.new_cell\[49\]$$_SDFF_PP0_/SE \
+  u_core_list.u_candidates.store\[1745\]$$_DFF_P_/SE \
+  cfg_lo_y\[9\]$$_SDFF_PP0_/SI
 export NSU_FILL_CELLS         = $(FILL_CELLS)
