@@ -33,9 +33,17 @@ export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
 # iteration of the clock round and 2,158 after the second, and in the third it
 # stopped on DRT-1231 at two pins not listed before (runs/f13_eco.rst). Since
 # run F14 the clock round and most hold repair run at the global route stage,
-# and this stage's data round is left with the residue: hold misses (10
-# endpoints, worst -30.4 ps at FF on F14's global routes), data slew and setup.
-export NSU_ECO_REPAIR         = 1
+# and this stage's data round was left with the residue: on F14's routed
+# database 56 hold misses (worst -31.2 ps), 1 setup miss (-2.2 ps), 13 data
+# pins over the slew limit and the departure data registers +69.5 ps late.
+# It repaired them at the flow's reading with 204 hold buffers, 10 slew
+# buffers, 8 faster cells and one clock gate moved a level up, but its
+# detailed route stopped on DRT-1231 at two more pins in the first try, and
+# in the second it worked the whole block again: 3,162 violations after the
+# first iteration (28.8 min at 13 threads, 41.6 GB), and it was stopped in
+# the second to keep the session's sign-off run (runs/f14_route.rst). The
+# repair is off, so the stage extracts and reports.
+export NSU_ECO_REPAIR         = 0
 # The clock round runs at the global route stage since run F14 (grt_pre.tcl),
 # so the routed ECO leaves it out.
 export NSU_ECO_CLOCK_ROUND    = 0
