@@ -11,14 +11,15 @@ Run F14 takes run F13's causes into the stages where they start, so that the
 detailed router routes the fixes once instead of in a routed ECO:
 
 - ``flow/pins.tcl`` draws the arrival pins (``arr_*``) on the notch's
-  south-facing edge inside the L (commit 6a5b3b4 and later). F13 drew them
+  south-facing edge inside the L (commit 4008a36). F13 drew them
   half a pin length inside the notch, which gave sign-off's one router marker.
 - The global route stage runs the clock round that F13's routed ECO ran
   (``flow/grt_pre.tcl``, procedures in ``flow/eco_procs.tcl``), hold repair
   with a 10 ps margin, and data-slew repair 30% under the limit.
 
-Synthesis is F13's (inputs unchanged). The floorplan, placement, tree, global
-route and detailed route ran again from the floorplan at 13 threads.
+Synthesis is F13's (inputs unchanged). The floorplan, placement and tree ran
+at commit 4008a36, global and detailed route at commit 10de9a0, all at 13
+threads.
 
 1. Tree stage
 =============
@@ -94,3 +95,65 @@ and are listed:
   counts 618, the registers at the scan ports among them: F13's
   ``u_router_rx.store[166]``, over the limit at sign-off, is a chain's last
   register before ``scan_out``, and no rule of the flow looked at it.
+
+3. Detailed route
+=================
+
+From ``5_2_route.log``: 2 h 2 min at 13 threads, 41.7 GB peak (F13: 1 h 50
+min, 40.1 GB). The passes left 40,912, 7,466, 5,961, 273, 12, 1, 1 and 0
+violations: the route ends clean, where F10 and F13 kept 2 markers at the
+arrival pin ``arr_data[14]`` to the end.
+
+The finish stage's first reading of the routed database (OpenRCX extraction
+in a session of its own, read at both corners; the typical corner in a
+session of its own), from ``6_1_fill.log`` of the first finish:
+
+.. code-block:: text
+
+   routed: 0 clock pins over 54 ps at the typical corner   (worst 50.5 ps)
+   ECO routed: worst setup -2.2 ps, worst hold -31.2 ps, 1 setup and 56 hold violators
+   max slew: 13 data pins over 0.32 ns at SS, worst u_test_clocks.u_gate2.u_icg/SE 358.4 ps
+   ECO: 589 port registers, worst 69.5 ps off the mean at slow, 63 over 45.0 ps
+
+F13's routed database read 283 clock pins over 60 ps at the typical corner
+(worst 249.8 ps), hold -114.7 ps on 673 endpoints and setup -41.6 ps on 8.
+The worst hold miss is the scan hop of section 2 again
+(``stage_tag[40]`` to ``stage_tag[31]/SI``).
+
+Port registers, read on the routed database and its extraction in a session
+with the slow corner alone (probe): the departure data registers are +69.4 to
++69.5 ps against the mean arrival of ``clk`` (596.4 ps), over the
+specification's 62.5 ps; at global route they were +58.4 ps against a mean of
+659.2 ps. The mean fell by 63 ps from the global routes to the extraction, and
+the departure registers' arrival by 52 ps. The registers at the scan ports
+read at most +68.3 ps (``dep_data[24]``, a chain's last register).
+
+4. Routed ECO
+=============
+
+The data round of ``flow/eco.tcl`` (clock round off) was run twice on the
+routed database:
+
+.. code-block:: text
+
+   ECO: _152001_/CLK (port register dep_data[9] +67.8 ps late at slow) moved
+     from clknet_leaf_5_u_core_link.clk_west to delaynet_8_clk
+   RSZ-0034 Found 12 slew violations; RSZ-0038 Inserted 10 buffers in 12 nets
+   ECO setup round 0: 1 violating endpoints, worst 19.1 ps, 8 cells made faster
+   RSZ-0046 Found 155 endpoints with hold violations; RSZ-0032 Inserted 204 hold buffers
+   ECO repaired: worst setup 19.1 ps, worst hold 10.1 ps, 0 setup and 0 hold violators
+   ECO: 214 new, moved or resized cells on 426 nets
+
+- First try (commit ae9d546): the detailed route stopped 13 minutes into its
+  first iteration with DRT-1231 on ``u_candidates.store[1745]/SE`` and
+  ``cfg_lo_y[9]/SI``, pins of nets that the repair had not named.
+- Second try, with those two pins listed (commit 10661b3): no DRT-1231, but
+  the router worked the whole block again, as in F13: 3,162 violations after
+  the first iteration (28 min 48 s, 41.6 GB peak). It was stopped 2 minutes
+  into the second iteration, since two or three more such iterations would
+  have left no time for the sign-off run in the session.
+
+The repair is off again (commit fed8079), and the routed database went to the
+final report unchanged. Why 214 cells on 432 nets give thousands of
+violations spread over the block was not found; the router's report after
+one iteration was not read.

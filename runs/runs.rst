@@ -49,6 +49,10 @@ F13  78e2908  clock tree        +10.6     n/a   +4.8      not run   not run  n/a
 F13  78e2908  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
 F13  75f4452  ECO, not routed   n/a       n/a   n/a       n/a       stopped  n/a         n/a
 F13  c941615  sign-off (nsu)    -41.6     n/a   -114.7    n/a       1        89,868      13,077 um2
+F14  4008a36  clock tree        +12.1     n/a   +9.0      not run   not run  n/a         n/a
+F14  10de9a0  global route      +32.7     0     -30.4     0         not run  n/a         n/a
+F14  10de9a0  detailed route    -2.2      n/a   -31.2     n/a       0        n/a         n/a
+F14  10661b3  ECO, not routed   +19.1     0     +10.1     n/a       stopped  n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -138,6 +142,21 @@ routed database went through the final report unchanged to the complete
 sign-off run nsu, whose row gives its figures: 24 checks pass, routing fails
 on one marker at ``arr_data[14]``, and slack, clocks and electrical stay open
 (``signoff/pending``).
+
+F14 (``f14_route.rst``) runs from the floorplan with the arrival pins drawn
+inside the L and F13's routed clock round moved to the global route stage,
+followed there by hold repair at a 10 ps margin and data-slew repair 30% under
+the limit. The round took the typical-corner clock pins over 54 ps on the
+first global routes from 136 (worst 219.4 ps) to 2 (worst 55.2 ps). The
+global route row is a probe with global-route parasitics and both corners
+loaded: 10 hold misses, worst -30.4 ps, no setup miss. The detailed route
+took 2 h 2 min and ended with 0 violations. Its row is the finish stage's
+reading with OpenRCX extraction: 56 hold misses, 1 setup miss, 0 clock pins
+over 54 ps at the typical corner (worst 50.5 ps). The routed ECO's data round
+met every endpoint at the flow's reading (its row), but its detailed route
+stopped on DRT-1231 once and then worked the whole block (3,162 violations
+after its first iteration) and was stopped; the repair is off, and the routed
+database went to the final report unchanged.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

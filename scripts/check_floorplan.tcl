@@ -234,7 +234,13 @@ foreach macro $macro_boxes {
 # ------------------------------------------------------------------------------
 # Pin sides
 # ------------------------------------------------------------------------------
-# Each rule names the edge as a line and the span along it.
+# Each rule names the edge as a line and the span along it. A pin lies inside
+# the L with its outer side on the edge: its left side on the west edge, its
+# right side on the notch's west-facing edge, its bottom on the south edge and
+# its top on the north edge and on the notch's south-facing edge. Up to run
+# F13 the rule for the notch's south-facing edge asked for the bottom, and so
+# passed the arrival pins that pins.tcl drew inside the notch; with the top it
+# fails on F13's final database and passes on F14's (runs/f14_route.rst).
 proc edge_of {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [nsu::um [$box xMin]] [nsu::um [$box yMin]] [nsu::um [$box xMax]] [nsu::um [$box yMax]] \
@@ -268,7 +274,7 @@ foreach {pattern edge line from to} $rules {
       west        { set ok [expr {[near $left $line] && $bottom >= $from && $top <= $to}] }
       notch_west  { set ok [expr {[near $right $line] && $bottom >= $from && $top <= $to}] }
       south       { set ok [expr {[near $bottom $line] && $left >= $from && $right <= $to}] }
-      notch_south { set ok [expr {[near $bottom $line] && $left >= $from && $right <= $to}] }
+      notch_south { set ok [expr {[near $top $line] && $left >= $from && $right <= $to}] }
       north       { set ok [expr {[near $top $line] && $left >= $from && $right <= $to}] }
     }
     if {!$ok} {

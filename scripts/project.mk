@@ -102,7 +102,7 @@ CLOCK_RUN     ?= $(notdir $(CLOCK_ODB))
 .PHONY: check-clock-tree clock-tree-picture
 
 CLOCK_CHECK = $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
-  NSU_ODB=$(abspath $(CLOCK_ODB)) NSU_SPEF=$(CLOCK_SPEF) NSU_CLOCK_REACH=$(CLOCK_REACH) \
+  NSU_ODB=$(abspath $(CLOCK_ODB)) NSU_SPEF=$(abspath $(CLOCK_SPEF)) NSU_CLOCK_REACH=$(CLOCK_REACH) \
   NSU_CLOCK_REPORT=$(abspath $(CLOCK_REPORT)) NSU_CLOCK_DUMP=$(abspath $(CLOCK_DUMP))
 
 check-clock-tree: $(CLOCK_ODB)
