@@ -15,8 +15,8 @@ registers and transfer rules are given in *Oarfish-NSU Interface*, and its
 floorplan, budgets and test structure in *Oarfish-NSU Specification*.
 
 The block is not signed off. Layout figures below come from run F8's final
-database and from the complete sign-off run nsu on F8's GDS, and each names its
-run. A figure that must come from the signed-off run is marked "to be filled
+database, from the complete sign-off run on run F14's GDS (commit 84cfa20) and
+from the runs named with them. A figure that must come from the signed-off run is marked "to be filled
 from the signed-off run".
 
 ==================================
@@ -139,9 +139,9 @@ bump plan and grid below.
   are the M9 strap points under each pad, three per strap 6 um apart, and no
   other point of the mesh.
 
-Run F8's database, and so its abstract and GDS, has the earlier mesh of
-1.6 um straps every 25 um for each net (7 on M8 and 11 on M9). The flow now
-builds the denser mesh, which run F8 predates.
+Run F8's database had the earlier mesh of 1.6 um straps every 25 um for each
+net (7 on M8 and 11 on M9). Runs F10 and later, and so the views of run F14,
+have the denser mesh.
 
 The block's static drop is held to 3% per rail at 1.25 times each workload's
 power, or 2.4% at the power that sign-off computes. That is the drop of this
@@ -158,15 +158,14 @@ Liberty power, so they are estimates.
 =========================  =====  ===========  ================================
 Workload                   Rail   Drop         Run
 =========================  =====  ===========  ================================
-Sustained rebuild          VDD    5.91%        sign-off run nsu on F8's GDS
-Sustained rebuild          VSS    2.93%        sign-off run nsu on F8's GDS
-Shift, 50% flop toggle     VDD    1.89%        sign-off run nsu-shift
-Shift, 50% flop toggle     VSS    1.83%        sign-off run nsu-shift
+Sustained rebuild          VDD    1.32%        sign-off on F14's GDS, 84cfa20
+Sustained rebuild          VSS    0.72%        sign-off on F14's GDS, 84cfa20
+Shift, 50% flop toggle     VDD    0.48%        shift run on F10's GDS, eb90a28
+Shift, 50% flop toggle     VSS    0.58%        shift run on F10's GDS, eb90a28
 =========================  =====  ===========  ================================
 
-The rebuild figures exceed the 2.4% limit, with the worst drop at the
-northwest position banks. They were measured on the earlier mesh, and the
-figures of the denser one are to be filled from the signed-off run. The two
+All four are within the 2.4% limit. On F8's earlier mesh the rebuild run
+read 5.91% on VDD, at the northwest position banks. The two
 workloads and the macro powers are given in *Oarfish-NSU Specification*,
 section 13.
 
@@ -428,12 +427,12 @@ must supply.
 
 The limitations below hold for the current views.
 
-* The block is not signed off. Four checks of the complete sign-off run nsu
-  on F8's GDS stay open: slack (hold -136.8 ps at FF, setup -44.8 ps at SS),
-  electrical (slew on 349 pins), clocks (clock-pin slew and port skew) and
-  IR. The final figures are to be filled from the signed-off run.
-* Run F8's mesh on M8 and M9 is the earlier one of 1.6 um straps every
-  25 um, and its rebuild IR drop of 5.91% on VDD exceeds the 2.4% limit.
+* The block is not signed off. Three checks of the complete sign-off run on
+  run F14's GDS (commit 84cfa20) stay open: slack (setup -2.2 ps at SS on 1
+  endpoint, hold -31.2 ps at FF on 53), electrical (5 data pins over the
+  0.32 ns slew limit at SS) and clocks (the departure data registers 69.1 ps
+  after the mean clock arrival at SS, against 62.5 ps). A chip that takes
+  these views must leave that much margin at the departure port.
 * The timing models give the longest clock-to-output path for hold as well,
   which is optimistic. On run F8 at SS the model overstated the output hold
   slack by up to 316.8 ps (``upd_ready``). Hold at the block's outputs must be

@@ -157,3 +157,46 @@ The repair is off again (commit fed8079), and the routed database went to the
 final report unchanged. Why 214 cells on 432 nets give thousands of
 violations spread over the block was not found; the router's report after
 one iteration was not read.
+
+5. Sign-off
+===========
+
+``signoff run signoff/nsu.toml --record`` on F14's GDS (the finish stage with
+the repair off, commit fed8079). The first run (commit fed8079's pending rows)
+ended ``SIGNOFF FAIL nsu (not signed off): 24 passed; failed: routing; open:
+slack, clocks, electrical``. Routing failed only on its stale pending row
+(``nothing fails under the pending row nsu:routing: remove the row``); its
+other six items pass:
+
+.. code-block:: text
+
+   routing pass opens 0 of 94131 signal nets open
+   routing pass rules 0 violations
+   routing pass shorts 0 shorts
+   clocks pass slew/func/TT 50.521 ps (at most 60), ...stage_tag[34]/CLK; 0 of 14430 pins over
+   clocks fail port_skew/func/SS/clk: 0.069104 ns (at most 0.0625), dep_data[58]/CLK at 0.6659,
+               mean 0.5968; 64 of 619 port registers over
+   clocks pass port_skew/func/TT/clk 0.057801 ns (at most 0.0625)
+   slack fail setup/func/SS: -0.002196 ns, u_link0.u_macro/rd_out[4] to
+              u_list_manager.stage_stale/D; 1 of 30176 endpoints miss
+   slack fail hold/func/TT: -0.016522 ns, stage_tag[40]/QN to stage_tag[31]/SI; 1 of 30166
+   slack fail hold/func/FF: -0.0312 ns, the same path; 53 of 30166 endpoints miss, by 0.42 ns in all
+   electrical fail slew/func/SS: 5 pins over; worst u_test_clocks.u_gate2.u_icg/SE 0.3575 ns
+   ir pass drop/VDD 1.3173 % (at most 2.4), 9.22 mV at u_pos1.u_macro
+   ir pass drop/VSS 0.71957 % (at most 2.4), 5.04 mV
+   power pass total 40.26 mW on the run test=workload, mode func, corner TT
+
+The routing row was removed, the other rows were given F14's figures (commit
+84cfa20), and the complete run was repeated at that commit; its verdict is in
+the README and ``runs/signoff.csv``.
+
+The project's checks on F14's final netlist and database all pass: scan shift
+through the 16 chains, stagger (largest group 25.50% of 14,420 scan flops),
+MBIST with an injected fault, four-state reset, SLVT share 4.71% of 93,725
+cells, ``make check-final`` and ``make check-clock-tree`` (0 of 2,504 clock
+nets with a driver over 30 um from its sinks, all 3,259 clock cells on the
+rows). ``make check-final`` first failed on F14, since its rule for the
+notch's south-facing edge asked for the pin's bottom on the edge, the very
+fault of F13's pins; the rule now asks for the top, and fails on F13's final
+database (``pin arr_credit at (187.06, 94.77) is not on the notch_south
+edge``) and passes on F14's.

@@ -53,6 +53,7 @@ F14  4008a36  clock tree        +12.1     n/a   +9.0      not run   not run  n/a
 F14  10de9a0  global route      +32.7     0     -30.4     0         not run  n/a         n/a
 F14  10de9a0  detailed route    -2.2      n/a   -31.2     n/a       0        n/a         n/a
 F14  10661b3  ECO, not routed   +19.1     0     +10.1     n/a       stopped  n/a         n/a
+F14  84cfa20  sign-off          -2.2      n/a   -31.2     n/a       0        93,725      13,417 um2
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -156,7 +157,11 @@ over 54 ps at the typical corner (worst 50.5 ps). The routed ECO's data round
 met every endpoint at the flow's reading (its row), but its detailed route
 stopped on DRT-1231 once and then worked the whole block (3,162 violations
 after its first iteration) and was stopped; the repair is off, and the routed
-database went to the final report unchanged.
+database went to the final report unchanged. The sign-off row is the complete
+``signoff run`` on F14's GDS: routing passes (0 violations), clock-pin slew at
+TT passes (worst 50.5 ps), and slack (setup -2.2 ps on 1 endpoint, hold
+-31.2 ps at FF on 53), electrical (5 data pins at SS) and clocks (port skew
+69.1 ps on the departure data registers) stay open.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

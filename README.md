@@ -6,17 +6,19 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F10 routed (run F13 repeats it): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F14 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
-The last complete `signoff run` was made on run F13's GDS (run nsu, commit c941615, figures in
-`runs/signoff.csv`): it prints `SIGNOFF OPEN`, 24 checks pass, power and IR among them, and
-**routing** (one router marker: the arrival pins are drawn inside the notch), **slack, clocks and
-electrical** stay open with their figures in `signoff/pending`. F13 is the whole flow from an empty build folder, which repeats
-run F10 to the routed database. The routed ECO that mends slack, electrical, clocks and the pins at
-the flow's reading did not finish its detailed route in three tries and is switched off. Section 3
-gives the state.
+The last complete `signoff run` was made on run F14's GDS (commit 84cfa20, figures in
+`runs/signoff.csv`): it prints `SIGNOFF OPEN`, with **slack, clocks and electrical** open and
+their figures in `signoff/pending`; routing, power and IR pass. F14 (`runs/f14_route.rst`) is the
+flow from the floorplan with the arrival pins drawn inside the L and the clock round at the global
+route stage: its detailed route ends clean, and every clock pin is within 60 ps at TT. What is left
+is small: setup -2.2 ps on 1 endpoint, hold -31.2 ps at FF on 53, 5 data pins over the slew limit
+at SS, and the departure data registers 69.1 ps after the mean clock arrival (limit 62.5 ps). The
+routed ECO that mends them at the flow's reading did not finish its detailed route and is switched
+off. Section 3 gives the state.
 
 ## 1. Targets and results
 
@@ -34,19 +36,19 @@ that gave each figure.
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | run S2, 3ece00f |
 | Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | sign-off run nsu, 2af39fc |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F13, `make check-final` and stagger simulation, c941615 |
-| SLVT share | at most 32% of cells | 4.98% of 89,868 | run F13, final netlist, c941615 |
-| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0 | `make check-clock-tree` on runs F8 and F10, 59ac1ab |
-| Global route overflow | none | 0 | runs F8, F10, F13 |
-| Detailed route | no marker, no antenna violation | F13: **2 markers** at one spot after 1 h 50 min at 13 threads (40.1 GB); sign-off's router check: **1 marker**, M5 spacing between `arr_data[14]`'s pin wire and the notch's routing obstruction | run F13, 78e2908; sign-off run nsu, c941615 |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF OPEN`, 24 checks pass; **routing, slack, clocks, electrical open** in `signoff/pending` (the first run printed FAIL, before the routing row was listed); antenna N/A (the kit has no antenna rules) | sign-off run nsu on F13's GDS, c941615 |
-| Setup at SS, sign-off | no negative slack | **-41.6 ps** on 8 endpoints in func, mbist and capture (`patcher_testing` to `class_match[23]`) | sign-off run nsu, c941615 |
-| Hold, sign-off | no negative slack | **-114.7 ps** at FF (598 func endpoints), **-99.8 ps** at TT (201), **-72.8 ps** at SS (63) | sign-off run nsu, c941615 |
-| Slew and capacitance | Liberty's limits | **24 data pins** over 0.32 ns at SS, worst 0.348 ns; no clock pin | sign-off run nsu, c941615 |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | **283 of 14,430 pins** over 60 ps, worst 249.8 ps; port skew **73.6 ps** at SS on 1 of 618 port registers (`u_router_rx.store[166]`) | sign-off run nsu, c941615 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** (9.2 mV); shift **0.58%** (4.0 mV) | sign-off run nsu and `--only power,ir -D workload=shift` (nsu-shift) on F13's GDS, c941615 |
-| Power | reported only | 40.3 mW on the rebuild run (6.9 mW clock, 25.2 mW macros), 31.5 mW on shift | sign-off runs nsu and nsu-shift, c941615 |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.98%: all pass; final database check passes | run F13, `make project-checks`, `make check-final`, c941615 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F14, `make check-final` and stagger simulation, fed8079 |
+| SLVT share | at most 32% of cells | 4.71% of 93,725 | run F14, final netlist, fed8079 |
+| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
+| Global route overflow | none | 0 | runs F8, F10, F13, F14 |
+| Detailed route | no marker, no antenna violation | F14: **0 violations** after 2 h 2 min at 13 threads (41.7 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F14, 10de9a0; sign-off on F14's GDS, 84cfa20 |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF OPEN`; **slack, clocks, electrical open** in `signoff/pending`; antenna N/A (the kit has no antenna rules). The first run on F14 printed FAIL on a stale routing row of `signoff/pending`, which was then removed | sign-off on F14's GDS, 84cfa20 |
+| Setup at SS, sign-off | no negative slack | **-2.2 ps** on 1 endpoint in func, mbist and capture (`u_link0` read data to `stage_stale`); shift met | sign-off on F14's GDS, 84cfa20 |
+| Hold, sign-off | no negative slack | **-31.2 ps** at FF (53 func endpoints), **-16.5 ps** at TT (1), met at SS (+11.0 ps); worst the scan hop `stage_tag[40]` to `stage_tag[31]/SI` | sign-off on F14's GDS, 84cfa20 |
+| Slew and capacitance | Liberty's limits | **5 data pins** over 0.32 ns at SS, 1 at TT, 9 at FF, worst 0.358 ns at `u_test_clocks.u_gate2.u_icg/SE`; no clock pin | sign-off on F14's GDS, 84cfa20 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 50.5 ps, 0 of 14,430 over (F13: 283 over, worst 249.8 ps); port skew **69.1 ps** at SS on 64 of 619 port registers (the departure data registers), 57.8 ps at TT | sign-off on F14's GDS, 84cfa20 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift: see section 3 | sign-off on F14's GDS, 84cfa20 |
+| Power | reported only | 40.3 mW on the rebuild run (6.8 mW clock, 25.2 mW macros) | sign-off on F14's GDS, 84cfa20 |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.71%: all pass; final database check passes (its notch rule mended, section 3) | run F14, `make project-checks`, `make check-final`, fed8079 |
 
 ## 2. Use
 
@@ -93,32 +95,39 @@ reset, SLVT share, and the floorplan and scan target check) pass on F13's final 
 and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; the final check's wire
 layers in `runs/f9_eco.rst`).
 
-Open, each with its figure in `signoff/pending` from the complete sign-off run nsu on run F13's GDS.
-F13 (`runs/f13_eco.rst`) is the flow from an empty build folder; up to the routed database it repeats
-run F10, which keeps the clock tree in the L (`runs/f10_tree.rst`).
+Open, each with its figure in `signoff/pending` from the complete sign-off on run F14's GDS
+(commit 84cfa20). F14 (`runs/f14_route.rst`) runs from the floorplan with two causes of F13's misses
+fixed before routing:
 
-- Hold and setup: 598 func endpoints miss hold at FF (worst -114.7 ps, F8: -136.8 ps on 1,027), 201
-  at TT and 63 at SS; setup misses by 41.6 ps at SS on 8 endpoints (F8: -44.8 ps on 113). Setup is
-  met at global route (+39.2 ps), and hold repair at global route is left to the routed ECO.
-- Clocks: 283 of 14,430 register clock pins over 60 ps at TT (worst 249.8 ps, F8: 766 at 473 ps).
-  Cause, read on F13's global route: leaf drivers that the legalizer left at the edges of the link
-  and list banks drive registers across the macro, and the global router gives the clock's upper
-  layers only to nets above the leaves, so those leaves go round the macro on M2 and M3. Port skew
-  73.6 ps at SS on one register, `u_router_rx.store[166]`.
-- Electrical: 24 data pins over the 0.32 ns slew limit at SS (F8: 349, 68 of them clock pins).
-- Routing: one marker, the wire of `arr_data[14]` against the notch's routing obstruction.
-  `flow/pins.tcl` draws the 74 arrival pins half a pin length inside the notch, outside the L.
-- The ECO stage (`flow/eco.tcl`) mends all four at the flow's reading in two rounds: the clock
-  (arrival pins placed inside the L, 17 leaf drivers moved to their sinks and 34 repeaters, which
-  left 0 clock pins over 60 ps at TT on F13's global route) and then port registers, slew, setup by
-  threshold voltage and hold. Run on F13's routed database three times, its detailed route worked the
-  whole block at 25 minutes an iteration and stopped on DRT-1231 (a pin without access point) each
-  time, so the repair is off (`NSU_ECO_REPAIR = 0`) and the routed database went to the final report
-  unchanged. The tree and pin fixes belong in the tree stage and the floorplan, which needs a new
-  run from the floorplan (about 3 h to the routed database at 13 threads).
+- Routing is **closed**: `flow/pins.tcl` now draws the arrival pins inside the L (F13 drew them half
+  a pin length inside the notch, which left one router marker). F14's detailed route ends with 0
+  violations, and sign-off's routing check passes. The project's final database check had the same
+  fault (it asked for the pin's bottom on the notch's south-facing edge); it now asks for the top,
+  fails on F13's final database and passes on F14's.
+- Clock-pin slew at TT is **met**: the global route stage reads every register and macro clock pin at
+  the typical corner on the first global routes and moves leaf drivers to their sinks or adds
+  repeaters where a pin is over 54 ps (specification, section 3.1). On F14: 136 pins over 54 ps
+  (worst 219.4 ps) before, 2 after (worst 55.2 ps); sign-off reads 50.5 ps at worst (F13: 283 pins
+  over 60 ps, worst 249.8 ps).
+- Hold is repaired again at global route (10 ps margin, 232 buffers): sign-off reads -31.2 ps at
+  FF on 53 endpoints (F13: -114.7 ps on 598). The worst is a scan hop whose capture clock runs
+  138 ps after its launch; hold repair stopped on it at global route with 1,064 ps of setup slack,
+  for a reason not found. Setup misses by 2.2 ps on one endpoint (F13: -41.6 ps on 8).
+- Electrical: 5 data pins over 0.32 ns at SS (F13: 24), worst 0.358 ns at the scan enable of group
+  gate 2. Data slew is now repaired 30% under the limit at global route, after F13's worst net read
+  0.244 ns there and 0.348 ns routed.
+- Clocks, port skew: the departure data registers are 69.1 ps after the mean arrival of `clk` at SS
+  (limit 62.5 ps, 64 of 619 port registers). They read +58.4 ps on F14's global routes, where the
+  flow's port rule read them at +40.3 ps with both corners loaded and moved nothing. The rule also
+  traces only the data ports, not the scan ports; both are listed in `runs/f14_route.rst`.
+- The routed ECO (`flow/eco.tcl`, data round) mended all of these at the flow's reading on F14's
+  routed database (204 hold buffers, 10 slew buffers, 8 faster cells, one clock gate a level up), but
+  its detailed route stopped on DRT-1231 in the first try and worked the whole block in the second
+  (3,162 violations after one 29-minute iteration), and was stopped to keep time for sign-off. The
+  repair is off (`NSU_ECO_REPAIR = 0`), and `make` rebuilds the database that was signed off.
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
-  1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F13's complete run reads
-  1.32% on the rebuild workload. Run nsu had read 5.91%
+  1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F14's complete run reads
+  1.32% on VDD and 0.72% on VSS on the rebuild workload. Run nsu had read 5.91%
   on VDD and 2.93% on VSS. Two causes were found. Sign-off added the
   specification's whole macro power to the Liberty part, which already exceeds it (`power.macro_mw` is
   now zero, specification section 13.3), and M8/M9 straps of 1.6 um every 25 um held 20 of the 28 mV
