@@ -160,8 +160,8 @@ Workload                   Rail   Drop         Run
 =========================  =====  ===========  ================================
 Sustained rebuild          VDD    1.32%        sign-off on F14's GDS, 84cfa20
 Sustained rebuild          VSS    0.72%        sign-off on F14's GDS, 84cfa20
-Shift, 50% flop toggle     VDD    0.48%        shift run on F10's GDS, eb90a28
-Shift, 50% flop toggle     VSS    0.58%        shift run on F10's GDS, eb90a28
+Shift, 50% flop toggle     VDD    0.54%        shift run on F14's GDS, 84cfa20
+Shift, 50% flop toggle     VSS    0.60%        shift run on F14's GDS, 84cfa20
 =========================  =====  ===========  ================================
 
 All four are within the 2.4% limit. On F8's earlier mesh the rebuild run

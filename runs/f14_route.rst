@@ -186,6 +186,10 @@ other six items pass:
    ir pass drop/VSS 0.71957 % (at most 2.4), 5.04 mV
    power pass total 40.26 mW on the run test=workload, mode func, corner TT
 
+The shift workload (``-D workload=shift --only power,ir``, commit 84cfa20):
+31.99 mW, drop/VDD 0.54457 % and drop/VSS 0.60286 % (4.22 mV), both at
+``clkbuf_1_1__f_clk``; power and IR pass.
+
 The routing row was removed, the other rows were given F14's figures (commit
 84cfa20), and the complete run was repeated at that commit; its verdict is in
 the README and ``runs/signoff.csv``.

@@ -221,3 +221,13 @@ the database of sign-off run nsu, and wrote the same thirteen files into
 own timing on the 8 port paths read a largest difference of 0.8 ps
 (tolerance 5 ps), and the abstract was read back. The design is not signed
 off, so these views are not the release's.
+
+Run F14
+=======
+
+``make views`` was run on run F14's final database (commit 84cfa20), the
+database of the complete sign-off on F14's GDS, and wrote the same thirteen
+files into ``build/views``. Its check of the slow Liberty model against the
+database's own timing on the 8 port paths read a largest difference of 0.6 ps
+(tolerance 5 ps), and the abstract was read back. The design is not signed
+off, so these views are not the release's.

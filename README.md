@@ -46,8 +46,8 @@ that gave each figure.
 | Hold, sign-off | no negative slack | **-31.2 ps** at FF (53 func endpoints), **-16.5 ps** at TT (1), met at SS (+11.0 ps); worst the scan hop `stage_tag[40]` to `stage_tag[31]/SI` | sign-off on F14's GDS, 84cfa20 |
 | Slew and capacitance | Liberty's limits | **5 data pins** over 0.32 ns at SS, 1 at TT, 9 at FF, worst 0.358 ns at `u_test_clocks.u_gate2.u_icg/SE`; no clock pin | sign-off on F14's GDS, 84cfa20 |
 | Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 50.5 ps, 0 of 14,430 over (F13: 283 over, worst 249.8 ps); port skew **69.1 ps** at SS on 64 of 619 port registers (the departure data registers), 57.8 ps at TT | sign-off on F14's GDS, 84cfa20 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift: see section 3 | sign-off on F14's GDS, 84cfa20 |
-| Power | reported only | 40.3 mW on the rebuild run (6.8 mW clock, 25.2 mW macros) | sign-off on F14's GDS, 84cfa20 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.54%** VDD, 0.60% VSS (4.2 mV) | sign-off on F14's GDS and `--only power,ir -D workload=shift` (nsu-shift), 84cfa20 |
+| Power | reported only | 40.3 mW on the rebuild run (6.8 mW clock, 25.2 mW macros), 32.0 mW on shift | sign-off runs nsu and nsu-shift on F14's GDS, 84cfa20 |
 | Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.71%: all pass; final database check passes (its notch rule mended, section 3) | run F14, `make project-checks`, `make check-final`, fed8079 |
 
 ## 2. Use
@@ -127,7 +127,7 @@ fixed before routing:
   repair is off (`NSU_ECO_REPAIR = 0`), and `make` rebuilds the database that was signed off.
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
   1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F14's complete run reads
-  1.32% on VDD and 0.72% on VSS on the rebuild workload. Run nsu had read 5.91%
+  1.32% on VDD and 0.72% on VSS on the rebuild workload, and its shift run 0.54% and 0.60%. Run nsu had read 5.91%
   on VDD and 2.93% on VSS. Two causes were found. Sign-off added the
   specification's whole macro power to the Liberty part, which already exceeds it (`power.macro_mw` is
   now zero, specification section 13.3), and M8/M9 straps of 1.6 um every 25 um held 20 of the 28 mV
