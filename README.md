@@ -88,12 +88,12 @@ models of the cell-list protocol, the frozen RTL at `LANES` = 2, the ten-run tes
 full with coverage and mutants in CI, four mode constraints and the flow constraints, and the flow from
 RTL through full scan (16 chains in four groups, 4 lockup latches, chains ordered by clock leaf after
 the tree), the clock tree with the SRAM clocks and the fabric test mux balanced, global routing, and the
-detailed routing, fill and GDS stages. Run F13's GDS went through the complete `signoff run` (run
-nsu, commit c941615) and the shift-workload power and IR run (nsu-shift). The project's own
+detailed routing, fill and GDS stages. Run F14's GDS went through the complete `signoff run`
+(commit 84cfa20) and the shift-workload power and IR run (nsu-shift). The project's own
 scripts (scan shift through every chain, stagger, MBIST with an injected macro fault, four-state
-reset, SLVT share, and the floorplan and scan target check) pass on F13's final netlist and database,
+reset, SLVT share, and the floorplan and scan target check) pass on F14's final netlist and database,
 and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; the final check's wire
-layers in `runs/f9_eco.rst`).
+layers in `runs/f9_eco.rst`, its notch pin rule in `runs/f14_route.rst`).
 
 Open, each with its figure in `signoff/pending` from the complete sign-off on run F14's GDS
 (commit 84cfa20). F14 (`runs/f14_route.rst`) runs from the floorplan with two causes of F13's misses
