@@ -191,8 +191,28 @@ The shift workload (``-D workload=shift --only power,ir``, commit 84cfa20):
 ``clkbuf_1_1__f_clk``; power and IR pass.
 
 The routing row was removed, the other rows were given F14's figures (commit
-84cfa20), and the complete run was repeated at that commit; its verdict is in
-the README and ``runs/signoff.csv``.
+84cfa20), and the complete run was repeated at that commit (37 min at 12
+jobs). Its figures equal the first run's, and it ends:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1837 s
+   SIGNOFF OPEN nsu (not signed off): 25 passed; open: slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+6. Open, and what comes next
+============================
+
+- Port skew: the port rule must read the arrival in a session with one
+  corner loaded and take the registers at the scan ports as well; then run
+  again from global route (about 2 h 45 min to the routed database).
+- Hold: the scan hop ``stage_tag[40]`` to ``stage_tag[31]/SI``, which the
+  global-route repair left at -30.4 ps with 1,064 ps of setup slack, and 52
+  more endpoints at FF after routing.
+- Electrical: the scan enable net of group gate 2 (0.358 ns at its ICG's SE).
+- The routed ECO: why 214 changed cells give thousands of violations over the
+  whole block in its detailed route was not found.
+
 
 The project's checks on F14's final netlist and database all pass: scan shift
 through the 16 chains, stagger (largest group 25.50% of 14,420 scan flops),

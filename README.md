@@ -11,7 +11,8 @@ asynchronous 500 MHz fabric clock and staggered-shift scan.
 The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
 constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
 The last complete `signoff run` was made on run F14's GDS (commit 84cfa20, figures in
-`runs/signoff.csv`): it prints `SIGNOFF OPEN`, with **slack, clocks and electrical** open and
+`runs/signoff.csv`): it prints `SIGNOFF OPEN nsu (not signed off): 25 passed; open: slack, clocks,
+electrical`, with **slack, clocks and electrical** open and
 their figures in `signoff/pending`; routing, power and IR pass. F14 (`runs/f14_route.rst`) is the
 flow from the floorplan with the arrival pins drawn inside the L and the clock round at the global
 route stage: its detailed route ends clean, and every clock pin is within 60 ps at TT. What is left
@@ -41,7 +42,7 @@ that gave each figure.
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
 | Global route overflow | none | 0 | runs F8, F10, F13, F14 |
 | Detailed route | no marker, no antenna violation | F14: **0 violations** after 2 h 2 min at 13 threads (41.7 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F14, 10de9a0; sign-off on F14's GDS, 84cfa20 |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF OPEN`; **slack, clocks, electrical open** in `signoff/pending`; antenna N/A (the kit has no antenna rules). The first run on F14 printed FAIL on a stale routing row of `signoff/pending`, which was then removed | sign-off on F14's GDS, 84cfa20 |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF OPEN`, 25 checks pass; **slack, clocks, electrical open** in `signoff/pending`; antenna N/A (the kit has no antenna rules). The first run on F14 printed FAIL on a stale routing row of `signoff/pending`, which was then removed | sign-off on F14's GDS, 84cfa20 |
 | Setup at SS, sign-off | no negative slack | **-2.2 ps** on 1 endpoint in func, mbist and capture (`u_link0` read data to `stage_stale`); shift met | sign-off on F14's GDS, 84cfa20 |
 | Hold, sign-off | no negative slack | **-31.2 ps** at FF (53 func endpoints), **-16.5 ps** at TT (1), met at SS (+11.0 ps); worst the scan hop `stage_tag[40]` to `stage_tag[31]/SI` | sign-off on F14's GDS, 84cfa20 |
 | Slew and capacitance | Liberty's limits | **5 data pins** over 0.32 ns at SS, 1 at TT, 9 at FF, worst 0.358 ns at `u_test_clocks.u_gate2.u_icg/SE`; no clock pin | sign-off on F14's GDS, 84cfa20 |
