@@ -327,27 +327,51 @@ proc nsu::eco_net_driver {net} {
   return ""
 }
 
-proc nsu::eco_port_skew {bound} {
-  if {[info commands ::clock_arrival::measure] eq ""} {
-    source /opt/signoff/sdc.tcl
-  }
-  lassign [::clock_arrival::measure clk] name pins means
-  # The slow corner is the one with the latest mean.
-  set corner ""
-  dict for {key value} $means {
-    if {$corner eq "" || $value > [dict get $means $corner]} {
-      set corner $key
+# Arrivals against the mean at the slow corner, read in a session with that
+# corner alone (eco_port_arrivals.tcl) on the database written to odb, with
+# the routed parasitics of RESULTS_DIR/eco_<tag>.spef, or, where spef is 0,
+# with the global routes that the database holds. Returns a dictionary of
+# register name to ps.
+proc nsu::eco_port_offsets {odb tag {spef 1}} {
+  set ::env(NSU_ECO_ODB) $odb
+  set ::env(NSU_ECO_SDC) $::env(RESULTS_DIR)/eco_ports_$tag.sdc
+  write_sdc $::env(NSU_ECO_SDC)
+  set ::env(NSU_ECO_SPEF) [expr {$spef ? "$::env(RESULTS_DIR)/eco_$tag.spef" : ""}]
+  set ::env(NSU_ECO_ARRIVALS) $::env(RESULTS_DIR)/eco_${tag}_arrivals.txt
+  set ::env(NSU_ECO_SLOW_LIBS) $::env(SLOW_LIB_FILES)
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(NSU_FLOW_DIR)/eco_port_arrivals.tcl >& $::env(LOG_DIR)/port_arrivals_$tag.log
+  set offsets [dict create]
+  set file [open $::env(NSU_ECO_ARRIVALS)]
+  # Names keep the backslashes of escaped brackets: split on spaces.
+  foreach line [split [read $file] "\n"] {
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] == 2} {
+      dict set offsets [lindex $fields 0] [lindex $fields 1]
     }
   }
-  set mean [dict get $means $corner]
-  set latency [dict create]
-  dict for {pin corners} $pins {
-    if {[dict exists $corners $corner]} {
-      dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] \
-        [expr {([dict get $corners $corner] - $mean) * 1e12}]
-    }
+  close $file
+  if {[dict size $offsets] == 0} {
+    utl::error FLW 974 "$tag: no register arrival read"
   }
-  set registers [nsu::eco_port_registers {upd_* dep_* arr_* lst_*}]
+  return $offsets
+}
+
+# The port registers are traced from the data ports of clk (the router's
+# update, departure and arrival ports and the list port) and from the scan
+# ports. Run F13's u_router_rx.store[166], over the limit at sign-off, is a
+# chain's last register before scan_out, which a rule tracing the data ports
+# alone missed. The fabric's ports (fab_clk) and the status ports are left
+# out: with test_mode free in the flow's constraints their registers also
+# take clk, and the mean of clk says nothing about them.
+proc nsu::eco_all_port_registers {} {
+  return [nsu::eco_port_registers {upd_* dep_* arr_* lst_* scan_in* scan_out*}]
+}
+
+proc nsu::eco_port_skew {bound offsets} {
+  set corner "the slow corner alone"
+  set latency $offsets
+  set registers [nsu::eco_all_port_registers]
   set moved [dict create]
   set late 0
   set worst 0.0
@@ -402,4 +426,61 @@ proc nsu::eco_port_skew {bound} {
   }
   utl::info FLW 959 [format "ECO: %d port registers, worst %.1f ps off the mean at %s, %d over %.1f ps" \
     [llength $registers] $worst $corner $late $bound]
+}
+
+# ------------------------------------------------------------------------------
+# Tie cells beside their loads
+# ------------------------------------------------------------------------------
+# The tree stage places the four group clock gates of u_test_clocks where the
+# tree is rooted, and their tie cells (the gates' SE held low) stay where
+# global placement left them: in run F14 u_gate2's tie cell stood 178 um from
+# its gate, and its net, which repair_design leaves alone as a constant, gave
+# sign-off's worst data-pin slew (0.358 ns at u_gate2.u_icg/SE at SS, limit
+# 0.32 ns). A tie cell whose loads all lie over reach um away, and within
+# twice that of their centre, moves to that centre; the legalizer then puts
+# it on the nearest free site.
+proc nsu::eco_tie_cells {reach} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [nsu::inst_xy $inst] xd yd
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      lassign [nsu::eco_centre $loads] xa ya
+      set near 1e9
+      set spread 0.0
+      foreach load $loads {
+        lassign [nsu::eco_pin_xy $load] x y
+        set near [expr {min($near, abs($x - $xd) + abs($y - $yd))}]
+        set spread [expr {max($spread, abs($x - $xa) + abs($y - $ya))}]
+      }
+      if {$near <= $reach || $spread > 2 * $reach} {
+        continue
+      }
+      lassign [nsu::eco_point_in_core $xa $ya] x y
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {$lx + [nsu::dbu [expr {$x - $xd}]]}] [expr {$ly + [nsu::dbu [expr {$y - $yd}]]}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 975 [format "ECO: tie cell %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside its %d loads" \
+        [$inst getName] $xd $yd $x $y [llength $loads]]
+      lappend ::nsu::eco_extra_nets $net
+      incr moved
+    }
+  }
+  utl::info FLW 976 "ECO: $moved tie cells moved beside their loads"
+  return $moved
 }

@@ -60,9 +60,19 @@ proc nsu::grt_clock_pins {tag threshold} {
   return $pins
 }
 
+# The port registers' arrivals against the mean, at the slow corner alone
+# (eco_port_arrivals.tcl), on the global routes.
+proc nsu::grt_port_offsets {tag} {
+  orfs_write_db $::env(RESULTS_DIR)/5_0_grt_ports_$tag.odb
+  set offsets [nsu::eco_port_offsets $::env(RESULTS_DIR)/5_0_grt_ports_$tag.odb grt_$tag 0]
+  file delete $::env(RESULTS_DIR)/5_0_grt_ports_$tag.odb
+  return $offsets
+}
+
 proc nsu::grt_clock_round {} {
   set start [clock seconds]
   set slow [nsu::grt_clock_pins before $::env(NSU_GRT_CLOCK_SLEW)]
+  set offsets [nsu::grt_port_offsets before]
   # insert_buffer -location needs the detailed placer's grid, which this
   # session builds on its first legalization.
   detailed_placement
@@ -70,7 +80,8 @@ proc nsu::grt_clock_round {} {
   set ::nsu::eco_extra_nets {}
   global_route -start_incremental
   nsu::eco_clock_repeaters $slow $::env(NSU_GRT_CLOCK_BUFFER) $::env(NSU_GRT_CLOCK_REACH)
-  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW)
+  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets
+  nsu::eco_tie_cells $::env(NSU_GRT_TIE_REACH)
   # Unchanged cells are locked, so that the legalizer moves only the new and
   # moved ones.
   set locked {}
@@ -98,7 +109,7 @@ proc nsu::grt_clock_round {} {
   # the mean (a bound of 1000 ps moves nothing).
   nsu::grt_clock_pins after $::env(NSU_GRT_CLOCK_SLEW)
   nsu::grt_clock_pins limit 60
-  nsu::eco_port_skew 1000
+  nsu::eco_port_skew 1000 [nsu::grt_port_offsets after]
   utl::info FLW 970 "global route clock round took [expr {[clock seconds] - $start}] s"
 }
 
@@ -108,5 +119,142 @@ if {![info exists ::nsu::stock_repair_design_helper]} {
   proc ::repair_design_helper {} {
     nsu::grt_clock_round
     nsu::stock_repair_design_helper
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair: margins from the last run's drift, slew, residue
+# ------------------------------------------------------------------------------
+# Run F14 showed where the global routes mislead (scripts/drift_probe.tcl on
+# its global route and routed databases, one corner a session): over 24,415
+# endpoints the hold slack at FF moved by +0.2 ps on average from the global
+# routes to the extraction, but it fell by over 15 ps on 140 endpoints, in a
+# few clusters behind slow branches of the tree (u_link0's write data, lane
+# 0's out_tag, the frontend's f2_d*), and by up to 32.7 ps; 53 of them missed
+# hold at sign-off. Setup fell by 43.5 ps on u_list_manager.stage_stale, the
+# one setup miss. A margin for all would have reached 13,674 endpoints at
+# 25 ps. The capture clock pins of those endpoints, listed with their fall
+# by scripts/drift_margins.py in NSU_GRT_DRIFT_MARGINS, get that fall as extra
+# clock uncertainty for the repair only (set_clock_uncertainty on a pin
+# replaces the clock's, so the constraints' own value is added), and lose it
+# before the stage writes its constraints.
+proc nsu::grt_drift_margins {apply} {
+  set file [open $::env(NSU_GRT_DRIFT_MARGINS)]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    set fields [split $line " "]
+    if {[llength $fields] != 3 || [lindex $fields 0] ni {hold setup} ||
+        ![string is double -strict [lindex $fields 2]]} {
+      utl::error FLW 977 "drift margins: unparsed line: $line"
+    }
+    lassign $fields kind name extra
+    set pin [get_pins -quiet [string map {\\ ""} $name]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 978 "drift margins: pin $name not found"
+    }
+    set base [expr {$kind eq "hold" ? $::env(NSU_GRT_HOLD_UNCERTAINTY) : $::env(NSU_GRT_SETUP_UNCERTAINTY)}]
+    if {$apply} {
+      set_clock_uncertainty -$kind [expr {$base + $extra}] $pin
+    } else {
+      unset_clock_uncertainty -$kind $pin
+    }
+    incr count
+  }
+  close $file
+  if {$count == 0} {
+    utl::error FLW 979 "drift margins: no entry in $::env(NSU_GRT_DRIFT_MARGINS)"
+  }
+  utl::info FLW 980 "drift margins [expr {$apply ? "set" : "removed"}] on $count clock pins"
+}
+
+# repair_timing can leave endpoints below the hold margin (RSZ-0064): in run
+# F14 it stopped at -30.4 ps on the scan hop stage_tag[40] to
+# stage_tag[31]/SI, with 1,064 ps of setup slack, while it went on adding
+# buffers elsewhere. Each endpoint still below the margin gets a delay cell
+# (HB1 to HB4, by how much is missing) in front of its pin, one a round, as
+# long as its setup slack keeps NSU_GRT_RESIDUE_SETUP ps after the cell. A
+# port and a pin that no cell can drive are listed and left.
+proc nsu::grt_hold_residue {margin rounds} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # The paths' endpoints and slacks are read first: a setup query searches
+    # again and frees the paths that find_timing_paths returned.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set targets {}
+    foreach end $ends {
+      lassign $end pin slack
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      set need [expr {$margin - $slack}]
+      if {[$pin is_top_level_port]} {
+        utl::warn FLW 981 [format "hold residue: port %s at %.1f ps left" $name $slack]
+        continue
+      }
+      if {$setup - $need < $::env(NSU_GRT_RESIDUE_SETUP)} {
+        utl::warn FLW 982 [format "hold residue: %s at %.1f ps left, setup slack %.1f ps" $name $slack $setup]
+        continue
+      }
+      set cell [expr {$need > 40 ? "HB4xp67_ASAP7_75t_R" : $need > 25 ? "HB3xp67_ASAP7_75t_R" :
+                      $need > 12 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      lappend targets [list $pin $name $slack $setup $cell]
+    }
+    if {[llength $targets] == 0} {
+      break
+    }
+    # At most NSU_GRT_RESIDUE_MAX endpoints a round, the worst first: a
+    # residue larger than that is no residue, and is left for the report.
+    set targets [lrange [lsort -real -index 2 $targets] 0 [expr {$::env(NSU_GRT_RESIDUE_MAX) - 1}]]
+    # insert_buffer works on the global routes' parasitics only inside an
+    # incremental global route (EST-0104 otherwise), and its -location needs
+    # the detailed placer's grid: both as in the clock round.
+    global_route -start_incremental
+    detailed_placement
+    foreach target $targets {
+      lassign $target pin name slack setup cell
+      lassign [nsu::eco_pin_xy [sta::sta_to_db_pin $pin]] x y
+      lassign [nsu::eco_point_in_core $x $y] x y
+      if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+                    -buffer_name nsu_hold_$added -net_name nsu_holdnet_$added} message]} {
+        # The stage goes on without the residue, which stays listed in the
+        # stage's report; the error is in the log.
+        utl::warn FLW 985 "hold residue stopped: insert_buffer on $name failed ($message)"
+        set rounds 0
+        break
+      }
+      utl::info FLW 983 [format "hold residue round %d: %s at %.1f ps (setup %.1f ps), %s" $round $name $slack $setup $cell]
+      incr added
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_residue.rpt
+    estimate_parasitics -global_routing
+  }
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  utl::info FLW 984 "hold residue: $added delay cells, [sta::endpoint_violation_count min] hold violators at zero margin"
+}
+
+if {![info exists ::nsu::stock_repair_timing_helper]} {
+  set ::nsu::stock_repair_timing_helper 1
+  rename ::repair_timing_helper ::nsu::stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    nsu::grt_drift_margins 1
+    nsu::stock_repair_timing_helper {*}$args
+    nsu::grt_drift_margins 0
+    # Setup repair resizes and removes buffers after repair_design has run:
+    # F14's global route database was left with 7 data pins over the slew
+    # limit at SS (worst 347 ps, _146735_/C) and net12741 at 287 ps, over the
+    # stage's 30% margin, which read 332 ps routed. Slew is repaired again.
+    nsu::stock_repair_design_helper
+    nsu::grt_hold_residue $::env(NSU_GRT_HOLD_MARGIN) $::env(NSU_GRT_RESIDUE_ROUNDS)
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 1
   }
 }
