@@ -240,6 +240,30 @@ proc nsu::grt_hold_residue {margin rounds} {
   utl::info FLW 984 "hold residue: $added delay cells, [sta::endpoint_violation_count min] hold violators at zero margin"
 }
 
+# The port registers are read again once the repair has run. In this run's
+# first try (commit a3e447f) the clock round read the departure data
+# registers under 45 ps late (worst port register +55.8 ps, moved), and
+# +39.7 ps for the worst after the round; F14's global route database, read
+# the same way after its repair, had them at +58.2 ps, so the repair and its
+# legalization delay them by some 18 ps. A port register over the bound here
+# takes its clock a level higher as in the round, and the hold residue that
+# follows repairs what the earlier clock breaks.
+proc nsu::grt_port_round {} {
+  set offsets [nsu::grt_port_offsets repaired]
+  set before [nsu::eco_snapshot]
+  set ::nsu::eco_extra_nets {}
+  global_route -start_incremental
+  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets
+  detailed_placement
+  set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets]]
+  foreach net $changed {
+    grt::add_net_to_route $net
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_round.rpt
+  estimate_parasitics -global_routing
+  nsu::eco_port_skew 1000 [nsu::grt_port_offsets port_round]
+}
+
 if {![info exists ::nsu::stock_repair_timing_helper]} {
   set ::nsu::stock_repair_timing_helper 1
   rename ::repair_timing_helper ::nsu::stock_repair_timing_helper
@@ -252,6 +276,11 @@ if {![info exists ::nsu::stock_repair_timing_helper]} {
     # limit at SS (worst 347 ps, _146735_/C) and net12741 at 287 ps, over the
     # stage's 30% margin, which read 332 ps routed. Slew is repaired again.
     nsu::stock_repair_design_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+    estimate_parasitics -global_routing
+    nsu::grt_port_round
     nsu::grt_hold_residue $::env(NSU_GRT_HOLD_MARGIN) $::env(NSU_GRT_RESIDUE_ROUNDS)
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
