@@ -307,7 +307,7 @@ if {!$::env(NSU_ECO_REPAIR)} {
     # of its own, on the database and extraction that this round starts from.
     set port_odb [dict get {routed 5_route.odb clock 6_1_clock.odb} $spef_tag]
     nsu::eco_port_skew $::env(NSU_ECO_PORT_SKEW) \
-      [nsu::eco_port_offsets $::env(RESULTS_DIR)/$port_odb $spef_tag]
+      [nsu::eco_port_offsets $::env(RESULTS_DIR)/$port_odb $spef_tag] $::env(NSU_ECO_CLOCK_REACH)
     # In shift and capture the resets drive the synchronous resets of every
     # register through the bypass, bounded to one core period from the pin.
     # The reset tree took 1.079 ns of it at SS (run F8, sign-off run sdc9, in

@@ -368,7 +368,7 @@ proc nsu::eco_all_port_registers {} {
   return [nsu::eco_port_registers {upd_* dep_* arr_* lst_* scan_in* scan_out*}]
 }
 
-proc nsu::eco_port_skew {bound offsets} {
+proc nsu::eco_port_skew {bound offsets {reach 15}} {
   set corner "the slow corner alone"
   set latency $offsets
   set registers [nsu::eco_all_port_registers]
@@ -417,6 +417,26 @@ proc nsu::eco_port_skew {bound offsets} {
       continue
     }
     set upper [[[$driver getInst] findITerm A] getNet]
+    # A register's own clock pin moves only onto a net whose driver stands
+    # within reach um of it: in run F15's first try the rule hung
+    # u_list_manager.prev_ptr[77] on an upper net of the tree driven from
+    # 40 um away, and its clock pin read 87.4 ps at the typical corner (the
+    # specification allows 60 ps). A clock gate's pin is no register clock
+    # pin, and the gate drives its own tree.
+    if {[$mover getInst] eq $inst} {
+      set upper_driver [nsu::eco_net_driver $upper]
+      if {$upper_driver eq ""} {
+        continue
+      }
+      lassign [nsu::inst_xy [$upper_driver getInst]] xu yu
+      lassign [nsu::inst_xy $inst] xr yr
+      if {abs($xu - $xr) + abs($yu - $yr) > $reach} {
+        utl::warn FLW 986 [format "ECO: port register %s %+.1f ps late, left: the driver above stands %.1f um away" \
+          [$inst getName] $off [expr {abs($xu - $xr) + abs($yu - $yr)}]]
+        dict set moved $key ""
+        continue
+      }
+    }
     $mover disconnect
     $mover connect $upper
     lappend ::nsu::eco_extra_nets $net $upper

@@ -80,7 +80,7 @@ proc nsu::grt_clock_round {} {
   set ::nsu::eco_extra_nets {}
   global_route -start_incremental
   nsu::eco_clock_repeaters $slow $::env(NSU_GRT_CLOCK_BUFFER) $::env(NSU_GRT_CLOCK_REACH)
-  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets
+  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets $::env(NSU_GRT_CLOCK_REACH)
   nsu::eco_tie_cells $::env(NSU_GRT_TIE_REACH)
   # Unchanged cells are locked, so that the legalizer moves only the new and
   # moved ones.
@@ -253,7 +253,7 @@ proc nsu::grt_port_round {} {
   set before [nsu::eco_snapshot]
   set ::nsu::eco_extra_nets {}
   global_route -start_incremental
-  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets
+  nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets $::env(NSU_GRT_CLOCK_REACH)
   detailed_placement
   set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets]]
   foreach net $changed {
