@@ -42,8 +42,18 @@ export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
 # in the second it worked the whole block again: 3,162 violations after the
 # first iteration (28.8 min at 13 threads, 41.6 GB), and it was stopped in
 # the second to keep the session's sign-off run (runs/f14_route.rst). The
-# repair is off, so the stage extracts and reports.
-export NSU_ECO_REPAIR         = 0
+# Since run F15 the repair is on in threshold-voltage mode only
+# (NSU_ECO_STRUCTURAL = 0): no port move, no repair_design and no hold
+# buffer, so no cell is added, moved or resized and no net is routed again;
+# setup misses and endpoints within NSU_ECO_VT_MARGIN ps of one get faster
+# cells in place (R to L, L to SL), except cells whose output carries a hold
+# path with less than NSU_ECO_VT_HOLD_GUARD ps of slack. On F14's final
+# database (probe) this took setup from -2.2 to +22.5 ps with 8 cells and
+# left hold as it was.
+export NSU_ECO_REPAIR         = 1
+export NSU_ECO_STRUCTURAL     = 0
+export NSU_ECO_VT_MARGIN      = 10
+export NSU_ECO_VT_HOLD_GUARD  = 25
 # The clock round runs at the global route stage since run F14 (grt_pre.tcl),
 # so the routed ECO leaves it out.
 export NSU_ECO_CLOCK_ROUND    = 0

@@ -78,11 +78,26 @@ proc nsu::eco_drives_clock {inst} {
   return 0
 }
 
+# A faster cell shortens the hold paths through it too: a cell whose output
+# carries a hold path with less than NSU_ECO_VT_HOLD_GUARD ps of slack keeps
+# its threshold voltage (hold buffers on a setup path among them).
+proc nsu::eco_hold_tight {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$iterm getName]] slack_min]
+      if {[string is double -strict $slack] && $slack < $::env(NSU_ECO_VT_HOLD_GUARD)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc nsu::eco_vt_setup {rounds paths} {
   set block [ord::get_db_block]
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max $::env(NSU_ECO_VT_MARGIN)]
     if {[llength $ends] == 0} {
       break
     }
@@ -95,13 +110,19 @@ proc nsu::eco_vt_setup {rounds paths} {
         }
       }
     }
-    set swapped 0
+    # The hold guard is read for every candidate before any swap of the
+    # round, on one timing state.
+    set candidates {}
     foreach name [dict keys $insts] {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] ||
-          [nsu::eco_drives_clock $inst]} {
+          [nsu::eco_drives_clock $inst] || [nsu::eco_hold_tight $inst]} {
         continue
       }
+      lappend candidates $inst
+    }
+    set swapped 0
+    foreach inst $candidates {
       set faster [nsu::eco_faster_master [[$inst getMaster] getName]]
       if {$faster ne ""} {
         $inst swapMaster [[ord::get_db] findMaster $faster]
@@ -204,8 +225,12 @@ proc nsu::eco_round {tag edits {extract 1}} {
   }
   check_placement -verbose
   global_connect
-  set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets \
-    [nsu::eco_reroute_nets]]]
+  # With no new, moved or resized cell (threshold-voltage swaps alone keep
+  # every footprint), no net is routed again, the listed ones neither.
+  set changed [lsort -unique [concat [nsu::eco_changed_nets $before] $::nsu::eco_extra_nets]]
+  if {[llength $changed] > 0} {
+    set changed [lsort -unique [concat $changed [nsu::eco_reroute_nets]]]
+  }
   foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -306,8 +331,10 @@ if {!$::env(NSU_ECO_REPAIR)} {
     # The arrivals against the mean are read at the slow corner in a session
     # of its own, on the database and extraction that this round starts from.
     set port_odb [dict get {routed 5_route.odb clock 6_1_clock.odb} $spef_tag]
-    nsu::eco_port_skew $::env(NSU_ECO_PORT_SKEW) \
-      [nsu::eco_port_offsets $::env(RESULTS_DIR)/$port_odb $spef_tag] $::env(NSU_ECO_CLOCK_REACH)
+    if {$::env(NSU_ECO_STRUCTURAL)} {
+      nsu::eco_port_skew $::env(NSU_ECO_PORT_SKEW) \
+        [nsu::eco_port_offsets $::env(RESULTS_DIR)/$port_odb $spef_tag] $::env(NSU_ECO_CLOCK_REACH)
+    }
     # In shift and capture the resets drive the synchronous resets of every
     # register through the bypass, bounded to one core period from the pin.
     # The reset tree took 1.079 ns of it at SS (run F8, sign-off run sdc9, in
@@ -319,7 +346,9 @@ if {!$::env(NSU_ECO_REPAIR)} {
     set repair_start [clock seconds]
     # Data slew and capacitance after routing (F8: 281 data pins over the
     # slew limit at SS, on nets with long wires around the inner corner).
-    repair_design -slew_margin $::env(NSU_ECO_SLEW_MARGIN) -cap_margin $::env(NSU_ECO_SLEW_MARGIN)
+    if {$::env(NSU_ECO_STRUCTURAL)} {
+      repair_design -slew_margin $::env(NSU_ECO_SLEW_MARGIN) -cap_margin $::env(NSU_ECO_SLEW_MARGIN)
+    }
     # Setup by sizing only: the buffering moves read the global routes of
     # nets that the detailed router has wired, and in F8 they stopped with
     # RSZ-0074 (found route to 1 pins, expected 6).
@@ -329,8 +358,10 @@ if {!$::env(NSU_ECO_REPAIR)} {
     # The platform bars the HB delay cells with every *xp* cell. They give
     # three to four times a BUFx2's delay in about its area, so each hold miss
     # of up to 150 ps takes a few cells instead of ten.
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-    repair_timing -hold -hold_margin $::env(NSU_ECO_HOLD_MARGIN) -verbose
+    if {$::env(NSU_ECO_STRUCTURAL)} {
+      unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+      repair_timing -hold -hold_margin $::env(NSU_ECO_HOLD_MARGIN) -verbose
+    }
     utl::info FLW 945 "ECO repair took [expr {[clock seconds] - $repair_start}] s"
     nsu::eco_report repaired
   } 0
