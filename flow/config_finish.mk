@@ -54,6 +54,14 @@ export NSU_ECO_REPAIR         = 1
 export NSU_ECO_STRUCTURAL     = 0
 export NSU_ECO_VT_MARGIN      = 10
 export NSU_ECO_VT_HOLD_GUARD  = 25
+# Hold in the same mode: cells on hold paths under NSU_ECO_VT_HOLD_MARGIN ps
+# go one step slower in place (SL to L, L to R), registers and clock cells
+# aside, where NSU_ECO_VT_SETUP_GUARD ps of setup slack stay; the setup
+# swaps then run once more. On F14's final database (probe) this took the
+# hold violators at the flow's reading from 56 to 45 with 68 cells; the worst,
+# the scan hop whose path holds only RVT buffers, stayed at -31.2 ps.
+export NSU_ECO_VT_HOLD_MARGIN = 5
+export NSU_ECO_VT_SETUP_GUARD = 60
 # The clock round runs at the global route stage since run F14 (grt_pre.tcl),
 # so the routed ECO leaves it out.
 export NSU_ECO_CLOCK_ROUND    = 0

@@ -139,6 +139,81 @@ proc nsu::eco_vt_setup {rounds paths} {
   return $swaps
 }
 
+# Hold by threshold voltage: the mirror of the setup swaps. Cells on the
+# worst hold path of each endpoint under NSU_ECO_VT_HOLD_MARGIN ps go one step
+# slower in place (SL to L, L to R), registers and clock cells aside, where
+# every path through the cell keeps NSU_ECO_VT_SETUP_GUARD ps of setup slack.
+# No cell is added, moved or resized, so no net is routed again.
+proc nsu::eco_slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $slower] ne "NULL"} {
+        return $slower
+      }
+    }
+  }
+  return ""
+}
+
+proc nsu::eco_setup_room {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$iterm getName]] slack_max]
+      if {[string is double -strict $slack] && $slack < $::env(NSU_ECO_VT_SETUP_GUARD)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc nsu::eco_vt_hold {rounds paths} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count $paths -endpoint_path_count 1 -slack_max $::env(NSU_ECO_VT_HOLD_MARGIN)]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set insts [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set insts [get_full_name $inst] 1
+        }
+      }
+    }
+    set count [llength $ends]
+    set candidates {}
+    foreach name [dict keys $insts] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] ||
+          [nsu::eco_drives_clock $inst] || [nsu::eco_register_master [$inst getMaster]] ||
+          [string match ICG* [[$inst getMaster] getName]] || ![nsu::eco_setup_room $inst]} {
+        continue
+      }
+      lappend candidates $inst
+    }
+    set swapped 0
+    foreach inst $candidates {
+      set slower [nsu::eco_slower_master [[$inst getMaster] getName]]
+      if {$slower ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        incr swapped
+      }
+    }
+    utl::info FLW 987 [format "ECO hold round %d: %d endpoints under %s ps, worst %.1f ps, %d cells made slower" \
+      $round $count $::env(NSU_ECO_VT_HOLD_MARGIN) [sta::worst_slack -min] $swapped]
+    incr swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
 # ------------------------------------------------------------------------------
 # Detailed route, and pins that lose their access
 # ------------------------------------------------------------------------------
@@ -361,6 +436,12 @@ if {!$::env(NSU_ECO_REPAIR)} {
     if {$::env(NSU_ECO_STRUCTURAL)} {
       unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
       repair_timing -hold -hold_margin $::env(NSU_ECO_HOLD_MARGIN) -verbose
+    } else {
+      nsu::eco_vt_hold $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
+      # The slower cells take setup slack: the setup swaps run once more.
+      if {$::env(NSU_ECO_SETUP)} {
+        nsu::eco_vt_setup $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
+      }
     }
     utl::info FLW 945 "ECO repair took [expr {[clock seconds] - $repair_start}] s"
     nsu::eco_report repaired
