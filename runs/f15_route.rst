@@ -69,4 +69,46 @@ database at +69.5 ps. The stage's own reading (both corners loaded) said
 3. Global route stage
 =====================
 
-(figures of the run follow)
+The stage was started three times. The first start (commit a3e447f) was
+stopped in its clock round: the round read the departure data registers
+under 45 ps, while F14's repaired database had them at +58.2 ps, so a second
+port reading after the repair was added (commit b5e8b51). The second
+start was stopped in its clock round too: the rule had hung the register
+``u_list_manager.prev_ptr[77]`` on an upper tree net driven from 53.8 um
+away, and its clock pin read 87.4 ps at the typical corner (limit 60 ps); a
+register's own pin now moves only where the driver above stands within 15 um.
+The third start (commit 264ed2a; the commits after it up to the finish
+touch the finish stage only) ran to the end. From ``5_1_grt.log``:
+
+.. code-block:: text
+
+   clock round: 2 clock drivers moved to their sinks, 21 clock repeaters
+   ECO: 619 port registers, worst 55.8 ps off the mean at the slow corner alone, 5 over 45.0 ps
+     (3 clock gates moved up a level; list_mismatch[27] and prev_ptr[77] left, driver 27.0 and 53.8 um away)
+   ECO: 4 tie cells moved beside their loads (u_gate2's from (128.0, 184.5) to (178.2, 56.3) um)
+   typical corner: 2 clock pins over 54 ps, 0 over 60 ps
+   repair_design: 773 slew and 9 capacitance violations, 1,508 buffers in 738 nets
+   drift margins set on 170 clock pins
+   repair_timing: 826 setup endpoints (103 buffers, 285 resized, 2 cloned);
+     1,566 hold endpoints, 245 hold buffers, RSZ-0064 (1,566 s)
+   drift margins removed on 170 clock pins
+   repair_design again: 7 slew violations, 9 buffers in 7 nets
+   port round: 619 port registers, worst 47.4 ps off the mean (prev_ptr[77], left)
+   hold residue: 21 delay cells in 2 rounds (the scan hop stage_tag[31]/SI from -30.3 ps);
+     0 hold violators at zero margin
+   worst slack min +10.0 ps, max -64.2 ps
+   3 clock-net pins over 0.32 ns at SS (clkbuf_0_u_cdc_cfg.dst_clk/A 334.5 ps)
+
+The stage took 47 min 18 s, with no overflow (30.2% of the resources).
+
+Setup, read on ``5_1_grt.odb`` with the slow corner alone (probe): -64.2 ps on
+20 endpoints. The worst is ``u_link0.u_macro/addr_in[7]``, at the end of a
+chain of seven hold buffers (``hold24772`` to ``hold24778``, 150 ps on the
+last, a BUFx2 driving the wire to the macro's pin) that the hold repair put
+there for the drift margin of u_link0's clock (27 ps); the others are two more
+address bits of u_link0 and eight ``u_walk_control.store`` registers. F14's
+global route read +32.7 ps. The drift margin on the macro's clock pin
+therefore cost setup where its address paths have little of it. The detailed
+route was let run on this database, since the finish stage's routed ECO can
+mend setup by threshold voltage with no new wire (section 5), and a new
+global route stage would have left no time for sign-off in the session.
