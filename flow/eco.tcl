@@ -396,7 +396,7 @@ if {!$::env(NSU_ECO_REPAIR)} {
   # level keeps the parasitics of its old net until the final extraction, a
   # few picoseconds of wire.
   set start [clock seconds]
-  nsu::eco_round data {
+  set data_edits {
     if {$::env(NSU_ECO_PLACEMENT_RC)} {
       # The resizer estimates every net that it changes from placement, and
       # the extracted parasitics are read again for all the others.
@@ -445,7 +445,20 @@ if {!$::env(NSU_ECO_REPAIR)} {
     }
     utl::info FLW 945 "ECO repair took [expr {[clock seconds] - $repair_start}] s"
     nsu::eco_report repaired
-  } 0
+  }
+  if {$::env(NSU_ECO_STRUCTURAL)} {
+    nsu::eco_round data $data_edits 0
+  } else {
+    # Threshold-voltage swaps alone keep every footprint and every wire, so
+    # the round runs without the incremental global route: its callbacks
+    # count a swapped cell's nets as changed and take their wires (run F15's
+    # first finish left 455 nets unrouted that way), and nothing needs
+    # legalizing or routing.
+    eval $data_edits
+    if {![design_is_routed -verbose]} {
+      utl::error FLW 988 "ECO data: design_is_routed finds unrouted nets after the swaps"
+    }
+  }
   utl::info FLW 963 "ECO data round took [expr {[clock seconds] - $start}] s"
 
   # Fill, and the database that the final report reads.
