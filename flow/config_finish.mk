@@ -62,6 +62,10 @@ export NSU_ECO_VT_HOLD_GUARD  = 25
 # the scan hop whose path holds only RVT buffers, stayed at -31.2 ps.
 export NSU_ECO_VT_HOLD_MARGIN = 5
 export NSU_ECO_VT_SETUP_GUARD = 60
+# Port registers over NSU_ECO_VT_PORT_SKEW ps late against the mean at the
+# slow corner alone get their clock's driving buffer one step faster in place
+# (the specification allows 62.5 ps).
+export NSU_ECO_VT_PORT_SKEW   = 55
 # The clock round runs at the global route stage since run F14 (grt_pre.tcl),
 # so the routed ECO leaves it out.
 export NSU_ECO_CLOCK_ROUND    = 0

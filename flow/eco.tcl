@@ -168,6 +168,41 @@ proc nsu::eco_setup_room {inst} {
   return 1
 }
 
+# Port registers by threshold voltage: a port register later than bound ps
+# against the mean at the slow corner (read with that corner alone) gets the
+# buffer that drives its clock pin one step faster, in place. In run F15 the
+# global route stage left u_list_manager.prev_ptr[77] at +47.4 ps, since the
+# driver a level above stood 53.8 um away, and the routed database read it at
+# +65.5 ps (limit 62.5 ps) behind clkbuf_leaf_54_u_core_link.clk_centre_regs.
+proc nsu::eco_vt_port {bound offsets} {
+  set swapped 0
+  foreach inst [nsu::eco_all_port_registers] {
+    if {![dict exists $offsets [$inst getName]]} {
+      continue
+    }
+    set off [dict get $offsets [$inst getName]]
+    if {$off <= $bound} {
+      continue
+    }
+    set driver [nsu::eco_net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set faster [nsu::eco_faster_master [[$buffer getMaster] getName]]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $faster eq ""} {
+      utl::warn FLW 989 [format "ECO: port register %s %+.1f ps late, its clock driver %s has no faster flavour" \
+        [$inst getName] $off [$buffer getName]]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+    utl::info FLW 990 [format "ECO: port register %s %+.1f ps late at the slow corner alone, clock driver %s made %s" \
+      [$inst getName] $off [$buffer getName] $faster]
+  }
+  return $swapped
+}
+
 proc nsu::eco_vt_hold {rounds paths} {
   set block [ord::get_db_block]
   set swaps 0
@@ -409,6 +444,9 @@ if {!$::env(NSU_ECO_REPAIR)} {
     if {$::env(NSU_ECO_STRUCTURAL)} {
       nsu::eco_port_skew $::env(NSU_ECO_PORT_SKEW) \
         [nsu::eco_port_offsets $::env(RESULTS_DIR)/$port_odb $spef_tag] $::env(NSU_ECO_CLOCK_REACH)
+    } else {
+      nsu::eco_vt_port $::env(NSU_ECO_VT_PORT_SKEW) \
+        [nsu::eco_port_offsets $::env(RESULTS_DIR)/$port_odb $spef_tag]
     }
     # In shift and capture the resets drive the synchronous resets of every
     # register through the bypass, bounded to one core period from the pin.
