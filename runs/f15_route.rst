@@ -112,3 +112,42 @@ therefore cost setup where its address paths have little of it. The detailed
 route was let run on this database, since the finish stage's routed ECO can
 mend setup by threshold voltage with no new wire (section 5), and a new
 global route stage would have left no time for sign-off in the session.
+
+4. Detailed route
+=================
+
+From ``5_2_route.log``: 1 h 52 min at 13 threads, 41.6 GB peak. The passes
+left 40,925, 7,680 and 6,040 violations, then fewer, and the route ends with
+0 violations (F14: 40,912, 7,466, 5,961, ..., 0).
+
+5. Finish stage: routed ECO by threshold voltage
+================================================
+
+The finish stage's first reading of the routed database (extraction in a
+session of its own, both corners), from ``6_1_fill.log``:
+
+.. code-block:: text
+
+   routed: 0 clock pins over 54 ps at the typical corner
+   ECO routed: worst setup -59.1 ps, worst hold 3.9 ps, 20 setup and 0 hold violators
+
+The drift margins did their part: no hold miss at either corner on the
+extraction (F14: 56, worst -31.2 ps). Setup kept the global route's misses
+behind the hold buffers of u_link0's address.
+
+The routed ECO ran in threshold-voltage mode (``NSU_ECO_STRUCTURAL = 0``): no
+cell added, moved or resized, no net routed again.
+
+- First finish (commit 58e8aaa): 269 cells made faster took setup to +12.0 ps
+  and one cell made slower kept hold at +5.7 ps, but the stage's routing check
+  stopped it: the incremental global route that the round opens had taken the
+  wires of the 455 nets of the swapped cells. The swaps now run without it
+  (commit d7cf99c).
+- Second finish: passed, with setup +12.0 ps and hold +5.7 ps at the flow's
+  reading on the final extraction, 0 violators, 0 clock pins over 54 ps at the
+  typical corner, no slew or capacitance violator. A probe of the port
+  registers on its final database (the slow corner alone) read
+  ``u_list_manager.prev_ptr[77]`` at +65.5 ps (limit 62.5 ps), the register
+  that the global route stage had left at +47.4 ps; the next were +48.1 ps.
+- Third finish: the mode also makes the clock driver of a port register over
+  55 ps one step faster in place.
