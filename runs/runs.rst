@@ -54,6 +54,9 @@ F14  10de9a0  global route      +32.7     0     -30.4     0         not run  n/a
 F14  10de9a0  detailed route    -2.2      n/a   -31.2     n/a       0        n/a         n/a
 F14  10661b3  ECO, not routed   +19.1     0     +10.1     n/a       stopped  n/a         n/a
 F14  84cfa20  sign-off          -2.2      n/a   -31.2     n/a       0        93,725      13,417 um2
+F15  264ed2a  global route      -64.2     n/a   +10.0     0         not run  94,445      n/a
+F15  264ed2a  detailed route    -59.1     n/a   +3.9      n/a       0        n/a         n/a
+F15  af3b8c5  ECO, Vt only      +12.0     0     +5.7      n/a       0        n/a         n/a
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
