@@ -151,3 +151,85 @@ cell added, moved or resized, no net routed again.
   that the global route stage had left at +47.4 ps; the next were +48.1 ps.
 - Third finish: the mode also makes the clock driver of a port register over
   55 ps one step faster in place.
+
+The third finish (commit af3b8c5), from ``6_1_fill.log``:
+
+.. code-block:: text
+
+   ECO: port register u_list_manager.prev_ptr[77] +65.5 ps late at the slow corner alone,
+     clock driver clkbuf_leaf_54_u_core_link.clk_centre_regs made BUFx12_ASAP7_75t_SL
+   ECO setup round 0: 29 violating endpoints, worst 12.0 ps, 269 cells made faster
+   ECO hold round 0: 1 endpoints under 5 ps, worst 5.7 ps, 1 cells made slower
+   ECO repaired: worst setup 12.0 ps, worst hold 5.7 ps, 0 setup and 0 hold violators
+   eco (final extraction): 0 clock pins over 54 ps at the typical corner;
+     worst setup 12.0 ps, worst hold 5.7 ps, 0 setup and 0 hold violators
+
+A probe of the port registers on the final database (slow corner alone) read
+``prev_ptr[77]`` at +52.9 ps and the next at +48.1 ps.
+
+6. Sign-off
+===========
+
+The three pending rows were removed (commit 90746f1), since the flow's
+readings met each class, and ``signoff run signoff/nsu.toml --record -j 12``
+ran on F15's GDS (29 min). It ends:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS nsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   slack  setup/func/SS   +0.012003 ns, patcher_testing/QN to u_patcher.close_lost_id[2]/D
+          setup/shift/SS  +0.031054 ns, lst_rsp_ready to _152012_/ENA
+          hold/func/FF    +0.005949 ns, u_patcher.list_id[457]/QN to list_id[684]/SI
+          hold/func/TT    +0.011112 ns; hold/func/SS +0.009873 ns
+   clocks port_skew/func/SS/clk 0.052857 ns (at most 0.0625), prev_ptr[77]/CLK; 0 of 619 over
+          port_skew/func/TT/clk 0.049866 ns; slew/func/TT 51.959 ps (at most 60), 0 of 14430 over
+   electrical slew/func/SS 0 pins over, worst _114064_/A2 0.2927 ns (at most 0.32)
+   routing 0 violations, 0 of 94851 signal nets open, 0 shorts
+   ir     drop/VDD 1.3173 % (at most 2.4), drop/VSS 0.72157 %
+   power  40.3 mW on the run test=workload, mode func, corner TT
+
+Against F14's sign-off:
+
+==========================  ====================  ====================
+Item                        F14 (84cfa20)         F15 (90746f1)
+==========================  ====================  ====================
+Setup, SS                   -2.2 ps (1)           +12.0 ps
+Hold, FF                    -31.2 ps (53)         +5.9 ps
+Hold, TT                    -16.5 ps (1)          +11.1 ps
+Data slew, SS               5 pins, 0.358 ns      0 pins, 0.293 ns
+Port skew, SS               69.1 ps (64 of 619)   52.9 ps (0 of 619)
+Clock-pin slew, TT          50.5 ps               52.0 ps
+Router violations           0                     0
+IR drop, VDD / VSS          1.32% / 0.72%         1.32% / 0.72%
+==========================  ====================  ====================
+
+The project's checks on F15's final netlist and database (``make check-final
+project-checks``) pass: floorplan and scan target check, scan shift through
+all 16 chains, stagger (largest edge 25.50% of 14,420 scan flops), MBIST
+with and without an injected fault, four-state reset, SLVT share 4.76% of
+94,445 cells.
+
+7. Weaknesses and what was not done
+===================================
+
+- The drift margins are measured on one run (F14) and hold for this
+  floorplan and tree; a new floorplan, tree or global-route setting needs
+  them measured again with ``scripts/drift_probe.tcl``.
+- The hold margin on u_link0's clock put hold buffers on its address paths
+  that the global route stage then read at -64.2 ps of setup; the routed ECO
+  recovered it by threshold voltage. A setup pass after the hold residue at
+  global route would have kept it there; it was not written.
+- The routed ECO's structural mode (new buffers, moved clock pins) is not
+  used: its detailed route worked the whole block in F13 and F14, for a
+  reason not found.
+- Hold at FF has 5.9 ps at sign-off; a top-level flat timing of the chip may
+  read a few ps worse than the block alone.
+- The threshold-voltage swaps in the routed ECO were judged by the flow's
+  reading and sign-off's; no separate LVS or DRC beyond sign-off's own was
+  run for them.

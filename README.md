@@ -6,20 +6,18 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F14 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F15 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
-The design is **not signed off**. The tree holds the frozen RTL, the testbench, the per-mode
-constraints and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views.
-The last complete `signoff run` was made on run F14's GDS (commit 84cfa20, figures in
-`runs/signoff.csv`): it prints `SIGNOFF OPEN nsu (not signed off): 25 passed; open: slack, clocks,
-electrical`, with **slack, clocks and electrical** open and
-their figures in `signoff/pending`; routing, power and IR pass. F14 (`runs/f14_route.rst`) is the
-flow from the floorplan with the arrival pins drawn inside the L and the clock round at the global
-route stage: its detailed route ends clean, and every clock pin is within 60 ps at TT. What is left
-is small: setup -2.2 ps on 1 endpoint, hold -31.2 ps at FF on 53, 5 data pins over the slew limit
-at SS, and the departure data registers 69.1 ps after the mean clock arrival (limit 62.5 ps). The
-routed ECO that mends them at the flow's reading did not finish its detailed route and is switched
-off. Section 3 gives the state.
+The design is **signed off**: the complete `signoff run signoff/nsu.toml --record` on run F15's GDS
+prints `SIGNOFF PASS nsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record` (commit 90746f1, figures in `runs/signoff.csv`), and `signoff/pending` is empty. The tree
+holds the frozen RTL, the testbench, the per-mode constraints and the flow from RTL to GDS with full
+scan, clock tree, routing, fill and hand-off views. F15 (`runs/f15_route.rst`) reruns F14's global
+route stage with F14's residue taken to its causes (tie cells beside their gates, the port rule read
+at the slow corner alone and traced from the scan ports, margins from F14's measured drift between
+global route and extraction, a hold residue pass) and mends the setup that its global route left
+by threshold-voltage swaps on the routed database, which add, move and resize no cell. Release 1.0
+is not made yet: `make signoff` from a clean checkout has not been run (section 3).
 
 ## 1. Targets and results
 
@@ -37,19 +35,19 @@ that gave each figure.
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | run S2, 3ece00f |
 | Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | sign-off run nsu, 2af39fc |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F14, `make check-final` and stagger simulation, fed8079 |
-| SLVT share | at most 32% of cells | 4.71% of 93,725 | run F14, final netlist, fed8079 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F15, `make check-final` and stagger simulation, 90746f1 |
+| SLVT share | at most 32% of cells | 4.76% of 94,445 | run F15, final netlist, 90746f1 |
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
-| Global route overflow | none | 0 | runs F8, F10, F13, F14 |
-| Detailed route | no marker, no antenna violation | F14: **0 violations** after 2 h 2 min at 13 threads (41.7 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F14, 10de9a0; sign-off on F14's GDS, 84cfa20 |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **not signed off**: `SIGNOFF OPEN`, 25 checks pass; **slack, clocks, electrical open** in `signoff/pending`; antenna N/A (the kit has no antenna rules). The first run on F14 printed FAIL on a stale routing row of `signoff/pending`, which was then removed | sign-off on F14's GDS, 84cfa20 |
-| Setup at SS, sign-off | no negative slack | **-2.2 ps** on 1 endpoint in func, mbist and capture (`u_link0` read data to `stage_stale`); shift met | sign-off on F14's GDS, 84cfa20 |
-| Hold, sign-off | no negative slack | **-31.2 ps** at FF (53 func endpoints), **-16.5 ps** at TT (1), met at SS (+11.0 ps); worst the scan hop `stage_tag[40]` to `stage_tag[31]/SI` | sign-off on F14's GDS, 84cfa20 |
-| Slew and capacitance | Liberty's limits | **5 data pins** over 0.32 ns at SS, 1 at TT, 9 at FF, worst 0.358 ns at `u_test_clocks.u_gate2.u_icg/SE`; no clock pin | sign-off on F14's GDS, 84cfa20 |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 50.5 ps, 0 of 14,430 over (F13: 283 over, worst 249.8 ps); port skew **69.1 ps** at SS on 64 of 619 port registers (the departure data registers), 57.8 ps at TT | sign-off on F14's GDS, 84cfa20 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.54%** VDD, 0.60% VSS (4.2 mV) | sign-off on F14's GDS and `--only power,ir -D workload=shift` (nsu-shift), 84cfa20 |
-| Power | reported only | 40.3 mW on the rebuild run (6.8 mW clock, 25.2 mW macros), 32.0 mW on shift | sign-off runs nsu and nsu-shift on F14's GDS, 84cfa20 |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.71%: all pass; final database check passes (its notch rule mended, section 3) | run F14, `make project-checks`, `make check-final`, fed8079 |
+| Global route overflow | none | 0 | runs F8, F10, F13, F14, F15 |
+| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | sign-off on F15's GDS, 90746f1 |
+| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | sign-off on F15's GDS, 90746f1 |
+| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | sign-off on F15's GDS, 90746f1 |
+| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | sign-off on F15's GDS, 90746f1 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | sign-off on F15's GDS, 90746f1 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift: see section 3 | sign-off on F15's GDS, 90746f1 |
+| Power | reported only | 40.3 mW on the rebuild run | sign-off run nsu on F15's GDS, 90746f1 |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.76%: all pass; final database check passes | run F15, `make project-checks`, `make check-final`, 90746f1 |
 
 ## 2. Use
 
@@ -89,43 +87,34 @@ models of the cell-list protocol, the frozen RTL at `LANES` = 2, the ten-run tes
 full with coverage and mutants in CI, four mode constraints and the flow constraints, and the flow from
 RTL through full scan (16 chains in four groups, 4 lockup latches, chains ordered by clock leaf after
 the tree), the clock tree with the SRAM clocks and the fabric test mux balanced, global routing, and the
-detailed routing, fill and GDS stages. Run F14's GDS went through the complete `signoff run`
-(commit 84cfa20) and the shift-workload power and IR run (nsu-shift). The project's own
+detailed routing, fill and GDS stages. Run F15's GDS went through the complete `signoff run`
+(commit 90746f1, SIGNOFF PASS) and the shift-workload power and IR run (nsu-shift). The project's own
 scripts (scan shift through every chain, stagger, MBIST with an injected macro fault, four-state
-reset, SLVT share, and the floorplan and scan target check) pass on F14's final netlist and database,
+reset, SLVT share, and the floorplan and scan target check) pass on F15's final netlist and database,
 and each was seen to fail once on a bad input (`runs/f4_project_scripts.rst`; the final check's wire
 layers in `runs/f9_eco.rst`, its notch pin rule in `runs/f14_route.rst`).
 
-Open, each with its figure in `signoff/pending` from the complete sign-off on run F14's GDS
-(commit 84cfa20). F14 (`runs/f14_route.rst`) runs from the floorplan with two causes of F13's misses
-fixed before routing:
+Signed off on run F15's GDS (commit 90746f1, `runs/f15_route.rst`). F14 (`runs/f14_route.rst`)
+had left setup -2.2 ps on 1 endpoint, hold -31.2 ps at FF on 53, 5 data pins over the slew limit and
+the departure data registers 69.1 ps after the mean clock arrival. Each was read on F14's databases
+with one corner loaded before F15 was run:
 
-- Routing is **closed**: `flow/pins.tcl` now draws the arrival pins inside the L (F13 drew them half
-  a pin length inside the notch, which left one router marker). F14's detailed route ends with 0
-  violations, and sign-off's routing check passes. The project's final database check had the same
-  fault (it asked for the pin's bottom on the notch's south-facing edge); it now asks for the top,
-  fails on F13's final database and passes on F14's.
-- Clock-pin slew at TT is **met**: the global route stage reads every register and macro clock pin at
-  the typical corner on the first global routes and moves leaf drivers to their sinks or adds
-  repeaters where a pin is over 54 ps (specification, section 3.1). On F14: 136 pins over 54 ps
-  (worst 219.4 ps) before, 2 after (worst 55.2 ps); sign-off reads 50.5 ps at worst (F13: 283 pins
-  over 60 ps, worst 249.8 ps).
-- Hold is repaired again at global route (10 ps margin, 232 buffers): sign-off reads -31.2 ps at
-  FF on 53 endpoints (F13: -114.7 ps on 598). The worst is a scan hop whose capture clock runs
-  138 ps after its launch; hold repair stopped on it at global route with 1,064 ps of setup slack,
-  for a reason not found. Setup misses by 2.2 ps on one endpoint (F13: -41.6 ps on 8).
-- Electrical: 5 data pins over 0.32 ns at SS (F13: 24), worst 0.358 ns at the scan enable of group
-  gate 2. Data slew is now repaired 30% under the limit at global route, after F13's worst net read
-  0.244 ns there and 0.348 ns routed.
-- Clocks, port skew: the departure data registers are 69.1 ps after the mean arrival of `clk` at SS
-  (limit 62.5 ps, 64 of 619 port registers). They read +58.4 ps on F14's global routes, where the
-  flow's port rule read them at +40.3 ps with both corners loaded and moved nothing. The rule also
-  traces only the data ports, not the scan ports; both are listed in `runs/f14_route.rst`.
-- The routed ECO (`flow/eco.tcl`, data round) mended all of these at the flow's reading on F14's
-  routed database (204 hold buffers, 10 slew buffers, 8 faster cells, one clock gate a level up), but
-  its detailed route stopped on DRT-1231 in the first try and worked the whole block in the second
-  (3,162 violations after one 29-minute iteration), and was stopped to keep time for sign-off. The
-  repair is off (`NSU_ECO_REPAIR = 0`), and `make` rebuilds the database that was signed off.
+- Electrical: the worst pin was held low by a tie cell 178 um from its clock gate; tie cells now move
+  beside their loads at the global route stage, and slew is repaired again after timing repair.
+- Slack: hold fell by up to 32.7 ps from the global routes to the extraction on a few clusters behind
+  slow tree branches. `flow/drift_margins.txt`, generated by `scripts/drift_margins.py` from F14's
+  readings (`scripts/drift_probe.tcl`), gives those capture clock pins that fall as extra margin
+  during the repair, and the endpoints that `repair_timing` leaves get delay cells. F15's routed
+  database read 0 hold misses at the flow's reading. The margin on u_link0's clock cost setup on its
+  address paths (-59.1 ps routed), which the routed ECO mended by faster threshold voltages in place
+  (269 cells), with a guard for hold; no cell was added, moved or resized and no net routed again.
+- Clocks: the port rule reads the arrivals in a session with the slow corner alone, traces the 619
+  port registers from the data and scan ports, and runs again after the repair; one register that it
+  could not move (`prev_ptr[77]`, +65.5 ps routed) got a faster clock buffer in the routed ECO.
+- Weaknesses: the drift margins come from one run (F14) and fit this floorplan and tree; a new
+  floorplan or tree needs them measured again. The routed ECO's structural mode (new buffers) still
+  leads the detailed router to work the whole block (F13, F14) and stays unused.
+
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
   1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F14's complete run reads
   1.32% on VDD and 0.72% on VSS on the rebuild workload, and its shift run 0.54% and 0.60%. Run nsu had read 5.91%
