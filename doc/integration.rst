@@ -14,10 +14,10 @@ SRAM macros and is fully scanned in four staggered shift groups. Its ports,
 registers and transfer rules are given in *Oarfish-NSU Interface*, and its
 floorplan, budgets and test structure in *Oarfish-NSU Specification*.
 
-The block is not signed off. Layout figures below come from run F8's final
-database, from the complete sign-off run on run F14's GDS (commit 84cfa20) and
-from the runs named with them. A figure that must come from the signed-off run is marked "to be filled
-from the signed-off run".
+The block is signed off: the complete sign-off run on run F15's GDS (commit
+90746f1) prints SIGNOFF PASS. Layout figures below come from run F8's final
+database, from the sign-off runs on run F14's and F15's GDS and from the runs
+named with them; each names its run.
 
 ==================================
 1. Outline, ports and router links
@@ -427,12 +427,12 @@ must supply.
 
 The limitations below hold for the current views.
 
-* The block is not signed off. Three checks of the complete sign-off run on
-  run F14's GDS (commit 84cfa20) stay open: slack (setup -2.2 ps at SS on 1
-  endpoint, hold -31.2 ps at FF on 53), electrical (5 data pins over the
-  0.32 ns slew limit at SS) and clocks (the departure data registers 69.1 ps
-  after the mean clock arrival at SS, against 62.5 ps). A chip that takes
-  these views must leave that much margin at the departure port.
+* The block's own margins at sign-off on run F15's GDS (commit 90746f1) are
+  small: setup +12.0 ps at SS, hold +5.9 ps at FF, and the port registers
+  within 52.9 ps of the mean clock arrival at SS (limit 62.5 ps). Flat timing
+  of the chip may read hold a few ps worse than the block alone.
+* The views in the build are written from the final database that
+  ``make views`` was last run on; runs/views.rst names it.
 * The timing models give the longest clock-to-output path for hold as well,
   which is optimistic. On run F8 at SS the model overstated the output hold
   slack by up to 316.8 ps (``upd_ready``). Hold at the block's outputs must be
