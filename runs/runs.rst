@@ -57,6 +57,7 @@ F14  84cfa20  sign-off          -2.2      n/a   -31.2     n/a       0        93,
 F15  264ed2a  global route      -64.2     n/a   +10.0     0         not run  94,445      n/a
 F15  264ed2a  detailed route    -59.1     n/a   +3.9      n/a       0        n/a         n/a
 F15  af3b8c5  ECO, Vt only      +12.0     0     +5.7      n/a       0        n/a         n/a
+F15  90746f1  sign-off          +12.0     n/a   +5.9      n/a       0        94,445      13,471 um2
 ===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -165,6 +166,20 @@ database went to the final report unchanged. The sign-off row is the complete
 TT passes (worst 50.5 ps), and slack (setup -2.2 ps on 1 endpoint, hold
 -31.2 ps at FF on 53), electrical (5 data pins at SS) and clocks (port skew
 69.1 ps on the departure data registers) stay open.
+
+F15 (``f15_route.rst``) reruns the global route stage from F14's tree-stage
+database with F14's residue taken to its causes: tie cells moved beside their
+gates, the port rule read at the slow corner alone and traced from the scan
+ports, margins on 170 capture clock pins from F14's measured drift, slew
+repaired again after timing repair, and delay cells for the hold residue. Its
+global route row is the stage's own report (hold +10.0 ps; setup -64.2 ps on
+20 endpoints behind hold buffers on u_link0's address). The detailed route
+took 1 h 52 min and ended with 0 violations; its row is the finish stage's
+first reading (0 hold misses, 20 setup misses). The routed ECO in
+threshold-voltage mode (no cell added, moved or resized) took setup to
++12.0 ps with 269 faster cells and gave the late port register a faster clock
+buffer. The sign-off row is the complete ``signoff run`` on F15's GDS:
+SIGNOFF PASS, 28 checks passed.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
