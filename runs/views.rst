@@ -231,3 +231,14 @@ files into ``build/views``. Its check of the slow Liberty model against the
 database's own timing on the 8 port paths read a largest difference of 0.6 ps
 (tolerance 5 ps), and the abstract was read back. The design is not signed
 off, so these views are not the release's.
+
+Run F15
+=======
+
+``make views`` was run on run F15's final database (commit 0d14dff; the
+database is that of the complete sign-off on F15's GDS, commit 90746f1, which
+printed SIGNOFF PASS) and wrote the same thirteen files into ``build/views``.
+Its check of the slow Liberty model against the database's own timing on the
+8 port paths read a largest difference of 0.7 ps (tolerance 5 ps), and the
+abstract was read back. These are the signed-off database's views; release
+1.0 waits for ``make signoff`` from a clean checkout (README, section 3).
