@@ -158,10 +158,10 @@ Liberty power, so they are estimates.
 =========================  =====  ===========  ================================
 Workload                   Rail   Drop         Run
 =========================  =====  ===========  ================================
-Sustained rebuild          VDD    1.32%        sign-off on F14's GDS, 84cfa20
-Sustained rebuild          VSS    0.72%        sign-off on F14's GDS, 84cfa20
-Shift, 50% flop toggle     VDD    0.54%        shift run on F14's GDS, 84cfa20
-Shift, 50% flop toggle     VSS    0.60%        shift run on F14's GDS, 84cfa20
+Sustained rebuild          VDD    1.32%        sign-off on F15's GDS, 90746f1
+Sustained rebuild          VSS    0.72%        sign-off on F15's GDS, 90746f1
+Shift, 50% flop toggle     VDD    0.55%        shift run on F15's GDS, 0d14dff
+Shift, 50% flop toggle     VSS    0.61%        shift run on F15's GDS, 0d14dff
 =========================  =====  ===========  ================================
 
 All four are within the 2.4% limit. On F8's earlier mesh the rebuild run

@@ -215,6 +215,11 @@ all 16 chains, stagger (largest edge 25.50% of 14,420 scan flops), MBIST
 with and without an injected fault, four-state reset, SLVT share 4.76% of
 94,445 cells.
 
+The shift workload (``signoff run signoff/nsu.toml -D workload=shift --only
+power,ir``, commit 0d14dff): 32.11 mW, drop/VDD 0.54843 % and drop/VSS
+0.60829 % (4.26 mV), both at ``clkbuf_1_1__f_clk``; power and IR pass. The IR
+maps under runs/ were redrawn from both runs (``make ir-maps``).
+
 7. Weaknesses and what was not done
 ===================================
 

@@ -73,7 +73,7 @@ slvt-share:
 IR_DIR     ?= build/signoff
 IR_DEF     ?= $(SIM_RESULTS)/6_final.def
 IR_MAPS    ?= runs
-IR_LAYOUT  ?= run F8's GDS
+IR_LAYOUT  ?= run F15's GDS
 
 ir_map = $(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/$(1)/ir/$(2).voltage.csv $(IR_MAPS)/ir_$(3).png \
   --rail $(2) --workload "$(4)" --run "sign-off run $(1) on $(IR_LAYOUT)" --def $(IR_DEF) \

@@ -45,8 +45,8 @@ that gave each figure.
 | Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | sign-off on F15's GDS, 90746f1 |
 | Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | sign-off on F15's GDS, 90746f1 |
 | Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | sign-off on F15's GDS, 90746f1 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift: see section 3 | sign-off on F15's GDS, 90746f1 |
-| Power | reported only | 40.3 mW on the rebuild run | sign-off run nsu on F15's GDS, 90746f1 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
+| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
 | Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.76%: all pass; final database check passes | run F15, `make project-checks`, `make check-final`, 90746f1 |
 
 ## 2. Use
@@ -114,6 +114,11 @@ with one corner loaded before F15 was run:
 - Weaknesses: the drift margins come from one run (F14) and fit this floorplan and tree; a new
   floorplan or tree needs them measured again. The routed ECO's structural mode (new buffers) still
   leads the detailed router to work the whole block (F13, F14) and stays unused.
+- Release 1.0 is not made: the issue asks for `make signoff` from a clean checkout with an empty build
+  folder (synthesis to sign-off, some six hours on this machine) and `signoff run --release` on its
+  database. Neither was run; F15's database was built stage by stage from committed files, from F14's
+  tree-stage database, whose inputs are unchanged. The views in `build/views` come from F15's final
+  database (`runs/views.rst`).
 
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
   1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F14's complete run reads
