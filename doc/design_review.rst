@@ -135,7 +135,8 @@ S6    I has 27 neighbors and J gains I, so only J     moderate  An overflowing p
 3. Cover still open
 =====================
 
-The cover that is not yet in place is listed below.
+The rows below needed more than the testbench runs named above. Each says
+what covers it and, for R7 and S5, the signed-off run that closed it.
 
 ============  ================================================================
 Rows          State
@@ -161,16 +162,25 @@ R7            the grid over M8 and M9 is strengthened and the macro power is
               13.1 and 13.3); probe runs on F8's routed database with the new
               grid give 1.64% on VDD and 1.24% on VSS; sign-off's power and IR
               on run F10's GDS, built with the new grid, pass: 1.32% on VDD
-              and 0.83% on VSS on the rebuild run, 0.48% and 0.58% on shift
+              and 0.83% on VSS on the rebuild run, 0.48% and 0.58% on shift.
+              On the signed-off GDS of run F15 (commit 90746f1) the complete
+              sign-off reads 1.32% on VDD and 0.72% on VSS at 40.3 mW, and
+              the shift run 0.55% and 0.61% at 32.1 mW; the row is closed
 S5            the complete sign-off run nsu on run F8's GDS timed ``mbist``,
               and its path records were read for the synchronizer outputs.
               The core synchronizer's output reaches 7,091 registers within
               one core cycle, worst -9.0 ps at SS (``skid_data[32]`` of the
               list port's response buffer) and +14.2 ps of hold at FF; the
               fabric synchronizer's reaches 420 endpoints with +505.7 ps at
-              SS. The release is timed as a single-cycle path in ``mbist``,
-              and the row stays open until it meets at SS on the signed-off
-              database
+              SS. The release is timed as a single-cycle path in ``mbist``.
+              On the signed-off GDS of run F15 (commit 90746f1) every
+              ``mbist`` endpoint meets setup at SS (worst +12.0 ps, not on
+              the release). In that run's path records at SS, the 6,395
+              endpoints whose worst path starts at the core synchronizer's
+              output have +106.0 ps at worst (a clock gate's enable), and
+              those of the fabric synchronizer +602.7 ps; at FF the 246
+              endpoints whose worst hold path starts at the core
+              synchronizer have +30.8 ps at worst. The row is closed
 ============  ================================================================
 
 =============================
