@@ -247,17 +247,29 @@ V2    k fails its drift test and departs before any   serious   None needed. A d
                                                                                                               departs k 0 to 11 cycles after its drift
                                                                                                               fails and passes, with ``lst_stable`` rising
                                                                                                               each time.
-V3    A held move of p into B = H+(0,1,0) and a held  moderate  None needed. Each table entry waits for       Cycle model ``manager-same-cell`` (script
-      insertion of q into B are released in one                 every older live entry that shares a cell     8: both sent while the home cell is held
-      cycle. If q read B's head before p's head                 with it (``wait_on``), so q starts after p    and not walked) passes. ``fault-same-cell``
-      write, p would be lost from B's list.                     has retired. Rule H1 now says so, following   (no same-cell wait) stops on broken cell
-                                                                the RTL.                                      lists. Testbench case not written.
+V3    A held move of p into B = H+(0,1,0) and a held  moderate  None needed. Each table entry waits for       Cycle model ``manager-same-cell`` (script 8:
+      insertion of q into B are released in one                 every older live entry that shares a cell     both sent while the home cell is held and
+      cycle. If q read B's head before p's head                 with it (``wait_on``), so q starts after p    not walked) passes. ``fault-same-cell`` (no
+      write, p would be lost from B's list.                     has retired. Rule H1 now says so, following   same-cell wait) stops on broken cell lists.
+                                                                the RTL.                                      Case ``same-cell-release`` of
+                                                                                                              ``make h6-cases`` sends the insertion 12
+                                                                                                              cycles before to 12 after the move, both
+                                                                                                              after the hold, and passes with every list
+                                                                                                              and cell list right. Both were released in
+                                                                                                              one cycle at all 25 offsets, and the later
+                                                                                                              one always started after the earlier one
+                                                                                                              retired.
 V4    Center c's move H to A is looked up during its  minor     None needed. The lookup is stale because the  Cycle model ``manager-own`` passes, and
       batch. A re-read before the walker's                      held neighborhood contains H. The re-read is  ``fault-walker-stales`` and
-      reference write would let the move's own-word             the entry's first step and waits for its      ``fault-dispatch-cycle`` stop on an
-      write put the old reference back.                         release, which comes after the reference      own-word write that drops the new
-                                                                write, and it takes the reference field.      reference. Testbench sweep of the move's
-                                                                Rule H3 now says so, following the RTL.       arrival from 0 to 10 not written.
+      reference write would let the move's own-word             the entry's first step and waits for its      ``fault-dispatch-cycle`` stop on an own-word
+      write put the old reference back.                         release, which comes after the reference      write that drops the new reference. Case
+                                                                write, and it takes the reference field.      ``center-move`` of ``make h6-cases`` offers
+                                                                Rule H3 now says so, following the RTL.       the move 0 to 10 cycles after the hold and
+                                                                                                              passes. No write but the walker's changed
+                                                                                                              c's reference, and its link and position
+                                                                                                              words were right after every settle. At 8
+                                                                                                              arrivals the lookup fell between the
+                                                                                                              collection of c and its reference write.
 V5    Center i, dirty only from a load or an          moderate  This case needs none. The center check, the   Cases of ``make h6-cases``.
       overflow, gets an in-cell update around the               drift test's entry and the position write     ``incell-offsets`` sends the update 0 to 47
       batch's read of its position. If the center               fall in the cycle of dispatch, the write      cycles after i's drift fails and passes with
@@ -273,15 +285,26 @@ V5    Center i, dirty only from a load or an          moderate  This case needs 
                                                                 the particle was a center in between.
 V6    A move from H+(-1,0,0) to H+(1,0,0) is looked   minor     None needed. An operation placed in the       Cycle model open runs ``manager`` and
       up before the hold and dispatched after it.               table in or before the hold cycle is          ``manager-order`` choose the batch in every
-      If it were neither drained nor held, the walk             drained, and one placed later waits           cycle against every dispatch. Testbench
-      could see p twice or not at all.                          (``wait_batch``). Rule H4 now states the      sweep of the move from -4 to +4 cycles
-                                                                boundary, following the RTL.                  around the hold not written.
-V7    At a grid edge a linear cell index could alias  minor     None needed. Cells are compared per axis      Not covered. The models have one axis and
-      H+(-1,0,0) onto a far cell, and an insertion's            with no wrap, the walk clips at the edges,    no cell index, and they check no delay.
-      old cell or a departure's new cell could make             and an insertion has no old cell and a        Testbench case not written: home cell at
-      a false wait.                                             departure no new cell in the table. Section   (0,0,0) and operations on the far x, y and
-                                                                9 now gives the grid (8 by 8 by 4), the       z edges must complete at their unloaded
-                                                                index and these rules, following the RTL.     latency during the walk.
+      If it were neither drained nor held, the walk             drained, and one placed later waits           cycle against every dispatch. Case
+      could see p twice or not at all.                          (``wait_batch``). Rule H4 now states the      ``hold-boundary`` of ``make h6-cases``
+                                                                boundary, following the RTL.                  dispatches the move 4 cycles before to 4
+                                                                                                              after the hold and passes. The move was
+                                                                                                              drained up to -1 and held from 0, the walk
+                                                                                                              saw p once, and every list was right. At +1
+                                                                                                              it was looked up before the hold and
+                                                                                                              dispatched after it.
+V7    At a grid edge a linear cell index could alias  minor     None needed. Cells are compared per axis      The models have one axis and no cell index,
+      H+(-1,0,0) onto a far cell, and an insertion's            with no wrap, the walk clips at the edges,    and they check no delay. Case ``grid-edge``
+      old cell or a departure's new cell could make             and an insertion has no old cell and a        of ``make h6-cases`` (home cell (0,0,0),
+      a false wait.                                             departure no new cell in the table. Section   moves on the far x, y and z edges, an
+                                                                9 now gives the grid (8 by 8 by 4), the       insertion and a departure at (7,7,3), 40
+                                                                index and these rules, following the RTL.     runs during the walk) passes, with no wait
+                                                                                                              on the hold. 12 runs took 1 or 2 cycles over
+                                                                                                              the unloaded latency, each a cycle in which
+                                                                                                              a walk head read held the head bank. The
+                                                                                                              *Oarfish-NSU Specification*, section 8.1,
+                                                                                                              now gives the head bank's order, following
+                                                                                                              the RTL.
 V8    A move into H+(0,0,1) waits on the hold while   moderate  Open. The walkers take a link bank only when  Cases of ``make h6-cases``. ``move-stream``
       the integrator offers other updates in every              no lookup, manager or batch-control access    (4,000 moves outside the neighborhood at
       cycle. Lookups and the manager outrank the                wants it, with no reserved slot. Moves are    3.97 cycles each, 1,400 walker grants)

@@ -483,6 +483,21 @@ Order  Requester
 8      walker reading the first entry of a cell
 =====  ===============================================================
 
+The head bank is granted in the order below. A walker's head read goes ahead
+of the manager's head accesses, so a move, insertion or departure can take one
+or two cycles longer while a walk reads its 27 heads. This is arbitration and
+not a wait on the hold.
+
+=====  ===============================================================
+Order  Requester
+=====  ===============================================================
+1      initialization sweep
+2      manager's reserved head write (second half of its read-modify-write)
+3      batch formation read of the home cell's head
+4      walker reading a cell's head
+5      other manager head accesses
+=====  ===============================================================
+
 The front end tests the drift against the stored reference (section 10) and
 marks the particle dirty when the test fails. A lookup takes only the bank of
 its own particle, so the walkers keep the other link bank in that cycle.

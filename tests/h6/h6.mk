@@ -3,7 +3,8 @@
 # ==============================================================================
 H6_DIR     ?= build/h6
 H6_CASES   ?= depart-candidate depart-center departed-dirty incell-offsets \
-              reference-prompt reference-held move-stream bank-stream overlap
+              reference-prompt reference-held move-stream bank-stream overlap \
+              same-cell-release center-move hold-boundary grid-edge
 H6_TIMEOUT ?= 600
 
 # Known misses of the frozen RTL (Oarfish-NSU Design Review, section 5, rows

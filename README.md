@@ -141,9 +141,9 @@ with one corner loaded before F15 was run:
   centre's reference write and dispatched after the hold is drift-tested against the old reference,
   so a pair can be missing from the lists (V5, seen in a directed simulation), and in-cell updates
   on one link bank in every cycle starve the walkers until the stream ends (V8). Each needs an RTL
-  change, then the bench, equivalence, mutants and the flow again. `make h6-cases` runs seven passing
-  cases and the two failing ones as listed misses (`runs/h6_cases.rst`); V3, V4, V6 and V7 have no
-  case yet.
+  change, then the bench, equivalence, mutants and the flow again. `make h6-cases` runs eleven passing
+  cases, four of them for V3, V4, V6 and V7, and the two failing ones as listed misses
+  (`runs/h6_cases.rst`).
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
