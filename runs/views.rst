@@ -240,5 +240,14 @@ database is that of the complete sign-off on F15's GDS, commit 90746f1, which
 printed SIGNOFF PASS) and wrote the same thirteen files into ``build/views``.
 Its check of the slow Liberty model against the database's own timing on the
 8 port paths read a largest difference of 0.7 ps (tolerance 5 ps), and the
-abstract was read back. These are the signed-off database's views; release
-1.0 waits for ``make signoff`` from a clean checkout (README, section 3).
+abstract was read back. These are the signed-off database's views.
+
+Release 1.0
+===========
+
+``make signoff`` from a clean checkout (``runs/release_1_0.rst``) wrote the
+thirteen views again from its rebuilt database. The check read the same
+largest difference of 0.7 ps on the 8 port paths. The LEF, both Liberty
+models, both netlists and the scan file equal F15's byte for byte. The mode
+constraints differ only in the order of two derate lines of one SRAM, and
+the SPEF only in its date line. These are the views of release 1.0.

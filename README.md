@@ -8,16 +8,18 @@ asynchronous 500 MHz fabric clock and staggered-shift scan.
 
 ![Run F15 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
-The design is **signed off**: the complete `signoff run signoff/nsu.toml --record` on run F15's GDS
-prints `SIGNOFF PASS nsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record` (commit 90746f1, figures in `runs/signoff.csv`), and `signoff/pending` is empty. The tree
-holds the frozen RTL, the testbench, the per-mode constraints and the flow from RTL to GDS with full
-scan, clock tree, routing, fill and hand-off views. F15 (`runs/f15_route.rst`) reruns F14's global
-route stage with F14's residue taken to its causes (tie cells beside their gates, the port rule read
-at the slow corner alone and traced from the scan ports, margins from F14's measured drift between
-global route and extraction, a hold residue pass) and mends the setup that its global route left
-by threshold-voltage swaps on the routed database, which add, move and resize no cell. Release 1.0
-is not made yet: `make signoff` from a clean checkout has not been run (section 3).
+The design is **signed off** and released as **1.0** (section 4). `make signoff` from a clean
+checkout with an empty build folder rebuilt the database from synthesis to GDS in 3 h 59 min, and
+its complete `signoff run` printed `SIGNOFF PASS nsu: 28 passed` with every figure equal to run
+F15's. `signoff run signoff/nsu.toml --release` on that database printed `SIGNOFF PASS nsu: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` at commit 41edee4, and
+`signoff/pending` is empty. The tree holds the frozen RTL, the testbench, the per-mode constraints
+and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views. F15
+(`runs/f15_route.rst`) reruns F14's global route stage with F14's residue taken to its causes (tie
+cells beside their gates, the port rule read at the slow corner alone and traced from the scan
+ports, margins from F14's measured drift between global route and extraction, a hold residue pass)
+and mends the setup that its global route left by threshold-voltage swaps on the routed database,
+which add, move and resize no cell.
 
 ## 1. Targets and results
 
@@ -40,6 +42,8 @@ that gave each figure.
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
 | Global route overflow | none | 0 | runs F8, F10, F13, F14, F15 |
 | Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
+| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | release sign-off on the rebuilt database, 41edee4 |
 | Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | sign-off on F15's GDS, 90746f1 |
 | Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | sign-off on F15's GDS, 90746f1 |
 | Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | sign-off on F15's GDS, 90746f1 |
@@ -48,6 +52,9 @@ that gave each figure.
 | Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
 | Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
 | Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.76%: all pass; final database check passes | run F15, `make project-checks`, `make check-final`, 90746f1 |
+
+Timing through an SRAM macro, power and IR drop rest on the macros' typical-only Liberty views
+(derated by 10% for timing), so those figures are estimates.
 
 ## 2. Use
 
@@ -66,7 +73,7 @@ Debian's `rumur` for the protocol models.
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
 | `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
-| `make h6-cases` | nine directed cases of the second review of rule H6 on the RTL, outside the sign-off bench; two (V5, V8) are listed misses of the frozen RTL (`runs/h6_cases.rst`) |
+| `make h6-cases` | thirteen directed cases of the second review of rule H6 on the RTL, outside the sign-off bench; two (V5, V8) are listed misses of the frozen RTL (`runs/h6_cases.rst`) |
 | `make views` | the hand-off views of the final database into `build/views`: `nsu.gds`, `nsu.lef`, `nsu_slow.lib`, `nsu_fast.lib`, `nsu.v`, `nsu_lvs.v`, `nsu_scan.txt`, `nsu_slow.spef`, `nsu_fast.spef`, and one SDC per mode (`runs/views.rst`) |
 | `make check-clock-tree` | the clock tree check on a database after the tree (`CLOCK_ODB`): cells off the rows of the L, drivers far from their sinks, latency, skew, clock-pin slew and port-register spread per group |
 | `make ir-maps` | pictures of each rail's drop on both workloads from the sign-off run's voltage files |
@@ -114,11 +121,8 @@ with one corner loaded before F15 was run:
 - Weaknesses: the drift margins come from one run (F14) and fit this floorplan and tree; a new
   floorplan or tree needs them measured again. The routed ECO's structural mode (new buffers) still
   leads the detailed router to work the whole block (F13, F14) and stays unused.
-- Release 1.0 is not made: the issue asks for `make signoff` from a clean checkout with an empty build
-  folder (synthesis to sign-off, some six hours on this machine) and `signoff run --release` on its
-  database. Neither was run; F15's database was built stage by stage from committed files, from F14's
-  tree-stage database, whose inputs are unchanged. The views in `build/views` come from F15's final
-  database (`runs/views.rst`).
+- The views in `build/views` come from the final database of `make signoff` (`runs/views.rst` gives
+  their check on F15's, which they equal byte for byte but for dates and the order of two lines).
 
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
   1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F14's complete run reads
@@ -147,7 +151,26 @@ with one corner loaded before F15 was run:
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
-## 4. Documents
+## 4. Release 1.0
+
+Release 1.0 is commit **41edee4**. It contains the frozen RTL, the testbench and its directed cases,
+the four mode constraints and the flow constraints, the flow from RTL to GDS with its routed ECO,
+the sign-off configuration, and the records in `runs/`. `make signoff` rebuilds from it the final
+database, the thirteen hand-off views in `build/views` (listed under `make views` above) and the IR
+maps, and runs the complete sign-off on both workloads and the project's own scripts.
+
+| Item | Result |
+|---|---|
+| `make signoff`, clean clone of aa20b8e, empty build folder | 13 of 13 steps pass, 3 h 59 min 25 s, 41.8 GB peak (detailed route); every sign-off figure equal to F15's |
+| `signoff run signoff/nsu.toml --release`, commit 41edee4 | `SIGNOFF PASS nsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, 44 min at 8 cores |
+| Pending sign-off items | none (`signoff/pending` is empty) |
+
+The commits between aa20b8e and 41edee4 change only documents and the directed H6 cases, which no
+flow stage or sign-off check reads. What stays open is listed in section 3: rows V5 and V8 of the H6
+review are faults of the frozen RTL with failing directed cases, hold at FF has 5.9 ps of margin,
+the drift margins were measured on one run, and the structural routed ECO is unused.
+
+## 5. Documents
 
 The specification, interface datasheet, integration notes, design review table and protocol-model
 results are in `doc/` as reStructuredText. `runs/runs.rst` holds the run table, and `runs/` the record
