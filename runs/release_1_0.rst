@@ -76,13 +76,51 @@ Largest scan group              25.50%                     25.50%
 ==============================  =========================  =========================
 
 The clean run's lock check was not applicable, because the clone stood
-where the locked files are not. The release run in section 3 compares them.
+where the locked files are not. The release run in section 4 compares them.
 
 The hand-off views equal F15's byte for byte (LEF, both Liberty models, both
 netlists, scan file). The four mode constraints differ only in the order of
 two derate lines of one SRAM, and the SPEF only in its date line.
 
-3. Release sign-off
+3. Final-netlist simulations
+============================
+
+The project's scripts ran on the rebuilt final netlist as the last steps of
+``make signoff``. Their results are listed below.
+
+=====================  ==========================================================
+Simulation             Result
+=====================  ==========================================================
+Scan shift             16 chains, 14,420 scan flops, 0 mismatches in every chain
+Stagger                each group on its own shift edge, largest 25.50% of scan
+                       flops (group 2, 3,677), limit 27%
+MBIST                  March C- on all eleven macros at speed, ``mbist_done``
+                       2,565 cycles after the reset release, MBIST_FAIL clear
+Four-state reset       no control output unknown, ``upd_ready`` and
+                       ``lst_req_ready`` high 257 core edges after the release
+SLVT share             4.76% of 94,445 cells, limit 32%
+=====================  ==========================================================
+
+``make signoff`` at aa20b8e ran the MBIST fault run with one stuck-at cell,
+in ``u_link1``. The issue asks for one fault in each macro kind, so the fault
+list (``tests/cases/mbist_fault.args``) now holds one cell in a macro of each
+of the four kinds, each run in its own simulation. ``make mbist-sim`` on the
+rebuilt netlist then gave the results below (2 min 18 s in all).
+
+===========================  =================  ==========  ============  =========
+Fault                        Macro kind         Expected    MBIST_FAIL    Result
+===========================  =================  ==========  ============  =========
+``u_link1`` 200, bit 33=0    fakeram_256x64     0x020       0x020         pass
+``u_pos2`` 101, bit 50=1     fakeram7_128x64    0x004       0x004         pass
+``u_head`` 77, bit 20=1      fakeram7_256x32    0x040       0x040         pass
+``u_list3`` 250, bit 120=0   fakeram_256x128    0x400       0x400         pass
+===========================  =================  ==========  ============  =========
+
+The target failed, as it must, on a fault list that expects ``u_list2`` for
+a cell stuck in ``u_list3`` (MBIST_FAIL 0x400 against 0x200, exit 2), and on
+an empty fault list.
+
+4. Release sign-off
 ===================
 
 ``signoff run signoff/nsu.toml --release -j 8 --out build/signoff/release``
@@ -107,7 +145,7 @@ that are not applicable have nothing to judge in this design: nothing is
 frozen, the kit has no antenna rules, no view is listed as rebuilt, no macro
 is a hardened block, and the project lists no fault of its own.
 
-4. Open items
+5. Open items
 =============
 
 ``signoff/pending`` is empty. The weaknesses listed in the README stay as

@@ -19,51 +19,51 @@ flow's own at the stage named, with both corners loaded, and the last row
 gives sign-off's. Area is the standard-cell area, or its growth over the
 placed netlist where a percentage is given.
 
-===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
-Run  Commit   Stage             WNS (ps)  TNS   Hold      Overflow  DRC      Cells       Cell area
-===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
-S1   3ece00f  synthesis         n/a       n/a   n/a       n/a       n/a      93,425 (4)  20,755 um2
-S2   3ece00f  synthesis         n/a       n/a   n/a       n/a       n/a      84,333 (2)  19,602 um2
-P1   4e2d802  global placement  +110.0    0     +33.6     not run   not run  83,944 (2)  10,820 um2
-C1   eea4213  clock tree        -945      n/a   n/a       not run   not run  n/a         n/a
-C3   eea4213  clock tree        +12.7     n/a   -103.3    not run   not run  n/a         +4.6%
-F1   46614b8  global route      -304      n/a   -113.8    0         not run  n/a         +4.7%
-F3   b3236fb  clock tree        -66.2     n/a   -63.1     not run   not run  96,792      +4.6%
-F3   b3236fb  global route      -96.5     -102  -477.8    0         not run  97,765      n/a
-F4   598e1d9  clock tree        -133.8    n/a   +8.0      not run   not run  89,497      +2.2%
-F4   598e1d9  global route      +10.2     0     -145.9    0         not run  90,274      n/a
-F4   598e1d9  detailed route    not read  n/a   not read  n/a       10,218   n/a         n/a
-F5   3760a45  placement         +43.2     0     +8.9      not run   not run  n/a         n/a
-F6   3760a45  clock tree        +10.2     n/a   -44.0     not run   not run  90,531      +2.4%
-F7   8436e5c  global route      -82.3     n/a   -484.7    0         not run  n/a         n/a
-F7   8436e5c  detailed route    not read  n/a   not read  n/a       7,717    n/a         n/a
-F8   92a2e85  clock tree        +12.0     n/a   +7.5      not run   not run  n/a         n/a
-F8   92a2e85  global route      +8.4      0     -144.3    0         not run  n/a         n/a
-F8   92a2e85  detailed route    -44.8     -1634 -136.8    n/a       0        n/a         n/a
-F8   2af39fc  sign-off (nsu)    -44.8     n/a   -136.8    n/a       0        90,034      13,053 um2
-F9   0104399  ECO, not routed   +0.2      0     +10.0     n/a       stopped  n/a         n/a
-F10  59ac1ab  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
-F10  59ac1ab  global route      +39.2     0     -111.8    0         not run  n/a         n/a
-F10  59ac1ab  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
-F13  78e2908  clock tree        +10.6     n/a   +4.8      not run   not run  n/a         n/a
-F13  78e2908  detailed route    -41.6     n/a   -114.7    n/a       2        n/a         n/a
-F13  75f4452  ECO, not routed   n/a       n/a   n/a       n/a       stopped  n/a         n/a
-F13  c941615  sign-off (nsu)    -41.6     n/a   -114.7    n/a       1        89,868      13,077 um2
-F14  4008a36  clock tree        +12.1     n/a   +9.0      not run   not run  n/a         n/a
-F14  10de9a0  global route      +32.7     0     -30.4     0         not run  n/a         n/a
-F14  10de9a0  detailed route    -2.2      n/a   -31.2     n/a       0        n/a         n/a
-F14  10661b3  ECO, not routed   +19.1     0     +10.1     n/a       stopped  n/a         n/a
-F14  84cfa20  sign-off          -2.2      n/a   -31.2     n/a       0        93,725      13,417 um2
-F15  264ed2a  global route      -64.2     n/a   +10.0     0         not run  94,445      n/a
-F15  264ed2a  detailed route    -59.1     n/a   +3.9      n/a       0        n/a         n/a
-F15  af3b8c5  ECO, Vt only      +12.0     0     +5.7      n/a       0        n/a         n/a
-F15  90746f1  sign-off          +12.0     n/a   +5.9      n/a       0        94,445      13,471 um2
-1.0  aa20b8e  global route      -64.2     n/a   +10.0     0         not run  94,445      n/a
-1.0  aa20b8e  detailed route    -59.1     n/a   +3.9      n/a       0        n/a         n/a
-1.0  aa20b8e  ECO, Vt only      +12.0     0     +5.7      n/a       0        n/a         n/a
-1.0  aa20b8e  sign-off          +12.0     n/a   +5.9      n/a       0        94,445      13,471 um2
-1.0  41edee4  release sign-off  +12.0     n/a   +5.9      n/a       0        94,445      13,471 um2
-===  =======  ================  ========  ====  ========  ========  =======  ==========  ==========
+===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
+Run  Commit   Stage             WNS (ps)  TNS     Hold      Overflow  DRC      Cells       Cell area
+===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
+S1   3ece00f  synthesis         n/a       n/a     n/a       n/a       n/a      93,425 (4)  20,755 um2
+S2   3ece00f  synthesis         n/a       n/a     n/a       n/a       n/a      84,333 (2)  19,602 um2
+P1   4e2d802  global placement  +110.0    0       +33.6     not run   not run  83,944 (2)  10,820 um2
+C1   eea4213  clock tree        -945      n/a     n/a       not run   not run  n/a         n/a
+C3   eea4213  clock tree        +12.7     n/a     -103.3    not run   not run  n/a         +4.6%
+F1   46614b8  global route      -304      n/a     -113.8    0         not run  n/a         +4.7%
+F3   b3236fb  clock tree        -66.2     n/a     -63.1     not run   not run  96,792      +4.6%
+F3   b3236fb  global route      -96.5     -102    -477.8    0         not run  97,765      n/a
+F4   598e1d9  clock tree        -133.8    n/a     +8.0      not run   not run  89,497      +2.2%
+F4   598e1d9  global route      +10.2     0       -145.9    0         not run  90,274      n/a
+F4   598e1d9  detailed route    not read  n/a     not read  n/a       10,218   n/a         n/a
+F5   3760a45  placement         +43.2     0       +8.9      not run   not run  n/a         n/a
+F6   3760a45  clock tree        +10.2     n/a     -44.0     not run   not run  90,531      +2.4%
+F7   8436e5c  global route      -82.3     n/a     -484.7    0         not run  n/a         n/a
+F7   8436e5c  detailed route    not read  n/a     not read  n/a       7,717    n/a         n/a
+F8   92a2e85  clock tree        +12.0     n/a     +7.5      not run   not run  n/a         n/a
+F8   92a2e85  global route      +8.4      0       -144.3    0         not run  n/a         n/a
+F8   92a2e85  detailed route    -44.8     -1634   -136.8    n/a       0        n/a         n/a
+F8   2af39fc  sign-off (nsu)    -44.8     n/a     -136.8    n/a       0        90,034      13,053 um2
+F9   0104399  ECO, not routed   +0.2      0       +10.0     n/a       stopped  n/a         n/a
+F10  59ac1ab  clock tree        +10.6     n/a     +4.8      not run   not run  n/a         n/a
+F10  59ac1ab  global route      +39.2     0       -111.8    0         not run  n/a         n/a
+F10  59ac1ab  detailed route    -41.6     n/a     -114.7    n/a       2        n/a         n/a
+F13  78e2908  clock tree        +10.6     n/a     +4.8      not run   not run  n/a         n/a
+F13  78e2908  detailed route    -41.6     n/a     -114.7    n/a       2        n/a         n/a
+F13  75f4452  ECO, not routed   n/a       n/a     n/a       n/a       stopped  n/a         n/a
+F13  c941615  sign-off (nsu)    -41.6     n/a     -114.7    n/a       1        89,868      13,077 um2
+F14  4008a36  clock tree        +12.1     n/a     +9.0      not run   not run  n/a         n/a
+F14  10de9a0  global route      +32.7     0       -30.4     0         not run  n/a         n/a
+F14  10de9a0  detailed route    -2.2      n/a     -31.2     n/a       0        n/a         n/a
+F14  10661b3  ECO, not routed   +19.1     0       +10.1     n/a       stopped  n/a         n/a
+F14  84cfa20  sign-off          -2.2      n/a     -31.2     n/a       0        93,725      13,417 um2
+F15  264ed2a  global route      -64.2     n/a     +10.0     0         not run  94,445      n/a
+F15  264ed2a  detailed route    -59.1     n/a     +3.9      n/a       0        n/a         n/a
+F15  af3b8c5  ECO, Vt only      +12.0     0       +5.7      n/a       0        n/a         n/a
+F15  90746f1  sign-off          +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
+1.0  aa20b8e  global route      -64.2     n/a     +10.0     0         not run  94,445      n/a
+1.0  aa20b8e  detailed route    -59.1     n/a     +3.9      n/a       0        n/a         n/a
+1.0  aa20b8e  ECO, Vt only      +12.0     0       +5.7      n/a       0        n/a         n/a
+1.0  aa20b8e  sign-off          +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
+1.0  41edee4  release sign-off  +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
+===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
 last legalization; repair itself ended at +10.4 ps (F3) and +10.1 ps (F4) of

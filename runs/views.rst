@@ -209,11 +209,12 @@ lies off the die. Each stopped `make ir-maps` with the file and line.
   compared with those of the mode's own constraints.
 * F8's database, and so ``nsu.lef`` and ``nsu.gds``, carries the earlier mesh
   of 1.6 um straps every 25 um on M8 and M9, not the current one.
-* The IR maps are not yet copied into the views folder, because the sign-off
-  runs come after `make views` in `make signoff`.
+* ``make views`` writes no IR map, because the sign-off runs come after it.
+  ``make signoff`` draws the maps into the views folder after those runs.
 
-Run F13
-=======
+==============
+6. Run F13
+==============
 
 ``make views`` was run again on run F13's final database (commit c941615),
 the database of sign-off run nsu, and wrote the same thirteen files into
@@ -222,8 +223,9 @@ own timing on the 8 port paths read a largest difference of 0.8 ps
 (tolerance 5 ps), and the abstract was read back. The design is not signed
 off, so these views are not the release's.
 
-Run F14
-=======
+==============
+7. Run F14
+==============
 
 ``make views`` was run on run F14's final database (commit 84cfa20), the
 database of the complete sign-off on F14's GDS, and wrote the same thirteen
@@ -232,8 +234,9 @@ database's own timing on the 8 port paths read a largest difference of 0.6 ps
 (tolerance 5 ps), and the abstract was read back. The design is not signed
 off, so these views are not the release's.
 
-Run F15
-=======
+==============
+8. Run F15
+==============
 
 ``make views`` was run on run F15's final database (commit 0d14dff; the
 database is that of the complete sign-off on F15's GDS, commit 90746f1, which
@@ -242,8 +245,9 @@ Its check of the slow Liberty model against the database's own timing on the
 8 port paths read a largest difference of 0.7 ps (tolerance 5 ps), and the
 abstract was read back. These are the signed-off database's views.
 
-Release 1.0
-===========
+==================
+9. Release 1.0
+==================
 
 ``make signoff`` from a clean checkout (``runs/release_1_0.rst``) wrote the
 thirteen views again from its rebuilt database. The check read the same

@@ -8,7 +8,7 @@ CHAINS       ?= $(SIM_RESULTS)/nsu_scan_cts.json
 SIM_CELLS     = $(SIM_DIR)/cells/asap7_cells.v
 SIM_MODELS   ?= $(wildcard models/*.v)
 FAULT_MODELS  = $(wildcard tests/models/*.v)
-MBIST_FAULT  ?= $(shell cat tests/cases/mbist_fault.args)
+MBIST_FAULTS ?= tests/cases/mbist_fault.args
 MBIST_ARGS   ?=
 RESET_ARGS   ?=
 SCAN_SEED    ?= 1
@@ -40,17 +40,23 @@ stagger-sim: $(SIM_CELLS)
 # ------------------------------------------------------------------------------
 # MBIST
 # ------------------------------------------------------------------------------
-# The second run takes the macro models with a stuck-at cell, and exactly one
+# The fault runs take the macro models with a stuck-at cell, one line of
+# MBIST_FAULTS each (one macro of every kind), and in each run exactly one
 # instance must report that it holds the fault.
 mbist-sim: $(SIM_CELLS)
 	bash scripts/netsim.sh $(SIM_DIR)/mbist-sim mbist_tb $(NETLIST) $(SIM_CELLS) \
 	  "$(SIM_MODELS)" tests/mbist_tb.sv $(MBIST_ARGS)
-	bash scripts/netsim.sh $(SIM_DIR)/mbist-fault mbist_tb $(NETLIST) $(SIM_CELLS) \
-	  "$(FAULT_MODELS)" tests/mbist_tb.sv $(MBIST_FAULT)
-	@injected=$$(grep -c '^stuck-at injected' $(SIM_DIR)/mbist-fault/sim.log); \
-	if [ "$$injected" -ne 1 ]; then \
-	  echo "mbist-sim: $$injected macros hold the fault, expected 1"; exit 1; \
-	fi
+	@test -s $(MBIST_FAULTS) || { echo "mbist-sim: no fault in $(MBIST_FAULTS)"; exit 1; }
+	@number=0; while read -r fault; do \
+	  number=$$((number + 1)); \
+	  bash scripts/netsim.sh $(SIM_DIR)/mbist-fault-$$number mbist_tb $(NETLIST) $(SIM_CELLS) \
+	    "$(FAULT_MODELS)" tests/mbist_tb.sv $$fault < /dev/null || exit 1; \
+	  injected=$$(grep -c '^stuck-at injected' $(SIM_DIR)/mbist-fault-$$number/sim.log); \
+	  if [ "$$injected" -ne 1 ]; then \
+	    echo "mbist-sim: fault $$number held by $$injected macros, expected 1"; exit 1; \
+	  fi; \
+	done < $(MBIST_FAULTS); \
+	echo "mbist-sim: $$number fault runs, each reported by its own macro"
 
 # ------------------------------------------------------------------------------
 # Reset

@@ -51,7 +51,7 @@ that gave each figure.
 | Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | sign-off on F15's GDS, 90746f1 |
 | Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
 | Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST with an injected fault, four-state reset, SLVT share 4.76%: all pass; final database check passes | run F15, `make project-checks`, `make check-final`, 90746f1 |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
 
 Timing through an SRAM macro, power and IR drop rest on the macros' typical-only Liberty views
 (derated by 10% for timing), so those figures are estimates.
@@ -68,7 +68,7 @@ Debian's `rumur` for the protocol models.
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make` | every stage of the flow to GDS (`make synth floorplan place cts route finish` one at a time) |
 | `make signoff` | the flow to GDS, the supply sources and hand-off views, the complete `signoff run` on the rebuild workload, power and IR on the shift workload, and the project's own scripts |
-| `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST with an injected fault, four-state reset, SLVT share |
+| `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST clean and with one stuck-at cell in a macro of each kind, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
