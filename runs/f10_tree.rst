@@ -3,9 +3,9 @@
    f10_tree.rst : run F10, a clock tree that stays in the L
    =============================================================================
 
-########################################
+#########################################
 Run F10: a clock tree that stays in the L
-########################################
+#########################################
 
 1. Cause
 ========
@@ -97,15 +97,15 @@ check-clock-tree`` with the final SPEF) passes: every clock cell stands in
 the rows of the L, and every driver within 30 um of its sinks. Against F8's
 final database read the same way:
 
-=============================================  ==============  ==============
-Figure, slow corner                            F8 final        F10 final
-=============================================  ==============  ==============
-Clock drivers over 30 um from their sinks      33              0
-Worst clock-pin slew                           482 ps          253 ps
-Clock pins over 60 ps                          881             340
-Group skew (0 / 1 / 2 / 3)                     150/198/209/125 126/159/180/130
-Router port registers over 62.5 ps off mean    5               46
-=============================================  ==============  ==============
+=============================================  ===============  ===============
+Figure, slow corner                            F8 final         F10 final
+=============================================  ===============  ===============
+Clock drivers over 30 um from their sinks      33               0
+Worst clock-pin slew                           482 ps           253 ps
+Clock pins over 60 ps                          881              340
+Group skew (0 / 1 / 2 / 3)                     150/198/209/125  126/159/180/130
+Router port registers over 62.5 ps off mean    5                46
+=============================================  ===============  ===============
 
 The worst slews are on leaves that still span wide boxes inside one arm
 (``hold_word[31]`` in group 2, ``mbist_fail_bits[7]`` in group 0), and the
