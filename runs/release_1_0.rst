@@ -124,19 +124,21 @@ an empty fault list.
 ===================
 
 ``signoff run signoff/nsu.toml --release -j 8 --out build/signoff/release``
-ran at commit 41edee4 on the rebuilt database, beside the last steps of
-``make signoff``, and took 44 min 26 s at 8 cores. The commits after aa20b8e
-change the documents and the directed H6 cases (``tests/h6``), which no
-flow stage and no sign-off check reads. The run compared the locked files
-(``lock``, 2 of 2 items) and held the figures to ``runs/signoff.csv``
-(``record``, 20 of 20 items).
+ran twice on the rebuilt database, beside other jobs, and printed the same
+verdict both times: at commit 41edee4 (44 min 26 s) and at commit 94fdf4f
+(45 min 35 s), the release commit, after the MBIST fault list of section 3.
+The commits after aa20b8e change the documents, the directed H6 cases
+(``tests/h6``) and the MBIST fault list, which no flow stage and no sign-off
+check reads. The run compared the locked files (``lock``, 2 of 2 items) and
+held the figures to ``runs/signoff.csv`` (``record``, 20 of 20 items). The
+lines below are from the run at 94fdf4f.
 
 .. code-block:: text
 
    signoff 1.6d: nsu (block, asap7); logs in .../rel-build/signoff/release
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  slack        84 of 84 items passed, 670 s
-   PASS  clocks       44 of 44 items passed, 1960 s
+   PASS  slack        84 of 84 items passed, 793 s
+   PASS  clocks       44 of 44 items passed, 1970 s
    figures: ... setup_slack_ns=0.012003 hold_slack_ns=0.005948 ...
    SIGNOFF PASS nsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 

@@ -62,7 +62,7 @@ F15  90746f1  sign-off          +12.0     n/a     +5.9      n/a       0        9
 1.0  aa20b8e  detailed route    -59.1     n/a     +3.9      n/a       0        n/a         n/a
 1.0  aa20b8e  ECO, Vt only      +12.0     0       +5.7      n/a       0        n/a         n/a
 1.0  aa20b8e  sign-off          +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
-1.0  41edee4  release sign-off  +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
+1.0  94fdf4f  release sign-off  +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -190,8 +190,8 @@ Run 1.0 (``release_1_0.rst``) is ``make signoff`` from a clean clone of
 commit aa20b8e with an empty build folder: 3 h 59 min, 13 of 13 steps
 passed. Its stage logs equal F15's line for line, and every figure of its
 complete ``signoff run`` equals F15's. The last row is ``signoff run
---release`` on that database at commit 41edee4: SIGNOFF PASS, 29 checks
-passed.
+--release`` on that database at commit 94fdf4f, the release commit: SIGNOFF
+PASS, 29 checks passed.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -12,7 +12,7 @@ The design is **signed off** and released as **1.0** (section 4). `make signoff`
 checkout with an empty build folder rebuilt the database from synthesis to GDS in 3 h 59 min, and
 its complete `signoff run` printed `SIGNOFF PASS nsu: 28 passed` with every figure equal to run
 F15's. `signoff run signoff/nsu.toml --release` on that database printed `SIGNOFF PASS nsu: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults` at commit 41edee4, and
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` at commit 94fdf4f, and
 `signoff/pending` is empty. The tree holds the frozen RTL, the testbench, the per-mode constraints
 and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views. F15
 (`runs/f15_route.rst`) reruns F14's global route stage with F14's residue taken to its causes (tie
@@ -43,7 +43,7 @@ that gave each figure.
 | Global route overflow | none | 0 | runs F8, F10, F13, F14, F15 |
 | Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
 | `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
-| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | release sign-off on the rebuilt database, 41edee4 |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | release sign-off on the rebuilt database, 94fdf4f |
 | Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | sign-off on F15's GDS, 90746f1 |
 | Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | sign-off on F15's GDS, 90746f1 |
 | Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | sign-off on F15's GDS, 90746f1 |
@@ -153,22 +153,26 @@ with one corner loaded before F15 was run:
 
 ## 4. Release 1.0
 
-Release 1.0 is commit **41edee4**. It contains the frozen RTL, the testbench and its directed cases,
+Release 1.0 is commit **94fdf4f**. It contains the frozen RTL, the testbench and its directed cases,
 the four mode constraints and the flow constraints, the flow from RTL to GDS with its routed ECO,
-the sign-off configuration, and the records in `runs/`. `make signoff` rebuilds from it the final
-database, the thirteen hand-off views in `build/views` (listed under `make views` above) and the IR
-maps, and runs the complete sign-off on both workloads and the project's own scripts.
+the sign-off configuration, the project's own scripts and the records in `runs/`. `make signoff`
+rebuilds from it the final database, the thirteen hand-off views in `build/views` (listed under
+`make views` above) and the IR maps, and runs the complete sign-off on both workloads and the
+project's own scripts (`runs/release_1_0.rst`).
 
 | Item | Result |
 |---|---|
 | `make signoff`, clean clone of aa20b8e, empty build folder | 13 of 13 steps pass, 3 h 59 min 25 s, 41.8 GB peak (detailed route); every sign-off figure equal to F15's |
-| `signoff run signoff/nsu.toml --release`, commit 41edee4 | `SIGNOFF PASS nsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, 44 min at 8 cores |
+| MBIST fault runs, one stuck-at cell in a macro of each of the four kinds, 94fdf4f | 4 of 4 reported by their own macro, on the rebuilt final netlist |
+| `signoff run signoff/nsu.toml --release`, commit 94fdf4f | `SIGNOFF PASS nsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, 45 min 35 s at 8 cores |
 | Pending sign-off items | none (`signoff/pending` is empty) |
 
-The commits between aa20b8e and 41edee4 change only documents and the directed H6 cases, which no
-flow stage or sign-off check reads. What stays open is listed in section 3: rows V5 and V8 of the H6
-review are faults of the frozen RTL with failing directed cases, hold at FF has 5.9 ps of margin,
-the drift margins were measured on one run, and the structural routed ECO is unused.
+The commits between aa20b8e and 94fdf4f change documents, the directed H6 cases and the MBIST fault
+list, which no flow stage and no sign-off check reads. `make signoff` at aa20b8e ran the MBIST fault
+run with one macro only, and `make mbist-sim` was run again at 94fdf4f on the same database with
+the four. What stays open is listed in section 3: rows V5 and V8 of the H6 review are faults of the
+frozen RTL with failing directed cases, hold at FF has 5.9 ps of margin, the drift margins were
+measured on one run, and the structural routed ECO is unused.
 
 ## 5. Documents
 
