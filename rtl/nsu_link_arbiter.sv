@@ -148,10 +148,13 @@ module nsu_link_arbiter
   logic [1:0]       low_use;
   logic [1:0][7:0]  low_addr;
   logic [1:0]       low_start;
+  logic [1:0]       lookup_yield;
 
+  // While the lookup yields a bank, a reference write that meets it goes
+  // straight to the bank instead of the hold.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      fe_wants[b] = fe_req & (fe_id[0] == b[0]);
+      fe_wants[b] = fe_req & (fe_id[0] == b[0]) & ~lookup_yield[b];
       bc_wants[b] = bc_link_req & (bc_link_id[0] == b[0]);
       ref_defer[b]  = ref_write[b] & fe_wants[b] & ~hold_valid[b];
       ref_now[b]    = ref_write[b] & ~ref_defer[b];
@@ -166,8 +169,8 @@ module nsu_link_arbiter
 
       // The same users with the lookup taken from its possible banks, which
       // come from flip-flops, so that walkers learn early whether they may go
-      high_early[b] = init_active | mresv_valid[b] | ref_write[b] | fe_banks[b] | hold_valid[b]
-                    | bc_link_banks[b] | mreq_valid[b];
+      high_early[b] = init_active | mresv_valid[b] | ref_write[b] | (fe_banks[b] & ~lookup_yield[b])
+                    | hold_valid[b] | bc_link_banks[b] | mreq_valid[b];
 
       if (init_active) begin
         high_addr[b]  = init_addr;
@@ -217,7 +220,7 @@ module nsu_link_arbiter
     end
   end
 
-  assign fe_gnt = fe_req & ~bist_sel & ~init_active & ~reserved[fe_id[0]];
+  assign fe_gnt = fe_req & ~bist_sel & ~init_active & ~reserved[fe_id[0]] & ~lookup_yield[fe_id[0]];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -417,6 +420,48 @@ module nsu_link_arbiter
       for (int k = 0; k < 2; k++) begin
         if (owner_valid[k] & (owner[k] == WalkerBits'(w)) & (chase_sel[0][k] | chase_sel[1][k])) begin
           wk_chase_gnt[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---- Lookup yield ----------------------------------------------------------
+  // A stream of lookups on one bank would keep every requester below the
+  // lookup off it. After YieldAfter lookup grants in a row while one of them
+  // waits, the lookup is refused the bank until one of them is granted it.
+  // The flag is a flip-flop and enters only the terms above that are off the
+  // pointer loop.
+  localparam int YieldAfter = 32;
+  localparam int YieldBits  = $clog2(YieldAfter);
+
+  logic [1:0]                lower_waits;
+  logic [1:0]                lower_granted;
+  logic [1:0]                lookup_took;
+  logic [1:0][YieldBits-1:0] yield_count;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lower_waits[b]   = hold_valid[b] | bc_wants[b] | mreq_valid[b] | low_use[b];
+      lower_granted[b] = hold_write[b] | (bc_link_gnt & (bc_link_id[0] == b[0])) | mreq_gnt[b]
+                       | take_low[b] | take_start[b] | chase_take[b];
+      lookup_took[b]   = fe_gnt & (fe_id[0] == b[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      yield_count  <= '0;
+      lookup_yield <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (lower_granted[b] | ~lower_waits[b]) begin
+          yield_count[b]  <= '0;
+          lookup_yield[b] <= 1'b0;
+        end else if (lookup_took[b]) begin
+          yield_count[b] <= yield_count[b] + YieldBits'(1);
+          if (yield_count[b] == YieldBits'(YieldAfter - 1)) begin
+            lookup_yield[b] <= 1'b1;
+          end
         end
       end
     end

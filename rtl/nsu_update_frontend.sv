@@ -122,6 +122,7 @@ module nsu_update_frontend
   logic [61:0]               f3_word;
   logic                      f3_stale;
   logic                      f3_same;
+  logic                      f3_centre;
 
   logic                      f3s_valid;
   source_t                   f3s_source;
@@ -132,6 +133,7 @@ module nsu_update_frontend
   logic [61:0]               f3s_word;
   logic                      f3s_stale;
   logic                      f3s_same;
+  logic                      f3s_centre;
 
   logic                      f4_valid;
   source_t                   f4_source;
@@ -145,6 +147,7 @@ module nsu_update_frontend
   logic [3*RefBits-1:0]      f4_ref;
   logic                      f4_stale;
   logic                      f4_same;
+  logic                      f4_centre;
   logic                      f4_busy;
   logic                      relook_data;
   logic                      f4_departs;
@@ -360,6 +363,26 @@ module nsu_update_frontend
   assign probe_id_a   = f3_flit.id;
   assign probe_id_c   = f3s_flit.id;
 
+  // An entry that meets a centre of the batch under way may hold the reference
+  // from before the centre's reference write. It carries a flag to dispatch,
+  // where the flag forces the drift mark.
+  function automatic logic is_centre(input logic [IdBits-1:0] entry,
+                                     input logic [3:0] valid,
+                                     input logic [3:0][IdBits-1:0] ids);
+    logic hit;
+    hit = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      hit = hit | (valid[c] & (ids[c] == entry));
+    end
+    return hit;
+  endfunction
+
+  logic centre_a;
+  logic centre_c;
+
+  assign centre_a = is_centre(f3_flit.id, centre_valid, centre_id);
+  assign centre_c = is_centre(f3s_flit.id, centre_valid, centre_id);
+
   // An operation on the same particle dispatched just ahead counts as live
   logic same_ahead_a;
   logic same_ahead_c;
@@ -378,6 +401,7 @@ module nsu_update_frontend
       f3_word      <= '0;
       f3_stale     <= 1'b0;
       f3_same      <= 1'b0;
+      f3_centre    <= 1'b0;
       f3s_valid    <= 1'b0;
       f3s_source   <= SourceUpdate;
       f3s_flit     <= '0;
@@ -387,6 +411,7 @@ module nsu_update_frontend
       f3s_word     <= '0;
       f3s_stale    <= 1'b0;
       f3s_same     <= 1'b0;
+      f3s_centre   <= 1'b0;
     end else begin
       // head entry
       if (~f3_valid | f3_fire) begin
@@ -400,6 +425,7 @@ module nsu_update_frontend
           f3_word     <= f3s_entry;
           f3_stale    <= f3s_stale | probe_cell_c_hit;
           f3_same     <= f3s_same | probe_id_c_hit | same_ahead_c;
+          f3_centre   <= f3s_centre | centre_c;
         end else begin
           f3_valid    <= f2_fire;
           f3_source   <= f2_source;
@@ -409,12 +435,14 @@ module nsu_update_frontend
           f3_captured <= 1'b0;
           f3_stale    <= 1'b0;
           f3_same     <= 1'b0;
+          f3_centre   <= 1'b0;
         end
       end else begin
         f3_captured <= 1'b1;
         f3_word     <= f3_entry;
         f3_stale    <= f3_stale | probe_cell_a_hit;
         f3_same     <= f3_same | probe_id_a_hit | same_ahead_a;
+        f3_centre   <= f3_centre | centre_a;
       end
 
       // spare entry
@@ -427,6 +455,7 @@ module nsu_update_frontend
         f3s_captured <= 1'b0;
         f3s_stale    <= 1'b0;
         f3s_same     <= 1'b0;
+        f3s_centre   <= 1'b0;
       end else if (f3s_valid & (~f3_valid | f3_fire)) begin
         f3s_valid    <= 1'b0;
       end else begin
@@ -434,6 +463,7 @@ module nsu_update_frontend
         f3s_word     <= f3s_entry;
         f3s_stale    <= f3s_stale | probe_cell_c_hit;
         f3s_same     <= f3s_same | probe_id_c_hit | same_ahead_c;
+        f3s_centre   <= f3s_centre | centre_c;
       end
     end
   end
@@ -472,6 +502,7 @@ module nsu_update_frontend
       f4_moves   <= 1'b0;
       f4_stays   <= 1'b0;
       f4_same    <= 1'b0;
+      f4_centre  <= 1'b0;
     end else if (f4_free) begin
       f4_valid  <= f3_fire;
       f4_source <= f3_source;
@@ -489,6 +520,7 @@ module nsu_update_frontend
       f4_moves   <= f3_entry[0] & f3_inside & (f3_cell != f3_entry[8:1]);
       f4_stays   <= f3_entry[0] & f3_inside & (f3_cell == f3_entry[8:1]);
       f4_same    <= f3_same | probe_id_a_hit | same_ahead_a;
+      f4_centre  <= f3_centre | centre_a;
     end else if (relook_data) begin
       f4_present <= relook_word[0];
       f4_old     <= relook_word[8:1];
@@ -501,9 +533,11 @@ module nsu_update_frontend
       f4_moves   <= relook_word[0] & f4_inside & (f4_cell != relook_word[8:1]);
       f4_stays   <= relook_word[0] & f4_inside & (f4_cell == relook_word[8:1]);
       f4_same    <= 1'b0;
+      f4_centre  <= f4_centre | centre_hit;
     end else begin
       f4_stale   <= f4_stale | probe_cell_b_hit;
       f4_same    <= f4_same | probe_id_b_hit;
+      f4_centre  <= f4_centre | centre_hit;
     end
   end
 
@@ -636,7 +670,7 @@ module nsu_update_frontend
       mark_id       <= '0;
     end else begin
       drift_valid <= {drift_valid[DriftStages-2:0], f4_fire & (inserts | moves | stays)};
-      drift_force <= {drift_force[DriftStages-2:0], inserts | is_arrival | is_rehash | centre_hit};
+      drift_force <= {drift_force[DriftStages-2:0], inserts | is_arrival | is_rehash | centre_hit | f4_centre};
       drift_id    <= {drift_id[DriftStages-2:0], f4_flit.id};
 
       delta[0] <= {1'b0, f4_flit.x} - {1'b0, ref_centre(f4_ref[10:0])};
