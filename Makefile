@@ -32,6 +32,7 @@ model:
 # -----------------------------------------------------------------------------
 -include flow/flow.mk
 -include scripts/project.mk
+-include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
