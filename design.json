@@ -81,7 +81,9 @@
       "+test=resets",
       "+test=crossing",
       "+test=ahb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=h6 +h6=reference-held,reference-prompt,incell-offsets,departed-dirty",
+      "+test=h6 +h6=bank-stream,move-stream,overlap,depart-candidate,depart-center"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1093,6 +1093,7 @@ module nsu_tb;
   // Cases
   // ===========================================================================
   `include "nsu_tb_cases.svh"
+  `include "nsu_tb_h6.svh"
 
   // ===========================================================================
   // Run
@@ -1143,6 +1144,7 @@ module nsu_tb;
       "ahb":      run_ahb();
       "mbist":    run_mbist();
       "shift_power": run_shift_power();
+      "h6":       run_h6();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,413 @@
+// =============================================================================
+// nsu_tb_h6.svh : directed cases of hazard rule H6
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+  int h6_opening_failures;
+
+  function automatic void h6_result(string name, string figure);
+    $display("H6 CASE %s %s %s", name, (failures == h6_opening_failures) ? "PASS" : "FAIL", figure);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // List watch
+  // ---------------------------------------------------------------------------
+  // Records the first list response of one particle that holds a given
+  // neighbour, while a poller keeps asking for that list.
+  int     h6_list_id      = -1;
+  int     h6_list_partner = -1;
+  longint h6_list_seen;
+  bit     h6_polling;
+
+  function automatic bit h6_lists(logic [255:0] word, int partner);
+    for (int slot = 0; slot < list_count(word); slot++) if (list_entry(word, slot) == partner) return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (lst_rsp_valid && lst_rsp_ready && h6_list_seen < 0 && int'(lst_rsp_id) == h6_list_id
+        && h6_lists(lst_rsp_data, h6_list_partner))
+      h6_list_seen = cycle;
+  end
+
+  task automatic h6_poll(int id, int every);
+    while (h6_polling) begin
+      if (lst_queue.size() == 0 && lst_outstanding.size() == 0) lst_queue.push_back(id);
+      cycles(every);
+    end
+  endtask
+
+  task automatic h6_watch_list(int id, int partner);
+    h6_list_id      = id;
+    h6_list_partner = partner;
+    h6_list_seen    = -1;
+    h6_polling      = 1;
+    fork
+      h6_poll(id, 8);
+    join_none
+  endtask
+
+  task automatic h6_stop_polling();
+    h6_polling = 0;
+    cycles(8);
+    h6_list_id = -1;
+  endtask
+
+  // Particles whose link word lies in link bank 0, the bank of the even IDs,
+  // within reach cells of a home cell on every axis
+  function automatic int h6_bank0_near(int home_cell, int reach);
+    int count = 0;
+    foreach (model.present[id]) begin
+      int where = model.particle_cell(id);
+      bit near  = 1;
+      for (int axis = 0; axis < 3; axis++) begin
+        int shift = (axis == 0) ? 0 : (axis == 1) ? 3 : 6;
+        int mask  = (axis == 2) ? 3 : 7;
+        int delta = ((where >> shift) & mask) - ((home_cell >> shift) & mask);
+        if (delta < -reach || delta > reach) near = 0;
+      end
+      if (model.present[id] && id % 2 == 0 && near) count++;
+    end
+    return count;
+  endfunction
+
+`ifdef NSU_H6_PROBES
+  `include "h6_probes.svh"
+`endif
+
+  // ---------------------------------------------------------------------------
+  // V1: departure racing the patch
+  // ---------------------------------------------------------------------------
+  // Center 40 sits in home cell (3,3,1) and candidate 41 in (4,3,1), with 40
+  // more particles around them so that the walk runs in chunks. One of the
+  // two departs at every third cycle after 40 is dirtied.
+  task automatic h6_depart_race(bit center_departs);
+    coord_t center_home    = at(64256, 57600, 24832);
+    coord_t candidate_home = at(73156, 57600, 24832);
+    int     ids[$]         = '{40, 41};
+    string  name           = center_departs ? "depart-center" : "depart-candidate";
+
+    fresh_core(name);
+    for (int index = 0; index < 40; index++) begin
+      int id = 100 + index;
+      ids.push_back(id);
+      set_home(id, 5 + index % 3, 5 + (index / 3) % 3, 1 + (index / 9) % 3);
+      place(id, shifted(home[id], (index % 5) * 600, 0, 0));
+    end
+    settle({name, " setup"});
+
+    for (int offset = 0; offset < 150; offset += 3) begin
+      place(40, center_home);
+      place(41, candidate_home);
+      settle($sformatf("%s offset %0d placed", name, offset));
+      send_at(40, shifted(center_home, 0, 1024, 0));
+      wait_sent();
+      cycles(offset);
+      depart(center_departs ? 40 : 41);
+      settle($sformatf("%s offset %0d", name, offset));
+      check_ids($sformatf("%s offset %0d", name, offset), ids);
+    end
+    h6_result(name, $sformatf("offsets 0 to 147 in steps of 3, failures %0d", failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // V2: departure after a failed drift test
+  // ---------------------------------------------------------------------------
+  // Each settle must see lst_stable within 4,000 cycles of the departure.
+  task automatic h6_departed_dirty();
+    coord_t mover_home = at(64256, 57600, 24832);
+
+    fresh_core("departed-dirty");
+    place(50, shifted(mover_home, 0, 4096, 0));
+    settle("departed-dirty setup");
+
+    for (int gap = 0; gap < 12; gap++) begin
+      place(51, mover_home);
+      settle($sformatf("departed-dirty gap %0d placed", gap));
+      send_at(51, shifted(mover_home, 2000, 0, 0));
+      wait_sent();
+      cycles(gap);
+      depart(51);
+      settle($sformatf("departed-dirty gap %0d", gap), 4000);
+      check_ids($sformatf("departed-dirty gap %0d", gap), '{50, 51});
+    end
+    h6_result("departed-dirty", $sformatf("gaps 0 to 11 cycles, failures %0d", failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // V5: in-cell update around the center's position read
+  // ---------------------------------------------------------------------------
+  task automatic h6_incell_offsets();
+    coord_t start = at(64256, 57600, 24832);
+    coord_t moved = shifted(start, -2000, 0, 0);
+
+    fresh_core("incell-offsets");
+    place(20, start);
+    place(21, shifted(start, 8900, 0, 0));
+    settle("incell-offsets setup");
+
+    for (int offset = 0; offset < 48; offset++) begin
+      send_at(20, moved);
+      wait_sent();
+      cycles(offset);
+      send_at(20, start);
+      settle($sformatf("incell-offsets offset %0d", offset));
+      check_ids($sformatf("incell-offsets offset %0d", offset), '{20, 21});
+    end
+    h6_result("incell-offsets", $sformatf("offsets 0 to 47 cycles, failures %0d", failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // V5: update looked up before the center's reference write
+  // ---------------------------------------------------------------------------
+  // Center 20 fails its drift test, and an in-cell update back to its start
+  // follows behind nine departures. With the departure link starved of
+  // credits for 3,000 cycles the update is looked up during the batch and
+  // dispatched after the hold ends, and pair 20-21 at 8,900 LSB must be
+  // listed once lst_stable rises. The prompt variant keeps the credits
+  // flowing, so the update is dispatched before the hold ends.
+  task automatic h6_reference(bit stall);
+    coord_t start  = at(64256, 57600, 24832);
+    coord_t moved  = shifted(start, -2000, 0, 0);
+    string  name   = stall ? "reference-held" : "reference-prompt";
+    string  figure = "pair 20-21 checked after the settle";
+
+    fresh_core(name);
+    place(20, start);
+    place(21, shifted(start, 8900, 0, 0));
+    for (int index = 0; index < 9; index++) place(30 + index, at(8192 + 1024 * index, 122880, 57600));
+    settle({name, " setup"});
+    check_ids({name, " setup"}, '{20, 21});
+
+`ifdef NSU_H6_PROBES
+    h6_probe_reference_start(20);
+`endif
+    if (stall) begin
+      dep_drain_min = 3000;
+      dep_drain_max = 3000;
+    end
+    send_at(20, moved);
+    for (int index = 0; index < 9; index++) depart(30 + index);
+    send_at(20, start);
+    settle(name);
+    dep_drain_min = 0;
+    dep_drain_max = 0;
+    check_ids(name, '{20, 21});
+`ifdef NSU_H6_PROBES
+    figure = h6_probe_reference_end(name, stall);
+`endif
+    h6_result(name, $sformatf("%s, failures %0d", figure, failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // V8: walk progress under a sustained update stream
+  // ---------------------------------------------------------------------------
+  // Center 60 is dirtied, and a stream of updates of pool particles in z cell
+  // 3, outside the neighborhood of (3,3,1), opens a given number of cycles
+  // after its update is taken. A count of zero makes the stream run 200
+  // updates past the bound below. Center 61 moves into (3,3,2) just
+  // before the stream and waits on the hold of 60's batch. With only even IDs
+  // every lookup takes link bank 0, which also holds 60, its new neighbor 64
+  // and the particles around them. The batch of 60 is timed once without the
+  // stream, from the take of 60's update to the first response of 60's list
+  // that holds 64, and then once with the stream at each offset.
+  localparam int H6BankWait = 33;
+  localparam int H6HomeCell = 1 * 64 + 3 * 8 + 3;
+
+  task automatic h6_stream_batch(string label, int pool[$], bit moves, int count, int offset, output longint taken,
+                                 output longint listed, output longint opened, output longint closed,
+                                 output real interval);
+    h6_watch_list(60, 64);
+    send_at(60, at(62256, 57600, 24832));
+    wait_sent();
+    taken = upd_last_accept;
+    cycles(offset);
+    send_at(61, at(64256, 57600, 40960));
+    opened   = cycle;
+    closed   = cycle;
+    interval = 0.0;
+    if (count > 0) begin
+      stream(pool, moves, count, interval);
+      closed = upd_last_accept;
+    end else begin
+      for (int waited = 0; waited < 4000 && h6_list_seen < 0; waited++) @(core_tick);
+    end
+    h6_stop_polling();
+    listed = h6_list_seen;
+    settle(label);
+    check_ids(label, '{60, 61, 64});
+
+    place(60, at(64256, 57600, 24832));
+    place(61, at(64256, 57600, 57600));
+    settle({label, " back"});
+  endtask
+
+  task automatic h6_stream(string name, bit moves, bit one_bank, int count, int offsets[$]);
+    int     pool[$];
+    int     step     = one_bank ? 2 : 1;
+    int     ended    = 0;
+    longint worst    = -1;
+    real    slowest  = 0.0;
+    longint taken;
+    longint listed;
+    longint opened;
+    longint closed;
+    longint quiet_time;
+    longint bound;
+    int     accesses;
+    real    interval;
+    string  kind     = moves ? "move" : "in-cell";
+    string  figure;
+
+    fresh_core(name);
+    for (int index = 0; index < 120; index++) begin
+      int id = 200 + step * index;
+      set_home(id, 1 + 2 * (index % 7), 1 + 2 * ((index / 7) % 7), 7);
+      send_at(id, home[id]);
+      pool.push_back(id);
+    end
+    place(60, at(64256, 57600, 24832));
+    place(61, at(64256, 57600, 57600));
+    place(64, at(53356, 57600, 24832));
+    for (int index = 0; index < 12; index++)
+      place(70 + step * index, at(49408 + 2048 * (index % 6), 41216 + 16384 * (index / 6), 24832));
+    settle({name, " setup"});
+    check_ids({name, " setup"}, '{60, 61, 64});
+
+    // Batch of 60 without the stream
+    h6_stream_batch({name, " quiet"}, pool, moves, 0, 30, taken, listed, opened, closed, interval);
+    quiet_time = (listed < 0) ? 4000 : listed - taken;
+    if (listed < 0) fail($sformatf("%s: list of 60 never held 64 without the stream", name));
+
+    // Every link access of the batch on bank 0 (the seed read, a collection
+    // read per particle of the home cell, a walker read per particle of the
+    // neighborhood and the reference write) waits at most H6BankWait cycles
+    // for the lookups, so the list may show that much later than without them.
+    accesses = 2 + h6_bank0_near(H6HomeCell, 0) + h6_bank0_near(H6HomeCell, 1);
+    bound    = quiet_time + H6BankWait * accesses;
+    if (count == 0) count = int'(bound) + 200;
+
+    // Batch of 60 under the stream
+`ifdef NSU_H6_PROBES
+    h6_probe_stream_start();
+`endif
+    foreach (offsets[index]) begin
+      string label = $sformatf("%s offset %0d", name, offsets[index]);
+      h6_stream_batch(label, pool, moves, count, offsets[index], taken, listed, opened, closed, interval);
+      if (interval > slowest) slowest = interval;
+      if (listed < 0 || listed > closed) begin
+        fail($sformatf("%s: no walk ended in the %0d cycles of the stream (list of 60 without 64)", label,
+                       closed - opened));
+        continue;
+      end
+      ended++;
+      if (listed - taken > worst) worst = listed - taken;
+      if (one_bank && listed - taken > bound)
+        fail($sformatf("%s: list of 60 held 64 after %0d cycles, bound %0d", label, listed - taken, bound));
+    end
+
+    // The lookup yields a bank for one cycle after 32 grants at the most, so
+    // 32 updates take at least 33 cycles; two more cycles cover the ends of
+    // the stream.
+    if (one_bank && slowest > (33.0 * count / 32.0 + 2.0) / count)
+      fail($sformatf("%s: %0.4f cycles per update, above 33/32", name, slowest));
+
+    figure = $sformatf("%0d %s updates at up to %0.3f cycles each, list of 60 after %0d cycles quiet, ", count, kind,
+                       slowest, quiet_time);
+    figure = {figure, $sformatf("walk ended in the stream at %0d of %0d offsets, worst %0d cycles", ended,
+                                offsets.size(), worst)};
+    if (one_bank) figure = {figure, $sformatf(" (bound %0d, %0d accesses on bank 0)", bound, accesses)};
+`ifdef NSU_H6_PROBES
+    figure = {figure, h6_probe_stream_end()};
+`endif
+    h6_result(name, $sformatf("%s, failures %0d", figure, failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // V9: batches on H and H+(2,0,0)
+  // ---------------------------------------------------------------------------
+  // Center 80 sits in (3,3,1) and center 81 in (5,3,1), and candidates 82 and
+  // 83 in (4,3,1) lie within the radius of both, so the two neighborhoods and
+  // the two patches overlap. 81 is dirtied at every offset after 80.
+  task automatic h6_overlap();
+    coord_t first_home  = at(64256, 57600, 24832);
+    coord_t second_home = at(82000, 57600, 24832);
+    int     ids[$]      = '{80, 81, 82, 83};
+    string  figure      = "";
+
+    fresh_core("overlap");
+    place(82, at(73156, 57600, 24832));
+    place(83, at(73128, 58600, 24832));
+    settle("overlap setup");
+
+`ifdef NSU_H6_PROBES
+    h6_probe_overlap_start();
+`endif
+    for (int offset = 0; offset < 48; offset++) begin
+      place(80, first_home);
+      place(81, second_home);
+      settle($sformatf("overlap offset %0d placed", offset));
+`ifdef NSU_H6_PROBES
+      h6_probe_overlap_mark();
+`endif
+      send_at(80, shifted(first_home, 0, 1024, 0));
+      wait_sent();
+      cycles(offset);
+      send_at(81, shifted(second_home, 0, 1024, 0));
+      settle($sformatf("overlap offset %0d", offset));
+      check_ids($sformatf("overlap offset %0d", offset), ids);
+`ifdef NSU_H6_PROBES
+      h6_probe_overlap_count();
+`endif
+    end
+`ifdef NSU_H6_PROBES
+    figure = h6_probe_overlap_end();
+`endif
+    h6_result("overlap", $sformatf("offsets 0 to 47 cycles%s, failures %0d", figure, failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dispatch
+  // ---------------------------------------------------------------------------
+  // +h6= takes one case or several separated by commas, each from a fresh
+  // core reset.
+  task automatic run_h6_case(string name);
+    h6_opening_failures = failures;
+    case (name)
+      "depart-candidate":  h6_depart_race(0);
+      "depart-center":     h6_depart_race(1);
+      "departed-dirty":    h6_departed_dirty();
+      "incell-offsets":    h6_incell_offsets();
+      "reference-prompt":  h6_reference(0);
+      "reference-held":    h6_reference(1);
+      "move-stream":       h6_stream("move-stream", 1, 0, 1500, '{30});
+      "bank-stream":       h6_stream("bank-stream", 0, 1, 0, '{0, 20, 40, 60});
+      "overlap":           h6_overlap();
+`ifdef NSU_H6_PROBES
+      "same-cell-release": h6_same_cell();
+      "center-move":       h6_centre_move();
+      "hold-boundary":     h6_hold_boundary();
+      "grid-edge":         h6_grid_edge();
+`endif
+      default:             fail($sformatf("unknown H6 case %s", name));
+    endcase
+  endtask
+
+  task automatic run_h6();
+    string names = "";
+    string name  = "";
+    void'($value$plusargs("h6=%s", names));
+    if (names == "") fail("no H6 case named");
+    power_up();
+    standard_config(CleanDrift);
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        run_h6_case(name);
+        name = "";
+      end else begin
+        name = {name, names.substr(index, index)};
+      end
+    end
+  endtask
