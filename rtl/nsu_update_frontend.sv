@@ -148,6 +148,7 @@ module nsu_update_frontend
   logic                      f4_stale;
   logic                      f4_same;
   logic                      f4_centre;
+  logic                      centre_hit;
   logic                      f4_busy;
   logic                      relook_data;
   logic                      f4_departs;
@@ -560,7 +561,6 @@ module nsu_update_frontend
   logic moves;
   logic stays;
   logic writes_pos;
-  logic centre_hit;
 
   assign probe_cell_b = relook_data ? relook_word[8:1] : f4_old;
   assign is_rehash    = (f4_source == SourceRehash);
