@@ -97,9 +97,26 @@ register and does not depend on ``upd_valid`` in the same cycle. When
 ``upd_ready`` is high, one update per cycle is taken. The port's skid buffer
 holds two updates, and ``upd_ready`` falls once both places are taken while
 the front end stalls. The front end stalls on a full hazard table, a wait
-under rule H2, a full departure queue or a rehash. Updates are applied in
-the order in which they are taken. Their classes and effects are given in
-*Oarfish-NSU Specification*, section 2.1.
+under rule H2, a full departure queue, a rehash or a lookup refused by a
+yield of its link bank. Updates are applied in the order in which they are
+taken. Their classes and effects are given in *Oarfish-NSU Specification*,
+section 2.1.
+
+A yield (*Oarfish-NSU Specification*, rule H14) refuses the lookup on one link
+bank (L0 or L1, chosen by ID bit 0) for exactly one cycle. It happens only
+after 32 lookups in a row have been granted that bank while the batch
+formation read, a deferred reference write, a manager access or a walker
+waited for it and none of them was granted, so two yields are at least 33
+cycles apart. In the yielding cycle the front end stalls. When the skid buffer
+already holds an update and another is taken into it in that cycle, both
+places are full, and ``upd_ready`` is low in the next cycle only. When the
+yielding cycle grants the first half of a manager read-modify-write, its
+reserved second half takes the bank ahead of the lookup in the next cycle, and
+``upd_ready`` can then be low for two cycles. An in-cell stream whose lookups
+all need one bank while a walk reads that bank can therefore lose at most one
+port cycle in every 33. With random IDs, 32 lookups in a row on one bank start
+with a probability of about 2^-31 per update, so the sustained in-cell stream
+keeps one update every cycle.
 
 2.3 Router links
 ----------------
@@ -131,6 +148,11 @@ The unit sends departures in the order in which the particles departed. The
 router must never send an arrival without a credit. The unit does not check
 this, and an arrival that finds the buffer full is lost. Arrivals are handled
 in the order received, each as an update (section 5).
+
+Arrivals pass through the same front end and lookup as updates, so a yield
+(section 2.2) holds an arrival in the four-flit buffer for one more cycle,
+and its ``arr_credit`` pulse comes one cycle later. No arrival is lost,
+because the router sends only against credits.
 
 2.4 List port
 -------------
@@ -371,7 +393,9 @@ Departure, then a new ID           A later update or arrival with the departed I
                                    built.
 Operations on one cell             Complete in the order taken (rule H1).
 Update of a batch center           The center is dirty again (rule H8). An in-cell update is applied at once, and a
-                                   move or departure once the home cell has been walked.
+                                   move or departure once the home cell has been walked. An update whose particle
+                                   was a center in any cycle between its lookup and its dispatch marks it dirty,
+                                   also when it is dispatched after the hold has ended.
 Move into a held neighborhood      Waits until each of its cells inside the neighborhood has been walked (rule H6).
                                    A move out of it waits likewise.
 Departure of a neighbor            The departure batch removes the particle from every list that holds it. A
@@ -384,7 +408,9 @@ List request and patch             Order free. The response is the whole list be
                                    list, never a mix (rule H9).
 List port and patcher, one pair    A patcher write-back wins, otherwise the two take turns. Only the latency
                                    changes.
-Lookup and walker, one link bank   The lookup wins and the walker takes the other bank. Only the timing changes.
+Lookup and walker, one link bank   The lookup wins and the walker takes the other bank, except in the cycle of a
+                                   yield on that bank, in which the lookup waits one cycle and the bank goes to the
+                                   waiting requesters below it (rule H14). Only the timing changes.
 Position write and batch read      The write wins. A batch that read the older position leaves the center dirty
                                    (rule H8).
 Configuration write, rebuild       The new bundle is loaded when it arrives. Pairs tested around the load may use

@@ -48,6 +48,24 @@ walker takes one cell at a time. By default it follows the order of the
 unit's head reads, and with ``WALK_ORDER`` each batch may walk its cells in
 any order, because the unit's walkers finish their cells in any order.
 
+With ``IN_CELL`` the cycle model also takes in-cell updates and keeps one
+position bit for each particle and one reference bit in each link word. An
+in-cell update or a move changes the position bit, and the drift test at
+dispatch marks the particle dirty when the new position differs from the
+reference of its lookup. An insertion marks its particle dirty and a
+departure clears the mark. A batch takes only dirty particles, reads the
+centres' positions when it collects them and clears their marks, and the
+home-cell walker writes the position read as the new reference. Each update
+in the front end carries the centre flag of rule H8. The front end may hold an
+in-cell update for any number of cycles, which stands for the stalls of the
+unit that the model leaves out, such as a full departure queue ahead of it.
+
+The link arbiter keeps the lookup yield of rule H14 for each link bank. It
+counts the lookups granted the bank while an operation of the table or the
+walker waits for it and none of them is granted, and after ``YIELD_AFTER``
+such grants the lookup is refused that bank for one cycle. With
+``WALK_BOUND`` set, the model also counts the cycles of each walk.
+
 The sizes of the two models are listed below.
 
 =========================  ====================  =======================================
@@ -63,6 +81,8 @@ Neighbour lists            yes                   no
 Departure queue            optional              no
 Link bank timing           no                    yes
 Walk order of the cells    one step              head-read order, or any order
+In-cell updates, position  no                    with ``IN_CELL``, 2 particles in the
+                                                 open run
 =========================  ====================  =======================================
 
 The front end and the table together hold two operations in flight in both
@@ -105,6 +125,9 @@ An absent particle with no operation in the    yes      no     invariant
 table is not dirty
 A settled state matches the updates: cells,    yes      yes    invariant in settled states
 and in the message model every neighbour list
+A clean present particle is at the position    no       yes    invariant in settled states, with
+that its last batch used                                       ``IN_CELL``
+Every walk ends within ``WALK_BOUND`` cycles   no       yes    invariant, where ``WALK_BOUND`` is set
 Every state can reach a settled state          yes      yes    liveness, and no state without a successor
 No unexpected message                          yes      no     error in the receiving unit
 =============================================  =======  =====  ==============================================
@@ -119,8 +142,9 @@ adjacent cells.
 =======================================
 
 The rules below were needed for the checks to pass, or were found to be
-needed by a model variant that breaks them. They refine rules H1 to H7 of
-*Oarfish-NSU Specification*, section 9, and can be cited as M1 to M12.
+needed by a model variant that breaks them. They refine rules H1 to H8 and
+H14 of *Oarfish-NSU Specification*, section 9, and can be cited as M1 to
+M14.
 
 M1
    A lookup is stale when, in any cycle from its link read to its dispatch,
@@ -215,6 +239,21 @@ M12
    centre's prev, which the whole-word reference write then puts back (run
    ``fault-release-early``). The unit keeps such a write in a one-word hold
    and counts no chased cell as walked while the hold is full.
+M13
+   An update looked up before a centre's reference write and dispatched
+   after the hold has ended is drift-tested against the old reference. If
+   the centre is checked only at dispatch, the centre stays clean at a
+   position that its batch never used (runs ``fault-centre-flag`` and
+   ``fault-centre-open``). The flag of rule H8, set in every cycle from the
+   lookup to the dispatch in which the particle is a centre, marks it.
+M14
+   The walker and the operations of the table come after the lookup on a
+   link bank, so they wait as long as the lookups hold the bank. In-cell
+   updates of two particles of bank L0 in turn hold it in every cycle, and
+   the walk does not end within its bound (run ``fault-no-yield``). The
+   yield of rule H14 hands the bank to them after each run of
+   ``YIELD_AFTER`` lookups, and the walk ends within the bound (run
+   ``manager-yield``).
 
 =====================
 4. Modelling choices
@@ -266,6 +305,27 @@ results mean.
   register each add one. Run ``manager-lagged`` sets ``RELEASE_DELAY=4``,
   which holds every walked cell four more cycles before it releases, and the
   walk ends only when the last cell has released.
+* The position is one bit, and the drift test compares it with the
+  reference bit. Every in-cell update and move therefore crosses the drift
+  limit or comes back within it, which is the smallest form in which a
+  particle can be clean at a position that its batch did not use. In the
+  in-cell runs a batch takes only dirty particles, as the dirty set does,
+  and the open run takes every dirty particle of the home cell.
+* The unit yields after 32 lookup grants. The model yields after
+  ``YIELD_AFTER`` = 2 to keep its scripts short, which leaves the rule the
+  same and only shortens the runs of lookups. The model splits no
+  read-modify-write and has no deferred reference write, so nothing takes a
+  yielding bank ahead of the operations and the walker, and each grant to
+  them follows the one before within ``YIELD_AFTER`` + 1 = 3 cycles, the
+  in-cell column of rule H14 at the model's size.
+* The walk of script 10 has two head reads and three accesses to L0: the
+  reads of both entries of the home cell and the centre's reference write.
+  The walk count leaves out the cycle in which the walk starts and the one
+  in which it ends, so it reaches at most 1 + 3 x 3 = 10, and the script
+  runs with ``WALK_BOUND=10``. With ``WALK_BOUND=9`` the same run stops on
+  the bound, in a run of ``check.sh`` outside ``make``, so the bound is
+  reached. Script 10 sends two insertions and then 28 in-cell updates, which
+  is long enough for a walk without the yield to pass the bound.
 * The unit's one-word hold for a centre reference write that meets a lookup
   is modelled by the walker's reference step, which loses its bank to the
   lookup and to every operation and which the walker leaves only after the
@@ -278,10 +338,17 @@ results mean.
 The models do not cover the items below. The testbench and the reference
 model of the unit carry them.
 
-* Positions within a cell, the drift test, the list radius and the coarse
-  reference as a value. Rule H8, which marks a centre dirty again when an
-  update reaches it during its batch, is therefore not checked, and neither
-  are in-cell updates and updates that are dropped.
+* Positions within a cell, the list radius and the coarse reference as
+  values. The in-cell runs keep one position bit, which checks the marks of
+  rule H8 but no pair test. Updates that are dropped are not modelled.
+* Three particles with in-cell updates in the open run. The open in-cell run
+  has two particles, one in each link bank. Rule H2 lets a particle be
+  looked up at most every second cycle, so no run of lookups holds one bank
+  and no yield occurs, and the yield is checked only along script 10. With
+  three
+  particles, and before batches were limited to dirty particles, the run
+  reached 19.8 million states in 300 s without ending, so it is not part of
+  ``make model``.
 * The cycle model's open run has one table entry. Two entries are checked at
   the cycle level only along the eight scripts, and in general only by the
   message model. The message model checks early release and the departure
@@ -423,7 +490,76 @@ Run ``fault-same-cell`` has the pass run ``manager-same-cell``, and
 single run of ``check.sh`` outside ``make``. In these settings the order of
 rule M8 therefore matters only once rule H6 releases departures early.
 
-The checks that were seen to fail are those named in the two fault tables
+A run of ``make model`` added the in-cell updates, the flag of rule H8 and
+the lookup yield of rule H14 (working tree over commit 1655932, build folder
+outside the tree), with the same tools at two verifier threads. It took
+22 min 5 s and ended with exit status 0. The yield counts are part of every
+state of the cycle model, so the counts of the cycle runs rose, by 24% at
+most. The runs of the specified rules are listed below with the counts above
+for comparison. The message model is unchanged.
+
+========================  ===========  ===========  ======  ======
+Run                       Before       States       Time    Result
+========================  ===========  ===========  ======  ======
+protocol                  4,278,233    4,278,233    121 s   pass
+protocol-review           6,019,779    6,019,779    159 s   pass
+manager                   902,061      1,092,270    68 s    pass
+manager-review            1,390,442    1,726,550    97 s    pass
+manager-walked            87           88           0 s     pass
+manager-through           44           45           0 s     pass
+manager-stalled           69           71           0 s     pass
+manager-stalled-review    69           71           0 s     pass
+manager-centre            114          116          0 s     pass
+manager-centre-review     136          141          0 s     pass
+manager-own               46           47           0 s     pass
+manager-own-review        40           41           0 s     pass
+manager-leaving           68           70           0 s     pass
+manager-order             2,927,959    3,551,365    229 s   pass
+manager-lagged            1,412,756    1,573,196    98 s    pass
+manager-walked-order      403          409          0 s     pass
+manager-deferred          117          121          0 s     pass
+manager-same-cell         115          118          0 s     pass
+protocol-released         4,392,242    4,392,242    109 s   pass
+protocol-depart-queue     2,558,012    2,558,012    72 s    pass
+========================  ===========  ===========  ======  ======
+
+``manager-order`` now takes 229 s of the 300 s limit, and it is the first
+run to cut down if the limit is reached on a busier machine. The runs that
+this change added are listed below.
+
+=================  ========  ==========================================  ==========  ======  ======
+Run                Model     Settings                                    States      Time    Result
+=================  ========  ==========================================  ==========  ======  ======
+manager-in-cell    cycle     IN_CELL=true PARTICLES=2, open run          2,505,428   119 s   pass
+manager-flag       cycle     script 9, IN_CELL=true                      104         0 s     pass
+manager-yield      cycle     script 10, IN_CELL=true WALK_BOUND=10       6,194       0 s     pass
+=================  ========  ==========================================  ==========  ======  ======
+
+Its fault runs are listed below in the form of the fault tables above. All
+of the earlier fault runs found their errors again.
+
+==================  ========  ============================================  ==========================  =======
+Run                 Model     Settings                                      Error                       States
+==================  ========  ============================================  ==========================  =======
+fault-centre-flag   cycle     script 9, IN_CELL=true CENTRE_FLAG=false      clean at an unused place    74
+fault-centre-open   cycle     IN_CELL=true PARTICLES=2 CENTRE_FLAG=false    clean at an unused place    37,929
+fault-no-yield      cycle     script 10, IN_CELL=true WALK_BOUND=10         walk too long               493
+                              YIELD_RULE=false
+==================  ========  ============================================  ==========================  =======
+
+Run ``fault-centre-flag`` has the pass run ``manager-flag``,
+``fault-centre-open`` has ``manager-in-cell``, and ``fault-no-yield`` has
+``manager-yield``. In the trace of ``fault-centre-flag`` the second in-cell
+update is looked up while the centre is collected, is held until after the
+hold has ended, and is dispatched with the old reference. In the trace of
+``fault-no-yield`` the walk starts after the two insertions and reads the
+head of the home cell and its first entry in two cycles without an update.
+The in-cell updates then take L0 in every cycle, and the walker is refused
+it until the count passes 10. The same script with the yield and
+``WALK_BOUND=9`` stops on the bound in a walk in which the walker is
+granted L0 in every third cycle.
+
+The checks that were seen to fail are those named in the fault tables
 above. The other checks were not seen to fail on a bad input: the symmetry
 and edit checks of the neighbour lists, the unexpected messages other than a
 departure inside a batch, a walk that leaves its cell, a second operation of
@@ -652,6 +788,36 @@ Run ``fault-message-clean`` keeps the dirty mark of a departed particle. ID
 it, so it stays dirty while absent. The test sends the departure at each
 cycle offset from 0 to 16 after ID 4 becomes dirty. Afterwards
 ``lst_stable`` must rise, and no list may hold 4.
+
+7.18 Centre updated in its cell across the end of its hold
+-----------------------------------------------------------
+
+Run ``fault-centre-flag`` gives the flag of rule H8 (script 9). ID 4 (C) is
+inserted into cell 5, and an in-cell update takes it past the drift limit, so
+it is dirty. A batch collects C and reads that position. A second in-cell
+update, back to C's first position, is looked up before the walker writes C's
+new reference and is held in the front end until the hold has ended. Its
+drift test against the old reference passes, and C stays clean at a position
+that its batch never used. Case ``reference-held`` of ``make h6-cases`` holds
+the update behind a departure that waits for a credit. Afterwards C must be
+dirty again and rebuilt at its last position, and every list must match the
+reference model.
+
+7.19 Walker behind a one-bank stream
+------------------------------------
+
+Run ``fault-no-yield`` gives rule H14 (script 10). ID 4 and ID 6, both in
+bank L0, are inserted into cell 5, and a batch with ID 4 as its only centre
+is chosen. In-cell updates of ID 4 and ID 6 in turn take L0 in every cycle,
+and the walker, which needs L0 for both entries of cell 5 and for the centre
+reference write, is refused until the stream ends. Case ``bank-stream`` of
+``make h6-cases`` sends in-cell updates of even IDs in every cycle while a
+batch with its accesses on link bank 0 is under way. Each of those accesses
+(the seed read, the collection reads, the walker reads and the reference
+write) may wait 33 cycles, so the centre's list must show its new neighbour
+at most 33 cycles per access later than without the stream, and the walk
+must end while the stream lasts. The stream must take at most 33 cycles for
+every 32 updates, and every list must be right once it has ended.
 
 =====================
 8. Running the models

@@ -477,11 +477,17 @@ Order  Requester
 2      center reference write of the home-cell walker
 3      second half of a manager read-modify-write
 4      front-end lookup
-5      batch formation read
-6      other manager accesses
-7      walker chasing a fetched next pointer (two walkers take turns)
-8      walker reading the first entry of a cell
+5      deferred center reference write (one-word hold)
+6      batch formation read
+7      other manager accesses
+8      walker chasing a fetched next pointer (two walkers take turns)
+9      walker reading the first entry of a cell
 =====  ===============================================================
+
+A center reference write that meets the lookup on its bank is kept in the
+one-word hold and written in the next cycle that the lookup leaves free. In
+a cycle in which a bank yields (rule H14), the lookup is refused on that bank
+and the others keep the order above.
 
 The head bank is granted in the order below. A walker's head read goes ahead
 of the manager's head accesses, so a move, insertion or departure can take one
@@ -500,7 +506,11 @@ Order  Requester
 
 The front end tests the drift against the stored reference (section 10) and
 marks the particle dirty when the test fails. A lookup takes only the bank of
-its own particle, so the walkers keep the other link bank in that cycle.
+its own particle, so the walkers keep the other link bank in that cycle. The
+lookup loses a cycle to a yield only after 32 lookups in a row have taken one
+bank while a requester of orders 5 to 9 waited for it (rule H14). With random
+IDs a lookup starts such a run with a probability of about 2^-31, so a
+sustained in-cell stream keeps one update every cycle.
 
 8.2 Cell move
 -------------
@@ -652,7 +662,8 @@ Figure                            Target           Measured as                  
                                                    rebuild run
 ================================  ===============  ===========================================  ==========
 
-The first two are goals in the specification's limits.
+The first two are goals in the specification's limits. Both count every
+cycle in which a yield of rule H14 refuses the lookup.
 
 In ``rebuild_pairs_per_lane_cycle`` only the last cycle of each batch may hold
 fewer than ``LANES`` pairs. The estimate for ``rebuild_cycles_per_center``
@@ -748,6 +759,24 @@ H8
    takes the bank before the batch's read of the same word. The center's
    dirty bit is cleared in the cycle after its position is read, and a mark
    in the same cycle as a clear of the same particle wins.
+
+   An update also reaches a center when its particle is a center of the
+   batch under way in any cycle from the cycle after its lookup to its
+   dispatch, because its lookup may hold the reference from before the
+   center reference write (rule H7). Each update in the front end carries a
+   flag from the cycle after its link read to its dispatch, also across a
+   repeated read under rule H2. The flag is set in any of these cycles in
+   which the particle is a center of the batch under way, and at dispatch a
+   set flag marks the particle dirty, whatever its drift test gives. A center
+   is valid from its collection until the hold ends, and its reference write,
+   immediate or deferred, falls in that time, so an update that read the old
+   reference and is dispatched after the write always has its flag set. An
+   update that read the new reference can be marked too, which costs one more
+   rebuild of its particle and loses no pair. A second read of the link word
+   before dispatch would also close the case, but it takes a link-bank cycle
+   for each such update and lengthens the dispatch path, whereas the flag
+   costs a few comparators and one flip-flop for each of the three front-end
+   places and takes no bank cycle.
 H9
    The patch of batch n completes before the list reads of batch n+1. A list
    request and a patch edit of the same list are ordered by the list bank
@@ -776,10 +805,88 @@ H13
    Every configuration load drains the table, hashes every present particle
    again and completes the resulting moves and departures before any batch
    starts (section 8.6).
+H14
+   The front-end lookup yields a link bank after 32 grants in a row while a
+   requester below it in the order of section 8.1 waits for that bank. These
+   requesters are the deferred center reference write, the batch formation
+   read, the other manager accesses and the walkers (a read request or a
+   walk start, and a chase into the bank counts as a walker grant). Each link
+   bank has a 5-bit count and a yield flag, both registers, which are
+   updated in every cycle as listed below, the first matching row taking
+   effect.
+
+   ==========================  ==================================================
+   Count and flag              Cycle
+   ==========================  ==================================================
+   both cleared                a requester below the lookup is granted the bank,
+                               or none of them requests it
+   count increased by one      the lookup is granted the bank
+   both kept                   the initialization sweep, a center reference
+                               write or a reserved second half takes the bank
+   ==========================  ==================================================
+
+   The 32nd grant counted sets the flag for the next cycle and returns the
+   count to zero.
+
+   While the flag is set, the lookup is refused on that bank, and the bank
+   goes to the waiting requesters below the lookup in their usual order. The
+   lookup is also left out of the early, registered term that tells a walker
+   whether it may chase into the bank, so a chase finds the bank open. A
+   center reference write and the second half of a read-modify-write each
+   need a grant below the lookup in the cycle before, which clears the flag.
+   Nothing can therefore take a yielding bank ahead of the requesters below
+   the lookup, and a yield lasts exactly one cycle. The hold is chosen only
+   against a lookup that is not refused, so a center reference write would
+   go to a yielding bank at once, but for the same reason it never meets
+   one.
+
+   The waits are listed below. A wait is counted from the first cycle in
+   which a requester asks for the bank to its grant, and *k* is the number
+   of accesses below the lookup that are granted the bank ahead of it. The
+   in-cell column applies while the lookup asks for the bank in every cycle
+   and the manager has no access on it. Under other traffic, the cycle after
+   a grant below the lookup can go to a center reference write (when the
+   lookup does not ask for the bank in that cycle) or to the reserved second
+   half of the manager's read-modify-write, which the count does not see.
+
+   ==================================================  ==============  ==============
+   Wait                                                In-cell stream  Other traffic
+   ==================================================  ==============  ==============
+   Longest wait of a walker alone on the bank          32 cycles       33 cycles
+   Latest grant of the first requester                 cycle 33        cycle 34
+   Latest grant below the lookup after an earlier one  33 cycles       34 cycles
+   Latest grant of a request with *k* grants ahead     33 x (*k* + 1)  34 x (*k* + 1)
+   ==================================================  ==============  ==============
+
+   In an in-cell stream on one bank, every access of a batch to that bank,
+   its batch formation reads and deferred reference writes included, is
+   therefore granted within 33 cycles of the grant before it, and the walk
+   ends within 33 cycles for each such access beyond the cycles that it needs
+   without the stream. The lookup is refused by a yield at most one cycle in
+   every 33, and only while 32 lookups in a row take one bank and a requester
+   below the lookup waits for it. When the yielding cycle grants the first
+   half of a manager read-modify-write, its second half also refuses the
+   lookup in the next cycle, by the order of section 8.1. The flag is a
+   flip-flop and enters only terms off the pointer loop (section 11.2).
+
+   Release 1.0 had no yield, and in-cell updates on one bank in every cycle
+   kept the walkers off it until the stream ended. A walker turn was tried
+   first, which refused the lookup and the manager on a bank after 8 cycles
+   in which a walker had lost it. In RTL simulation it failed for two
+   reasons. The batch formation read and a held center reference write are
+   not walker requests, so they could wait without starting a turn, and case
+   ``bank-stream`` still failed. With random IDs, eight lookups in a row on
+   one bank are frequent, so the turns cost the sustained stream port cycles
+   (``incell_update_interval`` of 1.0003 in the testbench's ``test=incell``
+   run). The yield serves every requester below the lookup and acts only
+   after 32 lookups in a row.
 
 Rules H3, H5, H10, H11, H12 and H13 close cases found in a second review of
-the plan, and *Oarfish-NSU Design Review* lists each case with the test that
-covers it.
+the plan. The review of rule H6 led to the statements of rules H1, H3 to H6,
+H8 and H9 and of the grid above, and the two faults of release 1.0 that it
+found (rows V5 and V8) are closed by the flag of rule H8 and by the lookup
+yield of rule H14 from release 1.1. *Oarfish-NSU Design Review* lists each
+case with the test that covers it.
 
 =========================
 10. Distance arithmetic
@@ -931,9 +1038,12 @@ gate levels of bank select and arbitration among the four walkers and the list
 manager, and the wire between L0 and L1. The select of the arbitration mux may
 depend on the fetched pointer's bank bit and null flag and on registered state
 only, so that no decision is computed from the pointer's address bits in the
-loop. Every registered requester and the BIST address meet in one AND-OR mux
-off the loop (``nsu_link_arbiter``), and the last stage (``nsu_link_select``)
-adds the two fetched pointers as two more legs. L0, L1 and H
+loop. Every registered requester and the BIST address meet in one AND-OR
+mux off the loop (``nsu_link_arbiter``), and the last stage
+(``nsu_link_select``) adds the two fetched pointers as two more legs. The
+yield flag of rule H14 is one flip-flop per bank and enters only the
+registered terms, so the loop gains no gate and the flag does not reach
+``nsu_link_select``. L0, L1 and H
 face one shared channel, which holds the walkers and the arbiter, to keep the
 wire short.
 

@@ -12,6 +12,9 @@ OWNED   := every present particle is in exactly its own cell list
 REVIEW  := LOOKUP_RULE=2 CENTRE_RULE=1
 SETTLED := settled state matches the updates
 QUEUE   := SLOTS=1 EARLY_RELEASE=1 DEPART_QUEUE=true
+CLEAN   := every clean particle is at the position that its last batch used
+WALK    := every walk ends within WALK_BOUND cycles
+STREAM  := SLOTS=2 SCRIPT=10 IN_CELL=true WALK_BOUND=10
 
 .PHONY: model model-checks model-counterexamples clean
 
@@ -40,6 +43,9 @@ model-checks:
 	@$(CHECK) manager-same-cell      nsu_manager.m  pass SLOTS=2 SCRIPT=8
 	@$(CHECK) protocol-released      nsu_protocol.m pass SLOTS=1 EARLY_RELEASE=2
 	@$(CHECK) protocol-depart-queue  nsu_protocol.m pass $(QUEUE)
+	@$(CHECK) manager-in-cell        nsu_manager.m  pass IN_CELL=true PARTICLES=2
+	@$(CHECK) manager-flag           nsu_manager.m  pass SLOTS=2 SCRIPT=9 IN_CELL=true
+	@$(CHECK) manager-yield          nsu_manager.m  pass $(STREAM)
 
 # ---- Faults that must be found ----------------------------------------------
 
@@ -65,6 +71,9 @@ model-counterexamples:
 	@$(CHECK) fault-message-ahead    nsu_protocol.m "$(SETTLED)" $(QUEUE) DEPART_WAIT=false DEPART_AHEAD=true
 	@$(CHECK) fault-message-queue    nsu_protocol.m "$(SETTLED)" $(QUEUE) DEPART_FIRST=false
 	@$(CHECK) fault-message-clean    nsu_protocol.m "no absent particle is left dirty" SLOTS=1 DEPART_CLEAR=false
+	@$(CHECK) fault-centre-flag      nsu_manager.m  "$(CLEAN)" SLOTS=2 SCRIPT=9 IN_CELL=true CENTRE_FLAG=false
+	@$(CHECK) fault-centre-open      nsu_manager.m  "$(CLEAN)" IN_CELL=true PARTICLES=2 CENTRE_FLAG=false
+	@$(CHECK) fault-no-yield         nsu_manager.m  "$(WALK)" $(STREAM) YIELD_RULE=false
 
 clean:
 	rm -rf $(BUILD)

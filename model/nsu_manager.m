@@ -38,6 +38,23 @@ const
   RELEASE_DELAY : 0;
   WALK_ORDER    : false;
 
+  -- Updates within the cell, with one position bit per particle and the
+  -- drift test that marks particles dirty
+  IN_CELL       : false;
+
+  -- An update whose particle was a centre in any cycle between its lookup
+  -- and its dispatch marks it dirty (rule H8)
+  CENTRE_FLAG   : true;
+
+  -- The lookup yields a link bank for one cycle after YIELD_AFTER grants
+  -- in a row while a requester below it waits there (rule H14). The unit
+  -- yields after 32, which is cut to 2 to fit the short scripts.
+  YIELD_RULE    : true;
+  YIELD_AFTER   : 2;
+
+  -- Longest walk in cycles, or 0 where no bound is checked
+  WALK_BOUND    : 0;
+
   -- 0: any updates, otherwise the update order of one directed case
   SCRIPT        : 0;
 
@@ -51,12 +68,15 @@ type
   slot      : 0 .. SLOTS - 1;
   fill      : 0 .. SLOTS;
   hops      : 0 .. PARTICLES;
-  scene     : 0 .. 5;
-  group     : 0 .. 7;
+  scene     : 0 .. 31;
+  group     : 0 .. (1 << PARTICLES) - 1;
   order     : 0 .. 5;
   rank      : 0 .. 2;
   age       : 0 .. RELEASE_DELAY + 1;
   entry     : 0 .. 99;
+  position  : 0 .. 1;
+  yields    : 0 .. YIELD_AFTER;
+  span      : 0 .. WALK_BOUND + 1;
   bank      : enum { BANK_L0, BANK_L1, BANK_H, BANK_NONE };
 
   link_word : record
@@ -64,9 +84,10 @@ type
                 cell    : cell;
                 prev    : pointer;
                 next    : pointer;
+                ref     : position;
               end;
 
-  op_kind   : enum { MOVE, INSERT, DEPART };
+  op_kind   : enum { MOVE, INSERT, DEPART, STAY };
 
   op_step   : enum { ST_WAIT, ST_REREAD, ST_PREV, ST_OLD_HEAD, ST_NEXT,
                      ST_HEAD_RD, ST_TOP, ST_HEAD_WR, ST_OWN };
@@ -84,6 +105,8 @@ type
                 early  : boolean;
                 step   : op_step;
                 top    : pointer;
+                ref    : position;
+                flag   : boolean;
               end;
 
   flags     : array [particle] of boolean;
@@ -98,6 +121,14 @@ var
   head     : array [cell] of pointer;
   wanted   : array [particle] of place;
   played   : scene;
+
+  pos      : array [particle] of position;
+  built    : array [particle] of position;
+  dirty    : flags;
+
+  -- YIELD_AFTER stands for the set yield flag
+  yield_count : array [bank] of yields;
+  walk_length : span;
 
   lookup   : record
                valid : boolean;
@@ -121,6 +152,7 @@ var
                seen   : flags;
                passed : flags;
                expect : flags;
+               read   : array [particle] of position;
              end;
 
 -- ---- Helpers ---------------------------------------------------------------
@@ -137,7 +169,14 @@ end;
 
 function touches(op : operation; c : cell) : boolean;
 begin
+  if op.kind = STAY then return false; end;
   return (op.kind != INSERT & op.old = c) | (op.kind != DEPART & op.new = c);
+end;
+
+-- Only a move or a departure uses the pointers of its lookup
+function uses_pointers(op : operation) : boolean;
+begin
+  return op.kind = MOVE | op.kind = DEPART;
 end;
 
 function shares(a : operation; b : operation) : boolean;
@@ -196,8 +235,9 @@ end;
 -- ---- Update scripts --------------------------------------------------------
 
 -- Update order of each directed case, one entry per update, written as ten
--- times the particle plus the target cell (3 is outside the domain). The
--- cycle of every update and every batch stays free.
+-- times the particle plus the target cell (3 is outside the domain). A
+-- present particle sent to its own cell is an in-cell update. The cycle of
+-- every update and every batch stays free.
 function script_entry(k : scene) : entry;
 begin
   switch SCRIPT
@@ -217,6 +257,10 @@ begin
     switch k case 0: return 10; case 1: return 0; case 2: return 11; else return 99; end;
   case 8:  -- move and insertion into the walked home cell released together
     switch k case 0: return 0; case 1: return 12; case 2: return 10; case 3: return 20; else return 99; end;
+  case 9:  -- centre updated in its cell, looked up before its reference write
+    if k < 3 then return 0; else return 99; end;
+  case 10: -- in-cell updates on bank L0 in every cycle while the walker waits
+    if k < 30 then return (k % 2) * 20; else return 99; end;
   else
     return 99;
   end;
@@ -270,13 +314,16 @@ begin
   for p : particle do
     if member(m, p) then
       if !link[p].present then return false; end;
+      if IN_CELL & !dirty[p] then return false; end;
       if home != CELLS & link[p].cell != home then return false; end;
       home := link[p].cell;
     end;
   end;
   if SCRIPT = 0 then
     for p : particle do
-      if !member(m, p) & link[p].present & link[p].cell = home then return false; end;
+      if !member(m, p) & link[p].present & link[p].cell = home & (!IN_CELL | dirty[p]) then
+        return false;
+      end;
     end;
   end;
   return true;
@@ -401,7 +448,7 @@ end;
 procedure stale_by_cells(a : cell; b : cell);
 begin
   if LOOKUP_RULE != 2 then return; end;
-  if lookup.valid & lookup.op.kind != INSERT & (lookup.op.old = a | lookup.op.old = b) then
+  if lookup.valid & uses_pointers(lookup.op) & (lookup.op.old = a | lookup.op.old = b) then
     lookup.op.stale := true;
   end;
   for j : slot do
@@ -417,7 +464,7 @@ end;
 -- must not use the old word.
 procedure stale_by_word(p : particle);
 begin
-  if lookup.valid & lookup.op.id = p then lookup.op.lost := true; end;
+  if lookup.valid & lookup.op.id = p & uses_pointers(lookup.op) then lookup.op.lost := true; end;
   for j : slot do
     if j < used & table[j].id = p then table[j].lost := true; end;
   end;
@@ -454,6 +501,7 @@ begin
     word := old_link[op.id];
     op.prev := word.prev;
     op.next := word.next;
+    if IN_CELL then op.ref := word.ref; end;
     op.lost := false;
     op.step := first_step(op);
 
@@ -495,6 +543,9 @@ begin
       word.prev := NULL;
       word.next := op.top;
       assert !op.lost "own-word write drops a new reference";
+      if IN_CELL then
+        if op.kind = INSERT then word.ref := pos[op.id]; else word.ref := op.ref; end;
+      end;
     end;
     link[op.id] := word;
     done := true;
@@ -536,6 +587,7 @@ begin
   for p : particle do
     if batch.centre[p] then
       assert batch.passed[p] "centre not passed by the home-cell walker";
+      if IN_CELL & !dirty[p] then built[p] := batch.read[p]; end;
     end;
     assert batch.seen[p] = batch.expect[p] "walk saw a different neighbourhood";
   end;
@@ -639,6 +691,7 @@ begin
       p := batch.at;
       batch.passed[p] := true;
       stale_by_word(p);
+      if IN_CELL then link[p].ref := batch.read[p]; end;
       walk_follow(link[p].next);
     end;
   end;
@@ -654,6 +707,13 @@ begin
     batch.seen[p] := false;
     batch.passed[p] := false;
     batch.expect[p] := link[p].present & near(link[p].cell, batch.home);
+
+    -- position read of a collected centre, after any position write in
+    -- this cycle, and its dirty bit cleared
+    if IN_CELL & batch.centre[p] then
+      batch.read[p] := pos[p];
+      dirty[p] := false;
+    end;
   end;
   undefine batch.todo;
   for c : cell do batch.walked[c] := 0; end;
@@ -663,9 +723,24 @@ begin
   batch.state := BT_WALK;
 end;
 
+-- ---- Lookup yield ----------------------------------------------------------
+
+function link_bank(k : bank) : boolean;
+begin
+  return k = BANK_L0 | k = BANK_L1;
+end;
+
+-- A yielding bank refuses only the lookup. The model splits no
+-- read-modify-write and has no deferred reference write, so nothing can
+-- take the bank ahead of the requesters below the lookup in that cycle.
+function yielding(k : bank) : boolean;
+begin
+  return YIELD_RULE & yield_count[k] = YIELD_AFTER;
+end;
+
 -- ---- Clock -----------------------------------------------------------------
 
-procedure clock(u : pointer; t : place);
+procedure clock(u : pointer; t : place; stall : boolean);
 var
   old_link : array [particle] of link_word;
   old_head : array [cell] of pointer;
@@ -680,22 +755,43 @@ var
   dispatch : boolean;
   late     : boolean;
   drained  : boolean;
+  hit      : boolean;
+  mark     : boolean;
+  waits    : array [bank] of boolean;
+  granted  : array [bank] of boolean;
 begin
   old_link := link;
   old_head := head;
   old_used := used;
   old_table := table;
-  for k : bank do busy[k] := false; end;
+  for k : bank do
+    busy[k] := false;
+    waits[k] := false;
+    granted[k] := false;
+  end;
 
   -- decisions on the state at the start of the cycle
-  dispatch := lookup.valid & used < SLOTS;
-  late := dispatch & DISPATCH_TEST & LOOKUP_RULE = 3 & lookup.op.kind != INSERT &
+  if lookup.valid & lookup.op.kind = STAY then
+    dispatch := !stall;
+  else
+    dispatch := lookup.valid & used < SLOTS;
+  end;
+  late := dispatch & DISPATCH_TEST & LOOKUP_RULE = 3 & uses_pointers(lookup.op) &
           in_use(lookup.op.old);
   drained := batch.state = BT_DRAIN &
     !(exists j : slot do j < used & table[j].early & in_hold(table[j]) endexists);
   for i : slot do
     go[i] := i < used & (table[i].step != ST_WAIT | can_start(i));
     done[i] := false;
+  end;
+
+  -- centre check of the held update
+  hit := IN_CELL & lookup.valid & batch.state = BT_WALK & batch.centre[lookup.op.id];
+  if CENTRE_FLAG & hit then lookup.op.flag := true; end;
+
+  -- position write, which takes the bank ahead of a batch's read
+  if IN_CELL & dispatch & (lookup.op.kind = STAY | lookup.op.kind = MOVE) then
+    pos[lookup.op.id] := 1 - pos[lookup.op.id];
   end;
 
   -- age of walked cells
@@ -719,10 +815,12 @@ begin
       else
         b := access(op, op.step);
       end;
+      waits[b] := true;
       if busy[b] then
         go[i] := false;
       else
         busy[b] := true;
+        granted[b] := true;
       end;
     end;
   end;
@@ -736,17 +834,41 @@ begin
   end;
 
   b := walk_access();
+  if b != BANK_NONE then waits[b] := true; end;
   if b != BANK_NONE & !busy[b] then
     busy[b] := true;
+    granted[b] := true;
     walk_step(old_link, old_head);
   elsif batch.state = BT_REREAD & b = BANK_NONE then
     walk_begin();
+  end;
+
+  -- lookup yield, counted per link bank
+  if YIELD_RULE then
+    for k : bank do
+      if link_bank(k) then
+        if granted[k] | !waits[k] then
+          yield_count[k] := 0;
+        elsif u != NULL & bank_of(u) = k & yield_count[k] < YIELD_AFTER then
+          yield_count[k] := yield_count[k] + 1;
+        end;
+      end;
+    end;
   end;
 
   -- end of walk
   if batch.state = BT_WALK & batch.step = WK_DONE then
     if forall c : cell do !near(c, batch.home) | walked(c) endforall then
       walk_finish();
+    end;
+  end;
+
+  -- length of the walk
+  if WALK_BOUND > 0 then
+    if batch.state != BT_WALK then
+      walk_length := 0;
+    elsif walk_length <= WALK_BOUND then
+      walk_length := walk_length + 1;
     end;
   end;
 
@@ -769,18 +891,33 @@ begin
   -- dispatch the held lookup
   if dispatch then
     op := lookup.op;
-    if late then op.stale := true; end;
-    op.reread := LOOKUP_RULE = 1 & op.kind != INSERT &
-      exists j : slot do j < old_used & touches(old_table[j], op.old) endexists;
-    op.early := false;
-    op.step := ST_WAIT;
-    table[used] := op;
-    used := used + 1;
 
-    if op.kind = DEPART then
-      wanted[op.id] := CELLS;
-    else
-      wanted[op.id] := op.new;
+    -- drift test against the reference of the lookup, or a forced mark
+    if IN_CELL then
+      mark := hit | (CENTRE_FLAG & op.flag) | op.kind = INSERT |
+              ((op.kind = MOVE | op.kind = STAY) & pos[op.id] != op.ref);
+      if op.kind = DEPART then
+        dirty[op.id] := false;
+      elsif mark then
+        dirty[op.id] := true;
+      end;
+      if dirty[op.id] | op.kind = DEPART then undefine built[op.id]; end;
+    end;
+
+    if op.kind != STAY then
+      if late then op.stale := true; end;
+      op.reread := LOOKUP_RULE = 1 & op.kind != INSERT &
+        exists j : slot do j < old_used & touches(old_table[j], op.old) endexists;
+      op.early := false;
+      op.step := ST_WAIT;
+      table[used] := op;
+      used := used + 1;
+
+      if op.kind = DEPART then
+        wanted[op.id] := CELLS;
+      else
+        wanted[op.id] := op.new;
+      end;
     end;
     undefine lookup;
     lookup.valid := false;
@@ -800,9 +937,13 @@ begin
     lookup.op.id := u;
     lookup.op.stale := false;
     lookup.op.lost := false;
+    if IN_CELL then lookup.op.flag := false; end;
     if !word.present then
       lookup.op.kind := INSERT;
       lookup.op.new := t;
+    elsif t = word.cell then
+      lookup.op.kind := STAY;
+      lookup.op.ref := word.ref;
     else
       if t = CELLS then
         lookup.op.kind := DEPART;
@@ -813,6 +954,7 @@ begin
       lookup.op.old := word.cell;
       lookup.op.prev := word.prev;
       lookup.op.next := word.next;
+      if IN_CELL then lookup.op.ref := word.ref; end;
       if LOOKUP_RULE >= 2 then
         lookup.op.stale := (dispatch & touches(op, word.cell)) |
           exists j : slot do
@@ -821,20 +963,26 @@ begin
     end;
   end;
 
-  if LOOKUP_RULE = 3 & lookup.valid & lookup.op.kind != INSERT then
+  if LOOKUP_RULE = 3 & lookup.valid & uses_pointers(lookup.op) then
     if in_use(lookup.op.old) then lookup.op.stale := true; end;
   end;
 end;
 
-ruleset u : pointer; t : place do
+-- A stall holds an in-cell update in the front end for a cause outside
+-- the model, such as a full departure queue ahead of it.
+ruleset u : pointer; t : place; stall : boolean do
   rule "clock"
     (u = NULL ->
        t = 0) &
+    (stall ->
+       IN_CELL & u = NULL & lookup.valid & lookup.op.kind = STAY) &
     (u != NULL ->
-       t != wanted[u] & !pending(u) & (!lookup.valid | used < SLOTS) & allowed(u, t))
+       (t != wanted[u] | (IN_CELL & t != CELLS)) & !pending(u) &
+       (!lookup.valid | lookup.op.kind = STAY | used < SLOTS) & allowed(u, t) &
+       !yielding(bank_of(u)))
   ==>
   begin
-    clock(u, t);
+    clock(u, t, stall);
   end;
 end;
 
@@ -869,6 +1017,18 @@ begin
   end;
   for c : cell do head[c] := NULL; end;
   played := 0;
+  undefine built;
+  if IN_CELL then
+    for p : particle do
+      pos[p] := 0;
+      dirty[p] := false;
+    end;
+  else
+    undefine pos;
+    undefine dirty;
+  end;
+  for k : bank do yield_count[k] := 0; end;
+  walk_length := 0;
   undefine lookup;
   lookup.valid := false;
   for j : slot do undefine table[j]; end;
@@ -931,4 +1091,9 @@ end;
 invariant "cell lists chain correctly and hold every present particle once"
   between_writes() | lists_ok();
 invariant "settled state matches the updates" quiet() -> settled_ok();
+invariant "every clean particle is at the position that its last batch used"
+  IN_CELL & quiet() ->
+    forall p : particle do link[p].present & !dirty[p] -> pos[p] = built[p] endforall;
+invariant "every walk ends within WALK_BOUND cycles"
+  WALK_BOUND = 0 | walk_length <= WALK_BOUND;
 liveness "every state drains to a settled state" quiet();
