@@ -8,7 +8,10 @@ CONFIG     := signoff/nsu.toml
 
 .PHONY: all lint bench model ci signoff clean
 
-all: finish
+# Release 1.1 is a functional ECO on release 1.0's layout, so its final
+# database comes from the ECO stage (flow/eco.mk); make finish rebuilds the
+# current RTL from synthesis.
+all: eco
 
 # -----------------------------------------------------------------------------
 # RTL checks
@@ -30,6 +33,8 @@ model:
 # -----------------------------------------------------------------------------
 # Implementation flow
 # -----------------------------------------------------------------------------
+NSU_FINAL_RESULTS ?= $(ROOT)/build/eco/results/asap7/nsu/base
+SIM_RESULTS       ?= build/eco/results/asap7/nsu/base
 -include flow/flow.mk
 -include scripts/project.mk
 -include flow/eco.mk

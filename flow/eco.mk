@@ -16,13 +16,15 @@ NSU_ECO_LOGS       := $(NSU_ECO_WORK)/logs/asap7/nsu/base
 NSU_ECO_REPORTS    := $(NSU_ECO_WORK)/reports/asap7/nsu/base
 NSU_ECO_STAMPS     := $(NSU_ECO_WORK)/stamps
 
+include $(FLOW_ROOT)/flow/config_eco.mk
+
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(NSU_ECO_WORK) \
   NUM_CORES=$(NSU_CORES) \
   DONT_USE_CELLS="$(NSU_DONT_USE)"
 
-.PHONY: start check-start eco-patch eco-route eco
+.PHONY: start check-start eco-patch eco-timing eco-route eco-finish eco frozen-table
 
 # ------------------------------------------------------------------------------
 # Start database
@@ -71,7 +73,85 @@ $(NSU_PATCH_ODB): $(NSU_RESULTS)/1_synth.odb $(NSU_STAMPS)/eco_patch.digest
 	  NSU_START_ODB=$(NSU_START_ODB) NSU_PATCH_JSON=$(NSU_PATCH_DIR)/patch.json \
 	  NSU_START_CHAINS=$(NSU_START_RESULTS)/nsu_scan_cts.json \
 	  NSU_ECO_CHAINS=$(NSU_ECO_RESULTS)/nsu_scan_cts.json \
-	  NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_PATCH_ODB=$@.tmp
+	  NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_PATCH_ODB=$(NSU_ECO_RESULTS)/5_0_unchecked.odb
 	set -o pipefail; python3 $(FLOW_ROOT)/scripts/eco_check.py --new $(NSU_RESULTS)/1_2_yosys.v \
 	  --patched $(NSU_PATCH_DIR)/patched.v --liberty $(NSU_ECO_LIBERTY) | tee $(NSU_ECO_LOGS)/5_0_check.log
-	mv $@.tmp $@
+	mv $(NSU_ECO_RESULTS)/5_0_unchecked.odb $@
+
+# ------------------------------------------------------------------------------
+# Timing of the patch
+# ------------------------------------------------------------------------------
+# The patch's own cells are sized against the start's extraction and the
+# placement estimate of the new nets, with every start cell held.
+NSU_TIMED_ODB = $(NSU_ECO_RESULTS)/5_0_timed.odb
+NSU_ECO_TIMING_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_timing.tcl setup.tcl config_eco.mk) $(NSU_PATCH_ODB)
+
+eco-timing: $(NSU_TIMED_ODB)
+
+$(NSU_TIMED_ODB): $(NSU_PATCH_ODB) $(NSU_STAMPS)/eco_timing.digest
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_0_timing \
+	  NSU_PATCH_ODB=$(NSU_PATCH_ODB) NSU_START_SDC=$(NSU_START_RESULTS)/6_final.sdc \
+	  NSU_START_SPEF=$(NSU_START_RESULTS)/6_final.spef NSU_PATCH_DIR=$(NSU_PATCH_DIR) \
+	  NSU_TIMED_ODB=$(NSU_ECO_RESULTS)/5_0_timing.odb
+	mv $(NSU_ECO_RESULTS)/5_0_timing.odb $@
+
+# ------------------------------------------------------------------------------
+# Frozen table
+# ------------------------------------------------------------------------------
+# The start cells that the patch removes are listed for sign-off's frozen
+# check; the committed table must be the one that the patch gives.
+frozen-table: $(NSU_PATCH_ODB)
+	python3 $(FLOW_ROOT)/scripts/frozen_table.py \
+	  --start build/release-1.0/nsu/results/asap7/nsu/base/6_final.odb \
+	  --removed $(NSU_PATCH_DIR)/removed.txt --out $(FLOW_ROOT)/signoff/frozen.toml
+	git -C $(FLOW_ROOT) diff --exit-code -- signoff/frozen.toml
+
+# ------------------------------------------------------------------------------
+# Route of the patch
+# ------------------------------------------------------------------------------
+# Only the patch's nets are routed, inside a window around their guides; the
+# finish stage then fills, extracts and runs the routed timing ECO as in the
+# flow (eco.tcl), on the start's constraints.
+NSU_ROUTED_ODB = $(NSU_ECO_RESULTS)/5_route.odb
+NSU_ECO_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl setup.tcl config_eco.mk) $(NSU_TIMED_ODB)
+
+eco-route: $(NSU_ROUTED_ODB)
+
+$(NSU_ROUTED_ODB): $(NSU_TIMED_ODB) $(NSU_STAMPS)/eco_route.digest
+	cp $(NSU_TIMED_ODB) $(NSU_ECO_RESULTS)/5_2_pass0.odb
+	set -e; for pass in 1 2 3; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_$$pass \
+	    NSU_ECO_ROUTE_PASS=$$pass NSU_ECO_ROUTE_IN=$(NSU_ECO_RESULTS)/5_2_pass$$((pass - 1)).odb \
+	    NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_ECO_MARKER_NETS=$(NSU_ECO_REPORTS)/5_2_markers_$$((pass - 1)).txt \
+	    NSU_ECO_ROUTE_DRC=$(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt NSU_ROUTED_ODB=$(NSU_ECO_RESULTS)/5_2_pass$$pass.odb; \
+	  grep -o 'net:[^ ]*' $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt | sed 's/^net://' | sort -u \
+	    > $(NSU_ECO_REPORTS)/5_2_markers_$$pass.txt || true; \
+	  markers=$$(cat $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt 2>/dev/null | grep -c '^violation type' || true); \
+	  echo "ECO route pass $$pass: $$markers markers"; \
+	  if [ "$$markers" -eq 0 ]; then \
+	    cp $(NSU_ECO_RESULTS)/5_2_pass$$pass.odb $(NSU_ECO_RESULTS)/5_2_eco.odb; break; \
+	  fi; \
+	done
+	test -f $(NSU_ECO_RESULTS)/5_2_eco.odb || { echo "ECO route: markers left after 3 passes"; exit 1; }
+	cp $(NSU_START_RESULTS)/5_route.sdc $(NSU_ECO_RESULTS)/5_route.sdc
+	mv $(NSU_ECO_RESULTS)/5_2_eco.odb $@
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# The flow's own finish stage: fill, extraction in a session of its own, the
+# routed timing ECO by threshold voltage (eco.tcl), the final report and GDS.
+NSU_ECO_FINISH_INPUTS = $(NSU_FINISH_INPUTS) $(NSU_ROUTED_ODB)
+
+eco-finish: $(NSU_ECO_RESULTS)/6_final.gds
+
+$(NSU_ECO_RESULTS)/6_final.gds: $(NSU_ROUTED_ODB) $(NSU_STAMPS)/eco_finish.digest
+	$(ORFS_ECO) clean_finish
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
+
+# The whole ECO from an empty build folder: release 1.0's database first,
+# then the patch on it.
+eco:
+	$(MAKE) start
+	$(MAKE) eco-finish

@@ -180,7 +180,7 @@ foreach item [dict get $patch moves] {
   set net [nsu::find_eco_net [dict get $item net]]
   set target [nsu::patch_net [dict get $item to]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] < 0} {
       $iterm disconnect
       $iterm connect $target
       incr moves

@@ -10,6 +10,9 @@ NSU_CORES   ?= 13
 NSU_RESULTS  = $(NSU_WORK)/results/asap7/nsu/base
 NSU_REPORTS  = $(NSU_WORK)/reports/asap7/nsu/base
 NSU_PLACED   = $(NSU_RESULTS)/3_place.odb
+# The signed-off database: release 1.1's is the ECO's (eco.mk), and a full
+# rebuild of the current RTL sets NSU_FINAL_RESULTS=$(NSU_RESULTS).
+NSU_FINAL_RESULTS ?= $(NSU_RESULTS)
 NSU_MODES    = func mbist shift capture
 
 NSU_SDC_FILES  = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
@@ -124,9 +127,9 @@ check-floorplan: $(NSU_PLACED)
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
 	  NSU_STAGE=placed NSU_ODB=$(NSU_PLACED) NSU_CONFIG=$(FLOW_ROOT)/flow/config.mk
 
-check-final: $(NSU_RESULTS)/6_final.gds
+check-final: $(NSU_FINAL_RESULTS)/6_final.gds
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  NSU_STAGE=placed NSU_ODB=$(NSU_RESULTS)/6_final.odb NSU_CONFIG=$(FLOW_ROOT)/flow/config.mk
+	  NSU_STAGE=placed NSU_ODB=$(NSU_FINAL_RESULTS)/6_final.odb NSU_CONFIG=$(FLOW_ROOT)/flow/config.mk
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -144,7 +147,7 @@ image: $(NSU_PLACED)
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(NSU_REPORTS)/nsu_placed.def $(NSU_REPORTS)/nsu_placed.png
 
 # The routed layout picture is committed under runs/.
-picture: $(NSU_RESULTS)/6_final.gds
+picture: $(NSU_FINAL_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/picture.py $< $(FLOW_ROOT)/runs/routed.png
 
 # ------------------------------------------------------------------------------
@@ -152,10 +155,10 @@ picture: $(NSU_RESULTS)/6_final.gds
 # ------------------------------------------------------------------------------
 # The supply sources under the bump pads follow the routed grid, and the
 # result is committed as signoff/bumps.toml.
-NSU_FINAL = $(NSU_RESULTS)/6_final.odb
+NSU_FINAL = $(NSU_FINAL_RESULTS)/6_final.odb
 NSU_VIEWS = $(FLOW_ROOT)/build/views
 
-sources: $(NSU_RESULTS)/6_final.gds
+sources: $(NSU_FINAL_RESULTS)/6_final.gds
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps NSU_ODB=$(NSU_FINAL) \
 	  NSU_SOURCES=$(FLOW_ROOT)/signoff/bumps.toml
 	git -C $(FLOW_ROOT) diff --exit-code -- signoff/bumps.toml
@@ -169,23 +172,23 @@ NSU_VIEW_PORTS = upd_valid clk upd_ready clk arr_valid clk dep_valid clk \
   lst_req_valid clk lst_rsp_valid clk ahb_hwrite fab_clk ahb_hreadyout fab_clk
 NSU_VIEW_SLACKS = $(NSU_REPORTS)/views_ports_slow.txt
 
-views: $(NSU_RESULTS)/6_final.gds
+views: $(NSU_FINAL_RESULTS)/6_final.gds
 	rm -rf $(NSU_VIEWS)
 	mkdir -p $(NSU_VIEWS)
 	for mode in $(NSU_MODES); do \
 	  $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode NSU_MODE=$$mode \
-	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
+	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_FINAL_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
 	done
 	for corner in slow fast; do \
 	  $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner NSU_CORNER=$$corner \
-	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
+	    NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_FINAL_RESULTS)/6_final.spef NSU_VIEWS=$(NSU_VIEWS) || exit 1; \
 	done
-	cp $(NSU_RESULTS)/6_final.gds $(NSU_VIEWS)/nsu.gds
-	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu_slow.spef
-	cp $(NSU_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu_fast.spef
+	cp $(NSU_FINAL_RESULTS)/6_final.gds $(NSU_VIEWS)/nsu.gds
+	cp $(NSU_FINAL_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu_slow.spef
+	cp $(NSU_FINAL_RESULTS)/6_final.spef $(NSU_VIEWS)/nsu_fast.spef
 	ls -l $(NSU_VIEWS)
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_ports.tcl RUN_LOG_NAME_STEM=views_ports \
-	  NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_RESULTS)/6_final.spef \
+	  NSU_ODB=$(NSU_FINAL) NSU_SPEF=$(NSU_FINAL_RESULTS)/6_final.spef \
 	  NSU_CHECK_PORTS="$(NSU_VIEW_PORTS)" NSU_PORT_SLACKS=$(NSU_VIEW_SLACKS)
 	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check NSU_CORNER=slow \
 	  NSU_VIEWS=$(NSU_VIEWS) NSU_CHECK_PORTS="$(NSU_VIEW_PORTS)" NSU_PORT_SLACKS=$(NSU_VIEW_SLACKS) \

@@ -58,6 +58,7 @@ def clean(name):
 
 
 ANONYMOUS = re.compile(r"^_\d+_$")
+SAFE = str.maketrans({character: "_" for character in "./[]$\\"})
 
 
 # ------------------------------------------------------------------------------
@@ -660,6 +661,41 @@ def main():
                     result[net] = ("start", sorted(candidates)[0])
         return result
 
+    # Where the new function is the old one ANDed or ORed with a signal at
+    # hand (a new register's output, or an input of the new gate), the
+    # counterpart's loads take one two-input gate on the old net instead of a
+    # copy of the new logic, which keeps the old net's timing.
+    decomposed = {}
+
+    def decompose(target, net, view_sim, view_support, mapped):
+        wanted = new_sim.of(net)
+        old_value = view_sim.of(target)
+        old_support = view_support.of(target)
+        candidates = [input_net for input_net in gate_inputs(net)]
+        candidates += [new.cells[name][1]["QN"] for name in added_registers
+                       if new.cells[name][1].get("QN")]
+        candidates += changed_nets
+        for candidate in candidates:
+            if candidate in mapped and mapped[candidate][0] == "patch":
+                continue
+            if candidate == net or candidate in moved.values():
+                continue
+            value = new_sim.of(candidate)
+            support = old_support | new_support.of(candidate)
+            if support != new_support.of(net):
+                continue
+            if wanted == old_value & value:
+                return ("AND2x2_ASAP7_75t_R", candidate)
+            if wanted == old_value | value:
+                return ("OR2x2_ASAP7_75t_R", candidate)
+        return None
+
+    # Nets that depend on a new register, the candidates for the second input
+    # of such a gate, smallest support first
+    changed_nets = [net for net in order if new_sim.is_gate(new.driver[net][0])
+                    and new_sim.of(net) != old_sim.of(net)]
+    changed_nets.sort(key=lambda net: (bin(new_support.of(net)).count("1"), net))
+
     rounds = 0
     while True:
         view, view_sim, view_support = patched_start()
@@ -727,6 +763,9 @@ def main():
         for target, net in frontier:
             if target not in moved:
                 moved[target] = net
+                split = decompose(target, net, view_sim, view_support, mapped)
+                if split is not None:
+                    decomposed[target] = split
         rounds += 1
         if rounds > 64:
             sys.exit("eco_diff: rectification does not converge")
@@ -752,7 +791,10 @@ def main():
         patch[cell] = new.cells[cell]
         stack.append(cell)
 
-    for source in moved.values():
+    for target, source in moved.items():
+        if target in decomposed:
+            need(decomposed[target][1])
+            continue
         cell = new.driver[source][0]
         if cell not in patch:
             patch[cell] = new.cells[cell]
@@ -903,7 +945,7 @@ def main():
             return {"start": mapped[net][1]}
         if net in mapped:
             net = mapped[net][1]
-        return {"new": args.prefix + "net_" + net.strip("_").replace(".", "_").replace("/", "_")}
+        return {"new": args.prefix + "net_" + net.strip("_").translate(SAFE)}
 
     # Clock of each new register and gate: its new gate, the start gate that
     # its new gate maps to, or else the start gate above most of the start
@@ -952,9 +994,14 @@ def main():
                                        "GCLK": {"new": args.prefix + "net_" + pins["GCLK"].strip("_")}}})
 
     cells = []
+    for target, (master, other) in sorted(decomposed.items()):
+        source = moved[target]
+        cells.append({"name": args.prefix + "split_" + target.strip("_").translate(SAFE),
+                      "source": None, "master": master,
+                      "pins": {"A": {"start": target}, "B": reference(other), "Y": reference(source)}})
     for cell in sorted(patch):
         master, pins = patch[cell]
-        cells.append({"name": args.prefix + cell.strip("_").replace(".", "_").replace("/", "_"),
+        cells.append({"name": args.prefix + cell.strip("_").translate(SAFE),
                       "source": cell, "master": master,
                       "pins": {pin: reference(net) for pin, net in sorted(pins.items())}})
     result = {
@@ -1002,7 +1049,7 @@ def main():
     print(f"eco_diff: {len(cells)} gates, {len(registers_out)} new registers, "
           f"{len(rewire)} sink pins and {len(ports)} ports rewired, {len(reclock)} registers reclocked, "
           f"{len(removed_registers)} registers removed, "
-          f"{len(moved)} start nets rectified in {rounds} rounds")
+          f"{len(moved)} start nets rectified in {rounds} rounds, {len(decomposed)} of them by one gate")
 
 
 if __name__ == "__main__":

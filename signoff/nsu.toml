@@ -1,7 +1,8 @@
 # ==============================================================================
 # nsu.toml : sign-off configuration of the neighbor-search unit
 # ==============================================================================
-include = ["signoff/nsu.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml"]
+include = ["signoff/nsu.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml",
+           "signoff/frozen.toml"]
 design  = "design.json"
 
 # The sustained rebuild run gives the power for IR, and -D workload=shift
@@ -9,10 +10,14 @@ design  = "design.json"
 [vars]
 workload = "rebuild"
 
+# Release 1.1 is a functional ECO on the release 1.0 layout (make eco). The
+# new RTL's netlist is compared with the patched database under the names
+# that the start gave its clock gates and anonymous registers (1_2_yosys_eco.v,
+# written by the patch stage from the flow's 1_2_yosys.v).
 [files]
-synth = "build/nsu/results/asap7/nsu/base/1_2_yosys.v"
-odb   = "build/nsu/results/asap7/nsu/base/6_final.odb"
-gds   = "build/nsu/results/asap7/nsu/base/6_final.gds"
+synth = "build/nsu/results/asap7/nsu/base/1_2_yosys_eco.v"
+odb   = "build/eco/results/asap7/nsu/base/6_final.odb"
+gds   = "build/eco/results/asap7/nsu/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,168 @@
+# ==============================================================================
+# eco_route.tcl : global and detailed route of the patch's nets
+# ==============================================================================
+source $::env(NSU_FLOW_DIR)/setup.tcl
+
+read_db $::env(NSU_ECO_ROUTE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
+
+# ------------------------------------------------------------------------------
+# Nets to route
+# ------------------------------------------------------------------------------
+# In the first pass, every net that gained or lost a pin in the patch stage
+# and every net of a patch cell, since the timing stage may have resized
+# them. A later pass takes the nets named in the markers of the pass before:
+# untouched nets whose wires cross a new cell's pins, which the router leaves
+# alone while they have no guides.
+set touched [dict create]
+proc nsu::eco_touch {name} {
+  upvar 1 touched touched
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] 1
+  }
+}
+if {$::env(NSU_ECO_ROUTE_PASS) == 1} {
+  set file [open $::env(NSU_PATCH_DIR)/nets.txt]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      nsu::eco_touch $name
+    }
+  }
+  close $file
+  set file [open $::env(NSU_PATCH_DIR)/added.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} [lindex $line 1]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1040 "ECO route: patch cell [lindex $line 1] not found"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        nsu::eco_touch [[$iterm getNet] getName]
+      }
+    }
+  }
+  close $file
+} else {
+  set file [open $::env(NSU_ECO_MARKER_NETS)]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      nsu::eco_touch $name
+    }
+  }
+  close $file
+}
+
+# ------------------------------------------------------------------------------
+# Global route of the touched nets
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  grt::add_net_to_route $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every other net keeps its wires and loses its guides, so that only the
+# touched nets are routed.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 1041 "ECO route: [dict size $touched] nets to route, guides cleared on $cleared"
+
+# ------------------------------------------------------------------------------
+# Clock nets with non-default rules
+# ------------------------------------------------------------------------------
+# The router reads the tree's rule-carrying clock nets without the taper of
+# their pin segments and counts each pin against the M1 and M2 rails, so it
+# would route all of them again. Their rule is taken off for the route and
+# put back after it (router probe record, section 5).
+set rules {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 1042 "ECO route: rule taken off [expr {[llength $rules] / 2}] untouched clock nets"
+
+# ------------------------------------------------------------------------------
+# Route area
+# ------------------------------------------------------------------------------
+# The router lays its workers over the die and the global-route grid whatever
+# the guides, so both are cut to the touched nets' guides and a margin, on
+# the grid, and put back after the route.
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach name [dict keys $touched] {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set die [$block getDieArea]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set margin [nsu::dbu $::env(NSU_ECO_ROUTE_MARGIN)]
+set rx0 [expr {max([lindex $grid_x 0], (($x0 - $margin - [lindex $grid_x 0]) / $step) * $step + [lindex $grid_x 0])}]
+set ry0 [expr {max([lindex $grid_y 0], (($y0 - $margin - [lindex $grid_y 0]) / $step) * $step + [lindex $grid_y 0])}]
+set nx [expr {min([llength $grid_x] - ($rx0 - [lindex $grid_x 0]) / $step, ($x1 + $margin - $rx0) / $step + 1)}]
+set ny [expr {min([llength $grid_y] - ($ry0 - [lindex $grid_y 0]) / $step, ($y1 + $margin - $ry0) / $step + 1)}]
+set area [odb::Rect]
+$area init $rx0 $ry0 [expr {$rx0 + $nx * $step}] [expr {$ry0 + $ny * $step}]
+$block setDieArea $area
+$grid resetGrid
+$grid addGridPatternX $rx0 $nx $step
+$grid addGridPatternY $ry0 $ny $step
+utl::info FLW 1043 [format "ECO route: route area (%.1f, %.1f) to (%.1f, %.1f) um, %d by %d cells" \
+  [nsu::um $rx0] [nsu::um $ry0] [nsu::um [expr {$rx0 + $nx * $step}]] [nsu::um [expr {$ry0 + $ny * $step}]] $nx $ny]
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+set start [clock seconds]
+set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1]
+detailed_route {*}$droute_args
+set rounds 1
+while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$droute_args
+  incr rounds
+}
+utl::info FLW 1044 "ECO route pass $::env(NSU_ECO_ROUTE_PASS): detailed route and $rounds antenna rounds took [expr {[clock seconds] - $start}] s"
+
+$block setDieArea $die
+$grid resetGrid
+$grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] $step
+$grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] $step
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+
+if {![design_is_routed -verbose]} {
+  utl::error FLW 1045 "ECO route: design_is_routed finds unrouted nets"
+}
+write_db $::env(NSU_ROUTED_ODB)

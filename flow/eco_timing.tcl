@@ -1,0 +1,116 @@
+# ==============================================================================
+# eco_timing.tcl : timing repair of the patch before routing
+# ==============================================================================
+source $::env(NSU_FLOW_DIR)/setup.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(NSU_PATCH_ODB)
+set block [ord::get_db_block]
+read_sdc $::env(NSU_START_SDC)
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# The start's extraction stands for every net that keeps its wires, and the
+# placement estimate for the patch's nets. The estimate comes first, since
+# reading the extraction replaces it on the nets that the file holds.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(NSU_START_SPEF)
+}
+
+# ------------------------------------------------------------------------------
+# Patch cells and nets
+# ------------------------------------------------------------------------------
+set patch_insts [dict create]
+set file [open $::env(NSU_PATCH_DIR)/added.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 2} {
+    dict set patch_insts [string map {"\[" "\\\[" "\]" "\\\]"} [lindex $line 1]] 1
+  }
+}
+close $file
+set patch_nets [dict create]
+set file [open $::env(NSU_PATCH_DIR)/nets.txt]
+foreach name [split [read $file] "\n"] {
+  if {$name ne ""} {
+    dict set patch_nets $name 1
+  }
+}
+close $file
+
+proc nsu::eco_timing_report {tag} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 1030 [format "ECO timing %s: worst setup %.1f ps, worst hold %.1f ps, %d setup and %d hold violators" \
+    $tag $setup $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+set_propagated_clock [all_clocks]
+nsu::eco_timing_report patched
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair on the patch alone
+# ------------------------------------------------------------------------------
+# Every start cell and every net that the patch leaves alone is held, so the
+# repair sizes and buffers only the new logic, and no start cell moves.
+set held_insts 0
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_insts [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_insts
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {![dict exists $patch_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+utl::info FLW 1031 "ECO timing: $held_insts cells and $held_nets nets held"
+
+if {$::env(NSU_ECO_PATCH_REPAIR)} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(NSU_ECO_PATCH_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  nsu::eco_timing_report repaired
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $patch_insts [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(NSU_START_SPEF)
+  }
+  nsu::eco_timing_report legalized
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {fanout cap slew}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+write_db $::env(NSU_TIMED_ODB)
