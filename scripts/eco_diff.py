@@ -638,6 +638,13 @@ def main():
             if net in moved.values():
                 result[net] = ("patch", net)
                 continue
+            # A kept module that the RTL did not change (the link select) has
+            # the same cells in the start; its nets are taken from there by
+            # name, and the module changes only through its inputs.
+            if "/" in cell and cell in start.cells and \
+                    family(start.cells[cell][0]) == family(new.cells[cell][0]):
+                result[net] = ("start", start.cells[cell][1][pin])
+                continue
             if not rare(value):
                 key = (value, new_support.of(net))
                 if key in table:
@@ -674,7 +681,7 @@ def main():
         candidates = [input_net for input_net in gate_inputs(net)]
         candidates += [new.cells[name][1]["QN"] for name in added_registers
                        if new.cells[name][1].get("QN")]
-        candidates += changed_nets
+        candidates += [candidate for candidate in changed_nets if "/" not in candidate]
         for candidate in candidates:
             if candidate in mapped and mapped[candidate][0] == "patch":
                 continue
@@ -706,7 +713,19 @@ def main():
             return new_sim.of(net) != old_sim.of(net)
 
         def counterpart(net):
+            # Nets inside a kept module (the link select of the pointer loop)
+            # are never rectified, so that no gate enters the module; its
+            # inputs are rectified instead.
+            if "/" in net:
+                return None
             old_value = old_sim.of(net)
+            # A net that the RTL names (a port of a kept module, for example)
+            # keeps its name in the start, and is its own counterpart when it
+            # carries the old function there, rare or not.
+            if not ANONYMOUS.match(net) and net in start.driver and net not in moved and \
+                    net in start.loads and start_sim.is_gate(start.driver[net][0]) and \
+                    start_sim.of(net) == old_value and start_support.of(net) == old_support.of(net):
+                return net
             if rare(old_value):
                 return None
             for target in original_index.get((old_value, old_support.of(net)), []):
