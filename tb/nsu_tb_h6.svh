@@ -55,9 +55,10 @@
     h6_list_id = -1;
   endtask
 
-  // Particles whose link word lies in link bank 0, the bank of the even IDs,
-  // within reach cells of a home cell on every axis
-  function automatic int h6_bank0_near(int home_cell, int reach);
+  // Particles within reach cells of a home cell on every axis whose link word
+  // lies in the given link bank (bank 0 holds the even IDs), or in either
+  // bank for a bank of -1
+  function automatic int h6_near(int home_cell, int reach, int bank);
     int count = 0;
     foreach (model.present[id]) begin
       int where = model.particle_cell(id);
@@ -68,7 +69,7 @@
         int delta = ((where >> shift) & mask) - ((home_cell >> shift) & mask);
         if (delta < -reach || delta > reach) near = 0;
       end
-      if (model.present[id] && id % 2 == 0 && near) count++;
+      if (model.present[id] && (bank < 0 || id % 2 == bank) && near) count++;
     end
     return count;
   endfunction
@@ -285,7 +286,7 @@
     // read per particle of the home cell, a walker read per particle of the
     // neighborhood and the reference write) waits at most H6BankWait cycles
     // for the lookups, so the list may show that much later than without them.
-    accesses = 2 + h6_bank0_near(H6HomeCell, 0) + h6_bank0_near(H6HomeCell, 1);
+    accesses = 2 + h6_near(H6HomeCell, 0, 0) + h6_near(H6HomeCell, 1, 0);
     bound    = quiet_time + H6BankWait * accesses;
     if (count == 0) count = int'(bound) + 200;
 
@@ -322,6 +323,351 @@
 `ifdef NSU_H6_PROBES
     figure = {figure, h6_probe_stream_end()};
 `endif
+    h6_result(name, $sformatf("%s, failures %0d", figure, failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // H14: one-resource streams beside a held walk
+  // ---------------------------------------------------------------------------
+  // The move streams run in sixteen pairs of cells, (6,y,z) and (7,y,z) with
+  // z at 2 or 3, far from the held corner cell (0,0,0). Each particle flips
+  // across x = 114688 and back, 512 LSB from its bin center, so no move fails
+  // the drift test and no other batch competes with the watched one.
+  localparam int          H6Pairs         = 16;
+  localparam int          H6PairSize      = 10;
+  localparam int unsigned H6LowX          = 114432;
+  localparam int unsigned H6HighX         = 114944;
+  localparam int          H6CornerCell    = 0;
+  localparam int          H6ManagerWait   = 34;
+  localparam int          H6FrontPlaces   = 3;
+  localparam int          H6PollPeriod    = 8;
+
+  // Link order of each cell, head first, as the bench's inserts and moves
+  // leave it
+  int     h6_order[256][$];
+  int     h6_pair_next;
+  longint h6_bank_load[2];
+  longint h6_moves_sent;
+  int     h6_incell_pool[$];
+
+  function automatic int h6_pair_cell(int pair, bit high);
+    return (2 + pair / 8) * 64 + (pair % 8) * 8 + 6 + int'(high);
+  endfunction
+
+  // Link accesses of a move by bank
+  function automatic void h6_move_load(int from, int slot, int into, ref longint load[2]);
+    load[h6_order[from][slot] % 2]     += 2;
+    load[h6_order[from][slot - 1] % 2] += 2;
+    load[h6_order[from][slot + 1] % 2] += 2;
+    load[h6_order[into][0] % 2]        += 2;
+  endfunction
+
+  // Moves a particle that is neither head nor tail of its cell into the
+  // other, non-empty cell of the next pair, so that the move makes all eight
+  // link accesses, and of those takes the one that keeps the banks most even
+  function automatic bit h6_pick_move(output int mover, output int unsigned x);
+    for (int tried = 0; tried < H6Pairs; tried++) begin
+      int pair      = (h6_pair_next + tried) % H6Pairs;
+      int best_cost = -1;
+      int best_high = 0;
+      int best_slot = 0;
+      for (int high = 0; high < 2; high++) begin
+        int from = h6_pair_cell(pair, high[0]);
+        int into = h6_pair_cell(pair, !high[0]);
+        if (h6_order[from].size() < 3 || h6_order[into].size() == 0) continue;
+        for (int slot = 1; slot < h6_order[from].size() - 1; slot++) begin
+          longint load[2] = h6_bank_load;
+          longint cost;
+          h6_move_load(from, slot, into, load);
+          cost = (load[0] > load[1]) ? load[0] - load[1] : load[1] - load[0];
+          if (best_cost < 0 || cost < best_cost || (cost == best_cost && $urandom_range(1, 0) == 1)) begin
+            best_cost = int'(cost);
+            best_high = high;
+            best_slot = slot;
+          end
+        end
+      end
+      if (best_cost >= 0) begin
+        int from = h6_pair_cell(pair, best_high[0]);
+        int into = h6_pair_cell(pair, !best_high[0]);
+        h6_move_load(from, best_slot, into, h6_bank_load);
+        mover = h6_order[from][best_slot];
+        h6_order[from].delete(best_slot);
+        h6_order[into].push_front(mover);
+        x             = best_high ? H6LowX : H6HighX;
+        h6_pair_next  = (pair + 1) % H6Pairs;
+        h6_moves_sent++;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Offers updates back to back for a number of cycles, so upd_ready alone
+  // sets the rate, and returns the count taken and the cycles per update.
+  // In-cell updates stay within 150 LSB of home on each axis. A flit given
+  // with a lead of zero or more joins the stream that many cycles after it
+  // opens, and the cycle of its take is kept in h6_inserted_taken.
+  longint h6_inserted_due;
+  longint h6_inserted_taken;
+
+  always @(core_tick) begin
+    if (h6_inserted_due > 0 && upd_accepted == h6_inserted_due) begin
+      h6_inserted_taken = upd_last_accept;
+      h6_inserted_due   = 0;
+    end
+  end
+
+  task automatic h6_offer(bit moves, int duration, int lead, logic [71:0] inserted, output int count,
+                          output real interval);
+    longint opened;
+    longint accepted = upd_accepted;
+    h6_inserted_due   = 0;
+    h6_inserted_taken = -1;
+    @(core_tick);
+    opened = cycle;
+    while (cycle - opened < duration) begin
+      flit_t        flit;
+      update_kind_e expected = moves ? Moved : InCell;
+      int           id;
+      int unsigned  x;
+      if (upd_queue.size() >= 3) begin
+        @(core_tick);
+        continue;
+      end
+      if (lead >= 0 && cycle - opened >= lead) begin
+        h6_inserted_due = upd_accepted + upd_queue.size() + 1;
+        upd_queue.push_back(inserted);
+        lead = -1;
+        continue;
+      end
+      if (moves) begin
+        if (!h6_pick_move(id, x)) begin
+          fail("move stream found no particle in the middle of a cell");
+          break;
+        end
+        flit = make_flit(id, x, home[id][1], home[id][2]);
+      end else begin
+        id   = draw_id(h6_incell_pool);
+        flit = make_flit(id, home[id][0] + jitter(150), home[id][1] + jitter(150), home[id][2] + jitter(150));
+      end
+      if (model.classify(flit) != expected)
+        fail($sformatf("stream built a %s update for %s", model.classify(flit).name(), flit_text(flit_pack(flit))));
+      upd_queue.push_back(flit_pack(flit));
+    end
+    wait_sent();
+    count    = int'(upd_accepted - accepted);
+    interval = (count > 0) ? real'(upd_last_accept - opened) / real'(count) : 0.0;
+    note($sformatf("stream of %0d updates: taken from cycle %0d to %0d, %0d cycles without a take", count, opened + 1,
+                   upd_last_accept, upd_last_accept - opened - count));
+  endtask
+
+  // Dirties a center so that its list gains the partner and records the
+  // first response of the center's list that holds the partner, during the
+  // stream or after it. The stream opens offset cycles after the center's
+  // update is taken, or for a negative offset that many cycles before the
+  // update joins it. A duration of zero times the batch without a stream.
+  task automatic h6_timed_batch(string label, int center, int partner, coord_t moved, int ids[$], bit moves,
+                                int offset, int duration, output longint taken, output longint listed,
+                                output longint closed, output int count, output real interval);
+    coord_t      start  = home[center];
+    logic [71:0] update = flit_pack(make_flit(center, moved[0], moved[1], moved[2]));
+    count    = 0;
+    interval = 0.0;
+    h6_watch_list(center, partner);
+    if (offset < 0) begin
+      h6_offer(moves, duration - offset, -offset, update, count, interval);
+      taken  = h6_inserted_taken;
+      closed = upd_last_accept;
+    end else begin
+      upd_queue.push_back(update);
+      wait_sent();
+      taken = upd_last_accept;
+      cycles(offset);
+      if (duration > 0) h6_offer(moves, duration, -1, update, count, interval);
+      closed = upd_last_accept;
+    end
+    for (int waited = 0; waited < 4000 && h6_list_seen < 0; waited++) @(core_tick);
+    h6_stop_polling();
+    listed = h6_list_seen;
+    settle(label);
+    check_ids(label, ids);
+
+    place(center, start);
+    settle({label, " back"});
+  endtask
+
+  // Times the batch alone, derives the bound from it, and runs the batch
+  // under the stream at each offset. The walk must end, and the list show
+  // the partner, before the stream ends and within the bound.
+  task automatic h6_streamed_batches(string name, int center, int partner, coord_t moved, int ids[$], bit moves,
+                                     int accesses, int wait_each, int extra, int offsets[$], output string figure,
+                                     output real slowest, output int slowest_count, output int taken_total);
+    longint taken;
+    longint listed;
+    longint closed;
+    longint quiet_time;
+    longint bound;
+    int     count;
+    int     duration;
+    int     ended   = 0;
+    longint worst   = -1;
+    real    interval;
+    string  times   = "";
+    int     late    = 0;
+    longint overrun = 0;
+
+    h6_timed_batch({name, " quiet"}, center, partner, moved, ids, moves, 30, 0, taken, listed, closed, count,
+                   interval);
+    quiet_time = (listed < 0) ? 4000 : listed - taken;
+    if (listed < 0) fail($sformatf("%s: list of %0d never held %0d without the stream", name, center, partner));
+    bound    = quiet_time + wait_each * accesses + extra + H6PollPeriod;
+    duration = int'(bound) + 200;
+
+    slowest       = 0.0;
+    slowest_count = 0;
+    taken_total   = 0;
+`ifdef NSU_H6_PROBES
+    h6_probe_stream_start();
+`endif
+    foreach (offsets[index]) begin
+      string label = $sformatf("%s offset %0d", name, offsets[index]);
+      h6_timed_batch(label, center, partner, moved, ids, moves, offsets[index], duration, taken, listed, closed,
+                     count, interval);
+      taken_total += count;
+      if (interval > slowest) begin
+        slowest       = interval;
+        slowest_count = count;
+      end
+      times = {times, (index > 0) ? "/" : "", (listed < 0) ? "none" : $sformatf("%0d", listed - taken)};
+      if (listed < 0 || listed > closed) begin
+        fail($sformatf("%s: no walk ended in the stream, which closed %0d cycles after the update of %0d (list %s)",
+                       label, closed - taken, center,
+                       (listed < 0) ? "never" : $sformatf("after %0d cycles", listed - taken)));
+        if (listed >= 0) late++;
+        if (listed - closed > overrun) overrun = listed - closed;
+        continue;
+      end
+      ended++;
+      if (listed - taken > worst) worst = listed - taken;
+      if (listed - taken > bound)
+        fail($sformatf("%s: list of %0d held %0d after %0d cycles, bound %0d", label, center, partner,
+                       listed - taken, bound));
+    end
+
+    figure = $sformatf("list of %0d after %0d cycles quiet and %s cycles at offsets ", center, quiet_time, times);
+    foreach (offsets[index]) figure = {figure, (index > 0) ? "/" : "", $sformatf("%0d", offsets[index])};
+    figure = {figure, $sformatf(" (bound %0d, %0d accesses), walk ended in the stream at %0d of %0d", bound, accesses,
+                                ended, offsets.size())};
+    if (late > 0) figure = {figure, $sformatf(", after it at %0d, at most %0d cycles after its last take", late, overrun)};
+`ifdef NSU_H6_PROBES
+    figure = {figure, h6_probe_stream_end()};
+`endif
+  endtask
+
+  // Moves that make all eight link accesses beside the batch of center 60,
+  // which moves 2,000 LSB towards its partner in corner cell (0,0,0). The
+  // dense form spreads IDs so that both banks carry about four accesses of
+  // each move, and the bank form uses even IDs only, batch included.
+  // Rule H14 bounds a walker's wait against the lookup alone. Each link
+  // access of the batch is charged the 34 cycles of its other-traffic column,
+  // which a manager stream must also leave to the walk.
+  task automatic h6_manager_stream(string name, bit one_bank, int offsets[$]);
+    int     step    = one_bank ? 2 : 1;
+    int     partner = one_bank ? 64 : 65;
+    int     ids[$];
+    int     accesses;
+    int     taken_total;
+    int     slowest_count;
+    real    slowest;
+    string  figure;
+    coord_t start   = at(12544, 8448, 8448);
+
+    fresh_core(name);
+    foreach (h6_order[index]) h6_order[index].delete();
+    h6_pair_next = 0;
+
+    // Stream particles, five in each cell of a pair
+    for (int pair = 0; pair < H6Pairs; pair++) begin
+      for (int slot = 0; slot < H6PairSize; slot++) begin
+        int id   = 100 + step * (pair * H6PairSize + slot);
+        bit high = slot >= H6PairSize / 2;
+        place(id, at(high ? H6HighX : H6LowX, 16384 * (pair % 8) + 6400 + 512 * slot, 16384 * (2 + pair / 8) + 8448));
+        h6_order[h6_pair_cell(pair, high)].push_front(id);
+      end
+    end
+
+    // Batch of 60 and the particles of its neighborhood
+    ids = '{60, partner};
+    place(60, start);
+    place(partner, at(1644, 8448, 8448));
+    for (int index = 0; index < 12; index++) begin
+      int id = 70 + step * index;
+      place(id, at(16384 * (index % 2) + 4352 + 4096 * (index / 8), 16384 * ((index / 2) % 2) + 12544,
+                   16384 * ((index / 4) % 2) + 4352));
+      ids.push_back(id);
+    end
+    settle({name, " setup"});
+    check_ids({name, " setup"}, ids);
+
+    // Seed read, a collection read per particle of the home cell, a walker
+    // read per particle of the neighborhood and the reference write
+    accesses = 2 + h6_near(H6CornerCell, 0, -1) + h6_near(H6CornerCell, 1, -1);
+    h6_bank_load  = '{0, 0};
+    h6_moves_sent = 0;
+    h6_streamed_batches(name, 60, partner, shifted(start, -2000, 0, 0), ids, 1, accesses, H6ManagerWait, 0, offsets,
+                        figure, slowest, slowest_count, taken_total);
+
+    figure = {$sformatf("%0d moves at up to %0.3f cycles each, link accesses per move %0.2f on L0 and %0.2f on L1, ",
+                        taken_total, slowest, real'(h6_bank_load[0]) / real'(h6_moves_sent),
+                        real'(h6_bank_load[1]) / real'(h6_moves_sent)), figure};
+    h6_result(name, $sformatf("%s, failures %0d", figure, failures - h6_opening_failures));
+  endtask
+
+  // In-cell updates of IDs 0, 8, 12 and on (id[1:0] = 0, 4 left out), so
+  // every lookup takes L0 and every position write P0, beside the batch of
+  // center 4, which is alone in home cell (3,3,1) with odd IDs around it.
+  // Each of the batch's four accesses to L0 waits at most 33 cycles (rule
+  // H14, in-cell stream). The center's position read on P0 is charged one
+  // more such wait and the three front-end places between a lookup and its
+  // position write (rule H8).
+  task automatic h6_position_stream(string name, int offsets[$]);
+    int     ids[$]  = '{4, 65};
+    int     accesses;
+    int     taken_total;
+    int     slowest_count;
+    real    slowest;
+    string  figure;
+    coord_t start   = at(53504, 57600, 24832);
+
+    fresh_core(name);
+    h6_incell_pool.delete();
+    for (int id = 0; id < Particles; id += 4) begin
+      int index = h6_incell_pool.size();
+      if (id == 4) continue;
+      set_home(id, index % 16, index / 16, 7);
+      send_at(id, home[id]);
+      h6_incell_pool.push_back(id);
+    end
+    place(4, start);
+    place(65, at(42752, 57600, 24832));
+    for (int index = 0; index < 12; index++) begin
+      int id = 71 + 2 * index;
+      place(id, at(49408 + 2048 * (index % 6), (index < 6) ? 41216 : 74496, 24832));
+      ids.push_back(id);
+    end
+    settle({name, " setup"});
+    check_ids({name, " setup"}, ids);
+
+    accesses = 2 + h6_near(H6HomeCell, 0, 0) + h6_near(H6HomeCell, 1, 0);
+    h6_streamed_batches(name, 4, 65, shifted(start, -2000, 0, 0), ids, 0, accesses + 1, H6BankWait, H6FrontPlaces,
+                        offsets, figure, slowest, slowest_count, taken_total);
+
+    // The lookup yields a bank for one cycle after 32 grants at the most,
+    // with two cycles for the ends of the stream.
+    if (slowest_count > 0 && slowest > (33.0 * slowest_count / 32.0 + 2.0) / slowest_count)
+      fail($sformatf("%s: %0.4f cycles per update, above 33/32", name, slowest));
+    figure = {$sformatf("%0d in-cell updates at up to %0.4f cycles each, ", taken_total, slowest), figure};
     h6_result(name, $sformatf("%s, failures %0d", figure, failures - h6_opening_failures));
   endtask
 
@@ -385,6 +731,9 @@
       "move-stream":       h6_stream("move-stream", 1, 0, 1500, '{30});
       "bank-stream":       h6_stream("bank-stream", 0, 1, 0, '{0, 20, 40, 60});
       "overlap":           h6_overlap();
+      "move-stream-dense": h6_manager_stream("move-stream-dense", 0, '{-100, 0, 10, 20});
+      "move-stream-bank":  h6_manager_stream("move-stream-bank", 1, '{-100, 0, 10, 20});
+      "position-stream":   h6_position_stream("position-stream", '{-100, 0, 20, 40, 60});
 `ifdef NSU_H6_PROBES
       "same-cell-release": h6_same_cell();
       "center-move":       h6_centre_move();
