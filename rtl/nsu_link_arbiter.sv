@@ -149,13 +149,15 @@ module nsu_link_arbiter
   logic [1:0][7:0]  low_addr;
   logic [1:0]       low_start;
   logic [1:0]       lookup_yield;
+  logic [1:0]       walker_turn;
 
-  // While the lookup yields a bank, a reference write that meets it goes
-  // straight to the bank instead of the hold.
+  // While the lookup yields a bank or the walkers have their turn on it, a
+  // reference write that meets the lookup goes straight to the bank instead
+  // of the hold.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      fe_wants[b] = fe_req & (fe_id[0] == b[0]) & ~lookup_yield[b];
-      bc_wants[b] = bc_link_req & (bc_link_id[0] == b[0]);
+      fe_wants[b] = fe_req & (fe_id[0] == b[0]) & ~lookup_yield[b] & ~walker_turn[b];
+      bc_wants[b] = bc_link_req & (bc_link_id[0] == b[0]) & ~walker_turn[b];
       ref_defer[b]  = ref_write[b] & fe_wants[b] & ~hold_valid[b];
       ref_now[b]    = ref_write[b] & ~ref_defer[b];
       hold_write[b] = hold_valid[b] & ~ref_write[b] & ~mresv_valid[b] & ~fe_wants[b]
@@ -164,13 +166,13 @@ module nsu_link_arbiter
       // A reference write, a full hold or the lookup each take the bank in this
       // cycle, so their flags stand in for the finer decisions above.
       high_use[b]   = init_active | mresv_valid[b] | ref_write[b] | fe_wants[b] | hold_valid[b]
-                    | bc_wants[b] | mreq_valid[b];
+                    | bc_wants[b] | (mreq_valid[b] & ~walker_turn[b]);
       high_sel[b] = ~bist_sel & high_use[b];
 
       // The same users with the lookup taken from its possible banks, which
       // come from flip-flops, so that walkers learn early whether they may go
-      high_early[b] = init_active | mresv_valid[b] | ref_write[b] | (fe_banks[b] & ~lookup_yield[b])
-                    | hold_valid[b] | bc_link_banks[b] | mreq_valid[b];
+      high_early[b] = init_active | mresv_valid[b] | ref_write[b] | hold_valid[b]
+                    | (((fe_banks[b] & ~lookup_yield[b]) | bc_link_banks[b] | mreq_valid[b]) & ~walker_turn[b]);
 
       if (init_active) begin
         high_addr[b]  = init_addr;
@@ -220,17 +222,18 @@ module nsu_link_arbiter
     end
   end
 
-  assign fe_gnt = fe_req & ~bist_sel & ~init_active & ~reserved[fe_id[0]] & ~lookup_yield[fe_id[0]];
+  assign fe_gnt = fe_req & ~bist_sel & ~init_active & ~reserved[fe_id[0]] & ~lookup_yield[fe_id[0]]
+                & ~walker_turn[fe_id[0]];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       mreq_gnt[b] = mreq_valid[b] & ~bist_sel & ~init_active & ~reserved[b] & ~fe_wants[b]
-                  & ~hold_write[b] & ~bc_wants[b];
+                  & ~hold_write[b] & ~bc_wants[b] & ~walker_turn[b];
     end
   end
 
   assign bc_link_gnt = bc_link_req & ~bist_sel & ~init_active & ~reserved[bc_link_id[0]]
-                     & ~fe_wants[bc_link_id[0]] & ~hold_write[bc_link_id[0]];
+                     & ~fe_wants[bc_link_id[0]] & ~hold_write[bc_link_id[0]] & ~walker_turn[bc_link_id[0]];
 
   // ---- Deferred reference writes ---------------------------------------------
   // A reference write that meets a front-end lookup on its bank waits in a
@@ -461,6 +464,44 @@ module nsu_link_arbiter
           yield_count[b] <= yield_count[b] + YieldBits'(1);
           if (yield_count[b] == YieldBits'(YieldAfter - 1)) begin
             lookup_yield[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---- Walker turn -----------------------------------------------------------
+  // Manager accesses mixed with lookups can hold a bank in every cycle, and
+  // each manager grant clears the yield count above. After WalkerTurnAfter
+  // cycles in which the walkers wait for a bank and read nothing from it, the
+  // lookup, the batch formation read and the manager are refused that bank
+  // until a walker reads it. Like the yield flag, the turn enters only the
+  // terms off the pointer loop.
+  localparam int WalkerTurnAfter = 32;
+  localparam int TurnBits        = $clog2(WalkerTurnAfter);
+
+  logic [1:0]               walker_granted;
+  logic [1:0][TurnBits-1:0] turn_count;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      walker_granted[b] = take_low[b] | take_start[b] | chase_take[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_count  <= '0;
+      walker_turn <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (walker_granted[b] | ~low_use[b]) begin
+          turn_count[b]  <= '0;
+          walker_turn[b] <= 1'b0;
+        end else begin
+          turn_count[b] <= turn_count[b] + TurnBits'(1);
+          if (turn_count[b] == TurnBits'(WalkerTurnAfter - 1)) begin
+            walker_turn[b] <= 1'b1;
           end
         end
       end
