@@ -83,7 +83,7 @@
       "+test=ahb",
       "+test=mbist",
       "+test=h6 +h6=reference-held,reference-prompt,incell-offsets,departed-dirty",
-      "+test=h6 +h6=bank-stream,move-stream,overlap,depart-candidate,depart-center,move-stream-dense,move-stream-bank,position-stream"
+      "+test=h6 +h6=bank-stream,move-stream,overlap,depart-candidate,depart-center,move-stream-dense,move-stream-bank"
     ]
   },
   "spec": "doc/spec.rst",

@@ -270,19 +270,23 @@ V4    Center c's move H to A is looked up during its  minor     None needed. The
                                                                                                               words were right after every settle. At 8
                                                                                                               arrivals the lookup fell between the
                                                                                                               collection of c and its reference write.
-V5    Center i, dirty only from a load or an          moderate  This case needs none. The center check, the   Cases of ``make h6-cases``.
-      overflow, gets an in-cell update around the               drift test's entry and the position write     ``incell-offsets`` sends the update 0 to 47
-      batch's read of its position. If the center               fall in the cycle of dispatch, the write      cycles after i's drift fails and passes with
-      check came before the position write, i would             takes the bank before the batch's read, and   every list right. ``reference-held`` holds
-      stay clean at a position the batch never used.            a mark wins over a clear. Rule H8 now says    it behind a departure that waits 3,000
-                                                                so, following the RTL. Open, found while      cycles for a credit, so it is looked up at
-                                                                working the case: an update looked up before  cycle 4901, the hold ends at 5111 and it is
-                                                                the walker writes i's reference and           dispatched at 7900 with the old reference.
-                                                                dispatched after the hold ends is tested      It fails as a listed known miss, with pair
-                                                                against the old reference (``f4_ref``) and    i-k at 8,900 LSB missing once ``lst_stable``
-                                                                leaves i clean. Fix: carry a flag from        rises. ``reference-prompt``, without the
-                                                                lookup to dispatch that forces the mark when  wait, passes.
-                                                                the particle was a center in between.
+V5    Center i, dirty only from a load or an          moderate  The center check, the drift test's entry and  Cases ``incell-offsets`` (update 0 to 47
+      overflow, gets an in-cell update around the               the position write fall in the cycle of       cycles after i's drift fails),
+      batch's read of its position. If the center               dispatch, the write takes the bank before     ``reference-prompt`` and ``reference-held``,
+      check came before the position write, i would             the batch's read, and a mark wins over a      in sign-off bench run 11 and
+      stay clean at a position the batch never used.            clear (rule H8). In release 1.0 an update     ``make h6-cases``. In ``reference-held`` a
+                                                                looked up before the walker wrote i's         departure waits 3,000 cycles for a credit,
+                                                                reference and dispatched after the hold       so the update is looked up at cycle 4901,
+                                                                ended was tested against the old reference    the hold ends at 5111 and the update is
+                                                                (``f4_ref``) and left i clean. Closed in      dispatched at 7900. On the RTL of release
+                                                                release 1.1 (commit 1655932). Each update     1.0 pair i-k at 8,900 LSB is missing (run
+                                                                carries a flag from the cycle after its       h6-1.0), and from commit 1655932 it is
+                                                                first link read to its dispatch, set in any   listed (runs h6-1.1a to h6-1.1c) . Cycle
+                                                                cycle in which its particle is a center of    model ``manager-flag`` passes, and
+                                                                the batch under way, and a set flag forces    ``fault-centre-flag`` and
+                                                                the mark (rule H8).                           ``fault-centre-open``, with the flag off as
+                                                                                                              in release 1.0, stop on a particle clean at
+                                                                                                              an unused position.
 V6    A move from H+(-1,0,0) to H+(1,0,0) is looked   minor     None needed. An operation placed in the       Cycle model open runs ``manager`` and
       up before the hold and dispatched after it.               table in or before the hold cycle is          ``manager-order`` choose the batch in every
       If it were neither drained nor held, the walk             drained, and one placed later waits           cycle against every dispatch. Case
@@ -305,18 +309,22 @@ V7    At a grid edge a linear cell index could alias  minor     None needed. Cel
                                                                                                               *Oarfish-NSU Specification*, section 8.1,
                                                                                                               now gives the head bank's order, following
                                                                                                               the RTL.
-V8    A move into H+(0,0,1) waits on the hold while   moderate  Open. The walkers take a link bank only when  Cases of ``make h6-cases``. ``move-stream``
-      the integrator offers other updates in every              no lookup, manager or batch-control access    (4,000 moves outside the neighborhood at
-      cycle. Lookups and the manager outrank the                wants it, with no reserved slot. Moves are    3.97 cycles each, 1,400 walker grants)
-      walkers on the link banks, so the walk and                taken about one in 4 cycles, which leaves     passes, with 91 walks ended during the
-      every operation that it holds might never                 slots, but in-cell updates whose IDs all lie  stream. ``bank-stream`` (10,000 in-cell
-      finish.                                                   in one link bank take that bank in every      updates of even IDs at 1.00 cycle each, no
-                                                                cycle, and a walker read, a center            walker grant) fails as a listed known miss.
-                                                                collection read or a held reference write     No walk ended while the updates lasted, and
-                                                                on it waits as long as they last. Fix: let a  the first ended 10,040 cycles after the
-                                                                walker that has lost its bank for a set       stream opened.
-                                                                number of cycles take it once, stalling the
-                                                                lookup, and give that bound in section 9.
+V8    A move into H+(0,0,1) waits on the hold while   moderate  The walkers take a link bank only when no     Case ``bank-stream``, in sign-off bench run
+      the integrator offers other updates in every              lookup, manager or batch-control access       12 and ``make h6-cases``, sends in-cell
+      cycle. Lookups and the manager outrank the                wants it. In release 1.0 in-cell updates      updates of even IDs only beside a batch with
+      walkers on the link banks, so the walk and                whose IDs all lie in one link bank kept a     24 accesses on L0, each charged 33 cycles
+      every operation that it holds might never                 walker read, a center collection read or a    (bound 892). On the RTL of release 1.0 no
+      finish.                                                   held reference write off that bank for as     walk ended in the stream at any of 4 offsets
+                                                                long as they lasted. Closed in release 1.1    (run h6-1.0, earlier form of the case with
+                                                                (commit 1655932) by the lookup yield of rule  bound 340). On the RTL of release 1.1 the
+                                                                H14. After 32 lookup grants in a row while a  walk ended in the stream at all 4, worst 884
+                                                                requester below the lookup waits, the lookup  cycles, at 1.033 cycles per update (run
+                                                                is refused the bank for one cycle. A walker   h6-1.1c, as in h6-1.1b). ``move-stream``
+                                                                turn after 8 cycles was tried first. It       passes on both. Cycle model
+                                                                failed ``bank-stream`` and cost the           ``manager-yield`` passes, and
+                                                                ``incell`` run port cycles (1.0003). The      ``fault-no-yield`` stops on a walk longer
+                                                                walker turn after 32 cycles of section 6      than its bound.
+                                                                extends the fix to manager traffic.
 V9    The end of the hold is not stated, and the      minor     None needed. The hold ends when the list      The message model releases the hold at the
       drain of section 8.6 depends on it.                       side takes the end of the walk, or at once    walk's end message in every run. Case
                                                                 with no center, while the patch may still     ``overlap`` of ``make h6-cases`` dirties
@@ -326,3 +334,103 @@ V9    The end of the hold is not stated, and the      minor     None needed. The
                                                                                                               A hold started beside a running patch at all
                                                                                                               48 offsets.
 ====  ==============================================  ========  ============================================  ============================================
+
+=====================================
+6. Review of the V5 and V8 fixes
+=====================================
+
+The center flag of rule H8 and the lookup yield of rule H14 were reviewed
+from the requirements and the specification alone. The review worked
+concrete cases through the rules cycle by cycle and reported a fault only
+with a failing case. Its findings are listed below, numbered as in the
+review, with the fix and the test or run that covers each.
+
+====  ==============================================  ========  ============================================  ============================================
+No.   Failing case                                    Severity  Fix                                           Test or run
+====  ==============================================  ========  ============================================  ============================================
+2     Batch b holds the neighborhood of cell          moderate  Walker turn of rule H14 (``WalkerTurnAfter``  Cases ``move-stream-dense`` (four accesses
+      (0,0,0), and a cell move every four cycles                = 32, commit 1cf7d23, in release 1.1). After  of each move on each bank) and
+      runs in sixteen pairs of cells far from it.               32 cycles in which a walker waits for a bank  ``move-stream-bank`` (all eight on L0), in
+      Each move leaves the middle of a list for a               and is not granted, a registered flag         sign-off bench run 12 and ``make h6-cases``,
+      cell that is not empty and makes all eight                refuses the lookup, the batch formation read  bound 764 cycles. On commit 3143b17 the walk
+      link accesses, four on each bank. Every                   and the ordinary manager accesses on that     ended in the stream at 1 of 4 and at 0 of 4
+      manager grant clears the yield's count, so no             bank until a walker is granted it. A walker   offsets (run h6-1.1a). With the walker turn
+      yield comes, and the walk does not end while              then waits at most 33 refused cycles under    it ended at 4 of 4 in both, worst 315 and
+      the moves last.                                           any traffic and is granted by the 34th.       564 cycles (runs h6-1.1b and h6-1.1c).
+                                                                Section 8.2 states that such moves fill both
+                                                                banks.
+3     In-cell updates of IDs 0, 8, 12 and on look up  moderate  Open in release 1.1, fix planned. The         Case ``position-stream``, bound 252 cycles,
+      L0 and write P0 in every cycle, beside a batch            position yield (``PositionYieldAfter`` = 32,  a listed known miss of ``make h6-cases``
+      whose only center, ID 4, is alone in its home             one flag per position bank) holds the         (``H6_KNOWN``) and left out of sign-off
+      cell. The center's position read ranks below              dispatch of an update whose position write    bench run 12. The walk ended in the stream
+      the update writes on P0, and no requester                 would take the bank of the batch's read       at 3 of 5 offsets on commit 3143b17 (run
+      waits on L0 to start a yield, so the read                 after 32 refused cycles of that read, so the  h6-1.1a) and on the RTL of release 1.1,
+      waits for as long as the stream lasts.                    read is granted in the 33rd. It was in        worst 516 cycles (run h6-1.1c). With the
+                                                                commit 1cf7d23 and was withdrawn, because     position yield on commit 1cf7d23 it ended at
+                                                                release 1.1 is a functional ECO on the        5 of 5, worst 229 cycles, at 1.0111 cycles
+                                                                layout of release 1.0. The yield adds a term  per update (run h6-1.1b).
+                                                                to the dispatch condition (``f4_ok``), whose
+                                                                stall enables fan out to the front end's
+                                                                pipeline registers, and it made the ECO
+                                                                patch about five times larger (table below).
+                                                                It is planned for a later release that
+                                                                rebuilds the front end's placement. Section
+                                                                8.1 of the specification gives the order of
+                                                                the position banks.
+4     In an in-cell stream on L0 a chase whose        minor     Specification text. Rule H14 now states that  No directed case. The review's cases with
+      pointer names L0 is refused by the early term,            both ask from the next cycle and so wait one  exact grant cycles (a refused chase, a
+      and a center reference write meets the lookup             cycle more, counted from the refusal or the   deferred write) are not written.
+      and goes to the hold. Rule H14 did not say                meeting, and that a wait counts only the      ``bank-stream`` meets both but charges every
+      whether either waits in that cycle. If not,               cycles in which the requester asks. The RTL   access 33 cycles.
+      the walker is granted after 33 cycles and the             already behaved so and was not changed.
+      write 34 cycles after the walker's read,
+      against the 32 and 33 that the rule gave.
+5     In an in-cell stream on L0, walker W1 asks for  minor     Specification text. The row is now the first  No directed case. The review's case with two
+      the first entry of a cell in cycle 1, and W2's            grant below the lookup, rule H14 says that    walkers on one bank is not written.
+      chase into L0 waits from cycle 10. The yield              the yield goes to the highest order that
+      of cycle 33 goes to W2, which ranks higher,               waits, and a single request is bounded only
+      and so does the next, so W1 is not granted by             by the row with *k* grants ahead.
+      cycle 33 as the row for the first requester
+      said.
+6     Rule H8 carried the flag across a repeated      minor     Specification text. Rule H8 now says that     ``center-move`` (``make h6-cases`` only)
+      read under rule H2, which does not exist. A               the flag is set from the cycle after the      offers a center's move 0 to 10 cycles after
+      move of a center looked up before its                     update's first link read, and that the        its hold. The review's case with the move
+      reference write and dispatched after the hold             repeated read of rule H3 comes after          dispatched after the hold ends is not
+      has its rule H3 read after dispatch, and a                dispatch and needs no flag, because a lookup  written.
+      verifier could not tell whether the flag must             whose cell lies in a held neighborhood is
+      reach it.                                                 stale.
+7     Twelve cases held without fault (review cases   none      None needed.                                  Covered by ``reference-held`` and the cycle
+      7.1 to 7.12): an update looked up before the                                                            model's ``manager-flag`` (7.1),
+      reference write and dispatched after the hold,                                                          ``center-move`` (7.2), ``incell-offsets``,
+      a center that also moves, dispatch around the                                                           which does not record the cycle of the read
+      position read, two batches back to back, a                                                              (7.3), ``bank-stream`` for a deferred write
+      center collected while its update waits in a                                                            under the stream (7.8) and for the update
+      front-end place, departure and arrival,                                                                 interval (7.11), and the ``incell`` and
+      rehash, a deferred write during a yield,                                                                ``moves`` runs of the sign-off bench (7.12).
+      resets, the pointer loop, the bounds of rule                                                            No test yet: the lookup of 7.1 while the
+      H14 and the throughput targets.                                                                         write waits in the hold, 7.4, 7.5 (one run
+                                                                                                              per front-end place), 7.6 (departure and
+                                                                                                              arrival of a flagged center), 7.7 (a load
+                                                                                                              during a deferred write), 7.9 (resets in a
+                                                                                                              yield cycle and with a flag set), 7.10 (loop
+                                                                                                              timing on this RTL and a check that
+                                                                                                              ``nsu_link_select`` has no flag input) and
+                                                                                                              the count of ``upd_ready`` low cycles of
+                                                                                                              7.11.
+====  ==============================================  ========  ============================================  ============================================
+
+The ECO stage builds release 1.1 as a patch on the layout of release 1.0.
+Its patch of the RTL of release 1.1, which has the walker turn alone, is
+compared below with its patch of the RTL of commit 1cf7d23, which also has
+the position yield. The patch of commit 3143b17, before findings 2 and 3,
+had 214 gates.
+
+========================  ===========  ===============
+Patch                     Release 1.1  Commit 1cf7d23
+========================  ===========  ===============
+Patch gates               299          1,451
+New registers             30           40
+Rewired register inputs   0            190
+Gates removed             38           632
+Nets to route             574          2,763
+========================  ===========  ===============

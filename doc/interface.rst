@@ -97,26 +97,53 @@ register and does not depend on ``upd_valid`` in the same cycle. When
 ``upd_ready`` is high, one update per cycle is taken. The port's skid buffer
 holds two updates, and ``upd_ready`` falls once both places are taken while
 the front end stalls. The front end stalls on a full hazard table, a wait
-under rule H2, a full departure queue, a rehash or a lookup refused by a
-yield of its link bank. Updates are applied in the order in which they are
+under rule H2, a full departure queue, a rehash or a lookup refused by one
+of the flags below. Updates are applied in the order in which they are
 taken. Their classes and effects are given in *Oarfish-NSU Specification*,
 section 2.1.
 
-A yield (*Oarfish-NSU Specification*, rule H14) refuses the lookup on one link
-bank (L0 or L1, chosen by ID bit 0) for exactly one cycle. It happens only
-after 32 lookups in a row have been granted that bank while the batch
-formation read, a deferred reference write, a manager access or a walker
-waited for it and none of them was granted, so two yields are at least 33
-cycles apart. In the yielding cycle the front end stalls. When the skid buffer
-already holds an update and another is taken into it in that cycle, both
-places are full, and ``upd_ready`` is low in the next cycle only. When the
-yielding cycle grants the first half of a manager read-modify-write, its
-reserved second half takes the bank ahead of the lookup in the next cycle, and
-``upd_ready`` can then be low for two cycles. An in-cell stream whose lookups
-all need one bank while a walk reads that bank can therefore lose at most one
-port cycle in every 33. With random IDs, 32 lookups in a row on one bank start
-with a probability of about 2^-31 per update, so the sustained in-cell stream
-keeps one update every cycle.
+Two flags of *Oarfish-NSU Specification*, rule H14, stall the front end
+while a stream takes one link bank in every cycle and a requester of the
+batch waits behind it. The conditions and the stalls are listed below.
+
+==============  ==========================================================  ==============================================
+Flag            Condition                                                   Stall
+==============  ==========================================================  ==============================================
+Lookup yield    32 lookups in a row have been granted one link bank (L0 or  The lookup on that bank is refused for one
+                L1, chosen by ID bit 0) while the deferred reference        cycle, or for two when the yielding cycle
+                write, the batch formation read, a manager access or a      grants the first half of a manager
+                walker waited for it and none of them was granted.          read-modify-write. Two yields on one bank are
+                                                                            at least 33 cycles apart.
+Walker turn     A walker has asked for one link bank in 32 cycles and       The lookup on that bank is refused in at most
+                no walker has been granted it.                              two cycles, the first of the turn and the
+                                                                            second when the first goes to the deferred
+                                                                            write or a second half. Two turns on one bank
+                                                                            are at least 33 cycles apart.
+==============  ==========================================================  ==============================================
+
+A stall reaches ``upd_ready`` only through the skid buffer. When the buffer
+already holds an update and another is taken into it in a stalled cycle, both
+places are full, and ``upd_ready`` is low in the next cycle, and in the one
+after it when the stall lasts two cycles. With random IDs a run of 32
+lookups on one bank starts with a probability of about 2^-31 per update, and
+in the testbench's sustained in-cell run neither flag fired and no port cycle
+in 3,000 was lost (sign-off bench, commit 1cf7d23). Streams built to hold one
+bank were slower. In-cell updates of even IDs only, beside a batch on L0,
+were taken at 1.033 cycles each (case ``bank-stream``, run h6-1.1c). In
+``bank-stream`` a monitor build of commit 1cf7d23 counted 129 lookups
+refused by yields and 9 by turns.
+
+No flag serves the batch's read of a center's position, which ranks below
+the position writes of updates (*Oarfish-NSU Specification*, section 8.1) and
+is granted in the first cycle in which no update writes its bank. When every
+in-cell update writes the position bank of a center (P0 to P3, chosen by ID
+bits 1:0), the read and the walk after it can wait until the updates stop.
+The lists of that batch are not rebuilt in the meantime, and ``lst_stable``
+stays low however long the stream lasts. This is open in release 1.1
+(*Oarfish-NSU Design Review*, section 6, finding 3). In case
+``position-stream`` such updates were taken at 1.0044 cycles each, and the
+center's list held its new partner up to 516 cycles after the center's
+update, against 76 cycles without the stream (run h6-1.1c).
 
 2.3 Router links
 ----------------
@@ -149,10 +176,11 @@ router must never send an arrival without a credit. The unit does not check
 this, and an arrival that finds the buffer full is lost. Arrivals are handled
 in the order received, each as an update (section 5).
 
-Arrivals pass through the same front end and lookup as updates, so a yield
-(section 2.2) holds an arrival in the four-flit buffer for one more cycle,
-and its ``arr_credit`` pulse comes one cycle later. No arrival is lost,
-because the router sends only against credits.
+Arrivals pass through the same front end and lookup as updates, so the
+flags of section 2.2 stall them under the same conditions. A refused lookup
+keeps an arrival in the four-flit buffer for one more cycle, or two when the
+stall lasts two, and its ``arr_credit`` pulse comes that much later. No
+arrival is lost, because the router sends only against credits.
 
 2.4 List port
 -------------
@@ -188,7 +216,9 @@ unused            255:249             zero
 batch or patch is pending and no particle is dirty. A list read while
 ``lst_stable`` is high is the list that the specification's rule gives for the
 positions held (*Oarfish-NSU Specification*, section 2.2). Lists read while it
-is low are each whole and consistent but may be out of date.
+is low are each whole and consistent but may be out of date. An in-cell stream
+on one position bank can keep it low for as long as the stream lasts (section
+2.2).
 
 2.5 AHB-Lite slave
 ------------------
@@ -408,11 +438,15 @@ List request and patch             Order free. The response is the whole list be
                                    list, never a mix (rule H9).
 List port and patcher, one pair    A patcher write-back wins, otherwise the two take turns. Only the latency
                                    changes.
-Lookup and walker, one link bank   The lookup wins and the walker takes the other bank, except in the cycle of a
-                                   yield on that bank, in which the lookup waits one cycle and the bank goes to the
+Lookup and walker, one link bank   The lookup wins and the walker takes the other bank, except in a yield or a
+                                   walker turn on that bank, in which the lookup waits and the bank goes to the
                                    waiting requesters below it (rule H14). Only the timing changes.
+Manager and walker, one link bank  The manager wins, except in a walker turn on that bank, in which the manager's
+                                   ordinary access waits and the walker takes the bank (rule H14). Only the timing
+                                   changes.
 Position write and batch read      The write wins. A batch that read the older position leaves the center dirty
-                                   (rule H8).
+                                   (rule H8). Writes to one bank in every cycle hold the read off for as long as
+                                   they last (section 2.2).
 Configuration write, rebuild       The new bundle is loaded when it arrives. Pairs tested around the load may use
                                    either value, but every present particle is then hashed again and rebuilt under
                                    the new values.

@@ -369,6 +369,14 @@ model of the unit carry them.
   credits, configuration changes and the rehash (rule H13), resets and
   MBIST.
 
+The walker turn of rule H14 is not in the cycle model yet, and no model run
+covers it. The model performs each read-modify-write of the manager as one
+access, so it cannot build the stream of moves that fills both link banks,
+and the turn would have nothing to act on. A run was therefore not made. The
+arbiter of the model still grants the walker last in every cycle, as section
+4 states. The RTL cases ``move-stream-dense`` and ``move-stream-bank`` cover
+the turn instead.
+
 ===========
 6. Results
 ===========

@@ -487,7 +487,9 @@ Order  Requester
 A center reference write that meets the lookup on its bank is kept in the
 one-word hold and written in the next cycle that the lookup leaves free. In
 a cycle in which a bank yields (rule H14), the lookup is refused on that bank
-and the others keep the order above.
+and the others keep the order above. A bank in a walker turn (rule H14)
+refuses the lookup, the batch formation read and the other manager accesses.
+Orders 1, 2, 3 and 5 keep their place, and the walkers take the bank next.
 
 The head bank is granted in the order below. A walker's head read goes ahead
 of the manager's head accesses, so a move, insertion or departure can take one
@@ -504,13 +506,31 @@ Order  Requester
 5      other manager head accesses
 =====  ===============================================================
 
+Each position bank is granted in the order below.
+
+=====  ===============================================================
+Order  Requester
+=====  ===============================================================
+1      position write of an update in its cycle of dispatch
+2      rehash read (section 8.6)
+3      batch's read of a center's position
+=====  ===============================================================
+
+The batch reads each center's position while it collects the centers, so
+every position is read before the walk starts. In-cell updates whose IDs all
+lie in one position bank write it in every cycle and can keep the read of a
+center in that bank, and the walk behind it, waiting for as long as they last
+(*Oarfish-NSU Design Review*, section 6, finding 3). This stays open in
+release 1.1, and a fix is planned for a later release.
+
 The front end tests the drift against the stored reference (section 10) and
 marks the particle dirty when the test fails. A lookup takes only the bank of
 its own particle, so the walkers keep the other link bank in that cycle. The
 lookup loses a cycle to a yield only after 32 lookups in a row have taken one
-bank while a requester of orders 5 to 9 waited for it (rule H14). With random
-IDs a lookup starts such a run with a probability of about 2^-31, so a
-sustained in-cell stream keeps one update every cycle.
+bank while a requester of orders 5 to 9 waited for it, and to a walker turn
+only after a walker has waited 32 cycles for one bank (rule H14). With random
+IDs a lookup starts a run of 32 on one bank with a probability of about
+2^-31, so a sustained in-cell stream keeps one update every cycle.
 
 8.2 Cell move
 -------------
@@ -535,6 +555,17 @@ cell's head without a read only when the particle was that head, which is about
 eight moves in the hazard table. At one move every four cycles the two link
 banks are then about 75% busy (six of eight slots) and the head bank about 60%
 (2.4 of four slots), which leaves slots for the walkers.
+
+A move from the middle of a list into a cell that is not empty makes all
+eight link accesses. When four of them fall on each bank, such moves at one
+every four cycles fill every slot of both link banks, and only the walker
+turn of rule H14 lets a walk go on beside them. A turn comes after 32 cycles
+in which a walker has waited for the bank, and turns are at least 33 cycles
+apart. It gives the walkers one slot, so it costs the manager at most one
+slot in 33 while a walker waits. Beside a held walk such moves were taken at
+4.004 cycles each with both banks loaded evenly, and at 7.831 cycles each with
+all eight accesses on L0 (cases ``move-stream-dense`` and
+``move-stream-bank``, run h6-1.1c).
 
 8.3 Insertion, departure and arrival
 ------------------------------------
@@ -663,7 +694,13 @@ Figure                            Target           Measured as                  
 ================================  ===============  ===========================================  ==========
 
 The first two are goals in the specification's limits. Both count every
-cycle in which a yield of rule H14 refuses the lookup.
+cycle in which a yield or a walker turn of rule H14 refuses the lookup. In
+the sign-off bench on commit 1cf7d23 neither flag fired in the ``incell``
+run, whose IDs are random, and the run lost no cycle in 3,000
+(``incell_update_interval`` 1.0000). With that commit
+``move_update_interval`` rose from 3.4607 to 3.5007 and
+``rebuild_cycles_per_center`` fell from 30.03 to 29.12. Its RTL also held a
+position yield that release 1.1 does not have (rule H14).
 
 In ``rebuild_pairs_per_lane_cycle`` only the last cycle of each batch may hold
 fewer than ``LANES`` pairs. The estimate for ``rebuild_cycles_per_center``
@@ -764,10 +801,12 @@ H8
    batch under way in any cycle from the cycle after its lookup to its
    dispatch, because its lookup may hold the reference from before the
    center reference write (rule H7). Each update in the front end carries a
-   flag from the cycle after its link read to its dispatch, also across a
-   repeated read under rule H2. The flag is set in any of these cycles in
-   which the particle is a center of the batch under way, and at dispatch a
-   set flag marks the particle dirty, whatever its drift test gives. A center
+   flag to its dispatch. The flag is set from the cycle after the update's
+   first link read. The repeated read of rule H3 comes after dispatch and
+   needs no flag, because a lookup whose cell lies in a held neighborhood is
+   stale. It is set in any cycle from then to dispatch in which the particle
+   is a center of the batch under way, and at dispatch a set flag marks the
+   particle dirty, whatever its drift test gives. A center
    is valid from its collection until the hold ends, and its reference write,
    immediate or deferred, falls in that time, so an update that read the old
    reference and is dispatched after the write always has its flag set. An
@@ -806,14 +845,25 @@ H13
    again and completes the resulting moves and departures before any batch
    starts (section 8.6).
 H14
-   The front-end lookup yields a link bank after 32 grants in a row while a
-   requester below it in the order of section 8.1 waits for that bank. These
-   requesters are the deferred center reference write, the batch formation
-   read, the other manager accesses and the walkers (a read request or a
-   walk start, and a chase into the bank counts as a walker grant). Each link
-   bank has a 5-bit count and a yield flag, both registers, which are
-   updated in every cycle as listed below, the first matching row taking
-   effect.
+   Two flags on each link bank keep a stream that takes the bank in every
+   cycle from holding off the requesters below the lookup for as long as the
+   stream lasts. Each flag is a register with a 5-bit count, and the 32nd
+   counted cycle sets it for the next cycle. The flags are listed below.
+
+   ==============  =========================  ======================================  =====================================
+   Flag            Threshold                  Cycle counted                           Refused while the flag is set
+   ==============  =========================  ======================================  =====================================
+   Lookup yield    32 (``YieldAfter``),       the lookup is granted the bank while a  the lookup
+                   L0 and L1 each             requester below it waits
+   Walker turn     32 (``WalkerTurnAfter``),  a walker asks for the bank and no       the lookup, the batch formation read
+                   L0 and L1 each             walker is granted it                    and the other manager accesses
+   ==============  =========================  ======================================  =====================================
+
+   The requesters below the lookup are the deferred center reference write,
+   the batch formation read, the other manager accesses and the walkers (a
+   read request or a walk start, and a chase into the bank counts as a
+   walker grant). The count and flag of the lookup yield are updated in every
+   cycle as listed below, the first matching row taking effect.
 
    ==========================  ==================================================
    Count and flag              Cycle
@@ -826,67 +876,102 @@ H14
    ==========================  ==================================================
 
    The 32nd grant counted sets the flag for the next cycle and returns the
-   count to zero.
+   count to zero. While the flag is set, the lookup is refused on that bank,
+   and the bank goes to the waiting requesters below the lookup in their
+   usual order. The lookup is also left out of the early, registered term
+   that tells a walker whether it may chase into the bank, so a chase finds
+   the bank open. A center reference write and the second half of a
+   read-modify-write each need a grant below the lookup in the cycle before,
+   which clears the flag. Nothing can therefore take a yielding bank ahead of
+   the requesters below the lookup, and a yield lasts exactly one cycle. The
+   hold is chosen only against a lookup that is not refused, so a center
+   reference write would go to a yielding bank at once, but for the same
+   reason it never meets one.
 
-   While the flag is set, the lookup is refused on that bank, and the bank
-   goes to the waiting requesters below the lookup in their usual order. The
-   lookup is also left out of the early, registered term that tells a walker
-   whether it may chase into the bank, so a chase finds the bank open. A
-   center reference write and the second half of a read-modify-write each
-   need a grant below the lookup in the cycle before, which clears the flag.
-   Nothing can therefore take a yielding bank ahead of the requesters below
-   the lookup, and a yield lasts exactly one cycle. The hold is chosen only
-   against a lookup that is not refused, so a center reference write would
-   go to a yielding bank at once, but for the same reason it never meets
-   one.
+   Each grant to the manager is a grant below the lookup and clears the
+   yield's count, so moves that make every link access (section 8.2) never
+   reach a yield and could keep the walkers off both banks. The walker turn
+   serves the walkers alone against this traffic. Its count increases in
+   every cycle in which a walker asks for the bank (a read request or a walk
+   start) and none is granted it. The count and the turn are both cleared in
+   a cycle in which a walker is granted the bank, by a read, a walk start or
+   a chase, and in a cycle in which no walker asks for it. While the turn is
+   set, the lookup, the batch formation read and the other manager accesses
+   are refused on that bank, and the early term opens the bank to a chase.
+   The initialization sweep, a center reference write, a reserved second half
+   and the deferred reference write keep their place. A walker is therefore
+   granted the bank in the first cycle of the turn, or in the second when the
+   first goes to the hold or to a second half.
 
    The waits are listed below. A wait is counted from the first cycle in
-   which a requester asks for the bank to its grant, and *k* is the number
-   of accesses below the lookup that are granted the bank ahead of it. The
-   in-cell column applies while the lookup asks for the bank in every cycle
-   and the manager has no access on it. Under other traffic, the cycle after
-   a grant below the lookup can go to a center reference write (when the
-   lookup does not ask for the bank in that cycle) or to the reserved second
-   half of the manager's read-modify-write, which the count does not see.
+   which the requester asks for the bank, and it counts only the cycles in
+   which the requester asks. A walker that pauses because both candidate
+   buffers are full does not ask, and its wait starts again when it resumes.
+   A chase that the early term refuses asks from the next cycle, as the
+   walker's registered request, and a center reference write that meets the
+   lookup asks from the next cycle, from the hold. Counted from the refused
+   chase or from the meeting, each of them therefore waits one cycle more
+   than the table gives. The yield goes to the highest order that waits, so
+   a requester that asked first can be passed by a higher order that asked
+   later, and *k* is the number of grants below the lookup that go ahead of
+   the request. A single request is bounded only by the row with *k* grants
+   ahead. The in-cell column applies while the lookup asks for the bank in
+   every cycle and the manager has no access on it. The other column applies
+   under any mix of lookups and manager accesses, in which the cycle after a
+   grant below the lookup can go to a center reference write or a reserved
+   second half that the counts do not see. For a walker in that column *k*
+   counts the grants to walkers, because the walker turn bounds its wait.
 
    ==================================================  ==============  ==============
    Wait                                                In-cell stream  Other traffic
    ==================================================  ==============  ==============
-   Longest wait of a walker alone on the bank          32 cycles       33 cycles
-   Latest grant of the first requester                 cycle 33        cycle 34
-   Latest grant below the lookup after an earlier one  33 cycles       34 cycles
-   Latest grant of a request with *k* grants ahead     33 x (*k* + 1)  34 x (*k* + 1)
+   Refused cycles of a walker alone on the bank        32              33
+   First grant below the lookup                        cycle 33        cycle 34
+   Grant below the lookup after an earlier one         33 cycles       34 cycles
+   Grant of a request with *k* grants ahead            33 x (*k* + 1)  34 x (*k* + 1)
    ==================================================  ==============  ==============
 
    In an in-cell stream on one bank, every access of a batch to that bank,
-   its batch formation reads and deferred reference writes included, is
-   therefore granted within 33 cycles of the grant before it, and the walk
-   ends within 33 cycles for each such access beyond the cycles that it needs
-   without the stream. The lookup is refused by a yield at most one cycle in
-   every 33, and only while 32 lookups in a row take one bank and a requester
-   below the lookup waits for it. When the yielding cycle grants the first
-   half of a manager read-modify-write, its second half also refuses the
-   lookup in the next cycle, by the order of section 8.1. The flag is a
-   flip-flop and enters only terms off the pointer loop (section 11.2).
+   its batch formation reads and deferred reference write included, is
+   therefore granted within 33 cycles of the grant before it, or 34 for a
+   refused chase and a deferred reference write, and the walk ends within
+   that much for each such access beyond the cycles that it needs without the
+   stream. A yield refuses the lookup in one cycle, or in two when the
+   yielding cycle grants the first half of a manager read-modify-write,
+   whose second half takes the next cycle by the order of section 8.1. A
+   walker turn refuses the lookup in at most two cycles. Two yields on one
+   bank are at least 33 cycles apart, and so are two turns. The flags are
+   built from flip-flops only and enter only terms off the pointer loop
+   (section 11.2).
 
-   Release 1.0 had no yield, and in-cell updates on one bank in every cycle
-   kept the walkers off it until the stream ended. A walker turn was tried
-   first, which refused the lookup and the manager on a bank after 8 cycles
-   in which a walker had lost it. In RTL simulation it failed for two
+   Release 1.0 had none of these flags, and in-cell updates on one bank in
+   every cycle kept the walkers off it until the stream ended. A walker turn
+   after 8 cycles was tried first and failed in RTL simulation for two
    reasons. The batch formation read and a held center reference write are
    not walker requests, so they could wait without starting a turn, and case
    ``bank-stream`` still failed. With random IDs, eight lookups in a row on
    one bank are frequent, so the turns cost the sustained stream port cycles
    (``incell_update_interval`` of 1.0003 in the testbench's ``test=incell``
-   run). The yield serves every requester below the lookup and acts only
-   after 32 lookups in a row.
+   run). Release 1.1 therefore added the lookup yield, which serves every
+   requester below the lookup and acts only after 32 lookups in a row. The
+   walker turn at 32 cycles was added after a review of that release showed
+   a stream of moves that the yield does not see. A position yield for the
+   in-cell stream of section 8.1, which holds the dispatch of an update
+   writing the bank of a refused position read, was left out of release
+   1.1. That release is an ECO on the layout of release 1.0, and the yield's
+   term in the dispatch condition reaches the front end's pipeline registers
+   and made the ECO patch about five times larger.
 
 Rules H3, H5, H10, H11, H12 and H13 close cases found in a second review of
 the plan. The review of rule H6 led to the statements of rules H1, H3 to H6,
 H8 and H9 and of the grid above, and the two faults of release 1.0 that it
 found (rows V5 and V8) are closed by the flag of rule H8 and by the lookup
-yield of rule H14 from release 1.1. *Oarfish-NSU Design Review* lists each
-case with the test that covers it.
+yield of rule H14 from release 1.1. The review of those fixes found that a
+move stream could keep the walkers off both link banks and that a one-bank
+in-cell stream could keep the batch's position read off its bank. The walker
+turn of rule H14 closes the first, and the second stays open in release 1.1
+(section 8.1). The review's three corrections are in rules H8 and H14.
+*Oarfish-NSU Design Review* lists each case with the test that covers it.
 
 =========================
 10. Distance arithmetic
@@ -1041,11 +1126,13 @@ only, so that no decision is computed from the pointer's address bits in the
 loop. Every registered requester and the BIST address meet in one AND-OR
 mux off the loop (``nsu_link_arbiter``), and the last stage
 (``nsu_link_select``) adds the two fetched pointers as two more legs. The
-yield flag of rule H14 is one flip-flop per bank and enters only the
-registered terms, so the loop gains no gate and the flag does not reach
-``nsu_link_select``. L0, L1 and H
-face one shared channel, which holds the walkers and the arbiter, to keep the
-wire short.
+lookup yield and the walker turn of rule H14 are one flip-flop per bank each.
+They enter only the registered terms, the AND-OR mux and the early term that
+opens a bank to a chase, so the loop gains no gate and neither flag reaches
+``nsu_link_select``. A chase grant, which follows from the fetched pointer's
+bank bit and null flag, clears their counts, but only through the counts' own
+flip-flops. L0, L1 and H face one shared channel, which holds the walkers
+and the arbiter, to keep the wire short.
 
 11.3 List port latency
 ----------------------

@@ -1,6 +1,6 @@
 ..
    =============================================================================
-   h6_cases.rst : directed RTL cases of hazard rule H6, two known misses
+   h6_cases.rst : directed RTL cases of hazard rule H6 and its fixes
    =============================================================================
 
 ###################################################
@@ -11,46 +11,69 @@ h6-cases: directed RTL cases of hazard rule H6
 ======
 
 The cases of the second review of rule H6 (*Oarfish-NSU Design Review*,
-section 5) run on the frozen RTL with the sign-off testbench's stimulus
-tasks and reference-model list checks. Every row of that section has at
-least one case. ``make h6-cases`` writes a copy of the testbench into the
-build folder with ``tests/h6/h6_cases.svh`` spliced in and one more test
-name (``h6``), builds it with Verilator 5.046 and runs each case as its own
-simulation. The testbench, its test list and
-``design.json`` are not changed, so the sign-off bench and CI run exactly
-what they ran before. Every case prints one ``H6 CASE`` line with its result
-and figure, and the target lists them.
+section 5) and of the review of the V5 and V8 fixes (section 6 there) are
+part of the testbench. ``tb/nsu_tb_h6.svh`` holds the twelve cases that read
+the ports only, and ``+test=h6 +h6=NAME`` runs one of them, or several in
+sequence when the names are separated by commas. Every case starts from a
+core reset. ``make h6-cases`` builds the same testbench with
+``NSU_H6_PROBES`` defined, which adds ``tests/h6/h6_probes.svh``. That file
+holds the internal monitors (lookup, dispatch and hold end of a traced
+particle, walker grants, holds beside a patch) and the four traced cases of
+rows V3, V4, V6 and V7, which read signals of ``nsu_core_link`` and the
+macro models. The target runs all sixteen cases, each as its own
+simulation, and each prints one ``H6 CASE`` line.
+
+The build of run h6-1.1b printed the line below.
 
 .. code-block:: text
 
-   make h6-cases H6_DIR=/var/cache/oarfish-nsu/h6v SIM_DIR=/var/cache/oarfish-nsu/h6v-sims
-   - Verilator: Walltime 149.696 s (elab=0.226, cvt=32.990, bld=114.903); cpu 36.078 s on 2 threads
-   build and cases 187 s from an empty build folder, cases alone 36.4 s
+   - Verilator: Walltime 188.168 s (elab=0.237, cvt=36.966, bld=149.563); cpu 39.653 s on 2 threads; allocated 734.508 MB
 
-The run was made on commit 87ac865, with ``tests/h6/h6_cases.svh``,
-``tests/h6/h6.mk`` and this record as uncommitted additions on top of it.
-The C++ is compiled at -O0 because the largest generated file took about an
-hour at -O1, and the cases run for seconds either way. The compile needs
-about 3.8 GB, as measured on the earlier run of commit 3e60431. The peak was
-not measured again.
+Verilator 5.046 compiles the C++ at -O0, because the largest generated file
+took about an hour at -O1 in this build, and the cases run for seconds
+either way. ``H6_KNOWN`` holds ``position-stream``, the case of finding 3,
+which stays open in release 1.1 and must fail. The target exits with an
+error when any other case fails, when ``position-stream`` passes, and when a
+case gives no result line (a build failure, crash, time-out of
+``H6_TIMEOUT`` seconds, unknown case name or watchdog).
 
-Two cases are known misses of the frozen RTL and are expected to fail. The
-target exits with an error when a case that is expected to pass fails, when
-a known miss passes, or when a case gives no result line (a build failure,
-crash, time-out of ``H6_TIMEOUT`` seconds, unknown case name or watchdog).
+2. Sign-off runs
+================
 
-2. Cases
+Two runs of the sign-off bench (``design.json``) hold eleven of the twelve
+port-only cases, as listed below. ``position-stream`` fails on the RTL of
+release 1.1 and is left out until finding 3 is fixed. The four traced cases
+reach inside the design, which the sign-off bench must not do, so they stay
+in ``make h6-cases`` only.
+
+====  ======================================================================  ==============
+Run   Plusargs                                                                Rows
+====  ======================================================================  ==============
+11    ``+test=h6 +h6=reference-held,reference-prompt,incell-offsets,``        V2, V5
+      ``departed-dirty``
+12    ``+test=h6 +h6=bank-stream,move-stream,overlap,depart-candidate,``      V1, V8, V9,
+      ``depart-center,move-stream-dense,move-stream-bank``                    finding 2
+====  ======================================================================  ==============
+
+The sign-off bench on the RTL of commit 1cf7d23, which also held the
+position yield, passed with the lines below. It ran run 12 in its earlier
+form, with the first five cases only. The two cases of finding 2 have passed
+in ``make h6-cases`` (runs h6-1.1b and h6-1.1c) but not yet in a sign-off
+bench with the run 12 above.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 197 s
+   figures: bench_rebuild_pairs_per_lane_cycle=0.991 bench_rebuild_cycles_per_center=29.12 bench_cycles=43992 bench_incell_update_interval=1 bench_move_update_interval=3.5007
+
+3. Cases
 ========
 
 The cases and what each one drives are listed below. Unless stated, the
 check is the testbench's own: every settle must see ``lst_stable`` rise, and
-every list read after it must match the reference model.
-
-The four cases of rows V3, V4, V6 and V7 trace their particles through the
-front end, the hazard table and the list manager with read-only probes
-sampled at the falling clock edge. They take the hold and release decisions
-from the table's own ``drain`` and ``wait_batch`` registers, and they read
-the cell lists, link words and position words from the macro models.
+every list read after it must match the reference model. Checks marked
+*probe* run in ``make h6-cases`` only.
 
 =====================  ====  ==============================================================
 Case                   Row   Stimulus and added check
@@ -65,240 +88,296 @@ Case                   Row   Stimulus and added check
 ``reference-prompt``   V5    Center 20 dirtied, nine departures, then the in-cell update
                              back, dispatched before the hold ends
 ``reference-held``     V5    As above with the departure link held without credits for
-                             3,000 cycles, and the update must be looked up before the hold
-                             ends and dispatched after it
-``move-stream``        V8    Centers 60 and 61 dirtied, then 4,000 cell moves of 120 other
-                             particles outside the neighborhood, and a walk must end while
-                             the stream lasts
-``bank-stream``        V8    As above with 10,000 in-cell updates, all IDs even, so every
-                             lookup takes link bank 0
+                             3,000 cycles. *Probe*: the update must be looked up before the
+                             hold ends and dispatched after it
+``move-stream``        V8    Center 60 moves 2,000 LSB towards 64, and 61 moves into
+                             (3,3,2), then 1,500 cell moves of 120 particles outside the
+                             neighborhood, 30 cycles after 60's update. 60's list must hold
+                             64 before the stream ends
+``bank-stream``        V8    As above with in-cell updates of even IDs only, so every
+                             lookup takes L0, opened 0, 20, 40 and 60 cycles after 60's
+                             update. 60's list must hold 64 before the stream ends and
+                             within the bound of section 4, and the stream may take at most
+                             33 cycles for every 32 updates, with 2 cycles for its ends
 ``overlap``            V9    Centers 80 in (3,3,1) and 81 in (5,3,1) share candidates 82
-                             and 83 in (4,3,1), 81 dirtied 0 to 47 cycles after 80, and a
-                             hold must start beside a running patch at least once
-``same-cell-release``  V3    Center 90 in H (3,3,1) dirtied, 24 particles in layer z = 0
-                             to slow the walk. After the hold 91 moves from (3,5,1) into
-                             B (3,4,1), and 92 is inserted into B 12 cycles before to 12
-                             after it. Both must be released in one cycle at least once,
-                             the later one must start only after the earlier one retired
-                             (rule H1), and every cell list in the head and link banks
-                             must hold exactly its particles
-``center-move``        V4    Center 93 dirtied in H (3,3,1), its move into A (4,3,1)
-                             offered 0 to 10 cycles after the hold. No write but the
-                             walker's may change its reference, and its link and
-                             position words must be right after the settle
-``hold-boundary``      V6    Center 96 in H dirtied, 97 moves from (2,3,1) to (4,3,1)
-                             and is dispatched 4 cycles before to 4 after the hold. It
-                             must be drained if placed in or before the hold cycle,
-                             held otherwise, start only after both cells are walked,
-                             and be seen once by the walk. Cell lists as in V3
-``grid-edge``          V7    Centers 10 to 13 in (0,0,0) among 48 particles, moves of
-                             20, 21 and 22 on the far x, y and z edges and insertion
-                             and departure of 23 at (7,7,3), each alone and at 0 to 16
-                             cycles into the walk. No operation may wait on the hold,
-                             and each cycle over the unloaded latency must be one in
-                             which a batch access held the bank it asked for
+                             and 83 in (4,3,1), 81 dirtied 0 to 47 cycles after 80.
+                             *Probe*: a hold must start beside a running patch at least once
+``move-stream-dense``  2     Center 60 in corner cell (0,0,0) moves 2,000 LSB towards 65,
+                             beside moves in sixteen pairs of cells at x = 6 and 7 and
+                             z = 2 and 3. Each move leaves the middle of a list for the
+                             other cell of its pair and makes all eight link accesses, four
+                             on each bank. Offsets -100, 0, 10 and 20 (a negative offset
+                             opens the stream before 60's update joins it). 60's list must
+                             hold 65 before the stream ends and within the bound
+``move-stream-bank``   2     As above with even IDs only, so all eight accesses of every
+                             move take L0, partner 64
+``position-stream``    3     In-cell updates of IDs 0, 8, 12 and on, so every lookup takes
+                             L0 and every position write P0, beside the batch of center 4,
+                             which moves 2,000 LSB towards 65 and is alone in (3,3,1) with
+                             odd IDs around it. Offsets -100, 0, 20, 40 and 60. Walk and
+                             interval checks as in ``bank-stream``
+``same-cell-release``  V3    *Probe*. Held move of 91 and insertion of 92 into B (3,4,1)
+                             12 cycles apart either way, rule H1 order and cell lists
+``center-move``        V4    *Probe*. Move of center 93 offered 0 to 10 cycles after its
+                             hold, no reference written but by the walker
+``hold-boundary``      V6    *Probe*. Move of 97 across H dispatched 4 cycles before to 4
+                             after the hold, drained or held, seen once by the walk
+``grid-edge``          V7    *Probe*. Moves on the far grid edges and an insertion and
+                             departure at (7,7,3) during a walk of (0,0,0), no wait on
+                             the hold
 =====================  ====  ==============================================================
 
-3. Results
+The stream cases watch the walk at the list port. A poller asks for the
+center's list every 8 cycles, and the time of the batch runs from the take
+of the center's update to the first response that holds the partner. Each
+streamed case first times the batch without a stream and derives its bound
+from that time.
+
+4. Bounds
+=========
+
+Each bound adds a wait for every link access that the batch makes on the
+loaded bank to the time of the batch alone. The accesses are the seed read,
+one collection read for each particle of the home cell, one walker read for
+each particle of the neighborhood and the center's reference write. The
+wait is taken from *Oarfish-NSU Specification*, section 9, rule H14, in the
+in-cell column (33 cycles) for the in-cell streams and in the other-traffic
+column (34 cycles) for the move streams, which the walker turn serves. The
+figures are listed below.
+
+=====================================  =================  ===================  ===================
+Item                                   ``bank-stream``    ``move-stream-*``    ``position-stream``
+=====================================  =================  ===================  ===================
+Batch alone, measured in the run       100 cycles         76 cycles            76 cycles
+Seed read and reference write          2                  2                    2
+Collection reads, home cell            8                  4                    1
+Walker reads, neighborhood             14                 14                   1
+Center's position read on P0                                                   1
+Wait for each                          33 cycles          34 cycles            33 cycles
+Front-end places, lookup to write                                              3 cycles
+Poll period                                               8 cycles             8 cycles
+Bound                                  892 cycles         764 cycles           252 cycles
+=====================================  =================  ===================  ===================
+
+The bounds work out as 100 + 24 x 33 = 892, 76 + 20 x 34 + 8 = 764 and
+76 + 5 x 33 + 3 + 8 = 252. In ``bank-stream`` and ``position-stream`` only
+particles with their link word in L0 count, and in the move streams those
+of both banks. The position read is charged one more wait, and the three
+front-end places that an update can hold between its lookup and its
+position write, because the read waits on update writes that follow
+lookups. That wait is the one of the position yield as designed, which
+grants the read in the 33rd refused cycle. The RTL of release 1.1 has no
+such yield (*Oarfish-NSU Specification*, section 8.1), so the case is held
+to the bound of the planned fix. Every stream lasts 200 cycles past its bound (``bank-stream``
+takes 1,092 updates).
+
+Rule H14 bounds the walker reads and, in an in-cell stream, every other
+access below the lookup. It gives a chase refused by the early term and a
+deferred reference write one cycle more than the 33 that ``bank-stream``
+and ``position-stream`` charge, so both bounds are slightly stricter than
+the rule.
+
+5. Results
 ==========
 
-The results of the run above are listed below, with the run time of each
-simulation.
+Four runs are recorded below. Run h6-1.0 took the RTL of release 1.0
+(commit 94fdf4f, exported into a scratch folder) with the testbench of
+commit 1655932 and the earlier form of ``bank-stream``, whose bound of 340
+cycles charged 10 cycles for each access and whose stream held 540 updates.
+Run h6-1.1a took the RTL of commit 3143b17 with the testbench of commit
+3374784, which lists the three new cases as known misses. Run h6-1.1b took
+commit 1cf7d23, with the walker turn and the position yield, and
+``H6_KNOWN`` empty. Run h6-1.1c, the current state, took the uncommitted RTL
+of release 1.1, which is that of commit 3374784 with the walker turn of
+commit 1cf7d23 and without its position yield, with ``H6_KNOWN`` set to
+``position-stream``.
 
-=====================  ========  ======  ======  ============================================================
-Case                   Expected  Result  Time    Figure
-=====================  ========  ======  ======  ============================================================
-``depart-candidate``   PASS      PASS    4.6 s   50 offsets, every list right
-``depart-center``      PASS      PASS    4.3 s   50 offsets, every list right
-``departed-dirty``     PASS      PASS    1.3 s   12 gaps, ``lst_stable`` rose every time
-``incell-offsets``     PASS      PASS    2.1 s   48 offsets, every list right
-``reference-prompt``   PASS      PASS    1.4 s   lookup at cycle 4901, dispatch 4903, hold end 5132
-``reference-held``     FAIL      FAIL    2.1 s   lookup at cycle 4901, hold end 5111, dispatch 7900,
-                                                 pair 20-21 missing
-``move-stream``        PASS      PASS    5.2 s   3.97 cycles per move, 1,400 walker link grants, 91 walks
-                                                 ended during the stream, first 43 cycles after it opened
-``bank-stream``        FAIL      FAIL    4.2 s   1.00 cycle per update, no walker link grant, no walk ended
-                                                 during the stream, first 10,040 cycles after it opened
-``overlap``            PASS      PASS    3.2 s   48 offsets, every list right, a hold started beside a
-                                                 running patch at all 48
-``same-cell-release``  PASS      PASS    2.2 s   25 offsets, released in one cycle at all 25, the later
-                                                 operation always started after the earlier retired,
-                                                 every list and cell list right
-``center-move``        PASS      PASS    1.4 s   11 arrivals, lookup between the collection and the
-                                                 reference write at 8, no reference changed but by the
-                                                 walker
-``hold-boundary``      PASS      PASS    1.3 s   offsets -4 to 4 reached, drained up to -1 and held from
-                                                 0, seen once by the walk, looked up before and
-                                                 dispatched after the hold at +1
-``grid-edge``          PASS      PASS    3.1 s   unloaded 7 to 10 cycles, 12 of 40 runs in the walk 1 or
-                                                 2 cycles slower, every one of the 15 extra cycles a
-                                                 walk head read on the head bank, no wait on the hold
-=====================  ========  ======  ======  ============================================================
+The figures in the last column are those of run h6-1.1c for the five stream
+cases and those of run h6-1.1b for the other eleven, which passed in run
+h6-1.1c as before.
 
-The figures of the nine earlier cases are the same as in the run of commit
-3e60431. In ``grid-edge`` the eight operations took the unloaded latencies
-listed below, from the front end's first stage to the retirement of the
-table entry. Only runs at 0 and 4 cycles into the walk were slower, while
-the walk was still reading the heads of its eight cells.
+=====================  =======  =======  =======  =======  ==============================================
+Case                   h6-1.0   h6-1.1a  h6-1.1b  h6-1.1c  Figure
+=====================  =======  =======  =======  =======  ==============================================
+``depart-candidate``   PASS     PASS     PASS     PASS     offsets 0 to 147 in steps of 3, every list
+                                                           right
+``depart-center``      PASS     PASS     PASS     PASS     offsets 0 to 147 in steps of 3, every list
+                                                           right
+``departed-dirty``     PASS     PASS     PASS     PASS     gaps 0 to 11, ``lst_stable`` rose every time
+``incell-offsets``     PASS     PASS     PASS     PASS     offsets 0 to 47, every list right
+``reference-prompt``   PASS     PASS     PASS     PASS     lookup at cycle 4901, dispatch 4903, hold end
+                                                           5132
+``reference-held``     FAIL     PASS     PASS     PASS     lookup at cycle 4901, hold end 5111, dispatch
+                                                           7900, pair 20-21 listed
+``move-stream``        PASS     PASS     PASS     PASS     3.957 cycles per move
+``bank-stream``        FAIL     PASS     PASS     PASS     1,092 updates at up to 1.033 cycles each,
+                                                           worst 884 (bound 892)
+``overlap``            PASS     PASS     PASS     PASS     offsets 0 to 47, a hold beside a running
+                                                           patch at 48
+``move-stream-dense``  not run  FAIL     PASS     PASS     999 moves, table below
+``move-stream-bank``   not run  FAIL     PASS     PASS     531 moves, table below
+``position-stream``    not run  FAIL     PASS     FAIL     2,362 updates, known miss, table below
+``same-cell-release``  PASS     PASS     PASS     PASS     offsets -12 to 12, released in one cycle at 25
+``center-move``        PASS     PASS     PASS     PASS     lookup before the reference write at 8 of 11
+``hold-boundary``      PASS     PASS     PASS     PASS     offsets -4 to 4 reached, straddle at +1
+``grid-edge``          PASS     PASS     PASS     PASS     12 of 40 runs 1 or 2 cycles slower, all on
+                                                           walk head reads
+=====================  =======  =======  =======  =======  ==============================================
 
-================================  =========  ============  =================
-Operation                         Unloaded   In the walk   Slower runs
-================================  =========  ============  =================
-20 (7,0,0) to (7,1,0) and back    10, 10     10 to 11      4 of 10, by 1
-21 (0,7,0) to (1,7,0) and back    10, 10     10 to 12      2 of 10, by 2
-22 (0,0,3) to (1,0,3) and back    10, 10     10 to 11      4 of 10, by 1
-23 inserted at (7,7,3)            10         10 to 12      1 of 5, by 2
-23 departs                        7          7 to 8        1 of 5, by 1
-================================  =========  ============  =================
+Run h6-1.0 ended with ``h6-cases: FAIL, a case differs from its expected
+result``, and run h6-1.1a with its three known misses failing as expected.
+Run h6-1.1b ended with the line below.
 
-The RTL puts the walk's head reads ahead of the manager's head accesses,
-and every slower run traces back to that. *Oarfish-NSU Specification*,
-section 8.1, gave the order of the link banks only when this case was
-written, and now gives that of the head bank too, following the RTL. No
-operation was held or drained by the batch.
+.. code-block:: text
 
-4. Known misses
-===============
+   h6-cases: every case as expected, known misses: none
 
-In ``reference-held`` the in-cell update of center 20 is looked up at cycle
-4901, during the batch, and waits behind the departures until cycle 7900,
+Run h6-1.1c ended with 15 of 16 cases passing and ``position-stream``
+failing as its one known miss, so every case was as expected.
+
+The three cases of findings 2 and 3 are compared below across runs
+h6-1.1a to h6-1.1c. Times are cycles from the take of the center's update
+to the list that holds the partner, at each offset.
+
+=====================  =========================  ============================  ============================
+Figure                 ``move-stream-dense``      ``move-stream-bank``          ``position-stream``
+=====================  =========================  ============================  ============================
+Bound                  764                        764                           252
+Offsets                -100/0/10/20               -100/0/10/20                  -100/0/20/40/60
+h6-1.1a, times         1035/332/1052/1076         1075/1116/1140/1140           509/516/132/132/76
+h6-1.1a, walk ended    1 of 4                     0 of 4                        3 of 5
+in the stream
+h6-1.1a, interval      3.976 cycles per move      7.489 cycles per move         1.0044 cycles per update
+h6-1.1b, times         315/300/300/268            564/500/540/516               229/228/132/132/76
+h6-1.1b, walk ended    4 of 4                     4 of 4                        5 of 5
+in the stream
+h6-1.1b, interval      4.004 cycles per move      7.831 cycles per move         1.0111 cycles per update
+h6-1.1c, times         315/300/300/268            564/500/540/516               509/516/132/132/76
+h6-1.1c, walk ended    4 of 4                     4 of 4                        3 of 5
+in the stream
+h6-1.1c, interval      4.004 cycles per move      7.831 cycles per move         1.0044 cycles per update
+=====================  =========================  ============================  ============================
+
+Run h6-1.1c gave the figures of run h6-1.1b for the two move streams and
+those of run h6-1.1a for ``position-stream``. Between runs h6-1.1a and
+h6-1.1b ``bank-stream`` went from 1.031 to 1.033 cycles per update with the
+same worst time of 884 cycles, and ``move-stream`` from 3.941 to 3.957
+cycles per move. Run h6-1.1c gave the figures of run h6-1.1b for both.
+
+6. Failures and fixes
+=====================
+
+In run h6-1.0 the in-cell update of center 20 in ``reference-held`` is
+looked up at cycle 4901, during the batch, and dispatched at cycle 7900,
 after the hold has ended at 5111. It is drift-tested against the reference
-that it read before the walker wrote the new one, stays clean, and the pair
-is missing once ``lst_stable`` rises:
+that it read before the walker wrote the new one, and the pair is missing.
 
 .. code-block:: text
 
    BENCH FAIL 13654.375 ns [h6] reference-held: pair 20-21 at 8900 LSB is missing (radius 9900, margin 196)
 
-The cycle numbers differ from those in the review's row (7363, 7573, 10362)
-because there the case ran after its prompt variant in one simulation. The
-fix stands in the row (a flag from lookup to dispatch that forces the mark).
+The center flag of rule H8 (commit 1655932) marks 20 at its dispatch, and
+the case passes from then on with the same cycle numbers.
 
-In ``bank-stream`` the lookups take link bank 0 in every cycle of the
-stream, and the walkers, which rank below them, get no grant:
+In run h6-1.0 the lookups of ``bank-stream`` take L0 in every cycle, and no
+walk ends at any offset.
 
 .. code-block:: text
 
-   22258.125 ns [h6] stream of 10000 updates: taken from cycle 7808 to 17807, 0 cycles without a take
-   BENCH FAIL 25620.625 ns [h6] bank-stream: no walk ended in the 10001 cycles of the stream
+   stream of 540 updates: taken from cycle 8149 to 8688, 0 cycles without a take
+   BENCH FAIL 12695.625 ns [h6] bank-stream offset 0: no walk ended in the 541 cycles of the stream (list of 60 without 64)
 
-The specification gives no bound on a walker's wait yet, so the added check
-asks only that a walk end within the stream. Once the fix of row V8 gives a
-bound in section 9, the check should be tightened to it.
+The first fix tried was a walker turn after 8 cycles in which a walker had
+lost the bank, on a working-tree RTL with an earlier form of the case
+(offsets 0 to 60 in steps of 10, 600 updates). No walk ended in the stream
+at any offset, for two causes that internal monitors showed. Up to offset
+30 the stream opened while the batch was still collecting its centers, and
+the collection reads on L0 were refused in every cycle. From offset 40 the
+walkers got the bank every 9 or 10 cycles, but after their last read a
+deferred reference write waited in the one-word hold for a cycle without a
+lookup. Neither is a walker request, so no turn started for them. The turns
+also cost the testbench's ``incell`` run port cycles (interval 1.0003),
+because eight lookups in a row on one bank are frequent with random IDs.
+That design was dropped for the lookup yield of rule H14 (commit 1655932),
+which serves every requester below the lookup after 32 lookups in a row.
 
-5. Checks seen to fail
+In run h6-1.1a the moves of ``move-stream-dense`` and ``move-stream-bank``
+fill both banks, or L0, with the lookup, manager accesses and their second
+halves. Every manager grant clears the yield's count, so no yield comes, and
+the walk ends only after the stream.
+
+.. code-block:: text
+
+   BENCH FAIL 19801.875 ns [h6] move-stream-dense offset 10: no walk ended in the stream, which closed 977 cycles after the update of 60 (list after 1052 cycles)
+   BENCH FAIL 19988.125 ns [h6] move-stream-bank offset 0: no walk ended in the stream, which closed 978 cycles after the update of 60 (list after 1116 cycles)
+
+In ``position-stream`` the batch's read of 4's position ranks below the
+update writes on P0, and nothing waits on L0 to start a yield, so at
+offsets -100 and 0 the read waited until the stream ended.
+
+.. code-block:: text
+
+   BENCH FAIL 12196.875 ns [h6] position-stream offset 0: no walk ended in the stream, which closed 455 cycles after the update of 4 (list after 516 cycles)
+
+Commit 1cf7d23 adds the walker turn (32 cycles in which a walker waits
+without a grant refuse the lookup, the batch formation read and the ordinary
+manager accesses on that bank until a walker is granted it) and the position
+yield (32 refused cycles of the batch's position read hold the dispatch of
+an update that would write its bank). All three cases pass in run h6-1.1b,
+well inside their bounds.
+
+The position yield was then taken out of the RTL of release 1.1, which is
+a functional ECO on the layout of release 1.0. The yield adds a term to the
+front end's dispatch condition (``f4_ok``), whose stall enables fan out to
+the front end's pipeline registers, and the ECO patch grew to about five
+times the patch with the walker turn alone. *Oarfish-NSU Design Review*,
+section 6, gives the patch figures. Run h6-1.1c shows that the walker turn
+alone keeps the two move streams as in run h6-1.1b, and that
+``position-stream`` fails again as in run h6-1.1a, with the walk after the
+stream at offsets -100 and 0. The case is listed in ``H6_KNOWN`` and left
+out of sign-off run 12 until the position yield returns in a later release
+that rebuilds the front end's placement.
+
+7. Checks seen to fail
 ======================
 
-The added checks and the target's verdict were each seen to fail once. The
-runs are listed below.
+Every added check was seen to fail once. The inputs and their outcomes are
+listed below.
 
 ================================================  ==============================================================
 Input                                             Outcome
 ================================================  ==============================================================
-``H6_KNOWN=`` (no known misses)                   ``reference-held`` and ``bank-stream`` UNEXPECTED, make exits 2
-``H6_KNOWN="reference-prompt reference-held"``    ``reference-prompt`` PASS against FAIL expected, UNEXPECTED,
-                                                  make exits 2
+RTL of release 1.0, ``reference-held``            pair 20-21 missing, FAIL (run h6-1.0)
+RTL of release 1.0, ``bank-stream``               no walk ended at all 4 offsets, FAIL (run h6-1.0)
+RTL of commit 3143b17, ``move-stream-dense``,     walk after the stream at 3, 4 and 2 offsets, FAIL as known
+``move-stream-bank`` and ``position-stream``      misses (run h6-1.1a)
+RTL of release 1.1, ``position-stream``           walk after the stream at 2 of 5 offsets, FAIL as known miss
+                                                  (run h6-1.1c)
+``H6_KNOWN`` empty with failing cases             make exits with an error (run h6-1.0)
 ``H6_CASES="departed-dirty no-such-case"``        ``no-such-case`` ERROR (no result line), make exits 2
 No simulator in the run folder                    ``run_cases: no simulator``, exit 1
-Scratch copy, straddle check applied to           ``reference-prompt: the update did not straddle the hold end``
-``reference-prompt``
-Scratch copy, 81 dirtied 3,000 cycles later       ``overlap: no hold started beside a running patch``
-in ``overlap``
-Frozen RTL                                        ``bank-stream: no walk ended in the 10001 cycles of the stream``
-RTL copy A, no same-cell wait                     ``same-cell-release`` stopped at 25 failures, ERROR (no result
-                                                  line), make exits 2
-RTL copy B, held neighborhood not stale           ``center-move`` FAIL at all 11 arrivals, make exits 2
-RTL copy C, hold cycle not drained                ``hold-boundary`` FAIL at offset -1, make exits 2
-RTL copy D, insertion's old cell compared         ``grid-edge`` FAIL, insertion held at all 5 offsets,
-                                                  make exits 2
+RTL copies A to D with one fault each in          ``same-cell-release``, ``center-move``, ``hold-boundary`` and
+``nsu_hazard_table``                              ``grid-edge`` each FAIL on its own copy
 ================================================  ==============================================================
 
-The four RTL copies were made in scratch folders under
-``/var/cache/oarfish-nsu/h6v-fault-*`` from the frozen RTL, each with one
-change to ``nsu_hazard_table``, and built and run with ``make -f
-tests/h6/h6.mk h6-cases`` there, the case alone and ``H6_KNOWN`` empty. The
-committed RTL was not changed. The changes are listed below.
+The last three rows were run on commit 41edee4 with the spliced testbench
+of that time and were not repeated. The traced cases were moved into
+``tests/h6/h6_probes.svh`` without change to their checks.
 
-====  ==========================================================================
-Copy  Change in ``nsu_hazard_table``
-====  ==========================================================================
-A     ``wait_on`` loaded with zero at placement and ``alloc_conflict`` left out
-      of the new entry's ready, so operations on one cell no longer wait
-B     the held neighborhood left out of the three cell probes, so a lookup
-      during a batch is not stale
-C     an operation placed in the hold cycle left out of ``drain``, so it is
-      neither drained nor held
-D     ``stage_has_old`` left out of ``alloc_near_home``, so an insertion's old
-      cell (0, from its empty link word) counts
-====  ==========================================================================
-
-In copy A the later operation on B started one or two cycles before the
-earlier one retired, at every offset:
-
-.. code-block:: text
-
-   BENCH FAIL 6519.375 ns [h6] same-cell-release offset 0: 92 started at cycle 5103, before 91 retired at 5104
-   BENCH FAIL 10010.625 ns [h6] same-cell-release offset -1: 91 started at cycle 7895, before 92 retired at 7897
-
-The lists and the cell lists stayed right at all 25 offsets. The manager
-reserves the head bank for the write that follows its head read, and at
-these timings that alone kept the two head read-modify-writes of B apart,
-so only the order check caught the missing wait.
-
-In copy B the move's own-word write put the old reference back after the
-walker had written the new one:
-
-.. code-block:: text
-
-   BENCH FAIL 5871.250 ns [h6] write of 93's link word at cycle 4697 changed its reference from 0x00c039080 to 0x00c03807f
-
-The settled link word was right again each time, because the move made 93
-dirty (rule H8) and its next batch in A wrote the reference once more. Only
-the write monitor sees the fault.
-
-In copy C the move placed in the hold cycle was neither drained nor held:
-
-.. code-block:: text
-
-   BENCH FAIL 6759.375 ns [h6] hold-boundary offset -1: move placed 0 cycles before the hold and not drained
-
-At that offset the move started 3 cycles after the hold and ended before
-the walk reached (2,3,1), so the walk still saw 97 once and every list was
-right. The other eight offsets passed.
-
-In copy D the insertion of 23 at (7,7,3) was held by the batch of (0,0,0)
-at every offset in the walk and took 2 cycles over its unloaded latency with
-no bank cycle lost:
-
-.. code-block:: text
-
-   BENCH FAIL 16309.375 ns [h6] grid-edge operation 6 offset 0: operation of 23 waited on the hold of (0,0,0)
-   BENCH FAIL 16309.375 ns [h6] grid-edge operation 6 offset 0: 2 cycles over its unloaded latency, 0 lost to the batch
-
-The wait was short because the walked-cell test still skips a cell that the
-entry does not have, so the entry was released one cycle after placement.
-
-The first run of copy C passed. The case then worked out the drain and hold
-decisions from the table's inputs instead of reading its ``drain`` and
-``wait_batch`` registers, so it could not see a fault in the registers. The
-case was changed to read them, and all four copies were run again with it.
-The results above are from that second round.
-
-6. Not covered
+8. Not covered
 ==============
 
-The cases run on the RTL only, with one seed, and read internal signals of
-``nsu_core_link`` and ``nsu_core_list`` and the arrays of the macro models
-for their monitors, so a renamed signal or model stops the build.
-``overlap`` checks the lists and that a hold started beside a patch, but not
-the order of the second batch's list reads against the first batch's patch
-edits cycle by cycle.
+The cases run on the RTL only, with one seed. The traced cases read
+internal signals and the arrays of the macro models, so a renamed signal or
+model stops the ``make h6-cases`` build but not the sign-off bench. The
+port-only forms of ``reference-held`` and ``overlap`` do not show that their
+timing was reached, which the probe checks show in ``make h6-cases``.
 
-``same-cell-release`` shows that rule H1 holds for a move and an insertion
-released together, but copy A did not show that breaking it loses a
-particle from B's list. ``grid-edge`` allows each cycle in which a walk head
-read held the head bank, the order that *Oarfish-NSU Specification*,
-section 8.1, now gives. The case counts those cycles but does not check
-them against that order cycle by cycle. ``grid-edge`` covers four far-edge
-cells and one corner home cell, not every edge cell, and ``hold-boundary`` one geometry, in which only the
-offset +1 was looked up before the hold and dispatched after it.
+Run h6-1.0 used the earlier form of ``bank-stream``, and the three new cases
+were not run on the RTL of release 1.0. The sign-off bench has not yet run
+run 12 with the two cases of finding 2 (section 2), and its last pass was on
+the RTL of commit 1cf7d23, with the position yield. ``position-stream`` runs
+in ``make h6-cases`` only, as a known miss, so the sign-off bench does not
+see finding 3. The cases that the review of the fixes proposed for findings
+4 to 6 and for several of its sound cases are not written, and
+*Oarfish-NSU Design Review*, section 6, lists them.

@@ -9,7 +9,7 @@ H6_CASES   ?= depart-candidate depart-center departed-dirty incell-offsets \
 H6_TIMEOUT ?= 600
 
 # Known misses, which must fail. The target stops if one of them passes.
-H6_KNOWN   ?=
+H6_KNOWN   ?= position-stream
 
 H6_RTL     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 H6_SOURCES := $(H6_RTL) $(wildcard models/*.v) tb/nsu_model.sv tb/nsu_tb.sv tb/nsu_tb_cases.svh tb/nsu_tb_h6.svh \
