@@ -19,6 +19,7 @@ import gzip
 import hashlib
 import itertools
 import json
+import os
 import re
 import sys
 import types
@@ -314,10 +315,12 @@ class Simulation:
         if net in self.value:
             return self.value[net]
         stack = [net]
+        pending = set()
         while stack:
             current = stack[-1]
             if current in self.value:
                 stack.pop()
+                pending.discard(current)
                 continue
             value = self.leaf(current)
             if value is not None:
@@ -329,6 +332,9 @@ class Simulation:
             function = self.functions[master][pin]
             missing = [pins[name] for name in function.inputs if pins[name] not in self.value]
             if missing:
+                if current in pending:
+                    raise RuntimeError(f"combinational loop through net {current}")
+                pending.add(current)
                 stack.extend(missing)
                 continue
             if self.union:
@@ -418,6 +424,21 @@ def gate_above(netlist, register):
     return ("net", net)
 
 
+def strip_avoid(arguments):
+    """Command line without its --avoid list."""
+    kept = []
+    skipping = False
+    for argument in arguments:
+        if argument == "--avoid":
+            skipping = True
+            continue
+        if skipping and argument.startswith("--"):
+            skipping = False
+        if not skipping:
+            kept.append(argument)
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="new synthesized netlist")
@@ -429,6 +450,7 @@ def main():
     parser.add_argument("--old", help="start's synthesized netlist, for the names of its clock gates")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--debug", action="store_true")
+    parser.add_argument("--avoid", nargs="*", default=[], help="new nets that never serve as rectifications")
     parser.add_argument("--hold", nargs="*", default=["scan_en"],
                         help="input ports held at 0, as in functional mode")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
@@ -650,7 +672,7 @@ def main():
                 if key in table:
                     result[net] = ("start", table[key][0])
                     continue
-                if key in patch_values:
+                if key in patch_values and net not in gate_inputs(patch_values[key]):
                     result[net] = ("patch", patch_values[key])
                     continue
             master, pins = new.cells[cell]
@@ -687,6 +709,10 @@ def main():
                 continue
             if candidate == net or candidate in moved.values():
                 continue
+            if new_sim.of(candidate) == wanted:
+                continue
+            if not loop_free(target, [candidate], current_view[0], view_sim, mapped):
+                continue
             value = new_sim.of(candidate)
             support = old_support | new_support.of(candidate)
             if support != new_support.of(net):
@@ -697,15 +723,80 @@ def main():
                 return ("OR2x2_ASAP7_75t_R", candidate)
         return None
 
+    # A rectification must not read back what it drives: the start nets that
+    # its new logic reads, through the gates that would be copied, must lie
+    # outside the combinational fanout of the net whose loads it takes.
+    def fanout(view, view_sim, target, mapped):
+        """Start nets that the target's loads drive, also through the new
+        logic of earlier rectifications that reads one of them."""
+        readers = defaultdict(list)
+        for earlier, source in moved.items():
+            for net in logic_reads(source, mapped):
+                readers[net].append(earlier)
+        reached = set()
+        stack = [target]
+        while stack:
+            current = stack.pop()
+            for cell, pin in start.loads.get(current, []):
+                if cell == "<port>" or not view_sim.is_gate(cell):
+                    continue
+                master, pins = view.cells[cell]
+                for out_pin, out_net in pins.items():
+                    if is_output(master, out_pin) and out_net is not None and out_net not in reached:
+                        reached.add(out_net)
+                        stack.append(out_net)
+            for earlier in readers.get(current, []):
+                if earlier not in reached:
+                    reached.add(earlier)
+                    stack.append(earlier)
+        return reached
+
+    def logic_reads(source, mapped, reading=None):
+        reading = {source} if reading is None else reading | {source}
+        target = next((key for key, value in moved.items() if value == source), None)
+        if target is not None and target in decomposed:
+            return {target} | reads([decomposed[target][1]], mapped, reading)
+        return reads(gate_inputs(source), mapped, reading)
+
+    def reads(nets, mapped, reading=None):
+        """Start nets that the new logic for these nets would read."""
+        reading = set() if reading is None else reading
+        found = set()
+        stack = list(nets)
+        seen_nets = set()
+        sources_read = reading
+        while stack:
+            current = stack.pop()
+            if current in seen_nets:
+                continue
+            seen_nets.add(current)
+            if current in mapped:
+                kind, name = mapped[current]
+                if kind == "start":
+                    found.add(name)
+                elif name not in sources_read:
+                    sources_read.add(name)
+                    found |= logic_reads(name, mapped, sources_read)
+                continue
+            if current not in new.driver or not new_sim.is_gate(new.driver[current][0]):
+                continue
+            stack.extend(gate_inputs(current))
+        return found
+
+    def loop_free(target, logic, view, view_sim, mapped):
+        return not (reads(logic, mapped) & fanout(view, view_sim, target, mapped))
+
     # Nets that depend on a new register, the candidates for the second input
     # of such a gate, smallest support first
     changed_nets = [net for net in order if new_sim.is_gate(new.driver[net][0])
                     and new_sim.of(net) != old_sim.of(net)]
     changed_nets.sort(key=lambda net: (bin(new_support.of(net)).count("1"), net))
 
+    current_view = [None]
     rounds = 0
     while True:
         view, view_sim, view_support = patched_start()
+        current_view[0] = view
         mapped = match(view, view_sim, view_support)
         # A changed net depends on a new register. Its inputs must be at hand:
         # start nets, new registers, or unchanged logic that can be copied.
@@ -716,7 +807,7 @@ def main():
             # Nets inside a kept module (the link select of the pointer loop)
             # are never rectified, so that no gate enters the module; its
             # inputs are rectified instead.
-            if "/" in net:
+            if "/" in net or net in args.avoid:
                 return None
             old_value = old_sim.of(net)
             # A net that the RTL names (a port of a kept module, for example)
@@ -766,7 +857,7 @@ def main():
             if not all(at_hand(input_net) for input_net in gate_inputs(net)):
                 continue
             target = counterpart(net)
-            if target is not None:
+            if target is not None and loop_free(target, gate_inputs(net), view, view_sim, mapped):
                 frontier.append((target, net))
         if args.debug:
             first = [net for net in order if net not in mapped and new_sim.is_gate(new.driver[net][0])
@@ -780,14 +871,42 @@ def main():
         if not frontier:
             break
         for target, net in frontier:
-            if target not in moved:
-                moved[target] = net
-                split = decompose(target, net, view_sim, view_support, mapped)
-                if split is not None:
-                    decomposed[target] = split
+            if target in moved:
+                continue
+            moved[target] = net
+            split = decompose(target, net, view_sim, view_support, mapped)
+            if split is not None:
+                decomposed[target] = split
+            # Checked again with this round's earlier rectifications in place,
+            # which the frontier's own check did not see.
+            logic = [split[1]] if split is not None else gate_inputs(net)
+            if not loop_free(target, logic, view, view_sim, mapped):
+                del moved[target]
+                decomposed.pop(target, None)
         rounds += 1
         if rounds > 64:
             sys.exit("eco_diff: rectification does not converge")
+
+    # Later rounds can take a net of a rectification's own logic from a start
+    # net that the rectification drives (the start net then carries the same
+    # function). Such nets are copied instead, so that no loop closes.
+    for target, source in moved.items():
+        driven = fanout(view, view_sim, target, mapped)
+        stack = [decomposed[target][1]] if target in decomposed else list(gate_inputs(source))
+        visited = set()
+        while stack:
+            current = stack.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            if current in mapped:
+                if mapped[current][0] == "start" and mapped[current][1] in driven and \
+                        current in new.driver and new_sim.is_gate(new.driver[current][0]):
+                    del mapped[current]
+                else:
+                    continue
+            if current in new.driver and new_sim.is_gate(new.driver[current][0]):
+                stack.extend(gate_inputs(current))
 
     # ------------------------------------------------------------------
     # Sinks that still differ take a copy of the new logic
@@ -1033,6 +1152,73 @@ def main():
         "removed_registers": removed_registers,
         "anonymous_registers": {a: register_map.get(a) for a in new_anonymous},
     }
+    # Loops: the patched netlist is built as a graph, and a new net whose
+    # rectification lies on a combinational loop (its logic reads, through
+    # other rectifications, what its own loads drive) serves as no
+    # rectification, and the patch is found again.
+    def node(reference_value):
+        if reference_value is None:
+            return None
+        if "start" in reference_value:
+            return "S:" + reference_value["start"]
+        if "new" in reference_value:
+            return "P:" + reference_value["new"]
+        return None
+
+    moved_to = {target: node(reference(source)) for target, source in moved.items()}
+    edges = defaultdict(set)
+    for name, (master, pins) in start.cells.items():
+        if not start_sim.is_gate(name):
+            continue
+        outputs = [net for pin, net in pins.items() if is_output(master, pin) and net is not None]
+        for pin, net in pins.items():
+            if is_output(master, pin) or net is None:
+                continue
+            source = moved_to.get(net, "S:" + net)
+            for output in outputs:
+                edges[source].add("S:" + output)
+    for cell in cells:
+        outputs = [node(value) for pin, value in cell["pins"].items() if value and is_output(cell["master"], pin)]
+        for pin, value in cell["pins"].items():
+            if value is None or is_output(cell["master"], pin):
+                continue
+            for output in outputs:
+                edges[node(value)].add(output)
+    sources = {node(reference(source)): source for target, source in moved.items()}
+    colour = {}
+    on_loop = set()
+    for root in list(edges):
+        if root in colour:
+            continue
+        stack = [(root, iter(sorted(edges.get(root, ()))))]
+        path = [root]
+        colour[root] = 1
+        while stack:
+            current, children = stack[-1]
+            child = next(children, None)
+            if child is None:
+                colour[current] = 2
+                stack.pop()
+                path.pop()
+                continue
+            if colour.get(child) == 1:
+                loop = path[path.index(child):]
+                found = [sources[item] for item in loop if item in sources]
+                if not found:
+                    sys.exit(f"eco_diff: combinational loop without a rectified net: {loop[:8]}")
+                on_loop.update(found)
+                continue
+            if child not in colour:
+                colour[child] = 1
+                path.append(child)
+                stack.append((child, iter(sorted(edges.get(child, ())))))
+    if on_loop:
+        avoid = sorted(set(args.avoid) | on_loop)
+        if len(avoid) > 60 or not on_loop - set(args.avoid):
+            sys.exit(f"eco_diff: combinational loops through rectified nets {sorted(on_loop)[:10]}")
+        print(f"eco_diff: rectifications on a loop, found again without them: {sorted(on_loop)}")
+        os.execv(sys.executable, [sys.executable] + strip_avoid(sys.argv) + ["--avoid"] + avoid)
+
     with open(args.out, "w") as handle:
         json.dump(result, handle, indent=1, sort_keys=True)
 
