@@ -34,7 +34,7 @@ def main():
     for name in sorted(names):
         lines.append(f'  "{name}",')
     lines.append("]")
-    lines.append('reason = "release 1.1 patches the release 1.0 layout for review rows V5 and V8; the cells '
+    lines.append('reason = "release 1.1 patches the release 1.0 layout for review rows V5 and V8 and review finding 2; the cells '
                  'under except are gates of the old logic that the patch left without loads, and were removed"')
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
