@@ -603,9 +603,28 @@ def main():
         gate_outputs[(family(master), pin, tuple(sorted((p, n) for p, n in pins.items()
                                                          if not is_output(master, p))))].append(net)
 
+    # Of several start nets with one function, the one behind the fewest
+    # buffers is taken (repair and the tree's buffers of a wide net), so that
+    # a new load joins the source and not a far leaf of its buffer tree.
+    depth_memo = {}
+
+    def buffer_depth(netlist, net):
+        key = (id(netlist), net)
+        if key in depth_memo:
+            return depth_memo[key]
+        depth = 0
+        current = net
+        while current in netlist.driver and depth < 32:
+            master, pins = netlist.cells[netlist.driver[current][0]]
+            if not is_buffer(master) or "A" not in pins:
+                break
+            depth += 1
+            current = pins["A"]
+        depth_memo[key] = depth
+        return depth
+
     def index(sim, support, netlist):
-        """Start nets by pattern and support, a logic gate's output before a
-        buffer's."""
+        """Start nets by pattern and support, the one behind fewest buffers first."""
         table = defaultdict(list)
         for net, (cell, pin) in sorted(netlist.driver.items()):
             if not sim.is_gate(cell):
@@ -614,7 +633,7 @@ def main():
             if not rare(value):
                 table[(value, support.of(net))].append(net)
         for nets in table.values():
-            nets.sort(key=lambda net: (is_buffer(netlist.cells[netlist.driver[net][0]][0]), net))
+            nets.sort(key=lambda net: (buffer_depth(netlist, net), net))
         return table
 
     original_index = index(start_sim, start_support, start)
