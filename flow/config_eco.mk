@@ -8,6 +8,11 @@
 # the start's extraction and the placement estimate of the new nets.
 export NSU_ECO_PATCH_REPAIR       = 1
 export NSU_ECO_PATCH_SETUP_MARGIN = 20
+# Hold margin at the fast corner for the delay cells on the patch's nets:
+# the new nets are read from the placement estimate, and release 1.0 saw hold
+# fall by up to 32.7 ps from estimate to extraction behind slow tree branches
+# (run F14); the new registers sit on leaves of the start's extracted tree.
+export NSU_ECO_PATCH_HOLD_MARGIN  = 15
 
 # ------------------------------------------------------------------------------
 # Route of the patch

@@ -119,11 +119,21 @@ eco-route: $(NSU_ROUTED_ODB)
 
 $(NSU_ROUTED_ODB): $(NSU_TIMED_ODB) $(NSU_STAMPS)/eco_route.digest
 	cp $(NSU_TIMED_ODB) $(NSU_ECO_RESULTS)/5_2_pass0.odb
+	rm -f $(NSU_ECO_REPORTS)/5_2_route_*.rpt $(NSU_ECO_REPORTS)/5_2_extra_*.txt $(NSU_ECO_RESULTS)/5_2_eco.odb
 	set -e; for pass in 1 2 3; do \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_$$pass \
-	    NSU_ECO_ROUTE_PASS=$$pass NSU_ECO_ROUTE_IN=$(NSU_ECO_RESULTS)/5_2_pass$$((pass - 1)).odb \
-	    NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_ECO_MARKER_NETS=$(NSU_ECO_REPORTS)/5_2_markers_$$((pass - 1)).txt \
-	    NSU_ECO_ROUTE_DRC=$(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt NSU_ROUTED_ODB=$(NSU_ECO_RESULTS)/5_2_pass$$pass.odb; \
+	  for try in 1 2 3 4; do \
+	    status=0; \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_$${pass}_$$try \
+	      NSU_ECO_ROUTE_PASS=$$pass NSU_ECO_ROUTE_IN=$(NSU_ECO_RESULTS)/5_2_pass$$((pass - 1)).odb \
+	      NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_ECO_MARKER_NETS=$(NSU_ECO_REPORTS)/5_2_markers_$$((pass - 1)).txt \
+	      NSU_ECO_EXTRA_NETS=$(NSU_ECO_REPORTS)/5_2_extra_$$pass.txt \
+	      NSU_ECO_ROUTE_DRC=$(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt \
+	      NSU_ROUTED_ODB=$(NSU_ECO_RESULTS)/5_2_pass$$pass.odb || status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if ! grep -q "FLW-1047" $(NSU_ECO_LOGS)/5_2_route_$${pass}_$$try.log; then exit 1; fi; \
+	    echo "ECO route pass $$pass try $$try: pins lost their access points, trying again"; \
+	  done; \
+	  test -f $(NSU_ECO_RESULTS)/5_2_pass$$pass.odb || { echo "ECO route pass $$pass: no routed database"; exit 1; }; \
 	  grep -o 'net:[^ ]*' $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt | sed 's/^net://' | sort -u \
 	    > $(NSU_ECO_REPORTS)/5_2_markers_$$pass.txt || true; \
 	  markers=$$(cat $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt 2>/dev/null | grep -c '^violation type' || true); \

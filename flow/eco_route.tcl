@@ -61,6 +61,18 @@ if {$::env(NSU_ECO_ROUTE_PASS) == 1} {
   close $file
 }
 
+# Nets whose pins lost their access points in an earlier try of this pass
+# (DRT-1231) are routed again with the others.
+if {[file exists $::env(NSU_ECO_EXTRA_NETS)]} {
+  set file [open $::env(NSU_ECO_EXTRA_NETS)]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      nsu::eco_touch $name
+    }
+  }
+  close $file
+}
+
 # ------------------------------------------------------------------------------
 # Global route of the touched nets
 # ------------------------------------------------------------------------------
@@ -143,13 +155,43 @@ utl::info FLW 1043 [format "ECO route: route area (%.1f, %.1f) to (%.1f, %.1f) u
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
+# The router can stop on a pin that has lost its access point (DRT-1231), on
+# a net that the patch did not touch, as in runs F12 to F14. Its database is
+# then spoiled, so the pins' nets are written for the next try and the
+# session ends with status 3.
+proc nsu::eco_route_once {droute_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$droute_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {[llength $pins] == 0} {
+    utl::error FLW 1046 "ECO route: detailed route failed ($message)"
+  }
+  set file [open $::env(NSU_ECO_EXTRA_NETS) a]
+  foreach {line pin} $pins {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [[ord::get_db_block] findITerm [string map {\\ ""} $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts $file [[$iterm getNet] getName]
+      utl::warn FLW 1047 "ECO route: $pin lost its access point, net [[$iterm getNet] getName] joins the next try"
+    }
+  }
+  close $file
+  exit 3
+}
+
 set start [clock seconds]
 set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1]
-detailed_route {*}$droute_args
+nsu::eco_route_once $droute_args
 set rounds 1
 while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
   repair_antennas
-  detailed_route {*}$droute_args
+  nsu::eco_route_once $droute_args
   incr rounds
 }
 utl::info FLW 1044 "ECO route pass $::env(NSU_ECO_ROUTE_PASS): detailed route and $rounds antenna rounds took [expr {[clock seconds] - $start}] s"

@@ -87,6 +87,14 @@ if {$::env(NSU_ECO_PATCH_REPAIR)} {
   repair_design
   repair_timing -setup -setup_margin $::env(NSU_ECO_PATCH_SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
   nsu::eco_timing_report repaired
+  # Hold: the new registers of the walker turn sit on late leaves of the
+  # centre clock, and their reset paths from the core synchronizer are short
+  # (-21.5 ps at FF in the first timing of the walker-turn patch). Delay
+  # buffers go on the patch's own nets only, since every start net is held,
+  # and only from the cells that the block already uses (the platform's HB
+  # delay cells stay barred).
+  repair_timing -hold -hold_margin $::env(NSU_ECO_PATCH_HOLD_MARGIN) -setup_margin 0
+  nsu::eco_timing_report "hold repaired"
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -114,6 +114,19 @@ CLOCK_CHECK = $(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clock_tree.tcl RU
 check-clock-tree: $(CLOCK_ODB)
 	$(CLOCK_CHECK)
 
+# Slack of the link bank address path, the requirements' known risk, on a
+# database with its extraction (release 1.0's final database by default).
+LINK_ODB  ?= $(FLOW_ROOT)/build/release-1.0/nsu/results/asap7/nsu/base/6_final.odb
+LINK_SPEF ?= $(basename $(LINK_ODB)).spef
+LINK_SDC  ?= $(basename $(LINK_ODB)).sdc
+
+.PHONY: link-slack
+link-slack: $(LINK_ODB)
+	$(NSU_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/link_slack.tcl RUN_LOG_NAME_STEM=link_slack_$(notdir $(basename $(LINK_ODB))) \
+	  NSU_LINK_ODB=$(abspath $(LINK_ODB)) NSU_LINK_SPEF=$(if $(wildcard $(LINK_SPEF)),$(abspath $(LINK_SPEF))) \
+	  NSU_LINK_SDC=$(abspath $(LINK_SDC))
+	python3 $(FLOW_ROOT)/scripts/link_depth.py $(NSU_RESULTS)/1_2_yosys.v
+
 # A failing tree is the one most worth drawing, so the check's status is
 # ignored here.
 clock-tree-picture: $(CLOCK_ODB)
