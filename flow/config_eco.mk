@@ -13,6 +13,11 @@ export NSU_ECO_PATCH_SETUP_MARGIN = 20
 # fall by up to 32.7 ps from estimate to extraction behind slow tree branches
 # (run F14); the new registers sit on leaves of the start's extracted tree.
 export NSU_ECO_PATCH_HOLD_MARGIN  = 15
+# Rounds of one buffer per endpoint, the buffer, and the setup slack that an
+# endpoint must keep at SS to take one (a BUFx2 costs about 25 ps there).
+export NSU_ECO_PATCH_HOLD_ROUNDS  = 6
+export NSU_ECO_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+export NSU_ECO_HOLD_SETUP_ROOM    = 60
 
 # ------------------------------------------------------------------------------
 # Route of the patch

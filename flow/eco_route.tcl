@@ -51,6 +51,14 @@ if {$::env(NSU_ECO_ROUTE_PASS) == 1} {
     }
   }
   close $file
+  # Nets without wires: those of the timing stage's hold buffers, which may
+  # sit before a start register.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      nsu::eco_touch [$net getName]
+    }
+  }
 } else {
   set file [open $::env(NSU_ECO_MARKER_NETS)]
   foreach name [split [read $file] "\n"] {

@@ -57,6 +57,86 @@ proc nsu::eco_timing_report {tag} {
     $tag $setup $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
+# ------------------------------------------------------------------------------
+# Hold buffers on the patch
+# ------------------------------------------------------------------------------
+# Patch cells by their database name, as the list above keeps them.
+proc nsu::eco_patch_cell {name} {
+  upvar #0 patch_insts patch_insts
+  return [dict exists $patch_insts $name]
+}
+
+proc nsu::eco_hold_buffers {margin rounds} {
+  upvar #0 patch_insts patch_insts
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(NSU_ECO_HOLD_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 1032 "ECO timing: no master $::env(NSU_ECO_HOLD_BUFFER)"
+  }
+  set serial 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The path ends go stale with any later timing query or edit, so their
+    # pins are taken first, then the setup slack of each, and only then does
+    # a buffer go in.
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend pins [$end pin]
+    }
+    set ends {}
+    foreach pin $pins {
+      lappend ends [list [sta::sta_to_db_pin $pin] [get_property $pin slack_max]]
+    }
+    set added 0
+    set start_ends 0
+    set no_room 0
+    foreach end $ends {
+      lassign $end iterm setup_slack
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        incr start_ends
+        continue
+      }
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {![nsu::eco_patch_cell [$inst getName]] &&
+          ($driver eq "" || ![nsu::eco_patch_cell [$driver getName]])} {
+        incr start_ends
+        continue
+      }
+      # A buffer costs about 25 ps at the slow corner.
+      if {$setup_slack < $::env(NSU_ECO_HOLD_SETUP_ROOM)} {
+        incr no_room
+        continue
+      }
+      while {[$block findInst "eco_hold_$serial"] ne "NULL"} {
+        incr serial
+      }
+      set name "eco_hold_$serial"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block "${name}_net"]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $iterm connect $new_net
+      dict set patch_insts $name 1
+      incr added
+    }
+    utl::info FLW 1033 [format "ECO hold round %d: %d patch endpoints buffered, %d start endpoints under %s ps left alone, %d without setup room" \
+      $round $added $start_ends $margin $no_room]
+    if {$added == 0} {
+      break
+    }
+  }
+  global_connect
+}
+
 set_propagated_clock [all_clocks]
 nsu::eco_timing_report patched
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -fields {fanout cap slew}
@@ -89,11 +169,12 @@ if {$::env(NSU_ECO_PATCH_REPAIR)} {
   nsu::eco_timing_report repaired
   # Hold: the new registers of the walker turn sit on late leaves of the
   # centre clock, and their reset paths from the core synchronizer are short
-  # (-21.5 ps at FF in the first timing of the walker-turn patch). Delay
-  # buffers go on the patch's own nets only, since every start net is held,
-  # and only from the cells that the block already uses (the platform's HB
-  # delay cells stay barred).
-  repair_timing -hold -hold_margin $::env(NSU_ECO_PATCH_HOLD_MARGIN) -setup_margin 0
+  # (-21.5 ps at FF in the first timing of the walker-turn patch).
+  # repair_timing -hold cannot be held to the patch: with the start's 1,091
+  # endpoints under the margin it chose a start net and stopped (RSZ-3009).
+  # A buffer therefore goes before each data pin under the margin whose
+  # register or driver belongs to the patch, a round at a time.
+  nsu::eco_hold_buffers $::env(NSU_ECO_PATCH_HOLD_MARGIN) $::env(NSU_ECO_PATCH_HOLD_ROUNDS)
   nsu::eco_timing_report "hold repaired"
 
   set locked {}
