@@ -422,8 +422,12 @@ No.   Failing case                                    Severity  Fix             
 The ECO stage builds release 1.1 as a patch on the layout of release 1.0.
 Its patch of the RTL of release 1.1, which has the walker turn alone, is
 compared below with its patch of the RTL of commit 1cf7d23, which also has
-the position yield. The patch of commit 3143b17, before findings 2 and 3,
-had 214 gates.
+the position yield, both found by the patch tool of commit 60e51bc. The
+patch of commit 3143b17, before findings 2 and 3, had 214 gates. The patch of
+the ECO's run E1, found by the later tool that drops rectifications closing
+a loop and takes the start net nearest its source, has 302 gates, 30 new
+registers and clock gates, no rewired register input, 44 gates removed and
+568 nets to route (ECO record of release 1.1, section 2).
 
 ========================  ===========  ===============
 Patch                     Release 1.1  Commit 1cf7d23

@@ -63,6 +63,9 @@ F15  90746f1  sign-off          +12.0     n/a     +5.9      n/a       0        9
 1.0  aa20b8e  ECO, Vt only      +12.0     0       +5.7      n/a       0        n/a         n/a
 1.0  aa20b8e  sign-off          +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
 1.0  94fdf4f  release sign-off  +12.0     n/a     +5.9      n/a       0        94,445      13,471 um2
+E1   93b6eb9  ECO patch         -91.9     n/a     -21.5     n/a       not run  94,733      n/a
+E1   93b6eb9  ECO timing        -32.7     n/a     -10.5     n/a       not run  94,763      n/a
+E1   93b6eb9  ECO route         not read  n/a     not read  n/a       2,180    n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -192,6 +195,17 @@ passed. Its stage logs equal F15's line for line, and every figure of its
 complete ``signoff run`` equals F15's. The last row is ``signoff run
 --release`` on that database at commit 94fdf4f, the release commit: SIGNOFF
 PASS, 29 checks passed.
+
+Run E1 (``eco_1_1.rst``) is release 1.1's functional ECO on release 1.0's
+final database, with the stages of ``make eco``. Its patch and timing rows
+read the start's extraction for the start's nets and the placement estimate
+for the patch's nets; their cell counts are the placed cells of the start
+with the patch (release 1.0's 94,445, with 302 gates, 27 flops and 3 clock gates added and 44 gates
+removed; 30 hold buffers at the timing stage). The route row gives the
+router's markers after iteration 0 of the first pass, in a window of 397 by
+315 global-route cells (6 min 48 s at 13 threads, 31.2 GB). The route,
+finish and sign-off of E1 had not ended at the stop (the record gives where
+they stood).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

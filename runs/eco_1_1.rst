@@ -1,0 +1,168 @@
+..
+   =============================================================================
+   eco_1_1.rst : functional ECO of release 1.1 on release 1.0
+   =============================================================================
+
+####################################################
+Run E1: functional ECO of release 1.1 on release 1.0
+####################################################
+
+Release 1.1 fixes review rows V5 and V8 and finding 2 of the review of those
+fixes (*Oarfish-NSU Design Review*, sections 5 and 6) in the RTL, and carries
+the change into release 1.0's signed-off layout as a functional ECO. The
+stages are scripted in ``flow/eco.mk`` and run by ``make eco``. This record
+gives each stage's figures from run E1, made on the working tree of the
+commits named, at the flow's 13 threads.
+
+1. Stages
+=========
+
+The stages and their inputs are listed below.
+
+==========================  ====================================  ==============================================
+Stage                       Script                                Input and output
+==========================  ====================================  ==============================================
+Start                       release 1.0's own Makefile            ``git archive`` of commit 94fdf4f, built to
+                                                                  ``build/release-1.0``; ``make check-start``
+                                                                  compares the placed, tree-stage and final
+                                                                  databases and the GDS with release 1.0's
+                                                                  digests
+Synthesis                   ``flow/synth.tcl``                    the new RTL, ``build/nsu``
+Patch                       ``scripts/eco_diff.py``,              the new netlist against the start's final
+                            ``flow/eco_patch.tcl``,               netlist; ``5_0_patch.odb``
+                            ``scripts/eco_check.py``
+Timing of the patch         ``flow/eco_timing.tcl``               the patch's own cells sized with every start
+                                                                  cell held; ``5_0_timed.odb``
+Route                       ``flow/eco_route.tcl``                the patch's nets, in a window; ``5_route.odb``
+Finish                      the flow's finish stage               fill, extraction, the routed threshold-voltage
+                            (``flow/eco.tcl``)                    ECO, final report and GDS; ``6_final.*``
+==========================  ====================================  ==============================================
+
+2. Patch
+========
+
+No tool computes a functional patch, and flat synthesis renames and
+restructures every gate when the RTL changes: a patch taken gate by gate from
+the new netlist's structure held 54,102 gates on a one-register test change.
+The patch is therefore found by function. Both netlists are simulated on the
+same patterns (24,576 bits a net, in blocks that are uniform, mostly 0 or
+mostly 1 for every bit of a register at once), with registers, macro outputs
+and input ports as shared leaves, and a new net is taken from the start
+where a start net shows the same pattern and depends on the same leaves.
+Where a new net changes function (it depends on a new register), its old
+counterpart in the start takes the new logic on its loads (rectification),
+by one two-input gate where the new function is the old one ANDed or ORed
+with a new signal. A rectification that would close a combinational loop is
+dropped and the patch found again. The link select of the pointer loop, a
+kept module, is taken from the start by name and never changed inside, so
+the loop gains no gate and the fetched pointer's nets gain no load.
+
+Every patch is screened by simulating the patched database's netlist against
+the new netlist on three fresh sets of patterns (``scripts/eco_check.py``),
+and proved by sign-off's equivalence check against the new netlist. The
+screen was seen to fail on a bad patch: a match that held only on the
+patterns of the search left 11 registers different (three seeds of 12,288
+patterns), and a later one left ``relook_data`` different on two of three
+seeds; sign-off's equivalence check failed both.
+
+The patch of run E1 is given below. The new netlist is ``1_2_yosys.v`` of
+the flow's synthesis at commit 60e51bc's RTL (84,230 cells); the start is
+release 1.0's final netlist and database.
+
+=========================================  ==========================================
+Item                                       Run E1
+=========================================  ==========================================
+Gates added                                302
+Registers added                            27 (``turn_count``, ``yield_count``,
+                                           ``walker_turn``, ``lookup_yield``,
+                                           ``f3_centre``, ``f3s_centre``,
+                                           ``f4_centre``), as SDFH scan flops
+Clock gates added                          3
+Start nets rectified                       47 in 3 rounds, 20 of them by one gate;
+                                           151 loads moved to the new logic
+Sink pins and ports rewired                0 and 0
+Start registers reclocked or removed       0 and 0
+Start gates removed                        44, without loads after the
+                                           rectification (``signoff/frozen.toml``)
+Cells placed                               332, largest legalization move 4.6 um
+Clock of the new registers                 nearest leaf of the start's tree,
+                                           1.4 to 16.5 um from its driver, or the
+                                           new clock gate's output
+Scan                                       the 27 new flops join chains 7, 9 and
+                                           10 of their region's group; groups
+                                           3,669, 3,504, 3,701 and 3,573 of 14,447
+                                           scan flops (largest 25.62%, limit 27%)
+Nets to route after the patch              568
+Simulation screen (``eco_check.py``)       14,453 registers, macro inputs and
+                                           output ports on 3 sets of 24,576 fresh
+                                           patterns: 0 differ
+=========================================  ==========================================
+
+The patch stage runs in about 8 minutes: 3 for the search, 2 for the edits
+and 3 for the screen.
+
+3. Router
+=========
+
+The router probe (``runs/router_probe.rst``) found why the structural ECO of
+runs F13 and F14 routed the whole block, and the route stage follows its
+procedure: only the patch's nets keep guides, the untouched clock nets lose
+their non-default rule for the route, the router works in a window around
+the patch's guides, and nets named in the markers of one pass are routed
+again in the next. FILL: route figures.
+
+4. Timing
+=========
+
+The timing stage reads the start's extraction for every net that keeps its
+wires and the placement estimate for the patch's nets, at SS for setup and
+FF for hold, on the start's final constraints (``func``). Every start cell
+and net is held (100,122 cells and 94,571 nets), so only the patch's cells
+change. Its figures in run E1 are given below.
+
+===========================================  ==============  ==============
+Step                                         Worst setup     Worst hold
+===========================================  ==============  ==============
+Patched, first walker-turn patch (taps far   -507.7 ps       not read
+down buffer trees)
+Patched, run E1 (start net nearest its       -91.9 ps, 59    -21.5 ps, 14
+source)                                      endpoints       endpoints
+Patch cells sized (``repair_timing            -35.0 ps, 40    -16.5 ps, 10
+-sequence sizeup``, 11 cells resized)
+Hold buffers, 30 in 3 rounds                 -35.0 ps, 40    +5.7 ps, 0
+Legalized, estimate of the moved cells       -32.7 ps, 35    -10.5 ps, 4
+===========================================  ==============  ==============
+
+The first patch of the walker-turn RTL took ``f3s_valid`` from a leaf six
+buffers down its start tree (``place13674``), 480 ps after the register,
+and read -507.7 ps at ``f1_flit[51]``. The patch now takes, of several start
+nets with one function, the one behind the fewest buffers. A trial that also
+offered register outputs as counterparts left 19 macro pins and a register
+different in the screen and was refused there.
+
+The setup that is left lies on the front end's path from ``relook_data``
+through four new gates to ``f1_flit``. Seventeen of its 21
+cells are start cells, among them a BUFx5 with 40 loads and an OR3x1 of
+163 ps, which the stage holds. The finish stage's threshold-voltage rounds
+swap cells of every violating path in place, as they did for release 1.0
+(269 cells, -59.1 ps to +12.0 ps).
+
+``repair_timing -hold`` cannot be held to the patch: among the start's 1,091
+endpoints under the 15 ps margin it chose a start net and stopped
+(RSZ-3009). The stage therefore puts a BUFx2 before each data pin under the
+margin whose register or driver belongs to the patch, one per endpoint a
+round, when that endpoint keeps 60 ps of setup. Its first two versions
+crashed in STA (``Path::vertex``) because the path ends were read after a
+query or an edit. The endpoints were the new ``turn_count`` and
+``yield_count`` registers, on late leaves of the centre clock, behind the
+core reset synchronizer.
+
+5. Frozen check and sign-off
+============================
+
+FILL
+
+6. Not run or open
+==================
+
+FILL

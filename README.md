@@ -8,50 +8,52 @@ asynchronous 500 MHz fabric clock and staggered-shift scan.
 
 ![Run F15 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
-The design is **signed off** and released as **1.0** (section 4). `make signoff` from a clean
-checkout with an empty build folder rebuilt the database from synthesis to GDS in 3 h 59 min, and
-its complete `signoff run` printed `SIGNOFF PASS nsu: 28 passed` with every figure equal to run
-F15's. `signoff run signoff/nsu.toml --release` on that database printed `SIGNOFF PASS nsu: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults` at commit 94fdf4f, and
-`signoff/pending` is empty. The tree holds the frozen RTL, the testbench, the per-mode constraints
-and the flow from RTL to GDS with full scan, clock tree, routing, fill and hand-off views. F15
-(`runs/f15_route.rst`) reruns F14's global route stage with F14's residue taken to its causes (tie
-cells beside their gates, the port rule read at the slow corner alone and traced from the scan
-ports, margins from F14's measured drift between global route and extraction, a hold residue pass)
-and mends the setup that its global route left by threshold-voltage swaps on the routed database,
-which add, move and resize no cell.
+Release **1.0** (commit 94fdf4f) is the block's signed-off release, and every figure of the first
+results column below comes from it: `make signoff` from a clean checkout rebuilt its database in
+3 h 59 min, and `signoff run signoff/nsu.toml --release` printed `SIGNOFF PASS nsu: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults` (section 4).
+
+Release **1.1** is **in progress and not signed off** (section 5). It fixes the two hazard faults
+of release 1.0's RTL (design review rows V5 and V8, a pair missing from the lists and walkers
+starved by a one-bank update stream) and a third one found by the review of those fixes (finding
+2), and carries the change into release 1.0's routed layout as a functional ECO that keeps every
+start cell where it is. The RTL, the specification, the protocol model, the sign-off bench and the
+ECO stages are in this tree; the ECO's routed database, its complete `signoff run`, the clean
+rebuild and `signoff run --release` are not done yet, and design review finding 3 stays open with a
+failing directed case (section 5).
 
 ## 1. Targets and results
 
 The table below compares the specification's targets with what has been measured, and names the run
 that gave each figure.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| In-cell updates | at most 1.0 cycle per update | 1.0 | bench run hm, 2851cd2 |
-| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | bench run mut1, d079e9f |
-| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | bench run hm, 2851cd2 |
-| Cycles per centre, whole rebuild run | reported only | 30.03 | bench run hm, 2851cd2 |
-| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | bench run mut1, d079e9f |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | bench run mut1, d079e9f |
-| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | run S2, 3ece00f |
-| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | sign-off run nsu, 2af39fc |
-| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | run F15, `make check-final` and stagger simulation, 90746f1 |
-| SLVT share | at most 32% of cells | 4.76% of 94,445 | run F15, final netlist, 90746f1 |
-| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
-| Global route overflow | none | 0 | runs F8, F10, F13, F14, F15 |
-| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
+| Target | Limit | Release 1.0 | Release 1.1, in progress | Run of the 1.0 figure |
+|---|---|---|---|---|
+| In-cell updates | at most 1.0 cycle per update | 1.0 | 1 (bench, 60e51bc) | bench run hm, 2851cd2 |
+| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | 3.5007 (bench, 60e51bc) | bench run mut1, d079e9f |
+| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | 0.991 (bench, 60e51bc) | bench run hm, 2851cd2 |
+| Cycles per centre, whole rebuild run | reported only | 30.03 | 29.12 (bench, 60e51bc) | bench run hm, 2851cd2 |
+| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.63%, branches 98.99% (60e51bc) | bench run mut1, d079e9f |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors, both proved by `make formal` (60e51bc) | bench run mut1, d079e9f |
+| Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 15 of 16; `position-stream` (review finding 3) fails as a listed miss (run h6-1.1c, 60e51bc) | `runs/h6_cases.rst`, run h6-1.0 |
+| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,230 at `LANES` = 2 (`build/nsu` at 60e51bc) | run S2, 3ece00f |
+| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | ECO not signed off yet | sign-off run nsu, 2af39fc |
+| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | ECO not signed off yet | run F8, 92a2e85 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | ECO not signed off yet | run F15, `make check-final` and stagger simulation, 90746f1 |
+| SLVT share | at most 32% of cells | 4.76% of 94,445 | ECO not signed off yet | run F15, final netlist, 90746f1 |
+| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | ECO not signed off yet | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
+| Global route overflow | none | 0 | ECO not signed off yet | runs F8, F10, F13, F14, F15 |
+| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | ECO not signed off yet | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
 | `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
-| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | release sign-off on the rebuilt database, 94fdf4f |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | sign-off on F15's GDS, 90746f1 |
-| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | sign-off on F15's GDS, 90746f1 |
-| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | sign-off on F15's GDS, 90746f1 |
-| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | sign-off on F15's GDS, 90746f1 |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | sign-off on F15's GDS, 90746f1 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
-| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | ECO not signed off yet | release sign-off on the rebuilt database, 94fdf4f |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
+| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
+| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
+| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | ECO not signed off yet | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
+| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | ECO not signed off yet | sign-off runs nsu and nsu-shift on F15's GDS |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | ECO not signed off yet | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
 
 Timing through an SRAM macro, power and IR drop rest on the macros' typical-only Liberty views
 (derated by 10% for timing), so those figures are estimates.
@@ -66,14 +68,19 @@ Debian's `rumur` for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make` | every stage of the flow to GDS (`make synth floorplan place cts route finish` one at a time) |
-| `make signoff` | the flow to GDS, the supply sources and hand-off views, the complete `signoff run` on the rebuild workload, power and IR on the shift workload, and the project's own scripts |
+| `make` | the release 1.1 database: synthesis of the new RTL, release 1.0's final database from its commit (`make start`), and the ECO on it to GDS in `build/eco` (`make eco`); `make synth floorplan place cts route finish` run the full flow of the new RTL one stage at a time in `build/nsu` |
+| `make signoff` | the ECO to GDS, the start digests and the frozen table, the supply sources and hand-off views of the ECO's database, the complete `signoff run` on the rebuild workload, power and IR on the shift workload, and the project's own scripts on the ECO's final netlist. Release 1.0's own `make signoff` is run from its commit |
 | `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST clean and with one stuck-at cell in a macro of each kind, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
 | `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
-| `make h6-cases` | thirteen directed cases of the second review of rule H6 on the RTL, outside the sign-off bench; two (V5, V8) are listed misses of the frozen RTL (`runs/h6_cases.rst`) |
+| `make h6-cases` | the sixteen directed cases of the reviews of rule H6 and of its fixes on the RTL, with the internal probes; `position-stream` (review finding 3) is a listed miss (`runs/h6_cases.rst`). Eleven of them also run in the sign-off bench (runs 11 and 12) |
+| `make start` | release 1.0's final database, built by release 1.0's own Makefile from `git archive` of commit 94fdf4f into `build/release-1.0`; `make check-start` compares its placed, tree-stage and final databases and its GDS with release 1.0's digests (`flow/release_1_0.sha1`) |
+| `make eco` | the release 1.1 ECO from an empty build folder: `make start`, then `eco-finish` |
+| `make eco-patch`, `eco-timing`, `eco-route`, `eco-finish` | the ECO's stages one at a time into `build/eco`: the patch of the new netlist on the start database with its simulation screen, the timing of the patch's own cells, the route of its nets in a window, and the flow's finish stage (`runs/eco_1_1.rst`) |
+| `make frozen-table` | writes the start cells that the patch removes into `signoff/frozen.toml` and fails when the committed table differs |
+| `make link-slack` | worst setup into the link macros' address pins on a database (`LINK_ODB`, release 1.0's final by default) and the logic depth of that path in the synthesized netlist |
 | `make views` | the hand-off views of the final database into `build/views`: `nsu.gds`, `nsu.lef`, `nsu_slow.lib`, `nsu_fast.lib`, `nsu.v`, `nsu_lvs.v`, `nsu_scan.txt`, `nsu_slow.spef`, `nsu_fast.spef`, and one SDC per mode (`runs/views.rst`) |
 | `make check-clock-tree` | the clock tree check on a database after the tree (`CLOCK_ODB`): cells off the rows of the L, drivers far from their sinks, latency, skew, clock-pin slew and port-register spread per group |
 | `make ir-maps` | pictures of each rail's drop on both workloads from the sign-off run's voltage files |
@@ -83,8 +90,9 @@ when the content of its inputs changes, not their dates.
 
 ## 3. Status
 
-RTL freeze is declared at commit e5326dd. After it, an RTL change needs a reason from a report, a review
-finding or a failing test. The outline follows from the frozen netlist's cell area (12,132 um2 with
+This section describes release 1.0; section 5 gives release 1.1's work. RTL freeze was declared at
+commit e5326dd. After it, an RTL change needs a reason from a report, a review finding or a failing
+test; release 1.1's RTL change has the failing cases `reference-held` and `bank-stream`. The outline follows from the frozen netlist's cell area (12,132 um2 with
 scan flops) and macro area (8,818 um2) at the specification's 54%: a core of 278.532 by 185.220 um with
 the northeast notch of 139.266 by 92.610 um cut out, a die of 280.692 by 187.380 um with its notch
 corner at (141.426, 94.770) um, and a bounding-box area of 52,596 um2.
@@ -140,14 +148,12 @@ with one corner loaded before F15 was run:
   read these proofs, so its mutant figure stays at 18 of 20.
 - Hazard rule H6 is in the cycle model with three fault runs (`doc/protocol_model.rst`). A second
   review of H6 from the requirements and the specification alone found nine items (design review,
-  section 5). Seven are not faults of the RTL, and the specification's section 9 now states what the
-  RTL does. **Two are real faults, open because the RTL is frozen**: an update looked up before a
-  centre's reference write and dispatched after the hold is drift-tested against the old reference,
-  so a pair can be missing from the lists (V5, seen in a directed simulation), and in-cell updates
-  on one link bank in every cycle starve the walkers until the stream ends (V8). Each needs an RTL
-  change, then the bench, equivalence, mutants and the flow again. `make h6-cases` runs eleven passing
-  cases, four of them for V3, V4, V6 and V7, and the two failing ones as listed misses
-  (`runs/h6_cases.rst`).
+  section 5). Seven are not faults of the RTL, and the specification's section 9 states what the
+  RTL does. **Two are real faults of release 1.0**: an update looked up before a centre's reference
+  write and dispatched after the hold is drift-tested against the old reference, so a pair can be
+  missing from the lists (V5), and in-cell updates on one link bank in every cycle starve the
+  walkers until the stream ends (V8). Both are fixed in the RTL of release 1.1 (section 5), whose
+  ECO is not signed off yet; release 1.0 ships with them.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
@@ -174,7 +180,48 @@ the four. What stays open is listed in section 3: rows V5 and V8 of the H6 revie
 frozen RTL with failing directed cases, hold at FF has 5.9 ps of margin, the drift margins were
 measured on one run, and the structural routed ECO is unused.
 
-## 5. Documents
+## 5. Release 1.1 (in progress, not signed off)
+
+Release 1.1 changes the RTL after freeze for the two failing directed cases of release 1.0,
+`reference-held` (V5) and `bank-stream` (V8), and carries the change into release 1.0's routed
+layout as a functional ECO.
+
+- **Rules.** The specification states both fixes before the RTL (section 9). Rule H8 gains a centre
+  flag carried from an update's lookup to its dispatch, which forces the drift mark when the
+  particle was a centre in between (V5). New rule H14 gives each link bank a lookup yield after 32
+  grants to the lookup while a lower requester waits (V8), and a walker turn after 32 cycles in which
+  walkers ask for the bank and none is granted it (review finding 2: cell moves that make every link
+  access kept the walkers off both banks). A walker alone on a bank waits at most 32 refused cycles
+  in an in-cell stream and 33 under other traffic; `upd_ready` may fall in one cycle of each yield
+  and turn (*Oarfish-NSU Interface*, integrator port).
+- **Review.** A review of the fixes from the requirements and the specification alone worked
+  concrete cases through both rules (*Oarfish-NSU Design Review*, section 6, findings 2 to 7). Finding 2 is fixed by the walker turn and
+  findings 4 to 6 by the specification's text. **Finding 3 is open**: in-cell updates on one link
+  bank can keep the batch's position read off that bank (`position-stream`, a listed miss of `make
+  h6-cases`). Its fix, a position yield in the front end's dispatch condition, passed the bench
+  but grew the ECO patch from 299 to 1,451 gates with 190 rewired register inputs, and was
+  withdrawn from release 1.1 (commit 60e51bc).
+- **Protocol model.** The cycle model holds the centre flag and the lookup yield, with fault runs
+  that catch release 1.0's behaviour (`make model` passed, 22 min, commit 5393adb). It does not
+  yet hold the walker turn.
+- **Bench.** Eleven port-only H6 cases, `reference-held` and `bank-stream` among them, are runs 11
+  and 12 of the sign-off bench, which passes 16 of 16 with coverage and mutants (section 1, CI of
+  commit 60e51bc). `make formal` proves both surviving mutants again.
+- **Link bank address path.** The path from the fetched pointer to a link macro's address holds 5
+  logic gates in the new netlist as in release 1.0, because the link select is kept by name; the
+  deepest control path into the address has 13 gates (12 in 1.0). Release 1.0's final database
+  reads +108.1 ps of setup into those pins at SS (`make link-slack`).
+- **ECO.** `make eco` builds release 1.0's final database from its commit (digests checked), finds
+  the patch by simulation of both netlists on shared registers (`scripts/eco_diff.py`), applies it
+  with scan and clock for the new registers, screens it by simulation, sizes and hold-buffers the
+  patch's own cells with every start cell held, routes the patch's nets in a window, and runs the
+  flow's finish stage (`runs/eco_1_1.rst`, run E1). `signoff/nsu.toml` reads the ECO's database,
+  with `[frozen]` against release 1.0's final database and the 44 start gates that the patch
+  removes listed under `except` (`signoff/frozen.toml`, written by `make frozen-table`).
+
+ECO_STATUS_FILL
+
+## 6. Documents
 
 The specification, interface datasheet, integration notes, design review table and protocol-model
 results are in `doc/` as reStructuredText. `runs/runs.rst` holds the run table, and `runs/` the record
