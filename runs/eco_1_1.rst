@@ -109,7 +109,45 @@ runs F13 and F14 routed the whole block, and the route stage follows its
 procedure: only the patch's nets keep guides, the untouched clock nets lose
 their non-default rule for the route, the router works in a window around
 the patch's guides, and nets named in the markers of one pass are routed
-again in the next. FILL: route figures.
+again in the next.
+
+Run E1's first pass took 598 nets: the patch stage's 568, those of the
+patch cells and the nets without wires (the hold buffers'). Guides were
+cleared on the other 94,573 nets and the rule taken off 754 untouched clock
+nets. The window came to (54.1, 7.4) to (280.4, 187.0) um, 397 by 315
+global-route cells, which is most of the die, not the patch's region.
+
+================================  ==========================================
+Item                              Run E1, first pass, first try
+================================  ==========================================
+Pin access and setup              about 4 minutes
+Iteration 0                       6 min 48 s at 13 threads, 31.2 GB peak,
+                                  2,180 markers: 1,109 shorts (581 on M2,
+                                  323 on M3, 142 on M4), 535 EOL keep-out,
+                                  169 recheck, 134 metal spacing, 126 cut
+                                  spacing, 107 EOL
+Iteration 1                       about 12 minutes (20% after 2 min 30 s);
+                                  stopped
+================================  ==========================================
+
+The window is wide because a few touched nets span the die. The pins of the
+581 nets that the patch stage names (read on ``5_0_timed.odb``) span more
+than 50 um (half perimeter) on 23 nets and more than 20 um on 148. The
+widest are the core reset's inverted net ``_024207_`` (18 pins, 146.7 by
+50.8 um, driven by an INVx8 at its root), ``_024206_`` (7 pins, 69.4 by
+101.0 um) and ``_024203_`` (22 pins, 55.9 by 90.2 um). The new registers'
+resets and enables joined those nets at their roots: the patch takes, of
+several start nets with one function, the one behind the fewest buffers,
+which mended the setup of ``f1_flit`` (section 4) but joins a load far from
+its leaf buffer to a net that spans the block, and the router then routes
+the whole net again.
+
+Stopping a pass after iteration 2, as the route stage now does, bounds a
+pass to about 30 minutes in this window but does not make it small. What
+would: among start nets of one function, the nearest after placement where
+timing allows (a leaf buffer of the reset tree, not its root); nets that only
+lost a pin keeping their wires; and windows per cluster of the patch rather
+than one over all of its guides. None of these was run.
 
 4. Timing
 =========
@@ -160,9 +198,42 @@ core reset synchronizer.
 5. Frozen check and sign-off
 ============================
 
-FILL
+Sign-off's frozen and equivalence checks were run on the timed database
+before its route, with a copy of ``signoff/nsu.toml`` whose ``files.odb``
+names ``5_0_timed.odb`` (``signoff run --only equiv,frozen -j 2``):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 184 s
+           note: placement: frozen.except allows 44 changes
+   PASS  equiv        6 of 6 items passed, 246 s
+           note: compared only with scan_en = 0
+
+The frozen check found 0 changes of ports, pins, pin order, outline and
+placement outside the 44 listed cells, and no listed name without a change.
+Its figures on that database are 362 cells added (the patch's 332 and the
+30 hold buffers), 44 removed, 0 resized, 0 moved and 44 nets rerouted.
+The equivalence check compares the database's netlist with the new RTL's
+synthesized netlist (``files.synth``).
+
+The complete ``signoff run --record`` on the ECO's final database, the
+shift workload's power and IR, ``make check-final``, ``make
+project-checks`` and the views were not run, because the route did not end
+in this session.
 
 6. Not run or open
 ==================
 
-FILL
+* The route of run E1 did not converge in the session (section 3); the
+  finish stage, with its threshold-voltage rounds for the -32.7 ps setup
+  and -10.5 ps hold left on the estimate, was not reached.
+* The complete sign-off of the ECO's database, the shift workload's IR, the
+  project's checks on its netlist, its views, the clean rebuild and
+  ``signoff run --release`` were not run.
+* The patch joins new loads to the start net nearest its source, which for
+  the resets and enables of the new registers is a die-wide net; the route
+  window follows from that (section 3).
+* Design review finding 3 is open; ``position-stream`` is a listed miss.
+* The slack of the link bank address path on the ECO's database was not
+  read; release 1.0's final database reads +108.1 ps there
+  (``make link-slack``).

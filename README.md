@@ -192,11 +192,12 @@ layout as a functional ECO.
   grants to the lookup while a lower requester waits (V8), and a walker turn after 32 cycles in which
   walkers ask for the bank and none is granted it (review finding 2: cell moves that make every link
   access kept the walkers off both banks). A walker alone on a bank waits at most 32 refused cycles
-  in an in-cell stream and 33 under other traffic; `upd_ready` may fall in one cycle of each yield
-  and turn (*Oarfish-NSU Interface*, integrator port).
+  in an in-cell stream and 33 under other traffic. When a yield or turn stalls the front end while
+  the skid buffer holds an update, `upd_ready` falls for one cycle, or two when the stall lasts two,
+  and the flags of one bank come at least 33 cycles apart (*Oarfish-NSU Interface*, integrator port).
 - **Review.** A review of the fixes from the requirements and the specification alone worked
-  concrete cases through both rules (*Oarfish-NSU Design Review*, section 6, findings 2 to 7). Finding 2 is fixed by the walker turn and
-  findings 4 to 6 by the specification's text. **Finding 3 is open**: in-cell updates on one link
+  concrete cases through both rules (*Oarfish-NSU Design Review*, section 6, findings 2 to 7).
+  Finding 2 is fixed by the walker turn and findings 4 to 6 by the specification's text. **Finding 3 is open**: in-cell updates on one link
   bank can keep the batch's position read off that bank (`position-stream`, a listed miss of `make
   h6-cases`). Its fix, a position yield in the front end's dispatch condition, passed the bench
   but grew the ECO patch from 299 to 1,451 gates with 190 rewired register inputs, and was
@@ -219,7 +220,33 @@ layout as a functional ECO.
   with `[frozen]` against release 1.0's final database and the 44 start gates that the patch
   removes listed under `except` (`signoff/frozen.toml`, written by `make frozen-table`).
 
-ECO_STATUS_FILL
+Where run E1 stands (`runs/eco_1_1.rst`; figures read on the placement estimate of the patch's nets
+and the start's extraction of the rest):
+
+| Stage | Result |
+|---|---|
+| Start | `make start` builds release 1.0's final database from commit 94fdf4f; `make check-start` passes (placed, tree-stage and final databases and GDS equal release 1.0's digests) |
+| Patch | 302 gates, 27 scan flops and 3 clock gates added, 44 gates removed, 47 start nets rectified (151 loads), 0 register inputs rewired; largest legalization move 4.6 um; largest scan group 25.62% (3,701 of 14,447); simulation screen 0 of 14,453 compared points differ on 3 × 24,576 patterns. |
+| Sign-off's equivalence and frozen checks on the timed database (before route) | `equiv` **PASS** 6 of 6 against the new RTL's netlist; `frozen` **PASS** 6 of 6 against release 1.0's final database: 0 changes of ports, pins, pin order, outline and placement outside the 44 listed cells; 362 cells added, 44 removed, 0 resized, 0 moved |
+| Timing of the patch | setup -91.9 ps patched, -35.0 ps after sizing the patch's cells, -32.7 ps on 35 endpoints after legalization (front end, `relook_data` to `f1_flit`, 17 of 21 cells on the path are start cells); hold -21.5 ps patched, +5.7 ps after 30 hold buffers, -10.5 ps on 4 endpoints after legalization |
+| Route | **not converged**: the window over the patch's guides covers most of the die (397 by 315 cells), because the new registers' resets joined die-wide start nets at their roots; iteration 0 of the first pass left 2,180 markers in 6 min 48 s at 13 threads, and iteration 1 takes about 12 minutes |
+| Finish, frozen check, complete `signoff run --record`, shift IR, project checks, views | **not run** on the ECO's database |
+| Clean rebuild with `make signoff`, `signoff run --release` | **not run** |
+
+What is open for release 1.1, each with its reason:
+
+- The ECO's route: the patch must join the new registers' resets and enables at leaf buffers near
+  them, not at the roots of die-wide nets, so that the route window becomes the patch's region;
+  then the finish stage's threshold-voltage rounds must close the -32.7 ps setup and -10.5 ps hold
+  left on the estimate, with the start cells in place.
+- Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
+  check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
+  clean checkout and `signoff run --release`.
+- Design review finding 3 (`position-stream`), a listed miss of `make h6-cases`, so the issue's
+  "no known miss" is not met. Its fix grew the patch fivefold; it needs either a smaller form or
+  the fallback rebuild from the new RTL on release 1.0's floorplan.
+- The cycle model does not hold the walker turn of rule H14.
+- The link bank address path's slack on the ECO's routed database is not read.
 
 ## 6. Documents
 
