@@ -142,6 +142,16 @@ which mended the setup of ``f1_flit`` (section 4) but joins a load far from
 its leaf buffer to a net that spans the block, and the router then routes
 the whole net again.
 
+The picture below (``make eco-picture``, ``scripts/eco_dump.tcl`` and
+``scripts/eco_picture.py`` on ``5_0_timed.odb``) shows every patch cell in
+the core link logic east of the position macros, between x 180 and 235 um
+and y 40 and 95 um, and the pin boxes of the ten widest patch nets reaching
+to x 59 and y 183 um. The box of all the patch nets' pins, (59.4, 13.1) to
+(277.5, 183.2) um, is the route window with its margin.
+
+.. image:: eco_1_1_patch.png
+   :alt: Run E1's patch cells and its ten widest nets over the L
+
 Stopping a pass after iteration 2, as the route stage now does, bounds a
 pass to about 30 minutes in this window but does not make it small. What
 would: among start nets of one function, the nearest after placement where

@@ -127,6 +127,18 @@ link-slack: $(LINK_ODB)
 	  NSU_LINK_SDC=$(abspath $(LINK_SDC))
 	python3 $(FLOW_ROOT)/scripts/link_depth.py $(NSU_RESULTS)/1_2_yosys.v
 
+# The ECO patch's cells and widest nets over the L (runs/eco_1_1_patch.png).
+ECO_PICTURE_ODB ?= $(FLOW_ROOT)/build/eco/results/asap7/nsu/base/5_0_timed.odb
+ECO_PICTURE     ?= $(FLOW_ROOT)/build/eco/reports/asap7/nsu/base/eco_patch.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE_ODB)
+	mkdir -p $(dir $(ECO_PICTURE))
+	NSU_ODB=$(ECO_PICTURE_ODB) NSU_PATCH_DIR=$(FLOW_ROOT)/build/eco/patch NSU_ECO_DUMP=$(basename $(ECO_PICTURE)).txt \
+	  openroad -exit -no_init -threads 1 -no_splash $(FLOW_ROOT)/scripts/eco_dump.tcl
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/eco_picture.py $(basename $(ECO_PICTURE)).txt $(ECO_PICTURE) \
+	  --run "run E1 ($(notdir $(ECO_PICTURE_ODB)))"
+
 # A failing tree is the one most worth drawing, so the check's status is
 # ignored here.
 clock-tree-picture: $(CLOCK_ODB)

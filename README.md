@@ -80,6 +80,7 @@ Debian's `rumur` for the protocol models.
 | `make eco` | the release 1.1 ECO from an empty build folder: `make start`, then `eco-finish` |
 | `make eco-patch`, `eco-timing`, `eco-route`, `eco-finish` | the ECO's stages one at a time into `build/eco`: the patch of the new netlist on the start database with its simulation screen, the timing of the patch's own cells, the route of its nets in a window, and the flow's finish stage (`runs/eco_1_1.rst`) |
 | `make frozen-table` | writes the start cells that the patch removes into `signoff/frozen.toml` and fails when the committed table differs |
+| `make eco-picture` | the patch's cells and its widest nets drawn over the L from the timed database (`runs/eco_1_1_patch.png`) |
 | `make link-slack` | worst setup into the link macros' address pins on a database (`LINK_ODB`, release 1.0's final by default) and the logic depth of that path in the synthesized netlist |
 | `make views` | the hand-off views of the final database into `build/views`: `nsu.gds`, `nsu.lef`, `nsu_slow.lib`, `nsu_fast.lib`, `nsu.v`, `nsu_lvs.v`, `nsu_scan.txt`, `nsu_slow.spef`, `nsu_fast.spef`, and one SDC per mode (`runs/views.rst`) |
 | `make check-clock-tree` | the clock tree check on a database after the tree (`CLOCK_ODB`): cells off the rows of the L, drivers far from their sinks, latency, skew, clock-pin slew and port-register spread per group |
@@ -232,6 +233,8 @@ and the start's extraction of the rest):
 | Route | **not converged**: the window over the patch's guides covers most of the die (397 by 315 cells), because the new registers' resets joined die-wide start nets at their roots; iteration 0 of the first pass left 2,180 markers in 6 min 48 s at 13 threads, and iteration 1 takes about 12 minutes |
 | Finish, frozen check, complete `signoff run --record`, shift IR, project checks, views | **not run** on the ECO's database |
 | Clean rebuild with `make signoff`, `signoff run --release` | **not run** |
+
+![Run E1: the patch's cells (green gates, red registers, purple hold buffers) and its ten widest nets (orange)](runs/eco_1_1_patch.png)
 
 What is open for release 1.1, each with its reason:
 
