@@ -2,9 +2,13 @@
 # eco_picture.py : the ECO patch's cells and its widest nets drawn over the L
 # ==============================================================================
 import argparse
+import os
+import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import Picture, box  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("dump", help="dump written by scripts/eco_dump.tcl")
@@ -32,22 +36,8 @@ for line in open(arguments.dump):
 if die is None or not cells or not nets:
     raise SystemExit(f"eco_picture: {arguments.dump} holds no die, no patch cell or no net")
 
-layout = db.Layout()
-layout.dbu = 0.001
-canvas = layout.create_cell("eco")
-layers = []
-
-
-def layer(colour, dither=0, width=0, fill=True):
-    index = layout.layer(len(layers) + 1, 0)
-    layers.append((index, colour, dither, width, fill))
-    return canvas.shapes(index)
-
-
-def box(x, y, size):
-    half = size / 2
-    return db.DBox(x - half, y - half, x + half, y + half)
-
+picture = Picture("eco")
+layer = picture.layer
 
 macro_shapes = layer(0xd8dce2)
 for left, bottom, right, top in macros:
@@ -70,14 +60,7 @@ shapes = {kind: layer(colour) for kind, colour in colours.items()}
 for kind, x, y in cells:
     shapes[kind].insert(box(x, y, 1.6 if kind != "register" else 2.4))
 
-font = db.TextGenerator.default_generator()
-text_shapes = layer(0x202020)
-
-
-def text(string, x, y, size):
-    region = font.text(string, layout.dbu, size / font.dheight())
-    text_shapes.insert(region.moved(db.Point(round(x / layout.dbu), round(y / layout.dbu))))
-
+text = picture.text
 
 x0 = min(x for x, _ in die)
 y0 = min(y for _, y in die)
@@ -90,22 +73,6 @@ text(f"green: {count['gate']} gates and clock gates, red: {count['register']} re
 text(f"orange: pin boxes of the {arguments.widest} widest of {len(nets)} patch nets; "
      f"blue: box of all their pins", x0, y0 - 9.0, 3.2)
 
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-for index, colour, dither, width, fill in layers:
-    node = lay.LayerPropertiesNode()
-    node.source_layer_index = index
-    node.source_cellview = 0
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = dither if fill else 1
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.max_hier()
-view.zoom_box(db.DBox(x0 - 6.0, y0 - 17.0, x1 + 6.0, y1 + 18.0))
-view.save_image(arguments.picture, 1400, 1000)
+picture.save(arguments.picture, db.DBox(x0 - 6.0, y0 - 17.0, x1 + 6.0, y1 + 18.0))
 print(f"eco_picture: {arguments.picture}, {len(cells)} patch cells, {len(nets)} nets, "
       f"window ({window.left:.1f}, {window.bottom:.1f}) to ({window.right:.1f}, {window.top:.1f}) um")

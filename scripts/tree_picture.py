@@ -2,9 +2,13 @@
 # tree_picture.py : clock tree of nsu drawn over the L
 # ==============================================================================
 import argparse
+import os
+import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import Picture, box  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("dump", help="tree dump written by check_clock_tree.tcl")
@@ -63,21 +67,8 @@ def level_colour(level):
 # ------------------------------------------------------------------------------
 # Shapes
 # ------------------------------------------------------------------------------
-layout = db.Layout()
-layout.dbu = 0.001
-canvas = layout.create_cell("clock_tree")
-layers = []
-
-
-def layer(colour, dither=0, width=0, fill=True):
-    index = layout.layer(len(layers) + 1, 0)
-    layers.append((index, colour, dither, width, fill))
-    return canvas.shapes(index)
-
-
-def box(x, y, size):
-    half = size / 2
-    return db.DBox(x - half, y - half, x + half, y + half)
+picture = Picture("clock_tree")
+layer = picture.layer
 
 
 def line(x0, y0, x1, y1, width):
@@ -120,14 +111,7 @@ for kind, x, y, level, flagged in cells:
 # ------------------------------------------------------------------------------
 # Title and legend
 # ------------------------------------------------------------------------------
-font = db.TextGenerator.default_generator()
-text_shapes = layer(0x202020)
-
-
-def text(string, x, y, size):
-    region = font.text(string, layout.dbu, size / font.dheight())
-    text_shapes.insert(region.moved(db.Point(round(x / layout.dbu), round(y / layout.dbu))))
-
+text = picture.text
 
 text(f"Clock tree of {arguments.run}", x0, y1 + 10.0, 5.0)
 text(f"{len(cells)} clock cells coloured by level, {len(registers)} registers in grey, "
@@ -144,21 +128,5 @@ text(f"{depth}", legend_x + 10.0 + 4.0 * (depth - 1), y0 - 14.0, 3.0)
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-for index, colour, dither, width, fill in layers:
-    node = lay.LayerPropertiesNode()
-    node.source_layer_index = index
-    node.source_cellview = 0
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = dither if fill else 1
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.max_hier()
-view.zoom_box(db.DBox(x0 - 6.0, y0 - 17.0, x1 + 6.0, y1 + 18.0))
-view.save_image(arguments.picture, 1400, 1000)
+picture.save(arguments.picture, db.DBox(x0 - 6.0, y0 - 17.0, x1 + 6.0, y1 + 18.0))
 print(f"tree_picture: {arguments.picture}, {len(cells)} clock cells, {len(edges)} lines, {len(far)} beyond reach")
