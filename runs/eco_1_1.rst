@@ -101,6 +101,17 @@ Simulation screen (``eco_check.py``)       14,453 registers, macro inputs and
 The patch stage runs in about 8 minutes: 3 for the search, 2 for the edits
 and 3 for the screen.
 
+The link bank address path, the requirements' known risk, was counted by
+``scripts/link_depth.py`` in three netlists. From the fetched pointer (a link
+macro's read data) to a link macro's address or enable it holds 5 logic
+gates in release 1.0's synthesized netlist, in the new RTL's and in the
+patched netlist (``patched.v``), where the patch's AO21 ``eco_151656``
+takes the place of the old gate after the kept select's enable output. The
+deepest control path into those pins has 12 logic gates in release 1.0's
+netlist and 13 in the new RTL's and the patched one. Release 1.0's final
+database reads +108.1 ps of setup into those pins at SS (``make
+link-slack``, worst from ``dep_push_flit[0]`` to ``u_link0``).
+
 3. Router
 =========
 

@@ -211,8 +211,10 @@ layout as a functional ECO.
   commit 60e51bc). `make formal` proves both surviving mutants again.
 - **Link bank address path.** The path from the fetched pointer to a link macro's address holds 5
   logic gates in the new netlist as in release 1.0, because the link select is kept by name; the
-  deepest control path into the address has 13 gates (12 in 1.0). Release 1.0's final database
-  reads +108.1 ps of setup into those pins at SS (`make link-slack`).
+  deepest control path into the address has 13 gates (12 in 1.0). In the ECO's patched netlist
+  the pointer path still holds 5 logic gates (the patch's AO21 `eco_151656` takes the place of the
+  old gate after the select's enable output). Release 1.0's final database reads +108.1 ps of setup
+  into those pins at SS (`make link-slack`); the ECO's routed database has not been read.
 - **ECO.** `make eco` builds release 1.0's final database from its commit (digests checked), finds
   the patch by simulation of both netlists on shared registers (`scripts/eco_diff.py`), applies it
   with scan and clock for the new registers, screens it by simulation, sizes and hold-buffers the
