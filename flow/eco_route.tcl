@@ -196,9 +196,9 @@ proc nsu::eco_route_once {droute_args} {
 set start [clock seconds]
 # Markers against an untouched net's wire stay while that net has no guides
 # (router probe record, section 4), and run E1's first pass over a window of
-# 397 by 315 cells took 6 min 48 s for iteration 0 (2,180 markers) and about
-# 12 minutes for iteration 1. A pass therefore stops after iteration
-# 2 (iterations 0 to 2), and the next pass routes the markers' nets again.
+# 397 by 315 cells took 6 min 48 s for iteration 0 (2,180 markers). A pass
+# therefore stops after iteration 2 (iterations 0 to 2), and the next pass
+# routes the markers' nets again.
 set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 2]
 nsu::eco_route_once $droute_args
 set rounds 1

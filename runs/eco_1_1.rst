@@ -137,8 +137,14 @@ Iteration 0                       6 min 48 s at 13 threads, 31.2 GB peak,
                                   323 on M3, 142 on M4), 535 EOL keep-out,
                                   169 recheck, 134 metal spacing, 126 cut
                                   spacing, 107 EOL
-Iteration 1                       about 12 minutes (20% after 2 min 30 s);
-                                  stopped
+Iteration 1                       20% after 1 min 15 s; in the first run
+                                  the route was stopped there by hand, and
+                                  in the second (same figures to this point)
+                                  the router stopped with DRT-1231 on three
+                                  pins of untouched nets
+                                  (``f3_flit[52]/D``, ``sum_xy[13]/SE`` and
+                                  ``drift_id[38]/SI`` in the front end),
+                                  whose nets join the next try
 ================================  ==========================================
 
 The window is wide because a few touched nets span the die. The pins of the
@@ -164,7 +170,7 @@ to x 59 and y 183 um. The box of all the patch nets' pins, (59.4, 13.1) to
    :alt: Run E1's patch cells and its ten widest nets over the L
 
 Stopping a pass after iteration 2, as the route stage now does, bounds a
-pass to about 30 minutes in this window but does not make it small. What
+pass but does not make its window small. What
 would: among start nets of one function, the nearest after placement where
 timing allows (a leaf buffer of the reset tree, not its root); nets that only
 lost a pin keeping their wires; and windows per cluster of the patch rather
