@@ -120,7 +120,7 @@ eco-route: $(NSU_ROUTED_ODB)
 $(NSU_ROUTED_ODB): $(NSU_TIMED_ODB) $(NSU_STAMPS)/eco_route.digest
 	cp $(NSU_TIMED_ODB) $(NSU_ECO_RESULTS)/5_2_pass0.odb
 	rm -f $(NSU_ECO_REPORTS)/5_2_route_*.rpt $(NSU_ECO_REPORTS)/5_2_extra_*.txt $(NSU_ECO_RESULTS)/5_2_eco.odb
-	set -e; for pass in 1 2 3; do \
+	set -e; for pass in 1 2 3 4 5 6; do \
 	  for try in 1 2 3 4; do \
 	    status=0; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_$${pass}_$$try \
@@ -142,7 +142,7 @@ $(NSU_ROUTED_ODB): $(NSU_TIMED_ODB) $(NSU_STAMPS)/eco_route.digest
 	    cp $(NSU_ECO_RESULTS)/5_2_pass$$pass.odb $(NSU_ECO_RESULTS)/5_2_eco.odb; break; \
 	  fi; \
 	done
-	test -f $(NSU_ECO_RESULTS)/5_2_eco.odb || { echo "ECO route: markers left after 3 passes"; exit 1; }
+	test -f $(NSU_ECO_RESULTS)/5_2_eco.odb || { echo "ECO route: markers left after 6 passes"; exit 1; }
 	cp $(NSU_START_RESULTS)/5_route.sdc $(NSU_ECO_RESULTS)/5_route.sdc
 	mv $(NSU_ECO_RESULTS)/5_2_eco.odb $@
 

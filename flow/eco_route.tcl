@@ -195,11 +195,14 @@ proc nsu::eco_route_once {droute_args} {
 
 set start [clock seconds]
 # Markers against an untouched net's wire stay while that net has no guides
-# (router probe record, section 4), and run E1's first pass over a window of
-# 397 by 315 cells took 6 min 48 s for iteration 0 (2,180 markers). A pass
-# therefore stops after iteration 2 (iterations 0 to 2), and the next pass
-# routes the markers' nets again.
-set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 2]
+# (router probe record, section 4). Run E1's first pass over a window of 397
+# by 315 cells took 6 min 48 s for iteration 0 (2,180 markers), and in
+# iteration 1 the router ripped up untouched nets of those markers and
+# stopped on their pins, which have no access points (DRT-1231), on new pins
+# in each try (front end, list lanes, AHB). A pass therefore ends after
+# iteration 0, and the next pass routes the nets that its markers name, with
+# guides and access points.
+set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 0]
 nsu::eco_route_once $droute_args
 set rounds 1
 while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
