@@ -144,7 +144,11 @@ Iteration 1                       20% after 1 min 15 s; in the first run
                                   pins of untouched nets
                                   (``f3_flit[52]/D``, ``sum_xy[13]/SE`` and
                                   ``drift_id[38]/SI`` in the front end),
-                                  whose nets join the next try
+                                  whose nets join the next try; the second
+                                  try (2,187 markers after iteration 0)
+                                  stopped the same way on two other pins
+                                  (``total_q[31]/SE`` of a list lane,
+                                  ``ahb_hrdata[23]/D``)
 ================================  ==========================================
 
 The window is wide because a few touched nets span the die. The pins of the
@@ -169,8 +173,14 @@ to x 59 and y 183 um. The box of all the patch nets' pins, (59.4, 13.1) to
 .. image:: eco_1_1_patch.png
    :alt: Run E1's patch cells and its ten widest nets over the L
 
-Stopping a pass after iteration 2, as the route stage now does, bounds a
-pass but does not make its window small. What
+In iteration 1 the router rips up untouched nets named in iteration 0's
+markers (shorts against the new wires) and then finds that their pins have
+no access points. The reading here is that the router prepares pin access
+only for the nets with guides; the router's source was not read to confirm
+it. The route stage therefore ends each pass after iteration 0 and
+routes the nets that its markers name, with guides, in the next pass, up to
+six passes. This bounds a pass to about 11 minutes in this window but does
+not make the window small. What
 would: among start nets of one function, the nearest after placement where
 timing allows (a leaf buffer of the reset tree, not its root); nets that only
 lost a pin keeping their wires; and windows per cluster of the patch rather
