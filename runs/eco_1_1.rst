@@ -151,6 +151,18 @@ Iteration 1                       20% after 1 min 15 s; in the first run
                                   ``ahb_hrdata[23]/D``)
 ================================  ==========================================
 
+Those first tries routed only part of the patch. The pass that ended
+after iteration 0 stopped at the stage's own check: ``design_is_routed``
+found 362 nets unrouted, every one a new net of the patch (the 332 patch
+cells' and the 30 hold buffers' outputs). A probe of the stage up to the
+guides read guides on all 236 changed start nets and on none of the 362
+new nets: the incremental global route takes only the nets that change
+inside its window, and a net without a wire does not change when it is
+named. The 2,180 and 2,187 markers above therefore come from the changed
+start nets alone. The stage now makes each net without a wire again inside
+the window, under its own name, and the same probe then read guides on all
+598 nets.
+
 The window is wide because a few touched nets span the die. The pins of the
 581 nets that the patch stage names (read on ``5_0_timed.odb``) span more
 than 50 um (half perimeter) on 23 nets and more than 20 um on 148. The
