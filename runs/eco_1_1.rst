@@ -163,6 +163,21 @@ start nets alone. The stage now makes each net without a wire again inside
 the window, under its own name, and the same probe then read guides on all
 598 nets.
 
+With the new nets routed, the passes read as below (each pass ends after
+iteration 0; the next routes every net that the markers name).
+
+=====  ==========  ======================  ===========  ==============  ==========
+Pass   Nets        Window (cells)          Route time   Markers         Peak
+=====  ==========  ======================  ===========  ==============  ==========
+1      598         397 by 315              540 s        3,385           31.8 GB
+PASS_ROWS
+=====  ==========  ======================  ===========  ==============  ==========
+
+Pass 1's 3,385 markers were 1,577 shorts (788 on M2, 413 on M3, 261 on M4),
+938 EOL keep-out, 226 metal spacing, 239 recheck, 210 EOL, 194 cut spacing
+and one corner spacing. They name 1,527 nets, which pass 2 routes
+(1,525 found, 17 of them clock nets that keep their rule).
+
 The window is wide because a few touched nets span the die. The pins of the
 581 nets that the patch stage names (read on ``5_0_timed.odb``) span more
 than 50 um (half perimeter) on 23 nets and more than 20 um on 148. The

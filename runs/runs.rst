@@ -203,7 +203,9 @@ for the patch's nets; their cell counts are the placed cells of the start
 with the patch (release 1.0's 94,445, with 302 gates, 27 flops and 3 clock gates added and 44 gates
 removed; 30 hold buffers at the timing stage). The route row gives the
 router's markers after iteration 0 of the first pass, in a window of 397 by
-315 global-route cells (6 min 48 s at 13 threads, 31.2 GB). The route,
+315 global-route cells (6 min 48 s at 13 threads, 31.2 GB); that try routed
+only the 236 changed start nets, since the incremental global route gave the
+362 new nets no guides, which the stage now mends. The route,
 finish and sign-off of E1 had not ended at the stop (the record gives where
 they stood).
 
