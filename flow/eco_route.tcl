@@ -84,11 +84,12 @@ if {[file exists $::env(NSU_ECO_EXTRA_NETS)]} {
 # ------------------------------------------------------------------------------
 # Global route of the touched nets
 # ------------------------------------------------------------------------------
-# The incremental global route knows only the nets that it read at its
-# start or that are made inside its window: in run E1 none of the 362 new
-# nets of the patch, which have no wire yet, got a guide when named, and the
-# router left them all unrouted. Each such net is therefore made again inside
-# the window under its own name, with its pins moved onto it.
+# The incremental global route gives guides only to some of the nets that it
+# is given: in run E1 none of the 362 new nets of the patch, which have no
+# wire yet, and in the second pass none of 1,074 of the 1,525 marker nets
+# whose wires were destroyed, so the router left them unrouted. Every net to
+# route is therefore made again inside the window under its own name, with
+# its pins, ports, type and rule moved onto it.
 global_route -start_incremental
 set remade 0
 foreach name [dict keys $touched] {
@@ -96,23 +97,30 @@ foreach name [dict keys $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  } else {
-    set iterms [$net getITerms]
-    set type [$net getSigType]
-    set fresh [odb::dbNet_create $block "${name}__eco_remade"]
-    $fresh setSigType $type
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
-    set net $fresh
-    incr remade
   }
-  grt::add_net_to_route $net
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set fresh [odb::dbNet_create $block "${name}__eco_remade"]
+  $fresh setSigType $type
+  if {$rule ne "NULL"} {
+    $fresh setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  grt::add_net_to_route $fresh
+  incr remade
 }
-utl::info FLW 1048 "ECO route: $remade nets without wires made again for the global route"
+utl::info FLW 1048 "ECO route: $remade nets made again for the global route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every other net keeps its wires and loses its guides, so that only the

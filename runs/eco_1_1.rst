@@ -170,13 +170,30 @@ iteration 0; the next routes every net that the markers name).
 Pass   Nets        Window (cells)          Route time   Markers         Peak
 =====  ==========  ======================  ===========  ==============  ==========
 1      598         397 by 315              540 s        3,385           31.8 GB
-PASS_ROWS
+2      1,525       397 by 315              519 s        487             30.7 GB
 =====  ==========  ======================  ===========  ==============  ==========
 
 Pass 1's 3,385 markers were 1,577 shorts (788 on M2, 413 on M3, 261 on M4),
 938 EOL keep-out, 226 metal spacing, 239 recheck, 210 EOL, 194 cut spacing
 and one corner spacing. They name 1,527 nets, which pass 2 routes
 (1,525 found, 17 of them clock nets that keep their rule).
+
+Pass 2 cut the markers from 3,385 to 487 (137 shorts, 96 EOL keep-out,
+184 recheck, 30 metal spacing, 21 EOL and 19 cut spacing), but the stage's own check then found 1,001 nets unrouted,
+and the stage stopped. A probe of pass 2 up to the guides, on pass 1's
+database and its marker list, read guides on 451 of the 1,525 nets and on
+none of the other 1,074, among them the unrouted ones: the incremental
+global route had left them out although their wires were destroyed inside
+its window. The stage now makes every net to route again inside the
+window, with its pins, ports, type and rule, as it did for the new nets.
+The probe's reading after that change is given below; the route was not
+run again in this session.
+
+.. code-block:: text
+
+   before: PROBE touched nets with guides 451, without 1074
+   [INFO FLW-1048] ECO route: 1525 nets made again for the global route
+   after:  PROBE touched nets with guides 1525, without 0
 
 The window is wide because a few touched nets span the die. The pins of the
 581 nets that the patch stage names (read on ``5_0_timed.odb``) span more
