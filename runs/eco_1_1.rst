@@ -305,15 +305,20 @@ in this session.
 6. Not run or open
 ==================
 
-* The route of run E1 did not converge in the session (section 3); the
-  finish stage, with its threshold-voltage rounds for the -32.7 ps setup
-  and -10.5 ps hold left on the estimate, was not reached.
+* The route of run E1 did not end in the session (section 3): two passes
+  took the markers from 3,385 to 487, and the stage stopped on 1,001 nets
+  that the incremental global route had left without guides, which the
+  stage now mends; the route was not run again. The finish stage, with its
+  threshold-voltage rounds for the -32.7 ps setup and -10.5 ps hold left on
+  the estimate, was not reached.
 * The complete sign-off of the ECO's database, the shift workload's IR, the
   project's checks on its netlist, its views, the clean rebuild and
   ``signoff run --release`` were not run.
 * The patch joins new loads to the start net nearest its source, which for
   the resets and enables of the new registers is a die-wide net; the route
-  window follows from that (section 3).
+  window follows from that (section 3). Of the 15 widest touched nets, only
+  a few have a buffer tree whose nearer leaf could take the new loads, so a
+  nearer choice alone would not make the window small.
 * Design review finding 3 is open; ``position-stream`` is a listed miss.
 * The slack of the link bank address path on the ECO's database was not
   read; release 1.0's final database reads +108.1 ps there

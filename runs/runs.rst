@@ -66,6 +66,8 @@ F15  90746f1  sign-off          +12.0     n/a     +5.9      n/a       0        9
 E1   93b6eb9  ECO patch         -91.9     n/a     -21.5     n/a       not run  94,733      n/a
 E1   93b6eb9  ECO timing        -32.7     n/a     -10.5     n/a       not run  94,763      n/a
 E1   93b6eb9  ECO route         not read  n/a     not read  n/a       2,180    n/a         n/a
+E1   7dfa700  ECO route pass 1  not read  n/a     not read  n/a       3,385    n/a         n/a
+E1   7dfa700  ECO route pass 2  not read  n/a     not read  n/a       487      n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -205,9 +207,12 @@ removed; 30 hold buffers at the timing stage). The route row gives the
 router's markers after iteration 0 of the first pass, in a window of 397 by
 315 global-route cells (6 min 48 s at 13 threads, 31.2 GB); that try routed
 only the 236 changed start nets, since the incremental global route gave the
-362 new nets no guides, which the stage now mends. The route,
-finish and sign-off of E1 had not ended at the stop (the record gives where
-they stood).
+362 new nets no guides. With the new nets made again inside the global
+route (7dfa700), pass 1 routed all 598 nets and left 3,385 markers, and
+pass 2 routed the 1,525 nets that they name and left 487, but 1,001 of its
+nets had no guides and stayed unrouted, so the stage stopped; every net to
+route is now made again (1158383), and the route was not run again. The
+finish and sign-off of E1 were not reached.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -240,10 +240,12 @@ and the start's extraction of the rest):
 
 What is open for release 1.1, each with its reason:
 
-- The ECO's route: the patch must join the new registers' resets and enables at leaf buffers near
-  them, not at the roots of die-wide nets, so that the route window becomes the patch's region;
-  then the finish stage's threshold-voltage rounds must close the -32.7 ps setup and -10.5 ps hold
-  left on the estimate, with the start cells in place.
+- The ECO's route: to be run again with every net made inside the global route's window. Two
+  passes of about 12 minutes each took the markers from 3,385 to 487 before the unguided nets
+  stopped the stage. The window covers most of the die because some of the patch's nets span it
+  (the new registers' resets and enables joined start nets at their roots, and several such nets
+  have no buffer tree to join nearer); then the finish stage's threshold-voltage rounds must close
+  the -32.7 ps setup and -10.5 ps hold left on the estimate, with the start cells in place.
 - Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
   check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
   clean checkout and `signoff run --release`.
