@@ -186,8 +186,10 @@ none of the other 1,074, among them the unrouted ones: the incremental
 global route had left them out although their wires were destroyed inside
 its window. The stage now makes every net to route again inside the
 window, with its pins, ports, type and rule, as it did for the new nets.
-The probe's reading after that change is given below; the route was not
-run again in this session.
+The probe's reading after that change is given below. The route was then
+run again from pass 1 at commit 1158383: pass 1 routed its 598 nets in a
+window of 397 by 317 cells in 628 s, passed the stage's check that every
+net is routed, and left 2,912 markers; pass 2 was running at the stop.
 
 .. code-block:: text
 
@@ -308,7 +310,8 @@ in this session.
 * The route of run E1 did not end in the session (section 3): two passes
   took the markers from 3,385 to 487, and the stage stopped on 1,001 nets
   that the incremental global route had left without guides, which the
-  stage now mends; the route was not run again. The finish stage, with its
+  stage now mends. Run again, pass 1 left 2,912 markers with every net
+  routed, and pass 2 was running at the stop. The finish stage, with its
   threshold-voltage rounds for the -32.7 ps setup and -10.5 ps hold left on
   the estimate, was not reached.
 * The complete sign-off of the ECO's database, the shift workload's IR, the

@@ -68,6 +68,7 @@ E1   93b6eb9  ECO timing        -32.7     n/a     -10.5     n/a       not run  9
 E1   93b6eb9  ECO route         not read  n/a     not read  n/a       2,180    n/a         n/a
 E1   7dfa700  ECO route pass 1  not read  n/a     not read  n/a       3,385    n/a         n/a
 E1   7dfa700  ECO route pass 2  not read  n/a     not read  n/a       487      n/a         n/a
+E1   1158383  ECO route pass 1  not read  n/a     not read  n/a       2,912    n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -211,8 +212,9 @@ only the 236 changed start nets, since the incremental global route gave the
 route (7dfa700), pass 1 routed all 598 nets and left 3,385 markers, and
 pass 2 routed the 1,525 nets that they name and left 487, but 1,001 of its
 nets had no guides and stayed unrouted, so the stage stopped; every net to
-route is now made again (1158383), and the route was not run again. The
-finish and sign-off of E1 were not reached.
+route is now made again (1158383). Run again from there, pass 1 left 2,912
+markers with every net routed; pass 2 was running at the stop. The finish
+and sign-off of E1 were not reached.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

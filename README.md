@@ -232,7 +232,7 @@ and the start's extraction of the rest):
 | Patch | 302 gates, 27 scan flops and 3 clock gates added, 44 gates removed, 47 start nets rectified (151 loads), 0 register inputs rewired; largest legalization move 4.6 um; largest scan group 25.62% (3,701 of 14,447); simulation screen 0 of 14,453 compared points differ on 3 × 24,576 patterns. |
 | Sign-off's equivalence and frozen checks on the timed database (before route) | `equiv` **PASS** 6 of 6 against the new RTL's netlist; `frozen` **PASS** 6 of 6 against release 1.0's final database: 0 changes of ports, pins, pin order, outline and placement outside the 44 listed cells; 362 cells added, 44 removed, 0 resized, 0 moved |
 | Timing of the patch | setup -91.9 ps patched, -35.0 ps after sizing the patch's cells, -32.7 ps on 35 endpoints after legalization (front end, `relook_data` to `f1_flit`, 17 of 21 cells on the path are start cells); hold -21.5 ps patched, +5.7 ps after 30 hold buffers, -10.5 ps on 4 endpoints after legalization |
-| Route | **not converged**: the window over the patch's guides covers most of the die (397 by 315 cells), because the new registers' resets joined die-wide start nets at their roots. Iteration 0 of the first pass left 2,180 markers in 6 min 48 s at 13 threads, and iteration 1 stopped on pins of untouched nets that lost their access points (DRT-1231). Those tries routed only the 236 changed start nets: the incremental global route gave none of the 362 new nets a guide, which the stage now mends by making them again inside its window. With that mended, pass 1 (598 nets, each pass ends after iteration 0) left 3,385 markers and pass 2 (the 1,525 nets that they name) 487, but 1,001 of pass 2's nets had again no guides and stayed unrouted, so the stage stopped. Every net to route is now made again inside the global route's window; a probe read guides on all 1,525 of pass 2's nets, and the route has not been run again |
+| Route | **not converged**: the window over the patch's guides covers most of the die (397 by 315 cells), because the new registers' resets joined die-wide start nets at their roots. Iteration 0 of the first pass left 2,180 markers in 6 min 48 s at 13 threads, and iteration 1 stopped on pins of untouched nets that lost their access points (DRT-1231). Those tries routed only the 236 changed start nets: the incremental global route gave none of the 362 new nets a guide, which the stage now mends by making them again inside its window. With that mended, pass 1 (598 nets, each pass ends after iteration 0) left 3,385 markers and pass 2 (the 1,525 nets that they name) 487, but 1,001 of pass 2's nets had again no guides and stayed unrouted, so the stage stopped. Every net to route is now made again inside the global route's window; a probe read guides on all 1,525 of pass 2's nets. Run again from there, pass 1 left 2,912 markers with every net routed (628 s), and pass 2 was running at the stop |
 | Finish, frozen check, complete `signoff run --record`, shift IR, project checks, views | **not run** on the ECO's database |
 | Clean rebuild with `make signoff`, `signoff run --release` | **not run** |
 
