@@ -17,6 +17,7 @@ NSU_ECO_REPORTS    := $(NSU_ECO_WORK)/reports/asap7/nsu/base
 NSU_ECO_STAMPS     := $(NSU_ECO_WORK)/stamps
 
 include $(FLOW_ROOT)/flow/config_eco.mk
+include $(FLOW_ROOT)/flow/config_eco_route.mk
 
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -113,19 +114,40 @@ frozen-table: $(NSU_PATCH_ODB)
 # finish stage then fills, extracts and runs the routed timing ECO as in the
 # flow (eco.tcl), on the start's constraints.
 NSU_ROUTED_ODB = $(NSU_ECO_RESULTS)/5_route.odb
-NSU_ECO_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl setup.tcl config_eco.mk) $(NSU_TIMED_ODB)
+NSU_ECO_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl setup.tcl config_eco.mk config_eco_route.mk) \
+  $(FLOW_ROOT)/flow/eco_check_drc.tcl $(addprefix $(FLOW_ROOT)/scripts/,eco_markers.py eco_guides.py) $(NSU_TIMED_ODB)
+NSU_ECO_START_MARKERS = $(NSU_ECO_REPORTS)/5_2_start_markers.rpt
+NSU_ECO_MARKERS_LEFT  = $(NSU_ECO_REPORTS)/5_2_markers_left.json
 
 eco-route: $(NSU_ROUTED_ODB)
 
 $(NSU_ROUTED_ODB): $(NSU_TIMED_ODB) $(NSU_STAMPS)/eco_route.digest
 	cp $(NSU_TIMED_ODB) $(NSU_ECO_RESULTS)/5_2_pass0.odb
 	rm -f $(NSU_ECO_REPORTS)/5_2_route_*.rpt $(NSU_ECO_REPORTS)/5_2_extra_*.txt $(NSU_ECO_RESULTS)/5_2_eco.odb
-	set -e; for pass in 1 2 3 4 5 6; do \
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_check_drc.tcl RUN_LOG_NAME_STEM=5_2_check \
+	  NSU_CHECK_ODB=$(NSU_START_ODB) NSU_CHECK_RPT=$(NSU_ECO_START_MARKERS)
+	test -f $(NSU_ECO_START_MARKERS)
+	rm -f $(NSU_ECO_MARKERS_LEFT)
+	set -e; for pass in $$(seq 1 $(NSU_ECO_ROUTE_PASSES)); do \
+	  if [ $$pass -eq 1 ]; then \
+	    window=die; \
+	  else \
+	    window=$$(python3 $(FLOW_ROOT)/scripts/eco_markers.py window $(NSU_ECO_MARKERS_LEFT) \
+	      $(NSU_ECO_REPAIR_WINDOW) $(NSU_ECO_REPAIR_STEP) $$(cat $(NSU_ECO_REPORTS)/5_2_die.txt)); \
+	  fi; \
+	  echo "ECO route pass $$pass: window $$window"; \
+	  if [ $$pass -gt 1 ]; then \
+	    NSU_GUIDES_ODB=$(NSU_ECO_RESULTS)/5_2_pass0.odb NSU_GUIDES_WINDOW="$$window" \
+	      NSU_GUIDES_OUT=$(NSU_ECO_REPORTS)/5_2_guides_$$pass.txt \
+	      openroad -python -exit $(FLOW_ROOT)/scripts/eco_guides.py 2>&1 | tee $(NSU_ECO_LOGS)/5_2_guides_$$pass.log; \
+	    grep -q "^eco_guides: " $(NSU_ECO_LOGS)/5_2_guides_$$pass.log; \
+	  fi; \
 	  for try in 1 2 3 4; do \
 	    status=0; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_$${pass}_$$try \
 	      NSU_ECO_ROUTE_PASS=$$pass NSU_ECO_ROUTE_IN=$(NSU_ECO_RESULTS)/5_2_pass$$((pass - 1)).odb \
-	      NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_ECO_MARKER_NETS=$(NSU_ECO_REPORTS)/5_2_markers_$$((pass - 1)).txt \
+	      NSU_PATCH_DIR=$(NSU_PATCH_DIR) NSU_ECO_ROUTE_WINDOW="$$window" \
+	      NSU_ECO_ROUTE_DIE=$(NSU_ECO_REPORTS)/5_2_die.txt NSU_ECO_RESTORE_GUIDES=$(NSU_ECO_REPORTS)/5_2_guides_$$pass.txt \
 	      NSU_ECO_EXTRA_NETS=$(NSU_ECO_REPORTS)/5_2_extra_$$pass.txt \
 	      NSU_ECO_ROUTE_DRC=$(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt \
 	      NSU_ROUTED_ODB=$(NSU_ECO_RESULTS)/5_2_pass$$pass.odb || status=$$?; \
@@ -134,15 +156,18 @@ $(NSU_ROUTED_ODB): $(NSU_TIMED_ODB) $(NSU_STAMPS)/eco_route.digest
 	    echo "ECO route pass $$pass try $$try: pins lost their access points, trying again"; \
 	  done; \
 	  test -f $(NSU_ECO_RESULTS)/5_2_pass$$pass.odb || { echo "ECO route pass $$pass: no routed database"; exit 1; }; \
-	  grep -o 'net:[^ ]*' $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt | sed 's/^net://' | sort -u \
-	    > $(NSU_ECO_REPORTS)/5_2_markers_$$pass.txt || true; \
-	  markers=$$(cat $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt 2>/dev/null | grep -c '^violation type' || true); \
-	  echo "ECO route pass $$pass: $$markers markers"; \
-	  if [ "$$markers" -eq 0 ]; then \
+	  grep -q "Number of violations" $(NSU_ECO_LOGS)/5_2_route_$${pass}_$$try.log; \
+	  touch $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt; \
+	  line=$$(python3 $(FLOW_ROOT)/scripts/eco_markers.py update $(NSU_ECO_REPORTS)/5_2_route_$$pass.rpt \
+	    $(NSU_ECO_START_MARKERS) $(NSU_ECO_MARKERS_LEFT) "$$window"); \
+	  echo "ECO route pass $$pass: $$line"; \
+	  left=$$(echo "$$line" | sed -n 's/.* \([0-9]*\) left$$/\1/p'); \
+	  test -n "$$left"; \
+	  if [ "$$left" -eq 0 ]; then \
 	    cp $(NSU_ECO_RESULTS)/5_2_pass$$pass.odb $(NSU_ECO_RESULTS)/5_2_eco.odb; break; \
 	  fi; \
 	done
-	test -f $(NSU_ECO_RESULTS)/5_2_eco.odb || { echo "ECO route: markers left after 6 passes"; exit 1; }
+	test -f $(NSU_ECO_RESULTS)/5_2_eco.odb || { echo "ECO route: markers left after $(NSU_ECO_ROUTE_PASSES) passes"; exit 1; }
 	cp $(NSU_START_RESULTS)/5_route.sdc $(NSU_ECO_RESULTS)/5_route.sdc
 	mv $(NSU_ECO_RESULTS)/5_2_eco.odb $@
 

@@ -20,10 +20,23 @@ set_routing_layers -signal M2-M7
 # untouched nets whose wires cross a new cell's pins, which the router leaves
 # alone while they have no guides.
 set touched [dict create]
-proc nsu::eco_touch {name} {
+# The router's marker report writes bus names without the database's escapes.
+# A net of the patch's list may be gone (a net that lost every pin); a
+# marker's net must be found.
+proc nsu::eco_touch {name {strict 1}} {
   upvar 1 touched touched
   set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  }
+  if {$net eq "NULL"} {
+    if {$strict} {
+      utl::error FLW 1051 "ECO route: net $name not found"
+    }
+    utl::info FLW 1053 "ECO route: net $name of the patch's list is not in the database"
+    return
+  }
+  if {[$net getSigType] ni {POWER GROUND}} {
     dict set touched [$net getName] 1
   }
 }
@@ -31,7 +44,7 @@ if {$::env(NSU_ECO_ROUTE_PASS) == 1} {
   set file [open $::env(NSU_PATCH_DIR)/nets.txt]
   foreach name [split [read $file] "\n"] {
     if {$name ne ""} {
-      nsu::eco_touch $name
+      nsu::eco_touch $name 0
     }
   }
   close $file
@@ -59,15 +72,12 @@ if {$::env(NSU_ECO_ROUTE_PASS) == 1} {
       nsu::eco_touch [$net getName]
     }
   }
-} else {
-  set file [open $::env(NSU_ECO_MARKER_NETS)]
-  foreach name [split [read $file] "\n"] {
-    if {$name ne ""} {
-      nsu::eco_touch $name
-    }
-  }
-  close $file
 }
+# A later pass repairs one window (NSU_ECO_ROUTE_WINDOW) with the router's own
+# iterations. The first pass's nets keep their guides, so that the router
+# routes them again inside the window, and it rips up and routes the other
+# nets of a tile with a marker itself.
+set repair [expr {$::env(NSU_ECO_ROUTE_PASS) > 1}]
 
 # Nets whose pins lost their access points in an earlier try of this pass
 # (DRT-1231) are routed again with the others.
@@ -84,53 +94,102 @@ if {[file exists $::env(NSU_ECO_EXTRA_NETS)]} {
 # ------------------------------------------------------------------------------
 # Global route of the touched nets
 # ------------------------------------------------------------------------------
+if {!$repair && [dict size $touched] == 0} {
+  utl::error FLW 1052 "ECO route pass $::env(NSU_ECO_ROUTE_PASS): no net to route"
+}
 # The incremental global route gives guides only to some of the nets that it
 # is given: in run E1 none of the 362 new nets of the patch, which have no
 # wire yet, and in the second pass none of 1,074 of the 1,525 marker nets
 # whose wires were destroyed, so the router left them unrouted. Every net to
 # route is therefore made again inside the window under its own name, with
 # its pins, ports, type and rule moved onto it.
-global_route -start_incremental
-set remade 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {[dict size $touched] > 0} {
+  global_route -start_incremental
+  set remade 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set fresh [odb::dbNet_create $block "${name}__eco_remade"]
+    $fresh setSigType $type
+    if {$rule ne "NULL"} {
+      $fresh setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    grt::add_net_to_route $fresh
+    incr remade
   }
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  set type [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  set fresh [odb::dbNet_create $block "${name}__eco_remade"]
-  $fresh setSigType $type
-  if {$rule ne "NULL"} {
-    $fresh setNonDefaultRule $rule
-  }
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  grt::add_net_to_route $fresh
-  incr remade
+  utl::info FLW 1048 "ECO route: $remade nets made again for the global route"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
-utl::info FLW 1048 "ECO route: $remade nets made again for the global route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every other net keeps its wires and loses its guides, so that only the
-# touched nets are routed.
+# touched nets are routed; in a repair pass the first pass's nets keep theirs.
 set cleared 0
+set guided 0
+set routed $touched
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
+  if {[dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {$repair && [llength [$net getGuides]] > 0} {
+    dict set routed [$net getName] 1
+    incr guided
+  } else {
     $net clearGuides
     incr cleared
   }
+}
+if {$repair} {
+  utl::info FLW 1054 "ECO route: $guided nets of the first pass keep their guides"
+  # Every other net whose start guides lie inside the window gets them back
+  # (scripts/eco_guides.py), so that the router does not rip it up without
+  # them; it keeps its rule off for the route, as an untouched net.
+  set tech [[ord::get_db] getTech]
+  set file [open $::env(NSU_ECO_RESTORE_GUIDES)]
+  set restored [dict create]
+  set count 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] name layer via box
+    if {![dict exists $restored $name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1055 "ECO route: net $name of the start's guides not found"
+      }
+      if {[dict exists $routed $name] || [llength [$net getGuides]] > 0} {
+        dict set restored $name NULL
+      } else {
+        dict set restored $name $net
+      }
+    }
+    set net [dict get $restored $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set rect [odb::Rect]
+    $rect init {*}$box
+    set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $rect 0
+    incr count
+  }
+  close $file
+  set nets [llength [lsearch -all -not [dict values $restored] NULL]]
+  utl::info FLW 1056 "ECO route: start guides given back to $nets nets inside the window ($count guides)"
 }
 utl::info FLW 1041 "ECO route: [dict size $touched] nets to route, guides cleared on $cleared"
 
@@ -143,7 +202,7 @@ utl::info FLW 1041 "ECO route: [dict size $touched] nets to route, guides cleare
 # put back after it (router probe record, section 5).
 set rules {}
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+  if {![dict exists $routed [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
     lappend rules $net [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
   }
@@ -156,10 +215,15 @@ utl::info FLW 1042 "ECO route: rule taken off [expr {[llength $rules] / 2}] unto
 # The router lays its workers over the die and the global-route grid whatever
 # the guides, so both are cut to the touched nets' guides and a margin, on
 # the grid, and put back after the route.
+# A repair pass takes its window from the markers left (scripts/eco_markers.py),
+# grown to the guides of any net made again in it.
 set x0 1e12
 set y0 1e12
 set x1 -1e12
 set y1 -1e12
+if {$repair} {
+  lassign [lmap v $::env(NSU_ECO_ROUTE_WINDOW) {nsu::dbu $v}] x0 y0 x1 y1
+}
 foreach name [dict keys $touched] {
   foreach guide [[$block findNet $name] getGuides] {
     set box [$guide getBox]
@@ -174,7 +238,12 @@ set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set margin [nsu::dbu $::env(NSU_ECO_ROUTE_MARGIN)]
+set margin [expr {$repair ? 0 : [nsu::dbu $::env(NSU_ECO_ROUTE_MARGIN)]}]
+if {!$repair} {
+  set file [open $::env(NSU_ECO_ROUTE_DIE) w]
+  puts $file [format "%.3f %.3f %.3f %.3f" [nsu::um [$die xMin]] [nsu::um [$die yMin]] [nsu::um [$die xMax]] [nsu::um [$die yMax]]]
+  close $file
+}
 set rx0 [expr {max([lindex $grid_x 0], (($x0 - $margin - [lindex $grid_x 0]) / $step) * $step + [lindex $grid_x 0])}]
 set ry0 [expr {max([lindex $grid_y 0], (($y0 - $margin - [lindex $grid_y 0]) / $step) * $step + [lindex $grid_y 0])}]
 set nx [expr {min([llength $grid_x] - ($rx0 - [lindex $grid_x 0]) / $step, ($x1 + $margin - $rx0) / $step + 1)}]
@@ -223,14 +292,15 @@ proc nsu::eco_route_once {droute_args} {
 
 set start [clock seconds]
 # Markers against an untouched net's wire stay while that net has no guides
-# (router probe record, section 4). Run E1's first pass over a window of 397
-# by 315 cells took 6 min 48 s for iteration 0 (2,180 markers), and in
-# iteration 1 the router ripped up untouched nets of those markers and
-# stopped on their pins, which have no access points (DRT-1231), on new pins
-# in each try (front end, list lanes, AHB). A pass therefore ends after
-# iteration 0, and the next pass routes the nets that its markers name, with
-# guides and access points.
-set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 0]
+# (router probe record, section 4). The router's repair iterations rip up
+# every net of a tile with a marker, and the start's own markers lie all
+# over the die (1,847 by the router's check): in run E1 three tries of a
+# first pass with repair iterations stopped on DRT-1231 at untouched pins far
+# from the patch (x 70 um, y 146 um). A pass therefore ends after iteration
+# 0 (NSU_ECO_ROUTE_END_ITER), and the next pass routes the nets of its own
+# markers.
+set end_iter [expr {$repair ? $::env(NSU_ECO_REPAIR_END_ITER) : $::env(NSU_ECO_ROUTE_END_ITER)}]
+set droute_args [list -output_drc $::env(NSU_ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $end_iter]
 nsu::eco_route_once $droute_args
 set rounds 1
 while {[check_antennas] && $rounds < $::env(NSU_ECO_ANTENNA_ROUNDS)} {
