@@ -232,6 +232,88 @@ timing allows (a leaf buffer of the reset tree, not its root); nets that only
 lost a pin keeping their wires; and windows per cluster of the patch rather
 than one over all of its guides. None of these was run.
 
+Route tries after commit bac2e16
+--------------------------------
+
+The tries below ran on run E1's timed database (``5_0_timed.odb``) at 13
+threads. Tries A and B ran ``make eco-route`` with changes to the route
+stage that were not committed and were then replaced. Tries C and D ran the
+stage's script of commit 697e4a3 by hand, as its second pass, on try B's
+pass-1 database; try E ran a scratch copy of that script that keeps every
+net's guides and cuts no window. None of them converged, so the route stage
+still does not end.
+
+The router's own check (``flow/eco_check_drc.tcl``, with the clock nets'
+rules taken off as in the route) reads 1,343 markers on release 1.0's final
+database (165 s) and 1,847 on the timed database (153 s, 42.6 GB peak); the
+504 more are the new cells' pins under start wires. No marker of any pass
+below matched one of the start's by type, layer and box: the router reports
+markers only where it routes.
+
+===  =============================================  ===================  ==================================================
+Try  Nets routed and how                            Window (cells)       Result
+===  =============================================  ===================  ==================================================
+A    598 patch nets and 1,125 untouched nets whose  die, 397 by 325      iteration 0: 10,460 to 10,481 markers (about 9 min,
+                                                                         31 GB);
+     M1 to M3 wires cross a new cell (1,706 made                         each try then stopped in iteration 1 on DRT-1231
+     again), router iterations up to 20                                  at untouched scan-flop pins far from the patch:
+                                                                         ``total_q[31]/SE`` (x 72.7, y 146.3 um) and
+                                                                         ``ahb_hrdata[23]/D`` at 20%; ``f3_flit[52]/D``,
+                                                                         ``sum_xy[13]/SE``, ``drift_id[38]/SI`` at 40%;
+                                                                         ``c_word[96]/D``, ``f2_flit[36]/SE``,
+                                                                         ``f3s_cell[5]/SI`` at 70%; the fourth try was
+                                                                         stopped by hand
+B    pass 1: the 598 patch nets; pass 2: the 1,320  die, 397 by 317 and  pass 1: 2,912 markers (551 s); pass 2: 10,977
+     nets of pass 1's markers; each pass ends       430 by 327           markers on 3,797 nets (606 s); stopped, since
+     after iteration 0                                                   the passes diverge
+C    a repair pass on try B's pass 1: the window    (179.6, 0) to        iteration 0 stopped at 70% (1,393 markers) on
+     with the most markers left; the 598 nets keep  (280.4, 100.3) um,   DRT-1231 at ``prev_ptr[67]/SE`` (``net14097``,
+     their guides, router iterations up to 30       177 by 176           a scan-enable net of 42 pins that crosses the
+                                                                         window, no new cell within 3 um)
+D    as C, with release 1.0's guides given back to  as C                 the same counts to the same stop
+     28,801 nets that lie inside the window
+     (283,812 guides)
+E    the 598 patch nets made again; every other     die, 492 by 328,     iteration 0 stopped at 50% (811 markers, 35.9 GB)
+     net keeps release 1.0's guides, router         no cut               on DRT-1231 at the same pin
+     iterations up to 30
+===  =============================================  ===================  ==================================================
+
+What the tries show:
+
+- The pins that lose their access points all belong to untouched scan
+  flops (``SDFHx1_ASAP7_75t_L``: ``SE``, ``SI`` and ``D``) on nets that
+  keep their wires, and most lie far from any new cell. Try E shows that
+  guides do not prevent it: ``net14097`` had release 1.0's guides and
+  still stopped the router. The reading that the router prepares pin
+  access only for nets with guides (section above) is therefore wrong. A
+  probe ran the router's pin access alone on the timed database and found
+  a preferred access point on each of ``total_q[31]/SE``, ``f3_flit[52]/D``
+  and ``c_word[96]/D``; so the stop is not a pin without any access point
+  in the database, and its cause is not known. The router's source was not
+  read.
+- Nets that joined a later try after such a stop, with their wires
+  destroyed and made again, did not stop the router again in the tries
+  that followed. That matches the closing notes of the sign-off command
+  ("destroy those nets' wires too and run it again"), but in try A each
+  try met new pins further into iteration 1, three tries took about 17 to 30
+  minutes each, and the number of such pins is not known.
+- The router's repair iterations rip up the nets of every tile with a
+  marker, and the start's own markers lie all over the die, so a window
+  over the die lets those iterations reach untouched nets anywhere (try A).
+  Ending each pass after iteration 0 avoids that, but iteration 0 cannot
+  repair its own markers, and passes over the markers' nets diverged
+  (try B).
+
+What was not run: a window repair in which every net with a pin in the
+window, crossing nets included, has its wires destroyed and is made again
+before the route; a first pass that also destroys the nets of the new
+cells' neighbours; and the fallback rebuild from the new RTL. The issue's
+time check is also open: a clean ``make signoff`` of release 1.1 needs
+``make start`` (release 1.0's flow to its final database: about 3 h 10 min of
+stage time in release 1.0's own logs, 49 min of it global route and 1 h
+53 min detailed route) before the ECO, and a route stage whose passes
+take 10 to 25 minutes each does not fit beside it in six hours.
+
 4. Timing
 =========
 
@@ -248,8 +330,8 @@ Patched, first walker-turn patch (taps far   -507.7 ps       not read
 down buffer trees)
 Patched, run E1 (start net nearest its       -91.9 ps, 59    -21.5 ps, 14
 source)                                      endpoints       endpoints
-Patch cells sized (``repair_timing            -35.0 ps, 40    -16.5 ps, 10
--sequence sizeup``, 11 cells resized)
+Patch cells sized (repair_timing's sizing    -35.0 ps, 40    -16.5 ps, 10
+moves only, 11 cells resized)
 Hold buffers, 30 in 3 rounds                 -35.0 ps, 40    +5.7 ps, 0
 Legalized, estimate of the moved cells       -32.7 ps, 35    -10.5 ps, 4
 ===========================================  ==============  ==============

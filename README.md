@@ -78,7 +78,7 @@ Debian's `rumur` for the protocol models.
 | `make h6-cases` | the sixteen directed cases of the reviews of rule H6 and of its fixes on the RTL, with the internal probes; `position-stream` (review finding 3) is a listed miss (`runs/h6_cases.rst`). Eleven of them also run in the sign-off bench (runs 11 and 12) |
 | `make start` | release 1.0's final database, built by release 1.0's own Makefile from `git archive` of commit 94fdf4f into `build/release-1.0`; `make check-start` compares its placed, tree-stage and final databases and its GDS with release 1.0's digests (`flow/release_1_0.sha1`) |
 | `make eco` | the release 1.1 ECO from an empty build folder: `make start`, then `eco-finish` |
-| `make eco-patch`, `eco-timing`, `eco-route`, `eco-finish` | the ECO's stages one at a time into `build/eco`: the patch of the new netlist on the start database with its simulation screen, the timing of the patch's own cells, the route of its nets in a window, and the flow's finish stage (`runs/eco_1_1.rst`) |
+| `make eco-patch`, `eco-timing`, `eco-route`, `eco-finish` | the ECO's stages one at a time into `build/eco`: the patch of the new netlist on the start database with its simulation screen, the timing of the patch's own cells, the route of its nets (a first pass over the die, then repair windows; it does not converge yet), and the flow's finish stage (`runs/eco_1_1.rst`) |
 | `make frozen-table` | writes the start cells that the patch removes into `signoff/frozen.toml` and fails when the committed table differs |
 | `make eco-picture` | the patch's cells and its widest nets drawn over the L from the timed database (`runs/eco_1_1_patch.png`) |
 | `make link-slack` | worst setup into the link macros' address pins on a database (`LINK_ODB`, release 1.0's final by default) and the logic depth of that path in the synthesized netlist |
@@ -232,7 +232,7 @@ and the start's extraction of the rest):
 | Patch | 302 gates, 27 scan flops and 3 clock gates added, 44 gates removed, 47 start nets rectified (151 loads), 0 register inputs rewired; largest legalization move 4.6 um; largest scan group 25.62% (3,701 of 14,447); simulation screen 0 of 14,453 compared points differ on 3 × 24,576 patterns. |
 | Sign-off's equivalence and frozen checks on the timed database (before route) | `equiv` **PASS** 6 of 6 against the new RTL's netlist; `frozen` **PASS** 6 of 6 against release 1.0's final database: 0 changes of ports, pins, pin order, outline and placement outside the 44 listed cells; 362 cells added, 44 removed, 0 resized, 0 moved |
 | Timing of the patch | setup -91.9 ps patched, -35.0 ps after sizing the patch's cells, -32.7 ps on 35 endpoints after legalization (front end, `relook_data` to `f1_flit`, 17 of 21 cells on the path are start cells); hold -21.5 ps patched, +5.7 ps after 30 hold buffers, -10.5 ps on 4 endpoints after legalization |
-| Route | **not converged**: the window over the patch's guides covers most of the die (397 by 315 cells), because the new registers' resets joined die-wide start nets at their roots. Iteration 0 of the first pass left 2,180 markers in 6 min 48 s at 13 threads, and iteration 1 stopped on pins of untouched nets that lost their access points (DRT-1231). Those tries routed only the 236 changed start nets: the incremental global route gave none of the 362 new nets a guide, which the stage now mends by making them again inside its window. With that mended, pass 1 (598 nets, each pass ends after iteration 0) left 3,385 markers and pass 2 (the 1,525 nets that they name) 487, but 1,001 of pass 2's nets had again no guides and stayed unrouted, so the stage stopped. Every net to route is now made again inside the global route's window; a probe read guides on all 1,525 of pass 2's nets. Run again from there, pass 1 left 2,912 markers with every net routed (628 s), and pass 2 was running at the stop |
+| Route | **not converged**. The patch's nets span most of the die, because the new registers' resets and enables joined die-wide start nets at their roots. A first pass over the die that ends after the router's iteration 0 routes all 598 of the patch's nets and leaves 2,912 markers (551 s at 13 threads). Passes of iteration 0 alone over the markers' nets diverge (10,977 markers in the second). The router's repair iterations, over the die or in a 100 um window with the most markers, stop on DRT-1231: a pin of an untouched scan flop, whose net keeps its wires, has no access point for the router. This happened in five tries, at nine pins, and also when every net kept release 1.0's guides. The route stage now checks release 1.0's database with the router first (1,343 markers), tracks the markers left from pass to pass, and repairs windows (`runs/eco_1_1.rst`, section 3) |
 | Finish, frozen check, complete `signoff run --record`, shift IR, project checks, views | **not run** on the ECO's database |
 | Clean rebuild with `make signoff`, `signoff run --release` | **not run** |
 
@@ -240,12 +240,19 @@ and the start's extraction of the rest):
 
 What is open for release 1.1, each with its reason:
 
-- The ECO's route: to be run again with every net made inside the global route's window. Two
-  passes of about 12 minutes each took the markers from 3,385 to 487 before the unguided nets
-  stopped the stage. The window covers most of the die because some of the patch's nets span it
-  (the new registers' resets and enables joined start nets at their roots, and several such nets
-  have no buffer tree to join nearer); then the finish stage's threshold-voltage rounds must close
-  the -32.7 ps setup and -10.5 ps hold left on the estimate, with the start cells in place.
+- The ECO's route. Its repair iterations stop on DRT-1231 at untouched scan-flop pins whose nets
+  keep their wires, and the cause is not known. Two things are not yet run. The first is a repair
+  window in which every net with a pin in the window has its wires destroyed and is made again
+  before the route. The second is the fallback of the issue: a rebuild from the new RTL on release
+  1.0's floorplan, pins, grid and tree scripts, with `[frozen]` keeping ports, pins, pin order and
+  outline. After the route, the finish stage's threshold-voltage rounds must close the -32.7 ps
+  setup and -10.5 ps hold left on the estimate, with the start cells in place.
+- Time of a clean `make signoff` for the ECO. It runs `make start` first, which is release 1.0's
+  flow to its final database (about 3 h 10 min of stage time in release 1.0's logs). Route passes
+  of 10 to 25 minutes each do not fit beside it in six hours. A clean run of `make start` began at
+  bac2e16 and was stopped in its global route, so that the ECO's route tries could have the
+  machine's memory: release 1.0's detailed route peaks at 41.8 GB and an ECO pass over the die at
+  31 to 36 GB, of 47 GB.
 - Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
   check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
   clean checkout and `signoff run --release`.
