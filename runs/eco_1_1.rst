@@ -239,7 +239,7 @@ The tries below ran on run E1's timed database (``5_0_timed.odb``) at 13
 threads. Tries A and B ran ``make eco-route`` with changes to the route
 stage that were not committed and were then replaced. Tries C and D ran the
 stage's script of commit 697e4a3 by hand, as its second pass, on try B's
-pass-1 database; try E ran a scratch copy of that script that keeps every
+pass-1 database, and so did try F; try E ran a scratch copy of that script that keeps every
 net's guides and cuts no window. None of them converged, so the route stage
 still does not end.
 
@@ -268,14 +268,18 @@ B    pass 1: the 598 patch nets; pass 2: the 1,320  die, 397 by 317 and  pass 1:
      after iteration 0                                                   the passes diverge
 C    a repair pass on try B's pass 1: the window    (179.6, 0) to        iteration 0 stopped at 70% (1,393 markers) on
      with the most markers left; the 598 nets keep  (280.4, 100.3) um,   DRT-1231 at ``prev_ptr[67]/SE`` (``net14097``,
-     their guides, router iterations up to 30       177 by 176           a scan-enable net of 42 pins that crosses the
-                                                                         window, no new cell within 3 um)
-D    as C, with release 1.0's guides given back to  as C                 the same counts to the same stop
+     their guides, router iterations up to 30       177 by 176           a scan-enable net of 42 pins inside the window,
+                                                                         no new cell within 3 um)
+D    as C, with release 1.0's guides given back to  as C                 the same counts to the same stop, although
+                                                                         ``net14097`` now had its 141 start guides
      28,801 nets that lie inside the window
      (283,812 guides)
 E    the 598 patch nets made again; every other     die, 492 by 328,     iteration 0 stopped at 50% (811 markers, 35.9 GB)
      net keeps release 1.0's guides, router         no cut               on DRT-1231 at the same pin
      iterations up to 30
+F    as D, with ``net14097`` made again (the        as C                 iteration 0: 2,368 markers; iteration 1: 2,357;
+     stage's retry after C's stop)                                       iteration 2 stopped on DRT-1231 at
+                                                                         ``drift_id[38]/SI`` (``_005364_``)
 ===  =============================================  ===================  ==================================================
 
 What the tries show:
@@ -297,6 +301,10 @@ What the tries show:
   ("destroy those nets' wires too and run it again"), but in try A each
   try met new pins further into iteration 1, three tries took about 17 to 30
   minutes each, and the number of such pins is not known.
+- In the window of try F the repair iterations barely moved the markers
+  (2,368 to 2,357 in iteration 1). Why was not read: the markers were not
+  classified by the nets that they name, nor by their distance from the
+  window's edge.
 - The router's repair iterations rip up the nets of every tile with a
   marker, and the start's own markers lie all over the die, so a window
   over the die lets those iterations reach untouched nets anywhere (try A).

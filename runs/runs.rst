@@ -73,6 +73,7 @@ E1   bac2e16  ECO route try A   not read  n/a     not read  n/a       10,460   n
 E1   bac2e16  ECO route pass 2  not read  n/a     not read  n/a       10,977   n/a         n/a
 E1   697e4a3  ECO route try C   not read  n/a     not read  n/a       stopped  n/a         n/a
 E1   697e4a3  ECO route try E   not read  n/a     not read  n/a       stopped  n/a         n/a
+E1   697e4a3  ECO route try F   not read  n/a     not read  n/a       2,357    n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -218,11 +219,12 @@ pass 2 routed the 1,525 nets that they name and left 487, but 1,001 of its
 nets had no guides and stayed unrouted, so the stage stopped; every net to
 route is now made again (1158383). Run again from there, pass 1 left 2,912
 markers with every net routed; pass 2 was running at the stop. The rows of
-tries A to E are the route tries of ``eco_1_1.rst`` (section 3, route tries
+tries A to F are the route tries of ``eco_1_1.rst`` (section 3, route tries
 after commit bac2e16): A and the second pass ran with uncommitted changes on
 bac2e16; A's figure is after iteration 0, before its stop on DRT-1231 in
 iteration 1; the second pass's figure shows passes of iteration 0 alone
-diverging from pass 1's 2,912; C and E stopped on DRT-1231 in iteration 0.
+diverging from pass 1's 2,912; C and E stopped on DRT-1231 in iteration 0; F's figure is after its
+window's iteration 1, before its stop on DRT-1231 in iteration 2.
 The finish and sign-off of E1 were not reached.
 
 The cell counts are the synthesized netlist's, buffers included, with the value

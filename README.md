@@ -232,7 +232,7 @@ and the start's extraction of the rest):
 | Patch | 302 gates, 27 scan flops and 3 clock gates added, 44 gates removed, 47 start nets rectified (151 loads), 0 register inputs rewired; largest legalization move 4.6 um; largest scan group 25.62% (3,701 of 14,447); simulation screen 0 of 14,453 compared points differ on 3 × 24,576 patterns. |
 | Sign-off's equivalence and frozen checks on the timed database (before route) | `equiv` **PASS** 6 of 6 against the new RTL's netlist; `frozen` **PASS** 6 of 6 against release 1.0's final database: 0 changes of ports, pins, pin order, outline and placement outside the 44 listed cells; 362 cells added, 44 removed, 0 resized, 0 moved |
 | Timing of the patch | setup -91.9 ps patched, -35.0 ps after sizing the patch's cells, -32.7 ps on 35 endpoints after legalization (front end, `relook_data` to `f1_flit`, 17 of 21 cells on the path are start cells); hold -21.5 ps patched, +5.7 ps after 30 hold buffers, -10.5 ps on 4 endpoints after legalization |
-| Route | **not converged**. The patch's nets span most of the die, because the new registers' resets and enables joined die-wide start nets at their roots. A first pass over the die that ends after the router's iteration 0 routes all 598 of the patch's nets and leaves 2,912 markers (551 s at 13 threads). Passes of iteration 0 alone over the markers' nets diverge (10,977 markers in the second). The router's repair iterations, over the die or in a 100 um window with the most markers, stop on DRT-1231: a pin of an untouched scan flop, whose net keeps its wires, has no access point for the router. This happened in five tries, at nine pins, and also when every net kept release 1.0's guides. The route stage now checks release 1.0's database with the router first (1,343 markers), tracks the markers left from pass to pass, and repairs windows (`runs/eco_1_1.rst`, section 3) |
+| Route | **not converged**. The patch's nets span most of the die, because the new registers' resets and enables joined die-wide start nets at their roots. A first pass over the die that ends after the router's iteration 0 routes all 598 of the patch's nets and leaves 2,912 markers (551 s at 13 threads). Passes of iteration 0 alone over the markers' nets diverge (10,977 markers in the second). The router's repair iterations, over the die or in a 100 um window with the most markers, stop on DRT-1231: a pin of an untouched scan flop, whose net keeps its wires, has no access point for the router. This happened in six tries, at nine pins, and also when every net kept release 1.0's guides. In the window, iteration 1 took the markers only from 2,368 to 2,357. The route stage now checks release 1.0's database with the router first (1,343 markers), tracks the markers left from pass to pass, and repairs windows (`runs/eco_1_1.rst`, section 3) |
 | Finish, frozen check, complete `signoff run --record`, shift IR, project checks, views | **not run** on the ECO's database |
 | Clean rebuild with `make signoff`, `signoff run --release` | **not run** |
 
