@@ -248,8 +248,9 @@ What is open for release 1.1, each with its reason:
   outline. After the route, the finish stage's threshold-voltage rounds must close the -32.7 ps
   setup and -10.5 ps hold left on the estimate, with the start cells in place.
 - Time of a clean `make signoff` for the ECO. It runs `make start` first, which is release 1.0's
-  flow to its final database (about 3 h 10 min of stage time in release 1.0's logs). Route passes
-  of 10 to 25 minutes each do not fit beside it in six hours. A clean run of `make start` began at
+  flow to its final database (about 3 h 10 min of stage time in release 1.0's logs). By that estimate,
+  route passes of 10 to 25 minutes each would not fit beside it in six hours. A clean ECO run was
+  not measured. A clean run of `make start` began at
   bac2e16 and was stopped in its global route, so that the ECO's route tries could have the
   machine's memory: release 1.0's detailed route peaks at 41.8 GB and an ECO pass over the die at
   31 to 36 GB, of 47 GB.
