@@ -141,6 +141,7 @@ if {![info exists ::nsu::stock_repair_design_helper]} {
 proc nsu::grt_drift_margins {apply} {
   set file [open $::env(NSU_GRT_DRIFT_MARGINS)]
   set count 0
+  set missing 0
   foreach line [split [read $file] "\n"] {
     set line [string trim [lindex [split $line "#"] 0]]
     if {$line eq ""} {
@@ -154,6 +155,10 @@ proc nsu::grt_drift_margins {apply} {
     lassign $fields kind name extra
     set pin [get_pins -quiet [string map {\\ ""} $name]]
     if {[llength $pin] != 1} {
+      if {$::env(NSU_GRT_DRIFT_MISSING_OK)} {
+        incr missing
+        continue
+      }
       utl::error FLW 978 "drift margins: pin $name not found"
     }
     set base [expr {$kind eq "hold" ? $::env(NSU_GRT_HOLD_UNCERTAINTY) : $::env(NSU_GRT_SETUP_UNCERTAINTY)}]
@@ -168,7 +173,7 @@ proc nsu::grt_drift_margins {apply} {
   if {$count == 0} {
     utl::error FLW 979 "drift margins: no entry in $::env(NSU_GRT_DRIFT_MARGINS)"
   }
-  utl::info FLW 980 "drift margins [expr {$apply ? "set" : "removed"}] on $count clock pins"
+  utl::info FLW 980 "drift margins [expr {$apply ? "set" : "removed"}] on $count clock pins, $missing listed pins not in this netlist"
 }
 
 # repair_timing can leave endpoints below the hold margin (RSZ-0064): in run
