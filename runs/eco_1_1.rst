@@ -397,13 +397,11 @@ in this session.
 6. Not run or open
 ==================
 
-* The route of run E1 did not end in the session (section 3): two passes
-  took the markers from 3,385 to 487, and the stage stopped on 1,001 nets
-  that the incremental global route had left without guides, which the
-  stage now mends. Run again, pass 1 left 2,912 markers with every net
-  routed, and pass 2 was running at the stop. The finish stage, with its
-  threshold-voltage rounds for the -32.7 ps setup and -10.5 ps hold left on
-  the estimate, was not reached.
+* The route of run E1 does not converge (section 3, tries A to F): the
+  router's repair iterations stop on DRT-1231 at untouched scan-flop pins
+  whose nets keep their wires, and passes of iteration 0 alone diverge. The
+  finish stage, with its threshold-voltage rounds for the -32.7 ps setup
+  and -10.5 ps hold left on the estimate, was not reached.
 * The complete sign-off of the ECO's database, the shift workload's IR, the
   project's checks on its netlist, its views, the clean rebuild and
   ``signoff run --release`` were not run.
@@ -416,3 +414,49 @@ in this session.
 * The slack of the link bank address path on the ECO's database was not
   read; release 1.0's final database reads +108.1 ps there
   (``make link-slack``).
+
+7. Fallback in reserve: run F16
+===============================
+
+The issue keeps a fallback in reserve: a rebuild from the new RTL with
+release 1.0's floorplan, pins, grid and tree scripts, whose ``[frozen]``
+keeps ports, pins, pin order and outline. Two findings argue for it. The
+ECO's route does not converge (section 3). A clean ``make signoff`` of the
+ECO must also run ``make start`` first, which is release 1.0's flow to its
+final database: about 3 h 10 min of stage time in release 1.0's logs,
+before any ECO stage. The fallback's clean run needs no start database to
+route, and release 1.0's clean rebuilds took 3 h 59 min to 4 h 52 min.
+
+Run F16 is that rebuild. It is ``make route`` and ``make finish`` in
+``build/nsu`` on the new RTL's synthesized netlist (84,230 cells). Its
+floorplan, placement and tree stages ran at commit f6c4c4f. Their inputs
+equal those of 74a500f. The global route first stopped on FLW-0978: the
+drift-margin list of run F14 names ``_152152_/CLK``, which the new netlist
+lacks. Since 74a500f the stage skips such pins and counts them: 165 set, 5
+not in the netlist. The route then ran at 74a500f. Figures so far, beside
+release 1.0's run F15:
+
+==================================  ======================  ======================
+Item                                F16 (new RTL)           F15 (release 1.0)
+==================================  ======================  ======================
+Tree stage, setup / hold            +11.9 / +7.9 ps         +12.1 / +9.0 ps
+Global route stage, setup / hold    +3.1 / -14.9 ps         -64.2 / +10.0 ps
+Hold buffers at global route        3,376                   245
+Global route overflow               0                       0
+Port registers' worst distance      66.9 ps                 47.4 ps
+from the mean clock arrival at SS,
+after the stage's port round
+Global route stage time             43 min 56 s             48 min 37 s
+==================================  ======================  ======================
+
+F16's port round at global route moved one register's clock pin
+(``store[325]`` of the candidate buffer) and left two registers of the walk
+control over 45 ps, whose nearest drivers stand 23.8 and 44.1 um away.
+
+The specification allows 62.5 ps of port skew, and the finish stage's
+port round by threshold voltage (``NSU_ECO_VT_PORT_SKEW``, 55 ps) is still
+to act on F16. Its detailed route was running at the stop of this session.
+Its finish, its sign-off on ``[frozen]`` with those four keeps, and the
+switch of ``signoff/nsu.toml`` and ``make signoff`` to the fallback were not
+run. The switch waits until F16 signs off.
+

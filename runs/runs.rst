@@ -74,6 +74,8 @@ E1   bac2e16  ECO route pass 2  not read  n/a     not read  n/a       10,977   n
 E1   697e4a3  ECO route try C   not read  n/a     not read  n/a       stopped  n/a         n/a
 E1   697e4a3  ECO route try E   not read  n/a     not read  n/a       stopped  n/a         n/a
 E1   697e4a3  ECO route try F   not read  n/a     not read  n/a       2,357    n/a         n/a
+F16  74a500f  clock tree        +11.9     n/a     +7.9      not run   not run  n/a         n/a
+F16  74a500f  global route      +3.1      n/a     -14.9     0         not run  94,405      n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -226,6 +228,18 @@ iteration 1; the second pass's figure shows passes of iteration 0 alone
 diverging from pass 1's 2,912; C and E stopped on DRT-1231 in iteration 0; F's figure is after its
 window's iteration 1, before its stop on DRT-1231 in iteration 2.
 The finish and sign-off of E1 were not reached.
+
+Run F16 (``eco_1_1.rst``, section on the fallback) is the issue's fallback
+for release 1.1, kept in reserve: the full flow of the new RTL in
+``build/nsu`` with release 1.0's floorplan, pin, grid and tree scripts,
+from synthesis at commit 60e51bc's RTL. Its floorplan, placement and tree
+stages ran at commit f6c4c4f, whose inputs to them equal 74a500f's; its
+global route first stopped on a drift-margin pin that the new netlist
+lacks, and ran again at 74a500f. Its tree-stage figures compare with F14's
+and F15's (+12.1 and +9.0 ps). At global route it ends with setup at +3.1
+ps and hold at -14.9 ps after 3,376 hold buffers (F15: -64.2 and +10.0 ps
+after 245), and after its port round its port registers reach 66.9 ps off the mean
+clock arrival at the slow corner alone (F15: 47.4 ps).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -254,6 +254,14 @@ What is open for release 1.1, each with its reason:
   bac2e16 and was stopped in its global route, so that the ECO's route tries could have the
   machine's memory: release 1.0's detailed route peaks at 41.8 GB and an ECO pass over the die at
   31 to 36 GB, of 47 GB.
+- The fallback, run F16 (`runs/eco_1_1.rst`, section 7), kept in reserve. It is the full flow of
+  the new RTL in `build/nsu` with release 1.0's scripts. Its tree stage reads +11.9 ps of setup and
+  +7.9 ps of hold, beside F15's +12.1 and +9.0. Its global route stage reads +3.1 ps and -14.9 ps
+  after 3,376 hold buffers, with 0 overflow. Its port registers reach 66.9 ps off the mean clock
+  arrival at SS; the specification allows 62.5 ps, and the finish stage's port round is still to
+  act. Its detailed route was running at this session's stop. Its finish and its sign-off with
+  `[frozen]` keeping ports, pins, pin order and outline have not run. `signoff/nsu.toml` and
+  `make signoff` still point at the ECO.
 - Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
   check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
   clean checkout and `signoff run --release`.
