@@ -8,10 +8,11 @@ CONFIG     := signoff/nsu.toml
 
 .PHONY: all lint bench model ci signoff clean
 
-# Release 1.1 is a functional ECO on release 1.0's layout, so its final
-# database comes from the ECO stage (flow/eco.mk); make finish rebuilds the
-# current RTL from synthesis.
-all: eco
+# Release 1.1 follows the issue's fallback: the full flow of the new RTL with
+# release 1.0's floorplan, pin, grid and tree scripts (make finish, run F16),
+# since the functional ECO on release 1.0's layout (make eco, flow/eco.mk)
+# does not route (runs/eco_1_1.rst, sections 3 and 7).
+all: finish
 
 # -----------------------------------------------------------------------------
 # RTL checks
@@ -33,8 +34,8 @@ model:
 # -----------------------------------------------------------------------------
 # Implementation flow
 # -----------------------------------------------------------------------------
-NSU_FINAL_RESULTS ?= $(ROOT)/build/eco/results/asap7/nsu/base
-SIM_RESULTS       ?= build/eco/results/asap7/nsu/base
+NSU_FINAL_RESULTS ?= $(ROOT)/build/nsu/results/asap7/nsu/base
+SIM_RESULTS       ?= build/nsu/results/asap7/nsu/base
 -include flow/flow.mk
 -include scripts/project.mk
 -include flow/eco.mk

@@ -453,24 +453,27 @@ The limitations below hold for the current views.
 =========================================
 
 Release 1.1 changes the block's behaviour inside only (*Oarfish-NSU
-Specification*, rules H8 and H14) and is built as a functional ECO on
-release 1.0's layout. What changes for the chip is listed below.
+Specification*, rules H8 and H14). The functional ECO on release 1.0's layout
+did not route, so release 1.1 is a full rebuild of the new RTL with release
+1.0's floorplan, pin, grid and tree scripts (run F16). What changes for the
+chip is listed below.
 
 * **Ports.** No port is added, removed or renamed, and the pins keep their
-  layers, places and order: the ECO keeps release 1.0's die, pins and
-  placement, and sign-off's frozen check compares them with release 1.0's
-  final database.
+  layers, places and order: sign-off's frozen check compares the ports, pins,
+  pin order and outline with release 1.0's placed database, whose ports,
+  pins, die and core equal those of its final database. The cells inside are
+  placed and routed anew.
 * **Integrator port.** ``upd_ready`` may now also fall when a lookup yield
   or walker turn of rule H14 stalls the front end while the skid buffer
   holds an update: for one cycle, or two when the stall lasts two, and the
   flags of one bank come at least 33 cycles apart (*Oarfish-NSU Interface*,
   integrator port). With random IDs this is rare; a stream built to hold one
   bank was taken at 1.033 cycles an update.
-* **Extent of the ECO.** 302 gates, 27 scan flops and 3 clock gates are
-  added and 44 gates removed, all inside the core link logic (front end,
-  link arbiter and the rectified nets between them); 47 start nets take the
-  new logic on 151 of their loads; the 27 flops join chains 7, 9 and 10 of
-  their region's scan group. The timing stage adds hold buffers on the
-  patch's own nets. No macro, port, power strap or clock tree cell moves.
+* **Extent of the change.** Every cell inside is placed and routed again.
+  The functional ECO, which would have added 302 gates, 27 scan flops and 3
+  clock gates and removed 44 gates inside the core link logic with every
+  other cell kept in place, is in the tree but was not used (its record
+  gives why).
 * **Views.** The views of release 1.1 are not written yet. The scan file
-  will list 14,447 scan flops instead of 14,420.
+  will list the new RTL's scan flops (14,447 in the ECO's patched netlist,
+  14,420 in release 1.0); the count of the rebuild is not read yet.

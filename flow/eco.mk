@@ -25,7 +25,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NSU_CORES) \
   DONT_USE_CELLS="$(NSU_DONT_USE)"
 
-.PHONY: start check-start eco-patch eco-timing eco-route eco-finish eco frozen-table
+.PHONY: start check-start start-place check-start-place eco-patch eco-timing eco-route eco-finish eco frozen-table
 
 # ------------------------------------------------------------------------------
 # Start database
@@ -43,6 +43,19 @@ $(NSU_START_SRC)/.release: FORCE
 # The placed, tree and final databases must carry release 1.0's digests.
 check-start:
 	cd $(NSU_START_RESULTS) && sha1sum -c $(NSU_START_DIGESTS)
+
+# The fallback's [frozen] start (signoff/frozen_fallback.toml): release 1.0's
+# flow to its placed database only, which must carry release 1.0's digest.
+# Its ports, pin shapes, die and core equal those of release 1.0's final
+# database (read on both in build/release-1.0), and it takes minutes where
+# the final database takes hours.
+start-place: $(NSU_START_SRC)/.release
+	$(MAKE) -C $(NSU_START_SRC) place NSU_WORK=$(NSU_START_DIR)/nsu
+
+check-start-place:
+	grep ' 3_place.odb$$' $(NSU_START_DIGESTS) > $(NSU_START_DIR)/place.sha1
+	test -s $(NSU_START_DIR)/place.sha1
+	cd $(NSU_START_RESULTS) && sha1sum -c $(NSU_START_DIR)/place.sha1
 
 # ------------------------------------------------------------------------------
 # Patch

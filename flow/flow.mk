@@ -10,8 +10,8 @@ NSU_CORES   ?= 13
 NSU_RESULTS  = $(NSU_WORK)/results/asap7/nsu/base
 NSU_REPORTS  = $(NSU_WORK)/reports/asap7/nsu/base
 NSU_PLACED   = $(NSU_RESULTS)/3_place.odb
-# The signed-off database: release 1.1's is the ECO's (eco.mk), and a full
-# rebuild of the current RTL sets NSU_FINAL_RESULTS=$(NSU_RESULTS).
+# The signed-off database: release 1.1's is the full flow's (the fallback);
+# the ECO's (eco.mk) would set NSU_FINAL_RESULTS to build/eco's results.
 NSU_FINAL_RESULTS ?= $(NSU_RESULTS)
 NSU_MODES    = func mbist shift capture
 

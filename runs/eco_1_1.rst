@@ -456,7 +456,12 @@ control over 45 ps, whose nearest drivers stand 23.8 and 44.1 um away.
 The specification allows 62.5 ps of port skew, and the finish stage's
 port round by threshold voltage (``NSU_ECO_VT_PORT_SKEW``, 55 ps) is still
 to act on F16. Its detailed route was running at the stop of this session.
-Its finish, its sign-off on ``[frozen]`` with those four keeps, and the
-switch of ``signoff/nsu.toml`` and ``make signoff`` to the fallback were not
-run. The switch waits until F16 signs off.
+Its finish and its sign-off on ``[frozen]`` with those four keeps were not
+run. ``make``, ``make signoff`` and ``signoff/nsu.toml`` follow the fallback
+since the commit after 622af7e. ``[frozen]`` (``signoff/frozen_fallback.toml``)
+takes release 1.0's placed database as its start, rebuilt from its commit
+and checked against release 1.0's digest (``make start-place``, ``make
+check-start-place``). That database's 633 ports, pin shapes, die and core
+equal those of release 1.0's final database, as read on both databases in
+``build/release-1.0``.
 

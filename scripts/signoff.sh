@@ -24,10 +24,11 @@ step() {
   fi
 }
 
-# ---- release 1.0's database, the ECO on it, and the views
-step "flow to GDS" make eco
-step "start digests" make check-start
-step "frozen table" make frozen-table
+# ---- the new RTL's full flow, release 1.0's placed database for [frozen],
+# and the views
+step "flow to GDS" make finish
+step "frozen start" make start-place
+step "frozen start digest" make check-start-place
 step "supply sources" make sources
 step "hand-off views" make views
 
@@ -38,8 +39,8 @@ step "IR maps" make ir-maps IR_MAPS=build/views IR_LAYOUT="the final GDS"
 
 # ---- the project's own scripts on the final database and netlist
 step "floorplan and scan targets" make check-final
-step "clock tree" make check-clock-tree CLOCK_ODB=build/eco/results/asap7/nsu/base/6_final.odb \
-  CLOCK_SPEF=build/eco/results/asap7/nsu/base/6_final.spef
+step "clock tree" make check-clock-tree CLOCK_ODB=build/nsu/results/asap7/nsu/base/6_final.odb \
+  CLOCK_SPEF=build/nsu/results/asap7/nsu/base/6_final.spef
 step "scan shift simulation" make scan-sim
 step "stagger simulation" make stagger-sim
 step "MBIST simulation" make mbist-sim

@@ -2,7 +2,7 @@
 # nsu.toml : sign-off configuration of the neighbor-search unit
 # ==============================================================================
 include = ["signoff/nsu.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml",
-           "signoff/frozen.toml"]
+           "signoff/frozen_fallback.toml"]
 design  = "design.json"
 
 # The sustained rebuild run gives the power for IR, and -D workload=shift
@@ -10,14 +10,16 @@ design  = "design.json"
 [vars]
 workload = "rebuild"
 
-# Release 1.1 is a functional ECO on the release 1.0 layout (make eco). The
-# new RTL's netlist is compared with the patched database under the names
-# that the start gave its clock gates and anonymous registers (1_2_yosys_eco.v,
-# written by the patch stage from the flow's 1_2_yosys.v).
+# Release 1.1 follows the issue's fallback: the full flow of the new RTL with
+# release 1.0's floorplan, pin, grid and tree scripts (make finish, run F16),
+# since the functional ECO on release 1.0's layout does not route
+# (runs/eco_1_1.rst, sections 3 and 7). The ECO's database would be read with
+# files.synth = build/nsu/.../1_2_yosys_eco.v, odb and gds from build/eco, and
+# signoff/frozen.toml in place of frozen_fallback.toml.
 [files]
-synth = "build/nsu/results/asap7/nsu/base/1_2_yosys_eco.v"
-odb   = "build/eco/results/asap7/nsu/base/6_final.odb"
-gds   = "build/eco/results/asap7/nsu/base/6_final.gds"
+synth = "build/nsu/results/asap7/nsu/base/1_2_yosys.v"
+odb   = "build/nsu/results/asap7/nsu/base/6_final.odb"
+gds   = "build/nsu/results/asap7/nsu/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -16,11 +16,13 @@ not applicable: frozen, antenna, rebuilt, levels, faults` (section 4).
 Release **1.1** is **in progress and not signed off** (section 5). It fixes the two hazard faults
 of release 1.0's RTL (design review rows V5 and V8, a pair missing from the lists and walkers
 starved by a one-bank update stream) and a third one found by the review of those fixes (finding
-2), and carries the change into release 1.0's routed layout as a functional ECO that keeps every
-start cell where it is. The RTL, the specification, the protocol model, the sign-off bench and the
-ECO stages are in this tree; the ECO's routed database, its complete `signoff run`, the clean
-rebuild and `signoff run --release` are not done yet, and design review finding 3 stays open with a
-failing directed case (section 5).
+2). The functional ECO that would carry the change into release 1.0's routed layout, keeping every
+start cell in place, is in this tree as `make eco`, but its detailed route does not converge.
+Release 1.1 therefore follows the issue's fallback. It is the full flow of the new RTL with release
+1.0's floorplan, pin, grid and tree scripts (`make`, run F16), and its `[frozen]` keeps release
+1.0's ports, pins, pin order and outline. F16 was in its detailed route at the last stop. Its
+sign-off, the clean rebuild and `signoff run --release` are not done yet. Design review finding 3
+stays open with a failing directed case (section 5).
 
 ## 1. Targets and results
 
@@ -68,16 +70,17 @@ Debian's `rumur` for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make` | the release 1.1 database: synthesis of the new RTL, release 1.0's final database from its commit (`make start`), and the ECO on it to GDS in `build/eco` (`make eco`); `make synth floorplan place cts route finish` run the full flow of the new RTL one stage at a time in `build/nsu` |
-| `make signoff` | the ECO to GDS, the start digests and the frozen table, the supply sources and hand-off views of the ECO's database, the complete `signoff run` on the rebuild workload, power and IR on the shift workload, and the project's own scripts on the ECO's final netlist. Release 1.0's own `make signoff` is run from its commit |
+| `make` | the release 1.1 database: the full flow of the new RTL to GDS in `build/nsu` (`make finish`; `make synth floorplan place cts route finish` run it one stage at a time) |
+| `make signoff` | the full flow to GDS; release 1.0's placed database from its commit with its digest, for `[frozen]` (`make start-place`, `make check-start-place`); the supply sources and hand-off views; the complete `signoff run` on the rebuild workload; power and IR on the shift workload; and the project's own scripts on the final netlist. Release 1.0's own `make signoff` is run from its commit |
 | `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST clean and with one stuck-at cell in a macro of each kind, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
 | `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
 | `make h6-cases` | the sixteen directed cases of the reviews of rule H6 and of its fixes on the RTL, with the internal probes; `position-stream` (review finding 3) is a listed miss (`runs/h6_cases.rst`). Eleven of them also run in the sign-off bench (runs 11 and 12) |
+| `make start-place`, `make check-start-place` | release 1.0's placed database from its commit (release 1.0's own Makefile, stage `place`), and the check of its digest: the start of the fallback's `[frozen]` (`signoff/frozen_fallback.toml`) |
 | `make start` | release 1.0's final database, built by release 1.0's own Makefile from `git archive` of commit 94fdf4f into `build/release-1.0`; `make check-start` compares its placed, tree-stage and final databases and its GDS with release 1.0's digests (`flow/release_1_0.sha1`) |
-| `make eco` | the release 1.1 ECO from an empty build folder: `make start`, then `eco-finish` |
+| `make eco` | the functional ECO from an empty build folder: `make start`, then `eco-finish` (its route does not converge; `signoff/nsu.toml` names how to read its database) |
 | `make eco-patch`, `eco-timing`, `eco-route`, `eco-finish` | the ECO's stages one at a time into `build/eco`: the patch of the new netlist on the start database with its simulation screen, the timing of the patch's own cells, the route of its nets (a first pass over the die, then repair windows; it does not converge yet), and the flow's finish stage (`runs/eco_1_1.rst`) |
 | `make frozen-table` | writes the start cells that the patch removes into `signoff/frozen.toml` and fails when the committed table differs |
 | `make eco-picture` | the patch's cells and its widest nets drawn over the L from the timed database (`runs/eco_1_1_patch.png`) |
@@ -184,8 +187,9 @@ measured on one run, and the structural routed ECO is unused.
 ## 5. Release 1.1 (in progress, not signed off)
 
 Release 1.1 changes the RTL after freeze for the two failing directed cases of release 1.0,
-`reference-held` (V5) and `bank-stream` (V8), and carries the change into release 1.0's routed
-layout as a functional ECO.
+`reference-held` (V5) and `bank-stream` (V8). The functional ECO on release 1.0's routed layout
+did not route, so the release follows the issue's fallback, a full rebuild of the new RTL on
+release 1.0's scripts (run F16).
 
 - **Rules.** The specification states both fixes before the RTL (section 9). Rule H8 gains a centre
   flag carried from an update's lookup to its dispatch, which forces the drift mark when the
@@ -222,6 +226,14 @@ layout as a functional ECO.
   flow's finish stage (`runs/eco_1_1.rst`, run E1). `signoff/nsu.toml` reads the ECO's database,
   with `[frozen]` against release 1.0's final database and the 44 start gates that the patch
   removes listed under `except` (`signoff/frozen.toml`, written by `make frozen-table`).
+- **Fallback.** `make` now runs the full flow of the new RTL in `build/nsu` with release 1.0's
+  floorplan, pin, grid and tree scripts (run F16), and `signoff/nsu.toml` reads its database.
+  `[frozen]` (`signoff/frozen_fallback.toml`) keeps ports, pins, pin order and outline. Its start is
+  release 1.0's placed database, checked against release 1.0's digest. That database's 633 ports,
+  pin shapes, die and core equal those of release 1.0's final database, and it is built in minutes
+  instead of the final database's hours. Placement is not kept, because the ECO's route did not
+  converge and a clean ECO sign-off run would not fit in six hours (`runs/eco_1_1.rst`, sections 3
+  and 7).
 
 Where run E1 stands (`runs/eco_1_1.rst`; figures read on the placement estimate of the patch's nets
 and the start's extraction of the rest):
@@ -254,14 +266,14 @@ What is open for release 1.1, each with its reason:
   bac2e16 and was stopped in its global route, so that the ECO's route tries could have the
   machine's memory: release 1.0's detailed route peaks at 41.8 GB and an ECO pass over the die at
   31 to 36 GB, of 47 GB.
-- The fallback, run F16 (`runs/eco_1_1.rst`, section 7), kept in reserve. It is the full flow of
-  the new RTL in `build/nsu` with release 1.0's scripts. Its tree stage reads +11.9 ps of setup and
+- The fallback, run F16 (`runs/eco_1_1.rst`, section 7), which `make`, `make signoff` and
+  `signoff/nsu.toml` now follow. It is the full flow of the new RTL in `build/nsu` with release
+  1.0's scripts. Its tree stage reads +11.9 ps of setup and
   +7.9 ps of hold, beside F15's +12.1 and +9.0. Its global route stage reads +3.1 ps and -14.9 ps
   after 3,376 hold buffers, with 0 overflow. Its port registers reach 66.9 ps off the mean clock
   arrival at SS; the specification allows 62.5 ps, and the finish stage's port round is still to
   act. Its detailed route was running at this session's stop. Its finish and its sign-off with
-  `[frozen]` keeping ports, pins, pin order and outline have not run. `signoff/nsu.toml` and
-  `make signoff` still point at the ECO.
+  `[frozen]` keeping ports, pins, pin order and outline have not run.
 - Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
   check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
   clean checkout and `signoff run --release`.
