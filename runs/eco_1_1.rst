@@ -453,11 +453,48 @@ F16's port round at global route moved one register's clock pin
 (``store[325]`` of the candidate buffer) and left two registers of the walk
 control over 45 ps, whose nearest drivers stand 23.8 and 44.1 um away.
 
-The specification allows 62.5 ps of port skew, and the finish stage's
-port round by threshold voltage (``NSU_ECO_VT_PORT_SKEW``, 55 ps) is still
-to act on F16. Its detailed route was running at the stop of this session.
-Its finish and its sign-off on ``[frozen]`` with those four keeps were not
-run. ``make``, ``make signoff`` and ``signoff/nsu.toml`` follow the fallback
+The detailed route ended with 0 violations after 1 h 36 min 36 s at 13
+threads (40.9 GB peak; F15: 1 h 49 min, 40.8 GB). The finish stage ran in
+6 min 18 s, and its database and GDS were written. The flow read the
+routed database at -1.3 ps of setup and -12.5 ps of hold, with 1 setup and
+35 hold violators. Its threshold-voltage rounds took setup to +19.2 ps
+with 43 faster cells, and left hold at -12.5 ps on 33 endpoints. Two faults
+stand in the way of sign-off:
+
+- **Hold residue at global route.** The global route stage's last step
+  puts delay cells before the endpoints that repair_timing leaves under
+  zero. In F16 it stopped on its first insert_buffer with EST-0104
+  (inconsistent parasitics state), so it inserted no cell and left 25
+  hold violators. In F15 the same step inserted its cells. The step just
+  before it, the port round, had moved one register's clock pin in F16
+  (``store[325]``) and none in F15's second reading; that this move
+  spoils the parasitics state is a reading, not a proven cause. The
+  worst routed endpoints are ``u_list_manager.stage_next`` and
+  ``stage_prev`` D pins. They were already at -11.5 to -14.9 ps at
+  global route, so they are the residue's misses and not drift between
+  the global routes and the extraction.
+- **Port skew.** Two port registers of the walk control,
+  ``store[296]`` and ``store[304]``, read +79.5 and +77.1 ps late at
+  the slow corner on the routed database. The specification allows
+  62.5 ps. The finish stage's round made their clock drivers SLVT. The
+  global route's port round had left them, since their nearest drivers
+  stand 23.8 and 44.1 um away. Their reading after the round was not
+  taken.
+
+Sign-off's ``frozen`` check passed on F16's final database (4 of 4:
+ports, pins, pin order and outline, 0 changes; 76 s). Its figures against
+release 1.0's placed database are 21,675 cells added, 8,044 removed,
+51,004 resized, 72,728 moved and 94,481 nets rerouted. The placed database
+holds no tree, repair or fill cells, so these figures count those too.
+
+A drift-margin list was drawn from F16 with ``scripts/drift_probe.tcl`` on
+its global route database and on its routed database. The routed reading
+used the flow's own extraction, since F16 had no sign-off run. The list
+holds 162 hold and 6 setup margins and 321 output-port endpoints as
+comments. It was not committed, because F16's hold misses are the
+residue's and not drift.
+
+F16's complete sign-off run was not made. ``make``, ``make signoff`` and ``signoff/nsu.toml`` follow the fallback
 since the commit after 622af7e. ``[frozen]`` (``signoff/frozen_fallback.toml``)
 takes release 1.0's placed database as its start, rebuilt from its commit
 and checked against release 1.0's digest (``make start-place``, ``make

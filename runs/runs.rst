@@ -76,6 +76,8 @@ E1   697e4a3  ECO route try E   not read  n/a     not read  n/a       stopped  n
 E1   697e4a3  ECO route try F   not read  n/a     not read  n/a       2,357    n/a         n/a
 F16  74a500f  clock tree        +11.9     n/a     +7.9      not run   not run  n/a         n/a
 F16  74a500f  global route      +3.1      n/a     -14.9     0         not run  94,405      n/a
+F16  74a500f  detailed route    -1.3      n/a     -12.5     n/a       0        n/a         n/a
+F16  74a500f  ECO, Vt only      +19.2     0       -12.5     n/a       0        n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -239,7 +241,10 @@ lacks, and ran again at 74a500f. Its tree-stage figures compare with F14's
 and F15's (+12.1 and +9.0 ps). At global route it ends with setup at +3.1
 ps and hold at -14.9 ps after 3,376 hold buffers (F15: -64.2 and +10.0 ps
 after 245), and after its port round its port registers reach 66.9 ps off the mean
-clock arrival at the slow corner alone (F15: 47.4 ps).
+clock arrival at the slow corner alone (F15: 47.4 ps). Its detailed route ended
+with 0 violations in 1 h 36 min (40.9 GB), and the finish stage's
+threshold-voltage rounds took setup to +19.2 ps but left hold at -12.5 ps
+on 33 endpoints; its sign-off did not run.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

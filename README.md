@@ -20,8 +20,9 @@ starved by a one-bank update stream) and a third one found by the review of thos
 start cell in place, is in this tree as `make eco`, but its detailed route does not converge.
 Release 1.1 therefore follows the issue's fallback. It is the full flow of the new RTL with release
 1.0's floorplan, pin, grid and tree scripts (`make`, run F16), and its `[frozen]` keeps release
-1.0's ports, pins, pin order and outline. F16 was in its detailed route at the last stop. Its
-sign-off, the clean rebuild and `signoff run --release` are not done yet. Design review finding 3
+1.0's ports, pins, pin order and outline. F16 is built to GDS, but it misses hold by 12.5 ps and, on the routed reading,
+port skew by up to 17 ps. Its sign-off, the clean rebuild and `signoff run --release` are not done
+yet. Design review finding 3
 stays open with a failing directed case (section 5).
 
 ## 1. Targets and results
@@ -268,12 +269,17 @@ What is open for release 1.1, each with its reason:
   31 to 36 GB, of 47 GB.
 - The fallback, run F16 (`runs/eco_1_1.rst`, section 7), which `make`, `make signoff` and
   `signoff/nsu.toml` now follow. It is the full flow of the new RTL in `build/nsu` with release
-  1.0's scripts. Its tree stage reads +11.9 ps of setup and
-  +7.9 ps of hold, beside F15's +12.1 and +9.0. Its global route stage reads +3.1 ps and -14.9 ps
-  after 3,376 hold buffers, with 0 overflow. Its port registers reach 66.9 ps off the mean clock
-  arrival at SS; the specification allows 62.5 ps, and the finish stage's port round is still to
-  act. Its detailed route was running at this session's stop. Its finish and its sign-off with
-  `[frozen]` keeping ports, pins, pin order and outline have not run.
+  1.0's scripts, and it was built to GDS.
+  - The detailed route ended with 0 violations in 1 h 36 min.
+  - The finish stage took setup to +19.2 ps, but left hold at -12.5 ps on 33 endpoints. The cause
+    is the global route stage's hold residue step, which stopped on its first delay cell with
+    EST-0104 and inserted none; release 1.0's run did not stop there.
+  - Two walk-control port registers read +79.5 and +77.1 ps late at SS on the routed database,
+    against the specification's 62.5 ps.
+  - Sign-off's `frozen` check passes on it: 4 of 4, 0 changes of ports, pins, pin order and
+    outline.
+  - Its complete sign-off, the clean rebuild and `signoff run --release` have not run. Both faults
+    must be mended first.
 - Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
   check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
   clean checkout and `signoff run --release`.
