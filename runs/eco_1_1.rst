@@ -472,7 +472,14 @@ stand in the way of sign-off:
   worst routed endpoints are ``u_list_manager.stage_next`` and
   ``stage_prev`` D pins. They were already at -11.5 to -14.9 ps at
   global route, so they are the residue's misses and not drift between
-  the global routes and the extraction.
+  the global routes and the extraction. A probe in a fresh session read F16's global
+  route database, routed it globally again and estimated its
+  parasitics. It then ran the residue's steps on the worst endpoint:
+  incremental global route, detailed placement, and insert_buffer of an
+  HB2 cell before ``stage_next[5]/D``. The insertion passed (that
+  session read -5.0 ps there before and +17.0 ps after), so the stop
+  depends on the stage session's state before the step. The probe wrote
+  no database.
 - **Port skew.** Two port registers of the walk control,
   ``store[296]`` and ``store[304]``, read +79.5 and +77.1 ps late at
   the slow corner on the routed database. The specification allows
