@@ -186,6 +186,7 @@ proc nsu::grt_drift_margins {apply} {
 proc nsu::grt_hold_residue {margin rounds} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
   set added 0
+  set fresh 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # The paths' endpoints and slacks are read first: a setup query searches
     # again and frees the paths that find_timing_paths returned.
@@ -228,8 +229,19 @@ proc nsu::grt_hold_residue {margin rounds} {
       lassign [nsu::eco_point_in_core $x $y] x y
       if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
                     -buffer_name nsu_hold_$added -net_name nsu_holdnet_$added} message]} {
-        # The stage goes on without the residue, which stays listed in the
-        # stage's report; the error is in the log.
+        # In run F16 the first insertion stopped with EST-0104 (inconsistent
+        # parasitics state) after the port round had moved a clock pin; in a
+        # fresh session on F16's global route database, after a full global
+        # route and a new estimate, the same insertion passed (eco_1_1
+        # record, section 7). The round is therefore tried once more on a
+        # full global route. A second failure ends the residue, which stays
+        # listed in the stage's report; the error is in the log.
+        if {!$fresh && [string match "*EST-0104*" $message]} {
+          utl::warn FLW 989 "hold residue: insert_buffer on $name failed ($message), round $round again on a full global route"
+          set fresh 1
+          set retry 1
+          break
+        }
         utl::warn FLW 985 "hold residue stopped: insert_buffer on $name failed ($message)"
         set rounds 0
         break
@@ -239,6 +251,13 @@ proc nsu::grt_hold_residue {margin rounds} {
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_residue.rpt
+    if {[info exists retry]} {
+      unset retry
+      global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fresh.rpt
+      estimate_parasitics -global_routing
+      incr round -1
+      continue
+    }
     estimate_parasitics -global_routing
   }
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]

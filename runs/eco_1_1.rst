@@ -479,7 +479,9 @@ stand in the way of sign-off:
   HB2 cell before ``stage_next[5]/D``. The insertion passed (that
   session read -5.0 ps there before and +17.0 ps after), so the stop
   depends on the stage session's state before the step. The probe wrote
-  no database.
+  no database. Since the commit after 20f685c, the step tries a round once
+  more after EST-0104 on a full global route with a new estimate, as the
+  probe did. That change has not run in a stage yet.
 - **Port skew.** Two port registers of the walk control,
   ``store[296]`` and ``store[304]``, read +79.5 and +77.1 ps late at
   the slow corner on the routed database. The specification allows

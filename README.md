@@ -273,7 +273,8 @@ What is open for release 1.1, each with its reason:
   - The detailed route ended with 0 violations in 1 h 36 min.
   - The finish stage took setup to +19.2 ps, but left hold at -12.5 ps on 33 endpoints. The cause
     is the global route stage's hold residue step, which stopped on its first delay cell with
-    EST-0104 and inserted none; release 1.0's run did not stop there.
+    EST-0104 and inserted none; release 1.0's run did not stop there. The step now tries once more
+    on a full global route, which passed in a probe on F16's database but has not run in a stage.
   - Two walk-control port registers read +79.5 and +77.1 ps late at SS on the routed database,
     against the specification's 62.5 ps.
   - Sign-off's `frozen` check passes on it: 4 of 4, 0 changes of ports, pins, pin order and
