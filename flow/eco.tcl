@@ -55,18 +55,6 @@ proc nsu::eco_report {tag} {
 # a cell on a violating path goes one step faster (R to L, L to SL) in place,
 # with no legalization and no new wire. Each round takes the worst path of
 # every violating endpoint, up to NSU_ECO_VT_PATHS of them.
-proc nsu::eco_faster_master {name} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$from $name]} {
-      set faster [string range $name 0 end-[string length $from]]$to
-      if {[[ord::get_db] findMaster $faster] ne "NULL"} {
-        return $faster
-      }
-    }
-  }
-  return ""
-}
-
 # The clock tree stays as built: a faster buffer there moves every sink below.
 proc nsu::eco_drives_clock {inst} {
   foreach iterm [$inst getITerms] {
@@ -184,21 +172,7 @@ proc nsu::eco_vt_port {bound offsets} {
     if {$off <= $bound} {
       continue
     }
-    set driver [nsu::eco_net_driver [[$inst findITerm CLK] getNet]]
-    if {$driver eq ""} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set faster [nsu::eco_faster_master [[$buffer getMaster] getName]]
-    if {![string match BUF* [[$buffer getMaster] getName]] || $faster eq ""} {
-      utl::warn FLW 989 [format "ECO: port register %s %+.1f ps late, its clock driver %s has no faster flavour" \
-        [$inst getName] $off [$buffer getName]]
-      continue
-    }
-    $buffer swapMaster [[ord::get_db] findMaster $faster]
-    incr swapped
-    utl::info FLW 990 [format "ECO: port register %s %+.1f ps late at the slow corner alone, clock driver %s made %s" \
-      [$inst getName] $off [$buffer getName] $faster]
+    incr swapped [nsu::eco_port_chain_vt $inst $off]
   }
   return $swapped
 }

@@ -368,6 +368,56 @@ proc nsu::eco_all_port_registers {} {
   return [nsu::eco_port_registers {upd_* dep_* arr_* lst_* scan_in* scan_out*}]
 }
 
+proc nsu::eco_faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set faster [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+        return $faster
+      }
+    }
+  }
+  return ""
+}
+
+# A port register that no move can help takes faster buffers on its clock
+# path instead: every buffer from its clock pin up to the first cell that is
+# no buffer (a clock gate or the root) is made one flavour faster, as far as
+# the kit has one (RVT to LVT to SLVT). The flavours share a footprint, so
+# placement and routes stay. In run F16 u_walk_control.store[296] and
+# store[304] stood +66.2 and +62.0 ps late at global route, +79.5 and
+# +77.1 ps on the routed database (the specification allows 62.5 ps): the
+# whole subtree under u_gate2's clk_centre_regs branch reads +71 to +80 ps
+# there, behind five LVT delay buffers of the tree and three LVT levels, and
+# the upper nets reached no closer than 23.8 um. The finish stage had made
+# their leaf drivers SLVT, which left them over. The subtree's other
+# registers move with them, which the repair after the clock round sees.
+proc nsu::eco_port_chain_vt {inst off} {
+  set swapped {}
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [nsu::eco_net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set from [[$buffer getMaster] getName]
+    while {[set faster [nsu::eco_faster_master [[$buffer getMaster] getName]]] ne ""} {
+      $buffer swapMaster [[ord::get_db] findMaster $faster]
+    }
+    if {[[$buffer getMaster] getName] ne $from} {
+      lappend swapped "[$buffer getName] [[$buffer getMaster] getName]"
+    }
+    set iterm [$buffer findITerm A]
+  }
+  utl::info FLW 990 [format "ECO: port register %s %+.1f ps late at the slow corner alone, %d clock path buffers made faster: %s" \
+    [$inst getName] $off [llength $swapped] [join $swapped ", "]]
+  return [llength $swapped]
+}
+
 proc nsu::eco_port_skew {bound offsets {reach 15}} {
   set corner "the slow corner alone"
   set latency $offsets
@@ -431,8 +481,9 @@ proc nsu::eco_port_skew {bound offsets {reach 15}} {
       lassign [nsu::inst_xy [$upper_driver getInst]] xu yu
       lassign [nsu::inst_xy $inst] xr yr
       if {abs($xu - $xr) + abs($yu - $yr) > $reach} {
-        utl::warn FLW 986 [format "ECO: port register %s %+.1f ps late, left: the driver above stands %.1f um away" \
+        utl::warn FLW 986 [format "ECO: port register %s %+.1f ps late, not moved: the driver above stands %.1f um away" \
           [$inst getName] $off [expr {abs($xu - $xr) + abs($yu - $yr)}]]
+        nsu::eco_port_chain_vt $inst $off
         dict set moved $key ""
         continue
       }
