@@ -487,8 +487,18 @@ stand in the way of sign-off:
   the slow corner on the routed database. The specification allows
   62.5 ps. The finish stage's round made their clock drivers SLVT. The
   global route's port round had left them, since their nearest drivers
-  stand 23.8 and 44.1 um away. Their reading after the round was not
-  taken.
+  stand 23.8 and 44.1 um away. A probe on F16's final database with its
+  extraction, SS alone, read their clock pins at 691.6 and 686.2 ps, with
+  the SLVT leaf drivers. The whole subtree of u_gate2's
+  ``clk_centre_regs`` branch arrives there, at +71 to +80 ps, behind five
+  LVT delay buffers and three LVT levels of the tree, and no leaf of the
+  same gated clock arrives earlier within 25 um. Since commit 2aa6648 a
+  late port register that no move helps makes every buffer on its clock
+  path up to the first clock gate one flavour faster
+  (``nsu::eco_port_chain_vt``), in the global route stage's rounds, where
+  the repair that follows sees the moved subtree, and in the finish
+  stage's VT round. On the same probe the nine buffers took the two pins
+  to 654.6 and 639.7 ps (-37.0 and -46.5 ps).
 
 Sign-off's ``frozen`` check passed on F16's final database (4 of 4:
 ports, pins, pin order and outline, 0 changes; 76 s). Its figures against
