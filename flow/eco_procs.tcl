@@ -78,11 +78,12 @@ proc nsu::eco_typical_libs {} {
 # The typical corner is read in a session of its own, on the database written
 # to odb: with the routed parasitics of RESULTS_DIR/eco_<tag>.spef, or, where
 # spef is 0, with the global routes that the database holds.
-proc nsu::eco_clock_pins_over {odb tag {threshold ""} {spef 1}} {
+proc nsu::eco_clock_pins_over {odb tag {threshold ""} {spef 1} {tree 0}} {
   if {$threshold eq ""} {
     set threshold $::env(NSU_ECO_CLOCK_SLEW)
   }
   set ::env(NSU_ECO_CLOCK_SLEW) $threshold
+  set ::env(NSU_ECO_TREE_SLEW) $tree
   set ::env(NSU_ECO_ODB) $odb
   set ::env(NSU_ECO_SDC) $::env(RESULTS_DIR)/eco_$tag.sdc
   set ::env(NSU_ECO_SPEF) [expr {$spef ? "$::env(RESULTS_DIR)/eco_$tag.spef" : ""}]

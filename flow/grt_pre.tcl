@@ -53,9 +53,9 @@ set ::env(HOLD_SLACK_MARGIN) $::env(NSU_GRT_HOLD_MARGIN)
 #     again.
 # The stock stage calls repair_design_helper straight after the first global
 # route and its parasitics, so the round runs ahead of it there.
-proc nsu::grt_clock_pins {tag threshold} {
+proc nsu::grt_clock_pins {tag threshold {tree 0}} {
   orfs_write_db $::env(RESULTS_DIR)/5_0_grt_$tag.odb
-  set pins [nsu::eco_clock_pins_over $::env(RESULTS_DIR)/5_0_grt_$tag.odb grt_$tag $threshold 0]
+  set pins [nsu::eco_clock_pins_over $::env(RESULTS_DIR)/5_0_grt_$tag.odb grt_$tag $threshold 0 $tree]
   file delete $::env(RESULTS_DIR)/5_0_grt_$tag.odb
   return $pins
 }
@@ -71,7 +71,7 @@ proc nsu::grt_port_offsets {tag} {
 
 proc nsu::grt_clock_round {} {
   set start [clock seconds]
-  set slow [nsu::grt_clock_pins before $::env(NSU_GRT_CLOCK_SLEW)]
+  set slow [nsu::grt_clock_pins before $::env(NSU_GRT_CLOCK_SLEW) $::env(NSU_GRT_TREE_SLEW)]
   set offsets [nsu::grt_port_offsets before]
   # insert_buffer -location needs the detailed placer's grid, which this
   # session builds on its first legalization.
@@ -107,7 +107,7 @@ proc nsu::grt_clock_round {} {
   estimate_parasitics -global_routing
   # The round's result, read the same way, and the port registers against
   # the mean (a bound of 1000 ps moves nothing).
-  nsu::grt_clock_pins after $::env(NSU_GRT_CLOCK_SLEW)
+  nsu::grt_clock_pins after $::env(NSU_GRT_CLOCK_SLEW) $::env(NSU_GRT_TREE_SLEW)
   nsu::grt_clock_pins limit 60
   nsu::eco_port_skew 1000 [nsu::grt_port_offsets after]
   utl::info FLW 970 "global route clock round took [expr {[clock seconds] - $start}] s"
