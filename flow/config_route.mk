@@ -43,6 +43,7 @@ export NSU_GRT_TIE_REACH         = 10
 # to are the constraints' own (constraints/nsu_flow.sdc): 8 ps for hold and
 # 35 ps for setup.
 export NSU_GRT_DRIFT_MARGINS     = $(FLOW_DIR)/drift_margins.txt
+export NSU_GRT_PORT_HOLD_MARGINS = $(FLOW_DIR)/port_hold_margins.txt
 # The list comes from run F14, on release 1.0's netlist. The new RTL's
 # netlist (release 1.1, full flow) keeps 165 of its 170 clock pins by name;
 # the other 5 (four unnamed cells and f3s_stale, whose register changed

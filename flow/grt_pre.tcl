@@ -139,10 +139,15 @@ if {![info exists ::nsu::stock_repair_design_helper]} {
 # replaces the clock's, so the constraints' own value is added), and lose it
 # before the stage writes its constraints.
 proc nsu::grt_drift_margins {apply} {
-  set file [open $::env(NSU_GRT_DRIFT_MARGINS)]
+  set lines {}
+  foreach path [list $::env(NSU_GRT_DRIFT_MARGINS) $::env(NSU_GRT_PORT_HOLD_MARGINS)] {
+    set file [open $path]
+    lappend lines {*}[split [read $file] "\n"]
+    close $file
+  }
   set count 0
   set missing 0
-  foreach line [split [read $file] "\n"] {
+  foreach line $lines {
     set line [string trim [lindex [split $line "#"] 0]]
     if {$line eq ""} {
       continue
@@ -169,7 +174,6 @@ proc nsu::grt_drift_margins {apply} {
     }
     incr count
   }
-  close $file
   if {$count == 0} {
     utl::error FLW 979 "drift margins: no entry in $::env(NSU_GRT_DRIFT_MARGINS)"
   }
