@@ -63,8 +63,18 @@ unit that the model leaves out, such as a full departure queue ahead of it.
 The link arbiter keeps the lookup yield of rule H14 for each link bank. It
 counts the lookups granted the bank while an operation of the table or the
 walker waits for it and none of them is granted, and after ``YIELD_AFTER``
-such grants the lookup is refused that bank for one cycle. With
-``WALK_BOUND`` set, the model also counts the cycles of each walk.
+such grants the lookup is refused that bank for one cycle.
+
+The arbiter also keeps the walker turn of rule H14 for each link bank. Its
+count rises in every cycle in which the walker asks for the bank and is not
+granted it, and it is cleared in a cycle in which the walker is granted the
+bank or does not ask for it. After ``TURN_AFTER`` such cycles the lookup and
+the operations of the table are refused that bank, and the walker takes it
+in the next cycle. The walker asks with the read of a cell's first entry and
+with a read that waits. The read of a next pointer in the cycle after the
+read that fetched it is a chase and not a request, as in the unit, so a
+refused chase asks from the following cycle. With ``WALK_BOUND`` set, the
+model also counts the cycles of each walk.
 
 The sizes of the two models are listed below.
 
@@ -73,7 +83,8 @@ Item                       Message model         Cycle model
 =========================  ====================  =======================================
 Particles                  3                     3 (IDs 0 and 2 in L0, ID 1 in L1)
 Cells                      3                     3
-Hazard table entries       2, or 1 in five runs  1 in the open run, 2 in the scripts
+Hazard table entries       2, or 1 in five runs  1 in the open run and in script 11,
+                                                 2 in the other scripts
 Lookups held               1                     1
 Batch walks at a time      1                     1
 Centres per batch          up to 3               up to 3
@@ -87,8 +98,8 @@ In-cell updates, position  no                    with ``IN_CELL``, 2 particles i
 
 The front end and the table together hold two operations in flight in both
 models. The cycle model's open run lets the integrator send any update in any
-cycle. Its scripts fix the order of the updates of one directed case with two
-table entries and leave the cycle of every update and of every batch free.
+cycle. Its scripts fix the order of the updates of one directed case and
+leave the cycle of every update and of every batch free.
 
 ===============
 2. Properties
@@ -144,7 +155,7 @@ adjacent cells.
 The rules below were needed for the checks to pass, or were found to be
 needed by a model variant that breaks them. They refine rules H1 to H8 and
 H14 of *Oarfish-NSU Specification*, section 9, and can be cited as M1 to
-M14.
+M15.
 
 M1
    A lookup is stale when, in any cycle from its link read to its dispatch,
@@ -254,6 +265,18 @@ M14
    yield of rule H14 hands the bank to them after each run of
    ``YIELD_AFTER`` lookups, and the walk ends within the bound (run
    ``manager-yield``).
+M15
+   A link access of an operation in a yielding cycle is a grant below the
+   lookup and clears the yield count. A move whose link write takes the
+   yielding cycle of an in-cell stream on L0 therefore starts a new run of
+   lookups, and the walker waits on L0 past the yield. Without the walker
+   turn of rule H14 the walk does not end within its bound (run
+   ``fault-no-turn``). With the turn the walker is granted the bank after
+   ``TURN_AFTER`` refused cycles, and the walk ends within the bound (run
+   ``manager-turn``). The turn serves only the walker's reads. With the
+   turn and without the yield, the centre reference write still waits for
+   as long as the lookups hold its bank (run ``fault-no-yield``), so both
+   flags are needed.
 
 =====================
 4. Modelling choices
@@ -330,6 +353,38 @@ results mean.
   is modelled by the walker's reference step, which loses its bank to the
   lookup and to every operation and which the walker leaves only after the
   write. The model therefore delays the write in more cycles than the unit.
+* The unit turns after 32 refused cycles. The model turns after
+  ``TURN_AFTER`` = 2, equal to ``YIELD_AFTER`` as in the unit, to keep
+  script 11 short. The turn counts only the walker's reads. The reference
+  step stands for both the immediate and the deferred centre reference
+  write, neither of which is a walker request in the unit, so it is not
+  counted either. In the unit the deferred write ranks above the manager
+  accesses, and a stream of moves cannot hold it. In the model the
+  reference step ranks below the operations and could be held by them with
+  no turn to help, so script 11 keeps its centre in bank L1, away from the
+  stream.
+* In the unit a turn also refuses the batch formation read. The model reads
+  link words for a batch only in the re-read of the centres with
+  ``CENTRE_RULE=1``, which ends before the walk starts and so never meets a
+  turn. That refusal is therefore not modelled.
+* Script 11 inserts particle 1 into cell 0, particle 0 into cell 1 and
+  particle 2 into cell 2, sends the move of particle 1 to cell 2, and then
+  four in-cell updates of particles 0 and 2 in turn. A batch with particle 1
+  as its only centre walks cells 0 and 1 with two head reads, the read of
+  particle 1 and its reference write on L1, and the read of particle 0 on
+  L0. The move waits on the hold until cell 0 is walked, and its write of
+  particle 2's prev is on L0. The longest walk with the turn is 9 cycles. In
+  the trace that reaches it, the head read of cell 0 waits two cycles behind
+  the insertion into cell 2, the read of particle 1 waits one cycle behind
+  the lookup of the move, and the read of particle 0 is refused twice by the
+  in-cell updates before the turn. The model grants the head bank to the
+  operations before the walker, while the unit ranks a walker's head read
+  above every manager head access except the reserved write, so part of
+  this bound belongs to the model alone. ``manager-turn`` runs with
+  ``WALK_BOUND=9``. With ``WALK_BOUND=8`` the same run stops on the bound,
+  and without the turn the longest walk is 12 cycles (``WALK_BOUND=11``
+  stops on the bound and ``WALK_BOUND=12`` passes), in runs of ``check.sh``
+  outside ``make``.
 
 ==============================
 5. What the models leave out
@@ -344,13 +399,13 @@ model of the unit carry them.
 * Three particles with in-cell updates in the open run. The open in-cell run
   has two particles, one in each link bank. Rule H2 lets a particle be
   looked up at most every second cycle, so no run of lookups holds one bank
-  and no yield occurs, and the yield is checked only along script 10. With
-  three
+  and no yield occurs. The yield and the turn are checked beside in-cell
+  updates only along scripts 10 and 11. With three
   particles, and before batches were limited to dirty particles, the run
   reached 19.8 million states in 300 s without ending, so it is not part of
   ``make model``.
 * The cycle model's open run has one table entry. Two entries are checked at
-  the cycle level only along the eight scripts, and in general only by the
+  the cycle level only along scripts 1 to 10, and in general only by the
   message model. The message model checks early release and the departure
   queue with one entry only.
 * More than three particles or cells, the eight-entry table and batches of
@@ -369,13 +424,15 @@ model of the unit carry them.
   credits, configuration changes and the rehash (rule H13), resets and
   MBIST.
 
-The walker turn of rule H14 is not in the cycle model yet, and no model run
-covers it. The model performs each read-modify-write of the manager as one
-access, so it cannot build the stream of moves that fills both link banks,
-and the turn would have nothing to act on. A run was therefore not made. The
-arbiter of the model still grants the walker last in every cycle, as section
-4 states. The RTL cases ``move-stream-dense`` and ``move-stream-bank`` cover
-the turn instead.
+The cycle model cannot build by itself the stream of moves of *Oarfish-NSU
+Design Review*, section 6, finding 2. Each read-modify-write is one access,
+operations on one cell run one after the other, and with two of the three
+particles holding the in-cell stream only one is left to move beside the
+walk. Script 11 therefore puts the link write of one move into the yielding
+cycle of an in-cell stream, and without the turn its walk ends 3 cycles past
+the bound rather than never. Whether a turn is set in an open run was not
+measured. The RTL cases ``move-stream-dense`` and ``move-stream-bank`` cover
+the stream of moves.
 
 ===========
 6. Results
@@ -566,6 +623,81 @@ The in-cell updates then take L0 in every cycle, and the walker is refused
 it until the count passes 10. The same script with the yield and
 ``WALK_BOUND=9`` stops on the bound in a walk in which the walker is
 granted L0 in every third cycle.
+
+A run of ``make -C model model`` added the walker turn of rule H14 (working
+tree over commit c5b9c38, build folder outside the tree), with the same
+tools at two verifier threads, on a machine shared with other jobs. It took
+24 min 11 s and ended with exit status 0. The turn counts and the chase flag
+are part of every state of the cycle model. The counts of the four open
+cycle runs without in-cell updates rose by 0.5% at most, and every other run
+kept its count. The runs of the specified rules are listed below with the
+counts of the run before.
+
+========================  ===========  ===========  ======  ======
+Run                       Before       States       Time    Result
+========================  ===========  ===========  ======  ======
+protocol                  4,278,233    4,278,233    130 s   pass
+protocol-review           6,019,779    6,019,779    182 s   pass
+manager                   1,092,270    1,097,304    78 s    pass
+manager-review            1,726,550    1,731,882    106 s   pass
+manager-walked            88           88           0 s     pass
+manager-through           45           45           0 s     pass
+manager-stalled           71           71           0 s     pass
+manager-stalled-review    71           71           0 s     pass
+manager-centre            116          116          0 s     pass
+manager-centre-review     141          141          0 s     pass
+manager-own               47           47           0 s     pass
+manager-own-review        41           41           0 s     pass
+manager-leaving           70           70           0 s     pass
+manager-order             3,551,365    3,566,485    256 s   pass
+manager-lagged            1,573,196    1,574,934    100 s   pass
+manager-walked-order      409          409          1 s     pass
+manager-deferred          121          121          0 s     pass
+manager-same-cell         118          118          0 s     pass
+protocol-released         4,392,242    4,392,242    117 s   pass
+protocol-depart-queue     2,558,012    2,558,012    74 s    pass
+manager-in-cell           2,505,428    2,505,428    127 s   pass
+manager-flag              104          104          0 s     pass
+manager-yield             6,194        6,194        1 s     pass
+========================  ===========  ===========  ======  ======
+
+``manager-order`` took 256 s of the 300 s limit, against 229 s in the run
+before, and it is still the first run to cut down. The run that this change
+added is listed below.
+
+=================  ========  ==========================================  ==========  ======  ======
+Run                Model     Settings                                    States      Time    Result
+=================  ========  ==========================================  ==========  ======  ======
+manager-turn       cycle     script 11, IN_CELL=true WALK_BOUND=9        857         0 s     pass
+=================  ========  ==========================================  ==========  ======  ======
+
+Its fault run is listed below in the form of the fault tables above. All of
+the earlier fault runs found their errors again.
+
+==================  ========  ============================================  ==========================  =======
+Run                 Model     Settings                                      Error                       States
+==================  ========  ============================================  ==========================  =======
+fault-no-turn       cycle     script 11, IN_CELL=true WALK_BOUND=9          walk too long               539
+                              TURN_RULE=false
+==================  ========  ============================================  ==========================  =======
+
+Run ``fault-no-turn`` has the pass run ``manager-turn``. In its trace the
+batch is chosen once the three insertions are looked up, and the insertion
+into cell 2 runs during the walk. The move of particle 1 is looked up while
+the walker waits for L1 to read particle 1, and it starts once cell 0 is
+walked. The walker then asks for L0 to read particle 0. The in-cell
+updates of particles 0 and 2 take L0 in two cycles, and in the third, in
+which L0 yields, the move's write of particle 2's prev takes it and clears
+the yield count. The walk passes the bound in that cycle, which the turn
+would have given to the walker.
+
+With the turn in the model, ``fault-no-yield`` stopped after 360 states in a
+different trace. The reads of both entries of the home cell each get L0
+from a turn, and the refused chase to the second entry is not counted. The
+centre reference write, which is not a walker request, is then refused
+until the count passes 10. Script 10 with both flags and ``WALK_BOUND=9``
+still stops on the bound, in a run of ``check.sh`` outside ``make``, so the
+bound of ``manager-yield`` is still reached.
 
 The checks that were seen to fail are those named in the fault tables
 above. The other checks were not seen to fail on a bad input: the symmetry
@@ -816,9 +948,10 @@ reference model.
 
 Run ``fault-no-yield`` gives rule H14 (script 10). ID 4 and ID 6, both in
 bank L0, are inserted into cell 5, and a batch with ID 4 as its only centre
-is chosen. In-cell updates of ID 4 and ID 6 in turn take L0 in every cycle,
-and the walker, which needs L0 for both entries of cell 5 and for the centre
-reference write, is refused until the stream ends. Case ``bank-stream`` of
+is chosen. In-cell updates of ID 4 and ID 6 in turn take L0 in every cycle.
+The walker needs L0 for both entries of cell 5 and for the centre reference
+write. The walker turn gives it the two reads, but the write is not a walker
+request and is refused until the stream ends. Case ``bank-stream`` of
 ``make h6-cases`` sends in-cell updates of even IDs in every cycle while a
 batch with its accesses on link bank 0 is under way. Each of those accesses
 (the seed read, the collection reads, the walker reads and the reference
@@ -826,6 +959,22 @@ write) may wait 33 cycles, so the centre's list must show its new neighbour
 at most 33 cycles per access later than without the stream, and the walk
 must end while the stream lasts. The stream must take at most 33 cycles for
 every 32 updates, and every list must be right once it has ended.
+
+7.20 Walker behind a move on a streamed bank
+--------------------------------------------
+
+Run ``fault-no-turn`` gives the walker turn of rule H14 (script 11). ID 5
+(C) is inserted into cell 5, ID 4 into cell 6 and ID 6 into cell 7, and a
+batch with C as its only centre is chosen. C's move to cell 7 waits on the
+hold until cell 5 is walked, and its write of ID 6's prev is on bank L0.
+In-cell updates of ID 4 and ID 6 in turn take L0 while the walker asks for
+it to read ID 4, and the move's write takes the cycle in which L0 yields,
+which clears the yield count. A single move cannot hold the walker for long
+in the unit, so the test is the stream of moves of cases
+``move-stream-dense`` and ``move-stream-bank`` of ``make h6-cases``. Moves
+in sixteen pairs of cells far from a held corner cell each make all eight
+link accesses, and the centre's list must show its new neighbour before the
+moves end.
 
 =====================
 8. Running the models

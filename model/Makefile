@@ -15,6 +15,7 @@ QUEUE   := SLOTS=1 EARLY_RELEASE=1 DEPART_QUEUE=true
 CLEAN   := every clean particle is at the position that its last batch used
 WALK    := every walk ends within WALK_BOUND cycles
 STREAM  := SLOTS=2 SCRIPT=10 IN_CELL=true WALK_BOUND=10
+MOVES   := SCRIPT=11 IN_CELL=true WALK_BOUND=9
 
 .PHONY: model model-checks model-counterexamples clean
 
@@ -46,6 +47,7 @@ model-checks:
 	@$(CHECK) manager-in-cell        nsu_manager.m  pass IN_CELL=true PARTICLES=2
 	@$(CHECK) manager-flag           nsu_manager.m  pass SLOTS=2 SCRIPT=9 IN_CELL=true
 	@$(CHECK) manager-yield          nsu_manager.m  pass $(STREAM)
+	@$(CHECK) manager-turn           nsu_manager.m  pass $(MOVES)
 
 # ---- Faults that must be found ----------------------------------------------
 
@@ -74,6 +76,7 @@ model-counterexamples:
 	@$(CHECK) fault-centre-flag      nsu_manager.m  "$(CLEAN)" SLOTS=2 SCRIPT=9 IN_CELL=true CENTRE_FLAG=false
 	@$(CHECK) fault-centre-open      nsu_manager.m  "$(CLEAN)" IN_CELL=true PARTICLES=2 CENTRE_FLAG=false
 	@$(CHECK) fault-no-yield         nsu_manager.m  "$(WALK)" $(STREAM) YIELD_RULE=false
+	@$(CHECK) fault-no-turn          nsu_manager.m  "$(WALK)" $(MOVES) TURN_RULE=false
 
 clean:
 	rm -rf $(BUILD)

@@ -52,6 +52,13 @@ const
   YIELD_RULE    : true;
   YIELD_AFTER   : 2;
 
+  -- After TURN_AFTER cycles in a row in which the walker asks for a link
+  -- bank and is not granted it, the lookup and the operations are refused
+  -- that bank until the walker is granted it (rule H14). The unit turns
+  -- after 32, which is cut to 2 as for the yield.
+  TURN_RULE     : true;
+  TURN_AFTER    : 2;
+
   -- Longest walk in cycles, or 0 where no bound is checked
   WALK_BOUND    : 0;
 
@@ -76,6 +83,7 @@ type
   entry     : 0 .. 99;
   position  : 0 .. 1;
   yields    : 0 .. YIELD_AFTER;
+  turns     : 0 .. TURN_AFTER;
   span      : 0 .. WALK_BOUND + 1;
   bank      : enum { BANK_L0, BANK_L1, BANK_H, BANK_NONE };
 
@@ -126,8 +134,9 @@ var
   built    : array [particle] of position;
   dirty    : flags;
 
-  -- YIELD_AFTER stands for the set yield flag
+  -- YIELD_AFTER and TURN_AFTER stand for the set flags
   yield_count : array [bank] of yields;
+  turn_count  : array [bank] of turns;
   walk_length : span;
 
   lookup   : record
@@ -148,6 +157,7 @@ var
                cell   : cell;
                step   : wk_step;
                at     : pointer;
+               chase  : boolean;
                walked : array [cell] of age;
                seen   : flags;
                passed : flags;
@@ -261,6 +271,9 @@ begin
     if k < 3 then return 0; else return 99; end;
   case 10: -- in-cell updates on bank L0 in every cycle while the walker waits
     if k < 30 then return (k % 2) * 20; else return 99; end;
+  case 11: -- move whose link write takes L0 in a yielding cycle of an in-cell stream
+    switch k case 0: return 10; case 1: return 1; case 2: return 22; case 3: return 12;
+    else if k < 8 then return 1 + (k % 2) * 21; else return 99; end; end;
   else
     return 99;
   end;
@@ -270,9 +283,9 @@ end;
 function script_group() : group;
 begin
   switch SCRIPT
-  case 2, 3: return 0;
-  case 7:    return 2;
-  else       return 1;
+  case 2, 3:  return 0;
+  case 7, 11: return 2;
+  else        return 1;
   end;
 end;
 
@@ -684,6 +697,7 @@ begin
         batch.step := WK_REF;
       else
         walk_follow(word.next);
+        batch.chase := TURN_RULE & word.next != NULL;
       end;
 
     -- new reference of a centre, written back from the word just read
@@ -720,6 +734,7 @@ begin
   batch.rank := first_rank(0);
   batch.cell := walk_cell(batch.home, batch.order, batch.rank);
   batch.step := WK_HEAD;
+  batch.chase := false;
   batch.state := BT_WALK;
 end;
 
@@ -736,6 +751,24 @@ end;
 function yielding(k : bank) : boolean;
 begin
   return YIELD_RULE & yield_count[k] = YIELD_AFTER;
+end;
+
+-- ---- Walker turn -----------------------------------------------------------
+
+-- The next read of a cell is chased from the read data in the cycle after
+-- the read. A refused chase is not a request, and the walker asks from the
+-- cycle after, as in the unit.
+function walker_asks() : bank;
+begin
+  if batch.state = BT_WALK & batch.step = WK_LINK & !batch.chase then
+    return bank_of(batch.at);
+  end;
+  return BANK_NONE;
+end;
+
+function turning(k : bank) : boolean;
+begin
+  return TURN_RULE & turn_count[k] = TURN_AFTER;
 end;
 
 -- ---- Clock -----------------------------------------------------------------
@@ -759,6 +792,8 @@ var
   mark     : boolean;
   waits    : array [bank] of boolean;
   granted  : array [bank] of boolean;
+  asked    : bank;
+  walker_took : boolean;
 begin
   old_link := link;
   old_head := head;
@@ -816,7 +851,7 @@ begin
         b := access(op, op.step);
       end;
       waits[b] := true;
-      if busy[b] then
+      if busy[b] | turning(b) then
         go[i] := false;
       else
         busy[b] := true;
@@ -834,10 +869,14 @@ begin
   end;
 
   b := walk_access();
+  asked := walker_asks();
+  walker_took := false;
+  if batch.state = BT_WALK then batch.chase := false; end;
   if b != BANK_NONE then waits[b] := true; end;
   if b != BANK_NONE & !busy[b] then
     busy[b] := true;
     granted[b] := true;
+    walker_took := true;
     walk_step(old_link, old_head);
   elsif batch.state = BT_REREAD & b = BANK_NONE then
     walk_begin();
@@ -851,6 +890,19 @@ begin
           yield_count[k] := 0;
         elsif u != NULL & bank_of(u) = k & yield_count[k] < YIELD_AFTER then
           yield_count[k] := yield_count[k] + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- walker turn, counted per link bank
+  if TURN_RULE then
+    for k : bank do
+      if link_bank(k) then
+        if asked != k | walker_took then
+          turn_count[k] := 0;
+        elsif turn_count[k] < TURN_AFTER then
+          turn_count[k] := turn_count[k] + 1;
         end;
       end;
     end;
@@ -979,7 +1031,7 @@ ruleset u : pointer; t : place; stall : boolean do
     (u != NULL ->
        (t != wanted[u] | (IN_CELL & t != CELLS)) & !pending(u) &
        (!lookup.valid | lookup.op.kind = STAY | used < SLOTS) & allowed(u, t) &
-       !yielding(bank_of(u)))
+       !yielding(bank_of(u)) & !turning(bank_of(u)))
   ==>
   begin
     clock(u, t, stall);
@@ -1027,7 +1079,10 @@ begin
     undefine pos;
     undefine dirty;
   end;
-  for k : bank do yield_count[k] := 0; end;
+  for k : bank do
+    yield_count[k] := 0;
+    turn_count[k] := 0;
+  end;
   walk_length := 0;
   undefine lookup;
   lookup.valid := false;
