@@ -1,8 +1,8 @@
 name,figure,value
-nsu,bench_cycles,44056
+nsu,bench_cycles,43992
 nsu,bench_incell_update_interval,1
-nsu,bench_move_update_interval,3.4607
-nsu,bench_rebuild_cycles_per_center,30.03
+nsu,bench_move_update_interval,3.5007
+nsu,bench_rebuild_cycles_per_center,29.12
 nsu,bench_rebuild_pairs_per_lane_cycle,0.991
 nsu,cell_area_um2,13471.4
 nsu,core_area_um2,51589.7
