@@ -205,6 +205,47 @@ proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
   return [expr {$moved + $count}]
 }
 
+# Tree nets whose sinks' slew is over the tree bound get wires of twice the
+# width and spacing on the clock layers. In the first run of commit 4512ed1
+# a repeater among such sinks made the subtree of clk_south_regs 47 ps later,
+# and 139 port registers went over the port bound.
+proc nsu::eco_clock_wide {pins} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule NSU_CLOCK_WIDE] eq "NULL"} {
+    create_ndr -name NSU_CLOCK_WIDE -width {M4:M7 *2} -spacing {M4:M7 *2}
+  }
+  set nets {}
+  dict for {pin slew} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 995 "wide clock rule: pin $pin not found"
+    }
+    lappend nets [[$iterm getNet] getName]
+  }
+  foreach name [lsort -unique $nets] {
+    assign_ndr -ndr NSU_CLOCK_WIDE -net $name
+    lappend ::nsu::eco_extra_nets [$block findNet $name]
+    utl::info FLW 996 "ECO: clock net $name takes wires of twice the width and spacing"
+  }
+}
+
+# A delay cell in front of a load pin, made in the database.
+proc nsu::eco_delay_cell {iterm cell name net_name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set new [odb::dbNet_create $block $net_name]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new
+  $iterm connect $new
+  lassign [nsu::inst_xy $inst] xi yi
+  lassign [$inst getLocation] lx ly
+  $inst setLocation [expr {$lx + [nsu::dbu [expr {$x - $xi}]]}] [expr {$ly + [nsu::dbu [expr {$y - $yi}]]}]
+  $inst setPlacementStatus PLACED
+  lappend ::nsu::eco_extra_nets $net $new
+}
+
 proc nsu::eco_centre {iterms} {
   set xc 0.0
   set yc 0.0

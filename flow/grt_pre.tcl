@@ -79,7 +79,18 @@ proc nsu::grt_clock_round {} {
   set before [nsu::eco_snapshot]
   set ::nsu::eco_extra_nets {}
   global_route -start_incremental
-  nsu::eco_clock_repeaters $slow $::env(NSU_GRT_CLOCK_BUFFER) $::env(NSU_GRT_CLOCK_REACH)
+  set tree [dict create]
+  set registers [dict create]
+  dict for {pin slew} $slow {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm ne "NULL" && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      dict set tree $pin $slew
+    } else {
+      dict set registers $pin $slew
+    }
+  }
+  nsu::eco_clock_wide $tree
+  nsu::eco_clock_repeaters $registers $::env(NSU_GRT_CLOCK_BUFFER) $::env(NSU_GRT_CLOCK_REACH)
   nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets $::env(NSU_GRT_CLOCK_REACH)
   nsu::eco_tie_cells $::env(NSU_GRT_TIE_REACH)
   # Unchanged cells are locked, so that the legalizer moves only the new and
@@ -190,7 +201,8 @@ proc nsu::grt_drift_margins {apply} {
 proc nsu::grt_hold_residue {margin rounds} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
   set added 0
-  set fresh 0
+  set direct 0
+  set ::nsu::eco_extra_nets {}
   for {set round 1} {$round <= $rounds} {incr round} {
     # The paths' endpoints and slacks are read first: a setup query searches
     # again and frees the paths that find_timing_paths returned.
@@ -231,20 +243,23 @@ proc nsu::grt_hold_residue {margin rounds} {
       lassign $target pin name slack setup cell
       lassign [nsu::eco_pin_xy [sta::sta_to_db_pin $pin]] x y
       lassign [nsu::eco_point_in_core $x $y] x y
-      if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      if {$direct} {
+        nsu::eco_delay_cell [sta::sta_to_db_pin $pin] $cell nsu_hold_$added nsu_holdnet_$added $x $y
+      } elseif {[catch {insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
                     -buffer_name nsu_hold_$added -net_name nsu_holdnet_$added} message]} {
         # In run F16 the first insertion stopped with EST-0104 (inconsistent
-        # parasitics state) after the port round had moved a clock pin; in a
-        # fresh session on F16's global route database, after a full global
-        # route and a new estimate, the same insertion passed (eco_1_1
-        # record, section 7). The round is therefore tried once more on a
-        # full global route. A second failure ends the residue, which stays
-        # listed in the stage's report; the error is in the log.
-        if {!$fresh && [string match "*EST-0104*" $message]} {
-          utl::warn FLW 989 "hold residue: insert_buffer on $name failed ($message), round $round again on a full global route"
-          set fresh 1
-          set retry 1
-          break
+        # parasitics state), and in the first run of commit 9ab53c2 again
+        # after a full global route and a new estimate. From the first such
+        # stop the cells are made in the database, as the clock rounds make
+        # their edits, and their nets join the incremental route. Any other
+        # failure ends the residue, which stays listed in the stage's report.
+        if {!$direct && [string match "*EST-0104*" $message]} {
+          utl::warn FLW 989 "hold residue: insert_buffer on $name failed ($message), cells from here on are made in the database"
+          set direct 1
+          nsu::eco_delay_cell [sta::sta_to_db_pin $pin] $cell nsu_hold_$added nsu_holdnet_$added $x $y
+          utl::info FLW 983 [format "hold residue round %d: %s at %.1f ps (setup %.1f ps), %s" $round $name $slack $setup $cell]
+          incr added
+          continue
         }
         utl::warn FLW 985 "hold residue stopped: insert_buffer on $name failed ($message)"
         set rounds 0
@@ -254,14 +269,12 @@ proc nsu::grt_hold_residue {margin rounds} {
       incr added
     }
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_residue.rpt
-    if {[info exists retry]} {
-      unset retry
-      global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fresh.rpt
-      estimate_parasitics -global_routing
-      incr round -1
-      continue
+    global_connect
+    foreach net [lsort -unique $::nsu::eco_extra_nets] {
+      grt::add_net_to_route $net
     }
+    set ::nsu::eco_extra_nets {}
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_residue.rpt
     estimate_parasitics -global_routing
   }
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
@@ -278,6 +291,17 @@ proc nsu::grt_hold_residue {margin rounds} {
 # follows repairs what the earlier clock breaks.
 proc nsu::grt_port_round {} {
   set offsets [nsu::grt_port_offsets repaired]
+  # Edits here break the residue that follows: in run F16 this round moved
+  # one clock pin, in the first run of commit 9ab53c2 it made 27 clock
+  # buffers faster, and both times every insert_buffer of the residue then
+  # stopped with EST-0104, also after a full global route. Release 1.0's
+  # run, whose round changed nothing, inserted its cells. With
+  # NSU_GRT_PORT_ROUND = 0 the round only reads, and the late port
+  # registers are left to the clock round before the repair.
+  if {!$::env(NSU_GRT_PORT_ROUND)} {
+    nsu::eco_port_skew 1000 $offsets
+    return
+  }
   set before [nsu::eco_snapshot]
   set ::nsu::eco_extra_nets {}
   global_route -start_incremental
