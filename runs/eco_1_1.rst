@@ -521,3 +521,89 @@ check-start-place``). That database's 633 ports, pin shapes, die and core
 equal those of release 1.0's final database, as read on both databases in
 ``build/release-1.0``.
 
+
+8. Clean rebuild of release 1.1
+===============================
+
+F16's final database went through a complete ``signoff run`` in a scratch
+folder, at commit 20f685c's configuration. The verdict was ``SIGNOFF FAIL``
+with 26 checks passed. The four that failed are listed below.
+
+=============  ==========================================================================
+Check          F16's failing items
+=============  ==========================================================================
+slack          hold in func, mbist and capture at every corner, worst -38.8 ps at FF on
+               ``scan_in[10]`` to ``u_walk_control.store[296]/SI`` (35 endpoints at FF, among
+               them the ``stage_next`` and ``stage_prev`` inputs at -12.5 ps); hold in shift
+               -9.6 ps at FF on a scan hop of the candidate buffer (11 endpoints)
+clocks         port skew 71.6 ps at SS on ``store[296]``, 3 of 617 port registers over 62.5 ps
+electrical     slew 322 ps at FF on ``clkbuf_leaf_4_u_core_list.clk_south_regs/A``, limit 320 ps
+record         the figures of release 1.0: bench, wire length, hold slack, excepted endpoints
+=============  ==========================================================================
+
+Setup passed at +19.2 ps. Power read 40.1 mW, and frozen, equiv, lvs, drc,
+ir and the bench passed. The record was renewed for the bench's figures
+of the new RTL (``--only bench --record``). Its layout figures are renewed
+from the clean rebuild's database.
+
+Each failure was read on F16's final database with one corner a session.
+
+- ``store[296]`` and ``store[304]`` sit under u_gate2's
+  ``clk_centre_regs`` branch, which arrives 71 to 80 ps after the mean at
+  SS. Their clock paths run through five LVT delay buffers, three LVT
+  levels and an RVT ICGx1. With those cells made SLVT, ``store[296]`` read
+  -3.6 ps from the mean at SS and +31.1 ps at FF (from +73.4 and +54.0 ps).
+  The global route stage's clock round now does that for a port register
+  that it cannot move (commits 2aa6648 and 9ab53c2).
+- The hold miss on ``store[296]/SI`` comes from the input delay's
+  reference. Sign-off takes the register nearest the mean at FF. The flow,
+  with SS and FF loaded together, takes the register nearest the mean at
+  both, so the repair did not see the miss. ``flow/port_hold_margins.txt``
+  gives that clock pin 30 ps of extra hold margin for the repair.
+- One tree net, ``clknet_1_0_0_u_core_list.clk_south_regs``, drives 13
+  leaf buffers spread over 60 by 70 um from its north end. Its leaf inputs
+  read 233 to 322 ps at FF, and the next tree net 193 ps. The flow's
+  slew reading took register and macro clock pins only. It now lists tree
+  cell inputs over 200 ps at the typical corner too (commit 4512ed1).
+
+The clean rebuild runs in a fresh clone with an empty build folder and an
+empty home, by ``make signoff``. Its first try, run F18, started at commit
+2aa6648 and took commits 4512ed1 and 9ab53c2 during its tree stage, before
+the route stage read its inputs. Those commits change no input of the
+stages before the route. It was stopped after its global route:
+
+- The clock round put a repeater among the 14 slow leaf inputs of
+  ``clk_south_regs``. That made the subtree 47 ps later, and after the
+  round the worst port register read +83.9 ps (``stable_q`` of the list
+  port).
+- The port round after the repair found 139 port registers over 45 ps and
+  made their clock paths faster. Hold then read -85.9 ps with 1,386
+  violators.
+- The hold residue stopped on EST-0104 on its first insertion, and again
+  after a full global route and a new estimate. It inserted no cell.
+
+==================================  ========================
+Item                                F18 global route
+==================================  ========================
+Clock pins over 54 ps at TT         266 (before the round)
+Tree cell inputs over 200 ps at TT  15 (worst 341.1 ps)
+Drivers moved, repeaters            9, 26
+Port registers over 45 ps           139 (after the repair)
+Hold at the end of the stage        -85.9 ps, 1,386 violators
+Residue cells                       0 (EST-0104 twice)
+Stage time                          45 min 10 s
+==================================  ========================
+
+Since commit 0866cf7 a slow tree net gets wires of twice the width and
+spacing (rule ``NSU_CLOCK_WIDE``) instead of a repeater, so no cell or
+latency is added. The port round after the repair only reads
+(``NSU_GRT_PORT_ROUND`` = 0). In F16 and in F18 this round changed the
+database, and both times the residue's insert_buffer then stopped with
+EST-0104. Release 1.0's round changed nothing, and its residue inserted its
+cells. After an EST-0104 the residue now makes its delay cells in the
+database, as the clock round does its edits, and routes their nets in the
+incremental route. Both procedures were run on F16's final database: the
+rule went onto ``clknet_1_0_0_u_core_list.clk_south_regs``, and an HB2
+before ``store[296]/SI`` read +42.6 ps of hold. The second try, run F19,
+restarted ``make signoff`` in the same clone at 0866cf7. It reused the
+stages up to the tree, whose input digests were unchanged.
