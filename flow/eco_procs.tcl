@@ -424,8 +424,8 @@ proc nsu::eco_faster_master {name} {
 
 # A port register that no move can help takes faster cells on its clock
 # path instead: every buffer from its clock pin up to the first cell that is
-# no buffer, and that cell too where it is a clock gate, is made as fast as
-# the kit's flavours go (RVT to LVT to SLVT). The flavours share a footprint, so
+# no buffer (a clock gate or the root) is made as fast as the kit's flavours
+# go (RVT to LVT to SLVT). The flavours share a footprint, so
 # placement and routes stay. In run F16 u_walk_control.store[296] and
 # store[304] stood +66.2 and +62.0 ps late at global route, +79.5 and
 # +77.1 ps on the routed database (the specification allows 62.5 ps): the
@@ -435,9 +435,11 @@ proc nsu::eco_faster_master {name} {
 # their leaf drivers SLVT, which left them over. The subtree's other
 # registers move with them, which the repair after the clock round sees.
 # Read on F16's final database, one corner a session, against the mean of
-# every register of clk: store[296] +73.4 ps at SS and +54.0 ps at FF; with
-# the buffers +29.1 and +41.5 ps; with u_gate2's ICGx1 made SLVT as well
-# -3.6 and +31.1 ps.
+# every register of clk: store[296] +73.4 ps at SS and +54.0 ps at FF, and
+# +29.1 and +41.5 ps with the buffers. The clock gate stays: made SLVT in
+# the second try of the clean rebuild (run F19's first start), u_gate2 took
+# its other branch along, and lane 0's port registers went from -38 to
+# -71 ps at global route.
 proc nsu::eco_port_chain_vt {inst off} {
   set swapped {}
   set iterm [$inst findITerm CLK]
@@ -447,8 +449,7 @@ proc nsu::eco_port_chain_vt {inst off} {
       break
     }
     set buffer [$driver getInst]
-    set gate [string match ICG* [[$buffer getMaster] getName]]
-    if {![string match BUF* [[$buffer getMaster] getName]] && !$gate} {
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
       break
     }
     set from [[$buffer getMaster] getName]
@@ -457,9 +458,6 @@ proc nsu::eco_port_chain_vt {inst off} {
     }
     if {[[$buffer getMaster] getName] ne $from} {
       lappend swapped "[$buffer getName] [[$buffer getMaster] getName]"
-    }
-    if {$gate} {
-      break
     }
     set iterm [$buffer findITerm A]
   }
