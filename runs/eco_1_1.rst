@@ -604,6 +604,16 @@ cells. After an EST-0104 the residue now makes its delay cells in the
 database, as the clock round does its edits, and routes their nets in the
 incremental route. Both procedures were run on F16's final database: the
 rule went onto ``clknet_1_0_0_u_core_list.clk_south_regs``, and an HB2
-before ``store[296]/SI`` read +42.6 ps of hold. The second try, run F19,
-restarted ``make signoff`` in the same clone at 0866cf7. It reused the
-stages up to the tree, whose input digests were unchanged.
+before ``store[296]/SI`` read +42.6 ps of hold.
+
+The second try, run F19, restarted ``make signoff`` in the same clone at
+0866cf7. It reused the stages up to the tree, whose input digests were
+unchanged. Its clock round put the wide rule on the two nets of
+``clk_south_regs`` and left 0 tree cell inputs over 200 ps (worst 199.8 ps
+on the global routes) and 0 clock pins over 54 ps. The clock path rule had
+also made u_gate2's ICGx1 SLVT for ``store[296]``. That gate drives the
+``clk_centre`` branch too, and 3,768 registers moved by over 20 ps against
+the mean. Lane 0's port registers went from -38 to -71 ps, so F19 was
+stopped after its clock round. Since commit 33f296e the rule swaps the
+buffers only, and the hold margin on ``store[296]`` is 40 ps. The third
+try, run F20, restarted at 33f296e in the same clone.
