@@ -78,6 +78,9 @@ F16  74a500f  clock tree        +11.9     n/a     +7.9      not run   not run  n
 F16  74a500f  global route      +3.1      n/a     -14.9     0         not run  94,405      n/a
 F16  74a500f  detailed route    -1.3      n/a     -12.5     n/a       0        n/a         n/a
 F16  74a500f  ECO, Vt only      +19.2     0       -12.5     n/a       0        n/a         n/a
+F16  20f685c  sign-off          +19.2     n/a     -38.8     n/a       0        n/a         13,412 um2
+F18  9ab53c2  global route      +191.4    n/a     -85.9     0         not run  n/a         n/a
+F20  33f296e  global route      +20.9     n/a     +10.0     0         not run  n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -244,7 +247,18 @@ after 245), and after its port round its port registers reach 66.9 ps off the me
 clock arrival at the slow corner alone (F15: 47.4 ps). Its detailed route ended
 with 0 violations in 1 h 36 min (40.9 GB), and the finish stage's
 threshold-voltage rounds took setup to +19.2 ps but left hold at -12.5 ps
-on 33 endpoints; its sign-off did not run.
+on 33 endpoints. Its complete sign-off run, in a scratch folder, failed
+slack (hold -38.8 ps at FF on ``scan_in[10]`` to ``store[296]/SI``), clocks
+(port skew 71.6 ps on ``store[296]``), electrical (322 ps of slew at FF on
+one tree net) and record; 26 checks passed.
+
+Runs F18 to F20 are ``make signoff`` in one fresh clone with an empty build
+folder (``eco_1_1.rst``, section 8). F18 started at 2aa6648 and read the
+route stage's inputs at 9ab53c2; it was stopped after its global route with
+hold at -85.9 ps. F19, at 0866cf7, was stopped after its clock round, and
+F20 restarted at 33f296e. All three reused the stages up to the tree, whose
+inputs did not change. F20's global route put 47 residue delay cells in and
+left 0 hold violators at zero margin.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
