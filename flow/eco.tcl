@@ -172,7 +172,23 @@ proc nsu::eco_vt_port {bound offsets} {
     if {$off <= $bound} {
       continue
     }
-    incr swapped [nsu::eco_port_chain_vt $inst $off]
+    # Only the leaf driver: a faster path above it would move a whole
+    # subtree after the last hold repair.
+    set driver [nsu::eco_net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set faster [nsu::eco_faster_master [[$buffer getMaster] getName]]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $faster eq ""} {
+      utl::warn FLW 991 [format "ECO: port register %s %+.1f ps late, its clock driver %s has no faster flavour" \
+        [$inst getName] $off [$buffer getName]]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+    utl::info FLW 992 [format "ECO: port register %s %+.1f ps late at the slow corner alone, clock driver %s made %s" \
+      [$inst getName] $off [$buffer getName] $faster]
   }
   return $swapped
 }
