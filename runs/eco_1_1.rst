@@ -495,10 +495,11 @@ stand in the way of sign-off:
   same gated clock arrives earlier within 25 um. Since commit 2aa6648 a
   late port register that no move helps makes every buffer on its clock
   path up to the first clock gate one flavour faster
-  (``nsu::eco_port_chain_vt``), in the global route stage's rounds, where
-  the repair that follows sees the moved subtree, and in the finish
-  stage's VT round. On the same probe the nine buffers took the two pins
-  to 654.6 and 639.7 ps (-37.0 and -46.5 ps).
+  (``nsu::eco_port_chain_vt``) in the global route stage's clock round,
+  where the repair that follows sees the moved subtree. On the same probe
+  the nine buffers took the two pins to 654.6 and 639.7 ps (-37.0 and
+  -46.5 ps). The finish stage's VT round still makes only the leaf driver
+  faster, since nothing after it repairs hold but threshold-voltage swaps.
 
 Sign-off's ``frozen`` check passed on F16's final database (4 of 4:
 ports, pins, pin order and outline, 0 changes; 76 s). Its figures against
