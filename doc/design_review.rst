@@ -374,9 +374,14 @@ No.   Failing case                                    Severity  Fix             
                                                                 pipeline registers, and it made the ECO
                                                                 patch about five times larger (table below).
                                                                 It is planned for a later release that
-                                                                rebuilds the front end's placement. Section
-                                                                8.1 of the specification gives the order of
-                                                                the position banks.
+                                                                rebuilds the front end's placement. Release
+                                                                1.1 then followed the fallback, a full
+                                                                rebuild, which removes that reason; the
+                                                                yield was not put back, because the
+                                                                release's rebuild had started on the RTL
+                                                                without it. Section 8.1 of the
+                                                                specification gives the order of the
+                                                                position banks.
 4     In an in-cell stream on L0 a chase whose        minor     Specification text. Rule H14 now states that  No directed case. The review's cases with
       pointer names L0 is refused by the early term,            both ask from the next cycle and so wait one  exact grant cycles (a refused chase, a
       and a center reference write meets the lookup             cycle more, counted from the refusal or the   deferred write) are not written.
