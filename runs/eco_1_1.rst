@@ -618,3 +618,47 @@ the mean. Lane 0's port registers went from -38 to -71 ps, so F19 was
 stopped after its clock round. Since commit 33f296e the rule swaps the
 buffers only, and the hold margin on ``store[296]`` is 40 ps. The third
 try, run F20, restarted at 33f296e in the same clone.
+
+F20's global route ended as listed below, beside F16's.
+
+==================================  ======================  ======================
+Item                                F20 (33f296e)           F16 (74a500f)
+==================================  ======================  ======================
+Clock round: tree nets widened      2 (``clk_south_regs``)  none
+Port registers after the round      worst 57.5 ps           66.1 ps
+``store[296]``, ``store[304]``      +12.7, +9.2 ps          +66.1, +61.9 ps
+Hold buffers at global route        2,927                   3,376
+Residue delay cells                 47 (insert_buffer)      0 (EST-0104)
+Setup / hold at the end             +20.9 / +10.0 ps        +3.1 / -14.9 ps
+Overflow                            0                       0
+Stage time                          43 min 11 s             43 min 56 s
+==================================  ======================  ======================
+
+With the port round reading only, the residue's insert_buffer ran without
+EST-0104 and left 0 hold violators at zero margin. This supports the
+reading that the edits of the port round caused the stop, but does not
+prove it. The database fallback of the residue was not needed.
+
+F20's detailed route did not converge. Its markers went 37,022, 6,003,
+4,493, 306, 115, 82 and 73 over iterations 0 to 6, each of the late
+iterations taking 5 to 10 minutes. The report after iteration 5 puts 75 of
+its 82 markers on the two widened nets (39 on
+``clknet_1_0_0_u_core_list.clk_south_regs`` and 36 on
+``clknet_1_1_0``). By the log after iteration 6, 69 of the 73 markers are
+Rect Only on M4 to M6. Those layers allow only rectangles, and wires of the
+rule's double width meeting vias and pins make other shapes. The run was
+stopped at 04:31 in iteration 7, 2 h 14 min into the route, when the
+release could no longer finish in this session.
+
+What stays open for the clean rebuild:
+
+- The slow tree net needs a fix that keeps the wires at their default
+  width on M4 to M6. The options are a repeater with the tree's delay
+  buffers above it taken out, which keeps the subtree's latency (F18 showed
+  a repeater alone adds 47 ps), the wide rule on M7 alone, or moving the
+  branch driver towards its sinks with a repeater ahead of it. None of them
+  was run.
+- The residue's database fallback and the hand-set hold margin of
+  ``store[296]`` have not been read at sign-off.
+- ``make start-place`` ran in the clone beside the detailed route and
+  matched release 1.0's digest (``3_place.odb: OK``).

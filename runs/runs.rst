@@ -81,6 +81,7 @@ F16  74a500f  ECO, Vt only      +19.2     0       -12.5     n/a       0        n
 F16  20f685c  sign-off          +19.2     n/a     -38.8     n/a       0        n/a         13,412 um2
 F18  9ab53c2  global route      +191.4    n/a     -85.9     0         not run  n/a         n/a
 F20  33f296e  global route      +20.9     n/a     +10.0     0         not run  n/a         n/a
+F20  33f296e  detailed route    not read  n/a     not read  n/a       73       n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -258,7 +259,9 @@ route stage's inputs at 9ab53c2; it was stopped after its global route with
 hold at -85.9 ps. F19, at 0866cf7, was stopped after its clock round, and
 F20 restarted at 33f296e. All three reused the stages up to the tree, whose
 inputs did not change. F20's global route put 47 residue delay cells in and
-left 0 hold violators at zero margin.
+left 0 hold violators at zero margin. Its detailed route was stopped in
+iteration 7 with 73 markers, most of them Rect Only on the two tree nets
+that its clock round had given wires of double width.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -30,7 +30,7 @@ stays open with a failing directed case (section 5).
 The table below compares the specification's targets with what has been measured, and names the run
 that gave each figure.
 
-| Target | Limit | Release 1.0 | Release 1.1, in progress | Run of the 1.0 figure |
+| Target | Limit | Release 1.0 | Release 1.1, in progress (not signed off) | Run of the 1.0 figure |
 |---|---|---|---|---|
 | In-cell updates | at most 1.0 cycle per update | 1.0 | 1 (bench, 60e51bc) | bench run hm, 2851cd2 |
 | Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | 3.5007 (bench, 60e51bc) | bench run mut1, d079e9f |
@@ -39,24 +39,24 @@ that gave each figure.
 | Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.63%, branches 98.99% (60e51bc) | bench run mut1, d079e9f |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors, both proved by `make formal` (60e51bc) | bench run mut1, d079e9f |
 | Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 15 of 16; `position-stream` (review finding 3) fails as a listed miss (run h6-1.1c, 60e51bc) | `runs/h6_cases.rst`, run h6-1.0 |
-| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,230 at `LANES` = 2 (`build/nsu` at 60e51bc) | run S2, 3ece00f |
-| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | ECO not signed off yet | sign-off run nsu, 2af39fc |
-| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | ECO not signed off yet | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | ECO not signed off yet | run F15, `make check-final` and stagger simulation, 90746f1 |
-| SLVT share | at most 32% of cells | 4.76% of 94,445 | ECO not signed off yet | run F15, final netlist, 90746f1 |
-| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | ECO not signed off yet | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
-| Global route overflow | none | 0 | ECO not signed off yet | runs F8, F10, F13, F14, F15 |
-| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | ECO not signed off yet | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
-| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
-| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | ECO not signed off yet | release sign-off on the rebuilt database, 94fdf4f |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
-| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
-| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
-| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | ECO not signed off yet | sign-off on F15's GDS, 90746f1 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | ECO not signed off yet | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
-| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | ECO not signed off yet | sign-off runs nsu and nsu-shift on F15's GDS |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | ECO not signed off yet | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
+| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,219 at `LANES` = 2 (sign-off on run F16's database) | run S2, 3ece00f |
+| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F16) | sign-off run nsu, 2af39fc |
+| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | not run on a 1.1 database | run F8, 92a2e85 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | not run on a 1.1 database | run F15, `make check-final` and stagger simulation, 90746f1 |
+| SLVT share | at most 32% of cells | 4.76% of 94,445 | not run on a 1.1 database | run F15, final netlist, 90746f1 |
+| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | not run on a 1.1 database | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
+| Global route overflow | none | 0 | 0 in runs F16 and F20 | runs F8, F10, F13, F14, F15 |
+| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F16: 0 violations after 1 h 36 min (40.9 GB); sign-off's router check 0 violations. F20 (clean rebuild): 73 markers left after 7 of its iterations (section 5) | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
+| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F20 reached the detailed route (section 5) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | not run | release sign-off on the rebuilt database, 94fdf4f |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | F16: `SIGNOFF FAIL`, 26 checks pass; slack, clocks, electrical and record fail (section 5) | sign-off on F15's GDS, 90746f1 |
+| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | F16: +19.2 ps (`u_link0` read data to `f3s_stale`), +45.8 ps in shift | sign-off on F15's GDS, 90746f1 |
+| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | F16: **-38.8 ps** at FF (`scan_in[10]` to `store[296]/SI`), -9.6 ps in shift | sign-off on F15's GDS, 90746f1 |
+| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | F16: **1 pin over**, 0.322 ns at FF on a tree buffer's input | sign-off on F15's GDS, 90746f1 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | F16: clock pins worst 55.9 ps; port skew **71.6 ps** at SS (`store[296]`), 3 of 617 over | sign-off on F15's GDS, 90746f1 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | F16, rebuild workload: 1.32% VDD, 0.71% VSS; shift workload not run | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
+| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | F16: 40.1 mW on the rebuild run | sign-off runs nsu and nsu-shift on F15's GDS |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | not run on a 1.1 database | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
 
 Timing through an SRAM macro, power and IR drop rest on the macros' typical-only Liberty views
 (derated by 10% for timing), so those figures are estimates.
