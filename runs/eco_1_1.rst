@@ -647,7 +647,7 @@ its 82 markers on the two widened nets (39 on
 ``clknet_1_1_0``). By the log after iteration 6, 69 of the 73 markers are
 Rect Only on M4 to M6. Those layers allow only rectangles, and wires of the
 rule's double width meeting vias and pins make other shapes. The run was
-stopped at 04:31 in iteration 7, 2 h 14 min into the route, when the
+stopped in iteration 7, about 2 h 10 min into the route, when the
 release could no longer finish in this session.
 
 What stays open for the clean rebuild:

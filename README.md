@@ -19,11 +19,13 @@ starved by a one-bank update stream) and a third one found by the review of thos
 2). The functional ECO that would carry the change into release 1.0's routed layout, keeping every
 start cell in place, is in this tree as `make eco`, but its detailed route does not converge.
 Release 1.1 therefore follows the issue's fallback. It is the full flow of the new RTL with release
-1.0's floorplan, pin, grid and tree scripts (`make`, run F16), and its `[frozen]` keeps release
-1.0's ports, pins, pin order and outline. F16 is built to GDS, but it misses hold by 12.5 ps and, on the routed reading,
-port skew by up to 17 ps. Its sign-off, the clean rebuild and `signoff run --release` are not done
-yet. Design review finding 3
-stays open with a failing directed case (section 5).
+1.0's floorplan, pin, grid and tree scripts (`make`), and its `[frozen]` keeps release 1.0's
+ports, pins, pin order and outline. Run F16 of that flow reached GDS, and its complete sign-off
+failed on hold at FF (-38.8 ps), port skew (71.6 ps at SS) and one tree pin's slew (0.322 ns at
+FF). The global route stage now carries fixes for the first two, not yet read at sign-off, and the
+clean rebuild (run F20) closed hold at global route, but the wide wires it gave the slow tree
+net broke the Rect Only rule in the detailed route, which was stopped. The tree net's fix, the clean rebuild and `signoff run
+--release` are open, and so is design review finding 3 with a failing directed case (section 5).
 
 ## 1. Targets and results
 
@@ -157,8 +159,8 @@ with one corner loaded before F15 was run:
   RTL does. **Two are real faults of release 1.0**: an update looked up before a centre's reference
   write and dispatched after the hold is drift-tested against the old reference, so a pair can be
   missing from the lists (V5), and in-cell updates on one link bank in every cycle starve the
-  walkers until the stream ends (V8). Both are fixed in the RTL of release 1.1 (section 5), whose
-  ECO is not signed off yet; release 1.0 ships with them.
+  walkers until the stream ends (V8). Both are fixed in the RTL of release 1.1 (section 5), which
+  is not signed off yet; release 1.0 ships with them.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
@@ -189,8 +191,10 @@ measured on one run, and the structural routed ECO is unused.
 
 Release 1.1 changes the RTL after freeze for the two failing directed cases of release 1.0,
 `reference-held` (V5) and `bank-stream` (V8). The functional ECO on release 1.0's routed layout
-did not route, so the release follows the issue's fallback, a full rebuild of the new RTL on
-release 1.0's scripts (run F16).
+did not route, so the release follows the issue's fallback: the full flow of the new RTL with
+release 1.0's floorplan, pin, grid and tree scripts.
+It is not signed off: run F16's sign-off failed four checks, and the clean rebuild (runs F18 to
+F20) has not yet produced a database that routes clean with them mended.
 
 - **Rules.** The specification states both fixes before the RTL (section 9). Rule H8 gains a centre
   flag carried from an update's lookup to its dispatch, which forces the drift mark when the
@@ -203,92 +207,75 @@ release 1.0's scripts (run F16).
   and the flags of one bank come at least 33 cycles apart (*Oarfish-NSU Interface*, integrator port).
 - **Review.** A review of the fixes from the requirements and the specification alone worked
   concrete cases through both rules (*Oarfish-NSU Design Review*, section 6, findings 2 to 7).
-  Finding 2 is fixed by the walker turn and findings 4 to 6 by the specification's text. **Finding 3 is open**: in-cell updates on one link
-  bank can keep the batch's position read off that bank (`position-stream`, a listed miss of `make
-  h6-cases`). Its fix, a position yield in the front end's dispatch condition, passed the bench
-  but grew the ECO patch from 299 to 1,451 gates with 190 rewired register inputs, and was
-  withdrawn from release 1.1 (commit 60e51bc).
-- **Protocol model.** The cycle model holds the centre flag and the lookup yield, with fault runs
-  that catch release 1.0's behaviour (`make model` passed, 22 min, commit 5393adb). It does not
-  yet hold the walker turn.
+  Finding 2 is fixed by the walker turn and findings 4 to 6 by the specification's text. **Finding 3
+  is open**: in-cell updates on one link bank can keep the batch's position read off that bank
+  (`position-stream`, a listed miss of `make h6-cases`). Its fix, a position yield in the front
+  end's dispatch condition, passed the bench at commit 1cf7d23 but was withdrawn (commit 60e51bc),
+  because it grew the ECO patch fivefold. The fallback removes that reason. The fix was not put back,
+  because the release's rebuild had started on the RTL without it, and it needs the bench, the
+  mutants, the model and a full flow again.
+- **Protocol model.** The cycle model holds the centre flag, the lookup yield and the walker turn,
+  each with a fault run that catches release 1.0's behaviour (`make model`: 24 checks pass and 25
+  fault runs fail as expected, 24 min, commit f424abd; `doc/protocol_model.rst`).
 - **Bench.** Eleven port-only H6 cases, `reference-held` and `bank-stream` among them, are runs 11
-  and 12 of the sign-off bench, which passes 16 of 16 with coverage and mutants (section 1, CI of
-  commit 60e51bc). `make formal` proves both surviving mutants again.
+  and 12 of the sign-off bench, which passes 16 of 16 with coverage and mutants. `make formal`
+  proves both surviving mutants again.
 - **Link bank address path.** The path from the fetched pointer to a link macro's address holds 5
-  logic gates in the new netlist as in release 1.0, because the link select is kept by name; the
-  deepest control path into the address has 13 gates (12 in 1.0). In the ECO's patched netlist
-  the pointer path still holds 5 logic gates (the patch's AO21 `eco_151656` takes the place of the
-  old gate after the select's enable output). Release 1.0's final database reads +108.1 ps of setup
-  into those pins at SS (`make link-slack`); the ECO's routed database has not been read.
-- **ECO.** `make eco` builds release 1.0's final database from its commit (digests checked), finds
-  the patch by simulation of both netlists on shared registers (`scripts/eco_diff.py`), applies it
-  with scan and clock for the new registers, screens it by simulation, sizes and hold-buffers the
-  patch's own cells with every start cell held, routes the patch's nets in a window, and runs the
-  flow's finish stage (`runs/eco_1_1.rst`, run E1). `signoff/nsu.toml` reads the ECO's database,
-  with `[frozen]` against release 1.0's final database and the 44 start gates that the patch
-  removes listed under `except` (`signoff/frozen.toml`, written by `make frozen-table`).
-- **Fallback.** `make` now runs the full flow of the new RTL in `build/nsu` with release 1.0's
-  floorplan, pin, grid and tree scripts (run F16), and `signoff/nsu.toml` reads its database.
-  `[frozen]` (`signoff/frozen_fallback.toml`) keeps ports, pins, pin order and outline. Its start is
-  release 1.0's placed database, checked against release 1.0's digest. That database's 633 ports,
-  pin shapes, die and core equal those of release 1.0's final database, and it is built in minutes
-  instead of the final database's hours. Placement is not kept, because the ECO's route did not
-  converge and a clean ECO sign-off run would not fit in six hours (`runs/eco_1_1.rst`, sections 3
-  and 7).
+  logic gates in the new netlist as in release 1.0; the deepest control path into the address has
+  13 gates (12 in 1.0). Setup into those pins at SS (`make link-slack`): +108.1 ps on release 1.0's
+  final database, +173.9 ps on run F16's. The clean rebuild has not reached a final database to read.
+- **ECO, not used.** `make eco` builds release 1.0's final database from its commit and patches,
+  times and routes the new netlist on it (run E1, `runs/eco_1_1.rst`, sections 1 to 6). Its detailed
+  route does not converge: the router's repair iterations stopped on DRT-1231 at untouched
+  scan-flop pins in six tries, and passes of iteration 0 alone diverged.
+- **Fallback.** `make` runs the full flow of the new RTL in `build/nsu`, and `signoff/nsu.toml` reads
+  its database. `[frozen]` (`signoff/frozen_fallback.toml`) keeps ports, pins, pin order and
+  outline. Its start is release 1.0's placed database, rebuilt from its commit and checked against
+  release 1.0's digest; its 633 ports, pin shapes, die and core equal those of release 1.0's final
+  database. Placement is not kept, because the ECO's route did not converge.
 
-Where run E1 stands (`runs/eco_1_1.rst`; figures read on the placement estimate of the patch's nets
-and the start's extraction of the rest):
+Sign-off of run F16 (the new RTL's full flow, built in `build/nsu`; complete `signoff run` in a
+scratch folder, `runs/eco_1_1.rst`, section 8) and the clean rebuild so far:
 
-| Stage | Result |
+| Item | Result |
 |---|---|
-| Start | `make start` builds release 1.0's final database from commit 94fdf4f; `make check-start` passes (placed, tree-stage and final databases and GDS equal release 1.0's digests) |
-| Patch | 302 gates, 27 scan flops and 3 clock gates added, 44 gates removed, 47 start nets rectified (151 loads), 0 register inputs rewired; largest legalization move 4.6 um; largest scan group 25.62% (3,701 of 14,447); simulation screen 0 of 14,453 compared points differ on 3 × 24,576 patterns. |
-| Sign-off's equivalence and frozen checks on the timed database (before route) | `equiv` **PASS** 6 of 6 against the new RTL's netlist; `frozen` **PASS** 6 of 6 against release 1.0's final database: 0 changes of ports, pins, pin order, outline and placement outside the 44 listed cells; 362 cells added, 44 removed, 0 resized, 0 moved |
-| Timing of the patch | setup -91.9 ps patched, -35.0 ps after sizing the patch's cells, -32.7 ps on 35 endpoints after legalization (front end, `relook_data` to `f1_flit`, 17 of 21 cells on the path are start cells); hold -21.5 ps patched, +5.7 ps after 30 hold buffers, -10.5 ps on 4 endpoints after legalization |
-| Route | **not converged**. The patch's nets span most of the die, because the new registers' resets and enables joined die-wide start nets at their roots. A first pass over the die that ends after the router's iteration 0 routes all 598 of the patch's nets and leaves 2,912 markers (551 s at 13 threads). Passes of iteration 0 alone over the markers' nets diverge (10,977 markers in the second). The router's repair iterations, over the die or in a 100 um window with the most markers, stop on DRT-1231: a pin of an untouched scan flop, whose net keeps its wires, has no access point for the router. This happened in six tries, at nine pins, and also when every net kept release 1.0's guides. In the window, iteration 1 took the markers only from 2,368 to 2,357. The route stage now checks release 1.0's database with the router first (1,343 markers), tracks the markers left from pass to pass, and repairs windows (`runs/eco_1_1.rst`, section 3) |
-| Finish, frozen check, complete `signoff run --record`, shift IR, project checks, views | **not run** on the ECO's database |
-| Clean rebuild with `make signoff`, `signoff run --release` | **not run** |
+| F16, complete `signoff run` | `SIGNOFF FAIL`, 26 checks pass, frozen 4 of 4 among them; failed: slack, clocks, electrical, record |
+| F16, slack | setup +19.2 ps; hold **-38.8 ps** at FF on `scan_in[10]` to `u_walk_control.store[296]/SI` (its capture clock 99.4 ps after the input's reference register); the `stage_next` and `stage_prev` inputs at -12.5 ps; -9.6 ps in shift on a scan hop |
+| F16, clocks | port skew **71.6 ps** at SS on `store[296]` (limit 62.5 ps), 3 of 617 port registers over |
+| F16, electrical | **0.322 ns** at FF on `clkbuf_leaf_4_u_core_list.clk_south_regs/A` (limit 0.32 ns): one tree net drives 13 leaf buffers over 60 by 70 um from its north end |
+| F16, record | the figures of release 1.0; the bench's figures are now recorded for the new RTL, the layout figures wait for the rebuild |
+| Clean rebuild, F18 (2aa6648, route inputs at 9ab53c2) | stopped after global route: a repeater for the slow tree net made its subtree 47 ps later, the port round then moved 139 port registers' clocks after the repair, hold -85.9 ps with 1,386 violators, residue stopped on EST-0104 |
+| Clean rebuild, F19 (0866cf7) | stopped after its clock round: making u_gate2's clock gate SLVT also moved its other branch, lane 0's port registers to -71 ps |
+| Clean rebuild, F20 (33f296e) | global route: 0 overflow, setup +20.9 ps, hold +10.0 ps, 47 residue cells, 0 hold violators, `store[296]` at +12.7 ps; detailed route **stopped** at 73 markers in iteration 7, 69 of them Rect Only on the two tree nets that the clock round had given double width |
 
-![Run E1: the patch's cells (green gates, red registers, purple hold buffers) and its ten widest nets (orange)](runs/eco_1_1_patch.png)
+The fixes made in this work, each at the global route stage ahead of the repair:
+
+- A late port register that no move helps gets faster flavours on every buffer of its clock path
+  up to its clock gate (`nsu::eco_port_chain_vt`). On F16's final database this took `store[296]`
+  from +73.4 to +29.1 ps at SS. The gate itself stays, since it drives other branches too.
+- The flow's two-corner sessions read the FF hold of port paths against another reference register
+  than sign-off's one-corner session. `flow/port_hold_margins.txt` gives `store[296]` 40 ps of
+  extra hold margin for the repair, with that reason.
+- The port round after the repair only reads (`NSU_GRT_PORT_ROUND = 0`). In F16 and F18 its edits
+  were followed by EST-0104 on every insert_buffer of the residue, and in F20, without them, the
+  residue inserted its 47 cells. If EST-0104 comes again, the residue makes its cells in the
+  database.
+- Tree cell inputs over 200 ps at the typical corner are now read. Their fix is **open**: a
+  repeater added latency (F18), and wires of double width broke the Rect Only rule (F20).
 
 What is open for release 1.1, each with its reason:
 
-- The ECO's route. Its repair iterations stop on DRT-1231 at untouched scan-flop pins whose nets
-  keep their wires, and the cause is not known. Two things are not yet run. The first is a repair
-  window in which every net with a pin in the window has its wires destroyed and is made again
-  before the route. The second is the fallback of the issue: a rebuild from the new RTL on release
-  1.0's floorplan, pins, grid and tree scripts, with `[frozen]` keeping ports, pins, pin order and
-  outline. After the route, the finish stage's threshold-voltage rounds must close the -32.7 ps
-  setup and -10.5 ps hold left on the estimate, with the start cells in place.
-- Time of a clean `make signoff` for the ECO. It runs `make start` first, which is release 1.0's
-  flow to its final database (about 3 h 10 min of stage time in release 1.0's logs). By that estimate,
-  route passes of 10 to 25 minutes each would not fit beside it in six hours. A clean ECO run was
-  not measured. A clean run of `make start` began at
-  bac2e16 and was stopped in its global route, so that the ECO's route tries could have the
-  machine's memory: release 1.0's detailed route peaks at 41.8 GB and an ECO pass over the die at
-  31 to 36 GB, of 47 GB.
-- The fallback, run F16 (`runs/eco_1_1.rst`, section 7), which `make`, `make signoff` and
-  `signoff/nsu.toml` now follow. It is the full flow of the new RTL in `build/nsu` with release
-  1.0's scripts, and it was built to GDS.
-  - The detailed route ended with 0 violations in 1 h 36 min.
-  - The finish stage took setup to +19.2 ps, but left hold at -12.5 ps on 33 endpoints. The cause
-    is the global route stage's hold residue step, which stopped on its first delay cell with
-    EST-0104 and inserted none; release 1.0's run did not stop there. The step now tries once more
-    on a full global route, which passed in a probe on F16's database but has not run in a stage.
-  - Two walk-control port registers read +79.5 and +77.1 ps late at SS on the routed database,
-    against the specification's 62.5 ps.
-  - Sign-off's `frozen` check passes on it: 4 of 4, 0 changes of ports, pins, pin order and
-    outline.
-  - Its complete sign-off, the clean rebuild and `signoff run --release` have not run. Both faults
-    must be mended first.
-- Sign-off of the ECO's database with `[frozen]` applied, the shift workload's IR, `make
-  check-final` and `make project-checks` on its netlist, and its views; then `make signoff` from a
-  clean checkout and `signoff run --release`.
+- The slow tree net of `clk_south_regs`. It needs a fix with default-width wires on M4 to M6 that
+  keeps the subtree's latency, for example a repeater with delay buffers above it taken out. None
+  was run yet, and the rule of F20 (`NSU_GRT_TREE_SLEW`, wide wires) stays in the flow until one is.
+- A clean `make signoff` to GDS with the fixes, its complete sign-off with `--record`, the shift
+  workload's IR, `make check-final`, `make project-checks` and the views on its netlist, then
+  `signoff run --release`. A clean rebuild took about 4 h for release 1.0. `make start-place` and
+  `make check-start-place` passed in the clean clone.
+- The link bank address path's slack on the release database (+173.9 ps on F16's).
 - Design review finding 3 (`position-stream`), a listed miss of `make h6-cases`, so the issue's
-  "no known miss" is not met. Its fix grew the patch fivefold; it needs either a smaller form or
-  the fallback rebuild from the new RTL on release 1.0's floorplan.
-- The cycle model does not hold the walker turn of rule H14.
-- The link bank address path's slack on the ECO's routed database is not read.
+  "no known miss" is not met.
+- The ECO's route (run E1), which does not converge and is not used.
 
 ## 6. Documents
 
