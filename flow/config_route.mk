@@ -26,8 +26,8 @@ export NSU_GRT_CLOCK_REACH  = 15
 export NSU_GRT_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export NSU_GRT_PORT_SKEW    = 45
 export NSU_GRT_HOLD_MARGIN  = 10
-# Tree cell inputs over NSU_GRT_TREE_SLEW ps at the typical corner get
-# their net wires of twice the width and spacing in the clock round. The Liberty limit is 320 ps; run F16's one tree
+# Tree cell inputs over NSU_GRT_TREE_SLEW ps at the typical corner move
+# their driver to the centre of its sinks in the clock round. The Liberty limit is 320 ps; run F16's one tree
 # net over it read 233 to 322 ps routed at FF, and the next net 193 ps.
 export NSU_GRT_TREE_SLEW    = 200
 export NSU_GRT_PORT_ROUND   = 0

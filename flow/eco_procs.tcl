@@ -130,7 +130,7 @@ proc nsu::eco_pin_xy {iterm} {
   return [list [nsu::um $x] [nsu::um $y]]
 }
 
-proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
+proc nsu::eco_clock_repeaters {slow_pins buffer reach {tree 0}} {
   set block [ord::get_db_block]
   set count 0
   set moved 0
@@ -170,8 +170,12 @@ proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
       lassign [nsu::eco_pin_xy $iterm] x y
       set spread [expr {max($spread, abs($x - $xa) + abs($y - $ya))}]
     }
+    # Tree cell inputs take their driver at any spread: their limit is the
+    # Liberty's 320 ps, not the 60 ps of a register's clock pin. A repeater
+    # there adds a level (47 ps more on clk_south_regs in run F18), and
+    # wires of twice the width broke the Rect Only rule of M4 to M6 (F20).
     if {[string match BUF* [[$driver_inst getMaster] getName]] &&
-        abs($xd - $xa) + abs($yd - $ya) > $reach && $spread <= 2 * $reach} {
+        abs($xd - $xa) + abs($yd - $ya) > $reach && ($spread <= 2 * $reach || $tree)} {
       lassign [nsu::eco_point_in_core $xa $ya] x y
       lassign [nsu::inst_xy $driver_inst] xi yi
       lassign [$driver_inst getLocation] lx ly
@@ -180,6 +184,11 @@ proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
       utl::info FLW 960 [format "ECO: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of its %d sinks (%d slow)" \
         [$driver_inst getName] $xd $yd $x $y [llength $sinks] [llength $slow]]
       incr moved
+      continue
+    }
+    if {$tree} {
+      utl::warn FLW 997 [format "ECO: %s drives %d tree cells from (%.1f, %.1f) um, at their centre already" \
+        [$driver_inst getName] [llength $sinks] $xd $yd]
       continue
     }
     # Otherwise a repeater at the centre of the slow sinks drives them, and
@@ -203,30 +212,6 @@ proc nsu::eco_clock_repeaters {slow_pins buffer reach} {
   }
   utl::info FLW 948 "ECO: $moved clock drivers moved to their sinks, $count clock repeaters"
   return [expr {$moved + $count}]
-}
-
-# Tree nets whose sinks' slew is over the tree bound get wires of twice the
-# width and spacing on the clock layers. In the first run of commit 4512ed1
-# a repeater among such sinks made the subtree of clk_south_regs 47 ps later,
-# and 139 port registers went over the port bound.
-proc nsu::eco_clock_wide {pins} {
-  set block [ord::get_db_block]
-  if {[$block findNonDefaultRule NSU_CLOCK_WIDE] eq "NULL"} {
-    create_ndr -name NSU_CLOCK_WIDE -width {M4:M7 *2} -spacing {M4:M7 *2}
-  }
-  set nets {}
-  dict for {pin slew} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 995 "wide clock rule: pin $pin not found"
-    }
-    lappend nets [[$iterm getNet] getName]
-  }
-  foreach name [lsort -unique $nets] {
-    assign_ndr -ndr NSU_CLOCK_WIDE -net $name
-    lappend ::nsu::eco_extra_nets [$block findNet $name]
-    utl::info FLW 996 "ECO: clock net $name takes wires of twice the width and spacing"
-  }
 }
 
 # A delay cell in front of a load pin, made in the database.

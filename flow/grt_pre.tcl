@@ -89,7 +89,7 @@ proc nsu::grt_clock_round {} {
       dict set registers $pin $slew
     }
   }
-  nsu::eco_clock_wide $tree
+  nsu::eco_clock_repeaters $tree $::env(NSU_GRT_CLOCK_BUFFER) $::env(NSU_GRT_CLOCK_REACH) 1
   nsu::eco_clock_repeaters $registers $::env(NSU_GRT_CLOCK_BUFFER) $::env(NSU_GRT_CLOCK_REACH)
   nsu::eco_port_skew $::env(NSU_GRT_PORT_SKEW) $offsets $::env(NSU_GRT_CLOCK_REACH)
   nsu::eco_tie_cells $::env(NSU_GRT_TIE_REACH)
