@@ -662,3 +662,19 @@ What stays open for the clean rebuild:
   ``store[296]`` have not been read at sign-off.
 - ``make start-place`` ran in the clone beside the detailed route and
   matched release 1.0's digest (``3_place.odb: OK``).
+
+Since commit 5d24c22 the clock round moves the driver of a slow tree net
+to the centre of its sinks at any spread, and gives it no repeater. The
+wide rule is gone. Run F21 is the global route stage alone, in
+``build/nsu`` on F16's tree-stage database (whose inputs equal the clean
+clone's), with that rule. It moved ``clkbuf_1_0_0_u_core_list.clk_south_regs``
+from (155.4, 78.7) to (189.0, 22.9) um. The other slow net's driver,
+``clkbuf_1_1_0``, already stood at its sinks' centre and was left. After
+the round, 1 tree cell input read over 200 ps at TT (205.1 ps, from 15 and
+341.1 ps), and the subtree's registers read about 13 ps later against the
+mean. The worst port register stood at 57.5 ps, as in F20. The stage
+ended with 0 overflow, setup +24.5 ps and hold +10.0 ps, after 2,816 hold
+buffers and 7 residue delay cells (insert_buffer, no EST-0104), 0 hold
+violators at zero margin, and the port registers at worst 57.4 ps, in
+45 min 48 s. F21 was not routed, so its slews after extraction are not
+known.

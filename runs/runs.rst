@@ -82,6 +82,7 @@ F16  20f685c  sign-off          +19.2     n/a     -38.8     n/a       0        n
 F18  9ab53c2  global route      +191.4    n/a     -85.9     0         not run  n/a         n/a
 F20  33f296e  global route      +20.9     n/a     +10.0     0         not run  n/a         n/a
 F20  33f296e  detailed route    not read  n/a     not read  n/a       73       n/a         n/a
+F21  5d24c22  global route      +24.5     n/a     +10.0     0         not run  n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -261,7 +262,10 @@ F20 restarted at 33f296e. All three reused the stages up to the tree, whose
 inputs did not change. F20's global route put 47 residue delay cells in and
 left 0 hold violators at zero margin. Its detailed route was stopped in
 iteration 7 with 73 markers, most of them Rect Only on the two tree nets
-that its clock round had given wires of double width.
+that its clock round had given wires of double width. F21 is the global
+route stage alone in ``build/nsu``, on F16's tree-stage database, with the
+slow tree net's driver moved to its sinks instead (working tree of
+5d24c22).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -22,10 +22,11 @@ Release 1.1 therefore follows the issue's fallback. It is the full flow of the n
 1.0's floorplan, pin, grid and tree scripts (`make`), and its `[frozen]` keeps release 1.0's
 ports, pins, pin order and outline. Run F16 of that flow reached GDS, and its complete sign-off
 failed on hold at FF (-38.8 ps), port skew (71.6 ps at SS) and one tree pin's slew (0.322 ns at
-FF). The global route stage now carries fixes for the first two, not yet read at sign-off, and the
-clean rebuild (run F20) closed hold at global route, but the wide wires it gave the slow tree
-net broke the Rect Only rule in the detailed route, which was stopped. The tree net's fix, the clean rebuild and `signoff run
---release` are open, and so is design review finding 3 with a failing directed case (section 5).
+FF). The global route stage now carries fixes for all three, not yet read at sign-off. The
+clean rebuild (run F20) closed hold at global route, but the wide wires it gave the slow tree net
+broke the Rect Only rule in the detailed route, which was stopped. That net's driver now moves
+to its sinks instead, read at global route only (run F21). The clean rebuild, `signoff run
+--release` and design review finding 3, with its failing directed case, are open (section 5).
 
 ## 1. Targets and results
 
@@ -260,14 +261,17 @@ The fixes made in this work, each at the global route stage ahead of the repair:
   were followed by EST-0104 on every insert_buffer of the residue, and in F20, without them, the
   residue inserted its 47 cells. If EST-0104 comes again, the residue makes its cells in the
   database.
-- Tree cell inputs over 200 ps at the typical corner are now read. Their fix is **open**: a
-  repeater added latency (F18), and wires of double width broke the Rect Only rule (F20).
+- Tree cell inputs over 200 ps at the typical corner are now read. A repeater among them added
+  47 ps of latency (F18), and wires of double width broke the Rect Only rule (F20). Since commit
+  5d24c22 such a net's driver moves to the centre of its sinks instead. Run F21, a global route
+  alone on F16's tree-stage database, left 1 tree input over 200 ps (205.1 ps, from 15 and 341.1
+  ps) and the subtree 13 ps later. The stage ended
+  at setup +24.5 ps and hold +10.0 ps with 0 overflow. It has not been routed.
 
 What is open for release 1.1, each with its reason:
 
-- The slow tree net of `clk_south_regs`. It needs a fix with default-width wires on M4 to M6 that
-  keeps the subtree's latency, for example a repeater with delay buffers above it taken out. None
-  was run yet, and the rule of F20 (`NSU_GRT_TREE_SLEW`, wide wires) stays in the flow until one is.
+- The slow tree net of `clk_south_regs`. Its driver move (5d24c22) was read at global route only
+  (run F21). Its routed slew, and whether the detailed route converges with it, are not known.
 - A clean `make signoff` to GDS with the fixes, its complete sign-off with `--record`, the shift
   workload's IR, `make check-final`, `make project-checks` and the views on its netlist, then
   `signoff run --release`. A clean rebuild took about 4 h for release 1.0. `make start-place` and
