@@ -19,8 +19,8 @@ all: finish
 # -----------------------------------------------------------------------------
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module nsu $(RTL_FILES) models/*.sv
+lint: $(SIM_CELLS)
+	verilator --lint-only -Wall -Wno-fatal --top-module nsu $(RTL_FILES) $(wildcard models/*.v) $(SIM_CELLS)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

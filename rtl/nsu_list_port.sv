@@ -133,7 +133,10 @@ module nsu_list_port
   // the port alternate on a pair whenever both want it in the same cycle.
   // Both pairs share one write-data register, so a write of the patcher waits
   // while a write-back holds it.
-  assign credit_ok = outstanding < 3'(ResponseSlots);
+  // A response that the consumer takes in this cycle frees its place for the
+  // request granted now, so a full-rate stream is answered every cycle. This
+  // brings lst_rsp_ready into the grant term beside the banks.
+  assign credit_ok = (outstanding < 3'(ResponseSlots)) | (response_valid & lst_rsp_ready);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin

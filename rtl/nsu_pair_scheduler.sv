@@ -35,7 +35,8 @@ module nsu_pair_scheduler
   output logic                                        test_cycle
 );
 
-  localparam int CreditBits = $clog2(HitDepth + 1);
+  localparam int                          CreditBits = $clog2(HitDepth + 1);
+  localparam logic [CoordBits-RefBits-1:0] BinCentre  = (CoordBits-RefBits)'(1 << (CoordBits - RefBits - 1));
 
   // Pairs of centres in an order where the first P pairs cover the first
   // centres of the batch: 0-1, then 0-2 and 1-2, then the three with 3.
@@ -227,8 +228,15 @@ module nsu_pair_scheduler
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]    = issued_valid[l];
-      lane_position[l] = centre_position[issued_centre[l]];
+      lane_valid[l] = issued_valid[l];
+
+      // Both operands are bin centres, so a pair gets the same result in the
+      // batch of either particle. Otherwise two overflowed lists can undo each
+      // other's batches for ever.
+      for (int a = 0; a < 3; a++) begin
+        lane_position[l][a] = {centre_position[issued_centre[l]][a][CoordBits-1:CoordBits-RefBits], BinCentre};
+      end
+
       if (issued_pair[l]) begin
         for (int a = 0; a < 3; a++) begin
           lane_reference[l][a] = centre_position[issued_partner[l]][a][CoordBits-1:CoordBits-RefBits];

@@ -157,6 +157,8 @@ module nsu_patcher
   logic [IdBits-1:0]               class_target;
   logic [ListSlots-1:0]            class_match;
   logic                            class_stall;
+  logic [3:0]                      room_unknown;
+  logic                            room_wait;
   logic                            class_fire;
   logic                            classify_event;
 
@@ -432,7 +434,18 @@ module nsu_patcher
 
   // The compare is registered, and the hit acts on the lists one cycle later.
   // Old entries do not move during the test, so a held match stays valid.
-  assign class_stall = (op_count == 2'd2) | (d_valid & (d_op.kind == OpAdd));
+  // A list whose last places are held by additions still in flight waits for
+  // their results before it leaves a new hit out, since a neighbour that
+  // refuses one gives its place back.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room_unknown[k] = (reserve[k] >= CountBits'(Full)) & (reserve[k] != list_count[k]);
+    end
+  end
+
+  assign room_wait   = ~|class_match & ~(class_pair & class_second)
+                     & (room_unknown[class_centre] | (class_pair & room_unknown[class_partner]));
+  assign class_stall = (op_count == 2'd2) | (d_valid & (d_op.kind == OpAdd)) | room_wait;
   assign class_fire  = class_valid & ~class_stall & (state == Test);
   assign hit_advance = hit_valid & (~class_valid | class_fire);
 

@@ -166,6 +166,7 @@ module nsu_update_frontend
   logic f4_free;
   logic f4_fire;
   logic f4_ok;
+  logic position_hold;
   logic needs_op;
   logic relook_req;
 
@@ -572,7 +573,7 @@ module nsu_update_frontend
   assign stays        = f4_stays;
   assign needs_op     = departs | inserts | moves;
   assign writes_pos   = (inserts | moves | stays) & ~is_rehash;
-  assign f4_ok        = ~f4_same & ~relook_data
+  assign f4_ok        = ~f4_same & ~relook_data & ~position_hold
                       & (~needs_op | (op_ready & (~departs | (dep_ready & dep_space))));
 
   always_comb begin
@@ -624,6 +625,35 @@ module nsu_update_frontend
   end
 
   assign bc_pos_gnt = |pos_batch;
+
+  // ---- Position yield --------------------------------------------------------
+  // Updates whose IDs share id[1:0] write one bank in every cycle and would
+  // keep the batch's position read off it. After PositionYieldAfter refused
+  // cycles, F4 holds an update that would write that bank for one cycle, so
+  // the read takes it. The hold is built from flip-flops only, because f4_ok
+  // leads to the F1 enables through f2_fire.
+  localparam int PositionYieldAfter = 32;
+  localparam int PositionBits       = $clog2(PositionYieldAfter);
+
+  logic [3:0]              position_yield;
+  logic [PositionBits-1:0] position_count;
+
+  assign position_hold = writes_pos & position_yield[f4_flit.id[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position_count <= '0;
+      position_yield <= '0;
+    end else if (~bc_pos_req | bc_pos_gnt) begin
+      position_count <= '0;
+      position_yield <= '0;
+    end else begin
+      position_count <= position_count + PositionBits'(1);
+      if (position_count == PositionBits'(PositionYieldAfter - 1)) begin
+        position_yield[bc_pos_id[1:0]] <= 1'b1;
+      end
+    end
+  end
 
   // ---- Drift test ------------------------------------------------------------
   // One step per stage so that every stage fits the cycle: p - R, |p - R|
