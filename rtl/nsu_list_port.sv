@@ -51,6 +51,7 @@ module nsu_list_port
   logic [IdBits-1:0]              request_id;
   logic [2:0]                     outstanding;
   logic                           credit_ok;
+  logic                           port_grant;
 
   logic [1:0]                     writeback_here;
   logic [1:0]                     patch_here;
@@ -133,10 +134,12 @@ module nsu_list_port
   // the port alternate on a pair whenever both want it in the same cycle.
   // Both pairs share one write-data register, so a write of the patcher waits
   // while a write-back holds it.
-  // A response that the consumer takes in this cycle frees its place for the
-  // request granted now, so a full-rate stream is answered every cycle. This
-  // brings lst_rsp_ready into the grant term beside the banks.
-  assign credit_ok = (outstanding < 3'(ResponseSlots)) | (response_valid & lst_rsp_ready);
+  // With every place taken, the pair is still granted while a response waits
+  // at the edge, and the request leaves its buffer only if the consumer takes
+  // that response in the same cycle. Otherwise the read is dropped at the next
+  // stage and the request is granted again. This answers a full-rate stream
+  // in every cycle and keeps lst_rsp_ready at the south edge.
+  assign credit_ok = (outstanding < 3'(ResponseSlots)) | response_valid;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -158,7 +161,8 @@ module nsu_list_port
   end
 
   assign patch_grant   = |grant_patch;
-  assign request_ready = |grant_port;
+  assign port_grant    = |grant_port;
+  assign request_ready = port_grant & ((outstanding < 3'(ResponseSlots)) | lst_rsp_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,7 +239,7 @@ module nsu_list_port
     end else begin
       port_a_valid <= request_ready;
       port_b_valid <= port_a_valid;
-      if (request_ready) begin
+      if (port_grant) begin
         port_a_id <= request_id;
       end
       if (port_a_valid) begin
