@@ -13,10 +13,6 @@ package nsu_model_pkg;
   localparam int  Axes      = 3;
   localparam int  GridDim[Axes] = '{8, 8, 4};
 
-  // Largest distance from a coordinate to the centre of its 512-LSB bin,
-  // 256 * sqrt(3) rounded up
-  localparam real BinError  = 443.5;
-
   typedef enum int {Dropped, Inserted, InCell, Moved, Departed} update_kind_e;
   typedef enum int {Either, Must, MustNot} pair_class_e;
 
@@ -91,6 +87,16 @@ package nsu_model_pkg;
     return sum;
   endfunction
 
+  function automatic longint unsigned bin_distance(int unsigned p[Axes], int unsigned q[Axes]);
+    int unsigned p_bin[Axes];
+    int unsigned q_bin[Axes];
+    for (int axis = 0; axis < Axes; axis++) begin
+      p_bin[axis] = bin_centre(p[axis]);
+      q_bin[axis] = bin_centre(q[axis]);
+    end
+    return squared_distance(p_bin, q_bin);
+  endfunction
+
   function automatic real true_distance(int unsigned p[Axes], int unsigned q[Axes]);
     real sum = 0.0;
     for (int axis = 0; axis < Axes; axis++) begin
@@ -138,8 +144,7 @@ package nsu_model_pkg;
   // ===========================================================================
   // Rebuilds run in an order that the model does not know. Each particle
   // therefore keeps the box of the positions it has held since it was last
-  // surely marked dirty, because its coarse reference and the position used
-  // at its last rebuild both come from that span.
+  // surely marked dirty, because its coarse reference comes from that span.
   class nsu_model;
 
     config_t         cfg;
@@ -167,9 +172,9 @@ package nsu_model_pkg;
     int              pairs_must_not;
     int              pairs_undetermined;
     int              most_neighbours;
+    real             closest_gap;
 
     real             ref_error[Particles];
-    real             pos_error[Particles];
     bit              listed[Particles][Particles];
 
     function new();
@@ -378,22 +383,17 @@ package nsu_model_pkg;
       real delta = $sqrt(real'(cfg.drift_limit));
       foreach (present[id]) begin
         real ref_box = 0.0;
-        real pos_box = 0.0;
         real bin_now = 0.0;
         if (!present[id]) continue;
         for (int axis = 0; axis < Axes; axis++) begin
           real here = real'(position[id][axis]);
           real ref_gap = larger(absolute(real'(bin_centre(span_lo[id][axis])) - here),
                                 absolute(real'(bin_centre(span_hi[id][axis])) - here));
-          real pos_gap = larger(absolute(real'(span_lo[id][axis]) - here),
-                                absolute(real'(span_hi[id][axis]) - here));
           real bin_gap = real'(bin_centre(position[id][axis])) - here;
           ref_box += ref_gap * ref_gap;
-          pos_box += pos_gap * pos_gap;
           bin_now += bin_gap * bin_gap;
         end
         ref_error[id] = smaller($sqrt(ref_box), larger(delta, $sqrt(bin_now)));
-        pos_error[id] = smaller($sqrt(pos_box), BinError + ref_error[id]);
       end
     endfunction
 
@@ -422,9 +422,32 @@ package nsu_model_pkg;
       return 0;
     endfunction
 
+    // Distance from the radius to the nearest or farthest pair of references
+    // that the two spans allow, or zero where the radius lies between them
+    function real reference_gap(int first, int second);
+      real radius = $sqrt(real'(cfg.list_radius));
+      real nearest = 0.0;
+      real farthest = 0.0;
+      for (int axis = 0; axis < Axes; axis++) begin
+        real first_low   = real'(bin_centre(span_lo[first][axis]));
+        real first_high  = real'(bin_centre(span_hi[first][axis]));
+        real second_low  = real'(bin_centre(span_lo[second][axis]));
+        real second_high = real'(bin_centre(span_hi[second][axis]));
+        real near = larger(larger(second_low - first_high, first_low - second_high), 0.0);
+        real far  = larger(absolute(first_high - second_low), absolute(second_high - first_low));
+        nearest  += near * near;
+        farthest += far * far;
+      end
+      if ($sqrt(farthest) < radius) return radius - $sqrt(farthest);
+      if ($sqrt(nearest) > radius) return $sqrt(nearest) - radius;
+      return 0.0;
+    endfunction
+
+    // The pair test compares the two stored references, so each side of a
+    // pair is off its current position by at most its reference error.
     function pair_class_e pair_class(int first, int second);
       real radius = $sqrt(real'(cfg.list_radius));
-      real margin = larger(pos_error[first] + ref_error[second], pos_error[second] + ref_error[first]) + 2.0;
+      real margin = ref_error[first] + ref_error[second] + 2.0;
       real apart;
       if (never_walked(first, second)) return MustNot;
       for (int axis = 0; axis < Axes; axis++) begin
@@ -469,6 +492,7 @@ package nsu_model_pkg;
       pairs_must_not     = 0;
       pairs_undetermined = 0;
       most_neighbours    = 0;
+      closest_gap        = -1.0;
       prepare_errors();
 
       foreach (present[id]) begin
@@ -507,6 +531,10 @@ package nsu_model_pkg;
             possible[first]++;
             possible[second]++;
           end
+          if (!never_walked(first, second)) begin
+            real gap = reference_gap(first, second);
+            if (closest_gap < 0.0 || gap < closest_gap) closest_gap = gap;
+          end
           case (verdict)
             Must:    pairs_must++;
             MustNot: pairs_must_not++;
@@ -517,7 +545,7 @@ package nsu_model_pkg;
           if (verdict == Must && !(in_first && in_second) && !excused)
             errors.push_back($sformatf("pair %0d-%0d at %0.0f LSB is missing (radius %0.0f, margin %0.0f)", first, second,
                                        true_distance(position[first], position[second]), $sqrt(real'(cfg.list_radius)),
-                                       larger(pos_error[first] + ref_error[second], pos_error[second] + ref_error[first])));
+                                       ref_error[first] + ref_error[second]));
           if (verdict == MustNot && (in_first || in_second))
             errors.push_back($sformatf("pair %0d-%0d at %0.0f LSB is listed beyond radius %0.0f", first, second,
                                        true_distance(position[first], position[second]), $sqrt(real'(cfg.list_radius))));

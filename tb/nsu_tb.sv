@@ -923,9 +923,11 @@ module nsu_tb;
       end
       fail($sformatf("%s: %s", label, model.errors[index]));
     end
-    note($sformatf("%s: %0d particles, %0d pairs listed by rule, %0d excluded, %0d undetermined, most neighbours %0d",
+    note($sformatf("%s: %0d particles, %0d pairs listed by rule, %0d excluded, %0d undetermined, most neighbours %0d%s",
                    label, model.count_present(), model.pairs_must, model.pairs_must_not,
-                   model.pairs_undetermined, model.most_neighbours));
+                   model.pairs_undetermined, model.most_neighbours,
+                   (model.closest_gap < 0.0) ? "" : $sformatf(", references at least %0.0f LSB from the radius",
+                                                              model.closest_gap)));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -761,15 +761,16 @@
   endtask
 
   // The pair test at its threshold. J is settled at a bin centre before I
-  // arrives off the bin grid, so I's rebuild decides the pair and its
-  // squared distance is exact. The radius is set to it and to one less.
+  // arrives off the bin grid, so I's rebuild decides the pair on the squared
+  // distance between I's bin centre and J's. The radius is set to it and to
+  // one less.
   task automatic case_radius_exact();
     coord_t   centre = at(57600, 57600, 41216);
     int       steps[2][3] = '{'{6001, 3003, 1234}, '{2345, 6790, 4321}};
     for (int round = 0; round < 2; round++) begin
       for (int below = 0; below < 2; below++) begin
         coord_t          position = shifted(centre, steps[round][0], steps[round][1], steps[round][2]);
-        longint unsigned distance = squared_distance(position, centre);
+        longint unsigned distance = bin_distance(position, centre);
         bit              listed;
         write_config(RegListRadius, 32'(distance - below));
         place(220, centre);

@@ -1,5 +1,5 @@
 // =============================================================================
-// nsu_tb_h6.svh : directed cases of hazard rule H6
+// nsu_tb_h6.svh : directed cases of the hazard rules and lists
 // =============================================================================
 
   // ---------------------------------------------------------------------------
@@ -715,6 +715,328 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Configuration
+  // ---------------------------------------------------------------------------
+  // Registers that already hold their value are not written, to save a
+  // rehash each.
+  task automatic h6_write_config(logic [31:0] values[9]);
+    logic [11:0] addresses[9] = '{RegCellShift, RegLoX, RegLoY, RegLoZ, RegHiX, RegHiY, RegHiZ, RegDriftLimit,
+                                  RegListRadius};
+    foreach (addresses[index])
+      if (fab_regs[addresses[index] >> 2] != values[index]) write_config(addresses[index], values[index]);
+  endtask
+
+  // Reset values with a given list radius
+  task automatic h6_reset_config(logic [31:0] radius);
+    h6_write_config('{14, 0, 0, 0, 32'hFFFFF, 32'hFFFFF, 32'hFFFFF, 0, radius});
+  endtask
+
+  // A case that changes the configuration puts back the one of run_h6 in an
+  // empty unit, because the cases after it in one run expect it.
+  task automatic h6_restore_config(string label);
+    fresh_core(label);
+    h6_write_config('{14, 0, 0, 0, DomainHi[0], DomainHi[1], DomainHi[2], CleanDrift, StdListRadius});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // List port at full rate
+  // ---------------------------------------------------------------------------
+  // Requests and responses taken while a stream is watched. The edges are
+  // counted in this block alone, so that both sides share one count.
+  localparam int RateRequests = 200;
+  localparam int RateLatency  = 5;
+
+  bit           rate_watch;
+  longint       rate_edge;
+  longint       rate_request_edge[$];
+  int           rate_request_id[$];
+  longint       rate_response_edge[$];
+  int           rate_response_id[$];
+  logic [255:0] rate_response_word[$];
+  int           rate_refused;
+  int           rate_unstable;
+
+  always @(posedge clk) begin
+    rate_edge++;
+    if (rate_watch) begin
+      if (lst_req_valid && lst_req_ready) begin
+        rate_request_edge.push_back(rate_edge);
+        rate_request_id.push_back(int'(lst_req_id));
+      end
+      if (lst_req_valid && !lst_req_ready) rate_refused++;
+      if (lst_rsp_valid && lst_rsp_ready) begin
+        rate_response_edge.push_back(rate_edge);
+        rate_response_id.push_back(int'(lst_rsp_id));
+        rate_response_word.push_back(lst_rsp_data);
+      end
+      if (!lst_stable) rate_unstable++;
+    end
+  end
+
+  // Twenty-four particles on a 4 x 3 x 2 block of bin centres 4096 LSB
+  // apart, IDs alternating between the two list bank pairs. A radius of
+  // 5000 LSB lists the face neighbours only. With the unit stable, requests
+  // for these and five absent IDs are offered in every cycle with
+  // lst_rsp_ready held high. A request taken on edge n must be answered on
+  // edge n + 5, with its own ID and the word read before the stream.
+  task automatic h6_list_rate();
+    string        name      = "list-rate";
+    int           ids[$];
+    int           pool[$];
+    logic [255:0] expected[Particles];
+    int           absent[5] = '{0, 255, 256, 300, 511};
+    int           late      = 0;
+    int           wrong     = 0;
+    int           shown     = 0;
+    int           gaps      = 0;
+    longint       slowest   = 0;
+    longint       span      = 0;
+    longint       opened;
+
+    fresh_core(name);
+    h6_reset_config(5000 * 5000);
+    for (int index = 0; index < 24; index++) begin
+      int id = (index % 2 == 0) ? 20 + index : 270 + index;
+      place(id, at(57600 + 4096 * (index % 4), 57600 + 4096 * ((index / 4) % 3), 41216 + 4096 * (index / 12)), 0);
+      ids.push_back(id);
+    end
+    settle({name, " setup"});
+    foreach (absent[index]) ids.push_back(absent[index]);
+    check_ids({name, " setup"}, ids);
+    foreach (ids[index]) expected[ids[index]] = list_words[ids[index]];
+
+    // Stream
+    for (int index = 0; index < RateRequests; index++) pool.push_back(ids[$urandom_range(ids.size() - 1, 0)]);
+    rate_request_edge.delete();
+    rate_request_id.delete();
+    rate_response_edge.delete();
+    rate_response_id.delete();
+    rate_response_word.delete();
+    rate_refused  = 0;
+    rate_unstable = 0;
+    cycles(8);
+    rate_watch = 1;
+    opened     = rate_edge;
+    foreach (pool[index]) lst_queue.push_back(pool[index]);
+    for (int waited = 0; waited < 4000 && (lst_queue.size() > 0 || lst_outstanding.size() > 0); waited++)
+      @(core_tick);
+    cycles(8);
+    rate_watch = 0;
+
+    // Judgement
+    if (rate_unstable > 0)
+      fail($sformatf("%s: lst_stable was low in %0d cycles of the stream, so a patch may have held the banks", name,
+                     rate_unstable));
+    if (rate_request_edge.size() != RateRequests || rate_response_edge.size() != RateRequests)
+      fail($sformatf("%s: %0d of %0d requests taken and %0d responses", name, rate_request_edge.size(), RateRequests,
+                     rate_response_edge.size()));
+    for (int index = 1; index < rate_request_edge.size(); index++)
+      if (rate_request_edge[index] != rate_request_edge[index - 1] + 1) gaps++;
+    if (rate_refused > 0)
+      fail($sformatf("%s: lst_req_ready refused a waiting request in %0d cycles, %0d gaps between takes", name,
+                     rate_refused, gaps));
+    for (int index = 0; index < rate_request_edge.size() && index < rate_response_edge.size(); index++) begin
+      longint latency = rate_response_edge[index] - rate_request_edge[index];
+      int     id      = rate_request_id[index];
+      if (latency > slowest) slowest = latency;
+      if (latency != RateLatency) begin
+        late++;
+        if (shown++ < 4)
+          fail($sformatf("%s: request %0d (ID %0d) taken on edge %0d was answered on edge %0d, after edge n + %0d",
+                         name, index, id, rate_request_edge[index] - opened, rate_response_edge[index] - opened,
+                         latency - 1));
+      end
+      if (rate_response_id[index] != id || rate_response_word[index] != expected[id]) begin
+        wrong++;
+        if (shown++ < 4)
+          fail($sformatf("%s: response %0d is for ID %0d with %0d entries, request was %0d with %0d", name, index,
+                         rate_response_id[index], list_count(rate_response_word[index]), id, list_count(expected[id])));
+      end
+    end
+    if (late > 0)
+      fail($sformatf("%s: %0d of %0d responses not answered on edge n + %0d", name, late, rate_response_edge.size(),
+                     RateLatency));
+    if (wrong > 0) fail($sformatf("%s: %0d responses with the wrong ID or word", name, wrong));
+    settle({name, " end"});
+    if (rate_request_edge.size() > 0) span = rate_request_edge[$] - rate_request_edge[0] + 1;
+    h6_restore_config({name, " end"});
+    h6_result(name, $sformatf("%0d requests taken over %0d edges, responses on edge n + %0d at the latest, %0d late, failures %0d",
+                              rate_request_edge.size(), span, slowest, late, failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Overflowed lists at a stable point
+  // ---------------------------------------------------------------------------
+  // Sends nothing and waits for lst_stable after the last update taken, for
+  // at most bound cycles. Returns the cycles taken, or -1 with the counter
+  // rises of the wait reported.
+  task automatic h6_settle_within(string label, int bound, ref counters_t at_start, output longint took);
+    counters_t at_bound;
+    longint    taken;
+    wait_sent();
+    taken = upd_last_accept;
+    cycles(16);
+    while (!lst_stable && cycle - taken < bound) @(core_tick);
+    if (lst_stable) begin
+      took = cycle - taken;
+      settle(label);
+      read_counters(at_start);
+      return;
+    end
+    took = -1;
+    read_counters(at_bound);
+    fail($sformatf("%s: lst_stable still low %0d cycles after the last update was taken (BATCHES +%0d, CENTERS +%0d, OVERFLOWS +%0d)",
+                   label, bound, at_bound.batches - at_start.batches, at_bound.centers - at_start.centers,
+                   at_bound.overflows - at_start.overflows));
+    model.forget_departures();
+  endtask
+
+  // With DRIFT_LIMIT at zero every particle is rebuilt after each update off
+  // its reference's bin centre, so at a stable point each stored reference is
+  // the bin centre of the particle's position, and the pair test of every
+  // pair is known exactly. A pair that passes it may be left out of both
+  // lists only where one of them holds 27 entries, and then both have
+  // overflow set. Returns the number of pairs left out.
+  task automatic h6_stable_lists(string label, output int left_out);
+    int    ids[$];
+    string errors[$];
+    left_out = 0;
+    void'(present_ids(ids));
+    check_ids(label, ids);
+    if (model.cfg.drift_limit != 0) fail($sformatf("%s: the exact pair check needs DRIFT_LIMIT at zero", label));
+    foreach (ids[first]) begin
+      for (int second = first + 1; second < ids.size(); second++) begin
+        int              one      = ids[first];
+        int              other    = ids[second];
+        longint unsigned distance = bin_distance(model.position[one], model.position[other]);
+        bit              passes   = distance <= model.cfg.list_radius;
+        bit              in_one   = h6_lists(list_words[one], other);
+        bit              in_other = h6_lists(list_words[other], one);
+        int              size     = list_count(list_words[one]);
+        int              size_other = list_count(list_words[other]);
+        if (in_one != in_other) begin
+          errors.push_back($sformatf("pair %0d-%0d is listed only by %0d", one, other, in_one ? one : other));
+        end else if (in_one && !passes) begin
+          errors.push_back($sformatf("pair %0d-%0d is listed at squared bin distance %0d above LIST_RADIUS", one,
+                                     other, distance));
+        end else if (!in_one && passes) begin
+          left_out++;
+          if (size < ListSlots && size_other < ListSlots)
+            errors.push_back($sformatf("pair %0d-%0d at squared bin distance %0d is in neither list, which hold %0d and %0d entries",
+                                       one, other, distance, size, size_other));
+          else if (!list_overflow(list_words[one]) || !list_overflow(list_words[other]))
+            errors.push_back($sformatf("pair %0d-%0d is left out with overflow %0b and %0b", one, other,
+                                       list_overflow(list_words[one]), list_overflow(list_words[other])));
+        end
+      end
+    end
+    foreach (errors[index]) begin
+      if (index >= 8) begin
+        fail($sformatf("%s: %0d more pair errors", label, errors.size() - 8));
+        break;
+      end
+      fail($sformatf("%s: %s", label, errors[index]));
+    end
+  endtask
+
+  // Thirty-four particles within 3,000 LSB of each other in cell (3,3,1)
+  // overflow every list. Six updates follow, each waited for. The last
+  // brings 201 to 2,813 and 2,832 LSB from 92 and 107, whose shared bin
+  // centre lies 3,114 LSB from 201's, so the pairs are tested close to the
+  // radius from both sides. A batch of this neighbourhood takes about 170
+  // cycles, so the bound of 20,000 cycles leaves room for over 100 batches,
+  // three rebuilds of every particle one at a time.
+  localparam int SettleBound = 20000;
+
+  task automatic h6_overflow_settle();
+    string       name     = "overflow-settle";
+    int unsigned inserts[34][4] = '{
+      '{190, 60182, 60674, 30369}, '{ 38, 60808, 60951, 30562}, '{381, 60116, 60798, 30874},
+      '{140, 60426, 60562, 30258}, '{275, 60140, 60160, 30297}, '{193, 60730, 60511, 30165},
+      '{ 92, 60338, 60662, 30861}, '{ 57, 60873, 60995, 30209}, '{339, 60395, 60385, 30165},
+      '{435, 60339, 60549, 30333}, '{ 50, 60561, 60592, 30027}, '{188, 60875, 60616, 30435},
+      '{184, 60547, 60262, 30103}, '{298, 60032, 60321, 30474}, '{242, 60497, 60636, 30585},
+      '{171, 60118, 60002, 30053}, '{245, 60375, 60919, 30727}, '{280, 60079, 60797, 30435},
+      '{114, 60912, 60410, 30118}, '{443, 60457, 60072, 30337}, '{102, 60157, 60491, 30561},
+      '{369, 60276, 60662, 30872}, '{270, 60506, 60109, 30515}, '{319, 60626, 60570, 30312},
+      '{ 29, 60865, 60946, 30531}, '{107, 60333, 60514, 30970}, '{250, 60602, 60686, 30125},
+      '{299, 60805, 60210, 30033}, '{382, 60415, 60183, 30882}, '{365, 60335, 60676, 30234},
+      '{243, 60705, 60656, 30286}, '{413, 60820, 60059, 30118}, '{201, 60586, 60963, 30679},
+      '{332, 60251, 60231, 30550}};
+    int unsigned updates[6][4] = '{
+      '{ 29,  101217, 118436, 61992}, '{140, 60498, 60810, 30856}, '{190, 60567, 60712, 30201},
+      '{299,   63511,  65149, 32306}, '{339, 1048575, 33526, 41722}, '{201, 63131, 60582, 30539}};
+    counters_t   at_start;
+    longint      took;
+    int          left_out = -1;
+    string       waits    = "";
+
+    fresh_core(name);
+    h6_reset_config(9000000);
+    model.crowded = 1;
+    read_counters(at_start);
+    foreach (inserts[index]) place(inserts[index][0], at(inserts[index][1], inserts[index][2], inserts[index][3]), 0);
+    h6_settle_within({name, " inserted"}, SettleBound, at_start, took);
+    waits = $sformatf("%0d", took);
+    for (int index = 0; index < 6 && took >= 0; index++) begin
+      place(updates[index][0], at(updates[index][1], updates[index][2], updates[index][3]), 0);
+      h6_settle_within($sformatf("%s update of %0d", name, updates[index][0]), SettleBound, at_start, took);
+      waits = {waits, $sformatf("/%0d", took)};
+    end
+    if (took >= 0) h6_stable_lists(name, left_out);
+    h6_restore_config({name, " end"});
+    h6_result(name, $sformatf("lst_stable after %s cycles (bound %0d), %0d pairs left out at the stable point, failures %0d",
+                              waits, SettleBound, left_out, failures - h6_opening_failures));
+  endtask
+
+  // Thirty-six particles on bin centres within 4,000 LSB of each other, and
+  // then 71 steps to 2,941 LSB from 177. Both lists keep room for the pair,
+  // so at the stable point 71 and 177 must list each other.
+  task automatic h6_overflow_room();
+    string       name     = "overflow-room";
+    int unsigned inserts[36][4] = '{
+      '{177, 60160, 60160, 30464}, '{ 69, 60672, 61184, 29952}, '{ 93, 60672, 60160, 30464},
+      '{208, 60672, 60160, 29952}, '{ 55, 60672, 60672, 30976}, '{302, 61184, 60160, 30464},
+      '{341, 60160, 60160, 29952}, '{328, 60160, 60160, 30976}, '{398, 60672, 60672, 30464},
+      '{310, 60672, 60672, 30464}, '{ 71, 60672, 60672, 30464}, '{193, 60672, 60672, 30976},
+      '{219, 60160, 60672, 29952}, '{335, 60672, 60672, 30976}, '{301, 60672, 60160, 30976},
+      '{ 97, 60160, 60672, 30464}, '{  2, 60672, 60672, 30976}, '{419, 60160, 60672, 30976},
+      '{126, 60160, 60672, 29952}, '{401, 60672, 60672, 30464}, '{112, 60160, 60672, 30464},
+      '{209, 60160, 61184, 30976}, '{ 12, 61184, 60672, 30464}, '{484, 60672, 60672, 30464},
+      '{446, 60672, 60672, 30976}, '{242, 60672, 60160, 30976}, '{332, 60160, 60160, 30464},
+      '{476, 60160, 60672, 30464}, '{372, 60672, 60160, 30464}, '{431, 60672, 60160, 30976},
+      '{282, 60160, 61184, 29952}, '{338, 60160, 60672, 30464}, '{ 30, 60672, 60160, 30976},
+      '{258, 60672, 60160, 30976}, '{447, 60160, 61184, 30464}, '{148, 60160, 60160, 30464}};
+    counters_t   at_start;
+    longint      took;
+    int          left_out = -1;
+    string       figure   = "";
+
+    fresh_core(name);
+    h6_reset_config(16000000);
+    model.crowded = 1;
+    read_counters(at_start);
+    foreach (inserts[index]) place(inserts[index][0], at(inserts[index][1], inserts[index][2], inserts[index][3]), 0);
+    h6_settle_within({name, " inserted"}, SettleBound, at_start, took);
+    if (took >= 0) begin
+      place(71, at(60672, 58112, 28416), 0);
+      h6_settle_within({name, " update of 71"}, SettleBound, at_start, took);
+    end
+    if (took >= 0) begin
+      h6_stable_lists(name, left_out);
+      if (!h6_lists(list_words[71], 177) || !h6_lists(list_words[177], 71))
+        fail($sformatf("%s: 71 (%0d entries, overflow %0b) and 177 (%0d entries, overflow %0b) do not list each other",
+                       name, list_count(list_words[71]), list_overflow(list_words[71]), list_count(list_words[177]),
+                       list_overflow(list_words[177])));
+      figure = $sformatf("lists of 71 and 177 hold %0d and %0d entries, ", list_count(list_words[71]),
+                         list_count(list_words[177]));
+    end
+    h6_restore_config({name, " end"});
+    h6_result(name, $sformatf("%s%0d pairs left out at the stable point, failures %0d", figure, left_out,
+                              failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
   // +h6= takes one case or several separated by commas, each from a fresh
@@ -734,6 +1056,9 @@
       "move-stream-dense": h6_manager_stream("move-stream-dense", 0, '{-100, 0, 10, 20});
       "move-stream-bank":  h6_manager_stream("move-stream-bank", 1, '{-100, 0, 10, 20});
       "position-stream":   h6_position_stream("position-stream", '{-100, 0, 20, 40, 60});
+      "list-rate":         h6_list_rate();
+      "overflow-settle":   h6_overflow_settle();
+      "overflow-room":     h6_overflow_room();
 `ifdef NSU_H6_PROBES
       "same-cell-release": h6_same_cell();
       "center-move":       h6_centre_move();

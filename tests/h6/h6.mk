@@ -1,15 +1,16 @@
 # ==============================================================================
-# h6.mk : directed RTL cases of hazard rule H6
+# h6.mk : directed RTL cases of the hazard rules and lists
 # ==============================================================================
 H6_DIR     ?= build/h6
 H6_CASES   ?= depart-candidate depart-center departed-dirty incell-offsets \
               reference-prompt reference-held move-stream bank-stream overlap \
               same-cell-release center-move hold-boundary grid-edge \
-              move-stream-dense move-stream-bank position-stream
+              move-stream-dense move-stream-bank position-stream list-rate \
+              overflow-settle overflow-room
 H6_TIMEOUT ?= 600
 
 # Known misses, which must fail. The target stops if one of them passes.
-H6_KNOWN   ?= position-stream
+H6_KNOWN   ?=
 
 H6_RTL     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 H6_SOURCES := $(H6_RTL) $(wildcard models/*.v) tb/nsu_model.sv tb/nsu_tb.sv tb/nsu_tb_cases.svh tb/nsu_tb_h6.svh \
