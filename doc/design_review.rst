@@ -359,27 +359,13 @@ No.   Failing case                                    Severity  Fix             
       the moves last.                                           any traffic and is granted by the 34th.       564 cycles (runs h6-1.1b and h6-1.1c).
                                                                 Section 8.2 states that such moves fill both
                                                                 banks.
-3     In-cell updates of IDs 0, 8, 12 and on look up  moderate  Open in release 1.1, fix planned. The         Case ``position-stream``, bound 252 cycles,
-      L0 and write P0 in every cycle, beside a batch            position yield (``PositionYieldAfter`` = 32,  a listed known miss of ``make h6-cases``
-      whose only center, ID 4, is alone in its home             one flag per position bank) holds the         (``H6_KNOWN``) and left out of sign-off
-      cell. The center's position read ranks below              dispatch of an update whose position write    bench run 12. The walk ended in the stream
-      the update writes on P0, and no requester                 would take the bank of the batch's read       at 3 of 5 offsets on commit 3143b17 (run
-      waits on L0 to start a yield, so the read                 after 32 refused cycles of that read, so the  h6-1.1a) and on the RTL of release 1.1,
-      waits for as long as the stream lasts.                    read is granted in the 33rd. It was in        worst 516 cycles (run h6-1.1c). With the
-                                                                commit 1cf7d23 and was withdrawn, because     position yield on commit 1cf7d23 it ended at
-                                                                release 1.1 is a functional ECO on the        5 of 5, worst 229 cycles, at 1.0111 cycles
-                                                                layout of release 1.0. The yield adds a term  per update (run h6-1.1b).
-                                                                to the dispatch condition (``f4_ok``), whose
-                                                                stall enables fan out to the front end's
-                                                                pipeline registers, and it made the ECO
-                                                                patch about five times larger (table below).
-                                                                It is planned for a later release that
-                                                                rebuilds the front end's placement. Release
-                                                                1.1 then followed the fallback, a full
-                                                                rebuild, which removes that reason; the
-                                                                yield was not put back, because the
-                                                                release's rebuild had started on the RTL
-                                                                without it. Section 8.1 of the
+3     In-cell updates of IDs 0, 8, 12 and on look up  moderate  Position yield of rule H14                    Case ``position-stream``, bound 252 cycles,
+      L0 and write P0 in every cycle, beside a batch            (``PositionYieldAfter`` = 32, one flag per    in sign-off bench run 11 and ``make
+      whose only center, ID 4, is alone in its home             position bank). After 32 refused cycles of    h6-cases``. The walk ended in the stream at
+      cell. The center's position read ranks below              the batch's position read, the dispatch of    3 of 5 offsets on commit 693051a, worst 516
+      the update writes on P0, and no requester                 an update whose position write would take     cycles (run h6-1.1d), and at 5 of 5, worst
+      waits on L0 to start a yield, so the read                 that bank is held for one cycle, so the read  229 cycles, at 1.0111 cycles per update on
+      waits for as long as the stream lasts.                    is granted in the 33rd. Section 8.1 of the    commit cbd5435 (run h6-1.1e).
                                                                 specification gives the order of the
                                                                 position banks.
 4     In an in-cell stream on L0 a chase whose        minor     Specification text. Rule H14 now states that  No directed case. The review's cases with
@@ -424,22 +410,33 @@ No.   Failing case                                    Severity  Fix             
                                                                                                               7.11.
 ====  ==============================================  ========  ============================================  ============================================
 
-The ECO stage builds release 1.1 as a patch on the layout of release 1.0.
-Its patch of the RTL of release 1.1, which has the walker turn alone, is
-compared below with its patch of the RTL of commit 1cf7d23, which also has
-the position yield, both found by the patch tool of commit 60e51bc. The
-patch of commit 3143b17, before findings 2 and 3, had 214 gates. The patch of
-the ECO's run E1, found by the later tool that drops rectifications closing
-a loop and takes the start net nearest its source, has 302 gates, 30 new
-registers and clock gates, no rewired register input, 44 gates removed and
-568 nets to route (ECO record of release 1.1, section 2).
+=====================================
+7. Faults found in the RTL of 1.1
+=====================================
 
-========================  ===========  ===============
-Patch                     Release 1.1  Commit 1cf7d23
-========================  ===========  ===============
-Patch gates               299          1,451
-New registers             30           40
-Rewired register inputs   0            190
-Gates removed             38           632
-Nets to route             574          2,763
-========================  ===========  ===============
+Four faults were found in the RTL at commit 693051a by directed cases from
+reset. Each is listed below with its case, the mend and the test that covers
+it. The runs are in the run record of the RTL faults.
+
+====  ==============================================  ========  ============================================  ============================================
+No.   Failing case                                    Severity  Fix                                           Test or run
+====  ==============================================  ========  ============================================  ============================================
+1     With ``lst_rsp_ready`` high and a list request  moderate  A response taken in the cycle frees its       Case ``list-rate``: 200 requests, each
+      in every cycle, every fifth response came one             place. With every place taken the pair is     answered on the edge after edge *n* + 4.
+      cycle late (0.8 responses per cycle), because             granted while a response waits at the edge,   98 of 200 late on commit 693051a (run
+      the credit counted a response taken in the                and the request leaves its buffer only if     h6-1.1d), 0 on commit cbd5435 (run
+      same cycle as still in flight.                            that response is taken in the same cycle      h6-1.1e).
+                                                                (specification, sections 8.7 and 11.3).
+2     Two overflowed lists undid each other's         severe    The pair test compares two bin centers, so    Case ``overflow-settle``: ``lst_stable``
+      batches for ever after six updates of 34                  a pair gets the same result in either         must rise within 20,000 cycles of each
+      particles, and ``lst_stable`` never rose. The             particle's batch, and rule H12 states why     update, and the lists obey the rule of
+      pair test took the center's position and the              rebuilds then settle (specification,          section 2.2 at the stable point. Low after
+      candidate's bin center, so the two tests of               section 10.1).                                20,000 cycles on commit 693051a, slowest
+      one pair disagreed.                                                                                     wait 2,301 cycles on commit cbd5435.
+3     A pair 2,941 LSB apart was missing from two     moderate  A new hit that finds its list full while      Case ``overflow-room``: 71 and 177 must list
+      lists of 26 and 25 entries, because additions             additions of the batch are unanswered waits   each other, and the stable-point check holds.
+      still in flight held places when the hit was              for their answers (specification, section     Missing on commit 693051a, listed with 27
+      left out and a refused addition gave its place            8.5).                                         and 26 entries on commit cbd5435.
+      back later.
+4     Finding 3 of section 6.                         moderate  Position yield of rule H14.                   Case ``position-stream``, row 3 of section 6.
+====  ==============================================  ========  ============================================  ============================================

@@ -213,6 +213,11 @@ Reset          Minimum low time        Release of the internal reset
 ``fab_rst_n``  4 ``fab_clk`` cycles    2nd or 3rd ``fab_clk`` edge after the rise
 =============  ======================  ==============================================
 
+``fab_rst_n`` is the slave's HRESETn. The AHB-Lite master drives IDLE while it
+is low and starts no transfer whose address phase falls before the 4th
+``fab_clk`` edge after it rises. The slave answers such transfers OKAY and
+ignores them.
+
 Both clocks must run while a reset is low, because every register other than
 the synchronizers has a synchronous reset. The lengths are derived in
 *Oarfish-NSU Specification*, section 4.1, for the specified clock periods. A

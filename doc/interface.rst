@@ -102,9 +102,9 @@ of the flags below. Updates are applied in the order in which they are
 taken. Their classes and effects are given in *Oarfish-NSU Specification*,
 section 2.1.
 
-Two flags of *Oarfish-NSU Specification*, rule H14, stall the front end
-while a stream takes one link bank in every cycle and a requester of the
-batch waits behind it. The conditions and the stalls are listed below.
+Three flags of *Oarfish-NSU Specification*, rule H14, stall the front end
+while a stream takes one link bank or one position bank in every cycle and a
+requester of the batch waits behind it. The conditions and the stalls are listed below.
 
 ==============  ==========================================================  ==============================================
 Flag            Condition                                                   Stall
@@ -119,6 +119,9 @@ Walker turn     A walker has asked for one link bank in 32 cycles and       The 
                                                                             second when the first goes to the deferred
                                                                             write or a second half. Two turns on one bank
                                                                             are at least 33 cycles apart.
+Position yield  The batch's read of a center's position has been refused    The dispatch of an update that writes that
+                on one position bank (P0 to P3, chosen by ID bits 1:0) in   bank is held for one cycle. Two yields on one
+                32 cycles in a row.                                         bank are at least 33 cycles apart.
 ==============  ==========================================================  ==============================================
 
 A stall reaches ``upd_ready`` only through the skid buffer. When the buffer
@@ -133,17 +136,12 @@ were taken at 1.033 cycles each (case ``bank-stream``, run h6-1.1c). In
 ``bank-stream`` a monitor build of commit 1cf7d23 counted 129 lookups
 refused by yields and 9 by turns.
 
-No flag serves the batch's read of a center's position, which ranks below
-the position writes of updates (*Oarfish-NSU Specification*, section 8.1) and
-is granted in the first cycle in which no update writes its bank. When every
-in-cell update writes the position bank of a center (P0 to P3, chosen by ID
-bits 1:0), the read and the walk after it can wait until the updates stop.
-The lists of that batch are not rebuilt in the meantime, and ``lst_stable``
-stays low however long the stream lasts. This is open in release 1.1
-(*Oarfish-NSU Design Review*, section 6, finding 3). In case
-``position-stream`` such updates were taken at 1.0044 cycles each, and the
-center's list held its new partner up to 516 cycles after the center's
-update, against 76 cycles without the stream (run h6-1.1c).
+The batch's read of a center's position ranks below the position writes of
+updates (*Oarfish-NSU Specification*, section 8.1), so the position yield
+serves it. In case ``position-stream``, in-cell updates that write the
+position bank of a center in every cycle were taken at 1.0111 cycles each,
+and the center's list held its new partner at most 229 cycles after the
+center's update, against 76 cycles without the stream (run h6-1.1e).
 
 2.3 Router links
 ----------------
@@ -171,7 +169,9 @@ Input timing          a ``dep_credit`` pulse can be used  ``arr_valid`` and ``ar
                       one cycle after it is sampled       registered before the buffer
 ====================  ==================================  ======================================
 
-The unit sends departures in the order in which the particles departed. The
+The unit sends departures in the order in which the particles departed. A
+departure flit carries the ID, position and type of the update or arrival that
+leaves the domain, and a rehash departure the stored position and type. The
 router must never send an arrival without a credit. The unit does not check
 this, and an arrival that finds the buffer full is lost. Arrivals are handled
 in the order received, each as an update (section 5).
@@ -192,12 +192,17 @@ high with its data unchanged until taken, on both channels, and neither ready
 depends on the valid of the same cycle.
 
 The response to a request taken on edge *n* is presented (``lst_rsp_valid``
-high) after edge *n* + 4 when the response channel is not stalled and the
-patcher does not hold the list bank pair. Responses are returned in request
-order, each with ``lst_rsp_id`` equal to the request's ``lst_req_id``. While
-``lst_rsp_ready`` is low the queue fills, and ``lst_req_ready`` falls before
-any request could be lost. A request for an absent particle returns an empty
-list.
+high) after edge *n* + 4 when every earlier response was taken on the edge
+after it was presented and the patcher does not hold the list bank pair. This
+holds for a request in every cycle. While the patcher contends for the
+pair, the response is presented after edge *n* + 12 at the latest, provided
+``lst_rsp_ready`` is high from edge *n* on. The bound is reached when the
+request waits behind an earlier request on the other pair and each of the two
+meets one patcher access and three patcher write-backs on its own pair.
+Responses are returned in request order, each with ``lst_rsp_id`` equal to the
+request's ``lst_req_id``. While ``lst_rsp_ready`` is low the queue fills, and
+``lst_req_ready`` falls before any request could be lost. A request for an
+absent particle returns an empty list.
 
 The list word has the layout below. Bits at or above 6 + 9 * ``count`` are
 zero. The order of neighbors within a list is free, and a list never holds a
@@ -216,9 +221,11 @@ unused            255:249             zero
 batch or patch is pending and no particle is dirty. A list read while
 ``lst_stable`` is high is the list that the specification's rule gives for the
 positions held (*Oarfish-NSU Specification*, section 2.2). Lists read while it
-is low are each whole and consistent but may be out of date. An in-cell stream
-on one position bank can keep it low for as long as the stream lasts (section
-2.2).
+is low are each whole and consistent but may be out of date. ``lst_stable`` is
+a register. It falls within 2 cycles of the edge that takes an update, within 3
+cycles of the edge that takes an arrival, and within 3 cycles of the edge on
+which the core loads a configuration. An in-cell stream on one position bank
+can keep it low for as long as the stream lasts (section 2.2).
 
 2.5 AHB-Lite slave
 ------------------
@@ -246,12 +253,13 @@ written value. ``irq`` is high while any bit of ``IRQ_STATUS`` with its
 2.6 Test ports
 --------------
 
-``scan_phase`` is 0 while ``scan_en`` is low and counts 0, 1, 2, 3 on
-successive ``clk`` edges while it is high. Group G shifts on the edge at which
-the counter leaves G. ``mbist_done`` rises three cycles after the last read of the March C-
-sequence and stays high until the next core reset. ``mbist_fail`` is the OR of
-the per-macro fail bits in ``MBIST_FAIL``. It may rise during the run, and it
-is final once ``mbist_done`` is high.
+``scan_phase`` is 0 from the first ``clk`` edge at which ``scan_en`` is low,
+and counts 0, 1, 2, 3 on successive ``clk`` edges while it is high. Group G
+shifts on the edge at which the counter leaves G. ``mbist_done`` rises three
+cycles after the last read of the March C- sequence and stays high until the
+next core reset. ``mbist_fail`` is the OR of the per-macro fail bits in
+``MBIST_FAIL``. It may rise during the run, and it is final once ``mbist_done``
+is high.
 
 =============
 3. Registers
@@ -281,10 +289,11 @@ Address    Name              Access  Reset         Fields
 0x040      ``PARTICLES``     RO      0             [9:0] present particles
 0x044      ``OVERFLOWS``     RO      0             [15:0] list overflow events, saturating
 0x048      ``COLLISIONS``    RO      0             [15:0] arrivals to a present ID, saturating
-0x04C      ``BATCHES``       RO      0             [31:0] batches completed, departures included
-0x050      ``CENTERS``       RO      0             [31:0] centers rebuilt
+0x04C      ``BATCHES``       RO      0             [31:0] batches completed, departures included, a
+                                                   batch without a center not counted
+0x050      ``CENTERS``       RO      0             [31:0] centers rebuilt, departures not counted
 0x054      ``PAIR_TESTS``    RO      0             [31:0] pair tests by all lanes
-0x058      ``TEST_CYCLES``   RO      0             [31:0] cycles in which a batch was under test
+0x058      ``TEST_CYCLES``   RO      0             [31:0] cycles in which at least one lane tests a pair
 0x05C      ``MBIST_FAIL``    RO      0             [10:0] fail bit per macro
 =========  ================  ======  ============  ===========================================================
 
@@ -323,26 +332,27 @@ A write to any register from ``CELL_SHIFT`` to ``LIST_RADIUS`` sets
 ``cfg_pending``. The fabric then sends the whole configuration, all nine
 registers, to the core in one four-phase handshake (request, commit, release,
 idle), each phase Gray-coded so that one wire changes at a time. Release is the
-all-zero code, so a synchronizer just out of reset reads release, and each
-side starts a transfer only after it has seen the other side idle. The core
-captures the bundle when it sees the request and loads its shadow copies only
-when it sees the commit, which the fabric sends after the core has
-acknowledged the capture. A write that lands while a request is outstanding
-aborts that transfer, and the bundle is sent again with the new value. Writes
-in quick succession share one transfer. A load follows the write's data phase
-by at most about 17 core cycles. A
-fabric reset before the commit leaves the captured data unused, so the core
-loads a whole bundle or nothing. ``cfg_pending`` reads one from the write until
-the bundle that holds it has been loaded, and also while the core holds no
-configuration.
+all-zero code, so a synchronizer just out of reset reads release, and each side
+starts a transfer only after it has seen the other side idle. The core captures
+the bundle when it sees the request and loads its shadow copies only when it
+sees the commit, which the fabric sends after the core has acknowledged the
+capture. A write that lands while a request is outstanding aborts that
+transfer, and the bundle is sent again with the new value. Writes in quick
+succession may share one transfer, but each write can be loaded on its own.
+Software that changes several registers orders the writes so that every
+intermediate bundle keeps the particles that must stay. A load follows the
+write's data phase by at most about 17 core cycles. A fabric reset before the
+commit leaves the captured data unused, so the core loads a whole bundle or
+nothing. ``cfg_pending`` reads one from the write until the bundle that holds
+it has been loaded, and also while the core holds no configuration.
 
 The fabric also sends the bundle, without a write, whenever the core reports
 that it holds no configuration, which is the case after power-up and after
 every core reset.
 
 Every load starts the sequence of *Oarfish-NSU Specification*, section 8.6, so
-``lst_stable`` falls within a few cycles of the load and stays low until every
-list has been rebuilt under the new values.
+``lst_stable`` falls (section 2.4) and stays low until every list has been
+rebuilt under the new values.
 
 3.3 Counters and snapshots
 --------------------------
@@ -350,13 +360,19 @@ list has been rebuilt under the new values.
 The counters live in the core and are cleared by the core reset only. The core
 copies them to the fabric through a continuous snapshot handshake, and every
 counter read returns the last snapshot. A new snapshot starts as soon as the
-previous one has ended, about every 16 ``fab_clk`` cycles, so a value read is
-at most about 20 ``fab_clk`` cycles old. A read 64 ``fab_clk`` cycles after
-``lst_stable`` has risen therefore returns the final counts. After a fabric
-reset the copies read zero until the first snapshot after the release.
-``OVERFLOWS`` and ``COLLISIONS`` stop at 0xFFFF. ``PAIR_TESTS`` and
-``TEST_CYCLES`` give ``rebuild_pairs_per_lane_cycle`` as
-``PAIR_TESTS / (TEST_CYCLES * CAPS)``.
+previous one has ended. The core takes the counts on a ``clk`` edge. The fabric
+captures them two to three ``fab_clk`` cycles later and loads its copies four
+cycles after the capture. Each phase of the handshake comes back to the fabric
+exactly four ``fab_clk`` cycles after the fabric sends it, because the core
+answers 2.5 to 3.75 ns later, between the first and second fabric edges that
+follow. At the specified clock periods a snapshot is therefore loaded every 16
+``fab_clk`` cycles. A counter read returns the count that the core held at most
+23 ``fab_clk`` cycles (46 ns) before the edge that samples the read's address
+phase. A read 64 ``fab_clk`` cycles after ``lst_stable`` has risen therefore
+returns the final counts. After a fabric reset the copies read zero until the
+first snapshot after the release. ``OVERFLOWS`` and ``COLLISIONS`` stop at
+0xFFFF. ``PAIR_TESTS`` and ``TEST_CYCLES`` give
+``rebuild_pairs_per_lane_cycle`` as ``PAIR_TESTS / (TEST_CYCLES * CAPS)``.
 
 3.4 Interrupt
 -------------
@@ -394,6 +410,11 @@ AHB writes                completed in the fabric, loaded       loaded by the re
 ``mbist_done``            low                                   low until MBIST runs                   unchanged
 ``scan_phase``            unchanged (driven by ``scan_en``)     unchanged                              unchanged
 ========================  ====================================  =====================================  ==========================
+
+``fab_rst_n`` is the slave's HRESETn. The AHB-Lite master drives IDLE while it
+is low and starts no transfer whose address phase falls before the 4th
+``fab_clk`` edge after it rises. The slave answers such transfers OKAY and
+ignores them.
 
 The minimum reset lengths and what each reset clears are given in
 *Oarfish-NSU Specification*, section 4. Both ends of a router link are reset

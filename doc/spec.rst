@@ -72,8 +72,10 @@ sent with a departure.
 
 The list of particle *i* holds the IDs of the particles that passed the pair
 test of section 10 against *i* at the later of the two particles' most recent
-rebuilds. A list never holds a duplicate or the particle itself, and the order
-of IDs within a list is free. A pair that would give either list a 28th entry
+rebuilds. A list holds only particles of the 27 cells around the cell of the
+particle rebuilt then, because the walk reads no other cells. A list never
+holds a duplicate or the particle itself, and the order of IDs within a list
+is free. A pair that would give either list a 28th entry
 is left out of both lists, and both lists set their ``overflow`` bit (section
 8.5).
 
@@ -299,14 +301,15 @@ After the core reset is released, the unit accepts no update, arrival or list
 request, grants no arrival credit and holds ``lst_stable`` low until the
 initialization sweep has ended and the configuration has been loaded. The
 sweep takes 256 cycles. The reload runs beside it and takes at most about 17
-core cycles once the fabric is out of reset. ``upd_ready`` and
-``lst_req_ready`` therefore rise about 256 cycles after the release, and the
-first arrival credit follows at the same time, since its own 8-cycle delay has
-long passed (*Oarfish-NSU Interface*, section 2.3). Like every load, the
-reload starts a rehash (section 8.6), which passes all 512 IDs through the
-front end before the first update is applied. ``STATUS.core_ready`` rises when
-the core is first idle after the reset, that is after sweep, reload and
-rehash.
+core cycles once the fabric is out of reset. With the fabric out of reset,
+``upd_ready`` and ``lst_req_ready`` therefore rise on the 260th ``clk`` edge
+after the rise of ``rst_n``, or on the 261st when the synchronizer's first
+stage resolves late. The first arrival credit follows on the same edge, since
+its own 8-cycle delay has long passed (*Oarfish-NSU Interface*, section 2.3).
+Like every load, the reload starts a rehash (section 8.6), which passes all
+512 IDs through the front end before the first update is applied.
+``STATUS.core_ready`` rises when the core is first idle after the reset, that
+is after sweep, reload and rehash.
 
 4.3 Fabric reset alone
 ----------------------
@@ -518,10 +521,10 @@ Order  Requester
 
 The batch reads each center's position while it collects the centers, so
 every position is read before the walk starts. In-cell updates whose IDs all
-lie in one position bank write it in every cycle and can keep the read of a
-center in that bank, and the walk behind it, waiting for as long as they last
-(*Oarfish-NSU Design Review*, section 6, finding 3). This stays open in
-release 1.1, and a fix is planned for a later release.
+lie in one position bank write it in every cycle. The position yield of rule
+H14 therefore holds the dispatch of an update that would write the bank of a
+read refused for 32 cycles, so each center's read is granted within 33
+cycles of asking.
 
 The front end tests the drift against the stored reference (section 10) and
 marks the particle dirty when the test fails. A lookup takes only the bank of
@@ -573,11 +576,13 @@ all eight accesses on L0 (cases ``move-stream-dense`` and
 An insertion writes the particle's link entry as present, with its cell and
 a coarse reference taken from its position, and inserts it at the head of its
 cell's list. The particle is marked dirty. A departure deletes the particle
-from its cell's list, marks its entry not present, sends a departure flit with
-its ID, position and type once a departure credit is held, and hands a
-departure batch to the patcher, which removes the particle from every list
-named in its old list and empties its own list. An arrival from the router
-enters the four-flit arrival buffer and is then handled as an update.
+from its cell's list, marks its entry not present, sends a departure flit once
+a departure credit is held, and hands a departure batch to the patcher, which
+removes the particle from every list named in its old list and empties its own
+list. A departure flit carries the ID, position and type of the update or
+arrival that leaves the domain, and a rehash departure the stored position and
+type. An arrival from the router enters the four-flit arrival buffer and is
+then handled as an update.
 
 8.4 Rebuild
 -----------
@@ -605,7 +610,8 @@ The buffer has ``LANES`` read ports, so every lane tests one pair per cycle
 while a batch is under test, whatever the number of centers. The walk
 delivers at most two candidates per cycle, because of the two link banks and
 the 27 head reads, so the rate over a whole rebuild is lower. A candidate is
-tested against its coarse reference, not its current position. Two centers of
+tested by its coarse reference and a center by its new bin center, not by
+their current positions (section 10.1). Two centers of
 one batch are tested once, and the result applies to both. A candidate equal
 to the center itself is skipped. An update that reaches a center during its
 batch marks it dirty again (rule H8).
@@ -622,9 +628,12 @@ list.
 
 A hit that is already in the center's old list keeps its place. A new hit
 takes a place only while the center's list, counting every old entry that may
-still be lost in this batch, holds fewer than 27. The neighbor's list then
-takes the center if it has room. A pair that finds either list full is left
-out of both lists, both set their ``overflow`` bit, and ``OVERFLOWS`` counts
+still be lost in this batch, holds fewer than 27. An addition that waits for
+the neighbor's answer holds a place as well. A new hit that finds the list full
+while such additions are still unanswered waits for their answers, because a
+neighbor that refuses an addition gives its place back. The neighbor's list
+then takes the center if it has room. A pair that finds either list full is
+left out of both lists, both set their ``overflow`` bit, and ``OVERFLOWS`` counts
 one. The count is per pair left out in each batch, so a pair left out again in
 a later batch counts again. A center's own ``overflow`` bit is worked out
 afresh in each of its batches.
@@ -632,8 +641,10 @@ afresh in each of its batches.
 A neighbor whose list has ``overflow`` set and loses the center is marked
 dirty, and so is a center whose list overflowed in this batch and lost a
 neighbor, so that the pairs left out are tested again with the room that the
-loss freed. Because no list holds a pair that the other list lacks, a
-departure removes the particle from every list that holds it (rule H12).
+loss freed. Because the pair test is symmetric, these marks end once the
+input stops, and ``lst_stable`` rises (rule H12). Because no list holds a pair
+that the other list lacks, a departure removes the particle from every list
+that holds it.
 
 8.6 Configuration change
 ------------------------
@@ -669,9 +680,15 @@ The patcher and the list port share the list banks. A patcher write-back
 always takes the pair. Otherwise the patcher and the port take turns on a pair
 that both want in the same cycle. At most four responses are in flight, the
 places of the two response skid buffers, because a word read from the banks
-cannot wait. A patch edit of a list completes before or after a request's read
-of it, never between (rule H9). Responses leave in request order. The handshake and ordering rules are in
-*Oarfish-NSU Interface*, section 2.4.
+cannot wait. With all four places taken and a response presented at the
+edge, the pair is still granted to the next request, which leaves the request
+buffer only if the consumer takes that response in the same cycle. Otherwise
+the read is dropped at the next stage and the request is granted again. A
+request in every cycle is therefore answered in every cycle while
+``lst_rsp_ready`` stays high. A patch edit of a list completes before or after
+a request's read of it, never between (rule H9). Responses leave in request
+order. The handshake and ordering rules are in *Oarfish-NSU Interface*,
+section 2.4.
 
 8.8 Throughput
 --------------
@@ -694,13 +711,10 @@ Figure                            Target           Measured as                  
 ================================  ===============  ===========================================  ==========
 
 The first two are goals in the specification's limits. Both count every
-cycle in which a yield or a walker turn of rule H14 refuses the lookup. In
-the sign-off bench on commit 1cf7d23 neither flag fired in the ``incell``
-run, whose IDs are random, and the run lost no cycle in 3,000
-(``incell_update_interval`` 1.0000). With that commit
-``move_update_interval`` rose from 3.4607 to 3.5007 and
-``rebuild_cycles_per_center`` fell from 30.03 to 29.12. Its RTL also held a
-position yield that release 1.1 does not have (rule H14).
+cycle in which a flag of rule H14 refuses the lookup or holds a dispatch. In
+the sign-off bench on commit cbd5435 no flag cost the ``incell`` run, whose
+IDs are random, a cycle (``incell_update_interval`` 1), and the bench gave
+``move_update_interval`` 3.5507 and ``rebuild_cycles_per_center`` 29.26.
 
 In ``rebuild_pairs_per_lane_cycle`` only the last cycle of each batch may hold
 fewer than ``LANES`` pairs. The estimate for ``rebuild_cycles_per_center``
@@ -840,6 +854,16 @@ H12
    both set ``overflow``. A list with ``overflow`` set that loses a neighbor
    marks its particle dirty, and so does a center whose list overflowed in its
    batch and lost a neighbor.
+
+   Rebuilds settle once the input stops. A reference is taken only at
+   insertion, at arrival and when the particle is a center, and each time it
+   is the bin center of the particle's position. With no input, a particle's
+   reference therefore changes at most once more, at its next rebuild. Both
+   operands of the pair test are references (section 10.1), so after that
+   every batch gives a pair the same result. A listed pair that passes is
+   never lost, and one that fails is lost once and not listed again. The
+   losses, and with them the marks of this rule, therefore end, and the dirty
+   set empties.
 H13
    Every configuration load drains the table, hashes every present particle
    again and completes the resulting moves and departures before any batch
@@ -931,6 +955,22 @@ H14
    Grant of a request with *k* grants ahead            33 x (*k* + 1)  34 x (*k* + 1)
    ==================================================  ==============  ==============
 
+   The accesses of a batch to the link banks are listed below. Each goes to
+   the bank of the particle that it reads or writes (ID bit 0).
+
+   ======================  ==================================================
+   Access                  Count
+   ======================  ==================================================
+   Batch formation read    one for each seed that the batch picks, and one
+                           for each particle of the home cell's list up to
+                           the fourth center or the end of the list
+   Walker read             one for each particle in the lists of the walked
+                           cells, centers included
+   Reference write         one for each center, in the cycle after the
+                           home-cell walker reads it or later from the
+                           one-word hold
+   ======================  ==================================================
+
    In an in-cell stream on one bank, every access of a batch to that bank,
    its batch formation reads and deferred reference write included, is
    therefore granted within 33 cycles of the grant before it, or 34 for a
@@ -944,23 +984,25 @@ H14
    built from flip-flops only and enter only terms off the pointer loop
    (section 11.2).
 
-   Release 1.0 had none of these flags, and in-cell updates on one bank in
-   every cycle kept the walkers off it until the stream ended. A walker turn
-   after 8 cycles was tried first and failed in RTL simulation for two
-   reasons. The batch formation read and a held center reference write are
-   not walker requests, so they could wait without starting a turn, and case
-   ``bank-stream`` still failed. With random IDs, eight lookups in a row on
-   one bank are frequent, so the turns cost the sustained stream port cycles
+   A third flag on each position bank, the position yield, keeps an in-cell
+   stream on that bank from holding off the batch's read of a center's
+   position, which ranks below the update's position write (section 8.1).
+   Its 5-bit count increases in every cycle in which the read asks for the
+   bank and is refused, and count and flag are both cleared in a cycle in
+   which the read is granted or does not ask. The 32nd refused cycle
+   (``PositionYieldAfter``) sets the flag for the next cycle. While it is set,
+   the front end holds the dispatch of an update whose position write would
+   take that bank, so the read is granted in its 33rd cycle of asking. The
+   hold lasts one cycle, because the read's grant clears the flag. The
+   accesses of a batch to the position banks are the reads of its up to four
+   centers, one after the other, so in a one-bank stream they end within
+   4 x 33 cycles, and the stream loses one cycle in 33 while a read waits.
+
+   The thresholds of 32 keep the flags out of random traffic. With random
+   IDs, runs of eight lookups on one bank are frequent, and a walker turn
+   after 8 cycles cost a sustained in-cell stream port cycles
    (``incell_update_interval`` of 1.0003 in the testbench's ``test=incell``
-   run). Release 1.1 therefore added the lookup yield, which serves every
-   requester below the lookup and acts only after 32 lookups in a row. The
-   walker turn at 32 cycles was added after a review of that release showed
-   a stream of moves that the yield does not see. A position yield for the
-   in-cell stream of section 8.1, which holds the dispatch of an update
-   writing the bank of a refused position read, was left out of release
-   1.1. That release is an ECO on the layout of release 1.0, and the yield's
-   term in the dispatch condition reaches the front end's pipeline registers
-   and made the ECO patch about five times larger.
+   run), whereas a run of 32 comes with a probability of about 2^-31.
 
 Rules H3, H5, H10, H11, H12 and H13 close cases found in a second review of
 the plan. The review of rule H6 led to the statements of rules H1, H3 to H6,
@@ -969,8 +1011,8 @@ found (rows V5 and V8) are closed by the flag of rule H8 and by the lookup
 yield of rule H14 from release 1.1. The review of those fixes found that a
 move stream could keep the walkers off both link banks and that a one-bank
 in-cell stream could keep the batch's position read off its bank. The walker
-turn of rule H14 closes the first, and the second stays open in release 1.1
-(section 8.1). The review's three corrections are in rules H8 and H14.
+turn of rule H14 closes the first, and the position yield of rule H14 the
+second. The review's three corrections are in rules H8 and H14.
 *Oarfish-NSU Design Review* lists each case with the test that covers it.
 
 =========================
@@ -1001,14 +1043,20 @@ Test                *p*                             *q*                         
 ==================  ==============================  ==============================  =========================
 Drift               new position                    bin center of the stored        dirty if
                                                     reference                       D > ``DRIFT_LIMIT``
-Pair                center's current position       candidate's bin center          listed if
+Pair                center's new bin center         candidate's bin center          listed if
                                                                                     D <= ``LIST_RADIUS``
-Two centers         lower ID's current position     higher ID's new bin center      listed in both if
+Two centers         lower ID's new bin center       higher ID's new bin center      listed in both if
                                                                                     D <= ``LIST_RADIUS``
 ==================  ==============================  ==============================  =========================
 
 The drift test runs in the front end on every update of a present particle,
-and the pair test runs in the lanes.
+and the pair test runs in the lanes. A center's new bin center is that of
+the reference taken from its current position in the batch. Both operands of
+the pair test are bin centers, so the test gives a pair the same result
+whichever of the two particles is the center, which rule H12 needs. Below
+saturation every *D* of the pair test is a multiple of 512^2, so only the bits
+of ``LIST_RADIUS`` from bit 18 up decide a pair in the range that software
+may program.
 
 Saturation only makes *D* smaller. It never hides a drift or a pair as long
 as both registers stay below 65535^2 = 4,294,836,225, and software must keep
@@ -1024,11 +1072,11 @@ the values below, with *t* = 256 * sqrt(3) for the truncation.
 
    \mathtt{DRIFT\_LIMIT} = \lfloor (s/2 - t)^2 \rfloor, \qquad
    \mathtt{LIST\_RADIUS} = \lceil (c + s + t)^2 \rceil, \qquad
-   2^{\mathtt{CELL\_SHIFT}} \ge \sqrt{\mathtt{LIST\_RADIUS}} + \sqrt{\mathtt{DRIFT\_LIMIT}}
+   2^{\mathtt{CELL\_SHIFT}} \ge \sqrt{\mathtt{LIST\_RADIUS}} + \max(\sqrt{\mathtt{DRIFT\_LIMIT}},\ 256) + 256
 
-With these values the last condition is ``2^CELL_SHIFT >= c + 1.5 s``. The
-three derivations follow. Let *d* = sqrt(``DRIFT_LIMIT``) and *rho* =
-sqrt(``LIST_RADIUS``).
+With these values and *s/2 - t* of at least 256, the last condition is
+``2^CELL_SHIFT >= c + 1.5 s + 256``. The three derivations follow. Let *d* =
+sqrt(``DRIFT_LIMIT``) and *rho* = sqrt(``LIST_RADIUS``).
 
 *Drift limit.* A particle stays clean while ``|p(t) - R| <= d``, where *R* is
 its bin center. *R* lies within *t* of the position *p(b)* at which the
@@ -1037,28 +1085,30 @@ where its list was built. The truncation is therefore taken off the half skin.
 
 *List radius.* Take a pair *i*, *j* that is within the cutoff at time *T*
 while both are clean, and let the last rebuild of *i* at time *b* be the later
-of the two particles' rebuilds, so that *j*'s reference has not changed since.
+of the two particles' rebuilds, so that *j*'s reference *R_j* has not changed
+since. At *b*, *i* took the reference *R_i*, the operand of its pair test.
 Then
 
 .. math::
 
-   |p_i(b) - R_j| \le |p_i(b) - R_i| + |R_i - p_i(T)| + |p_i(T) - p_j(T)| + |p_j(T) - R_j|
-   \le t + d + c + d
+   |R_i - R_j| \le |R_i - p_i(T)| + |p_i(T) - p_j(T)| + |p_j(T) - R_j| \le d + c + d
 
-so the pair test finds the pair when *rho* >= *c + 2d + t* = *c + s - t*. The
-programmed radius *c + s + t* meets this with a margin of 2 *t* (887 LSB). The
-margin only adds pairs that lie beyond the cutoff, and the force pipelines
+so the pair test finds the pair when *rho* >= *c + 2d* = *c + s - 2t*. The
+programmed radius *c + s + t* meets this with a margin of 3 *t* (1,330 LSB).
+The margin only adds pairs that lie beyond the cutoff, and the force pipelines
 discard those.
 
 *Cell size.* The walk finds *j* only when *j*'s cell is within one cell of
 *i*'s home cell on every axis. Two positions whose cells differ by two along an
 axis are at least one cell edge plus one LSB apart. At the deciding rebuild
-*j* is clean, so ``|p_j(b) - R_j| <= d``, and any pair that passes the test
-has ``|p_i(b) - p_j(b)| <= rho + d`` on every axis. A cell edge of at least
-*rho + d* therefore puts every pair that passes the test inside the walked
-neighborhood, and the list of section 2.2 does not depend on where the cell
-boundaries fall. Clamping the last cell of an axis to ``dim - 1`` only merges
-cells and keeps the rule.
+*b*, *i*'s position lies within 256 of *R_i* on every axis. *j* lies within
+*d* of *R_j* if it has been updated since its own rebuild and within 256 on
+every axis if it has not, whatever the drift limit. Any pair that passes the
+test therefore has ``|p_i(b) - p_j(b)| <= rho + max(d, 256) + 256`` on every
+axis. A cell edge of at least that puts every pair that passes the test inside
+the walked neighborhood, and the list of section 2.2 does not depend on where
+the cell boundaries fall. Clamping the last cell of an axis to ``dim - 1``
+only merges cells and keeps the rule.
 
 10.3 Example
 ------------
@@ -1070,12 +1120,13 @@ Value              Result          Note
 =================  ==============  =====================================
 ``DRIFT_LIMIT``    2,574,725       d = 1604.6, half skin less 443.4
 ``LIST_RADIUS``    162,088,674     rho = 12,731.4
-Cell edge bound    14,336          rho + d = c + 1.5 s
+Cell edge bound    14,592          rho + d + 256 = c + 1.5 s + 256
 ``CELL_SHIFT``     14              cell edge 16,384
 =================  ==============  =====================================
 
-The testbench keeps every pair at least 1000 LSB away from both thresholds,
-so its expected lists do not depend on the order of rebuilds.
+The reference model of the testbench judges each pair from the true
+positions, the pair test's radius and each particle's reference error, and
+leaves unchecked a pair whose result the reference errors could change.
 
 ===================
 11. Timing budget
@@ -1144,9 +1195,13 @@ banks (cycle 1) keep the arbitration with the patcher local to the banks. On
 the response side, the word must be taken in the cycle after the read, because
 a word read from the banks cannot wait, so a skid buffer stands beside the
 banks (cycle 3). A second one at the south edge (cycle 4) drives every output
-from a register and takes ``lst_rsp_ready`` into a register, which leaves the
-whole 590 ps inside share of the port budget (section 11.4) to the output
-buffers and the short route below the banks.
+from a register. ``lst_rsp_ready`` reaches the enables of that skid buffer,
+the response count, the request skid buffer and the valid bit of the stage
+after the pair registers, and none of the pair registers. The credit term
+that the pair registers use is built from registers (section 8.7), so the
+590 ps inside
+share of the port budget (section 11.4) holds only a few gates and the short
+route below the banks.
 
 11.4 Port budgets
 -----------------
