@@ -694,6 +694,36 @@
     settle("saturation cleared");
   endtask
 
+  // The pair test at a saturated axis. Below saturation every squared
+  // distance between bin centres is a multiple of 2^18, so only a pair with a
+  // saturated axis (65535^2 = 0xFFFE0001) reaches the low bits of
+  // LIST_RADIUS. These radii are above the bound that software keeps to, so
+  // that saturation never hides a pair, but the compare stays defined there.
+  // The two bin centres differ only in x, by 65536 LSB, and share the clamped
+  // last cell of x.
+  task automatic case_saturated_radius();
+    logic [31:0] radii[3]  = '{32'hFFFE0020, 32'hFFFE0000, 32'hFFFE0001};
+    bit          listed[3] = '{1, 0, 1};
+    foreach (radii[round]) begin
+      string label = $sformatf("saturated pair, LIST_RADIUS 0x%08h", radii[round]);
+      write_config(RegListRadius, radii[round]);
+      if (round == 0) begin
+        place(205, at(200448, 57600, 41216));
+        place(206, at(265984, 57600, 41216));
+      end
+      settle(label);
+      check_ids(label, '{205, 206});
+      if (list_count(list_words[205]) != int'(listed[round]) || list_count(list_words[206]) != int'(listed[round])
+          || (listed[round] && (list_entry(list_words[205], 0) != 206 || list_entry(list_words[206], 0) != 205)))
+        fail($sformatf("%s: lists hold %0d and %0d entries, expected %0d each", label, list_count(list_words[205]),
+                       list_count(list_words[206]), listed[round]));
+    end
+    depart(205);
+    depart(206);
+    settle("saturated pair cleared");
+    write_config(RegListRadius, StdListRadius);
+  endtask
+
   // A radius change while every list is clean.
   task automatic case_radius_change();
     standard_config(CleanDrift);
@@ -922,6 +952,7 @@
     power_up();
     case_overflow();
     case_saturation();
+    case_saturated_radius();
     case_cell_size();
     case_radius_change();
     case_bounds_exact();
