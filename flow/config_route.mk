@@ -25,6 +25,9 @@ export NSU_GRT_CLOCK_SLEW   = 54
 export NSU_GRT_CLOCK_REACH  = 15
 export NSU_GRT_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export NSU_GRT_PORT_SKEW    = 45
+# A late port register's clock path is made faster only up to the first
+# buffer that clocks more than this many registers and macros.
+export NSU_GRT_PORT_CHAIN_SINKS = 400
 export NSU_GRT_HOLD_MARGIN  = 10
 # Tree cell inputs over NSU_GRT_TREE_SLEW ps at the typical corner move
 # their driver to the centre of its sinks in the clock round. The Liberty limit is 320 ps; run F16's one tree

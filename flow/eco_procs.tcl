@@ -407,6 +407,38 @@ proc nsu::eco_faster_master {name} {
   return ""
 }
 
+# Clock sinks below a tree cell, counted until over limit
+proc nsu::eco_subtree_sinks {inst limit} {
+  set count 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0 && $count <= $limit} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {[string match BUF* $name] || [string match ICG* $name]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # A port register that no move can help takes faster cells on its clock
 # path instead: every buffer from its clock pin up to the first cell that is
 # no buffer (a clock gate or the root) is made as fast as the kit's flavours
@@ -425,7 +457,14 @@ proc nsu::eco_faster_master {name} {
 # the second try of the clean rebuild (run F19's first start), u_gate2 took
 # its other branch along, and lane 0's port registers went from -38 to
 # -71 ps at global route.
-proc nsu::eco_port_chain_vt {inst off} {
+#
+# The walk also stops below a buffer whose subtree clocks more than sinks
+# registers and macros. In the clean rebuild of the mended RTL (run F23) three
+# registers under the core's main trees took up to ten levels, their level-1
+# and level-2 buffers among them, and the hold repair of the global route
+# stage then began with 1,616 violators at -107 ps (+9.5 ps after the tree
+# stage).
+proc nsu::eco_port_chain_vt {inst off {sinks 400}} {
   set swapped {}
   set iterm [$inst findITerm CLK]
   for {set level 0} {$level < 16} {incr level} {
@@ -435,6 +474,9 @@ proc nsu::eco_port_chain_vt {inst off} {
     }
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    if {[nsu::eco_subtree_sinks $buffer $sinks] > $sinks} {
       break
     }
     set from [[$buffer getMaster] getName]
@@ -516,7 +558,7 @@ proc nsu::eco_port_skew {bound offsets {reach 15}} {
       if {abs($xu - $xr) + abs($yu - $yr) > $reach} {
         utl::warn FLW 986 [format "ECO: port register %s %+.1f ps late, not moved: the driver above stands %.1f um away" \
           [$inst getName] $off [expr {abs($xu - $xr) + abs($yu - $yr)}]]
-        nsu::eco_port_chain_vt $inst $off
+        nsu::eco_port_chain_vt $inst $off [expr {[info exists ::env(NSU_GRT_PORT_CHAIN_SINKS)] ? $::env(NSU_GRT_PORT_CHAIN_SINKS) : 400}]
         dict set moved $key ""
         continue
       }
