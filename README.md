@@ -13,20 +13,17 @@ results column below comes from it: `make signoff` from a clean checkout rebuilt
 3 h 59 min, and `signoff run signoff/nsu.toml --release` printed `SIGNOFF PASS nsu: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults` (section 4).
 
-Release **1.1** is **in progress and not signed off** (section 5). It fixes the two hazard faults
-of release 1.0's RTL (design review rows V5 and V8, a pair missing from the lists and walkers
-starved by a one-bank update stream) and a third one found by the review of those fixes (finding
-2). The functional ECO that would carry the change into release 1.0's routed layout, keeping every
-start cell in place, is in this tree as `make eco`, but its detailed route does not converge.
-Release 1.1 therefore follows the issue's fallback. It is the full flow of the new RTL with release
-1.0's floorplan, pin, grid and tree scripts (`make`), and its `[frozen]` keeps release 1.0's
-ports, pins, pin order and outline. Run F16 of that flow reached GDS, and its complete sign-off
-failed on hold at FF (-38.8 ps), port skew (71.6 ps at SS) and one tree pin's slew (0.322 ns at
-FF). The global route stage now carries fixes for all three, not yet read at sign-off. The
-clean rebuild (run F20) closed hold at global route, but the wide wires it gave the slow tree net
-broke the Rect Only rule in the detailed route, which was stopped. That net's driver now moves
-to its sinks instead, read at global route only (run F21). The clean rebuild, `signoff run
---release` and design review finding 3, with its failing directed case, are open (section 5).
+Release **1.1** is **in progress and not signed off** (section 5). Its RTL fixes the two hazard
+faults of release 1.0 (design review rows V5 and V8, a pair missing from the lists and walkers
+starved by a one-bank update stream), the move stream of review finding 2, and four faults found in
+the RTL at commit 693051a: every fifth response of a full-rate list request stream came a cycle late,
+two overflowed lists could undo each other's rebuilds for ever, a pair could be left out of two lists
+that had room, and in-cell updates on one position bank held a batch off (review finding 3). Each of
+the four has a directed case that fails on commit 693051a and passes now (`runs/rtl_faults.rst`),
+and `make h6-cases` has no known miss. The functional ECO on release 1.0's routed layout did not
+route, so release 1.1 is the full flow of the mended RTL with release 1.0's floorplan, pin, grid and
+tree scripts (`make`), and its `[frozen]` keeps release 1.0's ports, pins, pin order and outline.
+That layout (run F24, a clean `make signoff` of commit d50a82d) is in progress.
 
 ## 1. Targets and results
 
@@ -35,13 +32,13 @@ that gave each figure.
 
 | Target | Limit | Release 1.0 | Release 1.1, in progress (not signed off) | Run of the 1.0 figure |
 |---|---|---|---|---|
-| In-cell updates | at most 1.0 cycle per update | 1.0 | 1 (bench, 60e51bc) | bench run hm, 2851cd2 |
-| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | 3.5007 (bench, 60e51bc) | bench run mut1, d079e9f |
-| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | 0.991 (bench, 60e51bc) | bench run hm, 2851cd2 |
-| Cycles per centre, whole rebuild run | reported only | 30.03 | 29.12 (bench, 60e51bc) | bench run hm, 2851cd2 |
-| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.63%, branches 98.99% (60e51bc) | bench run mut1, d079e9f |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors, both proved by `make formal` (60e51bc) | bench run mut1, d079e9f |
-| Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 15 of 16; `position-stream` (review finding 3) fails as a listed miss (run h6-1.1c, 60e51bc) | `runs/h6_cases.rst`, run h6-1.0 |
+| In-cell updates | at most 1.0 cycle per update | 1.0 | 1 (sign-off bench, function26b, 07a3522) | bench run hm, 2851cd2 |
+| Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | 3.5507 (function26b) | bench run mut1, d079e9f |
+| Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | 0.991 (function26b) | bench run hm, 2851cd2 |
+| Cycles per centre, whole rebuild run | reported only | 30.03 | 29.26 (function26b) | bench run hm, 2851cd2 |
+| Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.80%, branches 99.11% (function26b) | bench run mut1, d079e9f |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors (function26b); `make formal` not run on this RTL | bench run mut1, d079e9f |
+| Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 19 of 19, no known miss (run h6-1.1e, cbd5435) | `runs/h6_cases.rst`, run h6-1.0 |
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,219 at `LANES` = 2 (sign-off on run F16's database) | run S2, 3ece00f |
 | Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F16) | sign-off run nsu, 2af39fc |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | not run on a 1.1 database | run F8, 92a2e85 |
@@ -81,7 +78,7 @@ Debian's `rumur` for the protocol models.
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
 | `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
-| `make h6-cases` | the sixteen directed cases of the reviews of rule H6 and of its fixes on the RTL, with the internal probes; `position-stream` (review finding 3) is a listed miss (`runs/h6_cases.rst`). Eleven of them also run in the sign-off bench (runs 11 and 12) |
+| `make h6-cases` | the nineteen directed cases of the hazard rules and lists on the RTL, with the internal probes, and no known miss (`runs/h6_cases.rst`, `runs/rtl_faults.rst`). Fifteen of them also run in the sign-off bench (runs 11 and 12) |
 | `make start-place`, `make check-start-place` | release 1.0's placed database from its commit (release 1.0's own Makefile, stage `place`), and the check of its digest: the start of the fallback's `[frozen]` (`signoff/frozen_fallback.toml`) |
 | `make start` | release 1.0's final database, built by release 1.0's own Makefile from `git archive` of commit 94fdf4f into `build/release-1.0`; `make check-start` compares its placed, tree-stage and final databases and its GDS with release 1.0's digests (`flow/release_1_0.sha1`) |
 | `make eco` | the functional ECO from an empty build folder: `make start`, then `eco-finish` (its route does not converge; `signoff/nsu.toml` names how to read its database) |
@@ -190,95 +187,75 @@ measured on one run, and the structural routed ECO is unused.
 
 ## 5. Release 1.1 (in progress, not signed off)
 
-Release 1.1 changes the RTL after freeze for the two failing directed cases of release 1.0,
-`reference-held` (V5) and `bank-stream` (V8). The functional ECO on release 1.0's routed layout
-did not route, so the release follows the issue's fallback: the full flow of the new RTL with
-release 1.0's floorplan, pin, grid and tree scripts.
-It is not signed off: run F16's sign-off failed four checks, and the clean rebuild (runs F18 to
-F20) has not yet produced a database that routes clean with them mended.
+Release 1.1 changes the RTL after freeze for failing directed cases. It is laid out once, by the
+full flow of the mended RTL with release 1.0's floorplan, pin, grid and tree scripts, because the
+functional ECO on release 1.0's routed layout did not route. It is not signed off: the layout of
+the mended RTL (run F23) has not reached GDS yet.
 
-- **Rules.** The specification states both fixes before the RTL (section 9). Rule H8 gains a centre
-  flag carried from an update's lookup to its dispatch, which forces the drift mark when the
-  particle was a centre in between (V5). New rule H14 gives each link bank a lookup yield after 32
-  grants to the lookup while a lower requester waits (V8), and a walker turn after 32 cycles in which
-  walkers ask for the bank and none is granted it (review finding 2: cell moves that make every link
-  access kept the walkers off both banks). A walker alone on a bank waits at most 32 refused cycles
-  in an in-cell stream and 33 under other traffic. When a yield or turn stalls the front end while
-  the skid buffer holds an update, `upd_ready` falls for one cycle, or two when the stall lasts two,
-  and the flags of one bank come at least 33 cycles apart (*Oarfish-NSU Interface*, integrator port).
-- **Review.** A review of the fixes from the requirements and the specification alone worked
-  concrete cases through both rules (*Oarfish-NSU Design Review*, section 6, findings 2 to 7).
-  Finding 2 is fixed by the walker turn and findings 4 to 6 by the specification's text. **Finding 3
-  is open**: in-cell updates on one link bank can keep the batch's position read off that bank
-  (`position-stream`, a listed miss of `make h6-cases`). Its fix, a position yield in the front
-  end's dispatch condition, passed the bench at commit 1cf7d23 but was withdrawn (commit 60e51bc),
-  because it grew the ECO patch fivefold. The fallback removes that reason. The fix was not put back,
-  because the release's rebuild had started on the RTL without it, and it needs the bench, the
-  mutants, the model and a full flow again.
+- **Hazard rules.** Rule H8 carries a centre flag from an update's lookup to its dispatch, which
+  forces the drift mark when the particle was a centre in between (V5). Rule H14 gives each link
+  bank a lookup yield after 32 grants to the lookup while a lower requester waits (V8) and a walker
+  turn after 32 cycles in which walkers ask for the bank and none is granted it (review finding 2),
+  and each position bank a position yield after 32 refused cycles of the batch's position read
+  (review finding 3). *Oarfish-NSU Interface* states when `upd_ready` may fall for each flag.
+- **Faults of the RTL at 693051a** (*Oarfish-NSU Design Review*, section 7; `runs/rtl_faults.rst`).
+  The list port now counts a response taken in the same cycle as leaving without bringing
+  `lst_rsp_ready` to the pair registers, so a full-rate request stream is answered after edge n + 4
+  in every cycle (`list-rate`). The pair test compares two bin centres, so it is symmetric, and
+  rule H12 states why rebuilds then settle (`overflow-settle`); the register values of section 10.2
+  of the specification are derived again for it and keep their formulas, with a cell edge bound of
+  rho + max(d, 256) + 256. A new hit waits for the answers of additions still in flight before it is
+  left out for a full list (`overflow-room`). The position yield closes finding 3
+  (`position-stream`). Each case fails on commit 693051a (run h6-1.1d) and passes on commit
+  cbd5435 (run h6-1.1e).
+- **Bench.** The fifteen port-only directed cases run in the two `+test=h6` lines of the sign-off
+  bench, which keeps its twelve runs. `signoff run --only lock,design,bench,coverage,mutants`
+  (function26b, commit 07a3522, 4 cores): bench 16 of 16, coverage 99.80% of lines and 99.11% of
+  branches, mutants 30 of 30 and 18 of 20 with the two survivors of release 1.0, which `make formal`
+  proves equivalent again (exit status 0 at commit d50a82d). A survivor that appeared with the
+  bin-centre test, bit 5 of the core's `LIST_RADIUS` copy, is caught by a new check of the pair test
+  at saturation in `+test=lists`.
+- **Documents.** The corrections of the datasheets (reset window of the AHB-Lite slave, departure
+  flits, counter definitions and age, the ready edge after reset, the fall of `lst_stable`, the list
+  response bound under contention, `scan_phase`, the link-bank accesses of a batch and the order of
+  configuration writes) are in the specification, *Oarfish-NSU Interface* and *Oarfish-NSU
+  Integration Notes*. Each figure was read from the RTL, and the timing figures were also measured
+  in RTL simulation.
 - **Protocol model.** The cycle model holds the centre flag, the lookup yield and the walker turn,
-  each with a fault run that catches release 1.0's behaviour (`make model`: 24 checks pass and 25
-  fault runs fail as expected, 24 min, commit f424abd; `doc/protocol_model.rst`).
-- **Bench.** Eleven port-only H6 cases, `reference-held` and `bank-stream` among them, are runs 11
-  and 12 of the sign-off bench, which passes 16 of 16 with coverage and mutants. `make formal`
-  proves both surviving mutants again.
-- **Link bank address path.** The path from the fetched pointer to a link macro's address holds 5
-  logic gates in the new netlist as in release 1.0; the deepest control path into the address has
-  13 gates (12 in 1.0). Setup into those pins at SS (`make link-slack`): +108.1 ps on release 1.0's
-  final database, +173.9 ps on run F16's. The clean rebuild has not reached a final database to read.
+  each with a fault run that catches release 1.0's behaviour (`make model`, commit f424abd). It does
+  not hold the position yield, the bin-centre pair test or the reservation wait.
+- **Fallback flow.** `make` runs the full flow in `build/nsu`, and `signoff/nsu.toml` reads its
+  database. `[frozen]` (`signoff/frozen_fallback.toml`) keeps ports, pins, pin order and outline.
+  Its start is release 1.0's placed database, rebuilt from its commit and checked against release
+  1.0's digest.
 - **ECO, not used.** `make eco` builds release 1.0's final database from its commit and patches,
-  times and routes the new netlist on it (run E1, `runs/eco_1_1.rst`, sections 1 to 6). Its detailed
-  route does not converge: the router's repair iterations stopped on DRT-1231 at untouched
-  scan-flop pins in six tries, and passes of iteration 0 alone diverged.
-- **Fallback.** `make` runs the full flow of the new RTL in `build/nsu`, and `signoff/nsu.toml` reads
-  its database. `[frozen]` (`signoff/frozen_fallback.toml`) keeps ports, pins, pin order and
-  outline. Its start is release 1.0's placed database, rebuilt from its commit and checked against
-  release 1.0's digest; its 633 ports, pin shapes, die and core equal those of release 1.0's final
-  database. Placement is not kept, because the ECO's route did not converge.
+  times and routes the new netlist on it (run E1, `runs/eco_1_1.rst`). Its detailed route did not
+  converge. Its scripts stay in the tree, outside CI, and were written for the RTL of commit
+  693051a, at which they run; the mended RTL was not patched.
 
-Sign-off of run F16 (the new RTL's full flow, built in `build/nsu`; complete `signoff run` in a
-scratch folder, `runs/eco_1_1.rst`, section 8) and the clean rebuild so far:
+Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 
-| Item | Result |
+| Run | Result |
 |---|---|
-| F16, complete `signoff run` | `SIGNOFF FAIL`, 26 checks pass, frozen 4 of 4 among them; failed: slack, clocks, electrical, record |
-| F16, slack | setup +19.2 ps; hold **-38.8 ps** at FF on `scan_in[10]` to `u_walk_control.store[296]/SI` (its capture clock 99.4 ps after the input's reference register); the `stage_next` and `stage_prev` inputs at -12.5 ps; -9.6 ps in shift on a scan hop |
-| F16, clocks | port skew **71.6 ps** at SS on `store[296]` (limit 62.5 ps), 3 of 617 port registers over |
-| F16, electrical | **0.322 ns** at FF on `clkbuf_leaf_4_u_core_list.clk_south_regs/A` (limit 0.32 ns): one tree net drives 13 leaf buffers over 60 by 70 um from its north end |
-| F16, record | the figures of release 1.0; the bench's figures are now recorded for the new RTL, the layout figures wait for the rebuild |
-| Clean rebuild, F18 (2aa6648, route inputs at 9ab53c2) | stopped after global route: a repeater for the slow tree net made its subtree 47 ps later, the port round then moved 139 port registers' clocks after the repair, hold -85.9 ps with 1,386 violators, residue stopped on EST-0104 |
-| Clean rebuild, F19 (0866cf7) | stopped after its clock round: making u_gate2's clock gate SLVT also moved its other branch, lane 0's port registers to -71 ps |
-| Clean rebuild, F20 (33f296e) | global route: 0 overflow, setup +20.9 ps, hold +10.0 ps, 47 residue cells, 0 hold violators, `store[296]` at +12.7 ps; detailed route **stopped** at 73 markers in iteration 7, 69 of them Rect Only on the two tree nets that the clock round had given double width |
-
-The fixes made in this work, each at the global route stage ahead of the repair:
-
-- A late port register that no move helps gets faster flavours on every buffer of its clock path
-  up to its clock gate (`nsu::eco_port_chain_vt`). On F16's final database this took `store[296]`
-  from +73.4 to +29.1 ps at SS. The gate itself stays, since it drives other branches too.
-- The flow's two-corner sessions read the FF hold of port paths against another reference register
-  than sign-off's one-corner session. `flow/port_hold_margins.txt` gives `store[296]` 40 ps of
-  extra hold margin for the repair, with that reason.
-- The port round after the repair only reads (`NSU_GRT_PORT_ROUND = 0`). In F16 and F18 its edits
-  were followed by EST-0104 on every insert_buffer of the residue, and in F20, without them, the
-  residue inserted its 47 cells. If EST-0104 comes again, the residue makes its cells in the
-  database.
-- Tree cell inputs over 200 ps at the typical corner are now read. A repeater among them added
-  47 ps of latency (F18), and wires of double width broke the Rect Only rule (F20). Since commit
-  5d24c22 such a net's driver moves to the centre of its sinks instead. Run F21, a global route
-  alone on F16's tree-stage database, left 1 tree input over 200 ps (205.1 ps, from 15 and 341.1
-  ps) and the subtree 13 ps later. The stage ended
-  at setup +24.5 ps and hold +10.0 ps with 0 overflow. It has not been routed.
+| F16 (74a500f), RTL before the mends | complete `signoff run`: `SIGNOFF FAIL`, 26 checks pass; hold -38.8 ps at FF on `scan_in[10]` to `store[296]/SI`, port skew 71.6 ps on `store[296]`, 0.322 ns on one tree buffer input; each has a fix at the global route stage since |
+| F20 (33f296e), clean rebuild | global route: 0 overflow, setup +20.9 ps, hold +10.0 ps; detailed route stopped at 73 markers on two tree nets with wires of double width, which were then taken out |
+| F23 (cbd5435), clean rebuild of the mended RTL | stopped in the hold repair of global route: the clock round had made three late port registers' clock paths faster up to level-1 and level-2 buffers of the main trees, and the repair began at 1,616 violators (-107 ps) and stood at -64.2 ps after 680 iterations. The rule now stops below a buffer that clocks over 400 sinks (d50a82d) |
+| F24 (d50a82d), clean rebuild of the mended RTL | in progress |
 
 What is open for release 1.1, each with its reason:
 
-- The slow tree net of `clk_south_regs`. Its driver move (5d24c22) was read at global route only
-  (run F21). Its routed slew, and whether the detailed route converges with it, are not known.
-- A clean `make signoff` to GDS with the fixes, its complete sign-off with `--record`, the shift
-  workload's IR, `make check-final`, `make project-checks` and the views on its netlist, then
-  `signoff run --release`. A clean rebuild took about 4 h for release 1.0. `make start-place` and
-  `make check-start-place` passed in the clean clone.
+- The layout of the mended RTL: its clean `make signoff` to GDS, its complete sign-off with
+  `--record`, the shift workload's IR, `make check-final`, `make project-checks` and the views, then
+  `signoff run --release`. They need run F24 or a later one.
+- Three port registers of F23's tree (`turn_count[9]`, `op_old[7]` and `u_rst_sync_core.stage2`)
+  stood 50 to 133 ps late at the slow corner before the clock round, and no move reached an upper
+  net. With the chain rule bounded they can stay over the 62.5 ps port skew limit.
 - The link bank address path's slack on the release database (+173.9 ps on F16's).
-- Design review finding 3 (`position-stream`), a listed miss of `make h6-cases`, so the issue's
-  "no known miss" is not met.
+- The protocol model lacks the three mends of the RTL faults (listed above).
+- A probe run of `+test=crossing` (seed 4) with the core period at 1.2507 ns failed: a register read
+  after a random fabric reset returned zero. It was not investigated. The likely cause is a read in
+  the third `fab_clk` edge after the release, which the testbench's window check does not cover and
+  which the interface now tells the master not to make. The sign-off bench runs at 1.25 ns.
 - The ECO's route (run E1), which does not converge and is not used.
 
 ## 6. Documents
