@@ -37,7 +37,7 @@ that gave each figure.
 | Pair tests per lane per cycle under test | 1.0 except the last cycle of a batch | 0.991 | 0.991 (function26b) | bench run hm, 2851cd2 |
 | Cycles per centre, whole rebuild run | reported only | 30.03 | 29.26 (function26b) | bench run hm, 2851cd2 |
 | Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.80%, branches 99.11% (function26b) | bench run mut1, d079e9f |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors (function26b); `make formal` not run on this RTL | bench run mut1, d079e9f |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors (function26b), both proved equivalent by `make formal` at d50a82d | bench run mut1, d079e9f |
 | Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 19 of 19, no known miss (run h6-1.1e, cbd5435) | `runs/h6_cases.rst`, run h6-1.0 |
 | Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,219 at `LANES` = 2 (sign-off on run F16's database) | run S2, 3ece00f |
 | Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F16) | sign-off run nsu, 2af39fc |
@@ -97,7 +97,7 @@ when the content of its inputs changes, not their dates.
 
 This section describes release 1.0; section 5 gives release 1.1's work. RTL freeze was declared at
 commit e5326dd. After it, an RTL change needs a reason from a report, a review finding or a failing
-test; release 1.1's RTL change has the failing cases `reference-held` and `bank-stream`. The outline follows from the frozen netlist's cell area (12,132 um2 with
+test; release 1.1's RTL changes have the failing cases `reference-held`, `bank-stream`, `move-stream-dense`, `move-stream-bank`, `position-stream`, `list-rate`, `overflow-settle` and `overflow-room`. The outline follows from the frozen netlist's cell area (12,132 um2 with
 scan flops) and macro area (8,818 um2) at the specification's 54%: a core of 278.532 by 185.220 um with
 the northeast notch of 139.266 by 92.610 um cut out, a die of 280.692 by 187.380 um with its notch
 corner at (141.426, 94.770) um, and a bounding-box area of 52,596 um2.
