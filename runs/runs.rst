@@ -83,6 +83,10 @@ F18  9ab53c2  global route      +191.4    n/a     -85.9     0         not run  n
 F20  33f296e  global route      +20.9     n/a     +10.0     0         not run  n/a         n/a
 F20  33f296e  detailed route    not read  n/a     not read  n/a       73       n/a         n/a
 F21  5d24c22  global route      +24.5     n/a     +10.0     0         not run  n/a         n/a
+F22  693051a  stopped           not read  n/a     not read  not run   not run  n/a         n/a
+F23  cbd5435  clock tree        +11.3     n/a     +9.5      not run   not run  n/a         n/a
+F23  cbd5435  global route      stopped   n/a     -64.2     not read  not run  n/a         n/a
+F24  d50a82d  in progress       n/a       n/a     n/a       n/a       n/a      n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -266,6 +270,23 @@ that its clock round had given wires of double width. F21 is the global
 route stage alone in ``build/nsu``, on F16's tree-stage database, with the
 slow tree net's driver moved to its sinks instead (working tree of
 5d24c22).
+
+F22 was a clean ``make signoff`` of commit 693051a, started on a new machine
+whose cache had been lost, and stopped in its tree stage once the RTL mends
+of the four faults of that commit were ready. F23 is the clean ``make
+signoff`` of the mended RTL (cbd5435) in a fresh clone with an empty build
+folder and home. Its tree stage ended at +11.3 ps of setup and +9.5 ps of
+hold. In the global route stage's clock round, three port registers under the
+main trees that no move could help (``turn_count[9]`` +100.7 ps,
+``u_rst_sync_core.stage2`` +132.5 ps, ``op_old[7]`` +49.9 ps at the slow
+corner alone) took faster cells on their clock paths up to level-1 and level-2
+buffers of those trees, 3 to 10 buffers each. The hold repair then found 1,616
+violators at -107.2 ps, and after 680 iterations and 1,868 buffers it stood at
+-64.2 ps with a total of -5.9 ns, each iteration taking about 30 s, so the run
+was stopped. F24 is the same rebuild with the chain rule stopping below the
+first buffer that clocks over 400 registers and macros (commit d50a82d). The
+change of the bench's plusargs in ``design.json`` made its synthesis run
+again, because that file is an input of the synthesis stamp.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
