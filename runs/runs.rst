@@ -86,7 +86,8 @@ F21  5d24c22  global route      +24.5     n/a     +10.0     0         not run  n
 F22  693051a  stopped           not read  n/a     not read  not run   not run  n/a         n/a
 F23  cbd5435  clock tree        +11.3     n/a     +9.5      not run   not run  n/a         n/a
 F23  cbd5435  global route      stopped   n/a     -64.2     not read  not run  n/a         n/a
-F24  d50a82d  in progress       n/a       n/a     n/a       n/a       n/a      n/a         n/a
+F24  d50a82d  clock tree        +11.3     n/a     +9.5      not run   not run  n/a         n/a
+F24  d50a82d  global route      not read  n/a     -64.4     not read  not run  n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -286,7 +287,12 @@ violators at -107.2 ps, and after 680 iterations and 1,868 buffers it stood at
 was stopped. F24 is the same rebuild with the chain rule stopping below the
 first buffer that clocks over 400 registers and macros (commit d50a82d). The
 change of the bench's plusargs in ``design.json`` made its synthesis run
-again, because that file is an input of the synthesis stamp.
+again, because that file is an input of the synthesis stamp. F24's global
+route stage had the same hold gap (1,730 violators at -107.3 ps), and a probe
+on its tree-stage database found the cause in the global routes of group 0's
+upper clock nets (``f23_route.rst``). F24 was still in its hold repair when
+the session's work was landed, and its row gives the repair's reading after
+770 iterations.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

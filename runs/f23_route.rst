@@ -1,0 +1,96 @@
+..
+   =============================================================================
+   f23_route.rst : global route hold of the mended RTL's layout, runs F23, F24
+   =============================================================================
+
+####################################################
+F23 and F24: hold at global route on the mended RTL
+####################################################
+
+1. Runs
+=======
+
+F23 (commit cbd5435) and F24 (commit d50a82d) are clean ``make signoff`` runs
+of the mended RTL, each in a fresh clone with an empty build folder and home,
+at 13 threads. Both tree stages ended with the flow's hold repair at 0
+violators (+9.5 ps of hold, +11.3 ps of setup, both corners loaded). Both
+global route stages then began their hold repair with about 1,700 violators,
+and in both the repair slowed to about 10 to 30 s an iteration.
+
+=====  ========  =====================  ==========  ============  ===================================
+Run    Commit    Clock round            Violators   Start         Repair
+=====  ========  =====================  ==========  ============  ===================================
+F23    cbd5435   as in F20 and F21      1,616       -107.2 ps,    -64.2 ps and -5.9 ns after 680
+                                                    -29.4 ns      iterations and 1,868 buffers;
+                                                                  stopped
+F24    d50a82d   chain rule bounded     1,730       -107.3 ps,    -64.4 ps and -7.6 ns after 770
+                 at 400 sinks                       -33.1 ns      iterations (16:30 reading)
+C      d50a82d   no port edits          1,715       -92.7 ps,     stopped at iteration 10 to free
+                 (NSU_GRT_PORT_SKEW                 -28.8 ns      the machine
+                 = 1000)
+B      d50a82d   no slew edits          not read    not read      stopped on EST-0104 in the stock
+                                                                  repair_design after the round
+=====  ========  =====================  ==========  ============  ===================================
+
+C and B are the global route stage alone (``do-grt``, 4 threads) on F24's
+tree-stage database. C shows that the violators do not come from the clock
+round's port edits. The round's chain rule on F23 had made three port
+registers' clock paths faster up to level-1 and level-2 buffers of their
+trees, and F24 bounds it at 400 sinks, which left ``u_rst_sync_core.stage2``
+at +86.2 ps off the mean after the round (59.1 ps in F23).
+
+2. Cause
+========
+
+A probe session on F24's tree-stage database read hold at FF with the flow's
+constraints, first with placement parasitics (clock wires at M5's values,
+``set_wire_rc -clock -layer M5``), then after ``global_route`` with
+global-route parasitics, and no clock round. The capture clocks of the worst
+endpoints, all under the group-0 clock gate ``u_test_clocks.u_gate0``, came
+115 and 148 ps later with the global routes, and their launch clocks through
+``u_gate1`` 11 and 36 ps later.
+
+====================================  ===========  ===========  ==============  ==============
+Endpoint (hold at FF)                 Placement    Global       Capture clock   Capture clock
+                                      slack        route slack  (placement)     (global route)
+====================================  ===========  ===========  ==============  ==============
+``u_cdc_status.g_hold.hold[23]/D``    +11.9 ps     -92.8 ps     374.3 ps        489.3 ps
+``u_core_list.batch_count[0]/D``      +44.1 ps     -32.0 ps     368.3 ps        516.6 ps
+====================================  ===========  ===========  ==============  ==============
+
+Most of the growth sits on the upper nets of the group-0 branch, whose cells
+are placed back and forth over about 50 um just south of the notch's lower
+edge. Their loads
+and their delays at FF are listed below.
+
+====================================  =======================  ============  ============
+Driver                                Pins (um)                Load (fF)     Delay (ps)
+====================================  =======================  ============  ============
+``clkbuf_0_clk``                      (155.4, 75.9) to         9.4 to 20.6   30.2 to 31.2
+                                      (189.9, 75.9)
+``clkbuf_1_1__f_clk``                 (189.9, 75.9) to         15.3 to 23.7  22.9 to 41.6
+                                      (149.4, 93.4)
+``u_test_clocks.u_gate0.u_icg``       (149.4, 93.4) to         14.7 to 25.6  58.7 to 95.8
+                                      (177.2, 73.7)
+``clkbuf_0_u_cdc_cfg.dst_clk``        (177.2, 73.7) to         10.4 to 20.1  34.5 to 63.5
+                                      (141.3, 73.4)
+====================================  =======================  ============  ============
+
+The gate ``u_gate1`` of group 1 stands 6.5 um from the first buffer of its
+tree, and its net kept its load (14.3 to 15.0 fF). The global route of run F24
+had no overflow (27.7% of resources). The tree stage's hold repair sees the
+placement estimate only, so about 1,700 cross-group paths into group 0 reach
+the global route stage short by up to about 100 ps, and its repair works them
+one endpoint at a time. Runs F20 and F21, on the RTL before the mends, met
+hold at this stage, and their tree databases were not kept, so the group-0
+branch of those runs was not compared.
+
+3. Open
+=======
+
+The fix is not made. Two ways are open: to place ``u_gate0`` beside the buffer
+that feeds it and its tree's first buffer beside the gate, so that the upper
+nets of group 0 are as short as those of group 1, or to run the tree stage's
+hold repair on global-route parasitics. Either needs the tree stage again. Why
+the four nets above carry about twice their estimated load was read from the
+parasitics only, and the routes themselves were not drawn.

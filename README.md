@@ -240,13 +240,15 @@ Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 | F16 (74a500f), RTL before the mends | complete `signoff run`: `SIGNOFF FAIL`, 26 checks pass; hold -38.8 ps at FF on `scan_in[10]` to `store[296]/SI`, port skew 71.6 ps on `store[296]`, 0.322 ns on one tree buffer input; each has a fix at the global route stage since |
 | F20 (33f296e), clean rebuild | global route: 0 overflow, setup +20.9 ps, hold +10.0 ps; detailed route stopped at 73 markers on two tree nets with wires of double width, which were then taken out |
 | F23 (cbd5435), clean rebuild of the mended RTL | stopped in the hold repair of global route: the clock round had made three late port registers' clock paths faster up to level-1 and level-2 buffers of the main trees, and the repair began at 1,616 violators (-107 ps) and stood at -64.2 ps after 680 iterations. The rule now stops below a buffer that clocks over 400 sinks (d50a82d) |
-| F24 (d50a82d), clean rebuild of the mended RTL | in progress |
+| F24 (d50a82d), clean rebuild of the mended RTL | global route's hold repair began at 1,730 violators (-107.3 ps) and stood at -64.4 ps and -7.6 ns after 770 iterations. A probe with no clock round read the same: the upper nets of group 0's clock branch carry about twice their estimated load on the global routes, so captures under `u_gate0` come 115 to 148 ps later than the tree stage's repair saw them (`runs/f23_route.rst`) |
 
 What is open for release 1.1, each with its reason:
 
 - The layout of the mended RTL: its clean `make signoff` to GDS, its complete sign-off with
   `--record`, the shift workload's IR, `make check-final`, `make project-checks` and the views, then
-  `signoff run --release`. They need run F24 or a later one.
+  `signoff run --release`. F24's global route stage did not reach the end of its hold repair in
+  this session. The hold gap at the global route comes from the upper clock nets of group 0
+  (`runs/f23_route.rst`), and its fix is not made yet.
 - Three port registers of F23's tree (`turn_count[9]`, `op_old[7]` and `u_rst_sync_core.stage2`)
   stood 50 to 133 ps late at the slow corner before the clock round, and no move reached an upper
   net. With the chain rule bounded they can stay over the 62.5 ps port skew limit.
