@@ -23,8 +23,10 @@ Run    Commit    Clock round            Violators   Start         Repair
 F23    cbd5435   as in F20 and F21      1,616       -107.2 ps,    -64.2 ps and -5.9 ns after 680
                                                     -29.4 ns      iterations and 1,868 buffers;
                                                                   stopped
-F24    d50a82d   chain rule bounded     1,730       -107.3 ps,    -64.4 ps and -7.6 ns after 770
-                 at 400 sinks                       -33.1 ns      iterations (16:30 reading)
+F24    d50a82d   chain rule bounded     1,730       -107.3 ps,    -64.4 ps and -5.2 ns after 1,160
+                 at 400 sinks                       -33.1 ns      iterations and 1 h 47 min;
+                                                                  the total fell by 94 ps over the
+                                                                  last 140 iterations
 C      d50a82d   no port edits          1,715       -92.7 ps,     stopped at iteration 10 to free
                  (NSU_GRT_PORT_SKEW                 -28.8 ns      the machine
                  = 1000)
@@ -88,7 +90,12 @@ branch of those runs was not compared.
 3. Open
 =======
 
-The fix is not made. Two ways are open: to place ``u_gate0`` beside the buffer
+The fix is not made. A first try of the second way, run X, called
+``pin_access``, ``global_route`` and ``estimate_parasitics -global_routing``
+in the tree stage ahead of its repair (a scratch copy of the flow on F24's
+placed database). Its ``repair_timing`` stopped at once with EST-0104
+(inconsistent parasitics state), twice, so the stage gave no figure. Two
+ways are open: to place ``u_gate0`` beside the buffer
 that feeds it and its tree's first buffer beside the gate, so that the upper
 nets of group 0 are as short as those of group 1, or to run the tree stage's
 hold repair on global-route parasitics. Either needs the tree stage again. Why

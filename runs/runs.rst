@@ -292,7 +292,7 @@ route stage had the same hold gap (1,730 violators at -107.3 ps), and a probe
 on its tree-stage database found the cause in the global routes of group 0's
 upper clock nets (``f23_route.rst``). F24 was still in its hold repair when
 the session's work was landed, and its row gives the repair's reading after
-770 iterations.
+1,160 iterations.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -240,7 +240,7 @@ Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 | F16 (74a500f), RTL before the mends | complete `signoff run`: `SIGNOFF FAIL`, 26 checks pass; hold -38.8 ps at FF on `scan_in[10]` to `store[296]/SI`, port skew 71.6 ps on `store[296]`, 0.322 ns on one tree buffer input; each has a fix at the global route stage since |
 | F20 (33f296e), clean rebuild | global route: 0 overflow, setup +20.9 ps, hold +10.0 ps; detailed route stopped at 73 markers on two tree nets with wires of double width, which were then taken out |
 | F23 (cbd5435), clean rebuild of the mended RTL | stopped in the hold repair of global route: the clock round had made three late port registers' clock paths faster up to level-1 and level-2 buffers of the main trees, and the repair began at 1,616 violators (-107 ps) and stood at -64.2 ps after 680 iterations. The rule now stops below a buffer that clocks over 400 sinks (d50a82d) |
-| F24 (d50a82d), clean rebuild of the mended RTL | global route's hold repair began at 1,730 violators (-107.3 ps) and stood at -64.4 ps and -7.6 ns after 770 iterations. A probe with no clock round read the same: the upper nets of group 0's clock branch carry about twice their estimated load on the global routes, so captures under `u_gate0` come 115 to 148 ps later than the tree stage's repair saw them (`runs/f23_route.rst`) |
+| F24 (d50a82d), clean rebuild of the mended RTL | global route's hold repair began at 1,730 violators (-107.3 ps) and stood at -64.4 ps and -5.2 ns after 1,160 iterations (1 h 47 min), still in the repair at landing. A probe with no clock round read the same: the upper nets of group 0's clock branch carry about twice their estimated load on the global routes, so captures under `u_gate0` come 115 to 148 ps later than the tree stage's repair saw them (`runs/f23_route.rst`) |
 
 What is open for release 1.1, each with its reason:
 
