@@ -79,7 +79,25 @@ Driver                                Pins (um)                Load (fF)     Del
 ====================================  =======================  ============  ============
 
 The gate ``u_gate1`` of group 1 stands 6.5 um from the first buffer of its
-tree, and its net kept its load (14.3 to 15.0 fF). The global route of run F24
+tree, and its net kept its load (14.3 to 15.0 fF). A second probe read the
+global routes' wire lengths (``report_wire_length -global_route``), listed
+below with the box of each net's pins (cell origins). The gate's own output
+net, whose pins lie on both sides of the notch corner at (141.4, 94.8) um, is
+routed over twice the half perimeter of its box, and its load follows that
+length at the 0.15 to 0.19 fF/um of M4 to M7. The load of ``clknet_0_clk``
+doubled on a route only 25% over its box, which the lengths do not explain.
+
+=====================================  ==============  =================
+Net                                    Pin box (um)    Global route (um)
+=====================================  ==============  =================
+``clknet_0_clk``                       35.6 by 3.2     43.3
+``clknet_1_1__leaf_clk``               45.5 by 22.4    74.7
+``u_cdc_cfg.dst_clk`` (``u_gate0``)    39.6 by 30.0    145.4
+``clknet_0_u_cdc_cfg.dst_clk``         43.9 by 0.3     60.4
+``u_core_link.clk_west``               0.7 by 6.5      9.7
+=====================================  ==============  =================
+
+The global route of run F24
 had no overflow (27.7% of resources). The tree stage's hold repair sees the
 placement estimate only, so about 1,700 cross-group paths into group 0 reach
 the global route stage short by up to about 100 ps, and its repair works them
@@ -90,7 +108,9 @@ branch of those runs was not compared.
 3. Open
 =======
 
-The fix is not made. A first try of the second way, run X, called
+The fix is not made. The notch corner lies between ``u_gate0`` and one of its
+loads, and what there lengthens the route was not read. A first try of the
+second way, run X, called
 ``pin_access``, ``global_route`` and ``estimate_parasitics -global_routing``
 in the tree stage ahead of its repair (a scratch copy of the flow on F24's
 placed database). Its ``repair_timing`` stopped at once with EST-0104
