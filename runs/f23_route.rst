@@ -85,7 +85,8 @@ below with the box of each net's pins (cell origins). The gate's own output
 net, whose pins lie on both sides of the notch corner at (141.4, 94.8) um, is
 routed over twice the half perimeter of its box, and its load follows that
 length at the 0.15 to 0.19 fF/um of M4 to M7. The load of ``clknet_0_clk``
-doubled on a route only 25% over its box, which the lengths do not explain.
+doubled on a route only 12% over the half perimeter of its box, which the
+lengths do not explain.
 
 =====================================  ==============  =================
 Net                                    Pin box (um)    Global route (um)
