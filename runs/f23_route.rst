@@ -115,7 +115,12 @@ second way, run X, called
 ``pin_access``, ``global_route`` and ``estimate_parasitics -global_routing``
 in the tree stage ahead of its repair (a scratch copy of the flow on F24's
 placed database). Its ``repair_timing`` stopped at once with EST-0104
-(inconsistent parasitics state), twice, so the stage gave no figure. Two
+(inconsistent parasitics state), twice, so the stage gave no figure. Try Y
+kept the tree cells that the flow moves out of the notch 10 um from its edges
+instead of 1 um. It moved none of group 0's upper cells, which are not placed
+by that rule, and its tree stage and clock round gave F24's figures (37 tree
+cells moved, port registers at worst 86.2 ps after the round), so it was
+stopped before its hold repair and is not kept. Two
 ways are open: to place ``u_gate0`` beside the buffer
 that feeds it and its tree's first buffer beside the gate, so that the upper
 nets of group 0 are as short as those of group 1, or to run the tree stage's
