@@ -29,3 +29,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # notch, which this stage now keeps in the L.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
+
+# The four group gates take a stronger clock gate than the RTL's ICGx1
+# (cts_pre.tcl).
+export NSU_GROUP_GATE ?= ICGx4_ASAP7_75t_R

@@ -125,9 +125,39 @@ foreach gate [$block getInsts] {
   nsu::place_at $gate [nsu::sinks_centre $north]
   incr copies
 }
+utl::info FLW 918 "$copies clock gates copied for sinks on both arms"
+
+# ------------------------------------------------------------------------------
+# Group gates
+# ------------------------------------------------------------------------------
+# Each group gate drives the root of its group's tree, whose first buffers the
+# builder sets at the middle of their sinks, up to 40 um away. An ICGx1 drives
+# that net slowly, so its delay follows the net's load. In run F24, group 0's
+# gate (moved after the tree to the middle of its two loads, 1.4 um below the
+# notch's lower edge) drove a net with pins on both arms that carried 25.6 fF
+# on the global routes where the tree stage had estimated 14.7: the gate's
+# delay rose from 58.7 to 95.8 ps at FF, and its slower edge added 29 ps to
+# the next buffer (probe on F24's tree database, runs/f23_route.rst). About
+# 1,700 hold paths from the other groups into group 0 then reached the global
+# route stage up to 107 ps short. The four group gates therefore take the
+# kit's stronger clock gate NSU_GROUP_GATE (same function and pins).
+set gate_master [[ord::get_db] findMaster $::env(NSU_GROUP_GATE)]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 919 "no master $::env(NSU_GROUP_GATE) for the group gates"
+}
+foreach index {0 1 2 3} {
+  set gate [$block findInst u_test_clocks.u_gate$index.u_icg]
+  if {$gate eq "NULL"} {
+    utl::error FLW 916 "group gate u_test_clocks.u_gate$index.u_icg not found"
+  }
+  set old [[$gate getMaster] getName]
+  if {![$gate swapMaster $gate_master]} {
+    utl::error FLW 917 "[$gate getName] could not take $::env(NSU_GROUP_GATE)"
+  }
+  utl::info FLW 915 "[$gate getName]: $::env(NSU_GROUP_GATE) for $old"
+}
 global_connect
 detailed_placement
-utl::info FLW 918 "$copies clock gates copied for sinks on both arms"
 
 # ------------------------------------------------------------------------------
 # Clock wires
