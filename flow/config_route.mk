@@ -60,5 +60,8 @@ export NSU_GRT_SETUP_UNCERTAINTY = 35
 # up to NSU_GRT_RESIDUE_ROUNDS a pin, where NSU_GRT_RESIDUE_SETUP ps of setup
 # slack stay, at most NSU_GRT_RESIDUE_MAX endpoints a round.
 export NSU_GRT_RESIDUE_ROUNDS    = 4
+# The stock hold repair of this stage stops after NSU_GRT_HOLD_PASSES passes
+# (grt_pre.tcl), and the residue takes what it leaves.
+export NSU_GRT_HOLD_PASSES       = 200
 export NSU_GRT_RESIDUE_SETUP     = 40
 export NSU_GRT_RESIDUE_MAX       = 400

@@ -1,6 +1,6 @@
 ..
    =============================================================================
-   f23_route.rst : global route hold of the mended RTL's layout, runs F23, F24
+   f23_route.rst : global route hold of the mended RTL's layout, F23 to F25
    =============================================================================
 
 ####################################################
@@ -127,3 +127,38 @@ nets of group 0 are as short as those of group 1, or to run the tree stage's
 hold repair on global-route parasitics. Either needs the tree stage again. Why
 the four nets above carry about twice their estimated load was read from the
 parasitics only, and the routes themselves were not drawn.
+
+4. Fix: stronger group gates
+============================
+
+The four group gates ``u_test_clocks.u_gate0`` to ``u_gate3`` are ICGx1 in
+the RTL. Before the tree stage they all stand beside the clock port at the
+top edge (about (126, 184) um), and the tree stage's cell rule later moves
+each to the middle of its loads, which for group 0 lies next to the notch
+corner. The tree stage now swaps the four for ICGx4_ASAP7_75t_R, a clock
+gate of the kit with the same function and pins (``NSU_GROUP_GATE``,
+``cts_pre.tcl``, commit fd73e47), so that each gate's delay follows the load
+of its root net less. A second rule, which would have moved a tree cell whose
+sinks lie round the notch corner into the square where the arms meet, moved no
+cell in its try and was not kept.
+
+Try G2 (called E2 in commit fd73e47's message; not the ECO run E1) ran the
+tree stage and the global route stage with that swap on F24's placed
+database, at 6 threads. Try G1, the same without the second rule, was stopped
+by mistake in its tree stage. Run F25 is the clean ``make signoff`` of commit
+fd73e47 (section 5). Its tree and global route figures below equal G2's to
+the last digit, at 13 threads.
+
+=====================================  ======================  ======================
+Global route stage                     F24 (ICGx1)             G2 and F25 (ICGx4)
+=====================================  ======================  ======================
+Port registers off the mean, slow      132.5 ps before the     86.9 ps before,
+corner alone, around the clock round   round, 86.2 ps after    55.6 ps after
+Clock pins over 54 ps at TT, before    68                      62
+the round
+Setup repair                           2,806 endpoints under   337 endpoints under
+                                       the 40 ps margin        the margin
+Hold repair start                      1,730 violators,        801 violators,
+                                       -107.3 ps, -33.1 ns     -41.0 ps, -1.34 ns
+Hold repair after 70 iterations        -93.2 ps, -28.4 ns      -18.0 ps, -0.19 ns
+=====================================  ======================  ======================
