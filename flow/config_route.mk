@@ -60,8 +60,10 @@ export NSU_GRT_SETUP_UNCERTAINTY = 35
 # up to NSU_GRT_RESIDUE_ROUNDS a pin, where NSU_GRT_RESIDUE_SETUP ps of setup
 # slack stay, at most NSU_GRT_RESIDUE_MAX endpoints a round.
 export NSU_GRT_RESIDUE_ROUNDS    = 4
-# The stock hold repair of this stage stops after NSU_GRT_HOLD_PASSES passes
-# (grt_pre.tcl), and the residue takes what it leaves.
-export NSU_GRT_HOLD_PASSES       = 200
+# The stock hold repair of this stage stops once it has inserted
+# NSU_GRT_HOLD_BUFFERS percent of the instances (0.35% is about 315 buffers
+# at 90,000 instances) as hold buffers (grt_pre.tcl), and the residue takes
+# what it leaves.
+export NSU_GRT_HOLD_BUFFERS      = 0.35
 export NSU_GRT_RESIDUE_SETUP     = 40
 export NSU_GRT_RESIDUE_MAX       = 400

@@ -320,18 +320,28 @@ if {![info exists ::nsu::stock_repair_timing_helper]} {
   set ::nsu::stock_repair_timing_helper 1
   rename ::repair_timing_helper ::nsu::stock_repair_timing_helper
   # Setup is repaired first, as the stock call does, and hold after it in a
-  # call of its own with at most NSU_GRT_HOLD_PASSES passes. In run F24 the
-  # stock hold repair ran over 1,160 passes in 1 h 47 min and still stood at
-  # -64.4 ps. In try G2 (runs/f23_route.rst) its worst slack stayed at
-  # -18.0 ps on one scan hop (u_core_link.op_new[7]/SI) from pass 30 and its
-  # total at -78.5 ps from pass 150, while it went on with one buffer a pass
-  # for endpoints between zero and the margin, at some 10 s a pass. What the
-  # bounded repair leaves goes to the hold residue below, which gives each
-  # endpoint under the margin one delay cell a round.
+  # call of its own that stops once it has inserted NSU_GRT_HOLD_BUFFERS
+  # percent of the block's instances as hold buffers (RSZ-0060, which ends
+  # only this call). In run F24 the stock hold repair ran over 1,160
+  # iterations in 1 h 47 min and still stood at -64.4 ps. In try G2 and in
+  # the first global route of run F25 (runs/f23_route.rst) its worst slack
+  # stayed at -18.0 ps on one scan hop (u_core_link.op_new[7]/SI) from
+  # iteration 30 and its total at -78.5 ps from iteration 150 (275 buffers),
+  # while it went on with about one buffer an iteration for endpoints between
+  # zero and the margin, past iteration 380 (496 buffers). Neither
+  # -max_passes 200 nor -max_iterations bounds that repair (F25's first try,
+  # and a probe on G2's tree database). What the bounded repair leaves goes
+  # to the hold residue below, which gives each endpoint under the margin one
+  # delay cell a round.
   proc ::repair_timing_helper {args} {
     nsu::grt_drift_margins 1
     nsu::stock_repair_timing_helper -setup {*}$args
-    nsu::stock_repair_timing_helper -hold -max_passes $::env(NSU_GRT_HOLD_PASSES) {*}$args
+    if {[catch {nsu::stock_repair_timing_helper -hold -max_buffer_percent $::env(NSU_GRT_HOLD_BUFFERS) {*}$args} message]} {
+      if {![string match "*RSZ-0060*" $message]} {
+        error $message
+      }
+      utl::info FLW 913 "hold repair stopped at its bound of $::env(NSU_GRT_HOLD_BUFFERS)% of the instances as buffers"
+    }
     nsu::grt_drift_margins 0
     # Setup repair resizes and removes buffers after repair_design has run:
     # F14's global route database was left with 7 data pins over the slew
