@@ -162,3 +162,26 @@ Hold repair start                      1,730 violators,        801 violators,
                                        -107.3 ps, -33.1 ns     -41.0 ps, -1.34 ns
 Hold repair after 70 iterations        -93.2 ps, -28.4 ns      -18.0 ps, -0.19 ns
 =====================================  ======================  ======================
+
+The hold repair of G2 and of F25's first global route (commit 8b446bc) then
+went on past its useful end. Its worst slack stayed at -18.0 ps on one scan
+hop, ``u_core_link.op_new[7]/SI``, from iteration 30, and its total at
+-78.5 ps from iteration 150 (275 buffers), while it added about one buffer an
+iteration for endpoints between zero and the 10 ps margin. Commit 8b446bc
+bounded that call at ``-max_passes 200``, which did not stop it: F25's first
+global route was stopped at iteration 380 (496 buffers), and G2 at the same
+point. A probe on G2's tree database with placement parasitics showed that
+``-max_iterations 15`` does not stop the hold repair either (it ran past
+iteration 9,500), and that ``-max_buffer_percent`` does, with RSZ-0060 at
+the end of the call. The stage now repairs setup first and then hold in a
+call of its own bounded at 0.35% of the instances as buffers (about 315;
+commit d4351e7), and the hold residue gives what is left its delay cells.
+F25 was restarted at the global route stage at d4351e7; its stages up to the
+tree have the same inputs and were kept.
+
+F25's global route at d4351e7 stopped its hold repair at 334 buffers
+(RSZ-0060). The residue then gave 499 delay cells in its rounds, among them
+an HB2 on ``op_new[7]/SI`` at -7.8 ps, and the stage ended with 0 hold
+violators at zero margin, worst hold slack +10.0 ps and worst setup slack
++29.1 ps (both corners loaded), 0 overflow (27.7% of the resources), and the
+worst port register 55.9 ps off the mean at the slow corner alone.

@@ -88,6 +88,10 @@ F23  cbd5435  clock tree        +11.3     n/a     +9.5      not run   not run  n
 F23  cbd5435  global route      stopped   n/a     -64.2     not read  not run  n/a         n/a
 F24  d50a82d  clock tree        +11.3     n/a     +9.5      not run   not run  n/a         n/a
 F24  d50a82d  global route      not read  n/a     -64.4     not read  not run  n/a         n/a
+G2   fd73e47  global route      not read  n/a     -18.0     not read  not run  n/a         n/a
+F25  fd73e47  clock tree        +11.1     n/a     +9.3      not run   not run  n/a         n/a
+F25  8b446bc  global route      stopped   n/a     -18.0     not read  not run  n/a         n/a
+F25  d4351e7  global route      +29.1     n/a     +10.0     0         not run  n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -293,6 +297,16 @@ on its tree-stage database found the cause in the global routes of group 0's
 upper clock nets (``f23_route.rst``). F24 was still in its hold repair when
 the session's work was landed, and its row gives the repair's reading after
 1,160 iterations.
+
+Try G2 is the tree and global route stages of commit fd73e47 (the four group
+gates swapped for ICGx4) on F24's placed database at 6 threads, stopped in
+its hold repair at iteration 380. F25 is the clean ``make signoff`` of
+commit fd73e47 in a fresh clone with an empty build folder and home. Its
+synthesis, floorplan, placement and tree stages ran at fd73e47, its global
+route stage first at 8b446bc, stopped in the hold repair at iteration 380
+like G2's, and then again at d4351e7 with the hold repair bounded by its
+buffer count; the stages before it have the same inputs at the three
+commits (``f23_route.rst``, section 4).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
