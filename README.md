@@ -23,7 +23,8 @@ the four has a directed case that fails on commit 693051a and passes now (`runs/
 and `make h6-cases` has no known miss. The functional ECO on release 1.0's routed layout did not
 route, so release 1.1 is the full flow of the mended RTL with release 1.0's floorplan, pin, grid and
 tree scripts (`make`), and its `[frozen]` keeps release 1.0's ports, pins, pin order and outline.
-That layout (run F24, a clean `make signoff` of commit d50a82d) is in progress.
+That layout is run F25, a clean `make signoff` of commit fd73e47 whose global route stage ran
+again at commit d4351e7 (section 5).
 
 ## 1. Targets and results
 
@@ -45,7 +46,7 @@ that gave each figure.
 | Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | not run on a 1.1 database | run F15, `make check-final` and stagger simulation, 90746f1 |
 | SLVT share | at most 32% of cells | 4.76% of 94,445 | not run on a 1.1 database | run F15, final netlist, 90746f1 |
 | Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | not run on a 1.1 database | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
-| Global route overflow | none | 0 | 0 in runs F16 and F20 | runs F8, F10, F13, F14, F15 |
+| Global route overflow | none | 0 | 0 in runs F16, F20 and F25 | runs F8, F10, F13, F14, F15 |
 | Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F16: 0 violations after 1 h 36 min (40.9 GB); sign-off's router check 0 violations. F20 (clean rebuild): 73 markers left after 7 of its iterations (section 5) | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
 | `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F20 reached the detailed route (section 5) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
 | `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | not run | release sign-off on the rebuilt database, 94fdf4f |
@@ -190,7 +191,7 @@ measured on one run, and the structural routed ECO is unused.
 Release 1.1 changes the RTL after freeze for failing directed cases. It is laid out once, by the
 full flow of the mended RTL with release 1.0's floorplan, pin, grid and tree scripts, because the
 functional ECO on release 1.0's routed layout did not route. It is not signed off: the layout of
-the mended RTL (run F23) has not reached GDS yet.
+the mended RTL (run F25) has not reached GDS yet.
 
 - **Hazard rules.** Rule H8 carries a centre flag from an update's lookup to its dispatch, which
   forces the drift mark when the particle was a centre in between (V5). Rule H14 gives each link
@@ -241,17 +242,23 @@ Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 | F20 (33f296e), clean rebuild | global route: 0 overflow, setup +20.9 ps, hold +10.0 ps; detailed route stopped at 73 markers on two tree nets with wires of double width, which were then taken out |
 | F23 (cbd5435), clean rebuild of the mended RTL | stopped in the hold repair of global route: the clock round had made three late port registers' clock paths faster up to level-1 and level-2 buffers of the main trees, and the repair began at 1,616 violators (-107 ps) and stood at -64.2 ps after 680 iterations. The rule now stops below a buffer that clocks over 400 sinks (d50a82d) |
 | F24 (d50a82d), clean rebuild of the mended RTL | global route's hold repair began at 1,730 violators (-107.3 ps) and stood at -64.4 ps and -5.2 ns after 1,160 iterations (1 h 47 min), still in the repair at landing. A probe with no clock round read the same: the upper nets of group 0's clock branch carry about twice their estimated load on the global routes, so captures under `u_gate0` come 115 to 148 ps later than the tree stage's repair saw them (`runs/f23_route.rst`) |
+| G2 (fd73e47), tree and global route on F24's placed database | the four group gates swapped for ICGx4 at the tree stage: the global route's hold repair began at 801 violators (-41.0 ps, -1.34 ns), and the worst port register stood 55.6 ps off the mean after the clock round (86.2 ps in F24). The repair's total stopped improving at -78.5 ps at iteration 150 while it went on adding buffers; stopped at iteration 380 |
+| F25 (fd73e47; global route at d4351e7), clean rebuild | tree stage +11.1 ps setup, +9.3 ps hold. Global route with the hold repair bounded at 0.35% of the instances as buffers (334) and 499 residue delay cells: 0 hold violators, hold +10.0 ps, setup +29.1 ps, 0 overflow, worst port register 55.9 ps off the mean |
 
 What is open for release 1.1, each with its reason:
 
-- The layout of the mended RTL: its clean `make signoff` to GDS, its complete sign-off with
-  `--record`, the shift workload's IR, `make check-final`, `make project-checks` and the views, then
-  `signoff run --release`. F24's global route stage did not reach the end of its hold repair in
-  this session. The hold gap at the global route comes from the upper clock nets of group 0
-  (`runs/f23_route.rst`), and its fix is not made yet.
-- Three port registers of F23's tree (`turn_count[9]`, `op_old[7]` and `u_rst_sync_core.stage2`)
-  stood 50 to 133 ps late at the slow corner before the clock round, and no move reached an upper
-  net. With the chain rule bounded they can stay over the 62.5 ps port skew limit.
+- The layout of the mended RTL: run F25's detailed route, finish stage, complete sign-off with
+  `--record`, the shift workload's IR, the project's scripts and the views, then
+  `signoff run --release`. The hold gap at F24's global route came from group 0's clock gate, an
+  ICGx1 whose root net carried about twice its estimated load on the global routes; the tree stage
+  now gives the four group gates ICGx4 (`runs/f23_route.rst`, section 4).
+- Three port registers (`turn_count[9]`, `op_old[7]` and `u_rst_sync_core.stage2`) stood 47 to
+  87 ps late at the slow corner before F25's clock round, and no move reached them; after the
+  round the worst port register stood 55.9 ps off the mean on the global routes, under the 62.5 ps
+  port skew limit, which the routed database has still to meet.
+- `flow/drift_margins.txt` and `flow/port_hold_margins.txt` were measured on earlier runs; 27 of
+  the 171 clock pins they list are not in F25's netlist, and the margins were not measured again
+  on the new tree.
 - The link bank address path's slack on the release database (+173.9 ps on F16's).
 - The protocol model lacks the three mends of the RTL faults (listed above).
 - A probe run of `+test=crossing` (seed 4) with the core period at 1.2507 ns failed: a register read
