@@ -193,6 +193,42 @@ proc nsu::eco_vt_port {bound offsets} {
   return $swapped
 }
 
+# Hold misses that the cells of the path cannot mend, because each is already
+# at its slowest flavour, take their launching register one step slower in
+# place, where the register's outputs keep NSU_ECO_VT_SETUP_GUARD ps of setup
+# slack. Run F25's routed database kept 5 endpoints at up to -1.6 ps at FF in
+# the test modes, all from a configuration register (reg_lo_y[11] and four
+# others, SDFHx1 LVT) to u_cdc_cfg.staging through RVT hold buffers and an
+# RVT gate, under group 0's clock 82 ps later than the launch; the swaps above
+# made no cell slower there. Clock and port registers keep their cells: the
+# first move their sinks, and the second's clock-to-output is budgeted.
+proc nsu::eco_vt_hold_launch {} {
+  set ports [dict create]
+  foreach inst [nsu::eco_all_port_registers] {
+    dict set ports [$inst getName] 1
+  }
+  set swapped 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end startpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || ![nsu::eco_register_master [$inst getMaster]] || [dict exists $ports [$inst getName]] ||
+        [nsu::eco_drives_clock $inst] || ![nsu::eco_setup_room $inst]} {
+      utl::warn FLW 912 [format "ECO hold: %s at %.1f ps, its launch %s is kept" \
+        [get_full_name [get_property $end endpoint]] [get_property $end slack] [get_full_name [$pin instance]]]
+      continue
+    }
+    set slower [nsu::eco_slower_master [[$inst getMaster] getName]]
+    if {$slower eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    incr swapped
+    utl::info FLW 911 [format "ECO hold: %s at %.1f ps, launch %s made %s" \
+      [get_full_name [get_property $end endpoint]] [get_property $end slack] [$inst getName] $slower]
+  }
+  return $swapped
+}
+
 proc nsu::eco_vt_hold {rounds paths} {
   set block [ord::get_db_block]
   set swaps 0
@@ -466,6 +502,7 @@ if {!$::env(NSU_ECO_REPAIR)} {
       repair_timing -hold -hold_margin $::env(NSU_ECO_HOLD_MARGIN) -verbose
     } else {
       nsu::eco_vt_hold $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
+      nsu::eco_vt_hold_launch
       # The slower cells take setup slack: the setup swaps run once more.
       if {$::env(NSU_ECO_SETUP)} {
         nsu::eco_vt_setup $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
