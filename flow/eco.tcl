@@ -207,14 +207,19 @@ proc nsu::eco_vt_hold_launch {} {
   foreach inst [nsu::eco_all_port_registers] {
     dict set ports [$inst getName] 1
   }
-  set swapped 0
+  # The paths are read first: a setup query searches again and frees the
+  # paths that find_timing_paths returned.
+  set misses {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $end startpoint]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || $inst eq "" || ![nsu::eco_register_master [$inst getMaster]] || [dict exists $ports [$inst getName]] ||
-        [nsu::eco_drives_clock $inst] || ![nsu::eco_setup_room $inst]} {
-      utl::warn FLW 912 [format "ECO hold: %s at %.1f ps, its launch %s is kept" \
-        [get_full_name [get_property $end endpoint]] [get_property $end slack] [get_full_name [$pin instance]]]
+    lappend misses [list [sta::sta_to_db_inst [[get_property $end startpoint] instance]] \
+      [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  set swapped 0
+  foreach miss $misses {
+    lassign $miss inst endpoint slack
+    if {$inst eq "NULL" || $inst eq "" || ![nsu::eco_register_master [$inst getMaster]] ||
+        [dict exists $ports [$inst getName]] || [nsu::eco_drives_clock $inst] || ![nsu::eco_setup_room $inst]} {
+      utl::warn FLW 912 [format "ECO hold: %s at %.1f ps, its launch is kept" $endpoint $slack]
       continue
     }
     set slower [nsu::eco_slower_master [[$inst getMaster] getName]]
@@ -223,8 +228,7 @@ proc nsu::eco_vt_hold_launch {} {
     }
     $inst swapMaster [[ord::get_db] findMaster $slower]
     incr swapped
-    utl::info FLW 911 [format "ECO hold: %s at %.1f ps, launch %s made %s" \
-      [get_full_name [get_property $end endpoint]] [get_property $end slack] [$inst getName] $slower]
+    utl::info FLW 911 [format "ECO hold: %s at %.1f ps, launch %s made %s" $endpoint $slack [$inst getName] $slower]
   }
   return $swapped
 }
