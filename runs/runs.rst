@@ -92,6 +92,10 @@ G2   fd73e47  global route      not read  n/a     -18.0     not read  not run  n
 F25  fd73e47  clock tree        +11.1     n/a     +9.3      not run   not run  n/a         n/a
 F25  8b446bc  global route      stopped   n/a     -18.0     not read  not run  n/a         n/a
 F25  d4351e7  global route      +29.1     n/a     +10.0     0         not run  n/a         n/a
+F25  d4351e7  detailed route    not read  n/a     not read  n/a       0        n/a         n/a
+F25  d4351e7  ECO, Vt only      +16.0     0       -1.6      n/a       0        n/a         n/a
+F25  d4351e7  sign-off          not read  n/a     -1.6      n/a       not read n/a         n/a
+F25  d59903d  ECO, Vt only      +16.0     0       +0.1      n/a       0        n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -307,6 +311,20 @@ route stage first at 8b446bc, stopped in the hold repair at iteration 380
 like G2's, and then again at d4351e7 with the hold repair bounded by its
 buffer count; the stages before it have the same inputs at the three
 commits (``f23_route.rst``, section 4).
+F25's detailed route reached 0 violations in 1 h 43 min (39.2 GB at its
+peak, 13 threads), and its finish stage's threshold-voltage ECO left setup at
++16.0 ps and hold at -1.6 ps on 5 endpoints at FF. A complete sign-off run on
+that database (run record, in the clone's build) was stopped after 33 minutes,
+once its slack check had failed on those 5 endpoints (-1.63 ps at FF in
+mbist, shift and capture); the 19 other checks that had ended by then had
+passed, clocks among them. The clean ``make signoff`` of the clone was stopped
+in its sign-off step at the same point; its steps flow to GDS, frozen start,
+frozen start digest, supply sources and hand-off views had passed. The
+finish stage's ECO now makes the launching register of such a miss one step
+slower (commit d59903d), and F25's finish stage ran again at d59903d on a
+copy of the clone's build, from its routed database: the 5 launching
+registers went from LVT to RVT, and the stage ended at +16.0 ps of setup and
++0.1 ps of hold at its own reading.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

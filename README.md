@@ -6,7 +6,7 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F15 routed: M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F25 routed (release 1.1 layout, finish stage at d59903d): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 Release **1.0** (commit 94fdf4f) is the block's signed-off release, and every figure of the first
 results column below comes from it: `make signoff` from a clean checkout rebuilt its database in
