@@ -1,19 +1,19 @@
 name,figure,value
-nsu,bench_cycles,43992
+nsu,bench_cycles,44019
 nsu,bench_incell_update_interval,1
-nsu,bench_move_update_interval,3.5007
-nsu,bench_rebuild_cycles_per_center,29.12
+nsu,bench_move_update_interval,3.5507
+nsu,bench_rebuild_cycles_per_center,29.26
 nsu,bench_rebuild_pairs_per_lane_cycle,0.991
-nsu,cell_area_um2,13471.4
+nsu,cell_area_um2,12979
 nsu,core_area_um2,51589.7
 nsu,die_area_um2,52596.1
-nsu,excepted_endpoints,59860
+nsu,excepted_endpoints,58560
 nsu,exceptions,25
-nsu,hold_slack_ns,0.005948
+nsu,hold_slack_ns,6.2e-05
 nsu,max_delays_ns,1.25
 nsu,period_ns,1.25
-nsu,power_mw,40.3007
-nsu,setup_slack_ns,0.012003
-nsu,synth_cells,84259
-nsu,timed_endpoints,122311
-nsu,wire_length_um,842397
+nsu,power_mw,39.4191
+nsu,setup_slack_ns,0.009117
+nsu,synth_cells,82537
+nsu,timed_endpoints,119855
+nsu,wire_length_um,768189
