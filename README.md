@@ -23,15 +23,17 @@ the four has a directed case that fails on commit 693051a and passes now (`runs/
 and `make h6-cases` has no known miss. The functional ECO on release 1.0's routed layout did not
 route, so release 1.1 is the full flow of the mended RTL with release 1.0's floorplan, pin, grid and
 tree scripts (`make`), and its `[frozen]` keeps release 1.0's ports, pins, pin order and outline.
-That layout is run F25, a clean `make signoff` of commit fd73e47 whose global route stage ran
-again at commit d4351e7 (section 5).
+That layout is run F25: a clean `make signoff` of commit fd73e47 whose global route stage ran
+again at commit d4351e7, and whose finish stage ran again at commit d59903d on a copy of that build.
+The complete sign-off of F25's final database and the project's scripts are in section 5;
+`signoff run --release` has not been run on it.
 
 ## 1. Targets and results
 
 The table below compares the specification's targets with what has been measured, and names the run
 that gave each figure.
 
-| Target | Limit | Release 1.0 | Release 1.1, in progress (not signed off) | Run of the 1.0 figure |
+| Target | Limit | Release 1.0 | Release 1.1, run F25 (not released) | Run of the 1.0 figure |
 |---|---|---|---|---|
 | In-cell updates | at most 1.0 cycle per update | 1.0 | 1 (sign-off bench, function26b, 07a3522) | bench run hm, 2851cd2 |
 | Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | 3.5507 (function26b) | bench run mut1, d079e9f |
@@ -40,24 +42,24 @@ that gave each figure.
 | Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.80%, branches 99.11% (function26b) | bench run mut1, d079e9f |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors (function26b), both proved equivalent by `make formal` at d50a82d | bench run mut1, d079e9f |
 | Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 19 of 19, no known miss (run h6-1.1e, cbd5435) | `runs/h6_cases.rst`, run h6-1.0 |
-| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,219 at `LANES` = 2 (sign-off on run F16's database) | run S2, 3ece00f |
-| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F16) | sign-off run nsu, 2af39fc |
+| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,219 at `LANES` = 2 on run F16; 82,537 on run F25 (sign-off's figure, buffers and ties included; 73,738 without them) | run S2, 3ece00f |
+| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F25) | sign-off run nsu, 2af39fc |
 | Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | not run on a 1.1 database | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | not run on a 1.1 database | run F15, `make check-final` and stagger simulation, 90746f1 |
-| SLVT share | at most 32% of cells | 4.76% of 94,445 | not run on a 1.1 database | run F15, final netlist, 90746f1 |
-| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | not run on a 1.1 database | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | 23.8% in group 0 (3,363 scan flops), largest group 25.5% (F25, `make check-final` and stagger simulation) | run F15, `make check-final` and stagger simulation, 90746f1 |
+| SLVT share | at most 32% of cells | 4.76% of 94,445 | 5.24% of 90,491 cells (F25, final netlist) | run F15, final netlist, 90746f1 |
+| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | F25 final database: **1 of 2,425 clock nets fails** (`delaybuf_33_clk`, a delay buffer of the tree builder, 81.1 um from its one sink); all 3,200 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
 | Global route overflow | none | 0 | 0 in runs F16, F20 and F25 | runs F8, F10, F13, F14, F15 |
-| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F16: 0 violations after 1 h 36 min (40.9 GB); sign-off's router check 0 violations. F20 (clean rebuild): 73 markers left after 7 of its iterations (section 5) | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
-| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F20 reached the detailed route (section 5) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
-| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | not run | release sign-off on the rebuilt database, 94fdf4f |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | F16: `SIGNOFF FAIL`, 26 checks pass; slack, clocks, electrical and record fail (section 5) | sign-off on F15's GDS, 90746f1 |
-| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | F16: +19.2 ps (`u_link0` read data to `f3s_stale`), +45.8 ps in shift | sign-off on F15's GDS, 90746f1 |
-| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | F16: **-38.8 ps** at FF (`scan_in[10]` to `store[296]/SI`), -9.6 ps in shift | sign-off on F15's GDS, 90746f1 |
-| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | F16: **1 pin over**, 0.322 ns at FF on a tree buffer's input | sign-off on F15's GDS, 90746f1 |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | F16: clock pins worst 55.9 ps; port skew **71.6 ps** at SS (`store[296]`), 3 of 617 over | sign-off on F15's GDS, 90746f1 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | F16, rebuild workload: 1.32% VDD, 0.71% VSS; shift workload not run | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
-| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | F16: 40.1 mW on the rebuild run | sign-off runs nsu and nsu-shift on F15's GDS |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | not run on a 1.1 database | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
+| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F25: 0 violations after 1 h 43 min at 13 threads (39.2 GB); sign-off's router check 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
+| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F25: not run as one command; its stages ran at three commits (section 5) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | in progress at landing (section 5) | release sign-off on the rebuilt database, 94fdf4f |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | F25 (finish stage at d59903d): **`SIGNOFF PASS nsu`**, 29 checks pass with `--record`; antenna N/A | sign-off on F15's GDS, 90746f1 |
+| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | F25: +16.0 ps in func, mbist and capture (`f4_valid` to `u_link0` write data), +9.1 ps in shift | sign-off on F15's GDS, 90746f1 |
+| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | F25: **+0.06 ps** at FF in mbist, shift and capture (`reg_list_radius[9]` to `u_cdc_cfg.staging[166]`), +1.9 ps at FF in func, +10.6 ps at TT, +13.0 ps at SS | sign-off on F15's GDS, 90746f1 |
+| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | F25: 0 pins over; worst 0.280 ns at SS, 0.261 ns at FF | sign-off on F15's GDS, 90746f1 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | F25: clock pins worst 49.2 ps, 0 of 14,144 over; port skew 51.7 ps at SS and 41.3 ps at TT, 0 of 621 port registers over | sign-off on F15's GDS, 90746f1 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | F25: rebuild 1.32% VDD (9.3 mV), 0.76% VSS; shift 0.56% VDD, 0.44% VSS | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
+| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | F25: 39.4 mW on the rebuild run, 31.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | F25: scan shift, stagger, MBIST, four-state reset, SLVT share and `make check-final` pass; `make check-clock-tree` fails (one delay buffer over 30 um) | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
 
 Timing through an SRAM macro, power and IR drop rest on the macros' typical-only Liberty views
 (derated by 10% for timing), so those figures are estimates.
@@ -191,7 +193,8 @@ measured on one run, and the structural routed ECO is unused.
 Release 1.1 changes the RTL after freeze for failing directed cases. It is laid out once, by the
 full flow of the mended RTL with release 1.0's floorplan, pin, grid and tree scripts, because the
 functional ECO on release 1.0's routed layout did not route. It is not signed off: the layout of
-the mended RTL (run F25) has not reached GDS yet.
+the mended RTL (run F25) reached GDS, but `signoff run --release` was not run on it in this
+session.
 
 - **Hazard rules.** Rule H8 carries a centre flag from an update's lookup to its dispatch, which
   forces the drift mark when the particle was a centre in between (V5). Rule H14 gives each link
@@ -244,14 +247,21 @@ Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 | F24 (d50a82d), clean rebuild of the mended RTL | global route's hold repair began at 1,730 violators (-107.3 ps) and stood at -64.4 ps and -5.2 ns after 1,160 iterations (1 h 47 min), still in the repair at landing. A probe with no clock round read the same: the upper nets of group 0's clock branch carry about twice their estimated load on the global routes, so captures under `u_gate0` come 115 to 148 ps later than the tree stage's repair saw them (`runs/f23_route.rst`) |
 | G2 (fd73e47), tree and global route on F24's placed database | the four group gates swapped for ICGx4 at the tree stage: the global route's hold repair began at 801 violators (-41.0 ps, -1.34 ns), and the worst port register stood 55.6 ps off the mean after the clock round (86.2 ps in F24). The repair's total stopped improving at -78.5 ps at iteration 150 while it went on adding buffers; stopped at iteration 380 |
 | F25 (fd73e47; global route at d4351e7), clean rebuild | tree stage +11.1 ps setup, +9.3 ps hold. Global route with the hold repair bounded at 0.35% of the instances as buffers (334) and 499 residue delay cells: 0 hold violators, hold +10.0 ps, setup +29.1 ps, 0 overflow, worst port register 55.9 ps off the mean |
+| F25, finish stage at d59903d | detailed route 0 violations (1 h 43 min, 39.2 GB). Its first final database failed sign-off's hold at FF by 1.63 ps on 5 endpoints in mbist, shift and capture (run record, stopped); the finish stage's ECO now makes the launching register of such a miss one step slower, and on the new final database the complete `signoff run --record` printed **`SIGNOFF PASS nsu: 29 passed`**, the shift workload's power and IR pass, and the project's scripts pass but `make check-clock-tree` |
 
 What is open for release 1.1, each with its reason:
 
-- The layout of the mended RTL: run F25's detailed route, finish stage, complete sign-off with
-  `--record`, the shift workload's IR, the project's scripts and the views, then
-  `signoff run --release`. The hold gap at F24's global route came from group 0's clock gate, an
-  ICGx1 whose root net carried about twice its estimated load on the global routes; the tree stage
-  now gives the four group gates ICGx4 (`runs/f23_route.rst`, section 4).
+- `signoff run --release` on F25's final database, and one uninterrupted `make signoff` of one
+  commit: F25's stages ran at three commits (fd73e47 to the tree, d4351e7 for the routes,
+  d59903d for the finish stage), each stage once its inputs had changed, and the finish stage
+  ran on a copy of the clone's build. The hand-off views were not written from F25's final
+  database (`make views` ran on its first final database, before the finish stage ran again).
+- Hold at FF in mbist, shift and capture passes sign-off by 0.06 ps on F25's final database
+  (`reg_list_radius[9]` to `u_cdc_cfg.staging[166]`): paths from the fabric's configuration
+  registers into group 0, whose clock arrives about 80 ps after the launch, carry almost no margin.
+- `make check-clock-tree` fails on F25's final database: 1 of 2,425 clock nets has its driver
+  over 30 um from its sinks, the tree builder's delay buffer `delaybuf_33_clk`, 81.1 um from its
+  one sink across the notch corner. The project's other scripts pass (below).
 - Three port registers (`turn_count[9]`, `op_old[7]` and `u_rst_sync_core.stage2`) stood 47 to
   87 ps late at the slow corner before F25's clock round, and no move reached them; after the
   round the worst port register stood 55.9 ps off the mean on the global routes, under the 62.5 ps
