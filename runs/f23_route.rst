@@ -185,3 +185,32 @@ an HB2 on ``op_new[7]/SI`` at -7.8 ps, and the stage ended with 0 hold
 violators at zero margin, worst hold slack +10.0 ps and worst setup slack
 +29.1 ps (both corners loaded), 0 overflow (27.7% of the resources), and the
 worst port register 55.9 ps off the mean at the slow corner alone.
+
+5. Sign-off of F25's final database
+===================================
+
+The complete ``signoff run signoff/nsu.toml --record -j 10`` on the final
+database of F25's finish stage at d59903d (a clone at that commit, build from
+the clean clone's routed database) ended with these lines (excerpt):
+
+::
+
+   FAIL  slack   (first final database, run record, before d59903d)
+           fail hold/mbist/FF: -0.00163 ns, reg_lo_y[11]$_SDFF_PP0_/QN to
+           u_cdc_cfg.staging[36]$_SDFF_PP0_/D; 5 of 29548 endpoints miss
+   PASS  slack        84 of 84 items passed, 530 s
+   PASS  clocks       44 of 44 items passed
+   PASS  ir           2 of 2 items passed, 1396 s
+   PASS  drc          3 of 3 items passed, 1640 s
+   PASS  equiv        6 of 6 items passed, 1672 s
+   figures: ... synth_cells=82537 die_area_um2=52596 core_area_um2=51590
+   cell_area_um2=12979 wire_length_um=7.6819e+05 power_mw=39.419
+   period_ns=1.25 setup_slack_ns=0.009117 hold_slack_ns=6.2e-05
+   SIGNOFF PASS nsu: 29 passed; not applicable: antenna, rebuilt, levels,
+   faults, record
+
+The worst hold path is ``reg_list_radius[9]`` to ``u_cdc_cfg.staging[166]``
+at FF in mbist, shift and capture (+0.06 ps), and the worst setup path
+``lst_rsp_ready`` to ``_148970_/ENA`` at SS in shift (+9.1 ps). The shift
+workload's run (``-D workload=shift --only power,ir``) passed at 31.1 mW,
+0.56% on VDD and 0.44% on VSS.

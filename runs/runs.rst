@@ -96,6 +96,7 @@ F25  d4351e7  detailed route    not read  n/a     not read  n/a       0        n
 F25  d4351e7  ECO, Vt only      +16.0     0       -1.6      n/a       0        n/a         n/a
 F25  d4351e7  sign-off          not read  n/a     -1.6      n/a       not read n/a         n/a
 F25  d59903d  ECO, Vt only      +16.0     0       +0.1      n/a       0        n/a         n/a
+F25  d59903d  sign-off          +9.1      n/a     +0.06     n/a       0        82,537      12,979 um2
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
