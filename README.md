@@ -25,8 +25,9 @@ route, so release 1.1 is the full flow of the mended RTL with release 1.0's floo
 tree scripts (`make`), and its `[frozen]` keeps release 1.0's ports, pins, pin order and outline.
 That layout is run F25: a clean `make signoff` of commit fd73e47 whose global route stage ran
 again at commit d4351e7, and whose finish stage ran again at commit d59903d on a copy of that build.
-The complete sign-off of F25's final database and the project's scripts are in section 5;
-`signoff run --release` has not been run on it.
+Its final database passes the complete sign-off with `--record` and `signoff run --release`
+(`SIGNOFF PASS nsu: 30 passed`, commit 727d1fb), but release 1.1 is not declared: `make
+check-clock-tree` fails on it, and it was not built by one uninterrupted `make signoff` (section 5).
 
 ## 1. Targets and results
 
@@ -51,7 +52,7 @@ that gave each figure.
 | Global route overflow | none | 0 | 0 in runs F16, F20 and F25 | runs F8, F10, F13, F14, F15 |
 | Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F25: 0 violations after 1 h 43 min at 13 threads (39.2 GB); sign-off's router check 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
 | `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F25: not run as one command; its stages ran at three commits (section 5) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
-| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | in progress at landing (section 5) | release sign-off on the rebuilt database, 94fdf4f |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | F25's final database, commit 727d1fb: **`SIGNOFF PASS nsu: 30 passed; not applicable: antenna, rebuilt, levels, faults`** (record compared); release 1.1 is not declared (section 5) | release sign-off on the rebuilt database, 94fdf4f |
 | Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | F25 (finish stage at d59903d): **`SIGNOFF PASS nsu`**, 29 checks pass with `--record`; antenna N/A | sign-off on F15's GDS, 90746f1 |
 | Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | F25: +16.0 ps in func, mbist and capture (`f4_valid` to `u_link0` write data), +9.1 ps in shift | sign-off on F15's GDS, 90746f1 |
 | Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | F25: **+0.06 ps** at FF in mbist, shift and capture (`reg_list_radius[9]` to `u_cdc_cfg.staging[166]`), +1.9 ps at FF in func, +10.6 ps at TT, +13.0 ps at SS | sign-off on F15's GDS, 90746f1 |
@@ -193,8 +194,8 @@ measured on one run, and the structural routed ECO is unused.
 Release 1.1 changes the RTL after freeze for failing directed cases. It is laid out once, by the
 full flow of the mended RTL with release 1.0's floorplan, pin, grid and tree scripts, because the
 functional ECO on release 1.0's routed layout did not route. It is not signed off: the layout of
-the mended RTL (run F25) reached GDS, but `signoff run --release` was not run on it in this
-session.
+the mended RTL (run F25) reached GDS and passes `signoff run --release`, but it was not built by
+one uninterrupted `make signoff`, and `make check-clock-tree` fails on it.
 
 - **Hazard rules.** Rule H8 carries a centre flag from an update's lookup to its dispatch, which
   forces the drift mark when the particle was a centre in between (V5). Rule H14 gives each link
@@ -251,8 +252,8 @@ Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 
 What is open for release 1.1, each with its reason:
 
-- `signoff run --release` on F25's final database, and one uninterrupted `make signoff` of one
-  commit: F25's stages ran at three commits (fd73e47 to the tree, d4351e7 for the routes,
+- One uninterrupted `make signoff` of one commit (`signoff run --release` passed on F25's final
+  database at commit 727d1fb, 30 checks): F25's stages ran at three commits (fd73e47 to the tree, d4351e7 for the routes,
   d59903d for the finish stage), each stage once its inputs had changed, and the finish stage
   ran on a copy of the clone's build. The hand-off views were not written from F25's final
   database (`make views` ran on its first final database, before the finish stage ran again).
