@@ -216,7 +216,7 @@ Reset          Minimum low time        Release of the internal reset
 ``fab_rst_n`` is the slave's HRESETn. The AHB-Lite master drives IDLE while it
 is low and starts no transfer whose address phase falls before the 4th
 ``fab_clk`` edge after it rises. The slave answers such transfers OKAY and
-ignores them.
+may ignore them.
 
 Both clocks must run while a reset is low, because every register other than
 the synchronizers has a synchronous reset. The lengths are derived in

@@ -224,8 +224,7 @@ positions held (*Oarfish-NSU Specification*, section 2.2). Lists read while it
 is low are each whole and consistent but may be out of date. ``lst_stable`` is
 a register. It falls within 2 cycles of the edge that takes an update, within 3
 cycles of the edge that takes an arrival, and within 3 cycles of the edge on
-which the core loads a configuration. An in-cell stream on one position bank
-can keep it low for as long as the stream lasts (section 2.2).
+which the core loads a configuration.
 
 2.5 AHB-Lite slave
 ------------------
@@ -414,7 +413,7 @@ AHB writes                completed in the fabric, loaded       loaded by the re
 ``fab_rst_n`` is the slave's HRESETn. The AHB-Lite master drives IDLE while it
 is low and starts no transfer whose address phase falls before the 4th
 ``fab_clk`` edge after it rises. The slave answers such transfers OKAY and
-ignores them.
+may ignore them.
 
 The minimum reset lengths and what each reset clears are given in
 *Oarfish-NSU Specification*, section 4. Both ends of a router link are reset
@@ -466,8 +465,8 @@ Manager and walker, one link bank  The manager wins, except in a walker turn on 
                                    ordinary access waits and the walker takes the bank (rule H14). Only the timing
                                    changes.
 Position write and batch read      The write wins. A batch that read the older position leaves the center dirty
-                                   (rule H8). Writes to one bank in every cycle hold the read off for as long as
-                                   they last (section 2.2).
+                                   (rule H8). A read refused for 32 cycles in a row is granted in the next, by the
+                                   position yield of rule H14.
 Configuration write, rebuild       The new bundle is loaded when it arrives. Pairs tested around the load may use
                                    either value, but every present particle is then hashed again and rebuilt under
                                    the new values.
