@@ -33,7 +33,7 @@ step "supply sources" make sources
 step "hand-off views" make views
 
 # ---- sign-off, rebuild workload, then shift workload for power and IR
-step "signoff" signoff run "$CONFIG" --out build/signoff/nsu
+step "signoff" signoff run "$CONFIG" --record --out build/signoff/nsu
 step "signoff shift IR" signoff run "$CONFIG" -D workload=shift --only power,ir --out build/signoff/nsu-shift
 step "IR maps" make ir-maps IR_MAPS=build/views IR_LAYOUT="the final GDS"
 
