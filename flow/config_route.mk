@@ -67,3 +67,6 @@ export NSU_GRT_RESIDUE_ROUNDS    = 4
 export NSU_GRT_HOLD_BUFFERS      = 0.35
 export NSU_GRT_RESIDUE_SETUP     = 40
 export NSU_GRT_RESIDUE_MAX       = 400
+# Tree cells farther than this from their sinks' box move to its centre after
+# the repairs (grt_pre.tcl). make check-clock-tree allows 30 um.
+export NSU_GRT_TREE_REACH        = 25

@@ -86,9 +86,7 @@ proc nsu::move_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc nsu::place_tree_cells {pass} {
-  variable heights
-  array unset heights
+proc nsu::place_tree_cells {} {
   set block [ord::get_db_block]
   lassign [nsu::core] core_x0 core_y0 core_x1 core_y1 notch_x notch_y
   set cells {}
@@ -118,43 +116,15 @@ proc nsu::place_tree_cells {pass} {
         lassign $beside target_x target_y
       }
     }
-    if {$pass > 1} {
-      utl::info FLW 933 [format "pass %d: %s (height %d) %.1f um from its sinks at (%.1f, %.1f), to (%.1f, %.1f)" \
-        $pass [$inst getName] [lindex $entry 0] $distance $x $y $target_x $target_y]
-    }
     nsu::move_cell $inst $target_x $target_y
     incr moved
     set worst [expr {max($worst, $distance)}]
   }
-  utl::info FLW 928 [format "pass %d: %d tree cells moved to their sinks, the farthest was %.1f um away" $pass $moved $worst]
-  return $moved
+  utl::info FLW 928 [format "%d tree cells moved to their sinks, the farthest was %.1f um away" $moved $worst]
 }
 
-# Buffers that drive nothing are removed with the chains below (103 in run
-# F25's tree stage). In F25 one of them, a delay buffer, was half the sink box
-# of the delay buffer above it, whose other sink, a clock gate, lay 81 um away
-# across the notch corner, so the tree cells were placed with it and the
-# driver was left 81 um from its only sink. That buffer still had a load when
-# the tree cells were placed (a probe of F25's placed database found only 2
-# dead ones there), so dead buffers are removed, and the tree cells placed
-# again, both there and after the chains. The passes repeat, each legalized,
-# until one moves no cell.
-source $::env(NSU_FLOW_DIR)/scan.tcl
-source $::env(NSU_FLOW_DIR)/scan_order.tcl
-
-proc nsu::settle_tree_cells {when} {
-  utl::info FLW 935 "[nsu::remove_dead_buffers] buffers without load removed $when"
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    set moved [nsu::place_tree_cells $pass]
-    detailed_placement
-    if {$moved == 0} {
-      return
-    }
-  }
-  utl::warn FLW 934 "tree cells still moved in the last pass"
-}
-
-nsu::settle_tree_cells "before the tree cells are placed"
+nsu::place_tree_cells
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -377,7 +347,6 @@ report_worst_slack -min
 source $::env(NSU_FLOW_DIR)/scan.tcl
 source $::env(NSU_FLOW_DIR)/scan_order.tcl
 nsu::reorder_chains
-nsu::settle_tree_cells "after the chains"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

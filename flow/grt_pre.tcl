@@ -281,6 +281,79 @@ proc nsu::grt_hold_residue {margin rounds} {
   utl::info FLW 984 "hold residue: $added delay cells, [sta::endpoint_violation_count min] hold violators at zero margin"
 }
 
+# ------------------------------------------------------------------------------
+# Tree cells within reach
+# ------------------------------------------------------------------------------
+# In run F25 the tree stage's chain step removed a dead delay buffer that had
+# held the sink box of the delay buffer above it, and left that buffer 81.1 um
+# from its only sink, a clock gate across the notch corner. Settling the tree
+# cells again at the tree stage (run F26) moved it and its driver, but changed
+# the global routes enough that the hold repair here began at 2,545
+# violators against F25's 801 and ended at -62.7 ps. The cells are moved here
+# instead, once the repairs have run, which leaves every route and repair
+# before them as it was. A tree cell whose sinks' box lies farther than
+# NSU_GRT_TREE_REACH um goes to the box's centre, pass after pass, until no
+# cell moves.
+proc nsu::grt_tree_output {inst} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|DHL|DLH)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+proc nsu::grt_tree_reach {reach} {
+  set block [ord::get_db_block]
+  set total 0
+  global_route -start_incremental
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set net [nsu::grt_tree_output $inst]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set box {1e9 1e9 -1e9 -1e9}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [nsu::eco_pin_xy $iterm] x y
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+      }
+      lassign $box x0 y0 x1 y1
+      if {$x0 > $x1} {
+        continue
+      }
+      lassign [nsu::inst_xy $inst] xd yd
+      set distance [expr {max(0.0, $x0 - $xd, $xd - $x1) + max(0.0, $y0 - $yd, $yd - $y1)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      lassign [nsu::eco_point_in_core [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] x y
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {$lx + [nsu::dbu [expr {$x - $xd}]]}] [expr {$ly + [nsu::dbu [expr {$y - $yd}]]}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 936 [format "tree reach pass %d: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um from its sinks" \
+        $pass [$inst getName] $xd $yd $x $y $distance]
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+    detailed_placement
+    incr total $moved
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_tree_reach.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 937 "tree reach: $total tree cells moved within $reach um of their sinks"
+}
+
 # The port registers are read again once the repair has run. In this run's
 # first try (commit a3e447f) the clock round read the departure data
 # registers under 45 ps late (worst port register +55.8 ps, moved), and
@@ -354,6 +427,7 @@ if {![info exists ::nsu::stock_repair_timing_helper]} {
     estimate_parasitics -global_routing
     nsu::grt_port_round
     nsu::grt_hold_residue $::env(NSU_GRT_HOLD_MARGIN) $::env(NSU_GRT_RESIDUE_ROUNDS)
+    nsu::grt_tree_reach $::env(NSU_GRT_TREE_REACH)
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
     report_check_types -max_slew -max_capacitance -violators -digits 1
