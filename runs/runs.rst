@@ -97,6 +97,10 @@ F25  d4351e7  ECO, Vt only      +16.0     0       -1.6      n/a       0        n
 F25  d4351e7  sign-off          not read  n/a     -1.6      n/a       not read n/a         n/a
 F25  d59903d  ECO, Vt only      +16.0     0       +0.1      n/a       0        n/a         n/a
 F25  d59903d  sign-off          +9.1      n/a     +0.06     n/a       0        82,537      12,979 um2
+F26  2f7e9b3  clock tree        +11.1     n/a     +9.9      not run   not run  n/a         n/a
+F26  2f7e9b3  global route      -19.4     n/a     -62.7     0         not run  n/a         n/a
+F27  de7954f  clock tree        +11.1     n/a     +9.3      not run   not run  n/a         n/a
+F27  de7954f  global route      +29.1     n/a     +3.1      0         not run  n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -326,6 +330,21 @@ slower (commit d59903d), and F25's finish stage ran again at d59903d on a
 copy of the clone's build, from its routed database: the 5 launching
 registers went from LVT to RVT, and the stage ended at +16.0 ps of setup and
 +0.1 ps of hold at its own reading.
+
+F26 is the clean ``make signoff`` of commit 2f7e9b3 in a fresh clone, whose
+tree stage removed dead buffers and placed the tree cells again after the
+chains, so that no clock driver stood over 30 um from its sinks. That moved
+two delay buffers of group 0, ahead of the tree stage's own repair, which
+then placed 6,533 hold buffers (F25: 6,511). The global routes changed with
+them: before the clock round, the port registers ``u_rst_sync_core.stage2``
+and ``turn_count[9]`` stood 132.2 and 101.5 ps late (F25: 86.9 and 46.6 ps),
+the hold repair began at 2,545 violators (F25: 801), and the stage ended at
+-62.7 ps of hold, -19.4 ps of setup and a worst port register 93.1 ps off
+the mean. F26 was stopped in its detailed route. F27 is the clean ``make
+signoff`` of commit de7954f, whose tree stage is F25's again, and whose
+global route stage moves the two delay buffers after its hold residue
+(``grt_pre.tcl``). Its stages up to the hold residue equal F25's line for
+line, and the move took the stage's hold reading from +10.0 to +3.1 ps.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell
