@@ -9,11 +9,11 @@ nsu,core_area_um2,51589.7
 nsu,die_area_um2,52596.1
 nsu,excepted_endpoints,58560
 nsu,exceptions,25
-nsu,hold_slack_ns,6.2e-05
+nsu,hold_slack_ns,0.000532
 nsu,max_delays_ns,1.25
 nsu,period_ns,1.25
-nsu,power_mw,39.4191
-nsu,setup_slack_ns,0.009117
+nsu,power_mw,39.4068
+nsu,setup_slack_ns,0.01118
 nsu,synth_cells,82537
 nsu,timed_endpoints,119855
-nsu,wire_length_um,768189
+nsu,wire_length_um,768105
