@@ -94,13 +94,16 @@ F25  8b446bc  global route      stopped   n/a     -18.0     not read  not run  n
 F25  d4351e7  global route      +29.1     n/a     +10.0     0         not run  n/a         n/a
 F25  d4351e7  detailed route    not read  n/a     not read  n/a       0        n/a         n/a
 F25  d4351e7  ECO, Vt only      +16.0     0       -1.6      n/a       0        n/a         n/a
-F25  d4351e7  sign-off          not read  n/a     -1.6      n/a       not read n/a         n/a
+F25  d4351e7  sign-off          not read  n/a     -1.6      n/a       stopped  n/a         n/a
 F25  d59903d  ECO, Vt only      +16.0     0       +0.1      n/a       0        n/a         n/a
 F25  d59903d  sign-off          +9.1      n/a     +0.06     n/a       0        82,537      12,979 um2
 F26  2f7e9b3  clock tree        +11.1     n/a     +9.9      not run   not run  n/a         n/a
 F26  2f7e9b3  global route      -19.4     n/a     -62.7     0         not run  n/a         n/a
 F27  de7954f  clock tree        +11.1     n/a     +9.3      not run   not run  n/a         n/a
 F27  de7954f  global route      +29.1     n/a     +3.1      0         not run  n/a         n/a
+F27  de7954f  detailed route    not read  n/a     not read  n/a       0        n/a         n/a
+F27  de7954f  ECO, Vt only      +12.2     0       +1.0      n/a       0        n/a         n/a
+F27  de7954f  sign-off          +11.2     n/a     +0.53     n/a       0        82,537      12,979 um2
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -345,6 +348,10 @@ signoff`` of commit de7954f, whose tree stage is F25's again, and whose
 global route stage moves the two delay buffers after its hold residue
 (``grt_pre.tcl``). Its stages up to the hold residue equal F25's line for
 line, and the move took the stage's hold reading from +10.0 to +3.1 ps.
+F27's detailed route reached 0 violations in 1 h 32 min (38.5 GB), its
+finish stage's ECO made 74 cells faster and none slower, and every step of
+its ``make signoff`` passed, the complete sign-off among them (release 1.1,
+``release_1_1.rst``).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

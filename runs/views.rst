@@ -11,8 +11,8 @@ The views of release 1.0 are those of section 9, written by ``make signoff``
 from a clean checkout and equal to run F15's (section 8). Sections 1 to 5
 record their first writing on run F8's final database, which set up the
 target and its checks, and sections 6 and 7 the runs in between. The views
-of release 1.1 are not written yet: ``make views`` runs on the ECO's final
-database once its route and finish have passed.
+of release 1.1 were written by ``make signoff`` from a clean checkout of
+commit de7954f on run F27's final database (``runs/release_1_1.rst``).
 
 `make views` was run on run F8's final database (``6_final.odb``, its SPEF and
 its GDS) with ``NSU_CORES=2``, writing into a scratch folder instead of

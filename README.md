@@ -6,35 +6,32 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F25 routed (release 1.1 layout, finish stage at d59903d): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F27 routed (release 1.1, clean make signoff of de7954f): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
-Release **1.0** (commit 94fdf4f) is the block's signed-off release, and every figure of the first
-results column below comes from it: `make signoff` from a clean checkout rebuilt its database in
-3 h 59 min, and `signoff run signoff/nsu.toml --release` printed `SIGNOFF PASS nsu: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults` (section 4).
+Release **1.1** is the block's signed-off release, and the figures of the release 1.1 column
+below come from it: `make signoff` from a clean checkout of commit de7954f rebuilt its database
+(run F27) and printed `SIGNOFF PASS nsu: 29 passed` with every other step passing, and `signoff run
+signoff/nsu.toml --release` on that database printed `SIGNOFF PASS nsu: 30 passed; not applicable: antenna, rebuilt, levels, faults` (section 5,
+`runs/release_1_1.rst`). Release **1.0** (commit 94fdf4f) stays buildable from its commit, and the
+first results column comes from it (section 4).
 
-Release **1.1** is **in progress and not signed off** (section 5). Its RTL fixes the two hazard
-faults of release 1.0 (design review rows V5 and V8, a pair missing from the lists and walkers
-starved by a one-bank update stream), the move stream of review finding 2, and four faults found in
-the RTL at commit 693051a: every fifth response of a full-rate list request stream came a cycle late,
-two overflowed lists could undo each other's rebuilds for ever, a pair could be left out of two lists
-that had room, and in-cell updates on one position bank held a batch off (review finding 3). Each of
-the four has a directed case that fails on commit 693051a and passes now (`runs/rtl_faults.rst`),
-and `make h6-cases` has no known miss. The functional ECO on release 1.0's routed layout did not
-route, so release 1.1 is the full flow of the mended RTL with release 1.0's floorplan, pin, grid and
-tree scripts (`make`), and its `[frozen]` keeps release 1.0's ports, pins, pin order and outline.
-That layout is run F25: a clean `make signoff` of commit fd73e47 whose global route stage ran
-again at commit d4351e7, and whose finish stage ran again at commit d59903d on a copy of that build.
-Its final database passes the complete sign-off with `--record` and `signoff run --release`
-(`SIGNOFF PASS nsu: 30 passed`, commit 727d1fb), but release 1.1 is not declared: `make
-check-clock-tree` fails on it, and it was not built by one uninterrupted `make signoff` (section 5).
+Release 1.1's RTL fixes the two hazard faults of release 1.0 (design review rows V5 and V8, a pair
+missing from the lists and walkers starved by a one-bank update stream), the move stream of review
+finding 2, and four faults found in the RTL at commit 693051a: every fifth response of a full-rate
+list request stream came a cycle late, two overflowed lists could undo each other's rebuilds for
+ever, a pair could be left out of two lists that had room, and in-cell updates on one position bank
+held a batch off (review finding 3). Each of the four has a directed case that fails on commit
+693051a and passes now (`runs/rtl_faults.rst`), and `make h6-cases` has no known miss. The
+functional ECO on release 1.0's routed layout did not route, so release 1.1 is the full flow of the
+mended RTL with release 1.0's floorplan, pin, grid and tree scripts (`make`), and its `[frozen]`
+keeps release 1.0's ports, pins, pin order and outline.
 
 ## 1. Targets and results
 
 The table below compares the specification's targets with what has been measured, and names the run
 that gave each figure.
 
-| Target | Limit | Release 1.0 | Release 1.1, run F25 (not released) | Run of the 1.0 figure |
+| Target | Limit | Release 1.0 | Release 1.1, run F27 | Run of the 1.0 figure |
 |---|---|---|---|---|
 | In-cell updates | at most 1.0 cycle per update | 1.0 | 1 (sign-off bench, function26b, 07a3522) | bench run hm, 2851cd2 |
 | Cell moves | at most 4.0 cycles per update | 3.4607, with a rebuild running beside the moves | 3.5507 (function26b) | bench run mut1, d079e9f |
@@ -43,24 +40,24 @@ that gave each figure.
 | Coverage | 90% of lines and branches | lines 99.62%, branches 98.97% | lines 99.80%, branches 99.11% (function26b) | bench run mut1, d079e9f |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; the two left are proved equivalent in the design by `make formal` | 30 of 30, 18 of 20, the same two survivors (function26b), both proved equivalent by `make formal` at d50a82d | bench run mut1, d079e9f |
 | Directed H6 cases (`make h6-cases`) | every case passes | 11 of 13; V5 (`reference-held`) and V8 (`bank-stream`) fail as listed misses | 19 of 19, no known miss (run h6-1.1e, cbd5435) | `runs/h6_cases.rst`, run h6-1.0 |
-| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 84,219 at `LANES` = 2 on run F16; 82,537 on run F25 (sign-off's figure, buffers and ties included; 73,738 without them) | run S2, 3ece00f |
-| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F25) | sign-off run nsu, 2af39fc |
-| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | not run on a 1.1 database | run F8, 92a2e85 |
-| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | 23.8% in group 0 (3,363 scan flops), largest group 25.5% (F25, `make check-final` and stagger simulation) | run F15, `make check-final` and stagger simulation, 90746f1 |
-| SLVT share | at most 32% of cells | 4.76% of 94,445 | 5.24% of 90,491 cells (F25, final netlist) | run F15, final netlist, 90746f1 |
-| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | F25 final database: **1 of 2,425 clock nets fails** (`delaybuf_33_clk`, a delay buffer of the tree builder, 81.1 um from its one sink); all 3,200 clock cells on the rows | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
-| Global route overflow | none | 0 | 0 in runs F16, F20 and F25 | runs F8, F10, F13, F14, F15 |
-| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F25: 0 violations after 1 h 43 min at 13 threads (39.2 GB); sign-off's router check 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
-| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F25: not run as one command; its stages ran at three commits (section 5) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
-| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | F25's final database, commit 727d1fb: **`SIGNOFF PASS nsu: 30 passed; not applicable: antenna, rebuilt, levels, faults`** (record compared); release 1.1 is not declared (section 5) | release sign-off on the rebuilt database, 94fdf4f |
-| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | F25 (finish stage at d59903d): **`SIGNOFF PASS nsu`**, 29 checks pass with `--record`; antenna N/A | sign-off on F15's GDS, 90746f1 |
-| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | F25: +16.0 ps in func, mbist and capture (`f4_valid` to `u_link0` write data), +9.1 ps in shift | sign-off on F15's GDS, 90746f1 |
-| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | F25: **+0.06 ps** at FF in mbist, shift and capture (`reg_list_radius[9]` to `u_cdc_cfg.staging[166]`), +1.9 ps at FF in func, +10.6 ps at TT, +13.0 ps at SS | sign-off on F15's GDS, 90746f1 |
-| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | F25: 0 pins over; worst 0.280 ns at SS, 0.261 ns at FF | sign-off on F15's GDS, 90746f1 |
-| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | F25: clock pins worst 49.2 ps, 0 of 14,144 over; port skew 51.7 ps at SS and 41.3 ps at TT, 0 of 621 port registers over | sign-off on F15's GDS, 90746f1 |
-| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | F25: rebuild 1.32% VDD (9.3 mV), 0.76% VSS; shift 0.56% VDD, 0.44% VSS | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
-| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | F25: 39.4 mW on the rebuild run, 31.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
-| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | F25: scan shift, stagger, MBIST, four-state reset, SLVT share and `make check-final` pass; `make check-clock-tree` fails (one delay buffer over 30 um) | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
+| Synthesized cells | at most 100,000 (about 50,000 planned) | 84,333 at `LANES` = 2 | 82,537 at `LANES` = 2 on run F27 (sign-off's figure, buffers and ties included; 73,738 without them) | run S2, 3ece00f |
+| Die area | at most 52,600 um2 (bounding box of the L) | 52,596 um2 | 52,596 um2 (sign-off on F27) | sign-off run nsu, 2af39fc |
+| Starting utilization | 54% | 54.1% on the frozen outline; 56.5% placed in the final database | 56.3% placed in F27's final database (`make check-final`), on release 1.0's outline | run F8, 92a2e85 |
+| Largest scan group, largest shift edge | at most 27% of scan flops | 25.5% (3,677 of 14,420) | 23.8% in group 0 (3,363 scan flops), largest group 25.5% of 14,134 (F27, `make check-final` and stagger simulation) | run F15, `make check-final` and stagger simulation, 90746f1 |
+| SLVT share | at most 32% of cells | 4.76% of 94,445 | 5.23% of 90,491 cells (F27, final netlist) | run F15, final netlist, 90746f1 |
+| Clock tree in the L | no clock cell off the rows, drivers within 30 um of their sinks | F8: 33 drivers over 30 um (worst 100.4 um); F10: 0; F14 final database: 0 of 2,504 clock nets, all 3,259 clock cells on the rows | F27 final database: 0 of 2,425 clock nets over 30 um, all 3,200 clock cells on the rows (two delay buffers moved at the global route stage, `runs/release_1_1.rst`, section 2) | `make check-clock-tree` on runs F8, F10 and F14 (fed8079) |
+| Global route overflow | none | 0 | 0 in runs F16, F20, F25 and F27 | runs F8, F10, F13, F14, F15 |
+| Detailed route | no marker, no antenna violation | F15: **0 violations** after 1 h 52 min at 13 threads (41.6 GB); sign-off's router check: 0 violations, 0 opens, 0 shorts | F27: 0 violations after 1 h 32 min at 13 threads (38.5 GB); sign-off's router check 0 violations, 0 opens, 0 shorts | run F15, 264ed2a; sign-off on F15's GDS, 90746f1 |
+| `make signoff` from a clean checkout | every step passes, figures as signed off | 13 of 13 steps pass in 3 h 59 min; all 139 figures of sign-off's report equal F15's but the RTL simulation time | F27: 15 of 15 steps pass in 3 h 46 min, 38.5 GB peak (detailed route) | release rebuild, clean clone of aa20b8e (`runs/release_1_0.rst`) |
+| `signoff run --release` | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 29 checks pass with lock and record; nothing open | F27's database, commit d2ed17e: **`SIGNOFF PASS nsu: 30 passed; not applicable: antenna, rebuilt, levels, faults`** (record compared) | release sign-off on the rebuilt database, 94fdf4f |
+| Complete `signoff run` in four modes | SIGNOFF PASS | **`SIGNOFF PASS nsu`**, 28 checks pass; antenna N/A (the kit has no antenna rules); `signoff/pending` empty | F27: **`SIGNOFF PASS nsu`**, 29 checks pass with `--record`; antenna N/A | sign-off on F15's GDS, 90746f1 |
+| Setup at SS, sign-off | no negative slack | **+12.0 ps** in func, mbist and capture (`patcher_testing` to `close_lost_id[2]`), +31.1 ps in shift | F27: +12.2 ps in func and capture (`f4_valid` to `u_link0` write data), +11.2 ps in shift (`lst_rsp_ready` to a clock gate enable) | sign-off on F15's GDS, 90746f1 |
+| Hold, sign-off | no negative slack | **+5.9 ps** at FF (func and shift, a scan hop in `u_patcher`), +11.1 ps at TT, +9.9 ps at SS | F27: **+0.53 ps** at FF in shift (`lst_rsp_data[87]` register to its port), +0.99 ps at FF between registers in mbist, shift and capture (`reg_hi_y[1]` to `u_cdc_cfg.staging[86]`), +3.1 ps at FF in func, +6.2 ps at TT, +12.2 ps at SS | sign-off on F15's GDS, 90746f1 |
+| Slew and capacitance | Liberty's limits | 0 pins over 0.32 ns; worst 0.293 ns at SS, 0.283 ns at FF | F27: 0 pins over; worst 0.274 ns at SS, 0.251 ns at FF | sign-off on F15's GDS, 90746f1 |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | clock pins: worst 52.0 ps, 0 of 14,430 over; port skew **52.9 ps** at SS and 49.9 ps at TT, 0 of 619 port registers over (worst `prev_ptr[77]`) | F27: clock pins worst 47.5 ps, 0 of 14,144 over; port skew 51.3 ps at SS and 39.2 ps at TT, 0 of 621 port registers over | sign-off on F15's GDS, 90746f1 |
+| Static IR drop | at most 2.4% at workload power, and in shift | rebuild **1.32%** VDD (9.2 mV), 0.72% VSS; shift **0.55%** VDD, 0.61% VSS (4.3 mV) | F27: rebuild 1.32% VDD (9.3 mV), 0.73% VSS; shift 0.56% VDD (3.9 mV), 0.44% VSS | sign-off on F15's GDS (90746f1) and `--only power,ir -D workload=shift` (nsu-shift, 0d14dff) |
+| Power | reported only | 40.3 mW on the rebuild run, 32.1 mW on shift | F27: 39.4 mW on the rebuild run, 31.1 mW on shift | sign-off runs nsu and nsu-shift on F15's GDS |
+| Project scripts on the final netlist | pass | scan shift through all 16 chains, stagger, MBIST clean and with a stuck-at cell in one macro of each of the four kinds (each reported by its own macro), four-state reset, SLVT share 4.76%: all pass; final database check passes | F27: scan shift through all 16 chains (0 mismatches), stagger, MBIST clean and with one stuck-at cell in a macro of each of the four kinds, four-state reset, SLVT share, `make check-final` and `make check-clock-tree`: all pass | run F15, 90746f1; release rebuild (`runs/release_1_0.rst`) |
 
 Timing through an SRAM macro, power and IR drop rest on the macros' typical-only Liberty views
 (derated by 10% for timing), so those figures are estimates.
@@ -76,7 +73,7 @@ Debian's `rumur` for the protocol models.
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make` | the release 1.1 database: the full flow of the new RTL to GDS in `build/nsu` (`make finish`; `make synth floorplan place cts route finish` run it one stage at a time) |
-| `make signoff` | the full flow to GDS; release 1.0's placed database from its commit with its digest, for `[frozen]` (`make start-place`, `make check-start-place`); the supply sources and hand-off views; the complete `signoff run` on the rebuild workload; power and IR on the shift workload; and the project's own scripts on the final netlist. Release 1.0's own `make signoff` is run from its commit |
+| `make signoff` | the full flow to GDS; release 1.0's placed database from its commit with its digest, for `[frozen]` (`make start-place`, `make check-start-place`); the supply sources and hand-off views; the complete `signoff run --record` on the rebuild workload, which writes its figures to `runs/signoff.csv`; power and IR on the shift workload; and the project's own scripts on the final netlist. Release 1.0's own `make signoff` is run from its commit |
 | `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST clean and with one stuck-at cell in a macro of each kind, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
@@ -189,13 +186,23 @@ the four. What stays open is listed in section 3: rows V5 and V8 of the H6 revie
 frozen RTL with failing directed cases, hold at FF has 5.9 ps of margin, the drift margins were
 measured on one run, and the structural routed ECO is unused.
 
-## 5. Release 1.1 (in progress, not signed off)
+## 5. Release 1.1
 
 Release 1.1 changes the RTL after freeze for failing directed cases. It is laid out once, by the
 full flow of the mended RTL with release 1.0's floorplan, pin, grid and tree scripts, because the
-functional ECO on release 1.0's routed layout did not route. It is not signed off: the layout of
-the mended RTL (run F25) reached GDS and passes `signoff run --release`, but it was not built by
-one uninterrupted `make signoff`, and `make check-clock-tree` fails on it.
+functional ECO on release 1.0's routed layout did not route. Its database is run F27, the clean
+`make signoff` of commit de7954f, and its release sign-off ran at commit d2ed17e
+(`runs/release_1_1.rst`). The commits after de7954f change records and documents only, which no
+flow stage reads.
+
+| Item | Result |
+|---|---|
+| `make signoff`, clean clone of de7954f, empty build folder and home | 15 of 15 steps pass in 3 h 46 min, 38.5 GB peak (detailed route) |
+| Complete `signoff run --record` in that command | `SIGNOFF PASS nsu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, 27 min 34 s; `runs/signoff.csv` holds its figures |
+| `signoff run signoff/nsu.toml --release`, commit d2ed17e | `SIGNOFF PASS nsu: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
+| `make check-clock-tree` on the final database | passes: 0 of 2,425 clock nets with a driver over 30 um, 3,200 clock cells on the rows |
+| Link bank address path (`make link-slack` on the final database) | +64.1 ps at SS (`u_dirty_set.state[0]` to `u_link1` address), 13 logic gates deep |
+| Pending sign-off items | none (`signoff/pending` is empty) |
 
 - **Hazard rules.** Rule H8 carries a centre flag from an update's lookup to its dispatch, which
   forces the drift mark when the particle was a centre in between (V5). Rule H14 gives each link
@@ -248,34 +255,31 @@ Layout runs of release 1.1 (`runs/runs.rst`; `runs/eco_1_1.rst`, section 8):
 | F24 (d50a82d), clean rebuild of the mended RTL | global route's hold repair began at 1,730 violators (-107.3 ps) and stood at -64.4 ps and -5.2 ns after 1,160 iterations (1 h 47 min), still in the repair at landing. A probe with no clock round read the same: the upper nets of group 0's clock branch carry about twice their estimated load on the global routes, so captures under `u_gate0` come 115 to 148 ps later than the tree stage's repair saw them (`runs/f23_route.rst`) |
 | G2 (fd73e47), tree and global route on F24's placed database | the four group gates swapped for ICGx4 at the tree stage: the global route's hold repair began at 801 violators (-41.0 ps, -1.34 ns), and the worst port register stood 55.6 ps off the mean after the clock round (86.2 ps in F24). The repair's total stopped improving at -78.5 ps at iteration 150 while it went on adding buffers; stopped at iteration 380 |
 | F25 (fd73e47; global route at d4351e7), clean rebuild | tree stage +11.1 ps setup, +9.3 ps hold. Global route with the hold repair bounded at 0.35% of the instances as buffers (334) and 499 residue delay cells: 0 hold violators, hold +10.0 ps, setup +29.1 ps, 0 overflow, worst port register 55.9 ps off the mean |
-| F25, finish stage at d59903d | detailed route 0 violations (1 h 43 min, 39.2 GB). Its first final database failed sign-off's hold at FF by 1.63 ps on 5 endpoints in mbist, shift and capture (run record, stopped); the finish stage's ECO now makes the launching register of such a miss one step slower, and on the new final database the complete `signoff run --record` printed **`SIGNOFF PASS nsu: 29 passed`**, the shift workload's power and IR pass, and the project's scripts pass but `make check-clock-tree` |
+| F25, finish stage at d59903d | detailed route 0 violations (1 h 43 min, 39.2 GB). Its first final database failed sign-off's hold at FF by 1.63 ps on 5 endpoints in mbist, shift and capture (run record, stopped); the finish stage's ECO now makes the launching register of such a miss one step slower, and on the new final database the complete `signoff run --record` printed **`SIGNOFF PASS nsu: 29 passed`**, the shift workload's power and IR pass, and the project's scripts pass but `make check-clock-tree` (one delay buffer 81.1 um from its only sink) |
+| F26 (2f7e9b3), clean rebuild | the tree stage placed the tree cells again after removing dead buffers, and passed the clock tree check there; the two moved buffers came before the tree stage's repair, and the global route's hold repair began at 2,545 violators and ended at -62.7 ps (setup -19.4 ps). Stopped in detailed route |
+| **F27 (de7954f), clean `make signoff`** | tree stage as F25's; the global route stage moves the two delay buffers after its hold residue (setup +29.1 ps, hold +3.1 ps, 0 overflow); detailed route 0 violations; **`SIGNOFF PASS nsu: 29 passed`**, every step of `make signoff` passes. Release 1.1 |
 
-What is open for release 1.1, each with its reason:
+What stays open after release 1.1, each with its reason:
 
-- One uninterrupted `make signoff` of one commit (`signoff run --release` passed on F25's final
-  database at commit 727d1fb, 30 checks): F25's stages ran at three commits (fd73e47 to the tree, d4351e7 for the routes,
-  d59903d for the finish stage), each stage once its inputs had changed, and the finish stage
-  ran on a copy of the clone's build. The hand-off views were not written from F25's final
-  database (`make views` ran on its first final database, before the finish stage ran again).
-- Hold at FF in mbist, shift and capture passes sign-off by 0.06 ps on F25's final database
-  (`reg_list_radius[9]` to `u_cdc_cfg.staging[166]`): paths from the fabric's configuration
-  registers into group 0, whose clock arrives about 80 ps after the launch, carry almost no margin.
-- `make check-clock-tree` fails on F25's final database: 1 of 2,425 clock nets has its driver
-  over 30 um from its sinks, the tree builder's delay buffer `delaybuf_33_clk`, 81.1 um from its
-  one sink across the notch corner. The project's other scripts pass (below).
-- Three port registers (`turn_count[9]`, `op_old[7]` and `u_rst_sync_core.stage2`) stood 47 to
-  87 ps late at the slow corner before F25's clock round, and no move reached them; after the
-  round the worst port register stood 55.9 ps off the mean on the global routes, under the 62.5 ps
-  port skew limit, which the routed database has still to meet.
+- Hold at FF has about 1 ps of margin: +0.99 ps between registers in mbist, shift and capture
+  (`reg_hi_y[1]` to `u_cdc_cfg.staging[86]`, from the fabric's configuration registers into group
+  0, whose clock arrives about 80 ps after the launch) and +0.53 ps from the register of
+  `lst_rsp_data[87]` to its port in shift. The global route stage moves the two delay buffers after
+  its last hold repair, which took its own hold reading from +10.0 to +3.1 ps.
+- Port skew is 51.3 ps at SS against 62.5 ps. Three port registers (`turn_count[9]`, `op_old[7]`
+  and `u_rst_sync_core.stage2`) stand 47 to 87 ps late before the global route stage's clock
+  round, which makes their clock paths faster.
 - `flow/drift_margins.txt` and `flow/port_hold_margins.txt` were measured on earlier runs; 27 of
-  the 171 clock pins they list are not in F25's netlist, and the margins were not measured again
+  the 171 clock pins they list are not in F27's netlist, and the margins were not measured again
   on the new tree.
-- The link bank address path's slack on the release database (+173.9 ps on F16's).
 - The protocol model lacks the three mends of the RTL faults (listed above).
-- A probe run of `+test=crossing` (seed 4) with the core period at 1.2507 ns failed: a register read
-  after a random fabric reset returned zero. It was not investigated. The likely cause is a read in
-  the third `fab_clk` edge after the release, which the testbench's window check does not cover and
-  which the interface now tells the master not to make. The sign-off bench runs at 1.25 ns.
+- A probe run of `+test=crossing` (seed 4) with the core period at 1.2507 ns fails, and so does
+  seed 2: the test's fabric-only reset round reads the ID register on the 2nd `fab_clk` edge after
+  `fab_rst_n` rises, before the master's rule allows a transfer, and the slave, still in reset on
+  that edge, answers OKAY with zero as *Oarfish-NSU Interface*, section 4, allows. It is a fault of
+  the testbench. A wait of three fabric edges before the round's register checks made seeds 1 to 5
+  and 7 pass at 1.2507 ns and seed 4 at 1.25 ns in a scratch copy (the crossing test alone). The
+  bench of release 1.1 is unchanged; the sign-off bench runs at 1.25 ns.
 - The ECO's route (run E1), which does not converge and is not used.
 
 ## 6. Documents
