@@ -14,10 +14,10 @@ SRAM macros and is fully scanned in four staggered shift groups. Its ports,
 registers and transfer rules are given in *Oarfish-NSU Interface*, and its
 floorplan, budgets and test structure in *Oarfish-NSU Specification*.
 
-The block is signed off: the complete sign-off run on run F15's GDS (commit
-90746f1) prints SIGNOFF PASS. Layout figures below come from run F8's final
-database, from the sign-off runs on run F14's and F15's GDS and from the runs
-named with them; each names its run.
+The block is signed off as release 1.1: run F27, the clean ``make signoff``
+of commit de7954f, and its ``signoff run --release`` print SIGNOFF PASS. The
+views are F27's. Figures that the frozen outline and pins keep come from run
+F8's final database, and each figure names its run.
 
 ==================================
 1. Outline, ports and router links
@@ -140,7 +140,7 @@ bump plan and grid below.
   other point of the mesh.
 
 Run F8's database had the earlier mesh of 1.6 um straps every 25 um for each
-net (7 on M8 and 11 on M9). Runs F10 and later, and so the views of run F14,
+net (7 on M8 and 11 on M9). Runs F10 and later, and so the views of run F27,
 have the denser mesh.
 
 The block's static drop is held to 3% per rail at 1.25 times each workload's
@@ -158,10 +158,10 @@ Liberty power, so they are estimates.
 =========================  =====  ===========  ================================
 Workload                   Rail   Drop         Run
 =========================  =====  ===========  ================================
-Sustained rebuild          VDD    1.32%        sign-off on F15's GDS, 90746f1
-Sustained rebuild          VSS    0.72%        sign-off on F15's GDS, 90746f1
-Shift, 50% flop toggle     VDD    0.55%        shift run on F15's GDS, 0d14dff
-Shift, 50% flop toggle     VSS    0.61%        shift run on F15's GDS, 0d14dff
+Sustained rebuild          VDD    1.32%        sign-off on F27's GDS, de7954f
+Sustained rebuild          VSS    0.73%        sign-off on F27's GDS, de7954f
+Shift, 50% flop toggle     VDD    0.56%        shift run on F27's GDS, de7954f
+Shift, 50% flop toggle     VSS    0.44%        shift run on F27's GDS, de7954f
 =========================  =====  ===========  ================================
 
 All four are within the 2.4% limit. On F8's earlier mesh the rebuild run
@@ -196,8 +196,8 @@ from ``clk``. These clocks appear in the test-mode constraints but have no
 pin. Every port budget is counted from the mean clock arrival at the block's
 own port registers, and the timing model carries the block's insertion delay,
 so the chip's tree balances against the model's clock pin and not against an
-internal leaf. The insertion delay of the signed-off database is to be
-filled from the signed-off run.
+internal leaf. On run F27's final database the mean clock arrival over the
+13,485 core registers of ``clk`` is 548.8 ps at SS.
 
 3.2 Resets
 ----------
@@ -339,9 +339,9 @@ inverted at every flop it passes. A lockup latch (``DLLx1``, open while its
 clock is low) does not invert. Each chain of group 0 starts with a quarter of
 the fabric registers, followed by one lockup latch on the fabric test clock and
 then by core registers, so that no chain ends on a fabric register. Instance
-names are those of the netlist, without the escape of Verilog. On run F8 the
-file holds 14,420 scan flops with chain lengths of 875 to 920, 4 lockup
-latches, and group shares of 25.44%, 25.50%, 24.28% and 24.78%. The six
+names are those of the netlist, without the escape of Verilog. On run F27 the
+file holds 14,134 scan flops with chain lengths of 840 to 901, 4 lockup
+latches, and group shares of 23.79%, 25.50%, 25.21% and 25.50%. The six
 non-scan flops are the four reset synchronizer stages and the two phase
 counter bits.
 
@@ -403,25 +403,25 @@ be timed flat with ``nsu.v``, the SPEF and the mode's SDC.
 The slow model was compared with the database on one input and one output of
 each port group, each port alone against its clock with no budget, with ideal
 inputs, a 10 fF output load and no derate. The slacks below, in ps, come from
-``make views`` on run F8's final database.
+``make views`` on run F27's final database.
 
 =================  ===========  ==========  ==========  ==========  ==========
 Port               Clock        Setup db    Setup lib   Hold db     Hold lib
 =================  ===========  ==========  ==========  ==========  ==========
-``upd_valid``      ``clk``      1,399.8     1,399.8     -368.3      -368.3
-``upd_ready``      ``clk``      136.3       136.8       733.1       1,049.9
-``arr_valid``      ``clk``      1,536.3     1,536.3     -381.2      -381.2
-``dep_valid``      ``clk``      208.2       208.9       905.9       992.5
-``lst_req_valid``  ``clk``      1,417.1     1,417.1     -407.7      -407.7
-``lst_rsp_valid``  ``clk``      232.5       233.0       711.7       952.5
-``ahb_hwrite``     ``fab_clk``  1,847.6     1,847.6     -78.4       -78.4
-``ahb_hreadyout``  ``fab_clk``  1,621.8     1,622.2     319.4       334.5
+``upd_valid``      ``clk``      1,354.2     1,354.2     -321.1      -321.1
+``upd_ready``      ``clk``      342.9       344.9       642.7       858.4
+``arr_valid``      ``clk``      1,481.8     1,481.8     -320.8      -320.8
+``dep_valid``      ``clk``      396.1       396.6       703.1       805.3
+``lst_req_valid``  ``clk``      1,341.4     1,341.4     -328.7      -328.7
+``lst_rsp_valid``  ``clk``      361.1       361.5       641.6       840.9
+``ahb_hwrite``     ``fab_clk``  1,907.9     1,907.9     -72.3       -72.3
+``ahb_hreadyout``  ``fab_clk``  1,660.8     1,661.3     275.6       291.4
 =================  ===========  ==========  ==========  ==========  ==========
 
-Setup at every port and hold at the inputs agree within 0.7 ps, and ``make
+Setup at every port and hold at the inputs agree within 2.0 ps, and ``make
 views`` fails when any of them differs by more than 5 ps. Hold at the outputs
-differs by up to 316.8 ps, because the model has only the longest
-clock-to-output path. With the 5% OCV of the functional constraints, the
+differs by up to 215.7 ps, because the model has only the longest
+clock-to-output path. With the 5% OCV of the functional constraints, run F8's
 database showed 17.5 to 54.5 ps less setup slack and 13.8 to 37.2 ps less
 input hold slack than the model, which is the margin that the chip's derate
 must supply.
@@ -432,15 +432,16 @@ must supply.
 
 The limitations below hold for the current views.
 
-* The block's own margins at sign-off on run F15's GDS (commit 90746f1) are
-  small: setup +12.0 ps at SS, hold +5.9 ps at FF, and the port registers
-  within 52.9 ps of the mean clock arrival at SS (limit 62.5 ps). Flat timing
-  of the chip may read hold a few ps worse than the block alone.
+* The block's own margins at sign-off on run F27's GDS (commit de7954f) are
+  small: setup +11.2 ps at SS, hold +0.53 ps at FF (+0.99 ps between
+  registers), and the port registers within 51.3 ps of the mean clock arrival
+  at SS (limit 62.5 ps). Flat timing of the chip may read hold a few ps worse
+  than the block alone.
 * The views in the build are written from the final database that
   ``make views`` was last run on; runs/views.rst names it.
 * The timing models give the longest clock-to-output path for hold as well,
-  which is optimistic. On run F8 at SS the model overstated the output hold
-  slack by up to 316.8 ps (``upd_ready``). Hold at the block's outputs must be
+  which is optimistic. On run F27 at SS the model overstated the output hold
+  slack by up to 215.7 ps (``upd_ready``). Hold at the block's outputs must be
   timed flat with ``nsu.v`` and the SPEF.
 * The timing models carry no OCV and cover ``func`` only.
 * The SRAM macros have typical Liberty views only, derated by 10%, so every
@@ -454,13 +455,13 @@ The limitations below hold for the current views.
   pins.
 
 =========================================
-8. Release 1.1 (in progress)
+8. Release 1.1
 =========================================
 
 Release 1.1 changes the block's behaviour inside only (*Oarfish-NSU
 Specification*, rules H8 and H14). The functional ECO on release 1.0's layout
 did not route, so release 1.1 is a full rebuild of the new RTL with release
-1.0's floorplan, pin, grid and tree scripts (run F16). What changes for the
+1.0's floorplan, pin, grid and tree scripts (run F27). What changes for the
 chip is listed below.
 
 * **Ports.** No port is added, removed or renamed, and the pins keep their
@@ -468,17 +469,17 @@ chip is listed below.
   pin order and outline with release 1.0's placed database, whose ports,
   pins, die and core equal those of its final database. The cells inside are
   placed and routed anew.
-* **Integrator port.** ``upd_ready`` may now also fall when a lookup yield
-  or walker turn of rule H14 stalls the front end while the skid buffer
-  holds an update: for one cycle, or two when the stall lasts two, and the
-  flags of one bank come at least 33 cycles apart (*Oarfish-NSU Interface*,
-  integrator port). With random IDs this is rare; a stream built to hold one
+* **Integrator port.** ``upd_ready`` may now also fall when a lookup yield,
+  walker turn or position yield of rule H14 stalls the front end while the
+  skid buffer holds an update: for one cycle, or two when the stall lasts
+  two, and the flags of one bank come at least 33 cycles apart
+  (*Oarfish-NSU Interface*, integrator port). With random IDs this is rare; a stream built to hold one
   bank was taken at 1.033 cycles an update.
 * **Extent of the change.** Every cell inside is placed and routed again.
   The functional ECO, which would have added 302 gates, 27 scan flops and 3
   clock gates and removed 44 gates inside the core link logic with every
   other cell kept in place, is in the tree but was not used (its record
   gives why).
-* **Views.** The views of release 1.1 are not written yet. The scan file
-  will list the new RTL's scan flops (14,447 in the ECO's patched netlist,
-  14,420 in release 1.0); the count of the rebuild is not read yet.
+* **Views.** ``make signoff`` wrote the views of release 1.1 on run F27's
+  final database. Its scan file lists 14,134 scan flops in 16 chains
+  (release 1.0: 14,420).

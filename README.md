@@ -152,14 +152,14 @@ with one corner loaded before F15 was run:
   `nsu_core_link`, whose port stays closed for 257 cycles after reset; the second at the arbiter's
   outputs), and fails on a non-equivalent control of each (`runs/mutants-1.rst`). Sign-off cannot
   read these proofs, so its mutant figure stays at 18 of 20.
-- Hazard rule H6 is in the cycle model with three fault runs (`doc/protocol_model.rst`). A second
+- Hazard rule H6 is in the cycle model with three fault runs (*Oarfish-NSU Protocol Models*). A second
   review of H6 from the requirements and the specification alone found nine items (design review,
   section 5). Seven are not faults of the RTL, and the specification's section 9 states what the
   RTL does. **Two are real faults of release 1.0**: an update looked up before a centre's reference
   write and dispatched after the hold is drift-tested against the old reference, so a pair can be
   missing from the lists (V5), and in-cell updates on one link bank in every cycle starve the
-  walkers until the stream ends (V8). Both are fixed in the RTL of release 1.1 (section 5), which
-  is not signed off yet; release 1.0 ships with them.
+  walkers until the stream ends (V8). Both are fixed in release 1.1 (section 5), and release 1.0
+  ships with them.
 - Walk rate 1.2 candidates per walking cycle against the near-2 aim; the link side is 37,000 cells
   against the plan's 19,700.
 
