@@ -140,6 +140,7 @@ module nsu_dirty_set
   logic [1:0]             pos_bank;
 
   logic                   seed_run;
+  logic                   seed_data;
   logic                   seed_present;
   logic [CellBits-1:0]    seed_cell;
   logic [PtrBits-1:0]     walk_next;
@@ -176,8 +177,11 @@ module nsu_dirty_set
 
   // The next seed is found while the current batch walks, because its pick
   // and read need no hold. Its cell is only a hint: the centres are taken from
-  // the home cell after the hold.
+  // the home cell after the hold. The seed's link word is taken in the cycle
+  // after its grant even when the walk ends in the grant cycle, because in
+  // Release the bank is free to other units and the macro output can change.
   assign seed_run = (state == Idle) | (state == Walk);
+  assign seed_data = seed_state == SeedData;
 
   // ---- Memory and table requests ---------------------------------------------
   always_comb begin
@@ -193,7 +197,7 @@ module nsu_dirty_set
     hold_start     = (state == Idle) & ~pause & (seed_state == SeedReady);
     hold_release   = (state == Release);
     walk_start     = load_batch;
-    bc_clear_valid = (seed_run & (seed_state == SeedData) & ~seed_present & ~probe_hit)
+    bc_clear_valid = (seed_data & ~seed_present & ~probe_hit)
                    | (pos_req & pos_gnt);
     bc_clear_id    = collecting ? pos_id : seed;
   end
@@ -210,7 +214,7 @@ module nsu_dirty_set
       seed_home  <= '0;
     end else if (hold_start) begin
       seed_state <= SeedPick;
-    end else if (seed_run) begin
+    end else if (seed_run | seed_data) begin
       case (seed_state)
         SeedPick: begin
           group <= group_pick[GroupBits-1:0];
