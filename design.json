@@ -82,7 +82,7 @@
       "+test=crossing",
       "+test=ahb",
       "+test=mbist",
-      "+test=h6 +h6=reference-held,reference-prompt,incell-offsets,departed-dirty,list-rate,overflow-settle,overflow-room,position-stream",
+      "+test=h6 +h6=reference-held,reference-prompt,incell-offsets,departed-dirty,list-rate,overflow-settle,overflow-room,position-stream,seed-release",
       "+test=h6 +h6=bank-stream,move-stream,overlap,depart-candidate,depart-center,move-stream-dense,move-stream-bank"
     ]
   },

@@ -20,7 +20,7 @@ core reset. ``make h6-cases`` builds the same testbench with
 holds the internal monitors (lookup, dispatch and hold end of a traced
 particle, walker grants, holds beside a patch) and the four traced cases of
 rows V3, V4, V6 and V7, which read signals of ``nsu_core_link`` and the
-macro models. The target runs all nineteen cases, each as its own
+macro models. The target runs all twenty cases, each as its own
 simulation, and each prints one ``H6 CASE`` line. The three cases of the RTL
 faults found at commit 693051a (``list-rate``, ``overflow-settle``,
 ``overflow-room``) and the mend of ``position-stream`` are recorded in the run
@@ -44,7 +44,7 @@ case gives no result line (a build failure, crash, time-out of
 2. Sign-off runs
 ================
 
-Two runs of the sign-off bench (``design.json``) hold the fifteen port-only
+Two runs of the sign-off bench (``design.json``) hold the sixteen port-only
 cases, as listed below. The four traced cases
 reach inside the design, which the sign-off bench must not do, so they stay
 in ``make h6-cases`` only.
@@ -54,7 +54,7 @@ Run   Plusargs                                                                Ro
 ====  ======================================================================  ==============
 11    ``+test=h6 +h6=reference-held,reference-prompt,incell-offsets,``        V2, V5,
       ``departed-dirty,list-rate,overflow-settle,overflow-room,``             finding 3,
-      ``position-stream``                                                     section 7
+      ``position-stream,seed-release``                                        section 7
 12    ``+test=h6 +h6=bank-stream,move-stream,overlap,depart-candidate,``      V1, V8, V9,
       ``depart-center,move-stream-dense,move-stream-bank``                    finding 2
 ====  ======================================================================  ==============

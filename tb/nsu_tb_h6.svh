@@ -1037,6 +1037,71 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Seed read granted in the last cycle of a walk
+  // ---------------------------------------------------------------------------
+  // Center 20 in (3,3,1) walks 16 lattice particles and 231, alone in (3,4,2),
+  // whose list ends the walk five cycles after the last head read. Seed 100 in
+  // (6,3,1) and then 300 are inserted during the walk, both with their link
+  // word in L0, and their head reads wait for the walk's. 100 is prefetched as
+  // seed while its insertion is in the table, and with these gaps its second
+  // link read is granted in the cycle of walk_done, one cycle after its own
+  // word is written, while 300's own-word write takes L0 in the next cycle.
+  // 100 must still be rebuilt, so that it and 101, 5,632 LSB away, list each
+  // other at the stable point.
+  localparam int H6SeedGap = 42;
+  localparam int H6BankGap = 5;
+
+  task automatic h6_seed_release();
+    string     name     = "seed-release";
+    coord_t    centre   = at(57600, 57600, 24832);
+    counters_t at_start;
+    longint    took;
+    int        left_out = -1;
+    string     figure   = "";
+
+    fresh_core(name);
+    h6_reset_config(64000000);
+    read_counters(at_start);
+    place(20, centre);
+    place(101, at(110336, 57600, 24832));
+    place(231, at(49408, 65792, 33024));
+    for (int index = 0; index < 16; index++) begin
+      set_home(200 + index, 4 + index % 6, 4 + index / 6, 1 + 2 * (index % 2));
+      send_at(200 + index, home[200 + index]);
+    end
+    h6_settle_within({name, " setup"}, SettleBound, at_start, took);
+
+    // Batch of 20 and the two insertions
+`ifdef NSU_H6_PROBES
+    h6_probe_seed_start(100);
+`endif
+    if (took >= 0) begin
+      send_at(20, shifted(centre, 0, 1024, 0));
+      wait_sent();
+      cycles(H6SeedGap);
+      place(100, at(104704, 57600, 24832));
+      cycles(H6BankGap);
+      place(300, at(123136, 123136, 57600));
+      h6_settle_within(name, SettleBound, at_start, took);
+    end
+`ifdef NSU_H6_PROBES
+    figure = h6_probe_seed_end(name);
+`endif
+
+    if (took >= 0) begin
+      h6_stable_lists(name, left_out);
+      if (!h6_lists(list_words[100], 101) || !h6_lists(list_words[101], 100))
+        fail($sformatf("%s: 100 (%0d entries) and 101 (%0d entries) do not list each other", name,
+                       list_count(list_words[100]), list_count(list_words[101])));
+      figure = {figure, $sformatf("lists of 100 and 101 hold %0d and %0d entries, ", list_count(list_words[100]),
+                                  list_count(list_words[101]))};
+    end
+    h6_restore_config({name, " end"});
+    h6_result(name, $sformatf("%s%0d pairs left out at the stable point, failures %0d", figure, left_out,
+                              failures - h6_opening_failures));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
   // +h6= takes one case or several separated by commas, each from a fresh
@@ -1059,6 +1124,7 @@
       "list-rate":         h6_list_rate();
       "overflow-settle":   h6_overflow_settle();
       "overflow-room":     h6_overflow_room();
+      "seed-release":      h6_seed_release();
 `ifdef NSU_H6_PROBES
       "same-cell-release": h6_same_cell();
       "center-move":       h6_centre_move();

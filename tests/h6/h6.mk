@@ -6,7 +6,7 @@ H6_CASES   ?= depart-candidate depart-center departed-dirty incell-offsets \
               reference-prompt reference-held move-stream bank-stream overlap \
               same-cell-release center-move hold-boundary grid-edge \
               move-stream-dense move-stream-bank position-stream list-rate \
-              overflow-settle overflow-room
+              overflow-settle overflow-room seed-release
 H6_TIMEOUT ?= 600
 
 # Known misses, which must fail. The target stops if one of them passes.

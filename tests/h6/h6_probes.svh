@@ -673,3 +673,52 @@
                             $sformatf("failures %0d", failures - h6_opening_failures)});
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Seed read in the last cycle of a walk
+  // ---------------------------------------------------------------------------
+  // Records the first link read of a watched seed granted in a walk_done
+  // cycle, the seed's bank output in the next cycle, where the read data is
+  // due, and in the cycle after, when an access in between may have replaced
+  // it.
+  int          h6_seed_id = -1;
+  longint      h6_seed_grant;
+  bit          h6_seed_held;
+  logic [63:0] h6_seed_word;
+  logic [63:0] h6_seed_late;
+
+  always @(negedge clk) begin
+    if (h6_seed_id >= 0) begin
+      if (h6_seed_grant >= 0 && cycle == h6_seed_grant + 1) h6_seed_word = `H6_LINK.link_rdata[h6_seed_id[0]];
+      if (h6_seed_grant >= 0 && cycle == h6_seed_grant + 2) h6_seed_late = `H6_LINK.link_rdata[h6_seed_id[0]];
+      if (h6_seed_grant < 0 && `H6_DIRTY.link_req && `H6_DIRTY.link_gnt && `H6_DIRTY.walk_done
+          && int'(`H6_DIRTY.seed) == h6_seed_id) begin
+        h6_seed_grant = cycle;
+        h6_seed_held  = `H6_DIRTY.probe_hit;
+      end
+    end
+  end
+
+  function automatic void h6_probe_seed_start(int id);
+    h6_seed_id    = id;
+    h6_seed_grant = -1;
+    h6_seed_held  = 0;
+    h6_seed_word  = '0;
+    h6_seed_late  = '0;
+  endfunction
+
+  function automatic string h6_probe_seed_end(string name);
+    bit differs = h6_seed_late != h6_seed_word;
+    int id      = h6_seed_id;
+    h6_seed_id = -1;
+    if (h6_seed_grant < 0) begin
+      fail($sformatf("%s: no link read of seed %0d was granted in a walk_done cycle", name, id));
+      return "seed read not granted with walk_done, ";
+    end
+    if (!h6_seed_held || !differs)
+      fail($sformatf("%s: seed read granted with walk_done, insertion in the table %0b, late word differs %0b", name,
+                     h6_seed_held, differs));
+    return {$sformatf("seed read granted with walk_done at cycle %0d, insertion in the table %0b, ", h6_seed_grant,
+                      h6_seed_held),
+            $sformatf("word present %0b, late word present %0b, differs %0b, ", h6_seed_word[0], h6_seed_late[0],
+                      differs)};
+  endfunction
