@@ -58,15 +58,20 @@ export NSU_GRT_HOLD_UNCERTAINTY  = 8
 export NSU_GRT_SETUP_UNCERTAINTY = 35
 # Endpoints that repair_timing leaves under the hold margin get delay cells,
 # up to NSU_GRT_RESIDUE_ROUNDS a pin, where NSU_GRT_RESIDUE_SETUP ps of setup
-# slack stay, at most NSU_GRT_RESIDUE_MAX endpoints a round.
-export NSU_GRT_RESIDUE_ROUNDS    = 4
+# slack stay, at most NSU_GRT_RESIDUE_MAX endpoints a round. In run F28 the
+# bounded repair left 2,746 endpoints (-99.7 ps), mostly captures under the
+# group 0 gate, whose output net detours round u_link1 on the global routes,
+# and four rounds of 400 left 929; every endpoint now gets its cell in each
+# round, and a second stock repair takes what setup slack holds.
+export NSU_GRT_RESIDUE_ROUNDS    = 8
 # The stock hold repair of this stage stops once it has inserted
 # NSU_GRT_HOLD_BUFFERS percent of the instances (0.35% is about 315 buffers
 # at 90,000 instances) as hold buffers (grt_pre.tcl), and the residue takes
 # what it leaves.
 export NSU_GRT_HOLD_BUFFERS      = 0.35
 export NSU_GRT_RESIDUE_SETUP     = 40
-export NSU_GRT_RESIDUE_MAX       = 400
+export NSU_GRT_RESIDUE_MAX       = 3000
+export NSU_GRT_REMAINDER_BUFFERS = 0.15
 # Tree cells farther than this from their sinks' box move to its centre after
 # the repairs (grt_pre.tcl). make check-clock-tree allows 30 um.
 export NSU_GRT_TREE_REACH        = 25

@@ -207,7 +207,7 @@ proc nsu::grt_hold_residue {margin rounds} {
     # The paths' endpoints and slacks are read first: a setup query searches
     # again and frees the paths that find_timing_paths returned.
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count [expr {2 * $::env(NSU_GRT_RESIDUE_MAX)}] -endpoint_path_count 1 -slack_max $margin] {
       lappend ends [list [get_property $path endpoint] [get_property $path slack]]
     }
     set targets {}
@@ -231,8 +231,7 @@ proc nsu::grt_hold_residue {margin rounds} {
     if {[llength $targets] == 0} {
       break
     }
-    # At most NSU_GRT_RESIDUE_MAX endpoints a round, the worst first: a
-    # residue larger than that is no residue, and is left for the report.
+    # At most NSU_GRT_RESIDUE_MAX endpoints a round, the worst first.
     set targets [lrange [lsort -real -index 2 $targets] 0 [expr {$::env(NSU_GRT_RESIDUE_MAX) - 1}]]
     # insert_buffer works on the global routes' parasitics only inside an
     # incremental global route (EST-0104 otherwise), and its -location needs
@@ -427,6 +426,26 @@ if {![info exists ::nsu::stock_repair_timing_helper]} {
     estimate_parasitics -global_routing
     nsu::grt_port_round
     nsu::grt_hold_residue $::env(NSU_GRT_HOLD_MARGIN) $::env(NSU_GRT_RESIDUE_ROUNDS)
+
+    # What the residue leaves is held by setup slack at its endpoint, so the
+    # stock repair, which can delay one branch of a path only, takes it in a
+    # second bounded call.
+    if {[sta::endpoint_violation_count min] > 0} {
+      nsu::grt_drift_margins 1
+      if {[catch {nsu::stock_repair_timing_helper -hold -max_buffer_percent $::env(NSU_GRT_REMAINDER_BUFFERS) {*}$args} message]} {
+        if {![string match "*RSZ-0060*" $message]} {
+          utl::warn FLW 933 "hold repair of the residue's remainder stopped: $message"
+        } else {
+          utl::info FLW 934 "hold repair of the remainder stopped at its bound of $::env(NSU_GRT_REMAINDER_BUFFERS)% of the instances as buffers"
+        }
+      }
+      nsu::grt_drift_margins 0
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_remainder.rpt
+      estimate_parasitics -global_routing
+      utl::info FLW 935 "hold remainder: [sta::endpoint_violation_count min] hold violators at zero margin"
+    }
     nsu::grt_tree_reach $::env(NSU_GRT_TREE_REACH)
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
