@@ -220,12 +220,26 @@ proc nsu::grt_hold_residue {margin rounds} {
         utl::warn FLW 981 [format "hold residue: port %s at %.1f ps left" $name $slack]
         continue
       }
-      if {$setup - $need < $::env(NSU_GRT_RESIDUE_SETUP)} {
+      # A cell sized by what is missing at FF costs about twice as much at
+      # SS: in run F29 an HB4 that gave 41 ps of hold took 116 ps of setup,
+      # and the stage ended at -69.1 ps of setup. The cell is the largest
+      # whose delay at SS leaves NSU_GRT_RESIDUE_SETUP ps of setup slack.
+      set cell ""
+      set sized 0
+      foreach {size least cost} {4 40 115 3 25 85 2 12 60 1 0 40} {
+        if {!$sized && $need <= $least} {
+          continue
+        }
+        set sized 1
+        if {$setup - $cost >= $::env(NSU_GRT_RESIDUE_SETUP)} {
+          set cell HB${size}xp67_ASAP7_75t_R
+          break
+        }
+      }
+      if {$cell eq ""} {
         utl::warn FLW 982 [format "hold residue: %s at %.1f ps left, setup slack %.1f ps" $name $slack $setup]
         continue
       }
-      set cell [expr {$need > 40 ? "HB4xp67_ASAP7_75t_R" : $need > 25 ? "HB3xp67_ASAP7_75t_R" :
-                      $need > 12 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
       lappend targets [list $pin $name $slack $setup $cell]
     }
     if {[llength $targets] == 0} {
