@@ -70,8 +70,9 @@ The port-only build of run h6-1.2a printed the lines below.
 
 Its probe build gave ``seed read granted with walk_done at cycle 6787,
 insertion in the table 1, word present 1, late word present 0, differs 1``.
-Both builds fail at testbench seeds 2 to 9 as well, and pass on the mended
-RTL at the same seeds. Run h6-1.2b ended with ``h6-cases: every case as
+The port-only build fails at testbench seeds 2 to 9 as well and passes on
+the mended RTL at the same seeds, and the probe build hits the window at
+seeds 1 to 16. Run h6-1.2b ended with ``h6-cases: every case as
 expected, known misses: none``.
 
 ``signoff run signoff/nsu.toml --only lock,design,bench,coverage,mutants``
