@@ -3,9 +3,9 @@
    rtl_fault_seed.rst : seed read in the last cycle of a walk, runs h6-1.2
    =============================================================================
 
-##############################################################
+###############################################################
 RTL fault of release 1.1: seed read in the last cycle of a walk
-##############################################################
+###############################################################
 
 1. Fault
 ========

@@ -104,6 +104,13 @@ F27  de7954f  global route      +29.1     n/a     +3.1      0         not run  n
 F27  de7954f  detailed route    not read  n/a     not read  n/a       0        n/a         n/a
 F27  de7954f  ECO, Vt only      +12.2     0       +1.0      n/a       0        n/a         n/a
 F27  de7954f  sign-off          +11.2     n/a     +0.53     n/a       0        82,537      12,979 um2
+F28  5f50daa  clock tree        +10.9     n/a     +8.7      not run   not run  n/a         n/a
+F28  5f50daa  global route      not read  n/a     -62.6     0         not run  n/a         n/a
+F29  d86e449  clock tree        +10.9     n/a     +8.7      not run   not run  n/a         n/a
+F29  d86e449  global route      -69.1     n/a     -14.1     0         not run  n/a         n/a
+F29  d86e449  detailed route    not read  n/a     not read  n/a       killed   n/a         n/a
+G30  a5d99f3  global route      +16.1     n/a     -16.8     0         not run  n/a         n/a
+G31  a5d99f3  global route      not read  n/a     not read  not read  not run  n/a         n/a
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -352,6 +359,18 @@ F27's detailed route reached 0 violations in 1 h 32 min (38.5 GB), its
 finish stage's ECO made 74 cells faster and none slower, and every step of
 its ``make signoff`` passed, the complete sign-off among them (release 1.1,
 ``release_1_1.rst``).
+
+F28 is the clean ``make signoff`` of commit 5f50daa, the seed mend of the
+dirty set, whose netlist differs from F27's. Its global route stage's hold
+repair began at 2,746 violators, and its row gives the worst hold after the
+bounded repair. F28 was stopped when its residue had left 929 violators.
+F29 is the clean ``make signoff`` of commit d86e449, whose residue takes
+every endpoint in each round; its stages up to the bounded repair equal
+F28's. F29's detailed route was killed by the kernel for memory in its
+second pass (5,748 violations), because G30 ran beside it. G30 is the global
+route stage alone of commit a5d99f3 on a copy of F29's tree-stage database,
+at 13 threads, and G31 the same with the second hold repair bounded at 0.6%
+of the instances (``runs/f28_route.rst``).
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -15,6 +15,14 @@ signoff/nsu.toml --release` on that database printed `SIGNOFF PASS nsu: 30 passe
 `runs/release_1_1.rst`). Release **1.0** (commit 94fdf4f) stays buildable from its commit, and the
 first results column comes from it (section 4).
 
+**This tree's RTL is not signed off.** After release 1.1 one more fault was found in the RTL of
+releases 1.0 and 1.1: a seed link read granted in the last cycle of a walk was taken a cycle late,
+so a dirty particle could be cleared without a rebuild and a pair left out of both lists. The mend
+(commit 5f50daa) and its directed case `seed-release`, which fails on release 1.1's RTL and passes
+now, are in this tree (section 6, `runs/rtl_fault_seed.rst`). Its layout has not finished (runs F28
+and F29, section 6), so commit de7954f (run F27, release 1.1) holds the last finished layout, and
+the database that `make` builds at this commit has not been signed off.
+
 Release 1.1's RTL fixes the two hazard faults of release 1.0 (design review rows V5 and V8, a pair
 missing from the lists and walkers starved by a one-bank update stream), the move stream of review
 finding 2, and four faults found in the RTL at commit 693051a: every fifth response of a full-rate
@@ -72,14 +80,14 @@ Debian's `rumur` for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make` | the release 1.1 database: the full flow of the new RTL to GDS in `build/nsu` (`make finish`; `make synth floorplan place cts route finish` run it one stage at a time) |
+| `make` | the database of this tree's RTL, which is not signed off: the full flow to GDS in `build/nsu` (`make finish`; `make synth floorplan place cts route finish` run it one stage at a time). Release 1.1's database is built from commit de7954f |
 | `make signoff` | the full flow to GDS; release 1.0's placed database from its commit with its digest, for `[frozen]` (`make start-place`, `make check-start-place`); the supply sources and hand-off views; the complete `signoff run --record` on the rebuild workload, which writes its figures to `runs/signoff.csv`; power and IR on the shift workload; and the project's own scripts on the final netlist. Release 1.0's own `make signoff` is run from its commit |
 | `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST clean and with one stuck-at cell in a macro of each kind, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
 | `make bench` | `signoff run signoff/nsu.toml --only lock,design,bench` |
 | `make model` | the Murphi protocol models, with their fault runs (outside CI) |
 | `make formal` | the equivalence proofs of the two surviving mutants, and their failing controls |
-| `make h6-cases` | the nineteen directed cases of the hazard rules and lists on the RTL, with the internal probes, and no known miss (`runs/h6_cases.rst`, `runs/rtl_faults.rst`). Fifteen of them also run in the sign-off bench (runs 11 and 12) |
+| `make h6-cases` | the twenty directed cases of the hazard rules and lists on the RTL, with the internal probes, and no known miss (`runs/h6_cases.rst`, `runs/rtl_faults.rst`, `runs/rtl_fault_seed.rst`). Sixteen of them also run in the sign-off bench (runs 11 and 12) |
 | `make start-place`, `make check-start-place` | release 1.0's placed database from its commit (release 1.0's own Makefile, stage `place`), and the check of its digest: the start of the fallback's `[frozen]` (`signoff/frozen_fallback.toml`) |
 | `make start` | release 1.0's final database, built by release 1.0's own Makefile from `git archive` of commit 94fdf4f into `build/release-1.0`; `make check-start` compares its placed, tree-stage and final databases and its GDS with release 1.0's digests (`flow/release_1_0.sha1`) |
 | `make eco` | the functional ECO from an empty build folder: `make start`, then `eco-finish` (its route does not converge; `signoff/nsu.toml` names how to read its database) |
@@ -98,7 +106,7 @@ when the content of its inputs changes, not their dates.
 
 This section describes release 1.0; section 5 gives release 1.1's work. RTL freeze was declared at
 commit e5326dd. After it, an RTL change needs a reason from a report, a review finding or a failing
-test; release 1.1's RTL changes have the failing cases `reference-held`, `bank-stream`, `move-stream-dense`, `move-stream-bank`, `position-stream`, `list-rate`, `overflow-settle` and `overflow-room`. The outline follows from the frozen netlist's cell area (12,132 um2 with
+test; release 1.1's RTL changes have the failing cases `reference-held`, `bank-stream`, `move-stream-dense`, `move-stream-bank`, `position-stream`, `list-rate`, `overflow-settle` and `overflow-room`, and the seed mend after it has `seed-release`. The outline follows from the frozen netlist's cell area (12,132 um2 with
 scan flops) and macro area (8,818 um2) at the specification's 54%: a core of 278.532 by 185.220 um with
 the northeast notch of 139.266 by 92.610 um cut out, a die of 280.692 by 187.380 um with its notch
 corner at (141.426, 94.770) um, and a bounding-box area of 52,596 um2.
@@ -282,7 +290,44 @@ What stays open after release 1.1, each with its reason:
   bench of release 1.1 is unchanged; the sign-off bench runs at 1.25 ns.
 - The ECO's route (run E1), which does not converge and is not used.
 
-## 6. Documents
+## 6. Seed mend after release 1.1, not signed off
+
+The dirty set finds the next seed while a batch walks. Its `SeedData` step ran only in `Idle` and
+`Walk`, so a seed read granted in the cycle of `walk_done` was taken in the cycle after `Release`,
+when another access to the link bank could have replaced the macro's output. Commit 5f50daa runs
+that step and its dirty-bit clear in the cycle after the grant whatever the state. Every other
+memory read of the RTL was read for the same kind of late capture, and none was found
+(`runs/rtl_fault_seed.rst`, section 4).
+
+| Item | Result |
+|---|---|
+| Case `seed-release`, RTL of 80f9df3 (run h6-1.2a) | FAIL: pair 100-101 in neither list at the stable point, 100's dirty bit cleared from the late word |
+| `make h6-cases`, commit b78b2ac (run h6-1.2b) | 20 of 20 as expected, no known miss |
+| `signoff run --only lock,design,bench,coverage,mutants`, commit b78b2ac (run func38) | bench 16 of 16; in-cell updates 1 cycle, cell moves 3.5507 cycles, pair tests 0.991 per lane per cycle; lines 99.80%, branches 99.11%; mutants 30 of 30 and 18 of 20 |
+| `make formal`, commit b78b2ac | both surviving mutants proved equivalent, both controls fail (exit status 0) |
+| Layout | not finished (below) |
+
+Layout runs of the mended RTL (`runs/f28_route.rst`, `runs/runs.rst`):
+
+| Run | Result |
+|---|---|
+| F28 (5f50daa), clean `make signoff` | the global route stage's hold repair began at 2,746 violators (-99.7 ps; F27: 801), mostly captures under the group 0 gate, whose output net runs round `u_link1` on the global routes; its residue of 1,600 delay cells left 929 violators. Stopped |
+| F29 (d86e449), clean `make signoff` | the residue now takes every endpoint in each round: 3,452 delay cells and a second bounded repair left 8 hold violators (-14.1 ps), but setup fell to -69.1 ps, because the residue's setup guard compared the setup slack with the hold missing at FF, while its delay cells cost about twice as much at SS. Its detailed route was killed by the kernel for memory after 1 h 29 min (5,748 violations in its second pass), because G30 ran beside it. F29 has no routed database |
+| G30 (a5d99f3), global route stage on F29's tree database | the residue takes the largest cell whose delay at SS leaves 40 ps of setup slack: 3,310 delay cells; setup +16.1 ps, hold -16.8 ps on 96 endpoints at zero margin, 0 overflow. The hold left lies mostly on the write data pins of `u_list0` and `u_list2`, where the second repair stopped at its bound of 0.15% |
+| G31 (a5d99f3), G30 with the second repair bounded at 0.6% | had not ended when this tree landed, and gives no figure |
+
+What stays open, with its reason:
+
+- The mended RTL has no finished layout and no sign-off. Release 1.1 (de7954f, run F27) is the last
+  finished and signed-off layout, and it has the seed fault. The next layout run needs the hold
+  that G30 leaves closed at the global route stage, and no second heavy job beside its detailed
+  route, which needs 39.5 GB.
+- Everything listed as open after release 1.1 (section 5) stays open.
+- Case `seed-release` hits a window one cycle wide. A change of the walk's timing can move it out
+  of the window, and the port-only case would then pass without the coincidence; only the probe
+  build of `make h6-cases` reports a miss of the window.
+
+## 7. Documents
 
 The specification, interface datasheet, integration notes, design review table and protocol-model
 results are in `doc/` as reStructuredText. `runs/runs.rst` holds the run table, and `runs/` the record
