@@ -483,3 +483,9 @@ chip is listed below.
 * **Views.** ``make signoff`` wrote the views of release 1.1 on run F27's
   final database. Its scan file lists 14,134 scan flops in 16 chains
   (release 1.0: 14,420).
+* **Known fault.** In releases 1.0 and 1.1 a seed link read granted in the
+  last cycle of a walk is taken a cycle late, so a dirty particle can be
+  cleared without a rebuild and a pair can be missing from both lists while
+  ``lst_stable`` is high. The RTL after release 1.1 mends it, but that RTL
+  has no signed-off layout yet, and the views above do not contain the
+  mend.
