@@ -104,7 +104,7 @@ when the content of its inputs changes, not their dates.
 
 ## 3. Status
 
-This section describes release 1.0; section 5 gives release 1.1's work. RTL freeze was declared at
+This section describes release 1.0; section 5 gives release 1.1's work, and section 6 the seed mend after it. RTL freeze was declared at
 commit e5326dd. After it, an RTL change needs a reason from a report, a review finding or a failing
 test; release 1.1's RTL changes have the failing cases `reference-held`, `bank-stream`, `move-stream-dense`, `move-stream-bank`, `position-stream`, `list-rate`, `overflow-settle` and `overflow-room`, and the seed mend after it has `seed-release`. The outline follows from the frozen netlist's cell area (12,132 um2 with
 scan flops) and macro area (8,818 um2) at the specification's 54%: a core of 278.532 by 185.220 um with
