@@ -90,4 +90,18 @@ export NSU_ECO_REROUTE_PINS   = u_core_link.u_list_manager.id\[35\]$$_SDFF_PP0_/
   u_core_link.u_hazard_table.new_cell\[49\]$$_SDFF_PP0_/SE \
   u_core_list.u_candidates.store\[1745\]$$_DFF_P_/SE \
   cfg_lo_y\[9\]$$_SDFF_PP0_/SI
+# Last, the misses of sessions that read one corner alone, as sign-off does
+# (eco_alone.tcl): hold at the fast corner under NSU_ECO_ALONE_HOLD_MARGIN ps,
+# and setup at the slow corner under NSU_ECO_ALONE_SETUP_MARGIN ps, once with
+# the flow's constraints and once with the scan ports timed to fab_clk as in
+# the functional mode (the flow's constraints cut them from fab_clk). Their
+# cells go one step slower or faster in place; a swap stands only where the
+# paths through the cell keep NSU_ECO_ALONE_GUARD ps of slack of the other
+# kind in the main session. At most NSU_ECO_ALONE_ROUNDS rounds.
+export NSU_ECO_ALONE_ROUNDS        = 4
+export NSU_ECO_ALONE_HOLD_MARGIN   = 3
+export NSU_ECO_ALONE_SETUP_MARGIN  = 5
+export NSU_ECO_ALONE_GUARD         = 10
+export NSU_ECO_FLOW_SDC            = $(ROOT_DIR)/constraints/nsu_flow.sdc
+export NSU_ECO_FUNC_SDC            = $(ROOT_DIR)/constraints/nsu_func.sdc
 export NSU_FILL_CELLS         = $(FILL_CELLS)

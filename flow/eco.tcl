@@ -280,6 +280,161 @@ proc nsu::eco_vt_hold {rounds paths} {
 }
 
 # ------------------------------------------------------------------------------
+# Misses read with one corner alone
+# ------------------------------------------------------------------------------
+# The session (eco_alone.tcl) reads the database written to odb with the
+# extraction of RESULTS_DIR/eco_<spef_tag>.spef. Returns a list of misses,
+# each {slack endpoint launch instances}.
+proc nsu::eco_alone_misses {odb spef_tag tag corner kind scan margin} {
+  set ::env(NSU_ECO_ODB) $odb
+  set ::env(NSU_ECO_SDC) $::env(RESULTS_DIR)/eco_alone_$tag.sdc
+  # An empty tag reads placement estimates, for a probe of an unrouted
+  # database.
+  set ::env(NSU_ECO_SPEF) [expr {$spef_tag eq "" ? "" : "$::env(RESULTS_DIR)/eco_$spef_tag.spef"}]
+  set ::env(NSU_ECO_LIBS) $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner])
+  set ::env(NSU_ECO_DELAY) $kind
+  set ::env(NSU_ECO_SCAN_CROSSING) $scan
+  set ::env(NSU_ECO_ALONE_MARGIN) $margin
+  set ::env(NSU_ECO_MISSES) $::env(RESULTS_DIR)/eco_alone_$tag.txt
+  file delete -force $::env(NSU_ECO_MISSES)
+  write_sdc $::env(NSU_ECO_SDC)
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(NSU_FLOW_DIR)/eco_alone.tcl >& $::env(LOG_DIR)/6_1_alone_$tag.log
+  if {![file exists $::env(NSU_ECO_MISSES)]} {
+    utl::error FLW 952 "ECO: the alone session $tag wrote no list of misses"
+  }
+  set misses {}
+  set file [open $::env(NSU_ECO_MISSES)]
+  # Names keep the backslashes of escaped brackets: fields are split on tabs.
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] < 3 || ![string is double -strict [lindex $fields 0]]} {
+      utl::error FLW 969 "ECO: line not read in $::env(NSU_ECO_MISSES): $line"
+    }
+    lappend misses [list [lindex $fields 0] [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 end]]
+  }
+  close $file
+  return $misses
+}
+
+# The misses of the alone sessions, mended by threshold voltage in place: a
+# hold miss at the fast corner makes the cells of its path one step slower,
+# or, where none can be, its launching register (not a port or clock
+# register); a setup miss at the slow corner, the functional scan crossing
+# included, makes the cells of its path one step faster. Each swap is a trial:
+# it is kept only where every path through the cell's outputs keeps
+# NSU_ECO_ALONE_GUARD ps of slack of the other kind afterwards, read in the
+# main session, so that mending one check cannot break the other there.
+# Clock cells, clock gates and macros keep their flavour. Returns the number
+# of cells swapped.
+proc nsu::eco_alone_try {inst master other} {
+  set old [$inst getMaster]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$iterm getName]] $other]
+      if {[string is double -strict $slack] && $slack < $::env(NSU_ECO_ALONE_GUARD)} {
+        $inst swapMaster $old
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc nsu::eco_alone_swaps {hold_misses setup_misses} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach inst [nsu::eco_all_port_registers] {
+    dict set ports [$inst getName] 1
+  }
+  set swapped [dict create]
+  foreach miss $hold_misses {
+    lassign $miss slack endpoint launch names
+    set found 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $swapped $name] || [[$inst getMaster] isBlock] || [$inst isFixed] ||
+          [nsu::eco_drives_clock $inst] || [nsu::eco_register_master [$inst getMaster]] ||
+          [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set slower [nsu::eco_slower_master [[$inst getMaster] getName]]
+      if {$slower ne "" && [nsu::eco_alone_try $inst $slower slack_max]} {
+        dict set swapped $name 1
+        set found 1
+      }
+    }
+    if {!$found && $launch ne "" && ![dict exists $swapped $launch] && ![dict exists $ports $launch]} {
+      set inst [$block findInst $launch]
+      if {$inst ne "NULL" && [nsu::eco_register_master [$inst getMaster]] && ![nsu::eco_drives_clock $inst]} {
+        set slower [nsu::eco_slower_master [[$inst getMaster] getName]]
+        if {$slower ne "" && [nsu::eco_alone_try $inst $slower slack_max]} {
+          dict set swapped $launch 1
+          set found 1
+        }
+      }
+    }
+    utl::info FLW 914 [format "ECO alone: hold %s at %.1f ps, %s" $endpoint $slack \
+      [expr {$found ? "cells made slower" : "no cell could be made slower"}]]
+  }
+  foreach miss $setup_misses {
+    lassign $miss slack endpoint launch names
+    set found 0
+    foreach name [concat [list $launch] $names] {
+      if {$name eq "" || [dict exists $swapped $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] ||
+          [nsu::eco_drives_clock $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set faster [nsu::eco_faster_master [[$inst getMaster] getName]]
+      if {$faster ne "" && [nsu::eco_alone_try $inst $faster slack_min]} {
+        dict set swapped $name 1
+        set found 1
+      }
+    }
+    utl::info FLW 929 [format "ECO alone: setup %s at %.1f ps, %s" $endpoint $slack \
+      [expr {$found ? "cells made faster" : "no cell could be made faster"}]]
+  }
+  return [dict size $swapped]
+}
+
+# Rounds of alone sessions and swaps, until no miss is left or no cell can
+# change. The database is written for each round; the swaps keep every
+# footprint and wire, so the routed extraction stands.
+proc nsu::eco_alone_rounds {spef_tag rounds} {
+  set odb $::env(RESULTS_DIR)/6_1_alone.odb
+  for {set round 0} {$round <= $rounds} {incr round} {
+    orfs_write_db $odb
+    set hold [nsu::eco_alone_misses $odb $spef_tag hold_ff fast min 0 $::env(NSU_ECO_ALONE_HOLD_MARGIN)]
+    set setup [concat \
+      [nsu::eco_alone_misses $odb $spef_tag setup_ss slow max 0 $::env(NSU_ECO_ALONE_SETUP_MARGIN)] \
+      [nsu::eco_alone_misses $odb $spef_tag scan_ss slow max 1 $::env(NSU_ECO_ALONE_SETUP_MARGIN)]]
+    if {[llength $hold] + [llength $setup] == 0} {
+      utl::info FLW 995 "ECO alone round $round: no endpoint under the margins"
+      return
+    }
+    if {$round == $rounds} {
+      break
+    }
+    set swapped [nsu::eco_alone_swaps $hold $setup]
+    utl::info FLW 996 [format "ECO alone round %d: %d hold and %d setup endpoints under the margins, %d cells swapped" \
+      $round [llength $hold] [llength $setup] $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  utl::warn FLW 998 [format "ECO alone: %d hold and %d setup endpoints stay under the margins (eco_alone_*.txt)" \
+    [llength $hold] [llength $setup]]
+}
+
+# ------------------------------------------------------------------------------
 # Detailed route, and pins that lose their access
 # ------------------------------------------------------------------------------
 # On the repaired database the router stopped with DRT-1231 (a pin without an
@@ -510,6 +665,11 @@ if {!$::env(NSU_ECO_REPAIR)} {
       # The slower cells take setup slack: the setup swaps run once more.
       if {$::env(NSU_ECO_SETUP)} {
         nsu::eco_vt_setup $::env(NSU_ECO_VT_ROUNDS) $::env(NSU_ECO_VT_PATHS)
+      }
+      # Last, the misses that sign-off's own reading would see: each corner
+      # alone, and the functional scan crossing.
+      if {$::env(NSU_ECO_ALONE_ROUNDS) > 0} {
+        nsu::eco_alone_rounds $spef_tag $::env(NSU_ECO_ALONE_ROUNDS)
       }
     }
     utl::info FLW 945 "ECO repair took [expr {[clock seconds] - $repair_start}] s"

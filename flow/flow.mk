@@ -51,7 +51,7 @@ NSU_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_place.mk place.tcl scan
 NSU_CTS_INPUTS   = $(addprefix $(FLOW_ROOT)/flow/,config_cts.mk setup.tcl cts_pre.tcl cts_post.tcl scan.tcl \
   scan_order.tcl)
 NSU_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_route.mk setup.tcl grt_pre.tcl eco_procs.tcl eco_clock_slew.tcl eco_port_arrivals.tcl drift_margins.txt port_hold_margins.txt) $(FLOW_ROOT)/constraints/nsu_func.sdc
-NSU_FINISH_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_finish.mk setup.tcl eco.tcl eco_procs.tcl eco_extract.tcl eco_clock_slew.tcl eco_port_arrivals.tcl final_pre.tcl) $(FLOW_ROOT)/constraints/nsu_func.sdc
+NSU_FINISH_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,config_finish.mk setup.tcl eco.tcl eco_procs.tcl eco_extract.tcl eco_clock_slew.tcl eco_port_arrivals.tcl eco_alone.tcl final_pre.tcl) $(addprefix $(FLOW_ROOT)/constraints/,nsu_func.sdc nsu_flow.sdc)
 
 $(NSU_STAMPS)/%.digest: FORCE
 	@mkdir -p $(NSU_STAMPS)
