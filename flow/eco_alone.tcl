@@ -87,8 +87,21 @@ proc nsu_alone_lines {ends} {
   foreach end $ends {
     set launch [nsu_alone_inst [get_property $end startpoint]]
     set capture [nsu_alone_inst [get_property $end endpoint]]
+    # The path's pins run from the endpoint back to the startpoint and on
+    # through the launching clock's tree when clocks are propagated: only the
+    # data part, between the two, is kept.
+    set pins [[$end path] pins]
+    set names {}
+    foreach pin $pins {
+      lappend names [get_full_name $pin]
+    }
+    set from [lsearch -exact $names [get_full_name [get_property $end startpoint]]]
+    set to [lsearch -exact $names [get_full_name [get_property $end endpoint]]]
+    if {$from < 0 || $to < 0} {
+      nsu_alone_fail "path to [lindex $names $to] lacks its startpoint or endpoint among its pins"
+    }
     set insts {}
-    foreach pin [[$end path] pins] {
+    foreach pin [lrange $pins [expr {min($from, $to)}] [expr {max($from, $to)}]] {
       set name [nsu_alone_inst $pin]
       if {$name ne "" && $name ne $launch && $name ne $capture && $name ni $insts} {
         lappend insts $name
