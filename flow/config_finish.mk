@@ -13,43 +13,22 @@ export GND_NETS_VOLTAGES    =
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
-# Clock slew, data slew, setup and hold misses that routing leaves are mended
-# before the final report (eco.tcl): clock repeaters where a clock pin's slew
-# is over NSU_ECO_CLOCK_SLEW ps at the typical corner (10% under the
-# specification's 60 ps there, read in a session of its own with the typical
-# Liberty, eco_clock_slew.tcl; a leaf driver over NSU_ECO_CLOCK_REACH um from
-# the centre of its sinks moves there instead), repair_design with a slew and capacitance
-# margin in percent, setup by faster threshold voltages with the resets bounded to
-# NSU_ECO_RESET_BOUND ps (a margin under the constraints' 1.25 ns),
-# and hold with the tree stage's margin in ps. The finish stage erases the
-# variables of the other stages, so these have names of their own.
+# The setup and hold misses that routing leaves are mended before the final
+# report (eco.tcl), by threshold voltage in place (NSU_ECO_STRUCTURAL = 0): a
+# cell goes one flavour faster (R to L, L to SL) or slower, so no cell is
+# added, moved or resized and no net is routed again. Setup misses and
+# endpoints within NSU_ECO_VT_MARGIN ps of one get faster cells, except cells
+# whose output carries a hold path with less than NSU_ECO_VT_HOLD_GUARD ps of
+# slack; the resets are bounded to NSU_ECO_RESET_BOUND ps there, a margin
+# under the constraints' 1.25 ns. The finish stage erases the variables of
+# the other stages, so these have names of their own.
+#
+# The structural mode (clock repeaters, repair_design, port register moves
+# and hold buffers) stays off: after it the detailed router reworks the whole
+# block, at about 25 minutes and 41 GB an iteration at 13 threads, and stops
+# on pins without access points (runs/f13_eco.rst, runs/f14_route.rst). The
+# clock round and the bulk of hold repair run at the global route stage.
 export POST_DENSITY_FILL_TCL  = $(FLOW_DIR)/eco.tcl
-# In run F9 (F8's routed database) the repair met every endpoint at the flow's
-# reading, but the detailed router counted 1.6 million violations: the new
-# cells' supplies were connected after the route, and the extraction ran in
-# the same session (runs/f9_eco.rst). Both are mended. In run F13 the router,
-# given only the changed nets' guides, still worked the whole block: 25
-# minutes an iteration at 13 threads (41 GB), 4,318 violations after the first
-# iteration of the clock round and 2,158 after the second, and in the third it
-# stopped on DRT-1231 at two pins not listed before (runs/f13_eco.rst). Since
-# run F14 the clock round and most hold repair run at the global route stage,
-# and this stage's data round was left with the residue: on F14's routed
-# database 56 hold misses (worst -31.2 ps), 1 setup miss (-2.2 ps), 13 data
-# pins over the slew limit and the departure data registers +69.5 ps late.
-# It repaired them at the flow's reading with 204 hold buffers, 10 slew
-# buffers, 8 faster cells and one clock gate moved a level up, but its
-# detailed route stopped on DRT-1231 at two more pins in the first try, and
-# in the second it worked the whole block again: 3,162 violations after the
-# first iteration (28.8 min at 13 threads, 41.6 GB), and it was stopped in
-# the second to keep the session's sign-off run (runs/f14_route.rst). The
-# Since run F15 the repair is on in threshold-voltage mode only
-# (NSU_ECO_STRUCTURAL = 0): no port move, no repair_design and no hold
-# buffer, so no cell is added, moved or resized and no net is routed again;
-# setup misses and endpoints within NSU_ECO_VT_MARGIN ps of one get faster
-# cells in place (R to L, L to SL), except cells whose output carries a hold
-# path with less than NSU_ECO_VT_HOLD_GUARD ps of slack. On F14's final
-# database (probe) this took setup from -2.2 to +22.5 ps with 8 cells and
-# left hold as it was.
 export NSU_ECO_REPAIR         = 1
 export NSU_ECO_STRUCTURAL     = 0
 export NSU_ECO_VT_MARGIN      = 10
@@ -57,17 +36,16 @@ export NSU_ECO_VT_HOLD_GUARD  = 25
 # Hold in the same mode: cells on hold paths under NSU_ECO_VT_HOLD_MARGIN ps
 # go one step slower in place (SL to L, L to R), registers and clock cells
 # aside, where NSU_ECO_VT_SETUP_GUARD ps of setup slack stay; the setup
-# swaps then run once more. On F14's final database (probe) this took the
-# hold violators at the flow's reading from 56 to 45 with 68 cells; the worst,
-# the scan hop whose path holds only RVT buffers, stayed at -31.2 ps.
+# swaps then run once more. Hold misses whose cells are all at their slowest
+# flavour take their launching register one step slower.
 export NSU_ECO_VT_HOLD_MARGIN = 5
 export NSU_ECO_VT_SETUP_GUARD = 60
 # Port registers over NSU_ECO_VT_PORT_SKEW ps late against the mean at the
 # slow corner alone get their clock's driving buffer one step faster in place
 # (the specification allows 62.5 ps).
 export NSU_ECO_VT_PORT_SKEW   = 55
-# The clock round runs at the global route stage since run F14 (grt_pre.tcl),
-# so the routed ECO leaves it out.
+# The clock round runs at the global route stage (grt_pre.tcl), so the
+# routed ECO leaves it out.
 export NSU_ECO_CLOCK_ROUND    = 0
 export NSU_ECO_CLOCK_SLEW     = 54
 export NSU_ECO_CLOCK_BUFFER   = BUFx12_ASAP7_75t_L
