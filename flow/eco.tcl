@@ -345,6 +345,58 @@ proc nsu::eco_alone_try {inst master other} {
   return 1
 }
 
+# The sessions write names as the timer gives them, without the escapes of
+# the database's bracketed names.
+proc nsu::eco_find_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# A hold miss whose path cells and launch are all at their slowest flavour
+# can still be mended at its capturing register: the flavours' hold times
+# differ (at FF the RVT SDFHx1 needs about 3 ps less than the LVT one, probe
+# on this block's routed database). The register takes the flavour with the
+# best hold slack at the endpoint, read in the main session, where the
+# endpoint and the register's outputs keep NSU_ECO_ALONE_GUARD ps of setup.
+proc nsu::eco_alone_try_capture {inst pin_name} {
+  set pin [get_pins $pin_name]
+  set old [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$old getName] -> base]} {
+    return 0
+  }
+  set best $old
+  set best_slack [get_property $pin slack_min]
+  foreach flavour {R L SL} {
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+    if {$master eq "NULL" || $master eq $old} {
+      continue
+    }
+    $inst swapMaster $master
+    set hold [get_property $pin slack_min]
+    set room [expr {[get_property $pin slack_max] >= $::env(NSU_ECO_ALONE_GUARD)}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slack [get_property [get_pins [$iterm getName]] slack_max]
+        if {[string is double -strict $slack] && $slack < $::env(NSU_ECO_ALONE_GUARD)} {
+          set room 0
+        }
+      }
+    }
+    if {$room && $hold > $best_slack} {
+      set best $master
+      set best_slack $hold
+    }
+  }
+  $inst swapMaster $best
+  return [expr {$best ne $old}]
+}
+
 proc nsu::eco_alone_swaps {hold_misses setup_misses} {
   set block [ord::get_db_block]
   set ports [dict create]
@@ -356,7 +408,7 @@ proc nsu::eco_alone_swaps {hold_misses setup_misses} {
     lassign $miss slack endpoint launch names
     set found 0
     foreach name $names {
-      set inst [$block findInst $name]
+      set inst [nsu::eco_find_inst $name]
       if {$inst eq "NULL" || [dict exists $swapped $name] || [[$inst getMaster] isBlock] || [$inst isFixed] ||
           [nsu::eco_drives_clock $inst] || [nsu::eco_register_master [$inst getMaster]] ||
           [string match ICG* [[$inst getMaster] getName]]} {
@@ -369,7 +421,7 @@ proc nsu::eco_alone_swaps {hold_misses setup_misses} {
       }
     }
     if {!$found && $launch ne "" && ![dict exists $swapped $launch] && ![dict exists $ports $launch]} {
-      set inst [$block findInst $launch]
+      set inst [nsu::eco_find_inst $launch]
       if {$inst ne "NULL" && [nsu::eco_register_master [$inst getMaster]] && ![nsu::eco_drives_clock $inst]} {
         set slower [nsu::eco_slower_master [[$inst getMaster] getName]]
         if {$slower ne "" && [nsu::eco_alone_try $inst $slower slack_max]} {
@@ -378,8 +430,15 @@ proc nsu::eco_alone_swaps {hold_misses setup_misses} {
         }
       }
     }
+    set capture [nsu::eco_find_inst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]
+    if {!$found && $capture ne "NULL" && [nsu::eco_register_master [$capture getMaster]] &&
+        ![dict exists $swapped [$capture getName]] && [nsu::eco_alone_try_capture $capture $endpoint]} {
+      dict set swapped [$capture getName] 1
+      set found 1
+      utl::info FLW 1000 "ECO alone: hold $endpoint, capturing register made [[$capture getMaster] getName]"
+    }
     utl::info FLW 914 [format "ECO alone: hold %s at %.1f ps, %s" $endpoint $slack \
-      [expr {$found ? "cells made slower" : "no cell could be made slower"}]]
+      [expr {$found ? "cells changed" : "no cell could be changed"}]]
   }
   foreach miss $setup_misses {
     lassign $miss slack endpoint launch names
@@ -388,7 +447,7 @@ proc nsu::eco_alone_swaps {hold_misses setup_misses} {
       if {$name eq "" || [dict exists $swapped $name]} {
         continue
       }
-      set inst [$block findInst $name]
+      set inst [nsu::eco_find_inst $name]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] ||
           [nsu::eco_drives_clock $inst] || [string match ICG* [[$inst getMaster] getName]]} {
         continue
