@@ -111,6 +111,11 @@ F29  d86e449  global route      -69.1     n/a     -14.1     0         not run  n
 F29  d86e449  detailed route    not read  n/a     not read  n/a       killed   n/a         n/a
 G30  a5d99f3  global route      +16.1     n/a     -16.8     0         not run  n/a         n/a
 G31  a5d99f3  global route      not read  n/a     not read  not read  not run  n/a         n/a
+F30  38db35b  clock tree        +10.9     n/a     +8.7      not run   not run  n/a         n/a
+F30  38db35b  global route      +16.1     n/a     -16.8     0         not run  n/a         n/a
+F30  38db35b  detailed route    not read  n/a     not read  n/a       0        n/a         n/a
+F30  b485b7f  ECO, Vt only      +11.0     0       -0.8      n/a       0        n/a         n/a
+F30  b485b7f  sign-off          +11.0     n/a     +0.43     n/a       0        82,410      13,213 um2
 ===  =======  ================  ========  ======  ========  ========  =======  ==========  ==========
 
 The clock tree rows give the worst slack at the end of the stage, after the
@@ -371,6 +376,13 @@ second pass (5,748 violations), because G30 ran beside it. G30 is the global
 route stage alone of commit a5d99f3 on a copy of F29's tree-stage database,
 at 13 threads, and G31 the same with the second hold repair bounded at 0.6%
 of the instances (``runs/f28_route.rst``).
+
+F30 is ``make`` from an empty build folder with the inputs of 38db35b up to
+the detailed route and the routed ECO of b485b7f, whose alone rounds read
+each corner alone and the functional scan crossing; its ``make signoff``
+passed every step (``runs/f30_signoff.rst``). The ECO row's hold is the
+flow's reading on two AHB read data registers, which the flow's constraints
+time on clk; sign-off's row reads every mode.
 
 The cell counts are the synthesized netlist's, buffers included, with the value
 of ``LANES`` in parentheses. The cell area of P1 is the placed standard-cell

@@ -6,7 +6,7 @@ neighbors, and rebuilds lists incrementally as integrator updates arrive. It is 
 eleven SRAM macros, clocked at 800 MHz (SS, 0.63 V, 100 C), with an AHB-Lite configuration port on an
 asynchronous 500 MHz fabric clock and staggered-shift scan.
 
-![Run F27 routed (release 1.1, clean make signoff of de7954f): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
+![Run F30 routed (make signoff of b485b7f, the seed mend): M4 brown, M5 blue, M6 red, M7 green, grid on M8 and M9 in outline](runs/routed.png)
 
 Release **1.1** is the block's signed-off release, and the figures of the release 1.1 column
 below come from it: `make signoff` from a clean checkout of commit de7954f rebuilt its database
@@ -15,13 +15,14 @@ signoff/nsu.toml --release` on that database printed `SIGNOFF PASS nsu: 30 passe
 `runs/release_1_1.rst`). Release **1.0** (commit 94fdf4f) stays buildable from its commit, and the
 first results column comes from it (section 4).
 
-**This tree's RTL is not signed off.** After release 1.1 one more fault was found in the RTL of
-releases 1.0 and 1.1: a seed link read granted in the last cycle of a walk was taken a cycle late,
-so a dirty particle could be cleared without a rebuild and a pair left out of both lists. The mend
-(commit 5f50daa) and its directed case `seed-release`, which fails on release 1.1's RTL and passes
-now, are in this tree (section 6, `runs/rtl_fault_seed.rst`). Its layout has not finished (runs F28
-and F29, section 6), so commit de7954f (run F27, release 1.1) holds the last finished layout, and
-the database that `make` builds at this commit has not been signed off.
+**This tree's layout is signed off, and it is not a release.** The RTL of releases 1.0 and 1.1
+has a fault that this tree mends: a seed link read granted in the last cycle of a walk was taken
+a cycle late, so a dirty particle could be cleared without a rebuild and a pair left out of both
+lists. The mend (commit 5f50daa) and its directed case `seed-release`, which fails on release
+1.1's RTL and passes now, are in this tree (section 6, `runs/rtl_fault_seed.rst`). `make signoff`
+of this tree's flow (run F30, commit b485b7f) passed every step, and its complete sign-off printed
+`SIGNOFF PASS nsu: 29 passed`; section 6 gives its figures. `signoff run --release` has not been
+run on it, so release 1.1 (commit de7954f, run F27) stays the last release, with the seed fault.
 
 Release 1.1's RTL fixes the two hazard faults of release 1.0 (design review rows V5 and V8, a pair
 missing from the lists and walkers starved by a one-bank update stream), the move stream of review
@@ -80,7 +81,7 @@ Debian's `rumur` for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make` | the database of this tree's RTL, which is not signed off: the full flow to GDS in `build/nsu` (`make finish`; `make synth floorplan place cts route finish` run it one stage at a time). Release 1.1's database is built from commit de7954f |
+| `make` | the database of this tree's RTL, signed off by run F30 but not released: the full flow to GDS in `build/nsu` (`make finish`; `make synth floorplan place cts route finish` run it one stage at a time). Release 1.1's database is built from commit de7954f |
 | `make signoff` | the full flow to GDS; release 1.0's placed database from its commit with its digest, for `[frozen]` (`make start-place`, `make check-start-place`); the supply sources and hand-off views; the complete `signoff run --record` on the rebuild workload, which writes its figures to `runs/signoff.csv`; power and IR on the shift workload; and the project's own scripts on the final netlist. Release 1.0's own `make signoff` is run from its commit |
 | `make project-checks` | the project's own scripts on the final netlist: scan shift, stagger, MBIST clean and with one stuck-at cell in a macro of each kind, four-state reset, SLVT share |
 | `make check-final` | the floorplan, scan group and chain checks on the final database |
@@ -104,7 +105,7 @@ when the content of its inputs changes, not their dates.
 
 ## 3. Status
 
-This section describes release 1.0; section 5 gives release 1.1's work, and section 6 the seed mend after it. RTL freeze was declared at
+This section describes release 1.0; section 5 gives release 1.1's work, and section 6 the seed mend after it and its signed-off layout (run F30). RTL freeze was declared at
 commit e5326dd. After it, an RTL change needs a reason from a report, a review finding or a failing
 test; release 1.1's RTL changes have the failing cases `reference-held`, `bank-stream`, `move-stream-dense`, `move-stream-bank`, `position-stream`, `list-rate`, `overflow-settle` and `overflow-room`, and the seed mend after it has `seed-release`. The outline follows from the frozen netlist's cell area (12,132 um2 with
 scan flops) and macro area (8,818 um2) at the specification's 54%: a core of 278.532 by 185.220 um with
@@ -290,14 +291,12 @@ What stays open after release 1.1, each with its reason:
   bench of release 1.1 is unchanged; the sign-off bench runs at 1.25 ns.
 - The ECO's route (run E1), which does not converge and is not used.
 
-## 6. Seed mend after release 1.1, not signed off
+## 6. Seed mend after release 1.1, signed off by run F30
 
-The dirty set finds the next seed while a batch walks. Its `SeedData` step ran only in `Idle` and
-`Walk`, so a seed read granted in the cycle of `walk_done` was taken in the cycle after `Release`,
-when another access to the link bank could have replaced the macro's output. Commit 5f50daa runs
-that step and its dirty-bit clear in the cycle after the grant whatever the state. Every other
-memory read of the RTL was read for the same kind of late capture, and none was found
-(`runs/rtl_fault_seed.rst`, section 4).
+The dirty set finds the next seed while a batch walks. Its `SeedData` step and dirty-bit clear run
+in the cycle after the seed's link grant, whatever the state (commit 5f50daa). No other memory
+read of the RTL captures its data later than the cycle after its grant (`runs/rtl_fault_seed.rst`,
+section 4).
 
 | Item | Result |
 |---|---|
@@ -305,23 +304,28 @@ memory read of the RTL was read for the same kind of late capture, and none was 
 | `make h6-cases`, commit b78b2ac (run h6-1.2b) | 20 of 20 as expected, no known miss |
 | `signoff run --only lock,design,bench,coverage,mutants`, commit b78b2ac (run func38) | bench 16 of 16; in-cell updates 1 cycle, cell moves 3.5507 cycles, pair tests 0.991 per lane per cycle; lines 99.80%, branches 99.11%; mutants 30 of 30 and 18 of 20 |
 | `make formal`, commit b78b2ac | both surviving mutants proved equivalent, both controls fail (exit status 0) |
-| Layout | not finished (below) |
+| `make signoff`, run F30 (commit b485b7f) | every step passed; `SIGNOFF PASS nsu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` |
+| Setup, sign-off (F30) | +11.0 ps at SS in mbist (`u_mbist.element[0]` to `u_list0` write data), +18.8 ps in func and capture, +36.2 ps in shift |
+| Hold, sign-off (F30) | **+0.43 ps** at FF in func, mbist and capture (`sts_centers[12]` to `u_cdc_status.g_hold.hold[100]`), +3.8 ps in shift, +14.3 ps at TT, +15.4 ps at SS |
+| Port skew, clock-pin slew (F30) | port skew **61.5 ps** at SS (limit 62.5 ps, `lreq_step[0]`), 0 of 621 port registers over; clock-pin slew worst 52.3 ps at TT |
+| Routing, DRC (F30) | detailed route 0 violations (2 h 7 min, 38.9 GB at 13 threads); sign-off 0 violations, opens and shorts; DRC deck clean |
+| IR and power, rebuild workload (F30) | VDD 1.32% (9.26 mV), VSS 0.81%; 39.62 mW |
+| Cells and area (F30) | 82,410 synthesized cells; standard-cell area 13,213 um2 |
 
-Layout runs of the mended RTL (`runs/f28_route.rst`, `runs/runs.rst`):
-
-| Run | Result |
-|---|---|
-| F28 (5f50daa), clean `make signoff` | the global route stage's hold repair began at 2,746 violators (-99.7 ps; F27: 801), mostly captures under the group 0 gate, whose output net runs round `u_link1` on the global routes; its residue of 1,600 delay cells left 929 violators. Stopped |
-| F29 (d86e449), clean `make signoff` | the residue now takes every endpoint in each round: 3,452 delay cells and a second bounded repair left 8 hold violators (-14.1 ps), but setup fell to -69.1 ps, because the residue's setup guard compared the setup slack with the hold missing at FF, while its delay cells cost about twice as much at SS. Its detailed route was killed by the kernel for memory after 1 h 29 min (5,748 violations in its second pass), because G30 ran beside it. F29 has no routed database |
-| G30 (a5d99f3), global route stage on F29's tree database | the residue takes the largest cell whose delay at SS leaves 40 ps of setup slack: 3,310 delay cells; setup +16.1 ps, hold -16.8 ps on 96 endpoints at zero margin, 0 overflow. The hold left lies mostly on the write data pins of `u_list0` and `u_list2`, where the second repair stopped at its bound of 0.15% |
-| G31 (a5d99f3), G30 with the second repair bounded at 0.6% | had not ended when this tree landed, and gives no figure |
+The routed ECO of the finish stage ends with rounds that read each corner alone, as sign-off does,
+and the functional scan crossing, which the flow's constraints cut (`flow/eco_alone.tcl`,
+`runs/f30_signoff.rst`). They mended the two misses that sign-off read on commit 38db35b: setup
+-15.2 ps from `scan_in[0]` to `u_cdc_status.staging[182]` and hold -2.7 ps into
+`u_cdc_status.g_hold.hold[100]`.
 
 What stays open, with its reason:
 
-- The mended RTL has no finished layout and no sign-off. Release 1.1 (de7954f, run F27) is the last
-  finished and signed-off layout, and it has the seed fault. The next layout run needs the hold
-  that G30 leaves closed at the global route stage, and no second heavy job beside its detailed
-  route, which needs 39.5 GB.
+- No release has been made of the mended RTL: `signoff run --release` has not been run on F30's
+  database, and the shift-workload power and IR and the project scripts of F30 are in
+  `runs/f30_signoff.rst` only as far as they ran when this tree landed.
+- Hold at FF (+0.43 ps) and port skew (61.5 of 62.5 ps) pass by less than a picosecond.
+- The flow's constraints cut `scan_in` from `fab_clk`, so the global route stage can put delay cells
+  on the functional scan crossing; only the routed ECO reads that bound.
 - Everything listed as open after release 1.1 (section 5) stays open.
 - Case `seed-release` hits a window one cycle wide. A change of the walk's timing can move it out
   of the window, and the port-only case would then pass without the coincidence; only the probe
