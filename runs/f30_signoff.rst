@@ -79,6 +79,12 @@ applicable: antenna, rebuilt, levels, faults, record`` and wrote
    ir drop/VDD      1.3224 %, ir drop/VSS 0.81129 %; power 39.62 mW (rebuild workload, TT)
    routing          0 violations, 0 opens, 0 shorts; drc 258 rules, clean
 
+The other steps of ``make signoff`` passed too (15 of 15, 1 h 19 min):
+the shift workload read VDD 0.57% (3.99 mV), VSS 0.68% and 31.39 mW; scan
+shift through all 16 chains gave 0 mismatches; stagger, MBIST, four-state
+reset, ``make check-final`` and ``make check-clock-tree`` passed; the SLVT
+share is 5.85% of 93,121 standard cells.
+
 4. Weaknesses
 =============
 

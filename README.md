@@ -311,6 +311,9 @@ section 4).
 | Routing, DRC (F30) | detailed route 0 violations (2 h 7 min, 38.9 GB at 13 threads); sign-off 0 violations, opens and shorts; DRC deck clean |
 | IR and power, rebuild workload (F30) | VDD 1.32% (9.26 mV), VSS 0.81%; 39.62 mW |
 | Cells and area (F30) | 82,410 synthesized cells; standard-cell area 13,213 um2 |
+| Shift workload (F30, `--only power,ir -D workload=shift`) | VDD 0.57% (3.99 mV), VSS 0.68%; 31.39 mW |
+| Project scripts on F30's final netlist and database | `make check-final`, `make check-clock-tree`, scan shift through all 16 chains (0 mismatches), stagger, MBIST, four-state reset: all pass; SLVT share 5.85% of 93,121 cells |
+| `make signoff` (F30) | 15 of 15 steps passed in 1 h 19 min in the build folder whose flow stages were up to date; 11.0 GB peak |
 
 The routed ECO of the finish stage ends with rounds that read each corner alone, as sign-off does,
 and the functional scan crossing, which the flow's constraints cut (`flow/eco_alone.tcl`,
@@ -321,8 +324,7 @@ and the functional scan crossing, which the flow's constraints cut (`flow/eco_al
 What stays open, with its reason:
 
 - No release has been made of the mended RTL: `signoff run --release` has not been run on F30's
-  database, and the shift-workload power and IR and the project scripts of F30 are in
-  `runs/f30_signoff.rst` only as far as they ran when this tree landed.
+  database.
 - Hold at FF (+0.43 ps) and port skew (61.5 of 62.5 ps) pass by less than a picosecond.
 - The flow's constraints cut `scan_in` from `fab_clk`, so the global route stage can put delay cells
   on the functional scan crossing; only the routed ECO reads that bound.
