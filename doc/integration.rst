@@ -15,9 +15,13 @@ registers and transfer rules are given in *Oarfish-NSU Interface*, and its
 floorplan, budgets and test structure in *Oarfish-NSU Specification*.
 
 The block is signed off as release 1.1: run F27, the clean ``make signoff``
-of commit de7954f, and its ``signoff run --release`` print SIGNOFF PASS. The
-views are F27's. Figures that the frozen outline and pins keep come from run
-F8's final database, and each figure names its run.
+of commit de7954f, and its ``signoff run --release`` print SIGNOFF PASS.
+Release 1.1's views are F27's, and the figures of these notes are those of
+release 1.1's views (run F27), except the figures that the frozen outline and
+pins keep, which come from run F8's final database; each figure names its
+run. ``make signoff`` at this commit builds the RTL with the seed mend of
+section 8 and writes run F30's views; run F30 is signed off and is not a
+release, and its figures are in the README, section 6.
 
 ==================================
 1. Outline, ports and router links
@@ -430,7 +434,7 @@ must supply.
 7. Known limitations
 =========================
 
-The limitations below hold for the current views.
+The limitations below hold for release 1.1's views.
 
 * The block's own margins at sign-off on run F27's GDS (commit de7954f) are
   small: setup +11.2 ps at SS, hold +0.53 ps at FF (+0.99 ps between
@@ -438,7 +442,8 @@ The limitations below hold for the current views.
   at SS (limit 62.5 ps). Flat timing of the chip may read hold a few ps worse
   than the block alone.
 * The views in the build are written from the final database that
-  ``make views`` was last run on; runs/views.rst names it.
+  ``make views`` was last run on. runs/views.rst records each writing of
+  the views, the last of them by run F30's ``make signoff``.
 * The timing models give the longest clock-to-output path for hold as well,
   which is optimistic. On run F27 at SS the model overstated the output hold
   slack by up to 215.7 ps (``upd_ready``). Hold at the block's outputs must be
@@ -486,6 +491,6 @@ chip is listed below.
 * **Known fault.** In releases 1.0 and 1.1 a seed link read granted in the
   last cycle of a walk is taken a cycle late, so a dirty particle can be
   cleared without a rebuild and a pair can be missing from both lists while
-  ``lst_stable`` is high. The RTL after release 1.1 mends it, but that RTL
-  has no signed-off layout yet, and the views above do not contain the
-  mend.
+  ``lst_stable`` is high. The RTL after release 1.1 mends it, and its
+  layout (run F30, commit b485b7f) is signed off but not released; release
+  1.1's views do not contain the mend.

@@ -1,10 +1,10 @@
 ..
    =============================================================================
-   views.rst : hand-off views, run F8 to release 1.0
+   views.rst : hand-off views, run F8 to run F30
    =============================================================================
 
 ###############################################
-Hand-off views, from run F8 to release 1.0
+Hand-off views, from run F8 to run F30
 ###############################################
 
 The views of release 1.0 are those of section 9, written by ``make signoff``
@@ -13,6 +13,8 @@ record their first writing on run F8's final database, which set up the
 target and its checks, and sections 6 and 7 the runs in between. The views
 of release 1.1 were written by ``make signoff`` from a clean checkout of
 commit de7954f on run F27's final database (``runs/release_1_1.rst``).
+Section 10 records the last writing, by run F30's ``make signoff`` on the
+RTL with the seed mend; run F30 is signed off and is not a release.
 
 `make views` was run on run F8's final database (``6_final.odb``, its SPEF and
 its GDS) with ``NSU_CORES=2``, writing into a scratch folder instead of
@@ -262,3 +264,26 @@ largest difference of 0.7 ps on the 8 port paths. The LEF, both Liberty
 models, both netlists and the scan file equal F15's byte for byte. The mode
 constraints differ only in the order of two derate lines of one SRAM, and
 the SPEF only in its date line. These are the views of release 1.0.
+
+==============
+10. Run F30
+==============
+
+``make signoff`` at commit b485b7f (run F30, ``runs/f30_signoff.rst``) ran
+``make views`` on F30's final database and wrote the same thirteen files
+into ``build/views``, and the four IR maps after the sign-off runs. The
+check of the slow Liberty model against the database's own timing on the 8
+port paths read a largest compared difference of 1.8 ps (``dep_valid``
+setup, tolerance 5 ps), and the abstract was read back:
+
+.. code-block:: text
+
+   largest compared difference 1.8 ps, tolerance 5 ps
+   [INFO FLW-0967] views: abstract read back, slow model within 5 ps on 8 ports
+   [INFO FLW-0951] views: 14134 scan flops in 16 chains written to .../nsu_scan.txt
+
+The scan file holds 14,134 scan flops in chains of 837 to 901 with 4
+lockup latches, and group shares of 23.71%, 25.50%, 25.29% and 25.50%. The
+figures above were read from the build folder's view logs and scan file
+after the run; the files were not compared with release 1.1's. These views
+are those of a signed-off layout that is not a release.

@@ -144,8 +144,8 @@ with one corner loaded before F15 was run:
 - Weaknesses: the drift margins come from one run (F14) and fit this floorplan and tree; a new
   floorplan or tree needs them measured again. The routed ECO's structural mode (new buffers) still
   leads the detailed router to work the whole block (F13, F14) and stays unused.
-- The views in `build/views` come from the final database of `make signoff` (`runs/views.rst` gives
-  their check on F15's, which they equal byte for byte but for dates and the order of two lines).
+- The views in `build/views` come from the final database of `make signoff`. Release 1.0's equal
+  F15's byte for byte but for dates and the order of two lines (`runs/views.rst`, sections 8 and 9).
 
 - IR is **closed at its cause**: sign-off's power and IR on F10's GDS pass on both workloads (rebuild
   1.32% VDD, 0.83% VSS; shift 0.48%, 0.58%), and its pending row is removed; F14's complete run reads
@@ -313,6 +313,7 @@ section 4).
 | Cells and area (F30) | 82,410 synthesized cells; standard-cell area 13,213 um2 |
 | Shift workload (F30, `--only power,ir -D workload=shift`) | VDD 0.57% (3.99 mV), VSS 0.68%; 31.39 mW |
 | Project scripts on F30's final netlist and database | `make check-final`, `make check-clock-tree`, scan shift through all 16 chains (0 mismatches), stagger, MBIST, four-state reset: all pass; SLVT share 5.85% of 93,121 cells |
+| Views (F30) | `make signoff` wrote the thirteen views and four IR maps from F30's final database into `build/views`; slow model within 1.8 ps of the database on 8 port paths (tolerance 5 ps), abstract read back; 14,134 scan flops in 16 chains (`runs/views.rst`, section 10). These are not release views: the integration notes give release 1.1's (run F27) |
 | `make signoff` (F30) | 15 of 15 steps passed in 1 h 19 min in the build folder whose flow stages were up to date; 11.0 GB peak |
 
 The routed ECO of the finish stage ends with rounds that read each corner alone, as sign-off does,
